@@ -1,0 +1,491 @@
+.. ======================================================================
+.. interface.rst
+.. Ports, registers and protocol rules of cfm_top
+.. ======================================================================
+
+==============================
+Dangjin-CFM Interface
+==============================
+
+Dangjin-CFM (``cfm_top``) matches collective fragments against steps that
+host firmware posts, sums the operands of each step and releases the step's
+dependent sends to the transmit scheduler once its reduced data has left the
+block. This document gives everything that is seen at the ports and in the
+registers, with the rules that decide the outcome when two requests meet.
+
+1. Clocks and resets
+====================
+
+The three clocks are asynchronous to each other. Each domain has its own
+active-low reset.
+
+.. table:: Clock domains
+
+   ======== ========= =========== ================================================
+   Clock    Reset     Period      Logic
+   ======== ========= =========== ================================================
+   clk      rst_n     1.176 ns    ingress, slices, tables, output, release, MBIST
+   hclk     hresetn   2.0 ns      AHB-Lite slave
+   tck      trst_n    20 ns       TAP controller and its data registers
+   ======== ========= =========== ================================================
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
+two-flop synchronizer in their own domain, so the logic leaves reset on the
+second rising edge after the release. ``trst_n`` clears the TAP controller
+directly, with no release synchronizer, so that the controller follows TMS
+from the first rising edge of TCK after ``trst_n`` rises. TMS must be held
+high while ``trst_n`` rises.
+
+Each reset must be held for at least 4 cycles of its own clock, and
+``rst_n`` for at least 4 cycles of ``hclk`` as well, so that the AHB-Lite side
+sees every core reset.
+
+1.1 Reset of one domain alone
+-----------------------------
+
+Every ready output is forced low by its domain's asynchronously asserted
+reset, so no transfer completes in the cycle in which a reset arrives, and
+none completes while the logic behind the port is in reset.
+
+.. table:: Reset of one domain alone
+
+   ========== ===============================================================
+   Reset      Effect
+   ========== ===============================================================
+   rst_n      Clears the ingress and post ports, every slice (table valid
+              bits, step slots, queues), the output merge, the release
+              engine, the counters and the MBIST controllers. ``in_ready``,
+              ``post_ready`` and ``rel_active`` are low and ``out_valid`` and
+              ``rel_valid`` are low from the assertion until the end of the
+              reset. Fragments, posts and partial sums held in the block are
+              lost. The release link restarts with no credits. The context
+              table and the dependent-send table are SRAM and keep their
+              contents. An AHB-Lite access to a core register during the
+              reset completes with an ERROR response.
+   hresetn    Clears the AHB-Lite slave. An access in its address or data
+              phase is abandoned. A register write whose request had already
+              reached the core is completed in the core, and one that had
+              not is dropped; which of the two happens is free. The datapath
+              is not affected.
+   trst_n     Puts the TAP in Test-Logic-Reset with IDCODE selected and
+              clears the MBIST start bit. A BIST run in progress runs to its
+              end. The datapath is not affected.
+   ========== ===============================================================
+
+2. Ports
+========
+
+All ports other than the clocks, resets and TAP pins are synchronous to the
+clock given in the table. The following table lists the ports of ``cfm_top``.
+
+.. table:: Ports of cfm_top
+
+   ====================== ===== ====== ====== ===============================================
+   Port                   Dir   Width  Clock  Function
+   ====================== ===== ====== ====== ===============================================
+   clk                    in    1             core clock
+   rst_n                  in    1             core reset, active low
+   in_valid               in    1      clk    fragment beat valid
+   in_ready               out   1      clk    fragment beat accepted when both are high
+   in_header              in    64     clk    fragment header (Section 3.1)
+   in_data                in    256    clk    fragment data
+   post_valid             in    1      clk    post valid
+   post_ready             out   1      clk    post accepted when both are high
+   post_step              in    128    clk    posted step (Section 3.2)
+   out_valid              out   1      clk    output beat valid
+   out_ready              in    1      clk    output beat accepted when both are high
+   out_header             out   64     clk    output header (Section 3.3)
+   out_data               out   256    clk    reduced or spilled data
+   rel_valid              out   1      clk    one send descriptor this cycle
+   rel_desc               out   64     clk    send descriptor
+   rel_credit             in    1      clk    one credit returned this cycle
+   rel_active             out   1      clk    release link active (Section 4.4)
+   hclk                   in    1             AHB-Lite clock
+   hresetn                in    1             AHB-Lite reset, active low
+   ahb_hsel               in    1      hclk   slave select
+   ahb_haddr              in    12     hclk   byte address
+   ahb_htrans             in    2      hclk   transfer type
+   ahb_hwrite             in    1      hclk   write when high
+   ahb_hsize              in    3      hclk   transfer size, 3'b010 only
+   ahb_hwdata             in    32     hclk   write data
+   ahb_hready             in    1      hclk   previous transfer complete
+   ahb_hrdata             out   32     hclk   read data
+   ahb_hreadyout          out   1      hclk   this slave's transfer complete
+   ahb_hresp              out   1      hclk   ERROR when high
+   tck                    in    1             test clock
+   trst_n                 in    1             test reset, active low
+   tms                    in    1      tck    test mode select
+   tdi                    in    1      tck    test data in
+   tdo                    out   1      tck    test data out, changes on the falling edge
+   scan_mode              in    1             test mode, 0 in functional use
+   scan_en                in    1             scan shift enable, 0 in functional use
+   scan_in                in    6      clk    scan chain inputs
+   scan_out               out   6      clk    scan chain outputs
+   ====================== ===== ====== ====== ===============================================
+
+Valid/ready ports follow the usual rule: a transfer happens on a rising edge
+of ``clk`` at which valid and ready are both high. A source must hold valid
+and its payload until the transfer, and ready may depend on valid.
+``ahb_hburst`` and ``ahb_hprot`` are not used and have no port.
+
+3. Formats
+==========
+
+3.1 Fragment header
+-------------------
+
+A fragment is one 256-bit beat. Its match key is the low 48 bits of the
+header. The source field is the identifier that the schedule assigns to the
+step's contribution set, not the physical node of the sender: every operand
+of a step, local or remote, and the step's post carry the same source value,
+and senders must write it so.
+
+.. table:: Fragment header (in_header)
+
+   ======== ========== =============================================
+   Bits     Field      Meaning
+   ======== ========== =============================================
+   7:0      comm       communicator
+   23:8     seq        collective sequence number
+   35:24    step       step of the collective
+   47:36    source     source identifier assigned by the schedule
+   50:48    offset     line of the step, 0 to 7
+   51       format     0 FP32 (8 values), 1 BF16 (16 values)
+   63:52    reserved   ignored
+   ======== ========== =============================================
+
+Value i of an FP32 beat is ``data[32*i+31:32*i]``, and value i of a BF16 beat
+is ``data[16*i+15:16*i]``.
+
+3.2 Posted step
+---------------
+
+.. table:: Posted step (post_step)
+
+   ======== ============ ===================================================
+   Bits     Field        Meaning
+   ======== ============ ===================================================
+   47:0     key          match key, as in the fragment header
+   50:48    frag_count   fragments in the step minus 1 (offsets 0 to frag_count)
+   52:51    operands     operands summed at each offset minus 1 (1 to 4)
+   53       format       0 FP32, 1 BF16
+   63:54    reserved     ignored
+   95:64    tag          output tag, returned in out_header
+   105:96   send_base    first dependent-send entry
+   109:106  send_count   dependent sends, 0 to 15
+   127:110  reserved     ignored
+   ======== ============ ===================================================
+
+3.3 Output header
+-----------------
+
+Every output beat carries a kind in ``out_header[63:60]``.
+
+.. table:: Output kinds
+
+   ===== ============ ========================================================
+   Kind  Name         Beat
+   ===== ============ ========================================================
+   0     RESULT       the sum of one line of a posted step
+   1     SPILL_FRAG   a fragment that was not matched, with its own data
+   2     SPILL_LINE   a parked or cancelled line, with its partial sum
+   ===== ============ ========================================================
+
+.. table:: RESULT header
+
+   ======== ========== ============================================
+   Bits     Field      Meaning
+   ======== ========== ============================================
+   31:0     tag        the post's tag
+   34:32    offset     line of the step
+   35       format     the step's format
+   36       last       the step's last line, after which it completes
+   37       surplus    the line received more operands than posted
+   59:38    zero
+   63:60    kind       0
+   ======== ========== ============================================
+
+.. table:: SPILL_FRAG header
+
+   ======== ========== ============================================
+   Bits     Field      Meaning
+   ======== ========== ============================================
+   51:0     header     the fragment's header bits 51:0
+   55:52    reason     Section 4.3
+   59:56    zero
+   63:60    kind       1
+   ======== ========== ============================================
+
+.. table:: SPILL_LINE header
+
+   ======== ========== ============================================
+   Bits     Field      Meaning
+   ======== ========== ============================================
+   47:0     key        the step's key
+   50:48    offset     line of the step
+   51       format     the step's format
+   54:52    count      operands summed into the line, 1 to 7
+   56:55    cause      0 evicted, 1 cancelled, 2 format changed by the post
+   59:57    zero
+   63:60    kind       2
+   ======== ========== ============================================
+
+The operand count of a line saturates at 7.
+
+4. Operation
+============
+
+4.1 Hash and slices
+-------------------
+
+The key is hashed by CRC-10 with the polynomial x^10 + x^9 + x^5 + x^4 + x + 1
+(0x233), an initial value of 0, key bit 47 entering first, and no reflection
+or final inversion. Bits 9:8 of the CRC select the slice and bits 7:0 the set
+of that slice's match table. Fragments, posts and commands use the same hash,
+so every request for one key reaches one slice and one set.
+
+Each fragment reads its communicator's entry in the context table on its way
+to the slice. Bit 0 of the entry enables the communicator, and bits 63:1 are
+kept for firmware. A fragment of a disabled communicator is spilled with
+reason NO_CONTEXT. Posts and commands do not read the context table.
+
+4.2 Steps, lines and slots
+--------------------------
+
+Each slice has a two-way match table of 256 sets and 32 step slots. Slot s
+owns fragment buffer lines 8s to 8s+7, one for each offset. A table entry
+holds a key, a slot and the entry's state: posted, parked or cancelled.
+
+A fragment that hits a posted or parked step is combined into its line. The
+first operand of a line is written to the buffer, and each later one is added
+to the line's partial sum. Operands of one line are summed in the order in
+which they reach the slice. When a line of a posted step receives its last
+operand, the sum leaves as a RESULT and is not written back. A fragment that
+misses takes a free way of its set and a free slot as a parked step.
+
+A post that hits a parked step turns it into a posted step. Lines that
+already hold the posted operand count leave as RESULT beats, in offset order.
+Lines of offsets above frag_count leave as SPILL_LINE beats with cause 0. If
+the post's format differs from the parked step's, every parked line leaves as
+a SPILL_LINE beat with cause 2 and the post starts the step afresh. A post
+that misses takes a free way and a free slot.
+
+A post that finds no free way evicts a parked step of its set (way 0 first),
+and one that finds no free slot evicts the parked step in the lowest-numbered
+slot. An evicted step's lines leave as SPILL_LINE beats with cause 0, and its
+entry is freed. A post waits, with ``post_ready`` low, while its set's two
+ways both hold posted or cancelled entries, or while all 32 slots hold posted
+steps. Fragments keep flowing while a post waits, and posted steps complete as
+their fragments arrive. The CMD register (Section 5) cancels or releases an
+entry without passing the waiting post, so firmware can always free a way.
+
+A step completes when all of its frag_count + 1 lines have left as RESULT
+beats. The last line's header has ``last`` set. The slot and the table entry
+are freed when that line leaves the slice, and the step's completion record
+reaches the release engine only when the line has been accepted on the data
+output, so no send overtakes its data.
+
+A second post of a posted key, or a post of a cancelled key, is rejected and
+counted in REJECT_COUNT.
+
+4.3 Spills
+----------
+
+Fragments never wait for table or buffer space. A fragment that cannot be
+combined leaves on the data output as a SPILL_FRAG beat with its header, its
+data and one of the following reasons.
+
+.. table:: Spill reasons
+
+   ====== ============= =======================================================
+   Reason Name          Cause
+   ====== ============= =======================================================
+   1      NO_WAY        missed, and both ways of the set are in use
+   2      NO_SLOT       missed, and all 32 slots are in use
+   3      CANCELLED     hit a cancelled entry
+   4      OFFSET        hit a posted step at an offset above its frag_count
+   5      SURPLUS       hit a line of a posted step that has already left
+   6      FORMAT        hit a step of the other format
+   7      NO_CONTEXT    its communicator is disabled
+   ====== ============= =======================================================
+
+Firmware forms the sum of a spilled key in software. It retires the key's
+post with a cancel command, which spills every line of the step that holds
+operands as a SPILL_LINE beat with cause 1, frees the slot and leaves the
+entry cancelled. Later fragments of the key spill with reason CANCELLED until
+firmware frees the entry with a release command. A cancel or release that
+finds no entry of its kind is counted in CMD_MISS_COUNT and has no other
+effect.
+
+4.4 Send release
+----------------
+
+The release engine takes completion records in the order in which their last
+lines were accepted on the data output. For each record it reads
+``send_count`` descriptors from the dependent-send table, at entries
+``send_base`` to ``send_base + send_count - 1`` modulo 1024, and issues them
+in that order on ``rel_desc``, at most one each cycle and only while it holds
+a credit. Each descriptor uses one credit. The descriptors of one step leave
+together, before those of the next.
+
+``rel_credit`` high for one cycle returns one credit. The block holds at most
+16 credits, and the scheduler must not return more. ``rel_active`` is low
+during a core reset. While it is low the scheduler must count every credit it
+had granted as cancelled, and must return none. When ``rel_active`` rises,
+the block holds no credit, and the scheduler grants one for each of its free
+entries.
+
+4.5 Throughput and latency
+--------------------------
+
+The ingress port accepts one beat in every cycle unless the slice that the
+beat hashes to has its input queue full, an AHB-Lite access to the context
+table takes the cycle, or BIST has run since the last core reset. The header
+of an uncontended fragment reaches its match decision on the fifth rising edge
+after the one that accepted it.
+
+4.6 Arithmetic
+--------------
+
+Sums are IEEE 754 binary32 additions for FP32 and bfloat16 additions for BF16,
+rounded to nearest even. Subnormal inputs are taken as zero of the same sign,
+and a subnormal result is flushed to zero of the same sign. Any NaN input, or
+the sum of infinities of opposite sign, gives the canonical quiet NaN
+(0x7FC00000, or 0x7FC0 for BF16). An overflow gives an infinity of the
+result's sign. The sum of +0 and -0 is +0.
+
+4.7 Ordering
+------------
+
+The following table gives the outcome wherever requests meet on one key,
+address or resource.
+
+.. table:: Meeting requests
+
+   ====================================== =======================================================
+   Requests                               Outcome
+   ====================================== =======================================================
+   post and fragment of one key           Each slice takes a post before a fragment in one
+                                          cycle. Either order gives the same sums and the same
+                                          output beats for a step that does not spill.
+   operands of one line, back to back     Summed in arrival order, the later one with the
+                                          earlier one's sum.
+   output beats of different slices       The order is free. Beats of one slice leave in the
+                                          order in which the slice completes them.
+   AHB-Lite and datapath, context entry   The access takes one ingress cycle. Beats accepted
+                                          before that cycle use the old entry, and later beats
+                                          the new one. Where the access falls among the beats
+                                          is free, so firmware changes an entry only while its
+                                          communicator carries no traffic.
+   AHB-Lite and release, send entry       An access to the dependent-send table takes the cycle
+                                          from the release engine. Which record reads the new
+                                          entry is free, so firmware changes an entry only while
+                                          no posted step lists it.
+   cancel or release and traffic          The command passes through the slice's pipeline like a
+                                          post. Fragments ahead of it are matched as before,
+                                          and fragments behind it see its result.
+   BIST and traffic                       BIST closes the ingress and post ports at once. Beats
+                                          in the block may or may not leave, and the tables are
+                                          overwritten. The ports stay closed until the next core
+                                          reset.
+   each reset and traffic                 Section 1.1.
+   ====================================== =======================================================
+
+5. Registers
+============
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and accepts 32-bit transfers
+only. Any other size completes with ERROR. Reads of an unused address return
+zero and writes to one are ignored. Registers marked core are in the ``clk``
+domain and are reached through a request and acknowledge handshake, which
+adds wait states. An access to a core register while the core is in reset
+completes with ERROR.
+
+.. table:: Register map
+
+   ======= ================ ====== ===== =====================================================
+   Offset  Name             Access Where Contents
+   ======= ================ ====== ===== =====================================================
+   0x000   ID               RO     hclk  0xCF40_0100
+   0x004   STATUS           RO     hclk  [0] core in reset, [1] command pending
+   0x010   SPILL_COUNT      RO     core  SPILL_FRAG beats sent
+   0x014   EVICT_COUNT      RO     core  steps evicted
+   0x018   REJECT_COUNT     RO     core  posts rejected
+   0x01C   CMD_MISS_COUNT   RO     core  commands that found no entry
+   0x020   DONE_COUNT       RO     core  steps completed
+   0x024   CREDITS          RO     core  [4:0] credits held
+   0x040   CMD_KEY_LO       RW     core  key bits 31:0 of the next command
+   0x044   CMD_KEY_HI       RW     core  [15:0] key bits 47:32
+   0x048   CMD              WO     core  [0] 0 cancel, 1 release; a write issues the command
+   0x080   CTX_INDEX        RW     core  [7:0] context entry
+   0x084   CTX_DATA_LO      RW     core  entry bits 31:0
+   0x088   CTX_DATA_HI      RW     core  entry bits 63:32
+   0x08C   CTX_CMD          WO     core  [0] 1 writes DATA to the entry, 0 reads it into DATA
+   0x0C0   SEND_INDEX       RW     core  [9:0] dependent-send entry
+   0x0C4   SEND_DATA_LO     RW     core  descriptor bits 31:0
+   0x0C8   SEND_DATA_HI     RW     core  descriptor bits 63:32
+   0x0CC   SEND_CMD         WO     core  [0] 1 writes DATA to the entry, 0 reads it into DATA
+   ======= ================ ====== ===== =====================================================
+
+Counters are 32 bits, wrap, and are cleared by the core reset. A write to CMD
+completes once the command is held in the core, and waits while an earlier
+command is still held. A table access completes once the entry has been read
+or written. The context and dependent-send tables are not cleared by any
+reset, so firmware writes every context entry after power-up and after BIST.
+
+6. Test access
+==============
+
+6.1 Scan
+--------
+
+``scan_mode`` high puts every reset synchronizer in bypass, so ``rst_n`` and
+``hresetn`` reach the registers directly, and holds the TAP in reset.
+``scan_en`` high shifts the six chains from ``scan_in`` to ``scan_out`` on
+``clk``. In shift, ``clk`` and ``hclk`` are one tester clock of 10 ns. Chain
+lengths and orders are given in the chain definition file of each build.
+
+6.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 4'b0001. Test-Logic-Reset selects IDCODE.
+
+.. table:: TAP instructions
+
+   ============= ====== ========= =====================================================
+   Instruction   Code   DR length Data register
+   ============= ====== ========= =====================================================
+   IDCODE        0001   32        0x10C3_F0B3
+   MBIST_CTRL    1000   1         [0] start; Update-DR writes it, Capture-DR reads it
+   MBIST_STATUS  1001   21        [0] done, [1] fail, [20:2] fail of each macro
+   BYPASS        1111   1         bypass; every other code also selects it
+   ============= ====== ========= =====================================================
+
+Data registers shift least significant bit first.
+
+6.3 Memory BIST
+---------------
+
+A rising edge of the MBIST_CTRL start bit, seen in the ``clk`` domain, starts
+March C- at speed on all 19 macros: ⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1);
+⇓(r1,w0); ⇕(r0), where 0 and 1 fill every bit of a word. All macros run
+together, in 2,560 operations and a few cycles of latency. From the start,
+``in_ready`` and ``post_ready`` stay low until the next core reset, which
+firmware applies after reading the status. MBIST_STATUS is captured from the
+core domain at Capture-DR: done is set at the end of the run and fail when any
+read differed. Status holds until the next start or core reset.
+
+.. table:: MBIST_STATUS fail bits
+
+   ========= ==========================================================
+   Bits      Macro
+   ========= ==========================================================
+   4s+2      slice s, match table way 0 (s = 0 to 3)
+   4s+3      slice s, match table way 1
+   4s+4      slice s, fragment buffer low half
+   4s+5      slice s, fragment buffer high half
+   18        context table
+   19        dependent-send table, entries 0 to 511
+   20        dependent-send table, entries 512 to 1023
+   ========= ==========================================================
