@@ -264,7 +264,8 @@ operand, the sum leaves as a RESULT and is not written back. A fragment that
 misses takes a free way of its set and a free slot as a parked step.
 
 A post that hits a parked step turns it into a posted step. Lines that
-already hold the posted operand count leave as RESULT beats, in offset order.
+already hold at least the posted operand count leave as RESULT beats, in
+offset order, with ``surplus`` set where the count is above it.
 Lines of offsets above frag_count leave as SPILL_LINE beats with cause 0. If
 the post's format differs from the parked step's, every parked line leaves as
 a SPILL_LINE beat with cause 2 and the post starts the step afresh. A post
@@ -276,8 +277,9 @@ slot. An evicted step's lines leave as SPILL_LINE beats with cause 0, and its
 entry is freed. A post waits, with ``post_ready`` low, while its set's two
 ways both hold posted or cancelled entries, or while all 32 slots hold posted
 steps. Fragments keep flowing while a post waits, and posted steps complete as
-their fragments arrive. The CMD register (Section 5) cancels or releases an
-entry without passing the waiting post, so firmware can always free a way.
+their fragments arrive. Commands from the CMD register (Section 5) reach the slice on a path of
+their own, and the slice takes a command ahead of a post, so firmware can
+always free a way while a post waits.
 
 A step completes when all of its frag_count + 1 lines have left as RESULT
 beats. The last line's header has ``last`` set. The slot and the table entry
@@ -310,9 +312,9 @@ data and one of the following reasons.
    ====== ============= =======================================================
 
 Firmware forms the sum of a spilled key in software. It retires the key's
-post with a cancel command, which spills every line of the step that holds
-operands as a SPILL_LINE beat with cause 1, frees the slot and leaves the
-entry cancelled. Later fragments of the key spill with reason CANCELLED until
+post with a cancel command. A cancel that hits a posted or a parked step
+spills every line of the step that holds operands as a SPILL_LINE beat with
+cause 1, frees the slot and leaves the entry cancelled. Later fragments of the key spill with reason CANCELLED until
 firmware frees the entry with a release command. A cancel or release that
 finds no entry of its kind is counted in CMD_MISS_COUNT and has no other
 effect.
@@ -338,9 +340,10 @@ entries.
 4.5 Throughput and latency
 --------------------------
 
-The ingress port accepts one beat in every cycle unless the slice that the
-beat hashes to has its input queue full, an AHB-Lite access to the context
-table takes the cycle, or BIST has run since the last core reset. The header
+The ingress port accepts one beat in every cycle unless a slice's input queue
+is nearly full (any slice, because the beat's slice is known only after the
+hash), the top's spill path is full, an AHB-Lite access to the context table
+takes the cycle, or BIST has run since the last core reset. The header
 of an uncontended fragment reaches its match decision on the fifth rising edge
 after the one that accepted it.
 
@@ -442,7 +445,8 @@ reset, so firmware writes every context entry after power-up and after BIST.
 ``scan_mode`` high puts every reset synchronizer in bypass, so ``rst_n`` and
 ``hresetn`` reach the registers directly, and holds the TAP in reset.
 ``scan_en`` high shifts the six chains from ``scan_in`` to ``scan_out`` on
-``clk``. In shift, ``clk`` and ``hclk`` are one tester clock of 10 ns. Chain
+``clk``. The scan ports have a budget of 4.0 ns each way against the 10 ns
+tester clock. In shift, ``clk`` and ``hclk`` are one tester clock of 10 ns. Chain
 lengths and orders are given in the chain definition file of each build.
 
 6.2 TAP
@@ -474,7 +478,11 @@ together, in 2,560 operations and a few cycles of latency. From the start,
 ``in_ready`` and ``post_ready`` stay low until the next core reset, which
 firmware applies after reading the status. MBIST_STATUS is captured from the
 core domain at Capture-DR: done is set at the end of the run and fail when any
-read differed. Status holds until the next start or core reset.
+read differed. Status holds until the next start or core reset. A start
+bit that is still high when a core reset ends starts nothing, so a new run
+needs the bit written to 0 and then to 1. AHB-Lite accesses to the tables
+during BIST are performed but their data are undefined, and descriptors
+issued during BIST are undefined as well.
 
 .. table:: MBIST_STATUS fail bits
 

@@ -1,0 +1,27 @@
+.. ======================================================================
+.. index.rst
+.. Index of the Dangjin-CFM documents
+.. ======================================================================
+
+==============================
+Dangjin-CFM Documents
+==============================
+
+Dangjin-CFM is the collective fragment matcher of the SmartNIC's collective
+offload engine, built in ASAP7 at 850 MHz as a top level with four hardened
+match slices. The following table lists its documents.
+
+.. table:: Documents
+
+   ================================== =========================================================
+   Title                              Contents
+   ================================== =========================================================
+   Dangjin-CFM Specification          levels, data flow, pipeline, queue sizing, clocks,
+                                      resets, modes, test, power, clock tree and floorplan
+   Dangjin-CFM Interface              ports, formats, operation, ordering, registers and test
+                                      access, as seen from outside the block
+   Dangjin-CFM Integration Notes      port budgets, reset and firmware sequence, scan and TAP
+                                      use, power and hand-off views
+   Dangjin-CFM TAP Instructions       TAP instruction and data registers, BIST sequence
+   Dangjin-CFM Design Review          findings on the plan, their fixes and their coverage
+   ================================== =========================================================

@@ -1,0 +1,422 @@
+.. ======================================================================
+.. specification.rst
+.. Block specification, floorplan and clocking
+.. ======================================================================
+
+==============================
+Dangjin-CFM Specification
+==============================
+
+Dangjin-CFM is the collective fragment matcher of the collective offload
+engine. It matches fragments against the steps that host firmware posts, sums
+the operands of every step and releases the step's dependent sends once its
+reduced data has left. It is built in ASAP7 at 850 MHz. What is seen at the
+ports and registers is given in the Dangjin-CFM Interface.
+
+1. Design
+=========
+
+The block has two levels. Each slice is hardened once and placed four times
+from one abstract.
+
+.. table:: Levels
+
+   ====== ============= ========================= ========== ==========================================
+   Level  Module        Instances                 Cells      Macros
+   ====== ============= ========================= ========== ==========================================
+   Top    ``cfm_top``   1                         15,000     context table (1 x ``fakeram_256x64``),
+                                                  of its own dependent-send table (2 x ``fakeram_256x128``)
+   Slice  ``cfm_slice`` 4 (``u_slice_0`` to       26,000     match table (2 x ``fakeram_256x64``, one per
+                        ``u_slice_3``)                       way), fragment buffer (2 x ``fakeram_256x128``,
+                                                             one per 128-bit half line)
+   ====== ============= ========================= ========== ==========================================
+
+The placed design holds about 119,000 cells and 19 macros. The number of
+FP32 adder lanes in a slice is the package constant ``LANES``, 4 at first and
+2 to 6 allowed. Each lane adds one FP32 pair or two BF16 pairs in a cycle.
+``LANES`` is set after the first placement to bring the placed slice nearest
+26,000 cells, among the values that keep the throughput of Section 2.3.
+
+2. Data flow
+============
+
+The top registers a fragment at ingress and hashes its 48-bit key. The hash
+selects the slice and the set of its match table, and the context table is
+read for the fragment's communicator on the way. Posts and cancel or release
+commands take the same hash, so every request for one key meets in one slice
+and one set. The slice reads both ways of the set in one cycle and decides
+hit or miss in the next. A hit is combined into the step's buffer line, and a
+miss parks the fragment in a free slot. When a line of a posted step receives
+its last operand, the sum goes from the adder lanes to the output merge with
+the step's tag. The step's completion record follows its last line, and the
+release engine then issues the step's descriptors from the dependent-send
+table while it holds credits.
+
+2.1 Match pipeline
+------------------
+
+The header reaches its match decision 5 cycles after ingress with no
+contention. The following table gives the register at each edge.
+
+.. table:: Header-to-decision pipeline
+
+   ===== ============ ================================ ==============================================
+   Edge  Register     Place                            Work in the cycle before the edge
+   ===== ============ ================================ ==============================================
+   E0    ingress      top, west column                 header and data captured on the transfer
+   E1    hash         top, south band                  CRC-10 of the key, context table address
+   E2    spine        top, south band under the slice  slice select, context check on the read data
+   E3    slice input  slice, by its south pins         top-to-slice wire, up to 150 um on M7
+   E4    match read   both match-table macros          set address through the BIST collar's mux
+   E5    decision     slice, between the way macros    way compare and hit select on the read data
+   ===== ============ ================================ ==============================================
+
+The BIST collar adds only an input multiplexer ahead of each macro. The read
+data feed the way compare directly, and the BIST comparator is a second load
+on them. A lookup and a table write to one set within three cycles are
+resolved by a bypass on the decision stage. In one cycle a slice takes a
+command first, then a post, then a fragment.
+
+2.2 Port budget per beat
+------------------------
+
+Each buffer half is a single-port macro holding four FP32 values of a line.
+The following table gives the macro accesses and lane cycles of one beat at
+``LANES`` = 4.
+
+.. table:: Slice port budget per beat
+
+   ============================ =============== ============================ ===============
+   Beat                         Table           Buffer, each half            Adder lanes
+   ============================ =============== ============================ ===============
+   first operand of a line      1 read          1 write                      none
+   middle operand               1 read          1 read, 1 write              2 cycles
+   last operand, step posted    1 read          1 read                       2 cycles
+   post                         1 read, 1 write 1 read per completed line    none
+   ============================ =============== ============================ ===============
+
+A combining beat takes ceil(8 / ``LANES``) cycles, so a slice takes a first
+operand every cycle and a combining beat every two cycles. Operands of one
+line that arrive back to back are forwarded from the adder output into the
+next add, and the FP32 add loop closes within two cycles. Table entry valid
+bits are flops, so a slot retires without a table write.
+
+2.3 Slice input queue
+---------------------
+
+All beats of a step go to one slice, so the input queue is sized for bursts
+of steps on one slice. The model takes steps of 8 fragments with 2 operands
+each (16 beats) arriving back to back at one beat per cycle, on keys spread
+evenly over the four slices. The next step then goes to the same slice with
+probability 1/4.
+
+A slice needs 8 x 1 + 8 x 2 = 24 cycles for a step that arrives in 16, and
+the step's post takes one cycle more. Each step therefore leaves e = 9
+cycles of work beyond its arrival, which the slice clears while the next step
+goes elsewhere. A run of k steps on one slice leaves e k cycles of backlog,
+and each step longer is 4 times less likely. A queue that absorbs C cycles of
+backlog stalls the ingress for e 4^(-C/e) cycles per step on average, counted
+over runs of every length.
+
+The queue holds T beats while ``frag_ready`` is high. At the peak it holds a
+step's 8 first operands besides combining beats, so T beats hold
+C = 8 + 2 (T - 8) = 2T - 8 cycles. Six more entries take the beats that the
+top delivers after it sees ``frag_ready`` low. The following table gives the
+derivation for the goal of 990 beats per kcycle.
+
+.. table:: Queue depth at LANES = 4
+
+   ========================================= =================================
+   Quantity                                  Value
+   ========================================= =================================
+   Stall allowed per step                    16 (1000 / 990 - 1) = 0.16 cycles
+   Backlog for 9 x 4^(-C/9) <= 0.16          C >= 26.1 cycles
+   Beats while ``frag_ready`` is high        T = 18 (C = 28 cycles)
+   Entries after ``frag_ready`` falls        6
+   Queue depth                               24 entries
+   Expected ingress rate                     about 992 beats per kcycle
+   ========================================= =================================
+
+Each entry holds the 256-bit data, the 64-bit header and the 8-bit set, so
+the queue has 24 x 328 = 7,872 flops, counted in the slice's cells. The
+estimate leaves out backlog carried from one run into the next and the
+latency of the registered ready, so its margin is thin. The workload run
+measures the rate (``ingress_beats_per_kcycle``), and the next depth to try
+is 26 if it reads below 990. ``LANES`` of 5 or 6 gives the same depth,
+because a combining beat still takes two cycles. At 2 or 3 the queue is sized
+again.
+
+3. Clocks, resets and modes
+===========================
+
+The three clocks are asynchronous to each other. Every crossing is a wrapped
+two-flop synchronizer or a request and acknowledge handshake with held data.
+The following table gives the clocks and their uncertainties.
+
+.. table:: Clocks
+
+   ======== ================== =========== ================ =================================
+   Clock    Functional period  Shift       Setup, hold      Logic
+   ======== ================== =========== ================ =================================
+   ``clk``  1.176 ns (850 MHz) 10 ns       35.3 ps, 8 ps    datapath, slices, tables, MBIST
+   ``hclk`` 2.0 ns             10 ns       60 ps, 8 ps      AHB-Lite slave, register front
+   ``tck``  20 ns              20 ns       600 ps, 8 ps     TAP controller and its registers
+   ======== ================== =========== ================ =================================
+
+In shift, ``clk`` and ``hclk`` are one tester clock, in phase, with 300 ps of
+setup uncertainty. The following table gives the resets.
+
+.. table:: Resets
+
+   =========== ======== ==================== =================================== ====================
+   Reset       Domain   Assertion            Release                             In ``scan_mode``
+   =========== ======== ==================== =================================== ====================
+   ``rst_n``   clk      asynchronous         second ``clk`` edge, synchronizer   passed straight
+   ``hresetn`` hclk     asynchronous         second ``hclk`` edge, synchronizer  passed straight
+   ``trst_n``  tck      asynchronous         direct, no synchronizer             TAP held in reset
+   =========== ======== ==================== =================================== ====================
+
+Registers in ``clk`` and ``hclk`` use a synchronous reset behind the
+synchronizer, because no ASAP7 scan flop has an asynchronous one. The
+synchronizer output also forces the domain's ready outputs low, so no
+transfer completes while the logic behind a port is in reset. The TAP and its
+registers are cleared by ``trst_n`` through ``DFFASRHQNx1`` cells and stay out
+of the chains. A reset of one domain alone is specified in the Dangjin-CFM
+Interface, Section 1.1.
+
+Every level is timed in the following modes. The slice has no TAP, so it has
+the first four.
+
+.. table:: Modes
+
+   ================ ============= =========== ========== ======= ======================================
+   Mode             ``scan_mode`` ``scan_en`` ``trst_n`` BIST    Clocks
+   ================ ============= =========== ========== ======= ======================================
+   ``func``         0             0           0          off     functional periods, TAP in reset
+   ``scan_shift``   1             1           0          off     ``clk`` and ``hclk`` at 10 ns in phase
+   ``scan_capture`` 1             0           0          off     functional periods
+   ``mbist``        0             0           1          running functional periods
+   ``tap``          0             0           1          off     functional periods, TAP active
+   ================ ============= =========== ========== ======= ======================================
+
+4. Test
+=======
+
+4.1 Scan
+--------
+
+Scan is full, with ``SDFHx1`` flops and ``ICGx1`` clock gates whose test
+enable is ``scan_en``. The TAP and the reset synchronizers stay out of the
+chains. The following table gives the chains of each level.
+
+.. table:: Scan chains
+
+   ====== ====== ============================ ================================================
+   Level  Chains Ports                        Content
+   ====== ====== ============================ ================================================
+   Slice  8      ``scan_in[7:0]``,            slice flops in placement order, within 2%,
+                 ``scan_out[7:0]``            each ending in a lockup latch ahead of its port
+   Top    6      ``scan_in[5:0]``,            two chains thread six slice chains and four
+                 ``scan_out[5:0]``            thread five (32 = 2 x 6 + 4 x 5), in placement
+                                              order, filled out with top flops to within 2%
+   ====== ====== ============================ ================================================
+
+A top chain that threads five slice chains needs one slice chain's length of
+top flops more than one that threads six. The top therefore needs top flops
+of at least four slice chains, which is half of a slice's flop count. Lockup
+latches (``DLLx1``) are placed wherever a chain crosses a clock domain or a
+partition boundary. Because ``clk`` and ``hclk`` are one tester clock in
+shift, a chain that crosses them is timed through its lockup latch. The
+tester budget on ``scan_in`` and ``scan_out`` is 4.0 ns of the 10 ns shift
+period, each way. ``scan_mode`` and ``scan_en`` are held by each mode.
+
+4.2 Memory BIST
+---------------
+
+Memory BIST is RTL. It runs March C- at speed on ``clk`` over all 19 macros,
+in 10 x 256 = 2,560 operations (about 3.0 us). Each slice has one controller
+for its four macros and the top has one for its three. Every collar sits at
+the macro pins and adds an input multiplexer and a comparator load, and puts
+nothing in the read path. The TAP starts the run and reads its status.
+
+4.3 TAP
+-------
+
+An IEEE 1149.1 TAP with a 4-bit instruction register gives BYPASS, IDCODE,
+MBIST_CTRL and MBIST_STATUS. The Dangjin-CFM TAP Instructions give the table.
+
+5. Power
+========
+
+The static IR limit is 3% per rail at 1.25 times the power of sustained
+full-rate FP32 reduction, which is the workload run. Drop is linear in
+current, so at the workload's own power the limit is 3% / 1.25 = 2.4%. Drops
+of the two levels add, and the limit is shared as in the following table.
+
+.. table:: IR drop at workload power
+
+   ====== ======= =========================================================
+   Level  Share   Grid
+   ====== ======= =========================================================
+   Slice  0.5%    M1 rails, M5 and M6 straps, full-length M6 straps as pins
+   Top    1.9%    M7 straps onto the slice M6 pins, M8 and M9 mesh
+   Total  2.4%
+   ====== ======= =========================================================
+
+The split is checked against the first grid run and moved, keeping the sum,
+if one level cannot meet its share. Macros are taken at 3 mW per
+``fakeram_256x64`` and 5 mW per ``fakeram_256x128``, 77 mW for all 19. The
+bumps form a 50 um array over the die with VDD and VSS alternating in a
+checkerboard, so the nearest bumps of one rail are 70.7 um apart. Each bump
+feeds the M9 straps under its pad. The top die holds about 9 x 6 = 54 bumps.
+
+6. Clock tree
+=============
+
+Each slice builds its own tree. At the top, the slice ``clk`` pins are driven
+from an early branch that offsets the slice's insertion delay, as measured on
+the slice's routed database. SRAM clock pins are disconnected before the tree
+is built and joined to the register tree afterwards, so that macros and flops
+share one balanced tree. Clock wires are estimated on M5. ``hclk`` and
+``tck`` get trees of their own in the east column. Flat timing across both
+levels is a project script.
+
+7. Floorplan
+============
+
+7.1 Slice
+---------
+
+The slice core holds the cell and macro area at 54% starting utilization.
+The die is a 1.4:1 rectangle with a core margin of m = 2.16 um on every side.
+
+::
+
+   A_core = (A_cells + A_macros) / 0.54
+   (1.4 H - 2m) (H - 2m) = A_core,   W = 1.4 H
+
+The macro area is 2 x 16.72 x 42.0 + 2 x 16.72 x 84.0 = 4,213.4 um². The first
+estimate of the cell area takes 26,000 cells at 0.211 um² each. About 12,000
+of them are scan flops (``SDFHx1``, 0.365 um²), most of them in the input
+queue and the step slots, and the other 14,000 are logic cells at about
+0.08 um², between a two-input gate (0.058 um²) and an ``AO22`` or ``XOR2``
+(0.131 um²). That gives A_cells = 5,494 um² and A_core = 17,977 um². The
+height is rounded up to the 0.54 um grid of two rows, and the width to the
+0.432 um grid. At the first synthesis run, the floorplan script replaces this
+estimate with the synthesized area and derives the outline the same way. The
+following table gives the first outline.
+
+.. table:: Slice outline, first estimate
+
+   =================== ============================
+   Quantity            Value
+   =================== ============================
+   Die                 164.16 x 117.18 um (1.40:1)
+   Core                159.84 x 112.86 um
+   Utilization         53.8% after rounding
+   Macro halo          2.0 um
+   =================== ============================
+
+The fragment buffer halves stand on the west and east core edges, flush with
+the north edge and mirrored so that their pins face the centre. The two way
+macros stand at the north edge in the middle, 24 um apart, with their pins
+facing each other across the compare logic. The adder lanes sit between the
+buffer halves, and the input queue and the input register sit by the south
+pins.
+
+.. table:: Slice macros
+
+   ==================== ===================== ================================= ===========
+   Macro                Use                   Place                             Orientation
+   ==================== ===================== ================================= ===========
+   ``fakeram_256x128``  buffer, low half      west core edge, flush north       MY
+   ``fakeram_256x128``  buffer, high half     east core edge, flush north       R0
+   ``fakeram_256x64``   match table, way 0    north edge, west of the middle    MY
+   ``fakeram_256x64``   match table, way 1    north edge, east of the middle    R0
+   ==================== ===================== ================================= ===========
+
+7.2 Top
+-------
+
+The four slices form a 2 x 2 cluster in the northwest with 12 um channels. A
+20 um west column lands the ingress and post pins and their registers. A
+south band runs the whole width under the cluster and holds the hash, the
+context table, the spine registers under each slice column and the return
+path. An east column, 12 um east of the cluster, holds the output merge, the
+release engine with the dependent-send table, the AHB-Lite slave, the TAP and
+the top MBIST. The northeast keep-out is reserved for the process monitor
+and fuse bank. It is a square of a fifth of the die height, blocked for
+placement and for routing on M1 to M7, and it covers the top of the east
+column. The die is sized so that the east column is as wide as the
+keep-out, and rounding to the grid leaves it 0.6 um wider.
+
+::
+
+   W_cluster = 2 W_slice + 12,   H_cluster = 2 H_slice + 12
+   W = 20 + W_cluster + 12 + K,  K = H / 5,  W = 1.4 H
+   H = (32 + W_cluster) / 1.2
+
+The top is therefore sized by the keep-out and the aspect ratio, not by its
+own area of about 6,500 um² (15,000 cells at 0.2 um² and three macros). The
+following table gives the first outline, from the slice outline of Section
+7.1.
+
+.. table:: Top outline, first estimate
+
+   ======================= ===========================================
+   Quantity                Value
+   ======================= ===========================================
+   Cluster                 340.32 x 246.36 um
+   Die                     435.02 x 310.50 um (1.40:1)
+   Keep-out                62.10 um square, northeast corner
+   West column             20.00 um wide
+   South band              61.98 um high, whole width
+   East column             62.70 um wide, from the band to the keep-out
+   North margin            2.16 um
+   ======================= ===========================================
+
+The north slices reach the south band on M7 over the south slices. Their
+south pins stand 129.18 um above the band, which keeps the E3 wire within
+150 um.
+
+7.3 Pins
+--------
+
+Every signal pin of the slice is on its south edge, inputs in the west half
+and outputs in the east half, on M5. One abstract therefore serves all four
+instances. The top's pins follow the requirements' edges, on M6 at the west
+and east edges and on M7 at the south edge. The following table gives the
+pin counts, taken from the port lists.
+
+.. table:: Pins per edge
+
+   ====== ====== ======================================================== =====
+   Level  Edge   Interfaces                                               Pins
+   ====== ====== ======================================================== =====
+   Top    west   ingress 322, posted steps 130                            452
+   Top    east   data out 322, send release 67, below the keep-out        389
+   Top    south  AHB-Lite with ``hclk`` and ``hresetn`` 88, TAP 5,        109
+                 test 14, ``clk`` and ``rst_n`` 2
+   Top    north  none                                                     0
+   Slice  south  537 inputs in the west half, 355 outputs in the east     892
+                 half
+   ====== ====== ======================================================== =====
+
+The top has 950 signal pins. The east pins share 248.4 um of edge below the
+keep-out, 0.64 um each. The slice inputs share 77.1 um of edge, 0.14 um each,
+against the 0.096 um minimum pin pitch on M5.
+
+7.4 Routing layers
+------------------
+
+The following table gives the layers of each level.
+
+.. table:: Routing layers
+
+   ========= ================ ============================================= ========
+   Level     Signals          Power                                         Pins
+   ========= ================ ============================================= ========
+   Slice     M2 to M6         M1 rails, M5 and M6 straps                    M5, M6
+   Top       M2 to M7         M7 straps, M8 and M9 mesh                     M6, M7
+   Keep-out  none on M1 to M7 M8 and M9 mesh passes over it                 none
+   ========= ================ ============================================= ========

@@ -1,0 +1,124 @@
+.. ======================================================================
+.. tap.rst
+.. TAP instruction table for test hand-off
+.. ======================================================================
+
+==============================
+Dangjin-CFM TAP Instructions
+==============================
+
+The TAP of ``cfm_top`` follows IEEE 1149.1 and gives access to the memory
+BIST of all 19 macros. It runs on ``tck`` (50 MHz at most) and is cleared
+directly by ``trst_n``, with no release synchronizer, so it is in
+Test-Logic-Reset at power-up without TCK. TMS must be held high while
+``trst_n`` rises, and the controller follows TMS from the first rising edge of
+TCK after that. ``scan_mode`` high holds the TAP in reset. ``tdo`` changes on
+the falling edge of TCK. The TAP has no boundary-scan register, so it serves
+as an embedded TAP behind the chip's own test access.
+
+1. Instruction register
+=======================
+
+The instruction register is 4 bits long. Capture-IR loads 4'b0001, and
+Test-Logic-Reset selects IDCODE. Registers shift least significant bit first.
+The following table gives the instructions.
+
+.. table:: Instructions
+
+   ============= ====== ========= =====================================================
+   Instruction   Code   DR length Data register
+   ============= ====== ========= =====================================================
+   IDCODE        0001   32        0x10C3_F0B3
+   MBIST_CTRL    1000   1         [0] start, written at Update-DR, read at Capture-DR
+   MBIST_STATUS  1001   21        BIST status, Section 2.3
+   BYPASS        1111   1         bypass
+   ============= ====== ========= =====================================================
+
+Every other code selects the bypass register.
+
+2. Data registers
+=================
+
+2.1 IDCODE
+----------
+
+The following table gives the fields of the identification code.
+
+.. table:: IDCODE fields
+
+   ======== ============== ===========
+   Bits     Field          Value
+   ======== ============== ===========
+   31:28    version        0x1
+   27:12    part number    0x0C3F
+   11:1     manufacturer   0x059
+   0        fixed          1
+   ======== ============== ===========
+
+The manufacturer field is a placeholder that chip integration replaces with
+the chip's own JEDEC code in the package constant ``IDCODE``.
+
+2.2 MBIST_CTRL
+--------------
+
+Bit 0 is the start bit, a level in the ``tck`` domain that is cleared by
+``trst_n``. A rising edge of the bit, seen in the ``clk`` domain, starts
+March C- on all 19 macros at once. From the start, ``in_ready`` and
+``post_ready`` stay low until the next core reset. A bit that is still high
+when a core reset ends starts nothing, so a new run needs the bit written to 0
+and then to 1.
+
+2.3 MBIST_STATUS
+----------------
+
+The status is captured from the ``clk`` domain at Capture-DR. It holds until
+the next start or core reset. The following table gives its bits.
+
+.. table:: MBIST_STATUS bits
+
+   ========= ================================================================
+   Bits      Meaning
+   ========= ================================================================
+   0         done, set at the end of the run
+   1         fail, set when any read of any macro differed
+   4s+2      slice s, match table way 0 (s = 0 to 3)
+   4s+3      slice s, match table way 1
+   4s+4      slice s, fragment buffer low half
+   4s+5      slice s, fragment buffer high half
+   18        context table
+   19        dependent-send table, entries 0 to 511
+   20        dependent-send table, entries 512 to 1023
+   ========= ================================================================
+
+3. BIST sequence
+================
+
+A run takes 10 x 256 = 2,560 operations of ``clk``, about 3.0 us at 850 MHz,
+and a few cycles of synchronizer latency. It is driven as follows.
+
+#. Load MBIST_CTRL and shift in 0, then shift in 1. The run starts at the
+   second Update-DR.
+#. Wait at least 4 us in Run-Test/Idle (200 TCK cycles), or poll the done bit.
+#. Load MBIST_STATUS and shift out 21 bits. The run passes when done is 1 and
+   fail is 0. Bits 20:2 name each failing macro.
+#. Load MBIST_CTRL and shift in 0.
+#. Apply a core reset (``rst_n``) before traffic, and rewrite the context and
+   dependent-send tables, whose contents the run has overwritten.
+
+4. Timing
+=========
+
+The TAP ports have the following budgets in the ``mbist`` and ``tap`` modes.
+In ``func`` the TAP is held in reset.
+
+.. table:: TAP port budgets
+
+   ============ ====== ================================================
+   Port         Dir    Budget
+   ============ ====== ================================================
+   ``tck``      in     20 ns period, 600 ps setup uncertainty
+   ``tms``      in     8 ns input delay (40% of TCK)
+   ``tdi``      in     8 ns input delay
+   ``tdo``      out    8 ns output delay, launched on the falling edge
+   ``trst_n``   in     asynchronous
+   ============ ====== ================================================
