@@ -480,7 +480,9 @@ firmware applies after reading the status. MBIST_STATUS is captured from the
 core domain at Capture-DR: done is set at the end of the run and fail when any
 read differed. Status holds until the next start or core reset. A start
 bit that is still high when a core reset ends starts nothing, so a new run
-needs the bit written to 0 and then to 1. AHB-Lite accesses to the tables
+needs the bit written to 0 and then to 1. Test-Logic-Reset, reached by ``trst_n``
+or by TMS, clears the start bit. Done and the fail flags change on the same
+``clk`` edge. AHB-Lite accesses to the tables
 during BIST are performed but their data are undefined, and descriptors
 issued during BIST are undefined as well.
 
