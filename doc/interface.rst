@@ -330,6 +330,9 @@ in that order on ``rel_desc``, at most one each cycle and only while it holds
 a credit. Each descriptor uses one credit. The descriptors of one step leave
 together, before those of the next.
 
+Posts pass the top in one queue in arrival order, so a post that waits in
+its slice holds back the posts behind it for every slice.
+
 ``rel_credit`` high for one cycle returns one credit. The block holds at most
 16 credits, and the scheduler must not return more. ``rel_active`` is low
 during a core reset. While it is low the scheduler must count every credit it
@@ -375,13 +378,15 @@ address or resource.
                                           earlier one's sum.
    output beats of different slices       The order is free. Beats of one slice leave in the
                                           order in which the slice completes them.
-   AHB-Lite and datapath, context entry   The access takes one ingress cycle. Beats accepted
+   AHB-Lite and datapath, context entry   The access takes an idle ingress cycle, or else holds
+                                          ``in_ready`` low for exactly one cycle. Beats accepted
                                           before that cycle use the old entry, and later beats
                                           the new one. Where the access falls among the beats
                                           is free, so firmware changes an entry only while its
                                           communicator carries no traffic.
-   AHB-Lite and release, send entry       An access to the dependent-send table takes the cycle
-                                          from the release engine. Which record reads the new
+   AHB-Lite and release, send entry       A read of the dependent-send table takes one cycle
+                                          from the release engine, and a write two, because the
+                                          write merges one descriptor into its 128-bit row. Which record reads the new
                                           entry is free, so firmware changes an entry only while
                                           no posted step lists it.
    cancel or release and traffic          The command passes through the slice's pipeline like a
@@ -430,7 +435,19 @@ completes with ERROR.
    0x0CC   SEND_CMD         WO     core  [0] 1 writes DATA to the entry, 0 reads it into DATA
    ======= ================ ====== ===== =====================================================
 
-Counters are 32 bits, wrap, and are cleared by the core reset. A write to CMD
+Counters are 32 bits, wrap, and are cleared by the core reset. SPILL_COUNT
+counts SPILL_FRAG beats as they are accepted on the data output, and
+DONE_COUNT counts RESULT beats with ``last`` set as they are accepted.
+CREDITS counts a credit as used when the descriptor's table read is issued,
+two cycles before ``rel_valid``. The read/write core registers are cleared
+by the core reset, and reads of CMD, CTX_CMD and SEND_CMD return zero.
+Every transfer has at least one wait state, and an access to a core register
+takes about 5 to 7 ``hclk`` cycles. ``ahb_haddr[1:0]`` is ignored.
+
+The AHB-Lite side learns of a core reset about 3 ``hclk`` cycles after it is
+asserted or released. An access to a core register in that window can
+complete with ERROR although the core has finished it, and an access caught
+by the reset completes with ERROR whether or not its effect took place. A write to CMD
 completes once the command is held in the core, and waits while an earlier
 command is still held. A table access completes once the entry has been read
 or written. The context and dependent-send tables are not cleared by any

@@ -1,0 +1,570 @@
+// ======================================================================
+// cfm_top.sv
+// Collective fragment matcher top level
+// ======================================================================
+
+module cfm_top
+  import cfm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // Ingress
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [HEADER_W-1:0] in_header,
+  input  logic [DATA_W-1:0]   in_data,
+
+  // Posted steps
+  input  logic                post_valid,
+  output logic                post_ready,
+  input  logic [STEP_W-1:0]   post_step,
+
+  // Data out
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [HEADER_W-1:0] out_header,
+  output logic [DATA_W-1:0]   out_data,
+
+  // Send release
+  output logic                rel_valid,
+  output logic [DESC_W-1:0]   rel_desc,
+  input  logic                rel_credit,
+  output logic                rel_active,
+
+  // AHB-Lite
+  input  logic                hclk,
+  input  logic                hresetn,
+  input  logic                ahb_hsel,
+  input  logic [11:0]         ahb_haddr,
+  input  logic [1:0]          ahb_htrans,
+  input  logic                ahb_hwrite,
+  input  logic [2:0]          ahb_hsize,
+  input  logic [31:0]         ahb_hwdata,
+  input  logic                ahb_hready,
+  output logic [31:0]         ahb_hrdata,
+  output logic                ahb_hreadyout,
+  output logic                ahb_hresp,
+
+  // TAP
+  input  logic                tck,
+  input  logic                trst_n,
+  input  logic                tms,
+  input  logic                tdi,
+  output logic                tdo,
+
+  // Scan, stitched by the flow
+  input  logic                scan_mode,
+  input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]          scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [5:0]          scan_out
+);
+
+  // ====================================================================
+  // Reset synchronizers
+  // ====================================================================
+
+  logic core_rst_n;
+  logic bus_rst_n;
+
+  cfm_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  cfm_reset_sync u_bus_reset (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .scan_mode (scan_mode),
+    .rst_out_n (bus_rst_n)
+  );
+
+  // ====================================================================
+  // Internal nets
+  // ====================================================================
+
+  // Spine and slices
+  logic [SLICES-1:0]                   frag_valid;
+  logic [SLICES-1:0]                   frag_ready;
+  logic [1:0][7:0]                     frag_set;
+  logic [1:0][HEADER_W-1:0]            frag_header;
+  logic [1:0][DATA_W-1:0]              frag_data;
+  logic [SLICES-1:0]                   slice_post_valid;
+  logic [SLICES-1:0]                   slice_post_ready;
+  logic [7:0]                          slice_post_set;
+  logic [STEP_W-1:0]                   slice_post_step;
+  logic [SLICES-1:0]                   cfg_valid;
+  logic [SLICES-1:0]                   cfg_ready;
+  logic [7:0]                          cfg_set;
+  logic [KEY_W-1:0]                    cfg_key;
+  logic                                cfg_op;
+  logic [SLICES-1:0]                   slice_evict;
+  logic [SLICES-1:0]                   slice_reject;
+  logic [SLICES-1:0]                   slice_miss;
+  logic [SLICES-1:0]                   res_valid;
+  logic [SLICES-1:0]                   res_ready;
+  logic [SLICES-1:0][HEADER_W-1:0]     res_header;
+  logic [SLICES-1:0][DATA_W-1:0]       res_data;
+  logic [SLICES-1:0]                   done_valid;
+  logic [SLICES-1:0][9:0]              done_base;
+  logic [SLICES-1:0][3:0]              done_count;
+  logic [SLICES-1:0]                   slice_done;
+  logic [SLICES-1:0][SLICE_MACROS-1:0] slice_fail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLICES-1:0][7:0]              slice_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Spills, records and events
+  logic                                spill_valid;
+  logic                                spill_pop;
+  logic [HEADER_W-1:0]                 spill_header;
+  logic [DATA_W-1:0]                   spill_data;
+  logic                                record_push;
+  logic [9:0]                          record_base;
+  logic [3:0]                          record_count;
+  logic                                record_room;
+  logic                                spill_event;
+  logic                                done_event;
+  logic [4:0]                          credits;
+
+  // Port registers
+  logic                                ingress_ready;
+  logic                                post_ready_q;
+  logic                                out_valid_q;
+  logic                                rel_valid_q;
+  logic                                rel_active_q;
+  logic                                hreadyout_q;
+
+  // Register access
+  logic                                req;
+  logic [5:0]                          req_index;
+  logic                                req_write;
+  logic [31:0]                         req_wdata;
+  logic                                ack;
+  logic [31:0]                         ack_rdata;
+  logic                                cmd_issue;
+  logic [KEY_W-1:0]                    cmd_key;
+  logic                                cmd_op;
+  logic                                cmd_pending;
+  logic                                ctx_start;
+  logic                                ctx_write;
+  logic [7:0]                          ctx_index;
+  logic [63:0]                         ctx_wdata;
+  logic                                ctx_done;
+  logic [63:0]                         ctx_rdata;
+  logic                                send_start;
+  logic                                send_write;
+  logic [9:0]                          send_index;
+  logic [63:0]                         send_wdata;
+  logic                                send_done;
+  logic [63:0]                         send_rdata;
+
+  // Memory BIST
+  logic                                tap_start;
+  logic                                slice_start;
+  logic                                bist_lock;
+  logic                                bist_en;
+  logic                                bist_ce;
+  logic                                bist_we;
+  logic [7:0]                          bist_addr;
+  logic                                bist_wbit;
+  logic                                bist_cmp;
+  logic                                bist_rbit;
+  logic                                bist_clear;
+  logic                                ctx_fail;
+  logic [1:0]                          send_fail;
+  logic                                status_done;
+  logic [ALL_MACROS-1:0]               status_fail;
+
+  // ====================================================================
+  // Ingress, hash and spine
+  // ====================================================================
+
+  cfm_top_ingress u_ingress (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (in_valid),
+    .in_ready     (ingress_ready),
+    .in_header    (in_header),
+    .in_data      (in_data),
+    .frag_ready   (frag_ready),
+    .frag_valid   (frag_valid),
+    .frag_set     (frag_set),
+    .frag_header  (frag_header),
+    .frag_data    (frag_data),
+    .bist_lock    (bist_lock),
+    .spill_valid  (spill_valid),
+    .spill_pop    (spill_pop),
+    .spill_header (spill_header),
+    .spill_data   (spill_data),
+    .ctx_start    (ctx_start),
+    .ctx_write    (ctx_write),
+    .ctx_index    (ctx_index),
+    .ctx_wdata    (ctx_wdata),
+    .ctx_done     (ctx_done),
+    .ctx_rdata    (ctx_rdata),
+    .bist_en      (bist_en),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_wbit    (bist_wbit),
+    .bist_cmp     (bist_cmp),
+    .bist_rbit    (bist_rbit),
+    .bist_clear   (bist_clear),
+    .ctx_fail     (ctx_fail)
+  );
+
+  // ====================================================================
+  // Posts and commands
+  // ====================================================================
+
+  cfm_top_post u_post (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .post_valid       (post_valid),
+    .post_ready       (post_ready_q),
+    .post_step        (post_step),
+    .bist_lock        (bist_lock),
+    .slice_post_valid (slice_post_valid),
+    .slice_post_ready (slice_post_ready),
+    .slice_post_set   (slice_post_set),
+    .slice_post_step  (slice_post_step)
+  );
+
+  cfm_top_command u_command (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .issue     (cmd_issue),
+    .key       (cmd_key),
+    .op        (cmd_op),
+    .pending   (cmd_pending),
+    .cfg_valid (cfg_valid),
+    .cfg_ready (cfg_ready),
+    .cfg_set   (cfg_set),
+    .cfg_key   (cfg_key),
+    .cfg_op    (cfg_op)
+  );
+
+  // ====================================================================
+  // Slices
+  // ====================================================================
+
+  cfm_slice u_slice_0 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .frag_valid  (frag_valid[0]),
+    .frag_ready  (frag_ready[0]),
+    .frag_set    (frag_set[0]),
+    .frag_header (frag_header[0]),
+    .frag_data   (frag_data[0]),
+    .post_valid  (slice_post_valid[0]),
+    .post_ready  (slice_post_ready[0]),
+    .post_set    (slice_post_set),
+    .post_step   (slice_post_step),
+    .cfg_valid   (cfg_valid[0]),
+    .cfg_ready   (cfg_ready[0]),
+    .cfg_set     (cfg_set),
+    .cfg_key     (cfg_key),
+    .cfg_op      (cfg_op),
+    .cfg_evict   (slice_evict[0]),
+    .cfg_reject  (slice_reject[0]),
+    .cfg_miss    (slice_miss[0]),
+    .res_valid   (res_valid[0]),
+    .res_ready   (res_ready[0]),
+    .res_header  (res_header[0]),
+    .res_data    (res_data[0]),
+    .done_valid  (done_valid[0]),
+    .done_base   (done_base[0]),
+    .done_count  (done_count[0]),
+    .mbist_start (slice_start),
+    .mbist_done  (slice_done[0]),
+    .mbist_fail  (slice_fail[0]),
+    .scan_en     (scan_en),
+    .scan_in     (8'b0),
+    .scan_out    (slice_scan_out[0])
+  );
+
+  cfm_slice u_slice_1 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .frag_valid  (frag_valid[1]),
+    .frag_ready  (frag_ready[1]),
+    .frag_set    (frag_set[1]),
+    .frag_header (frag_header[1]),
+    .frag_data   (frag_data[1]),
+    .post_valid  (slice_post_valid[1]),
+    .post_ready  (slice_post_ready[1]),
+    .post_set    (slice_post_set),
+    .post_step   (slice_post_step),
+    .cfg_valid   (cfg_valid[1]),
+    .cfg_ready   (cfg_ready[1]),
+    .cfg_set     (cfg_set),
+    .cfg_key     (cfg_key),
+    .cfg_op      (cfg_op),
+    .cfg_evict   (slice_evict[1]),
+    .cfg_reject  (slice_reject[1]),
+    .cfg_miss    (slice_miss[1]),
+    .res_valid   (res_valid[1]),
+    .res_ready   (res_ready[1]),
+    .res_header  (res_header[1]),
+    .res_data    (res_data[1]),
+    .done_valid  (done_valid[1]),
+    .done_base   (done_base[1]),
+    .done_count  (done_count[1]),
+    .mbist_start (slice_start),
+    .mbist_done  (slice_done[1]),
+    .mbist_fail  (slice_fail[1]),
+    .scan_en     (scan_en),
+    .scan_in     (8'b0),
+    .scan_out    (slice_scan_out[1])
+  );
+
+  cfm_slice u_slice_2 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .frag_valid  (frag_valid[2]),
+    .frag_ready  (frag_ready[2]),
+    .frag_set    (frag_set[0]),
+    .frag_header (frag_header[0]),
+    .frag_data   (frag_data[0]),
+    .post_valid  (slice_post_valid[2]),
+    .post_ready  (slice_post_ready[2]),
+    .post_set    (slice_post_set),
+    .post_step   (slice_post_step),
+    .cfg_valid   (cfg_valid[2]),
+    .cfg_ready   (cfg_ready[2]),
+    .cfg_set     (cfg_set),
+    .cfg_key     (cfg_key),
+    .cfg_op      (cfg_op),
+    .cfg_evict   (slice_evict[2]),
+    .cfg_reject  (slice_reject[2]),
+    .cfg_miss    (slice_miss[2]),
+    .res_valid   (res_valid[2]),
+    .res_ready   (res_ready[2]),
+    .res_header  (res_header[2]),
+    .res_data    (res_data[2]),
+    .done_valid  (done_valid[2]),
+    .done_base   (done_base[2]),
+    .done_count  (done_count[2]),
+    .mbist_start (slice_start),
+    .mbist_done  (slice_done[2]),
+    .mbist_fail  (slice_fail[2]),
+    .scan_en     (scan_en),
+    .scan_in     (8'b0),
+    .scan_out    (slice_scan_out[2])
+  );
+
+  cfm_slice u_slice_3 (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .frag_valid  (frag_valid[3]),
+    .frag_ready  (frag_ready[3]),
+    .frag_set    (frag_set[1]),
+    .frag_header (frag_header[1]),
+    .frag_data   (frag_data[1]),
+    .post_valid  (slice_post_valid[3]),
+    .post_ready  (slice_post_ready[3]),
+    .post_set    (slice_post_set),
+    .post_step   (slice_post_step),
+    .cfg_valid   (cfg_valid[3]),
+    .cfg_ready   (cfg_ready[3]),
+    .cfg_set     (cfg_set),
+    .cfg_key     (cfg_key),
+    .cfg_op      (cfg_op),
+    .cfg_evict   (slice_evict[3]),
+    .cfg_reject  (slice_reject[3]),
+    .cfg_miss    (slice_miss[3]),
+    .res_valid   (res_valid[3]),
+    .res_ready   (res_ready[3]),
+    .res_header  (res_header[3]),
+    .res_data    (res_data[3]),
+    .done_valid  (done_valid[3]),
+    .done_base   (done_base[3]),
+    .done_count  (done_count[3]),
+    .mbist_start (slice_start),
+    .mbist_done  (slice_done[3]),
+    .mbist_fail  (slice_fail[3]),
+    .scan_en     (scan_en),
+    .scan_in     (8'b0),
+    .scan_out    (slice_scan_out[3])
+  );
+
+  // ====================================================================
+  // Output merge and release
+  // ====================================================================
+
+  cfm_top_merge u_merge (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_header   (res_header),
+    .res_data     (res_data),
+    .done_valid   (done_valid),
+    .done_base    (done_base),
+    .done_count   (done_count),
+    .spill_valid  (spill_valid),
+    .spill_pop    (spill_pop),
+    .spill_header (spill_header),
+    .spill_data   (spill_data),
+    .record_room  (record_room),
+    .out_valid    (out_valid_q),
+    .out_ready    (out_ready),
+    .out_header   (out_header),
+    .out_data     (out_data),
+    .record_push  (record_push),
+    .record_base  (record_base),
+    .record_count (record_count),
+    .spill_event  (spill_event),
+    .done_event   (done_event)
+  );
+
+  cfm_top_release u_release (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .record_push  (record_push),
+    .record_base  (record_base),
+    .record_count (record_count),
+    .record_room  (record_room),
+    .rel_valid    (rel_valid_q),
+    .rel_desc     (rel_desc),
+    .rel_credit   (rel_credit),
+    .rel_active   (rel_active_q),
+    .credits      (credits),
+    .send_start   (send_start),
+    .send_write   (send_write),
+    .send_index   (send_index),
+    .send_wdata   (send_wdata),
+    .send_done    (send_done),
+    .send_rdata   (send_rdata),
+    .bist_en      (bist_en),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_wbit    (bist_wbit),
+    .bist_cmp     (bist_cmp),
+    .bist_rbit    (bist_rbit),
+    .bist_clear   (bist_clear),
+    .send_fail    (send_fail)
+  );
+
+  // ====================================================================
+  // Registers
+  // ====================================================================
+
+  cfm_top_ahb u_ahb (
+    .hclk          (hclk),
+    .hrst_n        (bus_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (hreadyout_q),
+    .ahb_hresp     (ahb_hresp),
+    .core_rst_n    (core_rst_n),
+    .cmd_pending   (cmd_pending),
+    .req           (req),
+    .req_index     (req_index),
+    .req_write     (req_write),
+    .req_wdata     (req_wdata),
+    .ack           (ack),
+    .ack_rdata     (ack_rdata)
+  );
+
+  cfm_top_regs u_regs (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .req          (req),
+    .req_index    (req_index),
+    .req_write    (req_write),
+    .req_wdata    (req_wdata),
+    .ack          (ack),
+    .ack_rdata    (ack_rdata),
+    .spill_event  (spill_event),
+    .done_event   (done_event),
+    .slice_evict  (slice_evict),
+    .slice_reject (slice_reject),
+    .slice_miss   (slice_miss),
+    .credits      (credits),
+    .cmd_issue    (cmd_issue),
+    .cmd_key      (cmd_key),
+    .cmd_op       (cmd_op),
+    .cmd_pending  (cmd_pending),
+    .ctx_start    (ctx_start),
+    .ctx_write    (ctx_write),
+    .ctx_index    (ctx_index),
+    .ctx_wdata    (ctx_wdata),
+    .ctx_done     (ctx_done),
+    .ctx_rdata    (ctx_rdata),
+    .send_start   (send_start),
+    .send_write   (send_write),
+    .send_index   (send_index),
+    .send_wdata   (send_wdata),
+    .send_done    (send_done),
+    .send_rdata   (send_rdata)
+  );
+
+  // ====================================================================
+  // Test
+  // ====================================================================
+
+  cfm_tap u_tap (
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .mbist_start (tap_start),
+    .mbist_done  (status_done),
+    .mbist_fail  (status_fail),
+    .scan_mode   (scan_mode)
+  );
+
+  cfm_top_mbist u_mbist (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .tap_start   (tap_start),
+    .slice_start (slice_start),
+    .bist_lock   (bist_lock),
+    .bist_en     (bist_en),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_wbit   (bist_wbit),
+    .bist_cmp    (bist_cmp),
+    .bist_rbit   (bist_rbit),
+    .bist_clear  (bist_clear),
+    .top_fail    ({send_fail, ctx_fail}),
+    .slice_done  (slice_done),
+    .slice_fail  (slice_fail),
+    .status_done (status_done),
+    .status_fail (status_fail)
+  );
+
+  assign scan_out = '0;
+
+  // ====================================================================
+  // Port outputs
+  // ====================================================================
+
+  // Ready and valid outputs fall with the asynchronous reset assertion
+  assign in_ready      = ingress_ready && core_rst_n;
+  assign post_ready    = post_ready_q && core_rst_n;
+  assign out_valid     = out_valid_q && core_rst_n;
+  assign rel_valid     = rel_valid_q && core_rst_n;
+  assign rel_active    = rel_active_q && core_rst_n;
+  assign ahb_hreadyout = hreadyout_q && bus_rst_n;
+
+endmodule

@@ -1,0 +1,59 @@
+// ======================================================================
+// cfm_top_command.sv
+// Cancel and release command register to the slices
+// ======================================================================
+
+module cfm_top_command
+  import cfm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // From the registers
+  input  logic                issue,
+  input  logic [KEY_W-1:0]    key,
+  input  logic                op,
+  output logic                pending,
+
+  // To the slices
+  output logic [SLICES-1:0]   cfg_valid,
+  input  logic [SLICES-1:0]   cfg_ready,
+  output logic [7:0]          cfg_set,
+  output logic [KEY_W-1:0]    cfg_key,
+  output logic                cfg_op
+);
+
+  logic [1:0]        slice;
+  logic [7:0]        set;
+  logic [SLICES-1:0] valid_q;
+
+  // Hash of the key register
+  cfm_top_hash u_hash (
+    .key   (key),
+    .slice (slice),
+    .set   (set)
+  );
+
+  // Command register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else if (issue) begin
+      valid_q <= SLICES'(1) << slice;
+    end else if (|(valid_q & cfg_ready)) begin
+      valid_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cfg_set <= set;
+      cfg_key <= key;
+      cfg_op  <= op;
+    end
+  end
+
+  assign cfg_valid = valid_q;
+  assign pending   = |valid_q;
+
+endmodule
