@@ -1,0 +1,104 @@
+{
+  "top": "cfm_top",
+  "files": [
+    "rtl/cfm_pkg.sv",
+    "rtl/cfm_slice_pkg.sv",
+    "rtl/cfm_sram_256x64.sv",
+    "rtl/cfm_sram_256x128.sv",
+    "rtl/cfm_sram_collar.sv",
+    "rtl/cfm_mbist_ctrl.sv",
+    "rtl/cfm_clock_gate.sv",
+    "rtl/cfm_sync.sv",
+    "rtl/cfm_reset_sync.sv",
+    "rtl/cfm_add_lane.sv",
+    "rtl/cfm_slice_queue.sv",
+    "rtl/cfm_slice_match.sv",
+    "rtl/cfm_slice_slots.sv",
+    "rtl/cfm_slice_buffer.sv",
+    "rtl/cfm_slice_output.sv",
+    "rtl/cfm_slice.sv",
+    "rtl/cfm_tap_register.sv",
+    "rtl/cfm_tap.sv",
+    "rtl/cfm_top_fifo.sv",
+    "rtl/cfm_top_hash.sv",
+    "rtl/cfm_top_ingress.sv",
+    "rtl/cfm_top_post.sv",
+    "rtl/cfm_top_command.sv",
+    "rtl/cfm_top_merge.sv",
+    "rtl/cfm_top_release.sv",
+    "rtl/cfm_top_regs.sv",
+    "rtl/cfm_top_ahb.sv",
+    "rtl/cfm_top_mbist.sv",
+    "rtl/cfm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cfm_tb",
+    "files": [
+      "tb/cfm_ref_pkg.sv",
+      "tb/cfm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/cfm_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "cfm_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfm_top/config.mk",
+    "sdc": [
+      "constraints/cfm_top/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
