@@ -261,7 +261,8 @@ first operand of a line is written to the buffer, and each later one is added
 to the line's partial sum. Operands of one line are summed in the order in
 which they reach the slice. When a line of a posted step receives its last
 operand, the sum leaves as a RESULT and is not written back. A fragment that
-misses takes a free way of its set and a free slot as a parked step.
+misses takes a free way of its set and a free slot as a parked step. A new
+entry takes the lowest free way, and a new step the lowest free slot.
 
 A post that hits a parked step turns it into a posted step. Lines that
 already hold at least the posted operand count leave as RESULT beats, in
@@ -317,7 +318,12 @@ spills every line of the step that holds operands as a SPILL_LINE beat with
 cause 1, frees the slot and leaves the entry cancelled. Later fragments of the key spill with reason CANCELLED until
 firmware frees the entry with a release command. A cancel or release that
 finds no entry of its kind is counted in CMD_MISS_COUNT and has no other
-effect.
+effect. Where a fragment finds neither a way nor a slot, the reason is
+NO_WAY.
+
+Firmware must cancel a key only after the key's post has been accepted, and
+release it only after every operand of the key has left the block. A key
+released early can park a late fragment as a step that nothing completes.
 
 4.4 Send release
 ----------------
