@@ -27,7 +27,7 @@ bench:
 
 ci: bench
 
--include model/Makefile.mk
+include model/Makefile.mk
 -include flow/Makefile.mk
 
 clean:
