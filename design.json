@@ -70,13 +70,24 @@
     "top": "cfm_tb",
     "files": [
       "tb/cfm_ref_pkg.sv",
+      "tb/cfm_stimulus_pkg.sv",
       "tb/cfm_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bf16",
+      "+test=early",
+      "+test=exhaust",
+      "+test=cancel",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=bist",
+      "+test=murphi"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,12 +48,23 @@
       "rtl/cfm_top_mbist.sv",
       "rtl/cfm_top.sv",
       "tb/cfm_ref_pkg.sv",
+      "tb/cfm_stimulus_pkg.sv",
       "tb/cfm_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bf16",
+      "+test=early",
+      "+test=exhaust",
+      "+test=cancel",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=bist",
+      "+test=murphi"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,343 @@
+// ======================================================================
+// cfm_stimulus_pkg.sv
+// Keys, steps and operand streams for the testbench
+// ======================================================================
+
+package cfm_stimulus_pkg;
+
+  import cfm_ref_pkg::*;
+
+  // A beat waits for its guard post and then for gap idle cycles
+  typedef struct packed {
+    logic [63:0]  header;
+    logic [255:0] data;
+    int           guard;
+    int           gap;
+  } ingress_item_t;
+
+  // A post waits until ingress has taken after_beats beats, then for
+  // delay cycles
+  typedef struct packed {
+    logic [127:0] step;
+    int           serial;
+    longint       after_beats;
+    int           delay;
+  } post_item_t;
+
+  typedef struct {
+    logic [47:0] key;
+    int          fragments;
+    int          operands;
+    bit          format;
+    logic [31:0] tag;
+    int          send_base;
+    int          send_count;
+  } step_plan_t;
+
+  // Fragment orders within a step
+  localparam int ORDER_LINES    = 0;
+  localparam int ORDER_OPERANDS = 1;
+  localparam int ORDER_SHUFFLED = 2;
+
+  class cfm_stimulus;
+
+    cfm_reference  model;
+
+    // Queues the port drivers take from
+    ingress_item_t ingress_queue[$];
+    post_item_t    post_queue[$];
+    longint        post_accepted_at[int];
+    int            post_serial;
+    int            post_lead;
+
+    // Keys, tags and the send window
+    int            traffic_comms[$];
+    int            disabled_comms[$];
+    bit            key_used[logic [47:0]];
+    int            set_load[int];
+    int            avoid_slice;
+    int            avoid_set;
+    logic [31:0]   next_tag;
+    int            send_first;
+    int            send_size;
+
+    function new(input cfm_reference reference);
+      model = reference;
+      post_serial = 0;
+      post_lead = 40;
+      avoid_slice = -1;
+      avoid_set = -1;
+      next_tag = '0;
+      send_first = 0;
+      send_size = 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Operands
+    // ------------------------------------------------------------------
+
+    // Mostly values of similar size, so that sums round and cancel, with
+    // zeros, subnormals, infinities, NaNs and overflow among them
+    function logic [31:0] random_value(input int fraction_bits);
+      logic [31:0] value;
+      int          kind;
+      int          exponent;
+      value = $urandom();
+      if (fraction_bits == 7) begin
+        value = value & 32'hFFFF;
+      end
+      kind = $urandom_range(99);
+      if (kind < 88) begin
+        exponent = $urandom_range(134, 122);
+      end else if (kind < 91) begin
+        exponent = 0;
+      end else if (kind < 93) begin
+        exponent = 255;
+      end else if (kind < 96) begin
+        exponent = $urandom_range(254, 250);
+      end else begin
+        exponent = -1;
+      end
+      if (exponent >= 0) begin
+        value = value & ~(32'hFF << fraction_bits);
+        value = value | (32'(exponent) << fraction_bits);
+        if (exponent == 255 && $urandom_range(1) == 0) begin
+          value = value & ~((32'd1 << fraction_bits) - 1);
+        end
+      end
+      return value;
+    endfunction
+
+    function logic [255:0] random_beat(input bit format);
+      logic [255:0] beat;
+      logic [31:0]  value;
+      if (format == 1'b0) begin
+        for (int i = 0; i < 8; i++) begin
+          beat[32*i +: 32] = random_value(23);
+        end
+      end else begin
+        for (int i = 0; i < 16; i++) begin
+          value = random_value(7);
+          beat[16*i +: 16] = value[15:0];
+        end
+      end
+      return beat;
+    endfunction
+
+    function logic [255:0] random_bits();
+      logic [255:0] value;
+      for (int i = 0; i < 8; i++) begin
+        value[32*i +: 32] = $urandom();
+      end
+      return value;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Keys
+    // ------------------------------------------------------------------
+
+    function int pick_comm();
+      return traffic_comms[$urandom_range(traffic_comms.size() - 1)];
+    endfunction
+
+    function int set_index(input logic [47:0] key);
+      return cfm_layout::slice_of(key) * SETS + cfm_layout::set_of(key);
+    endfunction
+
+    function void unload_set(input logic [47:0] key);
+      int index;
+      index = set_index(key);
+      if (set_load.exists(index) && set_load[index] > 0) begin
+        set_load[index]--;
+      end
+    endfunction
+
+    // A fresh key; slice and set are taken at random when negative. A
+    // random key keeps off sets that hold a step or are reserved by a
+    // directed case, so that background traffic never meets a full set:
+    // there the outcome would hang on when a freed way shows.
+    function logic [47:0] new_key(input int slice, input int set, input int comm);
+      logic [47:0] key;
+      int          key_slice;
+      int          key_set;
+      forever begin
+        key = {$urandom(), $urandom()};
+        key[7:0] = 8'(comm < 0 ? pick_comm() : comm);
+        key_slice = cfm_layout::slice_of(key);
+        key_set = cfm_layout::set_of(key);
+        if (key_used.exists(key)) begin
+          continue;
+        end
+        if (slice >= 0 && key_slice != slice) begin
+          continue;
+        end
+        if (set >= 0 && key_set != set) begin
+          continue;
+        end
+        if (slice < 0 && set < 0) begin
+          if (set_load.exists(set_index(key)) && set_load[set_index(key)] > 0) begin
+            continue;
+          end
+          if (model.set_used[key_slice][key_set] > 0) begin
+            continue;
+          end
+          if (key_slice == avoid_slice && (avoid_set < 0 || key_set == avoid_set)) begin
+            continue;
+          end
+        end
+        key_used[key] = 1'b1;
+        return key;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Steps
+    // ------------------------------------------------------------------
+
+    // A negative send count picks one at random within the send window
+    function step_plan_t plan_step(input logic [47:0] key, input int fragments, input int operands,
+                                   input bit format, input int send_count);
+      step_plan_t plan;
+      int         count;
+      int         index;
+      index = set_index(key);
+      if (!set_load.exists(index)) begin
+        set_load[index] = 0;
+      end
+      set_load[index]++;
+      plan.key = key;
+      plan.fragments = fragments;
+      plan.operands = operands;
+      plan.format = format;
+      plan.tag = next_tag;
+      next_tag = next_tag + 1;
+      count = send_count;
+      if (count < 0) begin
+        count = $urandom_range(send_size < 15 ? send_size : 15);
+      end
+      if (count > send_size) begin
+        count = send_size;
+      end
+      plan.send_count = count;
+      plan.send_base = (send_first + $urandom_range(send_size - count)) % SEND_ENTRIES;
+      return plan;
+    endfunction
+
+    function logic [127:0] plan_word(input step_plan_t plan);
+      return cfm_fields::post_word(plan.key, plan.fragments, plan.operands, plan.format, plan.tag, plan.send_base,
+                                   plan.send_count);
+    endfunction
+
+    function logic [31:0] fresh_tag();
+      next_tag = next_tag + 1;
+      return next_tag - 1;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Queues
+    // ------------------------------------------------------------------
+
+    // Reserved bits carry noise, which the design must ignore
+    function int push_post(input logic [127:0] step, input longint after_beats = 0, input int delay = 0);
+      post_item_t item;
+      item.step = step;
+      item.step[63:54] = 10'($urandom());
+      item.step[127:110] = 18'($urandom());
+      item.after_beats = after_beats;
+      item.delay = delay;
+      item.serial = post_serial;
+      post_serial = post_serial + 1;
+      post_queue.push_back(item);
+      return item.serial;
+    endfunction
+
+    function int push_plan(input step_plan_t plan);
+      return push_post(plan_word(plan));
+    endfunction
+
+    function void push_fragment(input logic [47:0] key, input int offset, input bit format,
+                                input logic [255:0] data, input int guard, input int gap = 0);
+      ingress_item_t item;
+      item.header = cfm_fields::fragment_header(key, offset, format);
+      item.header[63:52] = 12'($urandom());
+      item.data = data;
+      item.guard = guard;
+      item.gap = gap;
+      ingress_queue.push_back(item);
+    endfunction
+
+    function void push_random_fragment(input logic [47:0] key, input int offset, input bit format,
+                                       input int guard);
+      push_fragment(key, offset, format, random_beat(format), guard);
+    endfunction
+
+    function void push_step_fragments(input step_plan_t plan, input int order, input int guard);
+      int offsets[$];
+      int swap_index;
+      int value;
+      if (order == ORDER_LINES) begin
+        for (int i = 0; i < plan.fragments; i++) begin
+          for (int j = 0; j < plan.operands; j++) begin
+            offsets.push_back(i);
+          end
+        end
+      end else begin
+        for (int j = 0; j < plan.operands; j++) begin
+          for (int i = 0; i < plan.fragments; i++) begin
+            offsets.push_back(i);
+          end
+        end
+      end
+      if (order == ORDER_SHUFFLED) begin
+        for (int i = offsets.size() - 1; i > 0; i--) begin
+          swap_index = $urandom_range(i);
+          value = offsets[i];
+          offsets[i] = offsets[swap_index];
+          offsets[swap_index] = value;
+        end
+      end
+      foreach (offsets[i]) begin
+        push_random_fragment(plan.key, offsets[i], plan.format, guard);
+      end
+    endfunction
+
+    // Posted steps on random keys, each post well ahead of its fragments
+    function void queue_posted_steps(input int count, input bit format_mix, input int max_operands);
+      step_plan_t plan;
+      int         serial;
+      bit         format;
+      for (int i = 0; i < count; i++) begin
+        format = format_mix ? 1'($urandom_range(1)) : 1'b0;
+        plan = plan_step(new_key(-1, -1, -1), $urandom_range(8, 1), $urandom_range(max_operands, 1), format, -1);
+        serial = push_plan(plan);
+        push_step_fragments(plan, $urandom_range(2), serial);
+      end
+    endfunction
+
+    // A guarded beat waits until its post has had time to act
+    function bit guard_open(input int serial, input longint cycle);
+      if (serial < 0) begin
+        return 1'b1;
+      end
+      if (!post_accepted_at.exists(serial)) begin
+        return 1'b0;
+      end
+      return cycle >= post_accepted_at[serial] + longint'(post_lead);
+    endfunction
+
+    // Drops what is not yet offered; a beat on the port stays until taken
+    function void trim_queues(input bit ingress_offered, input bit post_offered);
+      while (ingress_queue.size() > (ingress_offered ? 1 : 0)) begin
+        void'(ingress_queue.pop_back());
+      end
+      while (post_queue.size() > (post_offered ? 1 : 0)) begin
+        void'(post_queue.pop_back());
+      end
+      foreach (ingress_queue[i]) begin
+        ingress_queue[i].guard = -1;
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2498 @@
+// ======================================================================
+// cfm_tb.sv
+// Self-checking top-level testbench of cfm_top
+// ======================================================================
+
+module cfm_tb;
+
+  import cfm_ref_pkg::*;
+  import cfm_stimulus_pkg::*;
+
+  // ====================================================================
+  // Clocks and resets
+  // ====================================================================
+
+  real  clk_period  = 1.176;
+  real  hclk_period = 2.0;
+  real  tck_period  = 20.0;
+
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic tck     = 1'b0;
+  logic rst_n   = 1'b1;
+  logic hresetn = 1'b1;
+  logic trst_n  = 1'b1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      $display("clk period %0.3f ns", clk_period);
+    end
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(0.37);
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    #(1.9);
+    forever begin
+      #(tck_period / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // ====================================================================
+  // Design
+  // ====================================================================
+
+  logic         in_valid     = 1'b0;
+  wire          in_ready;
+  logic [63:0]  in_header    = '0;
+  logic [255:0] in_data      = '0;
+  logic         post_valid   = 1'b0;
+  wire          post_ready;
+  logic [127:0] post_step    = '0;
+  wire          out_valid;
+  logic         out_ready    = 1'b0;
+  wire  [63:0]  out_header;
+  wire  [255:0] out_data;
+  wire          rel_valid;
+  wire  [63:0]  rel_desc;
+  logic         rel_credit   = 1'b0;
+  wire          rel_active;
+  logic         ahb_hsel     = 1'b0;
+  logic [11:0]  ahb_haddr    = '0;
+  logic [1:0]   ahb_htrans   = 2'b00;
+  logic         ahb_hwrite   = 1'b0;
+  logic [2:0]   ahb_hsize    = 3'b010;
+  logic [31:0]  ahb_hwdata   = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  logic         tms          = 1'b1;
+  logic         tdi          = 1'b0;
+  wire          tdo;
+  logic         scan_mode    = 1'b0;
+  logic         scan_en      = 1'b0;
+  logic [5:0]   scan_in      = '0;
+  wire  [5:0]   scan_out;
+
+  // One slave on the bus, so its own ready closes each transfer
+  assign ahb_hready = ahb_hreadyout;
+
+  cfm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_header     (in_header),
+    .in_data       (in_data),
+    .post_valid    (post_valid),
+    .post_ready    (post_ready),
+    .post_step     (post_step),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_header    (out_header),
+    .out_data      (out_data),
+    .rel_valid     (rel_valid),
+    .rel_desc      (rel_desc),
+    .rel_credit    (rel_credit),
+    .rel_active    (rel_active),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ====================================================================
+  // Bench state
+  // ====================================================================
+
+  cfm_reference model = new();
+  cfm_stimulus  stim  = new(model);
+
+  string  test_name           = "workload";
+  bit     bench_ready         = 1'b0;
+  longint cycle               = 0;
+  longint max_cycles          = 400000;
+  int     max_errors          = 20;
+
+  // Port drivers
+  bit     ingress_enable      = 1'b1;
+  bit     post_enable         = 1'b1;
+  int     ingress_gap_percent = 0;
+  int     post_gap_percent    = 0;
+  longint ingress_accepted    = 0;
+  longint posts_accepted      = 0;
+
+  // Collect mode: beats and descriptors are kept for a directed case to
+  // judge, where a race allows more than one outcome
+  bit           collecting    = 1'b0;
+  logic [63:0]  collected_headers[$];
+  logic [255:0] collected_data[$];
+  logic [63:0]  collected_descriptors[$];
+  int           idle_cycles   = 0;
+
+  // Output side
+  int     out_ready_percent   = 100;
+  int     out_stall_permille  = 0;
+  int     out_stall_longest   = 40;
+  int     out_stall_left      = 0;
+  bit     out_hold            = 1'b0;
+  logic [63:0]  out_hold_header = '0;
+  logic [255:0] out_hold_data   = '0;
+  longint spills_observed     = 0;
+  longint steps_observed      = 0;
+  int     quiet_cycles        = 0;
+
+  // Transmit scheduler
+  int     scheduler_entries   = 16;
+  int     scheduler_free      = 16;
+  int     scheduler_delay_min = 1;
+  int     scheduler_delay_max = 6;
+  bit     scheduler_frozen    = 1'b0;
+  longint scheduler_busy[$];
+  int     block_credits       = 0;
+
+  // Port closure
+  int     release_edges       = 100;
+  int     hclk_release_edges  = 100;
+  bit     bist_started        = 1'b0;
+  bit     bist_closed         = 1'b0;
+  bit     checking            = 1'b1;
+
+  // Throughput window
+  bit     measure_armed       = 1'b0;
+  bit     measuring           = 1'b0;
+  longint measure_target      = 0;
+  longint measure_beats       = 0;
+  longint measure_cycles      = 0;
+  longint measure_idle        = 0;
+
+  function automatic void fail(input string text);
+    model.fail(text);
+  endfunction
+
+  // ====================================================================
+  // Core clock: monitors and drivers
+  // ====================================================================
+
+  always @(posedge clk) begin
+    bit closed;
+    int delay;
+
+    cycle = cycle + 1;
+
+    // Reset and BIST closure
+    if (!rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < 1000) begin
+      release_edges = release_edges + 1;
+    end
+    closed = !rst_n || release_edges <= 2;
+    if (closed && cycle > 2) begin
+      if (in_ready) begin
+        fail("in_ready high while the core is in reset");
+      end
+      if (post_ready) begin
+        fail("post_ready high while the core is in reset");
+      end
+      if (out_valid) begin
+        fail("out_valid high while the core is in reset");
+      end
+      if (rel_valid) begin
+        fail("rel_valid high while the core is in reset");
+      end
+      if (rel_active) begin
+        fail("rel_active high while the core is in reset");
+      end
+    end
+    if (bist_closed && in_valid && in_ready) begin
+      fail("ingress accepted a beat after BIST started");
+    end
+    if (bist_closed && post_valid && post_ready) begin
+      fail("post port accepted a post after BIST started");
+    end
+
+    // Ingress transfer
+    if (measuring) begin
+      measure_cycles = measure_cycles + 1;
+      if (!in_valid) begin
+        measure_idle = measure_idle + 1;
+      end
+    end else if (measure_armed && in_valid) begin
+      measuring = 1'b1;
+      measure_armed = 1'b0;
+      measure_cycles = 1;
+    end
+    if (in_valid && in_ready) begin
+      ingress_accepted = ingress_accepted + 1;
+      if (measuring) begin
+        measure_beats = measure_beats + 1;
+        if (measure_beats >= measure_target) begin
+          measuring = 1'b0;
+        end
+      end
+      if (checking) begin
+        model.fragment(in_header, in_data);
+      end
+      if (stim.ingress_queue.size() != 0) begin
+        void'(stim.ingress_queue.pop_front());
+      end
+    end
+
+    // Post transfer
+    if (post_valid && post_ready) begin
+      posts_accepted = posts_accepted + 1;
+      if (checking) begin
+        model.post(post_step);
+      end
+      if (stim.post_queue.size() != 0) begin
+        stim.post_accepted_at[stim.post_queue[0].serial] = cycle;
+        void'(stim.post_queue.pop_front());
+      end
+    end
+
+    // Output transfer and the hold rule
+    if (out_hold && rst_n && !bist_started) begin
+      if (!out_valid) begin
+        fail($sformatf("out_valid fell before %s was accepted", cfm_fields::beat_text(out_hold_header)));
+      end else if (out_header != out_hold_header || out_data != out_hold_data) begin
+        fail($sformatf("output beat changed before acceptance: %s became %s",
+                       cfm_fields::beat_text(out_hold_header), cfm_fields::beat_text(out_header)));
+      end
+    end
+    if (out_valid && out_ready) begin
+      if (out_header[63:60] == KIND_SPILL_FRAG) begin
+        spills_observed = spills_observed + 1;
+      end
+      if (out_header[63:60] == KIND_RESULT && out_header[36]) begin
+        steps_observed = steps_observed + 1;
+      end
+      if (collecting) begin
+        collected_headers.push_back(out_header);
+        collected_data.push_back(out_data);
+      end
+      if (checking) begin
+        model.output_beat(out_header, out_data);
+        if (out_header[63:60] == KIND_RESULT && out_header[36] && model.tag_key.exists(out_header[31:0])) begin
+          stim.unload_set(model.tag_key[out_header[31:0]]);
+        end
+      end
+    end
+    out_hold = out_valid && !out_ready && rst_n;
+    out_hold_header = out_header;
+    out_hold_data = out_data;
+    quiet_cycles = model.quiet() ? quiet_cycles + 1 : 0;
+    idle_cycles = (out_valid || rel_valid || stim.ingress_queue.size() != 0) ? 0 : idle_cycles + 1;
+
+    // Release link and credits
+    if (rel_valid) begin
+      if (block_credits == 0) begin
+        fail($sformatf("descriptor %016h left while the block held no credit", rel_desc));
+      end else begin
+        block_credits = block_credits - 1;
+      end
+      if (collecting) begin
+        collected_descriptors.push_back(rel_desc);
+      end
+      if (checking) begin
+        model.descriptor(rel_desc);
+      end
+      delay = $urandom_range(scheduler_delay_max, scheduler_delay_min);
+      scheduler_busy.push_back(cycle + longint'(delay));
+    end
+    if (rel_credit) begin
+      block_credits = block_credits + 1;
+    end
+    while (scheduler_busy.size() != 0 && scheduler_busy[0] <= cycle) begin
+      void'(scheduler_busy.pop_front());
+      scheduler_free = scheduler_free + 1;
+    end
+
+    // Scheduler: credits are cancelled while the link is inactive and
+    // granted for every free entry once it is active
+    if (!rel_active) begin
+      scheduler_free = scheduler_free + block_credits;
+      block_credits = 0;
+      rel_credit <= 1'b0;
+    end else if (scheduler_free > 0 && !scheduler_frozen && rst_n) begin
+      scheduler_free = scheduler_free - 1;
+      rel_credit <= 1'b1;
+    end else begin
+      rel_credit <= 1'b0;
+    end
+
+    // Ingress driver
+    if (in_valid && !in_ready) begin
+      in_valid <= 1'b1;
+    end else if (stim.ingress_queue.size() != 0 && ingress_enable && stim.ingress_queue[0].gap > 0) begin
+      stim.ingress_queue[0].gap = stim.ingress_queue[0].gap - 1;
+      in_valid <= 1'b0;
+    end else if (stim.ingress_queue.size() != 0 && ingress_enable
+                 && stim.guard_open(stim.ingress_queue[0].guard, cycle)
+                 && $urandom_range(99) >= ingress_gap_percent) begin
+      in_valid <= 1'b1;
+      in_header <= stim.ingress_queue[0].header;
+      in_data <= stim.ingress_queue[0].data;
+    end else begin
+      in_valid <= 1'b0;
+      in_header <= {$urandom(), $urandom()};
+      in_data <= stim.random_bits();
+    end
+
+    // Post driver
+    if (post_valid && !post_ready) begin
+      post_valid <= 1'b1;
+    end else if (stim.post_queue.size() != 0 && post_enable && ingress_accepted >= stim.post_queue[0].after_beats
+                 && stim.post_queue[0].delay > 0) begin
+      stim.post_queue[0].delay = stim.post_queue[0].delay - 1;
+      post_valid <= 1'b0;
+    end else if (stim.post_queue.size() != 0 && post_enable && ingress_accepted >= stim.post_queue[0].after_beats
+                 && $urandom_range(99) >= post_gap_percent) begin
+      post_valid <= 1'b1;
+      post_step <= stim.post_queue[0].step;
+    end else begin
+      post_valid <= 1'b0;
+      post_step <= {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+
+    // Output ready
+    if (out_stall_left > 0) begin
+      out_stall_left = out_stall_left - 1;
+      out_ready <= 1'b0;
+    end else if (out_stall_permille > 0 && $urandom_range(999) < out_stall_permille) begin
+      out_stall_left = $urandom_range(out_stall_longest, 1);
+      out_ready <= 1'b0;
+    end else begin
+      out_ready <= ($urandom_range(99) < out_ready_percent);
+    end
+
+    // Watchdog
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_now();
+    end
+    if (model.errors > max_errors) begin
+      finish_now();
+    end
+  end
+
+  // ====================================================================
+  // AHB-Lite clock: reset closure
+  // ====================================================================
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hclk_release_edges = 0;
+    end else if (hclk_release_edges < 1000) begin
+      hclk_release_edges = hclk_release_edges + 1;
+    end
+    if ((!hresetn || hclk_release_edges <= 2) && ahb_hreadyout && $realtime > 10.0) begin
+      fail("ahb_hreadyout high while the AHB-Lite slave is in reset");
+    end
+  end
+
+  // ====================================================================
+  // Verdict
+  // ====================================================================
+
+  function automatic void finish_now();
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, model.errors);
+    end
+    $finish;
+  endfunction
+
+  // ====================================================================
+  // Waiting
+  // ====================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ingress(input int limit);
+    int waited;
+    waited = 0;
+    while (stim.ingress_queue.size() != 0 && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > limit) begin
+      fail($sformatf("ingress left %0d beats untaken for %0d cycles", stim.ingress_queue.size(), limit));
+    end
+  endtask
+
+  task automatic wait_posts(input int limit);
+    int waited;
+    waited = 0;
+    while (stim.post_queue.size() != 0 && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > limit) begin
+      fail($sformatf("post port left %0d posts untaken for %0d cycles", stim.post_queue.size(), limit));
+    end
+  endtask
+
+  // Everything offered has been taken and has had time to act
+  task automatic settle();
+    wait_posts(20000);
+    wait_ingress(20000);
+    wait_cycles(stim.post_lead);
+  endtask
+
+  // Beats taken and acted on, while a post may be waiting
+  task automatic settle_beats();
+    wait_ingress(20000);
+    wait_cycles(stim.post_lead);
+  endtask
+
+  // Everything expected has come out, and nothing more for 64 cycles
+  task automatic drain(input int limit);
+    int waited;
+    wait_ingress(limit);
+    waited = 0;
+    while (quiet_cycles < 64 && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > limit) begin
+      fail($sformatf("test %s: output did not drain within %0d cycles", test_name, limit));
+      model.report_pending();
+      finish_now();
+    end
+  endtask
+
+  // Every scheduler entry is back in the block as a credit
+  task automatic wait_credits_settled(input int limit);
+    int waited;
+    waited = 0;
+    while (!(scheduler_busy.size() == 0 && scheduler_free <= 0 && !rel_credit) && !scheduler_frozen
+           && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > limit) begin
+      fail("credits did not settle");
+    end
+    wait_cycles(8);
+  endtask
+
+  // Entries of the transmit scheduler; credits already in the block stay
+  function automatic void set_scheduler_entries(input int entries);
+    scheduler_free = scheduler_free + entries - scheduler_entries;
+    scheduler_entries = entries;
+  endfunction
+
+  // ====================================================================
+  // AHB-Lite master
+  // ====================================================================
+
+  typedef struct packed {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  logic [31:0]  ahb_rdata_of[int];
+  bit           ahb_error_of[int];
+  bit           ahb_abandoned_of[int];
+  int           ahb_tickets  = 0;
+  int           ahb_finished = 0;
+  event         ahb_kick;
+
+  // One transfer at a time: an address phase, then a data phase. An
+  // ERROR response must take two cycles. hresetn abandons the transfer.
+  // Signals change on the falling edge: Verilator resumes a process
+  // waiting on a rising edge, and commits what it assigns, before the
+  // design's flops of that edge sample their inputs.
+  initial begin : ahb_master
+    ahb_request_t request;
+    int           waited;
+    int           waits;
+    bit           error_first;
+    bit           abandoned;
+    forever begin
+      while (ahb_requests.size() == 0) begin
+        @(ahb_kick);
+      end
+      request = ahb_requests.pop_front();
+      abandoned = 1'b0;
+      ahb_rdata_of[ahb_finished] = '0;
+      ahb_error_of[ahb_finished] = 1'b0;
+
+      // Address phase
+      @(negedge hclk);
+      ahb_hsel <= 1'b1;
+      ahb_haddr <= request.address;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= request.write;
+      ahb_hsize <= request.size;
+      waited = 0;
+      do begin
+        @(posedge hclk);
+        waited++;
+        if (!hresetn || waited > 4000) begin
+          abandoned = 1'b1;
+        end
+      end while (!ahb_hready && !abandoned);
+      @(negedge hclk);
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwdata <= request.wdata;
+
+      // Data phase
+      error_first = 1'b0;
+      waited = 0;
+      waits = 0;
+      while (!abandoned) begin
+        @(posedge hclk);
+        waited++;
+        if (!hresetn || waited > 4000) begin
+          abandoned = 1'b1;
+        end else if (ahb_hreadyout) begin
+          ahb_rdata_of[ahb_finished] = ahb_hrdata;
+          ahb_error_of[ahb_finished] = ahb_hresp;
+          break;
+        end else begin
+          waits++;
+          error_first = error_first | ahb_hresp;
+        end
+      end
+      if (hresetn && waited > 4000) begin
+        fail($sformatf("AHB-Lite transfer at %03h never completed", request.address));
+      end
+      if (!abandoned && ahb_error_of[ahb_finished] && !error_first) begin
+        fail($sformatf("AHB-Lite ERROR at %03h came without its first cycle with hreadyout low", request.address));
+      end
+      if (!abandoned && waits == 0) begin
+        fail($sformatf("AHB-Lite transfer at %03h completed with no wait state", request.address));
+      end
+      if (!abandoned && !ahb_error_of[ahb_finished] && error_first) begin
+        fail($sformatf("AHB-Lite transfer at %03h raised hresp and then completed OKAY", request.address));
+      end
+      ahb_abandoned_of[ahb_finished] = abandoned;
+      ahb_finished = ahb_finished + 1;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output bit abandoned);
+    int ticket;
+    ticket = ahb_tickets;
+    ahb_tickets = ahb_tickets + 1;
+    ahb_requests.push_back('{write, address, wdata, size});
+    ->ahb_kick;
+    wait (ahb_finished > ticket);
+    rdata = ahb_rdata_of[ticket];
+    error = ahb_error_of[ticket];
+    abandoned = ahb_abandoned_of[ticket];
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    ahb_transfer(1'b1, address, value, 3'b010, rdata, error, abandoned);
+    if (error || abandoned) begin
+      fail($sformatf("write of %08h to register %03h failed (error %0d, abandoned %0d)", value, address, error,
+                     abandoned));
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bit abandoned;
+    ahb_transfer(1'b0, address, 32'h0, 3'b010, value, error, abandoned);
+    if (error || abandoned) begin
+      fail($sformatf("read of register %03h failed (error %0d, abandoned %0d)", address, error, abandoned));
+    end
+  endtask
+
+  task automatic register_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+    end
+  endtask
+
+  // Firmware view of the tables
+  task automatic table_write(input logic [11:0] index_register, input int index, input logic [63:0] value);
+    register_write(index_register, 32'(index));
+    register_write(index_register + 12'h4, value[31:0]);
+    register_write(index_register + 12'h8, value[63:32]);
+    register_write(index_register + 12'hC, 32'h1);
+  endtask
+
+  task automatic table_read(input logic [11:0] index_register, input int index, output logic [63:0] value);
+    register_write(index_register, 32'(index));
+    register_write(index_register + 12'hC, 32'h0);
+    register_read(index_register + 12'h4, value[31:0]);
+    register_read(index_register + 12'h8, value[63:32]);
+  endtask
+
+  task automatic context_write(input int index, input logic [63:0] value);
+    table_write(REG_CTX_INDEX, index, value);
+    model.write_context(index, value);
+  endtask
+
+  task automatic send_write(input int index, input logic [63:0] value);
+    table_write(REG_SEND_INDEX, index, value);
+    model.write_send(index, value);
+  endtask
+
+  // Cancel or release, applied to the model once the core holds it
+  task automatic command(input int kind, input logic [47:0] key);
+    logic [31:0] status;
+    int          polls;
+    register_write(REG_CMD_KEY_LO, key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, key[47:32]});
+    register_write(REG_CMD, 32'(kind));
+    if (checking) begin
+      model.command(kind, key);
+    end
+    polls = 0;
+    status = 32'h2;
+    while (status[1] && polls < 200) begin
+      register_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[1]) begin
+      fail("STATUS kept command pending set");
+    end
+    wait_cycles(stim.post_lead);
+  endtask
+
+  // Every counter against the model, with the block at rest
+  task automatic check_counters();
+    wait_credits_settled(4000);
+    register_expect(REG_SPILL_COUNT, model.spill_count, "SPILL_COUNT");
+    register_expect(REG_EVICT_COUNT, model.evict_count, "EVICT_COUNT");
+    register_expect(REG_REJECT_COUNT, model.reject_count, "REJECT_COUNT");
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT");
+    register_expect(REG_DONE_COUNT, model.done_count, "DONE_COUNT");
+    register_expect(REG_CREDITS, 32'(block_credits), "CREDITS");
+  endtask
+
+  // SPILL_COUNT and DONE_COUNT count beats as out accepts them, so a read
+  // in traffic lies between the counts seen before and after the access
+  task automatic check_counter_window(input logic [11:0] address, input string name);
+    longint      low;
+    longint      high;
+    logic [31:0] value;
+    low = (address == REG_SPILL_COUNT) ? spills_observed : steps_observed;
+    register_read(address, value);
+    high = (address == REG_SPILL_COUNT) ? spills_observed : steps_observed;
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("%s reads %0d in traffic, outside %0d to %0d", name, value, low, high));
+    end
+  endtask
+
+  // ====================================================================
+  // TAP
+  // ====================================================================
+
+  // TMS and TDI change after the falling edge, TDO is taken at the rising
+  // edge that acts on them
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_moves(input int count, input logic [7:0] path);
+    bit unused;
+    for (int i = 0; i < count; i++) begin
+      tap_step(path[i], 1'b0, unused);
+    end
+  endtask
+
+  // From Shift-xR: shifts count bits, then Exit1, Update, Run-Test/Idle
+  task automatic tap_shift(input int count, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit value;
+    data_out = '0;
+    for (int i = 0; i < count; i++) begin
+      tap_step(i == count - 1, data_in[i], value);
+      data_out[i] = value;
+    end
+    tap_moves(2, 8'b01);
+  endtask
+
+  // From Run-Test/Idle: Select-DR, Select-IR, Capture-IR, Shift-IR
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [63:0] captured;
+    tap_moves(4, 8'b0011);
+    tap_shift(4, {60'h0, code}, captured);
+    if (captured[3:0] != 4'b0001) begin
+      fail($sformatf("Capture-IR gave %04b, expected 0001", captured[3:0]));
+    end
+  endtask
+
+  // From Run-Test/Idle: Select-DR, Capture-DR, Shift-DR
+  task automatic tap_data(input int count, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_moves(3, 8'b001);
+    tap_shift(count, data_in, data_out);
+  endtask
+
+  // trst_n with TMS high, then TMS 0,1,0,0 from the first rising edge
+  // after trst_n rises, straight into IDCODE
+  task automatic tap_reset_and_idcode();
+    logic [63:0] captured;
+    @(negedge tck);
+    tms = 1'b1;
+    #(tck_period * 0.1);
+    trst_n = 1'b0;
+    repeat (5) @(posedge tck);
+    @(negedge tck);
+    #(tck_period * 0.1);
+    trst_n = 1'b1;
+    #(tck_period * 0.1);
+    tms = 1'b0;
+    @(posedge tck);
+    tap_moves(3, 8'b001);
+    tap_shift(32, 64'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after trst_n reads %08h, expected %08h", captured[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic tap_check_bypass();
+    logic [63:0] pattern;
+    logic [63:0] captured;
+    pattern = {$urandom(), $urandom()};
+    tap_instruction(IR_BYPASS);
+    tap_data(24, pattern, captured);
+    if (captured[0] != 1'b0 || captured[23:1] != pattern[22:0]) begin
+      fail($sformatf("BYPASS shifted %06h for %06h", captured[23:0], pattern[23:0]));
+    end
+  endtask
+
+  // IDCODE shifted in two halves through Pause-DR, BYPASS loaded through
+  // Pause-IR, Test-Logic-Reset by TMS from Select-IR, and a capture that
+  // skips Shift-DR on its way from Update-DR back to Select-DR
+  task automatic tap_walk();
+    logic [63:0] captured;
+    bit          value;
+    captured = '0;
+    tap_instruction(IR_IDCODE);
+    tap_moves(3, 8'b001);
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, 1'b0, value);
+      captured[i] = value;
+    end
+    tap_moves(4, 8'b0100);
+    for (int i = 16; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, value);
+      captured[i] = value;
+    end
+    tap_moves(2, 8'b01);
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE shifted through Pause-DR reads %08h", captured[31:0]));
+    end
+
+    tap_moves(4, 8'b0011);
+    tap_step(1'b0, 1'b1, value);
+    tap_step(1'b1, 1'b1, value);
+    tap_moves(4, 8'b0100);
+    tap_step(1'b0, 1'b1, value);
+    tap_step(1'b1, 1'b1, value);
+    tap_moves(2, 8'b01);
+    tap_data(8, 64'hA5, captured);
+    if (captured[7:0] != 8'h4A) begin
+      fail($sformatf("BYPASS loaded through Pause-IR shifted %02h for a5", captured[7:0]));
+    end
+
+    tap_moves(4, 8'b0111);
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after Test-Logic-Reset by TMS reads %08h", captured[31:0]));
+    end
+    tap_moves(5, 8'b11011);
+    tap_moves(1, 8'b0);
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after a capture without shift reads %08h", captured[31:0]));
+    end
+  endtask
+
+  task automatic tap_read_status(output logic [20:0] status);
+    logic [63:0] captured;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(21, 64'h0, captured);
+    status = captured[20:0];
+  endtask
+
+  // ====================================================================
+  // Resets and tables
+  // ====================================================================
+
+  // Asserted between edges, so that no edge sees it half applied
+  task automatic core_reset(input int hold_cycles);
+    @(posedge clk);
+    #(clk_period * (0.2 + 0.6 * $urandom_range(100) / 100.0));
+    rst_n = 1'b0;
+    if (rel_credit) begin
+      rel_credit = 1'b0;
+      scheduler_free = scheduler_free + 1;
+    end
+    model.clear_core();
+    bist_started = 1'b0;
+    bist_closed = 1'b0;
+    checking = 1'b1;
+    out_hold = 1'b0;
+    repeat (hold_cycles) @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  // The resets fall just after time 0, so that every asynchronous clear
+  // sees an edge whatever state the flops start in
+  task automatic power_up();
+    #(0.1);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (6) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    register_expect(REG_ID, AHB_ID_VALUE, "ID");
+    register_expect(REG_STATUS, 32'h0, "STATUS");
+  endtask
+
+  // Enabled communicators carry traffic, disabled ones spill
+  task automatic setup_contexts(input int enabled, input int disabled);
+    int comm;
+    stim.traffic_comms.delete();
+    stim.disabled_comms.delete();
+    while (stim.traffic_comms.size() + stim.disabled_comms.size() < enabled + disabled) begin
+      comm = $urandom_range(255);
+      if (!model.context_known[comm]) begin
+        if (stim.traffic_comms.size() < enabled) begin
+          context_write(comm, {$urandom(), $urandom() | 32'h1});
+          stim.traffic_comms.push_back(comm);
+        end else begin
+          context_write(comm, {$urandom(), $urandom() & ~32'h1});
+          stim.disabled_comms.push_back(comm);
+        end
+      end
+    end
+  endtask
+
+  // A window of send entries, across the wrap at 1023 when first is high
+  task automatic setup_sends(input int first, input int size);
+    stim.send_first = first;
+    stim.send_size = size;
+    for (int i = 0; i < size; i++) begin
+      send_write((first + i) % SEND_ENTRIES, {$urandom(), $urandom()});
+    end
+  endtask
+
+  // ====================================================================
+  // Test: workload
+  // ====================================================================
+
+  // Sustained FP32 reduction: 8-fragment 2-operand steps on random keys,
+  // posts six steps ahead, one beat offered every cycle
+  task automatic test_workload();
+    step_plan_t plans[$];
+    int         first_serial;
+    int         steps;
+    int         ahead;
+    longint     base;
+    real        figure;
+
+    if (!$value$plusargs("steps=%d", steps)) begin
+      steps = 600;
+    end
+    setup_contexts(6, 0);
+    setup_sends(1012, 24);
+    for (int i = 0; i < steps; i++) begin
+      plans.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 8, 2, 1'b0, -1));
+    end
+
+    ahead = 6;
+    first_serial = stim.post_serial;
+    for (int i = 0; i < ahead && i < steps; i++) begin
+      void'(stim.push_plan(plans[i]));
+    end
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    base = ingress_accepted;
+    for (int i = 0; i < steps; i++) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, first_serial + i);
+    end
+    measure_target = longint'(steps) * 16;
+    measure_beats = 0;
+    measure_armed = 1'b1;
+    for (int i = ahead; i < steps; i++) begin
+      while (ingress_accepted - base < longint'(i - ahead) * 16) begin
+        @(posedge clk);
+      end
+      void'(stim.push_plan(plans[i]));
+    end
+    wait_ingress(steps * 40);
+    drain(20000);
+
+    figure = 1000.0 * real'(measure_beats) / real'(measure_cycles);
+    $display("workload: %0d beats in %0d cycles, %0d cycles without a beat offered", measure_beats,
+             measure_cycles, measure_idle);
+    $display("FIGURE ingress_beats_per_kcycle %0.1f", figure);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: bf16
+  // ====================================================================
+
+  task automatic test_bf16();
+    step_plan_t plan;
+    int         serial;
+    setup_contexts(5, 0);
+    setup_sends(200, 20);
+    out_ready_percent = 70;
+    ingress_gap_percent = 10;
+    for (int i = 0; i < 160; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), $urandom_range(8, 1), $urandom_range(4, 1),
+                            ($urandom_range(3) != 0), -1);
+      serial = stim.push_plan(plan);
+      stim.push_step_fragments(plan, $urandom_range(2), serial);
+    end
+    wait_ingress(60000);
+    drain(20000);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: early arrivals, surplus, formats, duplicate posts, races
+  // ====================================================================
+
+  task automatic test_early();
+    step_plan_t plan;
+    step_plan_t plans[$];
+    int         parked[8];
+    int         serial;
+    bit         format;
+
+    setup_contexts(5, 0);
+    setup_sends(500, 16);
+    out_ready_percent = 80;
+
+    // Whole steps before their posts, both formats
+    for (int i = 0; i < 12; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), $urandom_range(8, 1), $urandom_range(4, 1), i[0], -1);
+      plans.push_back(plan);
+      stim.push_step_fragments(plan, $urandom_range(2), -1);
+    end
+    settle();
+    foreach (plans[i]) begin
+      void'(stim.push_plan(plans[i]));
+    end
+    settle();
+    drain(20000);
+
+    // Part of each step early, the rest after the post
+    for (int i = 0; i < 12; i++) begin
+      format = i[1];
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 8, $urandom_range(4, 2), format, -1);
+      for (int offset = 0; offset < 8; offset++) begin
+        parked[offset] = $urandom_range(plan.operands);
+        for (int j = 0; j < parked[offset]; j++) begin
+          stim.push_random_fragment(plan.key, offset, format, -1);
+        end
+      end
+      settle();
+      void'(stim.push_plan(plan));
+      settle();
+      for (int offset = 7; offset >= 0; offset--) begin
+        for (int j = parked[offset]; j < plan.operands; j++) begin
+          stim.push_random_fragment(plan.key, offset, format, -1);
+        end
+      end
+    end
+    settle();
+    drain(20000);
+
+    // Surplus operands and lines above the post's count
+    for (int i = 0; i < 6; i++) begin
+      format = i[0];
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), $urandom_range(6, 2), $urandom_range(3, 1), format, -1);
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int j = 0; j < plan.operands + $urandom_range(2); j++) begin
+          stim.push_random_fragment(plan.key, offset, format, -1);
+        end
+      end
+      settle();
+      void'(stim.push_plan(plan));
+      settle();
+    end
+    drain(20000);
+
+    // Count saturation and a post of the other format
+    for (int i = 0; i < 4; i++) begin
+      format = i[0];
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 4, 2, !format, -1);
+      for (int j = 0; j < 9; j++) begin
+        stim.push_random_fragment(plan.key, 1, format, -1);
+      end
+      stim.push_random_fragment(plan.key, 3, format, -1);
+      stim.push_random_fragment(plan.key, 6, format, -1);
+      settle();
+      void'(stim.push_plan(plan));
+      settle();
+      stim.push_step_fragments(plan, ORDER_OPERANDS, -1);
+    end
+    settle();
+    drain(20000);
+
+    // Fragments of the other format, past the count, after the line left
+    for (int i = 0; i < 6; i++) begin
+      format = i[0];
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 3, 2, format, -1);
+      stim.push_random_fragment(plan.key, 0, format, -1);
+      stim.push_random_fragment(plan.key, 0, !format, -1);
+      settle();
+      void'(stim.push_plan(plan));
+      settle();
+      stim.push_random_fragment(plan.key, 0, format, -1);
+      stim.push_random_fragment(plan.key, 0, format, -1);
+      stim.push_random_fragment(plan.key, 5, format, -1);
+      stim.push_random_fragment(plan.key, 1, !format, -1);
+      stim.push_random_fragment(plan.key, 1, format, -1);
+      stim.push_random_fragment(plan.key, 1, format, -1);
+      stim.push_random_fragment(plan.key, 2, format, -1);
+      stim.push_random_fragment(plan.key, 2, format, -1);
+    end
+    settle();
+    drain(20000);
+
+    // Single operands, posted ahead and early
+    for (int i = 0; i < 6; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), $urandom_range(8, 1), 1, i[0], -1);
+      if (i < 3) begin
+        serial = stim.push_plan(plan);
+        stim.push_step_fragments(plan, ORDER_SHUFFLED, serial);
+      end else begin
+        stim.push_step_fragments(plan, ORDER_SHUFFLED, -1);
+        settle();
+        void'(stim.push_plan(plan));
+      end
+      settle();
+    end
+    drain(20000);
+
+    // The second post of a posted key is rejected; a post after the step
+    // completed starts a new one
+    for (int i = 0; i < 4; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 2, 2, i[0], -1);
+      void'(stim.push_plan(plan));
+      settle();
+      void'(stim.push_post(cfm_fields::post_word(plan.key, 5, 3, !plan.format, stim.fresh_tag(), 0, 0)));
+      settle();
+      stim.push_step_fragments(plan, ORDER_LINES, -1);
+      settle();
+      drain(20000);
+      plan.tag = stim.fresh_tag();
+      void'(stim.push_plan(plan));
+      settle();
+      stim.push_step_fragments(plan, ORDER_OPERANDS, -1);
+      settle();
+    end
+    drain(20000);
+
+    // A post and its fragments offered together. Lines complete in offset
+    // order, so either arrival order gives the same beats.
+    for (int i = 0; i < 8; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), $urandom_range(8, 2), $urandom_range(3, 1), i[0], -1);
+      void'(stim.push_plan(plan));
+      stim.push_step_fragments(plan, i[1] ? ORDER_OPERANDS : ORDER_LINES, -1);
+      wait_cycles($urandom_range(30));
+    end
+    settle();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: set and slot exhaustion, eviction, waiting posts
+  // ====================================================================
+
+  // A waiting post holds post_ready low: the port may fill its pipeline
+  // in the first cycles, but then takes nothing more. Posts behind it
+  // wait too, for every slice: a fragment for one of them in another
+  // slice parks, and its RESULT comes only when that post is taken.
+  task automatic check_post_blocked(input int accepted_before, input string resource, input int waiting_slice,
+                                    ref step_plan_t behind[$], ref int behind_serials[$]);
+    int taken;
+    taken = 0;
+    foreach (behind_serials[i]) begin
+      taken += stim.post_accepted_at.exists(behind_serials[i]) ? 1 : 0;
+    end
+    $display("post port took %0d of %0d posts offered behind a post waiting for %s", taken, behind.size(),
+             resource);
+    if (!model.post_waiting()) begin
+      fail($sformatf("model expected a post to wait for %s", resource));
+    end
+    if (int'(posts_accepted) != accepted_before) begin
+      fail($sformatf("post port took a post while a post waited for %s", resource));
+    end
+    if (stim.post_queue.size() == 0) begin
+      fail($sformatf("post port took every post offered while a post waited for %s", resource));
+    end
+    for (int i = 0; i < behind.size(); i++) begin
+      if (stim.post_accepted_at.exists(behind_serials[i]) && cfm_layout::slice_of(behind[i].key) != waiting_slice) begin
+        stim.push_step_fragments(behind[i], ORDER_LINES, -1);
+        behind.delete(i);
+        behind_serials.delete(i);
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_exhaust();
+    step_plan_t  plan;
+    step_plan_t  survivor_plan;
+    step_plan_t  late_plan;
+    step_plan_t  behind[$];
+    int          behind_serials[$];
+    step_plan_t  posted[$];
+    logic [47:0] first_key;
+    logic [47:0] second_key;
+    logic [47:0] third_key;
+    logic [47:0] evicted_key;
+    logic [47:0] keys[$];
+    bit          formats[$];
+    bit          set_taken[int];
+    int          slice;
+    int          set;
+    int          accepted_before;
+    int          count;
+
+    setup_contexts(4, 0);
+    setup_sends(40, 16);
+    out_ready_percent = 90;
+
+    // Both ways of one set parked, a third early key spills
+    slice = $urandom_range(3);
+    set = $urandom_range(255);
+    stim.avoid_slice = slice;
+    stim.avoid_set = set;
+    first_key = stim.new_key(slice, set, -1);
+    second_key = stim.new_key(slice, set, -1);
+    third_key = stim.new_key(slice, set, -1);
+    stim.push_random_fragment(first_key, 0, 1'b0, -1);
+    stim.push_random_fragment(first_key, 1, 1'b0, -1);
+    stim.push_random_fragment(second_key, 0, 1'b0, -1);
+    settle();
+    stim.push_random_fragment(third_key, 0, 1'b0, -1);
+    stim.push_random_fragment(third_key, 2, 1'b1, -1);
+    settle();
+    drain(5000);
+
+    // A post of a new key evicts one of them, way 0 first
+    plan = stim.plan_step(stim.new_key(slice, set, -1), 2, 1, 1'b0, 3);
+    void'(stim.push_plan(plan));
+    settle();
+    drain(5000);
+
+    // The survivor's post hits its parked step and keeps its lines
+    if (model.entries.exists(first_key)) begin
+      survivor_plan = stim.plan_step(first_key, 8, 2, 1'b0, 2);
+      evicted_key = second_key;
+    end else begin
+      survivor_plan = stim.plan_step(second_key, 8, 2, 1'b0, 2);
+      evicted_key = first_key;
+    end
+    void'(stim.push_plan(survivor_plan));
+    settle();
+    drain(5000);
+
+    // Steps elsewhere are posted; then the third key's post waits for a
+    // way and holds up the posts behind it
+    stim.queue_posted_steps(6, 1'b1, 2);
+    wait_posts(2000);
+    late_plan = stim.plan_step(third_key, 1, 1, 1'b0, 1);
+    void'(stim.push_plan(late_plan));
+    for (int i = 0; i < 40; i++) begin
+      behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 1));
+      behind_serials.push_back(stim.push_plan(behind[i]));
+    end
+    wait_cycles(100);
+    accepted_before = int'(posts_accepted);
+    wait_cycles(200);
+    check_post_blocked(accepted_before, "a way", slice, behind, behind_serials);
+
+    // Fragments flow meanwhile; the third key's own fragment finds no way
+    stim.push_random_fragment(third_key, 0, 1'b0, -1);
+    settle_beats();
+    drain(10000);
+
+    // The new step completes, its way frees and the waiting posts go on
+    stim.push_step_fragments(plan, ORDER_LINES, -1);
+    wait_posts(2000);
+    settle();
+    drain(5000);
+    stim.push_step_fragments(late_plan, ORDER_LINES, -1);
+    foreach (behind[i]) begin
+      stim.push_step_fragments(behind[i], ORDER_LINES, -1);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      count = model.entries.exists(survivor_plan.key) ? model.entries[survivor_plan.key].line_count[offset] : 0;
+      for (int j = count; j < 2; j++) begin
+        stim.push_random_fragment(survivor_plan.key, offset, 1'b0, -1);
+      end
+    end
+    settle();
+    drain(5000);
+    stim.push_random_fragment(evicted_key, 3, 1'b0, -1);
+    settle();
+    drain(5000);
+
+    // All 32 slots of a slice parked, then further early keys spill
+    slice = (slice + 1) % 4;
+    stim.avoid_slice = slice;
+    stim.avoid_set = -1;
+    for (int i = 0; i < 32; i++) begin
+      do begin
+        set = $urandom_range(255);
+      end while (set_taken.exists(set) || model.set_used[slice][set] != 0);
+      set_taken[set] = 1'b1;
+      keys.push_back(stim.new_key(slice, set, -1));
+      formats.push_back(1'($urandom_range(1)));
+      stim.push_random_fragment(keys[i], $urandom_range(7), formats[i], -1);
+      stim.push_random_fragment(keys[i], $urandom_range(7), formats[i], -1);
+    end
+    settle();
+    drain(10000);
+    stim.push_random_fragment(stim.new_key(slice, -1, -1), 0, 1'b0, -1);
+    stim.push_random_fragment(stim.new_key(slice, -1, -1), 4, 1'b1, -1);
+    stim.push_random_fragment(stim.new_key(slice, set, -1), 1, 1'b0, -1);
+    settle();
+    drain(5000);
+
+    // A post with no free slot evicts the parked step in the lowest slot
+    do begin
+      set = $urandom_range(255);
+    end while (set_taken.exists(set));
+    plan = stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'b0, 1);
+    void'(stim.push_plan(plan));
+    settle();
+    drain(5000);
+    stim.push_step_fragments(plan, ORDER_LINES, -1);
+    settle();
+    drain(5000);
+
+    // Posts for the parked keys hit them; lines already full leave
+    foreach (keys[i]) begin
+      if (model.entries.exists(keys[i])) begin
+        plan = stim.plan_step(keys[i], 8, 1, formats[i], $urandom_range(2));
+        void'(stim.push_plan(plan));
+        posted.push_back(plan);
+      end
+    end
+    settle();
+    drain(10000);
+    foreach (posted[i]) begin
+      if (model.entries.exists(posted[i].key)) begin
+        for (int offset = 0; offset < posted[i].fragments; offset++) begin
+          if (!model.entries[posted[i].key].line_left[offset]) begin
+            stim.push_random_fragment(posted[i].key, offset, posted[i].format, -1);
+          end
+        end
+      end
+    end
+    settle();
+    drain(10000);
+
+    // 32 posted steps fill a slice, so the next post there waits
+    slice = (slice + 1) % 4;
+    stim.avoid_slice = slice;
+    posted.delete();
+    behind.delete();
+    behind_serials.delete();
+    for (int i = 0; i < 32; i++) begin
+      plan = stim.plan_step(stim.new_key(slice, -1, -1), 2, 2, 1'($urandom_range(1)), $urandom_range(2));
+      void'(stim.push_plan(plan));
+      posted.push_back(plan);
+    end
+    settle();
+    drain(5000);
+    stim.queue_posted_steps(4, 1'b1, 2);
+    wait_posts(2000);
+    plan = stim.plan_step(stim.new_key(slice, -1, -1), 1, 1, 1'b0, 1);
+    void'(stim.push_plan(plan));
+    for (int i = 0; i < 40; i++) begin
+      behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b1, 1));
+      behind_serials.push_back(stim.push_plan(behind[i]));
+    end
+    wait_cycles(100);
+    accepted_before = int'(posts_accepted);
+    wait_cycles(200);
+    check_post_blocked(accepted_before, "a slot", slice, behind, behind_serials);
+
+    // A new key spills NO_SLOT, hits keep combining, other slices flow
+    stim.push_random_fragment(stim.new_key(slice, -1, -1), 0, 1'b0, -1);
+    for (int i = 0; i < 8; i++) begin
+      stim.push_random_fragment(posted[i].key, 0, posted[i].format, -1);
+      stim.push_random_fragment(posted[i].key, 1, posted[i].format, -1);
+    end
+    settle_beats();
+    drain(10000);
+    if (!model.post_waiting()) begin
+      fail("model expected the post to wait while every slot is posted");
+    end
+
+    // One step completes, its slot frees, the waiting posts go on
+    stim.push_random_fragment(posted[0].key, 0, posted[0].format, -1);
+    stim.push_random_fragment(posted[0].key, 1, posted[0].format, -1);
+    wait_posts(2000);
+    settle();
+    drain(10000);
+    stim.push_step_fragments(plan, ORDER_LINES, -1);
+    foreach (behind[i]) begin
+      stim.push_step_fragments(behind[i], ORDER_LINES, -1);
+    end
+    for (int i = 1; i < 32; i++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        for (int j = (i < 8) ? 1 : 0; j < 2; j++) begin
+          stim.push_random_fragment(posted[i].key, offset, posted[i].format, -1);
+        end
+      end
+    end
+    settle();
+    drain(20000);
+    stim.avoid_slice = -1;
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: cancel, release and the waiting-post deadlock
+  // ====================================================================
+
+  task automatic test_cancel();
+    step_plan_t  plan_a;
+    step_plan_t  plan_b;
+    step_plan_t  plan_c;
+    step_plan_t  plan;
+    step_plan_t  behind[$];
+    int          behind_serials[$];
+    logic [47:0] parked_x;
+    logic [47:0] parked_y;
+    int          slice;
+    int          set;
+    int          accepted_before;
+    int          serial;
+
+    setup_contexts(4, 0);
+    setup_sends(700, 20);
+    out_ready_percent = 85;
+
+    // Two parked keys fill the set; early operands of A and B spill
+    slice = $urandom_range(3);
+    set = $urandom_range(255);
+    stim.avoid_slice = slice;
+    stim.avoid_set = set;
+    parked_x = stim.new_key(slice, set, -1);
+    parked_y = stim.new_key(slice, set, -1);
+    plan_a = stim.plan_step(stim.new_key(slice, set, -1), 4, 2, 1'b0, 3);
+    plan_b = stim.plan_step(stim.new_key(slice, set, -1), 2, 2, 1'b1, 2);
+    plan_c = stim.plan_step(stim.new_key(slice, set, -1), 3, 2, 1'b0, 4);
+    stim.push_random_fragment(parked_x, 0, 1'b0, -1);
+    stim.push_random_fragment(parked_y, 2, 1'b1, -1);
+    stim.push_random_fragment(parked_y, 2, 1'b1, -1);
+    settle();
+    stim.push_random_fragment(plan_a.key, 0, 1'b0, -1);
+    stim.push_random_fragment(plan_a.key, 1, 1'b0, -1);
+    stim.push_random_fragment(plan_b.key, 0, 1'b1, -1);
+    settle();
+    drain(5000);
+
+    // Posts of A and B evict the parked steps
+    void'(stim.push_plan(plan_a));
+    settle();
+    drain(5000);
+    stim.push_random_fragment(plan_b.key, 1, 1'b1, -1);
+    settle();
+    void'(stim.push_plan(plan_b));
+    settle();
+    drain(5000);
+
+    // A holds a partial line and a finished one
+    stim.push_random_fragment(plan_a.key, 2, 1'b0, -1);
+    stim.push_random_fragment(plan_a.key, 3, 1'b0, -1);
+    stim.push_random_fragment(plan_a.key, 3, 1'b0, -1);
+    settle();
+    drain(5000);
+
+    // Steps elsewhere are posted; then C waits for a way, posts behind it
+    stim.queue_posted_steps(4, 1'b1, 3);
+    wait_posts(2000);
+    void'(stim.push_plan(plan_c));
+    for (int i = 0; i < 40; i++) begin
+      behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 1));
+      behind_serials.push_back(stim.push_plan(behind[i]));
+    end
+    wait_cycles(100);
+    accepted_before = int'(posts_accepted);
+    wait_cycles(200);
+    check_post_blocked(accepted_before, "a way", slice, behind, behind_serials);
+
+    // Fragments flow meanwhile; C's own fragment finds the set full
+    stim.push_random_fragment(plan_c.key, 0, 1'b0, -1);
+    settle_beats();
+    drain(10000);
+
+    // Cancel A: its partial line spills, the entry still holds the way
+    command(COMMAND_CANCEL, plan_a.key);
+    drain(5000);
+    stim.push_random_fragment(plan_a.key, 0, 1'b0, -1);
+    settle_beats();
+    drain(5000);
+    accepted_before = int'(posts_accepted);
+    wait_cycles(100);
+    check_post_blocked(accepted_before, "a way held by a cancelled entry", slice, behind, behind_serials);
+
+    // Release A: C takes the way and the posts behind it follow
+    command(COMMAND_RELEASE, plan_a.key);
+    wait_posts(2000);
+    settle();
+    drain(5000);
+    stim.push_step_fragments(plan_c, ORDER_LINES, -1);
+    foreach (behind[i]) begin
+      stim.push_step_fragments(behind[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain(10000);
+    stim.push_random_fragment(plan_a.key, 1, 1'b0, -1);
+    settle();
+    drain(5000);
+
+    // B: cancel with no line held, commands that miss, release
+    command(COMMAND_RELEASE, plan_b.key);
+    command(COMMAND_CANCEL, plan_b.key);
+    command(COMMAND_CANCEL, plan_b.key);
+    command(COMMAND_RELEASE, plan_b.key);
+    command(COMMAND_RELEASE, plan_b.key);
+    command(COMMAND_CANCEL, stim.new_key(slice, (set + 1) % 256, -1));
+    drain(5000);
+    stim.avoid_slice = -1;
+
+    // A post of a cancelled key is rejected; after release it posts anew
+    for (int i = 0; i < 4; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 4, 2, i[0], -1);
+      void'(stim.push_plan(plan));
+      settle();
+      stim.push_random_fragment(plan.key, 0, plan.format, -1);
+      stim.push_random_fragment(plan.key, 0, plan.format, -1);
+      stim.push_random_fragment(plan.key, 1, plan.format, -1);
+      settle();
+      drain(5000);
+      command(COMMAND_CANCEL, plan.key);
+      drain(5000);
+      plan.tag = stim.fresh_tag();
+      void'(stim.push_plan(plan));
+      settle();
+      stim.push_random_fragment(plan.key, 2, plan.format, -1);
+      settle();
+      drain(5000);
+      command(COMMAND_RELEASE, plan.key);
+      plan.tag = stim.fresh_tag();
+      serial = stim.push_plan(plan);
+      stim.push_step_fragments(plan, ORDER_OPERANDS, serial);
+      settle();
+      drain(5000);
+    end
+
+    // Cancels among traffic on other keys
+    stim.queue_posted_steps(20, 1'b1, 3);
+    for (int i = 0; i < 3; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 3, 3, 1'b0, -1);
+      void'(stim.push_plan(plan));
+      wait_posts(2000);
+      wait_cycles(stim.post_lead);
+      stim.push_random_fragment(plan.key, 1, 1'b0, -1);
+      wait_ingress(5000);
+      wait_cycles(stim.post_lead);
+      command(COMMAND_CANCEL, plan.key);
+      command(COMMAND_RELEASE, plan.key);
+    end
+    settle();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: release order under back-pressure and credit starvation
+  // ====================================================================
+
+  task automatic test_backpressure();
+    logic [31:0] credits;
+
+    setup_contexts(5, 0);
+    setup_sends(300, 40);
+    ingress_gap_percent = 20;
+
+    // Long output stalls while steps complete
+    out_ready_percent = 60;
+    out_stall_permille = 30;
+    out_stall_longest = 60;
+    stim.queue_posted_steps(50, 1'b1, 2);
+    settle();
+
+    // Two scheduler entries, slow to free
+    set_scheduler_entries(2);
+    scheduler_delay_min = 20;
+    scheduler_delay_max = 40;
+    stim.queue_posted_steps(40, 1'b1, 2);
+    settle();
+    drain(40000);
+
+    // No credits returned for a while: the block uses up what it holds
+    // and its records queue up, which may hold back the data output too
+    scheduler_frozen = 1'b1;
+    stim.queue_posted_steps(30, 1'b1, 3);
+    while (block_credits != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+    register_read(REG_CREDITS, credits);
+    if (credits[4:0] != 5'd0) begin
+      fail($sformatf("CREDITS reads %0d while the block holds none", credits[4:0]));
+    end
+    scheduler_frozen = 1'b0;
+    set_scheduler_entries(16);
+    scheduler_delay_min = 1;
+    scheduler_delay_max = 3;
+    out_stall_permille = 0;
+    out_ready_percent = 100;
+    drain(40000);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: AHB-Lite during traffic
+  // ====================================================================
+
+  task automatic test_ahb();
+    logic [63:0] value;
+    logic [63:0] written;
+    logic [31:0] word;
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    int          spare_comm;
+    int          index;
+    step_plan_t  plan;
+    int          serial;
+
+    setup_contexts(5, 2);
+    setup_sends(900, 24);
+    out_ready_percent = 90;
+    ingress_gap_percent = 5;
+
+    // Traffic runs while firmware works
+    stim.queue_posted_steps(120, 1'b1, 3);
+    for (int i = 0; i < 30; i++) begin
+      stim.push_random_fragment(stim.new_key(-1, -1, stim.disabled_comms[i % 2]), $urandom_range(7),
+                                1'($urandom_range(1)), -1);
+    end
+
+    // Identity, status and unused addresses
+    register_expect(REG_ID, AHB_ID_VALUE, "ID");
+    register_expect(REG_STATUS, 32'h0, "STATUS");
+    register_expect(12'h100, 32'h0, "unused address 100");
+    register_write(12'h104, 32'hDEAD_BEEF);
+    register_expect(12'h104, 32'h0, "unused address 104 after a write");
+    register_write(REG_CMD_KEY_LO, 32'h1234_5678);
+    register_write(REG_CMD_KEY_HI, 32'h0000_9ABC);
+    register_expect(REG_CMD_KEY_LO, 32'h1234_5678, "CMD_KEY_LO");
+    register_read(REG_CMD_KEY_HI, word);
+    if (word[15:0] != 16'h9ABC) begin
+      fail($sformatf("CMD_KEY_HI reads %08h", word));
+    end
+
+    // The low address bits are ignored; the command registers read zero
+    register_expect(REG_ID | 12'h3, AHB_ID_VALUE, "ID at byte 3");
+    register_write(REG_CMD_KEY_LO | 12'h2, 32'hCAFE_0042);
+    register_expect(REG_CMD_KEY_LO | 12'h1, 32'hCAFE_0042, "CMD_KEY_LO written at byte 2, read at byte 1");
+    register_write(REG_CMD_KEY_LO, 32'h1234_5678);
+    register_expect(REG_CMD, 32'h0, "CMD");
+    register_expect(REG_CTX_CMD, 32'h0, "CTX_CMD");
+    register_expect(REG_SEND_CMD, 32'h0, "SEND_CMD");
+
+    // Every size other than a word ends in ERROR
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_transfer(1'b0, (size[0] ? REG_ID : REG_SPILL_COUNT), 32'h0, 3'(size), rdata, error, abandoned);
+        if (!error) begin
+          fail($sformatf("read of size %0d completed without ERROR", size));
+        end
+        ahb_transfer(1'b1, REG_CMD_KEY_LO, 32'hFFFF_FFFF, 3'(size), rdata, error, abandoned);
+        if (!error) begin
+          fail($sformatf("write of size %0d completed without ERROR", size));
+        end
+      end
+    end
+    register_expect(REG_CMD_KEY_LO, 32'h1234_5678, "CMD_KEY_LO after writes of the wrong size");
+
+    // Context entries of idle communicators, written and read back
+    for (int i = 0; i < 6; i++) begin
+      do begin
+        spare_comm = $urandom_range(255);
+      end while (model.context_known[spare_comm]);
+      written = {$urandom(), $urandom()};
+      context_write(spare_comm, written);
+      table_read(REG_CTX_INDEX, spare_comm, value);
+      if (value != written) begin
+        fail($sformatf("context entry %0d reads %016h, expected %016h", spare_comm, value, written));
+      end
+      check_counter_window(REG_SPILL_COUNT, "SPILL_COUNT");
+      check_counter_window(REG_DONE_COUNT, "DONE_COUNT");
+    end
+
+    // A communicator disabled, used, then enabled while idle
+    spare_comm = stim.disabled_comms[0];
+    wait_ingress(20000);
+    wait_cycles(stim.post_lead);
+    for (int i = 0; i < 4; i++) begin
+      stim.push_random_fragment(stim.new_key(-1, -1, spare_comm), 0, 1'b0, -1);
+    end
+    wait_ingress(2000);
+    wait_cycles(stim.post_lead);
+    context_write(spare_comm, {$urandom(), $urandom() | 32'h1});
+    stim.traffic_comms.push_back(spare_comm);
+    plan = stim.plan_step(stim.new_key(-1, -1, spare_comm), 2, 2, 1'b1, -1);
+    serial = stim.push_plan(plan);
+    stim.push_step_fragments(plan, ORDER_LINES, serial);
+    stim.queue_posted_steps(60, 1'b1, 3);
+
+    // Send entries outside the live window
+    for (int i = 0; i < 6; i++) begin
+      index = 10 + i * 97;
+      written = {$urandom(), $urandom()};
+      send_write(index, written);
+      table_read(REG_SEND_INDEX, index, value);
+      if (value != written) begin
+        fail($sformatf("send entry %0d reads %016h, expected %016h", index, value, written));
+      end
+      check_counter_window(REG_SPILL_COUNT, "SPILL_COUNT");
+      check_counter_window(REG_DONE_COUNT, "DONE_COUNT");
+    end
+    register_read(REG_SEND_INDEX, word);
+    if (word[9:0] != 10'(index)) begin
+      fail($sformatf("SEND_INDEX reads %08h, expected %0d", word, index));
+    end
+
+    // Steps listing the new entries
+    for (int i = 0; i < 6; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 2, 1, 1'b0, 1);
+      plan.send_base = 10 + i * 97;
+      serial = stim.push_plan(plan);
+      stim.push_step_fragments(plan, ORDER_LINES, serial);
+    end
+    settle();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: core reset in mid-traffic
+  // ====================================================================
+
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit          error;
+    bit          abandoned;
+    step_plan_t  plan;
+    step_plan_t  early;
+
+    setup_contexts(5, 0);
+    setup_sends(100, 24);
+    out_ready_percent = 80;
+
+    for (int round = 0; round < 2; round++) begin
+      register_write(REG_CMD_KEY_LO, $urandom() | 32'h1);
+      register_write(REG_CMD_KEY_HI, 32'h0000_8001);
+      stim.queue_posted_steps(60, 1'b1, 2);
+      wait_cycles(400 + round * 150);
+      if (round == 1) begin
+        out_ready_percent = 20;
+      end
+
+      // Reset among beats. New requests are offered while it lasts, so
+      // the first cycle after it ends already carries them.
+      fork
+        core_reset(30);
+        begin
+          wait_cycles(2);
+          stim.trim_queues(in_valid, post_valid);
+          out_ready_percent = 80;
+          plan = stim.plan_step(stim.new_key(-1, -1, -1), 2, 1, 1'b0, 2);
+          early = stim.plan_step(stim.new_key(-1, -1, -1), 1, 2, 1'b1, 1);
+          void'(stim.push_plan(plan));
+          stim.push_random_fragment(early.key, 0, 1'b1, -1);
+        end
+        begin
+          wait_cycles(8);
+          register_read(REG_STATUS, status);
+          if (!status[0]) begin
+            fail("STATUS does not show the core in reset");
+          end
+          ahb_transfer(1'b0, REG_DONE_COUNT, 32'h0, 3'b010, rdata, error, abandoned);
+          if (!error) begin
+            fail("core register read during core reset completed without ERROR");
+          end
+        end
+      join
+
+      // A core register read from the first AHB-Lite cycle after it
+      ahb_transfer(1'b0, REG_SPILL_COUNT, 32'h0, 3'b010, rdata, error, abandoned);
+      if (!error && rdata != 0) begin
+        fail($sformatf("SPILL_COUNT reads %0d right after the core reset", rdata));
+      end
+
+      // Read/write core registers are cleared by the core reset
+      register_expect(REG_CMD_KEY_LO, 32'h0, "CMD_KEY_LO after the core reset");
+      register_expect(REG_CMD_KEY_HI, 32'h0, "CMD_KEY_HI after the core reset");
+      register_expect(REG_CTX_INDEX, 32'h0, "CTX_INDEX after the core reset");
+      register_expect(REG_CTX_DATA_LO, 32'h0, "CTX_DATA_LO after the core reset");
+      register_expect(REG_CTX_DATA_HI, 32'h0, "CTX_DATA_HI after the core reset");
+      register_expect(REG_SEND_INDEX, 32'h0, "SEND_INDEX after the core reset");
+      register_expect(REG_SEND_DATA_LO, 32'h0, "SEND_DATA_LO after the core reset");
+      register_expect(REG_SEND_DATA_HI, 32'h0, "SEND_DATA_HI after the core reset");
+      settle();
+      stim.push_step_fragments(plan, ORDER_LINES, -1);
+      void'(stim.push_plan(early));
+      settle();
+      stim.push_random_fragment(early.key, 0, 1'b1, -1);
+      settle();
+      drain(20000);
+      check_counters();
+    end
+  endtask
+
+  // ====================================================================
+  // Test: AHB-Lite reset in mid-traffic
+  // ====================================================================
+
+  task automatic test_reset_ahb();
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    logic [31:0] staged;
+    bit          error;
+    bit          abandoned;
+
+    setup_contexts(5, 0);
+    setup_sends(600, 24);
+    out_ready_percent = 85;
+    stim.queue_posted_steps(100, 1'b1, 2);
+
+    // A read cut by hresetn in its data phase
+    register_write(REG_CTX_DATA_LO, 32'h1111_2222);
+    fork
+      ahb_transfer(1'b0, REG_DONE_COUNT, 32'h0, 3'b010, rdata, error, abandoned);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #(hclk_period * 0.3);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (6) @(posedge hclk);
+    #(hclk_period * 0.4);
+    hresetn = 1'b1;
+
+    // Accesses from the first cycle after the reset ends
+    register_expect(REG_ID, AHB_ID_VALUE, "ID right after hresetn");
+    register_expect(REG_STATUS, 32'h0, "STATUS after hresetn");
+    check_counter_window(REG_DONE_COUNT, "DONE_COUNT");
+
+    // A write cut by hresetn lands whole or not at all
+    register_read(REG_CTX_DATA_LO, previous);
+    staged = $urandom();
+    fork
+      ahb_transfer(1'b1, REG_CTX_DATA_LO, staged, 3'b010, rdata, error, abandoned);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #(hclk_period * 0.6);
+        hresetn = 1'b0;
+      end
+    join
+    repeat (5) @(posedge hclk);
+    #(hclk_period * 0.5);
+    hresetn = 1'b1;
+    register_read(REG_CTX_DATA_LO, rdata);
+    if (rdata != previous && rdata != staged) begin
+      fail($sformatf("CTX_DATA_LO reads %08h after a write cut by hresetn, expected %08h or %08h", rdata,
+                     previous, staged));
+    end
+
+    stim.queue_posted_steps(40, 1'b1, 2);
+    settle();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: TAP reset in mid-traffic, then BIST in mid-traffic
+  // ====================================================================
+
+  task automatic test_bist();
+    logic [63:0] captured;
+    logic [20:0] status;
+    int          polls;
+    step_plan_t  plan;
+
+    setup_contexts(5, 0);
+    setup_sends(800, 24);
+    out_ready_percent = 90;
+
+    // trst_n alone in traffic, IDCODE from the first rising edge after
+    stim.queue_posted_steps(80, 1'b1, 2);
+    wait_cycles(300);
+    tap_reset_and_idcode();
+    tap_check_bypass();
+    tap_walk();
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] != 1'b0) begin
+      fail("MBIST_CTRL start bit set after trst_n");
+    end
+    tap_read_status(status);
+    if (status != 21'h0) begin
+      fail($sformatf("MBIST_STATUS reads %06h before any run", status));
+    end
+    settle();
+    drain(20000);
+    check_counters();
+
+    // BIST starts with beats inside the block and at both ports
+    stim.queue_posted_steps(60, 1'b1, 2);
+    tap_instruction(IR_MBIST_CTRL);
+    wait_cycles(250);
+    tap_moves(3, 8'b001);
+    tap_step(1'b1, 1'b1, captured[0]);
+    tap_moves(1, 8'b1);
+
+    // Update-DR takes the start bit on this falling edge
+    bist_started = 1'b1;
+    checking = 1'b0;
+    model.forget_tables();
+    model.tolerate_unknown_context = 1'b1;
+    tap_moves(1, 8'b0);
+    bist_closed = 1'b1;
+
+    // The ports stay closed to beats offered during the run. A fragment
+    // still held at the port passes after the core reset and reads a
+    // context entry that BIST overwrote.
+    stim.trim_queues(in_valid, post_valid);
+    for (int i = 0; i < 4; i++) begin
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
+      void'(stim.push_plan(plan));
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
+      stim.push_random_fragment(plan.key, 0, 1'b0, -1);
+    end
+
+    // Table accesses during the run complete, with undefined data
+    wait_cycles(100);
+    table_read(REG_CTX_INDEX, stim.traffic_comms[0], captured);
+
+    // trst_n during the run leaves it running
+    wait_cycles(500);
+    tap_reset_and_idcode();
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 200) begin
+      tap_read_status(status);
+      polls++;
+    end
+    if (!status[0]) begin
+      fail("MBIST_STATUS never showed done");
+    end
+    if (status[1] || status[20:2] != 19'h0) begin
+      fail($sformatf("MBIST_STATUS shows a fail: %06h", status));
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] != 1'b0) begin
+      fail("MBIST_CTRL start bit survived trst_n");
+    end
+
+    // Ports stay closed after the run until the core reset
+    wait_cycles(100);
+    if (!in_valid || !post_valid) begin
+      fail("testbench offered no beat at the ports closed by BIST");
+    end
+    stim.trim_queues(in_valid, post_valid);
+
+    // Core reset clears the status and reopens the ports. The start bit
+    // rises while the core is in reset, and so starts nothing.
+    fork
+      core_reset(400);
+      begin
+        wait_cycles(10);
+        tap_instruction(IR_MBIST_CTRL);
+        tap_data(1, 64'h1, captured);
+      end
+    join
+    wait_cycles(20);
+    tap_read_status(status);
+    if (status[0]) begin
+      fail("MBIST_STATUS done survived the core reset");
+    end
+    setup_contexts(5, 0);
+    model.tolerate_unknown_context = 1'b0;
+    setup_sends(800, 24);
+    stim.queue_posted_steps(60, 1'b1, 3);
+    settle();
+    drain(20000);
+    check_counters();
+    tap_read_status(status);
+    if (status != 21'h0) begin
+      fail($sformatf("a start bit high at the end of the core reset started a run: MBIST_STATUS %06h", status));
+    end
+
+    // Test-Logic-Reset by TMS clears the start bit
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h1, captured);
+    if (captured[0] != 1'b1) begin
+      fail("MBIST_CTRL does not read back the start bit");
+    end
+    tap_moves(5, 8'b11111);
+    tap_moves(1, 8'b0);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] != 1'b0) begin
+      fail("MBIST_CTRL start bit survived Test-Logic-Reset by TMS");
+    end
+    stim.queue_posted_steps(20, 1'b1, 3);
+    settle();
+    drain(20000);
+  endtask
+
+  // ====================================================================
+  // Test: counterexamples of the protocol models
+  // ====================================================================
+
+  // The keys of the traces in tests/cases: comm 0x01, seq 0x0010, all on
+  // slice 2, set 0xAB, except D on set 0x1E
+  localparam logic [47:0] TRACE_A = 48'h0000_0000_1001;
+  localparam logic [47:0] TRACE_B = 48'h0006_3300_1001;
+  localparam logic [47:0] TRACE_C = 48'h000A_5500_1001;
+  localparam logic [47:0] TRACE_D = 48'h0000_0100_1001;
+
+  function automatic logic [255:0] constant_beat(input bit format, input logic [31:0] fp32, input logic [15:0] bf16);
+    return format ? {16{bf16}} : {8{fp32}};
+  endfunction
+
+  function automatic logic [255:0] one(input bit format);
+    return constant_beat(format, 32'h3F80_0000, 16'h3F80);
+  endfunction
+
+  function automatic logic [255:0] two(input bit format);
+    return constant_beat(format, 32'h4000_0000, 16'h4000);
+  endfunction
+
+  function automatic logic [255:0] four(input bit format);
+    return constant_beat(format, 32'h4080_0000, 16'h4080);
+  endfunction
+
+  // Waits until nothing has moved on out or the release link for a while
+  task automatic wait_idle();
+    wait_ingress(20000);
+    while (idle_cycles < 80) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The collected beats must equal the expected ones, in any order
+  function automatic bit collected_equal(input logic [63:0] headers[$], input logic [255:0] data[$]);
+    logic [63:0]  left_headers[$];
+    logic [255:0] left_data[$];
+    bit           found;
+    left_headers = collected_headers;
+    left_data = collected_data;
+    foreach (headers[i]) begin
+      found = 1'b0;
+      foreach (left_headers[j]) begin
+        if (!found && left_headers[j] == headers[i] && left_data[j] == data[i]) begin
+          left_headers.delete(j);
+          left_data.delete(j);
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        return 1'b0;
+      end
+    end
+    return left_headers.size() == 0;
+  endfunction
+
+  function automatic void show_collected(input string name);
+    $display("%s: %0d beats and %0d descriptors collected", name, collected_headers.size(),
+             collected_descriptors.size());
+    foreach (collected_headers[i]) begin
+      $display("  %s data %064h", cfm_fields::beat_text(collected_headers[i]), collected_data[i]);
+    end
+  endfunction
+
+  function automatic void start_collecting();
+    collected_headers.delete();
+    collected_data.delete();
+    collected_descriptors.delete();
+    collecting = 1'b1;
+    checking = 1'b0;
+  endfunction
+
+  // The beats of a judged case count in the model's counters as well
+  function automatic void stop_collecting(input int evictions);
+    foreach (collected_headers[i]) begin
+      if (collected_headers[i][63:60] == KIND_SPILL_FRAG) begin
+        model.spill_count++;
+      end
+      if (collected_headers[i][63:60] == KIND_RESULT && collected_headers[i][36]) begin
+        model.done_count++;
+      end
+    end
+    model.evict_count += evictions;
+    collecting = 1'b0;
+    checking = 1'b1;
+  endfunction
+
+  task automatic test_murphi();
+    step_plan_t   plan;
+    step_plan_t   extra;
+    logic [127:0] step;
+    logic [63:0]  headers[$];
+    logic [255:0] data[$];
+    logic [47:0]  keys[$];
+    bit           set_taken[int];
+    int           set;
+    int           outcome[3];
+    longint       base;
+
+    setup_contexts(4, 0);
+    if (!model.context_known[1]) begin
+      context_write(1, 64'h1);
+    end
+    setup_sends(16, 16);
+    stim.avoid_slice = 2;
+    out_ready_percent = 100;
+
+    // Three operands of one line back to back, with every spacing
+    for (int format = 0; format < 2; format++) begin
+      for (int gap = 0; gap < 16; gap++) begin
+        void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, format[0], 32'hA1, 0, 0)));
+        settle();
+        stim.push_fragment(TRACE_A, 0, format[0], one(format[0]), -1);
+        stim.push_fragment(TRACE_A, 0, format[0], two(format[0]), -1, gap % 4);
+        stim.push_fragment(TRACE_A, 0, format[0], four(format[0]), -1, gap / 4);
+        drain(2000);
+      end
+    end
+
+    // A fragment right behind the post of its key, from two cycles ahead
+    // of the post to six behind
+    for (int lead = -2; lead <= 6; lead++) begin
+      step = cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 0, 0);
+      if (lead < 0) begin
+        stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
+        void'(stim.push_post(step, ingress_accepted, -lead));
+      end else begin
+        void'(stim.push_post(step));
+        stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1, lead);
+      end
+      settle();
+      stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
+      stim.push_fragment(TRACE_A, 0, 1'b0, four(1'b0), -1);
+      drain(2000);
+    end
+
+    // Release of a cancelled key: once after its last operand, once before
+    for (int early = 0; early < 2; early++) begin
+      stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
+      stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
+      stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
+      settle();
+      void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 2, 1'b0, stim.fresh_tag(), 16, 0)));
+      settle();
+      stim.push_fragment(TRACE_C, 0, 1'b0, one(1'b0), -1);
+      stim.push_fragment(TRACE_C, 0, 1'b0, one(1'b0), -1);
+      settle();
+      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 2, 1, 1'b0, stim.fresh_tag(), 18, 2)));
+      settle();
+      void'(stim.push_post(cfm_fields::post_word(TRACE_B, 1, 2, 1'b0, stim.fresh_tag(), 20, 1)));
+      settle();
+      drain(2000);
+      command(COMMAND_CANCEL, TRACE_A);
+      drain(2000);
+      if (early == 0) begin
+        stim.push_fragment(TRACE_A, 1, 1'b0, one(1'b0), -1);
+        settle();
+        drain(2000);
+        command(COMMAND_RELEASE, TRACE_A);
+      end else begin
+        command(COMMAND_RELEASE, TRACE_A);
+        stim.push_fragment(TRACE_A, 1, 1'b0, one(1'b0), -1);
+        settle();
+        plan = stim.plan_step(stim.new_key(2, 8'hAB, 1), 1, 1, 1'b0, 0);
+        extra = stim.plan_step(stim.new_key(2, 8'hAB, 1), 1, 1, 1'b0, 0);
+        void'(stim.push_plan(plan));
+        settle();
+        void'(stim.push_plan(extra));
+        settle();
+        drain(2000);
+        stim.push_step_fragments(plan, ORDER_LINES, -1);
+        stim.push_step_fragments(extra, ORDER_LINES, -1);
+        settle();
+      end
+      drain(2000);
+    end
+
+    // A post into a set whose ways hold parked steps
+    stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
+    stim.push_fragment(TRACE_A, 1, 1'b0, one(1'b0), -1);
+    stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
+    stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
+    stim.push_fragment(TRACE_C, 0, 1'b0, one(1'b0), -1);
+    stim.push_fragment(TRACE_C, 0, 1'b0, one(1'b0), -1);
+    settle();
+    void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 2, 1'b0, stim.fresh_tag(), 16, 0)));
+    settle();
+    void'(stim.push_post(cfm_fields::post_word(TRACE_A, 2, 1, 1'b0, stim.fresh_tag(), 16, 0)));
+    settle();
+    void'(stim.push_post(cfm_fields::post_word(TRACE_B, 1, 2, 1'b0, stim.fresh_tag(), 16, 0)));
+    wait_posts(2000);
+    drain(2000);
+    if (!model.post_waiting()) begin
+      fail("model expected the post of B to wait");
+    end
+    command(COMMAND_CANCEL, TRACE_C);
+    if (!model.post_waiting()) begin
+      fail("model expected the post of B to wait on the cancelled entry of C");
+    end
+    command(COMMAND_RELEASE, TRACE_C);
+    command(COMMAND_CANCEL, TRACE_A);
+    command(COMMAND_RELEASE, TRACE_A);
+    command(COMMAND_CANCEL, TRACE_B);
+    command(COMMAND_RELEASE, TRACE_B);
+    drain(2000);
+
+    // A line readout right behind a combining operand: post on a complete
+    // parked line, d cycles after its last operand
+    for (int delay = 0; delay <= 8; delay++) begin
+      base = ingress_accepted;
+      stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
+      stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
+      stim.push_fragment(TRACE_A, 0, 1'b0, four(1'b0), -1);
+      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 16, 1), base + 3, delay));
+      settle();
+      drain(2000);
+    end
+
+    // Cancel of a posted step with a combine in flight. Where the command
+    // falls among the operands is a race, so each allowed outcome passes.
+    outcome = '{0, 0, 0};
+    for (int lead = 0; lead <= 24; lead += 2) begin
+      start_collecting();
+      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 16, 1)));
+      settle();
+      wait_idle();
+      register_write(REG_CMD_KEY_LO, TRACE_A[31:0]);
+      register_write(REG_CMD_KEY_HI, 32'h0);
+      fork
+        begin
+          wait_cycles(lead);
+          stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
+          stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
+        end
+        register_write(REG_CMD, 32'(COMMAND_CANCEL));
+      join
+      wait_idle();
+      stim.push_fragment(TRACE_A, 0, 1'b0, four(1'b0), -1);
+      wait_idle();
+      command(COMMAND_RELEASE, TRACE_A);
+      wait_idle();
+      headers.delete();
+      data.delete();
+      headers.push_back(cfm_fields::spill_fragment_header(cfm_fields::fragment_header(TRACE_A, 0, 1'b0),
+                                                          REASON_CANCELLED));
+      data.push_back(four(1'b0));
+      headers.push_back(cfm_fields::spill_line_header(TRACE_A, 0, 1'b0, 2, CAUSE_CANCELLED));
+      data.push_back(constant_beat(1'b0, 32'h4040_0000, 16'h0));
+      if (collected_equal(headers, data)) begin
+        outcome[0]++;
+      end else begin
+        headers[1] = cfm_fields::spill_line_header(TRACE_A, 0, 1'b0, 1, CAUSE_CANCELLED);
+        data[1] = one(1'b0);
+        headers.push_back(headers[0]);
+        data.push_back(two(1'b0));
+        if (collected_equal(headers, data)) begin
+          outcome[1]++;
+        end else begin
+          headers.delete(1);
+          data.delete(1);
+          headers.push_back(headers[0]);
+          data.push_back(one(1'b0));
+          if (collected_equal(headers, data)) begin
+            outcome[2]++;
+          end else begin
+            show_collected("cancel with a combine in flight");
+            fail($sformatf("cancel with a combine in flight, fragments %0d cycles after the CMD write: beats match no allowed outcome",
+                           lead));
+          end
+        end
+      end
+      if (collected_descriptors.size() != 0) begin
+        fail("cancel with a combine in flight released a descriptor");
+      end
+      stop_collecting(0);
+    end
+    $display("cancel with a combine in flight: %0d after both operands, %0d after the first, %0d before both",
+             outcome[0], outcome[1], outcome[2]);
+
+    // Eviction of a parked step with a combine in flight
+    outcome = '{0, 0, 0};
+    for (int delay = 0; delay <= 8; delay++) begin
+      start_collecting();
+      base = ingress_accepted;
+      stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
+      stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
+      stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
+      void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 1, 1'b0, stim.fresh_tag(), 16, 0), base + 3, delay));
+      wait_posts(2000);
+      wait_idle();
+      command(COMMAND_CANCEL, TRACE_C);
+      command(COMMAND_RELEASE, TRACE_C);
+      command(COMMAND_CANCEL, TRACE_B);
+      command(COMMAND_RELEASE, TRACE_B);
+      wait_idle();
+      headers.delete();
+      data.delete();
+      headers.push_back(cfm_fields::spill_line_header(TRACE_B, 0, 1'b0, 1, CAUSE_CANCELLED));
+      data.push_back(one(1'b0));
+      headers.push_back(cfm_fields::spill_line_header(TRACE_A, 0, 1'b0, 2, CAUSE_EVICTED));
+      data.push_back(constant_beat(1'b0, 32'h4040_0000, 16'h0));
+      if (collected_equal(headers, data)) begin
+        outcome[0]++;
+      end else begin
+        headers[1] = cfm_fields::spill_line_header(TRACE_A, 0, 1'b0, 1, CAUSE_EVICTED);
+        data[1] = one(1'b0);
+        headers.push_back(cfm_fields::spill_fragment_header(cfm_fields::fragment_header(TRACE_A, 0, 1'b0),
+                                                            REASON_NO_WAY));
+        data.push_back(two(1'b0));
+        if (collected_equal(headers, data)) begin
+          outcome[1]++;
+        end else begin
+          show_collected("eviction with a combine in flight");
+          fail($sformatf("eviction with a combine in flight, post %0d cycles after the operand: beats match no allowed outcome",
+                         delay));
+        end
+      end
+      stop_collecting(1);
+    end
+    $display("eviction with a combine in flight: %0d after the operand, %0d before it", outcome[0], outcome[1]);
+
+    // Slots instead of ways: 32 parked steps fill slice 2, the first in
+    // slot 0; a post on set 0x1E evicts it
+    for (int i = 0; i < 32; i++) begin
+      do begin
+        set = $urandom_range(255);
+      end while (set == 8'h1E || set_taken.exists(set) || model.set_used[2][set] != 0);
+      set_taken[set] = 1'b1;
+      keys.push_back(stim.new_key(2, set, 1));
+      stim.push_fragment(keys[i], 0, 1'b0, one(1'b0), -1);
+    end
+    settle();
+    stim.push_fragment(TRACE_D, 0, 1'b0, one(1'b0), -1);
+    settle();
+    void'(stim.push_post(cfm_fields::post_word(TRACE_D, 1, 1, 1'b0, stim.fresh_tag(), 16, 0)));
+    settle();
+    drain(2000);
+    if (model.entries.exists(keys[0])) begin
+      fail("model did not evict the first parked step");
+    end
+    stim.push_fragment(TRACE_D, 0, 1'b0, two(1'b0), -1);
+    for (int i = 1; i < 32; i++) begin
+      void'(stim.push_post(cfm_fields::post_word(keys[i], 1, 1, 1'b0, stim.fresh_tag(), 16, 1)));
+    end
+    settle();
+    drain(5000);
+    stim.avoid_slice = -1;
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Sequence
+  // ====================================================================
+
+  task automatic finish_test();
+    drain(20000);
+    model.report_pending();
+    $display("test %s: %0d results, %0d spilled fragments, %0d spilled lines, %0d descriptors", test_name,
+             model.results_seen, model.spills_seen, model.lines_seen, model.descriptors_seen);
+    finish_now();
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("test=%s", test_name)) begin
+      $display("test %s", test_name);
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      max_cycles = 400000;
+    end
+    stim.next_tag = $urandom();
+    power_up();
+    bench_ready = 1'b1;
+  end
+
+  // One process for each test keeps each one's code apart
+  initial begin
+    wait (bench_ready);
+    case (test_name)
+      "workload", "bf16", "early", "exhaust", "cancel", "backpressure", "ahb", "reset_core", "reset_ahb",
+      "bist", "murphi": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_now();
+      end
+    endcase
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "bf16") begin
+      test_bf16();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "early") begin
+      test_early();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "exhaust") begin
+      test_exhaust();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "cancel") begin
+      test_cancel();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "ahb") begin
+      test_ahb();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_ahb") begin
+      test_reset_ahb();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "murphi") begin
+      test_murphi();
+      finish_test();
+    end
+  end
+
+endmodule
