@@ -29,6 +29,7 @@ ci: bench
 
 include model/Makefile.mk
 -include flow/Makefile.mk
+include scripts/Makefile.mk
 
 clean:
 	rm -rf $(BUILD)/*
