@@ -283,13 +283,26 @@ their own, and the slice takes a command ahead of a post, so firmware can
 always free a way while a post waits.
 
 A step completes when all of its frag_count + 1 lines have left as RESULT
-beats. The last line's header has ``last`` set. The slot and the table entry
-are freed when that line leaves the slice, and the step's completion record
+beats. The last line's header has ``last`` set. The step's completion record
 reaches the release engine only when the line has been accepted on the data
 output, so no send overtakes its data.
 
 A second post of a posted key, or a post of a cancelled key, is rejected and
 counted in REJECT_COUNT.
+
+The slot and the entry of a completed step are freed a few cycles after its
+last line is accepted by the top, when a retire operation passes the
+decision stage. A fragment of the key that arrives in that window is spilled
+with reason SURPLUS or OFFSET rather than parked. A cancel of a step whose
+last line has already left the decision stage marks the entry cancelled, and
+the step still completes with its completion record. Beats of a post
+conversion leave in offset order, so lines above frag_count follow the
+step's last RESULT. A post that evicts a parked step for its way takes over
+that step's slot. A single-operand line leaves with its operand unchanged,
+without flushing or NaN canonicalization, and so does a SPILL_LINE of count
+1. The partial sum of a line goes on adding after its count saturates at 7.
+A SPILL_LINE with cause 2 carries the parked step's format. Where several
+spill reasons apply to one fragment, which one is given is free.
 
 4.3 Spills
 ----------
@@ -336,8 +349,9 @@ in that order on ``rel_desc``, at most one each cycle and only while it holds
 a credit. Each descriptor uses one credit. The descriptors of one step leave
 together, before those of the next.
 
-Posts pass the top in one queue in arrival order, so a post that waits in
-its slice holds back the posts behind it for every slice.
+Posts pass the top in one queue in arrival order, and the top offers a post
+to a slice only while no slice holds one, so a post that waits in its slice
+holds back the posts behind it for every slice.
 
 ``rel_credit`` high for one cycle returns one credit. The block holds at most
 16 credits, and the scheduler must not return more. ``rel_active`` is low

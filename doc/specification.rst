@@ -133,18 +133,22 @@ derivation for the goal of 990 beats per kcycle.
    Backlog for 9 x 4^(-C/9) <= 0.16          C >= 26.1 cycles
    Beats while ``frag_ready`` is high        T = 18 (C = 28 cycles)
    Entries after ``frag_ready`` falls        6
-   Queue depth                               24 entries
-   Expected ingress rate                     about 992 beats per kcycle
+   Queue depth by this estimate              24 entries
+   Queue depth as built                      28 entries
    ========================================= =================================
 
-Each entry holds the 256-bit data, the 64-bit header and the 8-bit set, so
-the queue has 24 x 328 = 7,872 flops, counted in the slice's cells. The
-estimate leaves out backlog carried from one run into the next and the
-latency of the registered ready, so its margin is thin. The workload run
-measures the rate (``ingress_beats_per_kcycle``), and the next depth to try
-is 26 if it reads below 990. ``LANES`` of 5 or 6 gives the same depth,
-because a combining beat still takes two cycles. At 2 or 3 the queue is sized
-again.
+The estimate leaves out backlog carried from one run into the next, the
+latency of the registered ready and the order of the operands. A cycle model
+of four slices with the top's ready registers gave 980.6 beats per kcycle at
+24 entries when a step's first operands all arrive before its second ones,
+990.6 to 991.9 at 26 and 992.4 to 993.4 at 28. The queue is therefore built
+with 28 entries, ``frag_ready`` high while at least 6 are free. Each entry
+holds the 256-bit data, the 64-bit header and the 8-bit set (316 bits after
+the unused header bits are dropped), and the queue comes to about 15,600
+cells with its two read ports. The workload run measures the rate
+(``ingress_beats_per_kcycle``). ``LANES`` of 5 or 6 needs the same depth,
+because a combining beat still takes two cycles, and 2 or 3 miss the goal at
+this depth.
 
 3. Clocks, resets and modes
 ===========================

@@ -238,6 +238,7 @@ module cfm_slice_buffer
   logic                        lane_valid;
   logic [$clog2(CHUNKS+1)-1:0] lane_chunk;
   logic [1:0]                  lane_source;
+  logic                        lane_forward;
   logic                        lane_format;
   logic                        lane_next;
 
@@ -259,8 +260,9 @@ module cfm_slice_buffer
 
   always_ff @(posedge clk) begin
     if (track_add[1]) begin
-      lane_source <= track_source[1];
-      lane_format <= track_format[1];
+      lane_source  <= track_source[1];
+      lane_forward <= (track_source[1] == SOURCE_LANES);
+      lane_format  <= track_format[1];
     end
   end
 
@@ -318,7 +320,7 @@ module cfm_slice_buffer
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     // Two-cycle loop: a beat that follows two cycles behind on its line adds
     // to the sum that leaves the lane in the same cycle.
-    assign lane_a[l] = (lane_source == SOURCE_LANES) ? lane_sum[l] : operand_a[l];
+    assign lane_a[l] = lane_forward ? lane_sum[l] : operand_a[l];
 
     cfm_add_lane u_lane (
       .clk    (clk),

@@ -371,10 +371,21 @@ module cfm_slice_match
   logic [7:0] home_set;
   logic       home_way;
 
-  assign home_index = (decide_type == OP_RETIRE) ? decide_slot : lowest_parked;
-  assign home_state = slot_state[home_index];
-  assign home_set   = slot_set[home_index];
-  assign home_way   = slot_way[home_index];
+  logic [SLOTS-1:0] home_select;
+
+  assign home_index  = (decide_type == OP_RETIRE) ? decide_slot : lowest_parked;
+  assign home_select = SLOTS'(1) << home_index;
+
+  always_comb begin
+    home_state = '0;
+    home_set   = '0;
+    home_way   = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      home_state = home_state | (slot_state[s] & {2{home_select[s]}});
+      home_set   = home_set | (slot_set[s] & {8{home_select[s]}});
+      home_way   = home_way | (slot_way[s] & home_select[s]);
+    end
+  end
 
   logic       hit;
   logic       hit_way;

@@ -12,8 +12,8 @@ package cfm_slice_pkg;
   // ====================================================================
 
   // Input queue, sized for back-to-back steps of 8 fragments and 2 operands
-  localparam int QUEUE_DEPTH   = 28;
-  localparam int READY_FREE    = 6;
+  localparam int QUEUE_DEPTH = 28;
+  localparam int READY_FREE  = 6;
 
   localparam int SLOT_OPS_DEPTH = 4;
   localparam int OUTPUT_DEPTH   = 4;
@@ -22,9 +22,9 @@ package cfm_slice_pkg;
   // Lane cycles per beat, and the writeback distance of a combining beat.
   // Writebacks must not fall on the read cycle of a later beat that follows
   // at the lane rate, so the distance is kept off a multiple of CHUNKS.
-  localparam int WORDS     = DATA_W / 32;
-  localparam int CHUNKS    = (WORDS + LANES - 1) / LANES;
-  localparam int WRITEBACK = ((CHUNKS + 3) % CHUNKS == 0) ? CHUNKS + 4 : CHUNKS + 3;
+  localparam int WORDS      = DATA_W / 32;
+  localparam int CHUNKS     = (WORDS + LANES - 1) / LANES;
+  localparam int WRITEBACK  = ((CHUNKS + 3) % CHUNKS == 0) ? CHUNKS + 4 : CHUNKS + 3;
   localparam int RESULT_AGE = CHUNKS + 3;
   localparam int TRACK_AGES = (WRITEBACK > RESULT_AGE) ? WRITEBACK : RESULT_AGE;
 

@@ -140,11 +140,23 @@ module cfm_slice_slots
   assign load      = head_valid && (!current_valid || pop);
   assign same_slot = current_valid && (current.kind != SLOT_OP_SPILL) && (head.slot == current.slot);
 
+  logic [SLOTS-1:0]         head_select;
+  logic [$bits(slot_t)-1:0] head_stored;
+
+  assign head_select = SLOTS'(1) << head.slot;
+
+  always_comb begin
+    head_stored = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_stored = head_stored | (stored[s] & {$bits(slot_t){head_select[s]}});
+    end
+  end
+
   always_comb begin
     if (same_slot) begin
       state_next = final_state;
     end else begin
-      state_next = slot_t'(stored[head.slot]);
+      state_next = slot_t'(head_stored);
     end
     if ((head.kind == SLOT_OP_FRAG) && head.allocate) begin
       state_next.posted = 1'b0;

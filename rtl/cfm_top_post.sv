@@ -111,10 +111,14 @@ module cfm_top_post
   logic [7:0]          out_set;
   logic [FIELDS_W-1:0] out_fields;
   logic                out_taken;
+  logic                slices_free;
   logic                out_load;
   logic                out_clock;
 
-  assign out_taken = |(out_valid_q & slice_post_ready);
+  // A post is offered only while every slice is free of posts, so a post
+  // that waits in its slice holds back the posts behind it for all slices.
+  assign slices_free = &slice_post_ready;
+  assign out_taken   = slices_free && |out_valid_q;
   assign out_load  = head_valid && (!(|out_valid_q) || out_taken);
   assign queue_pop = out_load;
 
@@ -140,7 +144,7 @@ module cfm_top_post
     end
   end
 
-  assign slice_post_valid = out_valid_q;
+  assign slice_post_valid = slices_free ? out_valid_q : '0;
   assign slice_post_set   = out_set;
   assign slice_post_step  = {{(STEP_W - HIGH_LO - HIGH_W){1'b0}},
                              out_fields[FIELDS_W-1:LOW_W],

@@ -27,12 +27,12 @@ repository at commit 06bc585 with only the package constant changed
 
 Two lanes miss the goal by 57 beats per kcycle. Three lanes pass on five
 seeds and miss on the fifth (984.8), because a run of consecutive steps on
-one slice outlasts the 24-entry queue at three lane cycles a beat. Only four
+one slice outlasts the 28-entry queue at three lane cycles a beat. Only four
 lanes hold the goal on every seed, so ``LANES`` stays at 4.
 
 At 4 lanes the first synthesis of the slice gave 57,985 cells
 (13,168 um2), more than twice the 26,000-cell estimate. The adder lanes
-(about 3,400 cells each) and the 24-entry input queue (about 7,900 flops)
+(about 3,400 cells each) and the 28-entry input queue (about 15,600 cells)
 account for most of the difference. The slice at 2 and 3 lanes was not
 synthesized, because neither keeps the goal. The size target is listed as
 missed in the README, and the locked ceiling of 1.5 x 52,000 synthesized
