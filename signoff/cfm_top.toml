@@ -6,6 +6,44 @@
 include = "signoff/cfm_top.limits.toml"
 design  = "design.json"
 
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfm_top/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/cfm_top/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/cfm_top/scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/cfm_top/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc  = ["constraints/cfm_top/tap.sdc"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
 [[macro]]
 name = "fakeram_256x64"
 

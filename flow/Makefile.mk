@@ -1,0 +1,142 @@
+# ======================================================================
+# Makefile.mk
+# Synthesis, floorplan, power grid, scan and placement per level
+# ======================================================================
+
+# A stage is redone when the content of its inputs changes, never for a
+# date alone. Each stage keeps a hash file of its inputs, rewritten only
+# when the hash differs, and its database depends on that file.
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 6
+FLOW_LEVELS  := cfm_slice cfm_top
+
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Hash of the named files and settings, renamed into place only when it changed
+define flow_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# One openroad stage, with its log beside the database
+define flow_stage
+	@echo "openroad $(2) for $(1)"
+	@cd $(FLOW_ROOT) && LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    $(2) > build/$(1)/$(3).log 2>&1 || { tail -40 build/$(1)/$(3).log; exit 1; }
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# ----------------------------------------------------------------------
+# Inputs by level and stage
+# ----------------------------------------------------------------------
+
+# RTL files of each level, as its design file lists them
+cfm_slice_DESIGN := $(FLOW_ROOT)/designs/cfm_slice.json
+cfm_top_DESIGN   := $(FLOW_ROOT)/design.json
+flow_rtl = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+define flow_level
+$(1)_DIR          := $(FLOW_ROOT)/build/$(1)
+$(1)_ORFS         := $(FLOW_ROOT)/build/$(1)/orfs
+$(1)_ORFS_RESULTS := $$($(1)_ORFS)/results/asap7/$(1)/base
+
+# Synthesis reads only the period from the flow's settings, so the SDC
+# files count from the floorplan on, where every stage reads them.
+$(1)_SYNTH_INPUTS     = $$($(1)_DESIGN) $$(call flow_rtl,$$($(1)_DESIGN)) $(FLOW_ROOT)/flow/$(1)/config.mk
+$(1)_FLOORPLAN_INPUTS = $$($(1)_DIR)/synth.hash $(FLOW_ROOT)/flow/common/open.tcl \
+                        $(FLOW_ROOT)/flow/$(1)/settings.tcl $(FLOW_ROOT)/flow/$(1)/floorplan.tcl \
+                        $(filter-out $(foreach mode,func scan_shift scan_capture mbist tap,%/$(mode).sdc), \
+                          $(wildcard $(FLOW_ROOT)/constraints/$(1)/*.sdc))
+$(1)_PDN_INPUTS       = $$($(1)_DIR)/floorplan.hash $(FLOW_ROOT)/flow/$(1)/pdn.tcl
+$(1)_SCAN_INPUTS      = $$($(1)_DIR)/pdn.hash $(FLOW_ROOT)/flow/common/scan.tcl
+$(1)_GLOBAL_INPUTS    = $$($(1)_DIR)/scan.hash $(FLOW_ROOT)/flow/common/global_place.tcl \
+                        $(FLOW_ROOT)/flow/common/chains.tcl $(FLOW_ROOT)/flow/$(1)/stitch.tcl
+$(1)_PLACE_INPUTS     = $$($(1)_DIR)/global.hash $(FLOW_ROOT)/flow/common/place.tcl \
+                        $(FLOW_ROOT)/flow/common/fanout.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
+synth-$(1):     $$($(1)_DIR)/1_synth.v
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
+scan-$(1):      $$($(1)_DIR)/4_scan.odb
+global-$(1):    $$($(1)_DIR)/5_1_global.odb
+place-$(1):     $$($(1)_DIR)/5_place.odb
+
+$$($(1)_DIR)/synth.hash: flow-force
+	$$(call flow_hash,$$($(1)_SYNTH_INPUTS),$(FLOW_DONT_USE))
+$$($(1)_DIR)/floorplan.hash: $$($(1)_DIR)/synth.hash flow-force
+	$$(call flow_hash,$$($(1)_FLOORPLAN_INPUTS))
+$$($(1)_DIR)/pdn.hash: $$($(1)_DIR)/floorplan.hash flow-force
+	$$(call flow_hash,$$($(1)_PDN_INPUTS))
+$$($(1)_DIR)/scan.hash: $$($(1)_DIR)/pdn.hash flow-force
+	$$(call flow_hash,$$($(1)_SCAN_INPUTS))
+$$($(1)_DIR)/global.hash: $$($(1)_DIR)/scan.hash flow-force
+	$$(call flow_hash,$$($(1)_GLOBAL_INPUTS))
+$$($(1)_DIR)/place.hash: $$($(1)_DIR)/global.hash flow-force
+	$$(call flow_hash,$$($(1)_PLACE_INPUTS))
+
+# ORFS synthesis at the slow corner, from a clean work folder
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.hash
+	rm -rf $$($(1)_ORFS)
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	    PROJECT_ROOT=$(FLOW_ROOT) WORK_HOME=$$($(1)_ORFS) NUM_CORES=$(FLOW_THREADS) \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" $$($(1)_ORFS_RESULTS)/1_2_yosys.v
+	cp $$($(1)_ORFS)/reports/asap7/$(1)/base/synth_stat.txt $$($(1)_DIR)/1_synth_stat.txt
+	cp $$($(1)_ORFS_RESULTS)/1_2_yosys.v $$@
+
+# Each stage also follows the database before it, which is rewritten
+# only when that stage's own inputs changed
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/floorplan.hash $$($(1)_DIR)/1_synth.v
+	$$(call flow_stage,$(1),flow/$(1)/floorplan.tcl,2_floorplan)
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/pdn.hash $$($(1)_DIR)/2_floorplan.odb
+	$$(call flow_stage,$(1),flow/$(1)/pdn.tcl,3_pdn)
+$$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/scan.hash $$($(1)_DIR)/3_pdn.odb
+	$$(call flow_stage,$(1),flow/common/scan.tcl,4_scan)
+$$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/global.hash $$($(1)_DIR)/4_scan.odb
+	$$(call flow_stage,$(1),flow/common/global_place.tcl,5_1_global)
+$$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/5_1_global.odb
+	$$(call flow_stage,$(1),flow/common/place.tcl,5_place)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# ----------------------------------------------------------------------
+# Slice abstract for the top
+# ----------------------------------------------------------------------
+
+cfm_slice_ABSTRACT_INPUTS = $(cfm_slice_DIR)/place.hash $(FLOW_ROOT)/flow/common/abstract.tcl
+
+.PHONY: abstract-cfm_slice
+abstract-cfm_slice: $(cfm_slice_DIR)/cfm_slice.lef
+
+$(cfm_slice_DIR)/abstract.hash: $(cfm_slice_DIR)/place.hash flow-force
+	$(call flow_hash,$(cfm_slice_ABSTRACT_INPUTS))
+$(cfm_slice_DIR)/cfm_slice.lef: $(cfm_slice_DIR)/abstract.hash $(cfm_slice_DIR)/5_place.odb
+	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract)
+
+# The top is synthesized on the slice's timing view and placed by its
+# abstract
+cfm_top_SYNTH_INPUTS += $(cfm_slice_DIR)/abstract.hash
+$(cfm_top_DIR)/synth.hash: $(cfm_slice_DIR)/abstract.hash
+$(cfm_top_DIR)/1_synth.v: $(cfm_slice_DIR)/cfm_slice.lef
+
+# ----------------------------------------------------------------------
+# Aggregates and the floorplan check
+# ----------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn scan place check-floorplan
+synth:     $(foreach level,$(FLOW_LEVELS),synth-$(level))
+floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+pdn:       $(foreach level,$(FLOW_LEVELS),pdn-$(level))
+scan:      $(foreach level,$(FLOW_LEVELS),scan-$(level))
+place:     $(foreach level,$(FLOW_LEVELS),place-$(level))
+
+check-floorplan-%: $(FLOW_ROOT)/build/%/5_place.odb
+	cd $(FLOW_ROOT) && LEVEL=$* FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))

@@ -1,0 +1,59 @@
+# ======================================================================
+# settings.tcl
+# Slice implementation settings by stage
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+set design          cfm_slice
+set flow_sdc        constraints/cfm_slice/flow.sdc
+set macro_masters   {fakeram_256x64 fakeram_256x128}
+set blocks          {}
+set threads         6
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set utilization     0.54
+set aspect_ratio    1.4
+set core_margin     2.16
+set width_grid      0.432
+set height_grid     0.54
+set macro_halo      2.0
+set way_gap         24.0
+set pin_layer       M5
+set pin_pitch       0.096
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set rail_width      0.018
+set strap_pitch     5.4
+set pin_strap_layer M6
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains     8
+set chain_balance   0.02
+set lockup_cell     DLLx1_ASAP7_75t_L
+set unscanned_clocks {}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set min_routing_layer  M2
+set max_routing_layer  M6
+set tree_threshold     64
+set tree_fanout        24
+set tree_buffer        BUFx12f_ASAP7_75t_L
+set place_density      0.62
