@@ -9,7 +9,7 @@ THREADS    ?= 8
 SIGNOFF    ?= signoff
 export TMPDIR := /tmp
 
-.PHONY: all ci bench early check-floorplan model signoff handoff clean
+.PHONY: all ci ci-function ci-flow bench mutants early-cfm_slice early-cfm_top model clean
 
 all: ci
 
@@ -21,11 +21,38 @@ bench:
 	$(SIGNOFF) run signoff/cfm_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice
 	$(SIGNOFF) run signoff/cfm_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top
 
+mutants:
+	$(SIGNOFF) run signoff/cfm_slice.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_slice
+	$(SIGNOFF) run signoff/cfm_top.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_top
+
+# ----------------------------------------------------------------------
+# Early constraint and tap checks on the placed slice and the top netlist
+# ----------------------------------------------------------------------
+
+early-cfm_slice: $(BUILD)/cfm_slice/5_place.odb
+	$(SIGNOFF) run signoff/cfm_slice.toml --early $(BUILD)/cfm_slice/5_place.odb -j $(THREADS) --out $(BUILD)/signoff/early_slice
+
+# The top's netlist is judged without the slice's arcs, because the slice
+# has a slow timing view only at this stage.
+early-cfm_top: $(BUILD)/cfm_top/1_synth.v
+	mkdir -p $(BUILD)/no_views
+	$(SIGNOFF) run signoff/cfm_top.toml --early $(BUILD)/cfm_top/1_synth.v -D slice_views=$(BUILD)/no_views -j $(THREADS) --out $(BUILD)/signoff/early_top
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench
+# Function checks and the flow run side by side, four and six threads.
+ci-function:
+	$(MAKE) --no-print-directory bench mutants THREADS=4
+
+ci-flow:
+	$(MAKE) --no-print-directory place-cfm_slice check-floorplan-cfm_slice FLOW_THREADS=6
+	$(MAKE) --no-print-directory early-cfm_slice synth-cfm_top FLOW_THREADS=6 THREADS=6
+	$(MAKE) --no-print-directory early-cfm_top THREADS=6
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 
 include model/Makefile.mk
 -include flow/Makefile.mk

@@ -517,7 +517,8 @@ firmware applies after reading the status. MBIST_STATUS is captured from the
 core domain at Capture-DR: done is set at the end of the run and fail when any
 read differed. Status holds until the next start or core reset. A start
 bit that is still high when a core reset ends starts nothing, so a new run
-needs the bit written to 0 and then to 1. Test-Logic-Reset, reached by ``trst_n``
+needs the bit written to 0 and then to 1. A rising edge of the start bit while a run is in progress restarts March C-
+from its first element and clears done. Test-Logic-Reset, reached by ``trst_n``
 or by TMS, clears the start bit. Done and the fail flags change on the same
 ``clk`` edge. AHB-Lite accesses to the tables
 during BIST are performed but their data are undefined, and descriptors

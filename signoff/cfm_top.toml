@@ -6,6 +6,11 @@
 include = "signoff/cfm_top.limits.toml"
 design  = "design.json"
 
+# The slice's views; an early run in CI, before the slice has views at
+# every corner, points this at an empty folder and judges the top alone.
+[vars]
+slice_views = "build/cfm_slice"
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
@@ -52,6 +57,6 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "cfm_slice"
-lef  = "build/cfm_slice/cfm_slice.lef"
-gds  = "build/cfm_slice/cfm_slice.gds"
-lib  = { slow = "build/cfm_slice/cfm_slice_slow.lib", fast = "build/cfm_slice/cfm_slice_fast.lib", typical = "build/cfm_slice/cfm_slice_typical.lib" }
+lef  = "$slice_views/cfm_slice.lef"
+gds  = "$slice_views/cfm_slice.gds"
+lib  = { slow = "$slice_views/cfm_slice_slow.lib", fast = "$slice_views/cfm_slice_fast.lib", typical = "$slice_views/cfm_slice_typical.lib" }

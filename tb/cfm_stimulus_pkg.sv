@@ -55,6 +55,7 @@ package cfm_stimulus_pkg;
     int            disabled_comms[$];
     bit            key_used[logic [47:0]];
     int            set_load[int];
+    bit            set_reserved[int];
     int            avoid_slice;
     int            avoid_set;
     logic [31:0]   next_tag;
@@ -133,6 +134,232 @@ package cfm_stimulus_pkg;
     endfunction
 
     // ------------------------------------------------------------------
+    // Arithmetic corner cases
+    // ------------------------------------------------------------------
+
+    // Values are FP32 words, or BF16 in the low 16 bits
+    function logic [31:0] float_word(input bit sign, input int exponent, input longint fraction,
+                                     input int fraction_bits);
+      longint mask;
+      mask = (64'd1 << fraction_bits) - 1;
+      return (32'(sign) << (fraction_bits + 8)) | (32'(exponent & 8'hFF) << fraction_bits) | 32'(fraction & mask);
+    endfunction
+
+    function longint random_fraction(input int fraction_bits);
+      longint value;
+      value = longint'({$urandom(), $urandom()});
+      return value & ((64'd1 << fraction_bits) - 1);
+    endfunction
+
+    // Low bits below bit count replaced by random ones
+    function longint near_fraction(input longint fraction, input int count);
+      longint mask;
+      mask = (64'd1 << count) - 1;
+      return (fraction & ~mask) | (random_fraction(count) & mask);
+    endfunction
+
+    // One zero, subnormal or normal operand of kind 7
+    function logic [31:0] zero_class(input int choice, input int fraction_bits);
+      case (choice)
+        0: return float_word(1'b0, 0, 0, fraction_bits);
+        1: return float_word(1'b1, 0, 0, fraction_bits);
+        2: return float_word(1'b0, 0, random_fraction(fraction_bits) | 1, fraction_bits);
+        3: return float_word(1'b1, 0, random_fraction(fraction_bits) | 1, fraction_bits);
+        default: return float_word(1'($urandom_range(1)), $urandom_range(200, 20), random_fraction(fraction_bits),
+                                   fraction_bits);
+      endcase
+    endfunction
+
+    localparam int CORNER_KINDS = 16;
+
+    // Operand pairs that cancel, carry, tie, flush, overflow or meet
+    // specials. Near-path cases keep both exponents within one of each
+    // other; far-path subtractions stay well above the subnormal range.
+    function void corner_pair(input int kind, input int fraction_bits, output logic [31:0] a, output logic [31:0] b);
+      longint      mask;
+      longint      fa;
+      longint      fb;
+      int          exponent;
+      int          distance;
+      int          count;
+      bit          sign;
+      logic [31:0] swap;
+
+      mask = (64'd1 << fraction_bits) - 1;
+      sign = 1'($urandom_range(1));
+      exponent = $urandom_range(190, 64);
+      fa = random_fraction(fraction_bits);
+      case (kind)
+        // Same exponent, fractions apart in the last place only
+        0: begin
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, exponent, fa ^ 1, fraction_bits);
+        end
+        // Same exponent, a few low bits apart
+        1: begin
+          count = $urandom_range(5, 2);
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, exponent, near_fraction(fa, count), fraction_bits);
+        end
+        2: begin
+          count = $urandom_range(2 * fraction_bits / 3 + 1, fraction_bits / 3 + 1);
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, exponent, near_fraction(fa, count), fraction_bits);
+        end
+        3: begin
+          count = $urandom_range(fraction_bits);
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, exponent, near_fraction(fa, count), fraction_bits);
+        end
+        // Adjacent exponents, 1.0000x against 1.1111y of the next binade down
+        4: begin
+          count = $urandom_range(fraction_bits, 1);
+          a = float_word(sign, exponent, random_fraction(count), fraction_bits);
+          b = float_word(!sign, exponent - 1, mask & ~random_fraction(count), fraction_bits);
+        end
+        5: begin
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, exponent - 1, random_fraction(fraction_bits), fraction_bits);
+        end
+        // Exact cancellation
+        6: begin
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, exponent, fa, fraction_bits);
+        end
+        // Signed zeros and subnormals
+        7: begin
+          a = zero_class($urandom_range(4), fraction_bits);
+          b = zero_class($urandom_range(3), fraction_bits);
+        end
+        // Carry out: renormalization by one place
+        8: begin
+          distance = $urandom_range(1);
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(sign, exponent - distance, random_fraction(fraction_bits) | (distance ? mask : 0),
+                         fraction_bits);
+        end
+        // Half a unit in the last place, exactly or just off, both signs
+        9: begin
+          distance = fraction_bits + 1 + $urandom_range(1);
+          fb = ($urandom_range(2) == 0) ? 0 : random_fraction($urandom_range(fraction_bits, 1));
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(1'($urandom_range(1)), exponent - distance, fb, fraction_bits);
+        end
+        // Ties of short shifts
+        10: begin
+          distance = $urandom_range(3, 1);
+          fb = random_fraction(fraction_bits);
+          fb = (fb & ~((64'd1 << distance) - 1)) | (64'd1 << (distance - 1));
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(sign, exponent - distance, fb, fraction_bits);
+        end
+        // Cancellation below the normal range, flushed to zero
+        11: begin
+          exponent = $urandom_range(2, 1);
+          count = $urandom_range(fraction_bits, 1);
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(!sign, 1, near_fraction(fa, count), fraction_bits);
+        end
+        // Overflow, also through rounding
+        12: begin
+          a = float_word(sign, 254, mask & ~random_fraction(2), fraction_bits);
+          if ($urandom_range(1) == 0) begin
+            b = float_word(sign, $urandom_range(254, 252), random_fraction(fraction_bits), fraction_bits);
+          end else begin
+            b = float_word(sign, 254 - fraction_bits - 1, 0, fraction_bits);
+          end
+        end
+        // Infinities and NaNs
+        13: begin
+          case ($urandom_range(3))
+            0: a = float_word(sign, 255, 0, fraction_bits);
+            1: a = float_word(sign, 255, random_fraction(fraction_bits) | 1, fraction_bits);
+            default: a = float_word(sign, exponent, fa, fraction_bits);
+          endcase
+          case ($urandom_range(2))
+            0: b = float_word(!sign, 255, 0, fraction_bits);
+            1: b = float_word(sign, 255, 0, fraction_bits);
+            default: b = float_word(1'($urandom_range(1)), 255, random_fraction(fraction_bits) | 1, fraction_bits);
+          endcase
+        end
+        // Far path, any distance and sign
+        14: begin
+          distance = $urandom_range(fraction_bits + 6);
+          a = float_word(sign, exponent, fa, fraction_bits);
+          b = float_word(1'($urandom_range(1)), exponent - distance, random_fraction(fraction_bits), fraction_bits);
+        end
+        // Far subtraction that loses the leading place
+        default: begin
+          distance = $urandom_range(fraction_bits + 3, 2);
+          a = float_word(sign, exponent, random_fraction($urandom_range(fraction_bits, 1)), fraction_bits);
+          b = float_word(!sign, exponent - distance, random_fraction(fraction_bits), fraction_bits);
+        end
+      endcase
+      if ($urandom_range(1) == 0) begin
+        swap = a;
+        a = b;
+        b = swap;
+      end
+    endfunction
+
+    // A third operand against the sum of the first two: its negation,
+    // a near cancellation of it, half a unit of it, or a corner value
+    function logic [31:0] corner_third(input int kind, input logic [31:0] sum, input int fraction_bits);
+      logic [31:0] a;
+      logic [31:0] b;
+      int          exponent;
+      bit          sign;
+      longint      fraction;
+      sign = sum[fraction_bits + 8];
+      exponent = int'((sum >> fraction_bits) & 32'hFF);
+      fraction = longint'(sum) & ((64'd1 << fraction_bits) - 1);
+      if (exponent > fraction_bits + 2 && exponent < 255) begin
+        case (kind % 4)
+          0: return float_word(!sign, exponent, fraction, fraction_bits);
+          1: return float_word(!sign, exponent, near_fraction(fraction, $urandom_range(fraction_bits, 1)),
+                               fraction_bits);
+          2: return float_word(1'($urandom_range(1)), exponent - fraction_bits - 1, 0, fraction_bits);
+          default: ;
+        endcase
+      end
+      corner_pair(kind, fraction_bits, a, b);
+      return a;
+    endfunction
+
+    // The operand beats of one line; value p takes kind (p + rotation)
+    function void corner_line(input bit format, input int rotation, input int operands,
+                              ref logic [255:0] beats[$]);
+      logic [255:0] first;
+      logic [255:0] second;
+      logic [255:0] third;
+      logic [31:0]  a;
+      logic [31:0]  b;
+      logic [31:0]  sum;
+      int           kind;
+      for (int p = 0; p < (format ? 16 : 8); p++) begin
+        kind = (p + rotation) % CORNER_KINDS;
+        corner_pair(kind, format ? 7 : 23, a, b);
+        sum = cfm_arithmetic::float_add(a, b, format ? 7 : 23);
+        if (format) begin
+          first[16*p +: 16] = a[15:0];
+          second[16*p +: 16] = b[15:0];
+          b = corner_third(kind, sum, 7);
+          third[16*p +: 16] = b[15:0];
+        end else begin
+          first[32*p +: 32] = a;
+          second[32*p +: 32] = b;
+          third[32*p +: 32] = corner_third(kind, sum, 23);
+        end
+      end
+      beats.delete();
+      beats.push_back(first);
+      beats.push_back(second);
+      if (operands > 2) begin
+        beats.push_back(third);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
     // Keys
     // ------------------------------------------------------------------
 
@@ -188,6 +415,20 @@ package cfm_stimulus_pkg;
         key_used[key] = 1'b1;
         return key;
       end
+    endfunction
+
+    // A fresh key of the slice on a set that holds no entry and no planned
+    // step. The set stays reserved until the caller clears the
+    // reservations, so that keys picked before any of them is taken never
+    // share a set.
+    function logic [47:0] idle_key(input int slice, input int comm = -1);
+      int set;
+      do begin
+        set = $urandom_range(SETS - 1);
+      end while (model.set_used[slice][set] != 0 || set_reserved.exists(slice * SETS + set)
+                 || (set_load.exists(slice * SETS + set) && set_load[slice * SETS + set] > 0));
+      set_reserved[slice * SETS + set] = 1'b1;
+      return new_key(slice, set, comm);
     endfunction
 
     // ------------------------------------------------------------------

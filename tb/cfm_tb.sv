@@ -138,6 +138,7 @@ module cfm_tb;
   cfm_stimulus  stim  = new(model);
 
   string  test_name           = "workload";
+  bit     verbose             = 1'b0;
   bit     bench_ready         = 1'b0;
   longint cycle               = 0;
   longint max_cycles          = 400000;
@@ -164,6 +165,8 @@ module cfm_tb;
   int     out_stall_permille  = 0;
   int     out_stall_longest   = 40;
   int     out_stall_left      = 0;
+  bit     out_block           = 1'b0;
+  int     out_pass            = 0;
   bit     out_hold            = 1'b0;
   logic [63:0]  out_hold_header = '0;
   logic [255:0] out_hold_data   = '0;
@@ -289,6 +292,12 @@ module cfm_tb;
       end
     end
     if (out_valid && out_ready) begin
+      if (out_pass > 0) begin
+        out_pass = out_pass - 1;
+      end
+      if (verbose) begin
+        $display("%0d out %s", cycle, cfm_fields::beat_text(out_header));
+      end
       if (out_header[63:60] == KIND_SPILL_FRAG) begin
         spills_observed = spills_observed + 1;
       end
@@ -384,7 +393,9 @@ module cfm_tb;
     end
 
     // Output ready
-    if (out_stall_left > 0) begin
+    if (out_block) begin
+      out_ready <= (out_pass > 0);
+    end else if (out_stall_left > 0) begin
       out_stall_left = out_stall_left - 1;
       out_ready <= 1'b0;
     end else if (out_stall_permille > 0 && $urandom_range(999) < out_stall_permille) begin
@@ -1003,6 +1014,51 @@ module cfm_tb;
     wait_ingress(60000);
     drain(20000);
     check_counters();
+    test_corners();
+  endtask
+
+  // Adder corner cases in every slice, format and value position. Each
+  // value position meets every kind twice for each operand count, with
+  // the operands of a line back to back in half of the steps.
+  task automatic test_corners();
+    step_plan_t   plan;
+    int           serial;
+    logic [255:0] beats[$];
+    logic [255:0] line_beats[$];
+
+    ingress_gap_percent = 0;
+    out_ready_percent = 90;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int format = 0; format < 2; format++) begin
+        for (int operands = 2; operands <= 3; operands++) begin
+          for (int part = 0; part < 4; part++) begin
+            plan = stim.plan_step(stim.idle_key(slice), 8, operands, format[0], -1);
+            serial = stim.push_plan(plan);
+            line_beats.delete();
+            for (int line = 0; line < 8; line++) begin
+              stim.corner_line(format[0], part * 8 + line, operands, beats);
+              foreach (beats[j]) begin
+                line_beats.push_back(beats[j]);
+              end
+            end
+            if (part[0] == 1'b0) begin
+              foreach (line_beats[i]) begin
+                stim.push_fragment(plan.key, i / operands, format[0], line_beats[i], serial);
+              end
+            end else begin
+              for (int j = 0; j < operands; j++) begin
+                for (int line = 0; line < 8; line++) begin
+                  stim.push_fragment(plan.key, line, format[0], line_beats[line * operands + j], serial);
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    wait_ingress(60000);
+    drain(20000);
+    check_counters();
   endtask
 
   // ====================================================================
@@ -1561,6 +1617,114 @@ module cfm_tb;
     settle();
     drain(20000);
     check_counters();
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slot_cycle(slice);
+    end
+    check_counters();
+  endtask
+
+  // A command that the model takes as soon as the CMD write completes, for
+  // keys that carry no traffic meanwhile
+  task automatic quick_command(input int kind, input logic [47:0] key);
+    register_write(REG_CMD_KEY_LO, key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, key[47:32]});
+    register_write(REG_CMD, 32'(kind));
+    model.command(kind, key);
+  endtask
+
+  // Every free slot of a slice is parked, the lower half posted, the
+  // lowest parked slot above them evicted, and every step cancelled. The
+  // slots must all come free: as many new early keys park again, and
+  // complete when posted. Duplicate posts and a post of a cancelled key
+  // are rejected on the way.
+  task automatic slot_cycle(input int slice);
+    logic [47:0] keys[$];
+    logic [47:0] fresh[$];
+    bit          formats[$];
+    logic [47:0] first_key;
+    logic [47:0] second_key;
+    step_plan_t  plan;
+    int          free;
+    int          half;
+
+    // Rejected posts in a set whose two ways hold a posted step and then a
+    // cancelled one, so the post finds neither a free nor a parked way
+    stim.set_reserved.delete();
+    first_key = stim.idle_key(slice);
+    second_key = stim.new_key(slice, cfm_layout::set_of(first_key), -1);
+    void'(stim.push_post(cfm_fields::post_word(first_key, 2, 1, 1'b0, stim.fresh_tag(), 0, 0)));
+    void'(stim.push_post(cfm_fields::post_word(second_key, 2, 1, 1'b1, stim.fresh_tag(), 0, 0)));
+    void'(stim.push_post(cfm_fields::post_word(first_key, 1, 2, 1'b1, stim.fresh_tag(), 0, 0)));
+    settle();
+    quick_command(COMMAND_CANCEL, second_key);
+    void'(stim.push_post(cfm_fields::post_word(second_key, 1, 1, 1'b1, stim.fresh_tag(), 0, 0)));
+    settle();
+    quick_command(COMMAND_CANCEL, first_key);
+    quick_command(COMMAND_RELEASE, first_key);
+    quick_command(COMMAND_RELEASE, second_key);
+    drain(2000);
+
+    free = SLOTS - model.slots_used[slice];
+    half = free / 2;
+    $display("slot cycle in slice %0d over %0d free slots", slice, free);
+    stim.set_reserved.delete();
+    for (int i = 0; i < free; i++) begin
+      keys.push_back(stim.idle_key(slice));
+      formats.push_back(1'($urandom_range(1)));
+      stim.push_random_fragment(keys[i], 0, formats[i], -1);
+    end
+    settle();
+    drain(10000);
+
+    // Posted steps take the lower slots, parked ones stay above
+    for (int i = 0; i < half; i++) begin
+      void'(stim.push_post(cfm_fields::post_word(keys[i], 2, 2, formats[i], stim.fresh_tag(), 0, 0)));
+    end
+    void'(stim.push_post(cfm_fields::post_word(keys[0], 1, 1, formats[0], stim.fresh_tag(), 0, 0)));
+    settle();
+    drain(10000);
+
+    // No slot is free, so this post evicts the parked step above them
+    plan = stim.plan_step(stim.idle_key(slice), 1, 1, 1'b0, 0);
+    void'(stim.push_plan(plan));
+    settle();
+    drain(10000);
+    if (free == SLOTS && model.entries.exists(keys[half])) begin
+      fail($sformatf("model did not evict the parked step in slot %0d of slice %0d", half, slice));
+    end
+
+    // Cancel every step: posted with a partial line, posted with none, parked
+    keys.push_back(plan.key);
+    foreach (keys[i]) begin
+      if (model.entries.exists(keys[i])) begin
+        quick_command(COMMAND_CANCEL, keys[i]);
+      end
+    end
+    drain(10000);
+    void'(stim.push_post(cfm_fields::post_word(keys[1], 1, 1, formats[1], stim.fresh_tag(), 0, 0)));
+    settle();
+    quick_command(COMMAND_RELEASE, keys[0]);
+    quick_command(COMMAND_RELEASE, plan.key);
+    drain(10000);
+
+    // All slots free again: early keys park in every one of them
+    stim.set_reserved.delete();
+    free = SLOTS - model.slots_used[slice];
+    for (int i = 0; i < free; i++) begin
+      fresh.push_back(stim.idle_key(slice));
+      stim.push_random_fragment(fresh[i], 0, 1'b1, -1);
+    end
+    settle();
+    drain(10000);
+    if (model.slots_used[slice] != SLOTS) begin
+      fail($sformatf("model holds %0d steps in slice %0d after the early keys", model.slots_used[slice], slice));
+    end
+    foreach (fresh[i]) begin
+      void'(stim.push_post(cfm_fields::post_word(fresh[i], 1, 1, 1'b1, stim.fresh_tag(), 0, 0)));
+    end
+    settle();
+    drain(10000);
   endtask
 
   // ====================================================================
@@ -1570,7 +1734,7 @@ module cfm_tb;
   task automatic test_backpressure();
     logic [31:0] credits;
 
-    setup_contexts(5, 0);
+    setup_contexts(5, 1);
     setup_sends(300, 40);
     ingress_gap_percent = 20;
 
@@ -1609,6 +1773,58 @@ module cfm_tb;
     out_ready_percent = 100;
     drain(40000);
     check_counters();
+
+    // Fragments of a disabled communicator back to back while out is held:
+    // the spill path fills up and no beat is lost
+    ingress_gap_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      out_block = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 16; i++) begin
+        stim.push_random_fragment(stim.new_key(-1, -1, stim.disabled_comms[0]), $urandom_range(7),
+                                  1'($urandom_range(1)), -1);
+      end
+      wait_cycles(80 + round * 20);
+      out_block = 1'b0;
+      drain(5000);
+    end
+    check_counters();
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      queue_refill(slice);
+    end
+    check_counters();
+  endtask
+
+  // A slice input queue filled to the brim behind a held output, then let
+  // go by nine beats at a time, 28 times over, so that it fills up again
+  // at a different place each time. The beats spill on a cancelled key
+  // with their own data.
+  task automatic queue_refill(input int slice);
+    logic [47:0] key;
+
+    stim.set_reserved.delete();
+    key = stim.idle_key(slice);
+    void'(stim.push_post(cfm_fields::post_word(key, 1, 1, 1'b0, stim.fresh_tag(), 0, 0)));
+    settle();
+    quick_command(COMMAND_CANCEL, key);
+    drain(2000);
+
+    ingress_gap_percent = 0;
+    out_block = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 300; i++) begin
+      stim.push_random_fragment(key, $urandom_range(7), 1'($urandom_range(1)), -1);
+    end
+    for (int round = 0; round < 28; round++) begin
+      wait_cycles(40);
+      out_pass = 9;
+    end
+    wait_cycles(40);
+    out_pass = 0;
+    out_block = 1'b0;
+    drain(5000);
+    quick_command(COMMAND_RELEASE, key);
   endtask
 
   // ====================================================================
@@ -1723,6 +1939,20 @@ module cfm_tb;
     register_read(REG_SEND_INDEX, word);
     if (word[9:0] != 10'(index)) begin
       fail($sformatf("SEND_INDEX reads %08h, expected %0d", word, index));
+    end
+
+    // Reads of other entries right after a write return their own data
+    send_write(960, {$urandom(), $urandom()});
+    for (int i = 0; i < 6; i++) begin
+      index = 10 + i * 97;
+      table_read(REG_SEND_INDEX, index, value);
+      if (value != model.send_table[index]) begin
+        fail($sformatf("send entry %0d reads %016h after a write of entry 960, expected %016h", index, value,
+                       model.send_table[index]));
+      end
+      if (i == 2) begin
+        send_write(961, {$urandom(), $urandom()});
+      end
     end
 
     // Steps listing the new entries
@@ -1961,6 +2191,31 @@ module cfm_tb;
     if (captured[0] != 1'b0) begin
       fail("MBIST_CTRL start bit survived trst_n");
     end
+
+    // A second run with no core reset between, started again by a new
+    // rising edge while it is in its second element. The new start clears
+    // done, and the run starts afresh and passes.
+    tap_data(1, 64'h1, captured);
+    wait_cycles(200);
+    tap_data(1, 64'h0, captured);
+    tap_data(1, 64'h1, captured);
+    tap_read_status(status);
+    if (status[0]) begin
+      fail("MBIST_STATUS done did not clear at a new start");
+    end
+    polls = 0;
+    while (!status[0] && polls < 200) begin
+      tap_read_status(status);
+      polls++;
+    end
+    if (!status[0]) begin
+      fail("MBIST_STATUS never showed done after a restarted run");
+    end
+    if (status[1] || status[20:2] != 19'h0) begin
+      fail($sformatf("MBIST_STATUS shows a fail after a restarted run: %06h", status));
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured);
 
     // Ports stay closed after the run until the core reset
     wait_cycles(100);
@@ -2380,6 +2635,7 @@ module cfm_tb;
 
   initial begin
     int seed;
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("test=%s", test_name)) begin
       $display("test %s", test_name);
     end
