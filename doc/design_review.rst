@@ -15,8 +15,9 @@ fixed plan found the five faults in rows S1 to S5. Their fixes are now part of
 the Dangjin-CFM Interface.
 
 The last column names the model, bench run or check that covers each row.
-Every entry stays marked as planned until its run passes. The following
-table gives the findings.
+Bench runs are named by their plusargs. An entry marked (planned) has not
+run yet, and every other entry passed on the trial netlist, as the run
+records and the README give. The following table gives the findings.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -26,37 +27,37 @@ table gives the findings.
      - Failing case
      - Severity
      - Fix
-     - Covers (planned)
+     - Covers
    * - R1
      - Early fragments of two keys park in both ways of a set. The next post to that set finds no way and waits, and the posts that would complete the parked steps wait behind it for ever.
      - Serious
      - Fragments never wait for table or buffer space and spill when no way or slot is free. A post evicts a parked step instead of waiting on it, and waits only as row S1 states. Firmware retires a spilled key's step with a cancel command.
-     - Murphi message model (three keys on one set, two ways, two slots), ``test=exhaust``, ``test=deadlock``
+     - Murphi message model (three keys, two ways, two slots), ``test=exhaust``, ``test=cancel``
    * - R2
      - With three cycles from buffer read to write-back, the third operand of a line reads the line before the second one's sum is written, and the second operand is lost.
      - Serious
      - The adder output is forwarded into the next add of the same line, and the FP32 add loop closes within two cycles.
-     - Murphi pipeline model, ``test=backtoback`` against the reference model bit for bit
+     - Murphi pipeline model (forwarding and readout wait), ``test=murphi`` (back-to-back trace), ``test=bf16`` (back-to-back operands of one line, bit for bit)
    * - R3
      - The throughput claim used the average load. Every beat of a step goes to one slice and the macros are single-port, so runs of eight beats gave 834 beats per kcycle with 8-entry queues.
      - Serious
      - The per-beat budget counts every macro access. The last operand of a posted line goes straight to the output, valid bits are flops, and the slice input queue is sized from a burst model (Dangjin-CFM Specification, Section 2.3).
-     - ``test=workload``, ``bench_ingress_beats_per_kcycle`` at least 990
+     - ``test=workload``, 1000.0 beats per kcycle
    * - R4
      - At two lanes a combining beat takes four cycles, so choosing ``LANES`` by cell count alone gave 775 to 937 beats per kcycle.
      - Serious
      - ``LANES`` is set nearest the placed slice size among the values that keep the throughput goal.
-     - trial placement of each candidate in the run records, ``test=workload`` at the chosen value
+     - LANES trial record (workload at 2, 3 and 4 lanes, synthesized count at 4)
    * - R5
      - A step completes while ``out_ready`` is low for 20 cycles, and its descriptor leaves on ``rel_desc`` about four cycles later, ahead of its data.
      - Serious
      - The completion record reaches the release engine when the step's last line is accepted on the data output.
-     - ``test=release``, with ``out_ready`` held low
+     - ``test=backpressure`` (``out_ready`` held low, credit starvation, descriptor-after-line assertion)
    * - R6
      - The top had 14 chains. Eight threaded the slices with about 2,200 flops each, against about 500 in each of the top's own six.
      - Serious
      - The top has six chains at its ports, each threading five or six slice chains and filled out with top flops to within 2%.
-     - CI floorplan and scan check (chain count and balance per level), scan shift simulation through every chain on the final netlists
+     - CI floorplan and scan check, scan shift simulation of the slice's 8 chains; the top's 6 chains are 7% apart (open)
    * - R7
      - With ``trst_n`` low and TCK idle at power-up, synchronously reset TAP registers came up random, and a start bit of 1 ran March C- over live tables.
      - Serious
@@ -66,37 +67,37 @@ table gives the findings.
      - ``rst_n`` falls between edges, ``in_ready`` is still high at the next edge, and the beat is accepted and lost. The credit count cannot restart in step with the scheduler, and an AHB-Lite access to the core waits out the reset.
      - Serious
      - Every ready output is forced low by its domain's asynchronously asserted reset. The release link restarts with no credits (row S4). An AHB-Lite access to the core during its reset completes with ERROR.
-     - ``test=resets``, each reset alone in mid-traffic and an access in the first cycle after it ends
+     - ``test=reset_core``, ``test=reset_ahb``, ``test=bist`` (``trst_n`` in traffic)
    * - R9
      - The size check allows 1.5 times the cell limit, which is twice each level's estimate, so three times the estimate passes.
      - Serious
      - None. The limit is a ceiling that synthesis settings alone cannot break. The size target is held by the ``LANES`` rule and by the placed cell counts in the README.
-     - placed cell count of each level in the run records and the README
+     - placed cell counts in the run records and the README
    * - M1
      - The plan named ``BUFx2_ASAP7_75t_R`` as port driver and the limits named ``BUFx2_ASAP7_75t_L``.
      - Minor
      - Both name ``BUFx2_ASAP7_75t_L``.
-     - sign-off sdc check
+     - early sign-off sdc check of the slice
    * - M2
      - The scan ports had no budget in the limits.
      - Minor
      - None in the limits, because the requirements give none. The Dangjin-CFM Specification, Section 4.1, sets the tester budget of 4.0 ns, and the shift constraints hold it.
-     - sign-off constrained check in ``scan_shift``
+     - early sign-off constrained and sdc checks in ``scan_shift`` (slice)
    * - M3
      - ``clk`` and ``hclk`` were asynchronous in shift, so a chain crossing them could not be timed.
      - Minor
      - They are one tester clock, in phase, in ``scan_shift``.
-     - shift-mode timing of the crossing chains
+     - shift-mode timing of the crossing chains at the top (planned)
    * - M4
      - The ``tap`` mode duplicated ``func``.
      - Minor
      - ``func`` holds the TAP in reset, and the TAP budgets apply in ``mbist`` and ``tap``.
-     - timing in both modes
+     - timing in ``mbist`` and ``tap`` at the top (planned)
    * - M5
      - A second post of a posted key had no outcome.
      - Minor
      - It is rejected and counted in REJECT_COUNT.
-     - ``test=dup``
+     - ``test=early``, ``test=cancel``
    * - M6
      - Parked fragments were combined before the post gave the operation.
      - Minor
@@ -111,49 +112,49 @@ table gives the findings.
      - SRAM contents survive reset, so random valid bits would fill the table.
      - Minor
      - Valid bits are flops.
-     - gate-level simulation from random starts
+     - gate-level simulation from random starts (planned)
    * - M9
      - The IR split of 0.6% in the slice and 1.8% at the top was lopsided.
      - Minor
      - 0.5% and 1.9%, checked at the first grid run.
-     - first full run's drop at each level
+     - first full run's drop at each level (planned)
    * - M10
      - Bumps at 50 um pitch could mean the pitch of each rail.
      - Minor
      - Read strictly as a 50 um array with VDD and VSS alternating.
-     - top IR run with a source at each bump
+     - top IR run with a source at each bump (planned)
    * - M11
      - 3% of 1.1765 ns is 35.29 ps, and the limit is 35.3 ps.
      - Minor
      - None. The constraints use 35.3 ps.
-     - sign-off sdc check
+     - early sign-off sdc check of the slice
    * - M12
      - ``LANES`` aimed at the synthesized cell count, but the size target is as placed.
      - Minor
      - ``LANES`` is set on the placed count.
-     - trial placement record
+     - LANES trial record
    * - S1
      - A post waiting for a way of its set held the post port, and the cancel that would have freed the way came through the same port behind it.
      - Serious
      - A post waits only while both ways of its set hold posted or cancelled entries, or while all slots hold posted steps. Cancel and release come from the AHB-Lite CMD register on a separate command path, which a slice takes ahead of posts.
-     - Murphi message model, ``test=deadlock``
+     - Murphi message model, ``test=cancel`` (a post waits on a set of posted and cancelled entries and proceeds after cancel and release)
    * - S2
      - Cancelling a step whose fragments had partly spilled lost the operands already in its lines or left them stranded in the buffer.
      - Serious
      - A cancel spills every line that holds operands as a SPILL_LINE beat with cause 1 and leaves the entry cancelled. Later fragments of the key spill with reason CANCELLED until a release command frees the entry.
-     - ``test=exhaust``, every operand leaving exactly once
+     - ``test=exhaust``, ``test=cancel``, ``test=murphi``
    * - S3
      - Local and remote operands carried the physical node of their sender as source, so their keys differed and never met one post.
      - Serious
      - The source field is the identifier that the schedule assigns, the same in the post and in the header of every operand.
-     - ``test=workload``, ``test=early``
+     - every bench run (operands and post share the step's key)
    * - S4
      - After a core reset alone the release link held no credits, while the scheduler still counted its grants as outstanding and returned none.
      - Serious
      - The ``rel_active`` output is low during a core reset. The scheduler cancels its outstanding credits and grants them again when ``rel_active`` rises.
-     - ``test=resets``
+     - ``test=reset_core`` (the scheduler model cancels its credits while ``rel_active`` is low)
    * - S5
      - The synchronized release of ``trst_n`` kept the TAP in reset for its first TCK edges, so the first TMS bits were missed.
      - Serious
      - ``trst_n`` clears the TAP directly with no release synchronizer, and TMS is held high while ``trst_n`` rises.
-     - ``test=bist`` driven from the first TCK edge, four-state Icarus simulation
+     - ``test=bist`` (IDCODE read from the first TCK edge after ``trst_n`` rises), four-state Icarus simulation

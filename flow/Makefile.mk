@@ -24,7 +24,7 @@ endef
 # One openroad stage, with its log beside the database
 define flow_stage
 	@echo "openroad $(2) for $(1)"
-	@cd $(FLOW_ROOT) && LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) \
+	@cd $(FLOW_ROOT) && LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) $(4) openroad -exit -no_init -threads $(FLOW_THREADS) \
 	    $(2) > build/$(1)/$(3).log 2>&1 || { tail -40 build/$(1)/$(3).log; exit 1; }
 endef
 
@@ -117,7 +117,9 @@ abstract-cfm_slice: $(cfm_slice_DIR)/cfm_slice.lef
 $(cfm_slice_DIR)/abstract.hash: $(cfm_slice_DIR)/place.hash flow-force
 	$(call flow_hash,$(cfm_slice_ABSTRACT_INPUTS))
 $(cfm_slice_DIR)/cfm_slice.lef: $(cfm_slice_DIR)/abstract.hash $(cfm_slice_DIR)/5_place.odb
-	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract)
+	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract_fast,VIEW_CORNER=FF)
+	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract_typical,VIEW_CORNER=TT)
+	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract_slow,VIEW_CORNER=SS)
 
 # The top is synthesized on the slice's timing view and placed by its
 # abstract
@@ -129,12 +131,16 @@ $(cfm_top_DIR)/1_synth.v: $(cfm_slice_DIR)/cfm_slice.lef
 # Aggregates and the floorplan check
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place check-floorplan
+.PHONY: synth floorplan pdn scan place check-floorplan congestion-cfm_slice congestion-cfm_top
 synth:     $(foreach level,$(FLOW_LEVELS),synth-$(level))
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 pdn:       $(foreach level,$(FLOW_LEVELS),pdn-$(level))
 scan:      $(foreach level,$(FLOW_LEVELS),scan-$(level))
 place:     $(foreach level,$(FLOW_LEVELS),place-$(level))
+
+# Congestion of a placed level, a report outside the chain of stages
+congestion-%: $(FLOW_ROOT)/build/%/5_place.odb
+	$(call flow_stage,$*,flow/common/congestion.tcl,5_place_congestion)
 
 check-floorplan-%: $(FLOW_ROOT)/build/%/5_place.odb
 	cd $(FLOW_ROOT) && LEVEL=$* FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl

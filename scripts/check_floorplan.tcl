@@ -290,6 +290,20 @@ if {$level eq "cfm_top"} {
     }
   }
   judge [expr {$intruders == 0}] "$intruders instances in the keep-out"
+
+  set wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $target_layers} continue
+        if {[$box xMax] > [lindex $expected 0] && [$box yMax] > [lindex $expected 1]} {
+          incr wires
+        }
+      }
+    }
+  }
+  judge [expr {$wires == 0}] "$wires supply wires on $target_layers in the keep-out"
 }
 
 # ----------------------------------------------------------------------

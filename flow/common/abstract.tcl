@@ -9,8 +9,13 @@ set views 1
 source flow/common/open.tcl
 open_stage 5_place
 
-# The view is written with the clock ideal and parasitics estimated from
-# placement, so the top takes it as an estimate until the block is routed.
+# Each corner's view is written in a session of its own, since with
+# several corners loaded every view takes the slow clock-to-output. The
+# views have the clock ideal and parasitics estimated from placement, so
+# the top takes them as estimates until the block is routed.
+set role [dict get {SS slow TT typical FF fast} $corner]
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
-write_timing_model -library_name ${design}_slow $build/${design}_slow.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}
+write_timing_model -library_name ${design}_$role $build/${design}_$role.lib

@@ -8,14 +8,15 @@ set build build/$level
 source flow/$level/settings.tcl
 set_thread_count $threads
 
-# Kit views
+# Kit views, at the slow corner unless VIEW_CORNER names another
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 set liberty_files {}
 foreach vt {L R SL} {
   lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}.lib*]
   }
 }
 foreach macro $macro_masters {

@@ -79,6 +79,3 @@ foreach inst [$block getInsts] {
 }
 puts "cells by threshold (taps and macros apart): $counts"
 
-# Congestion from a global route, which is not kept
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $build/5_place_congestion.rpt
-puts "global route done"
