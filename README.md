@@ -16,32 +16,55 @@ step's dependent sends as 64-bit descriptors on a credit link. The block has
 ## Status
 
 This is the trial netlist: RTL, testbench, protocol models, constraints by
-mode and the flow through placement. Nothing is signed off yet. Clock trees,
-routing, GDS and the whole `signoff run` are not built.
+mode, and the flow through placement at both levels. Nothing is signed off.
+Clock trees, routing, GDS and a whole `signoff run` have not been built, so
+every sign-off check beyond lock, design, bench, mutants and the early
+constraint checks is open.
 
-The following table gives each target against the measured result, with the
-run that gave it. Figures come from commit `COMMIT` unless noted.
+The following table gives each target against the measured result and the
+run that gave it. Bench, mutant and slice figures come from the CI run of
+commit 96c5b4e (the RTL and placement stages are unchanged since). Top
+figures come from a placement run of 20 December at 09:14 on the flow of
+commit 4816090 with a floorplan edit in progress, which CI does not repeat.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000.0 | bench `test=workload` | met |
 | Bench runs | all pass | 11 of 11 at both levels | `make bench` | met |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants` | met |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make mutants` | met |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
-| Slice cells (placed) | 26,000 | SLICE_CELLS | runs/place_cfm_slice.rst | missed |
-| Top cells of its own (placed) | 15,000 | TOP_CELLS | runs/place_cfm_top.rst | TOP_STATE |
-| Synthesized slice cells | 78,000 at most | SLICE_SYNTH | `make synth-cfm_slice` | met |
-| Slice WNS at placement, SS | -59 ps or better | SLICE_WNS | runs/place_cfm_slice.rst | SLICE_WNS_STATE |
-| Top WNS at placement, SS | -59 ps or better | TOP_WNS | runs/place_cfm_top.rst | TOP_WNS_STATE |
-| Slice utilization | 54% start | SLICE_UTIL | runs/place_cfm_slice.rst | SLICE_UTIL_STATE |
-| Scan chains, slice | 8, within 2% | 8 chains, SLICE_CHAINS | `make scan-sim` | met |
+| Synthesized slice cells | 78,000 at most | 54,680 | `make synth-cfm_slice` | met |
+| Placed slice cells | 26,000 | 53,902 | `make place-cfm_slice` | missed |
+| Placed top cells of its own | 15,000 | 22,779 | `make place-cfm_top` | missed |
+| Slice WNS at placement, SS | -59 ps or better | +1.4 ps (TNS 0) | `make place-cfm_slice` | met |
+| Top WNS at placement, SS | -59 ps or better | -194.6 ps (TNS -3,239 ps) | `make place-cfm_top` | missed |
+| Slice utilization | 54% at start | 53.5% at start, 59.1% placed | `make check-floorplan-cfm_slice` | met |
+| SLVT share, slice | 32% at most | 13.3% | `make place-cfm_slice` | met |
+| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice`, `make scan-sim` | met |
+| Top scan chains | 6, within 2% | 6 of 11,617 to 12,460 flops (7%) | `make place-cfm_top` | missed |
 | Four-state reset simulation | no unknown control output | 744 checks pass | `make four-state` | met |
-| Mutants | 26 of 30, 14 of 20 | MUTANTS | `signoff --only mutants` | MUT_STATE |
+| Early constraint checks | pass | slice: lock, placement, exceptions, constrained, sdc pass | `make early-cfm_slice` | met |
 
-Open: sign-off as a whole (trees, routing, GDS, IR drop, DRC, LVS, timing in
-every mode at both corners), coverage, the top's scan chains through the
-slices, the flat timing script, and the targets that only a routed design
-shows. The slice is more than twice its planned size (see
-runs/lanes_trial.rst).
+What is open:
+
+- The slice is twice its planned size. Four adder lanes (about 3,400 cells
+  each) are needed for the throughput goal, and the 28-entry input queue
+  alone takes about 20,000 cells (runs/lanes_trial.rst,
+  runs/place_cfm_slice.rst).
+- At the top, every failing path runs from `rst_n` through the reset
+  synchronizer's bypass to a ready or valid output (`in_ready` -194.6 ps,
+  `out_valid` -104.3 ps, `post_ready` -75.2 ps): the reset pin is on the
+  south edge and the ports on the west and east edges. Register paths meet.
+- The top has fewer own flops (4,940) than the 8,300 that balancing six
+  chains of five or six slice chains needs, so its chains are 7% apart.
+- Clock trees, routing, GDS, IR drop, DRC, LVS, timing in every mode at both
+  corners, coverage and gate-level simulation have not been run. The flat
+  timing script and the top's scan shift simulation are not written or not
+  run.
+- `make four-state` elaborates the RTL with Yosys first, because Icarus 13
+  cannot compile some slice constructs directly.
+- The slice's timing views are estimates from placement, with ideal clocks.
 
 ## Layout of the repository
 
@@ -68,14 +91,19 @@ rumur (Debian package) for `make model`.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs, at both
-levels, `signoff run --only lock,design,bench`, the flow through placement
-of the slice, `signoff run --early` on both levels, and the floorplan and
-scan check.
+levels, `signoff run --only lock,design,bench` and `--only mutants`, and
+beside them the slice's flow through placement with the floorplan and scan
+check, `signoff run --early` on the placed slice, and the top's synthesis
+and `signoff run --early` on its netlist. It takes about 50 minutes on 10
+threads, against an aim of 20.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks |
 | `make bench` | lock, design and bench at both levels |
+| `make mutants` | mutation check at both levels |
+| `make check-floorplan-cfm_slice` | floorplan and scan targets of the placed slice |
+| `make congestion-cfm_slice` | global-route congestion report of the placed slice |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make place-cfm_slice`, `make place-cfm_top` | synthesis to placement, each stage saving a database |
 | `make four-state` | four-state reset simulation in Icarus |
