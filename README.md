@@ -44,7 +44,7 @@ commit 4816090 with a floorplan edit in progress, which CI does not repeat.
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice`, `make scan-sim` | met |
 | Top scan chains | 6, within 2% | 6 of 11,617 to 12,460 flops (7%) | `make place-cfm_top` | missed |
 | Four-state reset simulation | no unknown control output | 744 checks pass | `make four-state` | met |
-| Early constraint checks | pass | slice: lock, placement, exceptions, constrained, sdc pass | `make early-cfm_slice` | met |
+| Early constraint checks | pass | slice: lock, placement, exceptions, constrained, sdc pass; top netlist: exceptions, constrained, sdc pass without the slice's arcs | `make early-cfm_slice`, `make early-cfm_top` | met |
 
 What is open:
 
@@ -94,8 +94,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at both
 levels, `signoff run --only lock,design,bench` and `--only mutants`, and
 beside them the slice's flow through placement with the floorplan and scan
 check, `signoff run --early` on the placed slice, and the top's synthesis
-and `signoff run --early` on its netlist. It takes about 50 minutes on 10
-threads, against an aim of 20.
+and `signoff run --early` on its netlist. It took 35 minutes on 10 threads
+in a clean clone, against an aim of 20.
 
 | Target | What it does |
 |---|---|
