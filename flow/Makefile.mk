@@ -101,6 +101,13 @@ $$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/global.hash $$($(1)_DIR)/4_scan.odb
 	$$(call flow_stage,$(1),flow/common/global_place.tcl,5_1_global)
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/5_1_global.odb
 	$$(call flow_stage,$(1),flow/common/place.tcl,5_place)
+
+# Reports on the placed level, outside the chain of stages
+.PHONY: congestion-$(1) check-floorplan-$(1)
+congestion-$(1): $$($(1)_DIR)/5_place.odb
+	$$(call flow_stage,$(1),flow/common/congestion.tcl,5_place_congestion)
+check-floorplan-$(1): $$($(1)_DIR)/5_place.odb
+	cd $(FLOW_ROOT) && LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -131,18 +138,11 @@ $(cfm_top_DIR)/1_synth.v: $(cfm_slice_DIR)/cfm_slice.lef
 # Aggregates and the floorplan check
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place check-floorplan congestion-cfm_slice congestion-cfm_top
+.PHONY: synth floorplan pdn scan place check-floorplan
 synth:     $(foreach level,$(FLOW_LEVELS),synth-$(level))
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
 pdn:       $(foreach level,$(FLOW_LEVELS),pdn-$(level))
 scan:      $(foreach level,$(FLOW_LEVELS),scan-$(level))
 place:     $(foreach level,$(FLOW_LEVELS),place-$(level))
-
-# Congestion of a placed level, a report outside the chain of stages
-congestion-%: $(FLOW_ROOT)/build/%/5_place.odb
-	$(call flow_stage,$*,flow/common/congestion.tcl,5_place_congestion)
-
-check-floorplan-%: $(FLOW_ROOT)/build/%/5_place.odb
-	cd $(FLOW_ROOT) && LEVEL=$* FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))

@@ -17,8 +17,8 @@ derates and the specification's uncertainty, on placement parasitics.
 1. First placement: scan_en on a buffer chain
 =============================================
 
-The first complete run met every register-to-register path within 63 ps but
-reported a worst slack of -1584 ps. All twenty worst paths started at
+The first complete run missed by at most 63 ps on every path but one group,
+and reported a worst slack of -1584 ps. All twenty worst paths started at
 ``scan_en``, which reaches 16,500 SE pins. The stock ``repair_design`` strung
 those loads on one chain of 55 buffers:
 
@@ -43,54 +43,94 @@ The same run showed the chain-end lockup latches placed by their last flop,
 far from ``scan_out``, so that 173 ps of wire followed the latch. They are
 now placed by the scan_out pin.
 
-The following table compares the two runs. Both are on the slice RTL of
-their time, which changed between them (57,000 to 58,000 cells).
+The following table compares the runs. Each is on the slice RTL of its
+time, which changed between them.
 
-.. table:: Slice placement before and after the fanout trees
+.. table:: Slice placement runs
 
-   ============================== ============= ==============
-   Figure                         First run     With trees
-   ============================== ============= ==============
-   Synthesized cells              59,544        57,985
-   Placed cells (taps apart)      59,510        58,970
-   Die (um)                       192.2 x 137.2 191.4 x 136.6
-   Starting utilization           0.536         0.536
-   Placed utilization             0.60          0.61
-   Setup WNS (ps)                 -1584         +9.2
-   Setup TNS (ps)                 -8,353,648    0
-   Hold WNS, ideal clocks (ps)    -7.6          -7.6
-   Scan chains (flops)            8 x 2059-2060 8 x 2076-2077
-   SLVT share                     13.9%         13.6%
-   ============================== ============= ==============
+   ============================== ============= ============== ===============
+   Figure                         First run     With trees     Clean make run
+   ============================== ============= ============== ===============
+   Synthesized cells              59,544        57,985         54,680
+   Placed cells (taps apart)      59,510        58,970         53,902
+   Tap cells                      2,883         2,793          2,771
+   Die (um)                       192.2 x 137.2 191.4 x 136.6  190.1 x 135.5
+   Starting utilization           0.536         0.536          0.535
+   Placed utilization             0.60          0.61           0.59
+   Setup WNS (ps)                 -1584         +9.2           +1.4
+   Setup TNS (ps)                 -8,353,648    0              0
+   Hold WNS, ideal clocks (ps)    -7.6          -7.6           -7.6
+   Scan chains (flops)            8 x 2059-2060 8 x 2076-2077  8 x 2076-2077
+   SLVT share                     13.9%         13.6%          13.3%
+   ============================== ============= ============== ===============
+
+The clean run is ``make place-cfm_top`` from an empty build folder, which
+took 25 minutes for both levels on six threads. ``scripts/check_floorplan.tcl``
+passes on it (27 of 27), and ``signoff run --early`` on its placed database
+gives PARTIAL with lock, placement, exceptions, constrained and sdc passed,
+with the [[mode]], [[inserted]] and [[timing.port]] entries listed for the
+slice's configuration.
 
 2. Worst paths and their RTL causes
 ===================================
 
-With the trees in, the worst setup paths are these:
+In the clean run the worst setup paths are these:
 
-- ``u_slots.current_valid`` to the match-table address (``addr_in`` of both
-  way macros), +9.2 ps. Eleven gates (AND4, OR4, AND4, AND3, AND2, NOR2,
-  INV, AOI211, AO221, AO21, AO21) and five buffers stand between the slot
-  state register and the BIST collar's input mux at E4. The match-table
-  address is selected from the slot and queue state in the cycle of the
-  read instead of being registered at E3.
-- ``u_output.head`` to ``res_data`` and ``res_header``, +37.6 ps against an
-  even split of the period with the top. The output queue's 4:1 read mux,
-  selected by ``head``, drives the slice pins directly; no register stands
-  between the queue and the pins.
-- ``u_slots.slot_count`` (first run, -31 ps before the trees): sixteen gate
-  levels from ``u_slots.read_pointer`` through the slot operation FIFO's
-  read decode into the per-slot count update.
+- ``u_output.head`` to ``res_header`` and ``res_data``, +1.4 ps against an
+  even split of the period with the top. The output queue's read mux,
+  selected by ``head``, drives the slice pins through two gates and three
+  buffers; no register stands between the queue and the pins.
+- ``u_slots.current`` to the fragment-buffer macros' address and enable,
+  +45.4 ps, through fourteen gates (INV, OA211, OR3, OA21, XOR2, AND4, NOR3,
+  OAI21, OR4, OR2, OA22, AO21, AND3, INV) after the slot state register.
+- Earlier RTL had ``u_slots.current_valid`` to the match-table address at
+  +9.2 ps (eleven gates ahead of the collar's mux) and ``u_slots.slot_count``
+  at -31 ps (sixteen gates from ``u_slots.read_pointer``); both have since
+  been shortened in the RTL.
 
-The slice holds 16,612 flops, of which 7,984 are the 28-entry slice input
-queue (``u_queue``, 316 bits an entry, in flops), 2,811 ``u_slots``, 1,724
-``u_buffer``, 1,351 ``u_output`` and 1,303 ``u_match``. That queue alone
-takes about 20,000 of the 58,000 cells, against a plan of 26,000 for the
-whole slice.
+The slice holds 16,613 flops, of which about 8,000 are the 28-entry slice
+input queue (``u_queue``, 316 bits an entry, in flops), 2,800 ``u_slots``,
+1,700 ``u_buffer``, 1,350 ``u_output`` and 1,300 ``u_match``. That queue
+alone takes about 20,000 of the 54,000 cells, against a plan of 26,000 for
+the whole slice.
 
-3. Not run or unchecked
+3. Congestion
+=============
+
+A global route of the clean run, capped at five overflow passes
+(``make congestion-cfm_slice``), finished with congestion in 11,361 GCells of
+about 79,000, with a total overflow of 61,759 tracks. The report lists at
+most 10,000 GCells of each direction, and the vertical ones reach that
+limit, so the figures are lower bounds. The overflow is almost all
+vertical and lies in the band from 20 to 80 um above the south edge,
+across the whole width, where the queue, the output
+queue and the adder lanes sit below the macros and every signal pin is on
+the south edge. The rows between the macros in the north stay nearly empty.
+The queue's 28:1 read mux over 316 bits is the largest wiring load there.
+
+To tell spreading from wiring demand, the same scan database was placed
+again at a global placement density of 0.50 instead of 0.62, in a scratch
+copy of the flow. The overflow hardly moved, so the demand itself, and not
+the packing, is the cause:
+
+.. table:: Slice congestion against placement density
+
+   ============================== ============ ============
+   Figure                         Density 0.62 Density 0.50
+   ============================== ============ ============
+   Total overflow (tracks)        61,759       59,512
+   Horizontal GCells over         1,361        950
+   Vertical GCells over           10,000       10,000
+   Setup WNS (ps)                 +1.4         -0.6
+   ============================== ============ ============
+
+The slice does not route as it stands. Less wiring in the lower half (the
+input queue in an SRAM, or fewer or narrower entries) is needed, so the
+flow's setting stays at 0.62.
+
+4. Not run or unchecked
 =======================
 
-The global route for the congestion figure did not finish within 40 minutes
-on the second run and was stopped; the route now stops after 20 congestion
-iterations. No clock tree was built, so hold figures are from ideal clocks.
+No clock tree was built, so hold figures are from ideal clocks. The route
+above is a global route with capped overflow passes; no detailed route was
+run.

@@ -3,71 +3,140 @@
 .. Top placement runs and their findings
 .. ======================================================================
 
-===========================
+=========================
 Top placement record
-===========================
+=========================
 
 The top was synthesized at the slow corner with the four slices as black
 boxes by the slice's placed timing view, then taken through the project's
 floorplan, power grid, scan replacement, global placement with the six
-chains stitched through the slices, and detailed placement. Timing is at the
-slow corner with ideal clocks, 5% derates and the specification's
-uncertainty, on placement parasitics. The slice view is an estimate from the
-slice's placement.
+chains stitched through the slices, and detailed placement. Timing is at
+the slow corner with ideal clocks, 5% derates and the specification's
+uncertainty, on placement parasitics. The slice views are estimates from
+the slice's placement.
 
-1. Floorplan
-============
+1. Floorplan from the slice outline
+===================================
 
-The floorplan script derives the outline from the slice's outline
-(191.38 x 136.62 um): a 2 x 2 cluster in the northwest with 12 um channels,
-the west column, the south band (66.18 um) and the east column (71.87 um),
-at 1.4:1. The die is 514.94 x 367.74 um, and the northeast keep-out is a
-square of 73.44 um, a fifth of the die height, blocked for placement and for
-routing on M1 to M7. The top's own cells take 6,111 um2 of 66,970 um2 of
-free area, so the top is sized by the cluster and the keep-out, not by its
-logic.
+With the slice at 190.1 x 135.5 um, the cluster is 392.2 x 283.1 um. The
+south band starts at its minimum of 48 um and grows until the keep-out, a
+fifth of the die height, clears the cluster and its channel. That rule
+gave a 66.2 um band and a die of 511.9 x 365.6 um, with a 73.4 um keep-out
+and a 71.4 um east column. The area rule alone needs less: the top's own
+6,111 um2 of cells and macros use 9% of the 67,000 um2 left free, so the
+top is sized by the cluster and the keep-out, not by its logic.
 
-2. Timing
-=========
-
-Three runs were made as the fanout trees and the floorplan changed. The
-worst setup slack went from -676.9 ps to -263.9 ps and then -194.6 ps. In
-the last run every failing path starts at ``rst_n``:
+Two first attempts at the keep-out failed in the power grid and are fixed
+in the floorplan script:
 
 .. code-block:: text
 
-   Startpoint: rst_n (input port)
-   Endpoint: in_ready (output port clocked by clk)
-                               -194.6   slack (VIOLATED)
-   Startpoint: rst_n (input port)
-   Endpoint: out_valid (output port clocked by clk)
-                               -104.3   slack (VIOLATED)
-   Startpoint: rst_n (input port)
-   Endpoint: post_ready (output port clocked by clk)
-                                -75.2   slack (VIOLATED)
+   [WARNING PSM-0039] Unconnected instance TAP_TAPCELL_ROW_1080_3_11583/VDD
+   [ERROR PSM-0069] Check connectivity failed on VDD.
 
-These are the asynchronous assertion paths that force the ready and valid
-outputs low. ``rst_n`` lands on the south edge and reaches the west and east
-ports through the reset synchronizer's scan bypass and the output AND gates,
-about 900 ps of wire and buffers against 706 ps (one period less the
-470 ps output budget). The cause is the pin and gate placement, not logic
-depth. A copy of the forcing gate by each port group, fed from the reset
-pin, is the fix in view; it has not been made. Register-to-register paths
-meet.
+The core first ran under the keep-out's edge, so the last row's rail lay in
+the M1 blockage. The core is now a polygon that leaves out the square and
+one row pair more, and the square's side is a whole number of row pairs.
+No supply wire lies on M1 to M7 in the keep-out; the M8 and M9 mesh crosses
+it.
 
-3. Scan
+2. Runs
 =======
 
-The six chains hold 12,460, 12,461, 11,617, 11,618, 11,618 and 11,618
-flops, 7% apart against the 2% target. Two chains thread six slice chains of
-2,076 or 2,077 flops and four thread five, and the top's 4,940 own flops are
-too few to fill the four shorter ones to the length of the two longer ones
-(that needs about 8,300).
+The following table gives the placement runs. The first three used the
+same floorplan. The last adds soft placement blockages on the two
+channels between the slices, after the third run's picture showed the
+north slices' registers packed into the 12 um channel between the rows.
 
-4. Not run or unchecked
+.. table:: Top placement runs
+
+   ============================ =========== ========== ========== ==========
+   Figure                       First       Fanout     Clean make Channel
+                                            trees      run        blockages
+   ============================ =========== ========== ========== ==========
+   Setup WNS (ps)               -676.9      -263.9     -194.6     -234.7
+   Setup TNS (ps)               -14,915.6   -17,372.6  -3,239.2   -2,035.0
+   Hold WNS, ideal clocks (ps)  -7.4        -7.4       -7.4       -7.4
+   Placed cells (taps apart)    22,793      22,601     22,779     24,795
+   Die (um)                     514.9 x     514.9 x    511.9 x    511.9 x
+                                367.7       367.7      365.6      365.6
+   ============================ =========== ========== ========== ==========
+
+The first run's worst paths were ``scan_en`` into the slices, which
+sign-off holds by case analysis; the flow SDC now bounds ``scan_en`` and
+``scan_mode`` by the shift period. The blockages moved the north slices'
+logic beside the cluster, which cut the failing endpoints and TNS but
+lengthened the merge's wires.
+
+3. Slow paths and their RTL causes
+==================================
+
+In the last run the failing paths are these:
+
+.. code-block:: text
+
+   rst_n -> in_ready (output)              -234.7 (VIOLATED)
+   u_merge.pointer -> u_slice_2/res_ready  -178.9 (VIOLATED)
+   u_merge.pointer -> u_merge.out_header   -176.5 (VIOLATED)
+   rst_n -> post_ready, out_valid          -117.2 (VIOLATED)
+
+- ``rst_n`` and ``u_core_reset.u_second`` to ``in_ready``, ``post_ready``
+  and ``out_valid``: the ready and valid outputs are forced low by the core
+  reset synchronizer's output through the scan bypass (AOI21, INV), then
+  six buffers across the die (about 500 ps) to one AND gate by the port.
+  The forcing gate needs a copy of the synchronizer output by each port
+  group; logic depth is not the cause.
+- ``u_merge.pointer`` to ``u_merge.out_header`` and ``out_data``: six
+  gates of round-robin arbitration (OA211, OR2, AND4, AND2, AND4, OR2),
+  then the grant fans out over about 300 ps of wire to the 320-bit
+  output mux. A registered one-hot grant ahead of the mux removes the
+  arbitration from the mux cycle.
+- The same grant drives ``res_ready`` back into the slices, through about
+  500 ps of wire to the northwest slice, which needs it 295 ps before the
+  edge for its output queue. A registered ready, with a skid entry in the
+  merge, breaks this loop between the levels.
+
+4. Scan chains
+==============
+
+The top holds 4,940 scan flops (4,842 on ``clk``, 98 on ``hclk``; the two
+on ``tck`` stay out with the TAP). Each slice chain holds 2,076 or 2,077
+flops, so two top chains carry 12,460 flops in their six slice chains and
+four carry 10,383 in five. Balance within 2% needs 8,308 top flops. The
+top flops fill the four shorter chains to 11,617 or 11,618, and the two
+longer chains take none:
+
+.. code-block:: text
+
+   scan chains: 12460 12461 11617 11618 11618 11618
+   FAIL chain balance 0.0677 (11617 to 12461)
+
+5. Congestion
+=============
+
+A global route of the last run, capped at five overflow passes
+(``make congestion-cfm_top``), finished with congestion: 10,000
+horizontal and 10,000 vertical GCells, the most the report lists of each,
+with a total overflow of at least 28,231 tracks. The overflow lies over the
+slices and in the channel between their rows, most of it over the
+northeast slice and east of it (x 350 to 450 um, y 150 to 250 um). Over a
+slice only M7 is left to the top, and it runs north and south, so every
+east-west leg of the north slices' spine and return nets (about 1,800 pins
+on their south edges) must use the 12 um channel or drop to the south
+band. The return nets of the northeast slice, bound for the merge in the
+east column, take the shortest way through the channel.
+
+6. Checks
+=========
+
+``scripts/check_floorplan.tcl`` passes 33 of 34 items on the last run and
+fails the chain balance above. ``signoff run signoff/cfm_top.toml --early``
+on the last run gives PARTIAL, with lock, placement, exceptions,
+constrained and sdc passed.
+
+7. Not run or unchecked
 =======================
 
-No clock tree, global route or congestion map was made at the top, so hold
-figures are from ideal clocks and there is no overflow figure. The top's
-scan shift simulation and ``signoff run --early`` on the placed top with the
-slice's three corner views were not run.
+No clock tree or detailed route was made, so hold figures are from ideal
+clocks. The congestion figures come from a global route capped at five
+overflow passes.

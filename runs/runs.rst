@@ -23,7 +23,8 @@ global and a detailed route, which no run has reached.
    slice, CI at 96c5b4e  placement +1.4     0            -7.6      not run    not run   190.1 x 135.5        53,902
    top, first            placement -676.9   -14,915.6    -7.4      not run    not run   514.9 x 367.7        22,793
    top, second           placement -263.9   -17,372.6    -7.4      not run    not run   514.9 x 367.7        22,793
-   top, 09:14            placement -194.6   -3,239.2     -7.4      not run    not run   514.9 x 367.7        22,779
+   top, third            placement -194.6   -3,239.2     -7.4      not run    not run   514.9 x 367.7        22,779
+   top, channel blockage placement -234.7   -2,035       -7.4      not run    not run   511.9 x 365.6        24,795
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.

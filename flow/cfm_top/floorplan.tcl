@@ -116,12 +116,29 @@ foreach name [concat $slices [list $context] $sends] {
 }
 
 # ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+
+# The channels between the slices carry the north slices' wires and the
+# spine. Without a blockage the placer packs the north slices' registers
+# into them, so they take soft blockages: global placement keeps out, and
+# buffers may still legalize there.
+set dbu [$block getDbUnitsPerMicron]
+set middle_row [expr {$cluster_bottom + $slice_height}]
+set middle_column [expr {$cluster_left + $slice_width}]
+foreach box [list \
+    [list $cluster_left $middle_row $cluster_right [expr {$middle_row + $channel}]] \
+    [list $middle_column $cluster_bottom [expr {$middle_column + $channel}] $core_top]] {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+}
+
+# ----------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------
 
 # Square in the northeast corner of the die, closed to cells and to
 # routing on M1 to M7
-set dbu [$block getDbUnitsPerMicron]
 set keepout_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$keepout_box

@@ -24,8 +24,8 @@ constraint checks is open.
 The following table gives each target against the measured result and the
 run that gave it. Bench, mutant and slice figures come from the CI run of
 commit 96c5b4e (the RTL and placement stages are unchanged since). Top
-figures come from a placement run of 20 December at 09:14 on the flow of
-commit 4816090 with a floorplan edit in progress, which CI does not repeat.
+figures come from a clean `make place-cfm_top` on the flow of the last
+commit, which CI does not repeat.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,9 +36,9 @@ commit 4816090 with a floorplan edit in progress, which CI does not repeat.
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Synthesized slice cells | 78,000 at most | 54,680 | `make synth-cfm_slice` | met |
 | Placed slice cells | 26,000 | 53,902 | `make place-cfm_slice` | missed |
-| Placed top cells of its own | 15,000 | 22,779 | `make place-cfm_top` | missed |
+| Placed top cells of its own | 15,000 | 24,795 | `make place-cfm_top` | missed |
 | Slice WNS at placement, SS | -59 ps or better | +1.4 ps (TNS 0) | `make place-cfm_slice` | met |
-| Top WNS at placement, SS | -59 ps or better | -194.6 ps (TNS -3,239 ps) | `make place-cfm_top` | missed |
+| Top WNS at placement, SS | -59 ps or better | -234.7 ps (TNS -2,035 ps) | `make place-cfm_top` | missed |
 | Slice utilization | 54% at start | 53.5% at start, 59.1% placed | `make check-floorplan-cfm_slice` | met |
 | SLVT share, slice | 32% at most | 13.3% | `make place-cfm_slice` | met |
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice`, `make scan-sim` | met |
@@ -52,10 +52,12 @@ What is open:
   each) are needed for the throughput goal, and the 28-entry input queue
   alone takes about 20,000 cells (runs/lanes_trial.rst,
   runs/place_cfm_slice.rst).
-- At the top, every failing path runs from `rst_n` through the reset
-  synchronizer's bypass to a ready or valid output (`in_ready` -194.6 ps,
-  `out_valid` -104.3 ps, `post_ready` -75.2 ps): the reset pin is on the
-  south edge and the ports on the west and east edges. Register paths meet.
+- The top misses timing. The worst paths run from `rst_n` through the reset
+  synchronizer to `in_ready`, `post_ready` and `out_valid` (the forcing gate
+  lies far from the west and east ports), and from the merge's round-robin
+  pointer to `out_data`/`out_header` and back to the slices' `res_ready`
+  (about -176 ps). runs/place_cfm_top.rst gives the paths and the fixes in
+  view. Both levels are also congested at placement.
 - The top has fewer own flops (4,940) than the 8,300 that balancing six
   chains of five or six slice chains needs, so its chains are 7% apart.
 - Clock trees, routing, GDS, IR drop, DRC, LVS, timing in every mode at both
