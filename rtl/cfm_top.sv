@@ -559,12 +559,16 @@ module cfm_top
   // Port outputs
   // ====================================================================
 
-  // Ready and valid outputs fall with the asynchronous reset assertion
-  assign in_ready      = ingress_ready && core_rst_n;
-  assign post_ready    = post_ready_q && core_rst_n;
-  assign out_valid     = out_valid_q && core_rst_n;
-  assign rel_valid     = rel_valid_q && core_rst_n;
-  assign rel_active    = rel_active_q && core_rst_n;
+  // Ready and valid outputs fall with the asynchronous reset assertion.
+  // The core's take rst_n itself rather than the synchronizer output, since
+  // each port flop clears on the first edge of the reset and stays low until
+  // the core leaves it. rst_n then meets one gate by each port in every mode.
+  // hreadyout_q resets high, so ahb_hreadyout keeps the synchronized reset.
+  assign in_ready      = ingress_ready && rst_n;
+  assign post_ready    = post_ready_q && rst_n;
+  assign out_valid     = out_valid_q && rst_n;
+  assign rel_valid     = rel_valid_q && rst_n;
+  assign rel_active    = rel_active_q && rst_n;
   assign ahb_hreadyout = hreadyout_q && bus_rst_n;
 
 endmodule

@@ -49,55 +49,62 @@ module cfm_top_merge
   localparam int INDEX_W = $clog2(SOURCES);
 
   // ====================================================================
-  // Round robin
+  // Round robin, one cycle ahead
   // ====================================================================
 
+  // The grant register drives res_ready and the beat select straight from
+  // flops. A slice granted twice in a row may have no beat the second time,
+  // which costs that one cycle.
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] grant;
-  logic [INDEX_W-1:0] grant_index;
+  logic [SOURCES-1:0] next_grant;
+  logic [INDEX_W-1:0] next_index;
   logic [INDEX_W-1:0] pointer;
   logic [INDEX_W:0]   candidate;
   logic               found;
-  logic               merge_ready;
+  logic               open;
   logic               take;
   logic               skid_valid;
 
   assign request = {spill_valid, res_valid};
 
   always_comb begin
-    grant       = '0;
-    grant_index = '0;
-    found       = 1'b0;
-    candidate   = '0;
+    next_grant = '0;
+    next_index = '0;
+    found      = 1'b0;
+    candidate  = '0;
     for (int k = 0; k < SOURCES; k++) begin
       candidate = {1'b0, pointer} + (INDEX_W + 1)'(k);
       if (candidate >= (INDEX_W + 1)'(SOURCES)) begin
         candidate = candidate - (INDEX_W + 1)'(SOURCES);
       end
       if (!found && request[candidate[INDEX_W-1:0]]) begin
-        grant[candidate[INDEX_W-1:0]] = 1'b1;
-        grant_index                   = candidate[INDEX_W-1:0];
-        found                         = 1'b1;
+        next_grant[candidate[INDEX_W-1:0]] = 1'b1;
+        next_index                         = candidate[INDEX_W-1:0];
+        found                              = 1'b1;
       end
     end
   end
-
-  assign merge_ready = !skid_valid && record_room;
-  assign take        = merge_ready && found;
-  assign res_ready   = merge_ready ? grant[SLICES-1:0] : '0;
-  assign spill_pop   = merge_ready && grant[SPILL];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      grant   <= '0;
       pointer <= '0;
-    end else if (take) begin
-      if (grant_index == INDEX_W'(SOURCES - 1)) begin
-        pointer <= '0;
-      end else begin
-        pointer <= grant_index + 1'b1;
+    end else begin
+      grant <= open ? next_grant : '0;
+      if (open && found) begin
+        if (next_index == INDEX_W'(SOURCES - 1)) begin
+          pointer <= '0;
+        end else begin
+          pointer <= next_index + 1'b1;
+        end
       end
     end
   end
+
+  assign take      = |(grant & request);
+  assign res_ready = grant[SLICES-1:0];
+  assign spill_pop = grant[SPILL] && spill_valid;
 
   // ====================================================================
   // Selected beat
@@ -133,8 +140,8 @@ module cfm_top_merge
   // Output and skid registers
   // ====================================================================
 
-  // out_ready reaches only the two clock gates, the two valid flops and the
-  // event flops, because it arrives late in the cycle.
+  // out_ready reaches only the two clock gates, the valid, event and grant
+  // flops and the round-robin pointer, because it arrives late in the cycle.
   logic                output_load;
   logic                output_enable;
   logic                output_clock;
@@ -241,5 +248,22 @@ module cfm_top_merge
     record_base  <= output_base;
     record_count <= output_count;
   end
+
+  // ====================================================================
+  // Grant window
+  // ====================================================================
+
+  // record_room leaves space for three done beats past the merge's input.
+  // A grant is issued a cycle before its beat arrives, so it also waits
+  // while three done beats are already on their way to the queue.
+  logic [2:0] done_in_flight;
+  logic       skid_free;
+
+  assign skid_free      = output_load || (!skid_valid && !take);
+  assign done_in_flight = 3'(record_push)
+                        + 3'(output_valid && output_done)
+                        + 3'(skid_valid && skid_done)
+                        + 3'(take && beat_done);
+  assign open           = skid_free && record_room && (done_in_flight < 3'd3);
 
 endmodule
