@@ -24,4 +24,6 @@ match slices. The following table lists its documents.
                                       use, power and hand-off views
    Dangjin-CFM TAP Instructions       TAP instruction and data registers, BIST sequence
    Dangjin-CFM Design Review          findings on the plan, their fixes and their coverage
+   Dangjin-CFM Bench Coverage         line and branch coverage of the bench at both levels,
+                                      and the reasons for each gap
    ================================== =========================================================

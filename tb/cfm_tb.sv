@@ -875,9 +875,13 @@ module cfm_tb;
   // ====================================================================
 
   // Asserted between edges, so that no edge sees it half applied
-  task automatic core_reset(input int hold_cycles);
+  task automatic core_reset(input int hold_cycles, input int phase_percent = -1);
     @(posedge clk);
-    #(clk_period * (0.2 + 0.6 * $urandom_range(100) / 100.0));
+    if (phase_percent < 0) begin
+      #(clk_period * (0.2 + 0.6 * $urandom_range(100) / 100.0));
+    end else begin
+      #(clk_period * phase_percent / 100.0);
+    end
     rst_n = 1'b0;
     if (rel_credit) begin
       rel_credit = 1'b0;
@@ -2042,6 +2046,24 @@ module cfm_tb;
       drain(20000);
       check_counters();
     end
+
+    // A core register read caught in its wait state by the core reset. The
+    // reset falls within 1.5 ns of hreadyout falling, so the decode cycle
+    // still sees the core out of reset and the request is already raised.
+    fork
+      ahb_transfer(1'b0, REG_DONE_COUNT, 32'h0, 3'b010, rdata, error, abandoned);
+      begin
+        @(negedge ahb_hreadyout);
+        core_reset(30, 20);
+      end
+    join
+    if (!error) begin
+      fail("core register read caught in its wait by the core reset completed without ERROR");
+    end
+    stim.queue_posted_steps(20, 1'b1, 2);
+    settle();
+    drain(20000);
+    check_counters();
   endtask
 
   // ====================================================================
@@ -2213,6 +2235,19 @@ module cfm_tb;
     end
     if (status[1] || status[20:2] != 19'h0) begin
       fail($sformatf("MBIST_STATUS shows a fail after a restarted run: %06h", status));
+    end
+
+    // Capture-DR straight to Exit1-DR and Update-DR writes the captured
+    // start bit back, so the run is not restarted
+    tap_instruction(IR_MBIST_CTRL);
+    tap_moves(5, 8'b01101);
+    tap_data(1, 64'h1, captured);
+    if (captured[0] != 1'b1) begin
+      fail("MBIST_CTRL start bit lost by an update without shift");
+    end
+    tap_read_status(status);
+    if (status != 21'h1) begin
+      fail($sformatf("MBIST_STATUS reads %06h after an update without shift, expected done alone", status));
     end
     tap_instruction(IR_MBIST_CTRL);
     tap_data(1, 64'h0, captured);

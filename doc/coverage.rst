@@ -1,0 +1,154 @@
+.. ======================================================================
+.. coverage.rst
+.. Line and branch coverage of the testbench
+.. ======================================================================
+
+==============================
+Dangjin-CFM Bench Coverage
+==============================
+
+The self-checking testbench of ``cfm_top`` (``cfm_tb`` with its reference
+model and stimulus packages) is measured for line and branch coverage at both
+levels of the design. The top level is measured over the whole RTL of
+``cfm_top``. The slice level is measured over the modules in the file list of
+``cfm_slice``, exercised by the same bench through the four slices where they
+stand in the top. All 11 runs of the bench count together, and every instance
+of a module counts as one. A branch is each arm of an ``if`` or ``?:`` and
+each case item. The sign-off bar is 90% of lines and 90% of branches at each
+level.
+
+1. Measurement
+==============
+
+Both levels were measured with the sign-off command, which builds the bench
+with Verilator coverage and merges the runs. The following table gives the
+commands and the state of the checkout.
+
+.. table:: Coverage runs
+
+   ======== ================================================== ==========================================
+   Level    Command                                            Checkout
+   ======== ================================================== ==========================================
+   slice    ``signoff run signoff/cfm_slice.toml --only        02262a0, with uncommitted bench changes
+            lock,design,bench,coverage``
+   top      ``signoff run signoff/cfm_top.toml --only          02262a0, with uncommitted bench changes
+            lock,design,bench,coverage``
+   ======== ================================================== ==========================================
+
+The "before" figures below are from ``--only coverage`` runs of the same
+configurations on f3d21c5, with a clean checkout and the bench as committed
+there. The check ran as configured at both levels, and no configuration was
+changed. It needs only the design and bench entries of ``design.json`` and
+``designs/cfm_slice.json``, and no exclusion is declared in either sign-off
+configuration.
+
+2. Results
+==========
+
+The following table gives the measured figures. Two points in constant
+functions, or in code that parameters switch off, are not counted at either
+level.
+
+.. table:: Line and branch coverage
+
+   ======== ========= ====================== ====================== ======
+   Level    Measure   Before                 After                  Bar
+   ======== ========= ====================== ====================== ======
+   slice    lines     873 of 880, 99.2%      873 of 880, 99.2%      90%
+   slice    branches  311 of 318, 97.8%      311 of 318, 97.8%      90%
+   top      lines     1398 of 1409, 99.2%    1404 of 1411, 99.5%    90%
+   top      branches  603 of 612, 98.5%      606 of 613, 98.9%      90%
+   ======== ========= ====================== ====================== ======
+
+Both levels pass. The totals at the top grew by two lines and one branch
+between the two measurements, because ``cfm_top`` and ``cfm_top_merge``
+changed in 02262a0. The 11 runs took 10.1 s of simulation at the top and
+11.3 s at the slice level, against 40 s allowed.
+
+3. Directed checks
+==================
+
+Two branches of the top were reachable from the Dangjin-CFM Interface and
+missed by every run, so a directed case was added to an existing run for
+each. The bench still has 11 runs. The following table gives the cases.
+
+.. table:: Directed cases added
+
+   ==================== ======================================================= ============================
+   Run                  Case and expected outcome                               Branch reached
+   ==================== ======================================================= ============================
+   ``test=reset_core``  A read of DONE_COUNT is caught in its wait state by a   ``cfm_top_ahb.sv:179``
+                        core reset, which falls 0.2 ``clk`` periods after the
+                        first ``clk`` edge once ``ahb_hreadyout`` has fallen.
+                        The read must complete with ERROR (Dangjin-CFM
+                        Interface, Section 5). Traffic and every counter are
+                        then checked after the reset.
+   ``test=bist``        After a finished run with the start bit set,            ``cfm_tap.sv:72``
+                        MBIST_CTRL goes from Capture-DR to Exit1-DR and
+                        Update-DR without a shift. The start bit must read
+                        back as 1 and MBIST_STATUS must show done alone, so
+                        no run was restarted.
+   ==================== ======================================================= ============================
+
+Each case was seen to fail once on a faulty copy of the RTL, built outside
+the repository. A wait state that ends OKAY when the core enters reset failed
+``test=reset_core``, and Capture-DR moving to Update-DR on TMS high failed
+``test=bist``. The mutant scores of ``signoff run ... --only mutants`` are
+unchanged by the new cases, 28 of 30 and 19 of 20 at the slice level and
+29 of 30 and 19 of 20 at the top, with the same survivors.
+
+4. Remaining gaps
+=================
+
+Seven branches remain uncovered at both levels, and seven lines with them.
+None is reachable by functional use of the block in its present
+configuration, and none is excluded. The following table gives each with its reason.
+
+.. list-table:: Uncovered branches
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Place
+     - Branch
+     - Reason
+   * - ``cfm_add_lane.sv:249``
+     - ``?:`` true
+     - Unreachable for any operands. In an addition the upper sum is the
+       larger mantissa times 8, plus the addend, plus 8. The mantissa is
+       below 2\ :sup:`PRECISION` and the addend below 2\ :sup:`TOTAL-1`, so
+       the sum is at most 2\ :sup:`TOTAL` - 7 and its carry bit is never set.
+       The ``exponent_up_two`` term is redundant.
+   * - ``cfm_reset_sync.sv:38``
+     - ``?:`` true
+     - Scan bypass of the reset synchronizer, taken only with ``scan_mode``
+       high on the tester. The bench holds ``scan_mode`` low in every run, as
+       functional use does. The module is instantiated by ``cfm_top`` alone,
+       and is counted at the slice level because the slice's file list
+       contains it.
+   * - ``cfm_slice_buffer.sv:123``
+     - ``if`` true (lines 123, 124)
+     - Unreachable with 4 lanes. ``CHUNKS`` is 2 and ``WRITEBACK`` is 5, so
+       the loop tests age 4 only, against a pending write-back of the same
+       line at age 5. Two combining beats never dispatch in consecutive
+       cycles, because the lanes stay busy for one cycle after each. Of the
+       accepted lane counts, only 3 can reach it.
+   * - ``cfm_slice_buffer.sv:139``
+     - ``else`` (lines 141, 142)
+     - Taken only when ``forward_clear`` is low, which the row above shows
+       never happens with 4 lanes.
+   * - ``cfm_slice_match.sv:604``
+     - implicit ``else``
+     - A retire that finds its slot neither posted nor cancelling. A retire is
+       requested only when a completion record leaves the output queue, or
+       by a cancel that found its step incomplete. Each slot gets exactly one
+       of them and is posted or cancelling at that time. This is argued from
+       the RTL and was not proved.
+   * - ``cfm_slice_match.sv:610``
+     - ``default`` (line 610)
+     - The decision stage holds one of the four operation codes whenever it
+       is valid, so the default item of its case never acts.
+   * - ``cfm_sram_collar.sv:71``
+     - ``if`` true (line 72)
+     - A BIST read mismatch, which needs a faulty macro. The macro models
+       are fault-free and the bench does not reach inside the design. The
+       ``test=bist`` run checks that every fail bit stays low.
