@@ -10,6 +10,7 @@ SIGNOFF    ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-function ci-flow bench mutants early-cfm_slice early-cfm_top model clean
+.PHONY: signoff signoff-cfm_slice signoff-cfm_top project-checks
 
 all: ci
 
@@ -37,6 +38,29 @@ early-cfm_slice: $(BUILD)/cfm_slice/5_place.odb
 early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 	mkdir -p $(BUILD)/no_views
 	$(SIGNOFF) run signoff/cfm_top.toml --early $(BUILD)/cfm_top/1_synth.v -D slice_views=$(BUILD)/no_views -j $(THREADS) --out $(BUILD)/signoff/early_top
+
+# ----------------------------------------------------------------------
+# Whole sign-off, both levels to GDS, then the project's own checks
+# ----------------------------------------------------------------------
+
+# The slice's run must pass before the top's levels check can; a failing
+# run still lets the rest go on, and the last step reports every result.
+signoff-cfm_slice: $(BUILD)/cfm_slice/8_final.gds
+	-$(SIGNOFF) run signoff/cfm_slice.toml -j $(THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
+	tail -3 $(BUILD)/signoff_cfm_slice.log
+
+signoff-cfm_top: $(BUILD)/cfm_top/8_final.gds $(BUILD)/cfm_slice/views/cfm_slice.gds
+	-$(SIGNOFF) run signoff/cfm_top.toml -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
+	tail -3 $(BUILD)/signoff_cfm_top.log
+
+project-checks:
+	-$(MAKE) --no-print-directory flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top
+
+signoff:
+	$(MAKE) --no-print-directory signoff-cfm_slice
+	$(MAKE) --no-print-directory signoff-cfm_top
+	$(MAKE) --no-print-directory project-checks
+	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log
 
 # ----------------------------------------------------------------------
 # Continuous integration

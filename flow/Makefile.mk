@@ -31,6 +31,20 @@ endef
 .PHONY: flow-force
 flow-force:
 
+# Kit views for streaming
+FLOW_PLATFORM   := $(FLOW_HOME)/platforms/asap7
+FLOW_TECH_LEF   := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+FLOW_CELL_LEFS  := $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_MACRO_LEFS := $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_CELL_GDS   := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE      ?= python3
+
+# The top streams the routed slice
+cfm_slice_BLOCK_LEFS :=
+cfm_slice_BLOCK_GDS  :=
+cfm_top_BLOCK_LEFS   := $(FLOW_ROOT)/build/cfm_slice/views/cfm_slice.lef
+cfm_top_BLOCK_GDS    := $(FLOW_ROOT)/build/cfm_slice/8_final.gds
+
 # ----------------------------------------------------------------------
 # Inputs by level and stage
 # ----------------------------------------------------------------------
@@ -58,14 +72,26 @@ $(1)_GLOBAL_INPUTS    = $$($(1)_DIR)/scan.hash $(FLOW_ROOT)/flow/common/global_p
                         $(FLOW_ROOT)/flow/common/chains.tcl $(FLOW_ROOT)/flow/$(1)/stitch.tcl
 $(1)_PLACE_INPUTS     = $$($(1)_DIR)/global.hash $(FLOW_ROOT)/flow/common/place.tcl \
                         $(FLOW_ROOT)/flow/common/fanout.tcl
+$(1)_CTS_INPUTS       = $$($(1)_DIR)/place.hash $(FLOW_ROOT)/flow/common/cts.tcl \
+                        $(FLOW_ROOT)/flow/common/corners.tcl $(FLOW_ROOT)/flow/$(1)/routing.tcl
+$(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_route.tcl
+$(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
+$(1)_FINAL_INPUTS     = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/finish.tcl
+$(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
 synth-$(1):     $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
 scan-$(1):      $$($(1)_DIR)/4_scan.odb
 global-$(1):    $$($(1)_DIR)/5_1_global.odb
 place-$(1):     $$($(1)_DIR)/5_place.odb
+cts-$(1):       $$($(1)_DIR)/6_cts.odb
+groute-$(1):    $$($(1)_DIR)/7_1_global_route.odb
+route-$(1):     $$($(1)_DIR)/7_route.odb
+final-$(1):     $$($(1)_DIR)/8_final.odb
+gds-$(1):       $$($(1)_DIR)/8_final.gds
 
 $$($(1)_DIR)/synth.hash: flow-force
 	$$(call flow_hash,$$($(1)_SYNTH_INPUTS),$(FLOW_DONT_USE))
@@ -79,6 +105,16 @@ $$($(1)_DIR)/global.hash: $$($(1)_DIR)/scan.hash flow-force
 	$$(call flow_hash,$$($(1)_GLOBAL_INPUTS))
 $$($(1)_DIR)/place.hash: $$($(1)_DIR)/global.hash flow-force
 	$$(call flow_hash,$$($(1)_PLACE_INPUTS))
+$$($(1)_DIR)/cts.hash: $$($(1)_DIR)/place.hash flow-force
+	$$(call flow_hash,$$($(1)_CTS_INPUTS))
+$$($(1)_DIR)/groute.hash: $$($(1)_DIR)/cts.hash flow-force
+	$$(call flow_hash,$$($(1)_GROUTE_INPUTS))
+$$($(1)_DIR)/route.hash: $$($(1)_DIR)/groute.hash flow-force
+	$$(call flow_hash,$$($(1)_ROUTE_INPUTS))
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/route.hash flow-force
+	$$(call flow_hash,$$($(1)_FINAL_INPUTS))
+$$($(1)_DIR)/gds.hash: $$($(1)_DIR)/final.hash flow-force
+	$$(call flow_hash,$$($(1)_GDS_INPUTS))
 
 # ORFS synthesis at the slow corner, from a clean work folder
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/synth.hash
@@ -101,6 +137,28 @@ $$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/global.hash $$($(1)_DIR)/4_scan.odb
 	$$(call flow_stage,$(1),flow/common/global_place.tcl,5_1_global)
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/5_1_global.odb
 	$$(call flow_stage,$(1),flow/common/place.tcl,5_place)
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.hash $$($(1)_DIR)/5_place.odb
+	$$(call flow_stage,$(1),flow/common/cts.tcl,6_cts)
+$$($(1)_DIR)/7_1_global_route.odb: $$($(1)_DIR)/groute.hash $$($(1)_DIR)/6_cts.odb
+	$$(call flow_stage,$(1),flow/common/global_route.tcl,7_1_global_route)
+$$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_1_global_route.odb
+	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route)
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_route.odb
+	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final)
+
+# GDS streamed by KLayout from the final DEF with the platform's
+# technology, whose LEF paths count from the DEF's folder
+$$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/gds.hash $$($(1)_DIR)/8_final.odb
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$($(1)_DIR)/klayout.lyt \
+	    --lef-files $$(FLOW_TECH_LEF) $$(FLOW_CELL_LEFS) $$(FLOW_MACRO_LEFS) $$($(1)_BLOCK_LEFS) \
+	    --reference-dir $$($(1)_DIR) > $$($(1)_DIR)/8_gds.log 2>&1
+	cd $(FLOW_ROOT) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
+	    -rd in_def=$$($(1)_DIR)/8_final.def -rd in_files="$$(FLOW_CELL_GDS) $$($(1)_BLOCK_GDS)" \
+	    -rd seal_file="" -rd out_file=$$($(1)_DIR)/8_final.gds.new -rd tech_file=$$($(1)_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/8_gds.log 2>&1 \
+	    || { tail -20 $$($(1)_DIR)/8_gds.log; exit 1; }
+	mv $$($(1)_DIR)/8_final.gds.new $$@
 
 # Reports on the placed level, outside the chain of stages
 .PHONY: congestion-$(1) check-floorplan-$(1)
@@ -127,6 +185,30 @@ $(cfm_slice_DIR)/cfm_slice.lef: $(cfm_slice_DIR)/abstract.hash $(cfm_slice_DIR)/
 	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract_fast,VIEW_CORNER=FF)
 	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract_typical,VIEW_CORNER=TT)
 	$(call flow_stage,cfm_slice,flow/common/abstract.tcl,6_abstract_slow,VIEW_CORNER=SS)
+
+# Routed views, one corner a session, beside a copy of the GDS
+define flow_views
+$(1)_VIEWS_INPUTS = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
+
+.PHONY: views-$(1)
+views-$(1): $$($(1)_DIR)/views/$(1).gds
+
+$$($(1)_DIR)/views.hash: $$($(1)_DIR)/gds.hash flow-force
+	$$(call flow_hash,$$($(1)_VIEWS_INPUTS))
+$$($(1)_DIR)/views/$(1).gds: $$($(1)_DIR)/views.hash $$($(1)_DIR)/8_final.gds
+	$$(call flow_stage,$(1),flow/common/views.tcl,9_views_fast,VIEW_CORNER=FF)
+	$$(call flow_stage,$(1),flow/common/views.tcl,9_views_typical,VIEW_CORNER=TT)
+	$$(call flow_stage,$(1),flow/common/views.tcl,9_views_slow,VIEW_CORNER=SS)
+	cp $$($(1)_DIR)/8_final.gds $$@
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
+
+# From the clock tree on, the top reads the routed slice's views, and its
+# GDS holds the routed slice
+cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/views.hash
+$(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/views.hash
+$(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/views/cfm_slice.gds
 
 # The top is synthesized on the slice's timing view and placed by its
 # abstract

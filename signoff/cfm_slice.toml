@@ -7,6 +7,15 @@ include = "signoff/cfm_slice.limits.toml"
 design  = "designs/cfm_slice.json"
 
 # ----------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/cfm_slice/1_synth.v"
+odb   = "build/cfm_slice/8_final.odb"
+gds   = "build/cfm_slice/8_final.gds"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

@@ -9,7 +9,16 @@ design  = "design.json"
 # The slice's views; an early run in CI, before the slice has views at
 # every corner, points this at an empty folder and judges the top alone.
 [vars]
-slice_views = "build/cfm_slice"
+slice_views = "build/cfm_slice/views"
+
+# ----------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/cfm_top/1_synth.v"
+odb   = "build/cfm_top/8_final.odb"
+gds   = "build/cfm_top/8_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -1,0 +1,32 @@
+# ======================================================================
+# routing.tcl
+# Slice clock tree, routing and finishing settings
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_wire_layer    M5
+set macro_clock_pin     clk
+set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set setup_margin        0.0
+set hold_margin         10.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set signal_layers       M2-M6
+set clock_layers        M4-M6
+set layer_adjustment    {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+set route_iterations    64
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+
+set fill_cells          {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                         DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,181 @@
+# ======================================================================
+# cts.tcl
+# Clock tree, macro clock pins and repair after the tree
+# ======================================================================
+
+source flow/common/open.tcl
+source flow/common/corners.tcl
+source flow/$level/routing.tcl
+source flow/common/reports.tcl
+open_stage 5_place
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would put SRAMs and slices on a macro tree of their
+# own, balanced apart from the registers. Their clock pins are taken off
+# and joined to the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $macro_clock_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$macro_clock_pin has no clock net"
+  }
+  lappend macro_clocks [list $inst [$net getName]]
+  $iterm disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------
+# Macro clock pins onto the tree
+# ----------------------------------------------------------------------
+
+proc is_tree_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Nets of a clock's tree, from its root through the tree's buffers
+proc tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_tree_buffer $inst]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [lrange [$bterm getFirstPinLocation] 1 2]
+  }
+  return {}
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nearest leaf net of the register tree, by its driver
+proc nearest_leaf {nets x y} {
+  set best ""
+  set best_distance 1e30
+  foreach net $nets {
+    if {![drives_registers $net]} continue
+    set location [driver_location $net]
+    if {$location eq ""} continue
+    lassign $location nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set moved 0
+set block_pins {}
+foreach entry $macro_clocks {
+  lassign $entry inst root_name
+  set iterm [$inst findITerm $macro_clock_pin]
+  if {[[$inst getMaster] getName] in $blocks} {
+    lappend block_pins [list $inst [$block findNet $root_name]]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set leaf [nearest_leaf [tree_nets [$block findNet $root_name]] $x $y]
+  if {$leaf eq ""} {
+    error "no register leaf of $root_name for [$inst getName]"
+  }
+  $iterm connect $leaf
+  incr moved
+}
+puts "SRAM clock pins joined to register leaves: $moved"
+
+# Hardened blocks take their clock from a buffer by their pin, fed from
+# the root, so that the branch arrives early by about the block's own
+# insertion delay.
+foreach entry $block_pins {
+  lassign $entry inst root
+  set iterm [$inst findITerm $macro_clock_pin]
+  set name [$inst getName]_clock
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_clock_buffer] ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "$name buffer fed from [$root getName]"
+}
+global_connect
+
+# ----------------------------------------------------------------------
+# Repair with propagated clocks
+# ----------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, which the
+# SDC measures once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The platform bars the delay cells with the other weak cells, but
+# they fix hold at a fraction of the buffers' area.
+unset_dont_use $hold_buffers
+set_opt_config -disable_buffer_pruning true
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/6_cts.odb
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+stage_reports 6_cts
+
+# The registers' mean clock arrival, which the top's early branch to
+# this block offsets
+foreach corner $corners {
+  puts "mean clock arrival at $corner: [mean_clock_arrival clk $corner]"
+}

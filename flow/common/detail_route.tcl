@@ -1,0 +1,22 @@
+# ======================================================================
+# detail_route.tcl
+# Detailed routing on the global route's guides
+# ======================================================================
+
+source flow/common/open.tcl
+source flow/common/corners.tcl
+source flow/$level/routing.tcl
+open_stage 7_1_global_route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -output_drc $build/7_route_drc.rpt -verbose 1
+
+# Antennas that the router left
+check_antennas -report_file $build/7_route_antenna.rpt
+
+write_db $build/7_route.odb

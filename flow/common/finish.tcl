@@ -1,0 +1,34 @@
+# ======================================================================
+# finish.tcl
+# Filler, final database, netlist and DEF
+# ======================================================================
+
+source flow/common/open.tcl
+source flow/common/corners.tcl
+source flow/$level/routing.tcl
+source flow/common/reports.tcl
+open_stage 7_route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/8_final.odb
+
+# Routing blockages stay out of the DEF, which the GDS is streamed from
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $build/8_final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $build/8_final.v
+
+# ----------------------------------------------------------------------
+# Reports on routed parasitics
+# ----------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_final.spef
+stage_reports 8_final
