@@ -152,3 +152,134 @@ configuration, and none is excluded. The following table gives each with its rea
      - A BIST read mismatch, which needs a faulty macro. The macro models
        are fault-free and the bench does not reach inside the design. The
        ``test=bist`` run checks that every fail bit stays low.
+
+5. Surviving mutants
+====================
+
+The mutant check of the sign-off command was run at both levels with
+``signoff run signoff/<level>.toml --only mutants`` on the RTL of 583d005,
+first with the bench as committed and then with the directed checks of
+Section 5.1 added. The draw depends on the RTL alone, so both runs judge the
+same mutants. The following table gives the scores.
+
+.. table:: Mutant scores
+
+   ======== ========= ============= ============= ======
+   Level    Draw      Before        After         Bar
+   ======== ========= ============= ============= ======
+   slice    all       28 of 30      29 of 30      26
+   slice    control   19 of 20      19 of 20      14
+   top      all       29 of 30      29 of 30      26
+   top      control   19 of 20      20 of 20      14
+   ======== ========= ============= ============= ======
+
+5.1 Checks added
+----------------
+
+Three checks were added to existing runs, so the bench still has 11 runs.
+With them the runs take 12.5 s of simulation at the top and 11.4 s at the
+slice level (``--only lock,design,bench``), against 40 s allowed. The
+Dangjin-CFM Interface states no rate for the data output, so the two output
+rate checks of ``test=workload`` use a rate derived from their traffic. The
+following table gives the checks.
+
+.. list-table:: Directed checks for mutants
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Case and expected outcome
+     - Mutant caught
+   * - ``test=early``
+     - Eight 8-line steps, one for each short line, park all their
+       operands except on the short line before the post arrives. The full
+       lines must leave as RESULT beats without ``last``, and the short line
+       must carry ``last`` once its remaining operands arrive (Dangjin-CFM
+       Interface, Section 4.2).
+     - slice 2, ``cfm_slice_slots.sv:299``
+   * - ``test=exhaust``
+     - On each slice both ways of a set hold posted steps, so a third post
+       there waits, while 16 posted 8-line steps stand on the slice. The
+       128 first operands of their lines must be taken at the ingress in
+       128 cycles, because fragments keep flowing while a post waits
+       (Dangjin-CFM Interface, Section 4.2) and a slice takes a first
+       operand every cycle (Dangjin-CFM Specification, Section 2.2).
+     - top 97, ``cfm_slice_match.sv:781``
+   * - ``test=workload``
+     - Over the measured window the out port must carry at least 495 beats
+       per kcycle, which is 8 RESULT beats for every 16 beats taken at the
+       goal of 990 ingress beats per kcycle. A burst of 64 two-line
+       single-operand steps with one send each, posted ahead and spread
+       evenly over the slices, then makes one RESULT beat per beat taken and
+       a completion every second beat. Its 128 beats must leave within 131
+       cycles, so that the slices' queues do not fill.
+     - none of the draw
+
+Each check was seen to fail on a faulty copy of the RTL built outside the
+repository. With ``post_complete`` taking line 1 as full, ``test=early``
+failed on a RESULT with ``last`` set on line 7. With the update of
+``post_blocked`` inverted in every slice as in mutant 97, ``test=exhaust``
+took the 128 first operands in 149 cycles. With the output merge's limit of
+done beats in flight lowered from 3 to 2, the burst of ``test=workload``
+took 189 cycles, while the workload window still measured 499.0 beats per
+kcycle on the out port, because the workload completes a step with one beat
+in eight. With the merge granting in one cycle of every three, the window
+measured 332.9 beats per kcycle. On the design, ``test=workload`` measures
+499.0 beats per kcycle in the window and the burst in 128 cycles.
+
+A burst in which every beat completes a step with a send (single-line,
+single-operand steps) leaves the out port at about 750 beats per kcycle (100
+beats in 133 cycles), as measured in a trial run outside the bench. It is
+not checked, because no output rate is specified for it.
+
+5.2 Survivors
+-------------
+
+The following table gives the mutants that survive, with the reason why no
+run can see them at the ports of ``cfm_top``. The bench observes the slice
+only through those ports.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mutant
+     - Place and change
+     - Reason
+   * - slice 19
+     - ``cfm_add_lane.sv:32``, lane 0, BF16 unit 1: bit 2 of the near-path
+       indicator stuck at 1 where the leading-zero count reads it
+     - Equivalent. The change matters only when the indicator's leading one
+       is bit 1, where the predicted shift becomes 6 instead of 7. The
+       larger operand's bit 0 is always zero, so a difference of exactly 1
+       marks only indicator bit 0, and a leading indicator bit 1 therefore
+       means a difference of 2 or 3. The shift of 6 then leaves the leading
+       one below the top bit, and the one-place correction restores the
+       same fraction and exponent. A simulation of the lane outside the
+       repository compared the unit with and without the change over all
+       12,582,912 operand pairs of opposite sign whose exponents are equal
+       or one apart, and found no difference. The same harness found
+       95,728 differing pairs with the bit stuck at 0.
+   * - slice 97
+     - ``cfm_mbist_ctrl.sv:100``, the slice's BIST controller: done flag
+       not cleared by the core reset
+     - Not visible at the top. The slice's ``mbist_done`` keeps its value
+       across a core reset, but its only reader is the top's MBIST_STATUS
+       register, which takes the AND of the top controller's done flag and
+       the four slice flags. The top flag is cleared by the reset, and
+       every controller gets the same start signal and reset and clears
+       done on the same start edge. Until the next run ends the AND is
+       therefore low with or without the change, and the fail bits are
+       reported only with done. A bench that drives ``cfm_slice`` alone
+       would see the difference on the slice pin.
+   * - top 18
+     - ``cfm_top_fifo.sv`` through ``cfm_clock_gate.sv:13``, release
+       engine's completion queue, entry 7: clock of its gate inverted
+     - Equivalent in a simulation without delays. The entry is written on
+       the falling edge in the middle of its push cycle instead of the next
+       rising edge. The pushed record comes from flops on the rising edge
+       and is stable for the whole cycle, so the same value is stored. In
+       its push cycle the entry is the tail of a queue that is neither
+       empty nor full, or the head of an empty one, which nothing reads,
+       so no rising edge samples it between the two capture times. The
+       change is one of timing, not of function.

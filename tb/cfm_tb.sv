@@ -197,6 +197,7 @@ module cfm_tb;
   longint measure_beats       = 0;
   longint measure_cycles      = 0;
   longint measure_idle        = 0;
+  longint measure_out         = 0;
 
   function automatic void fail(input string text);
     model.fail(text);
@@ -292,6 +293,9 @@ module cfm_tb;
       end
     end
     if (out_valid && out_ready) begin
+      if (measuring) begin
+        measure_out = measure_out + 1;
+      end
       if (out_pass > 0) begin
         out_pass = out_pass - 1;
       end
@@ -953,11 +957,17 @@ module cfm_tb;
   // posts six steps ahead, one beat offered every cycle
   task automatic test_workload();
     step_plan_t plans[$];
+    step_plan_t burst[$];
     int         first_serial;
     int         steps;
     int         ahead;
     longint     base;
+    longint     results_before;
+    longint     first_out;
+    longint     last_out;
+    longint     out_beats;
     real        figure;
+    real        out_rate;
 
     if (!$value$plusargs("steps=%d", steps)) begin
       steps = 600;
@@ -981,6 +991,7 @@ module cfm_tb;
     end
     measure_target = longint'(steps) * 16;
     measure_beats = 0;
+    measure_out = 0;
     measure_armed = 1'b1;
     for (int i = ahead; i < steps; i++) begin
       while (ingress_accepted - base < longint'(i - ahead) * 16) begin
@@ -995,6 +1006,50 @@ module cfm_tb;
     $display("workload: %0d beats in %0d cycles, %0d cycles without a beat offered", measure_beats,
              measure_cycles, measure_idle);
     $display("FIGURE ingress_beats_per_kcycle %0.1f", figure);
+
+    // Out rate in the same window. No output rate is specified, so the
+    // need is derived: 8 RESULT beats for every 16 beats taken, at the
+    // goal of 990 ingress beats per kcycle, is 495 per kcycle.
+    out_rate = 1000.0 * real'(measure_out) / real'(measure_cycles);
+    $display("workload: %0d out beats in the window, %0.1f per kcycle", measure_out, out_rate);
+    if (out_rate < 495.0) begin
+      fail($sformatf("out port carried %0.1f beats per kcycle in the workload, below the 495 it needs", out_rate));
+    end
+
+    // Completion-dense burst: two-line single-operand steps, posted ahead
+    // and evenly over the slices. Every beat leaves at once as a RESULT and
+    // every second one completes a step with one send, so the out port
+    // must carry one beat per cycle for the slices' queues not to fill.
+    // Three idle cycles among the 128 beats are allowed.
+    for (int i = 0; i < 64; i++) begin
+      burst.push_back(stim.plan_step(stim.new_key(i % 4, -1, -1), 2, 1, i[3], 1));
+      void'(stim.push_plan(burst[i]));
+    end
+    wait_posts(4000);
+    wait_cycles(stim.post_lead);
+    results_before = model.results_seen;
+    foreach (burst[i]) begin
+      stim.push_step_fragments(burst[i], ORDER_LINES, -1);
+    end
+    first_out = -1;
+    last_out = 0;
+    out_beats = 0;
+    while (model.results_seen < results_before + 128 && cycle < max_cycles) begin
+      @(posedge clk);
+      if (out_valid && out_ready) begin
+        if (first_out < 0) begin
+          first_out = cycle;
+        end
+        last_out = cycle;
+        out_beats++;
+      end
+    end
+    $display("workload: completion-dense burst, %0d out beats in %0d cycles", out_beats, last_out - first_out + 1);
+    if (out_beats != 128 || last_out - first_out + 1 > 131) begin
+      fail($sformatf("out port carried the completion-dense burst of 128 beats as %0d beats in %0d cycles",
+                     out_beats, last_out - first_out + 1));
+    end
+    drain(20000);
     check_counters();
   endtask
 
@@ -1074,6 +1129,7 @@ module cfm_tb;
     step_plan_t plans[$];
     int         parked[8];
     int         serial;
+    int         count;
     bit         format;
 
     setup_contexts(5, 0);
@@ -1110,6 +1166,28 @@ module cfm_tb;
         for (int j = parked[offset]; j < plan.operands; j++) begin
           stim.push_random_fragment(plan.key, offset, format, -1);
         end
+      end
+    end
+    settle();
+    drain(20000);
+
+    // Every line but one full when the post arrives. The full lines leave
+    // without last, and the short line carries it once its operands come.
+    for (int short_line = 0; short_line < 8; short_line++) begin
+      format = short_line[0];
+      plan = stim.plan_step(stim.new_key(-1, -1, -1), 8, $urandom_range(4, 2), format, -1);
+      for (int offset = 0; offset < 8; offset++) begin
+        count = (offset == short_line) ? $urandom_range(plan.operands - 1) : plan.operands;
+        for (int j = 0; j < count; j++) begin
+          stim.push_random_fragment(plan.key, offset, format, -1);
+        end
+      end
+      settle();
+      void'(stim.push_plan(plan));
+      settle();
+      drain(5000);
+      for (int j = model.entries[plan.key].line_count[short_line]; j < plan.operands; j++) begin
+        stim.push_random_fragment(plan.key, short_line, format, -1);
       end
     end
     settle();
@@ -1249,6 +1327,74 @@ module cfm_tb;
         break;
       end
     end
+  endtask
+
+  // Both ways of a set hold posted steps, so a third post there waits.
+  // The slice must still take a first operand every cycle, so 128 of them
+  // for posted lines are taken back to back at the ingress.
+  task automatic check_flow_past_waiting_post(input int slice);
+    step_plan_t  blockers[$];
+    step_plan_t  lines[$];
+    step_plan_t  waiting;
+    logic [47:0] key;
+    int          set;
+
+    key = stim.idle_key(slice);
+    set = cfm_layout::set_of(key);
+    stim.avoid_slice = slice;
+    stim.avoid_set = set;
+    blockers.push_back(stim.plan_step(key, 1, 2, 1'b0, -1));
+    blockers.push_back(stim.plan_step(stim.new_key(slice, set, -1), 1, 2, 1'b1, -1));
+    for (int i = 0; i < 16; i++) begin
+      lines.push_back(stim.plan_step(stim.new_key(slice, -1, -1), 8, 2, 1'($urandom_range(1)), -1));
+    end
+    foreach (blockers[i]) begin
+      void'(stim.push_plan(blockers[i]));
+    end
+    foreach (lines[i]) begin
+      void'(stim.push_plan(lines[i]));
+    end
+    settle();
+    waiting = stim.plan_step(stim.new_key(slice, set, -1), 2, 1, 1'b0, -1);
+    void'(stim.push_plan(waiting));
+    wait_cycles(60);
+    if (!model.post_waiting()) begin
+      fail($sformatf("model expected the post on slice %0d to wait for a way", slice));
+    end
+
+    // First operands of every line
+    foreach (lines[i]) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        stim.push_random_fragment(lines[i].key, offset, lines[i].format, -1);
+      end
+    end
+    measure_target = 128;
+    measure_beats = 0;
+    measure_armed = 1'b1;
+    wait_ingress(2000);
+    $display("slice %0d took %0d first operands in %0d cycles past a waiting post", slice, measure_beats,
+             measure_cycles);
+    if (measure_beats != 128 || measure_cycles != 128) begin
+      fail($sformatf("slice %0d took %0d first operands in %0d cycles past a waiting post, expected 128 in 128",
+                     slice, measure_beats, measure_cycles));
+    end
+
+    // Second operands, then a blocker completes and the post goes on
+    foreach (lines[i]) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        stim.push_random_fragment(lines[i].key, offset, lines[i].format, -1);
+      end
+    end
+    stim.push_step_fragments(blockers[0], ORDER_LINES, -1);
+    settle();
+    drain(20000);
+    wait_cycles(stim.post_lead);
+    stim.push_step_fragments(waiting, ORDER_LINES, -1);
+    stim.push_step_fragments(blockers[1], ORDER_LINES, -1);
+    settle();
+    drain(20000);
+    stim.avoid_slice = -1;
+    stim.avoid_set = -1;
   endtask
 
   task automatic test_exhaust();
@@ -1464,6 +1610,11 @@ module cfm_tb;
     settle();
     drain(20000);
     stim.avoid_slice = -1;
+
+    // Fragments flow at full rate past a waiting post, on every slice
+    for (int i = 0; i < 4; i++) begin
+      check_flow_past_waiting_post(i);
+    end
     check_counters();
   endtask
 
