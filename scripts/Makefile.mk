@@ -26,3 +26,87 @@ scan-sim-cfm_slice:
 
 scan-sim-cfm_top:
 	cd $(CHECKS_ROOT) && scripts/scan_shift_sim.sh cfm_top
+
+# ----------------------------------------------------------------------
+# Flat timing and the targets that sign-off does not measure
+# ----------------------------------------------------------------------
+
+TOP_SIGNOFF    ?= build/signoff/cfm_top
+SLICE_SIGNOFF  ?= build/signoff/cfm_slice
+SLICE_BUILD    ?= build/cfm_slice
+TOP_BUILD      ?= build/cfm_top
+FLAT_OUT       ?= build/flat_timing
+FINAL_STAGE    ?= 8_final
+TARGETS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: flat-timing targets
+
+flat-timing:
+	cd $(CHECKS_ROOT) && scripts/flat_timing.sh $(TOP_SIGNOFF) $(SLICE_SIGNOFF) $(FLAT_OUT)
+
+targets:
+	cd $(CHECKS_ROOT) && $(TARGETS_PYTHON) scripts/targets.py --top-signoff $(TOP_SIGNOFF) \
+	    --slice-signoff $(SLICE_SIGNOFF) --top-build $(TOP_BUILD) --slice-build $(SLICE_BUILD) \
+	    --final-stage $(FINAL_STAGE)
+
+# ----------------------------------------------------------------------
+# Hierarchy test case of the flat timing and targets scripts
+# ----------------------------------------------------------------------
+
+CASE_SOURCE  := tests/cases/hierarchy
+FLAT_CASE    ?= build/flat_case
+CASE_RUNS    := $(FLAT_CASE)/runs
+CASE_THREADS ?= 2
+comma        := ,
+CASE_FLAT    := FLAT_SDC_DIR=$(CASE_SOURCE) FLAT_THREADS=$(CASE_THREADS) scripts/flat_timing.sh
+CASE_TARGETS := $(TARGETS_PYTHON) scripts/targets.py --top-sdc $(CASE_SOURCE)/func.sdc \
+                --slice-sdc $(CASE_SOURCE)/func.sdc --top-build $(FLAT_CASE)/top_build \
+                --slice-build $(FLAT_CASE)/slice_build --slice-signoff $(FLAT_CASE)/slice
+
+# Run $(2) with its output in $(CASE_RUNS)/$(1).log, which must pass
+define case_pass
+@cd $(CHECKS_ROOT) && if $(2) > $(CASE_RUNS)/$(1).log 2>&1; then \
+	  echo "check-scripts: $(1) passed"; \
+	else \
+	  tail -5 $(CASE_RUNS)/$(1).log; echo "check-scripts: $(1) failed on the good case"; exit 1; \
+	fi
+endef
+
+# Run $(3) on a bad input, which must fail and print $(2). The message is
+# required so that a run that fails for another reason (a missing tool,
+# for example) is not taken as evidence.
+define case_fail
+@cd $(CHECKS_ROOT) && if $(3) > $(CASE_RUNS)/$(1).log 2>&1; then \
+	  echo "check-scripts: $(1) passed on a bad input"; exit 1; \
+	elif ! grep -qF -- '$(2)' $(CASE_RUNS)/$(1).log; then \
+	  tail -5 $(CASE_RUNS)/$(1).log; echo "check-scripts: $(1) failed without printing '$(2)'"; exit 1; \
+	else \
+	  echo "check-scripts: $(1) failed as it must: $(2)"; \
+	fi
+endef
+
+.PHONY: flat-case check-scripts
+
+flat-case:
+	cd $(CHECKS_ROOT) && rm -rf $(FLAT_CASE) && python3 $(CASE_SOURCE)/make_case.py $(FLAT_CASE)
+	cd $(CHECKS_ROOT) && CASE=$(FLAT_CASE) openroad -exit -no_splash -threads 1 $(CASE_SOURCE)/databases.tcl \
+	    > $(FLAT_CASE)/databases.log 2>&1 || { tail -5 $(FLAT_CASE)/databases.log; exit 1; }
+
+check-scripts: flat-case
+	cd $(CHECKS_ROOT) && mkdir -p $(CASE_RUNS)
+	$(call case_pass,flat_good,FLAT_MODES=func FLAT_CORNERS=SS $(CASE_FLAT) \
+	    $(FLAT_CASE)/top $(FLAT_CASE)/slice $(CASE_RUNS)/flat_good)
+	$(call case_pass,targets_good,$(CASE_TARGETS) --top-signoff $(FLAT_CASE)/top)
+	$(call case_fail,flat_unannotated,4 unannotated drivers$(comma) for example u_slice_0/input_buffer/Y,\
+	    FLAT_MODES=func FLAT_CORNERS=SS $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice_unannotated \
+	    $(CASE_RUNS)/flat_unannotated)
+	$(call case_fail,flat_garbled,$(FLAT_CASE)/slice_garbled/parasitics/SS.spef line 63,\
+	    FLAT_MODES=func FLAT_CORNERS=SS $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice_garbled \
+	    $(CASE_RUNS)/flat_garbled)
+	$(call case_fail,flat_tight,flat_timing: setup slack -,\
+	    FLAT_MODES=tight FLAT_CORNERS=SS $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice $(CASE_RUNS)/flat_tight)
+	$(call case_fail,flat_no_ff,$(FLAT_CASE)/top/parasitics/FF.spef is missing,\
+	    FLAT_MODES=func FLAT_CORNERS=FF $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice $(CASE_RUNS)/flat_no_ff)
+	$(call case_fail,targets_no_ir,$(FLAT_CASE)/top_no_ir/report.json has no ir check,\
+	    $(CASE_TARGETS) --top-signoff $(FLAT_CASE)/top_no_ir)
+	@echo "check-scripts: PASS, good case passed and every bad input failed"
