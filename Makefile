@@ -10,7 +10,7 @@ SIGNOFF    ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: all ci ci-function ci-flow bench mutants early-cfm_slice early-cfm_top model clean
-.PHONY: signoff signoff-cfm_slice signoff-cfm_top project-checks
+.PHONY: signoff signoff-cfm_slice signoff-cfm_top project-checks handoff
 
 all: ci
 
@@ -45,22 +45,41 @@ early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 
 # The slice's run must pass before the top's levels check can; a failing
 # run still lets the rest go on, and the last step reports every result.
-signoff-cfm_slice: $(BUILD)/cfm_slice/8_final.gds
+signoff-cfm_slice: gds-cfm_slice
 	-$(SIGNOFF) run signoff/cfm_slice.toml -j $(THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_slice.log
 
-signoff-cfm_top: $(BUILD)/cfm_top/8_final.gds $(BUILD)/cfm_slice/views/cfm_slice.gds
+signoff-cfm_top: gds-cfm_top views-cfm_slice
 	-$(SIGNOFF) run signoff/cfm_top.toml -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_top.log
 
 project-checks:
-	-$(MAKE) --no-print-directory flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top
+	-$(MAKE) --no-print-directory -k flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top
 
 signoff:
 	$(MAKE) --no-print-directory signoff-cfm_slice
 	$(MAKE) --no-print-directory signoff-cfm_top
 	$(MAKE) --no-print-directory project-checks
 	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log
+
+# ----------------------------------------------------------------------
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: views-cfm_top views-cfm_slice
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(BUILD)/cfm_top/8_final.gds $(HANDOFF)/cfm_top.gds
+	for level in cfm_top cfm_slice; do \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/ && \
+	  cp $(BUILD)/$$level/8_final.v $(HANDOFF)/$$level.v && \
+	  cp $(BUILD)/$$level/8_final.spef $(HANDOFF)/$$level.spef && \
+	  cp $(BUILD)/$$level/$$level.chains $(HANDOFF)/ && \
+	  cp -r constraints/$$level $(HANDOFF)/constraints/ || exit 1; \
+	done
+	ls $(HANDOFF)
 
 # ----------------------------------------------------------------------
 # Continuous integration

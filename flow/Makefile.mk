@@ -78,6 +78,7 @@ $(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_ro
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
 $(1)_FINAL_INPUTS     = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/finish.tcl
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
+$(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
 .PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
@@ -138,13 +139,13 @@ $$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/global.hash $$($(1)_DIR)/4_scan.odb
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/5_1_global.odb
 	$$(call flow_stage,$(1),flow/common/place.tcl,5_place)
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.hash $$($(1)_DIR)/5_place.odb
-	$$(call flow_stage,$(1),flow/common/cts.tcl,6_cts)
+	$$(call flow_stage,$(1),flow/common/cts.tcl,6_cts,$$($(1)_STAGE_ENV))
 $$($(1)_DIR)/7_1_global_route.odb: $$($(1)_DIR)/groute.hash $$($(1)_DIR)/6_cts.odb
-	$$(call flow_stage,$(1),flow/common/global_route.tcl,7_1_global_route)
+	$$(call flow_stage,$(1),flow/common/global_route.tcl,7_1_global_route,$$($(1)_STAGE_ENV))
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_1_global_route.odb
-	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route)
+	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route,$$($(1)_STAGE_ENV))
 $$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_route.odb
-	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final)
+	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final,$$($(1)_STAGE_ENV))
 
 # GDS streamed by KLayout from the final DEF with the platform's
 # technology, whose LEF paths count from the DEF's folder
@@ -188,8 +189,6 @@ $(cfm_slice_DIR)/cfm_slice.lef: $(cfm_slice_DIR)/abstract.hash $(cfm_slice_DIR)/
 
 # Routed views, one corner a session, beside a copy of the GDS
 define flow_views
-$(1)_VIEWS_INPUTS = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
-
 .PHONY: views-$(1)
 views-$(1): $$($(1)_DIR)/views/$(1).gds
 
@@ -204,11 +203,30 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
-# From the clock tree on, the top reads the routed slice's views, and its
-# GDS holds the routed slice
-cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/views.hash
-$(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/views.hash
-$(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/views/cfm_slice.gds
+# The slice's views at its clock tree, with placement parasitics
+cfm_slice_CTS_VIEWS_INPUTS = $(cfm_slice_DIR)/cts.hash $(FLOW_ROOT)/flow/common/views.tcl
+
+.PHONY: cts-views-cfm_slice
+cts-views-cfm_slice: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
+
+$(cfm_slice_DIR)/cts_views.hash: $(cfm_slice_DIR)/cts.hash flow-force
+	$(call flow_hash,$(cfm_slice_CTS_VIEWS_INPUTS))
+$(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib: $(cfm_slice_DIR)/cts_views.hash $(cfm_slice_DIR)/6_cts.odb
+	$(call flow_stage,cfm_slice,flow/common/views.tcl,9_cts_views_fast,VIEW_CORNER=FF VIEW_STAGE=6_cts)
+	$(call flow_stage,cfm_slice,flow/common/views.tcl,9_cts_views_typical,VIEW_CORNER=TT VIEW_STAGE=6_cts)
+	$(call flow_stage,cfm_slice,flow/common/views.tcl,9_cts_views_slow,VIEW_CORNER=SS VIEW_STAGE=6_cts)
+
+# The top's tree and routing read the slice's views at its clock tree, so
+# that they need not wait for the slice's route. Its own views, its GDS
+# and sign-off read the routed slice.
+cfm_top_STAGE_ENV   = BLOCK_VIEWS=build/cfm_slice/cts_views
+cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/cts_views.hash
+$(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/cts_views.hash
+$(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
+$(cfm_top_DIR)/views.hash: $(cfm_slice_DIR)/views.hash
+$(cfm_top_DIR)/views/cfm_top.gds: $(cfm_slice_DIR)/views/cfm_slice.gds
+$(cfm_top_DIR)/gds.hash: $(cfm_slice_DIR)/gds.hash
+$(cfm_top_DIR)/8_final.gds: $(cfm_slice_DIR)/views/cfm_slice.gds
 
 # The top is synthesized on the slice's timing view and placed by its
 # abstract

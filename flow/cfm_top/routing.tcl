@@ -22,7 +22,6 @@ set hold_margin         10.0
 
 set signal_layers       M2-M7
 set clock_layers        M4-M7
-set layer_adjustment    {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations    64
 
 # ----------------------------------------------------------------------

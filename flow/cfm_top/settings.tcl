@@ -59,4 +59,7 @@ set max_routing_layer  M7
 set tree_threshold     64
 set tree_fanout        24
 set tree_buffer        BUFx12f_ASAP7_75t_L
+# Demand is mostly vertical (from the south pins and the macros), so the
+# vertical layers keep nearly all their tracks for the global router
+set layer_adjustment   {M2 0.2 M3 0.05 M4 0.2 M5 0.05 M6 0.2 M7 0.05}
 set place_density      0.60

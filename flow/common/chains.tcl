@@ -50,7 +50,7 @@ proc serpentine {units bands} {
     lappend keyed [list $band $along $unit]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
   return $ordered

@@ -37,5 +37,9 @@ proc read_libraries {} {
   }
 }
 
-# From the clock tree on, the top reads the routed block's views
+# From the clock tree on, the top reads the routed block's views. A trial
+# ahead of the block's route may name the placement views in BLOCK_VIEWS.
 set block_views build/[lindex $blocks 0]/views
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set block_views $::env(BLOCK_VIEWS)
+}

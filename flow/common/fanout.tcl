@@ -41,8 +41,9 @@ proc buffer_tree {net master fanout} {
           incr sum_x [lindex $load 1]
           incr sum_y [lindex $load 2]
         }
+        # A buffer named like its net breaks the SPEF's internal nodes
         set name ${base}_tree_${level}_$index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
         set output [odb::dbNet_create $block $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output

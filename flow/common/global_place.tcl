@@ -8,7 +8,9 @@ open_stage 4_scan
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_placement -density $place_density -routability_driven -timing_driven
 
