@@ -15,12 +15,12 @@ export TMPDIR := /tmp
 all: ci
 
 # ----------------------------------------------------------------------
-# Function: lock, design and bench at both levels
+# Function: lock, design, bench and coverage at both levels
 # ----------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/cfm_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice
-	$(SIGNOFF) run signoff/cfm_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/cfm_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_slice
+	$(SIGNOFF) run signoff/cfm_top.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_top
 
 mutants:
 	$(SIGNOFF) run signoff/cfm_slice.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_slice

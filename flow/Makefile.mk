@@ -161,6 +161,12 @@ $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/gds.hash $$($(1)_DIR)/8_final.odb
 	    || { tail -20 $$($(1)_DIR)/8_gds.log; exit 1; }
 	mv $$($(1)_DIR)/8_final.gds.new $$@
 
+# Layout picture of the final GDS
+.PHONY: picture-$(1)
+picture-$(1): $$($(1)_DIR)/8_final.gds
+	cd $(FLOW_ROOT) && klayout -zz -rd layout=$$($(1)_DIR)/8_final.gds \
+	    -rd props=$$(FLOW_PLATFORM)/KLayout/asap7.lyp -rd out=$$($(1)_DIR)/8_final.png -r flow/common/picture.py
+
 # Reports on the placed level, outside the chain of stages
 .PHONY: congestion-$(1) check-floorplan-$(1)
 congestion-$(1): $$($(1)_DIR)/5_place.odb

@@ -11,9 +11,12 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set macro_clock_pin     clk
+# Every scan hop is a short QN to SI wire, so a wide hold margin gives
+# nearly every flop a delay cell. Routed wires add delay on such hops.
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin        0.0
-set hold_margin         10.0
+set hold_margin         3.0
+set hold_buffer_share   30
 
 # ----------------------------------------------------------------------
 # Routing
@@ -21,6 +24,8 @@ set hold_margin         10.0
 
 set signal_layers       M2-M6
 set clock_layers        M4-M6
+set congestion_iterations 100
+set allow_congestion    0
 set route_iterations    64
 
 # ----------------------------------------------------------------------

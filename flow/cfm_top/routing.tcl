@@ -15,6 +15,7 @@ set block_clock_buffer  BUFx12f_ASAP7_75t_L
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin        0.0
 set hold_margin         10.0
+set hold_buffer_share   30
 
 # ----------------------------------------------------------------------
 # Routing
@@ -22,7 +23,12 @@ set hold_margin         10.0
 
 set signal_layers       M2-M7
 set clock_layers        M4-M7
-set route_iterations    64
+# The top's spine wiring over the south slices overflows M7 in the global
+# route, so this pass goes on with the overflow and a bounded detailed
+# route to see what is left
+set congestion_iterations 20
+set allow_congestion    1
+set route_iterations    10
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -160,7 +160,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # they fix hold at a fraction of the buffers' area.
 unset_dont_use $hold_buffers
 set_opt_config -disable_buffer_pruning true
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -12,9 +12,7 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_iterations -output_drc $build/7_route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $route_iterations -output_drc $build/7_route_drc.rpt -verbose 1
 
 # Antennas that the router left
 check_antennas -report_file $build/7_route_antenna.rpt

@@ -17,19 +17,30 @@ foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The route must end without overflow; a congested one stops the stage
-# here rather than in detailed routing.
-global_route -congestion_iterations 100 -congestion_report_file $build/7_1_congestion.rpt
+# The route must end without overflow, and a congested one stops the
+# stage here, unless the level's settings let a first pass go on to
+# detailed routing with its overflow reported.
+set congestion_options [list -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/7_1_congestion.rpt]
+if {$allow_congestion} {
+  lappend congestion_options -allow_congestion
+}
+global_route {*}$congestion_options -verbose
 
+# Repair on global-route parasitics, only where a slack is negative,
+# since a setup repair with nothing to do has crashed here. The kit has
+# no antenna diode, so antennas are left to the router and checked after
+# it.
 estimate_parasitics -global_routing
-repair_antennas -iterations 5 -ratio_margin 30
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# The platform bars the delay cells with the other weak cells, but
-# they fix hold at a fraction of the buffers' area.
-unset_dont_use $hold_buffers
-set_opt_config -disable_buffer_pruning true
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  unset_dont_use $hold_buffers
+  set_opt_config -disable_buffer_pruning true
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_share
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_1_congestion_incremental.rpt
 check_placement -verbose

@@ -1,0 +1,24 @@
+# ======================================================================
+# picture.py
+# Layout picture of a GDS or DEF, drawn by KLayout
+# ======================================================================
+
+# klayout -zz -rd layout=FILE -rd tech=LYT -rd props=LYP -rd out=PNG -r flow/common/picture.py
+
+import pya
+
+view = pya.LayoutView()
+options = pya.LoadLayoutOptions()
+if layout.endswith(".def"):
+    technology = pya.Technology()
+    technology.load(tech)
+    options = technology.load_layout_options
+view.load_layout(layout, options, True)
+view.load_layer_props(props)
+view.max_hier()
+view.zoom_fit()
+
+# About 1,000 pixels across the longer side
+box = view.active_cellview().cell.dbbox()
+scale = 1000.0 / max(box.width(), box.height())
+view.save_image(out, int(box.width() * scale) + 20, int(box.height() * scale) + 20)
