@@ -124,9 +124,12 @@ the packing, is the cause:
    Setup WNS (ps)                 +1.4         -0.6
    ============================== ============ ============
 
-The slice does not route as it stands. Less wiring in the lower half (the
-input queue in an SRAM, or fewer or narrower entries) is needed, so the
-flow's setting stays at 0.62.
+The slice did not route as it stood. The cause found later was not the
+queue's wiring but the order of the scan chains, which ran every chain
+across the whole height of the block (about 477,000 um of vertical scan
+wire). With the chains ordered band by band the same flow routes without
+overflow, as the slice's first full pass record gives. The flow's density
+stays at 0.62.
 
 4. Not run or unchecked
 =======================

@@ -7,11 +7,13 @@
 Run table
 ==============
 
-Each row is one run of the flow that decided something. Timing is at the
-slow corner (ASAP7 SS) with ideal clocks, scan flops, clock gates, 5% OCV
-and the specification's uncertainty, on placement parasitics. Cells are
-placed standard cells without taps, fill or macros. Overflow and DRC need a
-global and a detailed route, which no run has reached.
+Each row is one run of the flow that decided something. Setup is at the
+slow corner (ASAP7 SS) and hold at the fast corner (FF), with scan flops,
+clock gates, 5% OCV and the specification's uncertainty. Placement rows
+have ideal clocks and placement parasitics, and their hold column is at
+SS. Rows from the clock tree on have propagated clocks. Cells are placed
+standard cells without taps, fill or macros. Overflow is that of a global
+route with no overflow passes unless the row is a global route.
 
 .. table:: Runs
 
@@ -25,9 +27,18 @@ global and a detailed route, which no run has reached.
    top, second           placement -263.9   -17,372.6    -7.4      not run    not run   514.9 x 367.7        22,793
    top, third            placement -194.6   -3,239.2     -7.4      not run    not run   514.9 x 367.7        22,779
    top, channel blockage placement -234.7   -2,035       -7.4      not run    not run   511.9 x 365.6        24,795
+   top, merge and reset  placement 0.0      0            -7.4      not run    not run   511.9 x 365.6        24,845
+   slice, band-first     placement +81.4    0            -7.6      93         not run   190.1 x 135.5        53,729
+   slice, clock tree     CTS       +43.4    0            -1.0      not run    not run   190.1 x 135.5        68,142
+   slice, global route   GRT       +26.5    0            -5.3      0          not run   190.1 x 135.5        68,238
+   top, band-first       placement +3.3     0            -7.4      not run    not run   511.9 x 365.6        23,139
+   top, clock tree       CTS       -308.9   -4,450       +5.1      285,899    not run   511.9 x 365.6        29,798
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
-The records of the runs are in the placement records of each level and in
-the LANES trial. The top's rows are runs of the working tree that CI does
-not repeat.
+The overflow of the band-first slice row is that of its global placement.
+The records of the runs are in the placement records of each level, the
+LANES trial and the first full pass records of each level. The rows from
+"top, merge and reset" on are runs of this repository's flow on the
+working tree at the commits that the records name, which CI does not
+repeat beyond the slice's placement.
