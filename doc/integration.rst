@@ -124,9 +124,10 @@ alternating in a checkerboard, each feeding the M9 straps under its pad. The
 6. Hand-off views
 =================
 
-The Makefile builds the following views from the final databases of both
-levels. Timing views are written in one session per corner. The SRAM timing
-models have one typical table, so every macro arc in them is an estimate.
+``make handoff`` collects the following views from the final databases of
+both levels in ``build/handoff``. Timing views are written in one session
+per corner. The SRAM timing models have one typical table, so every macro
+arc in them is an estimate.
 
 .. table:: Hand-off views
 
@@ -135,9 +136,9 @@ models have one typical table, so every macro arc in them is an estimate.
    ================== =========== ===============================================
    GDS                top         full layout with the four slice instances
    LEF                top, slice  abstracts with pins, obstructions and power
-   Liberty            top, slice  timing models at the slow and fast corners
+   Liberty            top, slice  timing models at the slow, typical and fast corners
    Netlist            top, slice  final netlists with scan and BIST
-   SPEF               top, slice  parasitics at the slow and fast corners
+   SPEF               top, slice  extracted parasitics (the kit has one set of RC rules)
    SDC                top, slice  constraints of each mode
    Chain definitions  top, slice  length and order of every scan chain
    TAP instructions   top         the Dangjin-CFM TAP Instructions

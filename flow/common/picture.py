@@ -3,7 +3,8 @@
 # Layout picture of a GDS or DEF, drawn by KLayout
 # ======================================================================
 
-# klayout -zz -rd layout=FILE -rd tech=LYT -rd props=LYP -rd out=PNG -r flow/common/picture.py
+# klayout -zz -rd layout=FILE -rd props=LYP -rd out=PNG [-rd tech=LYT] -r flow/common/picture.py
+# A DEF needs the technology (tech) that finds its LEF files.
 
 import pya
 
@@ -15,6 +16,7 @@ if layout.endswith(".def"):
     options = technology.load_layout_options
 view.load_layout(layout, options, True)
 view.load_layer_props(props)
+
 view.max_hier()
 view.zoom_fit()
 
