@@ -10,8 +10,10 @@ Top first pass record
 The top was placed again on the RTL with the registered merge grant and
 the port outputs forced from ``rst_n``, and with the scan chains ordered
 band by band. It was then taken through the clock tree on the slice's
-views of its clock-tree stage, and into a global route, which did not
-finish. No detailed route, GDS or sign-off run of the top exists yet.
+views of its clock-tree stage, and into a global route, which overflowed
+over the south slices and did not finish. Section 4 gives the cause and
+the floorplan change that follows from it. No detailed route, GDS or
+sign-off run of the top exists yet.
 Timing is at SS for setup and FF for hold, with 5% derates and the
 specification's uncertainty.
 
@@ -95,18 +97,56 @@ and 9,463 of the 10,000 vertical GCells that the report lists had no
 track left. A third trial removed the top's M7 straps (0.544 um wide, in
 pairs every 10.8 um) from a scratch copy: M7 gained 10% of its tracks but
 the overflow stayed on M3 and M5 (165,272 tracks on M5), so the straps are
-not the cause. The routing resources that the router reports drop by only
-6.6% on M3, although the slices cover over half of the die, which
-suggests that its model of the slices' blockages and of their pins is not
-what the layout has. That has not been found. The route with 20 overflow
-passes had not ended after 30 minutes and was stopped.
+not the cause. The route with 20 overflow passes had not ended after 30
+minutes and was stopped.
 
-4. Next steps and what was not run
+4. Cause of the overflow
+========================
+
+Maps of the blocked tracks per GCell, taken from 0-pass routes with the
+signal nets removed, showed the cause. This OpenROAD blocks the layer
+above a macro's obstruction as well as the obstruction's own layer: about
+half of its tracks, and all of them where it is the top routing layer.
+The slice's abstract has an obstruction on M6, so M7 had no track over
+any slice, and the spine nets that cross the south slices were left on M3
+and M5, where the slices leave none either. The following table gives the
+blocked M7 tracks per GCell over a slice and the trials that isolated it.
+
+.. table:: Blocked tracks above the slice's obstruction
+
+   ========================================= =========================
+   Slice abstract and top routing layers     Blocked tracks over slice
+   ========================================= =========================
+   as written (M1 to M6), M2 to M7           M7: 8.9 of 8.9
+   M6 obstruction only, M2 to M7             M7: 8.9 of 8.9
+   M5 obstruction only, M2 to M7             M6: 6.5 of 8.9
+   M4 obstruction only, M2 to M5             M5: all
+   top-level M6 obstruction instead          M7: 1.96 (as off the slices)
+   ========================================= =========================
+
+The following table gives the overflow of 0-pass routes of the same
+database with the abstract changed in a scratch copy.
+
+.. table:: Overflow against the slice's M6 obstruction
+
+   ================================================ ======= ======= ======= =======
+   Case                                             M3      M5      M7 use  Total
+   ================================================ ======= ======= ======= =======
+   abstract as written                              81,227  164,539 0.24%   285,899
+   abstract without M6, M6 blocked at the top       1,456   810     6.99%   43,160
+   ================================================ ======= ======= ======= =======
+
+The 43,160 tracks left are horizontal, on M6, M2 and M4, from repeater
+chains that the 0-pass route lays straight across a slice, where the top
+has no horizontal layer. The top's floorplan now reads a copy of the
+slice's abstract without the M6 obstruction and places an M6 obstruction
+over each slice in its own database, which blocks M6 for both routers
+as before. The hand-off and sign-off views keep the full abstract.
+
+5. Next steps and what was not run
 ==================================
 
-The next step is to find how the global router sees the slices'
-obstructions and their south-edge pins, and then to give the spine wires
-M7 over the south slices as the floorplan plans. The scan hops between
+The top's route with the floorplan change comes next. The scan hops between
 chains need the top's wire kept short or their half-cycle budget changed,
 and the merge's clock gates need their enable earlier or their clock
 later. Detailed routing, GDS, the views of the top, sign-off, flat timing

@@ -4,6 +4,47 @@
 # ======================================================================
 
 source flow/common/open.tcl
+
+# The global router also closes the layer above a macro's obstruction, so
+# the slice's M6 obstruction would leave no M7 over any slice for the
+# spine. The top reads a copy of the abstract without it, and blocks M6
+# over each slice in its own database below.
+proc routing_view {source target layer} {
+  set rects {}
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  set file [open $source]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set dropping [expr {$name eq $layer}]
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set dropping 0
+    } elseif {$dropping && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      lappend rects [list $x1 $y1 $x2 $y2]
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  close $file
+  if {![llength $rects]} {
+    error "$source has no $layer obstruction"
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  return $rects
+}
+
+set slice_lef build/cfm_slice/cfm_slice.lef
+set slice_route_lef $build/cfm_slice_route.lef
+set slice_m6_rects [routing_view $slice_lef $slice_route_lef M6]
+set lef_files [lmap file $lef_files {expr {$file eq $slice_lef ? $slice_route_lef : $file}}]
+
 open_netlist $build/1_synth.v
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -88,6 +129,17 @@ place_macro -macro_name $slice_1 -orientation R0 -location [list $right_column $
 place_macro -macro_name $slice_2 -orientation R0 -location [list $cluster_left $upper_row]
 place_macro -macro_name $slice_3 -orientation R0 -location [list $right_column $upper_row]
 
+set dbu [$block getDbUnitsPerMicron]
+foreach slice $slices {
+  lassign [[$block findInst $slice] getLocation] origin_x origin_y
+  foreach rect $slice_m6_rects {
+    lassign $rect x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer M6] \
+      [expr {$origin_x + round($x1 * $dbu)}] [expr {$origin_y + round($y1 * $dbu)}] \
+      [expr {$origin_x + round($x2 * $dbu)}] [expr {$origin_y + round($y2 * $dbu)}]
+  }
+}
+
 # ----------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------
@@ -123,7 +175,6 @@ foreach name [concat $slices [list $context] $sends] {
 # spine. Without a blockage the placer packs the north slices' registers
 # into them, so they take soft blockages: global placement keeps out, and
 # buffers may still legalize there.
-set dbu [$block getDbUnitsPerMicron]
 set middle_row [expr {$cluster_bottom + $slice_height}]
 set middle_column [expr {$cluster_left + $slice_width}]
 foreach box [list \
