@@ -20,7 +20,7 @@ are complete, and both levels are placed within the timing target. The
 first full pass is under way: the slice is through its clock tree and a
 global route without overflow, and its detailed route had not ended when
 these figures were taken. The top is through its clock tree, but its
-global route overflows over the south slices and has not finished, so
+first global route overflowed over the south slices and did not finish, so
 neither level has a GDS or a whole `signoff run` yet.
 
 The following table gives each target against the measured result and the
@@ -60,8 +60,11 @@ What is open:
 
 - The first full pass. The slice's detailed route, GDS, views and its
   whole sign-off run come next (runs/route_cfm_slice.rst). The top's
-  global route overflows over the south slices, where the router puts the
-  spine nets on M3 and M5 and hardly uses M7; the cause is not yet found
+  global route overflowed over the south slices because the router also
+  closes the layer above a macro's obstruction, so the slice's M6
+  obstruction left no M7 over any slice. The top now blocks M6 over the
+  slices in its own database and reads the abstract without it, which cut
+  a 0-pass route's overflow from 285,899 to 43,160 tracks in a trial
   (runs/route_cfm_top.rst).
 - The top misses setup after its clock tree by 308.9 ps: the scan hops
   from one slice chain's lockup latch to the next chain have half a cycle
