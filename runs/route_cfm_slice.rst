@@ -7,13 +7,12 @@
 Slice first full pass record
 =============================
 
-The slice was taken from placement through the clock tree, global and
-detailed routing, filler and GDS with the project's stages, and then
-through the whole sign-off command. Timing in the flow is at the slow
+The slice was taken from placement through the clock tree and the global
+route with the project's stages, and into detailed routing, which had not
+ended when this record was written. Timing in the flow is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, both loaded in
 one session, with propagated clocks, 5% derates and the specification's
-uncertainty. Sign-off figures are its own, one corner a session on its
-own extraction.
+uncertainty.
 
 1. Scan order and congestion
 ============================
@@ -91,3 +90,30 @@ The global route finished without overflow at the first pass, so it wrote
 no congestion report. Repair on its parasitics added 96 delay cells for
 hold. Setup slack was +26.5 ps and hold -5.3 ps on global-route
 parasitics.
+
+4. Detailed route
+=================
+
+The detailed route runs on six threads and took 26 GB. The following
+table gives the violations after each of its passes so far.
+
+.. table:: Detailed route passes
+
+   ========= ============ ==========
+   Pass      Violations   Minutes
+   ========= ============ ==========
+   0         32,031       38
+   1         5,556        about 30
+   2         4,457        about 25
+   3         1,190 at 80%  about 18 so far
+   ========= ============ ==========
+
+5. Not run or unchecked
+=======================
+
+The filler, the extracted parasitics, the GDS, the routed views and the
+whole sign-off run follow the detailed route and were not reached, so the
+slice's DRC, LVS, IR drop, antenna and timing in every mode are not on
+record. The scan shift simulation passed on the global-route database
+(8 of 8 chains, each 2,076 or 2,077 flops with the delay cells in their
+paths).

@@ -143,11 +143,40 @@ slice's abstract without the M6 obstruction and places an M6 obstruction
 over each slice in its own database, which blocks M6 for both routers
 as before. The hand-off and sign-off views keep the full abstract.
 
-5. Next steps and what was not run
+5. Second pass with the slices' M6 blocked at the top
+=====================================================
+
+The top was rebuilt from its floorplan with the change. The following
+table compares it with the first pass.
+
+.. table:: Top first and second pass
+
+   ============================== ============== ==============
+   Figure                         First pass     M6 blocked
+                                                 at the top
+   ============================== ============== ==============
+   Setup WNS at placement (ps)    +3.3           -5.3
+   Setup WNS after the tree (ps)  -308.9         -324.5
+   Setup TNS after the tree (ps)  -4,450         -4,183
+   Hold WNS after the tree (ps)   +5.1           +7.4
+   Hold delay cells               5,021          3,755
+   M7 tracks in the global route  2,008,889      4,427,566
+   ============================== ============== ==============
+
+The worst path at placement is ``rst_n`` to ``out_valid`` (-5.3 ps), within
+the target of -59 ps. The global route with 20 overflow passes had not
+finished after 40 minutes, so its overflow is not on record. The horizontal
+overflow that the trial showed over the slices, where the top has no
+horizontal layer, is the likely reason.
+
+6. Next steps and what was not run
 ==================================
 
-The top's route with the floorplan change comes next. The scan hops between
-chains need the top's wire kept short or their half-cycle budget changed,
-and the merge's clock gates need their enable earlier or their clock
-later. Detailed routing, GDS, the views of the top, sign-off, flat timing
-and the top's scan shift simulation on its final netlist were not run.
+The nets whose repeaters lie on both sides of a slice need their
+horizontal runs in the channels, where the top has horizontal layers, for
+the top's global route to end. Placing those repeaters along the channels
+is one way. The scan hops between chains need the top's
+wire kept short or their half-cycle budget changed, and the merge's clock
+gates need their enable earlier or their clock later. Detailed routing,
+GDS, the views of the top, sign-off, flat timing and the top's scan shift
+simulation on its final netlist were not run.

@@ -33,6 +33,8 @@ route with no overflow passes unless the row is a global route.
    slice, global route   GRT       +26.5    0            -5.3      0          not run   190.1 x 135.5        68,238
    top, band-first       placement +3.3     0            -7.4      not run    not run   511.9 x 365.6        23,139
    top, clock tree       CTS       -308.9   -4,450       +5.1      285,899    not run   511.9 x 365.6        29,798
+   top, M6 at the top    placement -5.3     -5.3         -7.3      not run    not run   511.9 x 365.6        23,374
+   top, M6 at the top    CTS       -324.5   -4,183       +7.4      not run    not run   511.9 x 365.6        30,996
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.

@@ -26,7 +26,7 @@ neither level has a GDS or a whole `signoff run` yet.
 The following table gives each target against the measured result and the
 run that gave it. Bench, coverage and mutant figures come from a CI run of
 commit f8ff789 in a clean clone (19 minutes 21 seconds). Flow figures come
-from runs of the flow on the working tree at commits a0f0a72 to f8ff789,
+from runs of the flow on the working tree at commits a0f0a72 to f2016ce,
 whose stages for these figures are unchanged since; runs/runs.rst and the
 records name each run.
 
@@ -41,16 +41,17 @@ records name each run.
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Synthesized slice cells | 78,000 at most | 54,676 | `signoff --only size` | met |
 | Slice WNS at placement, SS | -59 ps or better | +81.4 ps (TNS 0) | `make place-cfm_slice` | met |
-| Top WNS at placement, SS | -59 ps or better | +3.3 ps (TNS 0) | `make place-cfm_top` | met |
+| Top WNS at placement, SS | -59 ps or better | -5.3 ps (TNS -5.3 ps) | `make place-cfm_top` | met |
 | Placed slice cells | 26,000 | 53,729 (68,238 after the tree) | `make place-cfm_slice`, `make groute-cfm_slice` | missed |
-| Placed top cells of its own | 15,000 | 23,139 (29,798 after the tree) | `make place-cfm_top`, `make cts-cfm_top` | missed |
+| Placed top cells of its own | 15,000 | 23,374 (30,996 after the tree) | `make place-cfm_top`, `make cts-cfm_top` | missed |
 | Slice utilization | 54% at start | 53.5% at start, 59.0% placed, 67% after the tree | `make check-floorplan-cfm_slice` | met |
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice` | met |
 | Top scan chains | 6, within 2% | 6 of 11,618 to 12,461 flops (7%) | `make place-cfm_top` | missed |
 | Slice global route | no overflow | no overflow | `make groute-cfm_slice` | met |
+| Slice detailed route | no violation | 4,457 after pass 2, 1,190 at 80% of pass 3, not ended | `make route-cfm_slice` | open |
 | Slice timing after the global route | setup and hold met | setup +26.5 ps, hold -5.3 ps (estimates) | `make groute-cfm_slice` | open |
-| Top timing after the clock tree | setup and hold met | setup -308.9 ps, hold +5.1 ps | `make cts-cfm_top` | missed |
-| Top global route | no overflow | 285,899 tracks with no overflow passes | runs/route_cfm_top.rst | missed |
+| Top timing after the clock tree | setup and hold met | setup -324.5 ps, hold +7.4 ps | `make cts-cfm_top` | missed |
+| Top global route | no overflow | 285,899 tracks with no overflow passes before the M6 change, 43,160 after it in a trial; the 20-pass route did not end in 40 minutes | runs/route_cfm_top.rst | missed |
 | Four-state reset simulation | no unknown control output | 744 checks pass | `make four-state` | met |
 | Slice scan shift after the tree and global route | every chain | 8 of 8 chains, 2,076 to 2,077 flops each | `make scan-sim-cfm_slice` | met |
 | Early constraint checks | pass | slice: placement, exceptions, constrained, sdc; top netlist: exceptions, constrained, sdc | CI | met |
@@ -64,15 +65,16 @@ What is open:
   closes the layer above a macro's obstruction, so the slice's M6
   obstruction left no M7 over any slice. The top now blocks M6 over the
   slices in its own database and reads the abstract without it, which cut
-  a 0-pass route's overflow from 285,899 to 43,160 tracks in a trial
-  (runs/route_cfm_top.rst).
-- The top misses setup after its clock tree by 308.9 ps: the scan hops
+  a 0-pass route's overflow from 285,899 to 43,160 tracks in a trial. The
+  rest is horizontal, from nets laid across the slices, and a 20-pass
+  route did not end in 40 minutes (runs/route_cfm_top.rst).
+- The top misses setup after its clock tree by 324.5 ps: the scan hops
   from one slice chain's lockup latch to the next chain have half a cycle
   over the top's wire, and `out_ready` reaches the merge's clock gates,
   which sit early on the tree.
 - Both levels miss their cell targets. Four adder lanes are needed for the
   throughput goal, the 28-entry input queue is about 20,000 cells, and the
-  hold repair after the trees adds 8,832 delay cells in the slice and 5,021
+  hold repair after the trees adds 8,832 delay cells in the slice and 3,755
   at the top.
 - The top has fewer own flops (4,940) than the 8,308 that balancing six
   chains of five or six slice chains needs, so its chains are 7% apart.
