@@ -95,18 +95,27 @@ parasitics.
 =================
 
 The detailed route runs on six threads and took 26 GB. The following
-table gives the violations after each of its passes so far.
+table gives the violations after each of its passes. The first three
+passes took about 38, 30 and 25 minutes, the later ones a few minutes
+each.
 
 .. table:: Detailed route passes
 
-   ========= ============ ==========
-   Pass      Violations   Minutes
-   ========= ============ ==========
-   0         32,031       38
-   1         5,556        about 30
-   2         4,457        about 25
-   3         1,190 at 80%  about 18 so far
-   ========= ============ ==========
+   ========= ============
+   Pass      Violations
+   ========= ============
+   0         32,031
+   1         5,556
+   2         4,457
+   3         197
+   4         12
+   5         5
+   6         4
+   7         4
+   ========= ============
+
+The route was in its eighth pass, on the four violations left, when this
+record was written, so it had not written its database.
 
 5. Not run or unchecked
 =======================

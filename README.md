@@ -48,7 +48,7 @@ records name each run.
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice` | met |
 | Top scan chains | 6, within 2% | 6 of 11,618 to 12,461 flops (7%) | `make place-cfm_top` | missed |
 | Slice global route | no overflow | no overflow | `make groute-cfm_slice` | met |
-| Slice detailed route | no violation | 4,457 after pass 2, 1,190 at 80% of pass 3, not ended | `make route-cfm_slice` | open |
+| Slice detailed route | no violation | 32,031 after pass 0, 4 after passes 6 and 7, not ended | `make route-cfm_slice` | open |
 | Slice timing after the global route | setup and hold met | setup +26.5 ps, hold -5.3 ps (estimates) | `make groute-cfm_slice` | open |
 | Top timing after the clock tree | setup and hold met | setup -324.5 ps, hold +7.4 ps | `make cts-cfm_top` | missed |
 | Top global route | no overflow | 285,899 tracks with no overflow passes before the M6 change, 43,160 after it in a trial; the 20-pass route did not end in 40 minutes | runs/route_cfm_top.rst | missed |
