@@ -64,7 +64,6 @@ module cfm_top_merge
   logic               found;
   logic               open;
   logic               take;
-  logic               skid_valid;
 
   assign request = {spill_valid, res_valid};
 
@@ -137,96 +136,78 @@ module cfm_top_merge
   assign beat_spill = (beat_header[63:60] == KIND_SPILL_FRAG);
 
   // ====================================================================
-  // Output and skid registers
+  // Output queue
   // ====================================================================
 
-  // out_ready reaches only the two clock gates, the valid, event and grant
-  // flops and the round-robin pointer, because it arrives late in the cycle.
-  logic                output_load;
-  logic                output_enable;
-  logic                output_clock;
-  logic                output_valid;
-  logic [HEADER_W-1:0] output_header;
-  logic [DATA_W-1:0]   output_data;
-  logic                output_done;
-  logic [9:0]          output_base;
-  logic [3:0]          output_count;
-  logic                output_spill;
-  logic                skid_enable;
-  logic                skid_clock;
-  logic [HEADER_W-1:0] skid_header;
-  logic [DATA_W-1:0]   skid_data;
-  logic                skid_done;
-  logic [9:0]          skid_base;
-  logic [3:0]          skid_count;
-  logic                skid_spill;
-  logic                transfer;
+  // Two entries, written in turn when a granted beat arrives and read in
+  // turn by the out port. Each entry's clock gate opens on the write
+  // alone, so out_ready reaches no clock gate: it arrives late in the
+  // cycle, and the gates' clock pins sit early on the tree. out_ready
+  // reaches only the read pointer, the count, the event flops and, through
+  // the grant window, the grant and round-robin pointer flops.
+  localparam int ENTRY_W = HEADER_W + DATA_W + 1 + 10 + 4 + 1;
 
-  assign output_load   = !output_valid || out_ready;
-  assign output_enable = output_load && (skid_valid || take);
-  assign skid_enable   = take && !output_load;
-  assign transfer      = output_valid && out_ready;
+  logic [ENTRY_W-1:0]       beat_entry;
+  logic [1:0][ENTRY_W-1:0]  entry;
+  logic [1:0]               entry_done;
+  logic [1:0]               write_enable;
+  logic [1:0]               entry_clock;
+  logic                     write_pointer;
+  logic                     read_pointer;
+  logic [1:0]               count;
+  logic [1:0]               next_count;
+  logic [HEADER_W-1:0]      head_header;
+  logic [DATA_W-1:0]        head_data;
+  logic                     head_done;
+  logic [9:0]               head_base;
+  logic [3:0]               head_count;
+  logic                     head_spill;
+  logic                     output_valid;
+  logic                     transfer;
 
-  cfm_clock_gate u_output_gate (
-    .clk     (clk),
-    .enable  (output_enable),
-    .scan_en (scan_en),
-    .gclk    (output_clock)
-  );
+  assign beat_entry   = {beat_header, beat_data, beat_done, beat_base, beat_count, beat_spill};
+  assign write_enable = {take && write_pointer, take && !write_pointer};
 
-  cfm_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (skid_enable),
-    .scan_en (scan_en),
-    .gclk    (skid_clock)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    cfm_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write_enable[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clock[e])
+    );
 
-  always_ff @(posedge output_clock) begin
-    if (skid_valid) begin
-      output_header <= skid_header;
-      output_data   <= skid_data;
-      output_done   <= skid_done;
-      output_base   <= skid_base;
-      output_count  <= skid_count;
-      output_spill  <= skid_spill;
-    end else begin
-      output_header <= beat_header;
-      output_data   <= beat_data;
-      output_done   <= beat_done;
-      output_base   <= beat_base;
-      output_count  <= beat_count;
-      output_spill  <= beat_spill;
+    always_ff @(posedge entry_clock[e]) begin
+      entry[e] <= beat_entry;
     end
+
+    assign entry_done[e] = entry[e][ENTRY_W-HEADER_W-DATA_W-1];
   end
 
-  always_ff @(posedge skid_clock) begin
-    skid_header <= beat_header;
-    skid_data   <= beat_data;
-    skid_done   <= beat_done;
-    skid_base   <= beat_base;
-    skid_count  <= beat_count;
-    skid_spill  <= beat_spill;
-  end
+  assign {head_header, head_data, head_done, head_base, head_count, head_spill} = entry[read_pointer];
+
+  assign output_valid = (count != 2'd0);
+  assign transfer     = output_valid && out_ready;
+  assign next_count   = count + 2'(take) - 2'(transfer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_valid <= 1'b0;
-      skid_valid   <= 1'b0;
+      count         <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      if (output_load) begin
-        output_valid <= skid_valid || take;
+      count <= next_count;
+      if (take) begin
+        write_pointer <= !write_pointer;
       end
-      if (output_load) begin
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
+      if (transfer) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
   assign out_valid  = output_valid;
-  assign out_header = output_header;
-  assign out_data   = output_data;
+  assign out_header = head_header;
+  assign out_data   = head_data;
 
   // ====================================================================
   // Completion and counter events
@@ -238,32 +219,33 @@ module cfm_top_merge
       spill_event <= 1'b0;
       done_event  <= 1'b0;
     end else begin
-      record_push <= transfer && output_done && (output_count != 4'd0);
-      spill_event <= transfer && output_spill;
-      done_event  <= transfer && output_done;
+      record_push <= transfer && head_done && (head_count != 4'd0);
+      spill_event <= transfer && head_spill;
+      done_event  <= transfer && head_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    record_base  <= output_base;
-    record_count <= output_count;
+    record_base  <= head_base;
+    record_count <= head_count;
   end
 
   // ====================================================================
   // Grant window
   // ====================================================================
 
-  // record_room leaves space for three done beats past the merge's input.
-  // A grant is issued a cycle before its beat arrives, so it also waits
-  // while three done beats are already on their way to the queue.
+  // A grant is issued a cycle before its beat arrives, so it needs the
+  // queue to hold at most one beat after this cycle. record_room leaves
+  // space for three done beats past the merge's input, so a grant also
+  // waits while three done beats are already on their way to the queue.
   logic [2:0] done_in_flight;
-  logic       skid_free;
+  logic       queue_free;
 
-  assign skid_free      = output_load || (!skid_valid && !take);
+  assign queue_free     = (next_count <= 2'd1);
   assign done_in_flight = 3'(record_push)
-                        + 3'(output_valid && output_done)
-                        + 3'(skid_valid && skid_done)
+                        + 3'(count != 2'd0 && entry_done[read_pointer])
+                        + 3'(count == 2'd2 && entry_done[!read_pointer])
                         + 3'(take && beat_done);
-  assign open           = skid_free && record_room && (done_in_flight < 3'd3);
+  assign open           = queue_free && record_room && (done_in_flight < 3'd3);
 
 endmodule
