@@ -39,7 +39,7 @@ FLAT_OUT       ?= build/flat_timing
 FINAL_STAGE    ?= 8_final
 TARGETS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: flat-timing targets
+.PHONY: flat-timing targets scan-hops
 
 flat-timing:
 	cd $(CHECKS_ROOT) && scripts/flat_timing.sh $(TOP_SIGNOFF) $(SLICE_SIGNOFF) $(FLAT_OUT)
@@ -48,6 +48,11 @@ targets:
 	cd $(CHECKS_ROOT) && $(TARGETS_PYTHON) scripts/targets.py --top-signoff $(TOP_SIGNOFF) \
 	    --slice-signoff $(SLICE_SIGNOFF) --top-build $(TOP_BUILD) --slice-build $(SLICE_BUILD) \
 	    --final-stage $(FINAL_STAGE)
+
+# The top's setup false path through the slice scan outputs holds only
+# while this structural proof passes on the final netlists
+scan-hops:
+	cd $(CHECKS_ROOT) && python3 scripts/scan_hops.py $(TOP_BUILD)/$(FINAL_STAGE).v $(SLICE_BUILD)/$(FINAL_STAGE).v
 
 # ----------------------------------------------------------------------
 # Hierarchy test case of the flat timing and targets scripts
@@ -62,6 +67,11 @@ CASE_FLAT    := FLAT_SDC_DIR=$(CASE_SOURCE) FLAT_THREADS=$(CASE_THREADS) scripts
 CASE_TARGETS := $(TARGETS_PYTHON) scripts/targets.py --top-sdc $(CASE_SOURCE)/func.sdc \
                 --slice-sdc $(CASE_SOURCE)/func.sdc --top-build $(FLAT_CASE)/top_build \
                 --slice-build $(FLAT_CASE)/slice_build --slice-signoff $(FLAT_CASE)/slice
+
+# Scan hop case
+HOPS_SOURCE  := tests/cases/scan_hops
+HOPS_CASE    ?= build/scan_hops/case
+CASE_HOPS    := python3 scripts/scan_hops.py
 
 # Run $(2) with its output in $(CASE_RUNS)/$(1).log, which must pass
 define case_pass
@@ -109,4 +119,30 @@ check-scripts: flat-case
 	    FLAT_MODES=func FLAT_CORNERS=FF $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice $(CASE_RUNS)/flat_no_ff)
 	$(call case_fail,targets_no_ir,$(FLAT_CASE)/top_no_ir/report.json has no ir check,\
 	    $(CASE_TARGETS) --top-signoff $(FLAT_CASE)/top_no_ir)
+	cd $(CHECKS_ROOT) && rm -rf $(HOPS_CASE) && python3 $(HOPS_SOURCE)/make_case.py $(HOPS_CASE)
+	$(call case_pass,hops_good,$(CASE_HOPS) $(HOPS_CASE)/top.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_nand,u_slice_1/scan_out[1]: net slice_scan_out[3] reaches status_gate/A (NAND2x1_ASAP7_75t_R),\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_hop_nand.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_flop_d,u_slice_0/scan_out[0]: net hop_0_buf reaches status_register/D (DFFHQNx1_ASAP7_75t_L),\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_hop_flop.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_latch_logic,net scan_lockup_0_0_q reaches status_gate/B (NAND2x1_ASAP7_75t_R),\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_latch_logic.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_top_se,net se_gated is driven by se_gate/Y (OR2x2_ASAP7_75t_R)$(comma) not by a buffer,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_se_logic.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_block_se,net se_inverted is driven by se_inverter/Y (INVx1_ASAP7_75t_R)$(comma) not by a buffer,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_block_se_inverted.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_slice_se,net se_gated is driven by se_gate/Y (AND2x2_ASAP7_75t_R)$(comma) not by a buffer,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top.v $(HOPS_CASE)/slice_se_logic.v)
+	$(call case_fail,hops_slice_in_flop,scan_in[1]: net scan_in_delayed reaches stray_register/D (DFFHQNx1_ASAP7_75t_L),\
+	    $(CASE_HOPS) $(HOPS_CASE)/top.v $(HOPS_CASE)/slice_in_flop.v)
+	$(call case_fail,hops_open_scan_out,u_slice_1/scan_out[0] is not connected,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_open_scan_out.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_no_slice,cfm_top has no cfm_slice instance,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_no_slice.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_unknown_cell,cannot classify cell type SDFRx1_ASAP7_75t_L of instance status_register,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top_unknown_cell.v $(HOPS_CASE)/slice.v)
+	$(call case_fail,hops_positional,slice_positional.v line 41: instance output_inverter: only named connections,\
+	    $(CASE_HOPS) $(HOPS_CASE)/top.v $(HOPS_CASE)/slice_positional.v)
+	$(call case_fail,hops_missing,cannot read $(HOPS_CASE)/missing.v,\
+	    $(CASE_HOPS) $(HOPS_CASE)/missing.v $(HOPS_CASE)/slice.v)
 	@echo "check-scripts: PASS, good case passed and every bad input failed"

@@ -45,3 +45,15 @@ if {$mode eq "flow"} {
   # The tester holds trst_n for several TCK cycles around its edges
   set_false_path -hold -from [get_ports trst_n]
 }
+
+# Scan hops between partitions
+# A slice's scan_out comes from the falling-edge lockup latch at the end
+# of its chain and reaches only scan inputs (SI of top scan flops, a
+# slice's scan_in) and the scan_out ports, as scripts/scan_hops.py shows
+# on the final netlists. SI is selected only with scan_en at 1, where the
+# scan_shift mode times the hop at the tester period. The scan flops' SI
+# setup arc has no condition on SE, so outside shift the timer would hold
+# the hop to half a functional cycle.
+if {$mode ne "scan_shift"} {
+  set_false_path -setup -through [get_pins u_slice_*/scan_out*]
+}
