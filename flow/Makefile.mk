@@ -76,12 +76,13 @@ $(1)_CTS_INPUTS       = $$($(1)_DIR)/place.hash $(FLOW_ROOT)/flow/common/cts.tcl
                         $(FLOW_ROOT)/flow/common/corners.tcl $(FLOW_ROOT)/flow/$(1)/routing.tcl
 $(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_route.tcl
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
-$(1)_FINAL_INPUTS     = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/finish.tcl
+$(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
+$(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
-.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 synth-$(1):     $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
@@ -91,6 +92,7 @@ place-$(1):     $$($(1)_DIR)/5_place.odb
 cts-$(1):       $$($(1)_DIR)/6_cts.odb
 groute-$(1):    $$($(1)_DIR)/7_1_global_route.odb
 route-$(1):     $$($(1)_DIR)/7_route.odb
+eco-$(1):       $$($(1)_DIR)/7_2_eco.odb
 final-$(1):     $$($(1)_DIR)/8_final.odb
 gds-$(1):       $$($(1)_DIR)/8_final.gds
 
@@ -112,7 +114,9 @@ $$($(1)_DIR)/groute.hash: $$($(1)_DIR)/cts.hash flow-force
 	$$(call flow_hash,$$($(1)_GROUTE_INPUTS))
 $$($(1)_DIR)/route.hash: $$($(1)_DIR)/groute.hash flow-force
 	$$(call flow_hash,$$($(1)_ROUTE_INPUTS))
-$$($(1)_DIR)/final.hash: $$($(1)_DIR)/route.hash flow-force
+$$($(1)_DIR)/eco.hash: $$($(1)_DIR)/route.hash flow-force
+	$$(call flow_hash,$$($(1)_ECO_INPUTS))
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/eco.hash flow-force
 	$$(call flow_hash,$$($(1)_FINAL_INPUTS))
 $$($(1)_DIR)/gds.hash: $$($(1)_DIR)/final.hash flow-force
 	$$(call flow_hash,$$($(1)_GDS_INPUTS))
@@ -144,7 +148,9 @@ $$($(1)_DIR)/7_1_global_route.odb: $$($(1)_DIR)/groute.hash $$($(1)_DIR)/6_cts.o
 	$$(call flow_stage,$(1),flow/common/global_route.tcl,7_1_global_route,$$($(1)_STAGE_ENV))
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_1_global_route.odb
 	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route,$$($(1)_STAGE_ENV))
-$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_route.odb
+$$($(1)_DIR)/7_2_eco.odb: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/7_route.odb
+	$$(call flow_stage,$(1),flow/common/route_eco.tcl,7_2_eco,$$($(1)_STAGE_ENV))
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_2_eco.odb
 	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final,$$($(1)_STAGE_ENV))
 
 # GDS streamed by KLayout from the final DEF with the platform's

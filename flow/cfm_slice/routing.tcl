@@ -26,7 +26,11 @@ set signal_layers       M2-M6
 set clock_layers        M4-M6
 set congestion_iterations 100
 set allow_congestion    0
-set route_iterations    64
+# The first full pass reached 4 violations after pass 5 and kept them
+# through pass 7, while each stubborn-tiles pass from pass 8 on took
+# about 20 minutes: the route stops after pass 7 and the scripted ECO
+# stage reroutes the nets that are left in violation
+set route_iterations    8
 
 # ----------------------------------------------------------------------
 # Finishing

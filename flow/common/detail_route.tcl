@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
+# Detailed routing is most of a level's run time and scales with
+# threads, so it runs on twelve; the count is pinned so that a run repeats
+set_thread_count 12
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -droute_end_iter $route_iterations -output_drc $build/7_route_drc.rpt -verbose 1
 
