@@ -139,36 +139,45 @@ module cfm_top_merge
   // Output queue
   // ====================================================================
 
-  // Two entries, written in turn when a granted beat arrives and read in
-  // turn by the out port. Each entry's clock gate opens on the write
-  // alone, so out_ready reaches no clock gate: it arrives late in the
-  // cycle, and the gates' clock pins sit early on the tree. out_ready
-  // reaches only the read pointer, the count, the event flops and, through
-  // the grant window, the grant and round-robin pointer flops.
+  // Three entries, written in turn when a granted beat arrives and read in
+  // turn by the out port. out_ready and the slices' valids arrive late in
+  // the cycle, and the entries' clock gates sit early on the tree, so
+  // neither reaches a gate. An entry's gate opens whenever a grant is out,
+  // and the entry counts only if a beat came. The grant window counts no
+  // transfer, so out_ready reaches only the read pointer, the count and
+  // the event flops. The third entry keeps full rate with that window.
+  localparam int ENTRIES = 3;
   localparam int ENTRY_W = HEADER_W + DATA_W + 1 + 10 + 4 + 1;
 
-  logic [ENTRY_W-1:0]       beat_entry;
-  logic [1:0][ENTRY_W-1:0]  entry;
-  logic [1:0]               entry_done;
-  logic [1:0]               write_enable;
-  logic [1:0]               entry_clock;
-  logic                     write_pointer;
-  logic                     read_pointer;
-  logic [1:0]               count;
-  logic [1:0]               next_count;
-  logic [HEADER_W-1:0]      head_header;
-  logic [DATA_W-1:0]        head_data;
-  logic                     head_done;
-  logic [9:0]               head_base;
-  logic [3:0]               head_count;
-  logic                     head_spill;
-  logic                     output_valid;
-  logic                     transfer;
+  logic [ENTRY_W-1:0]              beat_entry;
+  logic [ENTRIES-1:0][ENTRY_W-1:0] entry;
+  logic [ENTRIES-1:0]              entry_done;
+  logic [ENTRIES-1:0]              entry_held;
+  logic [ENTRIES-1:0]              write_enable;
+  logic [ENTRIES-1:0]              entry_clock;
+  logic                            granted;
+  logic [1:0]                      write_pointer;
+  logic [1:0]                      read_pointer;
+  logic [1:0]                      count;
+  logic [HEADER_W-1:0]             head_header;
+  logic [DATA_W-1:0]               head_data;
+  logic                            head_done;
+  logic [9:0]                      head_base;
+  logic [3:0]                      head_count;
+  logic                            head_spill;
+  logic                            output_valid;
+  logic                            transfer;
 
-  assign beat_entry   = {beat_header, beat_data, beat_done, beat_base, beat_count, beat_spill};
-  assign write_enable = {take && write_pointer, take && !write_pointer};
+  assign beat_entry = {beat_header, beat_data, beat_done, beat_base, beat_count, beat_spill};
+  assign granted    = |grant;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  // The entry under the write pointer is free whenever a grant is out,
+  // because the grant window left room for the beat.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [1:0] offset;
+
+    assign write_enable[e] = granted && (write_pointer == 2'(e));
+
     cfm_clock_gate u_gate (
       .clk     (clk),
       .enable  (write_enable[e]),
@@ -180,27 +189,29 @@ module cfm_top_merge
       entry[e] <= beat_entry;
     end
 
-    assign entry_done[e] = entry[e][ENTRY_W-HEADER_W-DATA_W-1];
+    // Place of the entry behind the head
+    assign offset        = (2'(e) >= read_pointer) ? 2'(e) - read_pointer : 2'(e) + 2'(ENTRIES) - read_pointer;
+    assign entry_held[e] = (offset < count);
+    assign entry_done[e] = entry_held[e] && entry[e][ENTRY_W-HEADER_W-DATA_W-1];
   end
 
   assign {head_header, head_data, head_done, head_base, head_count, head_spill} = entry[read_pointer];
 
   assign output_valid = (count != 2'd0);
   assign transfer     = output_valid && out_ready;
-  assign next_count   = count + 2'(take) - 2'(transfer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count         <= '0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
-      count <= next_count;
+      count <= count + 2'(take) - 2'(transfer);
       if (take) begin
-        write_pointer <= !write_pointer;
+        write_pointer <= (write_pointer == 2'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (transfer) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= (read_pointer == 2'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
       end
     end
   end
@@ -234,17 +245,17 @@ module cfm_top_merge
   // Grant window
   // ====================================================================
 
-  // A grant is issued a cycle before its beat arrives, so it needs the
-  // queue to hold at most one beat after this cycle. record_room leaves
-  // space for three done beats past the merge's input, so a grant also
-  // waits while three done beats are already on their way to the queue.
+  // A grant is issued a cycle before its beat arrives, so it needs room
+  // for that beat with no transfer in this cycle or the next. record_room
+  // leaves space for three done beats past the merge's input, so a grant
+  // also waits while three done beats are already on their way to the
+  // queue.
   logic [2:0] done_in_flight;
   logic       queue_free;
 
-  assign queue_free     = (next_count <= 2'd1);
+  assign queue_free     = (3'(count) + 3'(take) <= 3'(ENTRIES - 1));
   assign done_in_flight = 3'(record_push)
-                        + 3'(count != 2'd0 && entry_done[read_pointer])
-                        + 3'(count == 2'd2 && entry_done[!read_pointer])
+                        + 3'(entry_done[0]) + 3'(entry_done[1]) + 3'(entry_done[2])
                         + 3'(take && beat_done);
   assign open           = queue_free && record_room && (done_in_flight < 3'd3);
 

@@ -111,13 +111,28 @@ module cfm_top_post
   logic [7:0]          out_set;
   logic [FIELDS_W-1:0] out_fields;
   logic                out_taken;
+  logic                taken_q;
+  logic [SLICES-1:0]   slice_ready_q;
   logic                slices_free;
   logic                out_load;
   logic                out_clock;
 
   // A post is offered only while every slice is free of posts, so a post
   // that waits in its slice holds back the posts behind it for all slices.
-  assign slices_free = &slice_post_ready;
+  // The slices' readies cross the die, so they are registered here. A
+  // slice's ready falls only when it takes a post, so a ready seen a cycle
+  // late still holds if no post was offered in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_ready_q <= '0;
+      taken_q       <= 1'b0;
+    end else begin
+      slice_ready_q <= slice_post_ready;
+      taken_q       <= out_taken;
+    end
+  end
+
+  assign slices_free = &slice_ready_q && !taken_q;
   assign out_taken   = slices_free && |out_valid_q;
   assign out_load  = head_valid && (!(|out_valid_q) || out_taken);
   assign queue_pop = out_load;

@@ -1346,7 +1346,7 @@ module cfm_tb;
     blockers.push_back(stim.plan_step(key, 1, 2, 1'b0, -1));
     blockers.push_back(stim.plan_step(stim.new_key(slice, set, -1), 1, 2, 1'b1, -1));
     for (int i = 0; i < 16; i++) begin
-      lines.push_back(stim.plan_step(stim.new_key(slice, -1, -1), 8, 2, 1'($urandom_range(1)), -1));
+      lines.push_back(stim.plan_step(stim.idle_key(slice), 8, 2, 1'($urandom_range(1)), -1));
     end
     foreach (blockers[i]) begin
       void'(stim.push_plan(blockers[i]));
@@ -1552,14 +1552,16 @@ module cfm_tb;
     settle();
     drain(10000);
 
-    // 32 posted steps fill a slice, so the next post there waits
+    // 32 posted steps fill a slice, so the next post there waits. Every
+    // key takes a set of its own, because a third post to one set would
+    // wait for a way, and no completing slot would free it.
     slice = (slice + 1) % 4;
     stim.avoid_slice = slice;
     posted.delete();
     behind.delete();
     behind_serials.delete();
     for (int i = 0; i < 32; i++) begin
-      plan = stim.plan_step(stim.new_key(slice, -1, -1), 2, 2, 1'($urandom_range(1)), $urandom_range(2));
+      plan = stim.plan_step(stim.idle_key(slice), 2, 2, 1'($urandom_range(1)), $urandom_range(2));
       void'(stim.push_plan(plan));
       posted.push_back(plan);
     end
@@ -1567,7 +1569,10 @@ module cfm_tb;
     drain(5000);
     stim.queue_posted_steps(4, 1'b1, 2);
     wait_posts(2000);
-    plan = stim.plan_step(stim.new_key(slice, -1, -1), 1, 1, 1'b0, 1);
+    plan = stim.plan_step(stim.idle_key(slice), 1, 1, 1'b0, 1);
+    if (model.set_used[slice][cfm_layout::set_of(plan.key)] >= 2) begin
+      fail("the post meant to wait for a slot has no free way");
+    end
     void'(stim.push_plan(plan));
     for (int i = 0; i < 40; i++) begin
       behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b1, 1));
@@ -1579,7 +1584,7 @@ module cfm_tb;
     check_post_blocked(accepted_before, "a slot", slice, behind, behind_serials);
 
     // A new key spills NO_SLOT, hits keep combining, other slices flow
-    stim.push_random_fragment(stim.new_key(slice, -1, -1), 0, 1'b0, -1);
+    stim.push_random_fragment(stim.idle_key(slice), 0, 1'b0, -1);
     for (int i = 0; i < 8; i++) begin
       stim.push_random_fragment(posted[i].key, 0, posted[i].format, -1);
       stim.push_random_fragment(posted[i].key, 1, posted[i].format, -1);
