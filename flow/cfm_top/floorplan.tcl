@@ -59,7 +59,7 @@ set slice_master [[$block findInst [lindex $slices 0]] getMaster]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 set cluster_width  [expr {2 * $slice_width + $channel}]
-set cluster_height [expr {2 * $slice_height + $channel}]
+set cluster_height [expr {2 * $slice_height + $row_channel}]
 
 # The top's own cells and macros
 set own_area 0.0
@@ -122,7 +122,7 @@ puts [format "own area %.1f um2, free area %.1f um2, keep-out %.2f um" $own_area
 # Two by two in the northwest, 0 and 1 in the south row, every one in R0
 # so that its pins face the south band
 lassign [lsort -dictionary $slices] slice_0 slice_1 slice_2 slice_3
-set upper_row [expr {$cluster_bottom + $slice_height + $channel}]
+set upper_row [expr {$cluster_bottom + $slice_height + $row_channel}]
 set right_column [expr {$cluster_left + $slice_width + $channel}]
 place_macro -macro_name $slice_0 -orientation R0 -location [list $cluster_left $cluster_bottom]
 place_macro -macro_name $slice_1 -orientation R0 -location [list $right_column $cluster_bottom]
@@ -178,7 +178,7 @@ foreach name [concat $slices [list $context] $sends] {
 set middle_row [expr {$cluster_bottom + $slice_height}]
 set middle_column [expr {$cluster_left + $slice_width}]
 foreach box [list \
-    [list $cluster_left $middle_row $cluster_right [expr {$middle_row + $channel}]] \
+    [list $cluster_left $middle_row $cluster_right [expr {$middle_row + $row_channel}]] \
     [list $middle_column $cluster_bottom [expr {$middle_column + $channel}] $core_top]] {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
   $blockage setSoft
@@ -259,6 +259,18 @@ if {$placed != [llength [ports_in_order *]]} {
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The slices' reserved inputs share one tie cell across the die, so each
+# load gets a tie cell of its own beside it
+repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# They stand on the slices' pins, so the placer takes them from there
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 report_design_area
 write_db $build/2_floorplan.odb

@@ -12,6 +12,14 @@ set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set macro_clock_pin     clk
 set block_clock_buffer  BUFx12f_ASAP7_75t_L
+set block_delay_buffer  BUFx4_ASAP7_75t_L
+set block_repeater_distance 60.0
+# The slice's mean register clock arrival at SS from its clock-tree stage
+set block_insertion     340.0
+set block_tolerance     10.0
+# The tree moves clock gates from their enables and leaves the fanout
+# trees of scan_en with 3 ns slews, so the top repairs them again
+set repair_after_tree   1
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin        0.0
 set hold_margin         10.0
@@ -23,11 +31,8 @@ set hold_buffer_share   30
 
 set signal_layers       M2-M7
 set clock_layers        M4-M7
-# The top's spine wiring over the south slices overflows M7 in the global
-# route, so this pass goes on with the overflow and a bounded detailed
-# route to see what is left
 set congestion_iterations 20
-set allow_congestion    1
+set allow_congestion    0
 set route_iterations    10
 
 # ----------------------------------------------------------------------

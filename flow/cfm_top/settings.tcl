@@ -23,6 +23,10 @@ set core_margin      2.16
 set width_grid       0.432
 set height_grid      0.54
 set channel          12.0
+# The channel between the slice rows carries the north slices' buses east
+# to the merge and west to the ingress (about 900 nets) beside their own
+# pin escapes, where 12 um held about 600 horizontal tracks
+set row_channel      30.24
 set west_column      20.0
 set band_minimum     48.0
 set top_utilization  0.50

@@ -124,24 +124,96 @@ foreach entry $macro_clocks {
 puts "SRAM clock pins joined to register leaves: $moved"
 
 # Hardened blocks take their clock from a buffer by their pin, fed from
-# the root, so that the branch arrives early by about the block's own
-# insertion delay.
+# the root through repeaters on the line between them, so that the branch
+# arrives early by about the block's own insertion delay. Only these
+# branches get repeaters, because buffering the tree's own nets again
+# would upset its balance.
+proc clock_buffer {name net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::block_clock_buffer] $name]
+  [$buffer findITerm A] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $block_pins {
   lassign $entry inst root
   set iterm [$inst findITerm $macro_clock_pin]
   set name [$inst getName]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_clock_buffer] ${name}_buffer]
+  lassign [$iterm getAvgXY] found x y
+  lassign [driver_location $root] root_x root_y
+  set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+  set repeaters [expr {int(ceil($length / $block_repeater_distance)) - 1}]
+  set input $root
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {double($index) / ($repeaters + 1)}]
+    set repeater [clock_buffer ${name}_repeater_$index $input \
+      [expr {$root_x + $share * ($x - $root_x)}] [expr {$root_y + $share * ($y - $root_y)}]]
+    set input [odb::dbNet_create $block ${name}_repeater_net_$index]
+    $input setSigType CLOCK
+    [$repeater findITerm Y] connect $input
+  }
+  set buffer [clock_buffer ${name}_buffer $input $x $y]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts "$name buffer fed from [$root getName]"
+  puts [format "%s buffer fed from %s through %d repeaters over %.0f um" $name [$root getName] $repeaters $length]
 }
 global_connect
+
+# ----------------------------------------------------------------------
+# Block branches
+# ----------------------------------------------------------------------
+
+# A block's clock pin should lead the registers' mean arrival by the
+# block's own insertion delay. The branches from the root differ in
+# length by up to 100 ps, so each early one takes clock buffers ahead of
+# its pin buffer until it reaches that target at the slow corner.
+proc block_arrival {inst} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [$inst getName]/$::macro_clock_pin]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk SS]} {
+    error "no clock arrival at [$inst getName]/$::macro_clock_pin"
+  }
+  return [sta::time_sta_ui [dict get $times clk SS]]
+}
+
+if {[llength $block_pins]} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+
+  set target [expr {[mean_clock_arrival clk SS] - $block_insertion}]
+  foreach entry $block_pins {
+    lassign $entry inst root
+    set name [$inst getName]_clock
+    set pin_buffer [$block findInst ${name}_buffer]
+    lassign [[$pin_buffer findITerm A] getAvgXY] found x y
+    set arrival [block_arrival $inst]
+    set added 0
+    while {$arrival < $target - $block_tolerance && $added < 24} {
+      set input [[$pin_buffer findITerm A] getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $block_delay_buffer] ${name}_delay_$added]
+      set net [odb::dbNet_create $block ${name}_delay_net_$added]
+      $net setSigType CLOCK
+      [$pin_buffer findITerm A] disconnect
+      [$delay findITerm A] connect $input
+      [$delay findITerm Y] connect $net
+      [$pin_buffer findITerm A] connect $net
+      $delay setLocation [expr {int($x)}] [expr {int($y)}]
+      $delay setPlacementStatus PLACED
+      incr added
+      estimate_parasitics -placement
+      set arrival [block_arrival $inst]
+    }
+    puts [format "%s: clock pin at %.1f ps against %.1f, %d delay buffers" [$inst getName] $arrival $target $added]
+  }
+  global_connect
+}
 
 # ----------------------------------------------------------------------
 # Repair with propagated clocks
@@ -153,6 +225,40 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 detailed_placement
+
+# A level whose tree moved clock gates and tree buffers away from their
+# drivers repairs slew and long wires again before timing. The repair
+# would buffer the tree's own nets too and upset its balance, so every
+# clock net is held while it runs.
+proc clock_network_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+        set clock 1
+      }
+    }
+    if {$clock && ![$net isDoNotTouch]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+if {[info exists repair_after_tree] && $repair_after_tree} {
+  set held [clock_network_nets]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "clock nets held during repair: [llength $held]"
+  estimate_parasitics -placement
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  detailed_placement
+}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

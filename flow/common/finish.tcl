@@ -12,7 +12,15 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
-filler_placement $fill_cells
+# The filler beside a cell must share its threshold voltage's implant,
+# so each filler comes in every flavour that the design uses
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -22,7 +30,7 @@ write_db $build/8_final.odb
 source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $build/8_final.def
-write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $build/8_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/8_final.v
 
 # ----------------------------------------------------------------------
 # Reports on routed parasitics
