@@ -346,8 +346,8 @@ pins.
 7.2 Top
 -------
 
-The four slices form a 2 x 2 cluster in the northwest with 12 um channels. A
-20 um west column lands the ingress and post pins and their registers. A
+The four slices form a 2 x 2 cluster in the northwest, 12 um apart across
+and 30.24 um apart between the rows (Section 7.5). A 20 um west column lands the ingress and post pins and their registers. A
 south band runs the whole width under the cluster and holds the hash, the
 context table, the spine registers under each slice column and the return
 path. An east column, 12 um east of the cluster, holds the output merge, the
@@ -384,8 +384,9 @@ following table gives the first outline, from the slice outline of Section
    ======================= ===========================================
 
 The north slices reach the south band on M7 over the south slices. Their
-south pins stand 129.18 um above the band, which keeps the E3 wire within
-150 um.
+south pins stood 129.18 um above the band in this estimate, which kept the
+E3 wire within 150 um. The wider row channel of Section 7.5 raises them by
+18.24 um.
 
 7.3 Pins
 --------
@@ -428,3 +429,16 @@ The following table gives the layers of each level.
    Top       M2 to M7         M7 straps, M8 and M9 mesh                     M6, M7
    Keep-out  none on M1 to M7 M8 and M9 mesh passes over it                 none
    ========= ================ ============================================= ========
+
+7.5 Row channel
+---------------
+
+The channel between the slice rows is 30.24 um high. It carries the north
+slices' result buses east to the output merge and their inputs west to the
+ingress, about 900 nets, beside the escapes of their 892 pins. A 12 um
+channel holds about 600 horizontal tracks on M2, M4 and M6, and the top's
+global route overflowed there. With 30.24 um, a whole number of row pairs,
+a global route of the placed top ends without overflow (the top's first
+full pass record). The floorplan script derives the die from the slice's
+outline with this channel, and the south band gives up the height, so the
+die stays 512.78 x 366.12 um.

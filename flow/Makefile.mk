@@ -162,10 +162,10 @@ $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/gds.hash $$($(1)_DIR)/8_final.odb
 	    --reference-dir $$($(1)_DIR) > $$($(1)_DIR)/8_gds.log 2>&1
 	cd $(FLOW_ROOT) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
 	    -rd in_def=$$($(1)_DIR)/8_final.def -rd in_files="$$(FLOW_CELL_GDS) $$($(1)_BLOCK_GDS)" \
-	    -rd seal_file="" -rd out_file=$$($(1)_DIR)/8_final.gds.new -rd tech_file=$$($(1)_DIR)/klayout.lyt \
+	    -rd seal_file="" -rd out_file=$$($(1)_DIR)/8_final.new.gds -rd tech_file=$$($(1)_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/8_gds.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/8_gds.log; exit 1; }
-	mv $$($(1)_DIR)/8_final.gds.new $$@
+	mv $$($(1)_DIR)/8_final.new.gds $$@
 
 # Layout picture of the final GDS
 .PHONY: picture-$(1)

@@ -17,8 +17,9 @@ set block_repeater_distance 60.0
 # The slice's mean register clock arrival at SS from its clock-tree stage
 set block_insertion     340.0
 set block_tolerance     10.0
-# The tree moves clock gates from their enables and leaves the fanout
-# trees of scan_en with 3 ns slews, so the top repairs them again
+# The tree leaves the clock gates far from their enables, with slews of
+# up to 1.3 ns on their enable and scan-enable pins, so the top repairs
+# slew and wire length again
 set repair_after_tree   1
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin        0.0
@@ -33,6 +34,10 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set congestion_iterations 20
 set allow_congestion    0
+# Setup repair on the top's global-route parasitics stopped with signal 11
+# in RepairSetup::setupMoveSequence, so the top goes on from its tree's
+# setup repair and leaves the rest to the report
+set groute_setup_repair 0
 set route_iterations    10
 
 # ----------------------------------------------------------------------

@@ -33,7 +33,8 @@ global_route {*}$congestion_options -verbose
 # it.
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {[sta::worst_slack_cmd max] < 0} {
+set repair_setup [expr {![info exists groute_setup_repair] || $groute_setup_repair}]
+if {$repair_setup && [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 if {[sta::worst_slack_cmd min] < 0} {

@@ -6,6 +6,8 @@
 # klayout -zz -rd layout=FILE -rd props=LYP -rd out=PNG [-rd tech=LYT] -r flow/common/picture.py
 # A DEF needs the technology (tech) that finds its LEF files.
 
+import re
+
 import pya
 
 view = pya.LayoutView()
@@ -16,6 +18,14 @@ if layout.endswith(".def"):
     options = technology.load_layout_options
 view.load_layout(layout, options, True)
 view.load_layer_props(props)
+
+# Routing metals only, since the cells' base layers hide the wiring
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    words = node.name.split()
+    node.visible = len(words) == 5 and re.fullmatch(r"M[2-9]", words[3]) is not None and words[4] == "drawing"
+    layers.next()
 
 view.max_hier()
 view.zoom_fit()
