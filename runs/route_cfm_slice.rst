@@ -94,30 +94,74 @@ parasitics.
 4. Detailed route
 =================
 
-The detailed route runs on six threads and took 26 GB. The following
-table gives the violations after each of its passes. The first three
-passes took about 38, 30 and 25 minutes, the later ones a few minutes
-each.
+The first detailed route ran on six threads and took 26 GB. It reached
+four violations at pass 6 and kept them, and each stubborn-tiles pass
+from pass 8 on took about 20 minutes, so it was stopped in pass 8. The
+route now stops after pass 8 and runs on twelve threads, and a scripted
+ECO stage reroutes any nets that the router's report still names. The
+second run repeated the first pass for pass (same violation counts) and
+cleared the last four in pass 8. The following table gives the
+violations after each pass of the second run and its elapsed times.
 
-.. table:: Detailed route passes
+.. table:: Detailed route passes, twelve threads
 
-   ========= ============
-   Pass      Violations
-   ========= ============
-   0         32,031
-   1         5,556
-   2         4,457
-   3         197
-   4         12
-   5         5
-   6         4
-   7         4
-   ========= ============
+   ========= ============ ============
+   Pass      Violations   Minutes
+   ========= ============ ============
+   0         32,031       23.1
+   1         5,556        28.5
+   2         4,457        26.9
+   3         197          15.9
+   4         12           4.0
+   5         5            2.6
+   6         4            2.3
+   7         4            2.3
+   8         0            5.7
+   ========= ============ ============
 
-The route was in its eighth pass, on the four violations left, when this
-record was written, so it had not written its database.
+The whole route took 1 h 51 min with pin access, 29.8 GB at its peak, and
+left no antenna violation (``check_antennas``). The ECO stage found no
+violation to reroute.
 
-5. Not run or unchecked
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 17:21:30, elapsed time = 01:51:26, memory = 25424.11 (MB), peak = 29799.60 (MB)
+   route_eco: round 1, 0 violations on 0 nets
+
+5. Finish and views
+===================
+
+Fillers of every threshold flavour were placed, the parasitics extracted
+with the platform's rules, and the GDS streamed by KLayout from the final
+DEF. The flow's own report on extracted parasitics at the final stage
+gives the following figures, with the slow and fast corners loaded in one
+session and one SPEF.
+
+.. code-block:: text
+
+   worst slack max 147.4
+   tns max 0.0
+   worst slack min -62.5
+   Design area 16318 um^2 67% utilization.
+   cells by threshold (physical cells and macros apart): L 35675 R 25144 SL 7419 macro 4 physical 81673
+
+Setup gained 121 ps from the global route's estimate. Hold misses by up to
+62.5 ps at the fast corner, at the SRAMs' data pins from the input queue
+and from the scan inputs into the first flops of the chains. The SLVT
+share is 10.9% of 68,238 cells. The abstract and the three timing views
+were written from the final database, one corner a session. The routed
+layout is in the picture below (routing metals only, drawn by
+``make picture-cfm_slice``).
+
+.. image:: final_cfm_slice.png
+
+6. Sign-off
+===========
+
+SIGNOFF_PLACEHOLDER
+
+7. Not run or unchecked
 =======================
 
 The filler, the extracted parasitics, the GDS, the routed views and the

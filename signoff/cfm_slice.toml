@@ -46,6 +46,37 @@ stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain, ahead of scan_out, so that the next chain shifts on the same edge"
+
+[[allow]]
+what   = "unread_input"
+names  = ["frag_header[52]", "frag_header[53]", "frag_header[54]",
+           "frag_header[55]", "frag_header[56]", "frag_header[57]",
+           "frag_header[58]", "frag_header[59]", "frag_header[60]",
+           "frag_header[61]", "frag_header[62]", "frag_header[63]",
+           "post_step[54]", "post_step[55]", "post_step[56]", "post_step[57]",
+           "post_step[58]", "post_step[59]", "post_step[60]", "post_step[61]",
+           "post_step[62]", "post_step[63]", "post_step[110]", "post_step[111]",
+           "post_step[112]", "post_step[113]", "post_step[114]",
+           "post_step[115]", "post_step[116]", "post_step[117]",
+           "post_step[118]", "post_step[119]", "post_step[120]",
+           "post_step[121]", "post_step[122]", "post_step[123]",
+           "post_step[124]", "post_step[125]", "post_step[126]",
+           "post_step[127]"]
+reason = "reserved header and step bits, which the interface specification says the block ignores"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_header[57]", "res_header[58]", "res_header[59]", "res_header[62]", "res_header[63]"]
+reason = "bits that are zero in every line a slice sends: the top two of the kind field and the zero field 59:57 of the interface specification"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
