@@ -7,9 +7,9 @@
 Slice first full pass record
 =============================
 
-The slice was taken from placement through the clock tree and the global
-route with the project's stages, and into detailed routing, which had not
-ended when this record was written. Timing in the flow is at the slow
+The slice was taken from placement through the clock tree, the global and
+detailed routes, the finish and the GDS with the project's stages, and
+through a whole sign-off run. Timing in the flow is at the slow
 corner (SS) for setup and the fast corner (FF) for hold, both loaded in
 one session, with propagated clocks, 5% derates and the specification's
 uncertainty.
@@ -159,14 +159,71 @@ layout is in the picture below (routing metals only, drawn by
 6. Sign-off
 ===========
 
-SIGNOFF_PLACEHOLDER
+The whole ``signoff run`` of the slice at commit 6c147dc took
+41 minutes on six jobs. Its verdict was FAIL, with 23 checks passed. The
+following table gives the checks that failed and what became of each.
+
+.. table:: Slice sign-off, first whole run
+
+   ============ ============================================ =====================================
+   Check        Result                                       State
+   ============ ============================================ =====================================
+   structure    8 lockup latches, 40 reserved inputs and 5   listed under [[allow]] with reasons,
+                fixed result bits not listed                 passes (``--only structure``)
+   slack        hold -7.9 ps at FF on 68 of 33,738           pending
+                endpoints, -3.1 ps at SS on 7, all scan hops
+   clocks       clock slew 200.3 ps at TT on 4 lockup        pending
+                latches, against 60 ps
+   electrical   94 ports with no buffer, 11 pins slew up to  pending
+                345.2 ps at SS, against 320 ps
+   record       no row in runs/signoff.csv                   run again with ``--record``
+   ============ ============================================ =====================================
+
+The lines that the command printed for the timing and clock checks were
+as follows.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.007914 ns (at least 0), u_slots.g_slot[13].slot_q[2]$_DFF_P_/QN to u_slots.g_slot[20].slot_q[19]$_DFF_P_/SI; 68 of 33738 endpoints miss, by 0.08925 ns in all
+   fail slew/func/TT: 200.29 ps (at most 60), scan_lockup_5_0/CLK; 4 of 16621 pins over
+   fail port_buffers: 94 ports meet logic with no buffer or pad between: cfg_valid, frag_valid, res_data[0], res_data[10], res_data[11] and 89 more
+
+DRC, LVS, equivalence, gate-level simulation, crossings, power, IR drop,
+routing, macros, placement, grid, size, coverage, bench, mutants, rtl,
+design, sdc, constrained and exceptions passed. Setup is met in every
+mode and corner, by 8.7 ps at SS in func and scan_capture. The figures
+that the run gave are in the following table.
+
+.. table:: Slice sign-off figures
+
+   ============================== ==============
+   Figure                         Value
+   ============================== ==============
+   Placed cells                   68,238
+   Utilization                    66.9%
+   Wire length                    538,804 um
+   DRC violations                 0
+   Power (workload)               36.16 mW, 25.79 mW of it in the SRAMs
+   IR drop                        0.36% (2.53 mV)
+   Mean clock arrival (SS)        322.3 ps
+   Clock skew                     64.2 ps
+   Lines and branches covered     99.2%, 97.8%
+   Mutants caught                 96.7%, 95.0% of control mutants
+   ============================== ==============
+
+The eight lockup latches stand by the scan_out pins at the south edge, and
+the stitching stage clocks each from the leaf net of its chain's last flop,
+which lies elsewhere in the block, so four of them get a long unbuffered
+clock wire. The slice's flow inserts no port buffers. Hold was repaired
+with a 3 ps margin on estimated parasitics. A scripted ECO on the routed
+database (hold delay cells, port buffers and the latches' clock) is the
+fix, and it has not run.
 
 7. Not run or unchecked
 =======================
 
-The filler, the extracted parasitics, the GDS, the routed views and the
-whole sign-off run follow the detailed route and were not reached, so the
-slice's DRC, LVS, IR drop, antenna and timing in every mode are not on
-record. The scan shift simulation passed on the global-route database
-(8 of 8 chains, each 2,076 or 2,077 flops with the delay cells in their
-paths).
+The scan shift simulation passed on the final netlist (8 of 8 chains,
+each 2,076 or 2,077 flops, ``make scan-sim-cfm_slice``). Flat timing with
+the top, the targets script and the structural proof of the scan hops
+need the top's final netlist and are recorded with the top. No hold ECO
+has run on the routed slice.

@@ -35,6 +35,11 @@ route with no overflow passes unless the row is a global route.
    top, clock tree       CTS       -308.9   -4,450       +5.1      285,899    not run   511.9 x 365.6        29,798
    top, M6 at the top    placement -5.3     -5.3         -7.3      not run    not run   511.9 x 365.6        23,374
    top, M6 at the top    CTS       -324.5   -4,183       +7.4      not run    not run   511.9 x 365.6        30,996
+   slice, detailed route DRT       +147.4   0            -62.5     0          0         190.1 x 135.5        68,238
+   slice, sign-off       signoff   +8.7     0            -7.9      0          0         190.1 x 135.5        68,238
+   top, third            placement -50.2    -285.2       -7.2      20,473     not run   512.8 x 366.1        24,686
+   top, third            CTS       -1.3     -7.4         +6.6      not run    not run   512.8 x 366.1        31,858
+   top, third            GRT       -114.5   -15,752      -61.9     0          not run   512.8 x 366.1        32,125
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -44,3 +49,10 @@ LANES trial and the first full pass records of each level. The rows from
 "top, merge and reset" on are runs of this repository's flow on the
 working tree at the commits that the records name, which CI does not
 repeat beyond the slice's placement.
+
+The slice's detailed-route row gives the flow's own report on extracted
+parasitics, with both corners in one session. Its sign-off row is the
+whole ``signoff run`` of the slice at commit cda1bdf, the worst of every
+mode and corner (setup in func at SS, hold at FF), with the router's
+violations and the DRC deck's count. The top's third pass is on the RTL
+of commit 9fbb0eb with the flow of commits 2963269 and 6c147dc.

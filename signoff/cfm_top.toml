@@ -55,6 +55,36 @@ stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top chain enters a slice chain or crosses between clock domains"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_header[52]", "in_header[53]", "in_header[54]", "in_header[55]",
+           "in_header[56]", "in_header[57]", "in_header[58]", "in_header[59]",
+           "in_header[60]", "in_header[61]", "in_header[62]", "in_header[63]",
+           "post_step[54]", "post_step[55]", "post_step[56]", "post_step[57]",
+           "post_step[58]", "post_step[59]", "post_step[60]", "post_step[61]",
+           "post_step[62]", "post_step[63]", "post_step[110]", "post_step[111]",
+           "post_step[112]", "post_step[113]", "post_step[114]",
+           "post_step[115]", "post_step[116]", "post_step[117]",
+           "post_step[118]", "post_step[119]", "post_step[120]",
+           "post_step[121]", "post_step[122]", "post_step[123]",
+           "post_step[124]", "post_step[125]", "post_step[126]",
+           "post_step[127]"]
+reason = "reserved header and step bits, which the interface specification says the block ignores"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes word transfers only, and tells a transfer from IDLE and BUSY by HTRANS[1] alone"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
