@@ -39,6 +39,11 @@ set allow_congestion    0
 # setup repair and leaves the rest to the report
 set groute_setup_repair 0
 set route_iterations    10
+# At the top the ECO's reroute of the two nets left by the router went
+# back over the whole block: 165 violations after its first pass, at
+# about 15 minutes a pass. The top keeps the router's result and lists
+# what is left.
+set eco_rounds          0
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -38,7 +38,7 @@ proc violations {report} {
 # again on their guides. A net whose pins have no access point stops the
 # router (DRT-1231), so its wires come off in the next round as well.
 set report $build/7_route_drc.rpt
-set rounds 3
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign [violations $report] count names
   puts "route_eco: round $round, $count violations on [llength $names] nets"
