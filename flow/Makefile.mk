@@ -154,15 +154,19 @@ $$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_2_eco.odb
 	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final,$$($(1)_STAGE_ENV))
 
 # GDS streamed by KLayout from the final DEF with the platform's
-# technology, whose LEF paths count from the DEF's folder
+# technology, whose LEF paths count from the DEF's folder. The reader also
+# takes every LEF file in that folder, and the top's keeps a routing copy
+# of the slice's abstract, so the DEF is streamed from a folder of its own.
 $$($(1)_DIR)/8_final.gds: $$($(1)_DIR)/gds.hash $$($(1)_DIR)/8_final.odb
+	mkdir -p $$($(1)_DIR)/stream
+	ln -sf ../8_final.def $$($(1)_DIR)/stream/8_final.def
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$($(1)_DIR)/klayout.lyt \
+	    --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$($(1)_DIR)/stream/klayout.lyt \
 	    --lef-files $$(FLOW_TECH_LEF) $$(FLOW_CELL_LEFS) $$(FLOW_MACRO_LEFS) $$($(1)_BLOCK_LEFS) \
-	    --reference-dir $$($(1)_DIR) > $$($(1)_DIR)/8_gds.log 2>&1
+	    --reference-dir $$($(1)_DIR)/stream > $$($(1)_DIR)/8_gds.log 2>&1
 	cd $(FLOW_ROOT) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
-	    -rd in_def=$$($(1)_DIR)/8_final.def -rd in_files="$$(FLOW_CELL_GDS) $$($(1)_BLOCK_GDS)" \
-	    -rd seal_file="" -rd out_file=$$($(1)_DIR)/8_final.new.gds -rd tech_file=$$($(1)_DIR)/klayout.lyt \
+	    -rd in_def=$$($(1)_DIR)/stream/8_final.def -rd in_files="$$(FLOW_CELL_GDS) $$($(1)_BLOCK_GDS)" \
+	    -rd seal_file="" -rd out_file=$$($(1)_DIR)/8_final.new.gds -rd tech_file=$$($(1)_DIR)/stream/klayout.lyt \
 	    -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/8_gds.log 2>&1 \
 	    || { tail -20 $$($(1)_DIR)/8_gds.log; exit 1; }
 	mv $$($(1)_DIR)/8_final.new.gds $$@
