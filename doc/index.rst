@@ -9,7 +9,11 @@ Dangjin-CFM Documents
 
 Dangjin-CFM is the collective fragment matcher of the SmartNIC's collective
 offload engine, built in ASAP7 at 850 MHz as a top level with four hardened
-match slices. The following table lists its documents.
+match slices. Its RTL is frozen at commit 9fbb0eb, after the first full
+pass through layout and sign-off asked for its last changes (the output
+merge's queue and the registered slice readies of the post path). A later
+RTL change is made only for a failing sign-off check or bench run, which
+its commit names. The following table lists the documents.
 
 .. table:: Documents
 

@@ -12,8 +12,8 @@ the port outputs forced from ``rst_n``, and with the scan chains ordered
 band by band. It was then taken through the clock tree on the slice's
 views of its clock-tree stage, and into a global route, which overflowed
 over the south slices and did not finish. Section 4 gives the cause and
-the floorplan change that follows from it. No detailed route, GDS or
-sign-off run of the top exists yet.
+the floorplan change that follows from it, and Section 6 the third pass,
+which reached GDS and a whole sign-off run.
 Timing is at SS for setup and FF for hold, with 5% derates and the
 specification's uncertainty.
 
@@ -169,14 +169,175 @@ finished after 40 minutes, so its overflow is not on record. The horizontal
 overflow that the trial showed over the slices, where the top has no
 horizontal layer, is the likely reason.
 
-6. Next steps and what was not run
-==================================
+6. Third pass
+=============
 
-The nets whose repeaters lie on both sides of a slice need their
-horizontal runs in the channels, where the top has horizontal layers, for
-the top's global route to end. Placing those repeaters along the channels
-is one way. The scan hops between chains need the top's
-wire kept short or their half-cycle budget changed, and the merge's clock
-gates need their enable earlier or their clock later. Detailed routing,
-GDS, the views of the top, sign-off, flat timing and the top's scan shift
-simulation on its final netlist were not run.
+The third pass took the top to GDS. It was rebuilt from synthesis on the
+RTL with the changes below, each asked for by the second pass's reports
+or by a trial of this pass.
+
+- The scan hops out of the slices are false for setup outside shift
+  (the top's crossings constraints), with ``scripts/scan_hops.py`` as the
+  proof that they reach only scan inputs.
+- The merge's output and skid registers became a queue of three entries
+  whose clock gates open on an outstanding grant, and whose grant window
+  ignores the cycle's transfer, so neither ``out_ready`` nor the slices'
+  valids reach a clock gate or the grant flops.
+- The post path registers the slices' readies and offers a post only in a
+  cycle after none was taken. A trial tree of this pass had shown a slice's
+  ``post_ready`` reaching every slice's ``post_valid`` through the all-ready
+  AND in one cycle (-346.6 ps).
+- The channel between the slice rows is 30.24 um instead of 12 um.
+- Each slice's clock comes through repeaters every 60 um from the root
+  and clock buffers that bring its pin to the registers' mean arrival less
+  the slice's insertion (340 ps at SS, from the slice's clock-tree stage).
+- After the tree the top repairs slew and wire length with every clock
+  net held. In a trial without the hold the repair buffered the gated
+  branches and hold repair stopped at -108 ps (RSZ-0064).
+- Each of the slices' tied reserved inputs has its own tie cell. One tie
+  cell had fed 160 slice pins through a fanout tree with 3.3 ns slews.
+
+6.1 Global route trial of the wider row channel
+------------------------------------------------
+
+A global route of the placed top, without and with overflow passes,
+showed where the second pass's overflow came from. The row channel
+carries the north slices' buses east to the merge (453 nets) and west to
+the ingress (213 nets) beside the escapes of their pins, against about 600
+horizontal tracks in 12 um. The following table gives the routes of the
+two floorplans.
+
+.. table:: Global route against the row channel
+
+   ================================ =============== ===============
+   Figure                           12 um channel   30.24 um channel
+   ================================ =============== ===============
+   Overflow with no passes          43,160          20,473
+   Overflow after passes            not ended       0 (10 passes)
+   Run time                         over 40 min     2 min 43 s
+   ================================ =============== ===============
+
+The die stays 512.78 x 366.12 um, since the south band gives up the height
+(48.48 um high).
+
+6.2 Figures of the third pass
+-----------------------------
+
+The following table gives each stage's figures at SS for setup and FF for
+hold, from the flow's stage reports.
+
+.. table:: Top third pass by stage
+
+   ========================= ========== ============ ========== ============
+   Stage                     WNS (ps)   TNS (ps)     Hold (ps)  Cells
+   ========================= ========== ============ ========== ============
+   placement                 -50.2      -285.2       -7.2       24,686
+   clock tree                -1.3       -7.4         +6.6       31,858
+   global route              -114.5     -15,752      -61.9      32,125
+   ========================= ========== ============ ========== ============
+
+After the tree the registers' mean clock arrival is 756.5 ps (SS) and
+465.2 ps (FF), where the second pass had 931.9 ps and 562.2 ps with the
+slices' branches on the unbuffered root. The slices' pins reach 436.8 to
+451.3 ps against the target of 440.5 ps with four to eight clock buffers
+each. Hold repair after the tree added 2,325 delay cells.
+
+The global route ended without overflow after ten passes (2 min 11 s,
+12.1% of the tracks in use). Setup repair on its parasitics stopped with
+signal 11 in ``RepairSetup::setupMoveSequence``, so the top's routing
+settings leave it out. The worst paths on global-route parasitics run from
+the slices to the merge's queue entries (-105.9 ps from ``u_slice_2``, the
+farthest slice from the east column) and from the MBIST controller to the
+context table's fail flag (-114.5 ps). Hold repair at the global route
+added 267 delay cells and left -61.9 ps.
+
+6.3 Detailed route
+------------------
+
+The detailed route ran on twelve threads, in 51 min 47 s and 22.2 GB at
+its peak. The following table gives the violations after each pass.
+
+.. table:: Top detailed route passes
+
+   ========= ============
+   Pass      Violations
+   ========= ============
+   0         11,387
+   1         1,649
+   2         1,265
+   3         50
+   4         8
+   5         8
+   6         2
+   7 to 10   2
+   ========= ============
+
+The two that were left are one short, on M6 by the west edge of
+``u_slice_1``, between one net and the M6 obstruction that the top's
+floorplan puts over the slice and the VSS grid.
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VSS net:net18959
+           bbox = (238.4160, 70.5920) - (238.6350, 70.6240) on Layer M6
+   violation type: Short
+           srcs: obstruction:  net:net18959
+
+The ECO stage's reroute of those two nets went back over the whole block
+and stood at 165 violations after its first pass, at about 15 minutes a
+pass, so it was stopped and the top keeps the router's result (its
+routing settings set no ECO round).
+
+6.4 Finish and sign-off
+-----------------------
+
+The GDS was streamed with the routed slice's GDS merged in (183.7 MB).
+The flow's report on extracted parasitics, on the slice's clock-tree
+views, gave setup +39.2 ps and hold -163.3 ps, the worst hold paths
+running from the ingress banks into the slices' inputs.
+
+The whole ``signoff run`` of the top at commit bb5fdb9, on the routed
+slice's views, gave the following results for the checks that failed.
+
+.. table:: Top sign-off, first whole run
+
+   ============ ===========================================================
+   Check        Result
+   ============ ===========================================================
+   slack        setup -120.0 ps at SS (slices' result buses to the merge's
+                queue entries, 231 endpoints), out_data -66.7 ps, hold
+                -92.8 ps at FF on 635 endpoints, -690.2 ps in scan_shift
+   electrical   437 pins over the 320 ps slew limit, up to 860.3 ps
+   crossings    no [[crossing]] entries: 207 crossings in func
+   equiv        32 slice scan_in pins differ from the synthesized netlist
+   macros       the slice's abstract differs from the one the top was
+                built on (12 differences)
+   ============ ===========================================================
+
+SIGNOFF_TOP_PLACEHOLDER
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.11999 ns (at least 0), u_slice_0/res_header[52] to u_merge.entry[324]$_DFF_P_/D; 231 of 12970 endpoints miss, by 6.507 ns in all
+   fail hold/func/FF: -0.092842 ns (at least 0), u_ingress.g_bank[1].bank_data[105]$_DFF_P_/QN to u_ingress.u_spill.g_entry[3].entry_q[56]$_DFF_P_/SI; 635 of 12991 endpoints miss, by 9.301 ns in all
+   fail hold/scan_shift/SS: -0.69021 ns (at least 0), u_ahb.req_index[5]$_DFFE_PP_/QN to u_regs.index_q[5]$_DFFE_PP_/D; 122 of 12986 endpoints miss, by 23.24 ns in all
+   fail slew/func/SS: 437 pins over; worst wire21529/A 0.8603 ns (at most 0.32), wire21538/A 0.8334 ns (at most 0.32)
+
+The setup misses are the wire from the farthest slices to the merge in the
+east column, which the top's global route showed and could not repair.
+The hold misses grew from the tree's +6.6 ps as the routed wires and the
+routed slice's views replaced the estimates, and no hold repair ran after
+the global route's. The scan_shift hold path crosses from hclk to clk,
+which share the tester clock in shift but whose trees were balanced apart.
+
+7. Not run or unchecked
+=======================
+
+No ECO has run on the routed top. The top's scan shift simulation on the
+final netlists did not end within its 600 s limit in Icarus (6 chains of
+11,705 to 12,461 flops); a run with 90 minutes was started. The
+structural proof of the scan hops passed on the final netlists (32 hops
+from the slices, 26 to slice scan_in pins and 6 to scan_out ports; 16,613
+slice scan enables and the slices' scan_en pins traced to scan_en through
+buffers alone).

@@ -24,8 +24,10 @@ scan-sim: scan-sim-$(SCAN_LEVEL)
 scan-sim-cfm_slice:
 	cd $(CHECKS_ROOT) && scripts/scan_shift_sim.sh cfm_slice
 
+# The top's chains are six times longer over about five times the cells,
+# and Icarus takes over ten minutes on them
 scan-sim-cfm_top:
-	cd $(CHECKS_ROOT) && scripts/scan_shift_sim.sh cfm_top
+	cd $(CHECKS_ROOT) && SCAN_SIM_SECONDS=5400 scripts/scan_shift_sim.sh cfm_top
 
 # ----------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure

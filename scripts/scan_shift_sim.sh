@@ -126,7 +126,7 @@ timeout 600 iverilog -g2005 -o "$work/scan_shift.vvp" -s scan_shift_tb \
   || { tail -20 "$work/compile.log"; fail "iverilog could not build the testbench"; }
 
 echo "simulating"
-timeout 600 vvp -n "$work/scan_shift.vvp" > "$work/sim.log" 2>&1 || { tail -20 "$work/sim.log"; fail "simulation stopped"; }
+timeout ${SCAN_SIM_SECONDS:-600} vvp -n "$work/scan_shift.vvp" > "$work/sim.log" 2>&1 || { tail -20 "$work/sim.log"; fail "simulation stopped"; }
 grep -E '^chain ' "$work/sim.log" || true
 
 # ----------------------------------------------------------------------

@@ -19,12 +19,13 @@ if layout.endswith(".def"):
 view.load_layout(layout, options, True)
 view.load_layer_props(props)
 
-# Routing metals only, since the cells' base layers hide the wiring
+# Signal metals only (M2 to M7), since the cells' base layers and the
+# M8 and M9 mesh hide the wiring
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
     words = node.name.split()
-    node.visible = len(words) == 5 and re.fullmatch(r"M[2-9]", words[3]) is not None and words[4] == "drawing"
+    node.visible = len(words) == 5 and re.fullmatch(r"M[2-7]", words[3]) is not None and words[4] == "drawing"
     layers.next()
 
 view.max_hier()

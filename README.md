@@ -11,78 +11,91 @@ step's dependent sends as 64-bit descriptors on a credit link. The block has
 19 SRAM macros, full scan, and March C- memory BIST run through an IEEE
 1149.1 TAP.
 
-![Placed slice of the trial netlist](runs/place_cfm_slice.png)
+![Routed slice, routing metals only](runs/final_cfm_slice.png)
 
 ## Status
 
-Nothing is signed off. The RTL, bench, protocol models and constraints
-are complete, and both levels are placed within the timing target. The
-first full pass is under way: the slice is through its clock tree and a
-global route without overflow, and its detailed route had not ended when
-these figures were taken. The top is through its clock tree, but its
-first global route overflowed over the south slices and did not finish, so
-neither level has a GDS or a whole `signoff run` yet.
+Nothing is signed off. The RTL is frozen at commit 9fbb0eb: the first
+full pass asked for its last changes (the merge's output queue and the
+registered slice readies of the post path), and no report since has asked
+for another. The slice is routed without violations, streamed to GDS and
+through a whole `signoff run`, with four checks open. The top is
+routed with one short left, streamed to GDS with the slices merged in,
+and through a whole `signoff run` on the routed slice's views, which
+failed on timing, slew, clock slew and port skew, crossings, the
+equivalence of the slices' scan inputs and the slice's abstract.
 
 The following table gives each target against the measured result and the
-run that gave it. Bench, coverage and mutant figures come from a CI run of
-commit f8ff789 in a clean clone (19 minutes 21 seconds). Flow figures come
-from runs of the flow on the working tree at commits a0f0a72 to f2016ce,
-whose stages for these figures are unchanged since; runs/runs.rst and the
-records name each run.
+run that gave it. Slice sign-off figures come from the whole `signoff run`
+of the slice at commit cda1bdf, whose layout came from the flow at commits
+eba90bb to 6c147dc on the working tree. Top flow figures come from the
+flow at commits 9fbb0eb to 6c147dc. Bench, coverage and mutant figures of
+the top come from `signoff run --only bench,coverage,mutants` at 9fbb0eb.
+runs/runs.rst and the records name each run.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000.0 | bench `test=workload` | met |
-| Bench runs | all pass | 11 of 11 at both levels | `make bench` | met |
-| Line and branch coverage, slice | 90% | 99.2%, 97.8% | `make bench` (coverage) | met |
-| Line and branch coverage, top | 90% | 99.5%, 98.9% | `make bench` (coverage) | met |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `make mutants` | met |
-| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | `make mutants` | met |
+| Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | `make bench`, slice sign-off | met |
+| Line and branch coverage, slice | 90% | 99.2%, 97.8% | slice sign-off | met |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 96.7%, 95.0% | slice sign-off | met |
+| Coverage and mutants, top | as above | both pass | `signoff run --only coverage,mutants` | met |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
-| Synthesized slice cells | 78,000 at most | 54,676 | `signoff --only size` | met |
-| Slice WNS at placement, SS | -59 ps or better | +81.4 ps (TNS 0) | `make place-cfm_slice` | met |
-| Top WNS at placement, SS | -59 ps or better | -5.3 ps (TNS -5.3 ps) | `make place-cfm_top` | met |
-| Placed slice cells | 26,000 | 53,729 (68,238 after the tree) | `make place-cfm_slice`, `make groute-cfm_slice` | missed |
-| Placed top cells of its own | 15,000 | 23,374 (30,996 after the tree) | `make place-cfm_top`, `make cts-cfm_top` | missed |
-| Slice utilization | 54% at start | 53.5% at start, 59.0% placed, 67% after the tree | `make check-floorplan-cfm_slice` | met |
-| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice` | met |
-| Top scan chains | 6, within 2% | 6 of 11,618 to 12,461 flops (7%) | `make place-cfm_top` | missed |
-| Slice global route | no overflow | no overflow | `make groute-cfm_slice` | met |
-| Slice detailed route | no violation | 32,031 after pass 0, 4 after passes 6 and 7, not ended | `make route-cfm_slice` | open |
-| Slice timing after the global route | setup and hold met | setup +26.5 ps, hold -5.3 ps (estimates) | `make groute-cfm_slice` | open |
-| Top timing after the clock tree | setup and hold met | setup -324.5 ps, hold +7.4 ps | `make cts-cfm_top` | missed |
-| Top global route | no overflow | 285,899 tracks with no overflow passes before the M6 change, 43,160 after it in a trial; the 20-pass route did not end in 40 minutes | runs/route_cfm_top.rst | missed |
+| Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% | slice sign-off | met |
+| Slice setup, every mode and corner | met | +8.7 ps (func, SS) | slice sign-off | met |
+| Slice hold, every mode and corner | met | -7.9 ps (FF), 68 endpoints | slice sign-off | missed |
+| Slice clock slew | 60 ps at TT | 200.3 ps at 4 lockup latches | slice sign-off | missed |
+| Slice port buffers and slew | every port buffered, 320 ps | 94 ports unbuffered, 11 pins up to 345.2 ps | slice sign-off | missed |
+| Slice detailed route | no violation | 0 after pass 8 | `make route-cfm_slice` | met |
+| Slice scan shift on the final netlist | every chain | 8 of 8 chains of 2,076 to 2,077 flops | `make scan-sim-cfm_slice` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | `make four-state` | met |
-| Slice scan shift after the tree and global route | every chain | 8 of 8 chains, 2,076 to 2,077 flops each | `make scan-sim-cfm_slice` | met |
-| Early constraint checks | pass | slice: placement, exceptions, constrained, sdc; top netlist: exceptions, constrained, sdc | CI | met |
-| Detailed route, GDS, DRC, LVS, IR, timing in every mode | pass | not run at either level | `make signoff` | open |
+| Placed slice cells | 26,000 | 68,238 (53,729 at placement) | slice sign-off | missed |
+| Slice utilization | 54% at start | 53.5% at start, 66.9% routed | slice sign-off | met |
+| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice` | met |
+| Top timing after the clock tree | setup and hold met | setup -1.3 ps, hold +6.6 ps | `make cts-cfm_top` | open |
+| Top timing after the global route | setup and hold met | setup -114.5 ps, hold -61.9 ps (estimates) | `make groute-cfm_top` | open |
+| Placed top cells of its own | 15,000 | 24,686 (32,125 after the tree and global route) | `make groute-cfm_top` | missed |
+| Top scan chains | 6, within 2% | 6 of 11,705 to 12,461 flops (6.5%) | `make place-cfm_top` | missed |
+| Top global route | no overflow | 0 after 10 passes | `make groute-cfm_top` | met |
+| Top detailed route | no violation | 2 (one M6 short) after pass 10 | `make route-cfm_top` | missed |
+| Top setup, every mode and corner | met | -120.0 ps (func, SS), out_data -66.7 ps | top sign-off | missed |
+| Top hold, every mode and corner | met | -92.8 ps (func, FF), -690.2 ps (scan_shift) | top sign-off | missed |
+| Top slew and clock checks | Liberty and 60 ps clock slew | 437 pins up to 860.3 ps, clock pins up to 217.0 ps | top sign-off | missed |
+| Top crossings | every crossing listed | no [[crossing]] entry written | top sign-off | open |
+| Scan hop proof on the final netlists | every hop ends at a scan input | 32 hops, 16,613 slice scan enables | `make scan-hops` | met |
 
 What is open:
 
-- The first full pass. The slice's detailed route, GDS, views and its
-  whole sign-off run come next (runs/route_cfm_slice.rst). The top's
-  global route overflowed over the south slices because the router also
-  closes the layer above a macro's obstruction, so the slice's M6
-  obstruction left no M7 over any slice. The top now blocks M6 over the
-  slices in its own database and reads the abstract without it, which cut
-  a 0-pass route's overflow from 285,899 to 43,160 tracks in a trial. The
-  rest is horizontal, from nets laid across the slices, and a 20-pass
-  route did not end in 40 minutes (runs/route_cfm_top.rst).
-- The top misses setup after its clock tree by 324.5 ps: the scan hops
-  from one slice chain's lockup latch to the next chain have half a cycle
-  over the top's wire, and `out_ready` reaches the merge's clock gates,
-  which sit early on the tree.
+- The slice's hold misses (up to 7.9 ps at FF, all on scan hops), the
+  lockup latches' clock slew, and its unbuffered ports, each in
+  signoff/pending with its cause. A hold and buffer ECO on the routed
+  slice has not run.
+- The top's timing after routing: the wire from the farthest slices to
+  the merge misses setup by up to 120.0 ps, hold misses on 635 endpoints
+  at FF, and long routed wires break the slew limit. No repair or ECO has
+  run on the routed top, and the setup repair at its global route stopped
+  with a crash and is left out.
+- The top's [[crossing]] entries, and a top placed again on the routed
+  slice's abstract.
+- `signoff run` cannot name the slices' scan_in pins, which the flow
+  stitches after synthesis, under [[inserted]], which takes only the
+  top's ports, so its equivalence and RTL checks see them differ. This
+  stands in signoff/pending as a 'tool:' row, and `make scan-hops`
+  (scripts/scan_hops.py) stands in for it: on the final netlists it
+  proves that those pins reach only scan inputs that scan_en at 0
+  deselects.
+- The top's scan shift simulation on the final netlists did not end within
+  600 s; flat timing and the targets script wait for the top's sign-off
+  run.
 - Both levels miss their cell targets. Four adder lanes are needed for the
   throughput goal, the 28-entry input queue is about 20,000 cells, and the
-  hold repair after the trees adds 8,832 delay cells in the slice and 3,755
-  at the top.
-- The top has fewer own flops (4,940) than the 8,308 that balancing six
-  chains of five or six slice chains needs, so its chains are 7% apart.
-- Flat timing, the targets script, and the scan shift simulation on the
-  final netlists of both levels wait for the routed levels. `make check-scripts` shows the
-  first two on a generated two-level case.
-- The RTL is not frozen yet: the top's clock-gate enable path may still
-  call for a change.
+  tree and the repairs after placement add 14,509 cells in the slice (8,928
+  of them hold delay cells) and 7,439 at the top (2,592).
+- The top has fewer own flops (5,290) than the 8,308 that balancing six
+  chains of five or six slice chains needs, so its chains are 6.5% apart.
+- `make signoff` has run stage by stage on the working tree, not end to
+  end from a clean checkout: the flow from synthesis to GDS takes about
+  five hours at both levels.
 
 signoff/pending lists every miss with its figure and cause.
 
