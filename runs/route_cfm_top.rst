@@ -309,13 +309,26 @@ slice's views, gave the following results for the checks that failed.
                 queue entries, 231 endpoints), out_data -66.7 ps, hold
                 -92.8 ps at FF on 635 endpoints, -690.2 ps in scan_shift
    electrical   437 pins over the 320 ps slew limit, up to 860.3 ps
+   clocks       19 clock pins up to 217.0 ps of slew at TT, 3 port
+                registers up to 72.4 ps from the mean arrival
+   routing      the M6 short that the detailed route left
+   lvs          3 shorts, that one and two between top nets
    crossings    no [[crossing]] entries: 207 crossings in func
-   equiv        32 slice scan_in pins differ from the synthesized netlist
+   equiv, rtl   32 slice scan_in pins differ from the synthesized netlist
+                (a 'tool:' row), and the AHB-Lite slave's state register
+                was re-encoded by synthesis
    macros       the slice's abstract differs from the one the top was
                 built on (12 differences)
+   levels       the slice's own run is not passed
    ============ ===========================================================
 
-SIGNOFF_TOP_PLACEHOLDER
+The run took 61 minutes on eight jobs, the DRC deck 3,648 s of it. Its
+verdict was FAIL with 19 checks passed, among them DRC (0 violations on
+385 windows), gate-level simulation, IR drop (1.50%, 10.5 mV), power
+(178.8 mW, 164.9 mW of it in the SRAMs), mutants (96.7%, control 100%)
+and coverage (99.5% of lines, 98.9% of branches). Every failing check now
+stands in signoff/pending. The lines that the command printed for timing
+and slew were as follows.
 
 .. code-block:: text
 
@@ -335,8 +348,9 @@ which share the tester clock in shift but whose trees were balanced apart.
 =======================
 
 No ECO has run on the routed top. The top's scan shift simulation on the
-final netlists did not end within its 600 s limit in Icarus (6 chains of
-11,705 to 12,461 flops); a run with 90 minutes was started. The
+final netlists of both levels did not end within its first limit of 600 s
+in Icarus; with 90 minutes it passed all six chains (11,705 to 12,461
+flops each, threading the slices' chains) in about 40 minutes. The
 structural proof of the scan hops passed on the final netlists (32 hops
 from the slices, 26 to slice scan_in pins and 6 to scan_out ports; 16,613
 slice scan enables and the slices' scan_en pins traced to scan_en through

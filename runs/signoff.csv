@@ -13,3 +13,18 @@ cfm_slice,setup_slack_ns,0.008655
 cfm_slice,synth_cells,54676
 cfm_slice,timed_endpoints,136352
 cfm_slice,wire_length_um,538804
+cfm_top,bench_cycles,12328
+cfm_top,bench_ingress_beats_per_kcycle,1000
+cfm_top,cell_area_um2,5003.68
+cfm_top,core_area_um2,183962
+cfm_top,die_area_um2,187740
+cfm_top,excepted_endpoints,3154
+cfm_top,exceptions,27
+cfm_top,hold_slack_ns,-0.690209
+cfm_top,max_delays_ns,33.176
+cfm_top,period_ns,1.176
+cfm_top,power_mw,178.814
+cfm_top,setup_slack_ns,-0.119988
+cfm_top,synth_cells,18627
+cfm_top,timed_endpoints,67018
+cfm_top,wire_length_um,1.10452e+06

@@ -21,17 +21,20 @@ registered slice readies of the post path), and no report since has asked
 for another. The slice is routed without violations, streamed to GDS and
 through a whole `signoff run`, with four checks open. The top is
 routed with one short left, streamed to GDS with the slices merged in,
-and through a whole `signoff run` on the routed slice's views, which
-failed on timing, slew, clock slew and port skew, crossings, the
-equivalence of the slices' scan inputs and the slice's abstract.
+and through a whole `signoff run` on the routed slice's views. It passed 19
+checks, DRC, gate-level simulation and IR drop among them, and failed on
+timing, slew, clock slew and port skew, crossings, three shorts, the
+equivalence of the slices' scan inputs, the slice's abstract and the
+slice's own result.
 
 The following table gives each target against the measured result and the
 run that gave it. Slice sign-off figures come from the whole `signoff run`
-of the slice at commit cda1bdf, whose layout came from the flow at commits
-eba90bb to 6c147dc on the working tree. Top flow figures come from the
-flow at commits 9fbb0eb to 6c147dc. Bench, coverage and mutant figures of
-the top come from `signoff run --only bench,coverage,mutants` at 9fbb0eb.
-runs/runs.rst and the records name each run.
+of the slice at commit cda1bdf (with `--record`), whose layout came from
+the flow at commits eba90bb to 6c147dc on the working tree. Top figures
+come from the whole `signoff run` of the top at commit bb5fdb9 (with
+`--record`), on a layout from the flow at commits 9fbb0eb to bb5fdb9.
+runs/signoff.csv holds both runs' recorded figures, and runs/runs.rst and
+the records name each run.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,7 +42,10 @@ runs/runs.rst and the records name each run.
 | Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | `make bench`, slice sign-off | met |
 | Line and branch coverage, slice | 90% | 99.2%, 97.8% | slice sign-off | met |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 96.7%, 95.0% | slice sign-off | met |
-| Coverage and mutants, top | as above | both pass | `signoff run --only coverage,mutants` | met |
+| Line and branch coverage, top | 90% | 99.5%, 98.9% | top sign-off | met |
+| Mutants caught, top | 85% of 30, 70% of 20 | 96.7%, 100% | top sign-off | met |
+| Top DRC, gate-level simulation, IR drop, power | pass | all pass, IR drop 1.50%, 178.8 mW (164.9 mW in the SRAMs) | top sign-off | met |
+| Top LVS and routing | pass | 3 shorts (one M6 short to VSS from the router, two not yet traced) | top sign-off | missed |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% | slice sign-off | met |
 | Slice setup, every mode and corner | met | +8.7 ps (func, SS) | slice sign-off | met |
@@ -63,6 +69,7 @@ runs/runs.rst and the records name each run.
 | Top slew and clock checks | Liberty and 60 ps clock slew | 437 pins up to 860.3 ps, clock pins up to 217.0 ps | top sign-off | missed |
 | Top crossings | every crossing listed | no [[crossing]] entry written | top sign-off | open |
 | Scan hop proof on the final netlists | every hop ends at a scan input | 32 hops, 16,613 slice scan enables | `make scan-hops` | met |
+| Top scan shift on the final netlists | every chain | 6 of 6 chains of 11,705 to 12,461 flops | `make scan-sim-cfm_top` | met |
 
 What is open:
 
@@ -84,9 +91,6 @@ What is open:
   (scripts/scan_hops.py) stands in for it: on the final netlists it
   proves that those pins reach only scan inputs that scan_en at 0
   deselects.
-- The top's scan shift simulation on the final netlists did not end within
-  600 s; flat timing and the targets script wait for the top's sign-off
-  run.
 - Both levels miss their cell targets. Four adder lanes are needed for the
   throughput goal, the 28-entry input queue is about 20,000 cells, and the
   tree and the repairs after placement add 14,509 cells in the slice (8,928
