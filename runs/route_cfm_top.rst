@@ -344,6 +344,51 @@ routed slice's views replaced the estimates, and no hold repair ran after
 the global route's. The scan_shift hold path crosses from hclk to clk,
 which share the tester clock in shift but whose trees were balanced apart.
 
+6.5 Project checks on the final netlists
+----------------------------------------
+
+Flat timing (``make flat-timing``) read both levels' final netlists with
+each level's parasitics from its sign-off run, every copy of the slice
+annotated, in every mode at SS and FF. The following table gives its
+results.
+
+.. table:: Flat timing across both levels
+
+   ============== ============================ ============================
+   Mode           SS setup / hold (ps)         FF setup / hold (ps)
+   ============== ============================ ============================
+   func           -234.0 / -52.7               +91.3 / -92.8
+   scan_shift     +87.0 / -690.2               +278.8 / -480.6
+   scan_capture   -234.0 / -52.7               +91.3 / -92.8
+   mbist          -234.0 / -52.7               +91.3 / -92.8
+   tap            -234.0 / -52.7               +91.3 / -92.8
+   ============== ============================ ============================
+
+The worst setup path runs from the top's command register into
+``u_slice_2`` (``u_command.cfg_set[2]`` to ``u_match.command_set[2]``),
+whose input it reaches over the slices with a 1,066 ps slew, so that the
+slice's first hold delay cell takes 304 ps. The slice's timing view does
+not see that slew, which is why flat timing is 114 ps worse than the
+top's own sign-off. The long unbuffered wires over the slices, where the
+top has no row for a buffer, are the common cause of the top's setup,
+slew and flat-timing misses.
+
+The targets script (``make targets``) gave the following rows, and failed
+on the two cell counts.
+
+.. code-block:: text
+
+   cfm_slice starting utilization        53% to 55%   53.5%     pass
+   cfm_slice placed cells                <= 26,000    68,238    MISS
+   cfm_top placed cells (own)            <= 15,000    32,125    MISS
+   overall SLVT share                    <= 32%       10.0%     pass
+   cfm_slice clk skew (16,625 sinks)     none stated  81.4 ps   report
+   cfm_slice clk insertion delay (mean)  none stated  322.4 ps  report
+   cfm_top clk skew (5,202 sinks)        none stated  348.3 ps  report
+   cfm_top clk insertion delay (mean)    none stated  705.0 ps  report
+   IR drop VDD, both levels x1.25        <= 3%        2.33%     pass
+   IR drop VSS, both levels x1.25        <= 3%        2.32%     pass
+
 7. Not run or unchecked
 =======================
 

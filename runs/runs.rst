@@ -40,6 +40,8 @@ route with no overflow passes unless the row is a global route.
    top, third            placement -50.2    -285.2       -7.2      20,473     not run   512.8 x 366.1        24,686
    top, third            CTS       -1.3     -7.4         +6.6      not run    not run   512.8 x 366.1        31,858
    top, third            GRT       -114.5   -15,752      -61.9     0          not run   512.8 x 366.1        32,125
+   top, detailed route   DRT       +39.2    0            -163.3    2          not run   512.8 x 366.1        32,125
+   top, sign-off         signoff   -120.0   -6,507       -690.2    2          0         512.8 x 366.1        32,125
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -55,4 +57,8 @@ parasitics, with both corners in one session. Its sign-off row is the
 whole ``signoff run`` of the slice at commit cda1bdf, the worst of every
 mode and corner (setup in func at SS, hold at FF), with the router's
 violations and the DRC deck's count. The top's third pass is on the RTL
-of commit 9fbb0eb with the flow of commits 2963269 and 6c147dc.
+of commit 9fbb0eb with the flow of commits 2963269 to bb5fdb9. Its
+detailed-route row is the flow's report on the slice's clock-tree views,
+and its sign-off row the whole ``signoff run`` of the top at commit
+bb5fdb9 on the routed slice's views (hold in scan_shift at SS, 92.8 ps in
+func at FF).

@@ -70,6 +70,10 @@ the records name each run.
 | Top crossings | every crossing listed | no [[crossing]] entry written | top sign-off | open |
 | Scan hop proof on the final netlists | every hop ends at a scan input | 32 hops, 16,613 slice scan enables | `make scan-hops` | met |
 | Top scan shift on the final netlists | every chain | 6 of 6 chains of 11,705 to 12,461 flops | `make scan-sim-cfm_top` | met |
+| Flat timing over both levels, every mode, SS and FF | met | setup -234.0 ps (SS), hold -92.8 ps (FF), -690.2 ps (scan_shift) | `make flat-timing` | missed |
+| IR drop over both levels at 1.25 times the workload power | 3% | 2.33% (VDD), 2.32% (VSS) | `make targets` | met |
+| SLVT share, each level and overall | 32% at most | slice 10.9%, top 3.0%, overall 10.0% | `make targets` | met |
+| Skew and insertion delay | reported | slice 81.4 ps and 322.4 ps, top 348.3 ps and 705.0 ps (SS) | `make targets` | reported |
 
 What is open:
 
@@ -81,9 +85,13 @@ What is open:
   the merge misses setup by up to 120.0 ps, hold misses on 635 endpoints
   at FF, and long routed wires break the slew limit. No repair or ECO has
   run on the routed top, and the setup repair at its global route stopped
-  with a crash and is left out.
-- The top's [[crossing]] entries, and a top placed again on the routed
-  slice's abstract.
+  with a crash and is left out. Flat timing over both levels misses by
+  234.0 ps for the same cause: long unbuffered wires over the slices,
+  where the top has no row for a buffer.
+- Three shorts at the top (the router's M6 short to VSS and two between
+  top nets), the top's [[crossing]] entries, the AHB-Lite slave's state
+  register that synthesis re-encodes, and a top placed again on the
+  routed slice's abstract.
 - `signoff run` cannot name the slices' scan_in pins, which the flow
   stitches after synthesis, under [[inserted]], which takes only the
   top's ports, so its equivalence and RTL checks see them differ. This
