@@ -15,11 +15,12 @@ step's dependent sends as 64-bit descriptors on a credit link. The block has
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit 9fbb0eb: the first
-full pass asked for its last changes (the merge's output queue and the
-registered slice readies of the post path), and no report since has asked
-for another. The slice is routed without violations, streamed to GDS and
-through a whole `signoff run`, with four checks open. The top is
+Nothing is signed off. The RTL is frozen at commit 9fbb0eb, after the
+first full pass asked for its last changes (the merge's output queue and
+the registered slice readies of the post path). A later RTL change is
+made only for a failing check, which its commit names. The slice is
+routed without violations, streamed to GDS and through a whole `signoff
+run`, with three checks open (hold, clock slew, port buffers and slew). The top is
 routed with one short left, streamed to GDS with the slices merged in,
 and through a whole `signoff run` on the routed slice's views. It passed 19
 checks, DRC, gate-level simulation and IR drop among them, and failed on
