@@ -142,7 +142,8 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 and the top's synthesis and `signoff run --early` on its netlist. It took
-19 minutes 21 seconds in a clean clone of commit f8ff789.
+about 26 minutes in a clean clone of commit 2e66a41, beside other runs on
+the same machine.
 
 | Target | What it does |
 |---|---|
