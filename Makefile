@@ -45,21 +45,41 @@ early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 
 # The slice's run must pass before the top's levels check can; a failing
 # run still lets the rest go on, and the last step reports every result.
+# SIGNOFF_SLICE_THREADS keeps the slice's run small while the top's
+# detailed route holds twelve threads beside it.
+SIGNOFF_SLICE_THREADS ?= 4
+
 signoff-cfm_slice: gds-cfm_slice
-	-$(SIGNOFF) run signoff/cfm_slice.toml -j $(THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
+	-$(SIGNOFF) run signoff/cfm_slice.toml -j $(SIGNOFF_SLICE_THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_slice.log
 
 signoff-cfm_top: gds-cfm_top views-cfm_slice
 	-$(SIGNOFF) run signoff/cfm_top.toml -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_top.log
 
+# Scan shift on each level's final database, as soon as it is streamed
+.PHONY: final-scan-sim-cfm_slice final-scan-sim-cfm_top
+final-scan-sim-cfm_slice: gds-cfm_slice
+	-$(MAKE) --no-print-directory scan-sim-cfm_slice > $(BUILD)/scan_sim_cfm_slice.log 2>&1
+	tail -2 $(BUILD)/scan_sim_cfm_slice.log
+final-scan-sim-cfm_top: gds-cfm_top
+	-$(MAKE) --no-print-directory scan-sim-cfm_top > $(BUILD)/scan_sim_cfm_top.log 2>&1
+	tail -2 $(BUILD)/scan_sim_cfm_top.log
+
+# Flat timing and the targets read both sign-off runs' parasitics
 project-checks:
 	-$(MAKE) --no-print-directory -k flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top
 
+# Both levels' flows run side by side: the top's stages up to its global
+# route need only the slice's placement abstract and clock-tree views, and
+# its detailed route waits for the slice's (together they would need more
+# memory than the machine has). Three jobs at most: the slice's detailed
+# route (twelve threads) beside the top's stages (six) or the scan
+# simulations (one each).
 signoff:
-	$(MAKE) --no-print-directory signoff-cfm_slice
-	$(MAKE) --no-print-directory signoff-cfm_top
-	$(MAKE) --no-print-directory project-checks
+	-$(MAKE) --no-print-directory -j3 signoff-cfm_slice signoff-cfm_top four-state \
+	    final-scan-sim-cfm_slice final-scan-sim-cfm_top
+	-$(MAKE) --no-print-directory -k flat-timing targets scan-hops
 	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log
 
 # ----------------------------------------------------------------------

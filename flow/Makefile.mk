@@ -239,6 +239,10 @@ cfm_top_STAGE_ENV   = BLOCK_VIEWS=build/cfm_slice/cts_views
 cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/cts_views.hash
 $(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/cts_views.hash
 $(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
+
+# Order only: the two detailed routes together (30 and 22 GB at their
+# peaks) would not fit in the machine's memory
+$(cfm_top_DIR)/7_route.odb: | $(cfm_slice_DIR)/7_route.odb
 $(cfm_top_DIR)/views.hash: $(cfm_slice_DIR)/views.hash
 $(cfm_top_DIR)/views/cfm_top.gds: $(cfm_slice_DIR)/views/cfm_slice.gds
 $(cfm_top_DIR)/gds.hash: $(cfm_slice_DIR)/gds.hash

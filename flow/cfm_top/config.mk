@@ -30,8 +30,11 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 
 # The stock full-adder map is slow at this period, and the generic ABC
 # pass inside synth is skipped so that only the timing-driven one maps.
+# FSM extraction is off, so that state registers keep their RTL encoding
+# and names (sign-off matches registers to the RTL by name; the AHB-Lite
+# slave's re-encoded state register had no partner).
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -nofsm
 
 export SYNTH_HIERARCHICAL = 0
 
