@@ -49,10 +49,10 @@ sdc  = ["constraints/cfm_top/tap.sdc"]
 # ----------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_slice_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis; the slices' scan_in pins, which the flow stitches into the chains, are held at 0 because with scan_en at 0 a slice ignores them (the slice's own equiv and rtl checks compare it so, and scripts/scan_hops.py proves on the final netlists that each of these pins reaches only scan inputs that scan_en at 0 deselects)"
 
 # ----------------------------------------------------------------------
 # Structure
