@@ -26,6 +26,7 @@ module cfm_top_command
   logic [1:0]        slice;
   logic [7:0]        set;
   logic [SLICES-1:0] valid_q;
+  logic              pending_q;
 
   // Hash of the key register
   cfm_top_hash u_hash (
@@ -35,13 +36,18 @@ module cfm_top_command
   );
 
   // Command register
+  // The pending flag crosses to hclk, so it is a register of its own that
+  // follows valid_q being nonzero, not the OR of the valid bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= '0;
+      valid_q   <= '0;
+      pending_q <= 1'b0;
     end else if (issue) begin
-      valid_q <= SLICES'(1) << slice;
+      valid_q   <= SLICES'(1) << slice;
+      pending_q <= 1'b1;
     end else if (|(valid_q & cfg_ready)) begin
-      valid_q <= '0;
+      valid_q   <= '0;
+      pending_q <= 1'b0;
     end
   end
 
@@ -54,6 +60,6 @@ module cfm_top_command
   end
 
   assign cfg_valid = valid_q;
-  assign pending   = |valid_q;
+  assign pending   = pending_q;
 
 endmodule

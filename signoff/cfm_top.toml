@@ -85,6 +85,91 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave takes word transfers only, and tells a transfer from IDLE and BUSY by HTRANS[1] alone"
 
 # ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_first", "u_core_reset.u_second"]
+reason = "rst_n asserts the core reset through the set pins of both flops of the core reset synchronizer, and its release reaches the core registers on the second clk edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_bus_reset.u_first", "u_bus_reset.u_second"]
+reason = "hresetn asserts the AHB-Lite reset through the set pins of both flops of the bus reset synchronizer, and its release reaches the hclk registers on the second hclk edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.u_second"]
+reason = "the synchronized core reset enters hclk only as a level, through the two-flop synchronizer u_ahb.u_core_reset_sync, so that the AHB-Lite slave answers core accesses with ERROR during a core reset. The interface specification holds rst_n for at least 4 hclk cycles, so every core reset is seen."
+
+# AHB-Lite and core handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req"]
+reason = "request of the four-phase register handshake, a level that the AHB-Lite slave holds until it sees the acknowledge, taken into clk by the two-flop synchronizer u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack"]
+reason = "acknowledge of the four-phase register handshake, a level that the core holds until it sees the request low, taken into hclk by the two-flop synchronizer u_ahb.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "request word index, direction and write data, loaded by the AHB-Lite slave only while req is low and held while it is high. The core loads them once, in its idle state on the synchronized request (u_regs.u_req_sync), two or more clk edges after they last changed."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+reason = "read data, loaded by the core on the edge that raises ack and held until the next request executes. The AHB-Lite slave loads it into its read data register only while it waits and the synchronized acknowledge (u_ahb.u_ack_sync) is high."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command.pending_q"]
+reason = "command pending flag, a clk register set when a cancel or release is issued and cleared when its slice takes it, taken into hclk by the two-flop synchronizer u_ahb.u_pending_sync for bit 1 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
+
+# MBIST and TAP
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.u_start.g_bit[0].g_zero.u_flop"]
+reason = "MBIST_CTRL start bit, a TCK-domain level written in Update-DR, taken into clk by the two-flop synchronizer u_mbist.u_start_sync. It resets high and arms BIST only once it reads low, so a start left high across a core reset does not run again."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.status_done"]
+reason = "MBIST done flag, registered in the core, taken into tck by the two-flop synchronizer u_tap.u_done_sync. It has no reset, so that trst_n rising between TCK edges cannot upset it."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.status_fail"]
+reason = "MBIST fail flags, registered on the same edge as the done flag and held while it is high, since the collars' sticky flags are cleared at a start and set only by the compares of a run. MBIST_STATUS selects them only while the synchronized done flag (u_tap.u_done_sync) is set and captures zero otherwise."
+
+# Slice outputs
+[[crossing]]
+scheme = "static"
+from   = ["u_slice_*.res_header[57]", "u_slice_*.res_header[58]", "u_slice_*.res_header[59]",
+           "u_slice_*.res_header[62]", "u_slice_*.res_header[63]"]
+to     = ["u_merge.entry"]
+reason = "header bits that are zero in every line a slice sends (the zero field 59:57 and the top two bits of the kind field of the interface specification). The slice ties them low, so its Liberty gives these pins no clock arc and they never switch."
+
+# Scan
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_slice_*.scan_in"]
+reason = "scan path only. Where a top chain of hclk flops enters a slice chain, its hclk lockup latch drives the slice's scan_in, which the slice selects only with scan_en at 1. That is the scan_shift mode alone, in which clk and hclk are one tester clock in phase and the hop is timed through the latch."
+
+[[crossing]]
+scheme = "other"
+modes  = ["scan_capture"]
+from   = ["rst_n", "hresetn"]
+reason = "in the scan modes scan_mode passes rst_n and hresetn around their synchronizers straight to the registers of their domains, so that the tester controls reset as a scan input. The tester holds each reset for several cycles around its edges, and the functional modes see it only through the synchronizers."
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
