@@ -13,7 +13,9 @@ match slices. Its RTL is frozen at commit 9fbb0eb, after the first full
 pass through layout and sign-off asked for its last changes (the output
 merge's queue and the registered slice readies of the post path). A later
 RTL change is made only for a failing sign-off check or bench run, which
-its commit names. The following table lists the documents.
+its commit names. One has been made since: the command pending flag into
+the hclk synchronizer became a register of its own (commit b3a02ff), for
+the top's crossings check. The following table lists the documents.
 
 .. table:: Documents
 

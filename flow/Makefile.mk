@@ -177,6 +177,12 @@ picture-$(1): $$($(1)_DIR)/8_final.gds
 	cd $(FLOW_ROOT) && klayout -zz -rd layout=$$($(1)_DIR)/8_final.gds \
 	    -rd props=$$(FLOW_PLATFORM)/KLayout/asap7.lyp -rd out=$$($(1)_DIR)/8_final.png -r flow/common/picture.py
 
+# Timing ECO trial on the routed database, outside the chain of stages:
+# finish reads the route ECO's database, not this one
+.PHONY: timing-eco-$(1)
+timing-eco-$(1): $$($(1)_DIR)/7_2_eco.odb
+	$$(call flow_stage,$(1),flow/common/timing_eco.tcl,7_3_timing,$$($(1)_STAGE_ENV))
+
 # Reports on the placed level, outside the chain of stages
 .PHONY: congestion-$(1) check-floorplan-$(1)
 congestion-$(1): $$($(1)_DIR)/5_place.odb
