@@ -42,6 +42,12 @@ route with no overflow passes unless the row is a global route.
    top, third            GRT       -114.5   -15,752      -61.9     0          not run   512.8 x 366.1        32,125
    top, detailed route   DRT       +39.2    0            -163.3    2          not run   512.8 x 366.1        32,125
    top, sign-off         signoff   -120.0   -6,507       -690.2    2          0         512.8 x 366.1        32,125
+   slice, clean checkout signoff   +8.7     0            -7.9      0          0         190.1 x 135.5        68,238
+   top, clean checkout   placement -44.5    -198.0       -7.3      not run    not run   512.8 x 366.1        24,849
+   top, clean checkout   CTS       -11.2    -41.2        +6.6      not run    not run   512.8 x 366.1        31,967
+   top, clean checkout   GRT       -114.5   -25,606      -17.1     0          not run   512.8 x 366.1        32,181
+   top, clean checkout   DRT       +106.5   0            -197.6    0          not run   512.8 x 366.1        32,181
+   top, clean checkout   signoff   -103.0   -2,625       -725.2    0          0         512.8 x 366.1        32,181
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -62,3 +68,11 @@ detailed-route row is the flow's report on the slice's clock-tree views,
 and its sign-off row the whole ``signoff run`` of the top at commit
 bb5fdb9 on the routed slice's views (hold in scan_shift at SS, 92.8 ps in
 func at FF).
+
+The clean-checkout rows come from ``make signoff`` in a fresh clone of
+commit 4427cd2 (the clean-checkout pass record). Every slice stage
+repeated the first full pass, so only its sign-off row is repeated. The
+top's netlist differs from the third pass by its kept state encodings.
+Its detailed-route row is the flow's report on the slice's clock-tree
+views with one extraction for both corners, and its sign-off row the whole
+``signoff run`` (hold in scan_shift at SS, 46.0 ps in func at FF).
