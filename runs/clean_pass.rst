@@ -244,7 +244,10 @@ gives what it found and did.
    ============================== ==========================================
 
 The reroute never came near an end, so the cause of its violations is
-not known yet; the wire of a scan-enable tree buffer carried the first
-markers. Four earlier attempts were stopped to keep memory for the clean
+not known yet. A repeat with one router pass gave the same count: the
+router's first pass stood at no violation after 10% and 20% of its work
+and at 1,205,180 after 30%, and added none by 40%, so they arise at once
+in one part of the die. Its first markers lay on M2 and M3 on the nets of
+scan-enable tree buffers and on an SRAM's read data. Four earlier attempts were stopped to keep memory for the clean
 run's detailed routes. The slice's hold, clock slew and port buffers
 therefore stay open as listed.
