@@ -19,6 +19,11 @@ ir_drop_pct = 0.5
 fakeram_256x64  = 3.0
 fakeram_256x128 = 5.0
 
+# Outline at RTL freeze: 190.08 x 135.54 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 25764
+
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------

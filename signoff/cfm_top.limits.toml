@@ -23,6 +23,12 @@ fakeram_256x128 = 5.0
 figure = "bench_ingress_beats_per_kcycle"
 min    = 990
 
+# Outline at RTL freeze: 512.78 x 366.12 um from the slice outline,
+# 12 um channels, the keep-out and 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 187741
+
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
