@@ -7,6 +7,7 @@
 set views 1
 
 source flow/common/open.tcl
+source flow/common/abstract_lef.tcl
 open_stage 5_place
 
 # Each corner's view is written in a session of its own, since with
@@ -16,6 +17,6 @@ open_stage 5_place
 set role [dict get {SS slow TT typical FF fast} $corner]
 estimate_parasitics -placement
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract $build/$design.lef
 }
 write_timing_model -library_name ${design}_$role $build/${design}_$role.lib

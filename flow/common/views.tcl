@@ -7,6 +7,7 @@
 set views 1
 
 source flow/common/open.tcl
+source flow/common/abstract_lef.tcl
 set corners_loaded [list $corner]
 source flow/common/corners.tcl
 
@@ -31,7 +32,7 @@ if {$stage eq "8_final"} {
 set role [dict get {SS slow TT typical FF fast} $corner]
 file mkdir $build/$folder
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$folder/$design.lef
+  write_abstract $build/$folder/$design.lef
 }
 write_timing_model -library_name ${design}_$role $build/$folder/${design}_$role.lib
 report_clock_latency -digits 1
