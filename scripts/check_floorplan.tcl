@@ -5,6 +5,8 @@
 
 # Usage: LEVEL=cfm_slice openroad -exit -no_init scripts/check_floorplan.tcl
 # PLACED and FLOORPLAN name other databases than the level's own.
+# FLOORPLAN_ONLY=1 judges the floorplan stage alone, without placement
+# and chains.
 
 set level $::env(LEVEL)
 set build build/$level
@@ -12,6 +14,10 @@ source flow/$level/settings.tcl
 set placed_file    [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "$build/5_place.odb"}]
 set floorplan_file [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "$build/2_floorplan.odb"}]
 set chains_file    $build/$design.chains
+set placed [expr {![info exists ::env(FLOORPLAN_ONLY)] || !$::env(FLOORPLAN_ONLY)}]
+if {!$placed} {
+  set placed_file $floorplan_file
+}
 
 # ----------------------------------------------------------------------
 # Targets of the specification
@@ -111,7 +117,8 @@ if {$level eq "cfm_slice"} {
   judge [expr {abs($utilization - $target_utilization) < 1e-6}] "settings: starting utilization $utilization"
   judge [expr {$pin_strap_layer eq $limit_supply_layer}] "settings: supply pins on $pin_strap_layer, limits $limit_supply_layer"
 } else {
-  judge [expr {$channel <= $target_channel}] "settings: channel $channel um"
+  judge [expr {$channel <= $target_channel}] "settings: column channel $channel um"
+  judge [expr {$row_channel <= $target_channel}] "settings: row channel $row_channel um"
   judge [expr {abs($keepout_fraction - $target_keepout) < 1e-6}] "settings: keep-out side $keepout_fraction of the die height"
   judge [expr {[lindex $supply_layers end] eq $limit_supply_layer}] "settings: supply mesh up to [lindex $supply_layers end], limits $limit_supply_layer"
 }
@@ -135,20 +142,24 @@ judge [expr {abs($aspect / $target_aspect - 1.0) <= $ratio_tolerance}] \
   [format "outline %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
 
 set starting [utilization $start]
-set final [utilization $block]
 if {$level eq "cfm_slice"} {
   judge [expr {abs($starting - $target_utilization) <= 0.01}] [format "starting utilization %.3f" $starting]
 }
-judge [expr {$final < 0.80}] [format "placed utilization %.3f" $final]
-
-# Everything placed
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
+if {$placed} {
+  set final [utilization $block]
+  judge [expr {$final < 0.80}] [format "placed utilization %.3f" $final]
 }
-judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
+
+if {$placed} {
+  # Everything placed
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  judge [expr {$unplaced == 0}] "$unplaced instances unplaced"
+}
 
 # ----------------------------------------------------------------------
 # Pins
@@ -304,6 +315,11 @@ if {$level eq "cfm_top"} {
     }
   }
   judge [expr {$wires == 0}] "$wires supply wires on $target_layers in the keep-out"
+}
+
+if {!$placed} {
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
 }
 
 # ----------------------------------------------------------------------
