@@ -11,11 +11,15 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set macro_clock_pin     clk
-# Every scan hop is a short QN to SI wire, so a wide hold margin gives
-# nearly every flop a delay cell. Routed wires add delay on such hops.
+set restitch_after_tree 1
+# Hold is repaired with a margin over the estimates: in the last routed
+# pass, scan hops repaired to 0 ps on global-route parasitics read down
+# to -7.9 ps at sign-off, and flat timing reads a block's hold a few ps
+# worse than the block alone. With the chains joined by leaf, most hops
+# have no skew and keep about 19 ps at FF without a delay cell.
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin        0.0
-set hold_margin         3.0
+set hold_margin         12.0
 set hold_buffer_share   30
 
 # ----------------------------------------------------------------------

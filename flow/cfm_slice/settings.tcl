@@ -59,4 +59,10 @@ set tree_buffer        BUFx12f_ASAP7_75t_L
 # Demand is mostly vertical (from the south pins and the macros), so the
 # vertical layers keep nearly all their tracks for the global router
 set layer_adjustment   {M2 0.2 M3 0.05 M4 0.2 M5 0.05 M6 0.2}
+# A clock gate whose registers span more than this is cloned
+set gate_reach         60.0
 set place_density      0.62
+# Outputs drive the top's wires over the neighbouring slice
+set port_input_buffer  BUFx4_ASAP7_75t_L
+set port_output_buffer BUFx8_ASAP7_75t_L
+set port_unbuffered    {clk}

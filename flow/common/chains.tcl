@@ -286,3 +286,152 @@ proc split_sizes {units sizes} {
   }
   return $groups
 }
+
+# ----------------------------------------------------------------------
+# Chains again by clock leaf, after the tree
+# ----------------------------------------------------------------------
+
+# Clock net of a unit's first flop, and the centre of every leaf's flops
+proc leaf_centres {units} {
+  set sums {}
+  foreach unit $units {
+    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+    lassign [unit_location $unit] x y
+    if {[dict exists $sums $leaf]} {
+      lassign [dict get $sums $leaf] sum_x sum_y count
+      dict set sums $leaf [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    } else {
+      dict set sums $leaf [list $x $y 1]
+    }
+  }
+  set centres {}
+  dict for {leaf sum} $sums {
+    lassign $sum sum_x sum_y count
+    dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  return $centres
+}
+
+# Units of one leaf stay together, leaves follow the serpentine by their
+# centres, and units within a leaf follow it by their own places
+proc leaf_serpentine {units bands} {
+  set die [[ord::get_db_block] getDieArea]
+  set band_height [expr {double([$die dy]) / $bands}]
+  set centres [leaf_centres $units]
+  set keyed {}
+  foreach unit $units {
+    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+    lassign [dict get $centres $leaf] leaf_x leaf_y
+    lassign [unit_location $unit] x y
+    set band [expr {min($bands - 1, int(($leaf_y - [$die yMin]) / $band_height))}]
+    set sign [expr {$band % 2 ? -1 : 1}]
+    lappend keyed [list $band [expr {$sign * round($leaf_x)}] [$leaf getId] [expr {$sign * $x}] $unit]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+      [lsort -integer -index 3 $keyed]]]] {
+    lappend ordered [lindex $entry 4]
+  }
+  return $ordered
+}
+
+# Removes a buffer left driving nothing, and the buffers ahead of it
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set readers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Net that feeds a chain's first scan input: the scan_in port's net, or
+# the output of the buffers that the port drives alone
+proc chain_head {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "scan_in\[$index\] reaches [llength $loads] pins"
+    }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $net
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+}
+
+# Orders a level's flops again by clock leaf and joins the chains anew,
+# each to its old scan_in net and closing lockup latch, keeping every
+# chain's length. Scan enables and the functional nets stay as they are.
+proc restitch_by_leaf {chain_count bands lengths} {
+  set block [ord::get_db_block]
+  set heads {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    lappend heads [chain_head $index]
+  }
+  set units [scan_units]
+  set old_nets {}
+  foreach unit $units {
+    foreach flop $unit {
+      set iterm [$flop findITerm SI]
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  set latches {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set latch [$block findInst scan_lockup_${index}_0]
+    lappend old_nets [[[$latch findITerm D] getNet] getName]
+    [$latch findITerm D] disconnect
+    lappend latches $latch
+  }
+
+  # The heads keep their port buffers; a repair buffer on an old hop goes
+  set head_names [lmap net $heads {$net getName}]
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ni $head_names} {
+      remove_dead_buffers $net
+    }
+  }
+
+  set groups [split_sizes [leaf_serpentine $units $bands] $lengths]
+  set chains {}
+  set index 0
+  foreach flops $groups {
+    if {[llength $flops] != [lindex $lengths $index]} {
+      error "chain $index would hold [llength $flops] flops against [lindex $lengths $index]"
+    }
+    set net [lindex $heads $index]
+    set items {}
+    foreach flop $flops {
+      [$flop findITerm SI] connect $net
+      set net [continue_from $flop QN]
+      lappend items [list flop $flop]
+    }
+    [[lindex $latches $index] findITerm D] connect $net
+    lappend items lockup
+    lappend chains $items
+    incr index
+  }
+  return $chains
+}

@@ -32,8 +32,21 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# Lockup latches off the tree
+# A chain's lockup latch stands by the pin it serves, away from the leaf
+# of the flop before it, so it is joined to the nearest register leaf of
+# its clock once the tree is built.
+set lockups {}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  lappend lockups [list $inst [clock_root $inst]]
+  [$inst findITerm CLK] disconnect
+}
+
+# Gated branches keep as many levels as the free ones, so that their
+# registers' arrivals stay close
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # ----------------------------------------------------------------------
 # Macro clock pins onto the tree
@@ -122,6 +135,47 @@ foreach entry $macro_clocks {
   incr moved
 }
 puts "SRAM clock pins joined to register leaves: $moved"
+
+foreach entry $lockups {
+  lassign $entry inst root
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  set leaf [nearest_leaf [tree_nets [[$block findBTerm $root] getNet]] $x $y]
+  if {$leaf eq ""} {
+    error "no register leaf of $root for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $leaf
+}
+puts "lockup latches joined to register leaves: [llength $lockups]"
+
+# Chains by leaf
+# Consecutive flops on different leaves see the leaves' skew on a hop
+# with no logic, and each such hop takes a delay cell. The chains are
+# joined again with the flops of one leaf together, each chain keeping
+# its length, so that most hops stay within a leaf.
+if {[info exists restitch_after_tree] && $restitch_after_tree} {
+  source flow/common/chains.tcl
+  set lengths [dict values [block_chains $build/$design.chains]]
+  set chains [restitch_by_leaf $scan_chains [expr {2 * $scan_chains}] $lengths]
+  write_chains $build/$design.chains $chains
+  set hops 0
+  set crossing 0
+  foreach items $chains {
+    set previous ""
+    foreach item $items {
+      lassign $item kind inst
+      if {$kind ne "flop"} continue
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous ne ""} {
+        incr hops
+        if {$leaf ne $previous} {
+          incr crossing
+        }
+      }
+      set previous $leaf
+    }
+  }
+  puts "chains joined again by leaf: $crossing of $hops hops cross between leaves"
+}
 
 # Hardened blocks take their clock from a buffer by their pin, fed from
 # the root through repeaters on the line between them, so that the branch

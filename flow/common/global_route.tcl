@@ -37,10 +37,10 @@ set repair_setup [expr {![info exists groute_setup_repair] || $groute_setup_repa
 if {$repair_setup && [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   unset_dont_use $hold_buffers
   set_opt_config -disable_buffer_pruning true
-  repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_share
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_1_congestion_incremental.rpt
