@@ -60,8 +60,10 @@ $(1)_ORFS         := $(FLOW_ROOT)/build/$(1)/orfs
 $(1)_ORFS_RESULTS := $$($(1)_ORFS)/results/asap7/$(1)/base
 
 # Synthesis reads only the period from the flow's settings, so the SDC
-# files count from the floorplan on, where every stage reads them.
-$(1)_SYNTH_INPUTS     = $$($(1)_DESIGN) $$(call flow_rtl,$$($(1)_DESIGN)) $(FLOW_ROOT)/flow/$(1)/config.mk
+# files count from the floorplan on, where every stage reads them. Of
+# the design file only its list of RTL files counts, which the hash
+# holds in order; its bench section does not.
+$(1)_SYNTH_INPUTS     = $$(call flow_rtl,$$($(1)_DESIGN)) $(FLOW_ROOT)/flow/$(1)/config.mk
 $(1)_FLOORPLAN_INPUTS = $$($(1)_DIR)/synth.hash $(FLOW_ROOT)/flow/common/open.tcl \
                         $(FLOW_ROOT)/flow/$(1)/settings.tcl $(FLOW_ROOT)/flow/$(1)/floorplan.tcl \
                         $(filter-out $(foreach mode,func scan_shift scan_capture mbist tap,%/$(mode).sdc), \
@@ -79,7 +81,8 @@ $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail
 $(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
 $(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
-$(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
+$(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl \
+                        $(FLOW_ROOT)/flow/common/abstract_lef.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
 .PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
@@ -197,7 +200,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Slice abstract for the top
 # ----------------------------------------------------------------------
 
-cfm_slice_ABSTRACT_INPUTS = $(cfm_slice_DIR)/place.hash $(FLOW_ROOT)/flow/common/abstract.tcl
+cfm_slice_ABSTRACT_INPUTS = $(cfm_slice_DIR)/place.hash $(FLOW_ROOT)/flow/common/abstract.tcl \
+                            $(FLOW_ROOT)/flow/common/abstract_lef.tcl
 
 .PHONY: abstract-cfm_slice
 abstract-cfm_slice: $(cfm_slice_DIR)/cfm_slice.lef
@@ -226,7 +230,8 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
 # The slice's views at its clock tree, with placement parasitics
-cfm_slice_CTS_VIEWS_INPUTS = $(cfm_slice_DIR)/cts.hash $(FLOW_ROOT)/flow/common/views.tcl
+cfm_slice_CTS_VIEWS_INPUTS = $(cfm_slice_DIR)/cts.hash $(FLOW_ROOT)/flow/common/views.tcl \
+                             $(FLOW_ROOT)/flow/common/abstract_lef.tcl
 
 .PHONY: cts-views-cfm_slice
 cts-views-cfm_slice: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
