@@ -24,6 +24,7 @@
     "rtl/cfm_top_ingress.sv",
     "rtl/cfm_top_post.sv",
     "rtl/cfm_top_command.sv",
+    "rtl/cfm_top_return.sv",
     "rtl/cfm_top_merge.sv",
     "rtl/cfm_top_release.sv",
     "rtl/cfm_top_regs.sv",

@@ -368,7 +368,10 @@ is nearly full (any slice, because the beat's slice is known only after the
 hash), the top's spill path is full, an AHB-Lite access to the context table
 takes the cycle, or BIST has run since the last core reset. The header
 of an uncontended fragment reaches its match decision on the fifth rising edge
-after the one that accepted it.
+after the one that accepted it. A fragment that completes a line of a posted
+step with one operand, with no other beat in the block and ``out_ready``
+high, raises ``out_valid`` on the 11th rising edge after the one that
+accepted it.
 
 4.6 Arithmetic
 --------------

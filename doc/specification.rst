@@ -47,10 +47,11 @@ commands take the same hash, so every request for one key meets in one slice
 and one set. The slice reads both ways of the set in one cycle and decides
 hit or miss in the next. A hit is combined into the step's buffer line, and a
 miss parks the fragment in a free slot. When a line of a posted step receives
-its last operand, the sum goes from the adder lanes to the output merge with
-the step's tag. The step's completion record follows its last line, and the
-release engine then issues the step's descriptors from the dependent-send
-table while it holds credits.
+its last operand, the sum goes from the adder lanes with the step's tag,
+through the return stage under the slice's column, to the output merge. The
+step's completion record follows its last line, and the release engine then
+issues the step's descriptors from the dependent-send table while it holds
+credits.
 
 2.1 Match pipeline
 ------------------
@@ -149,6 +150,85 @@ cells with its two read ports. The workload run measures the rate
 (``ingress_beats_per_kcycle``). ``LANES`` of 5 or 6 needs the same depth,
 because a combining beat still takes two cycles, and 2 or 3 miss the goal at
 this depth.
+
+2.4 Return path
+---------------
+
+Every slice output that leaves its own column is registered once in a
+return stage (``cfm_top_return``, instances ``u_return_0`` to
+``u_return_3``), which is placed in the south band under its slice's
+column. The stage is there for two reasons. The channel between the slice
+rows is 12 um, the requirements' limit, so the north slices' buses cannot
+run along it. They drop over the south slices on M7 to the band, which
+carries them east to the output merge and west to the ingress, and a wire
+from a north slice's pins to the east column is then too long for the
+logic that shares its cycle. The clean-checkout pass at commit 4427cd2,
+which had no return stage, also missed setup by 103.0 ps at SS into the
+merge's queue entries, on paths from the slices' result buses and from the
+spill queue's read pointer. The return stage takes the slices' buses off
+those paths, and the spill queue's path is unchanged.
+
+The following table gives what each return stage registers and where it
+goes.
+
+.. table:: Return stage of one slice
+
+   ============================================ ====================================== ================== =======
+   Slice outputs                                Registers                              Consumer           Added
+   ============================================ ====================================== ================== =======
+   ``res_*``, ``done_*``                        ``main_beat``, ``skid_beat``           output merge       1 cycle
+   ``frag_ready``                               ``frag_ready_q``                       ingress ready      none
+   ``post_ready``                               ``post_ready_q``                       post path          none
+   ``cfg_ready``                                ``cfg_ready_q``                        command register   1 cycle
+   ``cfg_evict``, ``cfg_reject``, ``cfg_miss``  ``evict_q``, ``reject_q``, ``miss_q``  event counters     none
+   ``mbist_done``, ``mbist_fail``               ``bist_done_q``, ``bist_fail_q``       MBIST status       1 cycle
+   ============================================ ====================================== ================== =======
+
+The readies of the fragment and post paths and the counter events have
+their single register stage here, so their consumers see them as before.
+The result buses, the command ready and the BIST status gain a cycle.
+
+The merge reads the skid buffer's main register (``main_beat``,
+``main_valid``). The skid register (``skid_beat``) takes the slice's beat
+in a cycle in which the merge holds the main one, and the ready to the
+slice is the flop ``ready_q``, high while the skid register is empty, so
+a slice that is granted every cycle sends a beat every cycle. Header bits
+63:62 and 59:57 are zero in every beat of a slice and are not carried. The
+clock gates of both registers take flops alone, because ``res_valid``
+arrives late from the slice.
+
+A slice lowers its post and command readies only when it takes a request,
+so a ready seen a cycle late still holds if nothing was offered to the
+slice in the cycle before. The post path therefore offers a post only when
+every registered ready is high and no post was taken in the previous cycle,
+and every offer is taken. The command register offers its command when the
+target slice's registered ready is high. The next command can be issued no
+earlier than the cycle after one is taken, so the registered ready then
+already shows the slice's own ready after the take, and a command is never
+taken twice. The fragment path keeps its rule, by which a slice raises
+``frag_ready`` only while 6 entries of its input queue are free, enough for
+every beat that the top sends before it sees the ready fall. The BIST done
+and fail flags pass through one register stage together, so they stay on
+the same edge.
+
+The following table gives the registers that a result beat passes from the
+slice to the data output, with the edge after the one at which it leaves the
+slice's output queue.
+
+.. table:: Result beat from slice to port
+
+   ===== ===================== ============================== =============================================
+   Edge  Register              Place                          Work in the cycle before the edge
+   ===== ===================== ============================== =============================================
+   R1    return stage          south band under the slice     slice-to-band wire
+   R2    merge grant           east column                    round robin over the four stages and spills
+   R3    merge queue entry     east column                    band-to-column wire, granted beat select
+   ===== ===================== ============================== =============================================
+
+The data output shows the beat after R3, with ``out_valid`` from the
+queue's count. A fragment that completes a line of a posted step with one
+operand, with no other beat in the block, raises ``out_valid`` 11 edges
+after its ingress transfer.
 
 3. Clocks, resets and modes
 ===========================
@@ -347,10 +427,10 @@ pins.
 -------
 
 The four slices form a 2 x 2 cluster in the northwest, 12 um apart across
-and 30.24 um apart between the rows (Section 7.5). A 20 um west column lands the ingress and post pins and their registers. A
-south band runs the whole width under the cluster and holds the hash, the
-context table, the spine registers under each slice column and the return
-path. An east column, 12 um east of the cluster, holds the output merge, the
+and between the rows (Section 7.5). A 20 um west column lands the ingress
+and post pins and their registers. A south band runs the whole width under
+the cluster and holds the hash, the context table, and the spine registers
+and the return stage (Section 2.4) under each slice column. An east column, 12 um east of the cluster, holds the output merge, the
 release engine with the dependent-send table, the AHB-Lite slave, the TAP and
 the top MBIST. The northeast keep-out is reserved for the process monitor
 and fuse bank. It is a square of a fifth of the die height, blocked for
@@ -383,10 +463,10 @@ following table gives the first outline, from the slice outline of Section
    North margin            2.16 um
    ======================= ===========================================
 
-The north slices reach the south band on M7 over the south slices. Their
-south pins stood 129.18 um above the band in this estimate, which kept the
-E3 wire within 150 um. The wider row channel of Section 7.5 raises them by
-18.24 um.
+The north slices reach the south band on M7 over the south slices, in
+both directions. Their south pins stand 129.18 um above the band in this
+estimate, which keeps the E3 wire and the wire into the return stage
+within 150 um.
 
 7.3 Pins
 --------
@@ -433,12 +513,12 @@ The following table gives the layers of each level.
 7.5 Row channel
 ---------------
 
-The channel between the slice rows is 30.24 um high. It carries the north
-slices' result buses east to the output merge and their inputs west to the
-ingress, about 900 nets, beside the escapes of their 892 pins. A 12 um
-channel holds about 600 horizontal tracks on M2, M4 and M6, and the top's
-global route overflowed there. With 30.24 um, a whole number of row pairs,
-a global route of the placed top ends without overflow (the top's first
-full pass record). The floorplan script derives the die from the slice's
-outline with this channel, and the south band gives up the height, so the
-die stays 512.78 x 366.12 um.
+The channel between the slice rows is 12 um, as between the columns. It
+cannot carry the north slices' result buses and inputs, about 900 nets,
+beside their pin escapes, because 12 um holds about 600 horizontal tracks
+on M2, M4 and M6, and the top's global route overflowed there (the top's
+first full pass record). The buses drop over the south slices on M7
+instead, to the spine registers and return stages under their columns in
+the south band, which carries them east to the merge and west to the
+ingress. The channel keeps only the pin escapes. No global route of this
+arrangement has run yet.

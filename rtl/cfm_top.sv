@@ -105,6 +105,20 @@ module cfm_top
   logic [SLICES-1:0]                   slice_evict;
   logic [SLICES-1:0]                   slice_reject;
   logic [SLICES-1:0]                   slice_miss;
+  logic [SLICES-1:0]                   slice_res_valid;
+  logic [SLICES-1:0]                   slice_res_ready;
+  logic [SLICES-1:0][HEADER_W-1:0]     slice_res_header;
+  logic [SLICES-1:0][DATA_W-1:0]       slice_res_data;
+  logic [SLICES-1:0]                   slice_done_valid;
+  logic [SLICES-1:0][9:0]              slice_done_base;
+  logic [SLICES-1:0][3:0]              slice_done_count;
+  logic [SLICES-1:0]                   slice_done;
+  logic [SLICES-1:0][SLICE_MACROS-1:0] slice_fail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLICES-1:0][7:0]              slice_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Return stages
   logic [SLICES-1:0]                   res_valid;
   logic [SLICES-1:0]                   res_ready;
   logic [SLICES-1:0][HEADER_W-1:0]     res_header;
@@ -112,11 +126,14 @@ module cfm_top
   logic [SLICES-1:0]                   done_valid;
   logic [SLICES-1:0][9:0]              done_base;
   logic [SLICES-1:0][3:0]              done_count;
-  logic [SLICES-1:0]                   slice_done;
-  logic [SLICES-1:0][SLICE_MACROS-1:0] slice_fail;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SLICES-1:0][7:0]              slice_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLICES-1:0]                   frag_ready_q;
+  logic [SLICES-1:0]                   slice_post_ready_q;
+  logic [SLICES-1:0]                   cfg_ready_q;
+  logic [SLICES-1:0]                   slice_evict_q;
+  logic [SLICES-1:0]                   slice_reject_q;
+  logic [SLICES-1:0]                   slice_miss_q;
+  logic [SLICES-1:0]                   slice_done_q;
+  logic [SLICES-1:0][SLICE_MACROS-1:0] slice_fail_q;
 
   // Spills, records and events
   logic                                spill_valid;
@@ -192,7 +209,7 @@ module cfm_top
     .in_ready     (ingress_ready),
     .in_header    (in_header),
     .in_data      (in_data),
-    .frag_ready   (frag_ready),
+    .frag_ready   (frag_ready_q),
     .frag_valid   (frag_valid),
     .frag_set     (frag_set),
     .frag_header  (frag_header),
@@ -232,7 +249,7 @@ module cfm_top
     .post_step        (post_step),
     .bist_lock        (bist_lock),
     .slice_post_valid (slice_post_valid),
-    .slice_post_ready (slice_post_ready),
+    .slice_post_ready (slice_post_ready_q),
     .slice_post_set   (slice_post_set),
     .slice_post_step  (slice_post_step)
   );
@@ -245,7 +262,7 @@ module cfm_top
     .op        (cmd_op),
     .pending   (cmd_pending),
     .cfg_valid (cfg_valid),
-    .cfg_ready (cfg_ready),
+    .cfg_ready (cfg_ready_q),
     .cfg_set   (cfg_set),
     .cfg_key   (cfg_key),
     .cfg_op    (cfg_op)
@@ -275,13 +292,13 @@ module cfm_top
     .cfg_evict   (slice_evict[0]),
     .cfg_reject  (slice_reject[0]),
     .cfg_miss    (slice_miss[0]),
-    .res_valid   (res_valid[0]),
-    .res_ready   (res_ready[0]),
-    .res_header  (res_header[0]),
-    .res_data    (res_data[0]),
-    .done_valid  (done_valid[0]),
-    .done_base   (done_base[0]),
-    .done_count  (done_count[0]),
+    .res_valid   (slice_res_valid[0]),
+    .res_ready   (slice_res_ready[0]),
+    .res_header  (slice_res_header[0]),
+    .res_data    (slice_res_data[0]),
+    .done_valid  (slice_done_valid[0]),
+    .done_base   (slice_done_base[0]),
+    .done_count  (slice_done_count[0]),
     .mbist_start (slice_start),
     .mbist_done  (slice_done[0]),
     .mbist_fail  (slice_fail[0]),
@@ -310,13 +327,13 @@ module cfm_top
     .cfg_evict   (slice_evict[1]),
     .cfg_reject  (slice_reject[1]),
     .cfg_miss    (slice_miss[1]),
-    .res_valid   (res_valid[1]),
-    .res_ready   (res_ready[1]),
-    .res_header  (res_header[1]),
-    .res_data    (res_data[1]),
-    .done_valid  (done_valid[1]),
-    .done_base   (done_base[1]),
-    .done_count  (done_count[1]),
+    .res_valid   (slice_res_valid[1]),
+    .res_ready   (slice_res_ready[1]),
+    .res_header  (slice_res_header[1]),
+    .res_data    (slice_res_data[1]),
+    .done_valid  (slice_done_valid[1]),
+    .done_base   (slice_done_base[1]),
+    .done_count  (slice_done_count[1]),
     .mbist_start (slice_start),
     .mbist_done  (slice_done[1]),
     .mbist_fail  (slice_fail[1]),
@@ -345,13 +362,13 @@ module cfm_top
     .cfg_evict   (slice_evict[2]),
     .cfg_reject  (slice_reject[2]),
     .cfg_miss    (slice_miss[2]),
-    .res_valid   (res_valid[2]),
-    .res_ready   (res_ready[2]),
-    .res_header  (res_header[2]),
-    .res_data    (res_data[2]),
-    .done_valid  (done_valid[2]),
-    .done_base   (done_base[2]),
-    .done_count  (done_count[2]),
+    .res_valid   (slice_res_valid[2]),
+    .res_ready   (slice_res_ready[2]),
+    .res_header  (slice_res_header[2]),
+    .res_data    (slice_res_data[2]),
+    .done_valid  (slice_done_valid[2]),
+    .done_base   (slice_done_base[2]),
+    .done_count  (slice_done_count[2]),
     .mbist_start (slice_start),
     .mbist_done  (slice_done[2]),
     .mbist_fail  (slice_fail[2]),
@@ -380,19 +397,169 @@ module cfm_top
     .cfg_evict   (slice_evict[3]),
     .cfg_reject  (slice_reject[3]),
     .cfg_miss    (slice_miss[3]),
-    .res_valid   (res_valid[3]),
-    .res_ready   (res_ready[3]),
-    .res_header  (res_header[3]),
-    .res_data    (res_data[3]),
-    .done_valid  (done_valid[3]),
-    .done_base   (done_base[3]),
-    .done_count  (done_count[3]),
+    .res_valid   (slice_res_valid[3]),
+    .res_ready   (slice_res_ready[3]),
+    .res_header  (slice_res_header[3]),
+    .res_data    (slice_res_data[3]),
+    .done_valid  (slice_done_valid[3]),
+    .done_base   (slice_done_base[3]),
+    .done_count  (slice_done_count[3]),
     .mbist_start (slice_start),
     .mbist_done  (slice_done[3]),
     .mbist_fail  (slice_fail[3]),
     .scan_en     (scan_en),
     .scan_in     (8'b0),
     .scan_out    (slice_scan_out[3])
+  );
+
+  // ====================================================================
+  // Return stages
+  // ====================================================================
+
+  // Every slice output that leaves its column is registered once by the
+  // stage under that column, in the south band.
+  cfm_top_return u_return_0 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .res_valid    (slice_res_valid[0]),
+    .res_ready    (slice_res_ready[0]),
+    .res_header   (slice_res_header[0]),
+    .res_data     (slice_res_data[0]),
+    .done_valid   (slice_done_valid[0]),
+    .done_base    (slice_done_base[0]),
+    .done_count   (slice_done_count[0]),
+    .beat_valid   (res_valid[0]),
+    .beat_ready   (res_ready[0]),
+    .beat_header  (res_header[0]),
+    .beat_data    (res_data[0]),
+    .beat_done    (done_valid[0]),
+    .beat_base    (done_base[0]),
+    .beat_count   (done_count[0]),
+    .frag_ready   (frag_ready[0]),
+    .post_ready   (slice_post_ready[0]),
+    .cfg_ready    (cfg_ready[0]),
+    .cfg_evict    (slice_evict[0]),
+    .cfg_reject   (slice_reject[0]),
+    .cfg_miss     (slice_miss[0]),
+    .frag_ready_q (frag_ready_q[0]),
+    .post_ready_q (slice_post_ready_q[0]),
+    .cfg_ready_q  (cfg_ready_q[0]),
+    .evict_q      (slice_evict_q[0]),
+    .reject_q     (slice_reject_q[0]),
+    .miss_q       (slice_miss_q[0]),
+    .mbist_done   (slice_done[0]),
+    .mbist_fail   (slice_fail[0]),
+    .bist_done_q  (slice_done_q[0]),
+    .bist_fail_q  (slice_fail_q[0])
+  );
+
+  cfm_top_return u_return_1 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .res_valid    (slice_res_valid[1]),
+    .res_ready    (slice_res_ready[1]),
+    .res_header   (slice_res_header[1]),
+    .res_data     (slice_res_data[1]),
+    .done_valid   (slice_done_valid[1]),
+    .done_base    (slice_done_base[1]),
+    .done_count   (slice_done_count[1]),
+    .beat_valid   (res_valid[1]),
+    .beat_ready   (res_ready[1]),
+    .beat_header  (res_header[1]),
+    .beat_data    (res_data[1]),
+    .beat_done    (done_valid[1]),
+    .beat_base    (done_base[1]),
+    .beat_count   (done_count[1]),
+    .frag_ready   (frag_ready[1]),
+    .post_ready   (slice_post_ready[1]),
+    .cfg_ready    (cfg_ready[1]),
+    .cfg_evict    (slice_evict[1]),
+    .cfg_reject   (slice_reject[1]),
+    .cfg_miss     (slice_miss[1]),
+    .frag_ready_q (frag_ready_q[1]),
+    .post_ready_q (slice_post_ready_q[1]),
+    .cfg_ready_q  (cfg_ready_q[1]),
+    .evict_q      (slice_evict_q[1]),
+    .reject_q     (slice_reject_q[1]),
+    .miss_q       (slice_miss_q[1]),
+    .mbist_done   (slice_done[1]),
+    .mbist_fail   (slice_fail[1]),
+    .bist_done_q  (slice_done_q[1]),
+    .bist_fail_q  (slice_fail_q[1])
+  );
+
+  cfm_top_return u_return_2 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .res_valid    (slice_res_valid[2]),
+    .res_ready    (slice_res_ready[2]),
+    .res_header   (slice_res_header[2]),
+    .res_data     (slice_res_data[2]),
+    .done_valid   (slice_done_valid[2]),
+    .done_base    (slice_done_base[2]),
+    .done_count   (slice_done_count[2]),
+    .beat_valid   (res_valid[2]),
+    .beat_ready   (res_ready[2]),
+    .beat_header  (res_header[2]),
+    .beat_data    (res_data[2]),
+    .beat_done    (done_valid[2]),
+    .beat_base    (done_base[2]),
+    .beat_count   (done_count[2]),
+    .frag_ready   (frag_ready[2]),
+    .post_ready   (slice_post_ready[2]),
+    .cfg_ready    (cfg_ready[2]),
+    .cfg_evict    (slice_evict[2]),
+    .cfg_reject   (slice_reject[2]),
+    .cfg_miss     (slice_miss[2]),
+    .frag_ready_q (frag_ready_q[2]),
+    .post_ready_q (slice_post_ready_q[2]),
+    .cfg_ready_q  (cfg_ready_q[2]),
+    .evict_q      (slice_evict_q[2]),
+    .reject_q     (slice_reject_q[2]),
+    .miss_q       (slice_miss_q[2]),
+    .mbist_done   (slice_done[2]),
+    .mbist_fail   (slice_fail[2]),
+    .bist_done_q  (slice_done_q[2]),
+    .bist_fail_q  (slice_fail_q[2])
+  );
+
+  cfm_top_return u_return_3 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .res_valid    (slice_res_valid[3]),
+    .res_ready    (slice_res_ready[3]),
+    .res_header   (slice_res_header[3]),
+    .res_data     (slice_res_data[3]),
+    .done_valid   (slice_done_valid[3]),
+    .done_base    (slice_done_base[3]),
+    .done_count   (slice_done_count[3]),
+    .beat_valid   (res_valid[3]),
+    .beat_ready   (res_ready[3]),
+    .beat_header  (res_header[3]),
+    .beat_data    (res_data[3]),
+    .beat_done    (done_valid[3]),
+    .beat_base    (done_base[3]),
+    .beat_count   (done_count[3]),
+    .frag_ready   (frag_ready[3]),
+    .post_ready   (slice_post_ready[3]),
+    .cfg_ready    (cfg_ready[3]),
+    .cfg_evict    (slice_evict[3]),
+    .cfg_reject   (slice_reject[3]),
+    .cfg_miss     (slice_miss[3]),
+    .frag_ready_q (frag_ready_q[3]),
+    .post_ready_q (slice_post_ready_q[3]),
+    .cfg_ready_q  (cfg_ready_q[3]),
+    .evict_q      (slice_evict_q[3]),
+    .reject_q     (slice_reject_q[3]),
+    .miss_q       (slice_miss_q[3]),
+    .mbist_done   (slice_done[3]),
+    .mbist_fail   (slice_fail[3]),
+    .bist_done_q  (slice_done_q[3]),
+    .bist_fail_q  (slice_fail_q[3])
   );
 
   // ====================================================================
@@ -494,9 +661,9 @@ module cfm_top
     .ack_rdata    (ack_rdata),
     .spill_event  (spill_event),
     .done_event   (done_event),
-    .slice_evict  (slice_evict),
-    .slice_reject (slice_reject),
-    .slice_miss   (slice_miss),
+    .slice_evict  (slice_evict_q),
+    .slice_reject (slice_reject_q),
+    .slice_miss   (slice_miss_q),
     .credits      (credits),
     .cmd_issue    (cmd_issue),
     .cmd_key      (cmd_key),
@@ -547,8 +714,8 @@ module cfm_top
     .bist_rbit   (bist_rbit),
     .bist_clear  (bist_clear),
     .top_fail    ({send_fail, ctx_fail}),
-    .slice_done  (slice_done),
-    .slice_fail  (slice_fail),
+    .slice_done  (slice_done_q),
+    .slice_fail  (slice_fail_q),
     .status_done (status_done),
     .status_fail (status_fail)
   );

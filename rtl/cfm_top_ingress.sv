@@ -18,7 +18,7 @@ module cfm_top_ingress
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [DATA_W-1:0]             in_data,
 
-  // Spine, one register bank per slice column
+  // Spine, one register bank per slice column, and the registered readies
   input  logic [SLICES-1:0]             frag_ready,
   output logic [SLICES-1:0]             frag_valid,
   output logic [1:0][7:0]               frag_set,
@@ -280,21 +280,19 @@ module cfm_top_ingress
   // Ingress ready
   // ====================================================================
 
-  logic [SLICES-1:0] frag_ready_q;
-  logic              spill_room;
+  logic spill_room;
 
   // Ingress stays open only while the queue holds one entry or none, because
   // the beats in E0 and E1 and two more accepted by the registered ready can
   // all still spill.
   assign spill_room = (spill_count < SPILL_COUNT_W'(2));
 
+  // The slices' readies arrive registered by the return stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frag_ready_q <= '0;
-      ready_q      <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      frag_ready_q <= frag_ready;
-      ready_q      <= !bist_lock && (&frag_ready_q) && spill_room && !ctx_steal;
+      ready_q <= !bist_lock && (&frag_ready) && spill_room && !ctx_steal;
     end
   end
 

@@ -27,7 +27,7 @@ module cfm_top_mbist
   output logic                                bist_clear,
   input  logic [TOP_MACROS-1:0]               top_fail,
 
-  // Slice controllers
+  // Slice controllers, registered by the return stages
   input  logic [SLICES-1:0]                   slice_done,
   input  logic [SLICES-1:0][SLICE_MACROS-1:0] slice_fail,
 

@@ -20,7 +20,7 @@ module cfm_top_post
   // Ports closed after a BIST start
   input  logic                bist_lock,
 
-  // To the slices
+  // To the slices, with their registered readies
   output logic [SLICES-1:0]   slice_post_valid,
   input  logic [SLICES-1:0]   slice_post_ready,
   output logic [7:0]          slice_post_set,
@@ -112,27 +112,25 @@ module cfm_top_post
   logic [FIELDS_W-1:0] out_fields;
   logic                out_taken;
   logic                taken_q;
-  logic [SLICES-1:0]   slice_ready_q;
   logic                slices_free;
   logic                out_load;
   logic                out_clock;
 
   // A post is offered only while every slice is free of posts, so a post
   // that waits in its slice holds back the posts behind it for all slices.
-  // The slices' readies cross the die, so they are registered here. A
-  // slice's ready falls only when it takes a post, so a ready seen a cycle
-  // late still holds if no post was offered in that cycle.
+  // The slices' readies cross the die, so they arrive registered by the
+  // return stages, a cycle late. A slice's ready falls only when it takes
+  // a post, so a ready seen a cycle late still holds if no post was
+  // offered in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_ready_q <= '0;
-      taken_q       <= 1'b0;
+      taken_q <= 1'b0;
     end else begin
-      slice_ready_q <= slice_post_ready;
-      taken_q       <= out_taken;
+      taken_q <= out_taken;
     end
   end
 
-  assign slices_free = &slice_ready_q && !taken_q;
+  assign slices_free = &slice_post_ready && !taken_q;
   assign out_taken   = slices_free && |out_valid_q;
   assign out_load  = head_valid && (!(|out_valid_q) || out_taken);
   assign queue_pop = out_load;

@@ -17,7 +17,7 @@ module cfm_top_regs
   output logic              ack,
   output logic [31:0]       ack_rdata,
 
-  // Counter events
+  // Counter events, the slices' registered by the return stages
   input  logic              spill_event,
   input  logic              done_event,
   input  logic [SLICES-1:0] slice_evict,
@@ -250,9 +250,6 @@ module cfm_top_regs
   // Counters
   // ====================================================================
 
-  logic [SLICES-1:0] evict_q;
-  logic [SLICES-1:0] reject_q;
-  logic [SLICES-1:0] miss_q;
   logic [31:0]       spill_count;
   logic [31:0]       evict_count;
   logic [31:0]       reject_count;
@@ -267,26 +264,20 @@ module cfm_top_regs
     reject_sum = '0;
     miss_sum   = '0;
     for (int s = 0; s < SLICES; s++) begin
-      evict_sum  = evict_sum + 3'(evict_q[s]);
-      reject_sum = reject_sum + 3'(reject_q[s]);
-      miss_sum   = miss_sum + 3'(miss_q[s]);
+      evict_sum  = evict_sum + 3'(slice_evict[s]);
+      reject_sum = reject_sum + 3'(slice_reject[s]);
+      miss_sum   = miss_sum + 3'(slice_miss[s]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evict_q      <= '0;
-      reject_q     <= '0;
-      miss_q       <= '0;
       spill_count  <= '0;
       evict_count  <= '0;
       reject_count <= '0;
       miss_count   <= '0;
       done_count   <= '0;
     end else begin
-      evict_q      <= slice_evict;
-      reject_q     <= slice_reject;
-      miss_q       <= slice_miss;
       spill_count  <= spill_count + 32'(spill_event);
       evict_count  <= evict_count + 32'(evict_sum);
       reject_count <= reject_count + 32'(reject_sum);

@@ -148,14 +148,6 @@ scheme = "qualified"
 from   = ["u_mbist.status_fail"]
 reason = "MBIST fail flags, registered on the same edge as the done flag and held while it is high, since the collars' sticky flags are cleared at a start and set only by the compares of a run. MBIST_STATUS selects them only while the synchronized done flag (u_tap.u_done_sync) is set and captures zero otherwise."
 
-# Slice outputs
-[[crossing]]
-scheme = "static"
-from   = ["u_slice_*.res_header[57]", "u_slice_*.res_header[58]", "u_slice_*.res_header[59]",
-           "u_slice_*.res_header[62]", "u_slice_*.res_header[63]"]
-to     = ["u_merge.entry"]
-reason = "header bits that are zero in every line a slice sends (the zero field 59:57 and the top two bits of the kind field of the interface specification). The slice ties them low, so its Liberty gives these pins no clock arc and they never switch."
-
 # Scan
 [[crossing]]
 scheme = "other"

@@ -974,6 +974,7 @@ module cfm_tb;
     end
     setup_contexts(6, 0);
     setup_sends(1012, 24);
+    check_latency();
     for (int i = 0; i < steps; i++) begin
       plans.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 8, 2, 1'b0, -1));
     end
@@ -1051,6 +1052,43 @@ module cfm_tb;
     end
     drain(20000);
     check_counters();
+  endtask
+
+  // Edges from the ingress transfer of a posted single-operand fragment to
+  // the edge that raises out_valid, with nothing else in the block
+  localparam int RESULT_LATENCY = 11;
+
+  task automatic check_latency();
+    step_plan_t plan;
+    int         serial;
+    int         edges;
+    int         accepted;
+    int         shown;
+
+    out_ready_percent = 100;
+    plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
+    serial = stim.push_plan(plan);
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    drain(2000);
+    stim.push_step_fragments(plan, ORDER_LINES, serial);
+    edges = 0;
+    accepted = -1;
+    shown = -1;
+    while (shown < 0 && edges < 200) begin
+      @(posedge clk);
+      edges++;
+      if (in_valid && in_ready) begin
+        accepted = edges;
+      end else if (accepted >= 0 && out_valid) begin
+        shown = edges - 1;
+      end
+    end
+    $display("latency: fragment accepted to out_valid in %0d edges", shown - accepted);
+    if (accepted < 0 || shown - accepted != RESULT_LATENCY) begin
+      fail($sformatf("out_valid rose %0d edges after the fragment's ingress transfer, expected %0d",
+                     shown - accepted, RESULT_LATENCY));
+    end
   endtask
 
   // ====================================================================
