@@ -12,7 +12,10 @@ work began. The review worked concrete cases through the plan, recomputed its
 budgets and kept only the faults that a failing case shows. Rows R1 to R9 are
 its serious findings and rows M1 to M12 its minor ones. A second review of the
 fixed plan found the five faults in rows S1 to S5. Their fixes are now part of
-the Dangjin-CFM Interface.
+the Dangjin-CFM Interface. The return stage of the Dangjin-CFM Specification,
+Section 2.4, was later reviewed in the same way against the requirements and
+the specification and interface as updated for it, and rows T1 to T4 give
+its faults. Their fixes are proposed and not yet made.
 
 The last column names the model, bench run or check that covers each row.
 Bench runs are named by their plusargs. An entry marked (planned) has not
@@ -158,3 +161,23 @@ records and the README give. The following table gives the findings.
      - Serious
      - ``trst_n`` clears the TAP directly with no release synchronizer, and TMS is held high while ``trst_n`` rises.
      - ``test=bist`` (IDCODE read from the first TCK edge after ``trst_n`` rises), four-state Icarus simulation
+   * - T1
+     - The worst setup path of the clean-checkout pass (-103.0 ps at SS) starts at the spill queue's read pointer (``u_ingress.u_spill.read_pointer[1]``) and ends at ``u_merge.entry[922]``, a data bit of a queue entry, through the spill data select. The return stage leaves that path as it was, so the top still misses setup by 103.0 ps into the merge's entries. Only the endpoints reached from the slices' result buses are taken off.
+     - Serious
+     - Register the spill queue's output for the merge in the same way, so that every merge input is a flop one wire away. Until a layout shows it, the specification and the top's pending slack row say that the 103.0 ps miss stands.
+     - top sign-off slack on the next layout (planned)
+   * - T2
+     - The floorplan still builds the old row channel. The top's floorplan settings keep ``row_channel`` at 30.24 um, so the north slices stand 30.24 um above the south ones and the placed-design check reads a 30.24 um channel against 12 um. No script places the return stages either, so nothing holds them in the band under their columns, and the placer is free to move them towards the merge.
+     - Serious
+     - Set the row channel to 12 um, bind each stage (``u_return_0`` to ``u_return_3``) by query to the band under its slice's column, and repeat the global route trial that decided the 30.24 um channel before the specification, Section 7.5, is taken as met.
+     - CI floorplan check (channel item), global route trial of the top (planned)
+   * - T3
+     - The post and command readies are now registered at the slice's end of their wires. Placed as the specification states, ``u_return_1.post_ready_q`` stands in the band under slice 1's column, at least 214 um east of the west column, so the cycle after it carries that wire, the post path's offer logic and the run over the slices into ``u_slice_3``'s post clock gate. With its register in the post path, this was already the worst flat path of the clean-checkout pass (-176.9 ps at SS), and at the placement record's figure of about 500 ps for a buffered wire across the 512.8 um die it loses some 200 ps more. ``cfg_valid`` was a flop and is now gated by the stage's registered ready, which gives the command path the same form. The first full pass's worst flat path, from the command register into ``u_slice_2`` (-234.0 ps), already had a flop launch.
+     - Serious
+     - Keep the post path's ready registers in the post path, and the command handshake as it was (``cfg_valid`` from ``valid_q``, cleared on the slice's own ``cfg_ready`` flop), since the wire into such a register has a cycle to itself. The stage keeps the result and completion buses, the counter events and the BIST flags, whose consumers have the cycle to spare.
+     - flat timing on the next layout (planned)
+   * - T4
+     - The north slices' outputs (355 pins each) now run down over the south slices to the band. With the built slice of 190.1 x 135.5 um and 12 um channels above and below the south row, their pins stand at least 159.5 um above the band, not within 150 um as the specification, Section 7.2, states from the first estimate. 135.5 um of that lies over a south slice, where the top has no row for a buffer, and it is about 23 fF of M7 at the flow's 0.147 fF per um against the 5 fF output load of the slice's port constraints. Wires over the slices reached slews of 511 ps in the clean-checkout pass and 1,066 ps in the first full pass, against the 320 ps limit. These outputs used to leave through the row channel, where buffers may stand.
+     - Serious
+     - Buffer every slice output port inside the slice with a driver sized for about 160 um of M7, and take the slice's output load from that wire. Give the top a repeater for each north-slice net in the row channel, and restate Section 7.2 from the built outline.
+     - slice and top electrical checks, flat timing on the next layouts (planned)
