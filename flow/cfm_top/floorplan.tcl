@@ -69,20 +69,18 @@ foreach inst [$block getInsts] {
   set own_area [expr {$own_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# The south band grows from its minimum until the area left beside the
-# cluster and the keep-out holds the top's own logic at top_utilization,
-# and the keep-out, which grows with the die, clears the cluster and its
-# channel.
+# The outline is the one frozen at RTL freeze. The south band takes the
+# height that the cluster and its channels leave, and must still hold
+# the top's own logic at top_utilization beside the cluster and the
+# keep-out.
 set cluster_reach [expr {$core_margin + $west_column + 2 * $channel + $cluster_width}]
-set band $band_minimum
-while 1 {
-  set die_height [expr {$height_grid * ceil((2 * $core_margin + $band + $channel + $cluster_height) / $height_grid)}]
-  set die_width [expr {$width_grid * ceil($aspect_ratio * $die_height / $width_grid)}]
-  set keepout [expr {$height_grid * ceil($keepout_fraction * $die_height / $height_grid)}]
-  set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-  set free [expr {$core_area - $cluster_width * $cluster_height - $keepout * $keepout}]
-  if {$free * $top_utilization >= $own_area && $die_width - $keepout >= $cluster_reach} break
-  set band [expr {$band + $height_grid}]
+set band [expr {$die_height - 2 * $core_margin - $channel - $cluster_height}]
+set keepout [expr {$height_grid * ceil($keepout_fraction * $die_height / $height_grid)}]
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+set free [expr {$core_area - $cluster_width * $cluster_height - $keepout * $keepout}]
+if {$band < $band_minimum || $free * $top_utilization < $own_area || $die_width - $keepout < $cluster_reach} {
+  error [format "outline %.2f x %.2f um leaves a %.2f um band and %.0f um2 for %.0f um2 of own cells" \
+    $die_width $die_height $band $free $own_area]
 }
 
 set core_left   $core_margin
@@ -185,6 +183,43 @@ foreach box [list \
 }
 
 # ----------------------------------------------------------------------
+# Return and output stages
+# ----------------------------------------------------------------------
+
+# Each slice's return stage stands in the south band under its column,
+# so that the north slices' buses drop over the south slices and run
+# along the band. The output register stands at the east end of the
+# band, by the out_* pins.
+proc place_region {name pattern box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "no instance matches $pattern for region $name"
+  }
+  puts "region $name: $members instances"
+}
+
+set band_box_bottom [expr {$band_top - $return_depth}]
+foreach slice [list $slice_0 $slice_1 $slice_2 $slice_3] index {0 1 2 3} {
+  set left [microns [lindex [[$block findInst $slice] getLocation] 0]]
+  place_region return_$index "^u_return_$index\\." \
+    [list $left $band_box_bottom [expr {$left + $slice_width}] $band_top]
+}
+place_region output {^u_out\.} \
+  [list [expr {$core_right - $output_width}] $core_bottom $core_right $band_top]
+
+# ----------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------
 
@@ -236,9 +271,10 @@ proc place_pin_row {names edge from to layer pitch offset} {
 set west [ports_in_order {post_* in_*}]
 place_pin_row $west west [expr {$core_bottom + 4}] [expr {$core_top - 4}] M4 0.048 0.012
 
-# Data out and send release on the east edge, below the keep-out
+# Data out and send release on the east edge of the south band, below
+# the dependent-send tables, beside the output register
 set east [ports_in_order {rel_* out_*}]
-place_pin_row $east east [expr {$core_bottom + 4}] [expr {$die_height - $keepout - 4}] M4 0.048 0.012
+place_pin_row $east east [expr {$core_bottom + 4}] [expr {$band_top - 2}] M4 0.048 0.012
 
 # Test and core pins under the cluster, AHB-Lite and TAP under the east
 # column

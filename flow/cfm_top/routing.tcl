@@ -15,7 +15,8 @@ set block_clock_buffer  BUFx12f_ASAP7_75t_L
 set block_delay_buffer  BUFx4_ASAP7_75t_L
 set block_repeater_distance 60.0
 # The slice's mean register clock arrival at SS from its clock-tree stage
-set block_insertion     340.0
+# (299.4 ps with its cloned clock gates)
+set block_insertion     299.0
 set block_tolerance     10.0
 # The tree leaves the clock gates far from their enables, with slews of
 # up to 1.3 ns on their enable and scan-enable pins, so the top repairs
@@ -34,10 +35,7 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set congestion_iterations 20
 set allow_congestion    0
-# Setup repair on the top's global-route parasitics stopped with signal 11
-# in RepairSetup::setupMoveSequence, so the top goes on from its tree's
-# setup repair and leaves the rest to the report
-set groute_setup_repair 0
+set groute_setup_repair 1
 set route_iterations    10
 # At the top the ECO's reroute of the two nets left by the router went
 # back over the whole block: 165 violations after its first pass, at

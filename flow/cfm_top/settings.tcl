@@ -19,15 +19,22 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # ----------------------------------------------------------------------
 
 set aspect_ratio     1.4
+# Outline frozen at RTL freeze
+set die_width        512.78
+set die_height       366.12
 set core_margin      2.16
 set width_grid       0.432
 set height_grid      0.54
 set channel          12.0
-# The channel between the slice rows carries the north slices' buses east
-# to the merge and west to the ingress (about 900 nets) beside their own
-# pin escapes, where 12 um held about 600 horizontal tracks
-set row_channel      30.24
+# The north slices' buses drop over the south slices on M7 to their
+# return stages in the south band, so the row channel carries only pin
+# escapes and the tree
+set row_channel      12.0
 set west_column      20.0
+# Depth of the band's strip under each column that holds the slice's
+# return stage, and width of the output register's strip at the east end
+set return_depth     20.0
+set output_width     24.0
 set band_minimum     48.0
 set top_utilization  0.50
 set keepout_fraction 0.2
@@ -66,4 +73,6 @@ set tree_buffer        BUFx12f_ASAP7_75t_L
 # Demand is mostly vertical (from the south pins and the macros), so the
 # vertical layers keep nearly all their tracks for the global router
 set layer_adjustment   {M2 0.2 M3 0.05 M4 0.2 M5 0.05 M6 0.2 M7 0.05}
+# A clock gate whose registers span more than this is cloned
+set gate_reach         60.0
 set place_density      0.60
