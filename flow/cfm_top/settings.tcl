@@ -20,7 +20,7 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set aspect_ratio     1.4
 # Outline frozen at RTL freeze
-set die_width        512.78
+set die_width        512.784
 set die_height       366.12
 set core_margin      2.16
 set width_grid       0.432
