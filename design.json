@@ -26,6 +26,7 @@
     "rtl/cfm_top_command.sv",
     "rtl/cfm_top_return.sv",
     "rtl/cfm_top_merge.sv",
+    "rtl/cfm_top_out.sv",
     "rtl/cfm_top_release.sv",
     "rtl/cfm_top_regs.sv",
     "rtl/cfm_top_ahb.sv",

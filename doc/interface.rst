@@ -370,7 +370,7 @@ takes the cycle, or BIST has run since the last core reset. The header
 of an uncontended fragment reaches its match decision on the fifth rising edge
 after the one that accepted it. A fragment that completes a line of a posted
 step with one operand, with no other beat in the block and ``out_ready``
-high, raises ``out_valid`` on the 11th rising edge after the one that
+high, raises ``out_valid`` on the 12th rising edge after the one that
 accepted it.
 
 4.6 Arithmetic

@@ -223,12 +223,41 @@ slice's output queue.
    R1    return stage          south band under the slice     slice-to-band wire
    R2    merge grant           east column                    round robin over the four stages and spills
    R3    merge queue entry     east column                    band-to-column wire, granted beat select
+   R4    output register       east edge, by the out pins     queue entry select at the read pointer
    ===== ===================== ============================== =============================================
 
-The data output shows the beat after R3, with ``out_valid`` from the
-queue's count. A fragment that completes a line of a posted step with one
-operand, with no other beat in the block, raises ``out_valid`` 11 edges
-after its ingress transfer.
+The data output shows the beat after R4. A fragment that completes a line
+of a posted step with one operand, with no other beat in the block and
+``out_ready`` high, raises ``out_valid`` 12 edges after its ingress
+transfer.
+
+2.5 Output register
+-------------------
+
+The data output is driven straight from the output register
+(``cfm_top_out``, instance ``u_out``), which is placed at the east edge by
+the out pins. The output budget is 640 ps of the 1,176 ps period, which
+leaves 1,176 - 640 - 35.3 = 500.7 ps from the launching edge to the pins.
+The clean-checkout pass at commit 4427cd2, which drove ``out_data`` from
+the merge's queue, missed that budget by 42.1 ps on the path from the
+merge's read pointer through the queue's entry select.
+
+The output register is a skid buffer of two entries like the return stage.
+``out_valid``, ``out_header`` and ``out_data`` come from its main register
+(``main_beat``, ``main_valid``). The skid register (``skid_beat``) takes a
+beat from the merge in a cycle in which the port holds the main one, and
+the merge sees the flop ``ready_q``, high while the skid register is empty,
+as its ready. ``out_ready`` arrives late, so it reaches no clock gate. It
+selects between loading and holding the main register and sets the state
+flops and the record and event flops, and the port takes one beat in every
+cycle in which it is high.
+
+The completion record and the counter events follow the transfer at the
+port, so a step's record reaches the release engine one cycle after its
+last line is accepted on the data output. The output register carries each
+beat's completion fields, and tells the merge how many completion beats it
+holds, the record flop included. The merge grants a beat only while the
+release engine's queue has room for every completion beat on its way.
 
 3. Clocks, resets and modes
 ===========================

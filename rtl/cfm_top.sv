@@ -135,6 +135,17 @@ module cfm_top
   logic [SLICES-1:0]                   slice_done_q;
   logic [SLICES-1:0][SLICE_MACROS-1:0] slice_fail_q;
 
+  // Merge queue head to the output register
+  logic                                head_valid;
+  logic                                head_ready;
+  logic [HEADER_W-1:0]                 head_header;
+  logic [DATA_W-1:0]                   head_data;
+  logic                                head_done;
+  logic [9:0]                          head_base;
+  logic [3:0]                          head_count;
+  logic                                head_spill;
+  logic [1:0]                          done_held;
+
   // Spills, records and events
   logic                                spill_valid;
   logic                                spill_pop;
@@ -563,7 +574,7 @@ module cfm_top
   );
 
   // ====================================================================
-  // Output merge and release
+  // Output merge, output register and release
   // ====================================================================
 
   cfm_top_merge u_merge (
@@ -582,10 +593,35 @@ module cfm_top
     .spill_header (spill_header),
     .spill_data   (spill_data),
     .record_room  (record_room),
+    .done_held    (done_held),
+    .out_valid    (head_valid),
+    .out_ready    (head_ready),
+    .out_header   (head_header),
+    .out_data     (head_data),
+    .out_done     (head_done),
+    .out_base     (head_base),
+    .out_count    (head_count),
+    .out_spill    (head_spill)
+  );
+
+  // Output register at the east edge, by the out pins
+  cfm_top_out u_out (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .beat_valid   (head_valid),
+    .beat_ready   (head_ready),
+    .beat_header  (head_header),
+    .beat_data    (head_data),
+    .beat_done    (head_done),
+    .beat_base    (head_base),
+    .beat_count   (head_count),
+    .beat_spill   (head_spill),
     .out_valid    (out_valid_q),
     .out_ready    (out_ready),
     .out_header   (out_header),
     .out_data     (out_data),
+    .done_held    (done_held),
     .record_push  (record_push),
     .record_base  (record_base),
     .record_count (record_count),

@@ -25,23 +25,20 @@ module cfm_top_merge
   input  logic [HEADER_W-1:0]              spill_header,
   input  logic [DATA_W-1:0]                spill_data,
 
-  // Completion queue has room for every done beat in flight
+  // Completion queue has room for every done beat in flight, and the
+  // done beats that the output register holds
   input  logic                             record_room,
+  input  logic [1:0]                       done_held,
 
-  // Data out port
+  // Head of the queue, to the output register
   output logic                             out_valid,
   input  logic                             out_ready,
   output logic [HEADER_W-1:0]              out_header,
   output logic [DATA_W-1:0]                out_data,
-
-  // Completion record, one cycle after the out transfer
-  output logic                             record_push,
-  output logic [9:0]                       record_base,
-  output logic [3:0]                       record_count,
-
-  // Counter events
-  output logic                             spill_event,
-  output logic                             done_event
+  output logic                             out_done,
+  output logic [9:0]                       out_base,
+  output logic [3:0]                       out_count,
+  output logic                             out_spill
 );
 
   localparam int SOURCES = SLICES + 1;
@@ -140,12 +137,11 @@ module cfm_top_merge
   // ====================================================================
 
   // Three entries, written in turn when a granted beat arrives and read in
-  // turn by the out port. out_ready and the slices' valids arrive late in
-  // the cycle, and the entries' clock gates sit early on the tree, so
-  // neither reaches a gate. An entry's gate opens whenever a grant is out,
-  // and the entry counts only if a beat came. The grant window counts no
-  // transfer, so out_ready reaches only the read pointer, the count and
-  // the event flops. The third entry keeps full rate with that window.
+  // turn by the output register. The return stages' valids come from under
+  // the slice columns, and the entries' clock gates sit early on the tree,
+  // so no valid reaches a gate. An entry's gate opens whenever a grant is
+  // out, and the entry counts only if a beat came. The grant window counts
+  // no transfer. The third entry keeps full rate with that window.
   localparam int ENTRIES = 3;
   localparam int ENTRY_W = HEADER_W + DATA_W + 1 + 10 + 4 + 1;
 
@@ -219,27 +215,10 @@ module cfm_top_merge
   assign out_valid  = output_valid;
   assign out_header = head_header;
   assign out_data   = head_data;
-
-  // ====================================================================
-  // Completion and counter events
-  // ====================================================================
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      record_push <= 1'b0;
-      spill_event <= 1'b0;
-      done_event  <= 1'b0;
-    end else begin
-      record_push <= transfer && head_done && (head_count != 4'd0);
-      spill_event <= transfer && head_spill;
-      done_event  <= transfer && head_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    record_base  <= head_base;
-    record_count <= head_count;
-  end
+  assign out_done   = head_done;
+  assign out_base   = head_base;
+  assign out_count  = head_count;
+  assign out_spill  = head_spill;
 
   // ====================================================================
   // Grant window
@@ -249,12 +228,13 @@ module cfm_top_merge
   // for that beat with no transfer in this cycle or the next. record_room
   // leaves space for three done beats past the merge's input, so a grant
   // also waits while three done beats are already on their way to the
-  // queue.
+  // completion queue: in the merge's queue, in the output register or in
+  // its record flop.
   logic [2:0] done_in_flight;
   logic       queue_free;
 
   assign queue_free     = (3'(count) + 3'(take) <= 3'(ENTRIES - 1));
-  assign done_in_flight = 3'(record_push)
+  assign done_in_flight = 3'(done_held)
                         + 3'(entry_done[0]) + 3'(entry_done[1]) + 3'(entry_done[2])
                         + 3'(take && beat_done);
   assign open           = queue_free && record_room && (done_in_flight < 3'd3);

@@ -70,8 +70,9 @@ module cfm_top_release
     .count      (record_fill)
   );
 
-  // A done beat may sit in the record flop and in the output register when
-  // the merge takes another, so the merge needs three free entries.
+  // The merge lets at most three done beats past its input, counting those
+  // in the output register and its record flop, so it needs three free
+  // entries.
   assign record_room = (record_fill <= RECORD_COUNT_W'(RECORD_DEPTH - 3));
 
   // ====================================================================

@@ -1056,7 +1056,7 @@ module cfm_tb;
 
   // Edges from the ingress transfer of a posted single-operand fragment to
   // the edge that raises out_valid, with nothing else in the block
-  localparam int RESULT_LATENCY = 11;
+  localparam int RESULT_LATENCY = 12;
 
   task automatic check_latency();
     step_plan_t plan;
