@@ -79,7 +79,7 @@ project-checks:
 signoff:
 	-$(MAKE) --no-print-directory -j3 signoff-cfm_slice signoff-cfm_top four-state \
 	    final-scan-sim-cfm_slice final-scan-sim-cfm_top
-	-$(MAKE) --no-print-directory -k flat-timing targets scan-hops
+	-$(MAKE) --no-print-directory -k flat-timing targets scan-hops check-floorplan-cfm_slice check-floorplan-cfm_top
 	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log
 
 # ----------------------------------------------------------------------
@@ -112,7 +112,7 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory place-cfm_slice check-floorplan-cfm_slice FLOW_THREADS=6
 	$(MAKE) --no-print-directory early-cfm_slice synth-cfm_top FLOW_THREADS=6 THREADS=6
-	$(MAKE) --no-print-directory early-cfm_top THREADS=6
+	$(MAKE) --no-print-directory -j2 early-cfm_top check-floorplan-stage-cfm_top THREADS=6 FLOW_THREADS=6
 
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow

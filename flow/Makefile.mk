@@ -192,6 +192,11 @@ congestion-$(1): $$($(1)_DIR)/5_place.odb
 	$$(call flow_stage,$(1),flow/common/congestion.tcl,5_place_congestion)
 check-floorplan-$(1): $$($(1)_DIR)/5_place.odb
 	cd $(FLOW_ROOT) && LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The same check on the floorplan stage alone, without placement
+.PHONY: check-floorplan-stage-$(1)
+check-floorplan-stage-$(1): $$($(1)_DIR)/2_floorplan.odb
+	cd $(FLOW_ROOT) && LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOORPLAN_ONLY=1 openroad -exit -no_init scripts/check_floorplan.tcl
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
