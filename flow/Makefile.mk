@@ -71,7 +71,8 @@ $(1)_FLOORPLAN_INPUTS = $$($(1)_DIR)/synth.hash $(FLOW_ROOT)/flow/common/open.tc
 $(1)_PDN_INPUTS       = $$($(1)_DIR)/floorplan.hash $(FLOW_ROOT)/flow/$(1)/pdn.tcl
 $(1)_SCAN_INPUTS      = $$($(1)_DIR)/pdn.hash $(FLOW_ROOT)/flow/common/scan.tcl
 $(1)_GLOBAL_INPUTS    = $$($(1)_DIR)/scan.hash $(FLOW_ROOT)/flow/common/global_place.tcl \
-                        $(FLOW_ROOT)/flow/common/chains.tcl $(FLOW_ROOT)/flow/$(1)/stitch.tcl
+                        $(FLOW_ROOT)/flow/common/chains.tcl $(FLOW_ROOT)/flow/$(1)/stitch.tcl \
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/strips.tcl)
 $(1)_PLACE_INPUTS     = $$($(1)_DIR)/global.hash $(FLOW_ROOT)/flow/common/place.tcl \
                         $(FLOW_ROOT)/flow/common/fanout.tcl
 $(1)_CTS_INPUTS       = $$($(1)_DIR)/place.hash $(FLOW_ROOT)/flow/common/cts.tcl \

@@ -183,43 +183,6 @@ foreach box [list \
 }
 
 # ----------------------------------------------------------------------
-# Return and output stages
-# ----------------------------------------------------------------------
-
-# Each slice's return stage stands in the south band under its column,
-# so that the north slices' buses drop over the south slices and run
-# along the band. The output register stands at the east end of the
-# band, by the out_* pins.
-proc place_region {name pattern box} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {!$members} {
-    error "no instance matches $pattern for region $name"
-  }
-  puts "region $name: $members instances"
-}
-
-set band_box_bottom [expr {$band_top - $return_depth}]
-foreach slice [list $slice_0 $slice_1 $slice_2 $slice_3] index {0 1 2 3} {
-  set left [microns [lindex [[$block findInst $slice] getLocation] 0]]
-  place_region return_$index "^u_return_$index\\." \
-    [list $left $band_box_bottom [expr {$left + $slice_width}] $band_top]
-}
-place_region output {^u_out\.} \
-  [list [expr {$core_right - $output_width}] $core_bottom $core_right $band_top]
-
-# ----------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------
 

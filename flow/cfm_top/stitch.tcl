@@ -3,6 +3,7 @@
 # Top scan chains through the slices by placement
 # ======================================================================
 
+source flow/cfm_top/strips.tcl
 source flow/common/chains.tcl
 set slice_chains [block_chains build/cfm_slice/cfm_slice.chains]
 
