@@ -121,6 +121,10 @@ check-scripts: flat-case
 	    FLAT_MODES=func FLAT_CORNERS=FF $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice $(CASE_RUNS)/flat_no_ff)
 	$(call case_fail,targets_no_ir,$(FLAT_CASE)/top_no_ir/report.json has no ir check,\
 	    $(CASE_TARGETS) --top-signoff $(FLAT_CASE)/top_no_ir)
+	$(call case_fail,targets_over_plan,rows missed or not measured: cfm_slice cells at placement,\
+	    $(CASE_TARGETS) --top-signoff $(FLAT_CASE)/top --slice-build $(FLAT_CASE)/slice_over_build)
+	$(call case_fail,targets_unplaced,$(FLAT_CASE)/top_unplaced_build/5_place.odb is missing,\
+	    $(CASE_TARGETS) --top-signoff $(FLAT_CASE)/top --top-build $(FLAT_CASE)/top_unplaced_build)
 	cd $(CHECKS_ROOT) && rm -rf $(HOPS_CASE) && python3 $(HOPS_SOURCE)/make_case.py $(HOPS_CASE)
 	$(call case_pass,hops_good,$(CASE_HOPS) $(HOPS_CASE)/top.v $(HOPS_CASE)/slice.v)
 	$(call case_fail,hops_nand,u_slice_1/scan_out[1]: net slice_scan_out[3] reaches status_gate/A (NAND2x1_ASAP7_75t_R),\

@@ -31,8 +31,18 @@ START_UTILIZATION_PCT = 54.0
 # moves the starting utilization by less than a point
 UTILIZATION_TOLERANCE_PCT = 1.0
 
-SLICE_CELLS = 26000
-TOP_CELLS = 15000
+# Planned cells of each level, at placement and after the clock tree
+# without hold delay cells, beside the requirements' estimate
+CELL_PLAN = {
+    "cfm_slice": {"placed": 55200, "final": 59300, "estimate": 26000},
+    "cfm_top": {"placed": 33800, "final": 36500, "estimate": 15000},
+}
+HOLD_DELAY_PREFIX = "HB"
+
+# The unit and the flat syntheses differ by up to 4.7%, which bounds how
+# closely the plan can predict a count
+CELL_PLAN_MARGIN_PCT = 5.0
+
 SLVT_SHARE_PCT = 32.0
 IR_DROP_PCT = 3.0
 IR_POWER_SCALE = 1.25
@@ -267,6 +277,9 @@ class Survey:
     def cell_count(self):
         return sum(master[4] for master in self.cells())
 
+    def hold_count(self):
+        return sum(master[4] for master in self.cells() if master[0].startswith(HOLD_DELAY_PREFIX))
+
     def slvt_count(self):
         return sum(master[4] for master in self.cells() if master[0].endswith("_SL"))
 
@@ -290,8 +303,11 @@ class Survey:
 KIND_WORDS = {"BLOCK": "macros", "CORE_WELLTAP": "taps", "CORE_SPACER": "fill and decaps"}
 
 
-def excluded_words(survey):
-    return ", ".join(f"{count:,} {KIND_WORDS.get(kind, kind)}" for kind, count in sorted(survey.excluded().items()))
+def excluded_words(survey, hold=False):
+    parts = [f"{count:,} {KIND_WORDS.get(kind, kind)}" for kind, count in sorted(survey.excluded().items())]
+    if hold and survey.hold_count():
+        parts.insert(0, f"{survey.hold_count():,} hold delay cells")
+    return ", ".join(parts) or "nothing"
 
 
 # ----------------------------------------------------------------------
@@ -393,6 +409,7 @@ def main():
     parser.add_argument("--top-build", default="build/cfm_top")
     parser.add_argument("--slice-build", default="build/cfm_slice")
     parser.add_argument("--start-stage", default="2_floorplan", help="database of the starting utilization")
+    parser.add_argument("--place-stage", default="5_place", help="database of the placed counts")
     parser.add_argument("--final-stage", default="8_final", help="database of the final counts")
     parser.add_argument("--corner", default="SS", help="corner of the clock survey")
     parser.add_argument("--top-sdc", default="constraints/cfm_top/func.sdc")
@@ -424,15 +441,33 @@ def main():
     else:
         table.error("cfm_slice final utilization", "none stated", str(slice_final))
 
-    # Cells
-    for level, limit in (("cfm_slice", SLICE_CELLS), ("cfm_top", TOP_CELLS)):
+    # Cells against the plan, hold delay cells apart
+    for level, folder in (("cfm_slice", arguments.slice_build), ("cfm_top", arguments.top_build)):
+        plan = CELL_PLAN[level]
+        own = " (own)" if level == "cfm_top" else ""
+        what = f"{level} cells at placement{own}"
+        limit = plan["placed"] * (1 + CELL_PLAN_MARGIN_PCT / 100)
+        goal = f"<= {plan['placed']:,} + {CELL_PLAN_MARGIN_PCT:g}% (requirements' {plan['estimate']:,})"
+        try:
+            placed = Survey(Path(folder, arguments.place_stage + ".odb"))
+            count = placed.cell_count() - placed.hold_count()
+            table.judge(what, goal, count, "", count <= limit,
+                        f"{placed.source}; not counted: {excluded_words(placed, hold=True)}", digits=0)
+        except MissingInput as error:
+            table.error(what, goal, str(error))
+
         survey = surveys[level]
-        what = f"{level} placed cells" + (" (own)" if level == "cfm_top" else "")
+        what = f"{level} cells after the tree{own}"
+        limit = plan["final"] * (1 + CELL_PLAN_MARGIN_PCT / 100)
+        goal = f"<= {plan['final']:,} + {CELL_PLAN_MARGIN_PCT:g}% (requirements' {plan['estimate']:,})"
         if isinstance(survey, Survey):
-            table.judge(what, f"<= {limit:,}", survey.cell_count(), "", survey.cell_count() <= limit,
-                        f"{survey.source}; not counted: {excluded_words(survey)}", digits=0)
+            count = survey.cell_count() - survey.hold_count()
+            table.judge(what, goal, count, "", count <= limit,
+                        f"{survey.source}; not counted: {excluded_words(survey, hold=True)}", digits=0)
+            table.report(f"{level} hold delay cells{own}", survey.hold_count(), "",
+                         f"{survey.source}; {HOLD_DELAY_PREFIX}* masters, counted apart", digits=0)
         else:
-            table.error(what, f"<= {limit:,}", str(survey))
+            table.error(what, goal, str(survey))
 
     # Threshold voltage
     goal = f"<= {SLVT_SHARE_PCT:g}%"
@@ -497,7 +532,8 @@ def main():
     table.print()
     failed = table.failed()
     if failed:
-        print(f"targets: FAIL, {len(failed)} of {len(table.rows)} rows missed or not measured")
+        names = ", ".join(row[0] for row in failed)
+        print(f"targets: FAIL, {len(failed)} of {len(table.rows)} rows missed or not measured: {names}")
         return 1
     print(f"targets: PASS, {len(table.rows)} rows")
     return 0

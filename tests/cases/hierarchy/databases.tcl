@@ -46,6 +46,7 @@ read_lef $case/slice_build/cfm_slice.lef
 read_verilog $case/top/layout/final.v
 link_design cfm_top
 initialize_floorplan -site $site -die_area {0 0 21.6 2.7} -core_area {0.54 0.54 21.06 2.16}
+write_db $case/top_build/5_place.odb
 write_db $case/top_build/8_final.odb
 
 # ----------------------------------------------------------------------
@@ -58,4 +59,29 @@ read_verilog $case/slice/layout/final.v
 link_design cfm_slice
 initialize_floorplan -site $site -die_area {0 0 4.32 0.81} -core_area {0.054 0.27 4.05 0.54}
 write_db $case/slice_build/2_floorplan.odb
+write_db $case/slice_build/5_place.odb
+
+# One hold delay cell, which the final count leaves out
+set block [ord::get_db_block]
+odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] hold_delay
 write_db $case/slice_build/8_final.odb
+
+# ----------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------
+
+# The top without a placement database
+file mkdir $case/top_unplaced_build
+file copy -force $case/top_build/8_final.odb $case/top_unplaced_build/8_final.odb
+
+# A placed slice of 57,961 cells besides its hold delay cell, one over the
+# plan's 55,200 and its 5% margin
+file mkdir $case/slice_over_build
+foreach stage {2_floorplan 8_final} {
+  file copy -force $case/slice_build/$stage.odb $case/slice_over_build/$stage.odb
+}
+set inverter [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
+for {set index 0} {$index < 57956} {incr index} {
+  odb::dbInst_create $block $inverter surplus_$index
+}
+write_db $case/slice_over_build/5_place.odb
