@@ -431,14 +431,43 @@ chains. The following table gives the chains of each level.
                                               order, filled out with top flops to within 2%
    ====== ====== ============================ ================================================
 
-A top chain that threads five slice chains needs one slice chain's length of
-top flops more than one that threads six. The top therefore needs top flops
-of at least four slice chains, which is half of a slice's flop count. Lockup
-latches (``DLLx1``) are placed wherever a chain crosses a clock domain or a
-partition boundary. Because ``clk`` and ``hclk`` are one tester clock in
-shift, a chain that crosses them is timed through its lockup latch. The
-tester budget on ``scan_in`` and ``scan_out`` is 4.0 ns of the 10 ns shift
-period, each way. ``scan_mode`` and ``scan_en`` are held by each mode.
+The balance of a level is the difference between its longest and shortest
+chain over the longest, and it must not exceed 2%. The slice's 16,613 scan
+flops give chains of 2,076 and 2,077 flops, so a top chain that threads six
+slice chains holds 12,460 slice flops and one that threads five holds 10,383.
+With the longest chain at 12,460 flops the shortest must hold at least
+0.98 x 12,460 = 12,211. Each of the four shorter chains then needs 1,828 top
+flops, and the top needs at least 4 x 1,828 = 7,312 scan flops for 2%.
+
+The following table gives the top's scan flops, counted in the flow's
+synthesized netlist. The TAP (48 flops) and the two reset synchronizers (4)
+stay out of the chains. The chains of the first row are those that the
+clean-checkout pass stitched, and those of the other rows follow from the
+stitch's rule below.
+
+.. table:: Top scan flops and chain balance
+
+   ================================ ======= ========== ================ ========
+   Top RTL                          Flops   Scan flops Chains           Spread
+   ================================ ======= ========== ================ ========
+   commit 4427cd2, no return stage  5,340   5,288      11,704 to 12,461 6.1%
+   commit 5c08e35, return stages    7,998   7,946      12,369 to 12,460 0.73%
+   commit 43764d7, output register  8,664   8,612      12,510 to 12,511 0.01%
+   ================================ ======= ========== ================ ========
+
+The 2% balance is therefore reachable with the return stages alone, and the
+output register brings the chains within a flop of each other. The stitch
+fills the chains with the fewest slice flops first, up to a common length. It
+gives each of the four five-slice chains 2,077 top flops (8,308 in all) to
+reach the six-slice chains' 12,460, and spreads the other 304 evenly over all
+six chains. The top flops go in placement order, ``clk`` flops before
+``hclk`` flops, so that only one chain crosses between the two.
+
+Lockup latches (``DLLx1``) are placed wherever a chain crosses a clock
+domain or a partition boundary. Because ``clk`` and ``hclk`` are one tester
+clock in shift, a chain that crosses them is timed through its lockup latch.
+The tester budget on ``scan_in`` and ``scan_out`` is 4.0 ns of the 10 ns
+shift period, each way. ``scan_mode`` and ``scan_en`` are held by each mode.
 
 4.2 Memory BIST
 ---------------
