@@ -247,6 +247,11 @@ for its four macros and the top has one for its three. Every collar sits at
 the macro pins and adds an input multiplexer and a comparator load, and puts
 nothing in the read path. The TAP starts the run and reads its status.
 
+A slice's controller starts on a rising edge of its ``mbist_start`` pin, and
+``mbist_done`` rises within 2,568 cycles of that edge. ``mbist_done`` is low
+after every core reset and from the next rising edge of ``mbist_start``, and a
+start level that is still high when a core reset ends starts nothing.
+
 4.3 TAP
 -------
 

@@ -144,3 +144,14 @@ load_ff   = 5
 name    = "clk"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# ----------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------
+
+# The slice's BIST done pin reaches the top only through the AND with the
+# top controller's flag, so its reset is checked on the slice alone.
+[[extra_bench]]
+top      = "cfm_slice_tb"
+files    = ["tb/cfm_slice_tb.sv"]
+plusargs = ["+test=bist"]
