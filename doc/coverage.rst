@@ -12,8 +12,9 @@ model and stimulus packages) is measured for line and branch coverage at both
 levels of the design. The top level is measured over the whole RTL of
 ``cfm_top``. The slice level is measured over the modules in the file list of
 ``cfm_slice``, exercised by the same bench through the four slices where they
-stand in the top. All 11 runs of the bench count together, and every instance
-of a module counts as one. A branch is each arm of an ``if`` or ``?:`` and
+stand in the top, and by the slice testbench ``cfm_slice_tb`` (Section 5.3).
+All 11 runs of the top bench count together, and every instance of a module
+counts as one. A branch is each arm of an ``if`` or ``?:`` and
 each case item. The sign-off bar is 90% of lines and 90% of branches at each
 level.
 
@@ -236,8 +237,9 @@ not checked, because no output rate is specified for it.
 -------------
 
 The following table gives the mutants that survive, with the reason why no
-run can see them at the ports of ``cfm_top``. The bench observes the slice
-only through those ports.
+run can see them at the ports of ``cfm_top``. The top bench observes the
+slice only through those ports. Slice 97 survived the top bench and is now
+caught by the slice testbench of Section 5.3.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -260,21 +262,11 @@ only through those ports.
        12,582,912 operand pairs of opposite sign whose exponents are equal
        or one apart, and found no difference. The same harness found
        95,728 differing pairs with the bit stuck at 0.
-   * - slice 97
-     - ``cfm_mbist_ctrl.sv:100``, the slice's BIST controller: done flag
-       not cleared by the core reset
-     - Not visible at the top. The slice's ``mbist_done`` keeps its value
-       across a core reset, but its only reader is the top's MBIST_STATUS
-       register, which takes the AND of the top controller's done flag and
-       the four slice flags. The top flag is cleared by the reset, and
-       every controller gets the same start signal and reset and clears
-       done on the same start edge. Until the next run ends the AND is
-       therefore low with or without the change, and the fail bits are
-       reported only with done. A bench that drives ``cfm_slice`` alone
-       would see the difference on the slice pin.
-   * - top 18
+   * - top 17
      - ``cfm_top_fifo.sv`` through ``cfm_clock_gate.sv:13``, release
-       engine's completion queue, entry 7: clock of its gate inverted
+       engine's completion queue, entry 7: clock of its gate inverted. The
+       sign-off report names the clock net after the dependent-send
+       table's macro clock, one of its aliases
      - Equivalent in a simulation without delays. The entry is written on
        the falling edge in the middle of its push cycle instead of the next
        rising edge. The pushed record comes from flops on the rising edge
@@ -282,4 +274,54 @@ only through those ports.
        its push cycle the entry is the tail of a queue that is neither
        empty nor full, or the head of an empty one, which nothing reads,
        so no rising edge samples it between the two capture times. The
-       change is one of timing, not of function.
+       change is one of timing, not of function. A monitor bound to the
+       queue in a copy of the bench built outside the repository counted
+       236 pushes into entry 7 over the 11 runs, and none into the entry
+       that the queue's head held.
+
+5.3 Slice testbench
+-------------------
+
+The slice's ``mbist_done`` reaches the top only through the AND with the top
+controller's done flag, so no run of the top bench can see a slice done flag
+that the core reset leaves set (slice 97). The slice testbench ``cfm_slice_tb``
+drives ``cfm_slice`` alone, with the datapath inputs idle, and is listed as
+an extra bench in the slice's sign-off configuration. Its one run
+(``test=bist``) checks the behaviour of the Dangjin-CFM Specification,
+Section 4.2. ``mbist_done`` must rise within 2,568 cycles of a start edge
+(2,562 as measured) and hold while the start level stays high. It must fall
+at a new start edge and at a restart in mid-run, and be low after every core
+reset, including one that ends with the start level high and one in mid-run.
+``mbist_fail`` must stay low throughout. The run takes about 0.1 s.
+
+On the mutated slice the run fails on mutant 97, at the first check after
+the power-up reset from an all-ones start, and after the core reset that
+follows a finished run from an all-zeros start. The extra bench counts for
+the mutant and coverage checks but not at a release, where the top bench
+alone catches 19 of the 20 control mutants of the slice.
+
+The following table gives the figures with the slice testbench, from runs of
+``signoff run signoff/<level>.toml --only mutants``, ``--only coverage`` and
+``--only lock,design,bench`` on commit c8730dc. The lock check found no
+locked limits beside that checkout and was not applicable.
+
+.. table:: Figures with the slice testbench
+
+   ======== ==================== ================================= ===========
+   Level    Check                Result                            Bar
+   ======== ==================== ================================= ===========
+   slice    mutants, all         29 of 30 (survivor 19)            26 of 30
+   slice    mutants, control     20 of 20                          14 of 20
+   slice    lines                873 of 880, 99.2%                 90%
+   slice    branches             311 of 318, 97.8%                 90%
+   slice    bench                11 runs pass, 11.2 s              40 s
+   top      mutants, all         29 of 30 (survivor 17)            26 of 30
+   top      mutants, control     20 of 20                          14 of 20
+   top      lines                1396 of 1403, 99.5%               90%
+   top      branches             611 of 618, 98.9%                 90%
+   top      bench                11 runs pass, 9.9 s               40 s
+   ======== ==================== ================================= ===========
+
+The top's draw set aside two mutants by the command's rule for RAM pins and
+drew others in their place. The slice testbench adds no line or branch at the
+slice level, and the seven gaps of Section 4 remain.
