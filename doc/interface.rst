@@ -43,9 +43,20 @@ sees every core reset.
 1.1 Reset of one domain alone
 -----------------------------
 
-Every ready output is forced low by its domain's asynchronously asserted
-reset, so no transfer completes in the cycle in which a reset arrives, and
-none completes while the logic behind the port is in reset.
+The ready and valid outputs of the ``clk`` domain are forced low by the
+asynchronously asserted core reset, so no transfer completes in the cycle in
+which the reset arrives, and none completes while the logic behind the port
+is in reset.
+
+``ahb_hreadyout`` is high while ``hresetn`` is low, from the assertion on,
+because the AMBA 5 AHB Protocol Specification, Section 7.1.2 (Reset), has
+every slave hold HREADYOUT high during reset, while every master drives
+HTRANS IDLE. No transfer starts in that time. From the release of
+``hresetn``, ``ahb_hreadyout`` is low until the slave leaves reset on the
+second rising edge of ``hclk``, and then high. An address phase in the first
+cycle after the release is therefore held by the low HREADY and taken once it
+rises. Note that these two cycles are wait states in the data phase of the
+IDLE transfer that the master drove at the end of reset.
 
 .. table:: Reset of one domain alone
 
@@ -63,7 +74,8 @@ none completes while the logic behind the port is in reset.
               contents. An AHB-Lite access to a core register during the
               reset completes with an ERROR response.
    hresetn    Clears the AHB-Lite slave. An access in its address or data
-              phase is abandoned. A register write whose request had already
+              phase is abandoned, and ``ahb_hreadyout`` is high from the
+              assertion, as above. A register write whose request had already
               reached the core is completed in the core, and one that had
               not is dropped; which of the two happens is free. The datapath
               is not affected.

@@ -291,14 +291,16 @@ setup uncertainty. The following table gives the resets.
 
 Registers in ``clk`` and ``hclk`` use a synchronous reset behind the
 synchronizer, because no ASAP7 scan flop has an asynchronous one. The ready
-and valid outputs are forced low while the logic behind a port is in reset,
-so no transfer completes. In the ``clk`` domain ``rst_n`` itself forces them,
-because their flops clear on the first edge of the reset and stay low until
-the synchronizer releases the core, and the path from the pin is then one
-gate by each port. In the ``hclk`` domain the synchronizer output forces
-``ahb_hreadyout``, whose flop resets high. The TAP and its
-registers are cleared by ``trst_n`` through ``DFFASRHQNx1`` cells and stay out
-of the chains. A reset of one domain alone is specified in the Dangjin-CFM
+and valid outputs of the ``clk`` domain are forced low while the core is in
+reset, so no transfer completes. ``rst_n`` itself forces them, because their
+flops clear on the first edge of the reset and stay low until the
+synchronizer releases the core, and the path from the pin is then one gate
+by each port. ``ahb_hreadyout`` is forced high by ``hresetn`` itself while
+it is low, because the AHB-Lite protocol holds a slave's HREADYOUT high in
+reset, and is forced low by the synchronizer output from the release until
+the slave leaves reset, so that an address phase in the first cycle after
+the release waits for the slave. The TAP and its registers are cleared by
+``trst_n`` through ``DFFASRHQNx1`` cells and stay out of the chains. A reset of one domain alone is specified in the Dangjin-CFM
 Interface, Section 1.1.
 
 Every level is timed in the following modes. The slice has no TAP, so it has

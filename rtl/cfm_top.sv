@@ -766,12 +766,16 @@ module cfm_top
   // The core's take rst_n itself rather than the synchronizer output, since
   // each port flop clears on the first edge of the reset and stays low until
   // the core leaves it. rst_n then meets one gate by each port in every mode.
-  // hreadyout_q resets high, so ahb_hreadyout keeps the synchronized reset.
-  assign in_ready      = ingress_ready && rst_n;
-  assign post_ready    = post_ready_q && rst_n;
-  assign out_valid     = out_valid_q && rst_n;
-  assign rel_valid     = rel_valid_q && rst_n;
-  assign rel_active    = rel_active_q && rst_n;
-  assign ahb_hreadyout = hreadyout_q && bus_rst_n;
+  assign in_ready   = ingress_ready && rst_n;
+  assign post_ready = post_ready_q && rst_n;
+  assign out_valid  = out_valid_q && rst_n;
+  assign rel_valid  = rel_valid_q && rst_n;
+  assign rel_active = rel_active_q && rst_n;
+
+  // AHB-Lite wants HREADYOUT high while HRESETn is low. From the release
+  // until the synchronizer lets the slave out of reset it is low, so that
+  // an address phase in the first cycle after the release waits for the
+  // slave instead of being lost.
+  assign ahb_hreadyout = !hresetn || (hreadyout_q && bus_rst_n);
 
 endmodule

@@ -429,8 +429,11 @@ module cfm_tb;
     end else if (hclk_release_edges < 1000) begin
       hclk_release_edges = hclk_release_edges + 1;
     end
-    if ((!hresetn || hclk_release_edges <= 2) && ahb_hreadyout && $realtime > 10.0) begin
-      fail("ahb_hreadyout high while the AHB-Lite slave is in reset");
+    if (!hresetn && !ahb_hreadyout && $realtime > 10.0) begin
+      fail("ahb_hreadyout low while hresetn is low");
+    end
+    if (hresetn && hclk_release_edges <= 2 && ahb_hreadyout && $realtime > 10.0) begin
+      fail("ahb_hreadyout high before the AHB-Lite slave left reset");
     end
   end
 
@@ -2317,10 +2320,70 @@ module cfm_tb;
                      previous, staged));
     end
 
+    check_hreadyout_reset();
+
     stim.queue_posted_steps(40, 1'b1, 2);
     settle();
     drain(20000);
     check_counters();
+  endtask
+
+  // HREADYOUT through hresetn. A core read is cut in its wait state, and
+  // ahb_hreadyout rises with the assertion and stays high. hresetn rises on
+  // the falling edge at which a read of ID starts its address phase, and
+  // ahb_hreadyout stays low until the slave leaves reset on the second
+  // rising edge, so the read waits for the slave and completes.
+  task automatic check_hreadyout_reset();
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+
+    fork
+      ahb_transfer(1'b0, REG_DONE_COUNT, 32'h0, 3'b010, rdata, error, abandoned);
+      begin
+        @(negedge ahb_hreadyout);
+        #(hclk_period * 0.2);
+        hresetn = 1'b0;
+        #(0.01);
+        if (!ahb_hreadyout) begin
+          fail("ahb_hreadyout stayed low when hresetn fell in a wait state");
+        end
+      end
+    join
+    for (int i = 0; i < 4; i++) begin
+      @(negedge hclk);
+      if (!ahb_hreadyout) begin
+        fail("ahb_hreadyout low while hresetn is low");
+      end
+    end
+
+    fork
+      begin
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'b010, rdata, error, abandoned);
+        if (error || abandoned || rdata != AHB_ID_VALUE) begin
+          fail($sformatf("read of ID from the first cycle after hresetn gave %08h (error %0d, abandoned %0d)", rdata,
+                         error, abandoned));
+        end
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        #(0.01);
+        if (ahb_hreadyout) begin
+          fail("ahb_hreadyout high as hresetn rose");
+        end
+        @(posedge hclk);
+        #(0.01);
+        if (ahb_hreadyout) begin
+          fail("ahb_hreadyout high one hclk edge after hresetn rose");
+        end
+        @(posedge hclk);
+        #(0.01);
+        if (!ahb_hreadyout) begin
+          fail("ahb_hreadyout low two hclk edges after hresetn rose");
+        end
+      end
+    join
   endtask
 
   // ====================================================================
