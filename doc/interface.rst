@@ -534,10 +534,19 @@ read differed. Status holds until the next start or core reset. A start
 bit that is still high when a core reset ends starts nothing, so a new run
 needs the bit written to 0 and then to 1. A rising edge of the start bit while a run is in progress restarts March C-
 from its first element and clears done. Test-Logic-Reset, reached by ``trst_n``
-or by TMS, clears the start bit. Done and the fail flags change on the same
-``clk`` edge. AHB-Lite accesses to the tables
+or by TMS, clears the start bit. AHB-Lite accesses to the tables
 during BIST are performed but their data are undefined, and descriptors
 issued during BIST are undefined as well.
+
+Done is set and the fail flags are loaded on one ``clk`` edge at the end of
+a run. A core reset or a new start clears done at once, and the fail flags
+hold until the next run ends. MBIST_STATUS reads zero whenever done, as
+synchronized to TCK, is clear, and that copy lags a core reset by up to two
+rising edges of TCK. A Capture-DR during a core reset therefore reads
+either the finished run's whole status, done with its own fail bits, or
+zero.
+
+The following table gives the fail bits.
 
 .. table:: MBIST_STATUS fail bits
 

@@ -72,7 +72,12 @@ and then to 1.
 ----------------
 
 The status is captured from the ``clk`` domain at Capture-DR. It holds until
-the next start or core reset. The following table gives its bits.
+the next start or core reset. Done is set and the fail bits are loaded on
+one ``clk`` edge at the end of a run, and the fail bits then hold until the
+next run ends, through any core reset. The register reads zero whenever
+done, as synchronized to TCK, is clear. That copy lags a core reset by up
+to two TCK edges, so a capture during a core reset reads either the run's
+whole status or zero. The following table gives its bits.
 
 .. table:: MBIST_STATUS bits
 

@@ -107,17 +107,24 @@ module cfm_top_mbist
 
   logic all_done;
 
-  // Fail bits are reported with done, so a core reset clears both although
-  // the collars' sticky flags keep their value until the next start.
   assign all_done = top_done && (&slice_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_done <= 1'b0;
-      status_fail <= '0;
     end else begin
       status_done <= all_done;
-      status_fail <= all_done ? {top_fail, slice_fail} : '0;
+    end
+  end
+
+  // The fail bits are loaded on the edge that raises done and have no
+  // reset, so they hold through a core reset until the next run ends. The
+  // TAP's copy of done lags by up to two TCK edges after a core reset
+  // clears it, and a capture in that time must still find the run's own
+  // fail bits.
+  always_ff @(posedge clk) begin
+    if (all_done && !status_done) begin
+      status_fail <= {top_fail, slice_fail};
     end
   end
 

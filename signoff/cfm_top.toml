@@ -146,7 +146,7 @@ reason = "MBIST done flag, registered in the core, taken into tck by the two-flo
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.status_fail"]
-reason = "MBIST fail flags, registered on the same edge as the done flag and held while it is high, since the collars' sticky flags are cleared at a start and set only by the compares of a run. MBIST_STATUS selects them only while the synchronized done flag (u_tap.u_done_sync) is set and captures zero otherwise."
+reason = "MBIST fail flags, loaded on the clk edge that raises the done flag and held, with no reset, until the next run ends, so they never change while the synchronized done flag (u_tap.u_done_sync) can read high, a core reset included. MBIST_STATUS selects them only while that flag is set and captures zero otherwise."
 
 # Scan
 [[crossing]]

@@ -2559,6 +2559,75 @@ module cfm_tb;
     stim.queue_posted_steps(20, 1'b1, 3);
     settle();
     drain(20000);
+    check_status_across_reset();
+  endtask
+
+  // MBIST_STATUS across a core reset. After each run, which passes, a core
+  // reset lands at a different lead before the Capture-DR of a status read,
+  // from inside the capture cycle to before the two TCK edges of the done
+  // synchronizer. Every read must give done with the run's fail bits, or
+  // zero, and the read after the reset zero.
+  task automatic check_status_across_reset();
+    real         leads[4] = '{0.1, 0.9, 1.7, 2.4};
+    logic [63:0] captured;
+    logic [20:0] status;
+    int          polls;
+    bit          seen_done;
+    bit          seen_zero;
+
+    seen_done = 1'b0;
+    seen_zero = 1'b0;
+    foreach (leads[i]) begin
+      tap_instruction(IR_MBIST_CTRL);
+      tap_data(1, 64'h0, captured);
+      bist_started = 1'b1;
+      checking = 1'b0;
+      model.forget_tables();
+      model.tolerate_unknown_context = 1'b1;
+      tap_data(1, 64'h1, captured);
+      polls = 0;
+      status = '0;
+      while (!status[0] && polls < 200) begin
+        tap_read_status(status);
+        polls++;
+      end
+      if (status != 21'h1) begin
+        fail($sformatf("MBIST_STATUS reads %06h at the end of a run, expected done alone", status));
+      end
+
+      // Capture-DR acts on the third rising edge of the read
+      tap_instruction(IR_MBIST_STATUS);
+      fork
+        tap_data(21, 64'h0, captured);
+        begin
+          @(negedge tck);
+          #(tck_period * (2.5 - leads[i]));
+          core_reset(20, 50);
+        end
+      join
+      status = captured[20:0];
+      if (verbose) begin
+        $display("core reset %0.1f TCK before Capture-DR: MBIST_STATUS %06h", leads[i], status);
+      end
+      if (status == 21'h1) begin
+        seen_done = 1'b1;
+      end else if (status == 21'h0) begin
+        seen_zero = 1'b1;
+      end else begin
+        fail($sformatf("MBIST_STATUS captured %06h with a core reset %0.1f TCK ahead, expected 000001 or 000000",
+                       status, leads[i]));
+      end
+      tap_read_status(status);
+      if (status != 21'h0) begin
+        fail($sformatf("MBIST_STATUS reads %06h after the core reset", status));
+      end
+    end
+    if (!seen_done || !seen_zero) begin
+      fail("the core resets did not fall on both sides of the done synchronizer's lag");
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    model.tolerate_unknown_context = 1'b0;
   endtask
 
   // ====================================================================
