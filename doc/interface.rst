@@ -140,6 +140,17 @@ of ``clk`` at which valid and ready are both high. A source must hold valid
 and its payload until the transfer, and ready may depend on valid.
 ``ahb_hburst`` and ``ahb_hprot`` are not used and have no port.
 
+``cfm_top`` has one parameter, which chip integration sets. The following
+table gives it.
+
+.. table:: Parameters of cfm_top
+
+   ======================= ====== ========= =================================================
+   Parameter               Width  Default   Use
+   ======================= ====== ========= =================================================
+   IDCODE_MANUFACTURER     11     11'h059   JEDEC manufacturer code, IDCODE bits 11:1
+   ======================= ====== ========= =================================================
+
 3. Formats
 ==========
 
@@ -505,14 +516,15 @@ lengths and orders are given in the chain definition file of each build.
 -------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 4'b0001. Test-Logic-Reset selects IDCODE.
+loads 4'b0001. Test-Logic-Reset selects IDCODE. The IDCODE is 0x10C3_F0B3
+with the default of IDCODE_MANUFACTURER, whose value replaces bits 11:1.
 
 .. table:: TAP instructions
 
    ============= ====== ========= =====================================================
    Instruction   Code   DR length Data register
    ============= ====== ========= =====================================================
-   IDCODE        0001   32        0x10C3_F0B3
+   IDCODE        0001   32        version 0x1, part 0x0C3F, IDCODE_MANUFACTURER, 1
    MBIST_CTRL    1000   1         [0] start; Update-DR writes it, Capture-DR reads it
    MBIST_STATUS  1001   21        [0] done, [1] fail, [20:2] fail of each macro
    BYPASS        1111   1         bypass; every other code also selects it

@@ -28,7 +28,7 @@ The following table gives the instructions.
    ============= ====== ========= =====================================================
    Instruction   Code   DR length Data register
    ============= ====== ========= =====================================================
-   IDCODE        0001   32        0x10C3_F0B3
+   IDCODE        0001   32        identification code, Section 2.1
    MBIST_CTRL    1000   1         [0] start, written at Update-DR, read at Capture-DR
    MBIST_STATUS  1001   21        BIST status, Section 2.3
    BYPASS        1111   1         bypass
@@ -46,17 +46,19 @@ The following table gives the fields of the identification code.
 
 .. table:: IDCODE fields
 
-   ======== ============== ===========
+   ======== ============== ==========================================
    Bits     Field          Value
-   ======== ============== ===========
+   ======== ============== ==========================================
    31:28    version        0x1
    27:12    part number    0x0C3F
-   11:1     manufacturer   0x059
+   11:1     manufacturer   parameter IDCODE_MANUFACTURER, 0x059 default
    0        fixed          1
-   ======== ============== ===========
+   ======== ============== ==========================================
 
-The manufacturer field is a placeholder that chip integration replaces with
-the chip's own JEDEC code in the package constant ``IDCODE``.
+The manufacturer field is the chip's JEDEC manufacturer code, which chip
+integration sets with the parameter ``IDCODE_MANUFACTURER`` of ``cfm_top``.
+The top passes it to the TAP. With the default the IDCODE is 0x10C3_F0B3,
+the value that the testbench reads.
 
 2.2 MBIST_CTRL
 --------------

@@ -61,7 +61,8 @@ package cfm_pkg;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_BYPASS       = 4'b1111;
-  localparam logic [31:0] IDCODE          = 32'h10C3_F0B3;
+  localparam logic [3:0]  IDCODE_VERSION  = 4'h1;
+  localparam logic [15:0] IDCODE_PART     = 16'h0C3F;
   localparam logic [31:0] AHB_ID          = 32'hCF40_0100;
 
   // Macros under BIST

@@ -5,7 +5,9 @@
 
 module cfm_tap
   import cfm_pkg::*;
-(
+#(
+  parameter logic [10:0] MANUFACTURER = 11'h059
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -19,6 +21,8 @@ module cfm_tap
 
   input  logic        scan_mode
 );
+
+  localparam logic [31:0] IDCODE = {IDCODE_VERSION, IDCODE_PART, MANUFACTURER, 1'b1};
 
   // Controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;

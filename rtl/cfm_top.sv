@@ -5,7 +5,10 @@
 
 module cfm_top
   import cfm_pkg::*;
-(
+#(
+  // JEDEC manufacturer code of the IDCODE, set at chip integration
+  parameter logic [10:0] IDCODE_MANUFACTURER = 11'h059
+) (
   input  logic                clk,
   input  logic                rst_n,
 
@@ -723,7 +726,9 @@ module cfm_top
   // Test
   // ====================================================================
 
-  cfm_tap u_tap (
+  cfm_tap #(
+    .MANUFACTURER (IDCODE_MANUFACTURER)
+  ) u_tap (
     .tck         (tck),
     .trst_n      (trst_n),
     .tms         (tms),
