@@ -43,9 +43,20 @@ sees every core reset.
 1.1 Reset of one domain alone
 -----------------------------
 
-Every ready output is forced low by its domain's asynchronously asserted
-reset, so no transfer completes in the cycle in which a reset arrives, and
-none completes while the logic behind the port is in reset.
+The ready and valid outputs of the ``clk`` domain are forced low by the
+asynchronously asserted core reset, so no transfer completes in the cycle in
+which the reset arrives, and none completes while the logic behind the port
+is in reset.
+
+``ahb_hreadyout`` is high while ``hresetn`` is low, from the assertion on,
+because the AMBA 5 AHB Protocol Specification, Section 7.1.2 (Reset), has
+every slave hold HREADYOUT high during reset, while every master drives
+HTRANS IDLE. No transfer starts in that time. From the release of
+``hresetn``, ``ahb_hreadyout`` is low until the slave leaves reset on the
+second rising edge of ``hclk``, and then high. An address phase in the first
+cycle after the release is therefore held by the low HREADY and taken once it
+rises. Note that these two cycles are wait states in the data phase of the
+IDLE transfer that the master drove at the end of reset.
 
 .. table:: Reset of one domain alone
 
@@ -63,7 +74,8 @@ none completes while the logic behind the port is in reset.
               contents. An AHB-Lite access to a core register during the
               reset completes with an ERROR response.
    hresetn    Clears the AHB-Lite slave. An access in its address or data
-              phase is abandoned. A register write whose request had already
+              phase is abandoned, and ``ahb_hreadyout`` is high from the
+              assertion, as above. A register write whose request had already
               reached the core is completed in the core, and one that had
               not is dropped; which of the two happens is free. The datapath
               is not affected.
@@ -127,6 +139,17 @@ Valid/ready ports follow the usual rule: a transfer happens on a rising edge
 of ``clk`` at which valid and ready are both high. A source must hold valid
 and its payload until the transfer, and ready may depend on valid.
 ``ahb_hburst`` and ``ahb_hprot`` are not used and have no port.
+
+``cfm_top`` has one parameter, which chip integration sets. The following
+table gives it.
+
+.. table:: Parameters of cfm_top
+
+   ======================= ====== ========= =================================================
+   Parameter               Width  Default   Use
+   ======================= ====== ========= =================================================
+   IDCODE_MANUFACTURER     11     11'h059   JEDEC manufacturer code, IDCODE bits 11:1
+   ======================= ====== ========= =================================================
 
 3. Formats
 ==========
@@ -493,14 +516,15 @@ lengths and orders are given in the chain definition file of each build.
 -------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 4'b0001. Test-Logic-Reset selects IDCODE.
+loads 4'b0001. Test-Logic-Reset selects IDCODE. The IDCODE is 0x10C3_F0B3
+with the default of IDCODE_MANUFACTURER, whose value replaces bits 11:1.
 
 .. table:: TAP instructions
 
    ============= ====== ========= =====================================================
    Instruction   Code   DR length Data register
    ============= ====== ========= =====================================================
-   IDCODE        0001   32        0x10C3_F0B3
+   IDCODE        0001   32        version 0x1, part 0x0C3F, IDCODE_MANUFACTURER, 1
    MBIST_CTRL    1000   1         [0] start; Update-DR writes it, Capture-DR reads it
    MBIST_STATUS  1001   21        [0] done, [1] fail, [20:2] fail of each macro
    BYPASS        1111   1         bypass; every other code also selects it
@@ -522,10 +546,19 @@ read differed. Status holds until the next start or core reset. A start
 bit that is still high when a core reset ends starts nothing, so a new run
 needs the bit written to 0 and then to 1. A rising edge of the start bit while a run is in progress restarts March C-
 from its first element and clears done. Test-Logic-Reset, reached by ``trst_n``
-or by TMS, clears the start bit. Done and the fail flags change on the same
-``clk`` edge. AHB-Lite accesses to the tables
+or by TMS, clears the start bit. AHB-Lite accesses to the tables
 during BIST are performed but their data are undefined, and descriptors
 issued during BIST are undefined as well.
+
+Done is set and the fail flags are loaded on one ``clk`` edge at the end of
+a run. A core reset or a new start clears done at once, and the fail flags
+hold until the next run ends. MBIST_STATUS reads zero whenever done, as
+synchronized to TCK, is clear, and that copy lags a core reset by up to two
+rising edges of TCK. A Capture-DR during a core reset therefore reads
+either the finished run's whole status, done with its own fail bits, or
+zero.
+
+The following table gives the fail bits.
 
 .. table:: MBIST_STATUS fail bits
 

@@ -429,8 +429,11 @@ module cfm_tb;
     end else if (hclk_release_edges < 1000) begin
       hclk_release_edges = hclk_release_edges + 1;
     end
-    if ((!hresetn || hclk_release_edges <= 2) && ahb_hreadyout && $realtime > 10.0) begin
-      fail("ahb_hreadyout high while the AHB-Lite slave is in reset");
+    if (!hresetn && !ahb_hreadyout && $realtime > 10.0) begin
+      fail("ahb_hreadyout low while hresetn is low");
+    end
+    if (hresetn && hclk_release_edges <= 2 && ahb_hreadyout && $realtime > 10.0) begin
+      fail("ahb_hreadyout high before the AHB-Lite slave left reset");
     end
   end
 
@@ -2317,10 +2320,70 @@ module cfm_tb;
                      previous, staged));
     end
 
+    check_hreadyout_reset();
+
     stim.queue_posted_steps(40, 1'b1, 2);
     settle();
     drain(20000);
     check_counters();
+  endtask
+
+  // HREADYOUT through hresetn. A core read is cut in its wait state, and
+  // ahb_hreadyout rises with the assertion and stays high. hresetn rises on
+  // the falling edge at which a read of ID starts its address phase, and
+  // ahb_hreadyout stays low until the slave leaves reset on the second
+  // rising edge, so the read waits for the slave and completes.
+  task automatic check_hreadyout_reset();
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+
+    fork
+      ahb_transfer(1'b0, REG_DONE_COUNT, 32'h0, 3'b010, rdata, error, abandoned);
+      begin
+        @(negedge ahb_hreadyout);
+        #(hclk_period * 0.2);
+        hresetn = 1'b0;
+        #(0.01);
+        if (!ahb_hreadyout) begin
+          fail("ahb_hreadyout stayed low when hresetn fell in a wait state");
+        end
+      end
+    join
+    for (int i = 0; i < 4; i++) begin
+      @(negedge hclk);
+      if (!ahb_hreadyout) begin
+        fail("ahb_hreadyout low while hresetn is low");
+      end
+    end
+
+    fork
+      begin
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'b010, rdata, error, abandoned);
+        if (error || abandoned || rdata != AHB_ID_VALUE) begin
+          fail($sformatf("read of ID from the first cycle after hresetn gave %08h (error %0d, abandoned %0d)", rdata,
+                         error, abandoned));
+        end
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        #(0.01);
+        if (ahb_hreadyout) begin
+          fail("ahb_hreadyout high as hresetn rose");
+        end
+        @(posedge hclk);
+        #(0.01);
+        if (ahb_hreadyout) begin
+          fail("ahb_hreadyout high one hclk edge after hresetn rose");
+        end
+        @(posedge hclk);
+        #(0.01);
+        if (!ahb_hreadyout) begin
+          fail("ahb_hreadyout low two hclk edges after hresetn rose");
+        end
+      end
+    join
   endtask
 
   // ====================================================================
@@ -2496,6 +2559,75 @@ module cfm_tb;
     stim.queue_posted_steps(20, 1'b1, 3);
     settle();
     drain(20000);
+    check_status_across_reset();
+  endtask
+
+  // MBIST_STATUS across a core reset. After each run, which passes, a core
+  // reset lands at a different lead before the Capture-DR of a status read,
+  // from inside the capture cycle to before the two TCK edges of the done
+  // synchronizer. Every read must give done with the run's fail bits, or
+  // zero, and the read after the reset zero.
+  task automatic check_status_across_reset();
+    real         leads[4] = '{0.1, 0.9, 1.7, 2.4};
+    logic [63:0] captured;
+    logic [20:0] status;
+    int          polls;
+    bit          seen_done;
+    bit          seen_zero;
+
+    seen_done = 1'b0;
+    seen_zero = 1'b0;
+    foreach (leads[i]) begin
+      tap_instruction(IR_MBIST_CTRL);
+      tap_data(1, 64'h0, captured);
+      bist_started = 1'b1;
+      checking = 1'b0;
+      model.forget_tables();
+      model.tolerate_unknown_context = 1'b1;
+      tap_data(1, 64'h1, captured);
+      polls = 0;
+      status = '0;
+      while (!status[0] && polls < 200) begin
+        tap_read_status(status);
+        polls++;
+      end
+      if (status != 21'h1) begin
+        fail($sformatf("MBIST_STATUS reads %06h at the end of a run, expected done alone", status));
+      end
+
+      // Capture-DR acts on the third rising edge of the read
+      tap_instruction(IR_MBIST_STATUS);
+      fork
+        tap_data(21, 64'h0, captured);
+        begin
+          @(negedge tck);
+          #(tck_period * (2.5 - leads[i]));
+          core_reset(20, 50);
+        end
+      join
+      status = captured[20:0];
+      if (verbose) begin
+        $display("core reset %0.1f TCK before Capture-DR: MBIST_STATUS %06h", leads[i], status);
+      end
+      if (status == 21'h1) begin
+        seen_done = 1'b1;
+      end else if (status == 21'h0) begin
+        seen_zero = 1'b1;
+      end else begin
+        fail($sformatf("MBIST_STATUS captured %06h with a core reset %0.1f TCK ahead, expected 000001 or 000000",
+                       status, leads[i]));
+      end
+      tap_read_status(status);
+      if (status != 21'h0) begin
+        fail($sformatf("MBIST_STATUS reads %06h after the core reset", status));
+      end
+    end
+    if (!seen_done || !seen_zero) begin
+      fail("the core resets did not fall on both sides of the done synchronizer's lag");
+    end
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    model.tolerate_unknown_context = 1'b0;
   endtask
 
   // ====================================================================
