@@ -49,7 +49,7 @@ which the reset arrives, and none completes while the logic behind the port
 is in reset.
 
 ``ahb_hreadyout`` is high while ``hresetn`` is low, from the assertion on,
-because the AMBA 5 AHB Protocol Specification, Section 7.1.2 (Reset), has
+because the AMBA 3 AHB-Lite Protocol Specification, Section 7.1.2 (Reset), has
 every slave hold HREADYOUT high during reset, while every master drives
 HTRANS IDLE. No transfer starts in that time. From the release of
 ``hresetn``, ``ahb_hreadyout`` is low until the slave leaves reset on the
