@@ -39,6 +39,7 @@
       "rtl/cfm_top_fifo.sv",
       "rtl/cfm_top_hash.sv",
       "rtl/cfm_top_ingress.sv",
+      "rtl/cfm_top_spill.sv",
       "rtl/cfm_top_post.sv",
       "rtl/cfm_top_command.sv",
       "rtl/cfm_top_return.sv",

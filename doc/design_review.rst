@@ -164,8 +164,8 @@ records and the README give. The following table gives the findings.
    * - T1
      - The worst setup path of the clean-checkout pass (-103.0 ps at SS) starts at the spill queue's read pointer (``u_ingress.u_spill.read_pointer[1]``) and ends at ``u_merge.entry[922]``, a data bit of a queue entry, through the spill data select. The return stage leaves that path as it was, so the top still misses setup by 103.0 ps into the merge's entries. Only the endpoints reached from the slices' result buses are taken off.
      - Serious
-     - Register the spill queue's output for the merge in the same way, so that every merge input is a flop one wire away. Until a layout shows it, the specification and the top's pending slack row say that the 103.0 ps miss stands.
-     - top sign-off slack on the next layout (planned)
+     - The spill register (``cfm_top_spill``, ``u_spill_stage``), a two-entry skid buffer like the return stage whose pop of the queue is a flop, stands between the spill queue and the merge in the band under the channel between the slice columns, so every merge input is a flop one wire away (Dangjin-CFM Specification, Section 2.6). The spill path keeps one beat per cycle, and a spilled fragment raises ``out_valid`` one edge later, 6 edges after its ingress transfer. Until a layout shows it, the top's pending slack row says that the 103.0 ps miss stands.
+     - ``test=backpressure`` (spill latency of 6 edges, spill path filled behind a held output with no beat lost), top sign-off slack on the next layout once the floorplan places ``u_spill_stage`` (planned)
    * - T2
      - The floorplan still builds the old row channel. The top's floorplan settings keep ``row_channel`` at 30.24 um, so the north slices stand 30.24 um above the south ones and the placed-design check reads a 30.24 um channel against 12 um. No script places the return stages either, so nothing holds them in the band under their columns, and the placer is free to move them towards the merge.
      - Serious

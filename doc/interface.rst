@@ -371,7 +371,8 @@ of an uncontended fragment reaches its match decision on the fifth rising edge
 after the one that accepted it. A fragment that completes a line of a posted
 step with one operand, with no other beat in the block and ``out_ready``
 high, raises ``out_valid`` on the 12th rising edge after the one that
-accepted it.
+accepted it, and a fragment of a disabled communicator, under the same
+conditions, on the 6th.
 
 4.6 Arithmetic
 --------------

@@ -165,8 +165,9 @@ from a north slice's pins to the east column is then too long for the
 logic that shares its cycle. The clean-checkout pass at commit 4427cd2,
 which had no return stage, also missed setup by 103.0 ps at SS into the
 merge's queue entries, on paths from the slices' result buses and from the
-spill queue's read pointer. The return stage takes the slices' buses off
-those paths, and the spill queue's path is unchanged.
+spill queue's read pointer. The return stages take the slices' buses off
+those paths, and the spill register of Section 2.6 takes off the spill
+queue's path.
 
 The following table gives what each return stage registers and where it
 goes.
@@ -258,6 +259,35 @@ last line is accepted on the data output. The output register carries each
 beat's completion fields, and tells the merge how many completion beats it
 holds, the record flop included. The merge grants a beat only while the
 release engine's queue has room for every completion beat on its way.
+
+2.6 Spill register
+------------------
+
+Fragments of a disabled communicator leave the ingress through its spill
+queue of five entries, at the west end of the band, and reach the output
+merge through the spill register (``cfm_top_spill``, instance
+``u_spill_stage``). The register is placed in the south band under the
+channel between the slice columns, about 190 um east of the queue and
+210 um west of the merge. The queue's entry select and the west half of the
+band then share one cycle, and the east half and the merge's beat select
+the next. The clean-checkout pass at commit 4427cd2 had no such register
+and missed setup by 103.0 ps at SS from the queue's read pointer
+(``u_ingress.u_spill.read_pointer``) through the entry select and the
+whole band into ``u_merge.entry``. Even the whole band is about 500 ps of
+buffered wire, the placement record's figure for a wire across the die,
+so one register is enough wherever it stands in the band.
+
+The register is a two-entry skid buffer like the return stage. The merge
+reads the main register (``main_beat``, ``main_valid``), the skid register
+(``skid_beat``) takes the queue's head in a cycle in which the merge holds
+the main one, and the queue is popped on the flop ``ready_q``, high while
+the skid register is empty. The spill path therefore still carries one
+beat per cycle, and the ingress keeps its rule for the queue's room.
+Header bits 63:52 hold the kind and the reason, the same in every such
+spill, and are not carried. A fragment of a disabled communicator, with no
+other beat in the block and ``out_ready`` high, raises ``out_valid`` 6
+edges after its ingress transfer, one edge later than without the
+register.
 
 3. Clocks, resets and modes
 ===========================
@@ -459,7 +489,9 @@ The four slices form a 2 x 2 cluster in the northwest, 12 um apart across
 and between the rows (Section 7.5). A 20 um west column lands the ingress
 and post pins and their registers. A south band runs the whole width under
 the cluster and holds the hash, the context table, and the spine registers
-and the return stage (Section 2.4) under each slice column. An east column, 12 um east of the cluster, holds the output merge, the
+and the return stage (Section 2.4) under each slice column, and the spill
+register (Section 2.6) under the channel between the columns. An east
+column, 12 um east of the cluster, holds the output merge, the
 release engine with the dependent-send table, the AHB-Lite slave, the TAP and
 the top MBIST. The northeast keep-out is reserved for the process monitor
 and fuse bank. It is a square of a fifth of the die height, blocked for

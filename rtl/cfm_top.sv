@@ -151,6 +151,10 @@ module cfm_top
   logic                                spill_pop;
   logic [HEADER_W-1:0]                 spill_header;
   logic [DATA_W-1:0]                   spill_data;
+  logic                                spill_beat_valid;
+  logic                                spill_beat_ready;
+  logic [HEADER_W-1:0]                 spill_beat_header;
+  logic [DATA_W-1:0]                   spill_beat_data;
   logic                                record_push;
   logic [9:0]                          record_base;
   logic [3:0]                          record_count;
@@ -574,6 +578,26 @@ module cfm_top
   );
 
   // ====================================================================
+  // Spill register
+  // ====================================================================
+
+  // NO_CONTEXT spills cross the band from the ingress queue to the merge
+  // through one register stage.
+  cfm_top_spill u_spill_stage (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .spill_valid  (spill_valid),
+    .spill_pop    (spill_pop),
+    .spill_header (spill_header),
+    .spill_data   (spill_data),
+    .beat_valid   (spill_beat_valid),
+    .beat_ready   (spill_beat_ready),
+    .beat_header  (spill_beat_header),
+    .beat_data    (spill_beat_data)
+  );
+
+  // ====================================================================
   // Output merge, output register and release
   // ====================================================================
 
@@ -588,10 +612,10 @@ module cfm_top
     .done_valid   (done_valid),
     .done_base    (done_base),
     .done_count   (done_count),
-    .spill_valid  (spill_valid),
-    .spill_pop    (spill_pop),
-    .spill_header (spill_header),
-    .spill_data   (spill_data),
+    .spill_valid  (spill_beat_valid),
+    .spill_pop    (spill_beat_ready),
+    .spill_header (spill_beat_header),
+    .spill_data   (spill_beat_data),
     .record_room  (record_room),
     .done_held    (done_held),
     .out_valid    (head_valid),

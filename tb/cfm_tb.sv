@@ -1055,23 +1055,17 @@ module cfm_tb;
   endtask
 
   // Edges from the ingress transfer of a posted single-operand fragment to
-  // the edge that raises out_valid, with nothing else in the block
+  // the edge that raises out_valid, with nothing else in the block, and
+  // the same for a fragment of a disabled communicator
   localparam int RESULT_LATENCY = 12;
+  localparam int SPILL_LATENCY  = 6;
 
-  task automatic check_latency();
-    step_plan_t plan;
-    int         serial;
-    int         edges;
-    int         accepted;
-    int         shown;
+  // Edges from the next ingress transfer to the edge that raises out_valid
+  task automatic out_latency(output int latency);
+    int edges;
+    int accepted;
+    int shown;
 
-    out_ready_percent = 100;
-    plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
-    serial = stim.push_plan(plan);
-    wait_posts(2000);
-    wait_cycles(stim.post_lead);
-    drain(2000);
-    stim.push_step_fragments(plan, ORDER_LINES, serial);
     edges = 0;
     accepted = -1;
     shown = -1;
@@ -1084,10 +1078,40 @@ module cfm_tb;
         shown = edges - 1;
       end
     end
-    $display("latency: fragment accepted to out_valid in %0d edges", shown - accepted);
-    if (accepted < 0 || shown - accepted != RESULT_LATENCY) begin
+    latency = (accepted < 0 || shown < 0) ? -1 : shown - accepted;
+  endtask
+
+  task automatic check_latency();
+    step_plan_t plan;
+    int         serial;
+    int         latency;
+
+    out_ready_percent = 100;
+    plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
+    serial = stim.push_plan(plan);
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    drain(2000);
+    stim.push_step_fragments(plan, ORDER_LINES, serial);
+    out_latency(latency);
+    $display("latency: fragment accepted to out_valid in %0d edges", latency);
+    if (latency != RESULT_LATENCY) begin
       fail($sformatf("out_valid rose %0d edges after the fragment's ingress transfer, expected %0d",
-                     shown - accepted, RESULT_LATENCY));
+                     latency, RESULT_LATENCY));
+    end
+  endtask
+
+  task automatic check_spill_latency();
+    int latency;
+
+    out_ready_percent = 100;
+    drain(2000);
+    stim.push_random_fragment(stim.new_key(-1, -1, stim.disabled_comms[0]), 0, 1'b0, -1);
+    out_latency(latency);
+    $display("latency: spilled fragment accepted to out_valid in %0d edges", latency);
+    if (latency != SPILL_LATENCY) begin
+      fail($sformatf("out_valid rose %0d edges after the spilled fragment's ingress transfer, expected %0d",
+                     latency, SPILL_LATENCY));
     end
   endtask
 
@@ -1934,6 +1958,7 @@ module cfm_tb;
 
     setup_contexts(5, 1);
     setup_sends(300, 40);
+    check_spill_latency();
     ingress_gap_percent = 20;
 
     // Long output stalls while steps complete
