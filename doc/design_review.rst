@@ -174,8 +174,8 @@ records and the README give. The following table gives the findings.
    * - T3
      - The post and command readies are now registered at the slice's end of their wires. Placed as the specification states, ``u_return_1.post_ready_q`` stands in the band under slice 1's column, at least 214 um east of the west column, so the cycle after it carries that wire, the post path's offer logic and the run over the slices into ``u_slice_3``'s post clock gate. With its register in the post path, this was already the worst flat path of the clean-checkout pass (-176.9 ps at SS), and at the placement record's figure of about 500 ps for a buffered wire across the 512.8 um die it loses some 200 ps more. ``cfg_valid`` was a flop and is now gated by the stage's registered ready, which gives the command path the same form. The first full pass's worst flat path, from the command register into ``u_slice_2`` (-234.0 ps), already had a flop launch.
      - Serious
-     - Keep the post path's ready registers in the post path, and the command handshake as it was (``cfg_valid`` from ``valid_q``, cleared on the slice's own ``cfg_ready`` flop), since the wire into such a register has a cycle to itself. The stage keeps the result and completion buses, the counter events and the BIST flags, whose consumers have the cycle to spare.
-     - flat timing on the next layout (planned)
+     - The post and command readies no longer pass the return stage. The post path in the west column registers the slices' ``post_ready`` (``u_post.slice_ready_q``) and drives ``post_valid`` from a one-cycle offer flop (``u_post.offer_q``) with the held post's flops as payload. Since a slice lowers its ready only on the edge after a take, an offer is launched only when every registered ready is high and no post was offered in this cycle or the last (``u_post.offered_q``), so every offer is taken, and an assertion in the post path checks it. A post reaches its slice one edge later (P4) and the path offers at most one post every 6 cycles, against 5. The command handshake is as it was (``cfg_valid`` from ``valid_q``, cleared on the slice's own ``cfg_ready`` flop), with its latency unchanged. Each cycle on both paths holds one long wire (Dangjin-CFM Specification, Section 2.7). The stage keeps the result and completion buses, the fragment ready, the counter events and the BIST flags.
+     - ``test=early`` (post rate of one every 6 cycles past the path's 4 entries, and the offer assertion in every run), ``test=murphi`` (post and fragment of one key meeting in the slice, swept over the new offset), flat timing on the next layout (planned)
    * - T4
      - The north slices' outputs (355 pins each) now run down over the south slices to the band. With the built slice of 190.1 x 135.5 um and 12 um channels above and below the south row, their pins stand at least 159.5 um above the band, not within 150 um as the specification, Section 7.2, states from the first estimate. 135.5 um of that lies over a south slice, where the top has no row for a buffer, and it is about 23 fF of M7 at the flow's 0.147 fF per um against the 5 fF output load of the slice's port constraints. Wires over the slices reached slews of 511 ps in the clean-checkout pass and 1,066 ps in the first full pass, against the 320 ps limit. These outputs used to leave through the row channel, where buffers may stand.
      - Serious

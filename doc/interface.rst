@@ -372,7 +372,10 @@ after the one that accepted it. A fragment that completes a line of a posted
 step with one operand, with no other beat in the block and ``out_ready``
 high, raises ``out_valid`` on the 12th rising edge after the one that
 accepted it, and a fragment of a disabled communicator, under the same
-conditions, on the 6th.
+conditions, on the 6th. The post port takes up to 4 posts back to back.
+Beyond those, it takes at most one post every 6 cycles, because the top
+offers the next post to the slices only once it has seen every slice
+ready again.
 
 4.6 Arithmetic
 --------------

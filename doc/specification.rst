@@ -154,10 +154,10 @@ this depth.
 2.4 Return path
 ---------------
 
-Every slice output that leaves its own column is registered once in a
-return stage (``cfm_top_return``, instances ``u_return_0`` to
-``u_return_3``), which is placed in the south band under its slice's
-column. The stage is there for two reasons. The channel between the slice
+Every slice output that leaves its own column, except the post and
+command readies (Section 2.7), is registered once in a return stage
+(``cfm_top_return``, instances ``u_return_0`` to ``u_return_3``), which is
+placed in the south band under its slice's column. The stage is there for two reasons. The channel between the slice
 rows is 12 um, the requirements' limit, so the north slices' buses cannot
 run along it. They drop over the south slices on M7 to the band, which
 carries them east to the output merge and west to the ingress, and a wire
@@ -179,15 +179,13 @@ goes.
    ============================================ ====================================== ================== =======
    ``res_*``, ``done_*``                        ``main_beat``, ``skid_beat``           output merge       1 cycle
    ``frag_ready``                               ``frag_ready_q``                       ingress ready      none
-   ``post_ready``                               ``post_ready_q``                       post path          none
-   ``cfg_ready``                                ``cfg_ready_q``                        command register   1 cycle
    ``cfg_evict``, ``cfg_reject``, ``cfg_miss``  ``evict_q``, ``reject_q``, ``miss_q``  event counters     none
    ``mbist_done``, ``mbist_fail``               ``bist_done_q``, ``bist_fail_q``       MBIST status       1 cycle
    ============================================ ====================================== ================== =======
 
-The readies of the fragment and post paths and the counter events have
-their single register stage here, so their consumers see them as before.
-The result buses, the command ready and the BIST status gain a cycle.
+The fragment ready and the counter events have their single register
+stage here, so their consumers see them as before. The result buses and
+the BIST status gain a cycle.
 
 The merge reads the skid buffer's main register (``main_beat``,
 ``main_valid``). The skid register (``skid_beat``) takes the slice's beat
@@ -198,17 +196,9 @@ a slice that is granted every cycle sends a beat every cycle. Header bits
 clock gates of both registers take flops alone, because ``res_valid``
 arrives late from the slice.
 
-A slice lowers its post and command readies only when it takes a request,
-so a ready seen a cycle late still holds if nothing was offered to the
-slice in the cycle before. The post path therefore offers a post only when
-every registered ready is high and no post was taken in the previous cycle,
-and every offer is taken. The command register offers its command when the
-target slice's registered ready is high. The next command can be issued no
-earlier than the cycle after one is taken, so the registered ready then
-already shows the slice's own ready after the take, and a command is never
-taken twice. The fragment path keeps its rule, by which a slice raises
-``frag_ready`` only while 6 entries of its input queue are free, enough for
-every beat that the top sends before it sees the ready fall. The BIST done
+The fragment path keeps its rule, by which a slice raises ``frag_ready``
+only while 6 entries of its input queue are free, enough for every beat
+that the top sends before it sees the ready fall. The BIST done
 and fail flags pass through one register stage together, so they stay on
 the same edge.
 
@@ -288,6 +278,68 @@ spill, and are not carried. A fragment of a disabled communicator, with no
 other beat in the block and ``out_ready`` high, raises ``out_valid`` 6
 edges after its ingress transfer, one edge later than without the
 register.
+
+2.7 Posts and commands
+----------------------
+
+The post path (``cfm_top_post``, instance ``u_post``) and the command
+register (``cfm_top_command``, instance ``u_command``) both drive the
+slices and read their readies. A register for those readies in the
+return stage, under the slice's column, would leave two long wires in the
+next cycle, from the band to the post path or the command register and
+from there back to the slices, so neither ready passes the return stage.
+Each cycle on these paths holds one long wire alone. The
+clean-checkout pass, whose post path gated its offer with its registered
+readies, had its worst flat setup path (-176.9 ps at SS) from
+``u_post.slice_ready_q`` through that gating into ``u_slice_3``.
+
+The post path is placed in the west column by the post pins. It
+registers the four slices' ``post_ready`` in ``slice_ready_q`` and drives
+the slices from flops alone: the offer ``offer_q`` as ``post_valid``, and
+the held post's ``out_set`` and ``out_fields`` as ``post_set`` and
+``post_step``. A post is offered only while every slice is free of posts,
+so a post that waits in its slice holds back the posts behind it for
+every slice. The offer is a one-cycle pulse, and the post is dropped from
+the path after it, so the slice must take every offer. A slice lowers
+``post_ready`` only on the edge after it takes a post. A ready that
+``slice_ready_q`` saw high in the last cycle therefore still holds in the
+cycle of an offer launched now, unless a post was offered in this cycle
+or the last one. An offer is launched only when every bit of
+``slice_ready_q`` is high and neither ``offer_q`` nor ``offered_q`` (the
+offer of the last cycle) is set. An assertion in the post path checks
+that every offer finds its slice's ``post_ready`` high.
+
+The following table gives the registers that a post passes from the port
+to its slice, with the edge at which the port takes it as P0.
+
+.. table:: Post from port to slice
+
+   ===== ===================== ============================== =============================================
+   Edge  Register              Place                          Work in the cycle before the edge
+   ===== ===================== ============================== =============================================
+   P0    post input register   west column                    post captured on the transfer
+   P1    post queue            west column                    slice and set hash of the key
+   P2    held post             west column                    queue head select
+   P3    offer                 west column                    launch on ``slice_ready_q``
+   P4    slice post register   slice, by its south pins       west-column-to-slice wire
+   ===== ===================== ============================== =============================================
+
+A post that finds the path empty and the slices free reaches its slice
+on P4, one edge later than with the offer gated by the readies. A slice
+holds ``post_ready`` low for at least 3 cycles after it takes a post, and
+the ready then passes ``slice_ready_q`` and the offer register, so the
+path offers at most one post every 6 cycles, against 5 before. The path
+holds 4 posts, which the port takes at full rate. The workload's steps
+bring one post for every 16 fragments, so it does not feel the rate.
+
+The command register keeps the usual handshake. ``cfg_valid`` is the
+register ``valid_q`` itself, held until the target slice's own
+``cfg_ready`` flop is seen high, and ``cfg_set``, ``cfg_key`` and
+``cfg_op`` are flops, so the wire to the slice and the wire back each
+have a cycle. A command reaches its slice on the edge after the register
+is loaded, while the slice's ``cfg_ready`` is high. The register belongs
+in the south band under the channel between the slice columns, nearest
+to the four slices.
 
 3. Clocks, resets and modes
 ===========================

@@ -127,8 +127,6 @@ module cfm_top
   logic [SLICES-1:0][9:0]              done_base;
   logic [SLICES-1:0][3:0]              done_count;
   logic [SLICES-1:0]                   frag_ready_q;
-  logic [SLICES-1:0]                   slice_post_ready_q;
-  logic [SLICES-1:0]                   cfg_ready_q;
   logic [SLICES-1:0]                   slice_evict_q;
   logic [SLICES-1:0]                   slice_reject_q;
   logic [SLICES-1:0]                   slice_miss_q;
@@ -264,7 +262,7 @@ module cfm_top
     .post_step        (post_step),
     .bist_lock        (bist_lock),
     .slice_post_valid (slice_post_valid),
-    .slice_post_ready (slice_post_ready_q),
+    .slice_post_ready (slice_post_ready),
     .slice_post_set   (slice_post_set),
     .slice_post_step  (slice_post_step)
   );
@@ -277,7 +275,7 @@ module cfm_top
     .op        (cmd_op),
     .pending   (cmd_pending),
     .cfg_valid (cfg_valid),
-    .cfg_ready (cfg_ready_q),
+    .cfg_ready (cfg_ready),
     .cfg_set   (cfg_set),
     .cfg_key   (cfg_key),
     .cfg_op    (cfg_op)
@@ -432,7 +430,9 @@ module cfm_top
   // ====================================================================
 
   // Every slice output that leaves its column is registered once by the
-  // stage under that column, in the south band.
+  // stage under that column, in the south band, except the post and
+  // command readies, which go straight to the post path and the command
+  // register.
   cfm_top_return u_return_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -452,14 +452,10 @@ module cfm_top
     .beat_base    (done_base[0]),
     .beat_count   (done_count[0]),
     .frag_ready   (frag_ready[0]),
-    .post_ready   (slice_post_ready[0]),
-    .cfg_ready    (cfg_ready[0]),
     .cfg_evict    (slice_evict[0]),
     .cfg_reject   (slice_reject[0]),
     .cfg_miss     (slice_miss[0]),
     .frag_ready_q (frag_ready_q[0]),
-    .post_ready_q (slice_post_ready_q[0]),
-    .cfg_ready_q  (cfg_ready_q[0]),
     .evict_q      (slice_evict_q[0]),
     .reject_q     (slice_reject_q[0]),
     .miss_q       (slice_miss_q[0]),
@@ -488,14 +484,10 @@ module cfm_top
     .beat_base    (done_base[1]),
     .beat_count   (done_count[1]),
     .frag_ready   (frag_ready[1]),
-    .post_ready   (slice_post_ready[1]),
-    .cfg_ready    (cfg_ready[1]),
     .cfg_evict    (slice_evict[1]),
     .cfg_reject   (slice_reject[1]),
     .cfg_miss     (slice_miss[1]),
     .frag_ready_q (frag_ready_q[1]),
-    .post_ready_q (slice_post_ready_q[1]),
-    .cfg_ready_q  (cfg_ready_q[1]),
     .evict_q      (slice_evict_q[1]),
     .reject_q     (slice_reject_q[1]),
     .miss_q       (slice_miss_q[1]),
@@ -524,14 +516,10 @@ module cfm_top
     .beat_base    (done_base[2]),
     .beat_count   (done_count[2]),
     .frag_ready   (frag_ready[2]),
-    .post_ready   (slice_post_ready[2]),
-    .cfg_ready    (cfg_ready[2]),
     .cfg_evict    (slice_evict[2]),
     .cfg_reject   (slice_reject[2]),
     .cfg_miss     (slice_miss[2]),
     .frag_ready_q (frag_ready_q[2]),
-    .post_ready_q (slice_post_ready_q[2]),
-    .cfg_ready_q  (cfg_ready_q[2]),
     .evict_q      (slice_evict_q[2]),
     .reject_q     (slice_reject_q[2]),
     .miss_q       (slice_miss_q[2]),
@@ -560,14 +548,10 @@ module cfm_top
     .beat_base    (done_base[3]),
     .beat_count   (done_count[3]),
     .frag_ready   (frag_ready[3]),
-    .post_ready   (slice_post_ready[3]),
-    .cfg_ready    (cfg_ready[3]),
     .cfg_evict    (slice_evict[3]),
     .cfg_reject   (slice_reject[3]),
     .cfg_miss     (slice_miss[3]),
     .frag_ready_q (frag_ready_q[3]),
-    .post_ready_q (slice_post_ready_q[3]),
-    .cfg_ready_q  (cfg_ready_q[3]),
     .evict_q      (slice_evict_q[3]),
     .reject_q     (slice_reject_q[3]),
     .miss_q       (slice_miss_q[3]),

@@ -15,7 +15,7 @@ module cfm_top_command
   input  logic                op,
   output logic                pending,
 
-  // To the slices, with their registered readies
+  // To the slices
   output logic [SLICES-1:0]   cfg_valid,
   input  logic [SLICES-1:0]   cfg_ready,
   output logic [7:0]          cfg_set,
@@ -27,7 +27,6 @@ module cfm_top_command
   logic [7:0]        set;
   logic [SLICES-1:0] valid_q;
   logic              pending_q;
-  logic              offer;
 
   // Hash of the key register
   cfm_top_hash u_hash (
@@ -36,16 +35,12 @@ module cfm_top_command
     .set   (set)
   );
 
-  // The slices' readies come from the return stages a cycle late. A
-  // slice's ready falls only when it takes a command, and the next command
-  // is issued no earlier than the cycle after this one leaves, so a late
-  // ready never shows a slice that has just taken one. Every offer is
-  // therefore taken.
-  assign offer = |(valid_q & cfg_ready);
-
   // Command register
-  // The pending flag crosses to hclk, so it is a register of its own that
-  // follows valid_q being nonzero, not the OR of the valid bits.
+  // cfg_valid is the register itself and cfg_ready comes straight from the
+  // slice's own flop, so the wire to the slice and the wire back each have
+  // a cycle of their own. The pending flag crosses to hclk, so it is a
+  // register of its own that follows valid_q being nonzero, not the OR of
+  // the valid bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q   <= '0;
@@ -53,7 +48,7 @@ module cfm_top_command
     end else if (issue) begin
       valid_q   <= SLICES'(1) << slice;
       pending_q <= 1'b1;
-    end else if (offer) begin
+    end else if (|(valid_q & cfg_ready)) begin
       valid_q   <= '0;
       pending_q <= 1'b0;
     end
@@ -67,7 +62,7 @@ module cfm_top_command
     end
   end
 
-  assign cfg_valid = offer ? valid_q : '0;
+  assign cfg_valid = valid_q;
   assign pending   = pending_q;
 
 endmodule

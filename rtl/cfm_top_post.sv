@@ -20,7 +20,7 @@ module cfm_top_post
   // Ports closed after a BIST start
   input  logic                bist_lock,
 
-  // To the slices, with their registered readies
+  // To the slices
   output logic [SLICES-1:0]   slice_post_valid,
   input  logic [SLICES-1:0]   slice_post_ready,
   output logic [7:0]          slice_post_set,
@@ -104,34 +104,45 @@ module cfm_top_post
   );
 
   // ====================================================================
-  // Output register to the slices
+  // Offer register to the slices
   // ====================================================================
 
   logic [SLICES-1:0]   out_valid_q;
   logic [7:0]          out_set;
   logic [FIELDS_W-1:0] out_fields;
+  logic [SLICES-1:0]   slice_ready_q;
+  logic [SLICES-1:0]   offer_q;
+  logic                offered_q;
+  logic                launch;
   logic                out_taken;
-  logic                taken_q;
-  logic                slices_free;
   logic                out_load;
   logic                out_clock;
 
   // A post is offered only while every slice is free of posts, so a post
   // that waits in its slice holds back the posts behind it for all slices.
-  // The slices' readies cross the die, so they arrive registered by the
-  // return stages, a cycle late. A slice's ready falls only when it takes
-  // a post, so a ready seen a cycle late still holds if no post was
-  // offered in that cycle.
+  // The slices' readies are registered here and the offer is a flop, so
+  // the wire from a slice and the wire back to it each have a cycle of
+  // their own.
+  //
+  // The offer is a one-cycle pulse that the slice must take, because the
+  // held post is dropped after it. A slice's ready falls only on the edge
+  // after it takes a post, so the ready that slice_ready_q saw in the last
+  // cycle still holds in the offer's cycle if nothing was offered in this
+  // cycle or the last one. offer_q and offered_q block those two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_q <= 1'b0;
+      slice_ready_q <= '0;
+      offer_q       <= '0;
+      offered_q     <= 1'b0;
     end else begin
-      taken_q <= out_taken;
+      slice_ready_q <= slice_post_ready;
+      offer_q       <= launch ? out_valid_q : '0;
+      offered_q     <= |offer_q;
     end
   end
 
-  assign slices_free = &slice_post_ready && !taken_q;
-  assign out_taken   = slices_free && |out_valid_q;
+  assign launch    = |out_valid_q && &slice_ready_q && !(|offer_q) && !offered_q;
+  assign out_taken = |offer_q;
   assign out_load  = head_valid && (!(|out_valid_q) || out_taken);
   assign queue_pop = out_load;
 
@@ -157,12 +168,20 @@ module cfm_top_post
     end
   end
 
-  assign slice_post_valid = slices_free ? out_valid_q : '0;
+  assign slice_post_valid = offer_q;
   assign slice_post_set   = out_set;
   assign slice_post_step  = {{(STEP_W - HIGH_LO - HIGH_W){1'b0}},
                              out_fields[FIELDS_W-1:LOW_W],
                              {(HIGH_LO - LOW_W){1'b0}},
                              out_fields[LOW_W-1:0]};
+
+  // Offer check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(offer_q & ~slice_post_ready)))
+        else $error("post offered to a slice whose post_ready is low");
+    end
+  end
 
   // ====================================================================
   // Post ready

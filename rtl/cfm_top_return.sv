@@ -32,14 +32,10 @@ module cfm_top_return
 
   // Slice readies and events
   input  logic                    frag_ready,
-  input  logic                    post_ready,
-  input  logic                    cfg_ready,
   input  logic                    cfg_evict,
   input  logic                    cfg_reject,
   input  logic                    cfg_miss,
   output logic                    frag_ready_q,
-  output logic                    post_ready_q,
-  output logic                    cfg_ready_q,
   output logic                    evict_q,
   output logic                    reject_q,
   output logic                    miss_q,
@@ -130,8 +126,6 @@ module cfm_top_return
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frag_ready_q <= 1'b0;
-      post_ready_q <= 1'b0;
-      cfg_ready_q  <= 1'b0;
       evict_q      <= 1'b0;
       reject_q     <= 1'b0;
       miss_q       <= 1'b0;
@@ -139,8 +133,6 @@ module cfm_top_return
       bist_fail_q  <= '0;
     end else begin
       frag_ready_q <= frag_ready;
-      post_ready_q <= post_ready;
-      cfg_ready_q  <= cfg_ready;
       evict_q      <= cfg_evict;
       reject_q     <= cfg_reject;
       miss_q       <= cfg_miss;

@@ -1186,6 +1186,33 @@ module cfm_tb;
   // Test: early arrivals, surplus, formats, duplicate posts, races
   // ====================================================================
 
+  // Posts offered back to back to idle slices. Past the four that the
+  // post path holds, the port takes one every POST_SPACING cycles.
+  localparam int POST_SPACING = 6;
+
+  task automatic check_post_rate();
+    step_plan_t plans[$];
+    int         serials[$];
+    longint     span;
+
+    for (int i = 0; i < 12; i++) begin
+      plans.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, -1));
+      serials.push_back(stim.push_plan(plans[i]));
+    end
+    wait_posts(2000);
+    span = stim.post_accepted_at[serials[11]] - stim.post_accepted_at[serials[6]];
+    $display("post rate: posts 7 to 12 taken in %0d cycles", span);
+    if (span != 5 * POST_SPACING) begin
+      fail($sformatf("post port took posts 7 to 12 in %0d cycles, expected %0d", span, 5 * POST_SPACING));
+    end
+    wait_cycles(stim.post_lead);
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain(20000);
+  endtask
+
   task automatic test_early();
     step_plan_t plan;
     step_plan_t plans[$];
@@ -1196,6 +1223,7 @@ module cfm_tb;
 
     setup_contexts(5, 0);
     setup_sends(500, 16);
+    check_post_rate();
     out_ready_percent = 80;
 
     // Whole steps before their posts, both formats
@@ -2645,8 +2673,8 @@ module cfm_tb;
     end
 
     // A fragment right behind the post of its key, from two cycles ahead
-    // of the post to six behind
-    for (int lead = -2; lead <= 6; lead++) begin
+    // of the post to seven behind
+    for (int lead = -2; lead <= 7; lead++) begin
       step = cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 0, 0);
       if (lead < 0) begin
         stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
@@ -2732,13 +2760,15 @@ module cfm_tb;
     drain(2000);
 
     // A line readout right behind a combining operand: post on a complete
-    // parked line, d cycles after its last operand
-    for (int delay = 0; delay <= 8; delay++) begin
+    // parked line, d cycles after its last operand, and once offered with
+    // the last operand
+    for (int delay = -1; delay <= 8; delay++) begin
       base = ingress_accepted;
       stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
       stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
       stim.push_fragment(TRACE_A, 0, 1'b0, four(1'b0), -1);
-      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 16, 1), base + 3, delay));
+      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 16, 1),
+                           base + (delay < 0 ? 2 : 3), (delay < 0) ? 0 : delay));
       settle();
       drain(2000);
     end
@@ -2804,15 +2834,17 @@ module cfm_tb;
     $display("cancel with a combine in flight: %0d after both operands, %0d after the first, %0d before both",
              outcome[0], outcome[1], outcome[2]);
 
-    // Eviction of a parked step with a combine in flight
+    // Eviction of a parked step with a combine in flight, the post offered
+    // with the operand or d cycles after it
     outcome = '{0, 0, 0};
-    for (int delay = 0; delay <= 8; delay++) begin
+    for (int delay = -1; delay <= 8; delay++) begin
       start_collecting();
       base = ingress_accepted;
       stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
       stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
       stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
-      void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 1, 1'b0, stim.fresh_tag(), 16, 0), base + 3, delay));
+      void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 1, 1'b0, stim.fresh_tag(), 16, 0),
+                           base + (delay < 0 ? 2 : 3), (delay < 0) ? 0 : delay));
       wait_posts(2000);
       wait_idle();
       command(COMMAND_CANCEL, TRACE_C);
