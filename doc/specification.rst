@@ -257,10 +257,9 @@ Fragments of a disabled communicator leave the ingress through its spill
 queue of five entries, at the west end of the band, and reach the output
 merge through the spill register (``cfm_top_spill``, instance
 ``u_spill_stage``). The register is placed in the south band under the
-channel between the slice columns, about 190 um east of the queue and
-210 um west of the merge. The queue's entry select and the west half of the
-band then share one cycle, and the east half and the merge's beat select
-the next. The clean-checkout pass at commit 4427cd2 had no such register
+channel between the slice columns, about midway between the queue and
+the merge. The queue's entry select and the west half of the band then
+share one cycle, and the east half and the merge's beat select the next. The clean-checkout pass at commit 4427cd2 had no such register
 and missed setup by 103.0 ps at SS from the queue's read pointer
 (``u_ingress.u_spill.read_pointer``) through the entry select and the
 whole band into ``u_merge.entry``. Even the whole band is about 500 ps of
