@@ -130,8 +130,6 @@ module cfm_top
   logic [SLICES-1:0][9:0]              done_base;
   logic [SLICES-1:0][3:0]              done_count;
   logic [SLICES-1:0]                   frag_ready_q;
-  logic [SLICES-1:0]                   slice_post_ready_q;
-  logic [SLICES-1:0]                   cfg_ready_q;
   logic [SLICES-1:0]                   slice_evict_q;
   logic [SLICES-1:0]                   slice_reject_q;
   logic [SLICES-1:0]                   slice_miss_q;
@@ -154,6 +152,10 @@ module cfm_top
   logic                                spill_pop;
   logic [HEADER_W-1:0]                 spill_header;
   logic [DATA_W-1:0]                   spill_data;
+  logic                                spill_beat_valid;
+  logic                                spill_beat_ready;
+  logic [HEADER_W-1:0]                 spill_beat_header;
+  logic [DATA_W-1:0]                   spill_beat_data;
   logic                                record_push;
   logic [9:0]                          record_base;
   logic [3:0]                          record_count;
@@ -263,7 +265,7 @@ module cfm_top
     .post_step        (post_step),
     .bist_lock        (bist_lock),
     .slice_post_valid (slice_post_valid),
-    .slice_post_ready (slice_post_ready_q),
+    .slice_post_ready (slice_post_ready),
     .slice_post_set   (slice_post_set),
     .slice_post_step  (slice_post_step)
   );
@@ -276,7 +278,7 @@ module cfm_top
     .op        (cmd_op),
     .pending   (cmd_pending),
     .cfg_valid (cfg_valid),
-    .cfg_ready (cfg_ready_q),
+    .cfg_ready (cfg_ready),
     .cfg_set   (cfg_set),
     .cfg_key   (cfg_key),
     .cfg_op    (cfg_op)
@@ -431,7 +433,9 @@ module cfm_top
   // ====================================================================
 
   // Every slice output that leaves its column is registered once by the
-  // stage under that column, in the south band.
+  // stage under that column, in the south band, except the post and
+  // command readies, which go straight to the post path and the command
+  // register.
   cfm_top_return u_return_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -451,14 +455,10 @@ module cfm_top
     .beat_base    (done_base[0]),
     .beat_count   (done_count[0]),
     .frag_ready   (frag_ready[0]),
-    .post_ready   (slice_post_ready[0]),
-    .cfg_ready    (cfg_ready[0]),
     .cfg_evict    (slice_evict[0]),
     .cfg_reject   (slice_reject[0]),
     .cfg_miss     (slice_miss[0]),
     .frag_ready_q (frag_ready_q[0]),
-    .post_ready_q (slice_post_ready_q[0]),
-    .cfg_ready_q  (cfg_ready_q[0]),
     .evict_q      (slice_evict_q[0]),
     .reject_q     (slice_reject_q[0]),
     .miss_q       (slice_miss_q[0]),
@@ -487,14 +487,10 @@ module cfm_top
     .beat_base    (done_base[1]),
     .beat_count   (done_count[1]),
     .frag_ready   (frag_ready[1]),
-    .post_ready   (slice_post_ready[1]),
-    .cfg_ready    (cfg_ready[1]),
     .cfg_evict    (slice_evict[1]),
     .cfg_reject   (slice_reject[1]),
     .cfg_miss     (slice_miss[1]),
     .frag_ready_q (frag_ready_q[1]),
-    .post_ready_q (slice_post_ready_q[1]),
-    .cfg_ready_q  (cfg_ready_q[1]),
     .evict_q      (slice_evict_q[1]),
     .reject_q     (slice_reject_q[1]),
     .miss_q       (slice_miss_q[1]),
@@ -523,14 +519,10 @@ module cfm_top
     .beat_base    (done_base[2]),
     .beat_count   (done_count[2]),
     .frag_ready   (frag_ready[2]),
-    .post_ready   (slice_post_ready[2]),
-    .cfg_ready    (cfg_ready[2]),
     .cfg_evict    (slice_evict[2]),
     .cfg_reject   (slice_reject[2]),
     .cfg_miss     (slice_miss[2]),
     .frag_ready_q (frag_ready_q[2]),
-    .post_ready_q (slice_post_ready_q[2]),
-    .cfg_ready_q  (cfg_ready_q[2]),
     .evict_q      (slice_evict_q[2]),
     .reject_q     (slice_reject_q[2]),
     .miss_q       (slice_miss_q[2]),
@@ -559,14 +551,10 @@ module cfm_top
     .beat_base    (done_base[3]),
     .beat_count   (done_count[3]),
     .frag_ready   (frag_ready[3]),
-    .post_ready   (slice_post_ready[3]),
-    .cfg_ready    (cfg_ready[3]),
     .cfg_evict    (slice_evict[3]),
     .cfg_reject   (slice_reject[3]),
     .cfg_miss     (slice_miss[3]),
     .frag_ready_q (frag_ready_q[3]),
-    .post_ready_q (slice_post_ready_q[3]),
-    .cfg_ready_q  (cfg_ready_q[3]),
     .evict_q      (slice_evict_q[3]),
     .reject_q     (slice_reject_q[3]),
     .miss_q       (slice_miss_q[3]),
@@ -574,6 +562,26 @@ module cfm_top
     .mbist_fail   (slice_fail[3]),
     .bist_done_q  (slice_done_q[3]),
     .bist_fail_q  (slice_fail_q[3])
+  );
+
+  // ====================================================================
+  // Spill register
+  // ====================================================================
+
+  // NO_CONTEXT spills cross the band from the ingress queue to the merge
+  // through one register stage.
+  cfm_top_spill u_spill_stage (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .spill_valid  (spill_valid),
+    .spill_pop    (spill_pop),
+    .spill_header (spill_header),
+    .spill_data   (spill_data),
+    .beat_valid   (spill_beat_valid),
+    .beat_ready   (spill_beat_ready),
+    .beat_header  (spill_beat_header),
+    .beat_data    (spill_beat_data)
   );
 
   // ====================================================================
@@ -591,10 +599,10 @@ module cfm_top
     .done_valid   (done_valid),
     .done_base    (done_base),
     .done_count   (done_count),
-    .spill_valid  (spill_valid),
-    .spill_pop    (spill_pop),
-    .spill_header (spill_header),
-    .spill_data   (spill_data),
+    .spill_valid  (spill_beat_valid),
+    .spill_pop    (spill_beat_ready),
+    .spill_header (spill_beat_header),
+    .spill_data   (spill_beat_data),
     .record_room  (record_room),
     .done_held    (done_held),
     .out_valid    (head_valid),

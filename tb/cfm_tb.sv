@@ -1058,23 +1058,17 @@ module cfm_tb;
   endtask
 
   // Edges from the ingress transfer of a posted single-operand fragment to
-  // the edge that raises out_valid, with nothing else in the block
+  // the edge that raises out_valid, with nothing else in the block, and
+  // the same for a fragment of a disabled communicator
   localparam int RESULT_LATENCY = 12;
+  localparam int SPILL_LATENCY  = 6;
 
-  task automatic check_latency();
-    step_plan_t plan;
-    int         serial;
-    int         edges;
-    int         accepted;
-    int         shown;
+  // Edges from the next ingress transfer to the edge that raises out_valid
+  task automatic out_latency(output int latency);
+    int edges;
+    int accepted;
+    int shown;
 
-    out_ready_percent = 100;
-    plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
-    serial = stim.push_plan(plan);
-    wait_posts(2000);
-    wait_cycles(stim.post_lead);
-    drain(2000);
-    stim.push_step_fragments(plan, ORDER_LINES, serial);
     edges = 0;
     accepted = -1;
     shown = -1;
@@ -1087,10 +1081,40 @@ module cfm_tb;
         shown = edges - 1;
       end
     end
-    $display("latency: fragment accepted to out_valid in %0d edges", shown - accepted);
-    if (accepted < 0 || shown - accepted != RESULT_LATENCY) begin
+    latency = (accepted < 0 || shown < 0) ? -1 : shown - accepted;
+  endtask
+
+  task automatic check_latency();
+    step_plan_t plan;
+    int         serial;
+    int         latency;
+
+    out_ready_percent = 100;
+    plan = stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 0);
+    serial = stim.push_plan(plan);
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    drain(2000);
+    stim.push_step_fragments(plan, ORDER_LINES, serial);
+    out_latency(latency);
+    $display("latency: fragment accepted to out_valid in %0d edges", latency);
+    if (latency != RESULT_LATENCY) begin
       fail($sformatf("out_valid rose %0d edges after the fragment's ingress transfer, expected %0d",
-                     shown - accepted, RESULT_LATENCY));
+                     latency, RESULT_LATENCY));
+    end
+  endtask
+
+  task automatic check_spill_latency();
+    int latency;
+
+    out_ready_percent = 100;
+    drain(2000);
+    stim.push_random_fragment(stim.new_key(-1, -1, stim.disabled_comms[0]), 0, 1'b0, -1);
+    out_latency(latency);
+    $display("latency: spilled fragment accepted to out_valid in %0d edges", latency);
+    if (latency != SPILL_LATENCY) begin
+      fail($sformatf("out_valid rose %0d edges after the spilled fragment's ingress transfer, expected %0d",
+                     latency, SPILL_LATENCY));
     end
   endtask
 
@@ -1165,6 +1189,33 @@ module cfm_tb;
   // Test: early arrivals, surplus, formats, duplicate posts, races
   // ====================================================================
 
+  // Posts offered back to back to idle slices. Past the four that the
+  // post path holds, the port takes one every POST_SPACING cycles.
+  localparam int POST_SPACING = 6;
+
+  task automatic check_post_rate();
+    step_plan_t plans[$];
+    int         serials[$];
+    longint     span;
+
+    for (int i = 0; i < 12; i++) begin
+      plans.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, -1));
+      serials.push_back(stim.push_plan(plans[i]));
+    end
+    wait_posts(2000);
+    span = stim.post_accepted_at[serials[11]] - stim.post_accepted_at[serials[6]];
+    $display("post rate: posts 7 to 12 taken in %0d cycles", span);
+    if (span != 5 * POST_SPACING) begin
+      fail($sformatf("post port took posts 7 to 12 in %0d cycles, expected %0d", span, 5 * POST_SPACING));
+    end
+    wait_cycles(stim.post_lead);
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain(20000);
+  endtask
+
   task automatic test_early();
     step_plan_t plan;
     step_plan_t plans[$];
@@ -1175,6 +1226,7 @@ module cfm_tb;
 
     setup_contexts(5, 0);
     setup_sends(500, 16);
+    check_post_rate();
     out_ready_percent = 80;
 
     // Whole steps before their posts, both formats
@@ -1937,6 +1989,7 @@ module cfm_tb;
 
     setup_contexts(5, 1);
     setup_sends(300, 40);
+    check_spill_latency();
     ingress_gap_percent = 20;
 
     // Long output stalls while steps complete
@@ -2752,8 +2805,8 @@ module cfm_tb;
     end
 
     // A fragment right behind the post of its key, from two cycles ahead
-    // of the post to six behind
-    for (int lead = -2; lead <= 6; lead++) begin
+    // of the post to seven behind
+    for (int lead = -2; lead <= 7; lead++) begin
       step = cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 0, 0);
       if (lead < 0) begin
         stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
@@ -2839,13 +2892,15 @@ module cfm_tb;
     drain(2000);
 
     // A line readout right behind a combining operand: post on a complete
-    // parked line, d cycles after its last operand
-    for (int delay = 0; delay <= 8; delay++) begin
+    // parked line, d cycles after its last operand, and once offered with
+    // the last operand
+    for (int delay = -1; delay <= 8; delay++) begin
       base = ingress_accepted;
       stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
       stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
       stim.push_fragment(TRACE_A, 0, 1'b0, four(1'b0), -1);
-      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 16, 1), base + 3, delay));
+      void'(stim.push_post(cfm_fields::post_word(TRACE_A, 1, 3, 1'b0, 32'hA1, 16, 1),
+                           base + (delay < 0 ? 2 : 3), (delay < 0) ? 0 : delay));
       settle();
       drain(2000);
     end
@@ -2911,15 +2966,17 @@ module cfm_tb;
     $display("cancel with a combine in flight: %0d after both operands, %0d after the first, %0d before both",
              outcome[0], outcome[1], outcome[2]);
 
-    // Eviction of a parked step with a combine in flight
+    // Eviction of a parked step with a combine in flight, the post offered
+    // with the operand or d cycles after it
     outcome = '{0, 0, 0};
-    for (int delay = 0; delay <= 8; delay++) begin
+    for (int delay = -1; delay <= 8; delay++) begin
       start_collecting();
       base = ingress_accepted;
       stim.push_fragment(TRACE_A, 0, 1'b0, one(1'b0), -1);
       stim.push_fragment(TRACE_B, 0, 1'b0, one(1'b0), -1);
       stim.push_fragment(TRACE_A, 0, 1'b0, two(1'b0), -1);
-      void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 1, 1'b0, stim.fresh_tag(), 16, 0), base + 3, delay));
+      void'(stim.push_post(cfm_fields::post_word(TRACE_C, 1, 1, 1'b0, stim.fresh_tag(), 16, 0),
+                           base + (delay < 0 ? 2 : 3), (delay < 0) ? 0 : delay));
       wait_posts(2000);
       wait_idle();
       command(COMMAND_CANCEL, TRACE_C);
