@@ -35,6 +35,9 @@ set west_column      20.0
 # return stage, and width of the output register's strip at the east end
 set return_depth     20.0
 set output_width     24.0
+# Width of the strip under the column channel for the spill stage and
+# the command register
+set middle_width     80.0
 set band_minimum     48.0
 set top_utilization  0.50
 set keepout_fraction 0.2
