@@ -15,7 +15,8 @@ fixed plan found the five faults in rows S1 to S5. Their fixes are now part of
 the Dangjin-CFM Interface. The return stage of the Dangjin-CFM Specification,
 Section 2.4, was later reviewed in the same way against the requirements and
 the specification and interface as updated for it, and rows T1 to T4 give
-its faults. Their fixes are proposed and not yet made.
+its faults. Their fixes are made as the rows state, and their covers name the
+layout runs that judge them.
 
 The last column names the model, bench run or check that covers each row.
 Bench runs are named by their plusargs. An entry marked (planned) has not
@@ -169,8 +170,8 @@ records and the README give. The following table gives the findings.
    * - T2
      - The floorplan still builds the old row channel. The top's floorplan settings keep ``row_channel`` at 30.24 um, so the north slices stand 30.24 um above the south ones and the placed-design check reads a 30.24 um channel against 12 um. No script places the return stages either, so nothing holds them in the band under their columns, and the placer is free to move them towards the merge.
      - Serious
-     - Set the row channel to 12 um, bind each stage (``u_return_0`` to ``u_return_3``) by query to the band under its slice's column, and repeat the global route trial that decided the 30.24 um channel before the specification, Section 7.5, is taken as met.
-     - CI floorplan check (channel item), global route trial of the top (planned)
+     - The row channel is 12 um and the outline stays the frozen one, so the band takes the 18.24 um. After global placement each stage's registers, with the cells that feed only the stage or the slices' pins, are spread over a 20 um strip of the band under its slice's column and held there while the rest is placed again (the placer's own regions diverged on this design). The floorplan check judges both channels in the settings and on the floorplan and placed databases, and failed on the 30.24 um floorplan.
+     - Floorplan check on the floorplan stage in CI and on the placed top in ``make signoff``, global route of the top with the 12 um channel (see the run table)
    * - T3
      - The post and command readies are now registered at the slice's end of their wires. Placed as the specification states, ``u_return_1.post_ready_q`` stands in the band under slice 1's column, at least 214 um east of the west column, so the cycle after it carries that wire, the post path's offer logic and the run over the slices into ``u_slice_3``'s post clock gate. With its register in the post path, this was already the worst flat path of the clean-checkout pass (-176.9 ps at SS), and at the placement record's figure of about 500 ps for a buffered wire across the 512.8 um die it loses some 200 ps more. ``cfg_valid`` was a flop and is now gated by the stage's registered ready, which gives the command path the same form. The first full pass's worst flat path, from the command register into ``u_slice_2`` (-234.0 ps), already had a flop launch.
      - Serious
@@ -179,5 +180,5 @@ records and the README give. The following table gives the findings.
    * - T4
      - The north slices' outputs (355 pins each) now run down over the south slices to the band. With the built slice of 190.1 x 135.5 um and 12 um channels above and below the south row, their pins stand at least 159.5 um above the band, not within 150 um as the specification, Section 7.2, states from the first estimate. 135.5 um of that lies over a south slice, where the top has no row for a buffer, and it is about 23 fF of M7 at the flow's 0.147 fF per um against the 5 fF output load of the slice's port constraints. Wires over the slices reached slews of 511 ps in the clean-checkout pass and 1,066 ps in the first full pass, against the 320 ps limit. These outputs used to leave through the row channel, where buffers may stand.
      - Serious
-     - Buffer every slice output port inside the slice with a driver sized for about 160 um of M7, and take the slice's output load from that wire. Give the top a repeater for each north-slice net in the row channel, and restate Section 7.2 from the built outline.
+     - Buffer every slice output port inside the slice with a driver sized for about 160 um of M7, and take the slice's output load from that wire. Give the top a repeater for each north-slice net in the row channel, and restate Section 7.2 from the built outline. Made: the slice's flow buffers every port before placement (BUFx4 on inputs, BUFx8 on outputs), and the top's repair places repeaters in the channels and the band. Open: the slice's port constraints still give a 5 fF output load.
      - slice and top electrical checks, flat timing on the next layouts (planned)
