@@ -23,16 +23,20 @@ The instruction register is 4 bits long. Capture-IR loads 4'b0001, and
 Test-Logic-Reset selects IDCODE. Registers shift least significant bit first.
 The following table gives the instructions.
 
+.. begin of a table written by scripts/tap_table.py from doc/tap_table.toml: instructions
+
 .. table:: Instructions
 
-   ============= ====== ========= =====================================================
-   Instruction   Code   DR length Data register
-   ============= ====== ========= =====================================================
-   IDCODE        0001   32        0x10C3_F0B3
-   MBIST_CTRL    1000   1         [0] start, written at Update-DR, read at Capture-DR
-   MBIST_STATUS  1001   21        BIST status, Section 2.3
-   BYPASS        1111   1         bypass
-   ============= ====== ========= =====================================================
+   ============ ==== ========= ================================
+   Instruction  Code DR length Data register
+   ============ ==== ========= ================================
+   IDCODE       0001 32        identification code, Section 2.1
+   MBIST_CTRL   1000 1         start bit, Section 2.2
+   MBIST_STATUS 1001 21        BIST status, Section 2.3
+   BYPASS       1111 1         bypass, captures 0
+   ============ ==== ========= ================================
+
+.. end of the written table
 
 Every other code selects the bypass register.
 
@@ -44,19 +48,24 @@ Every other code selects the bypass register.
 
 The following table gives the fields of the identification code.
 
+.. begin of a table written by scripts/tap_table.py from doc/tap_table.toml: idcode
+
 .. table:: IDCODE fields
 
-   ======== ============== ===========
-   Bits     Field          Value
-   ======== ============== ===========
-   31:28    version        0x1
-   27:12    part number    0x0C3F
-   11:1     manufacturer   0x059
-   0        fixed          1
-   ======== ============== ===========
+   ===== ============ ====== ==========================================================
+   Bits  Field        Value  Note
+   ===== ============ ====== ==========================================================
+   31:28 version      0x1
+   27:12 part number  0x0C3F
+   11:1  manufacturer 0x059  default; set at chip integration by a parameter of cfm_top
+   0     fixed        0x1
+   ===== ============ ====== ==========================================================
 
-The manufacturer field is a placeholder that chip integration replaces with
-the chip's own JEDEC code in the package constant ``IDCODE``.
+.. end of the written table
+
+The manufacturer field is a parameter of ``cfm_top`` that chip integration
+sets to the chip's own JEDEC code. The hard block is built with the default,
+so another code needs the block built again with the parameter set.
 
 2.2 MBIST_CTRL
 --------------
@@ -74,21 +83,37 @@ and then to 1.
 The status is captured from the ``clk`` domain at Capture-DR. It holds until
 the next start or core reset. The following table gives its bits.
 
+.. begin of a table written by scripts/tap_table.py from doc/tap_table.toml: status
+
 .. table:: MBIST_STATUS bits
 
-   ========= ================================================================
-   Bits      Meaning
-   ========= ================================================================
-   0         done, set at the end of the run
-   1         fail, set when any read of any macro differed
-   4s+2      slice s, match table way 0 (s = 0 to 3)
-   4s+3      slice s, match table way 1
-   4s+4      slice s, fragment buffer low half
-   4s+5      slice s, fragment buffer high half
-   18        context table
-   19        dependent-send table, entries 0 to 511
-   20        dependent-send table, entries 512 to 1023
-   ========= ================================================================
+   ==== ============================================= =======================================================
+   Bits Meaning                                       Macro instance
+   ==== ============================================= =======================================================
+   0    done, set at the end of the run
+   1    fail, set when any read of any macro differed
+   2    slice 0 match table way 0                     ``u_slice_0/g_way[0].u_collar.g_narrow.u_sram.u_macro``
+   3    slice 0 match table way 1                     ``u_slice_0/g_way[1].u_collar.g_narrow.u_sram.u_macro``
+   4    slice 0 fragment buffer low half              ``u_slice_0/g_half[0].u_collar.g_wide.u_sram.u_macro``
+   5    slice 0 fragment buffer high half             ``u_slice_0/g_half[1].u_collar.g_wide.u_sram.u_macro``
+   6    slice 1 match table way 0                     ``u_slice_1/g_way[0].u_collar.g_narrow.u_sram.u_macro``
+   7    slice 1 match table way 1                     ``u_slice_1/g_way[1].u_collar.g_narrow.u_sram.u_macro``
+   8    slice 1 fragment buffer low half              ``u_slice_1/g_half[0].u_collar.g_wide.u_sram.u_macro``
+   9    slice 1 fragment buffer high half             ``u_slice_1/g_half[1].u_collar.g_wide.u_sram.u_macro``
+   10   slice 2 match table way 0                     ``u_slice_2/g_way[0].u_collar.g_narrow.u_sram.u_macro``
+   11   slice 2 match table way 1                     ``u_slice_2/g_way[1].u_collar.g_narrow.u_sram.u_macro``
+   12   slice 2 fragment buffer low half              ``u_slice_2/g_half[0].u_collar.g_wide.u_sram.u_macro``
+   13   slice 2 fragment buffer high half             ``u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro``
+   14   slice 3 match table way 0                     ``u_slice_3/g_way[0].u_collar.g_narrow.u_sram.u_macro``
+   15   slice 3 match table way 1                     ``u_slice_3/g_way[1].u_collar.g_narrow.u_sram.u_macro``
+   16   slice 3 fragment buffer low half              ``u_slice_3/g_half[0].u_collar.g_wide.u_sram.u_macro``
+   17   slice 3 fragment buffer high half             ``u_slice_3/g_half[1].u_collar.g_wide.u_sram.u_macro``
+   18   context table                                 ``u_ingress.u_context.g_narrow.u_sram.u_macro``
+   19   dependent-send table, entries 0 to 511        ``u_release.g_macro[0].u_table.g_wide.u_sram.u_macro``
+   20   dependent-send table, entries 512 to 1023     ``u_release.g_macro[1].u_table.g_wide.u_sram.u_macro``
+   ==== ============================================= =======================================================
+
+.. end of the written table
 
 3. BIST sequence
 ================
