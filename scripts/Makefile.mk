@@ -1,6 +1,6 @@
 # ======================================================================
 # Makefile.mk
-# Four-state reset and scan shift simulations
+# Project checks and final-netlist simulations
 # ======================================================================
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -11,23 +11,81 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # is elaborated by yosys first and the four-state run is then Icarus's.
 FOUR_STATE_OPTIONS ?= --elaborate
 
-# Level of the scan shift run: cfm_slice, or cfm_top once it is placed
+# ----------------------------------------------------------------------
+# Scan chain definitions and final-netlist simulations
+# ----------------------------------------------------------------------
+
+SLICE_DIR := $(CHECKS_ROOT)/build/cfm_slice
+TOP_DIR   := $(CHECKS_ROOT)/build/cfm_top
+
+# Level of the scan run: cfm_slice or cfm_top
 SCAN_LEVEL ?= cfm_slice
 
-.PHONY: four-state scan-sim scan-sim-cfm_slice scan-sim-cfm_top
+.PHONY: four-state chains-cfm_slice chains-cfm_top scan-sim scan-sim-cfm_slice scan-sim-cfm_top
 
 four-state:
 	cd $(CHECKS_ROOT) && scripts/four_state_sim.sh $(FOUR_STATE_OPTIONS)
 
+# Chains traced in the final netlists and held to the stitch stage's record
+chains-cfm_slice: $(SLICE_DIR)/chain_definitions.txt
+chains-cfm_top: $(TOP_DIR)/chain_definitions.txt
+
+$(SLICE_DIR)/chain_definitions.txt: $(SLICE_DIR)/8_final.odb $(CHECKS_ROOT)/scripts/scan_chains.py
+	cd $(CHECKS_ROOT) && python3 scripts/scan_chains.py --top cfm_slice --expect 8 \
+	    --stitch build/cfm_slice/cfm_slice.chains --out $@ build/cfm_slice/8_final.v
+
+$(TOP_DIR)/chain_definitions.txt: $(TOP_DIR)/8_final.odb $(SLICE_DIR)/8_final.odb $(CHECKS_ROOT)/scripts/scan_chains.py
+	cd $(CHECKS_ROOT) && python3 scripts/scan_chains.py --top cfm_top --expect 6 \
+	    --stitch build/cfm_top/cfm_top.chains --block-stitch cfm_slice=build/cfm_slice/cfm_slice.chains \
+	    --out $@ build/cfm_top/8_final.v build/cfm_slice/8_final.v
+
 scan-sim: scan-sim-$(SCAN_LEVEL)
 
-scan-sim-cfm_slice:
+scan-sim-cfm_slice: $(SLICE_DIR)/chain_definitions.txt
 	cd $(CHECKS_ROOT) && scripts/scan_shift_sim.sh cfm_slice
 
-# The top's chains are six times longer over about five times the cells,
-# and Icarus takes over ten minutes on them
-scan-sim-cfm_top:
-	cd $(CHECKS_ROOT) && SCAN_SIM_SECONDS=5400 scripts/scan_shift_sim.sh cfm_top
+scan-sim-cfm_top: $(TOP_DIR)/chain_definitions.txt
+	cd $(CHECKS_ROOT) && scripts/scan_shift_sim.sh cfm_top
+
+# ----------------------------------------------------------------------
+# Final-netlist simulations on bad inputs
+# ----------------------------------------------------------------------
+
+# A netlist copy with two links of one chain swapped, at top level cells
+# of that level: the chain then skips ten cells, which loop on their own
+BROKEN_cfm_slice := 1 100 110
+BROKEN_cfm_top   := 2 100 110
+BROKEN           := $(CHECKS_ROOT)/build/scan_sim_broken
+
+.PHONY: check-sims
+
+check-sims: scan-sim-broken-cfm_slice scan-sim-broken-cfm_top
+	@echo "check-sims: PASS, each simulation failed on its bad input"
+
+# Passes only when the run fails and the broken chain alone fails in
+# shift. Cells of other chains that capture from the broken chain's
+# misloaded cells fail in capture too.
+define scan_sim_broken
+.PHONY: scan-sim-broken-$(1)
+scan-sim-broken-$(1): $(CHECKS_ROOT)/build/$(1)/chain_definitions.txt
+	@mkdir -p $(BROKEN)/$(1)
+	@cd $(CHECKS_ROOT) && set -- $(BROKEN_$(1)) && python3 scripts/swap_chain_links.py \
+	    --chains build/$(1)/chain_definitions.txt --chain $$$$1 --positions $$$$2 $$$$3 build/$(1)/8_final.v \
+	    $(BROKEN)/$(1)/$(1).v
+	@cd $(CHECKS_ROOT) && set -- $(BROKEN_$(1)) && \
+	  if scripts/scan_shift_sim.sh $(1) --netlist $(BROKEN)/$(1)/$(1).v \
+	      $(if $(filter cfm_top,$(1)),--netlist build/cfm_slice/8_final.v) --out $(BROKEN)/$(1)/run \
+	      > $(BROKEN)/$(1).log 2>&1; then \
+	    echo "scan-sim-broken-$(1): the scan simulation passed a broken chain"; exit 1; \
+	  fi; \
+	  grep -E "^chain .*(differs|FAIL)|^chain [0-9]+: (unload|shift) cycle" $(BROKEN)/$(1).log | head -12; \
+	  shifted=$$$$(grep -E '^chain [0-9]+ cells [0-9]+ shift [0-9]+ bits [1-9]' $(BROKEN)/$(1).log | cut -d' ' -f2); \
+	  if [ "$$$$shifted" != "$$$$1" ]; then \
+	    echo "scan-sim-broken-$(1): chains '$$$$shifted' fail in shift, chain $$$$1 alone expected"; exit 1; \
+	  fi; \
+	  echo "scan-sim-broken-$(1): chain $$$$1 fails in shift as it must, the others only where they capture from it"
+endef
+$(foreach level,cfm_slice cfm_top,$(eval $(call scan_sim_broken,$(level))))
 
 # ----------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ======================================================================
 # scan_cell_models.sh
-# Icarus models of kit cells and macros for netlists
+# Simulation models of kit cells for netlists
 # ======================================================================
 
 set -euo pipefail
@@ -14,12 +14,15 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 platform=$FLOW_HOME/platforms/asap7
 own_models=$root/tests/models/cfm_cell_models.v
+sram_models=$root/tests/models/cfm_sram_models.sv
 mkdir -p "$work"
 
 for tool in yosys python3; do
   command -v $tool > /dev/null || { echo "$tool is not on PATH" >&2; exit 1; }
 done
-[[ -f $own_models ]] || { echo "no $own_models" >&2; exit 1; }
+for file in $own_models $sram_models; do
+  [[ -f $file ]] || { echo "no $file" >&2; exit 1; }
+done
 
 # ----------------------------------------------------------------------
 # Standard cells from Liberty
@@ -42,31 +45,20 @@ yosys -q -p "${commands[*]} delete $own_cells; write_verilog -noattr $work/liber
   > "$work/liberty_cells.log" 2>&1 || { echo "yosys could not read the Liberty files" >&2; exit 1; }
 
 # ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-# The kit's fakeram Verilog has edge-sensitive specify paths that Icarus
-# rejects, so its specify block is dropped in a scratch copy.
-for macro in fakeram_256x64 fakeram_256x128; do
-  [[ -f $platform/verilog/$macro.v ]] || { echo "no $platform/verilog/$macro.v" >&2; exit 1; }
-  sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$platform/verilog/$macro.v" > "$work/$macro.v"
-done
-
-# ----------------------------------------------------------------------
 # Physical cells and missing models
 # ----------------------------------------------------------------------
 
 # Taps, fillers and decaps have no pins and get empty modules
-python3 - "$work/physical_cells.v" "$work/liberty_cells.v" "$own_models" "$@" << 'EOF'
+python3 - "$work/physical_cells.v" "$work/liberty_cells.v" "$own_models" "$sram_models" "$@" << 'EOF'
 import re
 import sys
 
-target, models, own, *netlists = sys.argv[1:]
+target, models, own, sram, *netlists = sys.argv[1:]
 defined = set(re.findall(r"^module\s+(\w+)", open(models).read(), re.M))
 defined |= set(re.findall(r"`CFM_\w+\((\w+)\)", open(own).read()))
 text = "".join(open(path).read() for path in netlists)
 defined |= set(re.findall(r"^module\s+(\w+)", text, re.M))
-defined |= {"fakeram_256x64", "fakeram_256x128"}
+defined |= set(re.findall(r"`CFM_SRAM\((\w+),", open(sram).read()))
 
 empty = set()
 missing = set()

@@ -1,300 +1,365 @@
 #!/usr/bin/env python3
 # ======================================================================
 # scan_shift_bench.py
-# Scan shift testbench from chain file and netlist
+# Scan shift and capture testbench from chain definitions
 # ======================================================================
 
 import argparse
+import os
+import random
 import re
 import sys
 
-# Cells that a chain may pass through, with input, output and inversion
-BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
-SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
-LATCH = re.compile(r"^D[HL]Lx\d_ASAP7_75t_\w+$")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import Design, logic_and, logic_or, read_definitions, read_library, read_netlist, trace
 
 PATTERN_REPEATS = 16
 
-
-# ----------------------------------------------------------------------
-# Chain definition file
-# ----------------------------------------------------------------------
-
-def read_chains(path):
-    chains = {}
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            if words[0] == "chain":
-                match = re.match(r"chain (\d+) (\S+) (\S+) flops (\d+)", line.strip())
-                if not match:
-                    raise SystemExit(f"chain file: cannot read '{line.strip()}'")
-                index = int(match.group(1))
-                current = {"index": index, "scan_in": match.group(2), "scan_out": match.group(3),
-                           "flops": int(match.group(4)), "listed": 0}
-                chains[index] = current
-            elif words[0] == "end":
-                current = None
-            elif current is not None and words[0].isdigit():
-                current["listed"] += int(words[-1]) if words[1] == "block" else 1
-    return chains
+# Inputs held through shift and capture; every other input but the
+# clocks, scan_en and scan_in takes a random value
+HELD = {"scan_mode": 1, "rst_n": 1, "hresetn": 1, "trst_n": 0, "tck": 0}
+CLOCKS = ("clk", "hclk")
 
 
 # ----------------------------------------------------------------------
-# Netlist as written by openroad
+# Capture by evaluating the netlist's cell functions
 # ----------------------------------------------------------------------
 
-IDENTIFIER = r"(\\\S+|[A-Za-z_][\w$]*)"
-CONNECTION = re.compile(r"\.\s*" + IDENTIFIER + r"\s*\(\s*([^()]*?)\s*\)")
+class Capture:
+    """One capture edge of clk and hclk, from the Liberty functions of the netlist's cells"""
 
+    def __init__(self, design):
+        self.design = design
+        self.state = {}
+        self.latched = {}
+        self.order = self.sort()
 
-def clean(name):
-    name = name.strip()
-    if name.startswith("\\"):
-        name = name[1:]
-    return name.replace(" ", "")
+    # Logic and clock gates in an order where every input is known first
+    def sort(self):
+        design = self.design
+        evaluated = {instance for instance, (master, pins) in design.instances.items()
+                     if design.library[master].kind in ("logic", "clock_gate")}
+        waiting = {}
+        readers = {}
+        for instance in evaluated:
+            master, pins = design.instances[instance]
+            cell = design.library[master]
+            count = 0
+            for pin in cell.inputs:
+                net = pins.get(pin)
+                driver = design.drivers.get(net)
+                if driver and driver[0] in evaluated:
+                    count += 1
+                    readers.setdefault(driver[0], []).append(instance)
+            waiting[instance] = count
+        ready = [instance for instance, count in waiting.items() if count == 0]
+        order = []
+        while ready:
+            instance = ready.pop()
+            order.append(instance)
+            for reader in readers.get(instance, []):
+                waiting[reader] -= 1
+                if waiting[reader] == 0:
+                    ready.append(reader)
+        if len(order) != len(evaluated):
+            raise SystemExit(f"capture: {len(evaluated) - len(order)} cells sit on combinational loops")
+        return order
 
+    def inputs(self, values, instance):
+        master, pins = self.design.instances[instance]
+        return {pin: values.get(pins.get(pin)) for pin in self.design.library[master].inputs}
 
-# A bus pin is written as a concatenation, most significant bit first
-def expand(pin, net):
-    net = net.strip()
-    if not net.startswith("{"):
-        return {pin: clean(net)}
-    bits = [clean(bit) for bit in net.strip("{}").split(",")]
-    return {f"{pin}[{len(bits) - 1 - i}]": bit for i, bit in enumerate(bits)}
+    def evaluate(self, ports, phase):
+        design = self.design
+        values = {"1'b0": 0, "1'b1": 1}
+        for port, value in ports.items():
+            values[design.net(port)] = value
+        for instance, state in self.state.items():
+            master, pins = design.instances[instance]
+            for pin, value in design.library[master].output_values(state).items():
+                values[pins[pin]] = value
+        for instance in self.order:
+            master, pins = design.instances[instance]
+            cell = design.library[master]
+            inputs = self.inputs(values, instance)
+            if cell.kind == "clock_gate":
+                roles = cell.pin_roles
+                if phase == "high":
+                    enable = self.latched.get(instance)
+                else:
+                    enable = logic_or([inputs.get(roles["clock_gate_enable_pin"]),
+                                       inputs.get(roles["clock_gate_test_pin"])])
+                    self.latched[instance] = enable
+                values[pins[roles["clock_gate_out_pin"]]] = logic_and([inputs.get(roles["clock_gate_clock_pin"]),
+                                                                       enable])
+            else:
+                for pin in cell.outputs:
+                    if pin in pins:
+                        values[pins[pin]] = cell.expressions[pin].evaluate(inputs)
+        return values
 
-
-def read_netlist(paths):
-    modules = {}
-    for path in paths:
-        with open(path) as handle:
-            text = re.sub(r"//[^\n]*", "", handle.read())
-        for body in re.finditer(r"\bmodule\s+" + IDENTIFIER + r"\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S):
-            name = clean(body.group(1))
-            instances = {}
-            aliases = []
-            for statement in body.group(3).split(";"):
-                statement = statement.strip()
-                if not statement:
+    # Flops with an asynchronous clear or preset take it until nothing changes
+    def settle(self, ports):
+        design = self.design
+        for _ in range(8):
+            values = self.evaluate(ports, "low")
+            changed = False
+            for instance, (master, pins) in design.instances.items():
+                cell = design.library[master]
+                if cell.kind != "flop" or not ({"clear", "preset"} & set(cell.ff)):
                     continue
-                head = statement.split(None, 1)[0]
-                if head in ("input", "output", "inout", "wire", "reg", "supply0", "supply1"):
+                inputs = self.inputs(values, instance)
+                clear = cell.ff["clear"].evaluate(inputs) if "clear" in cell.ff else 0
+                preset = cell.ff["preset"].evaluate(inputs) if "preset" in cell.ff else 0
+                variable, complement = cell.ff["variables"]
+                if clear == 1 and preset == 1:
+                    value = {"L": 0, "H": 1}.get(cell.ff.get("clear_preset_var1"))
+                elif clear == 1 and preset == 0:
+                    value = 0
+                elif preset == 1 and clear == 0:
+                    value = 1
+                elif clear == 0 and preset == 0:
                     continue
-                if head == "assign":
-                    left, right = statement[len("assign"):].split("=", 1)
-                    aliases.append((clean(left), clean(right)))
-                    continue
-                match = re.match(IDENTIFIER + r"\s+" + IDENTIFIER + r"\s*\((.*)\)\s*$", statement, re.S)
-                if not match:
-                    continue
-                pins = {}
-                for pin, net in CONNECTION.findall(match.group(3)):
-                    pins.update(expand(clean(pin), net))
-                instances[clean(match.group(2))] = (clean(match.group(1)), pins)
-            modules[name] = {"instances": instances, "aliases": aliases}
-    return modules
+                else:
+                    value = None
+                state = {variable: value, complement: None if value is None else 1 - value}
+                if self.state.get(instance) != state:
+                    self.state[instance] = state
+                    changed = True
+            if not changed:
+                return values
+        raise SystemExit("capture: asynchronous clears and presets do not settle")
 
-
-# Loads of each net, with assign statements as zero-delay buffers
-def build_loads(module):
-    loads = {}
-    for instance, (master, pins) in module["instances"].items():
-        for pin, net in pins.items():
-            loads.setdefault(net, []).append((instance, pin))
-    for left, right in module["aliases"]:
-        loads.setdefault(right, []).append(("=" + left, "A"))
-    return loads
+    # New state of each listed flop after one rising edge of the clocks
+    def capture(self, ports, flops):
+        low = self.settle(ports)
+        high = self.evaluate(dict(ports, **{clock: 1 for clock in CLOCKS if clock in self.design.ports}), "high")
+        captured = {}
+        for instance in flops:
+            master, pins = self.design.instances[instance]
+            cell = self.design.library[master]
+            before = cell.ff["clocked_on"].evaluate(self.inputs(low, instance))
+            after = cell.ff["clocked_on"].evaluate(self.inputs(high, instance))
+            current = self.state.get(instance)
+            following = cell.state_after(self.inputs(low, instance))
+            if before == 0 and after == 1:
+                captured[instance] = following
+            elif before is not None and before == after:
+                captured[instance] = current
+            elif following == current:
+                captured[instance] = current
+            else:
+                captured[instance] = {name: None for name in cell.ff["variables"]}
+        return captured
 
 
 # ----------------------------------------------------------------------
-# Chain trace
+# Stimulus and expected responses
 # ----------------------------------------------------------------------
 
-# Follows one chain from a port to a port. Returns flops crossed and
-# inversions, or raises with the place where the chain breaks.
-def trace(modules, module_name, start, end, traced):
-    key = (module_name, start, end)
-    if key in traced:
-        return traced[key]
-    module = modules[module_name]
-    if "loads" not in module:
-        module["loads"] = build_loads(module)
-    loads = module["loads"]
-    net = start
-    flops = 0
-    inversions = 0
-    visited = set()
-    while net != end:
-        if net in visited:
-            raise ValueError(f"{module_name}: loop at net {net}")
-        visited.add(net)
-        steps = []
-        for instance, pin in loads.get(net, []):
-            if instance.startswith("="):
-                steps.append((instance[1:], 0, 0))
-                continue
-            master, pins = module["instances"][instance]
-            if SCAN_FLOP.match(master) and pin == "SI":
-                steps.append((pins.get("QN"), 1, 1))
-            elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
-                steps.append((pins.get("Y"), 0, 1 if INVERTER.match(master) else 0))
-            elif LATCH.match(master) and pin == "D":
-                steps.append((pins.get("Q"), 0, 0))
-            elif master in modules and pin.startswith("scan_in"):
-                inner = pin.replace("scan_in", "scan_out", 1)
-                inner_flops, inner_inversions = trace(modules, master, pin, inner, traced)
-                steps.append((pins.get(inner), inner_flops, inner_inversions))
-        # A buffer may also feed functional logic, so only steps that lead
-        # on count; more than one is a fork in the chain
-        onward = [step for step in steps if step[0] and leads_on(module, loads, step[0], end)]
-        if len(onward) != 1:
-            raise ValueError(f"{module_name}: {len(onward)} chain paths leave net {net}")
-        net, step_flops, step_inversions = onward[0]
-        flops += step_flops
-        inversions += step_inversions
-    traced[key] = (flops, inversions)
-    return flops, inversions
+def pattern(index):
+    marker = "1101" + format(index, "08b") + "0100"
+    return [int(bit) for bit in marker + "0011" * PATTERN_REPEATS]
 
 
-# True when a net reaches a scan input, a chain cell or the end
-def leads_on(module, loads, net, end, depth=0):
-    if net == end:
-        return True
-    if depth > 64:
-        return False
-    for instance, pin in loads.get(net, []):
-        if instance.startswith("="):
-            if leads_on(module, loads, instance[1:], end, depth + 1):
-                return True
-            continue
-        master, pins = module["instances"][instance]
-        if SCAN_FLOP.match(master) and pin == "SI":
-            return True
-        if LATCH.match(master) and pin == "D":
-            return True
-        if pin.startswith("scan_in") and "_ASAP7_75t_" not in master:
-            return True
-        if (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
-            if leads_on(module, loads, pins.get("Y"), end, depth + 1):
-                return True
-    return False
+def vectors(design, chains, seed, ports):
+    generator = random.Random(seed)
+    longest = max(chain["length"] for chain in chains.values())
+    flush_length = len(pattern(0)) + longest
+    flush = [[[0, 0, 0] for _ in chains] for _ in range(flush_length)]
+    unload = [[[0, 0, 0] for _ in chains] for _ in range(longest)]
+
+    # Flush pattern, then the state to capture from
+    capture = Capture(design)
+    shifted = {}
+    for column, (index, chain) in enumerate(sorted(chains.items())):
+        bits = pattern(index)
+        length = chain["length"]
+        for cycle, bit in enumerate(bits):
+            flush[cycle][column][0] = bit
+            flush[cycle + length][column][1] = bit ^ chain["inversion"]
+            flush[cycle + length][column][2] = 1
+        for position, cell in enumerate(chain["cells"]):
+            shifted_bit = generator.randint(0, 1)
+            flush[flush_length - 1 - position][column][0] = shifted_bit ^ cell["inversion"]
+            library_cell = design.library[design.instances[cell["instance"]][0]]
+            capture.state[cell["instance"]] = library_cell.state_after({"SE": 1, "SI": shifted_bit})
+            shifted[cell["instance"]] = shifted_bit
+
+    # Capture, then the unload from the last cell of each chain
+    flops = [cell["instance"] for chain in chains.values() for cell in chain["cells"]]
+    held = dict(ports, scan_en=0, **{clock: 0 for clock in CLOCKS if clock in design.ports})
+    captured = capture.capture(held, flops)
+    known = 0
+    changed = 0
+    for column, (index, chain) in enumerate(sorted(chains.items())):
+        length = chain["length"]
+        for position, cell in enumerate(chain["cells"]):
+            library_cell = design.library[design.instances[cell["instance"]][0]]
+            output = library_cell.output_values(captured[cell["instance"]])[library_cell.scan_output]
+            cycle = length - 1 - position
+            if output is not None:
+                parity = chain["inversion"] ^ cell["inversion"] ^ library_cell.scan_inversion
+                unload[cycle][column][1] = output ^ parity
+                unload[cycle][column][2] = 1
+                known += 1
+                if output ^ library_cell.scan_inversion != shifted[cell["instance"]]:
+                    changed += 1
+    return flush, unload, known, changed
+
+
+def write_vectors(path, rows):
+    with open(path, "w") as handle:
+        for row in rows:
+            # Per line: care, expected and stimulus words, last chain first
+            words = ["".join(str(entry[part]) for entry in reversed(row)) for part in (2, 1, 0)]
+            handle.write("".join(words) + "\n")
 
 
 # ----------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------
 
-def pattern(index):
-    marker = "1101" + format(index, "08b") + "0100"
-    return marker + "0011" * PATTERN_REPEATS
+def port_declarations(design):
+    buses = {}
+    for name, direction in design.ports.items():
+        match = re.match(r"(.*)\[(\d+)\]$", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        entry = buses.setdefault(base, [direction, set()])
+        if bit is not None:
+            entry[1].add(bit)
+    return {base: (direction, max(bits) + 1 if bits else 0) for base, (direction, bits) in buses.items()}
 
 
-def port_list(path, top):
-    with open(path) as handle:
-        text = handle.read()
-    body = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S)
-    if not body:
-        raise SystemExit(f"netlist: no module {top}")
-    ports = []
-    declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", body.group(2), re.M)
-    for direction, width, names in declarations:
-        for name in names.split(","):
-            ports.append((direction, width or "", clean(name)))
-    return ports
-
-
-def write_bench(path, top, ports, chains, results, period):
-    names = {name for _, _, name in ports}
-    longest = max(chain["flops"] for chain in chains.values())
-    cycles = longest + len(pattern(0)) + 4
+def write_bench(path, top, design, chains, ports, flush_length, unload_length, data, period):
+    declarations = port_declarations(design)
+    count = len(chains)
     lines = []
     out = lines.append
     out("// ======================================================================")
     out("// scan_shift_tb.v")
-    out("// Scan shift test, written by scripts/scan_shift_bench.py")
+    out("// Scan shift and capture test, written by scripts/scan_shift_bench.py")
     out("// ======================================================================")
     out("")
     out("`timescale 1ns/1ps")
     out("")
     out("module scan_shift_tb;")
     out("")
-    for direction, width, name in ports:
-        out(f"  {'reg ' if direction == 'input' else 'wire'} {width:8} {name};")
+    for name, (direction, width) in sorted(declarations.items()):
+        kind = "reg " if direction == "input" else "wire"
+        range_text = f"[{width - 1}:0]" if width else ""
+        out(f"  {kind} {range_text:10} {name};")
     out("")
     out(f"  {top} dut (")
-    out(",\n".join(f"    .{name} ({name})" for _, _, name in ports))
+    out(",\n".join(f"    .{name} ({name})" for name in sorted(declarations)))
     out("  );")
     out("")
-    out("  // Shift mode: clocks on one tester clock, test and shift enables high")
-    out("  initial begin")
-    for direction, width, name in ports:
-        if direction != "input":
-            continue
-        value = "0"
-        if name in ("scan_en", "scan_mode", "rst_n", "hresetn"):
-            value = "1'b1"
-        out(f"    {name} = {value};")
-    out("  end")
-    out("")
-    clocks = [name for name in ("clk", "hclk") if name in names]
-    out("  always begin")
-    out(f"    #{period / 2:.3f};")
-    for name in clocks:
-        out(f"    {name} = ~{name};")
-    out("  end")
-    out("")
+    out(f"  localparam CHAINS = {count};")
+    out(f"  reg [3*CHAINS-1:0] flush_vectors [0:{flush_length - 1}];")
+    out(f"  reg [3*CHAINS-1:0] unload_vectors [0:{unload_length - 1}];")
+    out("  reg [3*CHAINS-1:0] vector;")
+    out("  reg [CHAINS-1:0]   sampled;")
     out("  integer cycle;")
-    out("  integer errors [0:%d];" % (max(chains) if chains else 0))
-    out("  reg expected;")
+    out("  integer chain;")
+    out("  integer shift_errors [0:CHAINS-1];")
+    out("  integer capture_errors [0:CHAINS-1];")
+    out("  integer shift_checked [0:CHAINS-1];")
+    out("  integer capture_checked [0:CHAINS-1];")
+    out("")
+    out("  // One tester clock on clk and hclk")
+    out("  task pulse;")
+    out("    begin")
+    for clock in CLOCKS:
+        if clock in declarations:
+            out(f"      {clock} = 1'b1;")
+    out(f"      #{period / 2:.3f};")
+    for clock in CLOCKS:
+        if clock in declarations:
+            out(f"      {clock} = 1'b0;")
+    out("    end")
+    out("  endtask")
+    out("")
+    out("  // Sample before the edge, compare where the vector cares, then drive")
+    out("  task shift_cycle(input integer phase);")
+    out("    begin")
+    out(f"      #{period / 4:.3f};")
+    out("      sampled = scan_out;")
+    out("      for (chain = 0; chain < CHAINS; chain = chain + 1) begin")
+    out("        if (vector[2*CHAINS + chain]) begin")
+    out("          if (phase == 0) shift_checked[chain] = shift_checked[chain] + 1;")
+    out("          else capture_checked[chain] = capture_checked[chain] + 1;")
+    out("          if (sampled[chain] !== vector[CHAINS + chain]) begin")
+    out("            if (phase == 0) begin")
+    out("              if (shift_errors[chain] < 4)")
+    out("                $display(\"chain %0d: shift cycle %0d scan_out %b, expected %b\", chain, cycle,")
+    out("                         sampled[chain], vector[CHAINS + chain]);")
+    out("              shift_errors[chain] = shift_errors[chain] + 1;")
+    out("            end else begin")
+    out("              if (capture_errors[chain] < 4)")
+    out("                $display(\"chain %0d: unload cycle %0d scan_out %b, expected %b\", chain, cycle,")
+    out("                         sampled[chain], vector[CHAINS + chain]);")
+    out("              capture_errors[chain] = capture_errors[chain] + 1;")
+    out("            end")
+    out("          end")
+    out("        end")
+    out("      end")
+    out("      scan_in = vector[CHAINS-1:0];")
+    out(f"      #{period / 4:.3f};")
+    out("      pulse;")
+    out("    end")
+    out("  endtask")
     out("")
     out("  initial begin")
-    for index in sorted(chains):
-        out(f"    errors[{index}] = 0;")
-    out(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
-    out(f"      #{period / 4:.3f};")
-    out("      // Sample before the edge, then drive the next bit")
-    for index in sorted(chains):
-        chain = chains[index]
-        bits = pattern(index)
-        length = chain["flops"]
-        scan_in = chain["scan_in"]
-        scan_out = chain["scan_out"]
-        inverting = results[index]["inversions"] % 2 if results[index]["traced"] else 0
-        out(f"      if (cycle >= {length} && cycle < {length + len(bits)}) begin")
-        out(f"        expected = pattern_bit({index}, cycle - {length}) ^ 1'b{inverting};")
-        out(f"        if ({scan_out} !== expected) begin")
-        out(f"          if (errors[{index}] < 4)")
-        out(f"            $display(\"chain {index}: cycle %0d {scan_out} %b, expected %b\", cycle, {scan_out}, expected);")
-        out(f"          errors[{index}] = errors[{index}] + 1;")
-        out("        end")
-        out("      end")
-        out(f"      {scan_in} = cycle < {len(bits)} ? pattern_bit({index}, cycle) : 1'b0;")
-    out(f"      #{3 * period / 4:.3f};")
+    out(f"    $readmemb(\"{data}/flush.mem\", flush_vectors);")
+    out(f"    $readmemb(\"{data}/unload.mem\", unload_vectors);")
+    out("    for (chain = 0; chain < CHAINS; chain = chain + 1) begin")
+    out("      shift_errors[chain] = 0;")
+    out("      capture_errors[chain] = 0;")
+    out("      shift_checked[chain] = 0;")
+    out("      capture_checked[chain] = 0;")
     out("    end")
-    for index in sorted(chains):
-        chain = chains[index]
-        result = results[index]
-        polarity = ("inverting" if result["inversions"] % 2 else "non-inverting") if result["traced"] else "untraced"
-        traced = "1'b1" if result["traced"] else "1'b0"
-        out(f"    $display(\"chain {index} flops {chain['flops']} traced {result['flops']} {polarity} "
-            f"mismatches %0d %s\", errors[{index}], (errors[{index}] == 0 && {traced}) ? \"PASS\" : \"FAIL\");")
+    for name, (direction, width) in sorted(declarations.items()):
+        if direction != "input" or name == "scan_in":
+            continue
+        if name in CLOCKS or name == "scan_en":
+            value = "1'b1" if name == "scan_en" else "1'b0"
+        elif width:
+            bits = "".join(str(ports[f"{name}[{bit}]"]) for bit in reversed(range(width)))
+            value = f"{width}'b{bits}"
+        else:
+            value = f"1'b{ports[name]}"
+        out(f"    {name} = {value};")
+    out("    scan_in = 0;")
+    out("")
+    out("    // Flush pattern out, capture state in")
+    out(f"    for (cycle = 0; cycle < {flush_length}; cycle = cycle + 1) begin")
+    out("      vector = flush_vectors[cycle];")
+    out("      shift_cycle(0);")
+    out("    end")
+    out("")
+    out("    // One capture edge with scan_en low")
+    out(f"    #{period / 4:.3f};")
+    out("    scan_en = 1'b0;")
+    out(f"    #{period / 4:.3f};")
+    out("    pulse;")
+    out(f"    #{period / 4:.3f};")
+    out("    scan_en = 1'b1;")
+    out(f"    #{period / 4:.3f};")
+    out("")
+    out("    // Captured state out")
+    out(f"    for (cycle = 0; cycle < {unload_length}; cycle = cycle + 1) begin")
+    out("      vector = unload_vectors[cycle];")
+    out("      shift_cycle(1);")
+    out("    end")
+    out("")
+    for column, (index, chain) in enumerate(sorted(chains.items())):
+        out(f"    $display(\"chain {index} cells {chain['length']} shift %0d bits %0d mismatches, "
+            f"capture %0d cells %0d mismatches %s\", shift_checked[{column}], shift_errors[{column}], "
+            f"capture_checked[{column}], capture_errors[{column}], "
+            f"(shift_errors[{column}] == 0 && capture_errors[{column}] == 0 && shift_checked[{column}] > 0 "
+            f"&& capture_checked[{column}] > 0) ? \"PASS\" : \"FAIL\");")
     out("    $finish;")
     out("  end")
-    out("")
-    out("  function pattern_bit(input integer chain, input integer position);")
-    out("    begin")
-    out("      case (chain)")
-    for index in sorted(chains):
-        bits = pattern(index)
-        out(f"        {index}: pattern_bit = {len(bits)}'b{bits[::-1]} >> position;")
-    out("        default: pattern_bit = 1'bx;")
-    out("      endcase")
-    out("    end")
-    out("  endfunction")
     out("")
     out("endmodule")
     with open(path, "w") as handle:
@@ -308,45 +373,65 @@ def write_bench(path, top, ports, chains, results, period):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains", required=True, help="chain definitions of the level")
     parser.add_argument("--expect", type=int, required=True, help="chains the level must have")
     parser.add_argument("--period", type=float, default=10.0)
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--bench", required=True)
+    parser.add_argument("--data", required=True, help="folder of the vector files")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
-    chains = read_chains(arguments.chains)
+    chains = read_definitions(arguments.chains)
     failed = False
-    for index in range(arguments.expect):
-        if index not in chains:
-            print(f"chain {index} absent from {arguments.chains}: FAIL")
-            failed = True
-    for index, chain in sorted(chains.items()):
-        if chain["listed"] != chain["flops"]:
-            print(f"chain {index}: {chain['flops']} flops on its line, {chain['listed']} listed")
+    if sorted(chains) != list(range(arguments.expect)):
+        print(f"chains {sorted(chains)} in {arguments.chains}, {arguments.expect} expected")
+        failed = True
     if not chains:
-        raise SystemExit("no chain in the chain file")
+        raise SystemExit("no chain in the chain definitions")
 
-    modules = read_netlist(arguments.netlists)
-    if arguments.top not in modules:
-        raise SystemExit(f"netlist: no module {arguments.top}")
+    library = read_library()
+    design = Design(read_netlist(arguments.netlists), arguments.top, library)
 
-    traced = {}
-    results = {}
+    # The simulated netlist is traced as well, so that a difference from the
+    # definitions is named here and not only seen in the simulation
     for index, chain in sorted(chains.items()):
+        for cell in chain["cells"]:
+            if cell["instance"] not in design.instances or not design.cell(cell["instance"]).scan:
+                raise SystemExit(f"chain {index}: {cell['instance']} is no scan cell of the netlist")
         try:
-            flops, inversions = trace(modules, arguments.top, chain["scan_in"], chain["scan_out"], traced)
-            results[index] = {"traced": True, "flops": flops, "inversions": inversions}
-            print(f"chain {index}: {flops} flops and {inversions} inversions from {chain['scan_in']} "
-                  f"to {chain['scan_out']}")
+            items, inversions = trace(design, chain["scan_in"], chain["scan_out"])
         except ValueError as error:
-            results[index] = {"traced": False, "flops": 0, "inversions": 0}
             print(f"chain {index}: trace stops, {error}")
+            failed = True
+            continue
+        traced = [item[1] for item in items if item[0] == "cell"]
+        listed = [cell["instance"] for cell in chain["cells"]]
+        differs = next((position for position, (left, right) in enumerate(zip(traced, listed)) if left != right),
+                       None if len(traced) == len(listed) else min(len(traced), len(listed)))
+        if differs is not None:
+            print(f"chain {index}: the netlist differs from the definitions at position {differs}")
+            failed = True
+        else:
+            print(f"chain {index}: {len(traced)} cells and inversion {inversions % 2} from {chain['scan_in']} "
+                  f"to {chain['scan_out']}, as defined")
 
-    header = re.compile(r"^module\s+" + re.escape(arguments.top) + r"\b", re.M)
-    ports = port_list(next(path for path in arguments.netlists if header.search(open(path).read())),
-                      arguments.top)
-    write_bench(arguments.bench, arguments.top, ports, chains, results, arguments.period)
+    generator = random.Random(arguments.seed)
+    ports = {}
+    for name, direction in sorted(design.ports.items()):
+        base = name.split("[", 1)[0]
+        if direction != "input" or base in CLOCKS or base in ("scan_en", "scan_in"):
+            continue
+        ports[name] = HELD.get(base, generator.randint(0, 1))
+    flush, unload, known, changed = vectors(design, chains, arguments.seed, ports)
+    total = sum(chain["length"] for chain in chains.values())
+    print(f"capture: {known} of {total} cells have a known captured value, {changed} of them change")
+
+    os.makedirs(arguments.data, exist_ok=True)
+    write_vectors(f"{arguments.data}/flush.mem", flush)
+    write_vectors(f"{arguments.data}/unload.mem", unload)
+    write_bench(arguments.bench, arguments.top, design, chains, ports, len(flush), len(unload),
+                os.path.abspath(arguments.data), arguments.period)
     return 1 if failed else 0
 
 

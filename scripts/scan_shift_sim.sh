@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # ======================================================================
 # scan_shift_sim.sh
-# Shift simulation through every scan chain of a level
+# Shift and capture through every scan chain of a level
 # ======================================================================
 
 set -euo pipefail
 
 usage() {
-  echo "usage: scripts/scan_shift_sim.sh LEVEL [--odb FILE] [--chains FILE] [--netlist FILE] [--out DIR]" >&2
-  echo "  LEVEL is cfm_slice or cfm_top" >&2
+  echo "usage: scripts/scan_shift_sim.sh LEVEL [--chains FILE] [--netlist FILE]... [--out DIR]" >&2
+  echo "  LEVEL is cfm_slice or cfm_top; the netlists default to the final ones" >&2
   exit 2
 }
 
@@ -24,8 +24,6 @@ shift
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-platform=$FLOW_HOME/platforms/asap7
 
 case $level in
   cfm_slice) expected_chains=8 ;;
@@ -33,111 +31,73 @@ case $level in
   *)         usage ;;
 esac
 
-odb=""
-chains=build/$level/$level.chains
-netlist=""
+chains=build/$level/chain_definitions.txt
+netlists=()
 work=build/scan_sim/$level
 while [[ $# -gt 0 ]]; do
   case $1 in
-    --odb)     odb=$2; shift 2 ;;
     --chains)  chains=$2; shift 2 ;;
-    --netlist) netlist=$2; shift 2 ;;
+    --netlist) netlists+=("$2"); shift 2 ;;
     --out)     work=$2; shift 2 ;;
     *)         usage ;;
   esac
 done
 
-for tool in openroad iverilog vvp python3 timeout; do
+# The top holds the slice as a block, so the slice's netlist joins it
+if [[ ${#netlists[@]} -eq 0 ]]; then
+  netlists=(build/$level/8_final.v)
+  [[ $level == cfm_top ]] && netlists+=(build/cfm_slice/8_final.v)
+fi
+
+for tool in verilator python3 yosys timeout; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-
-# Latest stage database of a level
-latest_odb() {
-  ls build/$1/[0-9]*_*.odb 2> /dev/null | sort -V | tail -1
-}
-
-[[ -f $chains ]] || fail "no chain file $chains"
+[[ -f $chains ]] || fail "no chain definitions $chains"
+for netlist in "${netlists[@]}"; do
+  [[ -f $netlist ]] || fail "no netlist $netlist"
+done
 rm -rf "$work"
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------
-# Netlists from the databases
-# ----------------------------------------------------------------------
-
-write_netlist() {
-  local database=$1
-  local target=$2
-  [[ -f $database ]] || fail "no database $database"
-  cat > "$work/write_$(basename "$target" .v).tcl" << EOF
-read_db $database
-write_verilog $target
-EOF
-  echo "netlist $target from $database"
-  openroad -exit -no_init -threads 2 "$work/write_$(basename "$target" .v).tcl" \
-    > "$work/write_$(basename "$target" .v).log" 2>&1 || fail "openroad could not write $target"
-  [[ -s $target ]] || fail "openroad wrote no $target"
-}
-
-netlists=()
-if [[ -n $netlist ]]; then
-  [[ -f $netlist ]] || fail "no netlist $netlist"
-  netlists+=("$netlist")
-else
-  [[ -n $odb ]] || odb=$(latest_odb $level)
-  [[ -n $odb ]] || fail "no database under build/$level"
-
-  # The chains are stitched in the stage that writes the chain file, so an
-  # older database has none of them
-  [[ $odb -nt $chains ]] || fail "$odb is older than $chains, so it holds no stitched chains"
-  write_netlist "$odb" "$work/$level.v"
-  netlists+=("$work/$level.v")
-fi
-
-# The top holds the slice as a macro, so the slice netlist joins it
-if [[ $level == cfm_top ]]; then
-  slice_odb=$(latest_odb cfm_slice)
-  [[ -n $slice_odb ]] || fail "no slice database under build/cfm_slice"
-  [[ $slice_odb -nt build/cfm_slice/cfm_slice.chains ]] || fail "$slice_odb holds no stitched chains"
-  write_netlist "$slice_odb" "$work/cfm_slice.v"
-  netlists+=("$work/cfm_slice.v")
-fi
-
-# ----------------------------------------------------------------------
-# Cell and macro models
+# Cell models, testbench and vectors
 # ----------------------------------------------------------------------
 
 scripts/scan_cell_models.sh "$work" "${netlists[@]}" || fail "cell models incomplete"
-own_models=tests/models/cfm_cell_models.v
-
-# ----------------------------------------------------------------------
-# Testbench and run
-# ----------------------------------------------------------------------
 
 generator_status=0
 python3 scripts/scan_shift_bench.py --top $level --chains "$chains" --expect $expected_chains \
-  --bench "$work/scan_shift_tb.v" "${netlists[@]}" > "$work/trace.log" 2>&1 || generator_status=$?
-cat "$work/trace.log"
+  --bench "$work/scan_shift_tb.v" --data "$work" "${netlists[@]}" > "$work/bench.log" 2>&1 || generator_status=$?
+cat "$work/bench.log"
 [[ -f $work/scan_shift_tb.v ]] || fail "no testbench written"
 
-echo "compiling with iverilog"
-timeout 600 iverilog -g2005 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-  "$work/scan_shift_tb.v" "${netlists[@]}" "$own_models" "$work/liberty_cells.v" "$work/physical_cells.v" \
-  "$work/fakeram_256x64.v" "$work/fakeram_256x128.v" > "$work/compile.log" 2>&1 \
-  || { tail -20 "$work/compile.log"; fail "iverilog could not build the testbench"; }
+# ----------------------------------------------------------------------
+# Verilator build and run
+# ----------------------------------------------------------------------
+
+# Two-state simulation: a cell that no reset or load sets starts at a
+# random value, and the vectors check only cells whose value follows from
+# the loaded state and the inputs.
+echo "building with verilator"
+timeout ${SCAN_BUILD_SECONDS:-3600} verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --top-module scan_shift_tb --Mdir "$work/obj_dir" -o scan_shift \
+  "$work/scan_shift_tb.v" "${netlists[@]}" tests/models/cfm_cell_models.v tests/models/cfm_sram_models.sv \
+  "$work/liberty_cells.v" "$work/physical_cells.v" > "$work/build.log" 2>&1 \
+  || { grep -m 20 '%Error' "$work/build.log" || tail -20 "$work/build.log"; fail "verilator could not build the testbench"; }
 
 echo "simulating"
-timeout ${SCAN_SIM_SECONDS:-600} vvp -n "$work/scan_shift.vvp" > "$work/sim.log" 2>&1 || { tail -20 "$work/sim.log"; fail "simulation stopped"; }
+timeout ${SCAN_SIM_SECONDS:-1800} "$work/obj_dir/scan_shift" +verilator+rand+reset+2 +verilator+seed+1 \
+  > "$work/sim.log" 2>&1 || { tail -20 "$work/sim.log"; fail "simulation stopped"; }
 grep -E '^chain ' "$work/sim.log" || true
 
 # ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
-passed=$(grep -cE '^chain [0-9]+ flops .* PASS$' "$work/sim.log" || true)
-failed=$(grep -cE '^chain [0-9]+ flops .* FAIL$' "$work/sim.log" || true)
-listed=$(grep -cE '^chain [0-9]+ ' "$chains" || true)
-echo "$level: $passed of $listed chains pass, $expected_chains expected"
-if [[ $generator_status -ne 0 || $failed -ne 0 || $passed -ne $expected_chains || $listed -ne $expected_chains ]]; then
+passed=$(grep -cE '^chain [0-9]+ cells .* PASS$' "$work/sim.log" || true)
+failed=$(grep -cE '^chain [0-9]+ cells .* FAIL$' "$work/sim.log" || true)
+echo "$level: $passed of $expected_chains chains pass shift and capture"
+if [[ $generator_status -ne 0 || $failed -ne 0 || $passed -ne $expected_chains ]]; then
   echo "SCAN SHIFT FAIL"
   exit 1
 fi
