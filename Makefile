@@ -66,9 +66,15 @@ final-scan-sim-cfm_top: gds-cfm_top
 	-$(MAKE) --no-print-directory scan-sim-cfm_top > $(BUILD)/scan_sim_cfm_top.log 2>&1
 	tail -2 $(BUILD)/scan_sim_cfm_top.log
 
+# March C- through the TAP on both final netlists
+.PHONY: final-bist-sim
+final-bist-sim: gds-cfm_top gds-cfm_slice
+	-$(MAKE) --no-print-directory bist-sim > $(BUILD)/bist_sim.log 2>&1
+	tail -2 $(BUILD)/bist_sim.log
+
 # Flat timing and the targets read both sign-off runs' parasitics
 project-checks:
-	-$(MAKE) --no-print-directory -k flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top
+	-$(MAKE) --no-print-directory -k flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top bist-sim
 
 # Both levels' flows run side by side: the top's stages up to its global
 # route need only the slice's placement abstract and clock-tree views, and
@@ -78,7 +84,7 @@ project-checks:
 # simulations (one each).
 signoff:
 	-$(MAKE) --no-print-directory -j3 signoff-cfm_slice signoff-cfm_top four-state \
-	    final-scan-sim-cfm_slice final-scan-sim-cfm_top
+	    final-scan-sim-cfm_slice final-scan-sim-cfm_top final-bist-sim
 	-$(MAKE) --no-print-directory -k flat-timing targets scan-hops
 	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log
 

@@ -21,7 +21,7 @@ TOP_DIR   := $(CHECKS_ROOT)/build/cfm_top
 # Level of the scan run: cfm_slice or cfm_top
 SCAN_LEVEL ?= cfm_slice
 
-.PHONY: four-state chains-cfm_slice chains-cfm_top scan-sim scan-sim-cfm_slice scan-sim-cfm_top
+.PHONY: four-state chains-cfm_slice chains-cfm_top scan-sim scan-sim-cfm_slice scan-sim-cfm_top bist-sim
 
 four-state:
 	cd $(CHECKS_ROOT) && scripts/four_state_sim.sh $(FOUR_STATE_OPTIONS)
@@ -47,6 +47,14 @@ scan-sim-cfm_slice: $(SLICE_DIR)/chain_definitions.txt
 scan-sim-cfm_top: $(TOP_DIR)/chain_definitions.txt
 	cd $(CHECKS_ROOT) && scripts/scan_shift_sim.sh cfm_top
 
+# March C- over the 19 macros of the top and slice netlists. BIST_FAULT
+# names one macro instance whose model gets a stuck bit, for example
+# make bist-sim BIST_FAULT='u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro'
+BIST_FAULT ?=
+
+bist-sim: $(TOP_DIR)/8_final.odb $(SLICE_DIR)/8_final.odb
+	cd $(CHECKS_ROOT) && scripts/bist_sim.sh $(if $(BIST_FAULT),--fault '$(BIST_FAULT)')
+
 # ----------------------------------------------------------------------
 # Final-netlist simulations on bad inputs
 # ----------------------------------------------------------------------
@@ -56,10 +64,11 @@ scan-sim-cfm_top: $(TOP_DIR)/chain_definitions.txt
 BROKEN_cfm_slice := 1 100 110
 BROKEN_cfm_top   := 2 100 110
 BROKEN           := $(CHECKS_ROOT)/build/scan_sim_broken
+BIST_DEMO_FAULT  ?= u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro
 
-.PHONY: check-sims
+.PHONY: check-sims bist-sim-fault
 
-check-sims: scan-sim-broken-cfm_slice scan-sim-broken-cfm_top
+check-sims: scan-sim-broken-cfm_slice scan-sim-broken-cfm_top bist-sim-fault
 	@echo "check-sims: PASS, each simulation failed on its bad input"
 
 # Passes only when the run fails and the broken chain alone fails in
@@ -86,6 +95,19 @@ scan-sim-broken-$(1): $(CHECKS_ROOT)/build/$(1)/chain_definitions.txt
 	  echo "scan-sim-broken-$(1): chain $$$$1 fails in shift as it must, the others only where they capture from it"
 endef
 $(foreach level,cfm_slice cfm_top,$(eval $(call scan_sim_broken,$(level))))
+
+# Passes only when the run fails and names the faulty macro alone
+bist-sim-fault: bist-sim
+	@cd $(CHECKS_ROOT) && if scripts/bist_sim.sh --build build/bist_sim --out build/bist_sim_fault \
+	    --fault '$(BIST_DEMO_FAULT)' > build/bist_sim_fault.log 2>&1; then \
+	    echo "bist-sim-fault: BIST passed with a stuck bit in $(BIST_DEMO_FAULT)"; exit 1; \
+	  fi; \
+	  grep -E '^(MBIST_STATUS|sram model: .* stuck)' build/bist_sim_fault.log; \
+	  named=$$(sed -n 's/^MBIST_STATUS bit [0-9]* names //p' build/bist_sim_fault.log); \
+	  if [ "$$named" != '$(BIST_DEMO_FAULT)' ]; then \
+	    echo "bist-sim-fault: MBIST_STATUS names '$$named', not $(BIST_DEMO_FAULT) alone"; exit 1; \
+	  fi; \
+	  echo "bist-sim-fault: BIST fails and names $(BIST_DEMO_FAULT) alone"
 
 # ----------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure
