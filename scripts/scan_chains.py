@@ -16,6 +16,12 @@ LIBERTY_GROUPS = (("AO", "211120", ".gz"), ("INVBUF", "220122", ".gz"), ("OA", "
                   ("SIMPLE", "211120", ".gz"), ("SEQ", "220123", ""))
 MACROS = ("fakeram_256x64", "fakeram_256x128")
 
+# Cell families by name, for checks that read a netlist without Liberty
+BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
+LATCH = re.compile(r"^D[HL]Lx\d_ASAP7_75t_\w+$")
+
 
 # ----------------------------------------------------------------------
 # Liberty functions in three-valued logic

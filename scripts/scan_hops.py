@@ -20,7 +20,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from scan_shift_bench import BUFFER, INVERTER, LATCH, SCAN_FLOP
+from scan_chains import BUFFER, INVERTER, LATCH, SCAN_FLOP
 
 SCAN_ENABLE = "scan_en"
 
