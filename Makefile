@@ -94,18 +94,27 @@ signoff:
 
 HANDOFF := $(BUILD)/handoff
 
-handoff: views-cfm_top views-cfm_slice
+# The kit's extraction rules hold one RC corner, so the flow's extraction
+# of the final database serves SS, TT and FF alike
+handoff: views-cfm_top views-cfm_slice handoff-sdc chains-cfm_top chains-cfm_slice
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
+	mkdir -p $(HANDOFF)/sdc
 	cp $(BUILD)/cfm_top/8_final.gds $(HANDOFF)/cfm_top.gds
+	cp $(BUILD)/cfm_top/views/cfm_top.lef $(BUILD)/cfm_slice/views/cfm_slice.lef $(HANDOFF)/
+	cp $(HANDOFF_SDC_FILES) $(HANDOFF)/sdc/
 	for level in cfm_top cfm_slice; do \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/ && \
 	  cp $(BUILD)/$$level/8_final.v $(HANDOFF)/$$level.v && \
-	  cp $(BUILD)/$$level/8_final.spef $(HANDOFF)/$$level.spef && \
-	  cp $(BUILD)/$$level/$$level.chains $(HANDOFF)/ && \
-	  cp -r constraints/$$level $(HANDOFF)/constraints/ || exit 1; \
+	  cp $(BUILD)/$$level/chain_definitions.txt $(HANDOFF)/$${level}_chains.txt && \
+	  cp $(BUILD)/$$level/views/$${level}_slow.lib $(HANDOFF)/$${level}_SS.lib && \
+	  cp $(BUILD)/$$level/views/$${level}_typical.lib $(HANDOFF)/$${level}_TT.lib && \
+	  cp $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF)/$${level}_FF.lib || exit 1; \
+	  for corner in SS TT FF; do \
+	    cp $(BUILD)/$$level/8_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	  done; \
 	done
-	ls $(HANDOFF)
+	python3 scripts/tap_table.py --check-rst doc/tap.rst --handoff $(HANDOFF)/cfm_top_tap.txt
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	python3 scripts/handoff_check.py $(HANDOFF)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -98,18 +98,96 @@ and a dependent-send entry only while no posted step lists it. The counters
 4. Scan and TAP use
 ===================
 
-``scan_mode`` high puts the reset synchronizers in bypass, so ``rst_n`` and
-``hresetn`` reach the registers directly, and holds the TAP in reset. With
-``scan_en`` high the six chains shift from ``scan_in`` to ``scan_out`` on one
-tester clock of 10 ns, applied to ``clk`` and ``hclk`` in phase. Capture runs
-with ``scan_en`` low at the functional periods. The chain definition file of
-each build gives the length and order of every chain. ``scan_mode`` and
-``scan_en`` are static within each mode and have no budget of their own.
+4.1 Scan test protocol
+----------------------
+
+The block has full scan on ``SDFHx1`` cells, with six chains at the top and
+eight in each slice. A top chain runs through top flops and then through
+five or six slice chains. Lockup latches (``DLLx1``, transparent while their
+clock is low) stand where a chain passes from ``hclk`` flops to ``clk``
+flops, ahead of each slice chain that top flops feed, and ahead of each
+slice's ``scan_out``. The 52 top flops that no chain holds are the reset
+synchronizers, the TAP registers and the TAP's done synchronizer.
+
+Shift and capture use one tester clock, applied to ``clk`` and ``hclk`` in
+phase. The following table gives the state of every input during the test.
+
+.. table:: Scan test pin states
+
+   ===================== =============================== ===============================
+   Pin                   Shift                           Capture
+   ===================== =============================== ===============================
+   ``scan_mode``         1                               1
+   ``scan_en``           1                               0
+   ``clk``, ``hclk``     tester clock, 10 ns, in phase   pulses of the tester clock
+   ``tck``               0                               0
+   ``trst_n``            0                               0
+   ``rst_n``             1                               1
+   ``hresetn``           1                               1
+   ``scan_in[5:0]``      applied while the clocks are    held
+                         low
+   ``scan_out[5:0]``     read while the clocks are low,  read in the next shift
+                         before each rising edge
+   other inputs          held at any value               the pattern's values
+   ===================== =============================== ===============================
+
+``scan_mode`` high holds the TAP in Test-Logic-Reset and passes ``rst_n``
+and ``hresetn`` around their synchronizers straight to the registers of
+their domains. ``scan_mode`` and ``scan_en`` change only while the clocks
+are low, and have no budget of their own. A bit applied at ``scan_in`` is
+taken by the first cell at the next rising edge and reaches ``scan_out``
+after as many edges as the chain has cells. Each scan cell has only an
+inverted output, so a bit is inverted once per cell.
+
+The SRAM outputs hold no value that a pattern sets, and the cells that they
+feed capture an unknown value. The final-netlist scan simulation
+(``make scan-sim-cfm_top``) follows this protocol with one capture pulse. The clock gates pass the clock in capture
+only where their functional enable is high.
+
+4.2 Chain definitions
+---------------------
+
+The chain definition file of each level is traced from its final netlist
+by ``scripts/scan_chains.py``, which fails unless every chain agrees with
+the order that the flow stitched. Each chain starts with one line and ends
+with ``end``, and the lines between list its cells from ``scan_in`` on. The
+top's file names each slice cell by its slice instance (``u_slice_0/...``).
+The following table gives the lines.
+
+.. table:: Chain definition lines
+
+   ============================================================= ===============================================
+   Line                                                          Meaning
+   ============================================================= ===============================================
+   ``chain N scan_in P scan_out Q length L lockups K inversion I`` chain N from port P to port Q, with L scan
+                                                                 cells and K lockup latches. I is 1 where the
+                                                                 bit at Q is the complement of the bit applied
+                                                                 at P.
+   ``POSITION INSTANCE CELL CLOCK EDGE INVERSION``               scan cell at that position from ``scan_in``
+                                                                 (0 first), its clock port and active edge.
+                                                                 INVERSION is 1 where the cell holds the
+                                                                 complement of the bit applied at ``scan_in``.
+   ``lockup INSTANCE CELL CLOCK PHASE``                          lockup latch between the cells around it,
+                                                                 transparent in that phase of its clock
+   ``segment BLOCK PIN``                                         a slice chain entered at that slice pin
+   ============================================================= ===============================================
+
+After a load, the cell at position p of a chain of L cells holds the bit
+taken at ``scan_in`` p edges before the last shift edge, inverted where its
+INVERSION is 1. In an unload, its value is at ``scan_out`` in sample
+L - 1 - p (the first sample, 0, is read before the first shift edge),
+inverted where I and INVERSION differ.
+
+4.3 TAP
+-------
 
 The TAP gives only BYPASS, IDCODE and the two BIST registers, and has no
 boundary-scan register. It is meant to sit behind the chip's own test
 access, which drives ``tck``, ``tms``, ``tdi`` and ``trst_n`` and reads
-``tdo`` on the south edge.
+``tdo`` on the south edge. The instructions are given in the Dangjin-CFM
+TAP Instructions. The manufacturer field of the identification code is a
+parameter of ``cfm_top`` that chip integration sets, and the hard block
+carries the default until it is built again with the chip's code.
 
 5. Power
 ========
@@ -124,24 +202,47 @@ alternating in a checkerboard, each feeding the M9 straps under its pad. The
 6. Hand-off views
 =================
 
-``make handoff`` collects the following views from the final databases of
-both levels in ``build/handoff``. Timing views are written in one session
-per corner. The SRAM timing models have one typical table, so every macro
-arc in them is an estimate.
+``make handoff`` builds both levels from the RTL where their results are
+missing or out of date, and collects the views that chip integration
+receives in ``build/handoff``. It fails when any view is missing or does
+not hold what its kind must, and writes ``MANIFEST`` with the SHA-256 of
+every file. The following table lists the files.
 
-.. table:: Hand-off views
+.. table:: Hand-off files
 
-   ================== =========== ===============================================
-   View               Level       Content
-   ================== =========== ===============================================
-   GDS                top         full layout with the four slice instances
-   LEF                top, slice  abstracts with pins, obstructions and power
-   Liberty            top, slice  timing models at the slow, typical and fast corners
-   Netlist            top, slice  final netlists with scan and BIST
-   SPEF               top, slice  extracted parasitics (the kit has one set of RC rules)
-   SDC                top, slice  constraints of each mode
-   Chain definitions  top, slice  length and order of every scan chain
-   TAP instructions   top         the Dangjin-CFM TAP Instructions
-   ================== =========== ===============================================
+   ===================================== ==================================================
+   File                                  Content
+   ===================================== ==================================================
+   ``cfm_top.gds``                       top layout with the four slice instances and the
+                                         slice's own layout merged in
+   ``cfm_top.lef``, ``cfm_slice.lef``    abstracts with pins, obstructions and power
+   ``cfm_top.v``, ``cfm_slice.v``        final netlists with scan, lockup latches and BIST
+   ``cfm_top_SS.lib`` to ``_FF.lib``     top timing models at SS, TT and FF
+   ``cfm_slice_SS.lib`` to ``_FF.lib``   slice timing models at SS, TT and FF
+   ``cfm_top_SS.spef`` to ``_FF.spef``   top parasitics for SS, TT and FF
+   ``cfm_slice_SS.spef`` to ``_FF.spef`` slice parasitics for SS, TT and FF
+   ``sdc/cfm_top_MODE.sdc``              top constraints of ``func``, ``scan_shift``,
+                                         ``scan_capture``, ``mbist`` and ``tap``
+   ``sdc/cfm_slice_MODE.sdc``            slice constraints of the first four modes
+   ``cfm_top_chains.txt``                the six top chains, Section 4.2
+   ``cfm_slice_chains.txt``              the eight slice chains, Section 4.2
+   ``cfm_top_tap.txt``                   TAP instructions, register lengths and fields
+   ===================================== ==================================================
 
-The README gives the sign-off status of each level.
+Each timing model is written from the final database and its parasitics in
+a session of its own corner, without the clock port's driver. The kit's
+extraction rules hold one set of RC values, so the three SPEF files of a
+level are the same extraction of its final database, as sign-off's
+parasitics of each corner are. Each SDC file is self-contained. It is
+written by the timer from the mode's constraint files, read on the final
+database with its parasitics, so the port budgets name the reference
+register that the routed clock tree gives, and it states its units (ps and
+fF). The written reason of each exception stands beside it in the mode's
+constraint files under ``constraints/``.
+
+The kit's SRAM macros come as abstracts and timing models only, so their
+cells in the GDS are empty and their arcs in the timing models are
+estimates from one typical table. The TAP file and the TAP tables of the
+Dangjin-CFM TAP Instructions are written from one table file by
+``scripts/tap_table.py``. The README gives the sign-off status of each
+level.

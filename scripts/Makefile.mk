@@ -1,6 +1,6 @@
 # ======================================================================
 # Makefile.mk
-# Project checks and final-netlist simulations
+# Project checks, final-netlist simulations, hand-off parts
 # ======================================================================
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -66,10 +66,10 @@ BROKEN_cfm_top   := 2 100 110
 BROKEN           := $(CHECKS_ROOT)/build/scan_sim_broken
 BIST_DEMO_FAULT  ?= u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro
 
-.PHONY: check-sims bist-sim-fault
+.PHONY: check-sims bist-sim-fault handoff-missing
 
-check-sims: scan-sim-broken-cfm_slice scan-sim-broken-cfm_top bist-sim-fault
-	@echo "check-sims: PASS, each simulation failed on its bad input"
+check-sims: scan-sim-broken-cfm_slice scan-sim-broken-cfm_top bist-sim-fault handoff-missing
+	@echo "check-sims: PASS, each simulation and the hand-off check failed on its bad input"
 
 # Passes only when the run fails and the broken chain alone fails in
 # shift. Cells of other chains that capture from the broken chain's
@@ -108,6 +108,47 @@ bist-sim-fault: bist-sim
 	    echo "bist-sim-fault: MBIST_STATUS names '$$named', not $(BIST_DEMO_FAULT) alone"; exit 1; \
 	  fi; \
 	  echo "bist-sim-fault: BIST fails and names $(BIST_DEMO_FAULT) alone"
+
+# The hand-off folder without one view, which the check must name
+handoff-missing: handoff
+	@cd $(CHECKS_ROOT) && rm -rf build/handoff_missing && mkdir -p build/handoff_missing/sdc && \
+	  for file in $$(cd build/handoff && find . -type f ! -name cfm_top_tap.sdc); do \
+	    ln -s $(CHECKS_ROOT)/build/handoff/$$file build/handoff_missing/$$file; \
+	  done; \
+	  if python3 scripts/handoff_check.py build/handoff_missing > build/handoff_missing.log 2>&1; then \
+	    echo "handoff-missing: the check passed without sdc/cfm_top_tap.sdc"; exit 1; \
+	  fi; \
+	  grep -F 'sdc/cfm_top_tap.sdc is missing' build/handoff_missing.log && echo "handoff-missing: the check fails as it must"
+
+# ----------------------------------------------------------------------
+# Hand-off SDC and TAP table
+# ----------------------------------------------------------------------
+
+HANDOFF_SDC     := $(CHECKS_ROOT)/build/handoff_sdc
+HANDOFF_THREADS ?= 2
+cfm_top_MODES   := func scan_shift scan_capture mbist tap
+cfm_slice_MODES := func scan_shift scan_capture mbist
+
+# Each mode's SDC sources the clock, port and crossing files and places
+# its port budgets on the routed tree, so a plain copy is written from the
+# final database, one session a mode
+define handoff_sdc
+$(HANDOFF_SDC)/$(1)_$(2).sdc: $(CHECKS_ROOT)/build/$(1)/8_final.odb $(wildcard $(CHECKS_ROOT)/constraints/$(1)/*.sdc) \
+    $(CHECKS_ROOT)/scripts/handoff_sdc.tcl $(if $(filter cfm_top,$(1)),$(SLICE_DIR)/views/cfm_slice.gds)
+	@mkdir -p $(HANDOFF_SDC)
+	cd $(CHECKS_ROOT) && LEVEL=$(1) MODE=$(2) SDC_OUT=$$@ HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_HOME=$$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_SDC)/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_SDC)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach level,cfm_top cfm_slice,$(foreach mode,$($(level)_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+HANDOFF_SDC_FILES := $(foreach level,cfm_top cfm_slice,$(foreach mode,$($(level)_MODES),$(HANDOFF_SDC)/$(level)_$(mode).sdc))
+
+.PHONY: handoff-sdc tap-table
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# doc/tap.rst must hold the tables that doc/tap_table.toml gives
+tap-table:
+	cd $(CHECKS_ROOT) && python3 scripts/tap_table.py --check-rst doc/tap.rst
 
 # ----------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure
@@ -227,4 +268,10 @@ check-scripts: flat-case
 	    $(CASE_HOPS) $(HOPS_CASE)/top.v $(HOPS_CASE)/slice_positional.v)
 	$(call case_fail,hops_missing,cannot read $(HOPS_CASE)/missing.v,\
 	    $(CASE_HOPS) $(HOPS_CASE)/missing.v $(HOPS_CASE)/slice.v)
+	$(call case_pass,tap_table_good,python3 scripts/tap_table.py --check-rst doc/tap.rst)
+	$(call case_fail,tap_table_shared,MBIST_STATUS and MBIST_CTRL share code 1000,\
+	    python3 scripts/tap_table.py --table tests/cases/tap_table/shared_code.toml)
+	cd $(CHECKS_ROOT) && sed -E 's/^(   MBIST_CTRL +)1000 /\11010 /' doc/tap.rst > $(CASE_RUNS)/tap_stale.rst
+	$(call case_fail,tap_table_stale,the written tables differ from doc/tap_table.toml,\
+	    python3 scripts/tap_table.py --check-rst $(CASE_RUNS)/tap_stale.rst)
 	@echo "check-scripts: PASS, good case passed and every bad input failed"
