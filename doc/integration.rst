@@ -103,10 +103,10 @@ and a dependent-send entry only while no posted step lists it. The counters
 
 The block has full scan on ``SDFHx1`` cells, with six chains at the top and
 eight in each slice. A top chain runs through top flops and then through
-five or six slice chains. Lockup latches (``DLLx1``, transparent while their
-clock is low) stand where a chain passes from ``hclk`` flops to ``clk``
-flops, ahead of each slice chain that top flops feed, and ahead of each
-slice's ``scan_out``. The 52 top flops that no chain holds are the reset
+five or six slice chains. Lockup latches (``DLLx1`` or ``DLLx3``, transparent
+while their clock is low) stand where a chain passes from ``clk`` flops to
+``hclk`` flops, ahead of each slice chain that top flops feed, and ahead of
+each slice's ``scan_out``. The 52 top flops that no chain holds are the reset
 synchronizers, the TAP registers and the TAP's done synchronizer.
 
 Shift and capture use one tester clock, applied to ``clk`` and ``hclk`` in
@@ -140,9 +140,10 @@ after as many edges as the chain has cells. Each scan cell has only an
 inverted output, so a bit is inverted once per cell.
 
 The SRAM outputs hold no value that a pattern sets, and the cells that they
-feed capture an unknown value. The final-netlist scan simulation
-(``make scan-sim-cfm_top``) follows this protocol with one capture pulse. The clock gates pass the clock in capture
-only where their functional enable is high.
+feed capture an unknown value. The clock gates pass the clock in capture
+only where their functional enable is high. The final-netlist scan
+simulation (``make scan-sim-cfm_top``) follows this protocol with one
+capture pulse.
 
 4.2 Chain definitions
 ---------------------

@@ -50,10 +50,12 @@ scan-sim-cfm_top: $(TOP_DIR)/chain_definitions.txt
 # March C- over the 19 macros of the top and slice netlists. BIST_FAULT
 # names one macro instance whose model gets a stuck bit, for example
 # make bist-sim BIST_FAULT='u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro'
+# Such a run takes the fault-free run's bench where its files are the same.
 BIST_FAULT ?=
 
 bist-sim: $(TOP_DIR)/8_final.odb $(SLICE_DIR)/8_final.odb
-	cd $(CHECKS_ROOT) && scripts/bist_sim.sh $(if $(BIST_FAULT),--fault '$(BIST_FAULT)')
+	cd $(CHECKS_ROOT) && scripts/bist_sim.sh \
+	    $(if $(BIST_FAULT),--fault '$(BIST_FAULT)' --build build/bist_sim --out build/bist_sim_fault)
 
 # ----------------------------------------------------------------------
 # Final-netlist simulations on bad inputs

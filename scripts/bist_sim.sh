@@ -10,7 +10,7 @@ usage() {
   echo "usage: scripts/bist_sim.sh [--netlist FILE]... [--fault INSTANCE] [--build DIR] [--out DIR]" >&2
   echo "  the netlists default to the final top and slice netlists; --fault puts a stuck bit" >&2
   echo "  into the SRAM model of INSTANCE (for example u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro);" >&2
-  echo "  --build runs the bench that an earlier run built in DIR" >&2
+  echo "  --build takes the bench that an earlier run built in DIR, where it was built from the same files" >&2
   exit 2
 }
 
@@ -61,9 +61,8 @@ mkdir -p "$work"
 sources=(tests/bist/cfm_bist_tb.sv tests/models/cfm_cell_models.v tests/models/cfm_sram_models.sv
          doc/tap_table.toml scripts/bist_bench.py scripts/scan_cell_models.sh "${netlists[@]}")
 cat "${sources[@]}" | sha256sum > "$work/sources.sha"
-if [[ -n $built ]]; then
-  [[ -x $built/obj_dir/cfm_bist ]] || fail "no bench built in $built"
-  cmp -s "$built/sources.sha" "$work/sources.sha" || fail "the bench in $built was built from other sources"
+if [[ -n $built && -x $built/obj_dir/cfm_bist ]] && cmp -s "$built/sources.sha" "$work/sources.sha"; then
+  echo "taking the bench built in $built"
   binary=$built/obj_dir/cfm_bist
 else
   scripts/scan_cell_models.sh "$work" "${netlists[@]}" || fail "cell models incomplete"
