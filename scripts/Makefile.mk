@@ -68,10 +68,24 @@ BROKEN_cfm_top   := 2 100 110
 BROKEN           := $(CHECKS_ROOT)/build/scan_sim_broken
 BIST_DEMO_FAULT  ?= u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro
 
-.PHONY: check-sims bist-sim-fault handoff-missing
+.PHONY: check-sims chains-reordered bist-sim-fault handoff-missing
 
-check-sims: scan-sim-broken-cfm_slice scan-sim-broken-cfm_top bist-sim-fault handoff-missing
-	@echo "check-sims: PASS, each simulation and the hand-off check failed on its bad input"
+check-sims: chains-reordered scan-sim-broken-cfm_slice scan-sim-broken-cfm_top bist-sim-fault handoff-missing
+	@echo "check-sims: PASS, each simulation and check failed on its bad input"
+
+# Two neighbouring cells of a slice chain swapped: the chain still shifts,
+# and only the order that the stitch stage recorded shows the change
+chains-reordered: $(SLICE_DIR)/chain_definitions.txt
+	@mkdir -p $(BROKEN)/reordered
+	@cd $(CHECKS_ROOT) && python3 scripts/swap_chain_links.py --chains build/cfm_slice/chain_definitions.txt \
+	    --chain 4 --positions 500,501,502 build/cfm_slice/8_final.v $(BROKEN)/reordered/cfm_slice.v
+	@cd $(CHECKS_ROOT) && if python3 scripts/scan_chains.py --top cfm_slice --expect 8 \
+	    --stitch build/cfm_slice/cfm_slice.chains --out $(BROKEN)/reordered/chain_definitions.txt \
+	    $(BROKEN)/reordered/cfm_slice.v > $(BROKEN)/reordered.log 2>&1; then \
+	    echo "chains-reordered: the chain check passed a reordered chain"; exit 1; \
+	  fi; \
+	  grep -F 'chain 4 item 500: the netlist has cell' $(BROKEN)/reordered.log && \
+	  echo "chains-reordered: the chain check fails as it must"
 
 # Passes only when the run fails and the broken chain alone fails in
 # shift. Cells of other chains that capture from the broken chain's
@@ -81,7 +95,7 @@ define scan_sim_broken
 scan-sim-broken-$(1): $(CHECKS_ROOT)/build/$(1)/chain_definitions.txt
 	@mkdir -p $(BROKEN)/$(1)
 	@cd $(CHECKS_ROOT) && set -- $(BROKEN_$(1)) && python3 scripts/swap_chain_links.py \
-	    --chains build/$(1)/chain_definitions.txt --chain $$$$1 --positions $$$$2 $$$$3 build/$(1)/8_final.v \
+	    --chains build/$(1)/chain_definitions.txt --chain $$$$1 --positions $$$$2,$$$$3 build/$(1)/8_final.v \
 	    $(BROKEN)/$(1)/$(1).v
 	@cd $(CHECKS_ROOT) && set -- $(BROKEN_$(1)) && \
 	  if scripts/scan_shift_sim.sh $(1) --netlist $(BROKEN)/$(1)/$(1).v \

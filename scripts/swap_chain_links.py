@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ======================================================================
 # swap_chain_links.py
-# Netlist copy with two scan chain links swapped
+# Netlist copy with scan chain links swapped
 # ======================================================================
 
 import argparse
@@ -23,10 +23,13 @@ def statement_span(text, instance):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Give two cells of a chain each other's scan input net")
+    parser = argparse.ArgumentParser(description="Give cells of a chain each other's scan input nets: two "
+                                                 "cells swap theirs, and of three each takes the one before "
+                                                 "it, which moves the middle cell ahead of the first where "
+                                                 "they are neighbours")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--positions", type=int, nargs=2, required=True)
+    parser.add_argument("--positions", required=True, help="positions in the chain, such as 100,110")
     parser.add_argument("netlist")
     parser.add_argument("out")
     arguments = parser.parse_args()
@@ -34,26 +37,31 @@ def main():
     chain = read_definitions(arguments.chains).get(arguments.chain)
     if chain is None:
         raise SystemExit(f"no chain {arguments.chain} in {arguments.chains}")
-    names = [chain["cells"][position]["instance"] for position in arguments.positions]
+    positions = [int(position) for position in arguments.positions.split(",")]
+    if len(positions) not in (2, 3) or max(positions) >= len(chain["cells"]):
+        raise SystemExit(f"give two or three positions of chain {arguments.chain}")
+    names = [chain["cells"][position]["instance"] for position in positions]
     if any("/" in name for name in names):
         raise SystemExit(f"{names}: choose cells of the netlist's own level")
 
     text = open(arguments.netlist).read()
-    spans = sorted((statement_span(text, name), name) for name in names)
-    nets = []
-    for (start, end), name in spans:
+    connections = []
+    for name in names:
+        start, end = statement_span(text, name)
         found = re.search(r"\.SI\s*\(\s*([^()]*?)\s*\)", text[start:end])
         if not found:
             raise SystemExit(f"{name} has no SI connection")
-        nets.append((start + found.start(1), start + found.end(1), found.group(1)))
+        connections.append((start + found.start(1), start + found.end(1), found.group(1)))
 
-    # Replace from the end so that the first span keeps its offsets
-    (first_start, first_end, first_net), (second_start, second_end, second_net) = nets
-    text = text[:second_start] + first_net + text[second_end:]
-    text = text[:first_start] + second_net + text[first_end:]
+    # Each cell takes the net of the cell before it, the first the last's
+    nets = [connection[2] for connection in connections]
+    taken = nets[-1:] + nets[:-1]
+    for (start, end, old), new in sorted(zip(connections, taken), reverse=True):
+        text = text[:start] + new + text[end:]
     with open(arguments.out, "w") as handle:
         handle.write(text)
-    print(f"{arguments.out}: {spans[0][1]} takes SI from {second_net}, {spans[1][1]} from {first_net}")
+    for name, new in zip(names, taken):
+        print(f"{arguments.out}: {name} takes SI from {new}")
     return 0
 
 
