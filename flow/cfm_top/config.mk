@@ -33,8 +33,12 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 # FSM extraction is off, so that state registers keep their RTL encoding
 # and names (sign-off matches registers to the RTL by name; the AHB-Lite
 # slave's re-encoded state register had no partner).
+# Read registers are not merged into memories. The slang reader turns the
+# AHB-Lite slave's address decode case into a ROM, the top's only inferred
+# memory, and the merge moved its lookup ahead of the address register
+# into an unnamed flop.
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc -nofsm
+export SYNTH_ARGS         = -noabc -nofsm -nordff
 
 export SYNTH_HIERARCHICAL = 0
 
