@@ -37,15 +37,17 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   incr start $count
 }
 
-# Top flops in placement order, core clock first and AHB-Lite clock
-# after, so that only one chain crosses between the two
+# Top flops in placement order, AHB-Lite clock first and core clock
+# after, so that only one chain crosses between the two and every chain
+# enters its slices from a core-clock flop, whose tree reaches the
+# lockup latch by the slice's pin
 set units [serpentine [scan_units] [expr {2 * $scan_chains}]]
 set by_clock {}
 foreach unit $units {
   dict lappend by_clock [clock_root [lindex $unit 0]] $unit
 }
 set ordered {}
-foreach clock [lsort [dict keys $by_clock]] {
+foreach clock [lsort -decreasing [dict keys $by_clock]] {
   lappend ordered {*}[dict get $by_clock $clock]
 }
 puts "top scan flops by clock: [dict map {clock list} $by_clock {llength $list}]"

@@ -38,7 +38,7 @@ lappend strips {^u_out\.} \
 
 # A stage's logic carries no module name in the flat netlist, so a
 # stage also takes every cell whose outputs feed only the stage or the
-# slices' pins, found backwards from its registers' data pins
+# slices' pins, up to two cells from its registers' data pins
 proc is_boundary {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG|TIE)} [$master getName]]}]
@@ -136,7 +136,7 @@ foreach {pattern box} $strips {
     error "no instance matches $pattern"
   }
   set registers [llength $members]
-  set members [stage_cone $members 6]
+  set members [stage_cone $members 2]
   set xs [lmap inst $members {lindex [$inst getLocation] 0}]
   set ys [lmap inst $members {lindex [$inst getLocation] 1}]
   set low_x [tcl::mathfunc::min {*}$xs]
