@@ -21,7 +21,7 @@ set strips {}
 foreach name [instances_of cfm_slice] box $slice_boxes {
   regexp {(\d+)$} $name -> index
   lappend strips "^u_return_$index\\." \
-    [list [$box xMin] [expr {$band_top - round($return_depth * $dbu)}] [$box xMax] $band_top]
+    [list [$box xMin] [expr {$band_top - round($return_depth * $dbu)}] [$box xMax] $band_top] 6
 }
 # The spill queue's stage and the command register stand under the
 # channel between the columns, below the return stages, where the
@@ -32,13 +32,16 @@ set centre [expr {($west_right + $east_left) / 2}]
 set half [expr {round($middle_width * $dbu / 2)}]
 set middle_box [list [expr {$centre - $half}] [expr {$band_top - round(2 * $return_depth * $dbu)}] \
   [expr {$centre + $half}] [expr {$band_top - round($return_depth * $dbu)}]]
-lappend strips {^u_spill_stage\.} $middle_box {^u_command\.} $middle_box
+lappend strips {^u_spill_stage\.} $middle_box 2 {^u_command\.} $middle_box 2
 lappend strips {^u_out\.} \
-  [list [expr {[$core xMax] - round($output_width * $dbu)}] [$core yMin] [$core xMax] $band_top]
+  [list [expr {[$core xMax] - round($output_width * $dbu)}] [$core yMin] [$core xMax] $band_top] 6
 
 # A stage's logic carries no module name in the flat netlist, so a
 # stage also takes every cell whose outputs feed only the stage or the
-# slices' pins, up to two cells from its registers' data pins
+# slices' pins, found from its registers' pins up to a depth: six cells
+# for the return and output stages, two for the spill stage and the
+# command register, whose deeper cones are the spill queue's read select
+# and the command path's own logic, which stay where they are
 proc is_boundary {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG|TIE)} [$master getName]]}]
@@ -124,7 +127,7 @@ proc stage_cone {members depth} {
 
 # Members keep their order in x and y, squeezed into the strip
 set held {}
-foreach {pattern box} $strips {
+foreach {pattern box depth} $strips {
   lassign $box x1 y1 x2 y2
   set members {}
   foreach inst [$block getInsts] {
@@ -136,7 +139,7 @@ foreach {pattern box} $strips {
     error "no instance matches $pattern"
   }
   set registers [llength $members]
-  set members [stage_cone $members 2]
+  set members [stage_cone $members $depth]
   set xs [lmap inst $members {lindex [$inst getLocation] 0}]
   set ys [lmap inst $members {lindex [$inst getLocation] 1}]
   set low_x [tcl::mathfunc::min {*}$xs]
