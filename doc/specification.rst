@@ -637,6 +637,27 @@ share one balanced tree. Clock wires are estimated on M5. ``hclk`` and
 ``tck`` get trees of their own in the east column. Flat timing across both
 levels is a project script.
 
+Every clock gate is placed at the centroid of its registers before the
+tree is built, and a gate whose registers span more than 60 um is cloned,
+one copy for each part of a grid over them, because an input queue entry
+or a return stage spreads its registers along the datapath. The tree
+balances the levels of gated and free branches. Each lockup latch takes its
+clock from the register leaf nearest to it. After the tree the slice's
+chains are joined again with the flops of one leaf together.
+
+The following budgets hold at SS. The skew between any two registers of a
+level is held to 58.8 ps, the sign-off's limit for port registers (5% of
+the ``clk`` period). A scan hop between two flops of one leaf keeps about
+19 ps of hold at FF (a clock-to-QN of 33 ps, less the 6 ps hold time and the
+8 ps uncertainty), so only hops between leaves need delay cells. The
+insertion delay is budgeted at 340 ps in the slice and 850 ps at the top,
+counted to the slices' registers. The 5% derates cost a path 10% of its two
+clock paths beyond their common point, so a path between the far corners of
+the top loses up to 85 ps, which its cycles afford since each holds one
+long wire and no deep logic. The top drives each slice's ``clk`` pin early
+by the slice's mean register insertion, 299 ps at the slice's clock tree.
+The measured figures are given in the README with the run that made them.
+
 7. Floorplan
 ============
 
@@ -790,5 +811,6 @@ on M2, M4 and M6, and the top's global route overflowed there (the top's
 first full pass record). The buses drop over the south slices on M7
 instead, to the spine registers and return stages under their columns in
 the south band, which carries them east to the merge and west to the
-ingress. The channel keeps only the pin escapes. No global route of this
-arrangement has run yet.
+ingress. The channel keeps only the pin escapes. The return stages, the spill
+register and the command register are held in strips of the band by the
+flow, and the run table gives the global routes of this arrangement.
