@@ -36,6 +36,13 @@ set clock_layers        M4-M7
 set congestion_iterations 20
 set allow_congestion    0
 set groute_setup_repair 1
+# The setup repair after the global route stopped with signal 11 in its
+# move sequence on the top (run 10). From the saved unrepaired database
+# it crashed again within a minute with every move but one left on, and
+# ran through with the threshold-voltage swap left out, so the top's
+# repair here sizes and buffers but does not swap Vt. The slice keeps
+# every move.
+set groute_setup_options {-skip_vt_swap}
 set route_iterations    10
 # At the top the ECO's reroute of the two nets left by the router went
 # back over the whole block: 165 violations after its first pass, at

@@ -34,8 +34,9 @@ global_route {*}$congestion_options -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 set repair_setup [expr {![info exists groute_setup_repair] || $groute_setup_repair}]
+set setup_options [expr {[info exists groute_setup_options] ? $groute_setup_options : {}}]
 if {$repair_setup && [sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
 }
 if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   unset_dont_use $hold_buffers
