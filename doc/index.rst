@@ -12,10 +12,13 @@ offload engine, built in ASAP7 at 850 MHz as a top level with four hardened
 match slices. Its RTL is frozen at commit 9fbb0eb, after the first full
 pass through layout and sign-off asked for its last changes (the output
 merge's queue and the registered slice readies of the post path). A later
-RTL change is made only for a failing sign-off check or bench run, which
-its commit names. One has been made since: the command pending flag into
-the hclk synchronizer became a register of its own (commit b3a02ff), for
-the top's crossings check. The following table lists the documents.
+RTL change is made only for a reason that its commit gives, and Section 2
+lists those made so far.
+
+1. Documents
+============
+
+The following table lists the documents.
 
 .. table:: Documents
 
@@ -29,7 +32,85 @@ the top's crossings check. The following table lists the documents.
    Dangjin-CFM Integration Notes      port budgets, reset and firmware sequence, scan and TAP
                                       use, power and hand-off views
    Dangjin-CFM TAP Instructions       TAP instruction and data registers, BIST sequence
+   Dangjin-CFM Protocol Models        Murphi models of the match protocol, what they check
+                                      and what they leave out
    Dangjin-CFM Design Review          findings on the plan, their fixes and their coverage
    Dangjin-CFM Bench Coverage         line and branch coverage of the bench at both levels,
                                       and the reasons for each gap
    ================================== =========================================================
+
+2. RTL changes after the freeze
+===============================
+
+Eight changes have been made to the RTL since the freeze, all of them in
+the top level. The slice RTL is as frozen. The following table gives them
+in the order in which they were made, with the reason that each commit
+gives.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 9 45 46
+
+   * - Commit
+     - Change
+     - Reason
+   * - b3a02ff
+     - The command pending flag to the ``hclk`` synchronizer
+       (``u_ahb.u_pending_sync``) is a register of its own
+       (``u_command.pending_q``) instead of the OR of the four ``cfg_valid``
+       flops.
+     - The top's crossings check rejects logic ahead of a synchronizer's
+       first stage.
+   * - ba2f5aa
+     - Return stages ``u_return_0`` to ``u_return_3`` (``cfm_top_return``)
+       register every slice output that leaves its column, in the south band
+       under the column. The result and completion buses pass a two-entry
+       skid buffer, and a result reaches ``out_valid`` one edge later.
+     - The row channel shrinks to 12 um, so the north slices' buses drop over
+       the south slices to the band. The clean-checkout pass missed setup
+       into the merge's queue entries from the slices' result buses.
+   * - 43764d7
+     - The output register ``u_out`` (``cfm_top_out``), a two-entry skid
+       buffer at the east edge, drives ``out_valid``, ``out_header`` and
+       ``out_data``. The completion record and the spill and done counter
+       events move from the merge into it, so they still follow the transfer
+       at the port.
+     - ``out_data`` missed its output budget in the clean-checkout pass, on
+       the path from the merge's read pointer through its queue's entry
+       select.
+   * - 701560b
+     - ``ahb_hreadyout`` is high while ``hresetn`` is low, and low from the
+       release until the bus reset synchronizer (``u_bus_reset``) lets the
+       slave out of reset.
+     - The AHB-Lite protocol has a slave hold HREADYOUT high in reset, and
+       the block drove it low.
+   * - 463d9e8
+     - The MBIST fail flags (``u_mbist.status_fail``) are loaded on the edge
+       that raises done and have no reset, so they hold through a core reset
+       until the next run ends.
+     - A core reset cleared the fail flags while the TAP's synchronized done
+       could still read high, so a Capture-DR of MBIST_STATUS could read
+       done with cleared fail bits, a false pass.
+   * - c06e9a2
+     - ``cfm_top`` has the parameter ``IDCODE_MANUFACTURER`` (default
+       11'h059), which sets IDCODE bits 11:1.
+     - The JEDEC manufacturer code is set at chip integration, and a package
+       constant could only be changed by editing the RTL.
+   * - f8a7df6
+     - The spill register ``u_spill_stage`` (``cfm_top_spill``), a two-entry
+       skid buffer in the band, stands between the ingress spill queue and
+       the merge. A spilled fragment reaches ``out_valid`` one edge later.
+     - The clean-checkout pass missed setup from the spill queue's read
+       pointer through the whole band into the merge's queue entries, a path
+       that the return stages did not touch.
+   * - c1d30c2
+     - The post path ``u_post`` registers the slices' ``post_ready`` in the
+       west column again and drives ``post_valid`` from a registered one-cycle
+       offer (``offer_q``), launched only when no post was offered in this
+       cycle or the last. The command register goes back to its own
+       handshake, with ``cfg_valid`` from ``valid_q`` held until the slice's
+       ``cfg_ready``. Neither ready passes the return stage any longer.
+     - With the readies registered in the return stages, a cycle on the post
+       and command paths held two long wires. The worst flat setup path of
+       the clean-checkout pass ran from the post path's registered ready
+       through its offer gating into a slice.
