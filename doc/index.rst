@@ -43,9 +43,10 @@ The following table lists the documents.
 ===============================
 
 Eight changes have been made to the RTL since the freeze, all of them in
-the top level. The slice RTL is as frozen. The following table gives them
-in the order in which they were made, with the reason that each commit
-gives.
+the top level. The slice's modules are as frozen, and the shared package
+changed only in the TAP's IDCODE constants. The following table gives the
+changes in the order in which they were made, with the reason that each
+commit gives.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
