@@ -53,10 +53,29 @@ because the AMBA 3 AHB-Lite Protocol Specification, Section 7.1.2 (Reset), has
 every slave hold HREADYOUT high during reset, while every master drives
 HTRANS IDLE. No transfer starts in that time. From the release of
 ``hresetn``, ``ahb_hreadyout`` is low until the slave leaves reset on the
-second rising edge of ``hclk``, and then high. An address phase in the first
-cycle after the release is therefore held by the low HREADY and taken once it
-rises. Note that these two cycles are wait states in the data phase of the
-IDLE transfer that the master drove at the end of reset.
+second rising edge of ``hclk``, and then high. The slave ignores an address
+phase that ends on either of those two edges. What becomes of a transfer
+issued in that time depends on where the interconnect takes ``ahb_hready``
+from.
+
+* Where the data phase at the end of reset belongs to this block, so that
+  ``ahb_hready`` is its own ``ahb_hreadyout``, the two cycles are wait
+  states in the data phase of the IDLE transfer that the master drove at
+  the end of reset, for every slave on the bus. An address phase in the
+  first cycle after the release is held and taken on the third edge.
+* Where ``ahb_hready`` comes from another slave, such as a default slave,
+  an address phase to this block can end on the first or second edge. Its
+  transfer then completes OKAY, after one wait state if it ended on the
+  first edge and none if on the second, without reaching a register. A
+  write is lost, and a read returns the slave's last read data, which is
+  unknown after power-up.
+
+The Dangjin-CFM Integration Notes, Section 2, give the rule that keeps
+transfers out of these cycles. The STATUS bits come from synchronizers that
+the bus reset sets to core out of reset and no command pending, and they
+follow the core from the fourth rising edge of ``hclk`` after the release.
+A read of STATUS whose address phase ends on the third edge therefore
+returns 0, whatever the state of the core.
 
 .. table:: Reset of one domain alone
 
@@ -128,7 +147,8 @@ clock given in the table. The following table lists the ports of ``cfm_top``.
    trst_n                 in    1             test reset, active low
    tms                    in    1      tck    test mode select
    tdi                    in    1      tck    test data in
-   tdo                    out   1      tck    test data out, changes on the falling edge
+   tdo                    out   1      tck    test data out, changes on the falling edge,
+                                              low outside Shift-IR and Shift-DR
    scan_mode              in    1             test mode, 0 in functional use
    scan_en                in    1             scan shift enable, 0 in functional use
    scan_in                in    6      clk    scan chain inputs
@@ -150,6 +170,73 @@ table gives it.
    ======================= ====== ========= =================================================
    IDCODE_MANUFACTURER     11     11'h059   JEDEC manufacturer code, IDCODE bits 11:1
    ======================= ====== ========= =================================================
+
+2.1 Slice ports
+---------------
+
+The slice (``cfm_slice``) is hardened once and placed four times inside
+``cfm_top``, and only the top connects to its ports. Its abstract, timing
+models and netlist are part of the hand-off. All its ports are synchronous
+to ``clk``. The following table lists them.
+
+.. table:: Ports of cfm_slice
+
+   ====================== ===== ====== ====== ===============================================
+   Port                   Dir   Width  Clock  Function
+   ====================== ===== ====== ====== ===============================================
+   clk                    in    1             core clock
+   rst_n                  in    1      clk    synchronous reset, active low, from the top's
+                                              core reset synchronizer
+   frag_valid             in    1      clk    fragment beat, taken in every cycle in which
+                                              it is high
+   frag_ready             out   1      clk    at least 6 of the 28 input queue entries free;
+                                              the top sends no more than 6 beats once it
+                                              falls
+   frag_set               in    8      clk    match-table set from the top's hash
+   frag_header            in    64     clk    fragment header, bits 51:0 used
+   frag_data              in    256    clk    fragment data
+   post_valid             in    1      clk    post offered, taken when ``post_ready`` is
+                                              high
+   post_ready             out   1      clk    post register free, low from the edge after a
+                                              take until the post's match decision, which
+                                              waits while Section 4.2 says
+   post_set               in    8      clk    match-table set of the post's key
+   post_step              in    128    clk    posted step (Section 3.2)
+   cfg_valid              in    1      clk    command valid, held until taken
+   cfg_ready              out   1      clk    command register free
+   cfg_set                in    8      clk    match-table set of the command's key
+   cfg_key                in    48     clk    key of the command
+   cfg_op                 in    1      clk    0 cancel, 1 release
+   cfg_evict              out   1      clk    one cycle for each step evicted
+   cfg_reject             out   1      clk    one cycle for each post rejected
+   cfg_miss               out   1      clk    one cycle for each command that found no
+                                              entry
+   res_valid              out   1      clk    output beat valid
+   res_ready              in    1      clk    output beat accepted when both are high
+   res_header             out   64     clk    output header (Section 3.3)
+   res_data               out   256    clk    reduced or spilled data
+   done_valid             out   1      clk    the beat completes a step, taken with the
+                                              beat
+   done_base              out   10     clk    first dependent-send entry of the step
+   done_count             out   4      clk    dependent sends of the step
+   mbist_start            in    1      clk    a rising edge starts March C- on the slice's
+                                              four macros
+   mbist_done             out   1      clk    run ended, cleared by reset and by a start
+   mbist_fail             out   4      clk    fail of way 0, way 1, buffer low half and
+                                              buffer high half, bits 0 to 3
+   scan_en                in    1             scan shift enable
+   scan_in                in    8      clk    scan chain inputs
+   scan_out               out   8      clk    scan chain outputs, each after a lockup latch
+   ====================== ===== ====== ====== ===============================================
+
+The fragment port has no handshake. Its ready is the room for the beats
+that the top has already launched when it sees the ready fall (Dangjin-CFM
+Specification, Section 2.3). The ``res_*`` and ``done_*`` outputs are the
+head entry of the slice's output queue, selected by its head pointer, and
+the completion fields mean something only while ``res_valid`` is high. Every
+other output but ``scan_out`` is a flop. A post is offered for one cycle only, so the top
+offers one only while it has seen ``post_ready`` high (Dangjin-CFM
+Specification, Section 2.7).
 
 3. Formats
 ==========
@@ -454,7 +541,8 @@ address or resource.
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and accepts 32-bit transfers
 only. Any other size completes with ERROR. Reads of an unused address return
-zero and writes to one are ignored. Registers marked core are in the ``clk``
+zero, and writes to an unused address or a read-only register are ignored
+and complete OKAY. Registers marked core are in the ``clk``
 domain and are reached through a request and acknowledge handshake, which
 adds wait states. An access to a core register while the core is in reset
 completes with ERROR.
@@ -491,7 +579,8 @@ DONE_COUNT counts RESULT beats with ``last`` set as they are accepted.
 CREDITS counts a credit as used when the descriptor's table read is issued,
 two cycles before ``rel_valid``. The read/write core registers are cleared
 by the core reset, and reads of CMD, CTX_CMD and SEND_CMD return zero.
-Every transfer has at least one wait state, and an access to a core register
+Every transfer has at least one wait state, except one issued in the first
+cycles after ``hresetn`` (Section 1.1), and an access to a core register
 takes about 5 to 7 ``hclk`` cycles. ``ahb_haddr[1:0]`` is ignored.
 
 The AHB-Lite side learns of a core reset about 3 ``hclk`` cycles after it is
@@ -509,32 +598,21 @@ reset, so firmware writes every context entry after power-up and after BIST.
 6.1 Scan
 --------
 
-``scan_mode`` high puts every reset synchronizer in bypass, so ``rst_n`` and
-``hresetn`` reach the registers directly, and holds the TAP in reset.
-``scan_en`` high shifts the six chains from ``scan_in`` to ``scan_out`` on
-``clk``. The scan ports have a budget of 4.0 ns each way against the 10 ns
-tester clock. In shift, ``clk`` and ``hclk`` are one tester clock of 10 ns. Chain
-lengths and orders are given in the chain definition file of each build.
+The six scan chains run from ``scan_in`` to ``scan_out`` while ``scan_mode``
+and ``scan_en`` are high. The test protocol, with the state of every pin in
+shift and capture, is given in the Dangjin-CFM Integration Notes, Section
+4.1, and the order of each chain in the chain definition file of each build
+(Section 4.2 there).
 
 6.2 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 4'b0001. Test-Logic-Reset selects IDCODE. The IDCODE is 0x10C3_F0B3
-with the default of IDCODE_MANUFACTURER, whose value replaces bits 11:1.
-
-.. table:: TAP instructions
-
-   ============= ====== ========= =====================================================
-   Instruction   Code   DR length Data register
-   ============= ====== ========= =====================================================
-   IDCODE        0001   32        version 0x1, part 0x0C3F, IDCODE_MANUFACTURER, 1
-   MBIST_CTRL    1000   1         [0] start; Update-DR writes it, Capture-DR reads it
-   MBIST_STATUS  1001   21        [0] done, [1] fail, [20:2] fail of each macro
-   BYPASS        1111   1         bypass; every other code also selects it
-   ============= ====== ========= =====================================================
-
-Data registers shift least significant bit first.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and gives
+BYPASS, IDCODE, MBIST_CTRL and MBIST_STATUS, with no boundary-scan register.
+Their codes, register lengths and fields are given in the Dangjin-CFM TAP
+Instructions, Sections 1 and 2. Test-Logic-Reset selects IDCODE, whose
+manufacturer field is the parameter ``IDCODE_MANUFACTURER`` (Section 2).
+``tdo`` has no output enable and is low outside Shift-IR and Shift-DR.
 
 6.3 Memory BIST
 ---------------
@@ -552,28 +630,24 @@ needs the bit written to 0 and then to 1. A rising edge of the start bit while a
 from its first element and clears done. Test-Logic-Reset, reached by ``trst_n``
 or by TMS, clears the start bit. AHB-Lite accesses to the tables
 during BIST are performed but their data are undefined, and descriptors
-issued during BIST are undefined as well.
+issued during BIST are undefined as well. Bits 20:2 of MBIST_STATUS name the
+failing macros as the Dangjin-CFM TAP Instructions, Section 2.3, give them.
 
 Done is set and the fail flags are loaded on one ``clk`` edge at the end of
-a run. A core reset or a new start clears done at once, and the fail flags
-hold until the next run ends. MBIST_STATUS reads zero whenever done, as
-synchronized to TCK, is clear, and that copy lags a core reset by up to two
-rising edges of TCK. A Capture-DR during a core reset therefore reads
-either the finished run's whole status, done with its own fail bits, or
-zero.
+a run, the edge after every controller and collar has finished. A core
+reset or a new start clears done at once. The fail flags have no reset and
+are loaded on no other edge, so they hold through a core reset until the
+next run ends. MBIST_STATUS reads zero whenever done, as synchronized to
+TCK, is clear, and that copy lags a core reset by up to two rising edges of
+TCK. The fail bits therefore never change while a capture can read done
+high, and a Capture-DR during or just after a core reset reads either the
+finished run's whole status, done with its own fail bits, or zero. Once the
+synchronized done has fallen, every capture reads zero until the next run
+ends.
 
-The following table gives the fail bits.
-
-.. table:: MBIST_STATUS fail bits
-
-   ========= ==========================================================
-   Bits      Macro
-   ========= ==========================================================
-   4s+2      slice s, match table way 0 (s = 0 to 3)
-   4s+3      slice s, match table way 1
-   4s+4      slice s, fragment buffer low half
-   4s+5      slice s, fragment buffer high half
-   18        context table
-   19        dependent-send table, entries 0 to 511
-   20        dependent-send table, entries 512 to 1023
-   ========= ==========================================================
+The testbench checks this in its BIST run. After each of four passing
+runs, a core reset falls between 0.1 and 2.4 TCK periods ahead of the
+Capture-DR of a status read. Every capture must read done alone or zero,
+each of the two must occur at least once, and the read after the reset
+must be zero. No port can make a macro fail, so every fail bit in that run
+is 0, and the run does not show nonzero fail bits kept through the reset.
