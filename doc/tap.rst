@@ -73,8 +73,9 @@ set.
 2.2 MBIST_CTRL
 --------------
 
-Bit 0 is the start bit, a level in the ``tck`` domain that is cleared by
-``trst_n``. A rising edge of the bit, seen in the ``clk`` domain, starts
+The register is one bit long. Bit 0 is the start bit, a level in the
+``tck`` domain that Update-DR writes, Capture-DR reads back and
+Test-Logic-Reset clears. A rising edge of the bit, seen in the ``clk`` domain, starts
 March C- on all 19 macros at once. From the start, ``in_ready`` and
 ``post_ready`` stay low until the next core reset. A bit that is still high
 when a core reset ends starts nothing, so a new run needs the bit written to 0
@@ -83,13 +84,10 @@ and then to 1.
 2.3 MBIST_STATUS
 ----------------
 
-The status is captured from the ``clk`` domain at Capture-DR. It holds until
-the next start or core reset. Done is set and the fail bits are loaded on
-one ``clk`` edge at the end of a run, and the fail bits then hold until the
-next run ends, through any core reset. The register reads zero whenever
-done, as synchronized to TCK, is clear. That copy lags a core reset by up
-to two TCK edges, so a capture during a core reset reads either the run's
-whole status or zero. The following table gives its bits.
+The status is 21 bits long and is captured from the ``clk`` domain at
+Capture-DR. It reads zero until a run has ended and holds until the next
+start or core reset. What a capture during a core reset reads is given in
+the Dangjin-CFM Interface, Section 6.3. The following table gives its bits.
 
 .. begin of a table written by scripts/tap_table.py from doc/tap_table.toml: status
 
@@ -122,6 +120,12 @@ whole status or zero. The following table gives its bits.
    ==== ============================================= =======================================================
 
 .. end of the written table
+
+2.4 BYPASS
+----------
+
+BYPASS selects a register of one bit between ``tdi`` and ``tdo``, which
+captures 0 at Capture-DR.
 
 3. BIST sequence
 ================
