@@ -10,10 +10,11 @@ Dangjin-CFM Integration Notes
 ``cfm_top`` is a hard block of 435.02 x 310.50 um in ASAP7, with four
 instances of the hardened slice inside it and 950 signal pins. The chip
 carries two instances of the block, one per 200G port. The northeast square of
-62.10 um is kept free of the block's cells and of its routing on M1 to M7 for
-the chip's process monitor and fuse bank. The ports, formats, registers and
-ordering rules are specified in the Dangjin-CFM Interface, and the outline in
-the Dangjin-CFM Specification, Section 7.
+62.10 um, a fifth of the die height on a side, is kept free of the block's
+cells and of its routing on M1 to M7 for the chip's process monitor and fuse
+bank. Only the block's M8 and M9 supply mesh passes over it. The ports,
+formats, registers and ordering rules are specified in the Dangjin-CFM
+Interface, and the outline in the Dangjin-CFM Specification, Section 7.
 
 1. Ports and budgets
 ====================
@@ -40,9 +41,25 @@ summarizes the interfaces.
 
 The ingress and posted-step ports face the adjacent receive pipeline, and the
 data and release links face the transmit scheduler across the die. The AHB-Lite
-pins count ``hclk`` and ``hresetn``. The release link carries at most 16
-credits, and the scheduler must follow ``rel_active`` as given in the
-Dangjin-CFM Interface, Section 4.4.
+pins count ``hclk`` and ``hresetn``. Pins are on M6 on the west and east
+edges and on M7 on the south edge, and the north edge has none. The east
+pins all stand below the keep-out.
+
+1.1 Release link
+----------------
+
+The release link runs on credits that the transmit scheduler grants. The
+scheduler must keep the following rules, and the Dangjin-CFM Interface,
+Section 4.4, gives the port's side.
+
+* Each cycle with ``rel_credit`` high grants one credit, and each cycle with
+  ``rel_valid`` high uses one for one descriptor.
+* No more than 16 credits are granted and unused at any time.
+* While ``rel_active`` is low, which it is during every core reset, the
+  scheduler counts every credit that it has granted as cancelled and grants
+  none.
+* When ``rel_active`` rises, the block holds no credit, and the scheduler
+  grants one for each of its free entries.
 
 2. Clocks and resets
 ====================
@@ -60,8 +77,31 @@ rules apply at the chip.
 * ``trst_n`` is held low in functional use, which is the ``func`` mode. TMS
   is held high while ``trst_n`` rises.
 * ``scan_mode`` and ``scan_en`` are held low in functional use.
-* During a core reset ``rel_active`` is low. The scheduler counts its granted
-  credits as cancelled and grants them again when ``rel_active`` rises.
+* No AHB-Lite transfer is made to the block in the first two ``hclk``
+  cycles after ``hresetn`` rises, and no read of STATUS in the third
+  (Section 2.1).
+
+2.1 AHB-Lite after hresetn
+--------------------------
+
+``hresetn`` reaches the AHB-Lite slave through a two-flop synchronizer, so
+the slave leaves reset on the second rising edge of ``hclk`` after
+``hresetn`` rises and ignores an address phase that ends on either of those
+two edges. ``ahb_hreadyout`` is low over the same two cycles. Where the
+interconnect gives the block its own ``ahb_hreadyout`` as HREADY in that
+time, every address phase is held until the third edge, and the whole bus
+waits. Where HREADY comes from another slave, such as the default slave, an
+address phase to the block can end on the first or second edge. That
+transfer completes OKAY without reaching a register, so a write is lost and
+a read returns stale data (Dangjin-CFM Interface, Section 1.1). The STATUS
+bits follow the core only from the fourth edge, so a read of STATUS whose
+address phase ends on the third edge returns 0.
+
+The rule of Section 2 keeps every transfer out of these cycles with either
+kind of interconnect. It assumes that ``hresetn`` rises shortly after a
+rising edge of ``hclk``, as AHB-Lite requires. Where it can rise close to an
+edge, the synchronizer can take one edge more, and each count of the rule
+grows by one cycle.
 
 3. Power-up and firmware sequence
 =================================
@@ -109,8 +149,12 @@ while their clock is low) stand where a chain passes from ``clk`` flops to
 each slice's ``scan_out``. The 52 top flops that no chain holds are the reset
 synchronizers, the TAP registers and the TAP's done synchronizer.
 
-Shift and capture use one tester clock, applied to ``clk`` and ``hclk`` in
-phase. The following table gives the state of every input during the test.
+Test mode is entered with the clocks stopped low, by raising ``scan_mode``
+with ``trst_n`` low and ``rst_n`` and ``hresetn`` high. No reset or
+initialization sequence is needed, because the first load sets every scan
+cell. Shift and capture use one tester clock, applied to ``clk`` and
+``hclk`` in phase. The following table gives the state of every input
+during the test.
 
 .. table:: Scan test pin states
 
@@ -185,10 +229,17 @@ inverted where I and INVERSION differ.
 The TAP gives only BYPASS, IDCODE and the two BIST registers, and has no
 boundary-scan register. It is meant to sit behind the chip's own test
 access, which drives ``tck``, ``tms``, ``tdi`` and ``trst_n`` and reads
-``tdo`` on the south edge. The instructions are given in the Dangjin-CFM
+``tdo`` on the south edge. ``tdo`` has no output enable and is driven low
+outside Shift-IR and Shift-DR, so the chip's test access selects it only
+while it addresses the block. The instructions are given in the Dangjin-CFM
 TAP Instructions. The manufacturer field of the identification code is a
 parameter of ``cfm_top`` that chip integration sets, and the hard block
 carries the default until it is built again with the chip's code.
+
+Memory BIST runs through this TAP as the Dangjin-CFM TAP Instructions,
+Section 3, give. A run closes the ingress and post ports until the next core
+reset and overwrites the context and dependent-send tables, so it belongs in
+the power-up sequence of Section 3 or in a test of its own.
 
 5. Power
 ========
@@ -198,7 +249,8 @@ workload's own power. The block takes all of it, 0.5% in the slice and 1.9%
 in the top, so the chip's bump connection is taken to add no drop. The
 block expects bumps at a 50 um pitch over its whole area, VDD and VSS
 alternating in a checkerboard, each feeding the M9 straps under its pad. The
-19 macros take 77 mW.
+19 macros are planned at 77 mW, from the requirements' 3 mW for each
+256x64 and 5 mW for each 256x128 macro.
 
 6. Hand-off views
 =================
@@ -241,9 +293,26 @@ register that the routed clock tree gives, and it states its units (ps and
 fF). The written reason of each exception stands beside it in the mode's
 constraint files under ``constraints/``.
 
-The kit's SRAM macros come as abstracts and timing models only, so their
-cells in the GDS are empty and their arcs in the timing models are
-estimates from one typical table. The TAP file and the TAP tables of the
-Dangjin-CFM TAP Instructions are written from one table file by
-``scripts/tap_table.py``. The README gives the sign-off status of each
-level.
+The TAP file and the TAP tables of the Dangjin-CFM TAP Instructions are
+written from one table file by ``scripts/tap_table.py``. The README gives
+the sign-off status of each level.
+
+7. SRAM model
+=============
+
+The kit's SRAM macros come as abstracts and one timing and power model
+each, characterized at the typical corner, so every figure that depends on the macros' timing or power is
+an estimate. This applies to the following.
+
+* Setup and hold of every path that starts or ends at a macro pin, at every
+  corner, since the same typical table stands for SS and FF. The match
+  read, way compare and hit select of the decision stage, and the hold
+  checks at the SRAM data pins, are among them.
+* The macro arcs of the hand-off timing models.
+* The macros' share of the sign-off power, and the IR drop computed at that
+  power.
+* DRC and LVS inside the macros, whose cells in the GDS are empty.
+
+The BIST and scan simulations of the final netlists use the project's own
+SRAM models, which write whole words, because the kit's models merge each
+write into the old word.
