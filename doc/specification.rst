@@ -467,7 +467,9 @@ to the four slices.
 
 The three clocks are asynchronous to each other. Every crossing is a wrapped
 two-flop synchronizer or a request and acknowledge handshake with held data.
-The following table gives the clocks and their uncertainties.
+The setup uncertainty of each clock is 3% of its period and the hold
+uncertainty 8 ps, so ``clk`` has 0.03 x 1,176 = 35.3 ps. The following table
+gives the clocks and their uncertainties.
 
 .. table:: Clocks
 
@@ -501,8 +503,12 @@ synchronizer releases the core, and the path from the pin is then one gate
 by each port. ``ahb_hreadyout`` is forced high by ``hresetn`` itself while
 it is low, because the AHB-Lite protocol holds a slave's HREADYOUT high in
 reset, and is forced low by the synchronizer output from the release until
-the slave leaves reset, so that an address phase in the first cycle after
-the release waits for the slave. The TAP and its registers are cleared by
+the slave leaves reset. An address phase in the first cycle after the
+release then waits for the slave where the interconnect gives the block its
+own HREADYOUT as HREADY. Where HREADY comes from another slave, such an
+address phase ends while the slave is still in reset and its transfer is
+lost, so the Dangjin-CFM Integration Notes, Section 2, keep transfers out of
+those cycles. The TAP and its registers are cleared by
 ``trst_n`` through ``DFFASRHQNx1`` cells and stay out of the chains. A reset of one domain alone is specified in the Dangjin-CFM
 Interface, Section 1.1.
 
@@ -614,17 +620,45 @@ of the two levels add, and the limit is shared as in the following table.
    ====== ======= =========================================================
    Level  Share   Grid
    ====== ======= =========================================================
-   Slice  0.5%    M1 rails, M5 and M6 straps, full-length M6 straps as pins
+   Slice  0.5%    M1 and M2 rails, M5 and M6 straps, full-length M6 straps as
+                  pins
    Top    1.9%    M7 straps onto the slice M6 pins, M8 and M9 mesh
    Total  2.4%
    ====== ======= =========================================================
 
 The split is checked against the first grid run and moved, keeping the sum,
 if one level cannot meet its share. Macros are taken at 3 mW per
-``fakeram_256x64`` and 5 mW per ``fakeram_256x128``, 77 mW for all 19. The
-bumps form a 50 um array over the die with VDD and VSS alternating in a
-checkerboard, so the nearest bumps of one rail are 70.7 um apart. Each bump
-feeds the M9 straps under its pad. The top die holds about 9 x 6 = 54 bumps.
+``fakeram_256x64`` and 5 mW per ``fakeram_256x128``. The block holds nine of
+the first (two in each slice and the context table) and ten of the second
+(two in each slice and two for the dependent-send table), so the 19 macros
+take 9 x 3 + 10 x 5 = 77 mW. The bumps form a 50 um array over the die
+with VDD and VSS alternating in a checkerboard, so the nearest bumps of one
+rail are 70.7 um apart. Each bump feeds the M9 straps under its pad. The top die holds about 9 x 6 = 54 bumps.
+
+The following table gives the rails and straps of the grid. The rails
+follow the row boundaries, VDD and VSS in turn, and every other line is a
+VDD and VSS strap pair repeated at the given pitch. The top repeats the
+slice's rails and M5 and M6 straps over its own cells.
+
+.. table:: Power grid
+
+   ====== ========== ============ ============= ========= ==================================
+   Level  Layer      Width (um)   Spacing (um)  Pitch     Joins
+   ====== ========== ============ ============= ========= ==================================
+   Slice  M1, M2     0.018                      0.27 um   cells
+   Slice  M5         0.12         0.072         5.4 um    M2 rails, macro pins on M4
+   Slice  M6         0.288        0.096         5.4 um    M5, full length as the slice's pins
+   Top    M7         0.544        0.544         10.8 um   M6 straps and the slice pins
+   Top    M8         1.6          1.6           12.5 um   M7
+   Top    M9         1.6          1.6           12.5 um   M8, the top's supply pins under
+                                                          the bumps
+   ====== ========== ============ ============= ========= ==================================
+
+The M7 pitch is twice the slice's strap pitch, and the mesh pitch is a
+quarter of the bump pitch, so four strap pairs of M8 and of M9 run under
+every bump pitch. The drop of each level is judged by its sign-off at the
+workload's power, and the project's targets script sums the two at 1.25
+times that power against 3%.
 
 6. Clock tree
 =============
@@ -738,7 +772,11 @@ keep-out, and rounding to the grid leaves it 0.6 um wider.
 The top is therefore sized by the keep-out and the aspect ratio, not by its
 own area of about 6,500 um² (15,000 cells at 0.2 um² and three macros). The
 following table gives the first outline, from the slice outline of Section
-7.1.
+7.1. At RTL freeze the outline was derived from the built slice's outline,
+the 12 um channels, the keep-out and the aspect ratio, and the flow's
+settings hold it since. The floorplan stage
+fails if the band, the top's own cells at 50% utilization or the reach of
+the cluster no longer fit it.
 
 .. table:: Top outline, first estimate
 
@@ -796,7 +834,7 @@ The following table gives the layers of each level.
    ========= ================ ============================================= ========
    Level     Signals          Power                                         Pins
    ========= ================ ============================================= ========
-   Slice     M2 to M6         M1 rails, M5 and M6 straps                    M5, M6
+   Slice     M2 to M6         M1 and M2 rails, M5 and M6 straps             M5, M6
    Top       M2 to M7         M7 straps, M8 and M9 mesh                     M6, M7
    Keep-out  none on M1 to M7 M8 and M9 mesh passes over it                 none
    ========= ================ ============================================= ========
