@@ -18,10 +18,11 @@ the specification and interface as updated for it, and rows T1 to T4 give
 its faults. Their fixes are made as the rows state, and their covers name the
 layout runs that judge them.
 
-The last column names the model, bench run or check that covers each row.
-Bench runs are named by their plusargs. An entry marked (planned) has not
-run yet, and every other entry passed on the trial netlist, as the run
-records and the README give. The following table gives the findings.
+The last column names the model, bench run or check that closes each row.
+Bench runs are named by their plusargs. An entry that begins with Open
+names what has not run or not passed yet. Every other entry passed in the
+runs that the run records and the README give. The following table gives
+the findings.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -61,7 +62,7 @@ records and the README give. The following table gives the findings.
      - The top had 14 chains. Eight threaded the slices with about 2,200 flops each, against about 500 in each of the top's own six.
      - Serious
      - The top has six chains at its ports, each threading five or six slice chains and filled out with top flops to within 2%.
-     - CI floorplan and scan check, scan shift simulation of the slice's 8 chains; the top's 6 chains are 7% apart (open)
+     - Open. The top's 6 chains are 7% apart, against 2%, and stand in the pending list. The slice's 8 chains pass the CI floorplan and scan check and the scan shift simulation.
    * - R7
      - With ``trst_n`` low and TCK idle at power-up, synchronously reset TAP registers came up random, and a start bit of 1 ran March C- over live tables.
      - Serious
@@ -76,7 +77,7 @@ records and the README give. The following table gives the findings.
      - The size check allows 1.5 times the cell limit, which is twice each level's estimate, so three times the estimate passes.
      - Serious
      - None. The limit is a ceiling that synthesis settings alone cannot break. The size target is held by the ``LANES`` rule and by the placed cell counts in the README.
-     - placed cell counts in the run records and the README
+     - Open. The placed cell counts of both levels miss their targets and stand in the pending list.
    * - M1
      - The plan named ``BUFx2_ASAP7_75t_R`` as port driver and the limits named ``BUFx2_ASAP7_75t_L``.
      - Minor
@@ -91,12 +92,12 @@ records and the README give. The following table gives the findings.
      - ``clk`` and ``hclk`` were asynchronous in shift, so a chain crossing them could not be timed.
      - Minor
      - They are one tester clock, in phase, in ``scan_shift``.
-     - shift-mode timing of the crossing chains at the top (planned)
+     - Open. The top's timing in ``scan_shift`` misses hold in its sign-off and stands in the pending list.
    * - M4
      - The ``tap`` mode duplicated ``func``.
      - Minor
      - ``func`` holds the TAP in reset, and the TAP budgets apply in ``mbist`` and ``tap``.
-     - timing in ``mbist`` and ``tap`` at the top (planned)
+     - Open. The top's sign-off timing fails, and no record gives the ``mbist`` and ``tap`` modes apart.
    * - M5
      - A second post of a posted key had no outcome.
      - Minor
@@ -116,17 +117,17 @@ records and the README give. The following table gives the findings.
      - SRAM contents survive reset, so random valid bits would fill the table.
      - Minor
      - Valid bits are flops.
-     - gate-level simulation from random starts (planned)
+     - Open. No simulation from random SRAM contents has run.
    * - M9
      - The IR split of 0.6% in the slice and 1.8% at the top was lopsided.
      - Minor
      - 0.5% and 1.9%, checked at the first grid run.
-     - first full run's drop at each level (planned)
+     - IR checks of the slice and top sign-off in the clean-checkout pass, each within its share
    * - M10
      - Bumps at 50 um pitch could mean the pitch of each rail.
      - Minor
      - Read strictly as a 50 um array with VDD and VSS alternating.
-     - top IR run with a source at each bump (planned)
+     - Open. No record shows the top's IR check with a source at each bump.
    * - M11
      - 3% of 1.1765 ns is 35.29 ps, and the limit is 35.3 ps.
      - Minor
@@ -166,19 +167,19 @@ records and the README give. The following table gives the findings.
      - The worst setup path of the clean-checkout pass (-103.0 ps at SS) starts at the spill queue's read pointer (``u_ingress.u_spill.read_pointer[1]``) and ends at ``u_merge.entry[922]``, a data bit of a queue entry, through the spill data select. The return stage leaves that path as it was, so the top still misses setup by 103.0 ps into the merge's entries. Only the endpoints reached from the slices' result buses are taken off.
      - Serious
      - The spill register (``cfm_top_spill``, ``u_spill_stage``), a two-entry skid buffer like the return stage whose pop of the queue is a flop, stands between the spill queue and the merge in the band under the channel between the slice columns, so every merge input is a flop one wire away (Dangjin-CFM Specification, Section 2.6). The spill path keeps one beat per cycle, and a spilled fragment raises ``out_valid`` one edge later, 6 edges after its ingress transfer. Until a layout shows it, the top's pending slack row says that the 103.0 ps miss stands.
-     - ``test=backpressure`` (spill latency of 6 edges, spill path filled behind a held output with no beat lost), top sign-off slack on the next layout once the floorplan places ``u_spill_stage`` (planned)
+     - Open. ``test=backpressure`` (spill latency of 6 edges, spill path filled behind a held output with no beat lost) passes, and the top's sign-off slack on a layout that places ``u_spill_stage`` has not run.
    * - T2
      - The floorplan still builds the old row channel. The top's floorplan settings keep ``row_channel`` at 30.24 um, so the north slices stand 30.24 um above the south ones and the placed-design check reads a 30.24 um channel against 12 um. No script places the return stages either, so nothing holds them in the band under their columns, and the placer is free to move them towards the merge.
      - Serious
      - The row channel is 12 um and the outline stays the frozen one, so the band takes the 18.24 um. After global placement each stage's registers, with the cells that feed only the stage or the slices' pins, are spread over a 20 um strip of the band under its slice's column and held there while the rest is placed again (the placer's own regions diverged on this design). The floorplan check judges both channels in the settings and on the floorplan and placed databases, and failed on the 30.24 um floorplan.
-     - Floorplan check on the floorplan stage in CI and on the placed top in ``make signoff``, global route of the top with the 12 um channel (see the run table)
+     - Open. CI runs the floorplan check on the slice only, and the run table holds no placement or global route of the top with the 12 um channel.
    * - T3
      - The post and command readies are now registered at the slice's end of their wires. Placed as the specification states, ``u_return_1.post_ready_q`` stands in the band under slice 1's column, at least 214 um east of the west column, so the cycle after it carries that wire, the post path's offer logic and the run over the slices into ``u_slice_3``'s post clock gate. With its register in the post path, this was already the worst flat path of the clean-checkout pass (-176.9 ps at SS), and at the placement record's figure of about 500 ps for a buffered wire across the 512.8 um die it loses some 200 ps more. ``cfg_valid`` was a flop and is now gated by the stage's registered ready, which gives the command path the same form. The first full pass's worst flat path, from the command register into ``u_slice_2`` (-234.0 ps), already had a flop launch.
      - Serious
      - The post and command readies no longer pass the return stage. The post path in the west column registers the slices' ``post_ready`` (``u_post.slice_ready_q``) and drives ``post_valid`` from a one-cycle offer flop (``u_post.offer_q``) with the held post's flops as payload. Since a slice lowers its ready only on the edge after a take, an offer is launched only when every registered ready is high and no post was offered in this cycle or the last (``u_post.offered_q``), so every offer is taken, and an assertion in the post path checks it. A post reaches its slice one edge later (P4) and the path offers at most one post every 6 cycles, against 5. The command handshake is as it was (``cfg_valid`` from ``valid_q``, cleared on the slice's own ``cfg_ready`` flop), with its latency unchanged. Each cycle on both paths holds one long wire (Dangjin-CFM Specification, Section 2.7). The stage keeps the result and completion buses, the fragment ready, the counter events and the BIST flags.
-     - ``test=early`` (post rate of one every 6 cycles past the path's 4 entries, and the offer assertion in every run), ``test=murphi`` (post and fragment of one key meeting in the slice, swept over the new offset), flat timing on the next layout (planned)
+     - Open. ``test=early`` (post rate of one every 6 cycles past the path's 4 entries, and the offer assertion in every run) and ``test=murphi`` (post and fragment of one key meeting in the slice, swept over the new offset) pass, and flat timing on a layout of this RTL has not run.
    * - T4
      - The north slices' outputs (355 pins each) now run down over the south slices to the band. With the built slice of 190.1 x 135.5 um and 12 um channels above and below the south row, their pins stand at least 159.5 um above the band, not within 150 um as the specification, Section 7.2, states from the first estimate. 135.5 um of that lies over a south slice, where the top has no row for a buffer, and it is about 23 fF of M7 at the flow's 0.147 fF per um against the 5 fF output load of the slice's port constraints. Wires over the slices reached slews of 511 ps in the clean-checkout pass and 1,066 ps in the first full pass, against the 320 ps limit. These outputs used to leave through the row channel, where buffers may stand.
      - Serious
      - Buffer every slice output port inside the slice with a driver sized for about 160 um of M7, and take the slice's output load from that wire. Give the top a repeater for each north-slice net in the row channel, and restate Section 7.2 from the built outline. Made: the slice's flow buffers every port before placement (BUFx4 on inputs, BUFx8 on outputs), and the top's repair places repeaters in the channels and the band. Open: the slice's port constraints still give a 5 fF output load.
-     - slice and top electrical checks, flat timing on the next layouts (planned)
+     - Open. The slice and top electrical checks and flat timing on layouts with the port buffers and repeaters have not passed.
