@@ -201,21 +201,21 @@ The following table gives the lines.
 
 .. table:: Chain definition lines
 
-   ============================================================= ===============================================
-   Line                                                          Meaning
-   ============================================================= ===============================================
+   =============================================================== ===============================================
+   Line                                                            Meaning
+   =============================================================== ===============================================
    ``chain N scan_in P scan_out Q length L lockups K inversion I`` chain N from port P to port Q, with L scan
-                                                                 cells and K lockup latches. I is 1 where the
-                                                                 bit at Q is the complement of the bit applied
-                                                                 at P.
-   ``POSITION INSTANCE CELL CLOCK EDGE INVERSION``               scan cell at that position from ``scan_in``
-                                                                 (0 first), its clock port and active edge.
-                                                                 INVERSION is 1 where the cell holds the
-                                                                 complement of the bit applied at ``scan_in``.
-   ``lockup INSTANCE CELL CLOCK PHASE``                          lockup latch between the cells around it,
-                                                                 transparent in that phase of its clock
-   ``segment BLOCK PIN``                                         a slice chain entered at that slice pin
-   ============================================================= ===============================================
+                                                                   cells and K lockup latches. I is 1 where the
+                                                                   bit at Q is the complement of the bit applied
+                                                                   at P.
+   ``POSITION INSTANCE CELL CLOCK EDGE INVERSION``                 scan cell at that position from ``scan_in``
+                                                                   (0 first), its clock port and active edge.
+                                                                   INVERSION is 1 where the cell holds the
+                                                                   complement of the bit applied at ``scan_in``.
+   ``lockup INSTANCE CELL CLOCK PHASE``                            lockup latch between the cells around it,
+                                                                   transparent in that phase of its clock
+   ``segment BLOCK PIN``                                           a slice chain entered at that slice pin
+   =============================================================== ===============================================
 
 After a load, the cell at position p of a chain of L cells holds the bit
 taken at ``scan_in`` p edges before the last shift edge, inverted where its
