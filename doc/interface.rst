@@ -189,9 +189,9 @@ to ``clk``. The following table lists them.
                                               core reset synchronizer
    frag_valid             in    1      clk    fragment beat, taken in every cycle in which
                                               it is high
-   frag_ready             out   1      clk    at least 6 of the 28 input queue entries free;
-                                              the top sends no more than 6 beats once it
-                                              falls
+   frag_ready             out   1      clk    at least 6 of the 28 input queue entries
+                                              free, so the top may send up to 6 beats
+                                              after it falls
    frag_set               in    8      clk    match-table set from the top's hash
    frag_header            in    64     clk    fragment header, bits 51:0 used
    frag_data              in    256    clk    fragment data
