@@ -223,7 +223,8 @@ to ``clk``. The following table lists them.
                                               four macros
    mbist_done             out   1      clk    run ended, cleared by reset and by a start
    mbist_fail             out   4      clk    fail of way 0, way 1, buffer low half and
-                                              buffer high half, bits 0 to 3
+                                              buffer high half, bits 0 to 3, cleared by
+                                              reset and by a start
    scan_en                in    1             scan shift enable
    scan_in                in    8      clk    scan chain inputs
    scan_out               out   8      clk    scan chain outputs, each after a lockup latch
@@ -233,10 +234,10 @@ The fragment port has no handshake. Its ready is the room for the beats
 that the top has already launched when it sees the ready fall (Dangjin-CFM
 Specification, Section 2.3). The ``res_*`` and ``done_*`` outputs are the
 head entry of the slice's output queue, selected by its head pointer, and
-the completion fields mean something only while ``res_valid`` is high. Every
-other output but ``scan_out`` is a flop. A post is offered for one cycle only, so the top
-offers one only while it has seen ``post_ready`` high (Dangjin-CFM
-Specification, Section 2.7).
+the completion fields mean something only while ``res_valid`` is high.
+Every other output but ``scan_out`` is a flop. A post is offered for one
+cycle only, so the top offers one only while it has seen ``post_ready``
+high (Dangjin-CFM Specification, Section 2.7).
 
 3. Formats
 ==========
