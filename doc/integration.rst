@@ -7,10 +7,11 @@
 Dangjin-CFM Integration Notes
 ==============================
 
-``cfm_top`` is a hard block of 435.02 x 310.50 um in ASAP7, with four
+``cfm_top`` is a hard block of 512.784 x 366.12 um in ASAP7, with four
 instances of the hardened slice inside it and 950 signal pins. The chip
 carries two instances of the block, one per 200G port. The northeast square of
-62.10 um, a fifth of the die height on a side, is kept free of the block's
+73.44 um, a fifth of the die height rounded up to the 0.54 um row grid, is
+kept free of the block's
 cells and of its routing on M1 to M7 for the chip's process monitor and fuse
 bank. Only the block's M8 and M9 supply mesh passes over it. The ports,
 formats, registers and ordering rules are specified in the Dangjin-CFM

@@ -792,6 +792,22 @@ the cluster no longer fit it.
    North margin            2.16 um
    ======================= ===========================================
 
+The outline frozen at RTL freeze follows from the built slice outline of
+190.08 x 135.54 um in the same way, and the following table gives it as the
+flow's settings hold it. The band takes what the 12 um row channel leaves
+of the height.
+
+.. table:: Top outline, frozen
+
+   ======================= ===========================================
+   Quantity                Value
+   ======================= ===========================================
+   Die                     512.784 x 366.12 um (1.40:1)
+   Keep-out                73.44 um square, northeast corner
+   Row and column channels 12 um
+   South band              66.72 um high, whole width
+   ======================= ===========================================
+
 The north slices reach the south band on M7 over the south slices, in
 both directions. Their south pins stand 129.18 um above the band in this
 estimate, which keeps the E3 wire and the wire into the return stage
@@ -820,8 +836,8 @@ pin counts, taken from the port lists.
                  half
    ====== ====== ======================================================== =====
 
-The top has 950 signal pins. The east pins share 248.4 um of edge below the
-keep-out, 0.64 um each. The slice inputs share 77.1 um of edge, 0.14 um each,
+The top has 950 signal pins. In the first outline the east pins shared 248.4 um
+of edge below the keep-out, 0.64 um each. The slice inputs share 77.1 um of edge, 0.14 um each,
 against the 0.096 um minimum pin pitch on M5.
 
 7.4 Routing layers
