@@ -83,7 +83,7 @@ project-checks:
 # route (twelve threads) beside the top's stages (six) or the scan
 # simulations (one each).
 signoff:
-	-$(MAKE) --no-print-directory -j3 signoff-cfm_slice signoff-cfm_top four-state \
+	-$(MAKE) --no-print-directory -k -j3 signoff-cfm_slice signoff-cfm_top four-state \
 	    final-scan-sim-cfm_slice final-scan-sim-cfm_top final-bist-sim
 	-$(MAKE) --no-print-directory -k flat-timing targets scan-hops check-floorplan-cfm_slice check-floorplan-cfm_top
 	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log

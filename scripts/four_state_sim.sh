@@ -118,6 +118,13 @@ EOF
   echo "RTL: ${#rtl[@]} files of design.json, elaborated by yosys"
 fi
 
+# The kit's fakeram Verilog has edge-sensitive specify paths that Icarus
+# rejects, so its specify block is dropped in a scratch copy.
+for macro in fakeram_256x64 fakeram_256x128; do
+  [[ -f $platform/verilog/$macro.v ]] || fail "no $platform/verilog/$macro.v"
+  sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$platform/verilog/$macro.v" > "$work/$macro.v"
+done
+
 sources=()
 if [[ ${#netlists[@]} -gt 0 ]]; then
   for netlist in "${netlists[@]}"; do
@@ -128,13 +135,6 @@ if [[ ${#netlists[@]} -gt 0 ]]; then
   [[ $elaborate -eq 1 ]] || echo "netlists: ${netlists[*]}"
 else
   sources=("${rtl[@]}")
-
-  # The kit's fakeram Verilog has edge-sensitive specify paths that Icarus
-  # rejects, so its specify block is dropped in a scratch copy.
-  for macro in fakeram_256x64 fakeram_256x128; do
-    [[ -f $platform/verilog/$macro.v ]] || fail "no $platform/verilog/$macro.v"
-    sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$platform/verilog/$macro.v" > "$work/$macro.v"
-  done
   echo "RTL: ${#rtl[@]} files of design.json"
 fi
 

@@ -199,7 +199,8 @@ module cfm_four_state_tb;
   endtask
 
   // Reset asserted: the ready outputs are forced low before any clock
-  // edge, and valid outputs and the release link stay low
+  // edge, and valid outputs and the release link stay low. HREADYOUT is
+  // high while HRESETn is low, as AHB-Lite requires.
   task check_in_reset;
     begin
       expect_level("in_ready", in_ready, 1'b0);
@@ -207,7 +208,7 @@ module cfm_four_state_tb;
       expect_level("out_valid", out_valid, 1'b0);
       expect_level("rel_valid", rel_valid, 1'b0);
       expect_level("rel_active", rel_active, 1'b0);
-      expect_level("ahb_hreadyout", ahb_hreadyout, 1'b0);
+      expect_level("ahb_hreadyout", ahb_hreadyout, 1'b1);
       expect_known("tdo", tdo);
     end
   endtask
