@@ -24,7 +24,7 @@ from one abstract.
    ====== ============= ========================= ========== ==========================================
    Level  Module        Instances                 Cells      Macros
    ====== ============= ========================= ========== ==========================================
-   Top    ``cfm_top``   1                         33,800     context table (1 x ``fakeram_256x64``),
+   Top    ``cfm_top``   1                         35,500     context table (1 x ``fakeram_256x64``),
                                                   of its own dependent-send table (2 x ``fakeram_256x128``)
    Slice  ``cfm_slice`` 4 (``u_slice_0`` to       55,200     match table (2 x ``fakeram_256x64``, one per
                         ``u_slice_3``)                       way), fragment buffer (2 x ``fakeram_256x128``,
@@ -32,7 +32,7 @@ from one abstract.
    ====== ============= ========================= ========== ==========================================
 
 The cells are planned at placement (Section 1.1). The placed design holds
-about 254,600 cells and 19 macros. The number of FP32 adder lanes in a slice
+about 256,300 cells and 19 macros. The number of FP32 adder lanes in a slice
 is the package constant ``LANES``, 4 at first and 2 to 6 allowed. Each lane
 adds one FP32 pair or two BF16 pairs in a cycle. ``LANES`` is set after the
 first placement to bring the placed slice nearest the requirements' estimate
@@ -44,20 +44,25 @@ of 26,000 cells, among the values that keep the throughput of Section 2.3.
 The requirements estimated 26,000 cells for a slice and 15,000 for the top's
 own logic. The slice's estimate left out most of the input queue, which the
 burst model of Section 2.3 sizes, and of the adder lanes, and the top's came
-before its return stages and output register. The plan is derived instead
-from the flops of each unit, the cells that synthesis gives each unit in this
-flow, and the allowances of the later stages as the flow's runs measured
-them. It corrects the plan and leaves the design as built.
+before its return stages, output register and spill register. The plan is
+derived instead from the flops of each unit, the cells that synthesis gives
+each unit in this flow, and the allowances of the later stages as the flow's
+runs measured them. It corrects the plan and leaves the design as built.
 
 Flops are counted by the unit prefix of the register instance names in the
 flat netlist of the flow's synthesis, at commit 5c08e35 for the slice and at
-commit 43764d7 for the top, which adds the output register. A yosys synthesis
+commit 629b212 for the top, which has the output register, the spill
+register and the post path's registered readies and offer. A yosys synthesis
 of each level from the RTL (``read_slang``, ``synth -flatten``) gives the same
 counts within two flops. The cells of each unit come from a trial synthesis
 with the flow's settings and the hierarchy kept, so that each unit is mapped
-on its own. The flat synthesis optimizes across units and gives 4.3% fewer
-cells in the slice and 4.7% fewer in the top, and the plan takes the flat
-figure. The following table gives the slice's units.
+on its own. At the top the trial keeps the modules that the flow's
+hierarchical mode keeps, those above 1,000 two-input NAND equivalents, and
+the spill register. The AHB-Lite slave, the TAP, the command register, the
+MBIST controller and the reset synchronizers are mapped together with the
+top's own logic. The flat synthesis optimizes across units and gives 4.3%
+fewer cells in the slice and 5.9% fewer in the top, and the plan takes the
+flat figure. The following table gives the slice's units.
 
 .. table:: Slice units
 
@@ -94,23 +99,25 @@ following table gives the top's own units.
    ========================================= ======= ======= ========
    Unit                                      Flops   Cells   Per flop
    ========================================= ======= ======= ========
-   Ingress, E0 to E2 (``u_ingress``)         1,269   2,889   2.3
-   Spill queue (``u_ingress.u_spill``)       1,549   4,007   2.6
-   Post path (``u_post``)                    557     1,589   2.9
-   Return stages, 4 (``u_return_0`` to 3)    2,692   7,112   2.6
-   Output merge (``u_merge``)                1,007   3,968   3.9
+   Ingress, E0 to E2 (``u_ingress``)         1,269   2,893   2.3
+   Spill queue (``u_ingress.u_spill``)       1,549   4,314   2.8
+   Spill register (``u_spill_stage``)        618     1,638   2.7
+   Post path (``u_post``)                    565     1,611   2.9
+   Return stages, 4 (``u_return_0`` to 3)    2,684   7,084   2.6
+   Output merge (``u_merge``)                1,007   3,949   3.9
    Output register (``u_out``)               683     2,877   4.2
-   Release engine (``u_release``)            217     2,406   11.1
-   Registers (``u_regs``)                    433     2,744   6.3
-   AHB-Lite, TAP, commands, MBIST, resets    257     1,349   5.2
-   Sum of the units                          8,664   28,941  3.3
-   Flat synthesis                            8,664   27,572  3.2
+   Release engine (``u_release``)            217     2,420   11.2
+   Registers (``u_regs``)                    433     2,757   6.4
+   AHB-Lite, TAP, commands, MBIST, resets    256     1,346   5.3
+   Sum of the units                          9,281   30,889  3.3
+   Flat synthesis                            9,281   29,060  3.1
    ========================================= ======= ======= ========
 
-The return stages and the output register are skid buffers on the result
-buses, 2.6 and 4.2 cells per flop, and the release engine is dense because
-it holds the dependent-send table's two collars on few flops. The following
-table gives the plan by stage, with the requirements' estimate beside it.
+The return stages, the spill register and the output register are skid
+buffers of 2.6, 2.7 and 4.2 cells per flop, and the release engine is dense
+because it holds the dependent-send table's two collars on few flops. The
+following table gives the plan by stage, with the requirements' estimate
+beside it.
 
 .. table:: Planned cells by stage
 
@@ -118,33 +125,52 @@ table gives the plan by stage, with the requirements' estimate beside it.
    Stage                                     Slice     Top, own
    ========================================= ========= =========
    Requirements' estimate                    26,000    15,000
-   Flat synthesis                            54,700    27,600
-   Placement buffers and tie cells           +500      +6,200
-   At placement                              55,200    33,800
-   Clock tree                                +3,550    +2,400
-   Repairs after the tree                    +550      +300
-   After the tree, without delay cells       59,300    36,500
+   Flat synthesis                            54,700    29,100
+   Placement buffers and tie cells           +500      +6,400
+   At placement                              55,200    35,500
+   Clock tree                                +3,550    +2,550
+   Repairs after the tree                    +550      +350
+   After the tree, without delay cells       59,300    38,400
    ========================================= ========= =========
 
 Placement of the slice buffers 843 signal ports, clones 137 clock gates to
 their registers and repairs slew, while timing-driven global placement
 removes about 1,800 of the synthesis buffers. The slice's placement at commit
 5c08e35 gained 125 cells on its synthesis (54,676 to 54,801), and the plan
-allows 1%. Placement of the top buffers the long nets of the south band and
-the east column. In the clean-checkout pass it added 6,213 cells to the
-18,636 synthesized (248 tie cells and buffers on about 2,900 nets). The plan
-keeps that allowance, because the return stages and the output register
-change where these nets are registered but not their number.
+allows 1%.
+
+Placement of the top buffers the long nets of the south band and the east
+column. In the clean-checkout pass it added 6,213 cells to the 18,636
+synthesized (248 tie cells and buffers on about 2,900 nets). The return
+stages, the output register, the spill register and the post path's
+registered readies change where these nets are registered but not their
+number. A net that the spill register cuts in two keeps about the same
+buffers, because repair spaces them along the wire (six across the die in
+Section 3 of the top placement record). The flow also holds each stage in a
+strip of the band, with the logic that feeds only the stage. No recorded run
+has placed the top with its strips, so the buffers that the strips add cannot
+be derived, and the plan keeps the clean-checkout pass's allowance for the
+long nets. It adds two parts that grow with the design. The scan enable's
+fanout tree, one buffer for 24 loads, grows from 232 to 404 buffers with the
+3,941 scan flops added since the clean-checkout pass. The clock gates are
+also cloned over their registers, which the clean-checkout pass did not do.
+In the strips the stages' gates take at most 28 clones at the 60 um reach,
+three for each gate of a return stage, whose strip is 190 um wide, and one
+for each gate of the spill register and the output register. The allowance is
+therefore 6,213 + 172 + 28 = 6,413 cells. The clones of the other gates
+depend on where placement leaves their registers and are not counted.
 
 The slice's clock tree at commit 5c08e35 has 2,140 buffers and 1,418 dummy
 loads for 16,842 sinks (flops, latches, 217 clock gates after cloning, and
 the macros), 0.21 cells per sink. The top's tree in the clean-checkout pass
 had 1,464 cells for 5,382 sinks, 0.27 per sink. The plan applies that to the
-top's sinks at commit 43764d7, about 8,710 (8,664 flops, 36 clock gates before
-cloning, its macros and the slice clock pins). Repairs after the tree other
+top's sinks at commit 629b212, 9,326 (9,281 flops, 38 clock gates before
+cloning, its 3 macros and the 4 slice clock pins), which gives 2,537 cells.
+No recorded run has built the top's tree on clock gates cloned at placement,
+so the rate of the clean-checkout pass is kept. Repairs after the tree other
 than for hold added 22 cells to the slice at commit 5c08e35 up to the global
-route and 212 to the top in the clean-checkout pass, and the plan allows 1%
-of the placed count.
+route and 212 to the top in the clean-checkout pass. No later top run gives
+them apart, so the plan keeps 1% of the placed count.
 
 Hold delay cells (``HB`` masters) are counted apart and are not judged
 against the plan, because their number follows the flow's hold margin and
@@ -152,12 +178,11 @@ corner rather than the function. The slice at commit 5c08e35 has 1,810 of
 them after its tree and 1,960 after the global route. The clean-checkout pass
 routed 8,928 in the slice and 5,656 in the top.
 
-At placement the design therefore holds 4 x 55,200 + 33,800 = 254,600 cells,
-against the requirements' 119,000, and 89,000 unique cells against 41,000.
+At placement the design therefore holds 4 x 55,200 + 35,500 = 256,300 cells,
+against the requirements' 119,000, and 90,700 unique cells against 41,000.
 The project's targets script judges each level's count at placement and its
 count after the tree without delay cells against this plan, with a margin of
-5%, which covers the 4.3% to 4.7% by which the unit and flat syntheses
-differ.
+5%.
 
 2. Data flow
 ============

@@ -35,12 +35,11 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 # without hold delay cells, beside the requirements' estimate
 CELL_PLAN = {
     "cfm_slice": {"placed": 55200, "final": 59300, "estimate": 26000},
-    "cfm_top": {"placed": 33800, "final": 36500, "estimate": 15000},
+    "cfm_top": {"placed": 35500, "final": 38400, "estimate": 15000},
 }
 HOLD_DELAY_PREFIX = "HB"
 
-# The unit and the flat syntheses differ by up to 4.7%, which bounds how
-# closely the plan can predict a count
+# Margin on the planned counts
 CELL_PLAN_MARGIN_PCT = 5.0
 
 SLVT_SHARE_PCT = 32.0
