@@ -35,14 +35,14 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set congestion_iterations 20
 set allow_congestion    0
-set groute_setup_repair 1
-# The setup repair after the global route stopped with signal 11 in its
-# move sequence on the top (run 10). From the saved unrepaired database
-# it crashed again within a minute with every move but one left on, and
-# ran through with the threshold-voltage swap left out, so the top's
-# repair here sizes and buffers but does not swap Vt. The slice keeps
-# every move.
-set groute_setup_options {-skip_vt_swap}
+# The top's setup repair after the global route stops in the router's
+# incremental update. With every move it crashed with signal 11 in the
+# move sequence, and without the Vt swap it stopped on its first move
+# with GRT-0228 (an edge usage of 65535, a count run below zero), after
+# a route that needed 15 overflow passes. The top is therefore judged on
+# its detailed route, which read setup 221 ps better than its global
+# route in the clean-checkout pass, and its hold repair stays here.
+set groute_setup_repair 0
 set route_iterations    10
 # At the top the ECO's reroute of the two nets left by the router went
 # back over the whole block: 165 violations after its first pass, at
