@@ -181,6 +181,11 @@ picture-$(1): $$($(1)_DIR)/8_final.gds
 	cd $(FLOW_ROOT) && klayout -zz -rd layout=$$($(1)_DIR)/8_final.gds \
 	    -rd props=$$(FLOW_PLATFORM)/KLayout/asap7.lyp -rd out=$$($(1)_DIR)/8_final.png -r flow/common/picture.py
 
+# Map of the cells after the tree, with the stages' registers in colour
+.PHONY: map-$(1)
+map-$(1): $$($(1)_DIR)/6_cts.odb
+	cd $(FLOW_ROOT) && openroad -python -exit flow/common/map_picture.py $$($(1)_DIR)/6_cts.odb $$($(1)_DIR)/6_cts_map.png
+
 # Timing ECO trial on the routed database, outside the chain of stages:
 # finish reads the route ECO's database, not this one
 .PHONY: timing-eco-$(1)
