@@ -585,8 +585,9 @@ flops, and the top needs at least 4 x 1,828 = 7,312 scan flops for 2%.
 The following table gives the top's scan flops, counted in the flow's
 synthesized netlist. The TAP (48 flops) and the two reset synchronizers (4)
 stay out of the chains. The chains of the first row are those that the
-clean-checkout pass stitched, and those of the other rows follow from the
-stitch's rule below.
+clean-checkout pass stitched, those of the last row the stitch of the pass
+of commit 8b2c82c, and those of the other rows follow from the stitch's
+rule below.
 
 .. table:: Top scan flops and chain balance
 
@@ -596,6 +597,7 @@ stitch's rule below.
    commit 4427cd2, no return stage  5,340   5,288      11,704 to 12,461 6.1%
    commit 5c08e35, return stages    7,998   7,946      12,369 to 12,460 0.73%
    commit 43764d7, output register  8,664   8,612      12,510 to 12,511 0.01%
+   commit 8b2c82c, spill register   9,281   9,229      12,613 to 12,614 0.01%
    ================================ ======= ========== ================ ========
 
 The 2% balance is therefore reachable with the return stages alone, and the
@@ -603,8 +605,10 @@ output register brings the chains within a flop of each other. The stitch
 fills the chains with the fewest slice flops first, up to a common length. It
 gives each of the four five-slice chains 2,077 top flops (8,308 in all) to
 reach the six-slice chains' 12,460, and spreads the other 304 evenly over all
-six chains. The top flops go in placement order, ``clk`` flops before
-``hclk`` flops, so that only one chain crosses between the two.
+six chains. The top flops go in placement order, ``hclk`` flops before
+``clk`` flops, so that only one chain crosses between the two and every
+chain enters its slices from a ``clk`` flop. The last row was measured by
+the placed-design floorplan check in the pass of commit 8b2c82c.
 
 Lockup latches (``DLLx1``) are placed wherever a chain crosses a clock
 domain or a partition boundary. Because ``clk`` and ``hclk`` are one tester

@@ -48,6 +48,14 @@ route with no overflow passes unless the row is a global route.
    top, clean checkout   GRT       -114.5   -25,606      -17.1     0          not run   512.8 x 366.1        32,181
    top, clean checkout   DRT       +106.5   0            -197.6    0          not run   512.8 x 366.1        32,181
    top, clean checkout   signoff   -103.0   -2,625       -725.2    0          0         512.8 x 366.1        32,181
+   top, registers held   placement -512.3   not read     not read  not run    not run   512.8 x 366.1        not read
+   top, cones six deep   placement -231.7   not read     not read  not run    not run   512.8 x 366.1        not read
+   top, cones six deep   CTS       -9.2     not read     -207.4    217,425    not run   512.8 x 366.1        not read
+   slice, by leaf        placement +64.3    0            +18.4     not run    not run   190.1 x 135.5        54,801
+   slice, by leaf        CTS       +19.7    0            +9.7      not run    not run   190.1 x 135.5        60,191
+   slice, by leaf        GRT       -1.2     -1.2         +7.8      0          not run   190.1 x 135.5        60,341
+   top, 12 um channel    placement +34.8    0            -7.3      not run    not run   512.8 x 366.1        38,644
+   top, 12 um channel    CTS       -31.4    -49.4        +6.5      not run    not run   512.8 x 366.1        46,916
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -76,3 +84,10 @@ top's netlist differs from the third pass by its kept state encodings.
 Its detailed-route row is the flow's report on the slice's clock-tree
 views with one extraction for both corners, and its sign-off row the whole
 ``signoff run`` (hold in scan_shift at SS, 46.0 ps in func at FF).
+
+The rows from "top, registers held" on come from the runs of the top row
+channel record and of the slice closure record. The three top rows before
+"slice, by leaf" were stopped or superseded, so not every figure was
+read. The "slice, by leaf" and "top, 12 um channel" rows are stages of the
+pass of commit 8b2c82c (the second clean-checkout pass record), which
+repeated the runs of those records exactly.
