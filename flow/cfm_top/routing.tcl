@@ -41,8 +41,14 @@ set allow_congestion    0
 # with GRT-0228 (an edge usage of 65535, a count run below zero), after
 # a route that needed 15 overflow passes. The top is therefore judged on
 # its detailed route, which read setup 221 ps better than its global
-# route in the clean-checkout pass, and its hold repair stays here.
+# route in the clean-checkout pass.
 set groute_setup_repair 0
+# The hold repair after the global route inserted 9 buffers and resized
+# 2 cells (hold -190.6 to -76.6 ps on estimates), and the incremental
+# route that followed was still in its overflow passes after 55 minutes
+# (pass of commit c3b80aa), so the top goes to its detailed route with
+# the hold repair of its clock-tree stage only.
+set groute_hold_repair  0
 set route_iterations    10
 # At the top the ECO's reroute of the two nets left by the router went
 # back over the whole block: 165 violations after its first pass, at

@@ -38,7 +38,8 @@ set setup_options [expr {[info exists groute_setup_options] ? $groute_setup_opti
 if {$repair_setup && [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
 }
-if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
+set repair_hold [expr {![info exists groute_hold_repair] || $groute_hold_repair}]
+if {$repair_hold && [sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
   unset_dont_use $hold_buffers
   set_opt_config -disable_buffer_pruning true
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
