@@ -127,3 +127,35 @@ moved. Neither failure names a net or a cell of the design. The top
 therefore repairs only hold after its global route and is judged on its
 detailed route (commit c3b80aa), which read setup 221 ps better than the
 global route in the clean-checkout pass (-114.5 to +106.5 ps).
+
+With the setup repair left out (pass of commit c3b80aa), the hold repair
+after the global route found 1,918 endpoints below its 10 ps margin,
+resized 2 cells and inserted 9 buffers, and stopped short of the margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1918 endpoints with hold violations.
+       0 |  0 | 0 | 0 | +0.0% | -190.627 | -40536.914 | u_ingress.u_spill.g_entry[1].entry_q[170]$_DFF_P_/SI
+   final |  2 | 9 | 0 | +0.2% |  -76.629 |    -96.768 | u_ingress.u_spill.g_entry[1].entry_q[170]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The incremental route after it took off the clock nets' non-default
+rules to lower congestion and was still in its overflow passes after 55
+minutes, where the whole first route had taken 15. It was stopped, and
+the top now goes from its tree to its detailed route without a repair on
+global-route parasitics (commit 79fb6b2). The hold figure at the tree
+(+6.5 ps) against -190.6 ps on the same placement with global-route
+parasitics shows that the routed clock nets, not the data paths, moved
+hold: the clock nets detour through the band's congestion, and the
+spill queue's gated branches arrive later than the chain flops before
+them.
+
+.. table:: Top repair after the global route, three attempts
+
+   ============================== ================================ ===================
+   Attempt                        Tool's stop                      Result
+   ============================== ================================ ===================
+   setup repair, every move       signal 11 in setupMoveSequence   no database
+   setup repair without Vt swap   GRT-0228, edge usage 65535       no database
+   hold repair only               overflow passes past 55 minutes  stopped, no database
+   ============================== ================================ ===================
