@@ -145,10 +145,10 @@ minutes, where the whole first route had taken 15. It was stopped, and
 the top now goes from its tree to its detailed route without a repair on
 global-route parasitics (commit 79fb6b2). The hold figure at the tree
 (+6.5 ps) against -190.6 ps on the same placement with global-route
-parasitics shows that the routed clock nets, not the data paths, moved
-hold: the clock nets detour through the band's congestion, and the
-spill queue's gated branches arrive later than the chain flops before
-them.
+parasitics suggests that the routed clock nets moved hold more than the
+data paths did, since the clock nets detour through the band's
+congestion. The path itself is read in the global route's hold report
+below.
 
 .. table:: Top repair after the global route, three attempts
 
