@@ -145,10 +145,20 @@ minutes, where the whole first route had taken 15. It was stopped, and
 the top now goes from its tree to its detailed route without a repair on
 global-route parasitics (commit 79fb6b2). The hold figure at the tree
 (+6.5 ps) against -190.6 ps on the same placement with global-route
-parasitics suggests that the routed clock nets moved hold more than the
-data paths did, since the clock nets detour through the band's
-congestion. The path itself is read in the global route's hold report
-below.
+parasitics comes from the clock. The global route's hold report of the
+pass without the repair (-144.1 ps at FF) reads:
+
+.. code-block:: text
+
+   u_ingress.u_spill.g_entry[4].entry_q[190] -> u_ingress.u_spill.g_entry[3].entry_q[180]/SI
+     launch clock network delay   383.2 ps
+     capture clock network delay  635.2 ps
+     slack                       -144.1 ps
+
+The spill queue's entry 3 branch arrives 252 ps after its neighbour on
+global-route parasitics, and the next worst paths end on the same
+entry. Its gate and leaves are fed through the band's congested tracks,
+which the tree's placement-parasitic estimate did not see.
 
 .. table:: Top repair after the global route, three attempts
 
