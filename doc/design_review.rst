@@ -172,7 +172,7 @@ the findings.
      - The floorplan still builds the old row channel. The top's floorplan settings keep ``row_channel`` at 30.24 um, so the north slices stand 30.24 um above the south ones and the placed-design check reads a 30.24 um channel against 12 um. No script places the return stages either, so nothing holds them in the band under their columns, and the placer is free to move them towards the merge.
      - Serious
      - The row channel is 12 um and the outline stays the frozen one, so the band takes the 18.24 um. After global placement each stage's registers, with the cells that feed only the stage or the slices' pins, are spread over a 20 um strip of the band under its slice's column and held there while the rest is placed again (the placer's own regions diverged on this design). The floorplan check judges both channels in the settings and on the floorplan and placed databases, and failed on the 30.24 um floorplan.
-     - Open. CI runs the floorplan check on the slice only, and the run table holds no placement or global route of the top with the 12 um channel.
+     - Closed. The placed-design check passes on the top of the pass of commit 8b2c82c (35 of 35 items, every channel 12.0 um, chains 12,613 to 12,614 flops), its global route ends without overflow after 15 overflow passes (the run table), and CI runs the floorplan-stage check on the top (24 of 24 items in a clean clone of commit c3b80aa). The top's timing on that layout is open in the pending list.
    * - T3
      - The post and command readies are now registered at the slice's end of their wires. Placed as the specification states, ``u_return_1.post_ready_q`` stands in the band under slice 1's column, at least 214 um east of the west column, so the cycle after it carries that wire, the post path's offer logic and the run over the slices into ``u_slice_3``'s post clock gate. With its register in the post path, this was already the worst flat path of the clean-checkout pass (-176.9 ps at SS), and at the placement record's figure of about 500 ps for a buffered wire across the 512.8 um die it loses some 200 ps more. ``cfg_valid`` was a flop and is now gated by the stage's registered ready, which gives the command path the same form. The first full pass's worst flat path, from the command register into ``u_slice_2`` (-234.0 ps), already had a flop launch.
      - Serious
