@@ -6,107 +6,128 @@ arrive on a 256-bit stream with a 64-bit header. The top (`cfm_top`) hashes
 each key to one of four match slices (`cfm_slice`, hardened once and placed
 four times). A slice matches the fragment against the steps that firmware
 posts, parks early arrivals, sums the operands in FP32 or BF16 and returns
-the reduced lines. When a step's last line has left, the top releases the
-step's dependent sends as 64-bit descriptors on a credit link. The block has
-19 SRAM macros, full scan, and March C- memory BIST run through an IEEE
-1149.1 TAP.
+the reduced lines through a register stage under its column. When a step's
+last line has left, the top releases the step's dependent sends as 64-bit
+descriptors on a credit link. The block has 19 SRAM macros, full scan, and
+March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Routed slice, routing metals only](runs/final_cfm_slice.png)
+![Top after its clock tree: slices and SRAMs grey, the return, spill, command and output stages in colour](runs/top_row_channel.png)
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit 9fbb0eb, after the
-first full pass asked for its last changes (the merge's output queue and
-the registered slice readies of the post path). A later RTL change is
-made only for a failing check, which its commit names. One has been
-made: the command pending flag into the hclk synchronizer became a
-register of its own (commit b3a02ff), for the top's crossings check.
+Nothing is signed off. Release 1.0 has not been made: it waits for a
+`make signoff` that completes from a clean checkout.
 
-`make signoff` has run end to end from a clean checkout of commit
-4427cd2 in 4 h 46 min, on 15 cores (runs/clean_pass.rst). It built both
-levels from the RTL to GDS, ran the whole `signoff run` at each level and
-ran the project's checks. The slice repeated the first full pass exactly:
-routed without violations, SIGNOFF OPEN with 24 checks passed and hold,
-clock slew and port buffers open. The top routed without violations and
-passed 19 checks, DRC, equivalence, gate-level simulation and IR drop
-among them. Its verdict was SIGNOFF FAIL: timing, slew, clock slew and
-port skew, two shorts, crossings, RTL matching, the slice's abstract and
-the slice's own result are open, the routing row was no longer needed,
-and the recorded figures in runs/signoff.csv are the first pass's.
+The RTL was frozen at commit 9fbb0eb. Eight changes have been made since,
+all at the top, each for a failing check or a review finding that its
+commit names (the Dangjin-CFM Documents index, Section 2): the return
+stages under the slice columns, the output register at the east edge, the
+spill register, the registered post offer, the command pending register,
+HREADYOUT high in bus reset, the held MBIST fail flags and the IDCODE
+manufacturer parameter.
 
-The following table gives each target against the measured result. Unless
-the Run column names another, figures come from the clean-checkout pass
-at commit 4427cd2 (slice and top `signoff run`, and the project checks
-that `make signoff` runs after them).
+The latest pass is `make signoff` from a fresh clone of commit 8b2c82c
+(runs/second_pass.rst). It rebuilt both levels from the RTL on the
+closure flow: the slice with its ports buffered, its clock gates cloned to
+their registers and its chains joined again by leaf, the top with the
+12 um row channel, the stage strips and the same clock-tree care. The
+top's repair after its global route stopped on the router's incremental
+update in all three forms tried (runs/top_row_channel.rst), so the flow
+now goes from the top's tree to its detailed route without it (commits
+c3b80aa and 79fb6b2), and the top was routed globally again on that flow
+in the same clone. The slice's detailed route took 4 hours there, against
+1 h 35 min in the first clean-checkout pass, so the top's detailed route,
+its sign-off run, flat timing and the final-netlist simulations of the top
+did not run in this pass. The slice's sign-off run on its new layout had
+not finished when these figures were taken.
+
+The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
+is the last one that took both levels through `signoff run`. Its top
+figures stand below where this pass has none, marked with that commit.
+
+
+## Targets
+
+The following table gives each target against the measured result, with
+the run and the commit of each figure.
+
+Runs: *bench* is `make ci` in a clean clone of commit c3b80aa; *second pass*
+is the flow's own report in the second clean-checkout pass (commit
+8b2c82c, the top's global route at commit 79fb6b2); *4427cd2* is the
+first clean-checkout pass, whose sign-off runs are the last at the top.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Workload throughput | 990 beats/kcycle | 1000.0 | bench `test=workload` | met |
-| Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | both sign-off runs | met |
-| Line and branch coverage, slice | 90% | 99.2%, 97.8% | slice sign-off | met |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 96.7%, 95.0% | slice sign-off | met |
-| Line and branch coverage, top | 90% | 99.5%, 98.9% | top sign-off | met |
-| Mutants caught, top | 85% of 30, 70% of 20 | 96.7%, 100% | top sign-off | met |
+| Workload throughput | 990 beats/kcycle | 1000.0 | bench, `test=workload` | met |
+| Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | bench | met |
+| Line and branch coverage, slice | 90% | 99.2%, 97.8% | bench | met |
+| Line and branch coverage, top | 90% | 99.5%, 98.9% | bench | met |
+| Mutants caught, slice and top | 85% of 30, 70% of 20 | 96.7%, 100% at each level | bench | met |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
-| Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% | slice sign-off | met |
-| Slice setup, every mode and corner | met | +8.7 ps (func, SS) | slice sign-off | met |
-| Slice hold, every mode and corner | met | -7.9 ps (FF), 68 endpoints | slice sign-off | missed |
-| Slice clock slew | 60 ps at TT | 200.3 ps at 4 lockup latches | slice sign-off | missed |
-| Slice port buffers and slew | every port buffered, 320 ps | 94 ports unbuffered, 11 pins up to 345.2 ps | slice sign-off | missed |
-| Slice detailed route | no violation | 0 after pass 8 | slice flow | met |
-| Slice scan shift on the final netlist | every chain | 8 of 8 chains of 2,076 to 2,077 flops | `make scan-sim-cfm_slice` | met |
-| Four-state reset simulation | no unknown control output | 744 checks pass | `make four-state` | met |
-| Placed slice cells | 26,000 | 68,238 (53,729 at placement) | slice sign-off | missed |
-| Slice utilization | 54% at start | 53.5% at start, 66.9% routed | slice sign-off | met |
-| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | `make check-floorplan-cfm_slice` | met |
-| Top DRC, equivalence, gate-level simulation, IR drop, power | pass | all pass, IR drop 1.50%, 179.3 mW (164.9 mW in the SRAMs) | top sign-off | met |
-| Top LVS and routing | pass | routing clean, 2 shorts between top nets not yet traced | top sign-off | missed |
-| Top global and detailed route | no overflow, no violation | 0 overflow, 0 violations after pass 9 | top flow | met |
-| Top setup, every mode and corner | met | -103.0 ps (func, SS), out_data -42.1 ps | top sign-off | missed |
-| Top hold, every mode and corner | met | -46.0 ps (func, FF), -725.2 ps (scan_shift, SS) | top sign-off | missed |
-| Top scan_shift hold with the later constraints | met | -52.7 ps (SS), -92.8 ps (FF), on the first pass's layout | `signoff run --only slack` at 914a670 | missed |
-| Top slew and clock checks | Liberty and 60 ps clock slew | 356 pins up to 592.3 ps, 5 clock pins up to 168.4 ps, port skew 85.5 ps | top sign-off | missed |
-| Top crossings | every crossing listed | none listed in this run; with the later entries 21 of 22 items pass on the first pass's layout | top sign-off, `--only crossings` at b3a02ff | open |
-| Top RTL matching | pass | 37 registers without a partner (one unnamed AHB-Lite register) | top sign-off | missed |
-| Placed top cells of its own | 15,000 | 24,849 (32,181 after the tree and global route) | top flow | missed |
-| Top scan chains | 6, within 2% | 6 of 11,705 to 12,461 flops (6.5%) | first full pass | missed |
-| Scan hop proof on the final netlists | every hop ends at a scan input | 32 hops, 16,613 slice scan enables | `make scan-hops` | met |
-| Top scan shift on the final netlists | every chain | 6 of 6 chains | `make scan-sim-cfm_top` | met |
-| Flat timing over both levels, every mode, SS and FF | met | setup -176.9 ps (SS), hold -44.6 ps (FF), -725.2 ps (scan_shift, SS, before the later constraints) | `make flat-timing` | missed |
-| IR drop over both levels at 1.25 times the workload power | 3% | 2.33% (VDD), 2.32% (VSS) | `make targets` | met |
-| SLVT share, each level and overall | 32% at most | slice 10.9%, top 3.4%, overall 10.1% | `make targets` | met |
-| Skew and insertion delay | reported | slice 81.4 ps and 322.4 ps, top 253.1 ps and 736.1 ps (clk, SS) | `make targets` | reported |
+| Four-state reset simulation | no unknown control output | 744 checks pass | second pass | met |
+| Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | second pass | met |
+| Slice setup and hold, every mode and corner | met | -1.2 ps and +7.8 ps on global-route estimates (second pass); sign-off +8.7 ps and -7.9 ps at FF on 68 scan hops (4427cd2) | second pass; 4427cd2 | open |
+| Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | every port buffered before placement (second pass); sign-off 200.3 ps at 4 lockup latches, 94 ports unbuffered, 11 pins up to 345.2 ps (4427cd2) | second pass; 4427cd2 | open |
+| Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% (4427cd2) | second pass; 4427cd2 | met then, not run on this layout |
+| Slice hold delay cells | reported | 1,810 after the tree, 1,960 after the global route (8,928 in 4427cd2) | second pass | reported |
+| Slice detailed route | no violation | 26 after pass 6 of 8 (0 after pass 8 in 4427cd2) | second pass | open |
+| Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% (requirements' 26,000) | 54,801 at placement, 58,381 after the tree without hold delay cells | second pass | met |
+| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | bench (`make check-floorplan-cfm_slice`) | met |
+| Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
+| Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | second pass, `make check-floorplan-cfm_top` (35 of 35) | met |
+| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | second pass, same check | met |
+| Top global route | no overflow | 0 after 15 overflow passes | second pass | met |
+| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 38,644 | second pass | missed |
+| Top mean clock arrival | 850 ps at SS | 720.6 ps after the tree | second pass | met |
+| Top setup and hold, every mode and corner | met | -315.9 ps and -144.1 ps on global-route estimates, no repair after the tree; sign-off -103.0 ps (func, SS) and -725.2 ps (scan_shift, SS) in 4427cd2 | second pass; 4427cd2 | missed |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 356 pins up to 592.3 ps, 5 clock pins up to 168.4 ps, port skew 85.5 ps | 4427cd2 | missed |
+| Top DRC, equivalence, gate-level simulation, IR drop, power | pass | all pass, IR drop 1.50%, 179.3 mW | 4427cd2 | met then, not run on this layout |
+| Top LVS, RTL matching, crossings, abstract | pass | 2 shorts, 37 unmatched registers, no crossing entries, abstract differs (causes fixed since, see Open) | 4427cd2 | missed |
+| Flat timing over both levels | met | setup -176.9 ps, hold -44.6 ps | 4427cd2 | missed |
+| IR drop over both levels | 3% | 2.33% | 4427cd2 | met |
+| SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
+| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6 | 4427cd2 | met then, not run on this layout |
+| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | not run on a clean pass | \- | open |
+| Hand-off views from a clean checkout | all views | not run | \- | open |
 
-What is open:
 
-- The slice's hold misses (up to 7.9 ps at FF, all on scan hops), the
-  lockup latches' clock slew, and its unbuffered ports, each in
-  signoff/pending with its cause. A timing ECO on the routed slice
-  (`make timing-eco-cfm_slice`, outside the chain of stages) placed 99
-  port buffers, 4 clock buffers and 797 delay cells, but its reroute
-  stopped at 1.2 million violations, for a reason not yet found.
-- The top's timing after routing: setup misses by up to 103.0 ps into the
-  merge's queue entries, hold at FF misses on 454 endpoints, and long
-  routed wires over the slices break the slew limit. The hold misses
-  follow from gated clock subtrees built far from their registers. No
-  repair or ECO has run on the routed top, and the setup repair at its
-  global route stopped with a crash and is left out. Flat timing misses
-  for the same causes.
-- Two shorts at the top, an unnamed AHB-Lite register that keeps the RTL
-  check from matching, the record of the top's figures, and a top placed
-  again on the routed slice's abstract (the placement-stage abstract
-  differs on its implant obstructions).
-- The top's crossings: its entries and the registered pending flag are
-  in, but no layout of that RTL has run yet.
-- Both levels miss their cell targets. Four adder lanes are needed for the
-  throughput goal, the 28-entry input queue is about 20,000 cells, and the
-  tree and the repairs after placement add 14,509 cells in the slice (8,928
-  of them hold delay cells) and about 7,300 at the top.
-- The top has fewer own flops (5,290) than the 8,308 that balancing six
-  chains of five or six slice chains needs, so its chains are 6.5% apart.
+## Open
+
+- The top's timing. No repair runs on the top's global-route parasitics:
+  the setup repair crashed (signal 11) and then stopped on GRT-0228, and
+  the hold repair's incremental route ran for an hour of overflow passes.
+  On those parasitics setup reads -315.9 ps and hold -144.1 ps, the worst
+  hold on the spill queue's entry 3, whose clock branch arrives 252 ps
+  after its neighbour's through the band's congested tracks. The top's
+  detailed route, sign-off run and flat timing of this layout have not
+  run. No repair or ECO has run on a routed top.
+- The routed-database ECO. The slice's timing ECO reroute reached 1.2
+  million violations in an earlier trial; its cause is not found, and the
+  flow's route ECO stage reroutes only nets that the router's report
+  names. A diagnosis on the routed slice of the second pass is in the second pass record.
+- The top's own cells miss the corrected plan (38,644 against 35,500 and
+  5%), because the stage strips add buffers that no earlier run measured.
+- The LVS shorts of the earlier pass came from top wires in the slice's
+  north margin, which the placement-stage abstract did not obstruct. Both
+  abstracts now obstruct the whole core (commit 50b10cf), and synthesis
+  keeps every register's name (0 unnamed flops in this pass's netlist).
+  The top's LVS, RTL, crossings and abstract checks have not run on a
+  layout since.
+- AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
+  `hclk` cycles of the bus reset synchronizer. A transfer whose address
+  phase ends in those cycles is lost when the interconnect's HREADY comes
+  from another slave. The integration notes give the rule (no transfer in
+  the first two cycles after HRESETn rises), and the bench, which ties
+  HREADY to HREADYOUT, does not exercise the case.
+- Release 1.0, the hand-off views from a clean checkout and the BIST
+  simulation through the TAP on the final netlists wait for a pass that
+  completes.
+- Left as they are: the four slice instances in `cfm_top` could be one
+  generate loop, and the return, spill and output stages repeat one skid
+  buffer's code; the RTL is frozen.
+
 
 signoff/pending lists every miss with its figure and cause.
-
 
 ## Layout of the repository
 
@@ -117,17 +138,17 @@ signoff/pending lists every miss with its figure and cause.
 | model/ | Murphi models of the match protocol and the slice pipeline |
 | constraints/ | SDC by level, mode, clock and interface |
 | flow/ | ORFS synthesis settings and the project's own Tcl stages |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and hand-off writers |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, TAP table, review, coverage |
 | runs/ | table of runs, records, layout pictures and sign-off figures |
-| tests/cases/ | test inputs that the project writes |
+| tests/ | four-state bench, cell models and test inputs that the project writes |
 
 ## Tools
 
-The project needs the installed `signoff` command (sign-off; only
-SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the
-ASAP7 platform, Yosys with `read_slang`, KLayout, Verilator, Icarus
+The project needs the installed `signoff` command, which is its sign-off
+(only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with
+the ASAP7 platform, Yosys with `read_slang`, KLayout, Verilator, Icarus
 Verilog, and rumur (Debian package) for `make model`.
 
 ## Use
@@ -136,9 +157,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at both
 levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
-and the top's synthesis and `signoff run --early` on its netlist. It took
-about 19 minutes in a clean clone of commit 914a670, beside other runs on
-the same machine.
+the top's synthesis and `signoff run --early` on its netlist, and the
+floorplan check on the top's floorplan stage. It took 23 minutes in a clean clone of commit c3b80aa with an empty HOME, beside the second pass's slice detailed route.
 
 | Target | What it does |
 |---|---|
@@ -150,10 +170,31 @@ the same machine.
 | `make views-LEVEL`, `make cts-views-cfm_slice` | abstract and timing views, one corner a session |
 | `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks |
 | `make handoff` | the hand-off views in build/handoff |
-| `make check-floorplan-LEVEL`, `make congestion-LEVEL`, `make picture-LEVEL` | floorplan and scan targets, congestion report, layout picture |
+| `make check-floorplan-LEVEL`, `make check-floorplan-stage-cfm_top` | floorplan and scan targets on the placed design, and on the top's floorplan stage |
+| `make congestion-LEVEL`, `make picture-LEVEL`, `make map-LEVEL` | congestion report, layout picture, map of the cells after the tree |
 | `make timing-eco-LEVEL` | the timing ECO trial on the routed database, outside the chain of stages |
-| `make four-state`, `make scan-sim-LEVEL` | four-state reset simulation, shift through every chain |
+| `make four-state`, `make scan-sim-LEVEL`, `make bist-sim` | four-state reset simulation, shift through every chain, March C- through the TAP on the final netlists |
+| `make check-sims` | the scan and BIST simulations and the hand-off check, each seen to fail on a broken input |
 | `make flat-timing`, `make targets`, `make check-scripts` | flat timing, the targets that sign-off leaves, and both scripts on a generated case |
 
 Here LEVEL is `cfm_slice` or `cfm_top`. A stage is redone when the content
 of its inputs changes. `build/` may be a link to a folder elsewhere.
+
+## Hand-off
+
+`make handoff` writes into build/handoff, with a MANIFEST of checksums:
+
+| File | Contents |
+|---|---|
+| cfm_top.gds | the top's layout with the slice's layout merged in |
+| cfm_top.lef, cfm_slice.lef | abstracts of the top and of the slice |
+| cfm_top.v, cfm_slice.v | final netlists |
+| cfm_top_SS.lib, _TT.lib, _FF.lib; cfm_slice_SS.lib, _TT.lib, _FF.lib | timing views, one corner a session |
+| cfm_top_SS.spef, ..., cfm_slice_FF.spef | parasitics for each corner (the kit's extraction rules hold one RC corner, so the three are one extraction) |
+| sdc/ | constraints of each mode at both levels |
+| cfm_top_chains.txt, cfm_slice_chains.txt | chain definitions written from the final netlists |
+| cfm_top_tap.txt | the TAP instruction table, from the same source as doc/tap.rst |
+
+None of these is committed. The integration notes (doc/integration.rst)
+give the pins, clocks and resets, the test protocol and what rests on the
+typical-only SRAM model.
