@@ -86,13 +86,14 @@ first pass and left more violations after each pass:
    4         182          14           12
    5         86           9            5
    6         26           30           4
+   7         21           21           4
    ========= ============ ============ ============
 
 The cloned clock gates (137 more cells on the clock), the port buffers
 along the south edge and the chains joined by leaf all add short wires
 in the densest rows, which the router takes more passes to clear.
 
-The last pass (7) was running when this record was written, and the
+The last pass (8) was running when this record was written, and the
 slice's route ECO stage, finish, views and its ``signoff run`` with
 ``--record`` had not run.
 

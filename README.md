@@ -70,7 +70,7 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | every port buffered before placement (second pass); sign-off 200.3 ps at 4 lockup latches, 94 ports unbuffered, 11 pins up to 345.2 ps (4427cd2) | second pass; 4427cd2 | open |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% (4427cd2) | second pass; 4427cd2 | met then, not run on this layout |
 | Slice hold delay cells | reported | 1,810 after the tree, 1,960 after the global route (8,928 in 4427cd2) | second pass | reported |
-| Slice detailed route | no violation | 26 after pass 6 of 8 (0 after pass 8 in 4427cd2) | second pass | open |
+| Slice detailed route | no violation | 21 after pass 7, pass 8 not finished (0 after pass 8 in 4427cd2) | second pass | open |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% (requirements' 26,000) | 54,801 at placement, 58,381 after the tree without hold delay cells | second pass | met |
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | bench (`make check-floorplan-cfm_slice`) | met |
 | Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
@@ -158,7 +158,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. It took 23 minutes in a clean clone of commit c3b80aa with an empty HOME, beside the second pass's slice detailed route.
+floorplan check on the top's floorplan stage. It took 20 minutes in a
+clean clone of commit c38c6f3 with an empty HOME, beside the second
+pass's slice detailed route.
 
 | Target | What it does |
 |---|---|
