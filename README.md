@@ -91,6 +91,22 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
 | Hand-off views from a clean checkout | all views | not run | \- | open |
 
 
+## Closed since the first clean-checkout pass
+
+- The row channel is 12 um again, with the north slices' buses taken
+  through return stages in the band; both floorplan checks judge every
+  channel and failed on the old 30.24 um floorplan (runs/top_row_channel.rst).
+- The top's six chains balance (12,613 to 12,614 flops), since the stages
+  added flops to the top.
+- The slice's ports are buffered before placement, its clock gates are
+  cloned to their registers, its lockup latches take the nearest register
+  leaf, and its chains are joined again by leaf, which took its hold delay
+  cells from 8,928 to 1,960 (runs/slice_closure.rst). The sign-off run on
+  that layout is still to come.
+- HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
+  settled, the IDCODE manufacturer field is a parameter, and the surviving
+  mutants have tests or are shown equivalent (doc/coverage.rst).
+
 ## Open
 
 - The top's timing. No repair runs on the top's global-route parasitics:
