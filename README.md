@@ -120,7 +120,8 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
 - The routed-database ECO. The slice's timing ECO reroute reached 1.2
   million violations in an earlier trial; its cause is not found, and the
   flow's route ECO stage reroutes only nets that the router's report
-  names. A diagnosis on the routed slice of the second pass is in the second pass record.
+  names. No diagnosis has run on the routed slice of
+  the second pass, whose detailed route had not finished.
 - The top's own cells miss the corrected plan (38,644 against 35,500 and
   5%), because the stage strips add buffers that no earlier run measured.
 - The LVS shorts of the earlier pass came from top wires in the slice's
