@@ -46,15 +46,16 @@ early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 # The slice's run must pass before the top's levels check can; a failing
 # run still lets the rest go on, and the last step reports every result.
 # SIGNOFF_SLICE_THREADS keeps the slice's run small while the top's
-# detailed route holds twelve threads beside it.
+# detailed route holds twelve threads beside it. Each whole run writes
+# its figures to runs/signoff.csv (--record).
 SIGNOFF_SLICE_THREADS ?= 4
 
 signoff-cfm_slice: gds-cfm_slice
-	-$(SIGNOFF) run signoff/cfm_slice.toml -j $(SIGNOFF_SLICE_THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
+	-$(SIGNOFF) run signoff/cfm_slice.toml --record -j $(SIGNOFF_SLICE_THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_slice.log
 
 signoff-cfm_top: gds-cfm_top views-cfm_slice
-	-$(SIGNOFF) run signoff/cfm_top.toml -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
+	-$(SIGNOFF) run signoff/cfm_top.toml --record -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_top.log
 
 # Scan shift on each level's final database, as soon as it is streamed
