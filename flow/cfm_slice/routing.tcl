@@ -28,6 +28,11 @@ set hold_buffer_share   30
 
 set signal_layers       M2-M6
 set clock_layers        M4-M6
+# The placer keeps the settings' adjustments. The router takes more off
+# M2 and M3, which carried 62% of the wire at 47% and 45% usage while M5
+# and M6 stood at 12% and 8%, so that pin access by the dense rows is
+# left more room and the detailed route has fewer violations to repair.
+set layer_adjustment    {M2 0.5 M3 0.4 M4 0.2 M5 0.1 M6 0.1}
 set congestion_iterations 100
 set allow_congestion    0
 # The first full pass reached 4 violations after pass 5 and kept them
