@@ -56,6 +56,11 @@ route with no overflow passes unless the row is a global route.
    slice, by leaf        GRT       -1.2     -1.2         +7.8      0          not run   190.1 x 135.5        60,341
    top, 12 um channel    placement +34.8    0            -7.3      not run    not run   512.8 x 366.1        38,644
    top, 12 um channel    CTS       -31.4    -49.4        +6.5      not run    not run   512.8 x 366.1        46,916
+   top, 12 um channel    GRT       -315.9   -53,571      -144.1    0          not run   512.8 x 366.1        46,916
+   top, 12 um channel    DRT       not read not read     not read  0          33,474    512.8 x 366.1        46,916
+   slice, M2 M3 adjusted GRT       +2.6     0            +6.9      0          not run   190.1 x 135.5        60,416
+   slice, M2 M3 adjusted DRT       not read not read     not read  0          0         190.1 x 135.5        60,416
+   slice, M2 M3 adjusted final     +79.6    0            -41.1     0          0         190.1 x 135.5        60,416
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -91,3 +96,14 @@ channel record and of the slice closure record. The three top rows before
 read. The "slice, by leaf" and "top, 12 um channel" rows are stages of the
 pass of commit 8b2c82c (the second clean-checkout pass record), which
 repeated the runs of those records exactly.
+
+The "top, 12 um channel" global-route row has no repair after the route.
+It, the top's detailed-route row and both "slice, M2 M3 adjusted" rows
+come from the third clean-checkout pass (its record), begun at commit
+1b407e1, whose slice was routed again at commit d29385a with more
+capacity taken off M2 and M3. The DRC column of the detailed-route rows
+is the router's own count after the last pass that ran: the top's route
+was stopped after pass 1, and the slice's ended with none after pass 6.
+The detailed-route stage writes no timing report. The slice's final row
+is the flow's own report after filler, on one extraction read for both
+corners.

@@ -26,20 +26,22 @@ spill register, the registered post offer, the command pending register,
 HREADYOUT high in bus reset, the held MBIST fail flags and the IDCODE
 manufacturer parameter.
 
-The latest pass is `make signoff` from a fresh clone of commit 8b2c82c
-(runs/second_pass.rst). It rebuilt both levels from the RTL on the
-closure flow: the slice with its ports buffered, its clock gates cloned to
-their registers and its chains joined again by leaf, the top with the
-12 um row channel, the stage strips and the same clock-tree care. The
-top's repair after its global route stopped on the router's incremental
-update in all three forms tried (runs/top_row_channel.rst), so the flow
-now goes from the top's tree to its detailed route without it (commits
-c3b80aa and 79fb6b2), and the top was routed globally again on that flow
-in the same clone. The slice's detailed route took 4 hours there, against
-1 h 35 min in the first clean-checkout pass, so the top's detailed route,
-its sign-off run, flat timing and the final-netlist simulations of the top
-did not run in this pass. The slice's sign-off run on its new layout had
-not finished when these figures were taken.
+The latest pass began as `make signoff` from a fresh clone of commit
+1b407e1 (runs/third_pass.rst). In it the slice's detailed route, which
+had taken over four hours in the pass before (runs/second_pass.rst), was
+traced to its global route, which left 62% of the wire on M2 and M3,
+with the busiest tiles at 92% and 98% of their tracks, while M5 and M6 stood nearly empty. The
+slice's routing stages now take more capacity off M2 and M3 (commit
+d29385a), which left 31% fewer violations after the router's first pass
+(29,378 against 42,592) and 4,916 against 8,943 after its second, with
+the placement and tree unchanged. The top's detailed route ran beside the
+slice's for two passes (62,253 and then 33,474 violations) and was
+stopped to give the slice the machine. The slice's route then
+ended with no violation after pass 6 (21 after pass 7 in the pass
+before), and its filler and GDS stages ran. The flow's own report on its
+extraction reads setup +79.6 ps and hold -41.1 ps at FF. No sign-off run, flat timing,
+final-netlist simulation or hand-off has run on either level's closure
+layout.
 
 The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
 is the last one that took both levels through `signoff run`. Its top
@@ -51,7 +53,9 @@ figures stand below where this pass has none, marked with that commit.
 The following table gives each target against the measured result, with
 the run and the commit of each figure.
 
-Runs: *bench* is `make ci` in a clean clone of commit c3b80aa; *second pass*
+Runs: *bench* is `make ci` in a clean clone of commit c3b80aa; *third pass*
+is the pass begun at commit 1b407e1, with the slice routed at commit
+d29385a; *second pass*
 is the flow's own report in the second clean-checkout pass (commit
 8b2c82c, the top's global route at commit 79fb6b2); *4427cd2* is the
 first clean-checkout pass, whose sign-off runs are the last at the top.
@@ -66,17 +70,18 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | second pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | second pass | met |
-| Slice setup and hold, every mode and corner | met | -1.2 ps and +7.8 ps on global-route estimates (second pass); sign-off +8.7 ps and -7.9 ps at FF on 68 scan hops (4427cd2) | second pass; 4427cd2 | open |
+| Slice setup and hold, every mode and corner | met | +2.6 ps and +6.9 ps on global-route estimates (third pass); sign-off +8.7 ps and -7.9 ps at FF on 68 scan hops (4427cd2) | third pass; 4427cd2 | open |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | every port buffered before placement (second pass); sign-off 200.3 ps at 4 lockup latches, 94 ports unbuffered, 11 pins up to 345.2 ps (4427cd2) | second pass; 4427cd2 | open |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% (4427cd2) | second pass; 4427cd2 | met then, not run on this layout |
 | Slice hold delay cells | reported | 1,810 after the tree, 1,960 after the global route (8,928 in 4427cd2) | second pass | reported |
-| Slice detailed route | no violation | 21 after pass 7, pass 8 not finished (0 after pass 8 in 4427cd2) | second pass | open |
+| Slice detailed route | no violation | 0 after pass 6 (21 after pass 7 in the second pass, 0 after pass 8 in 4427cd2); sign-off DRC not run on it | third pass | met by the router's count |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% (requirements' 26,000) | 54,801 at placement, 58,381 after the tree without hold delay cells | second pass | met |
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | bench (`make check-floorplan-cfm_slice`) | met |
 | Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | second pass, `make check-floorplan-cfm_top` (35 of 35) | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | second pass, same check | met |
-| Top global route | no overflow | 0 after 15 overflow passes | second pass | met |
+| Top global route | no overflow | 0 after 15 overflow passes | second pass, third pass | met |
+| Top detailed route | no violation | 33,474 after pass 1, stopped (0 after 9 passes in 4427cd2) | third pass | open |
 | Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 38,644 | second pass | missed |
 | Top mean clock arrival | 850 ps at SS | 720.6 ps after the tree | second pass | met |
 | Top setup and hold, every mode and corner | met | -315.9 ps and -144.1 ps on global-route estimates, no repair after the tree; sign-off -103.0 ps (func, SS) and -725.2 ps (scan_shift, SS) in 4427cd2 | second pass; 4427cd2 | missed |
@@ -103,6 +108,10 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
   leaf, and its chains are joined again by leaf, which took its hold delay
   cells from 8,928 to 1,960 (runs/slice_closure.rst). The sign-off run on
   that layout is still to come.
+- The slice's detailed route ends without violation again (0 after
+  pass 6, against 21 after pass 7 in the second pass), since its routing
+  stages take more capacity off M2 and M3 (runs/third_pass.rst). Its
+  sign-off run on that layout is still to come.
 - HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
   settled, the IDCODE manufacturer field is a parameter, and the surviving
   mutants have tests or are shown equivalent (doc/coverage.rst).
@@ -115,13 +124,18 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
   On those parasitics setup reads -315.9 ps and hold -144.1 ps, the worst
   hold on the spill queue's entry 3, whose clock branch arrives 252 ps
   after its neighbour's through the band's congested tracks. The top's
-  detailed route, sign-off run and flat timing of this layout have not
-  run. No repair or ECO has run on a routed top.
+  detailed route left 33,474 violations after two passes in 2 h 19 min
+  beside the slice's (the earlier layout's top routed in 54 minutes in
+  all), most of them where the band's east end and its top edge under the
+  east column ask for more M2 and M3 tracks than there are
+  (runs/third_pass.rst). Relieving those tiles is the next step for the
+  top's route. Its sign-off run and flat timing of this layout have
+  not run, and no repair or ECO has run on a routed top.
 - The routed-database ECO. The slice's timing ECO reroute reached 1.2
   million violations in an earlier trial; its cause is not found, and the
   flow's route ECO stage reroutes only nets that the router's report
-  names. No diagnosis has run on the routed slice of
-  the second pass, whose detailed route had not finished.
+  names. No diagnosis has run, since no routed slice has existed since
+  the trial.
 - The top's own cells miss the corrected plan (38,644 against 35,500 and
   5%), because the stage strips add buffers that no earlier run measured.
 - The LVS shorts of the earlier pass came from top wires in the slice's
@@ -175,9 +189,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. It took 20 minutes in a
-clean clone of commit c38c6f3 with an empty HOME, beside the second
-pass's slice detailed route.
+floorplan check on the top's floorplan stage. It took 23 minutes in a
+clean clone of commit d29385a with an empty HOME, at a lower priority
+beside the third pass's slice detailed route.
 
 | Target | What it does |
 |---|---|
