@@ -142,7 +142,19 @@ into an SRAM's write data. The slice's views were being written when this
 record was written. The top's route did not end, so the slice's
 ``signoff run``, the top's later stages and ``signoff run``, flat timing,
 the targets script, the final-netlist scan and BIST simulations and
-``make handoff`` did not run. The four-state check
+``make handoff`` did not run.
+
+The routed-database ECO's edits were replayed on the routed slice, up to
+its incremental global route, in a scratch copy of the timing ECO stage
+that stops before the detailed route. On its own extraction the slice
+read setup +9.1 ps, hold +3.5 ps and 66 slew violations. The edits added
+27 buffers and no port or clock buffer, and took the wires off 42 nets.
+No net whose pins changed kept its wires, and 59,879 of 59,948 nets had
+guides before the incremental route (59,906 after). Every new buffer lies
+under other nets' wires on M2 to M6 (63 M2 shapes and 40 V2 to V3 vias
+over them), none on M1. The ECO's detailed route was not run, so the
+earlier trial's 1.2 million violations (799 new cells, 1,802 nets) are
+still not explained. The four-state check
 passed (744 checks) at the start of the pass. The slice's floorplan check
 passed in the CI run of commit d29385a (27 of 27), as did the top's on its
 floorplan stage (24 of 24).

@@ -134,8 +134,9 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
 - The routed-database ECO. The slice's timing ECO reroute reached 1.2
   million violations in an earlier trial; its cause is not found, and the
   flow's route ECO stage reroutes only nets that the router's report
-  names. No diagnosis has run, since no routed slice has existed since
-  the trial.
+  names. Replayed up to the incremental global route on the routed slice
+  of the third pass, the edits left no stale wire and every routed net
+  guided; the ECO's detailed route has not run on it.
 - The top's own cells miss the corrected plan (38,644 against 35,500 and
   5%), because the stage strips add buffers that no earlier run measured.
 - The LVS shorts of the earlier pass came from top wires in the slice's
