@@ -153,7 +153,7 @@ No net whose pins changed kept its wires, and 59,879 of 59,948 nets had
 guides before the incremental route (59,906 after). Every new buffer lies
 under other nets' wires on M2 to M6 (63 M2 shapes and 40 V2 to V3 vias
 over them), none on M1. The ECO's detailed route was not run, so the
-earlier trial's 1.2 million violations (799 new cells, 1,802 nets) are
+earlier trial's 1.2 million violations (900 new cells, 1,802 nets) are
 still not explained. The four-state check
 passed (744 checks) at the start of the pass. The slice's floorplan check
 passed in the CI run of commit d29385a (27 of 27), as did the top's on its
