@@ -897,3 +897,11 @@ the south band, which carries them east to the merge and west to the
 ingress. The channel keeps only the pin escapes. The return stages, the spill
 register and the command register are held in strips of the band by the
 flow, and the run table gives the global routes of this arrangement.
+Each strip is 20 um deep. The south slices' return stages take the band's
+top row, by their pins, the north slices' stages the row below, and the
+spill register and the command register the third row, under the channel
+between the columns; the output register takes a strip 24 um wide at the
+band's east end. A stage's cells keep their order from global placement
+in x and in y and are spread evenly over the strip by rank, each return
+stage at about 9% of its strip's area and the output register at about
+30% (the top's global placement stage log).

@@ -5,23 +5,30 @@
 
 # Each slice's return stage stands in the south band under its column,
 # so that the north slices' buses drop over the south slices and run
-# along the band. The output register stands at the east end of the
-# band, by the out_* pins. The placer's regions diverged here (GPL-0304),
-# so the stages' registers are spread over their strips after global
-# placement and held there while the rest is placed again around them.
+# along the band. The south slices' stages take the band's top row, by
+# their pins, and the north slices' the row below, so that the two
+# stages of a column do not share one strip (181 registers in one
+# 10 um tile of the shared strip in the third pass). The output register
+# stands at the east end of the band, by the out_* pins. The placer's
+# regions diverged here (GPL-0304), so the stages' registers are spread
+# over their strips after global placement and held there while the
+# rest is placed again around them.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set slice_boxes {}
 foreach name [instances_of cfm_slice] {
   lappend slice_boxes [[$block findInst $name] getBBox]
 }
-set band_top [expr {[tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]] - round($channel * $dbu)}]
+set south_row [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set band_top [expr {$south_row - round($channel * $dbu)}]
+set row_depth [expr {round($return_depth * $dbu)}]
 
 set strips {}
 foreach name [instances_of cfm_slice] box $slice_boxes {
   regexp {(\d+)$} $name -> index
+  set row [expr {[$box yMin] > $south_row}]
   lappend strips "^u_return_$index\\." \
-    [list [$box xMin] [expr {$band_top - round($return_depth * $dbu)}] [$box xMax] $band_top] 6
+    [list [$box xMin] [expr {$band_top - ($row + 1) * $row_depth}] [$box xMax] [expr {$band_top - $row * $row_depth}]] 6
 }
 # The spill queue's stage and the command register stand under the
 # channel between the columns, below the return stages, where the
@@ -30,8 +37,11 @@ set west_right [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMax}]]
 set east_left [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMin}]]
 set centre [expr {($west_right + $east_left) / 2}]
 set half [expr {round($middle_width * $dbu / 2)}]
-set middle_box [list [expr {$centre - $half}] [expr {$band_top - round(2 * $return_depth * $dbu)}] \
-  [expr {$centre + $half}] [expr {$band_top - round($return_depth * $dbu)}]]
+set middle_box [list [expr {$centre - $half}] [expr {$band_top - 3 * $row_depth}] \
+  [expr {$centre + $half}] [expr {$band_top - 2 * $row_depth}]]
+if {[lindex $middle_box 1] < [$core yMin]} {
+  error "the band holds no third row of [format %.1f $return_depth] um for the spill stage"
+}
 lappend strips {^u_spill_stage\.} $middle_box 2 {^u_command\.} $middle_box 2
 lappend strips {^u_out\.} \
   [list [expr {[$core xMax] - round($output_width * $dbu)}] [$core yMin] [$core xMax] $band_top] 6
@@ -125,7 +135,21 @@ proc stage_cone {members depth} {
   return [lmap name [dict keys $inside] {[ord::get_db_block] findInst $name}]
 }
 
-# Members keep their order in x and y, squeezed into the strip
+# Members keep their order in x and in y, and are spread evenly over the
+# strip by their ranks. A linear map from the members' extent let a few
+# far members squeeze the rest against one edge: the output stage stood
+# in 14 um of its 24 um strip, at up to 97% cell density in 10 um tiles
+# (third pass).
+proc ranks {values} {
+  set rank [lrepeat [llength $values] 0]
+  set next 0
+  foreach index [lsort -real -indices $values] {
+    lset rank $index $next
+    incr next
+  }
+  return $rank
+}
+
 set held {}
 foreach {pattern box depth} $strips {
   lassign $box x1 y1 x2 y2
@@ -140,21 +164,22 @@ foreach {pattern box depth} $strips {
   }
   set registers [llength $members]
   set members [stage_cone $members $depth]
-  set xs [lmap inst $members {lindex [$inst getLocation] 0}]
-  set ys [lmap inst $members {lindex [$inst getLocation] 1}]
-  set low_x [tcl::mathfunc::min {*}$xs]
-  set span_x [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low_x)}]
-  set low_y [tcl::mathfunc::min {*}$ys]
-  set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $low_y)}]
-  foreach inst $members x $xs y $ys {
+  set count [llength $members]
+  set rank_x [ranks [lmap inst $members {lindex [$inst getLocation] 0}]]
+  set rank_y [ranks [lmap inst $members {lindex [$inst getLocation] 1}]]
+  set area 0.0
+  foreach inst $members along $rank_x across $rank_y {
     set master [$inst getMaster]
-    set new_x [expr {$x1 + round(double($x - $low_x) / $span_x * ($x2 - $x1 - [$master getWidth]))}]
-    set new_y [expr {$y1 + round(double($y - $low_y) / $span_y * ($y2 - $y1 - [$master getHeight]))}]
+    set new_x [expr {$x1 + round(($along + 0.5) / $count * ($x2 - $x1 - [$master getWidth]))}]
+    set new_y [expr {$y1 + round(($across + 0.5) / $count * ($y2 - $y1 - [$master getHeight]))}]
     $inst setLocation $new_x $new_y
     $inst setPlacementStatus FIRM
     lappend held $inst
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  puts "strip $pattern: $registers named instances and [expr {[llength $members] - $registers}] cells of their logic"
+  puts [format "strip %s: %d named instances and %d cells of their logic, %.1f%% of %.1f x %.1f um" \
+    $pattern $registers [expr {$count - $registers}] [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}] \
+    [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
 }
 
 global_placement -incremental -density $place_density -routability_driven -timing_driven
