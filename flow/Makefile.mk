@@ -76,8 +76,10 @@ $(1)_GLOBAL_INPUTS    = $$($(1)_DIR)/scan.hash $(FLOW_ROOT)/flow/common/global_p
 $(1)_PLACE_INPUTS     = $$($(1)_DIR)/global.hash $(FLOW_ROOT)/flow/common/place.tcl \
                         $(FLOW_ROOT)/flow/common/fanout.tcl
 $(1)_CTS_INPUTS       = $$($(1)_DIR)/place.hash $(FLOW_ROOT)/flow/common/cts.tcl \
+                        $(FLOW_ROOT)/flow/common/clock_nets.tcl \
                         $(FLOW_ROOT)/flow/common/corners.tcl $(FLOW_ROOT)/flow/$(1)/routing.tcl
-$(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_route.tcl
+$(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_route.tcl \
+                        $(FLOW_ROOT)/flow/common/clock_nets.tcl
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
 $(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
 $(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl

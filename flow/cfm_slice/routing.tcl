@@ -12,6 +12,15 @@ set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set macro_clock_pin     clk
 set restitch_after_tree 1
+# Joining the chains again by leaf gives some scan hops long wires, from a
+# segment's last flop to its lockup latch or to a far flop's scan input,
+# and no later stage buffered them: the sign-off run of the layout of
+# commit d29385a read 66 pins over the 320 ps slew limit at SS, up to
+# 521.2 ps, where its global route showed 13. Slew and wire length are
+# repaired again after the global route, to 20% under the limit, since
+# pins at up to 12% under it on the global route's estimates read over
+# it at sign-off.
+set groute_slew_margin  20
 # Hold is repaired with a margin over the estimates: in the last routed
 # pass, scan hops repaired to 0 ps on global-route parasitics read down
 # to -7.9 ps at sign-off, and flat timing reads a block's hold a few ps

@@ -284,22 +284,7 @@ detailed_placement
 # drivers repairs slew and long wires again before timing. The repair
 # would buffer the tree's own nets too and upset its balance, so every
 # clock net is held while it runs.
-proc clock_network_nets {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
-        set clock 1
-      }
-    }
-    if {$clock && ![$net isDoNotTouch]} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
+source flow/common/clock_nets.tcl
 if {[info exists repair_after_tree] && $repair_after_tree} {
   set held [clock_network_nets]
   foreach net $held {

@@ -33,6 +33,23 @@ global_route {*}$congestion_options -verbose
 # it.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# A level whose chains were joined again after the tree repairs slew and
+# wire length here, with every clock net held, and with a margin under
+# the slew limit for the gap between these estimates and the extracted
+# wires. It cannot do so in the tree's own session: there, after the
+# stitching had removed the old hops' buffers, repair_design stopped with
+# signal 11 on a removed cell's pin.
+if {[info exists groute_slew_margin]} {
+  source flow/common/clock_nets.tcl
+  set held [clock_network_nets]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  repair_design -slew_margin $groute_slew_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
 set repair_setup [expr {![info exists groute_setup_repair] || $groute_setup_repair}]
 set setup_options [expr {[info exists groute_setup_options] ? $groute_setup_options : {}}]
 if {$repair_setup && [sta::worst_slack_cmd max] < 0} {
