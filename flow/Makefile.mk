@@ -14,11 +14,15 @@ FLOW_LEVELS  := cfm_slice cfm_top
 
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Hash of the named files and settings, renamed into place only when it changed
+# Hash of the named files and settings, renamed into place only when it
+# changed. The new hash is written under a name of this process's own:
+# the sign-off target runs makes side by side, and with one shared name a
+# make renamed the file away under another's compare, which then took the
+# inputs for changed and built both levels again (fourth pass record).
 define flow_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 endef
 
 # One openroad stage, with its log beside the database
