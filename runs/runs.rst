@@ -61,6 +61,16 @@ route with no overflow passes unless the row is a global route.
    slice, M2 M3 adjusted GRT       +2.6     0            +6.9      0          not run   190.1 x 135.5        60,416
    slice, M2 M3 adjusted DRT       not read not read     not read  0          0         190.1 x 135.5        60,416
    slice, M2 M3 adjusted final     +79.6    0            -41.1     0          0         190.1 x 135.5        60,416
+   slice, M2 M3 adjusted signoff   +9.9     0            +3.5      0          0         190.1 x 135.5        60,416
+   top, strips by rank   placement +34.7    0            -7.3      not run    not run   512.8 x 366.1        39,691
+   top, strips by rank   CTS       -15.0    -67.2        -23.2     not run    not run   512.8 x 366.1        48,380
+   top, strips by rank   GRT       -271.3   -14,371      -133.3    0          not run   512.8 x 366.1        48,380
+   top, strips by rank   DRT       not read not read     not read  0          220       512.8 x 366.1        48,380
+   top, strips by rank   final     +87.7    0            -243.8    0          220       512.8 x 366.1        48,380
+   top, strips by rank   signoff   -302.3   -47,660      -141.7    0          27        512.8 x 366.1        48,380
+   slice, slew repair    GRT       +0.4     0            +4.1      0          not run   190.1 x 135.5        60,490
+   slice, slew repair    DRT       not read not read     not read  0          0         190.1 x 135.5        60,490
+   slice, slew repair    signoff   +10.8    0            +2.6      0          0         190.1 x 135.5        60,490
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -107,3 +117,12 @@ was stopped after pass 1, and the slice's ended with none after pass 6.
 The detailed-route stage writes no timing report. The slice's final row
 is the flow's own report after filler, on one extraction read for both
 corners.
+
+The rows "slice, M2 M3 adjusted" signoff, "top, strips by rank" and
+"slice, slew repair" come from the fourth pass record, which continued
+the third pass's build folder. The top's rows are of commit 6a78b41 on
+the slice routed at commit d29385a; its final row is the flow's report on
+the slice's clock-tree views, and its sign-off row the whole ``signoff
+run`` (setup in func at SS, hold at FF, TNS the sum over the missing
+endpoints). The slice's slew-repair rows are of commit 1a9f641, from the
+tree of commit d29385a.

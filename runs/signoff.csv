@@ -1,30 +1,30 @@
 name,figure,value
 cfm_slice,bench_cycles,12472
 cfm_slice,bench_ingress_beats_per_kcycle,1000
-cfm_slice,cell_area_um2,11246.1
+cfm_slice,cell_area_um2,11256.4
 cfm_slice,core_area_um2,24375.4
 cfm_slice,die_area_um2,25763.4
 cfm_slice,excepted_endpoints,0
 cfm_slice,exceptions,4
-cfm_slice,hold_slack_ns,0.003478
+cfm_slice,hold_slack_ns,0.00255
 cfm_slice,period_ns,1.176
-cfm_slice,power_mw,36.6992
-cfm_slice,setup_slack_ns,0.009907
+cfm_slice,power_mw,36.7048
+cfm_slice,setup_slack_ns,0.010797
 cfm_slice,synth_cells,54676
 cfm_slice,timed_endpoints,136900
-cfm_slice,wire_length_um,588252
-cfm_top,bench_cycles,12328
+cfm_slice,wire_length_um,588530
+cfm_top,bench_cycles,12472
 cfm_top,bench_ingress_beats_per_kcycle,1000
-cfm_top,cell_area_um2,5003.68
+cfm_top,cell_area_um2,8043.76
 cfm_top,core_area_um2,183962
 cfm_top,die_area_um2,187740
-cfm_top,excepted_endpoints,3154
-cfm_top,exceptions,27
-cfm_top,hold_slack_ns,-0.690209
+cfm_top,excepted_endpoints,3298
+cfm_top,exceptions,29
+cfm_top,hold_slack_ns,-0.141667
 cfm_top,max_delays_ns,33.176
 cfm_top,period_ns,1.176
-cfm_top,power_mw,178.814
-cfm_top,setup_slack_ns,-0.119988
-cfm_top,synth_cells,18627
-cfm_top,timed_endpoints,67018
-cfm_top,wire_length_um,1.10452e+06
+cfm_top,power_mw,187.517
+cfm_top,setup_slack_ns,-0.302307
+cfm_top,synth_cells,29060
+cfm_top,timed_endpoints,107158
+cfm_top,wire_length_um,1.88984e+06

@@ -11,12 +11,16 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top after its clock tree: slices and SRAMs grey, the return, spill, command and output stages in colour](runs/top_row_channel.png)
+![Top after its global route: slices and SRAMs grey, the return, spill, command and output stages in colour, the global route's first-pass overflow in red](runs/top_strips.png)
 
 ## Status
 
-Nothing is signed off. Release 1.0 has not been made: it waits for a
-`make signoff` that completes from a clean checkout.
+The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
+(28 checks, the lock among them) on its layout of commit 1a9f641 (the
+fourth pass record), built by `make` in a continued build folder, not yet
+from a clean checkout. The top is not signed
+off, and release 1.0 has not been made: it waits for a `make signoff` that
+completes from a clean checkout with both levels passing.
 
 The RTL was frozen at commit 9fbb0eb. Eight changes have been made since,
 all at the top, each for a failing check or a review finding that its
@@ -26,74 +30,79 @@ spill register, the registered post offer, the command pending register,
 HREADYOUT high in bus reset, the held MBIST fail flags and the IDCODE
 manufacturer parameter.
 
-The latest pass began as `make signoff` from a fresh clone of commit
-1b407e1 (runs/third_pass.rst). In it the slice's detailed route, which
-had taken over four hours in the pass before (runs/second_pass.rst), was
-traced to its global route, which left 62% of the wire on M2 and M3,
-with the busiest tiles at 92% and 98% of their tracks, while M5 and M6 stood nearly empty. The
-slice's routing stages now take more capacity off M2 and M3 (commit
-d29385a), which left 31% fewer violations after the router's first pass
-(29,378 against 42,592) and 4,916 against 8,943 after its second, with
-the placement and tree unchanged. The top's detailed route ran beside the
-slice's for two passes (62,253 and then 33,474 violations) and was
-stopped to give the slice the machine. The slice's route then
-ended with no violation after pass 6 (21 after pass 7 in the pass
-before), and its filler and GDS stages ran. The flow's own report on its
-extraction reads setup +79.6 ps and hold -41.1 ps at FF. No sign-off run, flat timing,
-final-netlist simulation or hand-off has run on either level's closure
-layout.
+The fourth pass continued the third pass's build folder, where a stage
+runs again only when its inputs' content changed; it is not a
+clean-checkout pass. In it:
+
+- The slice's sign-off run on the layout of commit d29385a met setup and
+  hold in every mode and corner and failed only on 66 slew pins, all on
+  scan hops that joining the chains by leaf after the tree had left long.
+  The slice now repairs slew after its global route, 20% under the limit
+  (commit 1a9f641). Routed again, it ended with no violation after pass
+  6, and its sign-off run passed every check (setup +10.8 ps, hold
+  +2.6 ps).
+- The top's stage strips spread each stage evenly by rank, with the two
+  return stages of a column in rows of their own (commit 6a78b41). The
+  top's detailed route fell from 62,253 to 45,030 violations after
+  pass 0 and to 220 after pass 10 (3 h 8 min). Its sign-off run fails
+  on timing, slew, clocks, routing, DRC, LVS, RTL matching, crossings
+  and the abstract (see Open); the scan shift and BIST simulations and
+  `make handoff` passed on its final netlists and views.
+- Makes side by side no longer see false input changes (commit 2469fa7);
+  that race had rebuilt stages during the pass.
 
 The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
-is the last one that took both levels through `signoff run`. Its top
-figures stand below where this pass has none, marked with that commit.
-
+is the last clean-checkout pass that took both levels through
+`signoff run`.
 
 ## Targets
 
 The following table gives each target against the measured result, with
 the run and the commit of each figure.
 
-Runs: *bench* is `make ci` in a clean clone of commit c3b80aa; *third pass*
-is the pass begun at commit 1b407e1, with the slice routed at commit
-d29385a; *second pass*
-is the flow's own report in the second clean-checkout pass (commit
-8b2c82c, the top's global route at commit 79fb6b2); *4427cd2* is the
-first clean-checkout pass, whose sign-off runs are the last at the top.
+Runs: *bench* is `make ci` in a clean clone of commit c3b80aa (repeated
+in a clean clone of commit 3c114fd, which passed); *fourth pass* is the
+pass of the fourth pass record, with the slice routed at commit 1a9f641
+(its sign-off run) or at d29385a (marked), and the top at commit
+6a78b41; *second pass* is the second clean-checkout pass (commit
+8b2c82c); *4427cd2* is the first clean-checkout pass.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000.0 | bench, `test=workload` | met |
-| Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | bench | met |
-| Line and branch coverage, slice | 90% | 99.2%, 97.8% | bench | met |
+| Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | bench; fourth pass sign-off runs | met |
+| Line and branch coverage, slice | 90% | 99.2%, 97.8% | bench; fourth pass | met |
 | Line and branch coverage, top | 90% | 99.5%, 98.9% | bench | met |
 | Mutants caught, slice and top | 85% of 30, 70% of 20 | 96.7%, 100% at each level | bench | met |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | second pass | met |
-| Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | second pass | met |
-| Slice setup and hold, every mode and corner | met | +2.6 ps and +6.9 ps on global-route estimates (third pass); sign-off +8.7 ps and -7.9 ps at FF on 68 scan hops (4427cd2) | third pass; 4427cd2 | open |
-| Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | every port buffered before placement (second pass); sign-off 200.3 ps at 4 lockup latches, 94 ports unbuffered, 11 pins up to 345.2 ps (4427cd2) | second pass; 4427cd2 | open |
-| Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass, IR drop 0.36% (4427cd2) | second pass; 4427cd2 | met then, not run on this layout |
+| Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fourth pass, commit 1a9f641 | met, not from a clean checkout |
+| Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | fourth pass | met |
+| Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
+| Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
 | Slice hold delay cells | reported | 1,810 after the tree, 1,960 after the global route (8,928 in 4427cd2) | second pass | reported |
-| Slice detailed route | no violation | 0 after pass 6 (21 after pass 7 in the second pass, 0 after pass 8 in 4427cd2); sign-off DRC not run on it | third pass | met by the router's count |
+| Slice detailed route | no violation | 0 after pass 6 | fourth pass | met |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% (requirements' 26,000) | 54,801 at placement, 58,381 after the tree without hold delay cells | second pass | met |
-| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops | bench (`make check-floorplan-cfm_slice`) | met |
+| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops; shift and capture pass on the final netlist | bench (`make check-floorplan-cfm_slice`); fourth pass | met |
 | Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
-| Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | second pass, `make check-floorplan-cfm_top` (35 of 35) | met |
-| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | second pass, same check | met |
-| Top global route | no overflow | 0 after 15 overflow passes | second pass, third pass | met |
-| Top detailed route | no violation | 33,474 after pass 1, stopped (0 after 9 passes in 4427cd2) | third pass | open |
-| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 38,644 | second pass | missed |
-| Top mean clock arrival | 850 ps at SS | 720.6 ps after the tree | second pass | met |
-| Top setup and hold, every mode and corner | met | -315.9 ps and -144.1 ps on global-route estimates, no repair after the tree; sign-off -103.0 ps (func, SS) and -725.2 ps (scan_shift, SS) in 4427cd2 | second pass; 4427cd2 | missed |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 356 pins up to 592.3 ps, 5 clock pins up to 168.4 ps, port skew 85.5 ps | 4427cd2 | missed |
-| Top DRC, equivalence, gate-level simulation, IR drop, power | pass | all pass, IR drop 1.50%, 179.3 mW | 4427cd2 | met then, not run on this layout |
-| Top LVS, RTL matching, crossings, abstract | pass | 2 shorts, 37 unmatched registers, no crossing entries, abstract differs (causes fixed since, see Open) | 4427cd2 | missed |
-| Flat timing over both levels | met | setup -176.9 ps, hold -44.6 ps | 4427cd2 | missed |
-| IR drop over both levels | 3% | 2.33% | 4427cd2 | met |
+| Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | bench (`make check-floorplan-stage-cfm_top`) | met |
+| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist | fourth pass | met |
+| Top global route | no overflow | 0 after 20 overflow passes | fourth pass | met |
+| Top detailed route | no violation | 220 after pass 10 | fourth pass | open |
+| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 39,691 | fourth pass | missed |
+| Top mean clock arrival | 850 ps at SS | 820.2 ps after the tree | fourth pass | met |
+| Top setup and hold, every mode and corner | met | sign-off setup -302.3 ps (func, SS), hold -141.7 ps (FF) | fourth pass | missed |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 2,555 pins up to 1,378 ps at SS, clock slew up to 315.6 ps at TT, port skew 77.4 ps | fourth pass | missed |
+| Top equivalence, gate-level simulation, IR drop, power | pass | all pass | fourth pass | met |
+| Top DRC, routing | pass | 27 deck markers in four spacing rules; 220 router violations | fourth pass | missed |
+| Top LVS, RTL matching, crossings, abstract | pass | 24 shorts; 4 outputs and 58 undecided registers; 1 crossing unlisted and a chain ending on a synchronizer's first stage; the abstract's M6 obstructions differ | fourth pass | missed |
+| Flat timing over both levels | met | setup -176.9 ps, hold -44.6 ps | 4427cd2 | missed, not run since |
+| IR drop over both levels | 3% | 2.33% | 4427cd2 | met, not run since |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
-| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6 | 4427cd2 | met then, not run on this layout |
-| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | not run on a clean pass | \- | open |
-| Hand-off views from a clean checkout | all views | not run | \- | open |
+| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | fourth pass | met |
+| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (the top of 6a78b41 with the slice routed at d29385a); the stuck-bit case was not run in this pass | fourth pass | met, fault case not run |
+| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit 6a78b41 and the slice routed at d29385a; not from a clean checkout | fourth pass | open |
 
 
 ## Closed since the first clean-checkout pass
@@ -106,58 +115,60 @@ first clean-checkout pass, whose sign-off runs are the last at the top.
 - The slice's ports are buffered before placement, its clock gates are
   cloned to their registers, its lockup latches take the nearest register
   leaf, and its chains are joined again by leaf, which took its hold delay
-  cells from 8,928 to 1,960 (runs/slice_closure.rst). The sign-off run on
-  that layout is still to come.
-- The slice's detailed route ends without violation again (0 after
-  pass 6, against 21 after pass 7 in the second pass), since its routing
-  stages take more capacity off M2 and M3 (runs/third_pass.rst). Its
-  sign-off run on that layout is still to come.
+  cells from 8,928 to 1,960 (runs/slice_closure.rst).
+- The slice's detailed route ends without violation (0 after pass 6),
+  since its routing stages take more capacity off M2 and M3
+  (runs/third_pass.rst).
+- The slice's slack, clocks and electrical checks: the slice repairs slew
+  after its global route, 20% under the limit, and its sign-off run passes
+  every check (fourth pass record).
 - HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
   settled, the IDCODE manufacturer field is a parameter, and the surviving
   mutants have tests or are shown equivalent (doc/coverage.rst).
 
 ## Open
 
-- The top's timing. No repair runs on the top's global-route parasitics:
-  the setup repair crashed (signal 11) and then stopped on GRT-0228, and
-  the hold repair's incremental route ran for an hour of overflow passes.
-  On those parasitics setup reads -315.9 ps and hold -144.1 ps, the worst
-  hold on the spill queue's entry 3, whose clock branch arrives 252 ps
-  after its neighbour's through the band's congested tracks. The top's
-  detailed route left 33,474 violations after two passes in 2 h 19 min
-  beside the slice's (the earlier layout's top routed in 54 minutes in
-  all), most of them where the band's east end and its top edge under the
-  east column ask for more M2 and M3 tracks than there are
-  (runs/third_pass.rst). Relieving those tiles is the next step for the
-  top's route. Its sign-off run and flat timing of this layout have
-  not run, and no repair or ECO has run on a routed top.
-- The routed-database ECO. The slice's timing ECO reroute reached 1.2
-  million violations in an earlier trial; its cause is not found, and the
-  flow's route ECO stage reroutes only nets that the router's report
-  names. Replayed up to the incremental global route on the routed slice
-  of the third pass, the edits left no stale wire and every routed net
-  guided; the ECO's detailed route has not run on it.
-- The top's own cells miss the corrected plan (38,644 against 35,500 and
+- The top's timing and slew. Sign-off on the fourth pass's layout reads
+  setup -302.3 ps at SS (a return stage's skid gate enable, and the
+  ingress's e1_data into the spill queue's entries), hold -141.7 ps at FF
+  (scan hops from the spill queue's entries into the ingress banks), 2,555
+  pins over the slew limit at SS, up to 1,378 ps, clock slew up to
+  315.6 ps at TT on the spill queue's entries and port skew up to 77.4 ps.
+  The spill queue's entries stand from x 256 to 460 um and up into the
+  east column, with their gated clock trees as wide, and their wires cross
+  the channel under the east column, where the global route first
+  overflowed and where 157 of the router's 220 remaining violations lie.
+  Placing the spill queue and the ingress banks in regions of their own,
+  and building the top's tree from the floorplan, are the next steps. No
+  repair runs on the top's global-route parasitics (the setup repair
+  crashed, and the hold repair's incremental route did not end), and no
+  ECO on a routed top.
+- The top's LVS (24 shorts, among the router's leftover shorts), RTL
+  matching (out_header[57:59] and [63], 58 undecided registers), crossings
+  (u_command.pending to the AHB-Lite side unlisted, and chain 0 ends on
+  the acknowledge synchronizer's first stage) and abstract (the M6
+  obstructions of the routing copy of the slice's abstract) fail; each
+  stands in signoff/pending.
+- The routed-database ECO. On the routed slice the timing ECO's detailed
+  route reached 1,142,788 violations after 30% of its first pass, and the
+  same route with no edit 322, so the router's pass over a routed database
+  makes violations where nothing changed; where they arise has not been
+  read (fourth pass record).
+- The top's own cells miss the corrected plan (39,691 against 35,500 and
   5%), because the stage strips add buffers that no earlier run measured.
-- The LVS shorts of the earlier pass came from top wires in the slice's
-  north margin, which the placement-stage abstract did not obstruct. Both
-  abstracts now obstruct the whole core (commit 50b10cf), and synthesis
-  keeps every register's name (0 unnamed flops in this pass's netlist).
-  The top's LVS, RTL, crossings and abstract checks have not run on a
-  layout since.
+- Flat timing over both levels and the targets script have not run on
+  this pass's layouts.
 - AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
   `hclk` cycles of the bus reset synchronizer. A transfer whose address
   phase ends in those cycles is lost when the interconnect's HREADY comes
   from another slave. The integration notes give the rule (no transfer in
   the first two cycles after HRESETn rises), and the bench, which ties
   HREADY to HREADYOUT, does not exercise the case.
-- Release 1.0, the hand-off views from a clean checkout and the BIST
-  simulation through the TAP on the final netlists wait for a pass that
-  completes.
+- Release 1.0 waits for a `make signoff` from a clean checkout with both
+  levels passing.
 - Left as they are: the four slice instances in `cfm_top` could be one
   generate loop, and the return, spill and output stages repeat one skid
   buffer's code; the RTL is frozen.
-
 
 signoff/pending lists every miss with its figure and cause.
 
@@ -190,9 +201,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. It took 23 minutes in a
-clean clone of commit d29385a with an empty HOME, at a lower priority
-beside the third pass's slice detailed route.
+floorplan check on the top's floorplan stage. It took 15 minutes in a
+clean clone of commit 3c114fd with an empty HOME, at a lower priority
+beside the fourth pass's top detailed route.
 
 | Target | What it does |
 |---|---|
