@@ -38,14 +38,15 @@ of the closure layout.
 
 The slack and clocks rows were removed from the pending list (commit
 3c114fd), so the same layout now fails only on electrical. The run's
-figures are in runs/signoff.csv: power 36.7 mW, wire 588,252 um, cell
-area 11,246 um2. The scan shift simulation on the final netlist passed on
+figures were in runs/signoff.csv at that commit: power 36.7 mW, wire
+588,252 um, cell area 11,246 um2. The scan shift simulation on the final netlist passed on
 all 8 chains, shift and capture (``make final-scan-sim-cfm_slice``).
 
-The 66 slew pins are all on nets of the scan chains as they were joined
-again by leaf after the tree: the lockup latches' D pins, far scan inputs,
-and the data nets that the same flops' QN outputs drive (queue entries,
-sum chunks). No stage after the tree repaired slew on the slice, and its
+The worst of the 66 slew pins are the lockup latches' D pins, at the ends
+of the chains as they were joined again by leaf after the tree; the
+others are scan inputs, QN outputs of flops whose nets also carry a scan
+hop (queue entries, sum chunks), and the gates and buffers on such nets.
+The list was read, not traced net by net. No stage after the tree repaired slew on the slice, and its
 global route already showed 13 of those pins over the limit
 (``scan_lockup_4_0/D`` at 556.9 ps on the global route's estimates).
 
@@ -71,8 +72,9 @@ global-route stage on the slice's tree of commit d29385a:
    ===================== ============ ============ ============ ==============
 
 The margin covers the gap between the global route's estimates and the
-extracted wires: pins up to 12% under the limit on the estimates read over
-it at sign-off. The 20% run has 60,490 cells against 60,416.
+extracted wires: pins that the estimates kept under the limit read up to
+357.8 ps at sign-off, 12% over it (``u_buffer.g_sum[0].chunk_q[44]``'s
+scan input). The 20% run has 60,490 cells against 60,416.
 
 The slice was then routed again from that global route. The stages before
 it were copied from the build folder, their hashes written for commit
@@ -112,7 +114,9 @@ PASS: 28 checks passed, the lock among them, and the rest were not
 applicable (frozen, antenna, rebuilt, levels, faults, record). Its
 figures are in runs/signoff.csv: setup +10.8 ps, hold +2.6 ps, power
 36.7 mW, wire 588,530 um, cell area 11,256 um2. This is the first SIGNOFF
-PASS of either level; it is not of a clean checkout.
+PASS of either level; it is not of a clean checkout. A comment in the
+slice's routing settings was reworded after the run (the commit after
+this record's first version); the layout is of commit 1a9f641.
 
 3. Top stage strips
 ===================

@@ -18,8 +18,8 @@ set restitch_after_tree 1
 # commit d29385a read 66 pins over the 320 ps slew limit at SS, up to
 # 521.2 ps, where its global route showed 13. Slew and wire length are
 # repaired again after the global route, to 20% under the limit, since
-# pins at up to 12% under it on the global route's estimates read over
-# it at sign-off.
+# pins that the global route's estimates kept under it read up to 12%
+# over it at sign-off.
 set groute_slew_margin  20
 # Hold is repaired with a margin over the estimates: in the last routed
 # pass, scan hops repaired to 0 ps on global-route parasitics read down
