@@ -18,8 +18,7 @@ March C- memory BIST run through an IEEE 1149.1 TAP.
 The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
 (28 checks, the lock among them) on its layout of commit 1a9f641 (the
 fourth pass record), built by `make` in a continued build folder, not yet
-from a clean checkout. The top is not signed
-off, and release 1.0 has not been made: it waits for a `make signoff` that
+from a clean checkout. The top is not signed off, and release 1.0 has not been made: it waits for a `make signoff` that
 completes from a clean checkout with both levels passing.
 
 The RTL was frozen at commit 9fbb0eb. Eight changes have been made since,
@@ -35,8 +34,9 @@ runs again only when its inputs' content changed; it is not a
 clean-checkout pass. In it:
 
 - The slice's sign-off run on the layout of commit d29385a met setup and
-  hold in every mode and corner and failed only on 66 slew pins, all on
-  scan hops that joining the chains by leaf after the tree had left long.
+  hold in every mode and corner and failed only on 66 slew pins, the worst
+  on the lockup latches at the ends of the chains as they were joined by
+  leaf after the tree, which no later stage repaired.
   The slice now repairs slew after its global route, 20% under the limit
   (commit 1a9f641). Routed again, it ended with no violation after pass
   6, and its sign-off run passed every check (setup +10.8 ps, hold
