@@ -143,7 +143,10 @@ module cfm_top_merge
   // out, and the entry counts only if a beat came. The grant window counts
   // no transfer. The third entry keeps full rate with that window.
   localparam int ENTRIES = 3;
-  localparam int ENTRY_W = HEADER_W + DATA_W + 1 + 10 + 4 + 1;
+  // Header bits 63:62 and 59:57 are zero in every beat, so only the kind
+  // bits 61:60 and bits 56:0 are stored.
+  localparam int LIVE_W  = 59;
+  localparam int ENTRY_W = LIVE_W + DATA_W + 1 + 10 + 4 + 1;
 
   logic [ENTRY_W-1:0]              beat_entry;
   logic [ENTRIES-1:0][ENTRY_W-1:0] entry;
@@ -155,6 +158,7 @@ module cfm_top_merge
   logic [1:0]                      write_pointer;
   logic [1:0]                      read_pointer;
   logic [1:0]                      count;
+  logic [LIVE_W-1:0]               head_live;
   logic [HEADER_W-1:0]             head_header;
   logic [DATA_W-1:0]               head_data;
   logic                            head_done;
@@ -164,7 +168,7 @@ module cfm_top_merge
   logic                            output_valid;
   logic                            transfer;
 
-  assign beat_entry = {beat_header, beat_data, beat_done, beat_base, beat_count, beat_spill};
+  assign beat_entry = {beat_header[61:60], beat_header[56:0], beat_data, beat_done, beat_base, beat_count, beat_spill};
   assign granted    = |grant;
 
   // The entry under the write pointer is free whenever a grant is out,
@@ -188,10 +192,11 @@ module cfm_top_merge
     // Place of the entry behind the head
     assign offset        = (2'(e) >= read_pointer) ? 2'(e) - read_pointer : 2'(e) + 2'(ENTRIES) - read_pointer;
     assign entry_held[e] = (offset < count);
-    assign entry_done[e] = entry_held[e] && entry[e][ENTRY_W-HEADER_W-DATA_W-1];
+    assign entry_done[e] = entry_held[e] && entry[e][ENTRY_W-LIVE_W-DATA_W-1];
   end
 
-  assign {head_header, head_data, head_done, head_base, head_count, head_spill} = entry[read_pointer];
+  assign {head_live, head_data, head_done, head_base, head_count, head_spill} = entry[read_pointer];
+  assign head_header = {2'b00, head_live[58:57], 3'b000, head_live[56:0]};
 
   assign output_valid = (count != 2'd0);
   assign transfer     = output_valid && out_ready;

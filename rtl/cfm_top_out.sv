@@ -39,7 +39,9 @@ module cfm_top_out
   output logic                done_event
 );
 
-  localparam int BEAT_W = HEADER_W + DATA_W + 1 + 10 + 4 + 1;
+  // Header bits 63:62 and 59:57 are zero in every beat
+  localparam int LIVE_W = 59;
+  localparam int BEAT_W = LIVE_W + DATA_W + 1 + 10 + 4 + 1;
 
   // ====================================================================
   // Skid buffer
@@ -66,8 +68,9 @@ module cfm_top_out
   logic [9:0]        main_base;
   logic [3:0]        main_count;
   logic              skid_done;
+  logic [LIVE_W-1:0] main_live;
 
-  assign incoming = {beat_header, beat_data, beat_done, beat_base, beat_count, beat_spill};
+  assign incoming = {beat_header[61:60], beat_header[56:0], beat_data, beat_done, beat_base, beat_count, beat_spill};
 
   assign main_enable = beat_valid || !ready_q;
   assign skid_enable = beat_valid && ready_q && main_valid;
@@ -109,7 +112,8 @@ module cfm_top_out
     end
   end
 
-  assign {out_header, out_data, main_done, main_base, main_count, main_spill} = main_beat;
+  assign {main_live, out_data, main_done, main_base, main_count, main_spill} = main_beat;
+  assign out_header = {2'b00, main_live[58:57], 3'b000, main_live[56:0]};
   assign skid_done  = skid_beat[15];
   assign out_valid  = main_valid;
   assign beat_ready = ready_q;
