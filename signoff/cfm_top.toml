@@ -84,6 +84,11 @@ what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave takes word transfers only, and tells a transfer from IDLE and BUSY by HTRANS[1] alone"
 
+[[allow]]
+what   = "constant_output"
+names  = ["out_header[57]", "out_header[58]", "out_header[59]", "out_header[62]", "out_header[63]"]
+reason = "bits that are zero in every beat on the data output: the top two of the kind field and the zero field 59:57 of the interface specification. The merge queue and the output register do not store them."
+
 # ----------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------
@@ -129,8 +134,8 @@ reason = "read data, loaded by the core on the edge that raises ack and held unt
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_command.pending_q"]
-reason = "command pending flag, a clk register set when a cancel or release is issued and cleared when its slice takes it, taken into hclk by the two-flop synchronizer u_ahb.u_pending_sync for bit 1 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
+from   = ["u_command.pending"]
+reason = "command pending flag (pending_q in the RTL, which synthesis names after the command unit's output), a clk register set when a cancel or release is issued and cleared when its slice takes it, taken into hclk by the two-flop synchronizer u_ahb.u_pending_sync for bit 1 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
 
 # MBIST and TAP
 [[crossing]]

@@ -6,26 +6,42 @@
 # A unit is a list of scan flops that stay adjacent in a chain. The two
 # stages of a synchronizer form one unit, so that no chain ends on a
 # first stage and the first stage drives nothing but its second.
+# Synthesis names the second stage after the synchronizer's output (q)
+# where that output is the register itself, so both names are tried.
+proc register_base {name} {
+  return [regsub {\$.*$} $name ""]
+}
+
 proc scan_units {} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict set flops [$inst getName] $inst
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set base [register_base [$inst getName]]
+    if {[dict exists $flops $base]} {
+      set base [$inst getName]
+    }
+    dict set flops $base $inst
+  }
+  set seconds {}
+  dict for {base inst} $flops {
+    if {[string first .first_stage $base] < 0} continue
+    foreach stage {second_stage q} {
+      set second [string map [list .first_stage .$stage] $base]
+      if {[dict exists $flops $second]} {
+        dict set seconds $base $second
+        dict set seconds $second ""
+        break
+      }
     }
   }
   set units {}
-  dict for {name inst} $flops {
-    if {[string match *second_stage* $name]} {
-      set first [string map {second_stage first_stage} $name]
-      if {[dict exists $flops $first]} continue
-    }
+  dict for {base inst} $flops {
     set unit [list $inst]
-    if {[string match *first_stage* $name]} {
-      set second [string map {first_stage second_stage} $name]
-      if {[dict exists $flops $second]} {
-        lappend unit [dict get $flops $second]
-      }
+    if {[dict exists $seconds $base]} {
+      set second [dict get $seconds $base]
+      if {$second eq ""} continue
+      lappend unit [dict get $flops $second]
     }
     lappend units $unit
   }
