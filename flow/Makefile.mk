@@ -70,6 +70,7 @@ $(1)_ORFS_RESULTS := $$($(1)_ORFS)/results/asap7/$(1)/base
 $(1)_SYNTH_INPUTS     = $$(call flow_rtl,$$($(1)_DESIGN)) $(FLOW_ROOT)/flow/$(1)/config.mk
 $(1)_FLOORPLAN_INPUTS = $$($(1)_DIR)/synth.hash $(FLOW_ROOT)/flow/common/open.tcl \
                         $(FLOW_ROOT)/flow/$(1)/settings.tcl $(FLOW_ROOT)/flow/$(1)/floorplan.tcl \
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/slice_copy.tcl) \
                         $(filter-out $(foreach mode,func scan_shift scan_capture mbist tap,%/$(mode).sdc), \
                           $(wildcard $(FLOW_ROOT)/constraints/$(1)/*.sdc))
 $(1)_PDN_INPUTS       = $$($(1)_DIR)/floorplan.hash $(FLOW_ROOT)/flow/$(1)/pdn.tcl
@@ -86,7 +87,8 @@ $(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_ro
                         $(FLOW_ROOT)/flow/common/clock_nets.tcl
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
 $(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
-$(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl
+$(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl \
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/slice_copy.tcl)
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl \
                         $(FLOW_ROOT)/flow/common/abstract_lef.tcl

@@ -5,40 +5,7 @@
 
 source flow/common/open.tcl
 
-# The global router also closes the layer above a macro's obstruction, so
-# the slice's M6 obstruction would leave no M7 over any slice for the
-# spine. The top reads a copy of the abstract without it, and blocks M6
-# over each slice in its own database below.
-proc routing_view {source target layer} {
-  set rects {}
-  set kept {}
-  set in_obstruction 0
-  set dropping 0
-  set file [open $source]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set dropping [expr {$name eq $layer}]
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-      set dropping 0
-    } elseif {$dropping && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-      lappend rects [list $x1 $y1 $x2 $y2]
-    }
-    if {!$dropping} {
-      lappend kept $line
-    }
-  }
-  close $file
-  if {![llength $rects]} {
-    error "$source has no $layer obstruction"
-  }
-  set file [open $target w]
-  puts -nonewline $file [join $kept "\n"]
-  close $file
-  return $rects
-}
+source flow/cfm_top/slice_copy.tcl
 
 set slice_lef build/cfm_slice/cfm_slice.lef
 set slice_route_lef $build/cfm_slice_route.lef
@@ -172,12 +139,17 @@ foreach name [concat $slices [list $context] $sends] {
 # The channels between the slices carry the north slices' wires and the
 # spine. Without a blockage the placer packs the north slices' registers
 # into them, so they take soft blockages: global placement keeps out, and
-# buffers may still legalize there.
+# buffers may still legalize there. The channel between the band and the
+# south slices takes one too. It carries the south slices' pin escapes,
+# and the ingress banks, the spill queue and the post unit had filled it
+# to 59% cell density in 10 um tiles, where the global route first
+# overflowed (fourth pass record).
 set middle_row [expr {$cluster_bottom + $slice_height}]
 set middle_column [expr {$cluster_left + $slice_width}]
 foreach box [list \
     [list $cluster_left $middle_row $cluster_right [expr {$middle_row + $row_channel}]] \
-    [list $middle_column $cluster_bottom [expr {$middle_column + $channel}] $core_top]] {
+    [list $middle_column $cluster_bottom [expr {$middle_column + $channel}] $core_top] \
+    [list $cluster_left $band_top $cluster_right $cluster_bottom]] {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
   $blockage setSoft
 }

@@ -24,6 +24,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+if {[file exists flow/$level/slice_copy.tcl]} {
+  source flow/$level/slice_copy.tcl
+  restore_obstructions cfm_slice build/cfm_slice/cfm_slice.lef M6
+}
+
 write_db $build/8_final.odb
 
 # Routing blockages stay out of the DEF, which the GDS is streamed from
