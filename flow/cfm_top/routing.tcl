@@ -43,6 +43,11 @@ set allow_congestion    0
 # its detailed route, which read setup 221 ps better than its global
 # route in the clean-checkout pass.
 set groute_setup_repair 0
+# The tree stage's repair works on placement estimates, and the sign-off
+# run of the fourth pass read 2,555 pins over the slew limit on the
+# extracted wires, so slew and wire length are repaired again after the
+# global route, with the slice's margin
+set groute_slew_margin  20
 # The hold repair after the global route inserted 9 buffers and resized
 # 2 cells (hold -190.6 to -76.6 ps on estimates), and the incremental
 # route that followed was still in its overflow passes after 55 minutes

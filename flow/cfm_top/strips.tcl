@@ -43,15 +43,46 @@ if {[lindex $middle_box 1] < [$core yMin]} {
   error "the band holds no third row of [format %.1f $return_depth] um for the spill stage"
 }
 lappend strips {^u_spill_stage\.} $middle_box 2 {^u_command\.} $middle_box 2
+
+# The spill queue fills from the ingress in the west column and is read
+# by the spill stage, so it takes the band's lowest rows between the
+# context table and the spill stage. Left to the placer, its entries
+# spread from x 256 to 460 um and up into the east column, with their
+# gated clock trees as wide (fourth pass record).
+set context_box [[$block findInst [lindex [instances_of fakeram_256x64] 0]] getBBox]
+set halo [expr {round($macro_halo * $dbu)}]
+lappend strips {^u_ingress\.u_spill\.} \
+  [list [expr {[$context_box xMax] + $halo}] [$core yMin] [lindex $middle_box 0] [expr {$band_top - 2 * $row_depth}]] 8
+
+# Each ingress bank feeds the inputs of one column's slices, which stand
+# in the west part of a slice's south edge, so the bank takes that part
+# of the south slice's row
+set input_left inf
+set input_right -inf
+foreach mterm [[[$block findInst [lindex [instances_of cfm_slice] 0]] getMaster] getMTerms] {
+  if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+  set box [$mterm getBBox]
+  set input_left [expr {min($input_left, [$box xMin])}]
+  set input_right [expr {max($input_right, [$box xMax])}]
+}
+foreach name [instances_of cfm_slice] box $slice_boxes {
+  if {[$box yMin] > $south_row} continue
+  regexp {(\d+)$} $name -> index
+  set pattern [format {^u_ingress\.g_bank\\?\[%d\\?\]\.} [expr {$index % 2}]]
+  lappend strips $pattern \
+    [list [expr {[$box xMin] + $input_left}] [expr {$band_top - $row_depth}] [expr {[$box xMin] + $input_right}] $band_top] 2
+}
 lappend strips {^u_out\.} \
   [list [expr {[$core xMax] - round($output_width * $dbu)}] [$core yMin] [$core xMax] $band_top] 6
 
 # A stage's logic carries no module name in the flat netlist, so a
 # stage also takes every cell whose outputs feed only the stage or the
-# slices' pins, found from its registers' pins up to a depth: six cells
-# for the return and output stages, two for the spill stage and the
-# command register, whose deeper cones are the spill queue's read select
-# and the command path's own logic, which stay where they are
+# slices' pins, and every cell fed only by the stage, found from its
+# registers' pins up to a depth: six cells for the return and output
+# stages, eight for the spill queue, whose read select is that deep with
+# its buffers, and two for the spill stage, the command register and the
+# ingress banks, whose deeper cones are the command path's and the
+# ingress's own logic, which stay where they are
 proc is_boundary {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|ICG|TIE)} [$master getName]]}]
@@ -101,6 +132,41 @@ proc stage_cone {members depth} {
       }
     }
   }
+  # Forwards, the cells whose every input comes from the stage, such as
+  # a queue's read select. Left out, the spill queue's read select stayed
+  # where the first placement had put it, up to 300 um from the queue,
+  # and its wires took 7,498 repair buffers (fifth pass record).
+  set frontier [lmap name [dict keys $inside] {[ord::get_db_block] findInst $name}]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set added {}
+    foreach inst $frontier {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          set cell [$load getInst]
+          if {[$load isOutputSignal] || [dict exists $inside [$cell getName]] || [is_boundary $cell]} continue
+          set fed 1
+          foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach driver [[$input getNet] getITerms] {
+              if {[$driver isOutputSignal] && ![dict exists $inside [[$driver getInst] getName]]} {
+                set fed 0
+              }
+            }
+            if {[llength [[$input getNet] getBTerms]]} {
+              set fed 0
+            }
+          }
+          if {$fed} {
+            dict set inside [$cell getName] 1
+            lappend added $cell
+          }
+        }
+      }
+    }
+    set frontier $added
+  }
+
   # Forwards, the cells that carry the stage's outputs to the slices' pins
   set frontier [lmap name [dict keys $inside] {[ord::get_db_block] findInst $name}]
   for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
@@ -163,7 +229,10 @@ foreach {pattern box depth} $strips {
     error "no instance matches $pattern"
   }
   set registers [llength $members]
-  set members [stage_cone $members $depth]
+  # A cell between two strips stays with the first that took it
+  set members [lmap inst [stage_cone $members $depth] {
+    expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst}
+  }]
   set count [llength $members]
   set rank_x [ranks [lmap inst $members {lindex [$inst getLocation] 0}]]
   set rank_y [ranks [lmap inst $members {lindex [$inst getLocation] 1}]]
