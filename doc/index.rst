@@ -42,7 +42,7 @@ The following table lists the documents.
 2. RTL changes after the freeze
 ===============================
 
-Eight changes have been made to the RTL since the freeze, all of them in
+Nine changes have been made to the RTL since the freeze, all of them in
 the top level. The slice's modules are as frozen, and the shared package
 changed only in the TAP's IDCODE constants. The following table gives the
 changes in the order in which they were made, with the reason that each
@@ -115,3 +115,11 @@ commit gives.
        and command paths held two long wires. The worst flat setup path of
        the clean-checkout pass ran from the post path's registered ready
        through its offer gating into a slice.
+   * - 6b65bd9
+     - The merge's queue entries (``u_merge.entry``) and the output register
+       (``u_out``) store 59 header bits, and ``out_header`` bits 63:62 and
+       59:57 are driven low.
+     - Those bits are zero in every beat. Synthesis folded the registers that
+       held them into one flop named after one RTL bit and driving another,
+       so the top's RTL check found four ``out_header`` bits different and 23
+       registers without a partner.

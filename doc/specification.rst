@@ -901,7 +901,16 @@ Each strip is 20 um deep. The south slices' return stages take the band's
 top row, by their pins, the north slices' stages the row below, and the
 spill register and the command register the third row, under the channel
 between the columns; the output register takes a strip 24 um wide at the
-band's east end. A stage's cells keep their order from global placement
-in x and in y and are spread evenly over the strip by rank, each return
-stage at about 9% of its strip's area and the output register at about
-30% (the top's global placement stage log).
+band's east end. The spill queue takes the band's lowest rows between
+the context table and the spill register, where it is written from the
+ingress and read by the spill register, and each ingress bank takes the
+input half of its south slice's top row. A stage's cells keep their
+order from global placement in x and in y and are spread evenly over the
+strip by rank, each return stage at about 9% of its strip's area, the
+spill queue at about 20% and the output register at about 31% (the top's
+global placement stage log of the fifth pass). A strip holds its
+registers, the cells that feed only them or carry them to the slices'
+pins, and the cells fed only by them, such as the spill queue's read
+select. The channel between the band and the south slices takes a soft
+placement blockage, as the channels between the slices do, and keeps
+the south slices' pin escapes.

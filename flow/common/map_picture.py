@@ -5,8 +5,8 @@
 
 # openroad -python -exit flow/common/map_picture.py DB OUT.png [CONGESTION.rpt]
 # Macros are dark grey, standard cells light grey by density, the return,
-# spill, command and output stages in colour, and global-route overflow
-# in red, one pixel a micron.
+# spill, command and output stages, the spill queue and the ingress banks
+# in colour, and global-route overflow in red, one pixel a micron.
 
 import re
 import struct
@@ -30,6 +30,8 @@ groups = [
     (r"^u_spill_stage\.", (230, 140, 20)),
     (r"^u_command\.", (150, 60, 180)),
     (r"^u_out\.", (20, 160, 80)),
+    (r"^u_ingress\.u_spill\.", (130, 80, 30)),
+    (r"^u_ingress\.g_bank", (0, 170, 190)),
 ]
 
 # Macros first, cells over them

@@ -21,13 +21,14 @@ fourth pass record), built by `make` in a continued build folder, not yet
 from a clean checkout. The top is not signed off, and release 1.0 has not been made: it waits for a `make signoff` that
 completes from a clean checkout with both levels passing.
 
-The RTL was frozen at commit 9fbb0eb. Eight changes have been made since,
+The RTL was frozen at commit 9fbb0eb. Nine changes have been made since,
 all at the top, each for a failing check or a review finding that its
 commit names (the Dangjin-CFM Documents index, Section 2): the return
 stages under the slice columns, the output register at the east edge, the
 spill register, the registered post offer, the command pending register,
-HREADYOUT high in bus reset, the held MBIST fail flags and the IDCODE
-manufacturer parameter.
+HREADYOUT high in bus reset, the held MBIST fail flags, the IDCODE
+manufacturer parameter and the header bits that the merge queue and the
+output register no longer store.
 
 The fourth pass continued the third pass's build folder, where a stage
 runs again only when its inputs' content changed; it is not a
