@@ -35,25 +35,26 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set congestion_iterations 20
 set allow_congestion    0
-# The top's setup repair after the global route stops in the router's
-# incremental update. With every move it crashed with signal 11 in the
-# move sequence, and without the Vt swap it stopped on its first move
-# with GRT-0228 (an edge usage of 65535, a count run below zero), after
-# a route that needed 15 overflow passes. The top is therefore judged on
-# its detailed route, which read setup 221 ps better than its global
-# route in the clean-checkout pass.
-set groute_setup_repair 0
+# The setup repair after the global route crashed with signal 11 in
+# rsz::RepairSetup::setupMoveSequence, before its first move, whenever the
+# threshold-voltage swap moves were enabled; on the fifth pass's global
+# route it crashed so with no slew repair before it too. Without those two
+# moves it runs (fifth pass record). An earlier trial without them
+# stopped on GRT-0228 in the incremental route of a congested global
+# route.
+set groute_setup_repair 1
+set groute_setup_options {-skip_vt_swap -skip_crit_vt_swap}
 # The tree stage's repair works on placement estimates, and the sign-off
 # run of the fourth pass read 2,555 pins over the slew limit on the
 # extracted wires, so slew and wire length are repaired again after the
 # global route, with the slice's margin
 set groute_slew_margin  20
-# The hold repair after the global route inserted 9 buffers and resized
-# 2 cells (hold -190.6 to -76.6 ps on estimates), and the incremental
-# route that followed was still in its overflow passes after 55 minutes
-# (pass of commit c3b80aa), so the top goes to its detailed route with
-# the hold repair of its clock-tree stage only.
-set groute_hold_repair  0
+# Hold is repaired again on the global route's parasitics: the fifth
+# pass's global route read -55.9 ps at FF on scan hops between the spill
+# queue's entries after the tree stage's repair, and -17.0 ps with this
+# repair (441 delay cells). The incremental route after it had not ended
+# in 55 minutes on the congested route of the pass of commit c3b80aa.
+set groute_hold_repair  1
 set route_iterations    10
 # At the top the ECO's reroute of the two nets left by the router went
 # back over the whole block: 165 violations after its first pass, at
