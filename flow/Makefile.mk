@@ -19,9 +19,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # the sign-off target runs makes side by side, and with one shared name a
 # make renamed the file away under another's compare, which then took the
 # inputs for changed and built both levels again (fourth pass record).
+# Paths count from the checkout's root, so that a build folder moved to
+# another checkout of the same commit is up to date.
 define flow_hash
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's|$(FLOW_ROOT)/||'; echo '$(2)'; } | sha256sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 endef
 
