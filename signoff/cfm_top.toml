@@ -156,12 +156,6 @@ reason = "MBIST fail flags, loaded on the clk edge that raises the done flag and
 # Scan
 [[crossing]]
 scheme = "other"
-from   = ["scan_lockup_*"]
-to     = ["u_slice_*.scan_in"]
-reason = "scan path only. Where a top chain of hclk flops enters a slice chain, its hclk lockup latch drives the slice's scan_in, which the slice selects only with scan_en at 1. That is the scan_shift mode alone, in which clk and hclk are one tester clock in phase and the hop is timed through the latch."
-
-[[crossing]]
-scheme = "other"
 modes  = ["scan_capture"]
 from   = ["rst_n", "hresetn"]
 reason = "in the scan modes scan_mode passes rst_n and hresetn around their synchronizers straight to the registers of their domains, so that the tester controls reset as a scan input. The tester holds each reset for several cycles around its edges, and the functional modes see it only through the synchronizers."
