@@ -9,24 +9,36 @@
 # over each slice in its own database instead. The final database takes
 # the obstruction back into the slice's master, so that it holds the
 # abstract as written.
-proc lef_obstructions {source layer} {
-  set rects {}
+# Each line of a LEF file with the obstruction layer it lies in, or an
+# empty name outside the obstructions
+proc obstruction_lines {source} {
+  set lines {}
   set in_obstruction 0
-  set on_layer 0
+  set layer ""
   set file [open $source]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set on_layer [expr {$name eq $layer}]
+      set layer $name
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
-      set on_layer 0
-    } elseif {$on_layer && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      set layer ""
+    }
+    lappend lines [list $line $layer]
+  }
+  close $file
+  return $lines
+}
+
+proc lef_obstructions {source layer} {
+  set rects {}
+  foreach entry [obstruction_lines $source] {
+    lassign $entry line on_layer
+    if {$on_layer eq $layer && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
       lappend rects [list $x1 $y1 $x2 $y2]
     }
   }
-  close $file
   if {![llength $rects]} {
     error "$source has no $layer obstruction"
   }
@@ -35,23 +47,12 @@ proc lef_obstructions {source layer} {
 
 proc routing_view {source target layer} {
   set kept {}
-  set in_obstruction 0
-  set dropping 0
-  set file [open $source]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set dropping [expr {$name eq $layer}]
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-      set dropping 0
-    }
-    if {!$dropping} {
+  foreach entry [obstruction_lines $source] {
+    lassign $entry line on_layer
+    if {$on_layer ne $layer} {
       lappend kept $line
     }
   }
-  close $file
   set file [open $target w]
   puts -nonewline $file [join $kept "\n"]
   close $file
