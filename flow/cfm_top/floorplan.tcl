@@ -105,32 +105,6 @@ foreach slice $slices {
   }
 }
 
-# The abstract obstructs the slice's core width only, but the slice's own
-# wires also use the margin between its core and its west and east edges.
-# The top routed two nets there on M2 and M3, which LVS found shorted into
-# slices 0 and 1 (fifth pass record), so the top blocks that margin on
-# every layer that the abstract obstructs. No slice pin lies in it.
-set slice_width_dbu [$slice_master getWidth]
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  foreach rect [lef_obstructions $slice_lef $layer] {
-    lassign $rect x1 y1 x2 y2
-    set core_from [expr {round($x1 * $dbu)}]
-    set core_to [expr {round($x2 * $dbu)}]
-    foreach slice $slices {
-      lassign [[$block findInst $slice] getLocation] origin_x origin_y
-      set ring_bottom [expr {$origin_y + round($y1 * $dbu)}]
-      set ring_top [expr {$origin_y + round($y2 * $dbu)}]
-      if {$core_from > 0} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] $origin_x $ring_bottom [expr {$origin_x + $core_from}] $ring_top
-      }
-      if {$core_to < $slice_width_dbu} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] \
-          [expr {$origin_x + $core_to}] $ring_bottom [expr {$origin_x + $slice_width_dbu}] $ring_top
-      }
-    }
-  }
-}
-
 # ----------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------
