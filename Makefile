@@ -54,7 +54,11 @@ signoff-cfm_slice: gds-cfm_slice
 	-$(SIGNOFF) run signoff/cfm_slice.toml --record -j $(SIGNOFF_SLICE_THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_slice.log
 
-signoff-cfm_top: gds-cfm_top views-cfm_slice
+# The top's run reads the slice's report for its levels and power checks,
+# so it starts only once the slice's run has ended: started together in
+# the fifth pass, the top's run found no slice run for the slice's GDS and
+# counted the slices' power as nothing.
+signoff-cfm_top: gds-cfm_top views-cfm_slice | signoff-cfm_slice
 	-$(SIGNOFF) run signoff/cfm_top.toml --record -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
 	tail -3 $(BUILD)/signoff_cfm_top.log
 
