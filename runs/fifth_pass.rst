@@ -250,3 +250,106 @@ slice's whole width, which rebuilds the top from synthesis.
 The north slices' lockup latches stand by their scan_in pins at y 226 um
 and take the nearest register leaf, whose buffer stands in the band 160
 to 175 um away; that wire gives the 271.6 ps clock slew.
+
+8. Sign-off of the layout with repair after the global route
+============================================================
+
+The top of commit 354b29f (the global route of section 6 with the slew,
+setup and hold repairs, on the same tree) was built in a build folder of
+its own, with the slice's stages and the top's stages up to placement
+copied from the first one and their hashes written anew (a hash then held
+the checkout's path, so the copied folder took every stage for changed;
+hashes count paths from the checkout's root since commit 3d9a358). Its
+detailed route ran beside the first layout's sign-off run and the
+trials, in 1 h 13 min:
+
+.. table:: Top detailed route, commit 354b29f
+
+   ====== ============ ====== ============
+   Pass   Violations   Pass   Violations
+   ====== ============ ====== ============
+   0      26,556       5      7
+   1      4,656        6      5
+   2      3,562        7      5
+   3      224          8      0
+   4      44
+   ====== ============ ====== ============
+
+The flow's final report read setup +128.1 ps and hold -95.1 ps. In the
+same build the slice's run gave SIGNOFF PASS again (28 checks), and the
+top's ``signoff run --record``, with the pending list and the crossing
+entries of commit cc311e0 (not inputs of any stage), read:
+
+.. table:: Top sign-off run, commit 354b29f against commit 8287996
+
+   ============ ================================ =================================
+   Check        Commit 8287996                   Commit 354b29f
+   ============ ================================ =================================
+   slack        setup -54.6 ps, 13 endpoints;    setup -10.9 ps, 30 endpoints,
+                hold -33.8 ps at FF, 73          -130.8 ps in all (out_ready into
+                endpoints (-47.0 ps at SS)       u_out.main_beat); hold -8.4 ps at
+                                                 FF, 30 endpoints (scan hops into
+                                                 the spill register), met at SS
+                                                 and TT
+   electrical   316 slew pins up to 469.3 ps     325 slew pins up to 465.7 ps,
+                                                 1 capacitance pin (94.6 fF)
+   clocks       clock slew 271.6 ps, port skew   clock slew 336.0 ps on
+                66.2 ps                          scan_lockup_4_0/CLK; port skew
+                                                 met
+   routing      2 violations                     pass (0)
+   drc          2 markers                        pass
+   lvs          2 shorts                         the same 2 shorts
+   crossings    stale entry                      pass (20 of 20)
+   rtl, macros  pass                             pass
+   ============ ================================ =================================
+
+The run failed routing and DRC only on their pending rows, which its
+clean route check and deck no longer needed (rows removed), and levels
+because the slice's run of the same build was still going when the top's
+run began: the top's run found no slice run for the slice's GDS and
+counted the slices' power as nothing (40.5 mW recorded, in
+runs/signoff.csv). ``signoff run --only levels,power`` on the same layout
+after the slice's run had ended passed both, with 187.3 mW. The top's
+sign-off now waits for the slice's (Makefile). 22 checks passed in the
+whole run, among them equivalence, gate-level simulation, rtl, macros,
+crossings, IR drop, bench, coverage and mutants. On this layout's final netlists the scan shift
+simulation passed on all 6 top chains (shift and capture), and March C-
+through the TAP passed on all 19 macros.
+
+9. Project checks on the first layout
+=====================================
+
+On the final netlists of commit 8287996 and the slice routed at commit
+1a9f641 (``make flat-timing targets scan-hops check-floorplan-cfm_top``):
+
+.. table:: Project checks, fifth pass
+
+   ================== ==================================================================
+   Check              Result
+   ================== ==================================================================
+   flat timing        fail: setup -172.4 ps at SS in func (1,363 endpoints), the core
+                      reset synchronizer ``u_core_reset.u_second`` into slice 3's
+                      ``u_match.table_valid`` flags; hold -82.9 ps at FF (432
+                      endpoints); scan_shift met at SS (+318.4 and +0.2 ps)
+   targets            fail on 2 of 28 rows: the top's own cells, 37,807 at placement
+                      and 41,202 after the tree (4,746 hold delay cells apart),
+                      against 35,500 and 38,400 and 5%; IR drop over both levels
+                      2.28% at 1.25 times, SLVT 10.9% overall, the slice's rows met
+   clocks reported    top clk mean insertion 560.2 ps, skew 187.8 ps at SS; slice
+                      291.7 ps and 58.5 ps
+   scan hops          pass
+   floorplan check    pass on the placed top, every channel 12.0 um, chains 12,613
+                      to 12,614 flops
+   ================== ==================================================================
+
+10. What was not run
+====================
+
+No clean-checkout ``make signoff`` ran in this pass, and ``make
+handoff`` did not run on its layouts. The flat timing and targets ran on
+the first layout only. The BIST stuck-bit case was not run. The routed-database
+ECO was not worked on. The trial of blocking the slices' edge margins
+(commit fef592f) ended at its global route; its floorplan and placement
+were not compared with the pass's in detail. The tree's clock-slew and
+lockup-latch causes, and the reset fan-out into the slices that leads
+flat timing, were read from the reports and not tried.

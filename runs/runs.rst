@@ -71,6 +71,18 @@ route with no overflow passes unless the row is a global route.
    slice, slew repair    GRT       +0.4     0            +4.1      0          not run   190.1 x 135.5        60,490
    slice, slew repair    DRT       not read not read     not read  0          0         190.1 x 135.5        60,490
    slice, slew repair    signoff   +10.8    0            +2.6      0          0         190.1 x 135.5        60,490
+   top, spill strips     placement -110.6   -11,147.4    -7.4      not run    not run   512.8 x 366.1        47,666
+   top, fed cells 4 deep placement -130.6   -10,773.2    -7.4      not run    not run   512.8 x 366.1        45,350
+   top, fifth pass       placement -212.6   -3,492.7     -7.3      not run    not run   512.8 x 366.1        37,807
+   top, fifth pass       CTS       -1.9     -1.9         +3.6      not run    not run   512.8 x 366.1        44,767
+   top, fifth pass       GRT       -41.8    -2,473.4     -55.9     0          not run   512.8 x 366.1        45,948
+   top, fifth pass       DRT       not read not read     not read  0          0         512.8 x 366.1        45,948
+   top, fifth pass       final     +124.8   0            -95.1     0          0         512.8 x 366.1        45,948
+   top, fifth pass       signoff   -54.6    -196.1       -33.8     0          2         512.8 x 366.1        45,948
+   top, GRT repair       GRT       -38.6    -3,557.7     -17.0     0          not run   512.8 x 366.1        46,391
+   top, GRT repair       DRT       not read not read     not read  0          0         512.8 x 366.1        46,391
+   top, GRT repair       final     +128.1   0            -95.1     0          0         512.8 x 366.1        46,391
+   top, GRT repair       signoff   -10.9    -130.8       -8.4      0          0         512.8 x 366.1        46,391
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -126,3 +138,11 @@ the slice's clock-tree views, and its sign-off row the whole ``signoff
 run`` (setup in func at SS, hold at FF, TNS the sum over the missing
 endpoints). The slice's slew-repair rows are of commit 1a9f641, from the
 tree of commit d29385a.
+
+The rows "top, spill strips" to "top, GRT repair" come from the fifth
+pass record. The placements "spill strips" and "fed cells 4 deep" were
+trials on the RTL of commit 3505430 with the strips of the record's
+first section; the fifth pass's rows are of commit 8287996, its sign-off
+row the whole ``signoff run`` (hold at FF; at SS it read -47.0 ps, and
+the DRC column holds the deck's markers). The "GRT repair" rows are of
+commit 354b29f, on the same tree.

@@ -11,15 +11,17 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top after its global route: slices and SRAMs grey, the return, spill, command and output stages in colour, the global route's first-pass overflow in red](runs/top_strips.png)
+![Top after its global route (fifth pass, commit 354b29f): slices and SRAMs grey, the return, spill, command and output stages, the spill queue and the ingress banks in colour; the route had no overflow](runs/top_fifth.png)
 
 ## Status
 
 The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
 (28 checks, the lock among them) on its layout of commit 1a9f641 (the
-fourth pass record), built by `make` in a continued build folder, not yet
-from a clean checkout. The top is not signed off, and release 1.0 has not been made: it waits for a `make signoff` that
-completes from a clean checkout with both levels passing.
+fourth pass record), and again in the fifth pass's build folders beside
+the top (fifth pass record). Neither run is from a clean checkout. The top
+is not signed off, and release 1.0 has not been made: it waits for a
+`make signoff` that completes from a clean checkout with both levels
+passing.
 
 The RTL was frozen at commit 9fbb0eb. Nine changes have been made since,
 all at the top, each for a failing check or a review finding that its
@@ -30,27 +32,33 @@ HREADYOUT high in bus reset, the held MBIST fail flags, the IDCODE
 manufacturer parameter and the header bits that the merge queue and the
 output register no longer store.
 
-The fourth pass continued the third pass's build folder, where a stage
-runs again only when its inputs' content changed; it is not a
-clean-checkout pass. In it:
+The fifth pass (runs/fifth_pass.rst) built the top again from synthesis
+on the signed-off slice, in build folders where the slice's stages were
+copied with their hashes written anew; it is not a clean-checkout pass.
+In it:
 
-- The slice's sign-off run on the layout of commit d29385a met setup and
-  hold in every mode and corner and failed only on 66 slew pins, the worst
-  on the lockup latches at the ends of the chains as they were joined by
-  leaf after the tree, which no later stage repaired.
-  The slice now repairs slew after its global route, 20% under the limit
-  (commit 1a9f641). Routed again, it ended with no violation after pass
-  6, and its sign-off run passed every check (setup +10.8 ps, hold
-  +2.6 ps).
-- The top's stage strips spread each stage evenly by rank, with the two
-  return stages of a column in rows of their own (commit 6a78b41). The
-  top's detailed route fell from 62,253 to 45,030 violations after
-  pass 0 and to 220 after pass 10 (3 h 8 min). Its sign-off run fails
-  on timing, slew, clocks, routing, DRC, LVS, RTL matching, crossings
-  and the abstract (see Open); the scan shift and BIST simulations and
-  `make handoff` passed on its final netlists and views.
-- Makes side by side no longer see false input changes (commit 2469fa7);
-  that race had rebuilt stages during the pass.
+- The spill queue and the ingress banks stand in strips of the band of
+  their own, a strip takes the cells fed only by its stage, and the
+  channel under the south slices takes a soft blockage (commit 677026b).
+  The top's global route needs 7 overflow passes and 2 minutes (20 and
+  24 minutes before), the tree's mean arrival fell from 820.2 to 574.9 ps
+  at SS, and the detailed route ends with no violation after pass 7 or 8
+  (220 after pass 10 before).
+- The setup repair after the global route runs again without the
+  threshold swap moves, whose set-up crashed, and hold is repaired there
+  too (commit 354b29f).
+- The top's RTL check passes: the merge queue and the output register no
+  longer store the header bits that are zero in every beat, which
+  synthesis had folded into one flop named after another bit
+  (commit 6b65bd9).
+- Crossings, the slice abstract in the final database and the levels
+  check pass; chains keep each synchronizer whole (commits 563ff77,
+  59b0816, cceb1c4).
+- On the layout of commit 354b29f the top's sign-off run reads setup
+  -10.9 ps at SS (30 endpoints) and hold -8.4 ps at FF (30 endpoints),
+  against -302.3 and -141.7 ps in the fourth pass; slew, the north
+  slices' lockup latches' clock slew and two LVS shorts remain (see
+  Open).
 
 The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
 is the last clean-checkout pass that took both levels through
@@ -62,7 +70,10 @@ The following table gives each target against the measured result, with
 the run and the commit of each figure.
 
 Runs: *bench* is `make ci` in a clean clone of commit c3b80aa (repeated
-in a clean clone of commit 3c114fd, which passed); *fourth pass* is the
+in a clean clone of commit 3c114fd, which passed); *fifth pass* is the
+top of commit 354b29f in the fifth pass record, with the slice routed at
+commit 1a9f641, and *fifth pass, 8287996* the same pass's first top
+layout; *fourth pass* is the
 pass of the fourth pass record, with the slice routed at commit 1a9f641
 (its sign-off run) or at d29385a (marked), and the top at commit
 6a78b41; *second pass* is the second clean-checkout pass (commit
@@ -88,21 +99,22 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops; shift and capture pass on the final netlist | bench (`make check-floorplan-cfm_slice`); fourth pass | met |
 | Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | bench (`make check-floorplan-stage-cfm_top`) | met |
-| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist | fourth pass | met |
-| Top global route | no overflow | 0 after 20 overflow passes | fourth pass | met |
-| Top detailed route | no violation | 220 after pass 10 | fourth pass | open |
-| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 39,691 | fourth pass | missed |
-| Top mean clock arrival | 850 ps at SS | 820.2 ps after the tree | fourth pass | met |
-| Top setup and hold, every mode and corner | met | sign-off setup -302.3 ps (func, SS), hold -141.7 ps (FF) | fourth pass | missed |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 2,555 pins up to 1,378 ps at SS, clock slew up to 315.6 ps at TT, port skew 77.4 ps | fourth pass | missed |
-| Top equivalence, gate-level simulation, IR drop, power | pass | all pass | fourth pass | met |
-| Top DRC, routing | pass | 27 deck markers in four spacing rules; 220 router violations | fourth pass | missed |
-| Top LVS, RTL matching, crossings, abstract | pass | 24 shorts; 4 outputs and 58 undecided registers; 1 crossing unlisted and a chain ending on a synchronizer's first stage; the abstract's M6 obstructions differ | fourth pass | missed |
-| Flat timing over both levels | met | setup -176.9 ps, hold -44.6 ps | 4427cd2 | missed, not run since |
-| IR drop over both levels | 3% | 2.33% | 4427cd2 | met, not run since |
+| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist; each synchronizer kept whole | fifth pass, 8287996 | met |
+| Top global route | no overflow | 0 after 7 overflow passes, 2 minutes | fifth pass | met |
+| Top detailed route | no violation | 0 after pass 8; the sign-off route check passes | fifth pass | met |
+| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,807 (41,202 after the tree, 4,746 hold delay cells apart) | fifth pass, 8287996 (targets script) | missed |
+| Top mean clock arrival | 850 ps at SS | 574.9 ps after the tree; 560.2 ps at sign-off, skew 187.8 ps | fifth pass, 8287996 | met |
+| Top setup and hold, every mode and corner | met | sign-off setup -10.9 ps (SS, 30 endpoints), hold -8.4 ps (FF, 30 endpoints) | fifth pass | missed |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 325 pins up to 465.7 ps at SS and 1 capacitance pin; clock slew up to 336.0 ps at TT on the north lockup latches; port skew met | fifth pass | missed |
+| Top equivalence, gate-level simulation, IR drop, power | pass | all pass | fifth pass | met |
+| Top DRC, routing | pass | DRC deck and route check pass (2 markers at one place on the first layout of the pass) | fifth pass | met |
+| Top RTL matching, crossings, abstract | pass | all pass | fifth pass | met |
+| Top LVS | pass | 2 shorts in the slices' east edge margins | fifth pass | missed |
+| Flat timing over both levels | met | setup -172.4 ps at SS (the core reset synchronizer into slice 3's table flags), hold -82.9 ps at FF; scan_shift met | fifth pass, 8287996 | missed |
+| IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | fifth pass, 8287996 (targets script) | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
-| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | fourth pass | met |
-| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (the top of 6a78b41 with the slice routed at d29385a); the stuck-bit case was not run in this pass | fourth pass | met, fault case not run |
+| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | fourth pass (slice), fifth pass (top) | met |
+| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists of the top and the slice routed at 1a9f641; the stuck-bit case was not run in this pass | fifth pass | met, fault case not run |
 | Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit 6a78b41 and the slice routed at d29385a; not from a clean checkout | fourth pass | open |
 
 
@@ -123,42 +135,41 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 - The slice's slack, clocks and electrical checks: the slice repairs slew
   after its global route, 20% under the limit, and its sign-off run passes
   every check (fourth pass record).
+- The top's global route without overflow in 2 minutes and detailed
+  route without violation, the RTL check, crossings, the slice abstract in
+  the final database and the levels check, and port skew (fifth pass
+  record).
 - HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
   settled, the IDCODE manufacturer field is a parameter, and the surviving
   mutants have tests or are shown equivalent (doc/coverage.rst).
 
 ## Open
 
-- The top's timing and slew. Sign-off on the fourth pass's layout reads
-  setup -302.3 ps at SS (a return stage's skid gate enable, and the
-  ingress's e1_data into the spill queue's entries), hold -141.7 ps at FF
-  (scan hops from the spill queue's entries into the ingress banks), 2,555
-  pins over the slew limit at SS, up to 1,378 ps, clock slew up to
-  315.6 ps at TT on the spill queue's entries and port skew up to 77.4 ps.
-  The spill queue's entries stand from x 256 to 460 um and up into the
-  east column, with their gated clock trees as wide, and their wires cross
-  the channel under the east column, where the global route first
-  overflowed and where 157 of the router's 220 remaining violations lie.
-  Placing the spill queue and the ingress banks in regions of their own,
-  and building the top's tree from the floorplan, are the next steps. No
-  repair runs on the top's global-route parasitics (the setup repair
-  crashed, and the hold repair's incremental route did not end), and no
-  ECO on a routed top.
-- The top's LVS (24 shorts, among the router's leftover shorts), RTL
-  matching (out_header[57:59] and [63], 58 undecided registers), crossings
-  (u_command.pending to the AHB-Lite side unlisted, and chain 0 ends on
-  the acknowledge synchronizer's first stage) and abstract (the M6
-  obstructions of the routing copy of the slice's abstract) fail; each
-  stands in signoff/pending.
+- The top's timing, slew and clock slew. Sign-off on the fifth pass's
+  layout (commit 354b29f) reads setup -10.9 ps at SS (30 endpoints, the
+  worst from out_ready into the output register) and hold -8.4 ps at FF
+  (30 endpoints, scan hops into the spill register), 325 pins over the
+  slew limit at SS up to 465.7 ps and one over the capacitance limit, and
+  clock slew up to 336.0 ps at TT on the north slices' lockup latches,
+  which take a register leaf in the band 160 to 175 um away. The repairs
+  after the global route hold the clock nets and leave 26 pins over on
+  its estimates.
+- The top's LVS: two top nets run on M3 in the 2.16 um between the core
+  and the east edge of slices 0 and 1, which the slice abstract leaves
+  open and the slice's own wires use. Blocking those margins at the top
+  stopped the global route's incremental update on GRT-0228 and was
+  taken out again; an abstract obstructed over the slice's whole width is
+  the next way to try.
+- Flat timing over both final netlists (fifth pass, commit 8287996):
+  setup -172.4 ps at SS from the core reset synchronizer into slice 3's
+  table flags, hold -82.9 ps at FF; scan_shift met.
 - The routed-database ECO. On the routed slice the timing ECO's detailed
   route reached 1,142,788 violations after 30% of its first pass, and the
   same route with no edit 322, so the router's pass over a routed database
   makes violations where nothing changed; where they arise has not been
   read (fourth pass record).
-- The top's own cells miss the corrected plan (39,691 against 35,500 and
-  5%), because the stage strips add buffers that no earlier run measured.
-- Flat timing over both levels and the targets script have not run on
-  this pass's layouts.
+- The top's own cells miss the corrected plan (37,807 against 35,500 and
+  5%), because the strips add buffers that no earlier run measured.
 - AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
   `hclk` cycles of the bus reset synchronizer. A transfer whose address
   phase ends in those cycles is lost when the interconnect's HREADY comes
@@ -202,9 +213,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. It took 15 minutes in a
-clean clone of commit 3c114fd with an empty HOME, at a lower priority
-beside the fourth pass's top detailed route.
+floorplan check on the top's floorplan stage. It took about 14 minutes
+in a clean clone of commit cc311e0 with an empty HOME, beside the fifth
+pass's sign-off runs.
 
 | Target | What it does |
 |---|---|
