@@ -11,8 +11,9 @@ This pass built the top again from synthesis, on the slice signed off in
 the fourth pass. Its build folder (a worktree of the commits named below)
 took the slice's stages from the fourth pass's slice trial: they were
 copied, their hashes computed again for the new commit and their files
-dated after the hashes, because the only slice input that changed, the
-chain units' synchronizer pairing, gives the slice the same 16,613 units
+dated after the hashes, because the only slice input ahead of the
+finish stage that changed, the chain units' synchronizer pairing, gives
+the slice the same 16,613 units
 in the same order (compared on its scan database). The slice's finish
 stage, whose script changed, ran again and wrote the same netlist and
 DEF (compared by checksum). It is not a clean-checkout pass. Timing is at
@@ -34,7 +35,9 @@ The channel now takes a soft placement blockage, like the channels
 between the slices. The spill queue takes a strip of the band's lowest
 rows between the context table and the spill register (137.4 x 26.7 um),
 and each bank the input half of its south slice's top row (77.1 x
-20 um). Three placements of commit 677026b's parents judged the strips:
+20 um). Three trial placements, on the RTL of commit 3505430 and with
+the strips' code as it stood before commit 677026b, judged the strips,
+and the pass's own placement followed:
 
 .. table:: Top placement with the spill queue and bank strips
 
@@ -52,7 +55,8 @@ With the strips alone, 7,498 of the placement's repair buffers sat on
 wires from the spill queue's entries. The queue's read select was not a
 member of any strip, and the incremental placement left it where the
 first placement had put it: ``_31355_``, one of its cells, stood at x
-446 um, y 172 um, 300 um from the queue, with nine repeaters on each side.
+446 um, y 172 um, 300 um from the queue, with nine repeaters on its
+input wire and four on its output wire.
 A strip therefore also takes the cells fed only by its stage. Four levels
 did not reach the whole select (its buffers count as levels), and eight
 did (4,652 cells, the same as twelve). A full global placement around
@@ -94,7 +98,7 @@ and 307 um; the branch logic only adds delay.
    ============================== ================== ==================
    Figure                         Fourth pass        This pass
    ============================== ================== ==================
-   overflow passes                20                 7
+   overflow passes                20                 6
    global route run time          24 min             2 min 9 s
    setup, TNS                     -271.3, -14,371 ps -41.8, -2,473 ps
    hold                           -133.3 ps          -55.9 ps
@@ -103,8 +107,8 @@ and 307 um; the branch logic only adds delay.
    ============================== ================== ==================
 
 The slew repair after the global route (commit 677026b) held the clock
-nets, so six of the 26 pins left are on the clock's root net and the
-slices' branch repeaters. The worst hold paths are scan hops between the
+nets, so seven of the 26 pins left are on clock nets (the root's net and
+the first repeater of each slice's branch). The worst hold paths are scan hops between the
 spill queue's entries, which hang on five gated branches.
 
 3. RTL check: header bits folded by synthesis
@@ -119,13 +123,16 @@ output net after bit 329, and removed the entries' copies (15 flops):
 23 RTL registers had no partner, exactly 9,304 less 9,281. The check
 pairs a flop by its instance name, so ``out_header[62]`` passed and the
 other four differed. The 58 undecided registers are the three CRC-10
-hash cones (``e1_set``, ``cfg_set``, the post queue's set fields); their
-D cones in the final netlist are XOR sums equal to the RTL's, bit by
-bit, and the check's bounded proof did not decide them. The merge and
+hash's copies (``e1_set``, ``cfg_set``, the post queue's set fields).
+The hash cones that feed them (``u_ingress.e0_set`` and ``e0_slice``,
+``u_post.captured_set``) are XOR sums in the final netlist, equal to the
+RTL's CRC-10 bit by bit; the check's bounded proof did not decide them. The merge and
 the output register now store 59 header bits and drive the zeros (commit
 6b65bd9), as the return stages do. On a synthesized netlist of that RTL
-the check proved 424 of 424 outputs and gave no difference in 64 random
-runs of 20,000 cycles. Lint, bench (16 of 16) and coverage pass on it.
+the check proved 424 of 424 outputs and 9,251 of 9,279 registers and
+gave no difference in 64 random runs of 20,000 cycles; on both layouts
+of this pass it passed, with 28 of 30,770 compare points resting on
+20,000 random cycles. Lint, bench (16 of 16) and coverage pass on it.
 The five zero bits are listed as constant outputs.
 
 4. Crossings and chains
@@ -152,7 +159,8 @@ The top's setup repair after the global route had crashed with signal
 11 and was off. On this pass's tree the crash came again, in
 ``rsz::RepairSetup::setupMoveSequence``, before any move, with and
 without the slew repair ahead of it; it is in the threshold-voltage swap
-moves' set-up and depends on no net. With ``-skip_vt_swap
+moves' set-up, which runs before the first move, so no net or cell of
+the design was traced as its trigger. With ``-skip_vt_swap
 -skip_crit_vt_swap`` the repair ran: -44.9 to +2.2 ps on its own
 estimates, five cells resized and four buffers inserted. With the slew,
 setup and hold repairs together (commit 354b29f), on the same tree:
@@ -165,7 +173,7 @@ setup and hold repairs together (commit 354b29f), on the same tree:
    setup, TNS                     -41.8, -2,473 ps   -38.6, -3,558 ps
    hold                           -55.9 ps           -17.0 ps
    hold delay cells added         none               441
-   pins over the slew limit       26                 not counted
+   pins over the slew limit       26                 33
    ============================== ================== ==================
 
 The setup that the repair closed on its own estimates opened again after

@@ -40,7 +40,7 @@ In it:
 - The spill queue and the ingress banks stand in strips of the band of
   their own, a strip takes the cells fed only by its stage, and the
   channel under the south slices takes a soft blockage (commit 677026b).
-  The top's global route needs 7 overflow passes and 2 minutes (20 and
+  The top's global route needs 6 overflow passes and 2 minutes (20 and
   24 minutes before), the tree's mean arrival fell from 820.2 to 574.9 ps
   at SS, and the detailed route ends with no violation after pass 7 or 8
   (220 after pass 10 before).
@@ -100,7 +100,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | bench (`make check-floorplan-stage-cfm_top`) | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist; each synchronizer kept whole | fifth pass, 8287996 | met |
-| Top global route | no overflow | 0 after 7 overflow passes, 2 minutes | fifth pass | met |
+| Top global route | no overflow | 0 after 6 overflow passes, 2 minutes | fifth pass | met |
 | Top detailed route | no violation | 0 after pass 8; the sign-off route check passes | fifth pass | met |
 | Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,807 (41,202 after the tree, 4,746 hold delay cells apart) | fifth pass, 8287996 (targets script) | missed |
 | Top mean clock arrival | 850 ps at SS | 574.9 ps after the tree; 560.2 ps at sign-off, skew 187.8 ps | fifth pass, 8287996 | met |
@@ -152,7 +152,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   slew limit at SS up to 465.7 ps and one over the capacitance limit, and
   clock slew up to 336.0 ps at TT on the north slices' lockup latches,
   which take a register leaf in the band 160 to 175 um away. The repairs
-  after the global route hold the clock nets and leave 26 pins over on
+  after the global route hold the clock nets and leave 33 pins over on
   its estimates.
 - The top's LVS: two top nets run on M3 in the 2.16 um between the core
   and the east edge of slices 0 and 1, which the slice abstract leaves
