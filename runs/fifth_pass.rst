@@ -322,7 +322,11 @@ sign-off now waits for the slice's (Makefile). 22 checks passed in the
 whole run, among them equivalence, gate-level simulation, rtl, macros,
 crossings, IR drop, bench, coverage and mutants. On this layout's final netlists the scan shift
 simulation passed on all 6 top chains (shift and capture), and March C-
-through the TAP passed on all 19 macros.
+through the TAP passed on all 19 macros. With a stuck bit put into
+``u_slice_2/g_half[1].u_collar.g_wide.u_sram.u_macro`` (``make
+bist-sim-fault``) BIST failed and MBIST_STATUS bit 13 named that macro
+alone. ``make handoff`` wrote its 29 views from this layout and the slice
+routed at commit 1a9f641 and passed its check.
 
 9. Project checks on the first layout
 =====================================
@@ -353,9 +357,8 @@ On the final netlists of commit 8287996 and the slice routed at commit
 10. What was not run
 ====================
 
-No clean-checkout ``make signoff`` ran in this pass, and ``make
-handoff`` did not run on its layouts. The flat timing and targets ran on
-the first layout only. The BIST stuck-bit case was not run. The routed-database
+No clean-checkout ``make signoff`` ran in this pass. The flat timing
+and targets ran on the first layout only. The routed-database
 ECO was not worked on. The trial of blocking the slices' edge margins
 (commit fef592f) ended at its global route; its floorplan and placement
 were not compared with the pass's in detail. The tree's clock-slew and

@@ -54,6 +54,9 @@ In it:
 - Crossings, the slice abstract in the final database and the levels
   check pass; chains keep each synchronizer whole (commits 563ff77,
   59b0816, cceb1c4).
+- On that pass's final netlists the scan shift (6 of 6 top chains), March
+  C- (19 of 19 macros) and the stuck-bit case pass, and `make handoff`
+  wrote its 29 views and passed its check.
 - On the layout of commit 354b29f the top's sign-off run reads setup
   -10.9 ps at SS (30 endpoints) and hold -8.4 ps at FF (30 endpoints),
   against -302.3 and -141.7 ps in the fourth pass; slew, the north
@@ -114,8 +117,8 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | fifth pass, 8287996 (targets script) | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
 | Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | fourth pass (slice), fifth pass (top) | met |
-| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists of the top and the slice routed at 1a9f641; the stuck-bit case was not run in this pass | fifth pass | met, fault case not run |
-| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit 6a78b41 and the slice routed at d29385a; not from a clean checkout | fourth pass | open |
+| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists of the top and the slice routed at 1a9f641; with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`) | fifth pass | met |
+| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit 354b29f and the slice routed at 1a9f641; not from a clean checkout | fifth pass | open |
 
 
 ## Closed since the first clean-checkout pass
