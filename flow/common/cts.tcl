@@ -216,6 +216,12 @@ foreach entry $block_pins {
   $iterm connect $net
   puts [format "%s buffer fed from %s through %d repeaters over %.0f um" $name [$root getName] $repeaters $length]
 }
+
+# A level with hardened blocks may join lockup latches to a block's
+# clock pin net (lockups.tcl of the level)
+if {[file exists flow/$design/lockups.tcl]} {
+  source flow/$design/lockups.tcl
+}
 global_connect
 
 # ----------------------------------------------------------------------
