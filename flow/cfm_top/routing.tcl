@@ -41,9 +41,13 @@ set allow_congestion    0
 # route it crashed so with no slew repair before it too. Without those two
 # moves it runs (fifth pass record). An earlier trial without them
 # stopped on GRT-0228 in the incremental route of a congested global
-# route.
+# route. On the sixth pass's global route the repair stopped on GRT-0229
+# (an edge usage of 65535, a count run below zero) at its first move,
+# which is the removal of a buffer, right after the slew repair had put
+# 1,263 buffers into the same incremental route, so buffers are not
+# removed here.
 set groute_setup_repair 1
-set groute_setup_options {-skip_vt_swap -skip_crit_vt_swap}
+set groute_setup_options {-skip_vt_swap -skip_crit_vt_swap -skip_buffer_removal}
 # The tree stage's repair works on placement estimates, and the sign-off
 # run of the fourth pass read 2,555 pins over the slew limit on the
 # extracted wires, so slew and wire length are repaired again after the
