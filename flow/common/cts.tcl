@@ -217,10 +217,10 @@ foreach entry $block_pins {
   puts [format "%s buffer fed from %s through %d repeaters over %.0f um" $name [$root getName] $repeaters $length]
 }
 
-# A level with hardened blocks buffers its clock port and joins lockup
-# latches to a block's clock pin net (block_clocks.tcl of the level)
-if {[file exists flow/$design/block_clocks.tcl]} {
-  source flow/$design/block_clocks.tcl
+# A level with hardened blocks may join lockup latches to a block's
+# clock pin net (lockups.tcl of the level)
+if {[file exists flow/$design/lockups.tcl]} {
+  source flow/$design/lockups.tcl
 }
 global_connect
 

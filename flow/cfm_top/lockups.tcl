@@ -1,14 +1,10 @@
 # ======================================================================
-# block_clocks.tcl
-# Clock port buffer and lockup latches beside the blocks
+# lockups.tcl
+# Lockup latches ahead of a block on the block's clock pin net
 # ======================================================================
 
 # Sourced by the clock tree stage once the blocks' clock pin buffers
 # stand, with lockups, block_pins, block and dbu set there.
-
-# ----------------------------------------------------------------------
-# Lockup latches
-# ----------------------------------------------------------------------
 
 # A lockup latch ahead of a block stands by the block's scan_in pin. Where
 # the block's clock pin buffer stands nearer to it than the register leaf
@@ -67,32 +63,3 @@ foreach entry $lockups {
   }
 }
 puts "lockup latches joined to a block's clock pin net: $latches_on_blocks"
-
-# ----------------------------------------------------------------------
-# Clock port buffer
-# ----------------------------------------------------------------------
-
-# The blocks' repeater chains start on the clock port's own net, beside
-# the tree's root buffer in the middle of the die, so the port's driving
-# cell saw about 120 um of wire and five loads (362 ps of slew at the root
-# buffer and 342 to 350 ps at the first repeaters on the sixth pass's
-# global route). A buffer by the pin drives them all instead.
-set port_buffers_added 0
-foreach root [lsort -unique [lmap entry $block_pins {net_root [lindex $entry 1]}]] {
-  set bterm [$block findBTerm $root]
-  set net [$bterm getNet]
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set core [$block getCoreArea]
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
-  insert_buffer -net [$net getName] -buffer_cell $block_clock_buffer -location [list $x $y] \
-    -buffer_name ${root}_port_buffer -net_name ${root}_port_net
-  foreach candidate [$block getNets] {
-    if {[string match ${root}_port_net* [$candidate getName]]} {
-      $candidate setSigType CLOCK
-    }
-  }
-  incr port_buffers_added
-  puts [format "%s port buffer at %.1f, %.1f um" $root $x $y]
-}
-puts "clock port buffers: $port_buffers_added"
