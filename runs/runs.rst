@@ -83,6 +83,9 @@ route with no overflow passes unless the row is a global route.
    top, GRT repair       DRT       not read not read     not read  0          0         512.8 x 366.1        46,391
    top, GRT repair       final     +128.1   0            -95.1     0          0         512.8 x 366.1        46,391
    top, GRT repair       signoff   -10.9    -130.8       -8.4      0          0         512.8 x 366.1        46,391
+   top, sixth pass       GRT       stopped  not read     not read  0          not run    512.8 x 366.1        not read
+   top, buffers kept     GRT       -27.4    -954.4       +3.2      0          not run    512.8 x 366.1        not read
+   top, port buffer      GRT       -77.3    -541.7       -7.6      0          not run    512.8 x 366.1        not read
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -146,3 +149,9 @@ first section; the fifth pass's rows are of commit 8287996, its sign-off
 row the whole ``signoff run`` (hold at FF; at SS it read -47.0 ps, and
 the DRC column holds the deck's markers). The "GRT repair" rows are of
 commit 354b29f, on the same tree.
+
+The rows "top, sixth pass" to "top, port buffer" come from the sixth pass
+record: the top of commit 18822e7 on the slice abstract over the whole
+die, its global route stopped by GRT-0229 in the setup repair, and the
+same placement with the buffers kept (commit 577bd02) and with a clock
+port buffer (commit 3f09a52, taken out again).

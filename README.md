@@ -63,6 +63,12 @@ In it:
   slices' lockup latches' clock slew and two LVS shorts remain (see
   Open).
 
+The sixth pass (runs/sixth_pass.rst) began as a clean-checkout
+`make signoff` of commit 18822e7 and stopped at the top's global route.
+Its slice routed without violation, and two top variants were judged at
+the global route. No sign-off run came from it, so the figures below are
+still those of the fifth pass.
+
 The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
 is the last clean-checkout pass that took both levels through
 `signoff run`.
@@ -157,12 +163,24 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   which take a register leaf in the band 160 to 175 um away. The repairs
   after the global route hold the clock nets and leave 33 pins over on
   its estimates.
-- The top's LVS: two top nets run on M3 in the 2.16 um between the core
-  and the east edge of slices 0 and 1, which the slice abstract leaves
-  open and the slice's own wires use. Blocking those margins at the top
-  stopped the global route's incremental update on GRT-0228 and was
-  taken out again; an abstract obstructed over the slice's whole width is
-  the next way to try.
+- The top's LVS: two top nets ran on M3 in the 2.16 um between the core
+  and the east edge of slices 0 and 1, which the slice abstract left
+  open and the slice's own wires use. The abstract now obstructs the
+  slice's whole die (commit 18822e7). The sixth pass's top on it routed
+  globally without overflow, but no routed top of it has been checked
+  (runs/sixth_pass.rst).
+- The north slices' lockup latches now take the slice's clock pin net,
+  80 um away, in place of a band leaf 160 to 175 um away (commit
+  18822e7). They are off the slew list of the sixth pass's global route,
+  and the clock check has not run on such a layout. The clock port's own
+  net drives the tree's root buffer 122 um away and the slices' repeater
+  chains, with up to 361.9 ps of slew on that route. A buffer by the pin
+  removed that but made setup, hold and slew worse on the same route, so
+  it was taken out again (sixth pass record).
+- The setup repair after the top's global route stopped on GRT-0229 (an
+  edge count run below zero in the incremental route) at its first move,
+  a buffer removal. It now keeps its buffers (commit 577bd02), and the
+  route then read setup -27.4 ps and hold +3.2 ps on its estimates.
 - Flat timing over both final netlists (fifth pass, commit 8287996):
   setup -172.4 ps at SS from the core reset synchronizer into slice 3's
   table flags, hold -82.9 ps at FF; scan_shift met.
