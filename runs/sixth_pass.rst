@@ -9,8 +9,12 @@ Sixth pass
 
 This pass started as a clean-checkout ``make signoff`` of commit 18822e7
 on a new machine, with an empty build folder. The slice ran from
-synthesis to its detailed route. The top stopped at its global route,
-so the pass gave no sign-off run of either level. Two top variants were
+synthesis to sign-off: its detailed route ended without violation after
+pass 8 (2 h 3 min on twelve threads), and ``signoff run --record`` gave
+SIGNOFF PASS with 28 checks (setup +10.8 ps, hold +2.6 ps, 36.7 mW),
+with the slice's scan shift (8 of 8 chains, shift and capture) and the
+four-state check (744 checks) passing beside it. The top stopped at its
+global route, so the pass gave no top sign-off run. Two top variants were
 then taken from the pass's own top placement through the clock tree and
 global route again, in a copy of its build folder. Setup is at SS and
 hold at FF, on the global route's estimates.
@@ -89,9 +93,8 @@ The worst paths of the port-buffer variant were not read.
 5. What was not run
 ===================
 
-The top's detailed route, both sign-off runs, flat timing, the scan and
-BIST simulations and the hand-off views did not run in this pass. The
-slice's detailed route ended without violation after pass 8. A change
+The top's detailed route and sign-off, flat timing, the top's scan and
+BIST simulations and the hand-off views did not run in this pass. A change
 that registers the core reset once more for each slice and for the top's
 units, aimed at the flat-timing miss (the tree stage of this pass read
 -106.5 ps into ``u_slice_3/rst_n`` before its repair), was written on a

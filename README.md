@@ -65,9 +65,11 @@ In it:
 
 The sixth pass (runs/sixth_pass.rst) began as a clean-checkout
 `make signoff` of commit 18822e7 and stopped at the top's global route.
-Its slice routed without violation, and two top variants were judged at
-the global route. No sign-off run came from it, so the figures below are
-still those of the fifth pass.
+In it the slice gave SIGNOFF PASS (28 checks) from a clean checkout for
+the first time since commit 4427cd2, with the same setup and hold as in
+the fourth pass, and its scan shift and the four-state check passed. Two
+top variants were judged at the global route. No top sign-off run came
+from it, so the top's figures below are still those of the fifth pass.
 
 The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
 is the last clean-checkout pass that took both levels through
