@@ -17,8 +17,9 @@ March C- memory BIST run through an IEEE 1149.1 TAP.
 
 The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
 (28 checks, the lock among them) on its layout of commit 1a9f641 (the
-fourth pass record), and again in the fifth pass's build folders beside
-the top (fifth pass record). Neither run is from a clean checkout. The top
+fourth pass record), again in the fifth pass's build folders beside
+the top (fifth pass record), and from a clean checkout of commit 18822e7
+in the sixth pass (sixth pass record). The top
 is not signed off, and release 1.0 has not been made: it waits for a
 `make signoff` that completes from a clean checkout with both levels
 passing.
