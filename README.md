@@ -101,7 +101,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | second pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fourth pass, commit 1a9f641 | met, not from a clean checkout |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fourth pass, commit 1a9f641; sixth pass, clean checkout of 18822e7 | met |
 | Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | fourth pass | met |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
