@@ -270,6 +270,7 @@ $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib: $(cfm_slice_DIR)/cts_views.hash $
 # and sign-off read the routed slice.
 cfm_top_STAGE_ENV   = BLOCK_VIEWS=build/cfm_slice/cts_views
 cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/cts_views.hash
+cfm_top_CTS_INPUTS += $(FLOW_ROOT)/flow/cfm_top/clock_root.tcl
 $(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/cts_views.hash
 $(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
 

@@ -63,3 +63,6 @@ foreach entry $lockups {
   }
 }
 puts "lockup latches joined to a block's clock pin net: $latches_on_blocks"
+
+# Clock root by the pin
+source flow/cfm_top/clock_root.tcl
