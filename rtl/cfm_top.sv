@@ -87,6 +87,43 @@ module cfm_top
   );
 
   // ====================================================================
+  // Core reset distribution
+  // ====================================================================
+
+  // One register for the top's own units and one for each slice, so that
+  // no single net of the synchronized reset spans the die. keep stops
+  // synthesis from merging the five, which all load the same D.
+  logic              top_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
+  logic              top_rst_out_n;
+  logic [SLICES-1:0] slice_rst_out_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    top_rst_n <= core_rst_n;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= core_rst_n;
+    end
+  end
+
+  // These become scan flops and shift data, so scan_mode passes rst_n
+  // around them as the synchronizer does.
+  assign top_rst_out_n   = scan_mode ? rst_n : top_rst_n;
+  assign slice_rst_out_n = scan_mode ? {SLICES{rst_n}} : slice_rst_n;
+
+  // Distribution check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (slice_rst_out_n == {SLICES{top_rst_out_n}})
+        else $error("a slice reset differs from the top's");
+    end
+  end
+
+  // ====================================================================
   // Internal nets
   // ====================================================================
 
@@ -219,7 +256,7 @@ module cfm_top
 
   cfm_top_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_ready     (ingress_ready),
@@ -258,7 +295,7 @@ module cfm_top
 
   cfm_top_post u_post (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (top_rst_out_n),
     .scan_en          (scan_en),
     .post_valid       (post_valid),
     .post_ready       (post_ready_q),
@@ -272,7 +309,7 @@ module cfm_top
 
   cfm_top_command u_command (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (top_rst_out_n),
     .issue     (cmd_issue),
     .key       (cmd_key),
     .op        (cmd_op),
@@ -290,7 +327,7 @@ module cfm_top
 
   cfm_slice u_slice_0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_out_n[0]),
     .frag_valid  (frag_valid[0]),
     .frag_ready  (frag_ready[0]),
     .frag_set    (frag_set[0]),
@@ -325,7 +362,7 @@ module cfm_top
 
   cfm_slice u_slice_1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_out_n[1]),
     .frag_valid  (frag_valid[1]),
     .frag_ready  (frag_ready[1]),
     .frag_set    (frag_set[1]),
@@ -360,7 +397,7 @@ module cfm_top
 
   cfm_slice u_slice_2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_out_n[2]),
     .frag_valid  (frag_valid[2]),
     .frag_ready  (frag_ready[2]),
     .frag_set    (frag_set[0]),
@@ -395,7 +432,7 @@ module cfm_top
 
   cfm_slice u_slice_3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (slice_rst_out_n[3]),
     .frag_valid  (frag_valid[3]),
     .frag_ready  (frag_ready[3]),
     .frag_set    (frag_set[1]),
@@ -438,7 +475,7 @@ module cfm_top
   // register.
   cfm_top_return u_return_0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .res_valid    (slice_res_valid[0]),
     .res_ready    (slice_res_ready[0]),
@@ -470,7 +507,7 @@ module cfm_top
 
   cfm_top_return u_return_1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .res_valid    (slice_res_valid[1]),
     .res_ready    (slice_res_ready[1]),
@@ -502,7 +539,7 @@ module cfm_top
 
   cfm_top_return u_return_2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .res_valid    (slice_res_valid[2]),
     .res_ready    (slice_res_ready[2]),
@@ -534,7 +571,7 @@ module cfm_top
 
   cfm_top_return u_return_3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .res_valid    (slice_res_valid[3]),
     .res_ready    (slice_res_ready[3]),
@@ -572,7 +609,7 @@ module cfm_top
   // through one register stage.
   cfm_top_spill u_spill_stage (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .spill_valid  (spill_valid),
     .spill_pop    (spill_pop),
@@ -590,7 +627,7 @@ module cfm_top
 
   cfm_top_merge u_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
@@ -618,7 +655,7 @@ module cfm_top
   // Output register at the east edge, by the out pins
   cfm_top_out u_out (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .beat_valid   (head_valid),
     .beat_ready   (head_ready),
@@ -642,7 +679,7 @@ module cfm_top
 
   cfm_top_release u_release (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .scan_en      (scan_en),
     .record_push  (record_push),
     .record_base  (record_base),
@@ -687,7 +724,7 @@ module cfm_top
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (hreadyout_q),
     .ahb_hresp     (ahb_hresp),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (top_rst_out_n),
     .cmd_pending   (cmd_pending),
     .req           (req),
     .req_index     (req_index),
@@ -699,7 +736,7 @@ module cfm_top
 
   cfm_top_regs u_regs (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_out_n),
     .req          (req),
     .req_index    (req_index),
     .req_write    (req_write),
@@ -750,7 +787,7 @@ module cfm_top
 
   cfm_top_mbist u_mbist (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (top_rst_out_n),
     .tap_start   (tap_start),
     .slice_start (slice_start),
     .bist_lock   (bist_lock),
@@ -776,8 +813,8 @@ module cfm_top
   // ====================================================================
 
   // Ready and valid outputs fall with the asynchronous reset assertion.
-  // The core's take rst_n itself rather than the synchronizer output, since
-  // each port flop clears on the first edge of the reset and stays low until
+  // The core's take rst_n itself rather than the distributed reset, since
+  // each port flop clears on the second edge of the reset and stays low until
   // the core leaves it. rst_n then meets one gate by each port in every mode.
   assign in_ready   = ingress_ready && rst_n;
   assign post_ready = post_ready_q && rst_n;
