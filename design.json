@@ -88,6 +88,7 @@
       "+test=backpressure",
       "+test=ahb",
       "+test=reset_core",
+      "+test=reset_release",
       "+test=reset_ahb",
       "+test=bist",
       "+test=murphi"

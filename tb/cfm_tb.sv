@@ -183,7 +183,10 @@ module cfm_tb;
   longint scheduler_busy[$];
   int     block_credits       = 0;
 
-  // Port closure
+  // Port closure. The core leaves reset on this rising edge of clk after
+  // rst_n rises, or at once in scan_mode.
+  localparam int CORE_RELEASE_EDGE = 3;
+
   int     release_edges       = 100;
   int     hclk_release_edges  = 100;
   bit     bist_started        = 1'b0;
@@ -219,7 +222,7 @@ module cfm_tb;
     end else if (release_edges < 1000) begin
       release_edges = release_edges + 1;
     end
-    closed = !rst_n || release_edges <= 2;
+    closed = !rst_n || release_edges <= (scan_mode ? 0 : CORE_RELEASE_EDGE);
     if (closed && cycle > 2) begin
       if (in_ready) begin
         fail("in_ready high while the core is in reset");
@@ -2317,6 +2320,129 @@ module cfm_tb;
   endtask
 
   // ====================================================================
+  // Test: core reset release
+  // ====================================================================
+
+  // Edges from the release of rst_n to the first post and ingress
+  // transfers, with both offered from early in the reset. The post ready
+  // register opens on the edge after the core leaves reset. The ingress
+  // ready waits one edge more for the slices' frag_ready and one for the
+  // return stages, so it pins the release of the slices as well.
+  localparam int FIRST_POST_AFTER_RELEASE    = 2;
+  localparam int FIRST_INGRESS_AFTER_RELEASE = 4;
+
+  // One core reset among beats: every port closes with the assertion, and
+  // nothing is taken before the expected edge after the release
+  task automatic release_round(input int hold_cycles, input int release_edge);
+    logic [4:0] ports_before;
+    logic [4:0] ports_after;
+    step_plan_t plan;
+    int         edges;
+    int         ingress_edge;
+    int         post_edge;
+
+    ports_before = '0;
+    ingress_edge = -1;
+    post_edge = -1;
+    fork
+      core_reset(hold_cycles);
+
+      // Port levels up to the assertion and just after it
+      begin
+        while (rst_n) begin
+          ports_before = {in_ready, post_ready, out_valid, rel_valid, rel_active};
+          #(clk_period / 16);
+        end
+        #(0.001);
+        ports_after = {in_ready, post_ready, out_valid, rel_valid, rel_active};
+        if (!ports_before[0]) begin
+          fail("rel_active was low before the core reset");
+        end
+        if (ports_after != 5'b0) begin
+          fail($sformatf("in_ready, post_ready, out_valid, rel_valid, rel_active read %05b with rst_n low",
+                         ports_after));
+        end
+      end
+
+      // A fresh step offered through the reset
+      begin
+        wait_cycles(2);
+        stim.trim_queues(in_valid, post_valid);
+        plan = stim.plan_step(stim.new_key(-1, -1, -1), 2, 1, 1'b0, 1);
+        void'(stim.push_plan(plan));
+        stim.push_step_fragments(plan, ORDER_LINES, -1);
+      end
+
+      // First transfers after the release
+      begin
+        @(posedge rst_n);
+        edges = 0;
+        while ((ingress_edge < 0 || post_edge < 0) && edges < 64) begin
+          @(posedge clk);
+          edges++;
+          if (ingress_edge < 0 && !in_valid) begin
+            fail($sformatf("no beat offered on edge %0d after the release", edges));
+          end
+          if (post_edge < 0 && !post_valid) begin
+            fail($sformatf("no post offered on edge %0d after the release", edges));
+          end
+          if (ingress_edge < 0 && in_valid && in_ready) begin
+            ingress_edge = edges;
+          end
+          if (post_edge < 0 && post_valid && post_ready) begin
+            post_edge = edges;
+          end
+        end
+      end
+    join
+
+    $display("reset release: first ingress transfer on edge %0d, first post on edge %0d, scan_mode %0d",
+             ingress_edge, post_edge, scan_mode);
+    if (post_edge != release_edge + FIRST_POST_AFTER_RELEASE) begin
+      fail($sformatf("first post transfer on edge %0d after the release, expected %0d", post_edge,
+                     release_edge + FIRST_POST_AFTER_RELEASE));
+    end
+    if (ingress_edge != release_edge + FIRST_INGRESS_AFTER_RELEASE) begin
+      fail($sformatf("first ingress transfer on edge %0d after the release, expected %0d", ingress_edge,
+                     release_edge + FIRST_INGRESS_AFTER_RELEASE));
+    end
+    settle();
+    drain(20000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_release();
+    setup_contexts(5, 0);
+    setup_sends(200, 24);
+    out_ready_percent = 70;
+
+    // Functional mode, at several reset lengths
+    for (int round = 0; round < 3; round++) begin
+      stim.queue_posted_steps(40, 1'b1, 2);
+      wait_cycles(300 + round * 70);
+      release_round(7 + round * 9, CORE_RELEASE_EDGE);
+    end
+
+    // scan_mode with scan_en low, changed only while the core is idle and
+    // out of reset
+    @(negedge clk);
+    scan_mode = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      stim.queue_posted_steps(40, 1'b1, 2);
+      wait_cycles(300 + round * 70);
+      release_round(7 + round * 9, 0);
+    end
+    @(negedge clk);
+    scan_mode = 1'b0;
+
+    // Traffic after the return to functional mode
+    stim.queue_posted_steps(30, 1'b1, 2);
+    settle();
+    drain(20000);
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Test: AHB-Lite reset in mid-traffic
   // ====================================================================
 
@@ -3072,8 +3198,8 @@ module cfm_tb;
   initial begin
     wait (bench_ready);
     case (test_name)
-      "workload", "bf16", "early", "exhaust", "cancel", "backpressure", "ahb", "reset_core", "reset_ahb",
-      "bist", "murphi": ;
+      "workload", "bf16", "early", "exhaust", "cancel", "backpressure", "ahb", "reset_core", "reset_release",
+      "reset_ahb", "bist", "murphi": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_now();
@@ -3141,6 +3267,14 @@ module cfm_tb;
     wait (bench_ready);
     if (test_name == "reset_core") begin
       test_reset_core();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_release") begin
+      test_reset_release();
       finish_test();
     end
   end
