@@ -30,15 +30,25 @@ active-low reset.
    ======== ========= =========== ================================================
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
-two-flop synchronizer in their own domain, so the logic leaves reset on the
-second rising edge after the release. ``trst_n`` clears the TAP controller
+two-flop synchronizer in their own domain. The AHB-Lite slave leaves reset on
+the second rising edge of ``hclk`` after ``hresetn`` rises. The core reset
+passes one more register on its way to the core, so the ``clk`` logic leaves
+reset on the third rising edge of ``clk`` after ``rst_n`` rises. The first
+post can then be taken on the fifth edge and the first ingress beat on the
+seventh, because ``in_ready`` also waits for the slices. In ``scan_mode``
+``rst_n`` reaches the core registers directly, and these transfers move to
+the second and fourth edges. ``trst_n`` clears the TAP controller
 directly, with no release synchronizer, so that the controller follows TMS
 from the first rising edge of TCK after ``trst_n`` rises. TMS must be held
 high while ``trst_n`` rises.
 
 Each reset must be held for at least 4 cycles of its own clock, and
 ``rst_n`` for at least 4 cycles of ``hclk`` as well, so that the AHB-Lite side
-sees every core reset.
+sees every core reset. The AHB-Lite side takes the core reset from the
+register that feeds the top's own units. Its low time starts at most one
+``clk`` cycle after ``rst_n`` falls and ends on the third edge after
+``rst_n`` rises, so it is longer than the ``rst_n`` pulse and the rule
+still holds.
 
 1.1 Reset of one domain alone
 -----------------------------
@@ -584,8 +594,8 @@ Every transfer has at least one wait state, except one issued in the first
 cycles after ``hresetn`` (Section 1.1), and an access to a core register
 takes about 5 to 7 ``hclk`` cycles. ``ahb_haddr[1:0]`` is ignored.
 
-The AHB-Lite side learns of a core reset about 3 ``hclk`` cycles after it is
-asserted or released. An access to a core register in that window can
+The AHB-Lite side learns of a core reset up to 3 ``hclk`` cycles after it is
+asserted and up to 4 after it is released. An access to a core register in that window can
 complete with ERROR although the core has finished it, and an access caught
 by the reset completes with ERROR whether or not its effect took place. A write to CMD
 completes once the command is held in the core, and waits while an earlier

@@ -511,21 +511,27 @@ setup uncertainty. The following table gives the resets.
 
 .. table:: Resets
 
-   =========== ======== ==================== =================================== ====================
-   Reset       Domain   Assertion            Release                             In ``scan_mode``
-   =========== ======== ==================== =================================== ====================
-   ``rst_n``   clk      asynchronous         second ``clk`` edge, synchronizer   passed straight
-   ``hresetn`` hclk     asynchronous         second ``hclk`` edge, synchronizer  passed straight
-   ``trst_n``  tck      asynchronous         direct, no synchronizer             TAP held in reset
-   =========== ======== ==================== =================================== ====================
+   =========== ======== ==================== ========================================== ====================
+   Reset       Domain   Assertion            Release                                    In ``scan_mode``
+   =========== ======== ==================== ========================================== ====================
+   ``rst_n``   clk      asynchronous         third ``clk`` edge, synchronizer, register passed straight
+   ``hresetn`` hclk     asynchronous         second ``hclk`` edge, synchronizer         passed straight
+   ``trst_n``  tck      asynchronous         direct, no synchronizer                    TAP held in reset
+   =========== ======== ==================== ========================================== ====================
 
 Registers in ``clk`` and ``hclk`` use a synchronous reset behind the
-synchronizer, because no ASAP7 scan flop has an asynchronous one. The ready
+synchronizer, because no ASAP7 scan flop has an asynchronous one. The
+synchronized core reset is registered once more before it reaches them, in
+one flop for the top's own units and one for each slice, so that no single
+net carries it across the die. In flat timing of the fifth pass's first
+layout that net missed setup by 172.4 ps into slice 3. The core therefore
+leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises. The
+five flops are scan flops and shift data in scan shift, so ``scan_mode``
+passes ``rst_n`` around them as it does around the synchronizer. The ready
 and valid outputs of the ``clk`` domain are forced low while the core is in
 reset, so no transfer completes. ``rst_n`` itself forces them, because their
-flops clear on the first edge of the reset and stay low until the
-synchronizer releases the core, and the path from the pin is then one gate
-by each port. ``ahb_hreadyout`` is forced high by ``hresetn`` itself while
+flops clear on the second edge of the reset and stay low until the core
+leaves it, and the path from the pin is then one gate by each port. ``ahb_hreadyout`` is forced high by ``hresetn`` itself while
 it is low, because the AHB-Lite protocol holds a slave's HREADYOUT high in
 reset, and is forced low by the synchronizer output from the release until
 the slave leaves reset. An address phase in the first cycle after the

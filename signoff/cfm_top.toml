@@ -98,7 +98,7 @@ reason = "bits that are zero in every beat on the data output: the top two of th
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.u_first", "u_core_reset.u_second"]
-reason = "rst_n asserts the core reset through the set pins of both flops of the core reset synchronizer, and its release reaches the core registers on the second clk edge"
+reason = "rst_n asserts the core reset through the set pins of both flops of the core reset synchronizer, whose output releases on the second clk edge and reaches the core registers through the distribution registers top_rst_n and slice_rst_n on the third"
 
 [[crossing]]
 scheme = "reset"
@@ -108,8 +108,8 @@ reason = "hresetn asserts the AHB-Lite reset through the set pins of both flops 
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset.u_second"]
-reason = "the synchronized core reset enters hclk only as a level, through the two-flop synchronizer u_ahb.u_core_reset_sync, so that the AHB-Lite slave answers core accesses with ERROR during a core reset. The interface specification holds rst_n for at least 4 hclk cycles, so every core reset is seen."
+from   = ["top_rst_n"]
+reason = "the core reset, as the distribution register top_rst_n gives it to the top's own units, enters hclk only as a level, through the two-flop synchronizer u_ahb.u_core_reset_sync, so that the AHB-Lite slave answers core accesses with ERROR during a core reset. The interface specification holds rst_n for at least 4 hclk cycles, and top_rst_n stays low longer than rst_n, so every core reset is seen."
 
 # AHB-Lite and core handshake
 [[crossing]]
@@ -158,7 +158,7 @@ reason = "MBIST fail flags, loaded on the clk edge that raises the done flag and
 scheme = "other"
 modes  = ["scan_capture"]
 from   = ["rst_n", "hresetn"]
-reason = "in the scan modes scan_mode passes rst_n and hresetn around their synchronizers straight to the registers of their domains, so that the tester controls reset as a scan input. The tester holds each reset for several cycles around its edges, and the functional modes see it only through the synchronizers."
+reason = "in the scan modes scan_mode passes rst_n and hresetn around their synchronizers, and rst_n around the core reset's distribution registers, straight to the registers of their domains, so that the tester controls reset as a scan input. The tester holds each reset for several cycles around its edges, and the functional modes see it only through the synchronizers."
 
 # ----------------------------------------------------------------------
 # Macros
