@@ -13,7 +13,7 @@ levels of the design. The top level is measured over the whole RTL of
 ``cfm_top``. The slice level is measured over the modules in the file list of
 ``cfm_slice``, exercised by the same bench through the four slices where they
 stand in the top, and by the slice testbench ``cfm_slice_tb`` (Section 5.3).
-All 11 runs of the top bench count together, and every instance of a module
+All runs of the top bench count together, and every instance of a module
 counts as one. A branch is each arm of an ``if`` or ``?:`` and
 each case item. The sign-off bar is 90% of lines and 90% of branches at each
 level.
@@ -66,6 +66,26 @@ between the two measurements, because ``cfm_top`` and ``cfm_top_merge``
 changed in 02262a0. The 11 runs took 10.1 s of simulation at the top and
 11.3 s at the slice level, against 40 s allowed.
 
+The ``test=reset_release`` run, added with the core reset's distribution
+registers, releases the core reset twice with ``scan_mode`` high. It brings
+the top bench to 12 runs and covers the scan bypass of ``cfm_reset_sync``
+and of the distribution registers at the top. The same commands on commit
+e4f29e6 gave the following figures.
+
+.. table:: Coverage with the reset_release run
+
+   ======== ========= ====================== ======
+   Level    Measure   e4f29e6                Bar
+   ======== ========= ====================== ======
+   slice    lines     873 of 880, 99.2%      90%
+   slice    branches  311 of 318, 97.8%      90%
+   top      lines     1454 of 1461, 99.5%    90%
+   top      branches  640 of 646, 99.1%      90%
+   ======== ========= ====================== ======
+
+The 12 runs took 11.8 s of simulation at the top and 11.1 s at the slice
+level.
+
 3. Directed checks
 ==================
 
@@ -101,7 +121,8 @@ unchanged by the new cases, 28 of 30 and 19 of 20 at the slice level and
 4. Remaining gaps
 =================
 
-Seven branches remain uncovered at both levels, and seven lines with them.
+Seven branches remain uncovered at the slice level and six at the top, and
+seven lines with them at each level.
 None is reachable by functional use of the block in its present
 configuration, and none is excluded. The following table gives each with its reason.
 
@@ -122,10 +143,11 @@ configuration, and none is excluded. The following table gives each with its rea
    * - ``cfm_reset_sync.sv:38``
      - ``?:`` true
      - Scan bypass of the reset synchronizer, taken only with ``scan_mode``
-       high on the tester. The bench holds ``scan_mode`` low in every run, as
-       functional use does. The module is instantiated by ``cfm_top`` alone,
+       high on the tester. The module is instantiated by ``cfm_top`` alone,
        and is counted at the slice level because the slice's file list
-       contains it.
+       contains it. The slice's run list leaves out ``test=reset_release``,
+       the one run with ``scan_mode`` high, so the branch is covered at the
+       top only.
    * - ``cfm_slice_buffer.sv:123``
      - ``if`` true (lines 123, 124)
      - Unreachable with 4 lanes. ``CHUNKS`` is 2 and ``WRITEBACK`` is 5, so
@@ -278,6 +300,10 @@ caught by the slice testbench of Section 5.3.
        queue in a copy of the bench built outside the repository counted
        236 pushes into entry 7 over the 11 runs, and none into the entry
        that the queue's head held.
+
+The draw at the top moved with the core reset's distribution registers. On
+commit e4f29e6 ``--only mutants`` caught 29 of 30 and 20 of 20 at the top,
+and top 17 above is the one survivor, now numbered 21.
 
 5.3 Slice testbench
 -------------------

@@ -195,8 +195,8 @@ to ``clk``. The following table lists them.
    Port                   Dir   Width  Clock  Function
    ====================== ===== ====== ====== ===============================================
    clk                    in    1             core clock
-   rst_n                  in    1      clk    synchronous reset, active low, from the top's
-                                              core reset synchronizer
+   rst_n                  in    1      clk    synchronous reset, active low, from the
+                                              slice's own core reset register in the top
    frag_valid             in    1      clk    fragment beat, taken in every cycle in which
                                               it is high
    frag_ready             out   1      clk    at least 6 of the 28 input queue entries
