@@ -16,7 +16,10 @@ the Dangjin-CFM Interface. The return stage of the Dangjin-CFM Specification,
 Section 2.4, was later reviewed in the same way against the requirements and
 the specification and interface as updated for it, and rows T1 to T4 give
 its faults. Their fixes are made as the rows state, and their covers name the
-layout runs that judge them.
+layout runs that judge them. The core reset's distribution registers
+(Dangjin-CFM Specification, Section 3) were later reviewed in the same way
+against the requirements and the updated specification and interface. No
+case showed a fault, and row U1 gives the case that came closest.
 
 The last column names the model, bench run or check that closes each row.
 Bench runs are named by their plusargs. An entry that begins with Open
@@ -183,3 +186,8 @@ the findings.
      - Serious
      - Buffer every slice output port inside the slice with a driver sized for about 160 um of M7, and take the slice's output load from that wire. Give the top a repeater for each north-slice net in the row channel, and restate Section 7.2 from the built outline. Made: the slice's flow buffers every port before placement (BUFx4 on inputs, BUFx8 on outputs), and the top's repair places repeaters in the channels and the band. Open: the slice's port constraints still give a 5 fF output load.
      - Open. The slice and top electrical checks and flat timing on layouts with the port buffers and repeaters have not passed.
+   * - U1
+     - None found. The closest case is the ``clk`` edge that follows the fall of ``rst_n``. The core's registers still read the distributed reset high at that edge and clear only on the next one, so the ingress can take a beat and the output register can drop one while ``in_ready`` and ``out_valid`` are already low at the pins. No such transfer reaches a port, and the next edge clears what it left in the ingress, the slices and the output path. The context and dependent-send tables, the MBIST fail flags and the AHB-Lite slave keep their state through a core reset, and a beat, post or credit writes none of them. A register access that finishes on that edge completes as the Dangjin-CFM Interface, Section 5, already allows for an access caught by the reset. The other cases worked through show no fault. With ``rst_n`` low for the minimum of 4 ``hclk`` cycles, the level that the AHB-Lite slave synchronizes stays low at least one ``clk`` cycle longer than ``rst_n``, so every core reset is seen, at most 2.6 ``hclk`` cycles after the assertion and 3.8 after the release (5.2 and 7.5 ns), within the 3 and 4 of Section 5. The five registers load one synchronized level on the release edge, so the top's units and the slices leave reset on the same edge and no transfer between them can fall in between. The first post and ingress transfers come on the fifth and seventh edges, and on the second and fourth in ``scan_mode``, as Section 1 states. In ``scan_mode`` the registers shift with the chains behind the bypass and drive no reset, and a BIST start left high across the core reset does not run again. The crossing entry on ``hclk`` names the register that the slave synchronizes.
+     - None
+     - None. The design and documents stay as they are.
+     - ``test=reset_release`` (ports low just after the assertion, first post and ingress transfers on edges 5 and 7, and 2 and 4 in ``scan_mode``) and ``test=reset_core``. Both reset the core among ingress beats with ``out_ready`` high, so the edge after the assertion takes and drops beats in them, and every output and counter is checked after the drain. The crossings check and flat timing on a layout with the five registers have not run.
