@@ -42,9 +42,10 @@ summarizes the interfaces.
 
 The ingress and posted-step ports face the adjacent receive pipeline, and the
 data and release links face the transmit scheduler across the die. The AHB-Lite
-pins count ``hclk`` and ``hresetn``. Pins are on M6 on the west and east
-edges and on M7 on the south edge, and the north edge has none. The east
-pins all stand below the keep-out.
+pins count ``hclk`` and ``hresetn``. Pins are on M4 on the west and east
+edges and on M5 on the south edge, and the north edge has none. The west
+and east pins stand along the south band's height, the east ones below the
+keep-out.
 
 1.1 Release link
 ----------------

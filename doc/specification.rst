@@ -853,8 +853,8 @@ within 150 um.
 
 Every signal pin of the slice is on its south edge, inputs in the west half
 and outputs in the east half, on M5. One abstract therefore serves all four
-instances. The top's pins follow the requirements' edges, on M6 at the west
-and east edges and on M7 at the south edge. The following table gives the
+instances. The top's pins follow the requirements' edges, on M4 at the west
+and east edges and on M5 at the south edge. The following table gives the
 pin counts, taken from the port lists.
 
 .. table:: Pins per edge

@@ -202,9 +202,13 @@ proc place_pin_row {names edge from to layer pitch offset} {
   }
 }
 
-# Ingress and posted steps on the west edge, beside the west column
+# Ingress and posted steps on the west edge of the south band. The
+# ingress's first stage stands by its pins and feeds the hash, the banks
+# and the spill queue in the band; with the pins over the whole edge its
+# north half's wires were routed around the crowded west column through
+# the row channel and the east column (seventh pass record).
 set west [ports_in_order {post_* in_*}]
-place_pin_row $west west [expr {$core_bottom + 4}] [expr {$core_top - 4}] M4 0.048 0.012
+place_pin_row $west west [expr {$core_bottom + 4}] [expr {$band_top - 2}] M4 0.048 0.012
 
 # Data out and send release on the east edge of the south band, below
 # the dependent-send tables, beside the output register
