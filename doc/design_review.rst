@@ -19,7 +19,9 @@ its faults. Their fixes are made as the rows state, and their covers name the
 layout runs that judge them. The core reset's distribution registers
 (Dangjin-CFM Specification, Section 3) were later reviewed in the same way
 against the requirements and the updated specification and interface. No
-case showed a fault, and row U1 gives the case that came closest.
+case showed a fault, and row U1 gives the case that came closest. The
+gate-level bench on the first layout with these registers then showed the
+fault in row U2.
 
 The last column names the model, bench run or check that closes each row.
 Bench runs are named by their plusargs. An entry that begins with Open
@@ -191,3 +193,8 @@ the findings.
      - None
      - None. The design and documents stay as they are.
      - ``test=reset_release`` (ports low just after the assertion, first post and ingress transfers on edges 5 and 7, and 2 and 4 in ``scan_mode``) and ``test=reset_core``. Both reset the core among ingress beats with ``out_ready`` high, so the edge after the assertion takes and drops beats in them, and every output and counter is checked after the drain. The crossings check and flat timing on a layout with the five registers have not run.
+   * - U2
+     - From an arbitrary start state with ``rst_n`` low, as at power-up, the five distribution registers keep their start value until the first ``clk`` edge, because they take the synchronizer's output only on an edge. A slice whose register starts high runs that edge out of reset from its own arbitrary state. The gate-level bench on the synthesized and final netlists of commit a29234e, started from all ones and from random states, stops at 1 ns on the slice input queue's overflow assertion in every run (sign-off gatesim, 0 of 24 runs, seventh pass record).
+     - Serious
+     - Assert the five registers asynchronously with ``rst_n``, as the synchronizer's own flops are, so that only the release waits for the ``clk`` edge, and name them in the ``rst_n`` reset crossing.
+     - Open. The fix has not been made, and the pending list carries the gate-level miss.

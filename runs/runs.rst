@@ -86,6 +86,12 @@ route with no overflow passes unless the row is a global route.
    top, sixth pass       GRT       stopped  not read     not read  0          not run    512.8 x 366.1        not read
    top, buffers kept     GRT       -27.4    -954.4       +3.2      0          not run    512.8 x 366.1        not read
    top, port buffer      GRT       -77.3    -541.7       -7.6      0          not run    512.8 x 366.1        not read
+   slice, seventh pass   sign-off  +10.8    0            +2.6      0          0          190.1 x 135.5        not read
+   top, root at pin      GRT       -87.7    -1,013.4     -0.9      0          not run    512.8 x 366.1        not read
+   top, reset registers  GRT       -101.2   -990.6       +0.2      0          not run    512.8 x 366.1        not read
+   top, tree delay       GRT       -77.9    -1,997.7     -2.2      0          not run    512.8 x 366.1        not read
+   top, seventh pass     sign-off  -43.2    -320.2       -13.7     0          6          512.8 x 366.1        not read
+   top, west pins        GRT       -37.3    -370.6       -7.7      0          not run    512.8 x 366.1        not read
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -155,3 +161,13 @@ record: the top of commit 18822e7 on the slice abstract over the whole
 die, its global route stopped by GRT-0229 in the setup repair, and the
 same placement with the buffers kept (commit 577bd02) and with a clock
 port buffer (commit 3f09a52, taken out again).
+
+The rows "slice, seventh pass" to "top, west pins" come from the seventh
+pass record. The slice is that of a clean checkout of commit a8c328a.
+"top, root at pin" is the top of commit a8c328a with the clock root by
+the pin (commit 93350bd), "top, reset registers" adds the core reset
+registers (commit c7d1952), "top, tree delay" the delay ahead of the
+register tree (commit a29234e), whose detailed route and sign-off run
+give the row "top, seventh pass" (its DRC column holds the router's last
+count), and "top, west pins" the west pins along the band (commit
+b3efe1b), judged at its global route only.

@@ -11,27 +11,54 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top after its global route (fifth pass, commit 354b29f): slices and SRAMs grey, the return, spill, command and output stages, the spill queue and the ingress banks in colour; the route had no overflow](runs/top_fifth.png)
+![Top after its detailed route (seventh pass, commit a29234e): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the south slices](runs/top_seventh.png)
 
 ## Status
 
 The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
 (28 checks, the lock among them) on its layout of commit 1a9f641 (the
 fourth pass record), again in the fifth pass's build folders beside
-the top (fifth pass record), and from a clean checkout of commit 18822e7
-in the sixth pass (sixth pass record). The top
+the top (fifth pass record), and from clean checkouts of commit 18822e7
+(sixth pass record) and commit a8c328a (seventh pass record). The top
 is not signed off, and release 1.0 has not been made: it waits for a
 `make signoff` that completes from a clean checkout with both levels
-passing.
+passing. The figures below come from the seventh pass unless a row names
+another run.
 
-The RTL was frozen at commit 9fbb0eb. Nine changes have been made since,
+The RTL was frozen at commit 9fbb0eb. Ten changes have been made since,
 all at the top, each for a failing check or a review finding that its
 commit names (the Dangjin-CFM Documents index, Section 2): the return
 stages under the slice columns, the output register at the east edge, the
 spill register, the registered post offer, the command pending register,
 HREADYOUT high in bus reset, the held MBIST fail flags, the IDCODE
-manufacturer parameter and the header bits that the merge queue and the
-output register no longer store.
+manufacturer parameter, the header bits that the merge queue and the
+output register no longer store, and the core reset's distribution
+registers (commit c7d1952).
+
+The seventh pass (runs/seventh_pass.rst) built the slice from a clean
+checkout of commit a8c328a and the top of commit a29234e in a second
+clone on it, with the slice's folder copied in; it is not a
+clean-checkout pass of one commit. In it:
+
+- The synchronized core reset reaches the top's units and each slice
+  through a register of its own (commit c7d1952), and flat timing no
+  longer fails on it (-172.4 ps before). These registers are asserted
+  only on a `clk` edge, so the gate-level bench fails (0 of 24 runs, see
+  Open).
+- The clock tree's root buffer stands by the `clk` pin and the register
+  tree hangs behind delay buffers until the north slices meet their
+  target (commits 93350bd, a29234e): the slices' clock pins lie within
+  12 ps of it (89 ps late before), the clock port's net and the lockup
+  latches are off the slew lists, and the clock check has 5 pins over
+  60 ps, up to 104.5 ps (21 and 336.0 ps before).
+- The top's LVS passes on the slice abstract over the whole die.
+- Top sign-off reads setup -43.2 ps at SS (10 endpoints) and hold -13.7
+  ps at FF (75 endpoints), 294 slew pins up to 458.7 ps at SS. Every
+  setup miss runs from the ingress's first stage in the north of the
+  west column to the spill queue in the band, on nets that the global
+  route took through the row channel and the east column. With the west
+  pins along the band (commit b3efe1b) that class left -8.8 ps at the
+  global route; that layout has not been routed.
 
 The fifth pass (runs/fifth_pass.rst) built the top again from synthesis
 on the signed-off slice, in build folders where the slice's stages were
@@ -69,8 +96,7 @@ The sixth pass (runs/sixth_pass.rst) began as a clean-checkout
 In it the slice gave SIGNOFF PASS (28 checks) from a clean checkout for
 the first time since commit 4427cd2, with the same setup and hold as in
 the fourth pass, and its scan shift and the four-state check passed. Two
-top variants were judged at the global route. No top sign-off run came
-from it, so the top's figures below are still those of the fifth pass.
+top variants were judged at the global route.
 
 The earlier clean-checkout pass of commit 4427cd2 (runs/clean_pass.rst)
 is the last clean-checkout pass that took both levels through
@@ -81,8 +107,11 @@ is the last clean-checkout pass that took both levels through
 The following table gives each target against the measured result, with
 the run and the commit of each figure.
 
-Runs: *bench* is `make ci` in a clean clone of commit c3b80aa (repeated
-in a clean clone of commit 3c114fd, which passed); *fifth pass* is the
+Runs: *seventh pass* is the slice from a clean checkout of commit
+a8c328a and the top of commit a29234e on it, in the seventh pass record
+(its function checks ran on commit c7d1952, and `make ci` passed in a
+clean clone of commit a29234e); *bench* is `make ci` in a clean clone of
+commit c3b80aa; *fifth pass* is the
 top of commit 354b29f in the fifth pass record, with the slice routed at
 commit 1a9f641, and *fifth pass, 8287996* the same pass's first top
 layout; *fourth pass* is the
@@ -94,15 +123,15 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000.0 | bench, `test=workload` | met |
-| Bench runs | all pass | 16 of 16 items (top), 14 of 14 (slice) | bench; fourth pass sign-off runs | met |
+| Bench runs | all pass | 17 of 17 items (top), 14 of 14 (slice) | seventh pass sign-off runs | met |
 | Line and branch coverage, slice | 90% | 99.2%, 97.8% | bench; fourth pass | met |
-| Line and branch coverage, top | 90% | 99.5%, 98.9% | bench | met |
-| Mutants caught, slice and top | 85% of 30, 70% of 20 | 96.7%, 100% at each level | bench | met |
+| Line and branch coverage, top | 90% | 99.5%, 99.1% | seventh pass | met |
+| Mutants caught, slice and top | 85% of 30, 70% of 20 | slice 96.7%, 100%; top 96.7% (29 of 30), 100% | bench (slice); seventh pass (top) | met |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
-| Four-state reset simulation | no unknown control output | 744 checks pass | second pass | met |
+| Four-state reset simulation | no unknown control output | 744 checks pass | seventh pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fourth pass, commit 1a9f641; sixth pass, clean checkout of 18822e7 | met |
-| Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | fourth pass | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fourth pass, commit 1a9f641; clean checkouts of 18822e7 (sixth pass) and a8c328a (seventh pass) | met |
+| Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | seventh pass | met |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
 | Slice hold delay cells | reported | 1,810 after the tree, 1,960 after the global route (8,928 in 4427cd2) | second pass | reported |
@@ -111,22 +140,23 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops; shift and capture pass on the final netlist | bench (`make check-floorplan-cfm_slice`); fourth pass | met |
 | Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | bench (`make check-floorplan-stage-cfm_top`) | met |
-| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist; each synchronizer kept whole | fifth pass, 8287996 | met |
-| Top global route | no overflow | 0 after 6 overflow passes, 2 minutes | fifth pass | met |
-| Top detailed route | no violation | 0 after pass 8; the sign-off route check passes | fifth pass | met |
+| Top scan chains | 6, within 2% | 6 of 12,614 flops, defined in the final netlist; each synchronizer kept whole | seventh pass | met |
+| Top global route | no overflow | 0 overflow, 1 min 26 s | seventh pass | met |
+| Top detailed route | no violation | 6 after 10 passes (1 h 10 min): shorts between two top nets and slice 1's obstruction on its east edge, which the sign-off route check also fails | seventh pass | missed |
 | Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,807 (41,202 after the tree, 4,746 hold delay cells apart) | fifth pass, 8287996 (targets script) | missed |
-| Top mean clock arrival | 850 ps at SS | 574.9 ps after the tree; 560.2 ps at sign-off, skew 187.8 ps | fifth pass, 8287996 | met |
-| Top setup and hold, every mode and corner | met | sign-off setup -10.9 ps (SS, 30 endpoints), hold -8.4 ps (FF, 30 endpoints) | fifth pass | missed |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 325 pins up to 465.7 ps at SS and 1 capacitance pin; clock slew up to 336.0 ps at TT on the north lockup latches; port skew met | fifth pass | missed |
-| Top equivalence, gate-level simulation, IR drop, power | pass | all pass | fifth pass | met |
-| Top DRC, routing | pass | DRC deck and route check pass (2 markers at one place on the first layout of the pass) | fifth pass | met |
-| Top RTL matching, crossings, abstract | pass | all pass | fifth pass | met |
-| Top LVS | pass | 2 shorts in the slices' east edge margins | fifth pass | missed |
-| Flat timing over both levels | met | setup -172.4 ps at SS (the core reset synchronizer into slice 3's table flags), hold -82.9 ps at FF; scan_shift met | fifth pass, 8287996 | missed |
+| Top mean clock arrival | 850 ps at SS | 538.5 ps after the tree; slices' clock pins within 12 ps of their target | seventh pass | met |
+| Top setup and hold, every mode and corner | met | sign-off setup -43.2 ps (SS, 10 endpoints), hold -18.5 ps (SS, 46) and -13.7 ps (FF, 75) | seventh pass | missed |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 294 pins up to 458.7 ps at SS; clock slew up to 104.5 ps at TT (5 pins), one port register 4.6 ps over its skew | seventh pass | missed |
+| Top equivalence, IR drop, power | pass | all pass | seventh pass | met |
+| Top gate-level simulation | pass | 0 of 24 runs: the core reset's distribution registers leave the slices out of reset on the first edge from a start state | seventh pass | missed |
+| Top DRC, routing | pass | DRCRESULT | seventh pass | DRCSTATE |
+| Top RTL matching, crossings, abstract | pass | all pass | seventh pass | met |
+| Top LVS | pass | pass | seventh pass | met |
+| Flat timing over both levels | met | setup -155.1 ps at SS (u_command into slice 2's command register, over a 1,499 ps slew); hold -71.1 ps at FF (633 endpoints, slice outputs into the return stages, which the slice's views hide from the top's own run); scan_shift hold -4.0 ps at FF | seventh pass | missed |
 | IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | fifth pass, 8287996 (targets script) | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
-| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | fourth pass (slice), fifth pass (top) | met |
-| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists of the top and the slice routed at 1a9f641; with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`) | fifth pass | met |
+| Final-netlist scan shift | every chain | slice 8 of 8; top 6 of 6 shift, chain 5's capture 1 mismatch | seventh pass | missed |
+| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (seventh pass); with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`, fifth pass) | seventh pass; fifth pass | met |
 | Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit 354b29f and the slice routed at 1a9f641; not from a clean checkout | fifth pass | open |
 
 
@@ -151,49 +181,52 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   route without violation, the RTL check, crossings, the slice abstract in
   the final database and the levels check, and port skew (fifth pass
   record).
+- The top's LVS, on the slice abstract that obstructs the slice's whole
+  die; the north slices' lockup latches on the slice's clock net and the
+  clock root by the `clk` pin, which took the lockup latches and the
+  clock port's net off the slew lists; the core reset's own path in flat
+  timing (seventh pass record).
 - HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
   settled, the IDCODE manufacturer field is a parameter, and the surviving
   mutants have tests or are shown equivalent (doc/coverage.rst).
 
 ## Open
 
-- The top's timing, slew and clock slew. Sign-off on the fifth pass's
-  layout (commit 354b29f) reads setup -10.9 ps at SS (30 endpoints, the
-  worst from out_ready into the output register) and hold -8.4 ps at FF
-  (30 endpoints, scan hops into the spill register), 325 pins over the
-  slew limit at SS up to 465.7 ps and one over the capacitance limit, and
-  clock slew up to 336.0 ps at TT on the north slices' lockup latches,
-  which take a register leaf in the band 160 to 175 um away. The repairs
-  after the global route hold the clock nets and leave 33 pins over on
-  its estimates.
-- The top's LVS: two top nets ran on M3 in the 2.16 um between the core
-  and the east edge of slices 0 and 1, which the slice abstract left
-  open and the slice's own wires use. The abstract now obstructs the
-  slice's whole die (commit 18822e7). The sixth pass's top on it routed
-  globally without overflow, but no routed top of it has been checked
-  (runs/sixth_pass.rst).
-- The north slices' lockup latches now take the slice's clock pin net,
-  80 um away, in place of a band leaf 160 to 175 um away (commit
-  18822e7). They are off the slew list of the sixth pass's global route,
-  and the clock check has not run on such a layout. The clock port's own
-  net drives the tree's root buffer 122 um away and the slices' repeater
-  chains, with up to 361.9 ps of slew on that route. A buffer by the pin
-  removed that but made setup, hold and slew worse on the same route, so
-  it was taken out again (sixth pass record).
-- The setup repair after the top's global route stopped on GRT-0229 (an
-  edge count run below zero in the incremental route) at its first move,
-  a buffer removal. It now keeps its buffers (commit 577bd02), and the
-  route then read setup -27.4 ps and hold +3.2 ps on its estimates.
-- Flat timing over both final netlists (fifth pass, commit 8287996):
-  setup -172.4 ps at SS from the core reset synchronizer into slice 3's
-  table flags, hold -82.9 ps at FF; scan_shift met.
+- The top's timing and slew. Sign-off on the seventh pass's layout
+  (commit a29234e) reads setup -43.2 ps at SS (10 endpoints, all from
+  the ingress's first stage into the spill queue's entries), hold -18.5
+  ps at SS and -13.7 ps at FF (scan hops in and around the return
+  stages), and 294 pins over the slew limit at SS up to 458.7 ps, where
+  the global route's estimates left 6. The setup class comes from nets
+  that the global route took around the crowded west column; the west
+  pins now stand along the band (commit b3efe1b), which left -8.8 ps for
+  `clk` at the global route, and that layout has not been routed.
+- Clock slew up to 104.5 ps at TT on 5 ingress register pins, and one
+  port register 4.6 ps over the port skew limit (seventh pass).
+- The gate-level bench fails on the top (0 of 24 runs): the core reset's
+  distribution registers take the synchronizer's output only on a `clk`
+  edge, so from a start state with `rst_n` low a slice runs the first
+  edge out of reset, and the slice input queue's overflow assertion
+  stops the run. The registers must be asserted asynchronously with
+  `rst_n` (design review row U2).
+- Flat timing over both final netlists (seventh pass): setup -155.1 ps
+  at SS from the command register into slice 2's command register, whose
+  top net reaches the slice's pin with 1,499 ps of slew, and hold -71.1
+  ps at FF on 633 endpoints from the slices' output registers into the
+  return stages. The slice's timing views give each output its longest
+  clock-to-output path (384 ps where the shortest is 216 ps at FF), so
+  the top's own hold analysis and repair do not see these misses.
+- The top's scan capture: chain 5 has one mismatch, at
+  `u_mbist.u_start_sync.first_stage`; it has not been read further.
+- The top's detailed route ends with 6 violations after its 10 passes.
 - The routed-database ECO. On the routed slice the timing ECO's detailed
   route reached 1,142,788 violations after 30% of its first pass, and the
   same route with no edit 322, so the router's pass over a routed database
   makes violations where nothing changed; where they arise has not been
   read (fourth pass record).
 - The top's own cells miss the corrected plan (37,807 against 35,500 and
-  5%), because the strips add buffers that no earlier run measured.
+  5% in the fifth pass), because the strips add buffers that no earlier
+  run measured.
 - AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
   `hclk` cycles of the bus reset synchronizer. A transfer whose address
   phase ends in those cycles is lost when the interconnect's HREADY comes
@@ -201,7 +234,8 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   the first two cycles after HRESETn rises), and the bench, which ties
   HREADY to HREADYOUT, does not exercise the case.
 - Release 1.0 waits for a `make signoff` from a clean checkout with both
-  levels passing.
+  levels passing. The hand-off views and `signoff run --release` were not
+  run on the seventh pass's top.
 - Left as they are: the four slice instances in `cfm_top` could be one
   generate loop, and the return, spill and output stages repeat one skid
   buffer's code; the RTL is frozen.
