@@ -198,8 +198,15 @@ gave:
    lvs              2 shorts                         pass (the pending row is removed)
    crossings        pass                             pass, 20 of 20 with ``top_rst_n``
    gatesim          pass                             fail, 0 of 24 (section 9)
-   drc, routing     pass                             DRCVERDICT
-   verdict          SIGNOFF FAIL                     TOPVERDICT
+   drc              pass                             pass (3,669 s)
+   routing          pass                             fail: 9 shorts at two places on slice
+                                                     1's east edge (the router's 6)
+   levels           pass                             fail: the slice's run was of commit
+                                                     a8c328a, and the slice's bench reads
+                                                     rtl/cfm_top.sv, which changed since
+   verdict          SIGNOFF FAIL                     SIGNOFF FAIL: gatesim, routing, lvs
+                                                     (its pending row), levels; open:
+                                                     slack, clocks, electrical
    ================ ================================ ======================================
 
 The setup misses are the class of section 5. The hold misses are scan
@@ -248,7 +255,10 @@ row U2).
    March C-           pass, 19 macro models
    scan hops          pass
    floorplan checks   pass on the placed slice (27 of 27) and top (35 of 35)
-   targets            TARGETS
+   targets            fail on 2 of 28 rows: the top's own cells, 37,724 at placement
+                      and 41,198 after the tree (5,566 hold delay cells apart), against
+                      35,500 and 38,400 and 5%; IR drop over both levels 2.28% at 1.25
+                      times; flat clk insertion 506.3 ps mean and 403.5 ps skew at SS
    ================== ==================================================================
 
 11. Hold between the slices and the return stages
@@ -274,12 +284,30 @@ trap. The top's hold repair needs the slices' shortest clock-to-output
 delays, from flat timing or from a view that holds them; neither was
 tried in this pass.
 
-12. What was not run
+12. Release runs
+================
+
+``signoff run --release`` ran on the slice only, in the top's clone (RTL
+of commit a29234e), 35 minutes on four jobs:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 22 items passed, 2115 s
+           fail synth/test=workload: fails from seed1, seed2: %Error: cfm_top_post.sv:182: Assertion failed in cfm_tb.dut.u_post: post offered to a slice whose post_ready is low
+   SIGNOFF FAIL cfm_slice (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run starts the gate-level runs from random seeds as well. The
+slice's bench runs through the top's RTL, whose reset registers let the
+top run the first edge out of reset from a random state (section 9), so
+the slice's release run fails with the top's. The top's release run was
+not started, since its whole run already failed.
+
+13. What was not run
 ====================
 
 No clean-checkout ``make signoff`` of one commit ran: the top was built
 in a second clone from commit a29234e with the slice's folder copied in,
 and its sign-off run and project checks were started by hand in the
 order that ``make signoff`` gives. The west pins of section 6 have no
-detailed route. The hand-off views, ``signoff run --release`` and the
-routed-database ECO were not run.
+detailed route. ``make handoff`` ran on these layouts and passed its
+check (29 views). The routed-database ECO was not run.

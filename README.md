@@ -15,11 +15,14 @@ March C- memory BIST run through an IEEE 1149.1 TAP.
 
 ## Status
 
-The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
+The slice (`cfm_slice`) was signed off: `signoff run` gave SIGNOFF PASS
 (28 checks, the lock among them) on its layout of commit 1a9f641 (the
 fourth pass record), again in the fifth pass's build folders beside
 the top (fifth pass record), and from clean checkouts of commit 18822e7
-(sixth pass record) and commit a8c328a (seventh pass record). The top
+(sixth pass record) and commit a8c328a (seventh pass record). Its
+gate-level bench runs through the top's RTL, and from commit c7d1952 on
+it fails there (see Open), so the slice is not signed off at the
+current commit. The top
 is not signed off, and release 1.0 has not been made: it waits for a
 `make signoff` that completes from a clean checkout with both levels
 passing. The figures below come from the seventh pass unless a row names
@@ -130,7 +133,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | seventh pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fourth pass, commit 1a9f641; clean checkouts of 18822e7 (sixth pass) and a8c328a (seventh pass) | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commits 1a9f641, 18822e7 and a8c328a; the release run on the RTL of a29234e fails gatesim through the top's reset registers | fourth, sixth and seventh passes | met at a8c328a |
 | Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | seventh pass | met |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
@@ -143,7 +146,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Top scan chains | 6, within 2% | 6 of 12,614 flops, defined in the final netlist; each synchronizer kept whole | seventh pass | met |
 | Top global route | no overflow | 0 overflow, 1 min 26 s | seventh pass | met |
 | Top detailed route | no violation | 6 after 10 passes (1 h 10 min): shorts between two top nets and slice 1's obstruction on its east edge, which the sign-off route check also fails | seventh pass | missed |
-| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,807 (41,202 after the tree, 4,746 hold delay cells apart) | fifth pass, 8287996 (targets script) | missed |
+| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,724 (41,198 after the tree, 5,566 hold delay cells apart) | seventh pass (targets script) | missed |
 | Top mean clock arrival | 850 ps at SS | 538.5 ps after the tree; slices' clock pins within 12 ps of their target | seventh pass | met |
 | Top setup and hold, every mode and corner | met | sign-off setup -43.2 ps (SS, 10 endpoints), hold -18.5 ps (SS, 46) and -13.7 ps (FF, 75) | seventh pass | missed |
 | Top slew and clock checks | Liberty, 60 ps clock slew | 294 pins up to 458.7 ps at SS; clock slew up to 104.5 ps at TT (5 pins), one port register 4.6 ps over its skew | seventh pass | missed |
@@ -153,11 +156,11 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Top RTL matching, crossings, abstract | pass | all pass | seventh pass | met |
 | Top LVS | pass | pass | seventh pass | met |
 | Flat timing over both levels | met | setup -155.1 ps at SS (u_command into slice 2's command register, over a 1,499 ps slew); hold -71.1 ps at FF (633 endpoints, slice outputs into the return stages, which the slice's views hide from the top's own run); scan_shift hold -4.0 ps at FF | seventh pass | missed |
-| IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | fifth pass, 8287996 (targets script) | met |
+| IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | seventh pass (targets script) | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
 | Final-netlist scan shift | every chain | slice 8 of 8; top 6 of 6 shift, chain 5's capture 1 mismatch | seventh pass | missed |
 | March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (seventh pass); with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`, fifth pass) | seventh pass; fifth pass | met |
-| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit 354b29f and the slice routed at 1a9f641; not from a clean checkout | fifth pass | open |
+| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit a29234e and the slice of a8c328a; not from a clean checkout | seventh pass | open |
 
 
 ## Closed since the first clean-checkout pass
@@ -208,7 +211,10 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   edge, so from a start state with `rst_n` low a slice runs the first
   edge out of reset, and the slice input queue's overflow assertion
   stops the run. The registers must be asserted asynchronously with
-  `rst_n` (design review row U2).
+  `rst_n` (design review row U2). The slice's bench runs through the
+  top's RTL, so the slice's release run on that RTL fails its gate-level
+  bench too (0 of 22 runs); the slice's sign-off stands at commit
+  a8c328a, before the registers.
 - Flat timing over both final netlists (seventh pass): setup -155.1 ps
   at SS from the command register into slice 2's command register, whose
   top net reaches the slice's pin with 1,499 ps of slew, and hold -71.1
@@ -224,8 +230,8 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   same route with no edit 322, so the router's pass over a routed database
   makes violations where nothing changed; where they arise has not been
   read (fourth pass record).
-- The top's own cells miss the corrected plan (37,807 against 35,500 and
-  5% in the fifth pass), because the strips add buffers that no earlier
+- The top's own cells miss the corrected plan (37,724 against 35,500 and
+  5% in the seventh pass), because the strips add buffers that no earlier
   run measured.
 - AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
   `hclk` cycles of the bus reset synchronizer. A transfer whose address
@@ -234,8 +240,8 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   the first two cycles after HRESETn rises), and the bench, which ties
   HREADY to HREADYOUT, does not exercise the case.
 - Release 1.0 waits for a `make signoff` from a clean checkout with both
-  levels passing. The hand-off views and `signoff run --release` were not
-  run on the seventh pass's top.
+  levels passing. `make handoff` built and checked its 29 views from the
+  seventh pass's layouts, which do not come from one clean checkout.
 - Left as they are: the four slice instances in `cfm_top` could be one
   generate loop, and the return, spill and output stages repeat one skid
   buffer's code; the RTL is frozen.
