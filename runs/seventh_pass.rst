@@ -199,7 +199,7 @@ gave:
    crossings        pass                             pass, 20 of 20 with ``top_rst_n``
    gatesim          pass                             fail, 0 of 24 (section 9)
    drc              pass                             pass (3,669 s)
-   routing          pass                             fail: 9 shorts at two places on slice
+   routing          pass                             fail: 8 shorts at two places on slice
                                                      1's east edge (the router's 6)
    levels           pass                             fail: the slice's run was of commit
                                                      a8c328a, and the slice's bench reads
