@@ -17,7 +17,7 @@
     "rtl/cfm_slice_buffer.sv",
     "rtl/cfm_slice_output.sv",
     "rtl/cfm_slice.sv",
-    "rtl/cfm_tap_register.sv",
+    "rtl/cfm_async_register.sv",
     "rtl/cfm_tap.sv",
     "rtl/cfm_top_fifo.sv",
     "rtl/cfm_top_hash.sv",

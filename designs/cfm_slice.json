@@ -34,7 +34,7 @@
   "bench": {
     "top": "cfm_tb",
     "files": [
-      "rtl/cfm_tap_register.sv",
+      "rtl/cfm_async_register.sv",
       "rtl/cfm_tap.sv",
       "rtl/cfm_top_fifo.sv",
       "rtl/cfm_top_hash.sv",

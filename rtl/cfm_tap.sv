@@ -89,7 +89,7 @@ module cfm_tap
     endcase
   end
 
-  cfm_tap_register #(
+  cfm_async_register #(
     .WIDTH       (4),
     .RESET_VALUE (TEST_LOGIC_RESET)
   ) u_state (
@@ -112,7 +112,7 @@ module cfm_tap
     endcase
   end
 
-  cfm_tap_register #(
+  cfm_async_register #(
     .WIDTH       (4),
     .RESET_VALUE (4'b0001)
   ) u_ir_shift (
@@ -131,7 +131,7 @@ module cfm_tap
     endcase
   end
 
-  cfm_tap_register #(
+  cfm_async_register #(
     .WIDTH       (4),
     .RESET_VALUE (IR_IDCODE)
   ) u_instruction (
@@ -190,7 +190,7 @@ module cfm_tap
     endcase
   end
 
-  cfm_tap_register #(
+  cfm_async_register #(
     .WIDTH       (32),
     .RESET_VALUE (32'd0)
   ) u_dr_shift (
@@ -211,7 +211,7 @@ module cfm_tap
     end
   end
 
-  cfm_tap_register #(
+  cfm_async_register #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_start (
@@ -235,7 +235,7 @@ module cfm_tap
     endcase
   end
 
-  cfm_tap_register #(
+  cfm_async_register #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_tdo (

@@ -91,35 +91,47 @@ module cfm_top
   // ====================================================================
 
   // One register for the top's own units and one for each slice, so that
-  // no single net of the synchronized reset spans the die. keep stops
-  // synthesis from merging the five, which all load the same D.
+  // no single net of the synchronized reset spans the die. rst_n forces
+  // their kit flops low as it does the synchronizer's, so the core enters
+  // reset with the assertion and still leaves it on the third edge.
   logic              top_rst_n;
   logic [SLICES-1:0] slice_rst_n;
   logic              top_rst_out_n;
   logic [SLICES-1:0] slice_rst_out_n;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    top_rst_n <= core_rst_n;
-  end
+  cfm_async_register #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_top_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (top_rst_n)
+  );
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
-    (* keep *)
-    always_ff @(posedge clk) begin
-      slice_rst_n[s] <= core_rst_n;
-    end
-  end
+  cfm_async_register #(
+    .WIDTH       (SLICES),
+    .RESET_VALUE ('0)
+  ) u_slice_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({SLICES{core_rst_n}}),
+    .q     (slice_rst_n)
+  );
 
-  // These become scan flops and shift data, so scan_mode passes rst_n
-  // around them as the synchronizer does.
+  // Scan bypass, as in the synchronizer
   assign top_rst_out_n   = scan_mode ? rst_n : top_rst_n;
   assign slice_rst_out_n = scan_mode ? {SLICES{rst_n}} : slice_rst_n;
 
-  // Distribution check
+  // Distribution checks. While rst_n is low every edge must already find
+  // the distributed resets low, from any start state.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (slice_rst_out_n == {SLICES{top_rst_out_n}})
         else $error("a slice reset differs from the top's");
+    end else begin
+      assert (!top_rst_out_n && (slice_rst_out_n == '0))
+        else $error("a distributed core reset is high at a clk edge while rst_n is low");
     end
   end
 

@@ -1,9 +1,9 @@
 // ======================================================================
-// cfm_tap_register.sv
-// TAP register cleared asynchronously through kit flops
+// cfm_async_register.sv
+// Register cleared asynchronously through kit flops
 // ======================================================================
 
-module cfm_tap_register #(
+module cfm_async_register #(
   parameter int               WIDTH       = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
