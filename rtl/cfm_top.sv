@@ -826,8 +826,9 @@ module cfm_top
 
   // Ready and valid outputs fall with the asynchronous reset assertion.
   // The core's take rst_n itself rather than the distributed reset, since
-  // each port flop clears on the second edge of the reset and stays low until
-  // the core leaves it. rst_n then meets one gate by each port in every mode.
+  // each port flop clears only on the first edge of the reset and stays low
+  // until the core leaves it. rst_n then meets one gate by each port in every
+  // mode.
   assign in_ready   = ingress_ready && rst_n;
   assign post_ready = post_ready_q && rst_n;
   assign out_valid  = out_valid_q && rst_n;

@@ -97,8 +97,11 @@ reason = "bits that are zero in every beat on the data output: the top two of th
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.u_first", "u_core_reset.u_second"]
-reason = "rst_n asserts the core reset through the set pins of both flops of the core reset synchronizer, whose output releases on the second clk edge and reaches the core registers through the distribution registers top_rst_n and slice_rst_n on the third"
+to     = ["u_core_reset.u_first", "u_core_reset.u_second",
+          "u_top_reset.g_bit[0].g_zero.u_flop",
+          "u_slice_reset.g_bit[0].g_zero.u_flop", "u_slice_reset.g_bit[1].g_zero.u_flop",
+          "u_slice_reset.g_bit[2].g_zero.u_flop", "u_slice_reset.g_bit[3].g_zero.u_flop"]
+reason = "rst_n asserts the core reset through the set pins of both flops of the core reset synchronizer and of the five distribution flops that load its output, one for the top's own units (u_top_reset) and one for each slice (u_slice_reset). The synchronizer's output releases on the second clk edge, and the distribution flops take it on their D inputs and release the core registers on the third."
 
 [[crossing]]
 scheme = "reset"
@@ -108,8 +111,8 @@ reason = "hresetn asserts the AHB-Lite reset through the set pins of both flops 
 
 [[crossing]]
 scheme = "reset"
-from   = ["top_rst_n"]
-reason = "the core reset, as the distribution register top_rst_n gives it to the top's own units, enters hclk only as a level, through the two-flop synchronizer u_ahb.u_core_reset_sync, so that the AHB-Lite slave answers core accesses with ERROR during a core reset. The interface specification holds rst_n for at least 4 hclk cycles, and top_rst_n stays low longer than rst_n, so every core reset is seen."
+from   = ["u_top_reset.g_bit[0].g_zero.u_flop"]
+reason = "the core reset, as the distribution flop u_top_reset gives it to the top's own units, enters hclk only as a level, through the two-flop synchronizer u_ahb.u_core_reset_sync, so that the AHB-Lite slave answers core accesses with ERROR during a core reset. The interface specification holds rst_n for at least 4 hclk cycles, and the flop is low from the assertion of rst_n until the third clk edge after its release, so every core reset is seen."
 
 # AHB-Lite and core handshake
 [[crossing]]
