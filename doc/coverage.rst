@@ -84,7 +84,9 @@ e4f29e6 gave the following figures.
    ======== ========= ====================== ======
 
 The 12 runs took 11.8 s of simulation at the top and 11.1 s at the slice
-level.
+level. With the distribution registers asserted by ``rst_n`` (commit
+2f353dd), ``make bench`` gave 1,449 of 1,456 lines (99.5%) and 639 of 645
+branches (99.1%) at the top, and the slice's figures of the table.
 
 3. Directed checks
 ==================
@@ -303,7 +305,9 @@ caught by the slice testbench of Section 5.3.
 
 The draw at the top moved with the core reset's distribution registers. On
 commit e4f29e6 ``--only mutants`` caught 29 of 30 and 20 of 20 at the top,
-and top 17 above is the one survivor, now numbered 21.
+and top 17 above is the one survivor, now numbered 21. On commit 2f353dd,
+where ``rst_n`` asserts these registers, the same run gave the same figures
+and the same survivor.
 
 5.3 Slice testbench
 -------------------

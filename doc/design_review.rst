@@ -196,5 +196,5 @@ the findings.
    * - U2
      - From an arbitrary start state with ``rst_n`` low, as at power-up, the five distribution registers keep their start value until the first ``clk`` edge, because they take the synchronizer's output only on an edge. A slice whose register starts high runs that edge out of reset from its own arbitrary state. The gate-level bench on the synthesized and final netlists of commit a29234e, started from all ones and from random states, stops at 1 ns on the slice input queue's overflow assertion in every run (sign-off gatesim, 0 of 24 runs, seventh pass record).
      - Serious
-     - Assert the five registers asynchronously with ``rst_n``, as the synchronizer's own flops are, so that only the release waits for the ``clk`` edge, and name them in the ``rst_n`` reset crossing.
-     - Open. The fix has not been made, and the pending list carries the gate-level miss.
+     - Assert the five registers asynchronously with ``rst_n``, as the synchronizer's own flops are, so that only the release waits for the ``clk`` edge, and name them in the ``rst_n`` reset crossing. Made in commit 2f353dd: the registers are ``DFFASRHQNx1`` flops (``u_top_reset`` and ``u_slice_reset``) whose set pin ``rst_n`` drives. They stay out of the chains behind the ``scan_mode`` bypass and still release on the third edge. The ``clk`` edge of row U1 now finds the core in reset.
+     - Open. The distribution check in ``cfm_top`` fails a run when a distributed reset is high at a ``clk`` edge while ``rst_n`` is low. On the old registers it failed ``test=reset_core``, ``test=reset_release`` and ``test=bist``, and the first edge of a run from an all-ones start. Every run passes with the fix. Sign-off gatesim on the synthesized netlist of commit b541296 passes all 12 runs from three random starts and all ones, and the slice's gatesim on its own netlists with this RTL passes all 11. The top's final netlist and the crossings check on a layout with the new flops have not run.

@@ -148,8 +148,9 @@ eight in each slice. A top chain runs through top flops and then through
 five or six slice chains. Lockup latches (``DLLx1`` or ``DLLx3``, transparent
 while their clock is low) stand where a chain passes from ``clk`` flops to
 ``hclk`` flops, ahead of each slice chain that top flops feed, and ahead of
-each slice's ``scan_out``. The 52 top flops that no chain holds are the reset
-synchronizers, the TAP registers and the TAP's done synchronizer.
+each slice's ``scan_out``. The 57 top flops that no chain holds are the reset
+synchronizers, the core reset's five distribution flops, the TAP registers
+and the TAP's done synchronizer.
 
 Test mode is entered with the clocks stopped low, by raising ``scan_mode``
 with ``trst_n`` low and ``rst_n`` and ``hresetn`` high. No reset or

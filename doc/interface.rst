@@ -32,8 +32,11 @@ active-low reset.
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
 two-flop synchronizer in their own domain. The AHB-Lite slave leaves reset on
 the second rising edge of ``hclk`` after ``hresetn`` rises. The core reset
-passes one more register on its way to the core, so the ``clk`` logic leaves
-reset on the third rising edge of ``clk`` after ``rst_n`` rises. The first
+passes one more register on its way to the core, which ``rst_n`` also
+asserts asynchronously. The ``clk`` logic is therefore in reset from the
+assertion of ``rst_n``, before the next edge of ``clk`` and whatever the
+power-up state, and leaves reset on the third rising edge of ``clk`` after
+``rst_n`` rises. The first
 post can then be taken on the fifth edge and the first ingress beat on the
 seventh, because ``in_ready`` also waits for the slices. In ``scan_mode``
 ``rst_n`` reaches the core registers directly, and these transfers move to
@@ -45,10 +48,9 @@ high while ``trst_n`` rises.
 Each reset must be held for at least 4 cycles of its own clock, and
 ``rst_n`` for at least 4 cycles of ``hclk`` as well, so that the AHB-Lite side
 sees every core reset. The AHB-Lite side takes the core reset from the
-register that feeds the top's own units. Its low time starts at most one
-``clk`` cycle after ``rst_n`` falls and ends on the third edge after
-``rst_n`` rises, so it is longer than the ``rst_n`` pulse and the rule
-still holds.
+register that feeds the top's own units. Its low time starts when
+``rst_n`` falls and ends on the third edge after ``rst_n`` rises, so it is
+longer than the ``rst_n`` pulse and the rule still holds.
 
 1.1 Reset of one domain alone
 -----------------------------
@@ -195,8 +197,10 @@ to ``clk``. The following table lists them.
    Port                   Dir   Width  Clock  Function
    ====================== ===== ====== ====== ===============================================
    clk                    in    1             core clock
-   rst_n                  in    1      clk    synchronous reset, active low, from the
-                                              slice's own core reset register in the top
+   rst_n                  in    1      clk    reset, active low, sampled on ``clk``, from
+                                              the slice's own core reset register in the
+                                              top: falls with the top's ``rst_n`` and
+                                              rises on a ``clk`` edge
    frag_valid             in    1      clk    fragment beat, taken in every cycle in which
                                               it is high
    frag_ready             out   1      clk    at least 6 of the 28 input queue entries

@@ -526,11 +526,14 @@ one flop for the top's own units and one for each slice, so that no single
 net carries it across the die. In flat timing of the fifth pass's first
 layout that net missed setup by 172.4 ps into slice 3. The core therefore
 leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises. The
-five flops are scan flops and shift data in scan shift, so ``scan_mode``
-passes ``rst_n`` around them as it does around the synchronizer. The ready
+five flops are ``DFFASRHQNx1`` cells whose set pin ``rst_n`` drives, as it
+drives the synchronizer's, so the core is in reset from the assertion of
+``rst_n`` whatever state the flops start in, and only the release waits for
+``clk``. Like the synchronizer they stay out of the chains, and
+``scan_mode`` passes ``rst_n`` around them. The ready
 and valid outputs of the ``clk`` domain are forced low while the core is in
 reset, so no transfer completes. ``rst_n`` itself forces them, because their
-flops clear on the second edge of the reset and stay low until the core
+flops clear only on the first edge of the reset and stay low until the core
 leaves it, and the path from the pin is then one gate by each port. ``ahb_hreadyout`` is forced high by ``hresetn`` itself while
 it is low, because the AHB-Lite protocol holds a slave's HREADYOUT high in
 reset, and is forced low by the synchronizer output from the release until
@@ -565,8 +568,9 @@ the first four.
 --------
 
 Scan is full, with ``SDFHx1`` flops and ``ICGx1`` clock gates whose test
-enable is ``scan_en``. The TAP and the reset synchronizers stay out of the
-chains. The following table gives the chains of each level.
+enable is ``scan_en``. The TAP, the reset synchronizers and the core
+reset's distribution flops stay out of the chains. The following table
+gives the chains of each level.
 
 .. table:: Scan chains
 
@@ -614,7 +618,11 @@ reach the six-slice chains' 12,460, and spreads the other 304 evenly over all
 six chains. The top flops go in placement order, ``hclk`` flops before
 ``clk`` flops, so that only one chain crosses between the two and every
 chain enters its slices from a ``clk`` flop. The last row was measured by
-the placed-design floorplan check in the pass of commit 8b2c82c.
+the placed-design floorplan check in the pass of commit 8b2c82c. From commit
+2f353dd the core reset's five distribution flops stay out of the chains as
+well. The synthesized netlist of commit b541296 has 9,284 flops, 9,227 of
+them scan flops, for which the stitch's rule gives chains of 12,613 to
+12,614 flops.
 
 Lockup latches (``DLLx1``) are placed wherever a chain crosses a clock
 domain or a partition boundary. Because ``clk`` and ``hclk`` are one tester

@@ -20,23 +20,23 @@ The slice (`cfm_slice`) was signed off: `signoff run` gave SIGNOFF PASS
 fourth pass record), again in the fifth pass's build folders beside
 the top (fifth pass record), and from clean checkouts of commit 18822e7
 (sixth pass record) and commit a8c328a (seventh pass record). Its
-gate-level bench runs through the top's RTL, and from commit c7d1952 on
-it fails there (see Open), so the slice is not signed off at the
-current commit. The top
+gate-level bench runs through the top's RTL, which failed it from commit
+c7d1952 until commit 2f353dd (see Open). Its whole sign-off has not been
+run again since, so the slice is not signed off at the current commit. The top
 is not signed off, and release 1.0 has not been made: it waits for a
 `make signoff` that completes from a clean checkout with both levels
 passing. The figures below come from the seventh pass unless a row names
 another run.
 
-The RTL was frozen at commit 9fbb0eb. Ten changes have been made since,
+The RTL was frozen at commit 9fbb0eb. Eleven changes have been made since,
 all at the top, each for a failing check or a review finding that its
 commit names (the Dangjin-CFM Documents index, Section 2): the return
 stages under the slice columns, the output register at the east edge, the
 spill register, the registered post offer, the command pending register,
 HREADYOUT high in bus reset, the held MBIST fail flags, the IDCODE
 manufacturer parameter, the header bits that the merge queue and the
-output register no longer store, and the core reset's distribution
-registers (commit c7d1952).
+output register no longer store, the core reset's distribution
+registers (commit c7d1952) and their assertion by `rst_n` (commit 2f353dd).
 
 The seventh pass (runs/seventh_pass.rst) built the slice from a clean
 checkout of commit a8c328a and the top of commit a29234e in a second
@@ -45,9 +45,9 @@ clean-checkout pass of one commit. In it:
 
 - The synchronized core reset reaches the top's units and each slice
   through a register of its own (commit c7d1952), and flat timing no
-  longer fails on it (-172.4 ps before). These registers are asserted
-  only on a `clk` edge, so the gate-level bench fails (0 of 24 runs, see
-  Open).
+  longer fails on it (-172.4 ps before). These registers were asserted
+  only on a `clk` edge, so the gate-level bench failed (0 of 24 runs).
+  Commit 2f353dd asserts them with `rst_n` (see Open).
 - The clock tree's root buffer stands by the `clk` pin and the register
   tree hangs behind delay buffers until the north slices meet their
   target (commits 93350bd, a29234e): the slices' clock pins lie within
@@ -121,7 +121,9 @@ layout; *fourth pass* is the
 pass of the fourth pass record, with the slice routed at commit 1a9f641
 (its sign-off run) or at d29385a (marked), and the top at commit
 6a78b41; *second pass* is the second clean-checkout pass (commit
-8b2c82c); *4427cd2* is the first clean-checkout pass.
+8b2c82c); *4427cd2* is the first clean-checkout pass; *b541296* is
+`signoff run --only gatesim` at both levels on that commit, with the
+top's synthesized netlist and the slice's seventh-pass netlists.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
@@ -133,7 +135,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | seventh pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commits 1a9f641, 18822e7 and a8c328a; the release run on the RTL of a29234e fails gatesim through the top's reset registers | fourth, sixth and seventh passes | met at a8c328a |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commits 1a9f641, 18822e7 and a8c328a; the release run on the RTL of a29234e fails gatesim through the top's reset registers, and gatesim passes again (22 of 22) with the RTL of b541296 | fourth, sixth and seventh passes; b541296 | met at a8c328a |
 | Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | seventh pass | met |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
@@ -151,7 +153,7 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
 | Top setup and hold, every mode and corner | met | sign-off setup -43.2 ps (SS, 10 endpoints), hold -18.5 ps (SS, 46) and -13.7 ps (FF, 75) | seventh pass | missed |
 | Top slew and clock checks | Liberty, 60 ps clock slew | 294 pins up to 458.7 ps at SS; clock slew up to 104.5 ps at TT (5 pins), one port register 4.6 ps over its skew | seventh pass | missed |
 | Top equivalence, IR drop, power | pass | all pass | seventh pass | met |
-| Top gate-level simulation | pass | 0 of 24 runs: the core reset's distribution registers leave the slices out of reset on the first edge from a start state | seventh pass | missed |
+| Top gate-level simulation | pass | synthesized netlist 12 of 12 runs (final netlist not built); 0 of 24 in the seventh pass, before the distribution registers were asserted by `rst_n` | b541296; seventh pass | open |
 | Top DRC, routing | pass | DRCRESULT | seventh pass | DRCSTATE |
 | Top RTL matching, crossings, abstract | pass | all pass | seventh pass | met |
 | Top LVS | pass | pass | seventh pass | met |
@@ -206,15 +208,15 @@ pass of the fourth pass record, with the slice routed at commit 1a9f641
   `clk` at the global route, and that layout has not been routed.
 - Clock slew up to 104.5 ps at TT on 5 ingress register pins, and one
   port register 4.6 ps over the port skew limit (seventh pass).
-- The gate-level bench fails on the top (0 of 24 runs): the core reset's
-  distribution registers take the synchronizer's output only on a `clk`
-  edge, so from a start state with `rst_n` low a slice runs the first
-  edge out of reset, and the slice input queue's overflow assertion
-  stops the run. The registers must be asserted asynchronously with
-  `rst_n` (design review row U2). The slice's bench runs through the
-  top's RTL, so the slice's release run on that RTL fails its gate-level
-  bench too (0 of 22 runs); the slice's sign-off stands at commit
-  a8c328a, before the registers.
+- The top's gate-level bench on a final netlist. The core reset's
+  distribution registers took the synchronizer's output only on a `clk`
+  edge, so from a start state with `rst_n` low a slice ran the first edge
+  out of reset, and the seventh pass's netlists failed every run (0 of
+  24). Commit 2f353dd asserts them with `rst_n` (design review row U2).
+  On the synthesized netlist of commit b541296 all 12 runs pass from
+  three random starts and all ones, and the slice's gate-level bench on
+  its seventh-pass netlists with that RTL passes all 22 runs. No top
+  layout of this RTL has been built, so its final netlist has not run.
 - Flat timing over both final netlists (seventh pass): setup -155.1 ps
   at SS from the command register into slice 2's command register, whose
   top net reaches the slice's pin with 1,499 ps of slew, and hold -71.1
