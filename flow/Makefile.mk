@@ -94,7 +94,7 @@ $(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tc
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/slice_copy.tcl)
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl \
-                        $(FLOW_ROOT)/flow/common/abstract_lef.tcl
+                        $(FLOW_ROOT)/flow/common/abstract_lef.tcl $(FLOW_ROOT)/flow/common/min_view.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
 .PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
@@ -253,7 +253,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
 # The slice's views at its clock tree, with placement parasitics
 cfm_slice_CTS_VIEWS_INPUTS = $(cfm_slice_DIR)/cts.hash $(FLOW_ROOT)/flow/common/views.tcl \
-                             $(FLOW_ROOT)/flow/common/abstract_lef.tcl
+                             $(FLOW_ROOT)/flow/common/abstract_lef.tcl $(FLOW_ROOT)/flow/common/min_view.tcl
 
 .PHONY: cts-views-cfm_slice
 cts-views-cfm_slice: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib

@@ -28,6 +28,27 @@ set hold_margin         10.0
 set hold_buffer_share   30
 
 # ----------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------
+
+# The slice's outputs leave through read muxes, and its timing view keeps
+# only each output's longest clock-to-output path, about 200 ps over the
+# shortest at FF, so the top would repair no hold on the return stages.
+# Hold is judged on the slice's early view, read with -min over it.
+if {[info commands read_libraries_late] eq ""} {
+  rename read_libraries read_libraries_late
+}
+proc read_libraries {} {
+  read_libraries_late
+  foreach corner $::corners {
+    set role [dict get {SS slow TT typical FF fast} $corner]
+    foreach block $::blocks {
+      read_liberty -corner $corner -min $::block_views/${block}_${role}_min.lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 

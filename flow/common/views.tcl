@@ -35,4 +35,6 @@ if {$corner eq "SS"} {
   write_abstract $build/$folder/$design.lef
 }
 write_timing_model -library_name ${design}_$role $build/$folder/${design}_$role.lib
+source flow/common/min_view.tcl
+write_min_view $build/$folder/${design}_$role.lib $build/$folder/${design}_${role}_min.lib
 report_clock_latency -digits 1

@@ -1,0 +1,73 @@
+# ======================================================================
+# min_view.tcl
+# Early clock-to-output view of a hardened block
+# ======================================================================
+
+# write_timing_model keeps one clock-to-output arc a port, from the
+# port's longest path. The slice's outputs are read muxes, whose shortest
+# path runs about 200 ps under the longest at FF, so a top that read only
+# that view repaired no hold on them. The early view moves each output's
+# clocked arcs down by the gap between its longest and shortest path, and
+# the top reads it with -min.
+proc write_min_view {late_lib early_lib} {
+  set offsets [dict create]
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set late  [find_timing_paths -path_delay max -${edge}_to $port]
+      set early [find_timing_paths -path_delay min -${edge}_to $port]
+      if {[llength $late] == 0 || [llength $early] == 0} {
+        continue
+      }
+      set gap [expr {([[lindex $late 0] data_arrival_time] - [[lindex $early 0] data_arrival_time]) * 1e12}]
+      dict set offsets $name $edge [expr {max($gap, 0.0)}]
+    }
+  }
+
+  set in [open $late_lib]
+  set text [read $in]
+  close $in
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$late_lib is not in ps"
+  }
+
+  # Shift the values of cell_rise and cell_fall in clocked arcs only
+  set out [open $early_lib w]
+  set pin ""
+  set clocked 0
+  set table ""
+  set shifted 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^(\s*library\s*\()([^)]+)(\).*)$} $line -> head library tail]} {
+      set line "$head${library}_min$tail"
+    } elseif {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} {
+      set clocked 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set clocked 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*(rising|falling)_edge} $line]} {
+      set clocked 1
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail] && $table ne ""} {
+      if {$clocked && [dict exists $offsets $pin $table]} {
+        set gap [dict get $offsets $pin $table]
+        set moved {}
+        foreach value [split $values ,] {
+          lappend moved [format %.5f [expr {max([string trim $value] - $gap, 0.0)}]]
+        }
+        set line "$head[join $moved ,]$tail"
+        incr shifted
+      }
+      set table ""
+    } elseif {[regexp {^\s*values\(} $line] && $table ne ""} {
+      error "$late_lib: a delay table spans several lines at pin $pin"
+    }
+    puts $out $line
+  }
+  close $out
+
+  set ports [dict size $offsets]
+  puts "early view: $shifted tables of $ports outputs moved, written to $early_lib"
+  if {$ports > 0 && $shifted == 0} {
+    error "no clock-to-output table of $late_lib was moved"
+  }
+}
