@@ -94,7 +94,8 @@ $(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tc
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/slice_copy.tcl)
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl \
-                        $(FLOW_ROOT)/flow/common/abstract_lef.tcl $(FLOW_ROOT)/flow/common/min_view.tcl
+                        $(FLOW_ROOT)/flow/common/abstract_lef.tcl \
+                        $(FLOW_ROOT)/flow/common/min_view.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
 .PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
@@ -158,15 +159,15 @@ $$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/global.hash $$($(1)_DIR)/4_scan.odb
 $$($(1)_DIR)/5_place.odb: $$($(1)_DIR)/place.hash $$($(1)_DIR)/5_1_global.odb
 	$$(call flow_stage,$(1),flow/common/place.tcl,5_place)
 $$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/cts.hash $$($(1)_DIR)/5_place.odb
-	$$(call flow_stage,$(1),flow/common/cts.tcl,6_cts,$$($(1)_STAGE_ENV))
+	$$(call flow_stage,$(1),flow/common/cts.tcl,6_cts)
 $$($(1)_DIR)/7_1_global_route.odb: $$($(1)_DIR)/groute.hash $$($(1)_DIR)/6_cts.odb
-	$$(call flow_stage,$(1),flow/common/global_route.tcl,7_1_global_route,$$($(1)_STAGE_ENV))
+	$$(call flow_stage,$(1),flow/common/global_route.tcl,7_1_global_route)
 $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_1_global_route.odb
-	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route,$$($(1)_STAGE_ENV))
+	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route)
 $$($(1)_DIR)/7_2_eco.odb: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/7_route.odb
-	$$(call flow_stage,$(1),flow/common/route_eco.tcl,7_2_eco,$$($(1)_STAGE_ENV))
+	$$(call flow_stage,$(1),flow/common/route_eco.tcl,7_2_eco)
 $$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_2_eco.odb
-	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final,$$($(1)_STAGE_ENV))
+	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final)
 
 # GDS streamed by KLayout from the final DEF with the platform's
 # technology, whose LEF paths count from the DEF's folder. The reader also
@@ -201,7 +202,7 @@ map-$(1): $$($(1)_DIR)/6_cts.odb
 # finish reads the route ECO's database, not this one
 .PHONY: timing-eco-$(1)
 timing-eco-$(1): $$($(1)_DIR)/7_2_eco.odb
-	$$(call flow_stage,$(1),flow/common/timing_eco.tcl,7_3_timing,$$($(1)_STAGE_ENV))
+	$$(call flow_stage,$(1),flow/common/timing_eco.tcl,7_3_timing)
 
 # Reports on the placed level, outside the chain of stages
 .PHONY: congestion-$(1) check-floorplan-$(1)
@@ -251,32 +252,15 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
-# The slice's views at its clock tree, with placement parasitics
-cfm_slice_CTS_VIEWS_INPUTS = $(cfm_slice_DIR)/cts.hash $(FLOW_ROOT)/flow/common/views.tcl \
-                             $(FLOW_ROOT)/flow/common/abstract_lef.tcl $(FLOW_ROOT)/flow/common/min_view.tcl
-
-.PHONY: cts-views-cfm_slice
-cts-views-cfm_slice: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
-
-$(cfm_slice_DIR)/cts_views.hash: $(cfm_slice_DIR)/cts.hash flow-force
-	$(call flow_hash,$(cfm_slice_CTS_VIEWS_INPUTS))
-$(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib: $(cfm_slice_DIR)/cts_views.hash $(cfm_slice_DIR)/6_cts.odb
-	$(call flow_stage,cfm_slice,flow/common/views.tcl,9_cts_views_fast,VIEW_CORNER=FF VIEW_STAGE=6_cts)
-	$(call flow_stage,cfm_slice,flow/common/views.tcl,9_cts_views_typical,VIEW_CORNER=TT VIEW_STAGE=6_cts)
-	$(call flow_stage,cfm_slice,flow/common/views.tcl,9_cts_views_slow,VIEW_CORNER=SS VIEW_STAGE=6_cts)
-
-# The top's tree and routing read the slice's views at its clock tree, so
-# that they need not wait for the slice's route. Its own views, its GDS
-# and sign-off read the routed slice.
-cfm_top_STAGE_ENV   = BLOCK_VIEWS=build/cfm_slice/cts_views
-cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/cts_views.hash
+# The top's tree and routing read the routed slice's views. Views of the
+# slice's tree stage gave its registers a mean clock arrival 48.6 ps over
+# the routed slice's at SS (299.4 against 250.8 ps), so a top balanced on
+# them clocked the slices early and missed hold into its return stages.
+cfm_top_CTS_INPUTS += $(cfm_slice_DIR)/views.hash
 cfm_top_CTS_INPUTS += $(FLOW_ROOT)/flow/cfm_top/clock_root.tcl
-$(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/cts_views.hash
-$(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/cts_views/cfm_slice_slow.lib
+$(cfm_top_DIR)/cts.hash: $(cfm_slice_DIR)/views.hash
+$(cfm_top_DIR)/6_cts.odb: $(cfm_slice_DIR)/views/cfm_slice.gds
 
-# Order only: the two detailed routes together (30 and 22 GB at their
-# peaks) would not fit in the machine's memory
-$(cfm_top_DIR)/7_route.odb: | $(cfm_slice_DIR)/7_route.odb
 $(cfm_top_DIR)/views.hash: $(cfm_slice_DIR)/views.hash
 $(cfm_top_DIR)/views/cfm_top.gds: $(cfm_slice_DIR)/views/cfm_slice.gds
 $(cfm_top_DIR)/gds.hash: $(cfm_slice_DIR)/gds.hash

@@ -14,9 +14,10 @@ set macro_clock_pin     clk
 set block_clock_buffer  BUFx12f_ASAP7_75t_L
 set block_delay_buffer  BUFx4_ASAP7_75t_L
 set block_repeater_distance 60.0
-# The slice's mean register clock arrival at SS from its clock-tree stage
-# (299.4 ps with its cloned clock gates)
-set block_insertion     299.0
+# The routed slice's mean register clock arrival at SS, from its views
+set file [open $block_views/cfm_slice_insertion.txt]
+set block_insertion     [string trim [read $file]]
+close $file
 set block_tolerance     10.0
 # The tree leaves the clock gates far from their enables, with slews of
 # up to 1.3 ns on their enable and scan-enable pins, so the top repairs

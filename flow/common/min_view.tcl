@@ -8,22 +8,31 @@
 # path runs about 200 ps under the longest at FF, so a top that read only
 # that view repaired no hold on them. The early view moves each output's
 # clocked arcs down by the gap between its longest and shortest path, and
-# the top reads it with -min.
-proc write_min_view {late_lib early_lib} {
+# the top reads it with -min. The gaps are measured before
+# write_timing_model, after which the timer's paths are no longer valid.
+proc output_path_gaps {} {
   set offsets [dict create]
   foreach port [get_ports -filter "direction == output"] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-      set late  [find_timing_paths -path_delay max -${edge}_to $port]
-      set early [find_timing_paths -path_delay min -${edge}_to $port]
-      if {[llength $late] == 0 || [llength $early] == 0} {
-        continue
+      set arrivals {}
+      foreach delay {max min} {
+        # A search frees the path ends of the one before
+        set ends [find_timing_paths -path_delay $delay -${edge}_to $port]
+        if {[llength $ends]} {
+          lappend arrivals [[lindex $ends 0] data_arrival_time]
+        }
       }
-      set gap [expr {([[lindex $late 0] data_arrival_time] - [[lindex $early 0] data_arrival_time]) * 1e12}]
-      dict set offsets $name $edge [expr {max($gap, 0.0)}]
+      if {[llength $arrivals] == 2} {
+        set gap [expr {([lindex $arrivals 0] - [lindex $arrivals 1]) * 1e12}]
+        dict set offsets $name $edge [expr {max($gap, 0.0)}]
+      }
     }
   }
+  return $offsets
+}
 
+proc write_min_view {late_lib early_lib offsets} {
   set in [open $late_lib]
   set text [read $in]
   close $in
