@@ -26,6 +26,7 @@ file mkdir $build/$folder
 if {$corner eq "SS"} {
   write_abstract $build/$folder/$design.lef
 }
+
 # Mean register clock arrival, which the level above balances against
 if {$corner eq "SS"} {
   set file [open $build/$folder/${design}_insertion.txt w]
