@@ -25,7 +25,10 @@ set block_tolerance     10.0
 set repair_after_tree   1
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin        0.0
-set hold_margin         10.0
+# The sign-off run of the seventh pass read -18.5 ps at SS and -13.7 ps
+# at FF on scan hops that the global route's repair had left at +10 ps,
+# so the margin covers that gap between estimated and extracted wires
+set hold_margin         25.0
 set hold_buffer_share   30
 
 # ----------------------------------------------------------------------
@@ -70,11 +73,13 @@ set allow_congestion    0
 # removed here.
 set groute_setup_repair 1
 set groute_setup_options {-skip_vt_swap -skip_crit_vt_swap -skip_buffer_removal}
-# The tree stage's repair works on placement estimates, and the sign-off
-# run of the fourth pass read 2,555 pins over the slew limit on the
-# extracted wires, so slew and wire length are repaired again after the
-# global route, with the slice's margin
-set groute_slew_margin  20
+# The tree stage's repair works on placement estimates, so slew and wire
+# length are repaired again after the global route. The extracted wires
+# of the seventh pass drove the worst pins to 1.55 times their estimated
+# slew (frag_data[275] into slices 1 and 3: 291.6 ps estimated, 451.1 ps
+# extracted, with 30.2 against 49.3 fF of wire), and the 20% margin left
+# 294 pins over the limit, so the margin is 35%.
+set groute_slew_margin  35
 # Hold is repaired again on the global route's parasitics: the fifth
 # pass's global route read -55.9 ps at FF on scan hops between the spill
 # queue's entries after the tree stage's repair, and -17.0 ps with this
