@@ -81,12 +81,11 @@ final-bist-sim: gds-cfm_top gds-cfm_slice
 project-checks:
 	-$(MAKE) --no-print-directory -k flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top bist-sim
 
-# Both levels' flows run side by side: the top's stages up to its global
-# route need only the slice's placement abstract and clock-tree views, and
-# its detailed route waits for the slice's (together they would need more
-# memory than the machine has). Three jobs at most: the slice's detailed
-# route (twelve threads) beside the top's stages (six) or the scan
-# simulations (one each).
+# Both levels' flows run side by side up to the top's placement, which
+# needs only the slice's placement abstract. The top's tree waits for the
+# routed slice's views. Three jobs at most: the slice's detailed route
+# (twelve threads) beside the top's stages (six) or the scan simulations
+# (one each).
 signoff:
 	-$(MAKE) --no-print-directory -k -j3 signoff-cfm_slice signoff-cfm_top four-state \
 	    final-scan-sim-cfm_slice final-scan-sim-cfm_top final-bist-sim

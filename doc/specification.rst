@@ -724,8 +724,17 @@ counted to the slices' registers. The 5% derates cost a path 10% of its two
 clock paths beyond their common point, so a path between the far corners of
 the top loses up to 85 ps, which its cycles afford since each holds one
 long wire and no deep logic. The top drives each slice's ``clk`` pin early
-by the slice's mean register insertion, 299 ps at the slice's clock tree.
-The measured figures are given in the README with the run that made them.
+by the slice's mean register insertion, measured on the routed slice and
+written with its timing views (250.8 ps in the seventh pass, against
+299.4 ps at the slice's clock tree). The top's tree and routing therefore
+start from the routed slice's views.
+
+A slice output leaves through a read mux, so its shortest clock-to-output
+path lies well under its longest (195 ps against 384 ps at FF for
+``res_data``). A timing view keeps only the longest, and the views stage
+writes an early view beside each corner's view that the top reads for
+hold. The measured figures are given in the README with the run that made
+them.
 
 7. Floorplan
 ============
