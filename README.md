@@ -154,7 +154,7 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | Top slew and clock checks | Liberty, 60 ps clock slew | 294 pins up to 458.7 ps at SS; clock slew up to 104.5 ps at TT (5 pins), one port register 4.6 ps over its skew | seventh pass | missed |
 | Top equivalence, IR drop, power | pass | all pass | seventh pass | met |
 | Top gate-level simulation | pass | synthesized netlist 12 of 12 runs (final netlist not built); 0 of 24 in the seventh pass, before the distribution registers were asserted by `rst_n` | b541296; seventh pass | open |
-| Top DRC, routing | pass | DRCRESULT | seventh pass | DRCSTATE |
+| Top DRC, routing | pass | DRC passes; the route check fails on 8 shorts between two top nets and slice 1's obstruction on its east edge | seventh pass | missed |
 | Top RTL matching, crossings, abstract | pass | all pass | seventh pass | met |
 | Top LVS | pass | pass | seventh pass | met |
 | Flat timing over both levels | met | setup -155.1 ps at SS (u_command into slice 2's command register, over a 1,499 ps slew); hold -71.1 ps at FF (633 endpoints, slice outputs into the return stages, which the slice's views hide from the top's own run); scan_shift hold -4.0 ps at FF | seventh pass | missed |
