@@ -23,15 +23,28 @@ if {$root_buffer eq ""} {
 }
 set root_net [[$root_buffer findITerm Y] getNet]
 
-# Port loads onto the root buffer
+# Port loads onto the root buffer. Only the slices' branches stay on it
+# later: the tree builder also hangs its delay chain to the register tree
+# on the port, and that chain must go behind the tree delay with the rest
+# of the registers. Left on the root in the seventh pass, it kept most
+# registers ahead of the delayed part by the tree delay.
+set block_prefixes [lmap entry $block_pins {string cat [[lindex $entry 0] getName] _clock_}]
 set moved_loads 0
 set branch_inputs {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm getInst] eq $root_buffer} continue
   $iterm disconnect
   $iterm connect $root_net
-  lappend branch_inputs $iterm
+  set name [[$iterm getInst] getName]
+  foreach prefix $block_prefixes {
+    if {[string match $prefix* $name]} {
+      lappend branch_inputs $iterm
+    }
+  }
   incr moved_loads
+}
+if {[llength $branch_inputs] != [llength $block_pins]} {
+  error "[llength $branch_inputs] slice branches on the clock port for [llength $block_pins] slices"
 }
 
 # Buffer just inside the core above the pin
@@ -41,9 +54,9 @@ set root_x [expr {$pin_x - [$master getWidth] / 2}]
 set root_y [expr {$pin_y + int($core_margin * $dbu) + [$master getHeight]}]
 $root_buffer setLocation $root_x $root_y
 $root_buffer setPlacementStatus PLACED
-puts [format "%s moved to the clk pin at (%.1f, %.1f) um, %d port loads moved onto %s" \
+puts [format "%s moved to the clk pin at (%.1f, %.1f) um, %d port loads moved onto %s, %d of them slice branches" \
   [$root_buffer getName] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] \
-  $moved_loads [$root_net getName]]
+  $moved_loads [$root_net getName] [llength $branch_inputs]]
 
 # ----------------------------------------------------------------------
 # Tree delay behind the root
