@@ -11,7 +11,10 @@
 // Flop with asynchronous set and reset, inverted output
 // ----------------------------------------------------------------------
 
-// SETN low forces QN to 0 and wins over RESETN, which forces QN to 1
+// SETN low forces QN to 0 and wins over RESETN, which forces QN to 1.
+// QN follows a low SETN or RESETN by level as well as by edge, because a
+// two-state simulator that starts the pin low sees no falling edge and
+// would keep the flop's random start state while it is held.
 `define CFM_DFFASRHQN(name)                                              \
 module name (QN, D, RESETN, SETN, CLK);                                  \
   output QN;                                                             \
@@ -27,7 +30,7 @@ module name (QN, D, RESETN, SETN, CLK);                                  \
     else                                                                 \
       state <= ~D;                                                       \
   end                                                                    \
-  assign QN = state;                                                     \
+  assign QN = (SETN === 1'b0) ? 1'b0 : (RESETN === 1'b0) ? 1'b1 : state; \
 endmodule
 
 `CFM_DFFASRHQN(DFFASRHQNx1_ASAP7_75t_R)
