@@ -111,7 +111,10 @@ handoff: views-cfm_top views-cfm_slice handoff-sdc chains-cfm_top chains-cfm_sli
 	  cp $(BUILD)/$$level/chain_definitions.txt $(HANDOFF)/$${level}_chains.txt && \
 	  cp $(BUILD)/$$level/views/$${level}_slow.lib $(HANDOFF)/$${level}_SS.lib && \
 	  cp $(BUILD)/$$level/views/$${level}_typical.lib $(HANDOFF)/$${level}_TT.lib && \
-	  cp $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF)/$${level}_FF.lib || exit 1; \
+	  cp $(BUILD)/$$level/views/$${level}_fast.lib $(HANDOFF)/$${level}_FF.lib && \
+	  cp $(BUILD)/$$level/views/$${level}_slow_min.lib $(HANDOFF)/$${level}_SS_early.lib && \
+	  cp $(BUILD)/$$level/views/$${level}_typical_min.lib $(HANDOFF)/$${level}_TT_early.lib && \
+	  cp $(BUILD)/$$level/views/$${level}_fast_min.lib $(HANDOFF)/$${level}_FF_early.lib || exit 1; \
 	  for corner in SS TT FF; do \
 	    cp $(BUILD)/$$level/8_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
 	  done; \

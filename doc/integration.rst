@@ -275,6 +275,8 @@ every file. The following table lists the files.
    ``cfm_top.v``, ``cfm_slice.v``        final netlists with scan, lockup latches and BIST
    ``cfm_top_SS.lib`` to ``_FF.lib``     top timing models at SS, TT and FF
    ``cfm_slice_SS.lib`` to ``_FF.lib``   slice timing models at SS, TT and FF
+   ``cfm_top_SS_early.lib`` to           early timing models of both levels at SS, TT
+   ``cfm_slice_FF_early.lib``            and FF
    ``cfm_top_SS.spef`` to ``_FF.spef``   top parasitics for SS, TT and FF
    ``cfm_slice_SS.spef`` to ``_FF.spef`` slice parasitics for SS, TT and FF
    ``sdc/cfm_top_MODE.sdc``              top constraints of ``func``, ``scan_shift``,
@@ -286,7 +288,13 @@ every file. The following table lists the files.
    ===================================== ==================================================
 
 Each timing model is written from the final database and its parasitics in
-a session of its own corner, without the clock port's driver. The kit's
+a session of its own corner, without the clock port's driver. A timing
+model keeps one clock-to-output arc for each output, from its longest
+path, and many outputs leave through read muxes whose shortest path is
+much shorter (195 against 384 ps at FF on the slice's ``res_data``). Each
+early model moves these arcs down to the shortest path, and hold at the
+level above must be judged with it, read by ``read_liberty -min`` beside
+the timing model. The kit's
 extraction rules hold one set of RC values, so the three SPEF files of a
 level are the same extraction of its final database, as sign-off's
 parasitics of each corner are. Each SDC file is self-contained. It is

@@ -31,6 +31,7 @@ def expected_views():
         views[f"{level}_chains.txt"] = r"^chain 0 scan_in "
         for corner in CORNERS:
             views[f"{level}_{corner}.lib"] = rf"^\s*library\s*\(\s*{level}_\w+\s*\)"
+            views[f"{level}_{corner}_early.lib"] = rf"^\s*library\s*\(\s*{level}_\w+_min\s*\)"
             views[f"{level}_{corner}.spef"] = rf'^\*DESIGN "{level}"'
         for mode in facts["modes"]:
             views[f"sdc/{level}_{mode}.sdc"] = r"^create_clock "

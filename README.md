@@ -290,7 +290,7 @@ commit 51391b6 beside the seventh pass's sign-off runs.
 | `make model` | both Murphi models (outside CI, about 2 minutes) |
 | `make place-LEVEL` | synthesis to placement, each stage saving a database |
 | `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, filler and netlist, GDS |
-| `make views-LEVEL`, `make cts-views-cfm_slice` | abstract and timing views, one corner a session |
+| `make views-LEVEL` | abstract, timing and early timing views, one corner a session |
 | `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks |
 | `make handoff` | the hand-off views in build/handoff |
 | `make check-floorplan-LEVEL`, `make check-floorplan-stage-cfm_top` | floorplan and scan targets on the placed design, and on the top's floorplan stage |
@@ -313,6 +313,7 @@ of its inputs changes. `build/` may be a link to a folder elsewhere.
 | cfm_top.lef, cfm_slice.lef | abstracts of the top and of the slice |
 | cfm_top.v, cfm_slice.v | final netlists |
 | cfm_top_SS.lib, _TT.lib, _FF.lib; cfm_slice_SS.lib, _TT.lib, _FF.lib | timing views, one corner a session |
+| cfm_top_SS_early.lib, ..., cfm_slice_FF_early.lib | early views, each output's clock-to-output moved to its shortest path, to be read with `read_liberty -min` for hold |
 | cfm_top_SS.spef, ..., cfm_slice_FF.spef | parasitics for each corner (the kit's extraction rules hold one RC corner, so the three are one extraction) |
 | sdc/ | constraints of each mode at both levels |
 | cfm_top_chains.txt, cfm_slice_chains.txt | chain definitions written from the final netlists |
