@@ -11,22 +11,19 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top after its detailed route (seventh pass, commit a29234e): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the south slices](runs/top_seventh.png)
+![Top after its detailed route (eighth pass, commit f0af75e): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the south slices](runs/top_eighth.png)
 
 ## Status
 
-The slice (`cfm_slice`) was signed off: `signoff run` gave SIGNOFF PASS
-(28 checks, the lock among them) on its layout of commit 1a9f641 (the
-fourth pass record), again in the fifth pass's build folders beside
-the top (fifth pass record), and from clean checkouts of commit 18822e7
-(sixth pass record) and commit a8c328a (seventh pass record). Its
-gate-level bench runs through the top's RTL, which failed it from commit
-c7d1952 until commit 2f353dd (see Open). Its whole sign-off has not been
-run again since, so the slice is not signed off at the current commit. The top
-is not signed off, and release 1.0 has not been made: it waits for a
-`make signoff` that completes from a clean checkout with both levels
-passing. The figures below come from the seventh pass unless a row names
-another run.
+The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS
+(28 checks, the lock among them) on its layout of commit a8c328a, whose
+stages up to the GDS are unchanged at the current commit, in the eighth pass at
+commit f0af75e (runs/eighth_pass.rst), with the top's RTL of that commit
+in its bench. It passed before at commits 1a9f641, 18822e7 and a8c328a.
+The top is not signed off, and release 1.0 has not been made: it waits
+for a `make signoff` that completes from a clean checkout with both
+levels passing. The figures below come from the eighth pass unless a row
+names another run.
 
 The RTL was frozen at commit 9fbb0eb. Eleven changes have been made since,
 all at the top, each for a failing check or a review finding that its
@@ -37,6 +34,35 @@ HREADYOUT high in bus reset, the held MBIST fail flags, the IDCODE
 manufacturer parameter, the header bits that the merge queue and the
 output register no longer store, the core reset's distribution
 registers (commit c7d1952) and their assertion by `rst_n` (commit 2f353dd).
+
+The eighth pass (runs/eighth_pass.rst) ran `make signoff` in a clone of
+commit f0af75e, with the routed slice's folder of the seventh pass's
+clean checkout copied in; make found every slice stage current by the
+content of its inputs and wrote only the slice's views again, so it is
+not a clean-checkout pass. The top's sign-off run read the checkout of
+commit d405453, which adds only a simulation cell model. In it:
+
+- The core reset's distribution registers are asserted by `rst_n`
+  (commit 2f353dd), and the top's gate-level bench passes on the final
+  netlist (0 of 24 runs in the seventh pass).
+- The views stage writes an early view beside each timing view, with
+  each output's clock-to-output moved to its shortest path, and the top
+  judges hold with it (commit ced80bc). The top's tree and routing read
+  the routed slice's views and its measured insertion, 250.8 ps at SS
+  against 299.4 ps at its tree stage (commit 45756f2).
+- The clock root keeps only the slices' branches ahead of the register
+  tree's delay (commit f0af75e); before, the tree builder's delay chain
+  to the ungated registers stayed ahead of it too.
+- The top's sign-off run reads setup -5.4 ps at SS on one endpoint and
+  hold met in every mode and corner (-43.2 and -18.5 ps in the seventh
+  pass), and 26 slew pins up to 378.4 ps (294 up to 458.7 ps). Crossings,
+  gate-level simulation, equivalence, power and IR pass. The clock check
+  fails on 161 port registers over the port skew limit at SS, since the
+  tree builder serves the east column's ungated registers over long
+  wires, and LVS and the route check fail on one net that the router
+  left on a power strap's track (4 violations).
+- Scan shift and capture pass on all 6 top chains and all 8 slice
+  chains, and March C- on all 19 macros, on the final netlists.
 
 The seventh pass (runs/seventh_pass.rst) built the slice from a clean
 checkout of commit a8c328a and the top of commit a29234e in a second
