@@ -92,6 +92,11 @@ route with no overflow passes unless the row is a global route.
    top, tree delay       GRT       -77.9    -1,997.7     -2.2      0          not run    512.8 x 366.1        not read
    top, seventh pass     sign-off  -43.2    -320.2       -13.7     0          6          512.8 x 366.1        not read
    top, west pins        GRT       -37.3    -370.6       -7.7      0          not run    512.8 x 366.1        not read
+   slice, eighth pass    sign-off  +10.8    0            +2.6      0          0          190.1 x 135.5        not read
+   top, tree on chain    CTS       not read not read     -149.6    not run    not run    512.8 x 366.1        not read
+   top, eighth tree      CTS       not read not read     -70.3     not run    not run    512.8 x 366.1        not read
+   top, eighth pass      GRT       0.0      0            -19.4     0          not run    512.8 x 366.1        51,692
+   top, eighth pass      sign-off  -5.4     -5.4         +2.3      0          4          512.8 x 366.1        51,692
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -171,3 +176,13 @@ register tree (commit a29234e), whose detailed route and sign-off run
 give the row "top, seventh pass" (its DRC column holds the router's last
 count), and "top, west pins" the west pins along the band (commit
 b3efe1b), judged at its global route only.
+
+The rows "slice, eighth pass" to "top, eighth pass" come from the eighth
+pass record. The slice is the seventh pass's routed slice, signed off
+again at commit f0af75e. "top, tree on chain" is the top's tree stage at
+commit c7fed49, whose clock root left the tree builder's delay chain
+ahead of the tree delay, and "top, eighth tree" the same stage at commit
+f0af75e (hold after the stage's repair, which stopped with RSZ-0064).
+The eighth pass's sign-off row is the whole ``signoff run`` (hold at FF;
+the DRC column holds the router's last count, and the cells column the
+placed cells that sign-off counts).
