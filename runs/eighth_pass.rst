@@ -185,3 +185,44 @@ capture passes since the simulation model of the asynchronously set
 flops follows a set or reset held low from time zero (commit 8d3fe6c):
 the old model kept the TAP's start bit at its random start state, while
 Liberty and the capture model clear it.
+
+7. Flat timing
+==============
+
+Flat timing over both final netlists (``make flat-timing``) compares
+with the seventh pass as follows.
+
+.. table:: Flat timing, worst slack over the modes
+
+   ================ ============================== ==============================
+   Corner           Seventh pass                   Eighth pass
+   ================ ============================== ==============================
+   SS setup         -155.1 ps, 16 endpoints        -177.8 ps, 15 endpoints
+   SS hold          -33.2 ps, 124 endpoints        +16.3 ps
+   FF hold          -71.1 ps, 633 endpoints        +2.3 ps
+   scan_shift FF    -4.0 ps hold                   +2.3 ps hold
+   ================ ============================== ==============================
+
+The hold class on the slices' outputs is closed by the early views and
+the routed slice's insertion. The setup misses are the seventh pass's
+class: u_command.cfg_key into slice 2's command register, where a BUFx3
+drives 88 fF and the net reaches the slice's port hold cell with
+1,466 ps of slew:
+
+.. code-block:: text
+
+   place15388/Y (BUFx3_ASAP7_75t_L)            88.0 fF  120.8   62.7   828.4 v
+   u_slice_2/hold6994/A (HB4xp67_ASAP7_75t_L)         1465.7  489.2  1317.6 v
+   u_slice_2/hold6994/Y (HB4xp67_ASAP7_75t_L)           98.9  369.9  1687.5 v
+   slack (VIOLATED)                                                -177.8
+
+Where the slice's port wire runs from its pin to that hold cell has not
+been read.
+
+8. Not done
+===========
+
+The top's tree is not yet designed from the floorplan, net15484 was not
+rerouted, the hand-off was not built from this pass, and no release run
+was made. The east column's late leaves (Section 4) are the next cause to
+take up.

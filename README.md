@@ -136,7 +136,7 @@ is the last clean-checkout pass that took both levels through
 The following table gives each target against the measured result, with
 the run and the commit of each figure.
 
-Runs: *seventh pass* is the slice from a clean checkout of commit
+Runs: *eighth pass* is the top of commit f0af75e on the seventh pass's routed slice, in the eighth pass record, with the slice's sign-off run on the checkout of commit f0af75e and the top's on d405453; *seventh pass* is the slice from a clean checkout of commit
 a8c328a and the top of commit a29234e on it, in the seventh pass record
 (its function checks ran on commit c7d1952, and `make ci` passed in a
 clean clone of commit a29234e); *bench* is `make ci` in a clean clone of
@@ -154,14 +154,14 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000.0 | bench, `test=workload` | met |
-| Bench runs | all pass | 17 of 17 items (top), 14 of 14 (slice) | seventh pass sign-off runs | met |
+| Bench runs | all pass | 17 of 17 items (top), 14 of 14 (slice) | eighth pass sign-off runs | met |
 | Line and branch coverage, slice | 90% | 99.2%, 97.8% | bench; fourth pass | met |
 | Line and branch coverage, top | 90% | 99.5%, 99.1% | seventh pass | met |
 | Mutants caught, slice and top | 85% of 30, 70% of 20 | slice 96.7%, 100%; top 96.7% (29 of 30), 100% | bench (slice); seventh pass (top) | met |
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | seventh pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commits 1a9f641, 18822e7 and a8c328a; the release run on the RTL of a29234e fails gatesim through the top's reset registers, and gatesim passes again (22 of 22) with the RTL of b541296 | fourth, sixth and seventh passes; b541296 | met at a8c328a |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commit f0af75e (layout of a8c328a), as before at 1a9f641, 18822e7 and a8c328a | eighth pass; fourth, sixth and seventh passes | met |
 | Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | seventh pass | met |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
@@ -169,25 +169,25 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | Slice detailed route | no violation | 0 after pass 6 | fourth pass | met |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% (requirements' 26,000) | 54,801 at placement, 58,381 after the tree without hold delay cells | second pass | met |
 | Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops; shift and capture pass on the final netlist | bench (`make check-floorplan-cfm_slice`); fourth pass | met |
-| Slice mean clock arrival | 340 ps at SS | 299 ps after the tree | second pass | met |
+| Slice mean clock arrival | 340 ps at SS | 250.8 ps on the routed slice (299.4 ps after its tree) | eighth pass (views of the seventh pass's routed slice) | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | bench (`make check-floorplan-stage-cfm_top`) | met |
-| Top scan chains | 6, within 2% | 6 of 12,614 flops, defined in the final netlist; each synchronizer kept whole | seventh pass | met |
-| Top global route | no overflow | 0 overflow, 1 min 26 s | seventh pass | met |
-| Top detailed route | no violation | 6 after 10 passes (1 h 10 min): shorts between two top nets and slice 1's obstruction on its east edge, which the sign-off route check also fails | seventh pass | missed |
+| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist; each synchronizer kept whole | eighth pass | met |
+| Top global route | no overflow | 0 overflow, 36 s | eighth pass | met |
+| Top detailed route | no violation | 4 after 10 passes (1 h 23 min), all on net15484, left on a VDD strap's track over slice 1 | eighth pass | missed |
 | Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,724 (41,198 after the tree, 5,566 hold delay cells apart) | seventh pass (targets script) | missed |
-| Top mean clock arrival | 850 ps at SS | 538.5 ps after the tree; slices' clock pins within 12 ps of their target | seventh pass | met |
-| Top setup and hold, every mode and corner | met | sign-off setup -43.2 ps (SS, 10 endpoints), hold -18.5 ps (SS, 46) and -13.7 ps (FF, 75) | seventh pass | missed |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 294 pins up to 458.7 ps at SS; clock slew up to 104.5 ps at TT (5 pins), one port register 4.6 ps over its skew | seventh pass | missed |
-| Top equivalence, IR drop, power | pass | all pass | seventh pass | met |
-| Top gate-level simulation | pass | synthesized netlist 12 of 12 runs (final netlist not built); 0 of 24 in the seventh pass, before the distribution registers were asserted by `rst_n` | b541296; seventh pass | open |
-| Top DRC, routing | pass | DRC passes; the route check fails on 8 shorts between two top nets and slice 1's obstruction on its east edge | seventh pass | missed |
-| Top RTL matching, crossings, abstract | pass | all pass | seventh pass | met |
-| Top LVS | pass | pass | seventh pass | met |
-| Flat timing over both levels | met | setup -155.1 ps at SS (u_command into slice 2's command register, over a 1,499 ps slew); hold -71.1 ps at FF (633 endpoints, slice outputs into the return stages, which the slice's views hide from the top's own run); scan_shift hold -4.0 ps at FF | seventh pass | missed |
+| Top mean clock arrival | 850 ps at SS | 504.7 ps at sign-off; slices' clock pins within 14 ps of their target after the tree | eighth pass | met |
+| Top setup and hold, every mode and corner | met | sign-off setup -5.4 ps (SS, 1 endpoint), hold +2.3 ps (FF) and +16.3 ps (SS) | eighth pass | missed |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 26 pins up to 378.4 ps at SS; clock slew up to 164.4 ps at TT (9 pins), 161 port registers over the port skew limit at SS, up to 77.1 ps | eighth pass | missed |
+| Top equivalence, IR drop, power | pass | all pass; 186.2 mW | eighth pass | met |
+| Top gate-level simulation | pass | passes on the final netlist (the run failed the check only on its stale pending row, since removed); 0 of 24 in the seventh pass | eighth pass | met |
+| Top DRC, routing | pass | DRC passes; the route check fails on 8 shorts of net15484 (5 on M6, 3 on M7) | eighth pass | missed |
+| Top RTL matching, crossings, abstract, levels | pass | all pass | eighth pass | met |
+| Top LVS | pass | one short, VDD and VSS to net15484 (passed in the seventh pass) | eighth pass | missed |
+| Flat timing over both levels | met | setup -177.8 ps at SS (u_command into slice 2's command register, over a 1,466 ps slew, 15 endpoints); hold met in every mode, +16.3 ps at SS and +2.3 ps at FF (-71.1 ps in the seventh pass) | eighth pass | missed |
 | IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | seventh pass (targets script) | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
-| Final-netlist scan shift | every chain | slice 8 of 8; top 6 of 6 shift, chain 5's capture 1 mismatch | seventh pass | missed |
-| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (seventh pass); with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`, fifth pass) | seventh pass; fifth pass | met |
+| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | eighth pass | met |
+| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (eighth pass); with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`, fifth pass) | eighth pass; fifth pass | met |
 | Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit a29234e and the slice of a8c328a; not from a clean checkout | seventh pass | open |
 
 
@@ -217,42 +217,41 @@ top's synthesized netlist and the slice's seventh-pass netlists.
   clock root by the `clk` pin, which took the lockup latches and the
   clock port's net off the slew lists; the core reset's own path in flat
   timing (seventh pass record).
+- The top's gate-level bench on the final netlist, with the core reset's
+  distribution registers asserted by `rst_n`; scan capture on all six
+  top chains; flat hold on the slices' outputs, which the top now judges
+  on the slice's early views with the routed slice's insertion (eighth
+  pass record).
 - HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
   settled, the IDCODE manufacturer field is a parameter, and the surviving
   mutants have tests or are shown equivalent (doc/coverage.rst).
 
 ## Open
 
-- The top's timing and slew. Sign-off on the seventh pass's layout
-  (commit a29234e) reads setup -43.2 ps at SS (10 endpoints, all from
-  the ingress's first stage into the spill queue's entries), hold -18.5
-  ps at SS and -13.7 ps at FF (scan hops in and around the return
-  stages), and 294 pins over the slew limit at SS up to 458.7 ps, where
-  the global route's estimates left 6. The setup class comes from nets
-  that the global route took around the crowded west column; the west
-  pins now stand along the band (commit b3efe1b), which left -8.8 ps for
-  `clk` at the global route, and that layout has not been routed.
-- Clock slew up to 104.5 ps at TT on 5 ingress register pins, and one
-  port register 4.6 ps over the port skew limit (seventh pass).
-- The top's gate-level bench on a final netlist. The core reset's
-  distribution registers took the synchronizer's output only on a `clk`
-  edge, so from a start state with `rst_n` low a slice ran the first edge
-  out of reset, and the seventh pass's netlists failed every run (0 of
-  24). Commit 2f353dd asserts them with `rst_n` (design review row U2).
-  On the synthesized netlist of commit b541296 all 12 runs pass from
-  three random starts and all ones, and the slice's gate-level bench on
-  its seventh-pass netlists with that RTL passes all 22 runs. No top
-  layout of this RTL has been built, so its final netlist has not run.
-- Flat timing over both final netlists (seventh pass): setup -155.1 ps
-  at SS from the command register into slice 2's command register, whose
-  top net reaches the slice's pin with 1,499 ps of slew, and hold -71.1
-  ps at FF on 633 endpoints from the slices' output registers into the
-  return stages. The slice's timing views give each output its longest
-  clock-to-output path (384 ps where the shortest is 216 ps at FF), so
-  the top's own hold analysis and repair do not see these misses.
-- The top's scan capture: chain 5 has one mismatch, at
-  `u_mbist.u_start_sync.first_stage`; it has not been read further.
-- The top's detailed route ends with 6 violations after its 10 passes.
+- The top's clock tree. The tree builder serves the ungated registers of
+  the east column over long wires, so at the tree stage of the eighth
+  pass 472 register clock pins arrived more than 58.8 ps after the mean
+  (up to 748.8 ps against 539.6 ps at SS), where the seventh pass's tree
+  had none. Sign-off reads 161 port registers over the port skew limit
+  at SS (up to 77.1 ps) and clock slew up to 164.4 ps at TT on 9 pins,
+  and the hold repairs stopped with RSZ-0064 on those registers (the
+  final layout still meets hold at sign-off, with 11,532 delay cells).
+  One trial with buffers every 80 um along the tree's wires did not
+  change it. The tree designed from the floorplan that the closure plan
+  asks for has not been built.
+- Setup -5.4 ps at SS on one endpoint (u_mbist.u_controller.bist_rbit
+  into u_ingress.u_context.bist_fail), and 26 pins over the slew limit
+  at SS up to 378.4 ps, where the global route's estimates at 35% under
+  the limit left 6 (eighth pass).
+- The top's detailed route left net15484 on a VDD strap's track over
+  slice 1 (4 router violations), which fails the route check (8 shorts)
+  and LVS (VDD and VSS to net15484). The net was not rerouted.
+- Flat timing over both final netlists (eighth pass): setup -177.8 ps
+  at SS in func (15 endpoints, TNS -1,006.7 ps) from u_command.cfg_key
+  into slice 2's command register, whose top net (a BUFx3 with 88 fF)
+  reaches the slice's port hold cell with 1,466 ps of slew. Hold passes
+  in every mode at SS (+16.3 ps) and FF (+2.3 ps), where the seventh
+  pass missed by 71.1 ps on the slices' outputs.
 - The routed-database ECO. On the routed slice the timing ECO's detailed
   route reached 1,142,788 violations after 30% of its first pass, and the
   same route with no edit 322, so the router's pass over a routed database
