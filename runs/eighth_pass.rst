@@ -219,8 +219,14 @@ drives 88 fF and the net reaches the slice's port hold cell with
 Where the slice's port wire runs from its pin to that hold cell has not
 been read.
 
+The targets script passed its 28 rows: the top's own cells are 35,384
+at placement and 40,160 after the tree against 35,500 and 38,400 with 5%
+(37,724 and 41,198 in the seventh pass), with 11,532 hold delay cells
+apart, and it reads 470.0 ps of ``clk`` skew at SS over the top's 9,146
+sinks. Both placed floorplan checks passed (35 of 35 at the top).
+
 8. Not done
-===========
+============
 
 The top's tree is not yet designed from the floorplan, net15484 was not
 rerouted, the hand-off was not built from this pass, and no release run

@@ -174,7 +174,7 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist; each synchronizer kept whole | eighth pass | met |
 | Top global route | no overflow | 0 overflow, 36 s | eighth pass | met |
 | Top detailed route | no violation | 4 after 10 passes (1 h 23 min), all on net15484, left on a VDD strap's track over slice 1 | eighth pass | missed |
-| Top cells against the corrected plan | 35,500 at placement +5% (requirements' 15,000) | 37,724 (41,198 after the tree, 5,566 hold delay cells apart) | seventh pass (targets script) | missed |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% (requirements' 15,000) | 35,384 at placement, 40,160 after the tree (11,532 hold delay cells apart; 37,724 and 41,198 in the seventh pass) | eighth pass (targets script) | met |
 | Top mean clock arrival | 850 ps at SS | 504.7 ps at sign-off; slices' clock pins within 14 ps of their target after the tree | eighth pass | met |
 | Top setup and hold, every mode and corner | met | sign-off setup -5.4 ps (SS, 1 endpoint), hold +2.3 ps (FF) and +16.3 ps (SS) | eighth pass | missed |
 | Top slew and clock checks | Liberty, 60 ps clock slew | 26 pins up to 378.4 ps at SS; clock slew up to 164.4 ps at TT (9 pins), 161 port registers over the port skew limit at SS, up to 77.1 ps | eighth pass | missed |
@@ -236,8 +236,9 @@ top's synthesized netlist and the slice's seventh-pass netlists.
   at SS (up to 77.1 ps) and clock slew up to 164.4 ps at TT on 9 pins,
   and the hold repairs stopped with RSZ-0064 on those registers (the
   final layout still meets hold at sign-off, with 11,532 delay cells).
-  One trial with buffers every 80 um along the tree's wires did not
-  change it. The tree designed from the floorplan that the closure plan
+  The targets script reads 470.0 ps of `clk` skew at SS over the top's
+  9,146 sinks. One trial with buffers every 80 um along the tree's wires
+  did not change it. The tree designed from the floorplan that the closure plan
   asks for has not been built.
 - Setup -5.4 ps at SS on one endpoint (u_mbist.u_controller.bist_rbit
   into u_ingress.u_context.bist_fail), and 26 pins over the slew limit
@@ -257,9 +258,6 @@ top's synthesized netlist and the slice's seventh-pass netlists.
   same route with no edit 322, so the router's pass over a routed database
   makes violations where nothing changed; where they arise has not been
   read (fourth pass record).
-- The top's own cells miss the corrected plan (37,724 against 35,500 and
-  5% in the seventh pass), because the strips add buffers that no earlier
-  run measured.
 - AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
   `hclk` cycles of the bus reset synchronizer. A transfer whose address
   phase ends in those cycles is lost when the interconnect's HREADY comes
