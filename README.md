@@ -302,9 +302,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. It took 15 min 39 s in a
-clean clone of commit a29234e with an empty HOME, and 18 min 2 s for
-commit 51391b6 beside the seventh pass's sign-off runs.
+floorplan check on the top's floorplan stage. It took 14 min 33 s in a
+clean clone of commit 712645f with an empty HOME, and 14 min 53 s for
+commit d405453, each beside the eighth pass's runs.
 
 | Target | What it does |
 |---|---|
