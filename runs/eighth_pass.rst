@@ -229,6 +229,7 @@ sinks. Both placed floorplan checks passed (35 of 35 at the top).
 ============
 
 The top's tree is not yet designed from the floorplan, net15484 was not
-rerouted, the hand-off was not built from this pass, and no release run
-was made. The east column's late leaves (Section 4) are the next cause to
+rerouted, and no release run was made. ``make handoff``, run in the
+pass's clone at commit acdf82c, passed its check with 35 views, the six
+early views among them. The east column's late leaves (Section 4) are the next cause to
 take up.

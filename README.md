@@ -188,7 +188,7 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
 | Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | eighth pass | met |
 | March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists (eighth pass); with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`, fifth pass) | eighth pass; fifth pass | met |
-| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 29 views, on the top of commit a29234e and the slice of a8c328a; not from a clean checkout | seventh pass | open |
+| Hand-off views | all views from a clean checkout | `make handoff` passed its check with 35 views (the six early views among them) on the eighth pass's layouts, run at commit acdf82c; not from a clean checkout | eighth pass | open |
 
 
 ## Closed since the first clean-checkout pass
@@ -265,8 +265,9 @@ top's synthesized netlist and the slice's seventh-pass netlists.
   the first two cycles after HRESETn rises), and the bench, which ties
   HREADY to HREADYOUT, does not exercise the case.
 - Release 1.0 waits for a `make signoff` from a clean checkout with both
-  levels passing. `make handoff` built and checked its 29 views from the
-  seventh pass's layouts, which do not come from one clean checkout.
+  levels passing. `make handoff` built and checked its 35 views from the
+  eighth pass's layouts (at commit acdf82c), which do not come from one
+  clean checkout.
 - Left as they are: the four slice instances in `cfm_top` could be one
   generate loop, and the return, spill and output stages repeat one skid
   buffer's code; the RTL is frozen.
