@@ -85,7 +85,8 @@ $(1)_PLACE_INPUTS     = $$($(1)_DIR)/global.hash $(FLOW_ROOT)/flow/common/place.
 $(1)_CTS_INPUTS       = $$($(1)_DIR)/place.hash $(FLOW_ROOT)/flow/common/cts.tcl \
                         $(FLOW_ROOT)/flow/common/clock_nets.tcl \
                         $(FLOW_ROOT)/flow/common/corners.tcl $(FLOW_ROOT)/flow/$(1)/routing.tcl \
-                        $(wildcard $(FLOW_ROOT)/flow/$(1)/lockups.tcl)
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/lockups.tcl) \
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/clock_regions.tcl)
 $(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_route.tcl \
                         $(FLOW_ROOT)/flow/common/clock_nets.tcl
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl

@@ -19,6 +19,10 @@ set file [open $block_views/cfm_slice_insertion.txt]
 set block_insertion     [string trim [read $file]]
 close $file
 set block_tolerance     10.0
+# Side of the squares whose ungated registers share a regional clock
+# buffer ahead of the tree builder
+set register_region_reach 60.0
+source flow/cfm_top/clock_regions.tcl
 # The tree leaves the clock gates far from their enables, with slews of
 # up to 1.3 ns on their enable and scan-enable pins, so the top repairs
 # slew and wire length again
