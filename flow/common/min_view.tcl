@@ -80,3 +80,39 @@ proc write_min_view {late_lib early_lib offsets} {
     error "no clock-to-output table of $late_lib was moved"
   }
 }
+
+# Input slew limit of the view
+# write_timing_model gives the block's inputs no max_transition, so a
+# top placed on the view repaired no slew on its wires into the slices:
+# 380 um from one BUFx3 reached a slice's port delay cell at 1,466 ps in
+# the eighth pass's flat timing, 177.8 ps of setup that the top's own
+# timing did not see. Each input takes the kit cells' limit, since a kit
+# cell stands behind every port.
+proc kit_slew_limit {corner} {
+  set file [lindex [glob $::platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*] 0]
+  set text [exec zcat -f $file]
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+    error "$file has no default_max_transition"
+  }
+  return $limit
+}
+
+proc limit_input_slew {lib limit} {
+  set in [open $lib]
+  set lines [split [string trimright [read $in] \n] \n]
+  close $in
+  set out [open $lib w]
+  set limited 0
+  foreach line $lines {
+    puts $out $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+      puts $out "${indent}max_transition : $limit;"
+      incr limited
+    }
+  }
+  close $out
+  if {$limited == 0} {
+    error "$lib has no input pin"
+  }
+  puts "input slew limit $limit on $limited pins of $lib"
+}

@@ -37,5 +37,6 @@ if {$corner eq "SS"} {
 source flow/common/min_view.tcl
 set gaps [output_path_gaps]
 write_timing_model -library_name ${design}_$role $build/$folder/${design}_$role.lib
+limit_input_slew $build/$folder/${design}_$role.lib [kit_slew_limit $corner]
 write_min_view $build/$folder/${design}_$role.lib $build/$folder/${design}_${role}_min.lib $gaps
 report_clock_latency -digits 1
