@@ -294,7 +294,9 @@ path, and many outputs leave through read muxes whose shortest path is
 much shorter (195 against 384 ps at FF on the slice's ``res_data``). Each
 early model moves these arcs down to the shortest path, and hold at the
 level above must be judged with it, read by ``read_liberty -min`` beside
-the timing model. The kit's
+the timing model. Every input pin of both models carries the kit cells'
+slew limit of 320 ps as its ``max_transition``, which the level above must
+repair its wires to. The kit's
 extraction rules hold one set of RC values, so the three SPEF files of a
 level are the same extraction of its final database, as sign-off's
 parasitics of each corner are. Each SDC file is self-contained. It is

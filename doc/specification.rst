@@ -722,6 +722,14 @@ balances the levels of gated and free branches. Each lockup latch takes its
 clock from the register leaf nearest to it. After the tree the slice's
 chains are joined again with the flops of one leaf together.
 
+At the top, the registers that hang on ``clk`` without a gate are split
+into 60 um squares before the tree is built, and each square gets a clock
+buffer at its registers' centroid. The tree builder then balances these
+buffers with the clock gates on one tree. Left on one H-tree of their own,
+they spread from 520 to 749 ps at SS in the eighth pass, because one
+ingress register placed in the row channel moved that tree's centre over
+the slices.
+
 The following budgets hold at SS. The skew between any two registers of a
 level is held to 58.8 ps, the sign-off's limit for port registers (5% of
 the ``clk`` period). A scan hop between two flops of one leaf keeps about
@@ -741,7 +749,9 @@ A slice output leaves through a read mux, so its shortest clock-to-output
 path lies well under its longest (195 ps against 384 ps at FF for
 ``res_data``). A timing view keeps only the longest, and the views stage
 writes an early view beside each corner's view that the top reads for
-hold. The measured figures are given in the README with the run that made
+hold. Every input pin of the views carries the kit cells' slew limit
+(320 ps), so that the top repairs its wires into the slices to that limit.
+The measured figures are given in the README with the run that made
 them.
 
 7. Floorplan
