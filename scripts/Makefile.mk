@@ -252,6 +252,9 @@ check-scripts: flat-case
 	$(call case_fail,flat_garbled,$(FLAT_CASE)/slice_garbled/parasitics/SS.spef line 63,\
 	    FLAT_MODES=func FLAT_CORNERS=SS $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice_garbled \
 	    $(CASE_RUNS)/flat_garbled)
+	$(call case_fail,flat_slow,4 pins over their slew limit$(comma) worst 427.9 ps against 320.0 ps,\
+	    FLAT_MODES=func FLAT_CORNERS=SS $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice_slow \
+	    $(CASE_RUNS)/flat_slow)
 	$(call case_fail,flat_tight,flat_timing: setup slack -,\
 	    FLAT_MODES=tight FLAT_CORNERS=SS $(CASE_FLAT) $(FLAT_CASE)/top $(FLAT_CASE)/slice $(CASE_RUNS)/flat_tight)
 	$(call case_fail,flat_no_ff,$(FLAT_CASE)/top/parasitics/FF.spef is missing,\

@@ -8,9 +8,9 @@
 # FLAT_MODES, FLAT_CORNERS and FLAT_SDC_DIR narrow or redirect a run, and
 # FLAT_THREADS sets the timer's threads (4 at most).
 #
-# The run ends with exit status 1 on a negative slack, an input that did
-# not load and a session without a result. Seen to fail on the bad inputs
-# under tests/cases/hierarchy (see its README).
+# The run ends with exit status 1 on a negative slack, a pin over its slew
+# limit, an input that did not load and a session without a result. Seen
+# to fail on the bad inputs under tests/cases/hierarchy (see its README).
 
 set -u
 
@@ -66,17 +66,17 @@ done
 # ----------------------------------------------------------------------
 
 # Each result is a Tcl list: mode corner status setup_wns setup_tns
-# hold_wns hold_tns setup_failing hold_failing unannotated problems, or
-# mode corner error message.
+# hold_wns hold_tns setup_failing hold_failing unannotated slew_violators
+# problems, or mode corner error message.
 summary=$out_dir/summary.txt
 {
-  printf '%-13s %-6s %10s %12s %10s %12s %8s %8s %12s %6s\n' \
-    Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Setup" "Hold" "Unannotated" Result
-  printf '%-13s %-6s %10s %12s %10s %12s %8s %8s %12s %6s\n' \
-    "" "" "(ps)" "(ps)" "(ps)" "(ps)" "failing" "failing" "drivers" ""
+  printf '%-13s %-6s %10s %12s %10s %12s %8s %8s %12s %10s %6s\n' \
+    Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Setup" "Hold" "Unannotated" "Slew" Result
+  printf '%-13s %-6s %10s %12s %10s %12s %8s %8s %12s %10s %6s\n' \
+    "" "" "(ps)" "(ps)" "(ps)" "(ps)" "failing" "failing" "drivers" "violators" ""
 } > "$summary"
 number='-?[0-9]+(\.[0-9]+)?'
-pattern="^([a-z_]+) ([A-Z]+) (pass|fail) ($number) ($number) ($number) ($number) ([0-9]+) ([0-9]+) ([0-9]+) "
+pattern="^([a-z_]+) ([A-Z]+) (pass|fail) ($number) ($number) ($number) ($number) ([0-9]+) ([0-9]+) ([0-9]+) ([0-9]+) "
 for corner in $corners; do
   for mode in $modes; do
     label=${mode}_$corner
@@ -88,9 +88,9 @@ for corner in $corners; do
     fi
     line=$(head -1 "$file")
     if [[ "$line " =~ $pattern ]]; then
-      printf '%-13s %-6s %10s %12s %10s %12s %8s %8s %12s %6s\n' \
+      printf '%-13s %-6s %10s %12s %10s %12s %8s %8s %12s %10s %6s\n' \
         "$mode" "$corner" "${BASH_REMATCH[4]}" "${BASH_REMATCH[6]}" "${BASH_REMATCH[8]}" "${BASH_REMATCH[10]}" \
-        "${BASH_REMATCH[12]}" "${BASH_REMATCH[13]}" "${BASH_REMATCH[14]}" "${BASH_REMATCH[3]}" >> "$summary"
+        "${BASH_REMATCH[12]}" "${BASH_REMATCH[13]}" "${BASH_REMATCH[14]}" "${BASH_REMATCH[15]}" "${BASH_REMATCH[3]}" >> "$summary"
       if [ "${BASH_REMATCH[3]}" != pass ]; then
         status=1
       fi

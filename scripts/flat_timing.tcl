@@ -8,9 +8,9 @@
 #   FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=build/flat_timing sta -exit scripts/flat_timing.tcl
 # FLAT_SDC names another SDC than constraints/cfm_top/MODE.sdc.
 #
-# The session ends with exit status 1 on a negative slack and on anything
-# that did not load cleanly. Seen to fail on the bad inputs under
-# tests/cases/hierarchy (see its README).
+# The session ends with exit status 1 on a negative slack, a pin over its
+# slew limit and anything that did not load cleanly. Seen to fail on the
+# bad inputs under tests/cases/hierarchy (see its README).
 
 # ----------------------------------------------------------------------
 # Inputs
@@ -253,6 +253,35 @@ report_clock_latency -digits 1
 sta::redirect_file_end
 
 # ----------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------
+
+# The limits are the kit's max_transition and default_max_transition.
+# With no limit on any pin the count is zero and the slack infinite, so
+# that case stops the run instead of passing it.
+set slew_violators [sta::max_slew_violation_count]
+set slew_slack [sta::max_slew_check_slack]
+set slew_limit [sta::max_slew_check_limit]
+if {![string is integer -strict $slew_violators]} {
+  give_up "max slew check gave no count ($slew_violators)"
+}
+if {![string is double -strict $slew_slack] || abs($slew_slack) > 1e12 || $slew_limit <= 0} {
+  give_up "no pin has a max slew limit (worst slew slack $slew_slack)"
+}
+if {($slew_slack < 0) != ($slew_violators > 0)} {
+  give_up "max slew count $slew_violators disagrees with the worst slew slack $slew_slack"
+}
+if {$slew_violators > 0} {
+  lappend problems [format "%d pins over their slew limit, worst %.1f ps against %.1f ps" \
+    $slew_violators [expr {$slew_limit - $slew_slack}] $slew_limit]
+}
+
+# Worst slews
+sta::redirect_file_append_begin $report_file
+report_check_types -max_slew -max_count 10 -digits 1
+sta::redirect_file_end
+
+# ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
@@ -260,11 +289,11 @@ set status [expr {[llength $problems] ? "fail" : "pass"}]
 set stream [open $result_file w]
 puts $stream [list $mode $corner $status \
   [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] [format %.1f $hold_tns] \
-  $setup_failing $hold_failing [llength $unannotated] [join $problems "; "]]
+  $setup_failing $hold_failing [llength $unannotated] $slew_violators [join $problems "; "]]
 close $stream
 
-puts [format "flat_timing: %s %s setup %.1f ps (TNS %.1f, %d failing), hold %.1f ps (TNS %.1f, %d failing): %s" \
-  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing $status]
+puts [format "flat_timing: %s %s setup %.1f ps (TNS %.1f, %d failing), hold %.1f ps (TNS %.1f, %d failing), %d over slew limit: %s" \
+  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing $slew_violators $status]
 foreach problem $problems {
   puts "flat_timing: $problem"
 }

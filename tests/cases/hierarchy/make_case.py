@@ -154,6 +154,14 @@ def main():
     garbled_spef = slice_spef.replace("2 stage:D 0.2\n", "2 stage:D 0.2 garbled\n")
     assert garbled_spef.count("garbled") == 1
 
+    # Net d_buf as a long wire, 8 kOhm and 20 fF at stage:D
+    slow_spef = slice_spef
+    for old, new in [("*D_NET d_buf 0.4\n", "*D_NET d_buf 20.2\n"),
+                     ("2 stage:D 0.2\n", "2 stage:D 20.0\n"),
+                     ("1 input_buffer:Y stage:D 0.05\n", "1 input_buffer:Y stage:D 8.0\n")]:
+        assert slow_spef.count(old) == 1
+        slow_spef = slow_spef.replace(old, new)
+
     files = {
         "top/layout/final.v": top_netlist,
         "top/parasitics/SS.spef": top_spef,
@@ -165,6 +173,8 @@ def main():
         "slice_unannotated/parasitics/SS.spef": spef("cfm_slice", unannotated_nets),
         "slice_garbled/layout/final.v": slice_netlist,
         "slice_garbled/parasitics/SS.spef": garbled_spef,
+        "slice_slow/layout/final.v": slice_netlist,
+        "slice_slow/parasitics/SS.spef": slow_spef,
         "top_no_ir/layout/final.v": top_netlist,
         "top_no_ir/parasitics/SS.spef": top_spef,
         "top_no_ir/report.json": report("cfm_top", top_drops, with_ir=False),
