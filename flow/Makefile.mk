@@ -88,7 +88,8 @@ $(1)_CTS_INPUTS       = $$($(1)_DIR)/place.hash $(FLOW_ROOT)/flow/common/cts.tcl
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/lockups.tcl) \
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/clock_regions.tcl)
 $(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_route.tcl \
-                        $(FLOW_ROOT)/flow/common/clock_nets.tcl
+                        $(FLOW_ROOT)/flow/common/clock_nets.tcl \
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/strap_columns.tcl)
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
 $(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
 $(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl \

@@ -62,6 +62,9 @@ proc read_libraries {} {
 
 set signal_layers       M2-M7
 set clock_layers        M4-M7
+set strap_layer         M7
+set strap_gcell         0.57
+source flow/cfm_top/strap_columns.tcl
 set congestion_iterations 20
 set allow_congestion    0
 # The setup repair after the global route crashed with signal 11 in
