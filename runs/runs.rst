@@ -97,6 +97,9 @@ route with no overflow passes unless the row is a global route.
    top, eighth tree      CTS       not read not read     -70.3     not run    not run    512.8 x 366.1        not read
    top, eighth pass      GRT       0.0      0            -19.4     0          not run    512.8 x 366.1        51,692
    top, eighth pass      sign-off  -5.4     -5.4         +2.3      0          4          512.8 x 366.1        51,692
+   top, regional tree    CTS       not read not read     -2.1      not run    not run    512.8 x 366.1        not read
+   top, ninth pass       GRT       0.0      0            -4.8      0          not run    512.8 x 366.1        not read
+   top, ninth pass       sign-off  met      0            met       0          0          512.8 x 366.1        not read
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -186,3 +189,9 @@ f0af75e (hold after the stage's repair, which stopped with RSZ-0064).
 The eighth pass's sign-off row is the whole ``signoff run`` (hold at FF;
 the DRC column holds the router's last count, and the cells column the
 placed cells that sign-off counts).
+
+The rows "top, regional tree" to "top, ninth pass" come from the ninth
+pass record: the top's tree stage with the ungated registers under
+regional clock buffers (commit 687402f, hold after the stage's repair at
+SS and FF with placement parasitics), and its global route and sign-off
+at commit f87c098 (setup and hold met in every mode and corner).

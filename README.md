@@ -11,7 +11,7 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top after its detailed route (eighth pass, commit f0af75e): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the south slices](runs/top_eighth.png)
+![Top after its detailed route (ninth pass, commit f87c098): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the slices](runs/top_ninth.png)
 
 ## Status
 
@@ -22,7 +22,7 @@ commit f0af75e (runs/eighth_pass.rst), with the top's RTL of that commit
 in its bench. It passed before at commits 1a9f641, 18822e7 and a8c328a.
 The top is not signed off, and release 1.0 has not been made: it waits
 for a `make signoff` that completes from a clean checkout with both
-levels passing. The figures below come from the eighth pass unless a row
+levels passing. The figures below come from the ninth pass unless a row
 names another run.
 
 The RTL was frozen at commit 9fbb0eb. Eleven changes have been made since,
@@ -34,6 +34,33 @@ HREADYOUT high in bus reset, the held MBIST fail flags, the IDCODE
 manufacturer parameter, the header bits that the merge queue and the
 output register no longer store, the core reset's distribution
 registers (commit c7d1952) and their assertion by `rst_n` (commit 2f353dd).
+
+The ninth pass (runs/ninth_pass.rst) ran the top from its tree stage to
+sign-off in a clone of commit f87c098, on the eighth pass's top placement
+and routed slice, whose stages make found current by content; it is not a
+clean-checkout pass. The slice's sign-off run gave SIGNOFF PASS again at
+that commit. In it:
+
+- The top's ungated registers hang on regional clock buffers (commit
+  687402f): at the tree stage one register lies beyond 58.8 ps of the
+  mean (470 in the eighth pass), and sign-off finds every port register
+  within the port skew limit.
+- The slice's views carry the kit's 320 ps slew limit on every input
+  (commit e071b09), so the top repairs its wires into the slices. Flat
+  timing meets setup and hold in every mode and corner (setup -177.8 ps
+  in the eighth pass) and fails only on 22 slew pins at SS and 5 at FF,
+  which flat timing now judges (commit 1fae845).
+- The global route closes the M7 columns beside the straps that hold no
+  legal track (commit f87c098). The detailed route ends with no
+  violation, and the route check and LVS pass.
+- The top's sign-off run reads setup and hold met in every mode and
+  corner. It fails on 22 slew pins up to 402.3 ps at SS and on clock
+  slew up to 144.3 ps at TT on 7 pins; slack, routing and LVS fail only
+  on their pending rows, which stood during the run and are now removed.
+- Scan shift and capture (6 top and 8 slice chains), March C- on 19
+  macros, scan hops and both floorplan checks pass. The targets script
+  misses the top's own cells after the tree, 42,181 against 38,400 + 5%,
+  from the 2,117 buffers of the slew repair into the slices.
 
 The eighth pass (runs/eighth_pass.rst) ran `make signoff` in a clone of
 commit f0af75e, with the routed slice's folder of the seventh pass's
@@ -161,7 +188,7 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | seventh pass | met |
 | Slice outline | 190.08 x 135.54 um | 190.08 x 135.54 um | fourth pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commit f0af75e (layout of a8c328a), as before at 1a9f641, 18822e7 and a8c328a | eighth pass; fourth, sixth and seventh passes | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, at commit f87c098 (layout of a8c328a), as before at 1a9f641, 18822e7, a8c328a and f0af75e | ninth pass; fourth to eighth passes | met |
 | Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps at sign-off | seventh pass | met |
 | Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass at sign-off (66 slew pins up to 521.2 ps on the layout of d29385a) | fourth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | fourth pass | met |
@@ -172,18 +199,18 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 | Slice mean clock arrival | 340 ps at SS | 250.8 ps on the routed slice (299.4 ps after its tree) | eighth pass (views of the seventh pass's routed slice) | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.784 x 366.12 um, every channel 12.0 um | bench (`make check-floorplan-stage-cfm_top`) | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops, defined in the final netlist; each synchronizer kept whole | eighth pass | met |
-| Top global route | no overflow | 0 overflow, 36 s | eighth pass | met |
-| Top detailed route | no violation | 4 after 10 passes (1 h 23 min), all on net15484, left on a VDD strap's track over slice 1 | eighth pass | missed |
-| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% (requirements' 15,000) | 35,384 at placement, 40,160 after the tree (11,532 hold delay cells apart; 37,724 and 41,198 in the seventh pass) | eighth pass (targets script) | met |
+| Top global route | no overflow | 0 overflow, 1.6 min, 35 M7 columns closed beside the straps | ninth pass | met |
+| Top detailed route | no violation | 0 after 10 passes (1 h 21 min) | ninth pass | met |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% (requirements' 15,000) | 35,384 at placement, 42,181 after the tree (10,514 hold delay cells apart; 40,160 in the eighth pass), from the slew repair into the slices | ninth pass (targets script) | missed |
 | Top mean clock arrival | 850 ps at SS | 504.7 ps at sign-off; slices' clock pins within 14 ps of their target after the tree | eighth pass | met |
-| Top setup and hold, every mode and corner | met | sign-off setup -5.4 ps (SS, 1 endpoint), hold +2.3 ps (FF) and +16.3 ps (SS) | eighth pass | missed |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 26 pins up to 378.4 ps at SS; clock slew up to 164.4 ps at TT (9 pins), 161 port registers over the port skew limit at SS, up to 77.1 ps | eighth pass | missed |
+| Top setup and hold, every mode and corner | met | met at sign-off in every mode and corner (-5.4 ps setup in the eighth pass) | ninth pass | met |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 22 pins up to 402.3 ps at SS, 5 at TT and FF; clock slew up to 144.3 ps at TT (7 pins); port skew met (161 port registers over it in the eighth pass) | ninth pass | missed |
 | Top equivalence, IR drop, power | pass | all pass; 186.2 mW | eighth pass | met |
 | Top gate-level simulation | pass | passes on the final netlist (the run failed the check only on its stale pending row, since removed); 0 of 24 in the seventh pass | eighth pass | met |
-| Top DRC, routing | pass | DRC passes; the route check fails on 8 shorts of net15484 (5 on M6, 3 on M7) | eighth pass | missed |
+| Top DRC, routing | pass | both pass (the route check failed on its stale pending row only) | ninth pass | met |
 | Top RTL matching, crossings, abstract, levels | pass | all pass | eighth pass | met |
-| Top LVS | pass | one short, VDD and VSS to net15484 (passed in the seventh pass) | eighth pass | missed |
-| Flat timing over both levels | met | setup -177.8 ps at SS (u_command into slice 2's command register, over a 1,466 ps slew, 15 endpoints); hold met in every mode, +16.3 ps at SS and +2.3 ps at FF (-71.1 ps in the seventh pass) | eighth pass | missed |
+| Top LVS | pass | passes (failed on its stale pending row only) | ninth pass | met |
+| Flat timing over both levels | met | setup and hold met in every mode and corner (hold +23.1 ps at SS, +4.3 ps at FF; setup -177.8 ps in the eighth pass); fails on 22 slew pins at SS and 5 at FF | ninth pass | missed |
 | IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | seventh pass (targets script) | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.5% of cells after the global route | second pass | met |
 | Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | eighth pass | met |
@@ -228,31 +255,14 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 
 ## Open
 
-- The top's clock tree. The tree builder serves the ungated registers of
-  the east column over long wires, so at the tree stage of the eighth
-  pass 472 register clock pins arrived more than 58.8 ps after the mean
-  (up to 748.8 ps against 539.6 ps at SS), where the seventh pass's tree
-  had none. Sign-off reads 161 port registers over the port skew limit
-  at SS (up to 77.1 ps) and clock slew up to 164.4 ps at TT on 9 pins,
-  and the hold repairs stopped with RSZ-0064 on those registers (the
-  final layout still meets hold at sign-off, with 11,532 delay cells).
-  The targets script reads 470.0 ps of `clk` skew at SS over the top's
-  9,146 sinks. One trial with buffers every 80 um along the tree's wires
-  did not change it. The tree designed from the floorplan that the closure plan
-  asks for has not been built.
-- Setup -5.4 ps at SS on one endpoint (u_mbist.u_controller.bist_rbit
-  into u_ingress.u_context.bist_fail), and 26 pins over the slew limit
-  at SS up to 378.4 ps, where the global route's estimates at 35% under
-  the limit left 6 (eighth pass).
-- The top's detailed route left net15484 on a VDD strap's track over
-  slice 1 (4 router violations), which fails the route check (8 shorts)
-  and LVS (VDD and VSS to net15484). The net was not rerouted.
-- Flat timing over both final netlists (eighth pass): setup -177.8 ps
-  at SS in func (15 endpoints, TNS -1,006.7 ps) from u_command.cfg_key
-  into slice 2's command register, whose top net (a BUFx3 with 88 fF)
-  reaches the slice's port hold cell with 1,466 ps of slew. Hold passes
-  in every mode at SS (+16.3 ps) and FF (+2.3 ps), where the seventh
-  pass missed by 71.1 ps on the slices' outputs.
+- The top's clock slew: 7 of 9,291 clock pins over 60 ps at TT, up to
+  144.3 ps on u_ingress.e1_header[5]/CLK (ninth pass); port skew passes.
+- 22 pins over the slew limit at SS, up to 402.3 ps (place15686/A), and
+  5 at TT and FF; the global route's estimates at 35% under the limit left
+  2. Flat timing fails on the same pins and meets setup and hold.
+- The top's own cells after the tree, 42,181 against the corrected plan's
+  38,400 + 5%: the 2,117 repeaters of the wires into the slices are not in
+  the plan yet.
 - The routed-database ECO. On the routed slice the timing ECO's detailed
   route reached 1,142,788 violations after 30% of its first pass, and the
   same route with no edit 322, so the router's pass over a routed database
@@ -267,7 +277,7 @@ top's synthesized netlist and the slice's seventh-pass netlists.
 - Release 1.0 waits for a `make signoff` from a clean checkout with both
   levels passing. `make handoff` built and checked its 35 views from the
   eighth pass's layouts (at commit acdf82c), which do not come from one
-  clean checkout.
+  clean checkout; it was not run on the ninth pass.
 - Left as they are: the four slice instances in `cfm_top` could be one
   generate loop, and the return, spill and output stages repeat one skid
   buffer's code; the RTL is frozen.
