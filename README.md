@@ -249,6 +249,9 @@ top's synthesized netlist and the slice's seventh-pass netlists.
   top chains; flat hold on the slices' outputs, which the top now judges
   on the slice's early views with the routed slice's insertion (eighth
   pass record).
+- The top's setup and hold in every mode and corner, its detailed route,
+  route check and LVS, port skew, and flat setup and hold (ninth pass,
+  commit f87c098).
 - HREADYOUT is high in bus reset, MBIST_STATUS during a core reset is
   settled, the IDCODE manufacturer field is a parameter, and the surviving
   mutants have tests or are shown equivalent (doc/coverage.rst).
