@@ -730,6 +730,15 @@ they spread from 520 to 749 ps at SS in the eighth pass, because one
 ingress register placed in the row channel moved that tree's centre over
 the slices.
 
+The placement stage splits a gate's registers into parts of equal count,
+and a part whose registers thin out at one end can still span far more
+than 60 um: in the ninth pass the ingress's e1 gate clone 3 held 78
+registers over 207.7 um of the band, and its east leaf drove 105 um of
+wire at 144.3 ps of clock slew at TT. At the top the tree stage therefore
+clones again every gate whose registers span more than 60 um, one copy
+for each 60 um square that holds its registers, each at its square's
+centroid.
+
 The following budgets hold at SS. The skew between any two registers of a
 level is held to 58.8 ps, the sign-off's limit for port registers (5% of
 the ``clk`` period). A scan hop between two flops of one leaf keeps about
