@@ -42,7 +42,7 @@ The following table lists the documents.
 2. RTL changes after the freeze
 ===============================
 
-Nine changes have been made to the RTL since the freeze, all of them in
+Eleven changes have been made to the RTL since the freeze, all of them in
 the top level. The slice's modules are as frozen, and the shared package
 changed only in the TAP's IDCODE constants. The following table gives the
 changes in the order in which they were made, with the reason that each
@@ -123,3 +123,16 @@ commit gives.
        held them into one flop named after one RTL bit and driving another,
        so the top's RTL check found four ``out_header`` bits different and 23
        registers without a partner.
+   * - c7d1952
+     - Five distribution registers on ``clk`` (``u_top_reset`` and
+       ``u_slice_reset``, one bit for each slice) take the synchronized core
+       reset to the top's own units and to each slice.
+     - No one net of the core reset spans the die any longer: flat timing
+       read -172.4 ps into slice 3 from the synchronizer's output.
+   * - 2f353dd
+     - The five distribution registers are kit flops set through their set
+       pins by ``rst_n``, as the synchronizer's flops are, and still release
+       on the third ``clk`` edge after ``rst_n`` rises.
+     - Registers loaded only on a ``clk`` edge left the top's units and the
+       slices running from their start state until that edge, and the
+       top's gate-level bench failed on it.
