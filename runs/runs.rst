@@ -102,6 +102,7 @@ route with no overflow passes unless the row is a global route.
    top, ninth pass       sign-off  met      0            met       0          0          512.8 x 366.1        not read
    top, squares A        GRT       0.0      0            -8.9      0          not run    512.8 x 366.1        not read
    top, squares B        GRT       -16.0    -18.2        -19.6     0          not run    512.8 x 366.1        not read
+   top, squares C        GRT       0.0      0            -18.6     0          not run    512.8 x 366.1        not read
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -198,10 +199,11 @@ regional clock buffers (commit 687402f, hold after the stage's repair at
 SS and FF with placement parasitics), and its global route and sign-off
 at commit f87c098 (setup and hold met in every mode and corner).
 
-The rows "top, squares A" and "top, squares B" come from the top slew
+The rows "top, squares A" to "top, squares C" come from the top slew
 trials record: the top's tree stage and global route on the ninth pass's
 placement with the clock gates cloned again by 60 um squares (commit
 96742f2), A with the top's fitted layer capacitance and the
 resistance-aware route, B with the fitted capacitance and a slew repair
-after the hold repair. Their setup and hold are the stage reports' on
-the fitted capacitance. Neither was routed.
+after the hold repair, C with the repair's repeaters moved off the
+slices to their nearest edge. Their setup and hold are the stage
+reports' (A and B on the fitted capacitance). None was routed.

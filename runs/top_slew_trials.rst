@@ -94,25 +94,34 @@ judged at SS (the stage holds no TT corner).
   the router's resistance-aware option.
 - Trial B: as trial A without the resistance-aware option, and with the
   slew repaired again after the global route's hold repair.
+- Trial C: the gate squares of trial A on the kit's layer capacitance,
+  and every repeater that a repair of the tree stage or the global route
+  places over a slice or a macro moved to the block's nearest edge, 1 um
+  outside it, before legalization, so that the wire crosses the block
+  unbuffered, as the plan has it.
 
 .. table:: Global route of the trials, estimates
 
-   ================================ ============ ============ ============
-   Figure                           Ninth pass   Trial A      Trial B
-   ================================ ============ ============ ============
-   Gates cloned again at the tree   -            4, 11 copies 4, 11 copies
-   Registers beyond 58.8 ps, tree   1            1            1
-   Slew repair after the route      2,623 buf.   3,454 buf.   3,563 buf.
-   Repair after the hold repair     -            -            60 buf.
-   Data pins over 320 ps            4 (416.9 ps) 4 (432.7 ps) 9 (374.1 ps)
-   Clock pins over 60 ps at SS      38 (179.3)   15 (96.4)    28 (87.3)
-   Setup, hold                      0.0, -4.8    0.0, -8.9    -16.0, -19.6
-   Global route time                1.6 min      7.8 min      1.6 min
-   ================================ ============ ============ ============
+   ================================ ============ ============ ============ ============
+   Figure                           Ninth pass   Trial A      Trial B      Trial C
+   ================================ ============ ============ ============ ============
+   Gates cloned again at the tree   -            4, 11 copies 4, 11 copies 4, 11 copies
+   Registers beyond 58.8 ps, tree   1            1            1            1
+   Repeaters moved off the blocks   -            -            -            1,759, 26
+   Slew repair after the route      2,623 buf.   3,454 buf.   3,563 buf.   2,617 buf.
+   Repair after the hold repair     -            -            60 buf.      -
+   Data pins over 320 ps            4 (416.9 ps) 4 (432.7 ps) 9 (374.1 ps) 20 (484.2)
+   Data pins, kit's capacitance     2 (386.4 ps) not read     not read     12 (443.6)
+   Clock pins over 60 ps at SS      38 (179.3)   15 (96.4)    28 (87.3)    22 (87.4)
+   Setup, hold                      0.0, -4.8    0.0, -8.9    -16.0, -19.6 0.0, -18.6
+   Global route time                1.6 min      7.8 min      1.6 min      1.6 min
+   ================================ ============ ============ ============ ============
 
 The ninth pass's column reads its own database with the fitted
-capacitance; with the kit's values it reads 2 data pins (386.4 ps). Its
-setup and hold are those of its stage report, on the kit's values.
+capacitance. Setup and hold are those of each stage report: on the kit's
+values for the ninth pass and trial C, on the fitted ones for trials A
+and B. Trial C moved 1,759 of the tree stage's 2,118 repair buffers, 28.9
+um on average, and 26 of the global route's 2,617.
 
 The split gates take the e1 gate's long leaf off the tree: its seven
 registers, 119.6 to 179.3 ps on the ninth pass's estimates, are no longer
@@ -122,7 +131,11 @@ the ninth pass had too. Commit 96742f2 keeps the split. The fitted
 capacitance added 831 repair buffers and left as many data pins, the
 resistance-aware route moved 1% of the wire from M3 to M7 at five times
 the router's time, and the repair after the hold repair cost setup and
-hold. None of these three is kept.
+hold. In trial C the north slices' outputs no longer reach repeaters in
+the west column, but hold delay cells at the head of long hops into the
+return stages' skid registers took their place (hold25949/Y at 418.2 ps,
+u_return_1.skid_beat[62]/D at 443.6 ps), and hold read -18.6 ps. None of
+these four is kept.
 
 4. What is left
 ===============
@@ -130,6 +143,7 @@ hold. None of these three is kept.
 The first class needs the plan's own rule for wires over a slice: a
 repeater on each side of the slice, in the channel or the band, and a
 wire over the slice bounded by the slew limit at the capacitance of a
-bus neighbour. The second class needs repeaters that stay where the
-repair put them, or a repair that does not place them over a slice. Both
-are open in signoff/pending.
+bus neighbour. The second class goes with the repeaters kept off the
+slices (trial C), but only with the third class fixed too: a hold repair
+that puts its delay cells at the end of a long hop, or one that resizes
+the cell that drives the hop. All three are open in signoff/pending.
