@@ -79,3 +79,11 @@ set layer_adjustment   {M2 0.2 M3 0.05 M4 0.2 M5 0.05 M6 0.2 M7 0.05}
 # A clock gate whose registers span more than this is cloned
 set gate_reach         60.0
 set place_density      0.60
+# Every port but the clocks meets a buffer by its pin, as in the slice:
+# sign-off's port buffer check found 18 ports of the release's top
+# meeting logic (ahb_hready, ahb_hsel and ahb_htrans[1] at one AND3,
+# hresetn at the bus reset synchronizer, the ready and valid outputs at
+# AND2 cells)
+set port_input_buffer  BUFx4_ASAP7_75t_L
+set port_output_buffer BUFx8_ASAP7_75t_L
+set port_unbuffered    {clk hclk tck}
