@@ -136,3 +136,15 @@ commit gives.
      - Registers loaded only on a ``clk`` edge left the top's units and the
        slices running from their start state until that edge, and the
        top's gate-level bench failed on it.
+
+3. Release 1.0
+==============
+
+Release 1.0 is commit 57ad3e3. ``make signoff`` ran once from a clean
+checkout of it, and the release 1.0 pass record among the run records
+gives its stages, both levels' sign-off verdicts and the project's
+checks. The slice is signed off; the top is not, and the README lists
+its open items with their figures. The hand-off views that ``make
+handoff`` builds from that checkout are listed in the Dangjin-CFM
+Integration Notes, Section 6. The commits after 57ad3e3 that change the
+flow are not in release 1.0.

@@ -262,7 +262,9 @@ alternating in a checkerboard, each feeding the M9 straps under its pad. The
 missing or out of date, and collects the views that chip integration
 receives in ``build/handoff``. It fails when any view is missing or does
 not hold what its kind must, and writes ``MANIFEST`` with the SHA-256 of
-every file. The following table lists the files.
+every file. Release 1.0 is commit 57ad3e3, and its views were built and
+checked from the build folder of its clean-checkout sign-off pass (35
+views, HANDOFF PASS). The following table lists the files.
 
 .. table:: Hand-off files
 

@@ -103,6 +103,9 @@ route with no overflow passes unless the row is a global route.
    top, squares A        GRT       0.0      0            -8.9      0          not run    512.8 x 366.1        not read
    top, squares B        GRT       -16.0    -18.2        -19.6     0          not run    512.8 x 366.1        not read
    top, squares C        GRT       0.0      0            -18.6     0          not run    512.8 x 366.1        not read
+   slice, release 1.0    sign-off  +10.8    0            +2.6      0          0          190.1 x 135.5        58,451
+   top, release 1.0      GRT       0.0      0            -4.8      0          not run    512.8 x 366.1        not read
+   top, release 1.0      sign-off  0.0      0            +7.9      0          0          512.8 x 366.1        42,181
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -207,3 +210,13 @@ resistance-aware route, B with the fitted capacitance and a slew repair
 after the hold repair, C with the repair's repeaters moved off the
 slices to their nearest edge. Their setup and hold are the stage
 reports' (A and B on the fitted capacitance). None was routed.
+
+The rows "slice, release 1.0" and "top, release 1.0" come from the
+release 1.0 pass record: ``make signoff`` from a clean checkout of commit
+57ad3e3. The top's global route row is its stage report on the kit's
+estimates, and the sign-off rows are the whole ``signoff run`` of each
+level (the DRC column holds the router's last count, and the cells
+column the targets script's count after the tree without hold delay
+cells). Its figures repeat the ninth pass's and the seventh pass's slice
+exactly.
+
