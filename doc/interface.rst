@@ -399,8 +399,9 @@ that misses takes a free way and a free slot.
 
 A post that finds no free way evicts a parked step of its set (way 0 first),
 and one that finds no free slot evicts the parked step in the lowest-numbered
-slot. An evicted step's lines leave as SPILL_LINE beats with cause 0, and its
-entry is freed. A post waits, with ``post_ready`` low, while its set's two
+slot. An evicted step's lines leave as SPILL_LINE beats with cause 0, in offset
+order, and its entry is freed. A post that evicts a parked step of its own
+set for a slot keeps the way that was free at its lookup. A post waits, with ``post_ready`` low, while its set's two
 ways both hold posted or cancelled entries, or while all 32 slots hold posted
 steps. Fragments keep flowing while a post waits, and posted steps complete as
 their fragments arrive. Commands from the CMD register (Section 5) reach the slice on a path of
@@ -418,7 +419,11 @@ counted in REJECT_COUNT.
 The slot and the entry of a completed step are freed a few cycles after its
 last line is accepted by the top, when a retire operation passes the
 decision stage. A fragment of the key that arrives in that window is spilled
-with reason SURPLUS or OFFSET rather than parked. A cancel of a step whose
+with reason SURPLUS or OFFSET rather than parked. An operand that arrives
+after the window misses like any fragment and parks as an early operand of
+the key's next step, whose sum then includes it. Only an operand within the
+window is reported as surplus, so senders must send exactly the posted
+operands of each line. A cancel of a step whose
 last line has already left the decision stage marks the entry cancelled, and
 the step still completes with its completion record. Beats of a post
 conversion leave in offset order, so lines above frag_count follow the
@@ -453,7 +458,7 @@ data and one of the following reasons.
 Firmware forms the sum of a spilled key in software. It retires the key's
 post with a cancel command. A cancel that hits a posted or a parked step
 spills every line of the step that holds operands as a SPILL_LINE beat with
-cause 1, frees the slot and leaves the entry cancelled. Later fragments of the key spill with reason CANCELLED until
+cause 1, in offset order, frees the slot and leaves the entry cancelled. Later fragments of the key spill with reason CANCELLED until
 firmware frees the entry with a release command. A cancel or release that
 finds no entry of its kind is counted in CMD_MISS_COUNT and has no other
 effect. Where a fragment finds neither a way nor a slot, the reason is
@@ -472,7 +477,10 @@ lines were accepted on the data output. For each record it reads
 ``send_base`` to ``send_base + send_count - 1`` modulo 1024, and issues them
 in that order on ``rel_desc``, at most one each cycle and only while it holds
 a credit. Each descriptor uses one credit. The descriptors of one step leave
-together, before those of the next.
+together, before those of the next. The engine queues up to 8 completion
+records. While 6 of them wait for credits the output merge grants no beat,
+so a scheduler that withholds credits stops the data output, spills
+included, until credits return.
 
 Posts pass the top in one queue in arrival order, and the top offers a post
 to a slice only while no slice holds one, so a post that waits in its slice
@@ -480,7 +488,8 @@ holds back the posts behind it for every slice.
 
 ``rel_credit`` high for one cycle returns one credit. The block holds at most
 16 credits, and the scheduler must not return more. ``rel_active`` is low
-during a core reset. While it is low the scheduler must count every credit it
+during a core reset. It rises on the fourth rising edge of ``clk`` after
+``rst_n`` rises and stays high until the next core reset. While it is low the scheduler must count every credit it
 had granted as cancelled, and must return none. When ``rel_active`` rises,
 the block holds no credit, and the scheduler grants one for each of its free
 entries.
@@ -497,10 +506,10 @@ after the one that accepted it. A fragment that completes a line of a posted
 step with one operand, with no other beat in the block and ``out_ready``
 high, raises ``out_valid`` on the 12th rising edge after the one that
 accepted it, and a fragment of a disabled communicator, under the same
-conditions, on the 6th. The post port takes up to 4 posts back to back.
-Beyond those, it takes at most one post every 6 cycles, because the top
-offers the next post to the slices only once it has seen every slice
-ready again.
+conditions, on the 6th. The post port takes a post while the top's post path, which holds 4,
+has room. The path passes at most one post to the slices every 6 cycles,
+because the top offers the next post only once it has seen every slice ready
+again, so post n + 4 is taken at least 6 cycles after post n.
 
 4.6 Arithmetic
 --------------
@@ -524,8 +533,12 @@ address or resource.
    Requests                               Outcome
    ====================================== =======================================================
    post and fragment of one key           Each slice takes a post before a fragment in one
-                                          cycle. Either order gives the same sums and the same
-                                          output beats for a step that does not spill.
+                                          cycle. Either order gives the same sums. A fragment
+                                          decided first parks, and its line leaves in the
+                                          post's conversion, in offset order. Otherwise it
+                                          leaves on its own. The order of the step's RESULT
+                                          beats, and so the line that carries ``last``, can
+                                          differ.
    operands of one line, back to back     Summed in arrival order, the later one with the
                                           earlier one's sum.
    output beats of different slices       The order is free. Beats of one slice leave in the
@@ -595,15 +608,21 @@ CREDITS counts a credit as used when the descriptor's table read is issued,
 two cycles before ``rel_valid``. The read/write core registers are cleared
 by the core reset, and reads of CMD, CTX_CMD and SEND_CMD return zero.
 Every transfer has at least one wait state, except one issued in the first
-cycles after ``hresetn`` (Section 1.1), and an access to a core register
-takes about 5 to 7 ``hclk`` cycles. ``ahb_haddr[1:0]`` is ignored.
+cycles after ``hresetn`` (Section 1.1). At the rated clocks an access to a
+core register that waits for no command or table completes 6 or 7 ``hclk``
+cycles after its address phase. ``ahb_haddr[1:0]`` is ignored. Bits above a
+register's field (CMD_KEY_HI[31:16], CTX_INDEX[31:8], SEND_INDEX[31:10], and
+the unused bits of the WO and RO registers) read 0, and writes to them are
+ignored.
 
 The AHB-Lite side learns of a core reset up to 3 ``hclk`` cycles after it is
 asserted and up to 4 after it is released. An access to a core register in that window can
 complete with ERROR although the core has finished it, and an access caught
 by the reset completes with ERROR whether or not its effect took place. A write to CMD
 completes once the command is held in the core, and waits while an earlier
-command is still held. A table access completes once the entry has been read
+command is still held. A command acts on the key that CMD_KEY_LO and
+CMD_KEY_HI hold at its CMD write, and they can be written again while the
+command is held. A table access completes once the entry has been read
 or written. The context and dependent-send tables are not cleared by any
 reset, so firmware writes every context entry after power-up and after BIST.
 
