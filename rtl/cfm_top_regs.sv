@@ -84,6 +84,7 @@ module cfm_top_regs
   logic             write_q;
   logic [31:0]      wdata_q;
   logic             table_started;
+  logic             request_dropped;
   logic             finish;
   logic [31:0]      read_value;
 
@@ -116,7 +117,9 @@ module cfm_top_regs
           end
         end
         HANDSHAKE_EXECUTE: begin
-          if (finish) begin
+          if (finish && (request_dropped || !req_sync)) begin
+            state <= HANDSHAKE_IDLE;
+          end else if (finish) begin
             state <= HANDSHAKE_ACK;
             ack   <= 1'b1;
           end
@@ -128,6 +131,19 @@ module cfm_top_regs
           end
         end
       endcase
+    end
+  end
+
+  // A request seen low while it executes was abandoned by a bus reset. Its
+  // acknowledge is withheld, because the slave would take it as the answer
+  // to the request that it raises next.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_dropped <= 1'b0;
+    end else if (state == HANDSHAKE_IDLE) begin
+      request_dropped <= 1'b0;
+    end else if ((state == HANDSHAKE_EXECUTE) && !req_sync) begin
+      request_dropped <= 1'b1;
     end
   end
 
