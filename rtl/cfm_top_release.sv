@@ -130,14 +130,12 @@ module cfm_top_release
   // Dependent-send table
   // ====================================================================
 
-  typedef enum logic [1:0] {
-    ACCESS_IDLE,
-    ACCESS_READ,
-    ACCESS_WRITE
-  } access_state_t;
-
-  access_state_t     access_state;
+  logic              access_read;
+  logic [1:0]        access_write;
   logic              access_done;
+  logic [9:0]        access_index;
+  logic [63:0]       access_data;
+  logic              access_store;
   logic [1:0]        macro_ce;
   logic [1:0]        macro_we;
   logic [1:0][7:0]   macro_addr;
@@ -145,51 +143,50 @@ module cfm_top_release
   logic [1:0][127:0] macro_rdata;
   logic [127:0]      access_row;
 
-  assign access_busy = (access_state != ACCESS_IDLE);
+  // The access takes its index and data at the start, into flops with no
+  // reset, and each phase is a flop of its own. A core reset that reaches
+  // the registers and these flops on different edges then either drops
+  // the write or completes it on the named entry.
+  always_ff @(posedge clk) begin
+    if (send_start) begin
+      access_index <= send_index;
+      access_data  <= send_wdata;
+      access_store <= send_write;
+    end
+  end
 
   // A write replaces one half of a row, so it reads the row first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_state <= ACCESS_IDLE;
+      access_read  <= 1'b0;
+      access_write <= '0;
       access_done  <= 1'b0;
     end else begin
-      access_done <= 1'b0;
-      case (access_state)
-        ACCESS_IDLE: begin
-          if (send_start) begin
-            access_state <= ACCESS_READ;
-          end
-        end
-        ACCESS_READ: begin
-          if (send_write) begin
-            access_state <= ACCESS_WRITE;
-          end else begin
-            access_state <= ACCESS_IDLE;
-            access_done  <= 1'b1;
-          end
-        end
-        default: begin
-          access_state <= ACCESS_IDLE;
-          access_done  <= 1'b1;
-        end
-      endcase
+      access_read <= send_start;
+      for (int m = 0; m < 2; m++) begin
+        access_write[m] <= access_read && access_store && (access_index[9] == 1'(m));
+      end
+      access_done <= (access_read && !access_store) || (|access_write);
     end
   end
 
-  assign access_row = macro_rdata[send_index[9]];
+  assign access_busy = access_read || (|access_write);
+
+  // The row read in the read phase stays on the macro output until the write
+  assign access_row = macro_rdata[access_index[9]];
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
-    logic access_here;
+    logic read_here;
     logic issue_here;
 
-    assign access_here = access_busy && (send_index[9] == 1'(m));
-    assign issue_here  = issue && (current_address[9] == 1'(m));
+    assign read_here  = access_read && (access_index[9] == 1'(m));
+    assign issue_here = issue && (current_address[9] == 1'(m));
 
-    assign macro_ce[m]    = access_here || issue_here;
-    assign macro_we[m]    = access_here && (access_state == ACCESS_WRITE);
-    assign macro_addr[m]  = access_busy ? send_index[8:1] : current_address[8:1];
-    assign macro_wdata[m] = send_index[0] ? {send_wdata, access_row[63:0]}
-                                          : {access_row[127:64], send_wdata};
+    assign macro_ce[m]    = read_here || access_write[m] || issue_here;
+    assign macro_we[m]    = access_write[m];
+    assign macro_addr[m]  = access_busy ? access_index[8:1] : current_address[8:1];
+    assign macro_wdata[m] = access_index[0] ? {access_data, macro_rdata[m][63:0]}
+                                            : {macro_rdata[m][127:64], access_data};
 
     cfm_sram_collar #(
       .WIDTH (128)
@@ -212,8 +209,22 @@ module cfm_top_release
     );
   end
 
+  // Access checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(send_start && access_busy))
+        else $error("a dependent-send table access started while one was running");
+      for (int m = 0; m < 2; m++) begin
+        if (macro_we[m]) begin
+          assert (macro_addr[m] == access_index[8:1])
+            else $error("a dependent-send table write left the captured index");
+        end
+      end
+    end
+  end
+
   assign send_done  = access_done;
-  assign send_rdata = send_index[0] ? access_row[127:64] : access_row[63:0];
+  assign send_rdata = access_index[0] ? access_row[127:64] : access_row[63:0];
 
   // ====================================================================
   // Descriptor register
