@@ -142,27 +142,41 @@ module cfm_top_ingress
   logic        ctx_go;
   logic        ctx_stolen;
   logic        ctx_steal;
+  logic        ctx_wait;
+  logic [7:0]  access_index;
+  logic [63:0] access_data;
+  logic        access_store;
   logic        table_ce;
   logic        table_we;
   logic [7:0]  table_addr;
   logic [63:0] table_rdata;
 
+  // The access takes its index and data at the start, into flops with no
+  // reset, and the cycle that reaches the macro is one flop. A core reset
+  // that reaches the registers and these flops on different edges then
+  // either drops the write or completes it on the named entry.
+  always_ff @(posedge clk) begin
+    if (ctx_start) begin
+      access_index <= ctx_index;
+      access_data  <= ctx_wdata;
+      access_store <= ctx_write;
+    end
+  end
+
   // An access runs in a cycle with no beat in E0, so the lookup of E1 never
   // meets it. While beats flow, one ingress cycle is taken to make the gap.
-  assign ctx_go    = ctx_pending && !e0_valid;
-  assign ctx_steal = ctx_pending && !ctx_go && !ctx_stolen;
+  assign ctx_wait  = ctx_start || ctx_pending;
+  assign ctx_steal = ctx_pending && !ctx_stolen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_pending <= 1'b0;
+      ctx_go      <= 1'b0;
       ctx_stolen  <= 1'b0;
       ctx_done    <= 1'b0;
     end else begin
-      if (ctx_start) begin
-        ctx_pending <= 1'b1;
-      end else if (ctx_go) begin
-        ctx_pending <= 1'b0;
-      end
+      ctx_pending <= ctx_wait && e0_capture;
+      ctx_go      <= ctx_wait && !e0_capture;
       if (ctx_go) begin
         ctx_stolen <= 1'b0;
       end else if (ctx_steal) begin
@@ -173,8 +187,8 @@ module cfm_top_ingress
   end
 
   assign table_ce   = e0_valid || ctx_go;
-  assign table_we   = ctx_go && ctx_write;
-  assign table_addr = ctx_go ? ctx_index : e0_header[7:0];
+  assign table_we   = ctx_go && access_store;
+  assign table_addr = ctx_go ? access_index : e0_header[7:0];
 
   cfm_sram_collar #(
     .WIDTH (64)
@@ -183,7 +197,7 @@ module cfm_top_ingress
     .ce         (table_ce),
     .we         (table_we),
     .addr       (table_addr),
-    .wdata      (ctx_wdata),
+    .wdata      (access_data),
     .rdata      (table_rdata),
     .bist_en    (bist_en),
     .bist_ce    (bist_ce),
@@ -197,6 +211,20 @@ module cfm_top_ingress
   );
 
   assign ctx_rdata = table_rdata;
+
+  // Access checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ctx_start && (ctx_pending || ctx_go)))
+        else $error("a context table access started while one was waiting");
+      assert (!(ctx_go && e0_valid))
+        else $error("a context table access met a lookup");
+      if (table_we) begin
+        assert (table_addr == access_index)
+          else $error("a context table write left the captured index");
+      end
+    end
+  end
 
   // ====================================================================
   // E2 spine register
