@@ -68,6 +68,30 @@ module cfm_top_regs
   localparam logic [5:0] ADDR_SEND_CMD       = 6'h33;
 
   // ====================================================================
+  // Block reset
+  // ====================================================================
+
+  // The core reset asserts asynchronously and reaches the flops of the core
+  // on edges of their own. Every register here takes the assertion through
+  // one synchronizer instead, so that no request leaves for a table or the
+  // command register with its start still running and its index or data
+  // already cleared. The release still comes straight from rst_n.
+  logic reset_sync_n;
+  logic block_rst_n;
+
+  cfm_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (reset_sync_n)
+  );
+
+  assign block_rst_n = reset_sync_n || rst_n;
+
+  // ====================================================================
   // Handshake receiver
   // ====================================================================
 
@@ -95,13 +119,13 @@ module cfm_top_regs
     .RESET_VALUE (1'b1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (block_rst_n),
     .d     (req),
     .q     (req_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       state <= HANDSHAKE_WAIT_LOW;
       ack   <= 1'b0;
     end else begin
@@ -138,7 +162,7 @@ module cfm_top_regs
   // acknowledge is withheld, because the slave would take it as the answer
   // to the request that it raises next.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       request_dropped <= 1'b0;
     end else if (state == HANDSHAKE_IDLE) begin
       request_dropped <= 1'b0;
@@ -193,10 +217,12 @@ module cfm_top_regs
   assign cmd_issue  = write_cmd && !cmd_pending;
   assign cmd_op     = wdata_q[0];
   assign ctx_start  = write_ctx_cmd && !table_started;
+  assign ctx_write  = wdata_q[0];
   assign send_start = write_send_cmd && !table_started;
+  assign send_write = wdata_q[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       table_started <= 1'b0;
     end else if (ctx_start || send_start) begin
       table_started <= 1'b1;
@@ -210,16 +236,18 @@ module cfm_top_regs
   // ====================================================================
 
   logic write_register;
+  logic ctx_load;
+  logic send_load;
 
   assign write_register = executing && write_q;
+  assign ctx_load       = write_ctx_cmd && table_started && ctx_done && !wdata_q[0];
+  assign send_load      = write_send_cmd && table_started && send_done && !wdata_q[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       cmd_key    <= '0;
-      ctx_write  <= 1'b0;
       ctx_index  <= '0;
       ctx_wdata  <= '0;
-      send_write <= 1'b0;
       send_index <= '0;
       send_wdata <= '0;
     end else begin
@@ -238,10 +266,7 @@ module cfm_top_regs
       if (write_register && (index_q == ADDR_CTX_DATA_HI)) begin
         ctx_wdata[63:32] <= wdata_q;
       end
-      if (ctx_start) begin
-        ctx_write <= wdata_q[0];
-      end
-      if (ctx_done && !ctx_write && table_started) begin
+      if (ctx_load) begin
         ctx_wdata <= ctx_rdata;
       end
       if (write_register && (index_q == ADDR_SEND_INDEX)) begin
@@ -253,10 +278,7 @@ module cfm_top_regs
       if (write_register && (index_q == ADDR_SEND_DATA_HI)) begin
         send_wdata[63:32] <= wdata_q;
       end
-      if (send_start) begin
-        send_write <= wdata_q[0];
-      end
-      if (send_done && !send_write && table_started) begin
+      if (send_load) begin
         send_wdata <= send_rdata;
       end
     end
@@ -287,7 +309,7 @@ module cfm_top_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       spill_count  <= '0;
       evict_count  <= '0;
       reject_count <= '0;
