@@ -102,14 +102,19 @@ returns 0, whatever the state of the core.
               reset. Fragments, posts and partial sums held in the block are
               lost. The release link restarts with no credits. The context
               table and the dependent-send table are SRAM and keep their
-              contents. An AHB-Lite access to a core register during the
+              contents. A table write caught by the reset is either
+              dropped or completed on the entry that its index register
+              named, and no other entry changes. An AHB-Lite access to a core register during the
               reset completes with an ERROR response.
    hresetn    Clears the AHB-Lite slave. An access in its address or data
               phase is abandoned, and ``ahb_hreadyout`` is high from the
               assertion, as above. A register write whose request had already
               reached the core is completed in the core, and one that had
-              not is dropped; which of the two happens is free. The datapath
-              is not affected.
+              not is dropped. Which of the two happens is free. The core
+              acknowledges no abandoned request, and the first access to a
+              core register after the reset waits until the core has
+              finished it. For a write to CMD this lasts until the earlier
+              command has been taken. The datapath is not affected.
    trst_n     Puts the TAP in Test-Logic-Reset with IDCODE selected and
               clears the MBIST start bit. A BIST run in progress runs to its
               end. The datapath is not affected.
@@ -620,7 +625,9 @@ asserted and up to 4 after it is released. An access to a core register in that 
 complete with ERROR although the core has finished it, and an access caught
 by the reset completes with ERROR whether or not its effect took place. A write to CMD
 completes once the command is held in the core, and waits while an earlier
-command is still held. A command acts on the key that CMD_KEY_LO and
+command is still held. The first access to a core register after
+``hresetn`` also waits while the core finishes a request that the reset
+abandoned (Section 1.1). A command acts on the key that CMD_KEY_LO and
 CMD_KEY_HI hold at its CMD write, and they can be written again while the
 command is held. A table access completes once the entry has been read
 or written. The context and dependent-send tables are not cleared by any

@@ -492,6 +492,11 @@ to the four slices.
 
 The three clocks are asynchronous to each other. Every crossing is a wrapped
 two-flop synchronizer or a request and acknowledge handshake with held data.
+The core side of the register handshake gives no acknowledge for a request
+that fell while it was executing, because only a bus reset drops a request
+early, and the slave would take that acknowledge as the answer to its next
+request. A bus reset keeps the request low for at least 7 ``hclk`` cycles,
+so the core always sees it fall.
 The setup uncertainty of each clock is 3% of its period and the hold
 uncertainty 8 ps, so ``clk`` has 0.03 x 1,176 = 35.3 ps. The following table
 gives the clocks and their uncertainties.
@@ -530,7 +535,17 @@ five flops are ``DFFASRHQNx1`` cells whose set pin ``rst_n`` drives, as it
 drives the synchronizer's, so the core is in reset from the assertion of
 ``rst_n`` whatever state the flops start in, and only the release waits for
 ``clk``. Like the synchronizer they stay out of the chains, and
-``scan_mode`` passes ``rst_n`` around them. The ready
+``scan_mode`` passes ``rst_n`` around them. The assertion reaches the
+core's registers over a net whose skew is not bounded, so a ``clk`` edge
+can find one register cleared and its neighbour still running. The
+register block therefore takes the assertion through a two-flop
+synchronizer of its own, ORed with the distributed reset so that its
+release is unchanged, and all its registers enter reset on one edge, two
+or three ``clk`` edges after the distributed reset reaches it. Each table
+unit takes the index, data and write bit of an access into flops with no
+reset when the access starts, and drives each macro's write enable from
+one flop, so a reset that reaches the units on different edges either
+drops a table write or completes it on the named entry. The ready
 and valid outputs of the ``clk`` domain are forced low while the core is in
 reset, so no transfer completes. ``rst_n`` itself forces them, because their
 flops clear only on the first edge of the reset and stay low until the core
