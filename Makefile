@@ -43,43 +43,69 @@ early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 # Whole sign-off, both levels to GDS, then the project's own checks
 # ----------------------------------------------------------------------
 
+# Each step writes its output to build/results/STEP.log and its exit
+# status to STEP.status, and never stops the steps after it. The verdict
+# then passes only on SIGNOFF PASS from both levels and status 0 from every
+# project check: SIGNOFF OPEN, a pending row, or a step that left no
+# result (its prerequisites failed) fails it.
+RESULTS         := $(BUILD)/results
+SIGNOFF_LEVELS  := cfm_slice cfm_top
+PROJECT_CHECKS  := four-state scan-sim-cfm_slice scan-sim-cfm_top bist-sim flat-timing targets \
+                   scan-hops check-floorplan-cfm_slice check-floorplan-cfm_top
+
+define run_step
+	@mkdir -p $(RESULTS)
+	@rm -f $(RESULTS)/$(1).log $(RESULTS)/$(1).status
+	@echo "$(1): $(2)"
+	@$(2) > $(RESULTS)/$(1).log 2>&1; echo $$? > $(RESULTS)/$(1).status
+	@tail -3 $(RESULTS)/$(1).log
+endef
+
+.PHONY: signoff-run-cfm_slice signoff-run-cfm_top signoff-verdict
+
 # The slice's run must pass before the top's levels check can; a failing
-# run still lets the rest go on, and the last step reports every result.
+# run still lets the rest go on, and the verdict reports every result.
 # SIGNOFF_SLICE_THREADS keeps the slice's run small while the top's
 # detailed route holds twelve threads beside it. Each whole run writes
 # its figures to runs/signoff.csv (--record).
 SIGNOFF_SLICE_THREADS ?= 4
 
-signoff-cfm_slice: gds-cfm_slice
-	-$(SIGNOFF) run signoff/cfm_slice.toml --record -j $(SIGNOFF_SLICE_THREADS) > $(BUILD)/signoff_cfm_slice.log 2>&1
-	tail -3 $(BUILD)/signoff_cfm_slice.log
+signoff-run-cfm_slice: gds-cfm_slice
+	$(call run_step,signoff-cfm_slice,$(SIGNOFF) run signoff/cfm_slice.toml --record -j $(SIGNOFF_SLICE_THREADS))
 
 # The top's run reads the slice's report for its levels and power checks,
 # so it starts only once the slice's run has ended: started together in
 # the fifth pass, the top's run found no slice run for the slice's GDS and
 # counted the slices' power as nothing.
-signoff-cfm_top: gds-cfm_top views-cfm_slice | signoff-cfm_slice
-	-$(SIGNOFF) run signoff/cfm_top.toml --record -j $(THREADS) > $(BUILD)/signoff_cfm_top.log 2>&1
-	tail -3 $(BUILD)/signoff_cfm_top.log
+signoff-run-cfm_top: gds-cfm_top views-cfm_slice | signoff-run-cfm_slice
+	$(call run_step,signoff-cfm_top,$(SIGNOFF) run signoff/cfm_top.toml --record -j $(THREADS))
+
+signoff-cfm_slice: signoff-run-cfm_slice
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_LEVELS=cfm_slice PROJECT_CHECKS=
+signoff-cfm_top: signoff-run-cfm_top
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_LEVELS=cfm_top PROJECT_CHECKS=
 
 # Scan shift on each level's final database, as soon as it is streamed
 .PHONY: final-scan-sim-cfm_slice final-scan-sim-cfm_top
 final-scan-sim-cfm_slice: gds-cfm_slice
-	-$(MAKE) --no-print-directory scan-sim-cfm_slice > $(BUILD)/scan_sim_cfm_slice.log 2>&1
-	tail -2 $(BUILD)/scan_sim_cfm_slice.log
+	$(call run_step,scan-sim-cfm_slice,$(MAKE) --no-print-directory scan-sim-cfm_slice)
 final-scan-sim-cfm_top: gds-cfm_top
-	-$(MAKE) --no-print-directory scan-sim-cfm_top > $(BUILD)/scan_sim_cfm_top.log 2>&1
-	tail -2 $(BUILD)/scan_sim_cfm_top.log
+	$(call run_step,scan-sim-cfm_top,$(MAKE) --no-print-directory scan-sim-cfm_top)
 
 # March C- through the TAP on both final netlists
 .PHONY: final-bist-sim
 final-bist-sim: gds-cfm_top gds-cfm_slice
-	-$(MAKE) --no-print-directory bist-sim > $(BUILD)/bist_sim.log 2>&1
-	tail -2 $(BUILD)/bist_sim.log
+	$(call run_step,bist-sim,$(MAKE) --no-print-directory bist-sim)
+
+# Any project check as a recorded step, for example result-targets
+result-%:
+	$(call run_step,$*,$(MAKE) --no-print-directory $*)
 
 # Flat timing and the targets read both sign-off runs' parasitics
 project-checks:
-	-$(MAKE) --no-print-directory -k flat-timing targets four-state scan-sim-cfm_slice scan-sim-cfm_top bist-sim
+	@rm -f $(foreach check,$(PROJECT_CHECKS),$(RESULTS)/$(check).status)
+	-@$(MAKE) --no-print-directory -k $(addprefix result-,$(PROJECT_CHECKS))
+	@$(MAKE) --no-print-directory signoff-verdict SIGNOFF_LEVELS=
 
 # Both levels' flows run side by side up to the top's placement, which
 # needs only the slice's placement abstract. The top's tree waits for the
@@ -87,10 +113,35 @@ project-checks:
 # (twelve threads) beside the top's stages (six) or the scan simulations
 # (one each).
 signoff:
-	-$(MAKE) --no-print-directory -k -j3 signoff-cfm_slice signoff-cfm_top four-state \
+	rm -rf $(RESULTS)
+	-$(MAKE) --no-print-directory -k -j3 signoff-run-cfm_slice signoff-run-cfm_top result-four-state \
 	    final-scan-sim-cfm_slice final-scan-sim-cfm_top final-bist-sim
-	-$(MAKE) --no-print-directory -k flat-timing targets scan-hops check-floorplan-cfm_slice check-floorplan-cfm_top
-	grep -h "^SIGNOFF" $(BUILD)/signoff_cfm_slice.log $(BUILD)/signoff_cfm_top.log
+	-$(MAKE) --no-print-directory -k $(addprefix result-,flat-timing targets scan-hops \
+	    check-floorplan-cfm_slice check-floorplan-cfm_top)
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# Verdict over the recorded steps, which RESULTS may point elsewhere
+signoff-verdict:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  log=$(RESULTS)/signoff-$$level.log; \
+	  line=$$(grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -1); \
+	  status=$$(cat $(RESULTS)/signoff-$$level.status 2>/dev/null); \
+	  case "$$status:$$line" in \
+	    "0:SIGNOFF PASS "*) echo "verdict: $$level: $$line";; \
+	    *) echo "verdict: $$level FAILS: $${line:-no SIGNOFF line in $$log} (status $${status:-missing})"; failed=1;; \
+	  esac; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  status=$$(cat $(RESULTS)/$$check.status 2>/dev/null); \
+	  if [ "$$status" = 0 ]; then \
+	    echo "verdict: $$check passed"; \
+	  else \
+	    echo "verdict: $$check FAILS (status $${status:-missing}, see $(RESULTS)/$$check.log)"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "verdict: FAIL"; exit 1; fi; \
+	echo "verdict: PASS, $(words $(SIGNOFF_LEVELS)) sign-off runs and $(words $(PROJECT_CHECKS)) project checks"
 
 # ----------------------------------------------------------------------
 # Hand-off views for chip integration
