@@ -6,14 +6,22 @@
 
 import argparse
 import gzip
+import math
 import os
 import re
 import sys
+from pathlib import Path
 
 LEVELS = {"cfm_top": {"chains": 6, "modes": ("func", "scan_shift", "scan_capture", "mbist", "tap")},
           "cfm_slice": {"chains": 8, "modes": ("func", "scan_shift", "scan_capture", "mbist")}}
 CORNERS = ("SS", "TT", "FF")
 SLICES = 4
+
+# The top's northeast keep-out is free of the block's routing on M1 to M7.
+# Its side is a fifth of the die height rounded up to the row grid, with
+# the fraction and the grid taken from the floorplan's own settings.
+KEEPOUT_LAYERS = tuple(f"M{index}" for index in range(1, 8))
+TOP_SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "cfm_top" / "settings.tcl"
 
 
 def head(path, size=65536):
@@ -36,6 +44,81 @@ def expected_views():
         for mode in facts["modes"]:
             views[f"sdc/{level}_{mode}.sdc"] = r"^create_clock "
     return views
+
+
+def setting(name):
+    match = re.search(rf"^set\s+{name}\s+(\S+)\s*$", TOP_SETTINGS.read_text(), re.M)
+    if not match:
+        raise ValueError(f"{TOP_SETTINGS} does not set {name}")
+    return float(match.group(1))
+
+
+def lef_macro_shapes(path, macro):
+    """SIZE of the macro and every rectangle of its pins and obstructions, by layer."""
+    size, shapes, layer, inside = None, [], None, False
+    for number, line in enumerate(open(path), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[:2] == ["MACRO", macro]:
+            inside = True
+        elif not inside:
+            continue
+        elif words[:2] == ["END", macro]:
+            break
+        elif words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("RECT", "POLYGON"):
+            values = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+            if words[1] == "MASK":
+                values = values[1:]
+            if len(values) < 4 or len(values) % 2:
+                raise ValueError(f"{path} line {number}: unparsed shape: {line.strip()}")
+            xs, ys = values[0::2], values[1::2]
+            shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+    if size is None:
+        raise ValueError(f"{path} has no SIZE for MACRO {macro}")
+    return size, shapes
+
+
+def union_area(rects):
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    ys = sorted({value for rect in rects for value in (rect[1], rect[3])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(rect[0] <= left and right <= rect[2] and rect[1] <= bottom and top <= rect[3] for rect in rects):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def check_keepout(path, errors):
+    try:
+        (width, height), shapes = lef_macro_shapes(path, "cfm_top")
+        fraction, grid = setting("keepout_fraction"), setting("height_grid")
+    except (OSError, ValueError) as error:
+        errors.append(f"keep-out unchecked: {error}")
+        return
+    side = grid * math.ceil(round(fraction * height / grid, 6))
+    square = (width - side, height - side, width, height)
+    for layer in KEEPOUT_LAYERS:
+        rects = [rect for name, rect in shapes if name == layer]
+        inside = [rect for rect in rects if min(rect[2], square[2]) - max(rect[0], square[0]) > 1e-6
+                  and min(rect[3], square[3]) - max(rect[1], square[1]) > 1e-6]
+        if inside:
+            errors.append(f"{os.path.basename(path)}: {len(inside)} {layer} shapes reach into the keep-out "
+                          f"({square[0]:.3f} {square[1]:.3f} {square[2]:.3f} {square[3]:.3f}), "
+                          f"for example {' '.join(f'{value:.3f}' for value in inside[0])}")
+            continue
+        # Outside the square the abstract still closes the whole die
+        closed = union_area(rects)
+        if abs(closed - (width * height - side * side)) > 1.0:
+            errors.append(f"{os.path.basename(path)}: {layer} closes {closed:.1f} um2 beside the keep-out, "
+                          f"{width * height - side * side:.1f} um2 expected")
+    print(f"{path}: keep-out {side:.2f} um square at {square[0]:.3f} {square[1]:.3f} checked on "
+          f"{KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]}")
 
 
 def check_gds(path, errors):
@@ -93,6 +176,9 @@ def main():
                    - set(views) - {"MANIFEST"})
     if extra:
         errors.append(f"files outside the list: {', '.join(extra)}")
+    lef = os.path.join(arguments.folder, "cfm_top.lef")
+    if os.path.isfile(lef):
+        check_keepout(lef, errors)
     gds = os.path.join(arguments.folder, "cfm_top.gds")
     if os.path.isfile(gds):
         check_gds(gds, errors)

@@ -9,12 +9,73 @@
 # where the cells or the wires end. The block's own wires also run in the
 # margin between its core and its edge, so an obstruction of the core's
 # width alone let the top's wires onto them (two shorts on M3 in LVS).
+#
+# A keep-out that the block leaves to the chip stays open: a hard
+# placement blockage whose box the block also obstructs on a layer is cut
+# out of that layer's obstruction, and the rest of the die stays closed.
+proc keepout_boxes {block} {
+  set boxes [dict create]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach obstruction [$block getObstructions] {
+      set shape [$obstruction getBBox]
+      if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $corners} {
+        dict lappend boxes [[$shape getTechLayer] getName] $corners
+      }
+    }
+  }
+  return $boxes
+}
+
+# The die less the given boxes, as rectangles row by row
+proc die_without {die holes} {
+  lassign $die x_min y_min x_max y_max
+  set xs [list $x_min $x_max]
+  set ys [list $y_min $y_max]
+  foreach hole $holes {
+    lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+    lappend xs $hole_x1 $hole_x2
+    lappend ys $hole_y1 $hole_y2
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set rects {}
+  foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+    set start ""
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+      set open 0
+      foreach hole $holes {
+        lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+        if {$left >= $hole_x1 && $right <= $hole_x2 && $bottom >= $hole_y1 && $top <= $hole_y2} {
+          set open 1
+        }
+      }
+      if {!$open && $start eq ""} {
+        set start $left
+      } elseif {$open && $start ne ""} {
+        lappend rects [list $start $bottom $left $top]
+        set start ""
+      }
+    }
+    if {$start ne ""} {
+      lappend rects [list $start $bottom [lindex $xs end] $top]
+    }
+  }
+  return $rects
+}
+
 proc write_abstract {file} {
   write_abstract_lef -bloat_occupied_layers $file.raw
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set box [format "%.3f %.3f %.3f %.3f" [microns [$die xMin]] [microns [$die yMin]] \
-    [microns [$die xMax]] [microns [$die yMax]]]
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set keepouts [keepout_boxes $block]
+  dict for {layer boxes} $keepouts {
+    puts "abstract: $layer left open over [llength $boxes] keep-out box(es)"
+  }
+
   set input [open $file.raw]
   set lines {}
   set in_obstruction 0
@@ -23,8 +84,12 @@ proc write_abstract {file} {
       set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
-    } elseif {$in_obstruction && [regexp {^\s*LAYER\s} $line]} {
-      lappend lines $line "     RECT  $box ;"
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set holes [expr {[dict exists $keepouts $layer] ? [dict get $keepouts $layer] : {}}]
+      lappend lines $line
+      foreach rect [die_without $die_box $holes] {
+        lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {microns $value}]]
+      }
       continue
     } elseif {$in_obstruction && [regexp {^\s*RECT\s} $line]} {
       continue
