@@ -76,8 +76,9 @@ signoff-run-cfm_slice: gds-cfm_slice
 # The top's run reads the slice's report for its levels and power checks,
 # so it starts only once the slice's run has ended: started together in
 # the fifth pass, the top's run found no slice run for the slice's GDS and
-# counted the slices' power as nothing.
-signoff-run-cfm_top: gds-cfm_top views-cfm_slice | signoff-run-cfm_slice
+# counted the slices' power as nothing. Its IR drop is fed at the bump
+# points in signoff/cfm_top_bumps.toml, which must match the grid.
+signoff-run-cfm_top: gds-cfm_top views-cfm_slice bumps-cfm_top | signoff-run-cfm_slice
 	$(call run_step,signoff-cfm_top,$(SIGNOFF) run signoff/cfm_top.toml --record -j $(THREADS))
 
 signoff-cfm_slice: signoff-run-cfm_slice

@@ -275,6 +275,20 @@ $(cfm_top_DIR)/synth.hash: $(cfm_slice_DIR)/abstract.hash
 $(cfm_top_DIR)/1_synth.v: $(cfm_slice_DIR)/cfm_slice.lef
 
 # ----------------------------------------------------------------------
+# Bump feed points for the top's IR-drop sign-off
+# ----------------------------------------------------------------------
+
+# The sign-off configuration includes a committed copy, which must match
+# the points that the current power grid gives: after a change of the
+# grid or the bump settings, copy build/cfm_top/bumps.toml over it.
+.PHONY: bumps-cfm_top
+bumps-cfm_top: $(cfm_top_DIR)/3_pdn.odb
+	$(call flow_stage,cfm_top,flow/cfm_top/bumps.tcl,3_bumps,BUMPS_OUT=build/cfm_top/bumps.toml)
+	@grep -E '^(VDD|VSS): ' $(cfm_top_DIR)/3_bumps.log
+	@cmp -s $(cfm_top_DIR)/bumps.toml $(FLOW_ROOT)/signoff/cfm_top_bumps.toml || \
+	  { echo "signoff/cfm_top_bumps.toml differs from build/cfm_top/bumps.toml, the grid's own points"; exit 1; }
+
+# ----------------------------------------------------------------------
 # Aggregates and the floorplan check
 # ----------------------------------------------------------------------
 

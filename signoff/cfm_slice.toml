@@ -87,6 +87,16 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Power over the sustained FP32 window of the top's workload run, as at
+# the top; the slice is fed at its M6 supply pins, as the top joins it.
+[power]
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
+
+# ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
 

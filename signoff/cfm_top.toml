@@ -3,7 +3,7 @@
 # Top-level sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/cfm_top.limits.toml"
+include = ["signoff/cfm_top.limits.toml", "signoff/cfm_top_bumps.toml"]
 design  = "design.json"
 
 # The slice's views; an early run in CI, before the slice has views at
@@ -162,6 +162,20 @@ scheme = "other"
 modes  = ["scan_capture"]
 from   = ["rst_n", "hresetn"]
 reason = "in the scan modes scan_mode passes rst_n and hresetn around their synchronizers, and rst_n around the core reset's distribution registers, straight to the registers of their domains, so that the tester controls reset as a scan input. The tester holds each reset for several cycles around its edges, and the functional modes see it only through the synchronizers."
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The IR-drop limit holds at the power of sustained full-rate FP32
+# reduction, so power is taken over the workload run's sustained window
+# alone, which the bench marks with two figures. The table set-up, the
+# latency check, the drains and the single-operand burst around it are
+# left out. The grid is fed at the chip's bumps over the die
+# (signoff/cfm_top_bumps.toml), not along every M9 strap.
+[power]
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
 
 # ----------------------------------------------------------------------
 # Macros

@@ -54,6 +54,12 @@ set rail_width      0.018
 set strap_pitch     5.4
 set supply_layers   {M7 M8 M9}
 set mesh_pitch      12.5
+# Chip bumps over the die, VDD and VSS in a checkerboard, which feed the
+# straps under their pads in the IR-drop sign-off
+set bump_pitch      50.0
+set bump_pad        16.0
+set bump_layer      M9
+set bump_point_step 4.0
 
 # ----------------------------------------------------------------------
 # Scan
