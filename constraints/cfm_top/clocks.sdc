@@ -4,13 +4,19 @@
 # ======================================================================
 
 # Core and AHB-Lite clocks
-# In shift one tester clock drives clk and hclk in phase, so the chains
-# that cross between them are timed as on one clock.
+# In shift and capture one tester clock drives clk and hclk in phase, so
+# the paths that cross between them are timed as on one clock. Capture
+# pulses come at the core period, and hclk keeps its own uncertainty.
 if {$mode eq "scan_shift"} {
   set clk_period  10000.0
   set hclk_period 10000.0
   set clk_setup_uncertainty  300.0
   set hclk_setup_uncertainty 300.0
+} elseif {$mode eq "scan_capture"} {
+  set clk_period  1176.0
+  set hclk_period 1176.0
+  set clk_setup_uncertainty  35.3
+  set hclk_setup_uncertainty 60.0
 } else {
   set clk_period  1176.0
   set hclk_period 2000.0
