@@ -12,18 +12,24 @@
 #
 # A keep-out that the block leaves to the chip stays open: a hard
 # placement blockage whose box the block also obstructs on a layer is cut
-# out of that layer's obstruction, and the rest of the die stays closed.
+# out of that layer's obstruction and out of the cell layers (implants),
+# and the rest of the die stays closed.
 proc keepout_boxes {block} {
   set boxes [dict create]
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set routed 0
     foreach obstruction [$block getObstructions] {
       set shape [$obstruction getBBox]
       if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $corners} {
         dict lappend boxes [[$shape getTechLayer] getName] $corners
+        set routed 1
       }
+    }
+    if {$routed} {
+      dict lappend boxes "" $corners
     }
   }
   return $boxes
@@ -73,7 +79,7 @@ proc write_abstract {file} {
   set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   set keepouts [keepout_boxes $block]
   dict for {layer boxes} $keepouts {
-    puts "abstract: $layer left open over [llength $boxes] keep-out box(es)"
+    puts "abstract: [expr {$layer eq "" ? "cell layers" : $layer}] left open over [llength $boxes] keep-out box(es)"
   }
 
   set input [open $file.raw]
@@ -85,7 +91,9 @@ proc write_abstract {file} {
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set holes [expr {[dict exists $keepouts $layer] ? [dict get $keepouts $layer] : {}}]
+      set type [[[ord::get_db_tech] findLayer $layer] getType]
+      set key [expr {$type in {ROUTING CUT} ? $layer : ""}]
+      set holes [expr {[dict exists $keepouts $key] ? [dict get $keepouts $key] : {}}]
       lappend lines $line
       foreach rect [die_without $die_box $holes] {
         lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {microns $value}]]
