@@ -7,12 +7,14 @@
 # In shift and capture one tester clock drives clk and hclk in phase, so
 # the paths that cross between them are timed as on one clock. Capture
 # pulses come at the core period, and hclk keeps its own uncertainty.
+# The flow takes the capture periods, the tighter for hclk and its
+# ports, so that its repair serves capture and function alike.
 if {$mode eq "scan_shift"} {
   set clk_period  10000.0
   set hclk_period 10000.0
   set clk_setup_uncertainty  300.0
   set hclk_setup_uncertainty 300.0
-} elseif {$mode eq "scan_capture"} {
+} elseif {$mode in {scan_capture flow}} {
   set clk_period  1176.0
   set hclk_period 1176.0
   set clk_setup_uncertainty  35.3
