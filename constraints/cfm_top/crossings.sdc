@@ -10,15 +10,13 @@
 # Core and AHB-Lite
 # In shift and capture one tester clock drives clk and hclk in phase, and
 # their crossings are timed as same-edge paths, setup and hold. The two
-# trees are built apart, so the flow also times hold across them on the
-# same edge, for its hold repair to serve both scan modes.
-if {$mode in {func mbist tap flow}} {
+# trees are built apart, so the flow times the crossings as capture does,
+# for its repair to see the skew between the trees.
+if {$mode in {func mbist tap}} {
   # AHB-Lite requests and write data held for the core handshake
   set_max_delay $clk_period -from [get_clocks hclk] -to [get_clocks clk] -ignore_clock_latency
   # Core acknowledges and read data held for the AHB-Lite side
   set_max_delay $hclk_period -from [get_clocks clk] -to [get_clocks hclk] -ignore_clock_latency
-}
-if {$mode in {func mbist tap}} {
   # Held data is stable long before the synchronized request samples it
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
   # Held data is stable long before the synchronized acknowledge samples it
