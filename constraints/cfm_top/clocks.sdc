@@ -4,21 +4,15 @@
 # ======================================================================
 
 # Core and AHB-Lite clocks
-# In shift and capture one tester clock drives clk and hclk in phase, so
-# the paths that cross between them are timed as on one clock. Capture
-# pulses come at the core period, and hclk keeps its own uncertainty.
-# The flow takes the capture periods, the tighter for hclk and its
-# ports, so that its repair serves capture and function alike.
+# In shift one tester clock drives clk and hclk in phase, so the chains
+# that cross between them are timed as on one clock. Capture pulses the
+# same tester clock at least 2.0 ns apart, and keeps the functional
+# periods, both rising at 0, so clk is timed stricter than it runs.
 if {$mode eq "scan_shift"} {
   set clk_period  10000.0
   set hclk_period 10000.0
   set clk_setup_uncertainty  300.0
   set hclk_setup_uncertainty 300.0
-} elseif {$mode in {scan_capture flow}} {
-  set clk_period  1176.0
-  set hclk_period 1176.0
-  set clk_setup_uncertainty  35.3
-  set hclk_setup_uncertainty 60.0
 } else {
   set clk_period  1176.0
   set hclk_period 2000.0

@@ -8,19 +8,33 @@
 # clock, clock latency aside, and has no hold check.
 
 # Core and AHB-Lite
-# In shift and capture one tester clock drives clk and hclk in phase, and
-# their crossings are timed as same-edge paths, setup and hold. The two
-# trees are built apart, so the flow times the crossings as capture does,
-# for its repair to see the skew between the trees.
-if {$mode in {func mbist tap}} {
+# The flow keeps the functional bounds but not the hold false paths, so
+# that its hold repair sees the same-edge paths that capture times
+# across the two trees, which are built apart.
+if {$mode in {func mbist tap flow}} {
   # AHB-Lite requests and write data held for the core handshake
   set_max_delay $clk_period -from [get_clocks hclk] -to [get_clocks clk] -ignore_clock_latency
   # Core acknowledges and read data held for the AHB-Lite side
   set_max_delay $hclk_period -from [get_clocks clk] -to [get_clocks hclk] -ignore_clock_latency
+}
+if {$mode in {func mbist tap}} {
   # Held data is stable long before the synchronized request samples it
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
   # Held data is stable long before the synchronized acknowledge samples it
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+}
+
+# In capture one tester clock drives clk and hclk in phase, and hold
+# between them is checked on the same edge. With unequal periods the
+# timer takes their setup relation over the common multiple, as little
+# as 8 ps, so the crossings are bounded instead by the spacing of the
+# capture pulses, one hclk period. Clock latency counts, because the
+# clocks are in phase and the skew between the two trees is real.
+if {$mode eq "scan_capture"} {
+  # Capture pulses are at least one hclk period apart
+  set_max_delay $hclk_period -from [get_clocks hclk] -to [get_clocks clk]
+  # Capture pulses are at least one hclk period apart
+  set_max_delay $hclk_period -from [get_clocks clk] -to [get_clocks hclk]
 }
 
 # Core and TAP
