@@ -5,7 +5,9 @@
 
 # Core and AHB-Lite clocks
 # In shift one tester clock drives clk and hclk in phase, so the chains
-# that cross between them are timed as on one clock.
+# that cross between them are timed as on one clock. Capture pulses the
+# same tester clock at least 2.0 ns apart, and keeps the functional
+# periods, both rising at 0, so clk is timed stricter than it runs.
 if {$mode eq "scan_shift"} {
   set clk_period  10000.0
   set hclk_period 10000.0

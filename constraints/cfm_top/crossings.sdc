@@ -4,19 +4,37 @@
 # ======================================================================
 
 # Every crossing is a two-flop synchronizer or a handshake with held
-# data. Each is bounded by one period of the receiving clock, clock
-# latency aside, and has no hold check.
+# data. In function each is bounded by one period of the receiving
+# clock, clock latency aside, and has no hold check.
 
-# Core and AHB-Lite, apart except in shift
-if {$mode ne "scan_shift"} {
+# Core and AHB-Lite
+# The flow keeps the functional bounds but not the hold false paths, so
+# that its hold repair sees the same-edge paths that capture times
+# across the two trees, which are built apart.
+if {$mode in {func mbist tap flow}} {
   # AHB-Lite requests and write data held for the core handshake
   set_max_delay $clk_period -from [get_clocks hclk] -to [get_clocks clk] -ignore_clock_latency
   # Core acknowledges and read data held for the AHB-Lite side
   set_max_delay $hclk_period -from [get_clocks clk] -to [get_clocks hclk] -ignore_clock_latency
+}
+if {$mode in {func mbist tap}} {
   # Held data is stable long before the synchronized request samples it
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
   # Held data is stable long before the synchronized acknowledge samples it
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+}
+
+# In capture one tester clock drives clk and hclk in phase, and hold
+# between them is checked on the same edge. With unequal periods the
+# timer takes their setup relation over the common multiple, as little
+# as 8 ps, so the crossings are bounded instead by the spacing of the
+# capture pulses, one hclk period. Clock latency counts, because the
+# clocks are in phase and the skew between the two trees is real.
+if {$mode eq "scan_capture"} {
+  # Capture pulses are at least one hclk period apart
+  set_max_delay $hclk_period -from [get_clocks hclk] -to [get_clocks clk]
+  # Capture pulses are at least one hclk period apart
+  set_max_delay $hclk_period -from [get_clocks clk] -to [get_clocks hclk]
 }
 
 # Core and TAP
