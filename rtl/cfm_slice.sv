@@ -24,6 +24,8 @@ module cfm_slice
   output logic                post_ready,
   input  logic [7:0]          post_set,
   input  logic [STEP_W-1:0]   post_step,
+  input  logic                post_cancelled,
+  output logic                post_waiting,
 
   // Cancel and release commands
   input  logic                cfg_valid,
@@ -129,13 +131,10 @@ module cfm_slice
   logic [63:0]      table_wdata;
   logic [1:0][63:0] table_rdata;
   logic [SLOTS-1:0] retire_request;
-  logic [SLOTS-1:0] output_retire;
-  logic [SLOTS-1:0] cancel_free;
+  logic [SLOTS-1:0] slot_complete;
   logic             slot_op_valid;
   slot_op_t         slot_op;
   logic [2:0]       slot_op_space;
-
-  assign retire_request = output_retire | cancel_free;
 
   cfm_slice_match u_match (
     .clk            (clk),
@@ -146,6 +145,8 @@ module cfm_slice
     .post_ready     (post_ready),
     .post_set       (post_set),
     .post_step      (post_step),
+    .post_cancelled (post_cancelled),
+    .post_waiting   (post_waiting),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
     .cfg_set        (cfg_set),
@@ -164,6 +165,7 @@ module cfm_slice
     .table_wdata    (table_wdata),
     .table_rdata    (table_rdata),
     .retire_request (retire_request),
+    .slot_complete  (slot_complete),
     .slot_op_valid  (slot_op_valid),
     .slot_op        (slot_op),
     .slot_op_space  (slot_op_space)
@@ -209,7 +211,7 @@ module cfm_slice
     .line_valid    (line_valid),
     .line_op       (line_op),
     .line_ready    (line_ready),
-    .free_request  (cancel_free)
+    .slot_complete (slot_complete)
   );
 
   // ====================================================================
@@ -309,7 +311,7 @@ module cfm_slice
     .done_valid        (done_valid),
     .done_base         (done_base),
     .done_count        (done_count),
-    .retire_request    (output_retire)
+    .retire_request    (retire_request)
   );
 
   // Chains are stitched by the flow

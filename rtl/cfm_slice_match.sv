@@ -17,6 +17,8 @@ module cfm_slice_match
   output logic                       post_ready,
   input  logic [7:0]                 post_set,
   input  logic [STEP_W-1:0]          post_step,
+  input  logic                       post_cancelled,
+  output logic                       post_waiting,
 
   // Cancel and release commands
   input  logic                       cfg_valid,
@@ -43,8 +45,9 @@ module cfm_slice_match
   output logic [63:0]                table_wdata,
   input  logic [1:0][63:0]           table_rdata,
 
-  // Slots to be freed
+  // Slots to be freed, and slots whose step has sent its last line
   input  logic [SLOTS-1:0]           retire_request,
+  input  logic [SLOTS-1:0]           slot_complete,
 
   // Slot operations
   output logic                       slot_op_valid,
@@ -62,6 +65,10 @@ module cfm_slice_match
   logic         post_accept;
   logic         post_finish;
   logic         post_wait;
+  logic         post_cancel;
+  logic         post_older;
+  logic         post_mark;
+  logic         post_drop;
   logic [7:0]   post_set_q;
   logic [47:0]  post_key;
   post_fields_t post_fields;
@@ -87,6 +94,44 @@ module cfm_slice_match
     post_fields.send_base  <= post_step[POST_BASE_LO +: 10];
     post_fields.send_count <= post_step[POST_COUNT_LO +: 4];
   end
+
+  // ====================================================================
+  // Waiting register
+  // ====================================================================
+
+  // A post that finds no way or slot moves here, so that the post register
+  // can take the next post. It is decided again after each decision that
+  // can free a way or a slot.
+  logic         waiting_full;
+  logic         waiting_issued;
+  logic         waiting_blocked;
+  logic         waiting_load;
+  logic         waiting_finish;
+  logic         waiting_wait;
+  logic         waiting_cancel;
+  logic         waiting_older;
+  logic         waiting_mark;
+  logic         waiting_drop;
+  logic [7:0]   waiting_set;
+  logic [47:0]  waiting_key;
+  post_fields_t waiting_fields;
+
+  logic waiting_clock;
+
+  cfm_clock_gate u_waiting_gate (
+    .clk     (clk),
+    .enable  (waiting_load),
+    .scan_en (scan_en),
+    .gclk    (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock) begin
+    waiting_set    <= post_set_q;
+    waiting_key    <= post_key;
+    waiting_fields <= post_fields;
+  end
+
+  assign post_waiting = waiting_full;
 
   // ====================================================================
   // Command register
@@ -135,10 +180,18 @@ module cfm_slice_match
 
   logic       look_valid;
   logic       decide_valid;
+  logic [2:0] look_type;
+  logic [2:0] decide_type;
   logic [1:0] in_flight;
   logic       issue_open;
+  logic       slots_idle;
+  logic       freeing;
+  logic       command_wanted;
+  logic       waiting_wanted;
+  logic       post_wanted;
   logic       pick_retire;
   logic       pick_command;
+  logic       pick_waiting;
   logic       pick_post;
   logic       pick_frag;
   logic       lookup;
@@ -156,21 +209,38 @@ module cfm_slice_match
   assign retire_any = |retire_pending;
   assign in_flight  = {1'b0, look_valid} + {1'b0, decide_valid};
 
+  // A command is issued only when every earlier slot operation has
+  // finished, so the decision reads the final line counts of the slot it
+  // hits. Nothing but retires is issued while it waits.
+  assign slots_idle = (slot_op_space == 3'(SLOT_OPS_DEPTH + 1)) && !look_valid && !decide_valid;
+
+  // While a post waits, the post register does not go ahead of a retire or
+  // command in flight, so that the waiting post is the first to see what
+  // they free.
+  assign freeing = (look_valid && ((look_type == OP_RETIRE) || (look_type == OP_COMMAND)))
+                   || (decide_valid && ((decide_type == OP_RETIRE) || (decide_type == OP_COMMAND)));
+
+  assign command_wanted = command_full && !command_issued;
+  assign waiting_wanted = waiting_full && !waiting_issued && !waiting_blocked;
+  assign post_wanted    = post_full && !post_issued && !post_blocked && !(waiting_full && freeing);
+
   // Every operation in flight may push one slot operation
   assign issue_open   = !write_valid && !halt && (slot_op_space > {1'b0, in_flight});
   assign pick_retire  = issue_open && retire_any;
-  assign pick_command = issue_open && !retire_any && command_full && !command_issued;
-  assign pick_post    = issue_open && !retire_any && !(command_full && !command_issued)
-                        && post_full && !post_issued && !post_blocked;
-  assign pick_frag    = issue_open && !retire_any && !(command_full && !command_issued)
-                        && !(post_full && !post_issued && !post_blocked) && issue_valid;
-  assign lookup       = pick_command || pick_post || pick_frag;
+  assign pick_command = issue_open && !retire_any && command_wanted && slots_idle;
+  assign pick_waiting = issue_open && !retire_any && !command_wanted && waiting_wanted;
+  assign pick_post    = issue_open && !retire_any && !command_wanted && !waiting_wanted && post_wanted;
+  assign pick_frag    = issue_open && !retire_any && !command_wanted && !waiting_wanted && !post_wanted
+                        && issue_valid;
+  assign lookup       = pick_command || pick_waiting || pick_post || pick_frag;
   assign issue_take   = pick_frag;
 
   always_comb begin
-    if (pick_command) begin
+    if (command_wanted) begin
       lookup_set = command_set;
-    end else if (pick_post) begin
+    end else if (waiting_wanted) begin
+      lookup_set = waiting_set;
+    end else if (post_wanted) begin
       lookup_set = post_set_q;
     end else begin
       lookup_set = issue_set;
@@ -189,12 +259,26 @@ module cfm_slice_match
   // E4 lookup register
   // ====================================================================
 
-  logic [2:0]               look_type;
+  logic                     look_waiting;
   logic [7:0]               look_set;
   logic [47:0]              look_key;
   logic [2:0]               look_offset;
   logic                     look_format;
   logic [4:0]               look_slot;
+
+  logic [47:0] lookup_key;
+
+  always_comb begin
+    if (command_wanted) begin
+      lookup_key = command_key;
+    end else if (waiting_wanted) begin
+      lookup_key = waiting_key;
+    end else if (post_wanted) begin
+      lookup_key = post_key;
+    end else begin
+      lookup_key = issue_header[KEY_W-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,25 +293,26 @@ module cfm_slice_match
       look_type <= OP_RETIRE;
     end else if (pick_command) begin
       look_type <= OP_COMMAND;
-    end else if (pick_post) begin
+    end else if (pick_waiting || pick_post) begin
       look_type <= OP_POST;
     end else if (pick_frag) begin
       look_type <= OP_FRAG;
     end else begin
       look_type <= OP_NONE;
     end
-    look_set    <= lookup_set;
-    look_key    <= pick_command ? command_key : (pick_post ? post_key : issue_header[KEY_W-1:0]);
-    look_offset <= issue_header[HDR_OFFSET_LO +: 3];
-    look_format <= issue_header[HDR_FORMAT];
-    look_slot   <= retire_slot;
+    look_waiting <= pick_waiting;
+    look_set     <= lookup_set;
+    look_key     <= lookup_key;
+    look_offset  <= issue_header[HDR_OFFSET_LO +: 3];
+    look_format  <= issue_header[HDR_FORMAT];
+    look_slot    <= retire_slot;
   end
 
   // ====================================================================
   // Way compare
   // ====================================================================
 
-  logic [2:0]               decide_type;
+  logic                     decide_waiting;
   logic [7:0]               decide_set;
   logic [47:0]              decide_key;
   logic [2:0]               decide_offset;
@@ -241,6 +326,8 @@ module cfm_slice_match
   logic                     decide_same_key_recent;
   logic                     decide_same_set_previous;
   logic                     decide_same_key_previous;
+  logic                     decide_equal_post;
+  logic                     decide_equal_waiting;
 
   logic [1:0] way_match;
 
@@ -277,8 +364,9 @@ module cfm_slice_match
   // E5 decision register
   // ====================================================================
 
-  // The bypass compares against the two latest table writes are made here
-  // from registers, so the decision stage only selects.
+  // The bypass compares against the two latest table writes, and the
+  // compares of a command with the held posts, are made here from
+  // registers, so the decision stage only selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
@@ -289,6 +377,7 @@ module cfm_slice_match
 
   always_ff @(posedge clk) begin
     decide_type              <= look_type;
+    decide_waiting           <= look_waiting;
     decide_set               <= look_set;
     decide_key               <= look_key;
     decide_offset            <= look_offset;
@@ -300,6 +389,8 @@ module cfm_slice_match
     decide_same_key_recent   <= (look_key == decide_key);
     decide_same_set_previous <= (look_set == write_set);
     decide_same_key_previous <= (look_key == write_key);
+    decide_equal_post        <= (look_key == post_key);
+    decide_equal_waiting     <= (look_key == waiting_key);
     for (int w = 0; w < 2; w++) begin
       decide_state[w]      <= table_rdata[w][ENTRY_STATE_LO +: 2];
       decide_entry_slot[w] <= table_rdata[w][ENTRY_SLOT_LO +: 5];
@@ -391,19 +482,53 @@ module cfm_slice_match
   logic       hit_way;
   logic [1:0] hit_state;
   logic [4:0] hit_slot;
+  logic       hit_frees;
   logic       free_way_exists;
   logic       free_way;
+
+  // A cancel command frees the slot of a parked step, or of a posted step
+  // that has not sent its last line. A command is issued with nothing in
+  // flight, so it needs no bypass, and the line counts it reads do not
+  // change before its decision. Both ways are judged ahead of the hit
+  // select, with the order of their slots against the lowest free one.
+  logic [1:0] way_frees;
+  logic [1:0] way_lower;
+  logic       retire_lower;
+
+  for (genvar w = 0; w < 2; w++) begin : g_free
+    assign way_frees[w] = (decide_state[w] == ENTRY_PARKED) || !slot_complete[decide_entry_slot[w]];
+    assign way_lower[w] = !any_free || (way_slot[w] < lowest_free);
+  end
+
+  assign retire_lower = !any_free || (decide_slot < lowest_free);
 
   assign hit             = |way_hit;
   assign hit_way         = !way_hit[0];
   assign hit_state       = way_hit[0] ? way_state[0] : way_state[1];
   assign hit_slot        = way_hit[0] ? way_slot[0] : way_slot[1];
+  assign hit_frees       = way_hit[0] ? way_frees[0] : way_frees[1];
   assign free_way_exists = !(&way_valid);
   assign free_way        = way_valid[0];
+
+  // Held post of a post decision, and the held posts that a command finds
+  logic         held_present;
+  logic         held_cancel;
+  post_fields_t held_fields;
+  logic         found_waiting;
+  logic         found_post;
+
+  assign held_present  = decide_waiting ? waiting_full : post_full;
+  assign held_cancel   = decide_waiting ? waiting_cancel : post_cancel;
+  assign held_fields   = decide_waiting ? waiting_fields : post_fields;
+  assign found_waiting = waiting_full && waiting_older && decide_equal_waiting;
+  assign found_post    = post_full && post_older && decide_equal_post;
 
   logic       slot_write;
   logic       free_taken;
   logic       free_given;
+  logic       free_from_way;
+  logic       free_way_pick;
+  logic       free_lower;
   logic       parked_taken;
   logic       parked_given;
   logic [4:0] slot_write_index;
@@ -415,6 +540,8 @@ module cfm_slice_match
   logic [1:0] table_write_state;
   logic       push;
   slot_op_t   push_op;
+  logic       held_finish;
+  logic       held_wait;
   logic       command_done;
   logic       evict_event;
   logic       reject_event;
@@ -430,6 +557,8 @@ module cfm_slice_match
     slot_write        = 1'b0;
     free_taken        = 1'b0;
     free_given        = 1'b0;
+    free_from_way     = 1'b0;
+    free_way_pick     = hit_way;
     parked_taken      = 1'b0;
     parked_given      = 1'b0;
     slot_write_index  = lowest_free;
@@ -445,8 +574,12 @@ module cfm_slice_match
     push_op.offset    = decide_offset;
     push_op.format    = decide_format;
     push_op.payload   = PAYLOAD_W'(decide_key);
-    post_finish       = 1'b0;
-    post_wait         = 1'b0;
+    held_finish       = 1'b0;
+    held_wait         = 1'b0;
+    post_mark         = 1'b0;
+    post_drop         = 1'b0;
+    waiting_mark      = 1'b0;
+    waiting_drop      = 1'b0;
     command_done      = 1'b0;
     evict_event       = 1'b0;
     reject_event      = 1'b0;
@@ -482,39 +615,47 @@ module cfm_slice_match
           end
         end
 
-        // Post
+        // Post from the post register or the waiting register. A post
+        // cancelled before its decision enters as a cancelled entry with no
+        // slot, and cancels a parked step of its key or evicts one for its
+        // way. A held post dropped by a release while its lookup was in
+        // flight does nothing.
         OP_POST: begin
-          push_op.kind     = SLOT_OP_POST;
-          push_op.format   = post_fields.format;
-          push_op.payload  = post_fields;
-          slot_write_state = SLOT_POSTED;
-          table_write_state = ENTRY_POSTED;
-          if (hit && (hit_state == ENTRY_PARKED)) begin
+          push_op.kind      = held_cancel ? SLOT_OP_CANCEL : SLOT_OP_POST;
+          push_op.format    = held_fields.format;
+          push_op.payload   = held_cancel ? PAYLOAD_W'(decide_key) : held_fields;
+          slot_write_state  = held_cancel ? SLOT_FREE : SLOT_POSTED;
+          table_write_state = held_cancel ? ENTRY_CANCELLED : ENTRY_POSTED;
+          if (!held_present) begin
+          end else if (hit && (hit_state == ENTRY_PARKED)) begin
             push             = 1'b1;
-            post_finish      = 1'b1;
+            held_finish      = 1'b1;
             slot_write       = 1'b1;
             slot_write_index = hit_slot;
             slot_write_way   = hit_way;
+            free_given       = held_cancel;
+            free_from_way    = 1'b1;
             parked_taken     = 1'b1;
             table_write      = 1'b1;
             table_write_way  = hit_way;
             table_write_slot = hit_slot;
+            unblock          = held_cancel;
           end else if (hit) begin
-            post_finish  = 1'b1;
+            held_finish  = 1'b1;
             reject_event = 1'b1;
-          end else if (free_way_exists && any_free) begin
-            push             = 1'b1;
-            post_finish      = 1'b1;
+          end else if (free_way_exists && (any_free || held_cancel)) begin
+            push             = !held_cancel;
+            held_finish      = 1'b1;
             push_op.allocate = 1'b1;
             push_op.slot     = lowest_free;
             set_valid        = 1'b1;
-            slot_write       = 1'b1;
-            free_taken       = 1'b1;
+            slot_write       = !held_cancel;
+            free_taken       = !held_cancel;
             table_write      = 1'b1;
           end else if (free_way_exists && any_parked) begin
             // Evict the parked step in the lowest slot, wherever it lives
             push             = 1'b1;
-            post_finish      = 1'b1;
+            held_finish      = 1'b1;
             push_op.allocate = 1'b1;
             push_op.evict    = 1'b1;
             push_op.slot     = lowest_parked;
@@ -527,61 +668,85 @@ module cfm_slice_match
             table_write_slot = lowest_parked;
             evict_event      = 1'b1;
           end else if (!free_way_exists && (way_state[0] == ENTRY_PARKED)) begin
-            // Take over way 0 and the slot of its parked step
+            // Take over way 0, and the slot of its parked step unless the
+            // post is cancelled, which frees the slot
             push             = 1'b1;
-            post_finish      = 1'b1;
+            held_finish      = 1'b1;
             push_op.allocate = 1'b1;
             push_op.evict    = 1'b1;
             push_op.slot     = way_slot[0];
             slot_write       = 1'b1;
             slot_write_index = way_slot[0];
             slot_write_way   = 1'b0;
+            free_given       = held_cancel;
+            free_from_way    = 1'b1;
+            free_way_pick    = 1'b0;
             parked_taken     = 1'b1;
             table_write      = 1'b1;
             table_write_way  = 1'b0;
             table_write_slot = way_slot[0];
             evict_event      = 1'b1;
+            unblock          = held_cancel;
           end else if (!free_way_exists && (way_state[1] == ENTRY_PARKED)) begin
             push             = 1'b1;
-            post_finish      = 1'b1;
+            held_finish      = 1'b1;
             push_op.allocate = 1'b1;
             push_op.evict    = 1'b1;
             push_op.slot     = way_slot[1];
             slot_write       = 1'b1;
             slot_write_index = way_slot[1];
             slot_write_way   = 1'b1;
+            free_given       = held_cancel;
+            free_from_way    = 1'b1;
+            free_way_pick    = 1'b1;
             parked_taken     = 1'b1;
             table_write      = 1'b1;
             table_write_way  = 1'b1;
             table_write_slot = way_slot[1];
             evict_event      = 1'b1;
+            unblock          = held_cancel;
           end else begin
-            post_wait = 1'b1;
+            held_wait = 1'b1;
           end
         end
 
-        // Cancel or release
+        // Cancel or release, of a held post first and then of the table
         OP_COMMAND: begin
           command_done = 1'b1;
           unblock      = 1'b1;
           if (command_op == CMD_CANCEL) begin
-            if (hit && (hit_state != ENTRY_CANCELLED)) begin
+            if (found_waiting && !waiting_cancel) begin
+              waiting_mark = 1'b1;
+            end else if (found_post && !post_cancel) begin
+              post_mark = 1'b1;
+            end else if (hit && (hit_state != ENTRY_CANCELLED)) begin
               push              = 1'b1;
               push_op.kind      = SLOT_OP_CANCEL;
               slot_write        = 1'b1;
               slot_write_index  = hit_slot;
-              slot_write_state  = SLOT_CANCELLING;
               slot_write_way    = hit_way;
               parked_taken      = (hit_state == ENTRY_PARKED);
               table_write       = 1'b1;
               table_write_way   = hit_way;
               table_write_slot  = hit_slot;
               table_write_state = ENTRY_CANCELLED;
+              if (hit_frees) begin
+                slot_write_state = SLOT_FREE;
+                free_given       = 1'b1;
+                free_from_way    = 1'b1;
+              end else begin
+                // The last line has left, and its retire frees the slot
+                slot_write_state = SLOT_CANCELLING;
+              end
             end else begin
               miss_event = 1'b1;
             end
           end else begin
-            if (hit && (hit_state == ENTRY_CANCELLED)) begin
+            if (found_waiting && waiting_cancel) begin
+              waiting_drop = 1'b1;
+            end else if (found_post && post_cancel) begin
+              post_drop = 1'b1;
+            end else if (hit && (hit_state == ENTRY_CANCELLED)) begin
               clear_valid = 1'b1;
               clear_way   = hit_way;
               clear_set   = decide_set;
@@ -612,6 +777,15 @@ module cfm_slice_match
       endcase
     end
   end
+
+  assign free_lower = free_from_way ? way_lower[free_way_pick] : retire_lower;
+
+  // Held post outcomes
+  assign post_finish    = (!decide_waiting && (held_finish || (held_wait && !waiting_full))) || post_drop;
+  assign post_wait      = !decide_waiting && held_wait && waiting_full;
+  assign waiting_load   = decide_valid && (decide_type == OP_POST) && !decide_waiting && held_wait && !waiting_full;
+  assign waiting_finish = (decide_waiting && held_finish) || waiting_drop;
+  assign waiting_wait   = decide_waiting && held_wait;
 
   // ====================================================================
   // Table valid bits and slot homes
@@ -694,8 +868,8 @@ module cfm_slice_match
         lowest_free <= next_free;
       end else if (free_given) begin
         any_free <= 1'b1;
-        if (!any_free || (decide_slot < lowest_free)) begin
-          lowest_free <= decide_slot;
+        if (free_lower) begin
+          lowest_free <= slot_write_index;
         end
       end
       if (parked_given) begin
@@ -743,26 +917,32 @@ module cfm_slice_match
   assign slot_op       = push_op;
 
   logic post_full_next;
+  logic waiting_full_next;
   logic command_full_next;
 
   assign post_full_next    = (post_full && !post_finish) || post_accept;
+  assign waiting_full_next = (waiting_full && !waiting_finish) || waiting_load;
   assign command_full_next = (command_full && !command_done) || command_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      post_full      <= 1'b0;
-      post_issued    <= 1'b0;
-      post_blocked   <= 1'b0;
-      post_ready     <= 1'b0;
-      command_full   <= 1'b0;
-      command_issued <= 1'b0;
-      cfg_ready      <= 1'b0;
-      cfg_evict      <= 1'b0;
-      cfg_reject     <= 1'b0;
-      cfg_miss       <= 1'b0;
+      post_full       <= 1'b0;
+      post_issued     <= 1'b0;
+      post_blocked    <= 1'b0;
+      post_ready      <= 1'b0;
+      waiting_full    <= 1'b0;
+      waiting_issued  <= 1'b0;
+      waiting_blocked <= 1'b0;
+      command_full    <= 1'b0;
+      command_issued  <= 1'b0;
+      cfg_ready       <= 1'b0;
+      cfg_evict       <= 1'b0;
+      cfg_reject      <= 1'b0;
+      cfg_miss        <= 1'b0;
     end else begin
       post_full      <= post_full_next;
       post_ready     <= !post_full_next;
+      waiting_full   <= waiting_full_next;
       command_full   <= command_full_next;
       cfg_ready      <= !command_full_next;
       cfg_evict      <= evict_event;
@@ -771,7 +951,7 @@ module cfm_slice_match
 
       if (pick_post) begin
         post_issued <= 1'b1;
-      end else if (decide_valid && (decide_type == OP_POST)) begin
+      end else if (decide_valid && (decide_type == OP_POST) && !decide_waiting) begin
         post_issued <= 1'b0;
       end
 
@@ -781,11 +961,72 @@ module cfm_slice_match
         post_blocked <= 1'b0;
       end
 
+      if (pick_waiting) begin
+        waiting_issued <= 1'b1;
+      end else if (decide_valid && (decide_type == OP_POST) && decide_waiting) begin
+        waiting_issued <= 1'b0;
+      end
+
+      if (waiting_load || waiting_wait) begin
+        waiting_blocked <= 1'b1;
+      end else if (unblock || !waiting_full) begin
+        waiting_blocked <= 1'b0;
+      end
+
       if (pick_command) begin
         command_issued <= 1'b1;
       end else if (command_done) begin
         command_issued <= 1'b0;
       end
+    end
+  end
+
+  // Cancelled flags of the held posts, and their age against the command.
+  // A command finds only a post that was taken no later than itself.
+  always_ff @(posedge clk) begin
+    if (post_accept) begin
+      post_cancel <= post_cancelled;
+    end else if (post_mark) begin
+      post_cancel <= 1'b1;
+    end
+
+    if (waiting_load) begin
+      waiting_cancel <= post_cancel;
+    end else if (waiting_mark) begin
+      waiting_cancel <= 1'b1;
+    end
+
+    if (command_accept) begin
+      post_older <= post_full_next;
+    end else if (post_accept) begin
+      post_older <= 1'b0;
+    end
+
+    if (command_accept) begin
+      waiting_older <= waiting_full_next;
+    end else if (waiting_load) begin
+      waiting_older <= post_older;
+    end
+  end
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(waiting_load && waiting_full))
+        else $error("waiting post overwritten");
+      assert (!(free_given && (slot_state[slot_write_index] == SLOT_FREE)))
+        else $error("slot %0d freed twice", slot_write_index);
+      assert (!(free_taken && (slot_state[lowest_free] != SLOT_FREE)))
+        else $error("slot %0d taken while in use", lowest_free);
+      assert (!(decide_valid && (decide_type == OP_RETIRE) && (home_state != SLOT_POSTED)
+                && (home_state != SLOT_CANCELLING)))
+        else $error("retire of slot %0d, which holds no completed step", decide_slot);
+      assert (!(decide_valid && (decide_type == OP_COMMAND)
+                && ((slot_op_space != 3'(SLOT_OPS_DEPTH + 1)) || write_valid || previous_valid)))
+        else $error("command decided with slot operations or table writes pending");
     end
   end
 

@@ -21,8 +21,8 @@ module cfm_slice_slots
   output line_op_t         line_op,
   input  logic             line_ready,
 
-  // Slots freed by a cancel
-  output logic [SLOTS-1:0] free_request
+  // Slots whose posted step has sent its last line
+  output logic [SLOTS-1:0] slot_complete
 );
 
   localparam int POINTER_W = $clog2(SLOT_OPS_DEPTH);
@@ -30,6 +30,7 @@ module cfm_slice_slots
 
   // Contents of one slot
   typedef struct packed {
+    logic            complete;
     logic            posted;
     logic            format;
     logic [2:0]      frag_count;
@@ -126,7 +127,8 @@ module cfm_slice_slots
       slot_q <= final_state;
     end
 
-    assign stored[s] = slot_q;
+    assign stored[s]        = slot_q;
+    assign slot_complete[s] = slot_q.complete;
   end
 
   // ====================================================================
@@ -159,10 +161,11 @@ module cfm_slice_slots
       state_next = slot_t'(head_stored);
     end
     if ((head.kind == SLOT_OP_FRAG) && head.allocate) begin
-      state_next.posted = 1'b0;
-      state_next.format = head.format;
-      state_next.ident  = head.payload[KEY_W-1:0];
-      state_next.count  = '0;
+      state_next.complete = 1'b0;
+      state_next.posted   = 1'b0;
+      state_next.format   = head.format;
+      state_next.ident    = head.payload[KEY_W-1:0];
+      state_next.count    = '0;
     end
   end
 
@@ -264,7 +267,6 @@ module cfm_slice_slots
   post_fields_t post;
   logic         format_change;
   logic         post_complete;
-  logic         step_complete;
   logic [7:0]   post_in_range;
   logic [7:0]   post_result;
   logic [7:0]   candidate;
@@ -297,7 +299,6 @@ module cfm_slice_slots
   end
 
   assign post_complete = &(post_result | ~post_in_range);
-  assign step_complete = &(line_left | ~in_range) && state.posted;
   assign remaining     = candidate & ~emitted;
 
   always_comb begin
@@ -325,12 +326,13 @@ module cfm_slice_slots
   assign walk_op     = (current.kind == SLOT_OP_POST) || (current.kind == SLOT_OP_CANCEL);
   assign walk_result = (current.kind == SLOT_OP_POST) && !current.allocate && !format_change
                        && post_in_range[walk_line];
-  assign walk_key    = (current.kind == SLOT_OP_CANCEL) ? current.payload[KEY_W-1:0] : state.ident;
+  assign walk_key    = ((current.kind == SLOT_OP_CANCEL) && !current.evict) ? current.payload[KEY_W-1:0]
+                       : state.ident;
   assign walk_count  = state.count[walk_line];
 
   always_comb begin
     if (current.kind == SLOT_OP_CANCEL) begin
-      walk_cause = CAUSE_CANCELLED;
+      walk_cause = current.evict ? CAUSE_EVICTED : CAUSE_CANCELLED;
     end else if (!current.allocate && format_change) begin
       walk_cause = CAUSE_FORMAT;
     end else begin
@@ -391,9 +393,13 @@ module cfm_slice_slots
   // Final slot state
   // ====================================================================
 
+  // A step is complete once its last line has been sent. The decision
+  // stage reads the flag for a cancel, which it issues only once every
+  // earlier slot operation has finished.
   always_comb begin
     final_state = state;
     if (current.kind == SLOT_OP_POST) begin
+      final_state.complete   = !current.allocate && !format_change && post_complete;
       final_state.posted     = 1'b1;
       final_state.format     = post.format;
       final_state.frag_count = post.frag_count;
@@ -405,18 +411,8 @@ module cfm_slice_slots
         end
       end
     end else if ((current.kind == SLOT_OP_FRAG) && !frag_spill) begin
+      final_state.complete              = frag_result && frag_last;
       final_state.count[current.offset] = frag_new_count;
-    end
-  end
-
-  // A cancelled step that has already completed is freed by its last line
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_request <= '0;
-    end else if (pop && (current.kind == SLOT_OP_CANCEL) && !step_complete) begin
-      free_request <= SLOTS'(1) << current.slot;
-    end else begin
-      free_request <= '0;
     end
   end
 
