@@ -34,6 +34,7 @@ module cfm_slice_tb;
   wire  [SLICE_MACROS-1:0] mbist_fail;
   wire                     frag_ready;
   wire                     post_ready;
+  wire                     post_waiting;
   wire                     cfg_ready;
   wire                     cfg_evict;
   wire                     cfg_reject;
@@ -47,38 +48,40 @@ module cfm_slice_tb;
   wire  [7:0]              scan_out;
 
   cfm_slice dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .frag_valid  (1'b0),
-    .frag_ready  (frag_ready),
-    .frag_set    (8'd0),
-    .frag_header ({HEADER_W{1'b0}}),
-    .frag_data   ({DATA_W{1'b0}}),
-    .post_valid  (1'b0),
-    .post_ready  (post_ready),
-    .post_set    (8'd0),
-    .post_step   ({STEP_W{1'b0}}),
-    .cfg_valid   (1'b0),
-    .cfg_ready   (cfg_ready),
-    .cfg_set     (8'd0),
-    .cfg_key     ({KEY_W{1'b0}}),
-    .cfg_op      (1'b0),
-    .cfg_evict   (cfg_evict),
-    .cfg_reject  (cfg_reject),
-    .cfg_miss    (cfg_miss),
-    .res_valid   (res_valid),
-    .res_ready   (1'b1),
-    .res_header  (res_header),
-    .res_data    (res_data),
-    .done_valid  (done_valid),
-    .done_base   (done_base),
-    .done_count  (done_count),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_fail  (mbist_fail),
-    .scan_en     (1'b0),
-    .scan_in     (8'd0),
-    .scan_out    (scan_out)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .frag_valid     (1'b0),
+    .frag_ready     (frag_ready),
+    .frag_set       (8'd0),
+    .frag_header    ({HEADER_W{1'b0}}),
+    .frag_data      ({DATA_W{1'b0}}),
+    .post_valid     (1'b0),
+    .post_ready     (post_ready),
+    .post_set       (8'd0),
+    .post_step      ({STEP_W{1'b0}}),
+    .post_cancelled (1'b0),
+    .post_waiting   (post_waiting),
+    .cfg_valid      (1'b0),
+    .cfg_ready      (cfg_ready),
+    .cfg_set        (8'd0),
+    .cfg_key        ({KEY_W{1'b0}}),
+    .cfg_op         (1'b0),
+    .cfg_evict      (cfg_evict),
+    .cfg_reject     (cfg_reject),
+    .cfg_miss       (cfg_miss),
+    .res_valid      (res_valid),
+    .res_ready      (1'b1),
+    .res_header     (res_header),
+    .res_data       (res_data),
+    .done_valid     (done_valid),
+    .done_base      (done_base),
+    .done_count     (done_count),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
   );
 
   // ====================================================================
