@@ -326,8 +326,10 @@ module cfm_slice_match
   logic                     decide_same_key_recent;
   logic                     decide_same_set_previous;
   logic                     decide_same_key_previous;
-  logic                     decide_equal_post;
-  logic                     decide_equal_waiting;
+  logic                     decide_held;
+  logic                     decide_cancel;
+  logic                     decide_found_waiting;
+  logic                     decide_found_post;
 
   logic [1:0] way_match;
 
@@ -364,9 +366,11 @@ module cfm_slice_match
   // E5 decision register
   // ====================================================================
 
-  // The bypass compares against the two latest table writes, and the
-  // compares of a command with the held posts, are made here from
-  // registers, so the decision stage only selects.
+  // The bypass compares against the two latest table writes, the state of
+  // the held post that a post lookup decides, and the compares of a command
+  // with the held posts are made here from registers, so the decision stage
+  // only selects. A mark or drop in the decision now in progress is taken
+  // into the held post's state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
@@ -389,8 +393,10 @@ module cfm_slice_match
     decide_same_key_recent   <= (look_key == decide_key);
     decide_same_set_previous <= (look_set == write_set);
     decide_same_key_previous <= (look_key == write_key);
-    decide_equal_post        <= (look_key == post_key);
-    decide_equal_waiting     <= (look_key == waiting_key);
+    decide_held              <= look_waiting ? (waiting_full && !waiting_drop) : (post_full && !post_drop);
+    decide_cancel            <= look_waiting ? (waiting_cancel || waiting_mark) : (post_cancel || post_mark);
+    decide_found_waiting     <= waiting_full && waiting_older && (look_key == waiting_key);
+    decide_found_post        <= post_full && post_older && (look_key == post_key);
     for (int w = 0; w < 2; w++) begin
       decide_state[w]      <= table_rdata[w][ENTRY_STATE_LO +: 2];
       decide_entry_slot[w] <= table_rdata[w][ENTRY_SLOT_LO +: 5];
@@ -510,18 +516,10 @@ module cfm_slice_match
   assign free_way_exists = !(&way_valid);
   assign free_way        = way_valid[0];
 
-  // Held post of a post decision, and the held posts that a command finds
-  logic         held_present;
-  logic         held_cancel;
+  // Fields of the held post that a post decision takes
   post_fields_t held_fields;
-  logic         found_waiting;
-  logic         found_post;
 
-  assign held_present  = decide_waiting ? waiting_full : post_full;
-  assign held_cancel   = decide_waiting ? waiting_cancel : post_cancel;
-  assign held_fields   = decide_waiting ? waiting_fields : post_fields;
-  assign found_waiting = waiting_full && waiting_older && decide_equal_waiting;
-  assign found_post    = post_full && post_older && decide_equal_post;
+  assign held_fields = decide_waiting ? waiting_fields : post_fields;
 
   logic       slot_write;
   logic       free_taken;
@@ -621,36 +619,36 @@ module cfm_slice_match
         // way. A held post dropped by a release while its lookup was in
         // flight does nothing.
         OP_POST: begin
-          push_op.kind      = held_cancel ? SLOT_OP_CANCEL : SLOT_OP_POST;
+          push_op.kind      = decide_cancel ? SLOT_OP_CANCEL : SLOT_OP_POST;
           push_op.format    = held_fields.format;
-          push_op.payload   = held_cancel ? PAYLOAD_W'(decide_key) : held_fields;
-          slot_write_state  = held_cancel ? SLOT_FREE : SLOT_POSTED;
-          table_write_state = held_cancel ? ENTRY_CANCELLED : ENTRY_POSTED;
-          if (!held_present) begin
+          push_op.payload   = decide_cancel ? PAYLOAD_W'(decide_key) : held_fields;
+          slot_write_state  = decide_cancel ? SLOT_FREE : SLOT_POSTED;
+          table_write_state = decide_cancel ? ENTRY_CANCELLED : ENTRY_POSTED;
+          if (!decide_held) begin
           end else if (hit && (hit_state == ENTRY_PARKED)) begin
             push             = 1'b1;
             held_finish      = 1'b1;
             slot_write       = 1'b1;
             slot_write_index = hit_slot;
             slot_write_way   = hit_way;
-            free_given       = held_cancel;
+            free_given       = decide_cancel;
             free_from_way    = 1'b1;
             parked_taken     = 1'b1;
             table_write      = 1'b1;
             table_write_way  = hit_way;
             table_write_slot = hit_slot;
-            unblock          = held_cancel;
+            unblock          = decide_cancel;
           end else if (hit) begin
             held_finish  = 1'b1;
             reject_event = 1'b1;
-          end else if (free_way_exists && (any_free || held_cancel)) begin
-            push             = !held_cancel;
+          end else if (free_way_exists && (any_free || decide_cancel)) begin
+            push             = !decide_cancel;
             held_finish      = 1'b1;
             push_op.allocate = 1'b1;
             push_op.slot     = lowest_free;
             set_valid        = 1'b1;
-            slot_write       = !held_cancel;
-            free_taken       = !held_cancel;
+            slot_write       = !decide_cancel;
+            free_taken       = !decide_cancel;
             table_write      = 1'b1;
           end else if (free_way_exists && any_parked) begin
             // Evict the parked step in the lowest slot, wherever it lives
@@ -678,7 +676,7 @@ module cfm_slice_match
             slot_write       = 1'b1;
             slot_write_index = way_slot[0];
             slot_write_way   = 1'b0;
-            free_given       = held_cancel;
+            free_given       = decide_cancel;
             free_from_way    = 1'b1;
             free_way_pick    = 1'b0;
             parked_taken     = 1'b1;
@@ -686,7 +684,7 @@ module cfm_slice_match
             table_write_way  = 1'b0;
             table_write_slot = way_slot[0];
             evict_event      = 1'b1;
-            unblock          = held_cancel;
+            unblock          = decide_cancel;
           end else if (!free_way_exists && (way_state[1] == ENTRY_PARKED)) begin
             push             = 1'b1;
             held_finish      = 1'b1;
@@ -696,7 +694,7 @@ module cfm_slice_match
             slot_write       = 1'b1;
             slot_write_index = way_slot[1];
             slot_write_way   = 1'b1;
-            free_given       = held_cancel;
+            free_given       = decide_cancel;
             free_from_way    = 1'b1;
             free_way_pick    = 1'b1;
             parked_taken     = 1'b1;
@@ -704,7 +702,7 @@ module cfm_slice_match
             table_write_way  = 1'b1;
             table_write_slot = way_slot[1];
             evict_event      = 1'b1;
-            unblock          = held_cancel;
+            unblock          = decide_cancel;
           end else begin
             held_wait = 1'b1;
           end
@@ -715,9 +713,9 @@ module cfm_slice_match
           command_done = 1'b1;
           unblock      = 1'b1;
           if (command_op == CMD_CANCEL) begin
-            if (found_waiting && !waiting_cancel) begin
+            if (decide_found_waiting && !waiting_cancel) begin
               waiting_mark = 1'b1;
-            end else if (found_post && !post_cancel) begin
+            end else if (decide_found_post && !post_cancel) begin
               post_mark = 1'b1;
             end else if (hit && (hit_state != ENTRY_CANCELLED)) begin
               push              = 1'b1;
@@ -742,9 +740,9 @@ module cfm_slice_match
               miss_event = 1'b1;
             end
           end else begin
-            if (found_waiting && waiting_cancel) begin
+            if (decide_found_waiting && waiting_cancel) begin
               waiting_drop = 1'b1;
-            end else if (found_post && post_cancel) begin
+            end else if (decide_found_post && post_cancel) begin
               post_drop = 1'b1;
             end else if (hit && (hit_state == ENTRY_CANCELLED)) begin
               clear_valid = 1'b1;
