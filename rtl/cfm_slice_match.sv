@@ -1015,6 +1015,8 @@ module cfm_slice_match
     if (rst_n) begin
       assert (!(waiting_load && waiting_full))
         else $error("waiting post overwritten");
+      assert (!(post_blocked && !waiting_full))
+        else $error("post waits in the post register with the waiting register empty");
       assert (!(free_given && (slot_state[slot_write_index] == SLOT_FREE)))
         else $error("slot %0d freed twice", slot_write_index);
       assert (!(free_taken && (slot_state[lowest_free] != SLOT_FREE)))
