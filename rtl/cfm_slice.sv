@@ -33,6 +33,7 @@ module cfm_slice
   input  logic [7:0]          cfg_set,
   input  logic [KEY_W-1:0]    cfg_key,
   input  logic                cfg_op,
+  input  logic                cfg_held,
 
   // Events for the top's counters
   output logic                cfg_evict,
@@ -152,6 +153,7 @@ module cfm_slice
     .cfg_set        (cfg_set),
     .cfg_key        (cfg_key),
     .cfg_op         (cfg_op),
+    .cfg_held       (cfg_held),
     .cfg_evict      (cfg_evict),
     .cfg_reject     (cfg_reject),
     .cfg_miss       (cfg_miss),

@@ -26,6 +26,7 @@ module cfm_slice_match
   input  logic [7:0]                 cfg_set,
   input  logic [KEY_W-1:0]           cfg_key,
   input  logic                       cfg_op,
+  input  logic                       cfg_held,
 
   // Events for the top's counters
   output logic                       cfg_evict,
@@ -143,6 +144,7 @@ module cfm_slice_match
   logic [7:0]       command_set;
   logic [KEY_W-1:0] command_key;
   logic             command_op;
+  logic             command_held;
 
   assign command_accept = cfg_valid && cfg_ready;
 
@@ -156,9 +158,10 @@ module cfm_slice_match
   );
 
   always_ff @(posedge command_clock) begin
-    command_set <= cfg_set;
-    command_key <= cfg_key;
-    command_op  <= cfg_op;
+    command_set  <= cfg_set;
+    command_key  <= cfg_key;
+    command_op   <= cfg_op;
+    command_held <= cfg_held;
   end
 
   // ====================================================================
@@ -328,10 +331,13 @@ module cfm_slice_match
   logic                     decide_same_key_previous;
   logic                     decide_held;
   logic                     decide_cancel;
-  logic                     decide_found_waiting;
-  logic                     decide_found_post;
+  logic                     decide_act_waiting;
+  logic                     decide_act_post;
+  logic                     decide_acted;
 
   logic [1:0] way_match;
+  logic       look_act_waiting;
+  logic       look_act_post;
 
   for (genvar w = 0; w < 2; w++) begin : g_compare
     assign way_match[w] = (table_rdata[w][KEY_W-1:0] == look_key);
@@ -370,7 +376,14 @@ module cfm_slice_match
   // the held post that a post lookup decides, and the compares of a command
   // with the held posts are made here from registers, so the decision stage
   // only selects. A mark or drop in the decision now in progress is taken
-  // into the held post's state.
+  // into the held post's state. A command is looked up with the decision
+  // stage empty, so the held posts' flags it reads here still hold at its
+  // decision.
+  assign look_act_waiting = waiting_full && waiting_older && (look_key == waiting_key)
+                            && (waiting_cancel == (command_op == CMD_RELEASE));
+  assign look_act_post    = post_full && post_older && (look_key == post_key)
+                            && (post_cancel == (command_op == CMD_RELEASE));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
@@ -395,8 +408,9 @@ module cfm_slice_match
     decide_same_key_previous <= (look_key == write_key);
     decide_held              <= look_waiting ? (waiting_full && !waiting_drop) : (post_full && !post_drop);
     decide_cancel            <= look_waiting ? (waiting_cancel || waiting_mark) : (post_cancel || post_mark);
-    decide_found_waiting     <= waiting_full && waiting_older && (look_key == waiting_key);
-    decide_found_post        <= post_full && post_older && (look_key == post_key);
+    decide_act_waiting       <= look_act_waiting;
+    decide_act_post          <= look_act_post;
+    decide_acted             <= look_act_waiting || look_act_post || command_held;
     for (int w = 0; w < 2; w++) begin
       decide_state[w]      <= table_rdata[w][ENTRY_STATE_LO +: 2];
       decide_entry_slot[w] <= table_rdata[w][ENTRY_SLOT_LO +: 5];
@@ -616,8 +630,9 @@ module cfm_slice_match
         // Post from the post register or the waiting register. A post
         // cancelled before its decision enters as a cancelled entry with no
         // slot, and cancels a parked step of its key or evicts one for its
-        // way. A held post dropped by a release while its lookup was in
-        // flight does nothing.
+        // way. It is dropped without a reject when it meets a cancelled
+        // entry, which the same cancel may have made. A held post dropped
+        // by a release while its lookup was in flight does nothing.
         OP_POST: begin
           push_op.kind      = decide_cancel ? SLOT_OP_CANCEL : SLOT_OP_POST;
           push_op.format    = held_fields.format;
@@ -640,7 +655,7 @@ module cfm_slice_match
             unblock          = decide_cancel;
           end else if (hit) begin
             held_finish  = 1'b1;
-            reject_event = 1'b1;
+            reject_event = !(decide_cancel && (hit_state == ENTRY_CANCELLED));
           end else if (free_way_exists && (any_free || decide_cancel)) begin
             push             = !decide_cancel;
             held_finish      = 1'b1;
@@ -708,16 +723,15 @@ module cfm_slice_match
           end
         end
 
-        // Cancel or release, of a held post first and then of the table
+        // Cancel or release, of the held posts and the table entry alike.
+        // It is a miss only when neither the slice nor the top acted.
         OP_COMMAND: begin
           command_done = 1'b1;
           unblock      = 1'b1;
           if (command_op == CMD_CANCEL) begin
-            if (decide_found_waiting && !waiting_cancel) begin
-              waiting_mark = 1'b1;
-            end else if (decide_found_post && !post_cancel) begin
-              post_mark = 1'b1;
-            end else if (hit && (hit_state != ENTRY_CANCELLED)) begin
+            waiting_mark = decide_act_waiting;
+            post_mark    = decide_act_post;
+            if (hit && (hit_state != ENTRY_CANCELLED)) begin
               push              = 1'b1;
               push_op.kind      = SLOT_OP_CANCEL;
               slot_write        = 1'b1;
@@ -737,19 +751,17 @@ module cfm_slice_match
                 slot_write_state = SLOT_CANCELLING;
               end
             end else begin
-              miss_event = 1'b1;
+              miss_event = !decide_acted;
             end
           end else begin
-            if (decide_found_waiting && waiting_cancel) begin
-              waiting_drop = 1'b1;
-            end else if (decide_found_post && post_cancel) begin
-              post_drop = 1'b1;
-            end else if (hit && (hit_state == ENTRY_CANCELLED)) begin
+            waiting_drop = decide_act_waiting;
+            post_drop    = decide_act_post;
+            if (hit && (hit_state == ENTRY_CANCELLED)) begin
               clear_valid = 1'b1;
               clear_way   = hit_way;
               clear_set   = decide_set;
             end else begin
-              miss_event = 1'b1;
+              miss_event = !decide_acted;
             end
           end
         end

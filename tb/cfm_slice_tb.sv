@@ -66,6 +66,7 @@ module cfm_slice_tb;
     .cfg_set        (8'd0),
     .cfg_key        ({KEY_W{1'b0}}),
     .cfg_op         (1'b0),
+    .cfg_held       (1'b0),
     .cfg_evict      (cfg_evict),
     .cfg_reject     (cfg_reject),
     .cfg_miss       (cfg_miss),
