@@ -184,7 +184,10 @@ module cfm_slice_match
   logic       look_valid;
   logic       decide_valid;
   logic [2:0] look_type;
-  logic [2:0] decide_type;
+  logic       decide_frag;
+  logic       decide_post;
+  logic       decide_command;
+  logic       decide_retire;
   logic [1:0] in_flight;
   logic       issue_open;
   logic       slots_idle;
@@ -221,7 +224,7 @@ module cfm_slice_match
   // command in flight, so that the waiting post is the first to see what
   // they free.
   assign freeing = (look_valid && ((look_type == OP_RETIRE) || (look_type == OP_COMMAND)))
-                   || (decide_valid && ((decide_type == OP_RETIRE) || (decide_type == OP_COMMAND)));
+                   || decide_retire || decide_command;
 
   assign command_wanted = command_full && !command_issued;
   assign waiting_wanted = waiting_full && !waiting_issued && !waiting_blocked;
@@ -386,14 +389,21 @@ module cfm_slice_match
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decide_valid <= 1'b0;
+      decide_valid   <= 1'b0;
+      decide_frag    <= 1'b0;
+      decide_post    <= 1'b0;
+      decide_command <= 1'b0;
+      decide_retire  <= 1'b0;
     end else begin
-      decide_valid <= look_valid;
+      decide_valid   <= look_valid;
+      decide_frag    <= look_valid && (look_type == OP_FRAG);
+      decide_post    <= look_valid && (look_type == OP_POST);
+      decide_command <= look_valid && (look_type == OP_COMMAND);
+      decide_retire  <= look_valid && (look_type == OP_RETIRE);
     end
   end
 
   always_ff @(posedge clk) begin
-    decide_type              <= look_type;
     decide_waiting           <= look_waiting;
     decide_set               <= look_set;
     decide_key               <= look_key;
@@ -484,7 +494,7 @@ module cfm_slice_match
 
   logic [SLOTS-1:0] home_select;
 
-  assign home_index  = (decide_type == OP_RETIRE) ? decide_slot : lowest_parked;
+  assign home_index  = decide_retire ? decide_slot : lowest_parked;
   assign home_select = SLOTS'(1) << home_index;
 
   always_comb begin
@@ -598,193 +608,185 @@ module cfm_slice_match
     miss_event        = 1'b0;
     unblock           = 1'b0;
 
-    if (decide_valid) begin
-      case (decide_type)
+    // Fragment
+    if (decide_frag) begin
+      push = 1'b1;
+      if (hit && (hit_state == ENTRY_CANCELLED)) begin
+        push_op.kind   = SLOT_OP_SPILL;
+        push_op.reason = REASON_CANCELLED;
+      end else if (hit) begin
+        push_op.kind = SLOT_OP_FRAG;
+      end else if (!free_way_exists) begin
+        push_op.kind   = SLOT_OP_SPILL;
+        push_op.reason = REASON_NO_WAY;
+      end else if (!any_free) begin
+        push_op.kind   = SLOT_OP_SPILL;
+        push_op.reason = REASON_NO_SLOT;
+      end else begin
+        push_op.kind     = SLOT_OP_FRAG;
+        push_op.slot     = lowest_free;
+        push_op.allocate = 1'b1;
+        set_valid        = 1'b1;
+        slot_write       = 1'b1;
+        free_taken       = 1'b1;
+        parked_given     = 1'b1;
+        table_write      = 1'b1;
+      end
+    end
 
-        // Fragment
-        OP_FRAG: begin
-          push = 1'b1;
-          if (hit && (hit_state == ENTRY_CANCELLED)) begin
-            push_op.kind   = SLOT_OP_SPILL;
-            push_op.reason = REASON_CANCELLED;
-          end else if (hit) begin
-            push_op.kind = SLOT_OP_FRAG;
-          end else if (!free_way_exists) begin
-            push_op.kind   = SLOT_OP_SPILL;
-            push_op.reason = REASON_NO_WAY;
-          end else if (!any_free) begin
-            push_op.kind   = SLOT_OP_SPILL;
-            push_op.reason = REASON_NO_SLOT;
-          end else begin
-            push_op.kind     = SLOT_OP_FRAG;
-            push_op.slot     = lowest_free;
-            push_op.allocate = 1'b1;
-            set_valid        = 1'b1;
-            slot_write       = 1'b1;
-            free_taken       = 1'b1;
-            parked_given     = 1'b1;
-            table_write      = 1'b1;
-          end
-        end
+    // Post from the post register or the waiting register. A post
+    // cancelled before its decision enters as a cancelled entry with no
+    // slot, and cancels a parked step of its key or evicts one for its
+    // way. It is dropped without a reject when it meets a cancelled
+    // entry, which the same cancel may have made. A held post dropped
+    // by a release while its lookup was in flight does nothing.
+    if (decide_post) begin
+      push_op.kind      = decide_cancel ? SLOT_OP_CANCEL : SLOT_OP_POST;
+      push_op.format    = held_fields.format;
+      push_op.payload   = decide_cancel ? PAYLOAD_W'(decide_key) : held_fields;
+      slot_write_state  = decide_cancel ? SLOT_FREE : SLOT_POSTED;
+      table_write_state = decide_cancel ? ENTRY_CANCELLED : ENTRY_POSTED;
+      if (!decide_held) begin
+      end else if (hit && (hit_state == ENTRY_PARKED)) begin
+        push             = 1'b1;
+        held_finish      = 1'b1;
+        slot_write       = 1'b1;
+        slot_write_index = hit_slot;
+        slot_write_way   = hit_way;
+        free_given       = decide_cancel;
+        free_from_way    = 1'b1;
+        parked_taken     = 1'b1;
+        table_write      = 1'b1;
+        table_write_way  = hit_way;
+        table_write_slot = hit_slot;
+        unblock          = decide_cancel;
+      end else if (hit) begin
+        held_finish  = 1'b1;
+        reject_event = !(decide_cancel && (hit_state == ENTRY_CANCELLED));
+      end else if (free_way_exists && (any_free || decide_cancel)) begin
+        push             = !decide_cancel;
+        held_finish      = 1'b1;
+        push_op.allocate = 1'b1;
+        push_op.slot     = lowest_free;
+        set_valid        = 1'b1;
+        slot_write       = !decide_cancel;
+        free_taken       = !decide_cancel;
+        table_write      = 1'b1;
+      end else if (free_way_exists && any_parked) begin
+        // Evict the parked step in the lowest slot, wherever it lives
+        push             = 1'b1;
+        held_finish      = 1'b1;
+        push_op.allocate = 1'b1;
+        push_op.evict    = 1'b1;
+        push_op.slot     = lowest_parked;
+        set_valid        = 1'b1;
+        clear_valid      = 1'b1;
+        slot_write       = 1'b1;
+        slot_write_index = lowest_parked;
+        parked_taken     = 1'b1;
+        table_write      = 1'b1;
+        table_write_slot = lowest_parked;
+        evict_event      = 1'b1;
+      end else if (!free_way_exists && (way_state[0] == ENTRY_PARKED)) begin
+        // Take over way 0, and the slot of its parked step unless the
+        // post is cancelled, which frees the slot
+        push             = 1'b1;
+        held_finish      = 1'b1;
+        push_op.allocate = 1'b1;
+        push_op.evict    = 1'b1;
+        push_op.slot     = way_slot[0];
+        slot_write       = 1'b1;
+        slot_write_index = way_slot[0];
+        slot_write_way   = 1'b0;
+        free_given       = decide_cancel;
+        free_from_way    = 1'b1;
+        free_way_pick    = 1'b0;
+        parked_taken     = 1'b1;
+        table_write      = 1'b1;
+        table_write_way  = 1'b0;
+        table_write_slot = way_slot[0];
+        evict_event      = 1'b1;
+        unblock          = decide_cancel;
+      end else if (!free_way_exists && (way_state[1] == ENTRY_PARKED)) begin
+        push             = 1'b1;
+        held_finish      = 1'b1;
+        push_op.allocate = 1'b1;
+        push_op.evict    = 1'b1;
+        push_op.slot     = way_slot[1];
+        slot_write       = 1'b1;
+        slot_write_index = way_slot[1];
+        slot_write_way   = 1'b1;
+        free_given       = decide_cancel;
+        free_from_way    = 1'b1;
+        free_way_pick    = 1'b1;
+        parked_taken     = 1'b1;
+        table_write      = 1'b1;
+        table_write_way  = 1'b1;
+        table_write_slot = way_slot[1];
+        evict_event      = 1'b1;
+        unblock          = decide_cancel;
+      end else begin
+        held_wait = 1'b1;
+      end
+    end
 
-        // Post from the post register or the waiting register. A post
-        // cancelled before its decision enters as a cancelled entry with no
-        // slot, and cancels a parked step of its key or evicts one for its
-        // way. It is dropped without a reject when it meets a cancelled
-        // entry, which the same cancel may have made. A held post dropped
-        // by a release while its lookup was in flight does nothing.
-        OP_POST: begin
-          push_op.kind      = decide_cancel ? SLOT_OP_CANCEL : SLOT_OP_POST;
-          push_op.format    = held_fields.format;
-          push_op.payload   = decide_cancel ? PAYLOAD_W'(decide_key) : held_fields;
-          slot_write_state  = decide_cancel ? SLOT_FREE : SLOT_POSTED;
-          table_write_state = decide_cancel ? ENTRY_CANCELLED : ENTRY_POSTED;
-          if (!decide_held) begin
-          end else if (hit && (hit_state == ENTRY_PARKED)) begin
-            push             = 1'b1;
-            held_finish      = 1'b1;
-            slot_write       = 1'b1;
-            slot_write_index = hit_slot;
-            slot_write_way   = hit_way;
-            free_given       = decide_cancel;
+    // Cancel or release, of the held posts and the table entry alike.
+    // It is a miss only when neither the slice nor the top acted.
+    if (decide_command) begin
+      command_done = 1'b1;
+      unblock      = 1'b1;
+      if (command_op == CMD_CANCEL) begin
+        waiting_mark = decide_act_waiting;
+        post_mark    = decide_act_post;
+        if (hit && (hit_state != ENTRY_CANCELLED)) begin
+          push              = 1'b1;
+          push_op.kind      = SLOT_OP_CANCEL;
+          slot_write        = 1'b1;
+          slot_write_index  = hit_slot;
+          slot_write_way    = hit_way;
+          parked_taken      = (hit_state == ENTRY_PARKED);
+          table_write       = 1'b1;
+          table_write_way   = hit_way;
+          table_write_slot  = hit_slot;
+          table_write_state = ENTRY_CANCELLED;
+          if (hit_frees) begin
+            slot_write_state = SLOT_FREE;
+            free_given       = 1'b1;
             free_from_way    = 1'b1;
-            parked_taken     = 1'b1;
-            table_write      = 1'b1;
-            table_write_way  = hit_way;
-            table_write_slot = hit_slot;
-            unblock          = decide_cancel;
-          end else if (hit) begin
-            held_finish  = 1'b1;
-            reject_event = !(decide_cancel && (hit_state == ENTRY_CANCELLED));
-          end else if (free_way_exists && (any_free || decide_cancel)) begin
-            push             = !decide_cancel;
-            held_finish      = 1'b1;
-            push_op.allocate = 1'b1;
-            push_op.slot     = lowest_free;
-            set_valid        = 1'b1;
-            slot_write       = !decide_cancel;
-            free_taken       = !decide_cancel;
-            table_write      = 1'b1;
-          end else if (free_way_exists && any_parked) begin
-            // Evict the parked step in the lowest slot, wherever it lives
-            push             = 1'b1;
-            held_finish      = 1'b1;
-            push_op.allocate = 1'b1;
-            push_op.evict    = 1'b1;
-            push_op.slot     = lowest_parked;
-            set_valid        = 1'b1;
-            clear_valid      = 1'b1;
-            slot_write       = 1'b1;
-            slot_write_index = lowest_parked;
-            parked_taken     = 1'b1;
-            table_write      = 1'b1;
-            table_write_slot = lowest_parked;
-            evict_event      = 1'b1;
-          end else if (!free_way_exists && (way_state[0] == ENTRY_PARKED)) begin
-            // Take over way 0, and the slot of its parked step unless the
-            // post is cancelled, which frees the slot
-            push             = 1'b1;
-            held_finish      = 1'b1;
-            push_op.allocate = 1'b1;
-            push_op.evict    = 1'b1;
-            push_op.slot     = way_slot[0];
-            slot_write       = 1'b1;
-            slot_write_index = way_slot[0];
-            slot_write_way   = 1'b0;
-            free_given       = decide_cancel;
-            free_from_way    = 1'b1;
-            free_way_pick    = 1'b0;
-            parked_taken     = 1'b1;
-            table_write      = 1'b1;
-            table_write_way  = 1'b0;
-            table_write_slot = way_slot[0];
-            evict_event      = 1'b1;
-            unblock          = decide_cancel;
-          end else if (!free_way_exists && (way_state[1] == ENTRY_PARKED)) begin
-            push             = 1'b1;
-            held_finish      = 1'b1;
-            push_op.allocate = 1'b1;
-            push_op.evict    = 1'b1;
-            push_op.slot     = way_slot[1];
-            slot_write       = 1'b1;
-            slot_write_index = way_slot[1];
-            slot_write_way   = 1'b1;
-            free_given       = decide_cancel;
-            free_from_way    = 1'b1;
-            free_way_pick    = 1'b1;
-            parked_taken     = 1'b1;
-            table_write      = 1'b1;
-            table_write_way  = 1'b1;
-            table_write_slot = way_slot[1];
-            evict_event      = 1'b1;
-            unblock          = decide_cancel;
           end else begin
-            held_wait = 1'b1;
+            // The last line has left, and its retire frees the slot
+            slot_write_state = SLOT_CANCELLING;
           end
+        end else begin
+          miss_event = !decide_acted;
         end
+      end else begin
+        waiting_drop = decide_act_waiting;
+        post_drop    = decide_act_post;
+        if (hit && (hit_state == ENTRY_CANCELLED)) begin
+          clear_valid = 1'b1;
+          clear_way   = hit_way;
+          clear_set   = decide_set;
+        end else begin
+          miss_event = !decide_acted;
+        end
+      end
+    end
 
-        // Cancel or release, of the held posts and the table entry alike.
-        // It is a miss only when neither the slice nor the top acted.
-        OP_COMMAND: begin
-          command_done = 1'b1;
-          unblock      = 1'b1;
-          if (command_op == CMD_CANCEL) begin
-            waiting_mark = decide_act_waiting;
-            post_mark    = decide_act_post;
-            if (hit && (hit_state != ENTRY_CANCELLED)) begin
-              push              = 1'b1;
-              push_op.kind      = SLOT_OP_CANCEL;
-              slot_write        = 1'b1;
-              slot_write_index  = hit_slot;
-              slot_write_way    = hit_way;
-              parked_taken      = (hit_state == ENTRY_PARKED);
-              table_write       = 1'b1;
-              table_write_way   = hit_way;
-              table_write_slot  = hit_slot;
-              table_write_state = ENTRY_CANCELLED;
-              if (hit_frees) begin
-                slot_write_state = SLOT_FREE;
-                free_given       = 1'b1;
-                free_from_way    = 1'b1;
-              end else begin
-                // The last line has left, and its retire frees the slot
-                slot_write_state = SLOT_CANCELLING;
-              end
-            end else begin
-              miss_event = !decide_acted;
-            end
-          end else begin
-            waiting_drop = decide_act_waiting;
-            post_drop    = decide_act_post;
-            if (hit && (hit_state == ENTRY_CANCELLED)) begin
-              clear_valid = 1'b1;
-              clear_way   = hit_way;
-              clear_set   = decide_set;
-            end else begin
-              miss_event = !decide_acted;
-            end
-          end
-        end
-
-        // Slot retirement
-        OP_RETIRE: begin
-          unblock          = 1'b1;
-          slot_write_index = decide_slot;
-          slot_write_state = SLOT_FREE;
-          slot_write_way   = home_way;
-          if (home_state == SLOT_POSTED) begin
-            slot_write  = 1'b1;
-            free_given  = 1'b1;
-            clear_valid = 1'b1;
-          end else if (home_state == SLOT_CANCELLING) begin
-            slot_write = 1'b1;
-            free_given = 1'b1;
-          end
-        end
-
-        default: begin
-        end
-      endcase
+    // Slot retirement
+    if (decide_retire) begin
+      unblock          = 1'b1;
+      slot_write_index = decide_slot;
+      slot_write_state = SLOT_FREE;
+      slot_write_way   = home_way;
+      if (home_state == SLOT_POSTED) begin
+        slot_write  = 1'b1;
+        free_given  = 1'b1;
+        clear_valid = 1'b1;
+      end else if (home_state == SLOT_CANCELLING) begin
+        slot_write = 1'b1;
+        free_given = 1'b1;
+      end
     end
   end
 
@@ -793,7 +795,7 @@ module cfm_slice_match
   // Held post outcomes
   assign post_finish    = (!decide_waiting && (held_finish || (held_wait && !waiting_full))) || post_drop;
   assign post_wait      = !decide_waiting && held_wait && waiting_full;
-  assign waiting_load   = decide_valid && (decide_type == OP_POST) && !decide_waiting && held_wait && !waiting_full;
+  assign waiting_load   = decide_post && !decide_waiting && held_wait && !waiting_full;
   assign waiting_finish = (decide_waiting && held_finish) || waiting_drop;
   assign waiting_wait   = decide_waiting && held_wait;
 
@@ -961,7 +963,7 @@ module cfm_slice_match
 
       if (pick_post) begin
         post_issued <= 1'b1;
-      end else if (decide_valid && (decide_type == OP_POST) && !decide_waiting) begin
+      end else if (decide_post && !decide_waiting) begin
         post_issued <= 1'b0;
       end
 
@@ -973,7 +975,7 @@ module cfm_slice_match
 
       if (pick_waiting) begin
         waiting_issued <= 1'b1;
-      end else if (decide_valid && (decide_type == OP_POST) && decide_waiting) begin
+      end else if (decide_post && decide_waiting) begin
         waiting_issued <= 1'b0;
       end
 
@@ -1033,10 +1035,10 @@ module cfm_slice_match
         else $error("slot %0d freed twice", slot_write_index);
       assert (!(free_taken && (slot_state[lowest_free] != SLOT_FREE)))
         else $error("slot %0d taken while in use", lowest_free);
-      assert (!(decide_valid && (decide_type == OP_RETIRE) && (home_state != SLOT_POSTED)
+      assert (!(decide_retire && (home_state != SLOT_POSTED)
                 && (home_state != SLOT_CANCELLING)))
         else $error("retire of slot %0d, which holds no completed step", decide_slot);
-      assert (!(decide_valid && (decide_type == OP_COMMAND)
+      assert (!(decide_command
                 && ((slot_op_space != 3'(SLOT_OPS_DEPTH + 1)) || write_valid || previous_valid)))
         else $error("command decided with slot operations or table writes pending");
     end
