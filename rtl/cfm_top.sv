@@ -149,6 +149,7 @@ module cfm_top
   logic [SLICES-1:0]                   slice_post_ready;
   logic [7:0]                          slice_post_set;
   logic [STEP_W-1:0]                   slice_post_step;
+  logic                                slice_post_cancelled;
   logic [SLICES-1:0]                   cfg_valid;
   logic [SLICES-1:0]                   cfg_ready;
   logic [7:0]                          cfg_set;
@@ -232,6 +233,8 @@ module cfm_top
   logic [KEY_W-1:0]                    cmd_key;
   logic                                cmd_op;
   logic                                cmd_pending;
+  logic                                cmd_check;
+  logic                                cmd_hit;
   logic                                ctx_start;
   logic                                ctx_write;
   logic [7:0]                          ctx_index;
@@ -306,17 +309,22 @@ module cfm_top
   // ====================================================================
 
   cfm_top_post u_post (
-    .clk              (clk),
-    .rst_n            (top_rst_out_n),
-    .scan_en          (scan_en),
-    .post_valid       (post_valid),
-    .post_ready       (post_ready_q),
-    .post_step        (post_step),
-    .bist_lock        (bist_lock),
-    .slice_post_valid (slice_post_valid),
-    .slice_post_ready (slice_post_ready),
-    .slice_post_set   (slice_post_set),
-    .slice_post_step  (slice_post_step)
+    .clk                  (clk),
+    .rst_n                (top_rst_out_n),
+    .scan_en              (scan_en),
+    .post_valid           (post_valid),
+    .post_ready           (post_ready_q),
+    .post_step            (post_step),
+    .bist_lock            (bist_lock),
+    .command_check        (cmd_check),
+    .command_key          (cfg_key),
+    .command_op           (cfg_op),
+    .command_hit          (cmd_hit),
+    .slice_post_valid     (slice_post_valid),
+    .slice_post_ready     (slice_post_ready),
+    .slice_post_set       (slice_post_set),
+    .slice_post_step      (slice_post_step),
+    .slice_post_cancelled (slice_post_cancelled)
   );
 
   cfm_top_command u_command (
@@ -326,6 +334,8 @@ module cfm_top
     .key       (cmd_key),
     .op        (cmd_op),
     .pending   (cmd_pending),
+    .check     (cmd_check),
+    .hit       (cmd_hit),
     .cfg_valid (cfg_valid),
     .cfg_ready (cfg_ready),
     .cfg_set   (cfg_set),

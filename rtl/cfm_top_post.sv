@@ -20,11 +20,18 @@ module cfm_top_post
   // Ports closed after a BIST start
   input  logic                bist_lock,
 
+  // Command under check, from the command register
+  input  logic                command_check,
+  input  logic [KEY_W-1:0]    command_key,
+  input  logic                command_op,
+  output logic                command_hit,
+
   // To the slices
   output logic [SLICES-1:0]   slice_post_valid,
   input  logic [SLICES-1:0]   slice_post_ready,
   output logic [7:0]          slice_post_set,
-  output logic [STEP_W-1:0]   slice_post_step
+  output logic [STEP_W-1:0]   slice_post_step,
+  output logic                slice_post_cancelled
 );
 
   // Reserved bits 63:54 and 127:110 are not carried
@@ -69,16 +76,58 @@ module cfm_top_post
   end
 
   // ====================================================================
+  // Command compare
+  // ====================================================================
+
+  logic [SLICES-1:0]                   out_valid_q;
+  logic                                out_cancelled;
+  logic [FIELDS_W-1:0]                 out_fields;
+  logic [SLICES-1:0]                   offer_q;
+  logic [QUEUE_DEPTH-1:0]              queue_valid;
+  logic [QUEUE_DEPTH-1:0]              queue_cancelled;
+  logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] queue_entry;
+  logic                                cancel_check;
+  logic                                release_check;
+  logic                                captured_mark;
+  logic [QUEUE_DEPTH-1:0]              queue_mark;
+  logic [QUEUE_DEPTH-1:0]              queue_drop;
+  logic                                out_held;
+  logic                                out_mark;
+  logic                                out_drop;
+
+  // Every key here and the command's are flops. A post under offer leaves
+  // on this edge, so it is left to the slice's own compare.
+  assign cancel_check  = command_check && (command_op == CMD_CANCEL);
+  assign release_check = command_check && (command_op == CMD_RELEASE);
+
+  assign captured_mark = cancel_check && captured_valid
+                         && (captured_fields[KEY_W-1:0] == command_key);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_compare
+    logic key_match;
+
+    assign key_match     = queue_valid[i] && (queue_entry[i][KEY_W-1:0] == command_key);
+    assign queue_mark[i] = cancel_check && key_match && !queue_cancelled[i];
+    assign queue_drop[i] = release_check && key_match && queue_cancelled[i];
+  end
+
+  assign out_held = |out_valid_q && !(|offer_q) && (out_fields[KEY_W-1:0] == command_key);
+  assign out_mark = cancel_check && out_held && !out_cancelled;
+  assign out_drop = release_check && out_held && out_cancelled;
+
+  assign command_hit = captured_mark || |queue_mark || |queue_drop || out_mark || out_drop;
+
+  // ====================================================================
   // Hash and queue
   // ====================================================================
 
   logic [1:0]               captured_slice;
   logic [7:0]               captured_set;
   logic [SLICES-1:0]        captured_target;
-  logic                     head_valid;
-  logic [ENTRY_W-1:0]       head;
+  logic [ENTRY_W-1:0]       push_entry;
+  logic                     out_load;
+  logic [QUEUE_DEPTH-1:0]   queue_keep;
   logic [QUEUE_COUNT_W-1:0] queue_count;
-  logic                     queue_pop;
 
   cfm_top_hash u_hash (
     .key   (captured_fields[KEY_W-1:0]),
@@ -87,42 +136,101 @@ module cfm_top_post
   );
 
   assign captured_target = SLICES'(1) << captured_slice;
+  assign push_entry      = {captured_target, captured_set, captured_fields};
 
-  cfm_top_fifo #(
-    .WIDTH (ENTRY_W),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (captured_valid),
-    .push_data  ({captured_target, captured_set, captured_fields}),
-    .pop        (queue_pop),
-    .head_valid (head_valid),
-    .head_data  (head),
-    .count      (queue_count)
-  );
+  // The queue closes up over a post that leaves from the head or that a
+  // release drops from any entry, so a dropped post frees its room at once.
+  // Entries only move towards the head, and a new post goes behind the
+  // last one kept.
+  logic [QUEUE_DEPTH-1:0]              next_valid;
+  logic [QUEUE_DEPTH-1:0]              next_cancelled;
+  logic [QUEUE_DEPTH-1:0]              next_moved;
+  logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] next_entry;
+  logic [QUEUE_COUNT_W-1:0]            filled;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_keep[i] = queue_valid[i] && !queue_drop[i] && !((i == 0) && out_load);
+    end
+  end
+
+  always_comb begin
+    next_valid     = '0;
+    next_cancelled = '0;
+    next_moved     = '0;
+    next_entry     = {QUEUE_DEPTH{push_entry}};
+    filled         = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_keep[i]) begin
+        next_valid[filled]     = 1'b1;
+        next_cancelled[filled] = queue_cancelled[i] || queue_mark[i];
+        if (int'(filled) != i) begin
+          next_moved[filled] = 1'b1;
+          next_entry[filled] = queue_entry[i];
+        end
+        filled = filled + 1'b1;
+      end
+    end
+    if (captured_valid) begin
+      next_valid[filled]     = 1'b1;
+      next_cancelled[filled] = captured_mark;
+      next_moved[filled]     = 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic               entry_write;
+    logic               entry_clock;
+    logic [ENTRY_W-1:0] entry_q;
+
+    assign entry_write = next_valid[i] && next_moved[i];
+
+    cfm_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= next_entry[i];
+    end
+
+    assign queue_entry[i] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid     <= '0;
+      queue_cancelled <= '0;
+    end else begin
+      queue_valid     <= next_valid;
+      queue_cancelled <= next_cancelled;
+    end
+  end
+
+  always_comb begin
+    queue_count = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_count = queue_count + QUEUE_COUNT_W'(queue_valid[i]);
+    end
+  end
 
   // ====================================================================
   // Offer register to the slices
   // ====================================================================
 
-  logic [SLICES-1:0]   out_valid_q;
-  logic [7:0]          out_set;
-  logic [FIELDS_W-1:0] out_fields;
-  logic [SLICES-1:0]   slice_ready_q;
-  logic [SLICES-1:0]   offer_q;
-  logic                offered_q;
-  logic                launch;
-  logic                out_taken;
-  logic                out_load;
-  logic                out_clock;
+  logic [7:0]        out_set;
+  logic [SLICES-1:0] slice_ready_q;
+  logic              offered_q;
+  logic              launch;
+  logic              out_taken;
+  logic              out_free;
+  logic              out_clock;
 
-  // A post is offered only while every slice is free of posts, so a post
-  // that waits in its slice holds back the posts behind it for all slices.
-  // The slices' readies are registered here and the offer is a flop, so
-  // the wire from a slice and the wire back to it each have a cycle of
-  // their own.
+  // A post is offered only while every slice is free of posts. The slices'
+  // readies are registered here and the offer is a flop, so the wire from a
+  // slice and the wire back to it each have a cycle of their own.
   //
   // The offer is a one-cycle pulse that the slice must take, because the
   // held post is dropped after it. A slice's ready falls only on the edge
@@ -141,10 +249,10 @@ module cfm_top_post
     end
   end
 
-  assign launch    = |out_valid_q && &slice_ready_q && !(|offer_q) && !offered_q;
+  assign launch    = |out_valid_q && !out_drop && &slice_ready_q && !(|offer_q) && !offered_q;
   assign out_taken = |offer_q;
-  assign out_load  = head_valid && (!(|out_valid_q) || out_taken);
-  assign queue_pop = out_load;
+  assign out_free  = !(|out_valid_q) || out_taken || out_drop;
+  assign out_load  = queue_valid[0] && !queue_drop[0] && out_free;
 
   cfm_clock_gate u_out_gate (
     .clk     (clk),
@@ -154,34 +262,32 @@ module cfm_top_post
   );
 
   always_ff @(posedge out_clock) begin
-    out_set    <= head[FIELDS_W+7:FIELDS_W];
-    out_fields <= head[FIELDS_W-1:0];
+    out_set    <= queue_entry[0][FIELDS_W+7:FIELDS_W];
+    out_fields <= queue_entry[0][FIELDS_W-1:0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= '0;
+      out_valid_q   <= '0;
+      out_cancelled <= 1'b0;
     end else if (out_load) begin
-      out_valid_q <= head[ENTRY_W-1:ENTRY_W-SLICES];
-    end else if (out_taken) begin
-      out_valid_q <= '0;
+      out_valid_q   <= queue_entry[0][ENTRY_W-1:ENTRY_W-SLICES];
+      out_cancelled <= queue_cancelled[0] || queue_mark[0];
+    end else if (out_taken || out_drop) begin
+      out_valid_q   <= '0;
+      out_cancelled <= 1'b0;
+    end else if (out_mark) begin
+      out_cancelled <= 1'b1;
     end
   end
 
-  assign slice_post_valid = offer_q;
-  assign slice_post_set   = out_set;
-  assign slice_post_step  = {{(STEP_W - HIGH_LO - HIGH_W){1'b0}},
-                             out_fields[FIELDS_W-1:LOW_W],
-                             {(HIGH_LO - LOW_W){1'b0}},
-                             out_fields[LOW_W-1:0]};
-
-  // Offer check
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(|(offer_q & ~slice_post_ready)))
-        else $error("post offered to a slice whose post_ready is low");
-    end
-  end
+  assign slice_post_valid     = offer_q;
+  assign slice_post_set       = out_set;
+  assign slice_post_cancelled = out_cancelled;
+  assign slice_post_step      = {{(STEP_W - HIGH_LO - HIGH_W){1'b0}},
+                                 out_fields[FIELDS_W-1:LOW_W],
+                                 {(HIGH_LO - LOW_W){1'b0}},
+                                 out_fields[LOW_W-1:0]};
 
   // ====================================================================
   // Post ready
@@ -204,5 +310,28 @@ module cfm_top_post
   end
 
   assign post_ready = ready_q;
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|(offer_q & ~slice_post_ready)))
+        else $error("post offered to a slice whose post_ready is low");
+      assert (!(captured_valid && (&queue_keep)))
+        else $error("post pushed into a full queue");
+      assert ((queue_valid & (queue_valid + 1'b1)) == '0)
+        else $error("queue entries are not packed at the head");
+      assert (!(out_drop && launch) && !(queue_drop[0] && out_load))
+        else $error("a dropped post moves on towards the slices");
+      assert (!(|offer_q) || (offer_q == out_valid_q))
+        else $error("offer without its post in the offer register");
+      assert (!command_hit || command_check)
+        else $error("command hit outside a check");
+      assert (!(out_mark || out_drop) || !(|offer_q))
+        else $error("command acted on a post under offer");
+    end
+  end
 
 endmodule
