@@ -150,6 +150,7 @@ module cfm_top
   logic [7:0]                          slice_post_set;
   logic [STEP_W-1:0]                   slice_post_step;
   logic                                slice_post_cancelled;
+  logic [SLICES-1:0]                   slice_post_waiting;
   logic [SLICES-1:0]                   cfg_valid;
   logic [SLICES-1:0]                   cfg_ready;
   logic [7:0]                          cfg_set;
@@ -235,6 +236,7 @@ module cfm_top
   logic                                cmd_pending;
   logic                                cmd_check;
   logic                                cmd_hit;
+  logic                                post_waiting;
   logic                                ctx_start;
   logic                                ctx_write;
   logic [7:0]                          ctx_index;
@@ -324,8 +326,13 @@ module cfm_top
     .slice_post_ready     (slice_post_ready),
     .slice_post_set       (slice_post_set),
     .slice_post_step      (slice_post_step),
-    .slice_post_cancelled (slice_post_cancelled)
+    .slice_post_cancelled (slice_post_cancelled),
+    .slice_post_waiting   (slice_post_waiting),
+    .waiting              (post_waiting)
   );
+
+  // No slice reports a waiting post yet
+  assign slice_post_waiting = '0;
 
   cfm_top_command u_command (
     .clk       (clk),
@@ -748,6 +755,7 @@ module cfm_top
     .ahb_hresp     (ahb_hresp),
     .core_rst_n    (top_rst_out_n),
     .cmd_pending   (cmd_pending),
+    .post_waiting  (post_waiting),
     .req           (req),
     .req_index     (req_index),
     .req_write     (req_write),

@@ -26,6 +26,7 @@ module cfm_top_ahb
   // Core levels
   input  logic        core_rst_n,
   input  logic        cmd_pending,
+  input  logic        post_waiting,
 
   // Request to the core, held while req is high
   output logic        req,
@@ -45,6 +46,7 @@ module cfm_top_ahb
   logic core_out_of_reset;
   logic core_in_reset;
   logic pending_sync;
+  logic waiting_sync;
   logic ack_sync;
 
   cfm_sync #(
@@ -67,6 +69,16 @@ module cfm_top_ahb
     .rst_n (hrst_n),
     .d     (cmd_pending),
     .q     (pending_sync)
+  );
+
+  cfm_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_waiting_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (post_waiting),
+    .q     (waiting_sync)
   );
 
   // Resets to high, so no request is raised before the acknowledge of an
@@ -125,7 +137,7 @@ module cfm_top_ahb
     if (!write_q && (address_q == 10'h000)) begin
       local_value = AHB_ID;
     end else if (!write_q && (address_q == 10'h001)) begin
-      local_value = {30'b0, pending_sync, core_in_reset};
+      local_value = {29'b0, waiting_sync, pending_sync, core_in_reset};
     end
   end
 

@@ -31,7 +31,11 @@ module cfm_top_post
   input  logic [SLICES-1:0]   slice_post_ready,
   output logic [7:0]          slice_post_set,
   output logic [STEP_W-1:0]   slice_post_step,
-  output logic                slice_post_cancelled
+  output logic                slice_post_cancelled,
+
+  // Posts waiting in the slices
+  input  logic [SLICES-1:0]   slice_post_waiting,
+  output logic                waiting
 );
 
   // Reserved bits 63:54 and 127:110 are not carried
@@ -310,6 +314,23 @@ module cfm_top_post
   end
 
   assign post_ready = ready_q;
+
+  // ====================================================================
+  // Waiting posts
+  // ====================================================================
+
+  // The OR is registered so that only a flop crosses to hclk
+  logic waiting_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= |slice_post_waiting;
+    end
+  end
+
+  assign waiting = waiting_q;
 
   // ====================================================================
   // Checks
