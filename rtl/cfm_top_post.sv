@@ -99,8 +99,8 @@ module cfm_top_post
   logic                                out_mark;
   logic                                out_drop;
 
-  // Every key here and the command's are flops. A post under offer leaves
-  // on this edge, so it is left to the slice's own compare.
+  // Both sides of every compare are flops. A post under offer is taken by
+  // its slice on this edge, so the slice's own compare finds it instead.
   assign cancel_check  = command_check && (command_op == CMD_CANCEL);
   assign release_check = command_check && (command_op == CMD_RELEASE);
 
