@@ -156,6 +156,7 @@ module cfm_top
   logic [7:0]                          cfg_set;
   logic [KEY_W-1:0]                    cfg_key;
   logic                                cfg_op;
+  logic                                cfg_held;
   logic [SLICES-1:0]                   slice_evict;
   logic [SLICES-1:0]                   slice_reject;
   logic [SLICES-1:0]                   slice_miss;
@@ -234,8 +235,8 @@ module cfm_top
   logic [KEY_W-1:0]                    cmd_key;
   logic                                cmd_op;
   logic                                cmd_pending;
-  logic                                cmd_check;
-  logic                                cmd_hit;
+  logic                                cmd_checked;
+  logic                                cmd_held;
   logic                                post_waiting;
   logic                                ctx_start;
   logic                                ctx_write;
@@ -318,10 +319,11 @@ module cfm_top
     .post_ready           (post_ready_q),
     .post_step            (post_step),
     .bist_lock            (bist_lock),
-    .command_check        (cmd_check),
-    .command_key          (cfg_key),
-    .command_op           (cfg_op),
-    .command_hit          (cmd_hit),
+    .command_issue        (cmd_issue),
+    .command_key          (cmd_key),
+    .command_op           (cmd_op),
+    .command_checked      (cmd_checked),
+    .command_held         (cmd_held),
     .slice_post_valid     (slice_post_valid),
     .slice_post_ready     (slice_post_ready),
     .slice_post_set       (slice_post_set),
@@ -338,13 +340,14 @@ module cfm_top
     .key       (cmd_key),
     .op        (cmd_op),
     .pending   (cmd_pending),
-    .check     (cmd_check),
-    .hit       (cmd_hit),
+    .checked   (cmd_checked),
+    .held      (cmd_held),
     .cfg_valid (cfg_valid),
     .cfg_ready (cfg_ready),
     .cfg_set   (cfg_set),
     .cfg_key   (cfg_key),
-    .cfg_op    (cfg_op)
+    .cfg_op    (cfg_op),
+    .cfg_held  (cfg_held)
   );
 
   // ====================================================================

@@ -20,11 +20,12 @@ module cfm_top_post
   // Ports closed after a BIST start
   input  logic                bist_lock,
 
-  // Command under check, from the command register
-  input  logic                command_check,
+  // Command issue, and the compare's result to the command register
+  input  logic                command_issue,
   input  logic [KEY_W-1:0]    command_key,
   input  logic                command_op,
-  output logic                command_hit,
+  output logic                command_checked,
+  output logic                command_held,
 
   // To the slices
   output logic [SLICES-1:0]   slice_post_valid,
@@ -90,6 +91,11 @@ module cfm_top_post
   logic [QUEUE_DEPTH-1:0]              queue_valid;
   logic [QUEUE_DEPTH-1:0]              queue_cancelled;
   logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] queue_entry;
+  logic                                check_q;
+  logic [KEY_W-1:0]                    check_key;
+  logic                                check_op;
+  logic                                checked_q;
+  logic                                held_q;
   logic                                cancel_check;
   logic                                release_check;
   logic                                captured_mark;
@@ -98,28 +104,62 @@ module cfm_top_post
   logic                                out_held;
   logic                                out_mark;
   logic                                out_drop;
+  logic                                check_hit;
 
-  // Both sides of every compare are flops. A post under offer is taken by
-  // its slice on this edge, so the slice's own compare finds it instead.
-  assign cancel_check  = command_check && (command_op == CMD_CANCEL);
-  assign release_check = command_check && (command_op == CMD_RELEASE);
+  // The command's key is taken here on the edge that loads the command
+  // register, so the wire from the registers and the compare each have a
+  // cycle of their own, and the result is registered before it returns.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= command_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_issue) begin
+      check_key <= command_key;
+      check_op  <= command_op;
+    end
+  end
+
+  // A post under offer is taken by its slice on this edge. The command
+  // reaches that slice two cycles later and the slice's own compare finds
+  // the post there.
+  assign cancel_check  = check_q && (check_op == CMD_CANCEL);
+  assign release_check = check_q && (check_op == CMD_RELEASE);
 
   assign captured_mark = cancel_check && captured_valid
-                         && (captured_fields[KEY_W-1:0] == command_key);
+                         && (captured_fields[KEY_W-1:0] == check_key);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_compare
     logic key_match;
 
-    assign key_match     = queue_valid[i] && (queue_entry[i][KEY_W-1:0] == command_key);
+    assign key_match     = queue_valid[i] && (queue_entry[i][KEY_W-1:0] == check_key);
     assign queue_mark[i] = cancel_check && key_match && !queue_cancelled[i];
     assign queue_drop[i] = release_check && key_match && queue_cancelled[i];
   end
 
-  assign out_held = |out_valid_q && !(|offer_q) && (out_fields[KEY_W-1:0] == command_key);
+  assign out_held = |out_valid_q && !(|offer_q) && (out_fields[KEY_W-1:0] == check_key);
   assign out_mark = cancel_check && out_held && !out_cancelled;
   assign out_drop = release_check && out_held && out_cancelled;
 
-  assign command_hit = captured_mark || |queue_mark || |queue_drop || out_mark || out_drop;
+  assign check_hit = captured_mark || |queue_mark || |queue_drop || out_mark || out_drop;
+
+  // Compare result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_q <= 1'b0;
+      held_q    <= 1'b0;
+    end else begin
+      checked_q <= check_q;
+      held_q    <= check_hit;
+    end
+  end
+
+  assign command_checked = checked_q;
+  assign command_held    = held_q;
 
   // ====================================================================
   // Hash and queue
@@ -348,8 +388,10 @@ module cfm_top_post
         else $error("a dropped post moves on towards the slices");
       assert (!(|offer_q) || (offer_q == out_valid_q))
         else $error("offer without its post in the offer register");
-      assert (!command_hit || command_check)
+      assert (!check_hit || check_q)
         else $error("command hit outside a check");
+      assert (!(command_issue && (check_q || checked_q)))
+        else $error("command issued while the last one is under check");
       assert (!(out_mark || out_drop) || !(|offer_q))
         else $error("command acted on a post under offer");
     end

@@ -138,7 +138,7 @@ reason = "read data, loaded by the core on the edge that raises ack and held unt
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_command.pending"]
-reason = "command pending flag (pending_q in the RTL, which synthesis names after the command unit's output), a clk register set when a cancel or release is issued and cleared when the post path has acted on it or its slice takes it, taken into hclk by the two-flop synchronizer u_ahb.u_pending_sync for bit 1 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
+reason = "command pending flag (pending_q in the RTL, which synthesis names after the command unit's output), a clk register set when a cancel or release is issued and cleared when its slice takes it, taken into hclk by the two-flop synchronizer u_ahb.u_pending_sync for bit 1 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
 
 [[crossing]]
 scheme = "synchroniser"
