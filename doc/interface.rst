@@ -84,7 +84,8 @@ from.
 
 The Dangjin-CFM Integration Notes, Section 2, give the rule that keeps
 transfers out of these cycles. The STATUS bits come from synchronizers that
-the bus reset sets to core out of reset and no command pending, and they
+the bus reset sets to core out of reset, no command pending and no post
+waiting, and they
 follow the core from the fourth rising edge of ``hclk`` after the release.
 A read of STATUS whose address phase ends on the third edge therefore
 returns 0, whatever the state of the core.
@@ -217,19 +218,26 @@ to ``clk``. The following table lists them.
    post_valid             in    1      clk    post offered, taken when ``post_ready`` is
                                               high
    post_ready             out   1      clk    post register free, low from the edge after a
-                                              take until the post's match decision, which
-                                              waits while Section 4.2 says
+                                              take until the post's match decision, and
+                                              while a second waiting post holds the post
+                                              register (Section 4.2)
    post_set               in    8      clk    match-table set of the post's key
    post_step              in    128    clk    posted step (Section 3.2)
+   post_cancelled         in    1      clk    the offered post was cancelled in the top,
+                                              taken with the post
+   post_waiting           out   1      clk    a post waits in the slice's waiting register
    cfg_valid              in    1      clk    command valid, held until taken
    cfg_ready              out   1      clk    command register free
    cfg_set                in    8      clk    match-table set of the command's key
    cfg_key                in    48     clk    key of the command
    cfg_op                 in    1      clk    0 cancel, 1 release
+   cfg_held               in    1      clk    the top marked or dropped a post of the key
+                                              in its post path
    cfg_evict              out   1      clk    one cycle for each step evicted
    cfg_reject             out   1      clk    one cycle for each post rejected
-   cfg_miss               out   1      clk    one cycle for each command that found no
-                                              entry
+   cfg_miss               out   1      clk    one cycle for each command that acted on
+                                              nothing in the slice while ``cfg_held`` was
+                                              low
    res_valid              out   1      clk    output beat valid
    res_ready              in    1      clk    output beat accepted when both are high
    res_header             out   64     clk    output header (Section 3.3)
@@ -406,12 +414,26 @@ A post that finds no free way evicts a parked step of its set (way 0 first),
 and one that finds no free slot evicts the parked step in the lowest-numbered
 slot. An evicted step's lines leave as SPILL_LINE beats with cause 0, in offset
 order, and its entry is freed. A post that evicts a parked step of its own
-set for a slot keeps the way that was free at its lookup. A post waits, with ``post_ready`` low, while its set's two
-ways both hold posted or cancelled entries, or while all 32 slots hold posted
-steps. Fragments keep flowing while a post waits, and posted steps complete as
-their fragments arrive. Commands from the CMD register (Section 5) reach the slice on a path of
-their own, and the slice takes a command ahead of a post, so firmware can
-always free a way while a post waits.
+set for a slot keeps the way that was free at its lookup.
+
+A post waits while its set's two ways both hold posted or cancelled
+entries, or while all 32 slots hold posted steps or steps whose cancel
+waits for their completion. The slice moves a waiting post from its post
+register to a waiting register of one entry and goes on taking posts. The
+waiting post is decided again after every retire and every command, ahead
+of any later post. While the waiting register is full, a second post that
+must wait stays in the post register, and the slice takes no further post
+until one of them is decided. The top then passes no post to any slice, and
+``post_ready`` falls once the top holds 4 posts (Section 4.4). STATUS bit 2
+is set while any slice holds a waiting post. Firmware ends a wait by
+completing a step of the waiting post's set, or by cancelling one and then
+releasing it, because a cancelled entry keeps its way until the release.
+Fragments keep flowing while a post waits, and posted steps complete as
+their fragments arrive. A fragment of a waiting post's key spills with
+reason NO_WAY or NO_SLOT, because the key has no entry yet. Commands from
+the CMD register (Section 5) reach the slice on a path of their own, and
+the slice takes a command ahead of a post, so firmware can always free a way
+or a slot while a post waits.
 
 A step completes when all of its frag_count + 1 lines have left as RESULT
 beats. The last line's header has ``last`` set. The step's completion record
@@ -419,7 +441,14 @@ reaches the release engine only when the line has been accepted on the data
 output, so no send overtakes its data.
 
 A second post of a posted key, or a post of a cancelled key, is rejected and
-counted in REJECT_COUNT.
+counted in REJECT_COUNT. A post that a cancel marked while the block held it
+(Section 4.3) is decided as a cancelled post. It cancels a parked step of
+its key exactly as a cancel command does. If it misses, it takes a free way
+as a cancelled entry without a slot, evicts a parked step of its set for
+the way (way 0 first) when neither way is free, or waits as a post does. If
+it meets a posted entry of its key it is rejected. If it meets a cancelled
+entry it is dropped without a count or a beat, because the cancel that
+marked it may also have cancelled that entry.
 
 The slot and the entry of a completed step are freed a few cycles after its
 last line is accepted by the top, when a retire operation passes the
@@ -430,7 +459,8 @@ the key's next step, whose sum then includes it. Only an operand within the
 window is reported as surplus, so senders must send exactly the posted
 operands of each line. A cancel of a step whose
 last line has already left the decision stage marks the entry cancelled, and
-the step still completes with its completion record. Beats of a post
+the step still completes with its completion record. Its slot is freed by
+the step's retire. Beats of a post
 conversion leave in offset order, so lines above frag_count follow the
 step's last RESULT. A post that evicts a parked step for its way takes over
 that step's slot. A single-operand line leaves with its operand unchanged,
@@ -461,17 +491,29 @@ data and one of the following reasons.
    ====== ============= =======================================================
 
 Firmware forms the sum of a spilled key in software. It retires the key's
-post with a cancel command. A cancel that hits a posted or a parked step
-spills every line of the step that holds operands as a SPILL_LINE beat with
-cause 1, in offset order, frees the slot and leaves the entry cancelled. Later fragments of the key spill with reason CANCELLED until
-firmware frees the entry with a release command. A cancel or release that
-finds no entry of its kind is counted in CMD_MISS_COUNT and has no other
-effect. Where a fragment finds neither a way nor a slot, the reason is
-NO_WAY.
+post with a cancel command. A cancel that hits a parked step, or a posted
+step whose last line has not yet reached its match decision, spills every
+line of the step that holds operands as a SPILL_LINE beat with cause 1, in
+offset order, and leaves the entry cancelled. It frees the slot in its own
+decision, so a fragment or post decided after the cancel can take the slot,
+and the beats of that fragment or post leave after the cancel's SPILL_LINE
+beats. Later fragments of the key spill with reason CANCELLED until
+firmware frees the entry with a release command. Where a fragment finds
+neither a way nor a slot, the reason is NO_WAY.
+
+A cancel or release acts on every match of its key at once: on the key's
+entry in the match table, and on every post of the key that the block has
+taken at the post port and holds undecided, in the top's post path or in
+the slice's post register or waiting register. A cancel marks such a held
+post cancelled, and a release drops a cancelled held post, so that it never
+enters the table. A cancel or release that acts on nothing is counted in
+CMD_MISS_COUNT and has no other effect.
 
 Firmware must cancel a key only after the key's post has been accepted, and
-release it only after every operand of the key has left the block. A key
-released early can park a late fragment as a step that nothing completes.
+release it only after every operand of the key has left the block. A post
+counts as accepted once the port has taken it, before the address phase of
+the write to CMD. A key released early can park a late fragment as a step
+that nothing completes.
 
 4.4 Send release
 ----------------
@@ -488,8 +530,11 @@ so a scheduler that withholds credits stops the data output, spills
 included, until credits return.
 
 Posts pass the top in one queue in arrival order, and the top offers a post
-to a slice only while no slice holds one, so a post that waits in its slice
-holds back the posts behind it for every slice.
+only while every slice's post register is free. A waiting post moves to its
+slice's waiting register and holds back no later post. Only a second post
+that must wait in a slice whose waiting register is full holds back the
+posts behind it, for every slice (Section 4.2). A post that a release drops
+in the top frees its place at once.
 
 ``rel_credit`` high for one cycle returns one credit. The block holds at most
 16 credits, and the scheduler must not return more. ``rel_active`` is low
@@ -560,8 +605,16 @@ address or resource.
                                           entry is free, so firmware changes an entry only while
                                           no posted step lists it.
    cancel or release and traffic          The command passes through the slice's pipeline like a
-                                          post. Fragments ahead of it are matched as before,
-                                          and fragments behind it see its result.
+                                          post. The slice issues it only once its earlier
+                                          operations have left the pipeline and the slot
+                                          sequencer. Fragments ahead of it are matched as
+                                          before, and fragments behind it see its result.
+   post and cancel or release of one key  The command acts on the post wherever the block
+                                          holds it, and on the key's entry in the match table
+                                          (Section 4.3). Fragments of the key that reach the
+                                          slice before a cancelled post may park, and then
+                                          leave as SPILL_LINE beats with cause 1 when the
+                                          cancelled post enters.
    BIST and traffic                       BIST closes the ingress and post ports at once. Beats
                                           in the block may or may not leave, and the tables are
                                           overwritten. The ports stay closed until the next core
@@ -586,11 +639,12 @@ completes with ERROR.
    Offset  Name             Access Where Contents
    ======= ================ ====== ===== =====================================================
    0x000   ID               RO     hclk  0xCF40_0100
-   0x004   STATUS           RO     hclk  [0] core in reset, [1] command pending
+   0x004   STATUS           RO     hclk  [0] core in reset, [1] command pending, [2] post
+                                         waiting in a slice
    0x010   SPILL_COUNT      RO     core  SPILL_FRAG beats sent
    0x014   EVICT_COUNT      RO     core  steps evicted
    0x018   REJECT_COUNT     RO     core  posts rejected
-   0x01C   CMD_MISS_COUNT   RO     core  commands that found no entry
+   0x01C   CMD_MISS_COUNT   RO     core  commands that acted on nothing
    0x020   DONE_COUNT       RO     core  steps completed
    0x024   CREDITS          RO     core  [4:0] credits held
    0x040   CMD_KEY_LO       RW     core  key bits 31:0 of the next command
