@@ -13,7 +13,8 @@ carries two instances of the block, one per 200G port. The northeast square of
 73.44 um, a fifth of the die height rounded up to the 0.54 um row grid, is
 kept free of the block's
 cells and of its routing on M1 to M7 for the chip's process monitor and fuse
-bank. Only the block's M8 and M9 supply mesh passes over it. The ports,
+bank. Only the block's M8 and M9 supply mesh passes over it, and the top's
+abstract obstructs M1 to M7 and the implant layers everywhere but there. The ports,
 formats, registers and ordering rules are specified in the Dangjin-CFM
 Interface, and the outline in the Dangjin-CFM Specification, Section 7.
 
@@ -156,7 +157,10 @@ Test mode is entered with the clocks stopped low, by raising ``scan_mode``
 with ``trst_n`` low and ``rst_n`` and ``hresetn`` high. No reset or
 initialization sequence is needed, because the first load sets every scan
 cell. Shift and capture use one tester clock, applied to ``clk`` and
-``hclk`` in phase. The following table gives the state of every input
+``hclk`` in phase. Capture pulses must be at least 2.0 ns apart. Sign-off
+times capture with ``clk`` at 1.176 ns and ``hclk`` at 2.0 ns, in phase,
+and times the paths between them for hold on the same edge and within
+2.0 ns for setup. The following table gives the state of every input
 during the test.
 
 .. table:: Scan test pin states
@@ -166,7 +170,7 @@ during the test.
    ===================== =============================== ===============================
    ``scan_mode``         1                               1
    ``scan_en``           1                               0
-   ``clk``, ``hclk``     tester clock, 10 ns, in phase   pulses of the tester clock
+   ``clk``, ``hclk``     tester clock, 10 ns, in phase   pulses, at least 2.0 ns apart
    ``tck``               0                               0
    ``trst_n``            0                               0
    ``rst_n``             1                               1
@@ -247,11 +251,13 @@ the power-up sequence of Section 3 or in a test of its own.
 5. Power
 ========
 
-The static IR limit of 3% at 1.25 times the workload's power is 2.4% at the
-workload's own power. The block takes all of it, 0.5% in the slice and 1.9%
+The static IR limit of 3% at 1.25 times the power of sustained FP32
+reduction is 2.4% at that power, which sign-off takes over the workload's
+sustained window. The block takes all of it, 0.5% in the slice and 1.9%
 in the top, so the chip's bump connection is taken to add no drop. The
-block expects bumps at a 50 um pitch over its whole area, VDD and VSS
-alternating in a checkerboard, each feeding the M9 straps under its pad. The
+block expects bumps at a 50 um pitch on an array centred on its area
+(10 x 7 sites, VDD at the southwest corner), VDD and VSS alternating in a
+checkerboard, each feeding its rail's M9 straps under a 16 um pad. The
 19 macros are planned at 77 mW, from the requirements' 3 mW for each
 256x64 and 5 mW for each 256x128 macro.
 
@@ -261,7 +267,8 @@ alternating in a checkerboard, each feeding the M9 straps under its pad. The
 ``make handoff`` builds both levels from the RTL where their results are
 missing or out of date, and collects the views that chip integration
 receives in ``build/handoff``. It fails when any view is missing or does
-not hold what its kind must, and writes ``MANIFEST`` with the SHA-256 of
+not hold what its kind must, or when a shape of ``cfm_top.lef`` on M1 to M7
+reaches into the keep-out, and writes ``MANIFEST`` with the SHA-256 of
 every file. Release 1.0 is commit 57ad3e3, and its views were built and
 checked from the build folder of its clean-checkout sign-off pass (35
 views, HANDOFF PASS). The following table lists the files.

@@ -222,8 +222,18 @@ contention. The following table gives the register at each edge.
 The BIST collar adds only an input multiplexer ahead of each macro. The read
 data feed the way compare directly, and the BIST comparator is a second load
 on them. A lookup and a table write to one set within three cycles are
-resolved by a bypass on the decision stage. In one cycle a slice takes a
-command first, then a post, then a fragment.
+resolved by a bypass on the decision stage. In one cycle a slice issues a
+retire first, then a command, then its waiting post once a retire or a
+command has been decided, then the post in its post register, then a
+fragment. A command is issued only when no lookup is in flight and the slot
+sequencer has finished every earlier slot operation. Its decision
+therefore needs no bypass, and it reads the slot's final completion flag,
+which tells a posted step that has sent its last line from one that has
+not. A cancel of a parked or unfinished step frees the slot in that
+decision, and one of a finished step leaves the slot to its retire. The
+command's key is compared with the post register's and the waiting
+register's keys at the lookup stage, and the decision reads the registered
+result, so the way compare and hit select keep their cycle.
 
 2.2 Port budget per beat
 ------------------------
@@ -443,9 +453,10 @@ The post path is placed in the west column by the post pins. It
 registers the four slices' ``post_ready`` in ``slice_ready_q`` and drives
 the slices from flops alone: the offer ``offer_q`` as ``post_valid``, and
 the held post's ``out_set`` and ``out_fields`` as ``post_set`` and
-``post_step``. A post is offered only while every slice is free of posts,
-so a post that waits in its slice holds back the posts behind it for
-every slice. The offer is a one-cycle pulse, and the post is dropped from
+``post_step``. A post is offered only while every slice's registered
+``post_ready`` is high. A slice that cannot decide a post moves it to its
+waiting register and raises ``post_ready`` again, so only a second waiting
+post in one slice holds back the posts behind it, for every slice. The offer is a one-cycle pulse, and the post is dropped from
 the path after it, so the slice must take every offer. A slice lowers
 ``post_ready`` only on the edge after it takes a post. A ready that
 ``slice_ready_q`` saw high in the last cycle therefore still holds in the
@@ -465,7 +476,7 @@ to its slice, with the edge at which the port takes it as P0.
    ===== ===================== ============================== =============================================
    P0    post input register   west column                    post captured on the transfer
    P1    post queue            west column                    slice and set hash of the key
-   P2    held post             west column                    queue head select
+   P2    held post             west column                    none, the head is always queue entry 0
    P3    offer                 west column                    launch on ``slice_ready_q``
    P4    slice post register   slice, by its south pins       west-column-to-slice wire
    ===== ===================== ============================== =============================================
@@ -476,14 +487,31 @@ holds ``post_ready`` low for at least 3 cycles after it takes a post, and
 the ready then passes ``slice_ready_q`` and the offer register, so the
 path offers at most one post every 6 cycles, against 5 before. The path
 holds 4 posts, which the port takes at full rate. The workload's steps
-bring one post for every 16 fragments, so it does not feel the rate.
+bring one post for every 16 fragments, so it does not feel the rate. The
+queue closes up over a post that leaves its head or that a release drops,
+so a dropped post frees its place on the next edge.
+
+The post path also takes every cancel and release. It loads its own copy
+of the command's key and operation in the west column, from the same issue
+as the command register, and compares it in the next cycle with the keys
+of the input register, the three queue entries and the held post, all
+flops. The held post is left out while it is under offer, because its
+slice takes it on that edge, two edges before the command. A cancel sets a
+held post's cancelled flag, which moves with the post and reaches the slice
+as ``post_cancelled``, and a release drops a cancelled post before it is
+offered. The result is registered before it returns to the command
+register, so each cycle holds one long wire.
 
 The command register keeps the usual handshake. ``cfg_valid`` is the
 register ``valid_q`` itself, held until the target slice's own
 ``cfg_ready`` flop is seen high, and ``cfg_set``, ``cfg_key`` and
 ``cfg_op`` are flops, so the wire to the slice and the wire back each
-have a cycle. A command reaches its slice on the edge after the register
-is loaded, while the slice's ``cfg_ready`` is high. The register belongs
+have a cycle. The command register loads ``cfg_valid`` and ``cfg_held``
+(the post path acted on the command) on the second edge after the issue,
+once the post path's result has returned, and the slice takes the command
+on the third edge at the earliest, while its ``cfg_ready`` is high. Every
+command reaches its slice, which raises ``cfg_miss`` only when it acted on
+nothing and ``cfg_held`` is low. The register belongs
 in the south band under the channel between the slice columns, nearest
 to the four slices.
 
@@ -511,8 +539,15 @@ gives the clocks and their uncertainties.
    ``tck``  20 ns              20 ns       600 ps, 8 ps     TAP controller and its registers
    ======== ================== =========== ================ =================================
 
-In shift, ``clk`` and ``hclk`` are one tester clock, in phase, with 300 ps of
-setup uncertainty. The following table gives the resets.
+In shift and capture, ``clk`` and ``hclk`` are one tester clock, in
+phase. Shift runs it at 10 ns with 300 ps of setup uncertainty. Capture
+pulses are at least 2.0 ns apart, and sign-off times ``clk`` at 1.176 ns
+and ``hclk`` at 2.0 ns, both rising together, so ``clk`` is timed stricter
+than it runs. Paths between the two clocks are timed for hold on the same
+edge and bounded at 2.0 ns for setup with clock latency counted, because
+with unequal periods the timer's own setup relation between them is as
+short as 8 ps. The flow times those paths for hold on the same edge as
+well, so that its hold repair sees the skew between the two trees. The following table gives the resets.
 
 .. table:: Resets
 
@@ -571,7 +606,7 @@ the first four.
    ================ ============= =========== ========== ======= ======================================
    ``func``         0             0           0          off     functional periods, TAP in reset
    ``scan_shift``   1             1           0          off     ``clk`` and ``hclk`` at 10 ns in phase
-   ``scan_capture`` 1             0           0          off     functional periods
+   ``scan_capture`` 1             0           0          off     functional periods, in phase
    ``mbist``        0             0           1          running functional periods
    ``tap``          0             0           1          off     functional periods, TAP active
    ================ ============= =========== ========== ======= ======================================
@@ -642,6 +677,9 @@ them scan flops, for which the stitch's rule gives chains of 12,613 to
 Lockup latches (``DLLx1``) are placed wherever a chain crosses a clock
 domain or a partition boundary. Because ``clk`` and ``hclk`` are one tester
 clock in shift, a chain that crosses them is timed through its lockup latch.
+In capture the same clock pulses at least 2.0 ns apart, and the handshake
+and reset paths between the two domains are timed for hold on the same edge
+and bounded at 2.0 ns for setup (Section 3).
 The tester budget on ``scan_in`` and ``scan_out`` is 4.0 ns of the 10 ns
 shift period, each way. ``scan_mode`` and ``scan_en`` are held by each mode.
 
@@ -669,11 +707,15 @@ MBIST_CTRL and MBIST_STATUS. The Dangjin-CFM TAP Instructions give the table.
 ========
 
 The static IR limit is 3% per rail at 1.25 times the power of sustained
-full-rate FP32 reduction, which is the workload run. Drop is linear in
-current, so at the workload's own power the limit is 3% / 1.25 = 2.4%. Drops
+full-rate FP32 reduction. Sign-off takes that power over the workload run's
+sustained window, which the testbench marks with the figures
+``sustained_start_ns`` and ``sustained_end_ns``, and leaves out the table
+set-up, latency check, drains and single-operand burst around it. Drop is
+linear in current, so at the sustained power itself the limit is
+3% / 1.25 = 2.4%. Drops
 of the two levels add, and the limit is shared as in the following table.
 
-.. table:: IR drop at workload power
+.. table:: IR drop at sustained FP32 power
 
    ====== ======= =========================================================
    Level  Share   Grid
@@ -689,9 +731,13 @@ if one level cannot meet its share. Macros are taken at 3 mW per
 ``fakeram_256x64`` and 5 mW per ``fakeram_256x128``. The block holds nine of
 the first (two in each slice and the context table) and ten of the second
 (two in each slice and two for the dependent-send table), so the 19 macros
-take 9 x 3 + 10 x 5 = 77 mW. The bumps form a 50 um array over the die
-with VDD and VSS alternating in a checkerboard, so the nearest bumps of one
-rail are 70.7 um apart. Each bump feeds the M9 straps under its pad. The top die holds about 9 x 6 = 54 bumps.
+take 9 x 3 + 10 x 5 = 77 mW. The bumps form a 50 um array centred on the
+die with VDD and VSS alternating in a checkerboard, VDD at the southwest
+corner, so the nearest bumps of one rail are 70.7 um apart. The top die
+holds 10 x 7 = 70 bumps, 35 of each rail. Each bump feeds its rail's M9
+straps under a 16 um pad, and the top's sign-off takes points 4 um apart
+along those straps as the supply's sources (``flow/cfm_top/bumps.tcl``
+writes them from the power grid database).
 
 The following table gives the rails and straps of the grid. The rails
 follow the row boundaries, VDD and VSS in turn, and every other line is a
@@ -715,7 +761,7 @@ slice's rails and M5 and M6 straps over its own cells.
 The M7 pitch is twice the slice's strap pitch, and the mesh pitch is a
 quarter of the bump pitch, so four strap pairs of M8 and of M9 run under
 every bump pitch. The drop of each level is judged by its sign-off at the
-workload's power, and the project's targets script sums the two at 1.25
+sustained power, and the project's targets script sums the two at 1.25
 times that power against 3%.
 
 6. Clock tree
