@@ -132,7 +132,14 @@ as follows.
    to CMD_KEY_LO and CMD_KEY_HI and writes CMD = 0 to cancel the step. Once no
    more fragments of the key can arrive, it writes CMD = 1 to release the
    entry. A CMD write waits while an earlier command is still held, and STATUS
-   bit 1 shows a command pending.
+   bit 1 shows a command pending. The cancel may follow the post as soon as
+   the post port has taken it, since a command finds the key's post wherever
+   the block holds it.
+#. While STATUS bit 2 reads 1, a post waits in a slice for a way or a slot of
+   its set, and later posts pass it. A second post that must wait in the same
+   slice stops the post path, so firmware keeps at most two posted or
+   cancelled steps in each set, or ends the wait by completing a step of the
+   set, or by cancelling one and releasing it.
 
 A context entry is changed only while its communicator carries no traffic,
 and a dependent-send entry only while no posted step lists it. The counters
