@@ -386,6 +386,16 @@ package cfm_ref_pkg;
   localparam int STATE_POSTED    = 1;
   localparam int STATE_CANCELLED = 2;
 
+  // A post held in the block before its decision, cancelled or not
+  typedef struct {
+    logic [127:0] step;
+    bit           cancelled;
+  } held_post_t;
+
+  // Outcome of a post's decision
+  localparam int POST_DECIDED = 0;
+  localparam int POST_WAITS   = 1;
+
   // ====================================================================
   // Model
   // ====================================================================
@@ -410,7 +420,14 @@ package cfm_ref_pkg;
     bit           slot_used[SLICES][SLOTS];
     int           set_used[SLICES][SETS];
     int           slots_used[SLICES];
-    logic [127:0] waiting_posts[$];
+
+    // Posts that wait. The head of blocked_posts waits in its slice's post
+    // register and the rest in the top's path behind it; each slice holds
+    // one more in its waiting register.
+    held_post_t   blocked_posts[$];
+    held_post_t   waiting_post[SLICES];
+    bit           waiting_full[SLICES];
+    bit           retry_due[SLICES];
 
     // Expected output
     beat_queue    slice_expect[logic [47:0]];
@@ -478,6 +495,8 @@ package cfm_ref_pkg;
       entries.delete();
       for (int s = 0; s < SLICES; s++) begin
         slots_used[s] = 0;
+        waiting_full[s] = 0;
+        retry_due[s] = 0;
         for (int i = 0; i < SLOTS; i++) begin
           slot_used[s][i] = 0;
           slot_key[s][i] = '0;
@@ -490,7 +509,7 @@ package cfm_ref_pkg;
           end
         end
       end
-      waiting_posts.delete();
+      blocked_posts.delete();
       slice_expect.delete();
       top_expect.delete();
       release_expect.delete();
@@ -625,19 +644,27 @@ package cfm_ref_pkg;
         entry.line_sum[i] = '0;
       end
       entry.way = free_way(slice, set);
-      entry.slot = free_slot_number(slice);
       way_used[slice][set][entry.way] = 1;
       way_key[slice][set][entry.way] = key;
-      slot_used[slice][entry.slot] = 1;
-      slot_key[slice][entry.slot] = key;
       set_used[slice][set]++;
-      slots_used[slice]++;
       entries[key] = entry;
+
+      // A cancelled entry holds a way and no slot
+      entry.slot = -1;
+      if (state != STATE_CANCELLED) begin
+        entry.slot = free_slot_number(slice);
+        slot_used[slice][entry.slot] = 1;
+        slot_key[slice][entry.slot] = key;
+        slots_used[slice]++;
+      end
       return entry;
     endfunction
 
     function void free_slot(input step_entry entry);
       int slice;
+      if (entry.slot < 0) begin
+        return;
+      end
       slice = cfm_layout::slice_of(entry.key);
       slot_used[slice][entry.slot] = 0;
       slots_used[slice]--;
@@ -722,8 +749,11 @@ package cfm_ref_pkg;
       return 1;
     endfunction
 
+    // The retire frees a way and a slot, so the slice's waiting post is
+    // decided again
     function void finish_step(input step_entry entry);
       done_count++;
+      retry_due[cfm_layout::slice_of(entry.key)] = 1;
       free_slot(entry);
       free_entry(entry);
     endfunction
@@ -816,7 +846,7 @@ package cfm_ref_pkg;
           emit_result(entry, new_group(), offset, complete_after(entry, offset));
           if (complete(entry)) begin
             finish_step(entry);
-            retry_posts();
+            process_retries();
           end
         end
         return;
@@ -839,34 +869,81 @@ package cfm_ref_pkg;
     // Post accepted on the post port
     // ------------------------------------------------------------------
 
-    // Posts pass the top in one queue, so one that waits holds back all
-    // that follow it
+    // A post that must wait moves into its slice's waiting register. If
+    // that is full, it waits in the slice's post register, and the top
+    // offers no post to any slice until it moves on.
     function void post(input logic [127:0] step);
-      if (waiting_posts.size() != 0) begin
-        waiting_posts.push_back(step);
-        return;
-      end
-      if (!try_post(step)) begin
-        waiting_posts.push_back(step);
-      end
+      held_post_t held;
+      held.step = step;
+      held.cancelled = 0;
+      blocked_posts.push_back(held);
+      advance_posts();
+      process_retries();
     endfunction
 
+    // STATUS bit 2
     function bit post_waiting();
-      return waiting_posts.size() != 0;
+      if (blocked_posts.size() != 0) begin
+        return 1;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (waiting_full[s]) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
-    function void retry_posts();
-      while (waiting_posts.size() != 0) begin
-        if (!try_post(waiting_posts[0])) begin
-          return;
+    // A second waiting post in one slice stops the top's post path
+    function bit path_blocked();
+      return blocked_posts.size() != 0;
+    endfunction
+
+    function bit waiting_in(input int slice);
+      return waiting_full[slice];
+    endfunction
+
+    // Decides the posts at the head of the path until one has to stay in
+    // its slice's post register
+    function void advance_posts();
+      int slice;
+      while (blocked_posts.size() != 0) begin
+        if (try_post(blocked_posts[0].step, blocked_posts[0].cancelled) == POST_WAITS) begin
+          slice = cfm_layout::slice_of(blocked_posts[0].step[47:0]);
+          if (waiting_full[slice]) begin
+            return;
+          end
+          waiting_post[slice] = blocked_posts[0];
+          waiting_full[slice] = 1;
         end
-        void'(waiting_posts.pop_front());
+        void'(blocked_posts.pop_front());
       end
+    endfunction
+
+    // After a decision that can free a way or a slot: the waiting post
+    // first, then the post register's post, then the path behind it
+    function void process_retries();
+      bit again;
+      do begin
+        again = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (retry_due[s]) begin
+            retry_due[s] = 0;
+            again = 1;
+            if (waiting_full[s] && try_post(waiting_post[s].step, waiting_post[s].cancelled) != POST_WAITS) begin
+              waiting_full[s] = 0;
+            end
+            if (blocked_posts.size() != 0 && cfm_layout::slice_of(blocked_posts[0].step[47:0]) == s) begin
+              advance_posts();
+            end
+          end
+        end
+      end while (again);
     endfunction
 
     // The parked step that a post without a way or slot evicts, or null
-    // when the post has to wait
-    function step_entry victim(input int slice, input int set);
+    // when the post has to wait. A cancelled post needs no slot.
+    function step_entry victim(input int slice, input int set, input bit cancelled);
       step_entry entry;
       if (set_used[slice][set] >= 2) begin
         for (int w = 0; w < 2; w++) begin
@@ -875,6 +952,9 @@ package cfm_ref_pkg;
             return entry;
           end
         end
+        return null;
+      end
+      if (cancelled) begin
         return null;
       end
       for (int i = 0; i < SLOTS; i++) begin
@@ -888,8 +968,17 @@ package cfm_ref_pkg;
       return null;
     endfunction
 
-    // Returns 0 when the post has to wait
-    function bit try_post(input logic [127:0] step);
+    // A cancel that hits a posted or parked step
+    function void cancel_entry(input step_entry entry);
+      spill_held_lines(entry, CAUSE_CANCELLED);
+      entry.state = STATE_CANCELLED;
+      free_slot(entry);
+    endfunction
+
+    // One decision of a post. A post cancelled while held enters as a
+    // cancelled entry: it cancels a parked step of its key, or takes a way
+    // with no slot.
+    function int try_post(input logic [127:0] step, input bit cancelled);
       logic [47:0] key;
       int          slice;
       int          set;
@@ -909,13 +998,18 @@ package cfm_ref_pkg;
         entry = entries[key];
         if (entry.state != STATE_PARKED) begin
           reject_count++;
-          return 1;
+          return POST_DECIDED;
+        end
+        if (cancelled) begin
+          cancel_entry(entry);
+          retry_due[slice] = 1;
+          return POST_DECIDED;
         end
         take_post_fields(entry, step);
         if (format != entry.format) begin
           spill_held_lines(entry, CAUSE_FORMAT);
           entry.format = format;
-          return 1;
+          return POST_DECIDED;
         end
         group = new_group();
         last_offset = -1;
@@ -936,45 +1030,77 @@ package cfm_ref_pkg;
         if (complete(entry)) begin
           finish_step(entry);
         end
-        return 1;
+        return POST_DECIDED;
       end
 
       // Miss, with an eviction where no way or no slot is free
-      if (set_used[slice][set] >= 2 || slots_used[slice] >= SLOTS) begin
-        evicted = victim(slice, set);
+      if (set_used[slice][set] >= 2 || (!cancelled && slots_used[slice] >= SLOTS)) begin
+        evicted = victim(slice, set, cancelled);
         if (evicted == null) begin
-          return 0;
+          return POST_WAITS;
         end
         evict(evicted);
       end
+      if (cancelled) begin
+        void'(add_entry(key, STATE_CANCELLED, format));
+        return POST_DECIDED;
+      end
       entry = add_entry(key, STATE_POSTED, format);
       take_post_fields(entry, step);
-      return 1;
+      return POST_DECIDED;
     endfunction
 
     // ------------------------------------------------------------------
     // Cancel and release through CMD
     // ------------------------------------------------------------------
 
+    // A held post of the key is found first, then the table entry. A
+    // cancel marks a held post cancelled and a release drops a cancelled
+    // one; both count as hits.
     function void command(input int kind, input logic [47:0] key);
       step_entry entry;
+      int        slice;
+      slice = cfm_layout::slice_of(key);
+      retry_due[slice] = 1;
+      foreach (blocked_posts[i]) begin
+        if (blocked_posts[i].step[47:0] == key && blocked_posts[i].cancelled == (kind == COMMAND_RELEASE)) begin
+          if (kind == COMMAND_CANCEL) begin
+            blocked_posts[i].cancelled = 1;
+          end else begin
+            blocked_posts.delete(i);
+            if (i == 0) begin
+              advance_posts();
+            end
+          end
+          process_retries();
+          return;
+        end
+      end
+      if (waiting_full[slice] && waiting_post[slice].step[47:0] == key
+          && waiting_post[slice].cancelled == (kind == COMMAND_RELEASE)) begin
+        if (kind == COMMAND_CANCEL) begin
+          waiting_post[slice].cancelled = 1;
+        end else begin
+          waiting_full[slice] = 0;
+        end
+        process_retries();
+        return;
+      end
+
       if (kind == COMMAND_CANCEL) begin
         if (!entries.exists(key) || entries[key].state == STATE_CANCELLED) begin
           miss_count++;
-          return;
+        end else begin
+          cancel_entry(entries[key]);
         end
-        entry = entries[key];
-        spill_held_lines(entry, CAUSE_CANCELLED);
-        entry.state = STATE_CANCELLED;
-        free_slot(entry);
       end else begin
         if (!entries.exists(key) || entries[key].state != STATE_CANCELLED) begin
           miss_count++;
-          return;
+        end else begin
+          free_entry(entries[key]);
         end
-        free_entry(entries[key]);
       end
-      retry_posts();
+      process_retries();
     endfunction
 
     // ------------------------------------------------------------------
@@ -1096,23 +1222,34 @@ package cfm_ref_pkg;
       end
     endfunction
 
-    // A RESULT whose post still waits behind another in the model: the
-    // post overtook the waiting one. That is reported once, and the post
-    // is then applied, so that the checks behind it stay meaningful.
+    // A RESULT whose post still waits in the model: the post went in
+    // before the model let it. That is reported once, and the post is then
+    // applied, so that the checks behind it stay meaningful.
     function void overtaken(input logic [31:0] tag);
       logic [127:0] step;
-      for (int i = 1; i < waiting_posts.size(); i++) begin
-        if (waiting_posts[i][95:64] == tag) begin
-          step = waiting_posts[i];
-          fail($sformatf("post of key %012h (slice %0d) acted while the post of key %012h (slice %0d) ahead of it still waited",
-                         step[47:0], cfm_layout::slice_of(step[47:0]), waiting_posts[0][47:0],
-                         cfm_layout::slice_of(waiting_posts[0][47:0])));
-          waiting_posts.delete(i);
-          if (!try_post(step)) begin
-            fail("the post that overtook could not be applied in the model");
-          end
-          return;
+      bit           found;
+      found = 0;
+      foreach (blocked_posts[i]) begin
+        if (!found && blocked_posts[i].step[95:64] == tag) begin
+          step = blocked_posts[i].step;
+          blocked_posts.delete(i);
+          found = 1;
         end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (!found && waiting_full[s] && waiting_post[s].step[95:64] == tag) begin
+          step = waiting_post[s].step;
+          waiting_full[s] = 0;
+          found = 1;
+        end
+      end
+      if (!found) begin
+        return;
+      end
+      fail($sformatf("post of key %012h (slice %0d) acted while the model still held it waiting", step[47:0],
+                     cfm_layout::slice_of(step[47:0])));
+      if (try_post(step, 0) == POST_WAITS) begin
+        fail("the post that went in early could not be applied in the model");
       end
     endfunction
 
@@ -1134,6 +1271,16 @@ package cfm_ref_pkg;
     // Nothing left to come out
     function bit quiet();
       return beats_pending == 0 && release_expect.size() == 0;
+    endfunction
+
+    // After a miss has been reported, the beats still expected are
+    // dropped, so that the parts of a test that follow judge afresh
+    function void forget_pending();
+      slice_expect.delete();
+      top_expect.delete();
+      release_expect.delete();
+      release_tag.delete();
+      beats_pending = 0;
     endfunction
 
     function void report_pending();

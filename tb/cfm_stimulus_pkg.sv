@@ -39,6 +39,23 @@ package cfm_stimulus_pkg;
   localparam int ORDER_OPERANDS = 1;
   localparam int ORDER_SHUFFLED = 2;
 
+  // Units whose reset input the split core reset case holds low
+  localparam int SPLIT_REGS    = 0;
+  localparam int SPLIT_RELEASE = 1;
+  localparam int SPLIT_INGRESS = 2;
+  localparam int SPLIT_UNITS   = 3;
+
+  bit split_hold[SPLIT_UNITS] = '{1'b0, 1'b0, 1'b0};
+  int split_units_found       = 0;
+
+  function automatic string split_unit_name(input int unit);
+    case (unit)
+      SPLIT_REGS:    return "cfm_top_regs";
+      SPLIT_RELEASE: return "cfm_top_release";
+      default:       return "cfm_top_ingress";
+    endcase
+  endfunction
+
   class cfm_stimulus;
 
     cfm_reference  model;

@@ -130,6 +130,12 @@ module cfm_tb;
     .scan_out      (scan_out)
   );
 
+  // The split core reset case holds the reset input of one of these
+  // units low for a clk edge before rst_n falls
+  bind cfm_top_regs cfm_regs_reset_hold u_reset_hold ();
+  bind cfm_top_release cfm_release_reset_hold u_reset_hold ();
+  bind cfm_top_ingress cfm_ingress_reset_hold u_reset_hold ();
+
   // ====================================================================
   // Bench state
   // ====================================================================
@@ -138,6 +144,7 @@ module cfm_tb;
   cfm_stimulus  stim  = new(model);
 
   string  test_name           = "workload";
+  string  current_test        = "";
   bit     verbose             = 1'b0;
   bit     bench_ready         = 1'b0;
   longint cycle               = 0;
@@ -159,6 +166,12 @@ module cfm_tb;
   logic [255:0] collected_data[$];
   logic [63:0]  collected_descriptors[$];
   int           idle_cycles   = 0;
+
+  // A CMD write abandoned by hresetn may or may not have reached the
+  // core, so its cancel is taken into the model when its first SPILL_LINE
+  // shows
+  bit           optional_cancel_armed = 1'b0;
+  logic [47:0]  optional_cancel_key   = '0;
 
   // Output side
   int     out_ready_percent   = 100;
@@ -314,6 +327,11 @@ module cfm_tb;
       if (collecting) begin
         collected_headers.push_back(out_header);
         collected_data.push_back(out_data);
+      end
+      if (checking && optional_cancel_armed && out_header[63:60] == KIND_SPILL_LINE
+          && out_header[47:0] == optional_cancel_key && out_header[56:55] == 2'(CAUSE_CANCELLED)) begin
+        model.command(COMMAND_CANCEL, optional_cancel_key);
+        optional_cancel_armed = 1'b0;
       end
       if (checking) begin
         model.output_beat(out_header, out_data);
@@ -717,6 +735,16 @@ module cfm_tb;
       fail("STATUS kept command pending set");
     end
     wait_cycles(stim.post_lead);
+  endtask
+
+  // STATUS with no command pending and the core out of reset: bit 2 shows
+  // a post waiting in a slice
+  task automatic check_status_waiting(input bit waiting, input string when);
+    logic [31:0] status;
+    register_read(REG_STATUS, status);
+    if (status !== {29'h0, waiting, 2'b00}) begin
+      fail($sformatf("STATUS reads %08h %s, expected %08h", status, when, {29'h0, waiting, 2'b00}));
+    end
   endtask
 
   // Every counter against the model, with the block at rest
@@ -1393,36 +1421,25 @@ module cfm_tb;
   // Test: set and slot exhaustion, eviction, waiting posts
   // ====================================================================
 
-  // A waiting post holds post_ready low: the port may fill its pipeline
-  // in the first cycles, but then takes nothing more. Posts behind it
-  // wait too, for every slice: a fragment for one of them in another
-  // slice parks, and its RESULT comes only when that post is taken.
-  task automatic check_post_blocked(input int accepted_before, input string resource, input int waiting_slice,
-                                    ref step_plan_t behind[$], ref int behind_serials[$]);
-    int taken;
-    taken = 0;
-    foreach (behind_serials[i]) begin
-      taken += stim.post_accepted_at.exists(behind_serials[i]) ? 1 : 0;
+  // A post that waits moves into its slice's waiting register, so the
+  // path stays open: every post behind it is taken and completes while it
+  // waits, in its own slice too, and STATUS bit 2 shows the wait.
+  task automatic check_posts_pass(input string resource, ref step_plan_t behind[$], ref int behind_serials[$]);
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    $display("post port took all %0d posts offered behind a post waiting for %s", behind.size(), resource);
+    if (!model.post_waiting() || model.path_blocked()) begin
+      fail($sformatf("model expected one post to wait for %s, in a waiting register", resource));
     end
-    $display("post port took %0d of %0d posts offered behind a post waiting for %s", taken, behind.size(),
-             resource);
-    if (!model.post_waiting()) begin
-      fail($sformatf("model expected a post to wait for %s", resource));
+    check_status_waiting(1'b1, $sformatf("while a post waits for %s", resource));
+    foreach (behind[i]) begin
+      stim.push_step_fragments(behind[i], ORDER_LINES, -1);
     end
-    if (int'(posts_accepted) != accepted_before) begin
-      fail($sformatf("post port took a post while a post waited for %s", resource));
-    end
-    if (stim.post_queue.size() == 0) begin
-      fail($sformatf("post port took every post offered while a post waited for %s", resource));
-    end
-    for (int i = 0; i < behind.size(); i++) begin
-      if (stim.post_accepted_at.exists(behind_serials[i]) && cfm_layout::slice_of(behind[i].key) != waiting_slice) begin
-        stim.push_step_fragments(behind[i], ORDER_LINES, -1);
-        behind.delete(i);
-        behind_serials.delete(i);
-        break;
-      end
-    end
+    behind.delete();
+    behind_serials.delete();
+    settle();
+    drain(10000);
+    check_status_waiting(1'b1, $sformatf("after the posts behind a post waiting for %s completed", resource));
   endtask
 
   // Both ways of a set hold posted steps, so a third post there waits.
@@ -1509,7 +1526,6 @@ module cfm_tb;
     bit          set_taken[int];
     int          slice;
     int          set;
-    int          accepted_before;
     int          count;
 
     setup_contexts(4, 0);
@@ -1561,21 +1577,19 @@ module cfm_tb;
       behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 1));
       behind_serials.push_back(stim.push_plan(behind[i]));
     end
-    wait_cycles(100);
-    accepted_before = int'(posts_accepted);
-    wait_cycles(200);
-    check_post_blocked(accepted_before, "a way", slice, behind, behind_serials);
+    check_posts_pass("a way", behind, behind_serials);
 
     // Fragments flow meanwhile; the third key's own fragment finds no way
     stim.push_random_fragment(third_key, 0, 1'b0, -1);
     settle_beats();
     drain(10000);
 
-    // The new step completes, its way frees and the waiting posts go on
+    // The new step completes, its way frees and the waiting post goes on
     stim.push_step_fragments(plan, ORDER_LINES, -1);
     wait_posts(2000);
     settle();
     drain(5000);
+    check_status_waiting(1'b0, "after the post waiting for a way went in");
     stim.push_step_fragments(late_plan, ORDER_LINES, -1);
     foreach (behind[i]) begin
       stim.push_step_fragments(behind[i], ORDER_LINES, -1);
@@ -1674,10 +1688,7 @@ module cfm_tb;
       behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b1, 1));
       behind_serials.push_back(stim.push_plan(behind[i]));
     end
-    wait_cycles(100);
-    accepted_before = int'(posts_accepted);
-    wait_cycles(200);
-    check_post_blocked(accepted_before, "a slot", slice, behind, behind_serials);
+    check_posts_pass("a slot", behind, behind_serials);
 
     // A new key spills NO_SLOT, hits keep combining, other slices flow
     stim.push_random_fragment(stim.idle_key(slice), 0, 1'b0, -1);
@@ -1691,12 +1702,13 @@ module cfm_tb;
       fail("model expected the post to wait while every slot is posted");
     end
 
-    // One step completes, its slot frees, the waiting posts go on
+    // One step completes, its slot frees, the waiting post goes on
     stim.push_random_fragment(posted[0].key, 0, posted[0].format, -1);
     stim.push_random_fragment(posted[0].key, 1, posted[0].format, -1);
     wait_posts(2000);
     settle();
     drain(10000);
+    check_status_waiting(1'b0, "after the post waiting for a slot went in");
     stim.push_step_fragments(plan, ORDER_LINES, -1);
     foreach (behind[i]) begin
       stim.push_step_fragments(behind[i], ORDER_LINES, -1);
@@ -1734,7 +1746,6 @@ module cfm_tb;
     logic [47:0] parked_y;
     int          slice;
     int          set;
-    int          accepted_before;
     int          serial;
 
     setup_contexts(4, 0);
@@ -1786,10 +1797,7 @@ module cfm_tb;
       behind.push_back(stim.plan_step(stim.new_key(-1, -1, -1), 1, 1, 1'b0, 1));
       behind_serials.push_back(stim.push_plan(behind[i]));
     end
-    wait_cycles(100);
-    accepted_before = int'(posts_accepted);
-    wait_cycles(200);
-    check_post_blocked(accepted_before, "a way", slice, behind, behind_serials);
+    check_posts_pass("a way", behind, behind_serials);
 
     // Fragments flow meanwhile; C's own fragment finds the set full
     stim.push_random_fragment(plan_c.key, 0, 1'b0, -1);
@@ -1802,15 +1810,17 @@ module cfm_tb;
     stim.push_random_fragment(plan_a.key, 0, 1'b0, -1);
     settle_beats();
     drain(5000);
-    accepted_before = int'(posts_accepted);
-    wait_cycles(100);
-    check_post_blocked(accepted_before, "a way held by a cancelled entry", slice, behind, behind_serials);
+    if (!model.post_waiting()) begin
+      fail("model expected C to wait for the way held by the cancelled entry of A");
+    end
+    check_status_waiting(1'b1, "while C waits for a way held by a cancelled entry");
 
-    // Release A: C takes the way and the posts behind it follow
+    // Release A: C takes the way
     command(COMMAND_RELEASE, plan_a.key);
     wait_posts(2000);
     settle();
     drain(5000);
+    check_status_waiting(1'b0, "after C took the way of the released entry");
     stim.push_step_fragments(plan_c, ORDER_LINES, -1);
     foreach (behind[i]) begin
       stim.push_step_fragments(behind[i], ORDER_LINES, -1);
@@ -3166,6 +3176,900 @@ module cfm_tb;
   endtask
 
   // ====================================================================
+  // Helpers of the mend cases
+  // ====================================================================
+
+  // As drain, but a test goes on after a miss, so that every part of it
+  // shows its own failures
+  task automatic drain_soft(input int limit);
+    int waited;
+    wait_ingress(limit);
+    waited = 0;
+    while (quiet_cycles < 64 && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > limit) begin
+      fail($sformatf("test %s: output did not drain within %0d cycles", current_test, limit));
+      model.report_pending();
+      model.forget_pending();
+    end
+  endtask
+
+  // The rising edge of hclk that ends the address phase of a transfer to
+  // this address
+  task automatic wait_address_phase(input logic [11:0] address);
+    do begin
+      @(posedge hclk);
+    end while (!(ahb_hsel && ahb_htrans == 2'b10 && ahb_haddr == address && ahb_hready));
+  endtask
+
+  // A parked step of one line becomes a posted step of one line and one
+  // operand, which completes at once, so its way and slot come free
+  task automatic complete_parked(input logic [47:0] key);
+    if (model.entries.exists(key) && model.entries[key].state == STATE_PARKED) begin
+      void'(stim.push_post(cfm_fields::post_word(key, 1, 1, model.entries[key].format, stim.fresh_tag(), 0, 0)));
+    end
+  endtask
+
+  // Every step that the model holds in the slice is completed: parked
+  // steps of one line by a post, posted ones by their missing operands
+  task automatic retire_slice(input int slice);
+    step_entry entry;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (model.slot_used[slice][i] && model.entries.exists(model.slot_key[slice][i])) begin
+        entry = model.entries[model.slot_key[slice][i]];
+        if (entry.state == STATE_PARKED) begin
+          complete_parked(entry.key);
+        end else if (entry.state == STATE_POSTED) begin
+          for (int offset = 0; offset < entry.fragments; offset++) begin
+            for (int j = entry.line_count[offset]; j < entry.operands && !entry.line_left[offset]; j++) begin
+              stim.push_random_fragment(entry.key, offset, entry.format, -1);
+            end
+          end
+        end
+      end
+    end
+    settle();
+    drain_soft(10000);
+  endtask
+
+  // Fragments of new keys in a set: the model decides which park. The
+  // parked ones are then completed.
+  task automatic probe_set(input int slice, input int set, input int count);
+    logic [47:0] keys[$];
+    for (int i = 0; i < count; i++) begin
+      keys.push_back(stim.new_key(slice, set, -1));
+      stim.push_random_fragment(keys[i], 0, 1'b0, -1);
+    end
+    settle();
+    drain_soft(5000);
+    $display("set %0d of slice %0d: %0d of %0d new keys parked", set, slice, model.set_used[slice][set], count);
+    foreach (keys[i]) begin
+      complete_parked(keys[i]);
+    end
+    settle();
+    drain_soft(5000);
+  endtask
+
+  // A cancel or release issued by a CMD write alone, the key register
+  // already holding the key
+  task automatic command_again(input int kind, input logic [47:0] key);
+    register_write(REG_CMD, 32'(kind));
+    model.command(kind, key);
+  endtask
+
+  // ====================================================================
+  // Test: a waiting post holds back no other post
+  // ====================================================================
+
+  // Posts A and B fill set X of a slice and W waits there. Post C, taken
+  // behind W, is for another slice or another set of the same slice. Its
+  // fragments complete it and its two sends are released while W waits,
+  // and only then do A and B get their operands.
+  task automatic waiting_round(input bit same_slice);
+    step_plan_t  plan_a;
+    step_plan_t  plan_b;
+    step_plan_t  plan_w;
+    step_plan_t  plan_c;
+    logic [47:0] key_a;
+    int          slice;
+    int          set;
+    int          other;
+    int          waited;
+    int unsigned descriptors_before;
+
+    stim.set_reserved.delete();
+    slice = $urandom_range(SLICES - 1);
+    key_a = stim.idle_key(slice);
+    set = cfm_layout::set_of(key_a);
+    other = same_slice ? slice : (slice + 1 + $urandom_range(2)) % SLICES;
+    plan_a = stim.plan_step(key_a, 1, 1, 1'b0, 1);
+    plan_b = stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'b1, 1);
+    plan_w = stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'b0, 1);
+    plan_c = stim.plan_step(stim.idle_key(other), 2, 1, 1'($urandom_range(1)), 2);
+    void'(stim.push_plan(plan_a));
+    void'(stim.push_plan(plan_b));
+    void'(stim.push_plan(plan_w));
+    void'(stim.push_plan(plan_c));
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    if (!model.waiting_in(slice)) begin
+      fail($sformatf("model expected W to wait in slice %0d", slice));
+    end
+    check_status_waiting(1'b1, "while W waits");
+
+    // C completes with both sends while W waits
+    descriptors_before = model.descriptors_seen;
+    stim.push_step_fragments(plan_c, ORDER_LINES, -1);
+    waited = 0;
+    while (model.descriptors_seen < descriptors_before + 2 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.descriptors_seen < descriptors_before + 2) begin
+      fail($sformatf("C (slice %0d, set %0d) released %0d of its 2 sends within 3000 cycles while W waited in set %0d of slice %0d",
+                     other, cfm_layout::set_of(plan_c.key), model.descriptors_seen - descriptors_before, set, slice));
+    end else begin
+      $display("waiting post: C in slice %0d released its sends %0d cycles after its fragments were queued", other,
+               waited);
+    end
+    check_status_waiting(1'b1, "while W waits, after C completed");
+
+    // A and B complete, W takes a way and completes
+    stim.push_step_fragments(plan_a, ORDER_LINES, -1);
+    stim.push_step_fragments(plan_b, ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    if (model.post_waiting()) begin
+      fail("model still holds W waiting after A and B completed");
+    end
+    check_status_waiting(1'b0, "after W went in");
+    stim.push_step_fragments(plan_w, ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+  endtask
+
+  task automatic test_waiting_post();
+    setup_contexts(4, 0);
+    setup_sends(400, 16);
+    out_ready_percent = 100;
+    waiting_round(1'b0);
+    waiting_round(1'b1);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: commands that meet a post held in the block
+  // ====================================================================
+
+  // Posts A, B and W1 to set X of a slice, and with two_waiting W2 as
+  // well, which then waits in the slice's post register and stops the
+  // top's post path. Returns the plans in order.
+  task automatic fill_set_waiting(input int slice, input bit two_waiting, ref step_plan_t plans[$]);
+    logic [47:0] key;
+    int          set;
+    key = stim.idle_key(slice);
+    set = cfm_layout::set_of(key);
+    plans.delete();
+    plans.push_back(stim.plan_step(key, 1, 1, 1'b0, 1));
+    for (int i = 0; i < (two_waiting ? 3 : 2); i++) begin
+      plans.push_back(stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'($urandom_range(1)), 1));
+    end
+    foreach (plans[i]) begin
+      void'(stim.push_plan(plans[i]));
+    end
+  endtask
+
+  // Two parked steps of new keys fill a set of a slice
+  task automatic fill_set_parked(input int slice, ref logic [47:0] keys[$]);
+    int set;
+    keys.delete();
+    keys.push_back(stim.idle_key(slice));
+    set = cfm_layout::set_of(keys[0]);
+    keys.push_back(stim.new_key(slice, set, -1));
+    foreach (keys[i]) begin
+      stim.push_random_fragment(keys[i], 0, 1'b0, -1);
+    end
+  endtask
+
+  // With two posts waiting in slice s the port takes exactly the four
+  // posts that the top's path holds, and the fifth stays offered
+  task automatic check_path_full(input string when);
+    wait_cycles(200);
+    if (!model.path_blocked()) begin
+      fail($sformatf("model expected the post path to stop %s", when));
+    end
+    if (stim.post_queue.size() != 1 || post_ready) begin
+      fail($sformatf("post port left %0d posts untaken with post_ready %0d %s, expected 1 and 0", stim.post_queue.size(),
+                     post_ready, when));
+    end
+    check_status_waiting(1'b1, when);
+  endtask
+
+  // The literal input. Only W waits, so K is decided at once, evicts
+  // P1 and completes from its two fragments, and the cancel and release
+  // that follow miss.
+  task automatic held_single_waiting(input int slice, input int other);
+    step_plan_t  plans[$];
+    step_plan_t  plan_k;
+    logic [47:0] parked[$];
+    int          set_z;
+
+    stim.set_reserved.delete();
+    fill_set_waiting(slice, 1'b0, plans);
+    fill_set_parked(other, parked);
+    set_z = cfm_layout::set_of(parked[0]);
+    settle();
+    plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 2, 1, 1'b0, 1);
+    void'(stim.push_plan(plan_k));
+    settle();
+    stim.push_step_fragments(plan_k, ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    command_again(COMMAND_RELEASE, plan_k.key);
+    drain_soft(5000);
+
+    // A completes, W goes in
+    stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    if (model.post_waiting()) begin
+      fail("model still holds W waiting after A completed");
+    end
+    stim.push_step_fragments(plans[1], ORDER_LINES, -1);
+    stim.push_step_fragments(plans[2], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the commands on K");
+    probe_set(other, set_z, 3);
+    retire_slice(other);
+  endtask
+
+  // K waits in the top's path behind W2. The cancel marks it there and
+  // the release drops it, so K never reaches its slice: no miss, no
+  // eviction, and set Z has both ways once P1 and P2 are done.
+  task automatic held_in_path(input int slice, input int other, input int third);
+    step_plan_t  plans[$];
+    step_plan_t  fillers[$];
+    step_plan_t  plan_k;
+    logic [47:0] parked[$];
+    int          set_z;
+
+    stim.set_reserved.delete();
+    fill_set_parked(other, parked);
+    set_z = cfm_layout::set_of(parked[0]);
+    settle();
+    fill_set_waiting(slice, 1'b1, plans);
+    plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 2, 1, 1'b0, 1);
+    void'(stim.push_plan(plan_k));
+    for (int i = 0; i < 4; i++) begin
+      fillers.push_back(stim.plan_step(stim.idle_key(third), 1, 1, 1'b0, 1));
+      void'(stim.push_plan(fillers[i]));
+    end
+    check_path_full("with K and three posts behind W2");
+
+    // K's fragments find no entry and spill NO_WAY
+    stim.push_step_fragments(plan_k, ORDER_LINES, -1);
+    settle_beats();
+    drain_soft(5000);
+
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(20);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the commands on K held in the path");
+
+    // A completes: W1 goes in, W2 moves to the waiting register and the
+    // path runs again
+    stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+    wait_posts(2000);
+    settle();
+    drain_soft(5000);
+    if (model.path_blocked() || !model.waiting_in(slice)) begin
+      fail("model expected W2 alone to wait after A completed");
+    end
+    stim.push_step_fragments(plans[1], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    for (int i = 2; i < 4; i++) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    foreach (fillers[i]) begin
+      stim.push_step_fragments(fillers[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+    check_status_waiting(1'b0, "after W1 and W2 went in");
+    register_expect(REG_EVICT_COUNT, model.evict_count, "EVICT_COUNT after K was dropped in the path");
+
+    // Set Z: P1 and P2 complete, then two new keys park and a third spills
+    foreach (parked[i]) begin
+      complete_parked(parked[i]);
+    end
+    settle();
+    drain_soft(5000);
+    probe_set(other, set_z, 3);
+
+    // K posts anew and completes
+    plan_k.tag = stim.fresh_tag();
+    void'(stim.push_plan(plan_k));
+    settle();
+    stim.push_step_fragments(plan_k, ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+  endtask
+
+  // K waits in its slice's waiting register, set Z holding two posted
+  // steps. The cancel marks it there, it still finds no way, and the
+  // release drops it.
+  task automatic held_in_waiting_register(input int other);
+    step_plan_t plans[$];
+    step_plan_t plan_k;
+    int         set_z;
+
+    stim.set_reserved.delete();
+    fill_set_waiting(other, 1'b0, plans);
+    plan_k = plans.pop_back();
+    set_z = cfm_layout::set_of(plan_k.key);
+    plan_k = stim.plan_step(plan_k.key, 2, 1, 1'b0, 1);
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    if (!model.waiting_in(other)) begin
+      fail("model expected K to wait in its slice");
+    end
+    stim.push_step_fragments(plan_k, ORDER_LINES, -1);
+    settle_beats();
+    drain_soft(5000);
+
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    if (!model.waiting_in(other)) begin
+      fail("model expected the cancelled K to go on waiting for a way");
+    end
+    check_status_waiting(1'b1, "while the cancelled K waits");
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(20);
+    check_status_waiting(1'b0, "after K was released from the waiting register");
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the commands on K waiting in its slice");
+
+    // The posted steps complete, then two new keys park and a third spills
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+    probe_set(other, set_z, 3);
+  endtask
+
+  // W2 waits in the slice's post register and stops the path. A cancel
+  // marks it there and the release drops it, so the path runs again.
+  task automatic held_in_post_register(input int slice, input int third);
+    step_plan_t plans[$];
+    step_plan_t fillers[$];
+
+    stim.set_reserved.delete();
+    fill_set_waiting(slice, 1'b1, plans);
+    for (int i = 0; i < 5; i++) begin
+      fillers.push_back(stim.plan_step(stim.idle_key(third), 1, 1, 1'b0, 1));
+      void'(stim.push_plan(fillers[i]));
+    end
+    check_path_full("with four posts behind W2");
+    register_write(REG_CMD_KEY_LO, plans[3].key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plans[3].key[47:32]});
+    command_again(COMMAND_CANCEL, plans[3].key);
+    wait_cycles(60);
+    command_again(COMMAND_RELEASE, plans[3].key);
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the commands on W2");
+    foreach (fillers[i]) begin
+      stim.push_step_fragments(fillers[i], ORDER_LINES, -1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+    check_status_waiting(1'b0, "after W2 was dropped and W1 went in");
+  endtask
+
+  // K is cancelled in the path and goes in before its release, as a
+  // cancelled post: it evicts P1 for a way and takes no slot, its
+  // fragment spills CANCELLED, and the release frees the way.
+  task automatic held_then_decided(input int slice, input int other);
+    step_plan_t  plans[$];
+    step_plan_t  plan_k;
+    logic [47:0] parked[$];
+    int          set_z;
+
+    stim.set_reserved.delete();
+    fill_set_parked(other, parked);
+    set_z = cfm_layout::set_of(parked[0]);
+    settle();
+    fill_set_waiting(slice, 1'b1, plans);
+    plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 2, 1, 1'b0, 1);
+    void'(stim.push_plan(plan_k));
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+
+    // A and B complete, so W1 and W2 go in and K follows
+    stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+    stim.push_step_fragments(plans[1], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    stim.push_random_fragment(plan_k.key, 0, 1'b0, -1);
+    settle();
+    drain_soft(5000);
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(20);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after K went in cancelled");
+    stim.push_step_fragments(plans[2], ORDER_LINES, -1);
+    stim.push_step_fragments(plans[3], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    foreach (parked[i]) begin
+      complete_parked(parked[i]);
+    end
+    settle();
+    drain_soft(5000);
+    probe_set(other, set_z, 3);
+  endtask
+
+  task automatic test_cancel_held();
+    int slice;
+    int other;
+    int third;
+
+    setup_contexts(4, 0);
+    setup_sends(600, 16);
+    out_ready_percent = 100;
+    slice = $urandom_range(SLICES - 1);
+    other = (slice + 1) % SLICES;
+    third = (slice + 2) % SLICES;
+    held_single_waiting(slice, other);
+    held_in_path(slice, other, third);
+    held_in_waiting_register(other);
+    held_in_post_register(slice, third);
+    held_then_decided(slice, other);
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: a cancel frees its slot at its decision
+  // ====================================================================
+
+  // The beats of a judged window are checked by the model once it has
+  // been given the fragments in order, with the cancel placed after the
+  // first decided_before of them
+  task automatic replay_window(input logic [63:0] headers[$], input logic [255:0] data[$], input logic [47:0] key,
+                               input int decided_before);
+    collecting = 1'b0;
+    checking = 1'b1;
+    foreach (headers[i]) begin
+      if (i == decided_before) begin
+        model.command(COMMAND_CANCEL, key);
+      end
+      model.fragment(headers[i], data[i]);
+    end
+    if (decided_before >= headers.size()) begin
+      model.command(COMMAND_CANCEL, key);
+    end
+    foreach (collected_headers[i]) begin
+      model.output_beat(collected_headers[i], collected_data[i]);
+    end
+    foreach (collected_descriptors[i]) begin
+      model.descriptor(collected_descriptors[i]);
+    end
+  endtask
+
+  // Fragments of twelve new keys, one a cycle from two cycles after the
+  // CMD write's address phase, around a cancel of P with every slot in use
+  task automatic slot_free_window(input int slice, input logic [47:0] key);
+    logic [63:0]  headers[$];
+    logic [255:0] data[$];
+    logic [47:0]  keys[$];
+    int           decided_before;
+    bit           line_seen;
+
+    for (int i = 0; i < 12; i++) begin
+      keys.push_back(stim.idle_key(slice));
+      headers.push_back(cfm_fields::fragment_header(keys[i], 0, 1'b0));
+      data.push_back(stim.random_beat(1'b0));
+    end
+    register_write(REG_CMD_KEY_LO, key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, key[47:32]});
+    start_collecting();
+    fork
+      register_write(REG_CMD, 32'(COMMAND_CANCEL));
+      begin
+        wait_address_phase(REG_CMD);
+        wait_cycles(2);
+        foreach (keys[i]) begin
+          stim.push_fragment(keys[i], 0, 1'b0, data[i], -1);
+        end
+      end
+    join
+    wait_idle();
+
+    // Spills ahead of P's first line were decided before the cancel
+    decided_before = 0;
+    line_seen = 1'b0;
+    foreach (collected_headers[i]) begin
+      if (collected_headers[i][63:60] == KIND_SPILL_LINE && collected_headers[i][47:0] == key) begin
+        line_seen = 1'b1;
+      end else if (!line_seen && collected_headers[i][63:60] == KIND_SPILL_FRAG) begin
+        decided_before++;
+      end
+    end
+    $display("cancel slot: %0d of 12 new keys decided before the cancel", decided_before);
+    if (!line_seen || decided_before >= 12) begin
+      show_collected("cancel with every slot in use");
+      fail("the twelve new keys did not straddle the cancel's decision");
+    end
+    replay_window(headers, data, key, decided_before);
+    if (!model.quiet()) begin
+      show_collected("cancel with every slot in use");
+      model.report_pending();
+      model.forget_pending();
+    end
+  endtask
+
+  // Every slot of the slice is in use. Each round cancels a step, then
+  // posts a new key once the CMD write has completed, gap cycles later,
+  // and the post takes the freed slot. The cancelled step is parked, or
+  // posted with 1, 4 or 8 lines, each holding one of its three operands.
+  task automatic slot_post_rounds(input int slice, input logic [47:0] parked[$]);
+    logic [47:0] target;
+    step_plan_t  plan;
+    int          lines[4] = '{1, 1, 4, 8};
+    int          next;
+    int          serial;
+    int unsigned evictions;
+
+    target = '0;
+    for (int gap = 0; gap <= 8; gap++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        if (variant == 0) begin
+          do begin
+            target = parked.pop_front();
+          end while (!(model.entries.exists(target) && model.entries[target].state == STATE_PARKED));
+        end
+        next = (variant + 1) % 4;
+        plan = stim.plan_step(stim.idle_key(slice), lines[next], 3, 1'b0, 0);
+        evictions = model.evict_count;
+        quick_command(COMMAND_CANCEL, target);
+        wait_cycles(gap);
+        serial = stim.push_plan(plan);
+        wait_posts(2000);
+        if (next != 0) begin
+          for (int offset = 0; offset < plan.fragments; offset++) begin
+            stim.push_random_fragment(plan.key, offset, 1'b0, serial);
+          end
+        end
+        settle();
+        drain_soft(5000);
+        if (model.evict_count != evictions) begin
+          fail("model evicted a step for a post that should take a freed slot");
+        end
+        quick_command(COMMAND_RELEASE, target);
+        target = plan.key;
+      end
+      register_expect(REG_EVICT_COUNT, model.evict_count, $sformatf("EVICT_COUNT after posts %0d cycles behind cancels",
+                                                                    gap));
+    end
+  endtask
+
+  task automatic test_cancel_slot();
+    step_plan_t  plan_p;
+    logic [47:0] parked[$];
+    int          slice;
+    int          serial;
+
+    setup_contexts(4, 0);
+    setup_sends(300, 16);
+    out_ready_percent = 100;
+    slice = $urandom_range(SLICES - 1);
+    stim.avoid_slice = slice;
+    stim.avoid_set = -1;
+    stim.set_reserved.delete();
+
+    // 31 parked steps of one line, and P posted with one operand on each
+    // of its eight lines
+    for (int i = 0; i < SLOTS - 1 - model.slots_used[slice]; i++) begin
+      parked.push_back(stim.idle_key(slice));
+      stim.push_random_fragment(parked[i], 0, 1'b0, -1);
+    end
+    plan_p = stim.plan_step(stim.idle_key(slice), 8, 3, 1'b0, 0);
+    serial = stim.push_plan(plan_p);
+    for (int offset = 0; offset < 8; offset++) begin
+      stim.push_random_fragment(plan_p.key, offset, 1'b0, serial);
+    end
+    settle();
+    drain(5000);
+    if (model.slots_used[slice] != SLOTS) begin
+      fail($sformatf("model holds %0d steps in slice %0d, expected every slot in use", model.slots_used[slice], slice));
+    end
+
+    slot_free_window(slice, plan_p.key);
+    quick_command(COMMAND_RELEASE, plan_p.key);
+    slot_post_rounds(slice, parked);
+    retire_slice(slice);
+    stim.avoid_slice = -1;
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: an access from the first cycle after hresetn
+  // ====================================================================
+
+  // Four posted steps of eight lines in one slice hold one of their three
+  // operands on every line, and the fourth is cancelled. With out held
+  // low, 300 fragments of the fourth stop the slice. Cancels of the first
+  // and second key are then held in the slice and in the command
+  // register, and the CMD write of the third waits in its data phase when
+  // hresetn falls for hold cycles. A write or read of CMD_KEY_LO starts in
+  // the first cycle after the release, and out_ready rises 40 cycles later.
+  task automatic reset_access_round(input int hold, input bit write);
+    step_plan_t  plans[$];
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    bit          abandoned;
+    bit          access_error;
+    bit          access_abandoned;
+    string       access;
+    int          slice;
+    int          serial;
+
+    stim.set_reserved.delete();
+    slice = $urandom_range(SLICES - 1);
+    for (int i = 0; i < 4; i++) begin
+      plans.push_back(stim.plan_step(stim.idle_key(slice), 8, 3, 1'b0, 0));
+      serial = stim.push_plan(plans[i]);
+      for (int offset = 0; offset < 8; offset++) begin
+        stim.push_random_fragment(plans[i].key, offset, 1'b0, serial);
+      end
+    end
+    settle();
+    drain(5000);
+    command(COMMAND_CANCEL, plans[3].key);
+    drain(5000);
+
+    out_block = 1'b1;
+    out_pass = 0;
+    wait_cycles(4);
+    for (int i = 0; i < 300; i++) begin
+      stim.push_random_fragment(plans[3].key, $urandom_range(7), 1'($urandom_range(1)), -1);
+    end
+    wait_cycles(200);
+
+    for (int i = 0; i < 2; i++) begin
+      register_write(REG_CMD_KEY_LO, plans[i].key[31:0]);
+      register_write(REG_CMD_KEY_HI, {16'h0, plans[i].key[47:32]});
+      command_again(COMMAND_CANCEL, plans[i].key);
+    end
+    register_read(REG_STATUS, status);
+    if (!status[1]) begin
+      fail($sformatf("STATUS reads %08h with two cancels issued to a stopped slice, expected a command pending", status));
+    end
+    register_write(REG_CMD_KEY_LO, plans[2].key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plans[2].key[47:32]});
+    optional_cancel_key = plans[2].key;
+    optional_cancel_armed = 1'b1;
+    value = write ? 32'h6BF3_E5A1 : plans[2].key[31:0];
+    access = "read";
+    if (write) begin
+      access = "write";
+    end
+
+    fork
+      begin
+        ahb_transfer(1'b1, REG_CMD, 32'(COMMAND_CANCEL), 3'b010, rdata, error, abandoned);
+        if (!abandoned) begin
+          fail("the third CMD write completed before the bus reset, so no command was held");
+        end
+      end
+      begin
+        repeat (12) @(posedge hclk);
+        #(hclk_period * 0.3);
+        hresetn = 1'b0;
+        repeat (hold) @(posedge hclk);
+        ahb_transfer(write, REG_CMD_KEY_LO, 32'h6BF3_E5A1, 3'b010, rdata, access_error, access_abandoned);
+      end
+
+      // The access starts its address phase on the falling edge that
+      // releases hresetn
+      begin
+        wait (!hresetn);
+        repeat (hold) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+        repeat (40) @(posedge hclk);
+        out_block = 1'b0;
+      end
+    join
+    if (access_error || access_abandoned) begin
+      fail($sformatf("%s of CMD_KEY_LO from the first cycle after a bus reset of %0d cycles failed (error %0d, abandoned %0d)",
+                     access, hold, access_error, access_abandoned));
+    end
+    if (write) begin
+      register_read(REG_CMD_KEY_LO, rdata);
+    end
+    $display("bus reset of %0d cycles: %s of CMD_KEY_LO from the first cycle after it, CMD_KEY_LO reads %08h", hold,
+             access, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("CMD_KEY_LO reads %08h after a %s from the first cycle after a bus reset of %0d cycles, expected %08h",
+                     rdata, access, hold, value));
+    end
+
+    // The held commands run; the third key is cancelled or still posted
+    drain_soft(10000);
+    $display("bus reset of %0d cycles: the abandoned cancel %s", hold,
+             optional_cancel_armed ? "was dropped" : "was carried out");
+    optional_cancel_armed = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (model.entries.exists(plans[i].key) && model.entries[plans[i].key].state == STATE_CANCELLED) begin
+        command(COMMAND_RELEASE, plans[i].key);
+      end
+    end
+    retire_slice(slice);
+  endtask
+
+  task automatic test_ahb_after_reset();
+    setup_contexts(4, 0);
+    setup_sends(100, 16);
+    out_ready_percent = 100;
+    for (int hold = 4; hold <= 9; hold++) begin
+      reset_access_round(hold, hold[0] == 1'b0);
+    end
+    check_counters();
+  endtask
+
+  // ====================================================================
+  // Test: table writes under a split core reset
+  // ====================================================================
+
+  // The core reset reaches one unit a clk edge before the others, as a
+  // reset tree with skew across an edge would deliver it. The unit's
+  // rst_n input is held low from between the two edges.
+  task automatic split_core_reset(input int early_unit);
+    #(clk_period * 0.3);
+    split_hold[early_unit] = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    if (rel_credit) begin
+      rel_credit = 1'b0;
+      scheduler_free = scheduler_free + 1;
+    end
+    model.clear_core();
+    out_hold = 1'b0;
+    repeat (10) @(posedge clk);
+    split_hold[early_unit] = 1'b0;
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_open();
+    logic [31:0] status;
+    int          polls;
+    wait_cycles(12);
+    polls = 0;
+    status = 32'h1;
+    while (status[0] && polls < 50) begin
+      register_read(REG_STATUS, status);
+      polls++;
+    end
+    if (status[0]) begin
+      fail("STATUS still shows the core in reset");
+    end
+  endtask
+
+  // Entries on both sides of the written one, and the entries of row 0
+  // where a write with reset index and data would land. The write of the
+  // last entry is caught d clk cycles after the first hclk edge of its
+  // command's data phase, which is where its request to the core rises,
+  // so that each d falls on one clk edge of the write.
+  task automatic split_sweep(input bit send_table, input int early_unit, input int last_delay);
+    int          entries[4];
+    logic [63:0] value;
+    logic [63:0] written;
+    logic [63:0] previous;
+    logic [11:0] index_register;
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    int          seen_old;
+    int          seen_new;
+
+    entries = send_table ? '{12'h000, 12'h001, 12'h154, 12'h155} : '{12'h000, 12'h001, 12'h054, 12'h055};
+    index_register = send_table ? REG_SEND_INDEX : REG_CTX_INDEX;
+    foreach (entries[i]) begin
+      value = {$urandom(), $urandom()};
+      if (send_table) begin
+        send_write(entries[i], value);
+      end else begin
+        context_write(entries[i], value);
+      end
+    end
+    seen_old = 0;
+    seen_new = 0;
+    for (int delay = 0; delay <= last_delay; delay++) begin
+      previous = send_table ? model.send_table[entries[3]] : model.context_table[entries[3]];
+      written = {$urandom(), $urandom()};
+      register_write(index_register, 32'(entries[3]));
+      register_write(index_register + 12'h4, written[31:0]);
+      register_write(index_register + 12'h8, written[63:32]);
+      fork
+        ahb_transfer(1'b1, index_register + 12'hC, 32'h1, 3'b010, rdata, error, abandoned);
+        begin
+          wait_address_phase(index_register + 12'hC);
+          @(posedge hclk);
+          repeat (delay) @(posedge clk);
+          split_core_reset(early_unit);
+        end
+      join
+      wait_core_open();
+
+      foreach (entries[i]) begin
+        table_read(index_register, entries[i], value);
+        if (verbose) begin
+          $display("split core reset at delay %0d: entry %03h reads %016h", delay, entries[i], value);
+        end
+        if (i == 3 && value == written) begin
+          seen_new++;
+          if (send_table) begin
+            model.write_send(entries[i], value);
+          end else begin
+            model.write_context(entries[i], value);
+          end
+        end else if (i == 3 && value == previous) begin
+          seen_old++;
+        end else if (value != (send_table ? model.send_table[entries[i]] : model.context_table[entries[i]])) begin
+          fail($sformatf("%s entry %03h reads %016h after a core reset reached %s one edge early, %0d cycles into a write of entry %03h; expected %016h",
+                         send_table ? "send" : "context", entries[i], value, split_unit_name(early_unit), delay,
+                         entries[3], send_table ? model.send_table[entries[i]] : model.context_table[entries[i]]));
+          table_write(index_register, entries[i],
+                      send_table ? model.send_table[entries[i]] : model.context_table[entries[i]]);
+        end
+      end
+    end
+    $display("split core reset, %s table, %s early: the caught write took effect %0d times and was dropped %0d times",
+             send_table ? "send" : "context", split_unit_name(early_unit), seen_new, seen_old);
+    if (seen_new == 0 || seen_old == 0) begin
+      fail("the split core resets did not fall on both sides of the table write");
+    end
+  endtask
+
+  task automatic test_reset_split();
+    if (split_units_found != SPLIT_UNITS) begin
+      fail($sformatf("found %0d of the %0d units whose reset input the split core reset holds, so the case can't run",
+                     split_units_found, SPLIT_UNITS));
+      return;
+    end
+    split_sweep(1'b1, SPLIT_REGS, 10);
+    split_sweep(1'b1, SPLIT_RELEASE, 10);
+    split_sweep(1'b0, SPLIT_REGS, 10);
+    split_sweep(1'b0, SPLIT_INGRESS, 10);
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -3194,113 +4098,216 @@ module cfm_tb;
     bench_ready = 1'b1;
   end
 
-  // One process for each test keeps each one's code apart
+  // +test takes one name or several joined by commas, run in that order.
+  // One process for each test keeps each one's code apart.
+  string test_names[] = '{"workload", "bf16", "early", "exhaust", "waiting_post", "cancel", "cancel_held",
+                          "cancel_slot", "backpressure", "ahb", "reset_core", "reset_release", "reset_ahb",
+                          "ahb_after_reset", "reset_split", "bist", "murphi"};
+  int    test_list[$];
+  int    current_number = -1;
+
   initial begin
+    int    first;
+    string name;
+    bit    known;
     wait (bench_ready);
-    case (test_name)
-      "workload", "bf16", "early", "exhaust", "cancel", "backpressure", "ahb", "reset_core", "reset_release",
-      "reset_ahb", "bist", "murphi": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_now();
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        name = test_name.substr(first, i - 1);
+        first = i + 1;
+        known = 1'b0;
+        foreach (test_names[j]) begin
+          if (test_names[j] == name) begin
+            test_list.push_back(j);
+            known = 1'b1;
+          end
+        end
+        if (!known) begin
+          fail($sformatf("unknown test %s", name));
+          finish_now();
+        end
       end
-    endcase
+    end
+    foreach (test_list[i]) begin
+      current_test = test_names[test_list[i]];
+      current_number = test_list[i];
+      wait (current_number < 0);
+    end
+    finish_test();
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "workload") begin
+    wait (current_number == 0);
+    if (current_number == 0) begin
       test_workload();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "bf16") begin
+    wait (current_number == 1);
+    if (current_number == 1) begin
       test_bf16();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "early") begin
+    wait (current_number == 2);
+    if (current_number == 2) begin
       test_early();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "exhaust") begin
+    wait (current_number == 3);
+    if (current_number == 3) begin
       test_exhaust();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "cancel") begin
+    wait (current_number == 4);
+    if (current_number == 4) begin
+      test_waiting_post();
+      current_number = -1;
+    end
+  end
+
+  initial begin
+    wait (current_number == 5);
+    if (current_number == 5) begin
       test_cancel();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "backpressure") begin
+    wait (current_number == 6);
+    if (current_number == 6) begin
+      test_cancel_held();
+      current_number = -1;
+    end
+  end
+
+  initial begin
+    wait (current_number == 7);
+    if (current_number == 7) begin
+      test_cancel_slot();
+      current_number = -1;
+    end
+  end
+
+  initial begin
+    wait (current_number == 8);
+    if (current_number == 8) begin
       test_backpressure();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "ahb") begin
+    wait (current_number == 9);
+    if (current_number == 9) begin
       test_ahb();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "reset_core") begin
+    wait (current_number == 10);
+    if (current_number == 10) begin
       test_reset_core();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "reset_release") begin
+    wait (current_number == 11);
+    if (current_number == 11) begin
       test_reset_release();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "reset_ahb") begin
+    wait (current_number == 12);
+    if (current_number == 12) begin
       test_reset_ahb();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "bist") begin
+    wait (current_number == 13);
+    if (current_number == 13) begin
+      test_ahb_after_reset();
+      current_number = -1;
+    end
+  end
+
+  initial begin
+    wait (current_number == 14);
+    if (current_number == 14) begin
+      test_reset_split();
+      current_number = -1;
+    end
+  end
+
+  initial begin
+    wait (current_number == 15);
+    if (current_number == 15) begin
       test_bist();
-      finish_test();
+      current_number = -1;
     end
   end
 
   initial begin
-    wait (bench_ready);
-    if (test_name == "murphi") begin
+    wait (current_number == 16);
+    if (current_number == 16) begin
       test_murphi();
-      finish_test();
+      current_number = -1;
     end
   end
 
+endmodule
+
+// ======================================================================
+// Reset holds bound into the units of the split core reset case
+// ======================================================================
+
+module cfm_regs_reset_hold;
+  initial cfm_stimulus_pkg::split_units_found++;
+  always @(cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_REGS]) begin
+    if (cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_REGS]) begin
+      force cfm_top_regs.rst_n = 1'b0;
+    end else begin
+      release cfm_top_regs.rst_n;
+    end
+  end
+endmodule
+
+module cfm_release_reset_hold;
+  initial cfm_stimulus_pkg::split_units_found++;
+  always @(cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_RELEASE]) begin
+    if (cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_RELEASE]) begin
+      force cfm_top_release.rst_n = 1'b0;
+    end else begin
+      release cfm_top_release.rst_n;
+    end
+  end
+endmodule
+
+module cfm_ingress_reset_hold;
+  initial cfm_stimulus_pkg::split_units_found++;
+  always @(cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_INGRESS]) begin
+    if (cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_INGRESS]) begin
+      force cfm_top_ingress.rst_n = 1'b0;
+    end else begin
+      release cfm_top_ingress.rst_n;
+    end
+  end
 endmodule
