@@ -3575,12 +3575,14 @@ module cfm_tb;
     foreach (fillers[i]) begin
       stim.push_step_fragments(fillers[i], ORDER_LINES, -1);
     end
-    for (int i = 0; i < 3; i++) begin
-      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
-    end
+    stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+    stim.push_step_fragments(plans[1], ORDER_LINES, -1);
     settle();
     drain_soft(5000);
     check_status_waiting(1'b0, "after W2 was dropped and W1 went in");
+    stim.push_step_fragments(plans[2], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
   endtask
 
   // K is cancelled in the path and goes in before its release, as a
@@ -3633,6 +3635,7 @@ module cfm_tb;
     int slice;
     int other;
     int third;
+    int part;
 
     setup_contexts(4, 0);
     setup_sends(600, 16);
@@ -3640,11 +3643,26 @@ module cfm_tb;
     slice = $urandom_range(SLICES - 1);
     other = (slice + 1) % SLICES;
     third = (slice + 2) % SLICES;
-    held_single_waiting(slice, other);
-    held_in_path(slice, other, third);
-    held_in_waiting_register(other);
-    held_in_post_register(slice, third);
-    held_then_decided(slice, other);
+
+    // +held=N runs part N alone
+    if (!$value$plusargs("held=%d", part)) begin
+      part = -1;
+    end
+    if (part < 0 || part == 0) begin
+      held_single_waiting(slice, other);
+    end
+    if (part < 0 || part == 1) begin
+      held_in_path(slice, other, third);
+    end
+    if (part < 0 || part == 2) begin
+      held_in_waiting_register(other);
+    end
+    if (part < 0 || part == 3) begin
+      held_in_post_register(slice, third);
+    end
+    if (part < 0 || part == 4) begin
+      held_then_decided(slice, other);
+    end
     check_counters();
   endtask
 
