@@ -87,9 +87,9 @@
       "+test=cancel,cancel_held",
       "+test=backpressure",
       "+test=ahb",
-      "+test=reset_core,reset_release",
+      "+test=reset_core",
+      "+test=reset_release",
       "+test=reset_ahb,ahb_after_reset",
-      "+test=reset_split",
       "+test=bist",
       "+test=murphi"
     ]

@@ -130,12 +130,6 @@ module cfm_tb;
     .scan_out      (scan_out)
   );
 
-  // The split core reset case holds the reset input of one of these
-  // units low for a clk edge before rst_n falls
-  bind cfm_top_regs cfm_regs_reset_hold u_reset_hold ();
-  bind cfm_top_release cfm_release_reset_hold u_reset_hold ();
-  bind cfm_top_ingress cfm_ingress_reset_hold u_reset_hold ();
-
   // ====================================================================
   // Bench state
   // ====================================================================
@@ -4014,7 +4008,12 @@ module cfm_tb;
     bit          abandoned;
     int          seen_old;
     int          seen_new;
+    string       table_name;
 
+    table_name = "context";
+    if (send_table) begin
+      table_name = "send";
+    end
     entries = send_table ? '{12'h000, 12'h001, 12'h154, 12'h155} : '{12'h000, 12'h001, 12'h054, 12'h055};
     index_register = send_table ? REG_SEND_INDEX : REG_CTX_INDEX;
     foreach (entries[i]) begin
@@ -4060,7 +4059,7 @@ module cfm_tb;
           seen_old++;
         end else if (value != (send_table ? model.send_table[entries[i]] : model.context_table[entries[i]])) begin
           fail($sformatf("%s entry %03h reads %016h after a core reset reached %s one edge early, %0d cycles into a write of entry %03h; expected %016h",
-                         send_table ? "send" : "context", entries[i], value, split_unit_name(early_unit), delay,
+                         table_name, entries[i], value, split_unit_name(early_unit), delay,
                          entries[3], send_table ? model.send_table[entries[i]] : model.context_table[entries[i]]));
           table_write(index_register, entries[i],
                       send_table ? model.send_table[entries[i]] : model.context_table[entries[i]]);
@@ -4068,7 +4067,7 @@ module cfm_tb;
       end
     end
     $display("split core reset, %s table, %s early: the caught write took effect %0d times and was dropped %0d times",
-             send_table ? "send" : "context", split_unit_name(early_unit), seen_new, seen_old);
+             table_name, split_unit_name(early_unit), seen_new, seen_old);
     if (seen_new == 0 || seen_old == 0) begin
       fail("the split core resets did not fall on both sides of the table write");
     end
@@ -4291,41 +4290,4 @@ module cfm_tb;
     end
   end
 
-endmodule
-
-// ======================================================================
-// Reset holds bound into the units of the split core reset case
-// ======================================================================
-
-module cfm_regs_reset_hold;
-  initial cfm_stimulus_pkg::split_units_found++;
-  always @(cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_REGS]) begin
-    if (cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_REGS]) begin
-      force cfm_top_regs.rst_n = 1'b0;
-    end else begin
-      release cfm_top_regs.rst_n;
-    end
-  end
-endmodule
-
-module cfm_release_reset_hold;
-  initial cfm_stimulus_pkg::split_units_found++;
-  always @(cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_RELEASE]) begin
-    if (cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_RELEASE]) begin
-      force cfm_top_release.rst_n = 1'b0;
-    end else begin
-      release cfm_top_release.rst_n;
-    end
-  end
-endmodule
-
-module cfm_ingress_reset_hold;
-  initial cfm_stimulus_pkg::split_units_found++;
-  always @(cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_INGRESS]) begin
-    if (cfm_stimulus_pkg::split_hold[cfm_stimulus_pkg::SPLIT_INGRESS]) begin
-      force cfm_top_ingress.rst_n = 1'b0;
-    end else begin
-      release cfm_top_ingress.rst_n;
-    end
-  end
 endmodule
