@@ -3337,17 +3337,17 @@ module cfm_tb;
   // Test: commands that meet a post held in the block
   // ====================================================================
 
-  // Posts A, B and W1 to set X of a slice, and with two_waiting W2 as
-  // well, which then waits in the slice's post register and stops the
-  // top's post path. Returns the plans in order.
-  task automatic fill_set_waiting(input int slice, input bit two_waiting, ref step_plan_t plans[$]);
+  // Posts A and B to set X of a slice, then waiting posts W1 and W2 there.
+  // W1 waits in the slice's waiting register, and W2 in its post register,
+  // which stops the top's post path. Returns the plans in order.
+  task automatic fill_set_waiting(input int slice, input int waiting, ref step_plan_t plans[$]);
     logic [47:0] key;
     int          set;
     key = stim.idle_key(slice);
     set = cfm_layout::set_of(key);
     plans.delete();
     plans.push_back(stim.plan_step(key, 1, 1, 1'b0, 1));
-    for (int i = 0; i < (two_waiting ? 3 : 2); i++) begin
+    for (int i = 0; i < 1 + waiting; i++) begin
       plans.push_back(stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'($urandom_range(1)), 1));
     end
     foreach (plans[i]) begin
@@ -3391,7 +3391,7 @@ module cfm_tb;
     int          set_z;
 
     stim.set_reserved.delete();
-    fill_set_waiting(slice, 1'b0, plans);
+    fill_set_waiting(slice, 1, plans);
     fill_set_parked(other, parked);
     set_z = cfm_layout::set_of(parked[0]);
     settle();
@@ -3439,7 +3439,7 @@ module cfm_tb;
     fill_set_parked(other, parked);
     set_z = cfm_layout::set_of(parked[0]);
     settle();
-    fill_set_waiting(slice, 1'b1, plans);
+    fill_set_waiting(slice, 2, plans);
     plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 2, 1, 1'b0, 1);
     void'(stim.push_plan(plan_k));
     for (int i = 0; i < 4; i++) begin
@@ -3510,10 +3510,10 @@ module cfm_tb;
     int         set_z;
 
     stim.set_reserved.delete();
-    fill_set_waiting(other, 1'b0, plans);
-    plan_k = plans.pop_back();
-    set_z = cfm_layout::set_of(plan_k.key);
-    plan_k = stim.plan_step(plan_k.key, 2, 1, 1'b0, 1);
+    fill_set_waiting(other, 0, plans);
+    set_z = cfm_layout::set_of(plans[0].key);
+    plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 2, 1, 1'b0, 1);
+    void'(stim.push_plan(plan_k));
     wait_posts(2000);
     wait_cycles(stim.post_lead);
     if (!model.waiting_in(other)) begin
@@ -3552,7 +3552,7 @@ module cfm_tb;
     step_plan_t fillers[$];
 
     stim.set_reserved.delete();
-    fill_set_waiting(slice, 1'b1, plans);
+    fill_set_waiting(slice, 2, plans);
     for (int i = 0; i < 5; i++) begin
       fillers.push_back(stim.plan_step(stim.idle_key(third), 1, 1, 1'b0, 1));
       void'(stim.push_plan(fillers[i]));
@@ -3592,7 +3592,7 @@ module cfm_tb;
     fill_set_parked(other, parked);
     set_z = cfm_layout::set_of(parked[0]);
     settle();
-    fill_set_waiting(slice, 1'b1, plans);
+    fill_set_waiting(slice, 2, plans);
     plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 2, 1, 1'b0, 1);
     void'(stim.push_plan(plan_k));
     wait_posts(2000);
