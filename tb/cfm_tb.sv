@@ -1562,7 +1562,7 @@ module cfm_tb;
     drain(5000);
 
     // Steps elsewhere are posted; then the third key's post waits for a
-    // way and holds up the posts behind it
+    // way while the posts behind it pass
     stim.queue_posted_steps(6, 1'b1, 2);
     wait_posts(2000);
     late_plan = stim.plan_step(third_key, 1, 1, 1'b0, 1);
@@ -1726,7 +1726,7 @@ module cfm_tb;
   endtask
 
   // ====================================================================
-  // Test: cancel, release and the waiting-post deadlock
+  // Test: cancel, release and a post waiting on a cancelled entry
   // ====================================================================
 
   task automatic test_cancel();
@@ -1783,7 +1783,7 @@ module cfm_tb;
     settle();
     drain(5000);
 
-    // Steps elsewhere are posted; then C waits for a way, posts behind it
+    // Steps elsewhere are posted; then C waits for a way, posts behind it pass
     stim.queue_posted_steps(4, 1'b1, 3);
     wait_posts(2000);
     void'(stim.push_plan(plan_c));
