@@ -3744,6 +3744,8 @@ module cfm_tb;
   // posts a new key once the CMD write has completed, gap cycles later,
   // and the post takes the freed slot. The cancelled step is parked, or
   // posted with 1, 4 or 8 lines, each holding one of its three operands.
+  // out_ready is held low until the post has been decided, so the
+  // cancel's lines are still in the slice when the post comes.
   task automatic slot_post_rounds(input int slice, input logic [47:0] parked[$]);
     logic [47:0] target;
     step_plan_t  plan;
@@ -3763,10 +3765,14 @@ module cfm_tb;
         next = (variant + 1) % 4;
         plan = stim.plan_step(stim.idle_key(slice), lines[next], 3, 1'b0, 0);
         evictions = model.evict_count;
+        out_block = 1'b1;
+        out_pass = 0;
         quick_command(COMMAND_CANCEL, target);
         wait_cycles(gap);
         serial = stim.push_plan(plan);
         wait_posts(2000);
+        wait_cycles(stim.post_lead);
+        out_block = 1'b0;
         if (next != 0) begin
           for (int offset = 0; offset < plan.fragments; offset++) begin
             stim.push_random_fragment(plan.key, offset, 1'b0, serial);
