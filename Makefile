@@ -50,7 +50,7 @@ early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 # result (its prerequisites failed) fails it.
 RESULTS         := $(BUILD)/results
 SIGNOFF_LEVELS  := cfm_slice cfm_top
-PROJECT_CHECKS  := four-state scan-sim-cfm_slice scan-sim-cfm_top bist-sim flat-timing targets \
+PROJECT_CHECKS  := four-state split-reset scan-sim-cfm_slice scan-sim-cfm_top bist-sim flat-timing targets \
                    scan-hops check-floorplan-cfm_slice check-floorplan-cfm_top
 
 define run_step
@@ -115,7 +115,7 @@ project-checks:
 # (one each).
 signoff:
 	rm -rf $(RESULTS)
-	-$(MAKE) --no-print-directory -k -j3 signoff-run-cfm_slice signoff-run-cfm_top result-four-state \
+	-$(MAKE) --no-print-directory -k -j3 signoff-run-cfm_slice signoff-run-cfm_top result-four-state result-split-reset \
 	    final-scan-sim-cfm_slice final-scan-sim-cfm_top final-bist-sim
 	-$(MAKE) --no-print-directory -k $(addprefix result-,flat-timing targets scan-hops \
 	    check-floorplan-cfm_slice check-floorplan-cfm_top)
@@ -181,7 +181,7 @@ handoff: views-cfm_top views-cfm_slice handoff-sdc chains-cfm_top chains-cfm_sli
 
 # Function checks and the flow run side by side, four and six threads.
 ci-function:
-	$(MAKE) --no-print-directory bench mutants THREADS=4
+	$(MAKE) --no-print-directory bench mutants split-reset THREADS=4
 
 ci-flow:
 	$(MAKE) --no-print-directory place-cfm_slice check-floorplan-cfm_slice FLOW_THREADS=6

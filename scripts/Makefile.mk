@@ -21,10 +21,15 @@ TOP_DIR   := $(CHECKS_ROOT)/build/cfm_top
 # Level of the scan run: cfm_slice or cfm_top
 SCAN_LEVEL ?= cfm_slice
 
-.PHONY: four-state chains-cfm_slice chains-cfm_top scan-sim scan-sim-cfm_slice scan-sim-cfm_top bist-sim
+.PHONY: four-state split-reset chains-cfm_slice chains-cfm_top scan-sim scan-sim-cfm_slice scan-sim-cfm_top bist-sim
 
 four-state:
 	cd $(CHECKS_ROOT) && scripts/four_state_sim.sh $(FOUR_STATE_OPTIONS)
+
+# Table writes with the core reset reaching the register block and a table
+# unit on different edges
+split-reset:
+	cd $(CHECKS_ROOT) && scripts/split_reset_sim.sh
 
 # Chains traced in the final netlists and held to the stitch stage's record
 chains-cfm_slice: $(SLICE_DIR)/chain_definitions.txt

@@ -208,6 +208,8 @@ module cfm_tb;
   longint measure_cycles      = 0;
   longint measure_idle        = 0;
   longint measure_out         = 0;
+  realtime measure_start_ns   = 0.0;
+  realtime measure_end_ns     = 0.0;
 
   function automatic void fail(input string text);
     model.fail(text);
@@ -264,6 +266,7 @@ module cfm_tb;
       measuring = 1'b1;
       measure_armed = 1'b0;
       measure_cycles = 1;
+      measure_start_ns = $realtime;
     end
     if (in_valid && in_ready) begin
       ingress_accepted = ingress_accepted + 1;
@@ -271,6 +274,7 @@ module cfm_tb;
         measure_beats = measure_beats + 1;
         if (measure_beats >= measure_target) begin
           measuring = 1'b0;
+          measure_end_ns = $realtime;
         end
       end
       if (checking) begin
@@ -1035,6 +1039,8 @@ module cfm_tb;
     $display("workload: %0d beats in %0d cycles, %0d cycles without a beat offered", measure_beats,
              measure_cycles, measure_idle);
     $display("FIGURE ingress_beats_per_kcycle %0.1f", figure);
+    $display("FIGURE sustained_start_ns %0.1f", measure_start_ns);
+    $display("FIGURE sustained_end_ns %0.1f", measure_end_ns);
 
     // Out rate in the same window. No output rate is specified, so the
     // need is derived: 8 RESULT beats for every 16 beats taken, at the
