@@ -23,6 +23,12 @@ case showed a fault, and row U1 gives the case that came closest. The
 gate-level bench on the first layout with these registers then showed the
 fault in row U2.
 
+Five faults of the release 1.0 RTL, each with a failing case, are in rows V1
+to V5. Their fixes changed the post path, the commands and the slot
+release, and that change was reviewed in the same way against the
+requirements, the specification and the interface. Rows W1 to W8 give its
+faults, which were fixed before the RTL was written.
+
 The last column names the model, bench run or check that closes each row.
 Bench runs are named by their plusargs. An entry that begins with Open
 names what has not run or not passed yet. Every other entry passed in the
@@ -198,3 +204,68 @@ the findings.
      - Serious
      - Assert the five registers asynchronously with ``rst_n``, as the synchronizer's own flops are, so that only the release waits for the ``clk`` edge, and name them in the ``rst_n`` reset crossing. Made in commit 2f353dd: the registers are ``DFFASRHQNx1`` flops (``u_top_reset`` and ``u_slice_reset``) whose set pin ``rst_n`` drives. They stay out of the chains behind the ``scan_mode`` bypass and still release on the third edge. The ``clk`` edge of row U1 now finds the core in reset.
      - Open. The distribution check in ``cfm_top`` fails a run when a distributed reset is high at a ``clk`` edge while ``rst_n`` is low. On the old registers it failed ``test=reset_core``, ``test=reset_release`` and ``test=bist``, and the first edge of a run from an all-ones start. Every run passes with the fix. Sign-off gatesim on the synthesized netlist of commit b541296 passes all 12 runs from three random starts and all ones, and the slice's gatesim on its own netlists with this RTL passes all 11. The top's final netlist and the crossings check on a layout with the new flops have not run.
+   * - V1
+     - Posts A and B fill both ways of set X in slice s, and post W to set X waits there. Post K, for slice t, is taken at the port behind W, and its two fragments spill NO_WAY. Firmware cancels K and, 60 cycles later, releases it. Both commands reach slice t while K's post is still in the top's path, behind W, and miss. When W goes in, K's post evicts a parked step and stays posted for ever, holding a way and a slot.
+     - Serious
+     - A command acts on the key's post wherever the block holds it after the port took it: in the top's post path, in the slice's post or waiting register, or in the table. The top compares the command's key with every post in its path, marks a held post cancelled or drops a cancelled one, and still sends the command to the slice with ``cfg_held``. A cancelled post enters as a cancelled entry.
+     - ``test=cancel,cancel_held`` (parts 1 to 4 hold K in the top's path, in the waiting register and in the post register)
+   * - V2
+     - With W waiting in slice s as in row V1, post C (slice t, two lines) is taken behind W and both its fragments park. The schedule sends A's and B's operands only after C's sends are released. C never completes, ``post_ready`` stays high and STATUS reads 0, so nothing shows the deadlock. It also occurs with C in another set of slice s.
+     - Serious
+     - Each slice moves a post that must wait to a waiting register of one entry and takes the next post. The waiting post is retried after every retire and command. A second post that must wait in the same slice stops the path, and STATUS bit 2 shows a waiting post.
+     - ``test=exhaust,waiting_post,cancel_slot`` (C in another slice and in another set of slice s completes while W waits, STATUS reads 4 then 0)
+   * - V3
+     - All 32 slots in use, and posted step P with one operand on each of its eight lines is cancelled. Twelve new keys arrive one a cycle after the CMD write. The slot is freed only after the cancel's line walk and a retire operation, so new keys spill NO_SLOT for five decisions after P's SPILL_LINE beats, and a post sent after the write evicts a parked step instead of taking the freed slot.
+     - Serious
+     - A command is issued only when the slice's pipeline and slot sequencer are idle, and the sequencer keeps a per-slot flag for a step that has sent its last line. A cancel of a parked or unfinished step frees the slot in its own decision, and one of a finished step leaves it to the step's retire.
+     - ``test=exhaust,waiting_post,cancel_slot`` (the first key decided after the cancel parks, a post after the write takes the slot at gaps 0 to 8)
+   * - V4
+     - A CMD write waits in the core behind a held command, and ``hresetn`` is low for 4 to 9 cycles. The first access after the release, from the third ``hclk`` edge, is answered by the abandoned write's acknowledge and never performed: a write to CMD_KEY_LO is lost, and a read returns 0.
+     - Serious
+     - The core withholds the acknowledge of a request that fell while it was executing, so the slave's next request waits for its own.
+     - ``test=reset_ahb,ahb_after_reset`` (reset lengths 4 to 9, a write and a read)
+   * - V5
+     - The core reset asserts through a set pin and reaches the registers over a net with no bound on skew. A ``clk`` edge finds the register block cleared while the release engine moves from its row read to its row write, and entries 0x000 and 0x001 of the dependent-send table are overwritten. The context table's write has the same form.
+     - Serious
+     - Each table unit takes the index, data and write bit of an access into its own flops, with no reset, and drives each macro's write enable from one flop. The register block takes the reset's assertion through a synchronizer of its own, so all its flops enter reset on one edge.
+     - ``make split-reset`` (both tables, each unit reset one edge early at every phase of a write). The send-table part fails on the release 1.0 RTL. The context-table part passes on it too, so it does not show that table's fault.
+   * - W1
+     - A fragment that completes posted step A is decided, and a cancel of A is decided in the next cycle while the fragment's slot operation is still queued. The decision sees only a posted slot. Freeing it lets a post take the slot, and the fragment's completion then retires the new step.
+     - Serious
+     - Fixed as row V3 states: the command waits for the sequencer to finish, and the decision reads the step's last-line flag.
+     - Slice assertions (no slot freed twice, a command decided with no slot operation pending), ``test=exhaust,waiting_post,cancel_slot``
+   * - W2
+     - Posted step P1 of key K is in the table and a duplicate post P2 is held in the top. A cancel that acts in the top alone marks P2 and leaves P1 posted. Also, with K's fragments parked in the slice and K's post held in a stopped path, the cancel spills nothing.
+     - Serious
+     - Every command reaches its slice, which acts on its own matches as well. A cancelled post that meets a cancelled entry is dropped without a count.
+     - ``test=cancel,cancel_held``
+   * - W3
+     - A release is decided ahead of the post that it drops, while the post is already in the lookup stage. The post's decision then enters a cancelled entry that nothing releases.
+     - Minor
+     - A post's decision reads the valid and cancelled flags of the register that holds it in its own cycle, and a dropped post's decision does nothing.
+     - Slice assertions, ``test=cancel,cancel_held``
+   * - W4
+     - STATUS bit 2 as an OR of four independently changing slice flags ahead of a synchronizer can glitch.
+     - Minor
+     - The OR is registered in ``clk`` before the synchronizer, which the bus reset sets to 0.
+     - Crossings check (on the next layout), ``test=exhaust,waiting_post,cancel_slot``
+   * - W5
+     - Firmware cancels a step of the waiting post's set to free a way, but the cancelled entry keeps the way until its release.
+     - Minor
+     - The Dangjin-CFM Interface, Section 4.2, and the Integration Notes, Section 3, give the remedy as completing a step of the set, or cancelling one and then releasing it.
+     - None, a document fix
+   * - W6
+     - The top's compare in the command's issue cycle would carry the key from the east column to the post path in the west column, a 48-bit compare and the result back to the band in one cycle.
+     - Minor
+     - The post path loads its own copy of the key and registers the compare's result, so the command reaches its slice on the third edge after the issue.
+     - Top timing on the next layout
+   * - W7
+     - The ordering table had no row for a post and a cancel of one key, and its row for commands and traffic no longer held.
+     - Minor
+     - The Dangjin-CFM Interface, Section 4.7, has both rows.
+     - None, a document fix
+   * - W8
+     - The plan said that the first fragment after a cancel leaves after the cancel's SPILL_LINE beats, but a parked first operand leaves no beat.
+     - Minor
+     - The Dangjin-CFM Interface, Section 4.3, says that the beats of such a fragment leave after them.
+     - None, a document fix
