@@ -42,11 +42,13 @@ The following table lists the documents.
 2. RTL changes after the freeze
 ===============================
 
-Eleven changes have been made to the RTL since the freeze, all of them in
-the top level. The slice's modules are as frozen, and the shared package
-changed only in the TAP's IDCODE constants. The following table gives the
-changes in the order in which they were made, with the reason that each
-commit gives.
+Fourteen changes have been made to the RTL since the freeze. The first
+eleven are in the top level and are in release 1.0. The last three, after
+the release, mend faults that the Dangjin-CFM Design Review gives in rows V1
+to V5, and one of them changes the slice's match and slot units. The shared
+package changed only in the TAP's IDCODE constants. The following table
+gives the changes in the order in which they were made, with the reason
+that each commit gives.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -136,6 +138,36 @@ commit gives.
      - Registers loaded only on a ``clk`` edge left the top's units and the
        slices running from their start state until that edge, and the
        top's gate-level bench failed on it.
+   * - 9bb56fe
+     - The register block withholds the acknowledge of a request that fell
+       while it executed, and enters a core reset through a synchronizer of
+       its own. The release engine and the ingress hold each table access's
+       index, data and write bit in flops without reset, with one flop for
+       each macro's write enable.
+     - After ``hresetn`` alone the first core-register access was answered
+       by an abandoned request's acknowledge and never performed. A core
+       reset that reached the register block an edge before the release
+       engine overwrote other entries of the dependent-send table.
+   * - 5215b3a
+     - Each slice moves a post that must wait to a waiting register and
+       takes the next post, decides a command against its held posts as
+       well as its table, enters a cancelled post as a cancelled entry, and
+       frees a cancelled step's slot in the cancel's own decision, issuing a
+       command only with its pipeline and slot sequencer idle. New slice
+       ports ``post_cancelled``, ``post_waiting`` and ``cfg_held``.
+     - A waiting post held back every later post, even those whose steps it
+       depended on, and the block deadlocked with nothing at the ports to
+       show it. A cancel freed its slot only after its line walk and a
+       retire, so new keys spilled NO_SLOT in between.
+   * - d0713e2
+     - The post path compares each command's key with the posts that it
+       holds, marks a held post cancelled or drops a cancelled one, and
+       passes the flag to the slice. The command register waits for that
+       result and sends every command with ``cfg_held``. STATUS bit 2 shows
+       a post waiting in a slice.
+     - A cancel issued after its post was accepted overtook the post held
+       in the top's path and missed, and the post then stayed posted for
+       ever.
 
 3. Release 1.0
 ==============
@@ -147,4 +179,4 @@ checks. The slice is signed off; the top is not, and the README lists
 its open items with their figures. The hand-off views that ``make
 handoff`` builds from that checkout are listed in the Dangjin-CFM
 Integration Notes, Section 6. The commits after 57ad3e3 that change the
-flow are not in release 1.0.
+flow or the RTL are not in release 1.0.
