@@ -8,21 +8,28 @@
 -- ======================================================================
 
 const
-  KEY_COUNT         : 3;
+  KEY_COUNT         : 4;
   SET_COUNT         : 2;
   WAY_COUNT         : 2;
-  SLOT_COUNT        : 2;
+  SLOT_COUNT        : 3;
+  PATH_DEPTH        : 1;
   OFFSET_COUNT      : 2;
   OPERAND_MAX       : 2;
   OUTPUT_DEPTH      : 2;
-  SCHEDULER_ENTRIES : 2;
+  SCHEDULER_ENTRIES : 1;
   CREDIT_MAX        : 16;
 
   -- Known-bad rules, false in the checked model. The first makes a post
   -- wait on a parked step instead of evicting it, the second lets
-  -- firmware release a key right after its cancel.
+  -- firmware release a key right after its cancel. The third restores
+  -- the post path of release 1.0: no waiting register, commands that see
+  -- the table only, and firmware that cancels once the slice has decided
+  -- the post. The fourth keeps the waiting register but lets commands see
+  -- the table only.
   POST_WAITS_ON_PARKED : false;
   RELEASE_AT_ONCE      : false;
+  OLD_POST_PATH        : false;
+  TABLE_ONLY_COMMANDS  : false;
 
 -- ======================================================================
 -- Types
@@ -45,6 +52,8 @@ type
   Position     : 0..OUTPUT_DEPTH-1;
   RecordDepth  : 0..KEY_COUNT;
   RecordIndex  : 0..KEY_COUNT-1;
+  PathIndex    : 0..PATH_DEPTH-1;
+  PathCount    : 0..PATH_DEPTH;
   Copies       : 0..8;
 
   EntryState : enum { PARKED, POSTED, CANCELLED };
@@ -92,9 +101,10 @@ type
     key  : Key;
   end;
 
-  PostPort : record
-    full : boolean;
-    key  : Key;
+  HeldPost : record
+    full      : boolean;
+    key       : Key;
+    cancelled : boolean;
   end;
 
 -- ======================================================================
@@ -105,18 +115,23 @@ var
   -- key placement, fixed by the start state
   layout : 0..1;
 
+  -- top post path, in order from the head
+  path       : array [PathIndex] of HeldPost;
+  path_count : PathCount;
+
   -- slice
-  table : array [SetIndex] of array [Way] of Entry;
-  steps : array [Slot] of Step;
+  post_register : HeldPost;
+  waiting       : HeldPost;
+  table         : array [SetIndex] of array [Way] of Entry;
+  steps         : array [Slot] of Step;
 
   -- senders and firmware
   sent           : array [Key] of array [Offset] of array [Operand] of boolean;
   post_issued    : array [Key] of boolean;
-  post_accepted  : array [Key] of boolean;
+  post_decided   : array [Key] of boolean;
   spilled        : array [Key] of boolean;
   cancel_issued  : array [Key] of boolean;
   release_issued : array [Key] of boolean;
-  post_port      : PostPort;
   command_port   : CommandPort;
 
   -- data output and its consumer
@@ -133,7 +148,6 @@ var
   descriptors      : array [Key] of SendCount;
   credits          : Credit;
   scheduler_busy   : Credit;
-  scheduler_free   : Credit;
 
 -- ======================================================================
 -- Keys
@@ -146,24 +160,107 @@ end;
 
 function OperandsOf(k : Key) : OperandCount;
 begin
-  if k = 0 then return 1; else return 2; end;
+  if k = 1 then return 2; else return 1; end;
 end;
 
 function SendsOf(k : Key) : SendCount;
 begin
-  if k = 0 then return 2; elsif k = 1 then return 1; else return 0; end;
+  if k = 0 then return 2; elsif k = 2 then return 0; else return 1; end;
 end;
 
--- Layout 0 puts every key on set 0, so ways are the scarce resource.
--- Layout 1 moves key 2 to set 1, so slots run out before ways.
+-- Layout 0 puts keys 0 to 2 on set 0, so ways are the scarce resource,
+-- and key 3 on set 1. Layout 1 splits the keys two and two, so slots run
+-- out before ways.
 function SetOf(k : Key) : SetIndex;
 begin
-  if k = 2 & layout = 1 then return 1; else return 0; end;
+  if k = 3 | (k = 2 & layout = 1) then return 1; else return 0; end;
 end;
 
 function Contributed(k : Key; o : Offset; i : Operand) : boolean;
 begin
   return o < LinesOf(k) & i < OperandsOf(k);
+end;
+
+function AllAccounted(k : Key) : boolean;
+begin
+  return forall o : Offset do forall i : Operand do
+    !Contributed(k, o, i) | accounted[k][o][i]
+  end end;
+end;
+
+-- Firmware has finished with a key once its sends have been released,
+-- by the block or, for a cancelled key, by firmware itself.
+function KeyFinished(k : Key) : boolean;
+begin
+  return (completed[k] & descriptors[k] = SendsOf(k))
+       | (cancel_issued[k] & AllAccounted(k));
+end;
+
+-- The operands of keys 0 and 1 are sent only after key 3 has finished,
+-- as when they belong to the next step of a collective.
+function Dependent(k : Key) : boolean;
+begin
+  return k = 0 | k = 1;
+end;
+
+-- ======================================================================
+-- Held posts
+-- ======================================================================
+
+function PathPosition(k : Key) : 0..PATH_DEPTH;
+begin
+  for p : PathIndex do
+    if p < path_count then
+      if path[p].key = k then return p; end;
+    end;
+  end;
+  return PATH_DEPTH;
+end;
+
+function Holds(h : HeldPost; k : Key) : boolean;
+begin
+  if !h.full then return false; end;
+  return h.key = k;
+end;
+
+function HeldCount(k : Key) : 0..PATH_DEPTH+2;
+var count : 0..PATH_DEPTH+2;
+begin
+  count := 0;
+  for p : PathIndex do
+    if p < path_count then
+      if path[p].key = k then count := count + 1; end;
+    end;
+  end;
+  if Holds(post_register, k) then count := count + 1; end;
+  if Holds(waiting, k) then count := count + 1; end;
+  return count;
+end;
+
+function CommandsSeeHeldPosts() : boolean;
+begin
+  return !OLD_POST_PATH & !TABLE_ONLY_COMMANDS;
+end;
+
+function WaitingRegister() : boolean;
+begin
+  return !OLD_POST_PATH;
+end;
+
+procedure ClearHeld(var h : HeldPost);
+begin
+  h.full := false;
+  undefine h.key;
+  undefine h.cancelled;
+end;
+
+procedure RemoveFromPath(p : PathIndex);
+begin
+  for q : PathIndex do
+    if q >= p & q + 1 < path_count then path[q] := path[q + 1]; end;
+  end;
+  ClearHeld(path[path_count - 1]);
+  path_count := path_count - 1;
 end;
 
 -- ======================================================================
@@ -194,10 +291,16 @@ begin
   return WAY_COUNT;
 end;
 
+-- Layout 1 uses only slots 0 and 1, so two posted steps fill them.
+function Usable(n : Slot) : boolean;
+begin
+  return layout = 0 | n < 2;
+end;
+
 function FreeSlot() : SlotSearch;
 begin
   for n : Slot do
-    if !steps[n].busy then return n; end;
+    if Usable(n) & !steps[n].busy then return n; end;
   end;
   return SLOT_COUNT;
 end;
@@ -320,6 +423,23 @@ begin
   ClearStep(n);
 end;
 
+-- Every line holding operands leaves, the slot is freed and the entry
+-- stays as a cancelled entry without a slot.
+procedure CancelStep(s : SetIndex; w : Way);
+var n : Slot;
+begin
+  n := table[s][w].slot;
+  for o : Offset do
+    if steps[n].lines[o].count > 0 then
+      cover "cancel spills a line" true;
+      EmitLine(n, o, SPILL_LINE, CAUSE_CANCELLED);
+    end;
+  end;
+  ClearStep(n);
+  table[s][w].state := CANCELLED;
+  undefine table[s][w].slot;
+end;
+
 -- A RESULT leaves with its sum. The step completes with its last line,
 -- and the slot and entry are freed as that line leaves the slice.
 procedure SendLine(n : Slot; o : Offset);
@@ -378,6 +498,9 @@ begin
   else
     w := FreeWay(s);
     n := FreeSlot();
+    if HeldCount(k) > 0 then
+      cover "fragment of a held post spilled" w = WAY_COUNT | n = SLOT_COUNT;
+    end;
     if w = WAY_COUNT then
       cover "fragment spilled, no way" true;
       EmitFragment(k, o, i, REASON_NO_WAY);
@@ -391,7 +514,10 @@ begin
   end;
 end;
 
-function PostWaits(k : Key) : boolean;
+-- A post waits while both ways of its set hold posted or cancelled
+-- entries, or, unless it is cancelled, while every slot holds a posted
+-- step. A cancelled post needs no slot.
+function PostWaits(k : Key; cancelled : boolean) : boolean;
 var s : SetIndex;
     ways_pinned : boolean;
     slots_pinned : boolean;
@@ -399,18 +525,18 @@ begin
   s := SetOf(k);
   if HitWay(s, k) != WAY_COUNT then return false; end;
   if POST_WAITS_ON_PARKED then
-    return FreeWay(s) = WAY_COUNT | FreeSlot() = SLOT_COUNT;
+    return FreeWay(s) = WAY_COUNT | (!cancelled & FreeSlot() = SLOT_COUNT);
   end;
   ways_pinned := forall w : Way do
     table[s][w].valid & table[s][w].state != PARKED
   end;
   slots_pinned := forall n : Slot do
-    steps[n].busy & steps[n].posted
+    !Usable(n) | (steps[n].busy & steps[n].posted)
   end;
-  return ways_pinned | slots_pinned;
+  return ways_pinned | (!cancelled & slots_pinned);
 end;
 
-function PostBeats(k : Key) : Depth;
+function PostBeats(k : Key; cancelled : boolean) : Depth;
 var s : SetIndex;
     w : WaySearch;
     n : SlotSearch;
@@ -421,6 +547,7 @@ begin
   if w != WAY_COUNT then
     if table[s][w].state != PARKED then return 0; end;
     n := table[s][w].slot;
+    if cancelled then return LinesHolding(n); end;
     count := 0;
     for o : Offset do
       if steps[n].lines[o].count = OperandsOf(k) then count := count + 1; end;
@@ -433,7 +560,7 @@ begin
     if w = WAY_COUNT then return 0; end;
     return LinesHolding(table[s][w].slot);
   end;
-  if FreeSlot() = SLOT_COUNT then
+  if !cancelled & FreeSlot() = SLOT_COUNT then
     n := ParkedSlot();
     if n = SLOT_COUNT then return 0; end;
     return LinesHolding(n);
@@ -441,18 +568,24 @@ begin
   return 0;
 end;
 
-procedure Post(k : Key);
+procedure Post(k : Key; cancelled : boolean);
 var s : SetIndex;
     w : WaySearch;
     n : SlotSearch;
 begin
   s := SetOf(k);
   w := HitWay(s, k);
-  post_accepted[k] := true;
+  assert !post_decided[k] "post entered twice";
+  post_decided[k] := true;
 
   -- hit on a parked step
   if w != WAY_COUNT then
     assert table[s][w].state = PARKED "second post of a key";
+    if cancelled then
+      cover "cancelled post cancels a parked step" true;
+      CancelStep(s, w);
+      return;
+    end;
     n := table[s][w].slot;
     table[s][w].state := POSTED;
     steps[n].posted := true;
@@ -472,15 +605,32 @@ begin
     return;
   end;
 
-  -- miss: evict a parked step when out of ways or slots
+  -- miss: evict a parked step when out of ways, and take over its slot
+  n := SLOT_COUNT;
   w := FreeWay(s);
   if w = WAY_COUNT then
     w := ParkedWay(s);
     assert w != WAY_COUNT "post taken with no way";
-    cover "post evicts for a way" true;
-    Evict(table[s][w].slot);
+    n := table[s][w].slot;
+    cover "post evicts for a way" !cancelled;
+    cover "cancelled post evicts for a way" cancelled;
+    Evict(n);
   end;
-  n := FreeSlot();
+
+  -- a cancelled post enters as a cancelled entry without a slot
+  if cancelled then
+    cover "cancelled post enters without a slot" true;
+    table[s][w].valid := true;
+    table[s][w].key := k;
+    undefine table[s][w].slot;
+    table[s][w].state := CANCELLED;
+    return;
+  end;
+
+  -- otherwise evict a parked step when out of slots
+  if n = SLOT_COUNT then
+    n := FreeSlot();
+  end;
   if n = SLOT_COUNT then
     n := ParkedSlot();
     assert n != SLOT_COUNT "post taken with no slot";
@@ -490,31 +640,67 @@ begin
   Allocate(s, w, n, k, POSTED);
 end;
 
+-- A command acts on the key's post wherever the block holds it: the top's
+-- path, the slice's post register or waiting register, or the table.
 procedure Cancel(k : Key);
 var s : SetIndex;
     w : WaySearch;
-    n : Slot;
+    p : 0..PATH_DEPTH;
 begin
+  if CommandsSeeHeldPosts() then
+    p := PathPosition(k);
+    if p != PATH_DEPTH then
+      assert !path[p].cancelled "cancel of a cancelled post";
+      cover "cancel marks a post in the top path" true;
+      path[p].cancelled := true;
+      return;
+    end;
+    if Holds(post_register, k) then
+      assert !post_register.cancelled "cancel of a cancelled post";
+      cover "cancel marks the post register" true;
+      post_register.cancelled := true;
+      return;
+    end;
+    if Holds(waiting, k) then
+      assert !waiting.cancelled "cancel of a cancelled post";
+      cover "cancel marks the waiting register" true;
+      waiting.cancelled := true;
+      return;
+    end;
+  end;
   s := SetOf(k);
   w := HitWay(s, k);
   assert w != WAY_COUNT "cancel finds no entry";
   assert table[s][w].state = POSTED "cancel finds no posted step";
-  n := table[s][w].slot;
-  for o : Offset do
-    if steps[n].lines[o].count > 0 then
-      cover "cancel spills a line" true;
-      EmitLine(n, o, SPILL_LINE, CAUSE_CANCELLED);
-    end;
-  end;
-  ClearStep(n);
-  table[s][w].state := CANCELLED;
-  undefine table[s][w].slot;
+  CancelStep(s, w);
 end;
 
 procedure Release(k : Key);
 var s : SetIndex;
     w : WaySearch;
+    p : 0..PATH_DEPTH;
 begin
+  if CommandsSeeHeldPosts() then
+    p := PathPosition(k);
+    if p != PATH_DEPTH then
+      assert path[p].cancelled "release of a post not cancelled";
+      cover "release drops a post in the top path" true;
+      RemoveFromPath(p);
+      return;
+    end;
+    if Holds(post_register, k) then
+      assert post_register.cancelled "release of a post not cancelled";
+      cover "release drops the post register" true;
+      ClearHeld(post_register);
+      return;
+    end;
+    if Holds(waiting, k) then
+      assert waiting.cancelled "release of a post not cancelled";
+      cover "release drops the waiting register" true;
+      ClearHeld(waiting);
+      return;
+    end;
+  end;
   s := SetOf(k);
   w := HitWay(s, k);
   assert w != WAY_COUNT "release finds no entry";
@@ -527,6 +713,7 @@ var s : SetIndex;
     w : WaySearch;
 begin
   if command_port.op = RELEASE then return 0; end;
+  if CommandsSeeHeldPosts() & HeldCount(k) > 0 then return 0; end;
   s := SetOf(k);
   w := HitWay(s, k);
   if w = WAY_COUNT then return 0; end;
@@ -534,25 +721,25 @@ begin
   return LinesHolding(table[s][w].slot);
 end;
 
+function WaitingCanGo() : boolean;
+begin
+  if !waiting.full then return false; end;
+  return !PostWaits(waiting.key, waiting.cancelled);
+end;
+
 -- ======================================================================
 -- Firmware and consumer knowledge
 -- ======================================================================
 
-function AllAccounted(k : Key) : boolean;
-begin
-  return forall o : Offset do forall i : Operand do
-    !Contributed(k, o, i) | accounted[k][o][i]
-  end end;
-end;
-
 function Finished() : boolean;
 begin
-  return !post_port.full
+  return path_count = 0
+       & !post_register.full
+       & !waiting.full
        & !command_port.full
        & output_count = 0
        & record_count = 0
        & scheduler_busy = 0
-       & scheduler_free = 0
        & (forall k : Key do post_issued[k] end)
        & (forall k : Key do forall o : Offset do forall i : Operand do
             !Contributed(k, o, i) | sent[k][o][i]
@@ -569,6 +756,10 @@ ruleset placement : 0..1 do
   startstate "start"
   begin
     layout := placement;
+    for p : PathIndex do ClearHeld(path[p]); end;
+    path_count := 0;
+    ClearHeld(post_register);
+    ClearHeld(waiting);
     for s : SetIndex do
       for w : Way do ClearEntry(s, w); end;
     end;
@@ -581,7 +772,7 @@ ruleset placement : 0..1 do
         end;
       end;
       post_issued[k] := false;
-      post_accepted[k] := false;
+      post_decided[k] := false;
       spilled[k] := false;
       cancel_issued[k] := false;
       release_issued[k] := false;
@@ -589,8 +780,6 @@ ruleset placement : 0..1 do
       completed[k] := false;
       descriptors[k] := 0;
     end;
-    post_port.full := false;
-    undefine post_port.key;
     command_port.full := false;
     undefine command_port.op;
     undefine command_port.key;
@@ -599,9 +788,8 @@ ruleset placement : 0..1 do
     undefine records;
     record_count := 0;
     head_issued := 0;
-    credits := 0;
+    credits := SCHEDULER_ENTRIES;
     scheduler_busy := 0;
-    scheduler_free := SCHEDULER_ENTRIES;
   end;
 end;
 
@@ -617,6 +805,7 @@ ruleset k : Key; o : Offset; i : Operand do
     Contributed(k, o, i)
     & !sent[k][o][i]
     & (i = 0 | sent[k][o][0])
+    & (!Dependent(k) | KeyFinished(3))
     & OutputRoom() > 0
   ==>
   begin
@@ -629,20 +818,26 @@ end;
 -- ======================================================================
 
 ruleset k : Key do
+  -- The port takes a post while the top's path has room.
   rule "firmware posts"
-    !post_port.full & !post_issued[k]
+    path_count < PATH_DEPTH & !post_issued[k]
   ==>
   begin
     post_issued[k] := true;
-    post_port.full := true;
-    post_port.key := k;
+    path[path_count].full := true;
+    path[path_count].key := k;
+    path[path_count].cancelled := false;
+    path_count := path_count + 1;
   end;
 
-  -- A spilled key is cancelled once its post has been taken, because a
-  -- cancel that reached the slice first would miss and leave the post
-  -- waiting for operands that never come.
+  -- A spilled key is cancelled once its post has been accepted at the
+  -- port. Before the mend firmware had to wait until the slice had
+  -- decided the post.
   rule "firmware cancels"
-    !command_port.full & spilled[k] & post_accepted[k] & !cancel_issued[k]
+    !command_port.full
+    & spilled[k]
+    & (OLD_POST_PATH ? post_decided[k] : post_issued[k])
+    & !cancel_issued[k]
   ==>
   begin
     cancel_issued[k] := true;
@@ -668,18 +863,51 @@ ruleset k : Key do
 end;
 
 -- ======================================================================
+-- Top post path
+-- ======================================================================
+
+-- The top offers its head post while the slice's post register is free.
+rule "top offers post"
+  path_count > 0 & !post_register.full
+==>
+begin
+  post_register := path[0];
+  RemoveFromPath(0);
+end;
+
+-- ======================================================================
 -- Slice ports
 -- ======================================================================
 
-rule "slice takes post"
-  post_port.full
-  & !PostWaits(post_port.key)
-  & OutputRoom() >= PostBeats(post_port.key)
+-- A waiting post is retried after every decision that frees a way or a
+-- slot, and goes ahead of the post register then.
+rule "slice decides waiting post"
+  WaitingCanGo() & OutputRoom() >= PostBeats(waiting.key, waiting.cancelled)
 ==>
 begin
-  Post(post_port.key);
-  post_port.full := false;
-  undefine post_port.key;
+  cover "waiting post decided" true;
+  Post(waiting.key, waiting.cancelled);
+  ClearHeld(waiting);
+end;
+
+-- A post that must wait moves to the waiting register if it is free, and
+-- otherwise stays in the post register and holds the path.
+rule "slice decides post"
+  post_register.full
+  & !WaitingCanGo()
+  & (PostWaits(post_register.key, post_register.cancelled)
+     ? WaitingRegister() & !waiting.full
+     : OutputRoom() >= PostBeats(post_register.key, post_register.cancelled))
+==>
+begin
+  if PostWaits(post_register.key, post_register.cancelled) then
+    cover "post moves to the waiting register" true;
+    waiting := post_register;
+  else
+    cover "post decided while another waits" waiting.full;
+    Post(post_register.key, post_register.cancelled);
+  end;
+  ClearHeld(post_register);
 end;
 
 -- Commands have their own path and never queue behind a waiting post.
@@ -771,19 +999,12 @@ begin
   end;
 end;
 
-rule "scheduler sends"
+-- The scheduler returns a credit as it sends and frees an entry.
+rule "scheduler returns credit"
   scheduler_busy > 0
 ==>
 begin
   scheduler_busy := scheduler_busy - 1;
-  scheduler_free := scheduler_free + 1;
-end;
-
-rule "scheduler returns credit"
-  scheduler_free > 0
-==>
-begin
-  scheduler_free := scheduler_free - 1;
   credits := credits + 1;
 end;
 
@@ -825,6 +1046,24 @@ invariant "key in its own set"
   forall s : SetIndex do forall w : Way do
     table[s][w].valid -> SetOf(table[s][w].key) = s
   end end;
+
+-- An accepted post is held in one place until it is decided, and a key
+-- held there has no posted or cancelled entry.
+invariant "post held once"
+  forall k : Key do
+    HeldCount(k) <= 1
+    & (HeldCount(k) = 1
+       -> (post_issued[k] & !post_decided[k]
+           & forall w : Way do
+               !(table[SetOf(k)][w].valid & table[SetOf(k)][w].key = k
+                 & table[SetOf(k)][w].state != PARKED)
+             end))
+  end;
+
+invariant "post never lost"
+  forall k : Key do
+    post_issued[k] -> (HeldCount(k) = 1 | post_decided[k] | release_issued[k])
+  end;
 
 -- ======================================================================
 -- Data conservation
@@ -874,7 +1113,7 @@ invariant "finished work is complete"
 -- ======================================================================
 
 invariant "credits conserved"
-  credits + scheduler_busy + scheduler_free = SCHEDULER_ENTRIES;
+  credits + scheduler_busy = SCHEDULER_ENTRIES;
 
 invariant "credits within the limit"
   credits <= CREDIT_MAX;
@@ -884,13 +1123,24 @@ invariant "credits within the limit"
 -- ======================================================================
 
 cover "post waits on posted and cancelled ways"
-  post_port.full & PostWaits(post_port.key)
+  waiting.full & PostWaits(waiting.key, waiting.cancelled)
   & exists w : Way do
-      table[SetOf(post_port.key)][w].valid & table[SetOf(post_port.key)][w].state = CANCELLED
+      table[SetOf(waiting.key)][w].valid & table[SetOf(waiting.key)][w].state = CANCELLED
     end;
 
 cover "post waits on posted slots"
-  post_port.full & PostWaits(post_port.key) & FreeWay(SetOf(post_port.key)) != WAY_COUNT;
+  waiting.full & PostWaits(waiting.key, waiting.cancelled)
+  & FreeWay(SetOf(waiting.key)) != WAY_COUNT;
+
+cover "second waiting post holds the path"
+  waiting.full & post_register.full
+  & PostWaits(post_register.key, post_register.cancelled);
+
+cover "later post held behind a waiting post, its operands parked"
+  waiting.full & path_count > 0
+  & exists s : SetIndex do exists w : Way do
+      table[s][w].valid & table[s][w].state = PARKED & table[s][w].key = path[0].key
+    end end;
 
 cover "output full"
   output_count = OUTPUT_DEPTH;
