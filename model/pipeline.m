@@ -1,6 +1,6 @@
 -- ======================================================================
 -- pipeline.m
--- Slice match pipeline, cycle by cycle
+-- Post path and slice match pipeline, cycle by cycle
 -- ======================================================================
 
 -- ======================================================================
@@ -10,130 +10,109 @@
 const
   KEY_COUNT     : 3;
   WAY_COUNT     : 2;
-  SLOT_COUNT    : 2;
-  OFFSET_COUNT  : 2;
-  REQUEST_COUNT : 10;
-  RADIX         : 7;
-  VALUE_MAX     : 4095;
+  SLOT_COUNT    : 1;
+  OPERAND_MAX   : 2;
+  OPS_DEPTH     : 2;
+  OUTPUT_DEPTH  : 2;
+  REQUEST_COUNT : 9;
 
   -- Known-bad variants are set by making one of these false. The
-  -- checked model has all three true.
-  BYPASS        : true;
-  FORWARDING    : true;
-  READOUT_WAITS : true;
+  -- checked model has all four true.
+  COMMAND_DRAIN   : true;
+  TOP_COMPARE     : true;
+  SLICE_COMPARE   : true;
+  RETRY_WAITING   : true;
 
 -- ======================================================================
 -- Types
 -- ======================================================================
 
 type
-  Key          : 0..KEY_COUNT-1;
-  Way          : 0..WAY_COUNT-1;
-  WaySearch    : 0..WAY_COUNT;
-  Slot         : 0..SLOT_COUNT-1;
-  SlotSearch   : 0..SLOT_COUNT;
-  Offset       : 0..OFFSET_COUNT-1;
-  LineTotal    : 1..OFFSET_COUNT;
-  OperandTotal : 1..3;
-  Count        : 0..3;
-  Code         : 1..RADIX-1;
-  Value        : 0..VALUE_MAX;
-  RequestId    : 0..REQUEST_COUNT-1;
+  Key         : 0..KEY_COUNT-1;
+  Way         : 0..WAY_COUNT-1;
+  WaySearch   : 0..WAY_COUNT;
+  Slot        : 0..SLOT_COUNT-1;
+  SlotSearch  : 0..SLOT_COUNT;
+  Operand     : 0..OPERAND_MAX-1;
+  Count       : 0..OPERAND_MAX;
+  RequestId   : 0..REQUEST_COUNT-1;
+  OpsIndex    : 0..OPS_DEPTH-1;
+  OpsCount    : 0..OPS_DEPTH;
+  OutIndex    : 0..OUTPUT_DEPTH-1;
+  OutCount    : 0..OUTPUT_DEPTH;
+  Flight      : 0..2;
 
-  EntryState  : enum { PARKED, POSTED, CANCELLED };
-  RequestKind : enum { FRAGMENT, POST, CANCEL, RELEASE };
-  Action      : enum { COMBINE, PARK, SPILL, POST_HIT, POST_NEW, CANCEL_HIT, RELEASE_HIT, MISS };
-  Reason      : enum { REASON_NONE, REASON_NO_WAY, REASON_NO_SLOT, REASON_CANCELLED };
+  EntryState : enum { PARKED, POSTED, CANCELLED };
 
-  -- Buffer access of one beat. The line is read on the issue edge and
-  -- written back three edges later, or written once on the issue edge.
-  Access : enum {
-    NO_ACCESS,
-    WRITE_FIRST,
-    ADD_BACK,
-    ADD_OUT,
-    PASS_OUT,
-    SPILL_OUT,
-    READ_RESULT,
-    READ_SPILL
-  };
+  -- A COMPLETE slot's last line has left the sequencer. A CLOSING slot
+  -- is complete and its entry was cancelled, so its retire frees the
+  -- slot and leaves the entry.
+  SlotState  : enum { FREE, PARKED_STEP, POSTED_STEP, COMPLETE, CLOSING };
 
-  Word : record
+  OpKind     : enum { ISSUE_FRAG, ISSUE_POST, ISSUE_WAITING, ISSUE_COMMAND, ISSUE_RETIRE };
+  SlotOpKind : enum { OP_SPILL, OP_FRAG, OP_POST, OP_CANCEL, OP_EVICT };
+  Command    : enum { CANCEL, RELEASE };
+  BeatKind   : enum { RESULT, SPILL_FRAG, SPILL_LINE };
+
+  Operands : array [Operand] of boolean;
+
+  Entry : record
+    valid : boolean;
     key   : Key;
     slot  : Slot;
     state : EntryState;
   end;
 
-  Entry : record
-    valid : boolean;
-    word  : Word;
-  end;
-
-  Step : record
-    busy     : boolean;
-    key      : Key;
-    way      : Way;
-    posted   : boolean;
-    lines    : LineTotal;
-    operands : OperandTotal;
-    count    : array [Offset] of Count;
-    sent     : array [Offset] of boolean;
-  end;
-
-  View : record
-    ways  : array [Way] of Entry;
-    steps : array [Slot] of Step;
-  end;
-
-  Request : record
-    kind   : RequestKind;
-    key    : Key;
-    offset : Offset;
-    code   : Code;
-  end;
-
-  Decision : record
-    action     : Action;
-    way        : Way;
-    slot       : Slot;
-    evict      : boolean;
-    evict_way  : Way;
-    evict_slot : Slot;
-    access     : Access;
-    reason     : Reason;
-    last       : boolean;
-    readout    : array [Offset] of Access;
-  end;
-
-  InputStage : record
-    full    : boolean;
-    request : Request;
-  end;
-
-  ReadStage : record
-    full    : boolean;
-    request : Request;
-    rdata   : array [Way] of Word;
-  end;
-
-  DecisionStage : record
+  Held : record
     full      : boolean;
-    request   : Request;
-    decision  : Decision;
-    committed : boolean;
-    pending   : array [Offset] of Access;
-    expect    : array [Offset] of Value;
+    key       : Key;
+    cancelled : boolean;
+  end;
+
+  CommandRegister : record
+    full : boolean;
+    op   : Command;
+    key  : Key;
+  end;
+
+  Fragment : record
+    full    : boolean;
+    key     : Key;
+    operand : Operand;
+  end;
+
+  Stage : record
+    valid   : boolean;
+    kind    : OpKind;
+    key     : Key;
+    operand : Operand;
+    slot    : Slot;
+  end;
+
+  SlotOp : record
+    kind     : SlotOpKind;
+    slot     : Slot;
+    key      : Key;
+    operand  : Operand;
+    allocate : boolean;
+    evict    : boolean;
+    behind   : boolean;
+  end;
+
+  -- contents kept by the sequencer for one slot and its single line
+  Line : record
+    key      : Key;
+    posted   : boolean;
+    operands : Operands;
+    left     : boolean;
   end;
 
   Beat : record
-    full   : boolean;
-    access : Access;
-    slot   : Slot;
-    offset : Offset;
-    code   : Code;
-    value  : Value;
-    expect : Value;
-    last   : boolean;
+    kind     : BeatKind;
+    key      : Key;
+    operands : Operands;
+    done     : boolean;
+    slot     : Slot;
   end;
 
 -- ======================================================================
@@ -141,533 +120,535 @@ type
 -- ======================================================================
 
 var
-  -- committed tables: valid and slot flops, match table words
-  table     : View;
-  buffer    : array [Slot] of array [Offset] of Value;
+  -- requests and firmware knowledge
+  issued        : array [RequestId] of boolean;
+  accepted      : array [Key] of boolean;
+  entered       : array [Key] of boolean;
+  dropped       : array [Key] of boolean;
+  retired       : array [Key] of boolean;
+  cancel_missed : boolean;
+  accounted     : array [Key] of Operands;
 
-  -- sequential reference of the line sums
-  reference : array [Slot] of array [Offset] of Value;
+  -- ports
+  post_port     : Held;
+  fragment_port : Fragment;
+  command_write : CommandRegister;
 
-  -- requests
-  issued    : array [RequestId] of boolean;
-  input     : InputStage;
+  -- top post path: input register, queue of one, offer register
+  port_ready    : boolean;
+  captured      : Held;
+  queued_post   : Held;
+  offer         : Held;
+  offer_pulse   : boolean;
+  offered       : boolean;
+  slice_ready   : boolean;
+
+  -- top command register
+  top_command   : CommandRegister;
+
+  -- slice registers
+  post_ready      : boolean;
+  post_register   : Held;
+  post_issued     : boolean;
+  post_blocked    : boolean;
+  waiting         : Held;
+  waiting_retry   : boolean;
+  waiting_issued  : boolean;
+  command_ready   : boolean;
+  command         : CommandRegister;
+  command_issued  : boolean;
+  retire_arrived  : array [Slot] of boolean;
+  retire_pending  : array [Slot] of boolean;
+  table_busy      : boolean;
 
   -- match pipeline
-  e3        : InputStage;
-  e4        : ReadStage;
-  e5        : DecisionStage;
+  e4 : Stage;
+  e5 : Stage;
 
-  -- buffer access, adder stage, adder output
-  b1        : Beat;
-  a1        : Beat;
-  a2        : Beat;
+  -- match table and slot states seen by the decision
+  ways       : array [Way] of Entry;
+  slot_state : array [Slot] of SlotState;
+  slot_way   : array [Slot] of Way;
+
+  -- slot operation queue and sequencer
+  ops         : array [OpsIndex] of SlotOp;
+  ops_count   : OpsCount;
+  current     : SlotOp;
+  current_on  : boolean;
+  lines       : array [Slot] of Line;
+  walk_due    : array [Slot] of boolean;
+
+  -- data output to the top
+  output       : array [OutIndex] of Beat;
+  output_count : OutCount;
 
 -- ======================================================================
--- Requests
+-- Keys and requests
 -- ======================================================================
 
-function LinesOf(k : Key) : LineTotal;
+-- Key 0 is posted with two operands and is cancelled and released.
+-- Keys 1 and 2 are posted with one operand each.
+function OperandsOf(k : Key) : Count;
 begin
-  return 1;
+  if k = 0 then return 2; else return 1; end;
 end;
 
-function OperandsOf(k : Key) : OperandTotal;
-begin
-  if k = 0 then return 3; else return 1; end;
-end;
-
--- Key 0 is posted and has three operands on one line, key 1 is never
--- posted and parks two lines, key 2 is posted with a single operand.
--- Key 0 may also be cancelled and then released.
-function RequestOf(id : RequestId) : Request;
-var r : Request;
-begin
-  if id >= 8 then
-    r.kind := (id = 8 ? CANCEL : RELEASE);
-    r.key := 0;
-    r.offset := 0;
-    undefine r.code;
-  elsif id = 0 | id = 6 then
-    r.kind := POST;
-    r.key := (id = 0 ? 0 : 2);
-    r.offset := 0;
-    undefine r.code;
-  else
-    r.kind := FRAGMENT;
-    r.code := (id < 6 ? id : 6);
-    if id <= 3 then
-      r.key := 0;
-      r.offset := 0;
-    elsif id <= 5 then
-      r.key := 1;
-      r.offset := id - 4;
-    else
-      r.key := 2;
-      r.offset := 0;
-    end;
-  end;
-  return r;
-end;
-
--- Operands of one line arrive in code order.
+-- Requests 0 to 2 post keys 0 to 2, 3 and 4 send the operands of key
+-- 0, 5 and 6 send the operands of keys 1 and 2, 7 cancels key 0 and 8
+-- releases it.
 function Ready(id : RequestId) : boolean;
 begin
-  if id = 2 | id = 3 | id = 5 | id = 9 then return issued[id - 1]; end;
+  if id = 4 then return issued[3]; end;
+  if id = 7 then return accepted[0]; end;
+  if id = 8 then
+    return issued[7] & accounted[0][0] & accounted[0][1];
+  end;
   return true;
 end;
 
 -- ======================================================================
--- Sums
+-- Helpers
 -- ======================================================================
 
--- A sum is coded as the sequence of its operands, so a lost, repeated or
--- reordered operand gives another value.
-function Sum(partial : Value; code : Code) : Value;
+procedure ClearHeld(var h : Held);
 begin
-  assert partial * RADIX + code <= VALUE_MAX "sum out of range";
-  return partial * RADIX + code;
+  h.full := false;
+  undefine h.key;
+  undefine h.cancelled;
 end;
 
--- ======================================================================
--- Table search
--- ======================================================================
+procedure ClearCommand(var c : CommandRegister);
+begin
+  c.full := false;
+  undefine c.op;
+  undefine c.key;
+end;
 
-function HitWay(v : View; k : Key) : WaySearch;
+procedure ClearStage(var s : Stage);
+begin
+  s.valid := false;
+  undefine s.kind;
+  undefine s.key;
+  undefine s.operand;
+  undefine s.slot;
+end;
+
+function Holds(h : Held; k : Key) : boolean;
+begin
+  if !h.full then return false; end;
+  return h.key = k;
+end;
+
+function HitWay(k : Key) : WaySearch;
 begin
   for w : Way do
-    if v.ways[w].valid then
-      if v.ways[w].word.key = k then return w; end;
+    if ways[w].valid then
+      if ways[w].key = k then return w; end;
     end;
   end;
   return WAY_COUNT;
 end;
 
-function FreeWay(v : View) : WaySearch;
+function FreeWay() : WaySearch;
 begin
   for w : Way do
-    if !v.ways[w].valid then return w; end;
+    if !ways[w].valid then return w; end;
   end;
   return WAY_COUNT;
 end;
 
-function ParkedWay(v : View) : WaySearch;
+function ParkedWay() : WaySearch;
 begin
   for w : Way do
-    if v.ways[w].valid then
-      if v.ways[w].word.state = PARKED then return w; end;
+    if ways[w].valid then
+      if ways[w].state = PARKED then return w; end;
     end;
   end;
   return WAY_COUNT;
 end;
 
-function FreeSlot(v : View) : SlotSearch;
+function FreeSlot() : SlotSearch;
 begin
   for n : Slot do
-    if !v.steps[n].busy then return n; end;
+    if slot_state[n] = FREE then return n; end;
   end;
   return SLOT_COUNT;
 end;
 
-function ParkedSlot(v : View) : SlotSearch;
+function ParkedSlot() : SlotSearch;
 begin
   for n : Slot do
-    if v.steps[n].busy then
-      if !v.steps[n].posted then return n; end;
-    end;
+    if slot_state[n] = PARKED_STEP then return n; end;
   end;
   return SLOT_COUNT;
 end;
 
-function OtherLinesSent(s : Step; o : Offset) : boolean;
-begin
-  return forall p : Offset do p = o | p >= s.lines | s.sent[p] end;
-end;
-
--- ======================================================================
--- Decision, shared by the pipeline and the reference
--- ======================================================================
-
-function Decide(v : View; r : Request) : Decision;
-var d : Decision;
-    w : WaySearch;
-    n : SlotSearch;
-    count : Count;
-    done : boolean;
-begin
-  clear d;
-  d.reason := REASON_NONE;
-  w := HitWay(v, r.key);
-
-  if r.kind = FRAGMENT then
-    if w != WAY_COUNT then
-      if v.ways[w].word.state = CANCELLED then
-        d.action := SPILL;
-        d.way := w;
-        d.access := SPILL_OUT;
-        d.reason := REASON_CANCELLED;
-        return d;
-      end;
-      n := v.ways[w].word.slot;
-      d.action := COMBINE;
-      d.way := w;
-      d.slot := n;
-      count := v.steps[n].count[r.offset];
-      if v.steps[n].posted then
-        assert r.offset < v.steps[n].lines "fragment above frag_count";
-        assert !v.steps[n].sent[r.offset] "surplus operand";
-        if count + 1 = v.steps[n].operands then
-          d.access := (count = 0 ? PASS_OUT : ADD_OUT);
-          d.last := OtherLinesSent(v.steps[n], r.offset);
-        else
-          d.access := (count = 0 ? WRITE_FIRST : ADD_BACK);
-        end;
-      else
-        d.access := (count = 0 ? WRITE_FIRST : ADD_BACK);
-      end;
-    else
-      w := FreeWay(v);
-      n := FreeSlot(v);
-      if w = WAY_COUNT then
-        d.action := SPILL;
-        d.access := SPILL_OUT;
-        d.reason := REASON_NO_WAY;
-      elsif n = SLOT_COUNT then
-        d.action := SPILL;
-        d.access := SPILL_OUT;
-        d.reason := REASON_NO_SLOT;
-      else
-        d.action := PARK;
-        d.way := w;
-        d.slot := n;
-        d.access := WRITE_FIRST;
-      end;
-    end;
-    return d;
-  end;
-
-  -- commands: a cancel spills every line holding operands
-  if r.kind = CANCEL then
-    if w = WAY_COUNT then
-      d.action := MISS;
-    elsif v.ways[w].word.state != POSTED then
-      d.action := MISS;
-    else
-      n := v.ways[w].word.slot;
-      d.action := CANCEL_HIT;
-      d.way := w;
-      d.slot := n;
-      for o : Offset do
-        if v.steps[n].count[o] > 0 then d.readout[o] := READ_SPILL; end;
-      end;
-    end;
-    return d;
-  end;
-  if r.kind = RELEASE then
-    if w = WAY_COUNT then
-      d.action := MISS;
-    elsif v.ways[w].word.state != CANCELLED then
-      d.action := MISS;
-    else
-      d.action := RELEASE_HIT;
-      d.way := w;
-    end;
-    return d;
-  end;
-
-  -- post on a parked step: lines already complete leave as results
-  if w != WAY_COUNT then
-    assert v.ways[w].word.state = PARKED "second post of a key";
-    n := v.ways[w].word.slot;
-    d.action := POST_HIT;
-    d.way := w;
-    d.slot := n;
-    done := true;
-    for o : Offset do
-      if o < LinesOf(r.key) then
-        assert v.steps[n].count[o] <= OperandsOf(r.key) "surplus operand while parked";
-        if v.steps[n].count[o] = OperandsOf(r.key) then
-          d.readout[o] := READ_RESULT;
-        else
-          done := false;
-        end;
-      else
-        assert v.steps[n].count[o] = 0 "parked line above frag_count";
-      end;
-    end;
-    d.last := done;
-    return d;
-  end;
-
-  -- post that misses, evicting a parked step when out of ways or slots
-  d.action := POST_NEW;
-  w := FreeWay(v);
-  n := FreeSlot(v);
-  if w = WAY_COUNT then
-    w := ParkedWay(v);
-    assert w != WAY_COUNT "post waits";
-    d.evict := true;
-    d.evict_way := w;
-    d.evict_slot := v.ways[w].word.slot;
-    if n = SLOT_COUNT | d.evict_slot < n then n := d.evict_slot; end;
-  elsif n = SLOT_COUNT then
-    n := ParkedSlot(v);
-    assert n != SLOT_COUNT "post waits";
-    d.evict := true;
-    d.evict_slot := n;
-    d.evict_way := v.steps[n].way;
-  end;
-  d.way := w;
-  d.slot := n;
-  if d.evict then
-    for o : Offset do
-      if v.steps[d.evict_slot].count[o] > 0 then d.readout[o] := READ_SPILL; end;
-    end;
-  end;
-  return d;
-end;
-
-procedure FreeStep(var v : View; w : Way; n : Slot);
-begin
-  v.ways[w].valid := false;
-  undefine v.ways[w].word;
-  v.steps[n].busy := false;
-  undefine v.steps[n].key;
-  undefine v.steps[n].way;
-  undefine v.steps[n].posted;
-  undefine v.steps[n].lines;
-  undefine v.steps[n].operands;
-  undefine v.steps[n].count;
-  undefine v.steps[n].sent;
-end;
-
-procedure AllocateStep(var v : View; w : Way; n : Slot; k : Key; posted : boolean);
-begin
-  assert !v.ways[w].valid "way taken twice";
-  assert !v.steps[n].busy "slot taken twice";
-  v.ways[w].valid := true;
-  v.ways[w].word.key := k;
-  v.ways[w].word.slot := n;
-  v.ways[w].word.state := (posted ? POSTED : PARKED);
-  v.steps[n].busy := true;
-  v.steps[n].key := k;
-  v.steps[n].way := w;
-  v.steps[n].posted := posted;
-  if posted then
-    v.steps[n].lines := LinesOf(k);
-    v.steps[n].operands := OperandsOf(k);
-  else
-    undefine v.steps[n].lines;
-    undefine v.steps[n].operands;
-  end;
-  for o : Offset do
-    v.steps[n].count[o] := 0;
-    v.steps[n].sent[o] := false;
-  end;
-end;
-
-procedure Apply(var v : View; d : Decision; r : Request);
-var n : Slot;
-begin
-  if d.action = COMBINE then
-    n := d.slot;
-    if d.access = ADD_OUT | d.access = PASS_OUT then
-      v.steps[n].count[r.offset] := 0;
-      v.steps[n].sent[r.offset] := true;
-      if d.last then FreeStep(v, d.way, n); end;
-    else
-      v.steps[n].count[r.offset] := v.steps[n].count[r.offset] + 1;
-    end;
-  elsif d.action = PARK then
-    AllocateStep(v, d.way, d.slot, r.key, false);
-    v.steps[d.slot].count[r.offset] := 1;
-  elsif d.action = POST_HIT then
-    n := d.slot;
-    v.ways[d.way].word.state := POSTED;
-    v.steps[n].posted := true;
-    v.steps[n].lines := LinesOf(r.key);
-    v.steps[n].operands := OperandsOf(r.key);
-    for o : Offset do
-      if d.readout[o] = READ_RESULT then
-        v.steps[n].count[o] := 0;
-        v.steps[n].sent[o] := true;
-      end;
-    end;
-    if d.last then FreeStep(v, d.way, n); end;
-  elsif d.action = POST_NEW then
-    if d.evict then FreeStep(v, d.evict_way, d.evict_slot); end;
-    AllocateStep(v, d.way, d.slot, r.key, true);
-  elsif d.action = CANCEL_HIT then
-    FreeStep(v, d.way, d.slot);
-    v.ways[d.way].valid := true;
-    v.ways[d.way].word.key := r.key;
-    v.ways[d.way].word.state := CANCELLED;
-  elsif d.action = RELEASE_HIT then
-    v.ways[d.way].valid := false;
-    undefine v.ways[d.way].word;
-  end;
-end;
-
--- Only the valid flops change when a step retires, so the match table
--- macros are written just when an entry is made or changes state.
-function WritesTable(d : Decision) : boolean;
-begin
-  return d.action = PARK | d.action = POST_HIT | d.action = POST_NEW | d.action = CANCEL_HIT;
-end;
-
--- ======================================================================
--- Buffer accesses
--- ======================================================================
-
-function UsesPort(x : Access) : boolean;
-begin
-  return x = WRITE_FIRST | x = ADD_BACK | x = ADD_OUT | x = READ_RESULT | x = READ_SPILL;
-end;
-
-function UsesLanes(x : Access) : boolean;
-begin
-  return x = ADD_BACK | x = ADD_OUT;
-end;
-
-function IsReadout(x : Access) : boolean;
-begin
-  return x = READ_RESULT | x = READ_SPILL;
-end;
-
-function Leaves(x : Access) : boolean;
-begin
-  return x = ADD_OUT | x = PASS_OUT | x = SPILL_OUT | x = READ_RESULT | x = READ_SPILL;
-end;
-
-function WritesBack(b : Beat) : boolean;
-begin
-  return b.full & b.access = ADD_BACK;
-end;
-
-function FirstPending(e : DecisionStage) : Offset;
-begin
-  for o : Offset do
-    if e.pending[o] != NO_ACCESS then return o; end;
-  end;
-  error "no readout pending";
-end;
-
-function PendingCount(e : DecisionStage) : 0..OFFSET_COUNT;
-var count : 0..OFFSET_COUNT;
+function LineCount(n : Slot) : Count;
+var count : Count;
 begin
   count := 0;
-  for o : Offset do
-    if e.pending[o] != NO_ACCESS then count := count + 1; end;
+  for i : Operand do
+    if lines[n].operands[i] then count := count + 1; end;
   end;
   return count;
 end;
 
--- The access that the decision stage issues on the next edge.
-function NextAccess() : Access;
+function PostWaits(k : Key; cancelled : boolean) : boolean;
 begin
-  if !e5.committed & (e5.decision.action = COMBINE | e5.decision.action = PARK
-                      | e5.decision.action = SPILL) then
-    return e5.decision.access;
-  end;
-  if PendingCount(e5) = 0 then return NO_ACCESS; end;
-  return e5.pending[FirstPending(e5)];
+  if HitWay(k) != WAY_COUNT then return false; end;
+  if FreeWay() = WAY_COUNT & ParkedWay() = WAY_COUNT then return true; end;
+  return !cancelled & FreeSlot() = SLOT_COUNT & ParkedSlot() = SLOT_COUNT;
 end;
 
--- Stalls of the decision stage: the buffer port is taken by a write-back,
--- the adder lanes hold the previous combining beat for a second cycle, or
--- a readout would pass a write-back still in flight.
-function CanIssue(x : Access) : boolean;
+procedure Push(op : SlotOp);
 begin
-  if UsesPort(x) & WritesBack(a2) then return false; end;
-  if UsesLanes(x) & b1.full then
-    if UsesLanes(b1.access) then return false; end;
+  assert ops_count < OPS_DEPTH "slot operation queue overrun";
+  ops[ops_count] := op;
+  ops_count := ops_count + 1;
+end;
+
+procedure PushSpill(k : Key; i : Operand);
+var op : SlotOp;
+begin
+  op.kind := OP_SPILL;
+  undefine op.slot;
+  op.key := k;
+  op.operand := i;
+  op.allocate := false;
+  op.evict := false;
+  op.behind := false;
+  Push(op);
+end;
+
+procedure PushSlotOp(kind : SlotOpKind; n : Slot; k : Key; allocate : boolean; evict : boolean);
+var op : SlotOp;
+begin
+  op.kind := kind;
+  op.slot := n;
+  op.key := k;
+  undefine op.operand;
+  op.allocate := allocate;
+  op.evict := evict;
+  op.behind := walk_due[n] & kind != OP_CANCEL & kind != OP_EVICT;
+  Push(op);
+end;
+
+procedure ClearEntry(w : Way);
+begin
+  ways[w].valid := false;
+  undefine ways[w].key;
+  undefine ways[w].slot;
+  undefine ways[w].state;
+end;
+
+procedure MakeEntry(w : Way; k : Key; n : Slot; state : EntryState);
+begin
+  assert !ways[w].valid "way taken twice";
+  ways[w].valid := true;
+  ways[w].key := k;
+  ways[w].slot := n;
+  ways[w].state := state;
+end;
+
+procedure TakeSlot(n : Slot; w : Way; state : SlotState);
+begin
+  assert slot_state[n] = FREE "slot taken twice";
+  slot_state[n] := state;
+  slot_way[n] := w;
+end;
+
+-- A slot freed at a decision owes the sequencer its line walk, which
+-- must come before any later operation on the slot.
+procedure FreeSlotAt(n : Slot; walk : SlotOpKind; k : Key);
+begin
+  assert slot_state[n] != FREE "slot freed twice";
+  slot_state[n] := FREE;
+  undefine slot_way[n];
+  walk_due[n] := true;
+  PushSlotOp(walk, n, k, false, false);
+end;
+
+-- ======================================================================
+-- Decisions
+-- ======================================================================
+
+procedure DecideFragment(k : Key; i : Operand);
+var w : WaySearch;
+    n : SlotSearch;
+begin
+  w := HitWay(k);
+  if w != WAY_COUNT then
+    if ways[w].state = CANCELLED then
+      PushSpill(k, i);
+    else
+      PushSlotOp(OP_FRAG, ways[w].slot, k, false, false);
+      ops[ops_count - 1].operand := i;
+    end;
+    return;
   end;
-  if READOUT_WAITS & IsReadout(x) & (WritesBack(b1) | WritesBack(a1) | WritesBack(a2)) then
-    return false;
+  w := FreeWay();
+  n := FreeSlot();
+  if w = WAY_COUNT | n = SLOT_COUNT then
+    PushSpill(k, i);
+    return;
   end;
+  cover "fragment parks" true;
+  cover "fragment takes a slot freed by a cancel" walk_due[n];
+  MakeEntry(w, k, n, PARKED);
+  TakeSlot(n, w, PARKED_STEP);
+  table_busy := true;
+  PushSlotOp(OP_FRAG, n, k, true, false);
+  ops[ops_count - 1].operand := i;
+end;
+
+-- Returns true when the post has been decided, false when it waits.
+function DecidePost(k : Key; cancelled : boolean) : boolean;
+var w : WaySearch;
+    n : SlotSearch;
+begin
+  if PostWaits(k, cancelled) then return false; end;
+  assert !entered[k] "post entered twice";
+  entered[k] := true;
+  table_busy := true;
+  w := HitWay(k);
+
+  -- hit on a parked step
+  if w != WAY_COUNT then
+    assert ways[w].state = PARKED "second post of a key";
+    n := ways[w].slot;
+    if cancelled then
+      cover "cancelled post cancels a parked step" true;
+      ways[w].state := CANCELLED;
+      undefine ways[w].slot;
+      FreeSlotAt(n, OP_CANCEL, k);
+    else
+      ways[w].state := POSTED;
+      slot_state[n] := POSTED_STEP;
+      PushSlotOp(OP_POST, n, k, false, false);
+    end;
+    return true;
+  end;
+
+  -- miss, evicting a parked step for the way and taking over its slot
+  n := SLOT_COUNT;
+  w := FreeWay();
+  if w = WAY_COUNT then
+    w := ParkedWay();
+    n := ways[w].slot;
+    ClearEntry(w);
+    if cancelled then
+      FreeSlotAt(n, OP_EVICT, k);
+      n := SLOT_COUNT;
+    else
+      slot_state[n] := FREE;
+    end;
+  end;
+  if cancelled then
+    cover "cancelled post enters without a slot" true;
+    ways[w].valid := true;
+    ways[w].key := k;
+    undefine ways[w].slot;
+    ways[w].state := CANCELLED;
+    return true;
+  end;
+  if n != SLOT_COUNT then
+    MakeEntry(w, k, n, POSTED);
+    TakeSlot(n, w, POSTED_STEP);
+    PushSlotOp(OP_POST, n, k, true, true);
+    return true;
+  end;
+  n := FreeSlot();
+  if n != SLOT_COUNT then
+    cover "post takes a slot freed by a cancel" walk_due[n];
+    MakeEntry(w, k, n, POSTED);
+    TakeSlot(n, w, POSTED_STEP);
+    PushSlotOp(OP_POST, n, k, true, false);
+    return true;
+  end;
+  n := ParkedSlot();
+  cover "post evicts for a slot" true;
+  ClearEntry(slot_way[n]);
+  slot_state[n] := FREE;
+  MakeEntry(w, k, n, POSTED);
+  TakeSlot(n, w, POSTED_STEP);
+  PushSlotOp(OP_POST, n, k, true, true);
   return true;
 end;
 
-function LineAlive(n : Slot; o : Offset) : boolean;
-begin
-  if !table.steps[n].busy then return false; end;
-  return table.steps[n].count[o] > 0;
-end;
-
--- ======================================================================
--- Observed table at the decision stage
--- ======================================================================
-
--- Valid and slot flops are read live. Words come from the read data of
--- the E4 edge, refreshed while the request is held.
-function Observed() : View;
-var v : View;
-begin
-  v := table;
-  for w : Way do
-    if v.ways[w].valid then
-      v.ways[w].word := e4.rdata[w];
-    else
-      undefine v.ways[w].word;
-    end;
-  end;
-  return v;
-end;
-
-procedure ReadTable();
-begin
-  for w : Way do
-    if table.ways[w].valid then
-      e4.rdata[w] := table.ways[w].word;
-    else
-      undefine e4.rdata[w];
-    end;
-  end;
-end;
-
--- ======================================================================
--- Commit and the reference
--- ======================================================================
-
-procedure Commit();
-var d : Decision;
-    r : Request;
+-- The command is decided against the post register and the waiting
+-- register as well as the table.
+procedure DecideCommand(op : Command; k : Key);
+var w : WaySearch;
     n : Slot;
-    o : Offset;
 begin
-  d := e5.decision;
-  r := e5.request;
-  assert Decide(table, r) = d "decision differs from the sequential reference";
-
-  -- expected sums, taken from the reference in request order
-  if d.action = COMBINE | d.action = PARK then
-    n := d.slot;
-    o := r.offset;
-    if d.access = WRITE_FIRST then
-      reference[n][o] := r.code;
-      e5.expect[o] := r.code;
-    elsif d.access = ADD_BACK then
-      reference[n][o] := Sum(reference[n][o], r.code);
-      e5.expect[o] := reference[n][o];
-    elsif d.access = ADD_OUT then
-      e5.expect[o] := Sum(reference[n][o], r.code);
-      undefine reference[n][o];
-    else
-      e5.expect[o] := r.code;
+  if SLICE_COMPARE then
+    if Holds(post_register, k) & post_register.cancelled = (op = RELEASE) then
+      if op = CANCEL then
+        cover "cancel marks the post register" true;
+        post_register.cancelled := true;
+      else
+        cover "release drops the post register" true;
+        dropped[k] := true;
+        ClearHeld(post_register);
+        post_issued := false;
+        post_blocked := false;
+      end;
+      return;
     end;
-  elsif d.action = SPILL then
-    e5.expect[r.offset] := r.code;
-  elsif d.action = POST_HIT | d.action = POST_NEW | d.action = CANCEL_HIT then
-    n := (d.evict ? d.evict_slot : d.slot);
-    for p : Offset do
-      if d.readout[p] != NO_ACCESS then
-        e5.expect[p] := reference[n][p];
-        undefine reference[n][p];
+    if Holds(waiting, k) & waiting.cancelled = (op = RELEASE) then
+      if op = CANCEL then
+        cover "cancel marks the waiting register" true;
+        waiting.cancelled := true;
+      else
+        cover "release drops the waiting register" true;
+        dropped[k] := true;
+        ClearHeld(waiting);
+        waiting_retry := false;
+        waiting_issued := false;
+      end;
+      return;
+    end;
+  end;
+
+  w := HitWay(k);
+  if op = CANCEL then
+    if w != WAY_COUNT then
+      if ways[w].state != CANCELLED then
+        n := ways[w].slot;
+        ways[w].state := CANCELLED;
+        undefine ways[w].slot;
+        table_busy := true;
+        if slot_state[n] = COMPLETE then
+          cover "cancel of a complete step" true;
+          slot_state[n] := CLOSING;
+        else
+          cover "cancel frees the slot at its decision" true;
+          FreeSlotAt(n, OP_CANCEL, k);
+        end;
+        return;
       end;
     end;
+    assert retired[k] "cancel misses a post accepted before it";
+    cancel_missed := true;
+  else
+    if w != WAY_COUNT then
+      if ways[w].state = CANCELLED then
+        ClearEntry(w);
+        return;
+      end;
+    end;
+    assert cancel_missed "release misses a cancelled post";
+  end;
+end;
+
+procedure DecideRetire(n : Slot);
+var k : Key;
+begin
+  assert slot_state[n] = COMPLETE | slot_state[n] = CLOSING "slot freed twice";
+  k := lines[n].key;
+  if slot_state[n] = COMPLETE then
+    assert ways[slot_way[n]].valid & ways[slot_way[n]].key = k "retire of another step";
+    ClearEntry(slot_way[n]);
+  end;
+  retired[k] := true;
+  slot_state[n] := FREE;
+  undefine slot_way[n];
+end;
+
+-- ======================================================================
+-- Sequencer
+-- ======================================================================
+
+procedure Emit(kind : BeatKind; k : Key; operands : Operands; done : boolean; n : Slot);
+begin
+  assert output_count < OUTPUT_DEPTH "output overrun";
+  output[output_count].kind := kind;
+  output[output_count].key := k;
+  output[output_count].operands := operands;
+  output[output_count].done := done;
+  if done then
+    output[output_count].slot := n;
+  else
+    undefine output[output_count].slot;
+  end;
+  output_count := output_count + 1;
+end;
+
+procedure ClearLine(n : Slot);
+begin
+  for i : Operand do lines[n].operands[i] := false; end;
+  lines[n].left := false;
+end;
+
+procedure Complete(n : Slot);
+begin
+  assert slot_state[n] = POSTED_STEP "step completes after its slot was freed";
+  slot_state[n] := COMPLETE;
+end;
+
+-- Every operation makes at most one beat, because a step has one line.
+function NeedsOutput(op : SlotOp) : boolean;
+begin
+  if op.kind = OP_SPILL then return true; end;
+  if op.kind = OP_FRAG then return true; end;
+  if op.allocate & !op.evict then return false; end;
+  return LineCount(op.slot) > 0 & !lines[op.slot].left;
+end;
+
+procedure Execute(op : SlotOp);
+var n : Slot;
+    single : Operands;
+begin
+  if op.kind = OP_SPILL then
+    for i : Operand do single[i] := (i = op.operand); end;
+    Emit(SPILL_FRAG, op.key, single, false, 0);
+    return;
   end;
 
-  Apply(table, d, r);
-  e5.committed := true;
+  n := op.slot;
+  if op.kind = OP_CANCEL | op.kind = OP_EVICT then
+    assert walk_due[n] "line walk of a slot not freed";
+    walk_due[n] := false;
+    if LineCount(n) > 0 & !lines[n].left then
+      cover "cancel walk spills a line" op.kind = OP_CANCEL;
+      Emit(SPILL_LINE, lines[n].key, lines[n].operands, false, 0);
+    end;
+    undefine lines[n];
+    return;
+  end;
+
+  assert !(op.behind & walk_due[n]) "operation on a freed slot ahead of its line walk";
+  if op.allocate then
+    if op.evict & LineCount(n) > 0 then
+      Emit(SPILL_LINE, lines[n].key, lines[n].operands, false, 0);
+    end;
+    lines[n].key := op.key;
+    lines[n].posted := false;
+    ClearLine(n);
+  end;
+  assert lines[n].key = op.key "operation on another step's slot";
+
+  if op.kind = OP_POST then
+    lines[n].posted := true;
+    if LineCount(n) = OperandsOf(op.key) then
+      cover "post completes a parked line" true;
+      Emit(RESULT, op.key, lines[n].operands, true, n);
+      ClearLine(n);
+      lines[n].left := true;
+      Complete(n);
+    end;
+    return;
+  end;
+
+  assert !lines[n].left "surplus operand";
+  assert !lines[n].operands[op.operand] "operand combined twice";
+  lines[n].operands[op.operand] := true;
+  if lines[n].posted & LineCount(n) = OperandsOf(op.key) then
+    Emit(RESULT, op.key, lines[n].operands, true, n);
+    ClearLine(n);
+    lines[n].left := true;
+    Complete(n);
+  end;
 end;
 
 -- ======================================================================
@@ -676,233 +657,413 @@ end;
 
 startstate "start"
 begin
-  undefine table;
-  for w : Way do
-    table.ways[w].valid := false;
-  end;
-  for n : Slot do
-    table.steps[n].busy := false;
-  end;
-  undefine buffer;
-  undefine reference;
   for id : RequestId do issued[id] := false; end;
-  input.full := false;
-  undefine input.request;
-  e3.full := false;
-  undefine e3.request;
-  e4.full := false;
-  undefine e4.request;
-  undefine e4.rdata;
-  e5.full := false;
-  undefine e5.request;
-  undefine e5.decision;
-  undefine e5.committed;
-  undefine e5.pending;
-  undefine e5.expect;
-  undefine b1;
-  b1.full := false;
-  a1 := b1;
-  a2 := b1;
+  for k : Key do
+    accepted[k] := false;
+    entered[k] := false;
+    dropped[k] := false;
+    retired[k] := false;
+    for i : Operand do accounted[k][i] := false; end;
+  end;
+  cancel_missed := false;
+  ClearHeld(post_port);
+  fragment_port.full := false;
+  undefine fragment_port.key;
+  undefine fragment_port.operand;
+  ClearCommand(command_write);
+  port_ready := false;
+  ClearHeld(captured);
+  ClearHeld(queued_post);
+  ClearHeld(offer);
+  offer_pulse := false;
+  offered := false;
+  slice_ready := false;
+  ClearCommand(top_command);
+  post_ready := false;
+  ClearHeld(post_register);
+  post_issued := false;
+  post_blocked := false;
+  ClearHeld(waiting);
+  waiting_retry := false;
+  waiting_issued := false;
+  command_ready := false;
+  ClearCommand(command);
+  command_issued := false;
+  for n : Slot do
+    retire_arrived[n] := false;
+    retire_pending[n] := false;
+    slot_state[n] := FREE;
+    undefine slot_way[n];
+    undefine lines[n];
+    walk_due[n] := false;
+  end;
+  table_busy := false;
+  ClearStage(e4);
+  ClearStage(e5);
+  for w : Way do ClearEntry(w); end;
+  undefine ops;
+  ops_count := 0;
+  undefine current;
+  current_on := false;
+  undefine output;
+  output_count := 0;
 end;
 
 -- ======================================================================
--- Request arrival
+-- Requests
 -- ======================================================================
 
--- Requests reach the slice input in any order and at any time.
+-- Each port holds its request until the block takes it.
 ruleset id : RequestId do
   rule "request arrives"
-    !input.full & !issued[id] & Ready(id)
+    !issued[id] & Ready(id)
+    & (id <= 2 -> !post_port.full)
+    & ((id >= 3 & id <= 6) -> !fragment_port.full)
+    & (id >= 7 -> !command_write.full)
   ==>
   begin
     issued[id] := true;
-    input.full := true;
-    input.request := RequestOf(id);
+    if id <= 2 then
+      post_port.full := true;
+      post_port.key := id;
+      post_port.cancelled := false;
+    elsif id <= 6 then
+      fragment_port.full := true;
+      fragment_port.key := (id <= 4 ? 0 : id - 4);
+      fragment_port.operand := (id = 4 ? 1 : 0);
+    else
+      command_write.full := true;
+      command_write.op := (id = 7 ? CANCEL : RELEASE);
+      command_write.key := 0;
+    end;
   end;
 end;
 
+-- Firmware here cancels key 0 only, so a post of key 1 or 2 may wait
+-- for good on a slot whose posted step lost an operand to a spill. The
+-- run may end with such a post, but only while it must still wait.
 function Finished() : boolean;
 begin
   return (forall id : RequestId do issued[id] end)
-       & !input.full & !e3.full & !e4.full & !e5.full
-       & !b1.full & !a1.full & !a2.full;
+       & !post_port.full & !fragment_port.full & !command_write.full
+       & !captured.full & !queued_post.full & !offer.full & !offer_pulse
+       & !top_command.full & !command.full
+       & (waiting.full -> PostWaits(waiting.key, waiting.cancelled))
+       & (post_register.full
+          -> (waiting.full & PostWaits(post_register.key, post_register.cancelled)))
+       & !e4.valid & !e5.valid & ops_count = 0 & !current_on & output_count = 0
+       & (forall n : Slot do !retire_arrived[n] & !retire_pending[n] end);
 end;
 
 -- ======================================================================
 -- Clock
 -- ======================================================================
 
-rule "clock edge"
-  !Finished()
-==>
-var access       : Access;
-    issue        : boolean;
-    commit       : boolean;
-    e5_frees     : boolean;
-    table_write  : boolean;
-    decide       : boolean;
-    load_e4      : boolean;
-    load_e3      : boolean;
-    view         : View;
-    decision     : Decision;
-    sum_in       : Value;
-    next_a1      : Beat;
-    beat         : Beat;
-    o            : Offset;
-    empty        : Beat;
-begin
-  -- stage control
-  issue := false;
-  commit := false;
-  e5_frees := false;
-  access := NO_ACCESS;
-  if e5.full then
-    access := NextAccess();
-    issue := CanIssue(access);
-    commit := issue & !e5.committed;
-    if issue then
-      if access = NO_ACCESS then
-        e5_frees := true;
-      elsif IsReadout(access) then
-        e5_frees := PendingCount(e5) = 1;
-      else
-        e5_frees := true;
+-- The top takes an output beat on the edge when accept is true.
+ruleset accept : boolean do
+  rule "clock edge"
+    !Finished() & (accept -> output_count > 0)
+  ==>
+  var in_flight    : Flight;
+      space        : 0..OPS_DEPTH+1;
+      open         : boolean;
+      retire_any   : boolean;
+      retire_slot  : Slot;
+      drained      : boolean;
+      command_wait : boolean;
+      pick_retire  : boolean;
+      pick_command : boolean;
+      pick_waiting : boolean;
+      pick_post    : boolean;
+      pick_frag    : boolean;
+      issue        : Stage;
+      decided      : boolean;
+      freeing      : boolean;
+      waiting_left : boolean;
+      take_post    : boolean;
+      take_command : boolean;
+      launch       : boolean;
+      out_load     : boolean;
+      capture      : boolean;
+      leaving      : boolean;
+      acted        : boolean;
+      beat         : Beat;
+      next_retire  : array [Slot] of boolean;
+      ready_before : boolean;
+      occupancy    : 0..4;
+  begin
+    -- ==================================================================
+    -- slice issue, from the registers before the edge
+    -- ==================================================================
+    in_flight := (e4.valid ? 1 : 0) + (e5.valid ? 1 : 0);
+    space := OPS_DEPTH + 1 - ops_count - (current_on ? 1 : 0);
+    open := !table_busy & space > in_flight;
+    retire_any := false;
+    for n : Slot do
+      if retire_pending[n] & !retire_any then
+        retire_any := true;
+        retire_slot := n;
       end;
     end;
-  end;
-  table_write := commit & WritesTable(e5.decision);
-  decide := e4.full & (!e5.full | e5_frees);
 
-  -- A table write takes the macro port, so no lookup reads on that edge.
-  load_e4 := e3.full & (!e4.full | decide) & !table_write;
-  load_e3 := input.full & (!e3.full | load_e4);
+    -- A command is issued only once every earlier operation has left
+    -- the sequencer, so its decision knows whether the step's last line
+    -- has gone. Posts and fragments wait behind it meanwhile.
+    drained := in_flight = 0 & ops_count = 0 & !current_on;
+    command_wait := command.full & !command_issued;
+    pick_retire := open & retire_any;
+    pick_command := open & !retire_any & command_wait & (drained | !COMMAND_DRAIN);
+    pick_waiting := open & !retire_any & !command_wait
+                    & waiting.full & waiting_retry & !waiting_issued;
+    pick_post := open & !retire_any & !command_wait & !pick_waiting
+                 & post_register.full & !post_issued & !post_blocked;
+    pick_frag := open & !retire_any & !command_wait & !pick_waiting & !pick_post
+                 & fragment_port.full;
 
-  cover "lookup held by a table write" e3.full & (!e4.full | decide) & table_write;
-  cover "decision takes the bypass" decide & commit & WritesTable(e5.decision);
-  cover "fragment decided behind its cancel"
-    decide & commit & e5.decision.action = CANCEL_HIT & e4.request.kind = FRAGMENT;
-
-  -- decision on the read data, with the bypass from E5
-  if decide then
-    view := Observed();
-    if BYPASS & commit then
-      Apply(view, e5.decision, e5.request);
+    ClearStage(issue);
+    if pick_retire then
+      issue.valid := true;
+      issue.kind := ISSUE_RETIRE;
+      issue.slot := retire_slot;
+    elsif pick_command then
+      issue.valid := true;
+      issue.kind := ISSUE_COMMAND;
+    elsif pick_waiting then
+      issue.valid := true;
+      issue.kind := ISSUE_WAITING;
+    elsif pick_post then
+      issue.valid := true;
+      issue.kind := ISSUE_POST;
+    elsif pick_frag then
+      issue.valid := true;
+      issue.kind := ISSUE_FRAG;
+      issue.key := fragment_port.key;
+      issue.operand := fragment_port.operand;
     end;
-    decision := Decide(view, e4.request);
-  end;
 
-  -- adder output: write-back or data output
-  if a2.full then
-    if a2.access = ADD_BACK then
-      assert a2.value = a2.expect "write-back differs from the reference";
-      if LineAlive(a2.slot, a2.offset) then
-        buffer[a2.slot][a2.offset] := a2.value;
-      else
-        undefine buffer[a2.slot][a2.offset];
+    -- ==================================================================
+    -- sequencer: the current operation leaves when the output has room
+    -- ==================================================================
+    if accept then
+      beat := output[0];
+      for p : OutIndex do
+        if p + 1 < output_count then output[p] := output[p + 1]; end;
       end;
-    elsif Leaves(a2.access) then
-      assert a2.value = a2.expect "output beat differs from the reference";
-    end;
-  end;
-
-  -- adder input, forwarded from the adder output for the same line
-  next_a1 := b1;
-  if b1.full & UsesLanes(b1.access) then
-    sum_in := b1.value;
-    if FORWARDING & WritesBack(a2) then
-      if a2.slot = b1.slot & a2.offset = b1.offset then
-        sum_in := a2.value;
-      end;
-    end;
-    next_a1.value := Sum(sum_in, b1.code);
-  end;
-  a2 := a1;
-  a1 := next_a1;
-
-  -- decision stage issues one access
-  undefine empty;
-  empty.full := false;
-  b1 := empty;
-  if issue then
-    if commit then
-      Commit();
-      if e4.full & !decide & table_write & BYPASS then
-        cover "held read data refreshed" true;
-        ReadTable();
-      end;
-    end;
-    if access != NO_ACCESS then
-      beat := empty;
-      beat.full := true;
-      beat.access := access;
-      beat.last := false;
-      if IsReadout(access) then
-        o := FirstPending(e5);
-        beat.slot := (e5.decision.evict ? e5.decision.evict_slot : e5.decision.slot);
-        beat.offset := o;
-        beat.expect := e5.expect[o];
-        beat.value := buffer[beat.slot][o];
-        undefine buffer[beat.slot][o];
-        beat.last := e5.decision.last & PendingCount(e5) = 1;
-        e5.pending[o] := NO_ACCESS;
-      else
-        o := e5.request.offset;
-        beat.slot := e5.decision.slot;
-        beat.offset := o;
-        beat.code := e5.request.code;
-        beat.expect := e5.expect[o];
-        beat.last := e5.decision.last;
-        if access = WRITE_FIRST then
-          buffer[beat.slot][o] := e5.request.code;
-          beat.value := e5.request.code;
-        elsif UsesLanes(access) then
-          beat.value := buffer[beat.slot][o];
-          if access = ADD_OUT then undefine buffer[beat.slot][o]; end;
-        else
-          beat.value := e5.request.code;
-          undefine beat.slot;
+      undefine output[output_count - 1];
+      output_count := output_count - 1;
+      for i : Operand do
+        if beat.operands[i] then
+          assert !accounted[beat.key][i] "operand accounted twice";
+          accounted[beat.key][i] := true;
         end;
       end;
-      b1 := beat;
+      if beat.kind = RESULT then
+        for i : Operand do
+          assert beat.operands[i] = (i < OperandsOf(beat.key)) "RESULT sum incomplete";
+        end;
+      end;
     end;
-    if e5_frees then
-      e5.full := false;
-      undefine e5.request;
-      undefine e5.decision;
-      undefine e5.committed;
-      undefine e5.pending;
-      undefine e5.expect;
+
+    if current_on then
+      if !NeedsOutput(current) | output_count < OUTPUT_DEPTH then
+        Execute(current);
+        current_on := false;
+        undefine current;
+      end;
     end;
-  end;
+    if !current_on & ops_count > 0 then
+      current := ops[0];
+      current_on := true;
+      for q : OpsIndex do
+        if q + 1 < ops_count then ops[q] := ops[q + 1]; end;
+      end;
+      undefine ops[ops_count - 1];
+      ops_count := ops_count - 1;
+    end;
 
-  -- E4 to E5
-  if decide then
-    e5.full := true;
-    e5.request := e4.request;
-    e5.decision := decision;
-    e5.committed := false;
-    e5.pending := decision.readout;
-    undefine e5.expect;
-    e4.full := false;
-    undefine e4.request;
-    undefine e4.rdata;
-  end;
+    -- ==================================================================
+    -- decision of the operation in E5
+    -- ==================================================================
+    table_busy := false;
+    decided := false;
+    freeing := false;
+    waiting_left := false;
+    if e5.valid then
+      switch e5.kind
+      case ISSUE_FRAG:
+        DecideFragment(e5.key, e5.operand);
+      case ISSUE_POST:
+        post_issued := false;
+        if post_register.full then
+          decided := DecidePost(post_register.key, post_register.cancelled);
+          if decided then
+            ClearHeld(post_register);
+          elsif !waiting.full then
+            cover "post moves to the waiting register" true;
+            waiting := post_register;
+            waiting_retry := false;
+            waiting_issued := false;
+            ClearHeld(post_register);
+          else
+            cover "second waiting post stays in the post register" true;
+            post_blocked := true;
+          end;
+        end;
+      case ISSUE_WAITING:
+        waiting_issued := false;
+        if waiting.full then
+          decided := DecidePost(waiting.key, waiting.cancelled);
+          cover "waiting post retried and still waits" !decided;
+          if decided then
+            cover "waiting post decided" true;
+            ClearHeld(waiting);
+            waiting_left := true;
+          end;
+        end;
+      case ISSUE_COMMAND:
+        DecideCommand(command.op, command.key);
+        ClearCommand(command);
+        command_issued := false;
+        freeing := true;
+      case ISSUE_RETIRE:
+        DecideRetire(e5.slot);
+        freeing := true;
+      end;
+    end;
+    if freeing & RETRY_WAITING then
+      waiting_retry := waiting.full;
+      post_blocked := false;
+    end;
+    if waiting_left then
+      post_blocked := false;
+    end;
 
-  -- E3 to E4, reading both way macros
-  if load_e4 then
-    e4.full := true;
-    e4.request := e3.request;
-    ReadTable();
-    e3.full := false;
-    undefine e3.request;
-  end;
+    -- ==================================================================
+    -- pipeline registers
+    -- ==================================================================
+    e5 := e4;
+    e4 := issue;
+    if pick_retire then
+      retire_pending[retire_slot] := false;
+    end;
+    if pick_command then command_issued := true; end;
+    if pick_waiting then
+      waiting_issued := true;
+      waiting_retry := false;
+    end;
+    if pick_post then post_issued := true; end;
+    if pick_frag then
+      fragment_port.full := false;
+      undefine fragment_port.key;
+      undefine fragment_port.operand;
+    end;
 
-  -- input to E3
-  if load_e3 then
-    e3.full := true;
-    e3.request := input.request;
-    input.full := false;
-    undefine input.request;
+    -- retire requests come from beats that complete a step, registered
+    for n : Slot do
+      next_retire[n] := accept & beat.kind = RESULT & beat.done & beat.slot = n;
+    end;
+    if accept then
+      cover "retire behind a cancel of its step" beat.done & slot_state[beat.slot] = CLOSING;
+    end;
+    for n : Slot do
+      retire_pending[n] := retire_pending[n] | retire_arrived[n];
+      retire_arrived[n] := next_retire[n];
+    end;
+
+    -- ==================================================================
+    -- top command register and its compare with the held posts
+    -- ==================================================================
+    leaving := offer_pulse;
+    take_command := top_command.full & command_ready;
+    if command_write.full & !top_command.full then
+      acted := false;
+      if TOP_COMPARE then
+        if command_write.op = CANCEL then
+          if Holds(captured, command_write.key) & !captured.cancelled then
+            cover "cancel marks the input register" true;
+            captured.cancelled := true;
+            acted := true;
+          elsif Holds(queued_post, command_write.key) & !queued_post.cancelled then
+            cover "cancel marks the queue" true;
+            queued_post.cancelled := true;
+            acted := true;
+          elsif Holds(offer, command_write.key) & !offer.cancelled & !leaving then
+            cover "cancel marks the offer register" true;
+            offer.cancelled := true;
+            acted := true;
+          end;
+        else
+          if Holds(captured, command_write.key) & captured.cancelled then
+            dropped[command_write.key] := true;
+            ClearHeld(captured);
+            acted := true;
+          elsif Holds(queued_post, command_write.key) & queued_post.cancelled then
+            dropped[command_write.key] := true;
+            ClearHeld(queued_post);
+            acted := true;
+          elsif Holds(offer, command_write.key) & offer.cancelled & !leaving then
+            dropped[command_write.key] := true;
+            ClearHeld(offer);
+            acted := true;
+          end;
+        end;
+        cover "cancel passes a post leaving the top"
+          command_write.op = CANCEL & Holds(offer, command_write.key) & leaving;
+      end;
+      if !acted then
+        top_command := command_write;
+      end;
+      ClearCommand(command_write);
+    end;
+    if take_command then
+      command := top_command;
+      ClearCommand(top_command);
+    end;
+
+    -- ==================================================================
+    -- slice post register and ready flops
+    -- ==================================================================
+    ready_before := post_ready;
+    occupancy := (queued_post.full ? 1 : 0) + (offer.full ? 1 : 0)
+                 + (captured.full ? 1 : 0) + (port_ready ? 1 : 0);
+    take_post := offer_pulse;
+    if take_post then
+      assert post_ready "post offered while the slice's post_ready is low";
+      assert !post_register.full "post register overrun";
+      post_register := offer;
+      post_issued := false;
+      post_blocked := false;
+      ClearHeld(offer);
+    end;
+    post_ready := !post_register.full;
+    command_ready := !command.full;
+
+    -- ==================================================================
+    -- top post path
+    -- ==================================================================
+    launch := offer.full & slice_ready & !offer_pulse & !offered;
+    offered := offer_pulse;
+    offer_pulse := launch;
+    slice_ready := ready_before;
+
+    out_load := queued_post.full & !offer.full;
+    if out_load then
+      offer := queued_post;
+      ClearHeld(queued_post);
+    end;
+    if captured.full then
+      assert !queued_post.full "top queue overrun";
+      queued_post := captured;
+      ClearHeld(captured);
+    end;
+    capture := post_port.full & port_ready;
+    if capture then
+      assert !captured.full "input register overrun";
+      captured := post_port;
+      accepted[post_port.key] := true;
+      ClearHeld(post_port);
+    end;
+    port_ready := occupancy < 2;
   end;
 end;
 
@@ -918,62 +1079,74 @@ end;
 
 invariant "entry owns its slot"
   forall w : Way do
-    (table.ways[w].valid & table.ways[w].word.state != CANCELLED)
-    -> (table.steps[table.ways[w].word.slot].busy
-        & table.steps[table.ways[w].word.slot].key = table.ways[w].word.key
-        & table.steps[table.ways[w].word.slot].way = w
-        & table.steps[table.ways[w].word.slot].posted = (table.ways[w].word.state = POSTED))
+    (ways[w].valid & ways[w].state != CANCELLED)
+    -> (slot_state[ways[w].slot] != FREE & slot_state[ways[w].slot] != CLOSING
+        & slot_way[ways[w].slot] = w
+        & ((ways[w].state = PARKED) = (slot_state[ways[w].slot] = PARKED_STEP)))
   end;
 
 invariant "slot owned once"
   forall n : Slot do
-    table.steps[n].busy
-    -> (table.ways[table.steps[n].way].valid
-        & table.ways[table.steps[n].way].word.state != CANCELLED
-        & table.ways[table.steps[n].way].word.slot = n)
+    (slot_state[n] != FREE & slot_state[n] != CLOSING)
+    -> (ways[slot_way[n]].valid
+        & ways[slot_way[n]].state != CANCELLED
+        & ways[slot_way[n]].slot = n)
   end;
 
 invariant "key held once"
   forall w : Way do forall v : Way do
-    (w != v & table.ways[w].valid & table.ways[v].valid)
-    -> table.ways[w].word.key != table.ways[v].word.key
+    (w != v & ways[w].valid & ways[v].valid) -> ways[w].key != ways[v].key
   end end;
+
+-- ======================================================================
+-- Posts
+-- ======================================================================
+
+function HeldCount(k : Key) : 0..6;
+var count : 0..6;
+begin
+  count := 0;
+  if Holds(captured, k) then count := count + 1; end;
+  if Holds(queued_post, k) then count := count + 1; end;
+  if Holds(offer, k) then count := count + 1; end;
+  if Holds(post_register, k) then count := count + 1; end;
+  if Holds(waiting, k) then count := count + 1; end;
+  return count;
+end;
+
+invariant "post held once"
+  forall k : Key do
+    HeldCount(k) <= 1
+    & (HeldCount(k) = 1 -> (accepted[k] & !entered[k] & !dropped[k]))
+  end;
+
+invariant "post never lost"
+  forall k : Key do
+    accepted[k] -> (HeldCount(k) = 1 | entered[k] | dropped[k])
+  end;
 
 -- ======================================================================
 -- Data
 -- ======================================================================
 
-invariant "quiet buffer equals the reference"
+invariant "finished operands accounted"
   Finished()
-  -> forall n : Slot do forall o : Offset do
-       LineAlive(n, o) -> buffer[n][o] = reference[n][o]
+  -> forall k : Key do forall i : Operand do
+       (i < OperandsOf(k)) -> accounted[k][i]
      end end;
 
 -- ======================================================================
 -- Reached cases
 -- ======================================================================
 
-cover "forwarded sum"
-  b1.full & UsesLanes(b1.access) & WritesBack(a2)
-  & a2.slot = b1.slot & a2.offset = b1.offset;
+cover "post waits for the slot"
+  waiting.full & !waiting.cancelled;
 
-cover "readout waits for a write-back"
-  e5.full & IsReadout(NextAccess()) & (WritesBack(b1) | WritesBack(a1) | WritesBack(a2));
+cover "cancelled post waits"
+  waiting.full & waiting.cancelled;
 
-cover "eviction reads two lines"
-  e5.full & PendingCount(e5) = 2 & e5.decision.evict;
-
-cover "post sends a parked line"
-  e5.full & e5.decision.action = POST_HIT & PendingCount(e5) > 0;
-
-cover "cancel spills a line"
-  e5.full & e5.decision.action = CANCEL_HIT & PendingCount(e5) > 0;
-
-cover "fragment of a cancelled key spilled"
-  e5.full & e5.decision.reason = REASON_CANCELLED;
-
-cover "release frees a way"
-  e5.full & e5.decision.action = RELEASE_HIT;
+cover "output full"
+  output_count = OUTPUT_DEPTH;
 
 -- ======================================================================
 -- Progress
