@@ -7,37 +7,42 @@
 Dangjin-CFM Protocol Models
 ==================================
 
-The match protocol of a slice is checked with two Murphi models before the
-slice RTL is written. The message model (``model/message.m``) takes every
+The match protocol of a slice and the post path that feeds it are checked
+with two Murphi models. The message model (``model/message.m``) takes every
 request as one atomic step and checks the rules of the Dangjin-CFM Interface,
 Sections 4.2 to 4.4, against firmware that follows them. The pipeline model
-(``model/pipeline.m``) runs the slice's match pipeline cycle by cycle and
-checks that it decides and sums exactly as a sequential reference. Both are
-run by ``make model`` with rumur, compiled with ``cc -O2 -mcx16`` and checked
-on two threads. A run passes only when the checker reports no error.
+(``model/pipeline.m``) runs the top's post and command paths and the slice's
+registers, match pipeline and slot sequencer cycle by cycle, and checks the
+order in which posts, commands and slot operations take effect. Both are run
+by ``make model`` with rumur, compiled with ``cc -O2 -mcx16`` and checked on
+two threads. A run passes only when the checker reports no error.
 
 1. Results
 ==========
 
-The following table gives the size and result of each model, with the
-checker's time over several runs on two threads of a shared machine.
+The following table gives the size and result of each model, from one run on
+two threads of a shared machine.
 
 .. table:: Model runs
 
-   ========= ========================================= ========== ============= ==========
-   Model     Size                                      States     Time          Result
-   ========= ========================================= ========== ============= ==========
-   message   3 keys, 2 sets, 2 ways, 2 slots, 2        594,320    47 to 55 s    no error
-             offsets, 2 operands, 2 scheduler entries
-   pipeline  3 keys, 1 set, 2 ways, 2 slots, 2         2,877,672  119 to 135 s  no error
-             offsets, 3 operands, 10 requests
-   ========= ========================================= ========== ============= ==========
+   ========= ========================================== ========== ====== ==========
+   Model     Size                                       States     Time   Result
+   ========= ========================================== ========== ====== ==========
+   message   4 keys, 2 sets, 2 ways, 3 slots, 2         1,437,348  142 s  no error
+             offsets, 2 operands, a top path of 1 post,
+             1 scheduler entry
+   pipeline  3 keys, 1 set, 2 ways, 1 slot, 1 line, 2   5,047,979  244 s  no error
+             operands, 9 requests, a top queue of 1, 2
+             queued slot operations
+   ========= ========================================== ========== ====== ==========
 
 Both models check every invariant in every reached state, and a liveness
 property that the run can always finish from every reached state. Deadlock
 detection is on. Cover statements mark the cases that must be reached (for
-example a post waiting on a cancelled way, or a forwarded sum), and a cover
-that is never reached fails the run.
+example a post waiting in the waiting register, or a cancel that frees a slot
+which the next fragment takes), and a cover that is never reached fails the
+run. Rumur checks the liveness property only when no other error has been
+found, so a run with an unreached cover reports nothing about progress.
 
 2. Message model
 ================
@@ -45,35 +50,46 @@ that is never reached fails the run.
 2.1 Scope
 ---------
 
-Three keys share one slice. In the first placement all three are on one set,
-so ways run out first. In the second the third key is on another set, so the
-two slots run out while a way is still free. Each key has a fixed post, which
-the following table gives.
+Four keys share one slice. In the first layout keys 0 to 2 are on one set, so
+ways run out first, and key 3 is on the other set with three slots. In the
+second layout the keys are on the two sets two and two, and only two slots
+are used, so slots run out while a way is still free. Each key has a fixed
+post, which the following table gives.
 
 .. table:: Keys of the message model
 
-   ===== ===== ======== ===== ==============================
+   ===== ===== ======== ===== ==================================
    Key   Lines Operands Sends Set
-   ===== ===== ======== ===== ==============================
+   ===== ===== ======== ===== ==================================
    0     2     1        2     0
    1     1     2        1     0
-   2     1     2        0     0, or 1 in the second placement
-   ===== ===== ======== ===== ==============================
+   2     1     1        0     0, or 1 in the second layout
+   3     1     1        1     1
+   ===== ===== ======== ===== ==================================
 
-Senders deliver every operand of every key once, in any order, and a
-fragment is processed as it arrives. The operands of one line are sent in a
-fixed order, which loses no case because they are interchangeable. The data output is a queue of two beats
+Senders deliver every operand of every key once, and a fragment is processed
+as it arrives. The operands of keys 0 and 1 are sent only after key 3 has
+finished, either completed with its descriptor released or cancelled with all
+its operands accounted for, as when keys 0 and 1 belong to the next step of a
+collective. The operands of one line are sent in a fixed order, which loses no
+case because they are interchangeable. The data output is a queue of two beats
 that the consumer drains at any time. A slice step that would overfill it
-waits, which is the only wait a fragment sees. Posts come through one post
-port, cancels and releases through a separate command port. The release
+waits, which is the only wait a fragment sees.
+
+Posts enter the top's path at the port, pass to the slice's post register
+when it is free, and are decided from there. A post that must wait moves to
+the waiting register if it is free and otherwise stays in the post register,
+which then holds the path. The waiting post is decided as soon as it can be,
+ahead of the post register. Cancels and releases come through a separate
+command port and act on the key's post wherever it is held. The release
 engine takes completion records in the order in which their last lines were
-accepted, and the transmit scheduler holds two entries and returns a credit
-for each one it frees.
+accepted, and the transmit scheduler holds one entry and returns its credit
+as it sends.
 
 Firmware is part of the model. It posts every key once, in any order. It
 cancels a key after it has seen a spill of the key and after the key's post
-has been taken. It releases a cancelled key once every operand of the key has
-left the block.
+has been accepted at the port. It releases a cancelled key once every operand
+of the key has left the block.
 
 2.2 Checks
 ----------
@@ -83,30 +99,43 @@ beat in the output queue, or the set of accepted beats) once it has been
 sent, and never before. A RESULT carries exactly the posted operands of its
 line, and no operand is accepted twice. Every valid entry that is not
 cancelled owns exactly one busy slot that points back to it, and no key has
-two entries. No descriptor of a step is issued before all of the step's
-RESULT beats have been accepted, and the descriptors of one step are issued
-in order. The block's credits, the scheduler's busy entries and its free
-entries add up to the scheduler's size. When all work is done, every key has
-either completed with all its descriptors sent or been cancelled and
-released with every operand accounted for.
+two entries. An accepted post is held in exactly one place (the top's path,
+the post register or the waiting register) until it is decided or dropped by
+a release, and while it is held its key has no posted or cancelled entry. No
+descriptor of a step is issued before all of the step's RESULT beats have
+been accepted, and the descriptors of one step are issued in order. The
+block's credits and the scheduler's busy entries add up to the scheduler's
+size. When all work is done, every key has either completed with all its
+descriptors sent or been cancelled and released with every operand accounted
+for.
 
 A message that a state does not expect stops the run. These are a second post
-of a key, a cancel or release that finds no entry of its kind, a surplus
-operand, and a parked line above the posted frag_count.
+of a key, a post entered twice, a cancel or release that finds no post or
+entry of its kind, a surplus operand, and a parked line above the posted
+frag_count.
 
 2.3 What it leaves out
 ----------------------
 
 The message model does not include the following.
 
+- Two posts that wait in one slice for good. With four keys a second waiting
+  post is reached, but the key it waits behind always spills, so firmware
+  cancels it and the path moves on. A second waiting post whose blocking
+  steps depend on a post behind it needs a fifth key. Interface 4.5 states
+  that firmware must then free a way or slot of the waiting sets.
+- A top path longer than one post. The post register and the waiting
+  register hold two more, so a post is found by a command in each of the
+  three places.
 - Formats, so no SPILL_LINE with cause 2 and no FORMAT spill.
 - OFFSET and SURPLUS spills, rejected posts and command misses, because the
   modelled senders and firmware never cause them.
 - The saturation of the operand count at 7.
-- More than two operands on a line, more than two lines, and more than two
-  slots. Slot exhaustion is reached with two slots and a second set.
+- More than two operands on a line, more than two lines, and more than three
+  slots.
 - The hash, the context table and NO_CONTEXT spills.
-- More than one slice. The order between slices on the data output is free.
+- More than one slice. A waiting post in one slice holds no other slice's
+  posts, and only a second waiting post stops the top's path for all.
 - Core reset, the restart of the release link and ``rel_active``.
 - Descriptor contents, tags and data values. Operands are tracked by
   identity.
@@ -119,104 +148,116 @@ The message model does not include the following.
 3.1 Timing
 ----------
 
-The model follows one request through the stages of the Dangjin-CFM
-Architecture, Section 2. The following table gives the edge at which each
-step happens. L is the edge at which the request leaves the decision stage,
-which is E5 + 1 when nothing stalls.
+The model follows the registers of the Dangjin-CFM Architecture, Section 2,
+from the ports to the slice's data output. The following table gives the
+edge at which each step happens for a request that meets no stall. The
+slot sequencer takes an operation from its queue on the edge after the
+decision that pushed it, and the operation leaves once the output has room
+for its beat.
 
 .. table:: Pipeline edges
 
-   ====== ======================= ============================================
-   Edge   Register or macro       Work
-   ====== ======================= ============================================
-   E3     slice input             request taken from the input
-   E4     way macros              both ways read at the request's set
-   E5     decision                way compare, hit select, bypass
-   L      table, flops, buffer    table word, valid and slot flops written;
-                                  line read, or first operand written
-   L + 1  adder stage             line value or forwarded sum added
-   L + 2  adder output            sum valid for one cycle
-   L + 3  buffer or output        sum written back, or beat leaves the slice
-   ====== ======================= ============================================
+   ======== ======================= ============================================
+   Edge     Register                Work
+   ======== ======================= ============================================
+   P        top input register      post taken at the port
+   P + 1    top queue               post queued
+   P + 2    top offer register      post loaded for the slices
+   P + 3    offer pulse             offered while the slice's registered
+                                    ``post_ready`` is high
+   P + 4    slice post register     post taken, ``post_ready`` falls
+   I        E4                      retire, command, waiting post, post or
+                                    fragment issued, in that priority
+   I + 1    E5                      way compare and hit select
+   I + 2    table, slot states      decision applied, slot operation pushed
+   I + 3    sequencer               operation taken from the queue
+   I + 4    data output             beat enters the output queue
+   ======== ======================= ============================================
 
-A line is read on edge L and written back on edge L + 3, so a combining beat
-that follows two edges later takes the sum from the adder output. The two
-buffer halves and the four lanes are modelled as one line and one adder that
-is busy for two cycles per combining beat.
+A command written to the CMD register is taken into the top's command
+register on the next edge and compared there with every post in the top's
+path. A beat that completes a step raises a retire request for its slot when
+the top accepts it, and the request is issued two edges later.
 
 3.2 Stalls and bypasses
 -----------------------
 
-The model has the stalls and bypasses in the following table. The first
-three and both bypasses follow from the plan. The readout wait was added
-after the model failed without it (Section 4.1).
+The model has the stalls in the following table. The decision reads the
+committed tables, so the bypass from E5 and the two latest table writes is
+taken as exact, as it was checked in the pipeline model of release 1.0.
 
-.. table:: Stalls and bypasses
+.. table:: Stalls
 
    ======================= ====================================================
    Mechanism               Rule
    ======================= ====================================================
-   table port stall        No request is read into E4 on an edge on which the
-                           decision stage writes a match-table word (an entry
-                           made, or its state changed).
-   lane stall              A combining beat does not leave E5 on the edge after
-                           another combining beat.
-   buffer port stall       No buffer access leaves E5 on the edge on which a
-                           write-back lands.
-   readout wait            A line readout (post on a parked step, eviction,
-                           cancel) does not leave E5 while a write-back is in
-                           flight.
-   decision bypass         The request in E4 is decided on its read data merged
-                           with the write of the request that leaves E5 on the
-                           same edge. Read data held in E4 while E5 reads out
-                           lines are refreshed by that write.
-   forwarding              A combining beat takes the adder output instead of
-                           the buffer read data when the beat two edges ahead
-                           writes back the same line.
+   table port stall        Nothing is issued on the edge after a decision that
+                           writes the match table.
+   slot operation space    Nothing is issued unless the slot operation queue
+                           and the sequencer have room for every operation in
+                           E4 and E5 and one more.
+   command drain           A command is issued only when E4, E5, the slot
+                           operation queue and the sequencer are empty. Posts
+                           and fragments are not issued while it waits.
+   post offer              The top offers a post only while it has seen the
+                           slice's ``post_ready`` high, and not in the two
+                           cycles after an offer.
+   output room             The sequencer's operation leaves only when the
+                           output queue has room for its beat.
    ======================= ====================================================
-
-Because of the table port stall, a lookup is never read on an edge on which
-a table word is written, so the only write that its read data can miss is the
-one leaving E5 on its decision edge, and during a readout the ones that land
-while it is held. The three-cycle window of the plan covers both.
 
 3.3 Requests
 ------------
 
-Key 0 is posted with three operands on one line, so that a combining beat can
-follow another and exercise the add loop. Key 1 is never posted and parks
-two lines, so that an eviction reads out two lines. Key 2 is posted with one
-operand, so that its fragment passes straight to the output. Key 0 may also
-be cancelled and then released. The ten requests enter the slice input in any
-order and with any gaps, with the operands of one line in order.
+Key 0 is posted with two operands on its line and is then cancelled and
+released, so a cancel can find a line with one operand or a step whose last
+line has already left. Keys 1 and 2 are posted with one operand each, so two
+posts can wait behind key 0 for the single slot. The nine requests (three
+posts, four fragments, a cancel and a release) reach their ports in any order
+and with any gaps. The second operand of key 0 follows the first, the cancel
+comes after the post of key 0 has been taken at the port, and the release
+after every operand of key 0 has left. The top accepts an output beat in any
+cycle or none.
 
 3.4 Checks
 ----------
 
-When a request leaves E5, its decision must equal the decision of the
-sequential reference on the committed tables, and the same update is then
-applied. Every write-back and every beat that leaves the slice must carry the
-reference's sum, where a sum is coded as the ordered sequence of its
-operands, so a lost, repeated or reordered operand shows. When the pipeline is
-empty, every live line in the buffer equals the reference. The ownership
-invariants of the message model are checked on the committed tables. A read of
-a table word or line that holds no data stops the run.
+The model checks the following.
+
+- Every operation on a slot that a later decision queues comes after the line
+  walk of the cancel or eviction that freed the slot.
+- A slot is freed only while it is in use. A retire finds its slot complete,
+  and a step completes only in a slot that is still posted.
+- An accepted post is held in exactly one place until it is entered into the
+  table or dropped by a release, and no post is entered twice.
+- A cancel finds the post of its key wherever it is held, unless the step has
+  already completed and retired. A release finds the cancelled post or entry.
+- Every entry that is not cancelled owns a slot that points back to it, and no
+  key has two entries.
+- Every operand leaves exactly once, and a RESULT carries all the operands of
+  its line.
+- The pipeline always empties. A post may then be left in the waiting
+  register, and a second one in the post register, only while it must still
+  wait on the committed tables, because firmware in this model cancels key 0
+  only.
 
 3.5 What it leaves out
 ----------------------
 
 The pipeline model does not include the following.
 
-- A second set. Every request meets every other on one set, so the set
-  compare of the bypass is not exercised.
-- Waiting posts. No post in the request set has to wait, and a wait is an
-  error in this model. Waiting is checked in the message model.
-- Backpressure from the output merge and the depth of the slice input queue.
-  A full output stops the whole slice, which shifts no relative timing.
-- The arbitration order at the slice input, because requests arrive in any
-  order.
-- Formats, data values, surplus and offset spills, rejects, and posts of more
-  than one line.
+- The adder, the buffer's read and write-back timing and data values. Lines
+  are tracked as sets of operands. The add loop, forwarding and the readout
+  wait were checked by the pipeline model of release 1.0 (Section 4.1), and
+  the mend does not change them.
+- A second set and more than one slot, so no eviction for a way and no
+  lowest-free search among slots.
+- A release that drops a post in the top's path. It needs a post held in the
+  top while all its operands leave, which needs a fourth post behind a second
+  waiting post. The message model reaches it.
+- A top queue longer than one post, and the slice's input queue.
+- Posts of more than one line, formats, surplus and offset spills, and
+  rejects.
 - Completion records and credits, which the message model checks.
 - Reset and BIST.
 
@@ -226,27 +267,39 @@ The pipeline model does not include the following.
 4.1 Readout behind a write-back
 -------------------------------
 
-With only the plan's stalls and bypasses, the pipeline model lost an operand.
-Three fragments of key 0 arrived back to back and parked as one step, and the
-post of key 0 reached the decision stage one cycle behind the third. The post found the line
-complete and read it out two edges after the third fragment's read, while that
-fragment's sum was still in the adder. The RESULT left with two operands.
-Cancels and evictions fail the same way, because they read out lines by the
-same path. Forwarding into the readout would cover only one of the possible
-distances, so a line readout now waits in E5 until no write-back is in flight,
-which costs a post or cancel at most three cycles. The trace is kept as a test
-case (Section 6).
+With only the plan's stalls and bypasses, the pipeline model of release 1.0
+lost an operand. Three fragments of key 0 arrived back to back and parked as
+one step, and the post of key 0 reached the decision stage one cycle behind
+the third. The post found the line complete and read it out two edges after
+the third fragment's read, while that fragment's sum was still in the adder.
+The RESULT left with two operands. Cancels and evictions fail the same way,
+because they read out lines by the same path. Forwarding into the readout
+would cover only one of the possible distances, so a line readout waits in
+E5 until no write-back is in flight, which costs a post or cancel at most
+three cycles.
 
-4.2 Release of a cancelled key
-------------------------------
+4.2 Commands and held posts
+---------------------------
 
 With firmware that releases a key right after cancelling it, the message model
 deadlocked. A late fragment of the released key missed, parked as a new step,
-and nothing posted it again. Firmware must release a key only after every
-operand of the key has left the block, as a RESULT, SPILL_FRAG or SPILL_LINE
-beat. For the same reason, firmware cancels a spilled key only after its post
-has been taken, because a cancel that reaches the slice first misses and the
-posted step then waits for operands that are gone.
+and nothing posted it again.
+
+With the post path of release 1.0, the message model deadlocked and its
+cancels missed. A post that found both ways of its set posted stayed in the
+slice's post register, so the top offered no further post. The next post was
+held in the top while its own operand was parked and the operands of the
+posted steps in the waiting set were to be sent only after it completed.
+Firmware that cancelled a spilled key once its post had been accepted at the
+port reached the slice while the post was still in the top, and the cancel
+missed. With the waiting register, and with commands that act on held posts,
+both runs finish.
+
+Firmware must cancel a key only after the key's post has been accepted, and
+release it only after every operand of the key has left the block. The block
+decides a command against the key's post wherever it is held: in the top's
+path, in the slice's post register or waiting register, or in the match
+table. A cancelled post that reaches the table enters as a cancelled entry.
 
 4.3 Decisions where the specification is open
 ---------------------------------------------
@@ -254,60 +307,86 @@ posted step then waits for operands that are gone.
 The models fix the following points, which the RTL and the testbench must
 follow.
 
-- A step is freed by the decision that completes it, a fragment or a post.
-  Every request behind it in the pipeline finds its way and slot free,
-  although its last RESULT leaves the slice a few cycles later.
+- The slot and the entry of a completed step are freed a few cycles after its
+  last line is accepted by the top, when a retire operation passes the
+  decision stage. A fragment of the key that arrives in that window is spilled
+  with reason SURPLUS or OFFSET.
 - A new entry takes the lowest-numbered free way of its set, and a new step
   the lowest-numbered free slot. This sets which step a later eviction picks.
-- A post that evicts for a way frees that step's slot too, and then takes the
-  lowest-numbered free slot.
+- A post that evicts a parked step for a way takes over the evicted step's
+  slot.
 - A fragment that finds neither a free way nor a free slot spills with reason
   NO_WAY.
 - A post on a parked step whose every line is complete completes the step.
   Its last readout beat carries ``last``.
+- A command is issued only after every earlier operation has left the slot
+  sequencer. The sequencer marks a step complete when its last line leaves,
+  so the cancel's decision tells a step whose last line has gone from one
+  whose slot it can free at once. Without this wait the pipeline model
+  failed (Section 5).
+- A command that matches a post held in the top or in a slice register acts
+  on that post only. A parked step of the key in the table is cancelled when
+  the cancelled post reaches it.
+- A post that leaves the top on the edge of a command's compare is not marked
+  in the top. The command reaches the slice after the post and finds it in the
+  post register.
+- A cancelled post waits only for a way, because it takes no slot.
+- A post held in the post register because the waiting register was full is
+  retried when the waiting post is decided, as well as after each retire and
+  command decision. The model's three posts reach this case but no run
+  depends on it, so it is a decision rather than a finding.
 
 5. Known-bad variants
 =====================
 
 Each model was run with a known-bad rule to see that it fails. The constants
 at the top of each model select the variants, and all of them are set back in
-the checked models. The following table gives the results, with the states
-explored before the failure, which vary a little from run to run on two
-threads.
+the checked models. The following table gives the results.
 
 .. table:: Known-bad variants
 
-   ========= ================================= ========== ==========================================
-   Model     Variant                           States     Failure
-   ========= ================================= ========== ==========================================
-   message   post waits on a parked step       36,300     deadlock, the post of key 2 waits for
-             (``POST_WAITS_ON_PARKED``)                   parked keys 0 and 1
-   message   firmware releases at once         1,199,738  deadlock, a late fragment parks for good
+   ========= ==================================== ========= ==============================================
+   Model     Variant                              States    Failure
+   ========= ==================================== ========= ==============================================
+   message   post waits on a parked step          1,960     deadlock, the post waits for parked steps
+             (``POST_WAITS_ON_PARKED``)                     whose own posts are queued behind it
+   message   firmware releases at once            869,339   deadlock, a late fragment parks for good
              (``RELEASE_AT_ONCE``)
-   pipeline  no forwarding (``FORWARDING``)    28,057     RESULT holds the first and third operands
-                                                          only
-   pipeline  no decision bypass (``BYPASS``)   2,019      fragment right behind its post decided a
-                                                          miss, unlike the reference
-   pipeline  no readout wait                   238,740    SPILL_LINE read before the last
-             (``READOUT_WAITS``)                          write-back landed
-   ========= ================================= ========== ==========================================
+   message   post path of release 1.0             10,514    deadlock, post of key 3 held behind the
+             (``OLD_POST_PATH``)                            waiting post of key 2 (Section 4.2)
+   message   commands see the table only          2,073     cancel of key 2 finds no entry while its post
+             (``TABLE_ONLY_COMMANDS``)                      is in the top's path
+   pipeline  no command drain                     148,502   the last operand of key 0 completes its step
+             (``COMMAND_DRAIN``)                            after the cancel freed the slot
+   pipeline  no compare in the top                5,564     cancel misses a post held in the top
+             (``TOP_COMPARE``)
+   pipeline  no compare in the slice              325,439   cancel misses a post in the post or waiting
+             (``SLICE_COMPARE``)                            register
+   pipeline  no retry of the waiting post         4,820,534 liveness, the waiting post stays although its
+             (``RETRY_WAITING``)                            slot is free (run with covers removed)
+   ========= ==================================== ========= ==============================================
 
 6. Test cases
 =============
 
 Each counterexample is written out as a directed test in ``tests/cases``,
-with keys that hash to one slice and set, data values and the expected
-beats. The following table lists them.
+with keys that hash to one slice, data values and the expected beats. The
+following table lists them.
 
 .. table:: Test cases from the models
 
-   ==================================== ================================================
-   File                                 Case
-   ==================================== ================================================
-   murphi_readout_after_combine.txt     post, cancel and eviction right behind a
-                                        combining operand (Section 4.1)
-   murphi_early_release.txt             release before the last operand (Section 4.2)
-   murphi_post_evicts_parked.txt        post into a set of parked steps
-   murphi_back_to_back_operands.txt     three operands of one line back to back
-   murphi_post_then_fragment.txt        fragment right behind the post of its key
-   ==================================== ================================================
+   ======================================= ================================================
+   File                                    Case
+   ======================================= ================================================
+   murphi_readout_after_combine.txt        post, cancel and eviction right behind a
+                                           combining operand (Section 4.1)
+   murphi_early_release.txt                release before the last operand (Section 4.2)
+   murphi_post_evicts_parked.txt           post into a set of parked steps
+   murphi_back_to_back_operands.txt        three operands of one line back to back
+   murphi_post_then_fragment.txt           fragment right behind the post of its key
+   murphi_post_behind_waiting_post.txt     later post behind a waiting post (Section 4.2)
+   murphi_cancel_held_post.txt             cancel and release of posts held in the top
+                                           and the slice (Section 4.2)
+   murphi_cancel_behind_last_operand.txt   cancel right behind the operand that completes
+                                           the step (Section 4.3)
+   ======================================= ================================================
