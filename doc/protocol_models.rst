@@ -333,8 +333,8 @@ follow.
 - A cancelled post waits only for a way, because it takes no slot.
 - A post held in the post register because the waiting register was full is
   retried when the waiting post is decided, as well as after each retire and
-  command decision. The model's three posts reach this case but no run
-  depends on it, so it is a decision rather than a finding.
+  command decision. The pipeline model includes this retry, and it has not
+  been run without it.
 
 5. Known-bad variants
 =====================
