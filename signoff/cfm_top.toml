@@ -3,7 +3,7 @@
 # Top-level sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/cfm_top.limits.toml"
+include = ["signoff/cfm_top.limits.toml", "signoff/cfm_top_bumps.toml"]
 design  = "design.json"
 
 # The slice's views; an early run in CI, before the slice has views at
@@ -140,6 +140,11 @@ scheme = "synchroniser"
 from   = ["u_command.pending"]
 reason = "command pending flag (pending_q in the RTL, which synthesis names after the command unit's output), a clk register set when a cancel or release is issued and cleared when its slice takes it, taken into hclk by the two-flop synchronizer u_ahb.u_pending_sync for bit 1 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_post.waiting"]
+reason = "post waiting flag (waiting_q in the RTL, which synthesis names after the post path's output), a clk register that follows the OR of the four slices' post_waiting flops, taken into hclk by the two-flop synchronizer u_ahb.u_waiting_sync for bit 2 of the STATUS register. Firmware polls it, so a level that arrives a few cycles late costs only a read."
+
 # MBIST and TAP
 [[crossing]]
 scheme = "synchroniser"
@@ -162,6 +167,20 @@ scheme = "other"
 modes  = ["scan_capture"]
 from   = ["rst_n", "hresetn"]
 reason = "in the scan modes scan_mode passes rst_n and hresetn around their synchronizers, and rst_n around the core reset's distribution registers, straight to the registers of their domains, so that the tester controls reset as a scan input. The tester holds each reset for several cycles around its edges, and the functional modes see it only through the synchronizers."
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The IR-drop limit holds at the power of sustained full-rate FP32
+# reduction, so power is taken over the workload run's sustained window
+# alone, which the bench marks with two figures. The table set-up, the
+# latency check, the drains and the single-operand burst around it are
+# left out. The grid is fed at the chip's bumps over the die
+# (signoff/cfm_top_bumps.toml), not along every M9 strap.
+[power]
+from_ns = "sustained_start_ns"
+to_ns   = "sustained_end_ns"
 
 # ----------------------------------------------------------------------
 # Macros
