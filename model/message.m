@@ -25,11 +25,17 @@ const
   -- the post path of release 1.0: no waiting register, commands that see
   -- the table only, and firmware that cancels once the slice has decided
   -- the post. The fourth keeps the waiting register but lets commands see
-  -- the table only.
+  -- the table only. The fifth lets a command act on its first match
+  -- only, a held post ahead of the table.
   POST_WAITS_ON_PARKED : false;
   RELEASE_AT_ONCE      : false;
   OLD_POST_PATH        : false;
   TABLE_ONLY_COMMANDS  : false;
+  FIRST_MATCH_ONLY     : false;
+
+  -- Firmware may post this key a second time after it has spilled and
+  -- before its cancel, as a duplicate post.
+  DUPLICATE_KEY : 2;
 
 -- ======================================================================
 -- Types
@@ -55,6 +61,7 @@ type
   PathIndex    : 0..PATH_DEPTH-1;
   PathCount    : 0..PATH_DEPTH;
   Copies       : 0..8;
+  PostTotal    : 0..2;
 
   EntryState : enum { PARKED, POSTED, CANCELLED };
   Kind       : enum { RESULT, SPILL_FRAG, SPILL_LINE };
@@ -129,6 +136,8 @@ var
   sent           : array [Key] of array [Offset] of array [Operand] of boolean;
   post_issued    : array [Key] of boolean;
   post_decided   : array [Key] of boolean;
+  duplicate_sent : boolean;
+  posts_closed   : array [Key] of PostTotal;
   spilled        : array [Key] of boolean;
   cancel_issued  : array [Key] of boolean;
   release_issued : array [Key] of boolean;
@@ -235,6 +244,11 @@ begin
   if Holds(post_register, k) then count := count + 1; end;
   if Holds(waiting, k) then count := count + 1; end;
   return count;
+end;
+
+function PostsSent(k : Key) : PostTotal;
+begin
+  return (post_issued[k] ? 1 : 0) + ((k = DUPLICATE_KEY & duplicate_sent) ? 1 : 0);
 end;
 
 function CommandsSeeHeldPosts() : boolean;
@@ -575,12 +589,26 @@ var s : SetIndex;
 begin
   s := SetOf(k);
   w := HitWay(s, k);
+  posts_closed[k] := posts_closed[k] + 1;
+
+  -- A post that meets a posted or cancelled entry of its key is rejected,
+  -- and a cancelled post that meets a cancelled entry is dropped without
+  -- a count, because its cancel may also have cancelled that entry.
+  if w != WAY_COUNT then
+    if table[s][w].state != PARKED then
+      assert k = DUPLICATE_KEY | (cancelled & table[s][w].state = CANCELLED)
+        "second post of a key";
+      cover "duplicate post rejected" !(cancelled & table[s][w].state = CANCELLED);
+      cover "cancelled post dropped on a cancelled entry"
+        cancelled & table[s][w].state = CANCELLED;
+      return;
+    end;
+  end;
   assert !post_decided[k] "post entered twice";
   post_decided[k] := true;
 
   -- hit on a parked step
   if w != WAY_COUNT then
-    assert table[s][w].state = PARKED "second post of a key";
     if cancelled then
       cover "cancelled post cancels a parked step" true;
       CancelStep(s, w);
@@ -640,72 +668,102 @@ begin
   Allocate(s, w, n, k, POSTED);
 end;
 
--- A command acts on the key's post wherever the block holds it: the top's
--- path, the slice's post register or waiting register, or the table.
+-- A command acts on every match of its key at once: each post of the key
+-- held in the top's path, the post register or the waiting register, and
+-- the key's entry in the table. The known-bad rule stops at the first.
+procedure MarkHeld(var h : HeldPost; k : Key; var acted : boolean);
+begin
+  if Holds(h, k) then
+    assert !h.cancelled "cancel of a cancelled post";
+    h.cancelled := true;
+    acted := true;
+  end;
+end;
+
+procedure DropHeld(var h : HeldPost; k : Key; var acted : boolean);
+begin
+  if Holds(h, k) then
+    assert h.cancelled "release of a post not cancelled";
+    posts_closed[k] := posts_closed[k] + 1;
+    ClearHeld(h);
+    acted := true;
+  end;
+end;
+
 procedure Cancel(k : Key);
 var s : SetIndex;
     w : WaySearch;
-    p : 0..PATH_DEPTH;
+    acted : boolean;
 begin
+  acted := false;
   if CommandsSeeHeldPosts() then
-    p := PathPosition(k);
-    if p != PATH_DEPTH then
-      assert !path[p].cancelled "cancel of a cancelled post";
-      cover "cancel marks a post in the top path" true;
-      path[p].cancelled := true;
-      return;
+    for p : PathIndex do
+      if p < path_count & !(FIRST_MATCH_ONLY & acted) then
+        cover "cancel marks a post in the top path" path[p].key = k;
+        MarkHeld(path[p], k, acted);
+      end;
     end;
-    if Holds(post_register, k) then
-      assert !post_register.cancelled "cancel of a cancelled post";
-      cover "cancel marks the post register" true;
-      post_register.cancelled := true;
-      return;
+    if !(FIRST_MATCH_ONLY & acted) then
+      cover "cancel marks the post register" Holds(post_register, k);
+      MarkHeld(post_register, k, acted);
     end;
-    if Holds(waiting, k) then
-      assert !waiting.cancelled "cancel of a cancelled post";
-      cover "cancel marks the waiting register" true;
-      waiting.cancelled := true;
-      return;
+    if !(FIRST_MATCH_ONLY & acted) then
+      cover "cancel marks the waiting register" Holds(waiting, k);
+      MarkHeld(waiting, k, acted);
     end;
+    if FIRST_MATCH_ONLY & acted then return; end;
   end;
   s := SetOf(k);
   w := HitWay(s, k);
-  assert w != WAY_COUNT "cancel finds no entry";
-  assert table[s][w].state = POSTED "cancel finds no posted step";
-  CancelStep(s, w);
+  if w != WAY_COUNT then
+    assert table[s][w].state != CANCELLED "cancel finds a cancelled entry";
+    cover "cancel of a parked step whose post is held"
+      table[s][w].state = PARKED & acted;
+    cover "cancel of a posted step and its duplicate post"
+      table[s][w].state = POSTED & acted;
+    assert table[s][w].state = POSTED | acted "cancel finds no posted step";
+    CancelStep(s, w);
+    acted := true;
+  end;
+  assert acted "cancel finds no post or entry";
 end;
 
 procedure Release(k : Key);
 var s : SetIndex;
     w : WaySearch;
     p : 0..PATH_DEPTH;
+    acted : boolean;
 begin
+  acted := false;
   if CommandsSeeHeldPosts() then
     p := PathPosition(k);
-    if p != PATH_DEPTH then
+    while p != PATH_DEPTH & !(FIRST_MATCH_ONLY & acted) do
       assert path[p].cancelled "release of a post not cancelled";
       cover "release drops a post in the top path" true;
+      posts_closed[k] := posts_closed[k] + 1;
       RemoveFromPath(p);
-      return;
+      acted := true;
+      p := PathPosition(k);
     end;
-    if Holds(post_register, k) then
-      assert post_register.cancelled "release of a post not cancelled";
-      cover "release drops the post register" true;
-      ClearHeld(post_register);
-      return;
+    if !(FIRST_MATCH_ONLY & acted) then
+      cover "release drops the post register" Holds(post_register, k);
+      DropHeld(post_register, k, acted);
     end;
-    if Holds(waiting, k) then
-      assert waiting.cancelled "release of a post not cancelled";
-      cover "release drops the waiting register" true;
-      ClearHeld(waiting);
-      return;
+    if !(FIRST_MATCH_ONLY & acted) then
+      cover "release drops the waiting register" Holds(waiting, k);
+      DropHeld(waiting, k, acted);
     end;
+    if FIRST_MATCH_ONLY & acted then return; end;
   end;
   s := SetOf(k);
   w := HitWay(s, k);
-  assert w != WAY_COUNT "release finds no entry";
-  assert table[s][w].state = CANCELLED "release finds no cancelled entry";
-  ClearEntry(s, w);
+  if w != WAY_COUNT then
+    assert table[s][w].state = CANCELLED "release finds no cancelled entry";
+    cover "release frees the entry and drops a held post" acted;
+    ClearEntry(s, w);
+    acted := true;
+  end;
+  assert acted "release finds no post or entry";
 end;
 
 function CommandBeats(k : Key) : Depth;
@@ -713,11 +771,11 @@ var s : SetIndex;
     w : WaySearch;
 begin
   if command_port.op = RELEASE then return 0; end;
-  if CommandsSeeHeldPosts() & HeldCount(k) > 0 then return 0; end;
+  if CommandsSeeHeldPosts() & FIRST_MATCH_ONLY & HeldCount(k) > 0 then return 0; end;
   s := SetOf(k);
   w := HitWay(s, k);
   if w = WAY_COUNT then return 0; end;
-  if table[s][w].state != POSTED then return 0; end;
+  if table[s][w].state = CANCELLED then return 0; end;
   return LinesHolding(table[s][w].slot);
 end;
 
@@ -773,6 +831,7 @@ ruleset placement : 0..1 do
       end;
       post_issued[k] := false;
       post_decided[k] := false;
+      posts_closed[k] := 0;
       spilled[k] := false;
       cancel_issued[k] := false;
       release_issued[k] := false;
@@ -780,6 +839,7 @@ ruleset placement : 0..1 do
       completed[k] := false;
       descriptors[k] := 0;
     end;
+    duplicate_sent := false;
     command_port.full := false;
     undefine command_port.op;
     undefine command_port.key;
@@ -824,6 +884,24 @@ ruleset k : Key do
   ==>
   begin
     post_issued[k] := true;
+    path[path_count].full := true;
+    path[path_count].key := k;
+    path[path_count].cancelled := false;
+    path_count := path_count + 1;
+  end;
+
+  -- A duplicate post comes only after the key has spilled, so the first
+  -- post never completes and the cancel still follows. It is sent in the
+  -- first layout only, once the first post has entered the table, which
+  -- keeps the run short.
+  rule "firmware posts again"
+    k = DUPLICATE_KEY & layout = 0
+    & path_count < PATH_DEPTH
+    & post_decided[k] & !duplicate_sent
+    & spilled[k] & !cancel_issued[k]
+  ==>
+  begin
+    duplicate_sent := true;
     path[path_count].full := true;
     path[path_count].key := k;
     path[path_count].cancelled := false;
@@ -1051,9 +1129,9 @@ invariant "key in its own set"
 -- held there has no posted or cancelled entry.
 invariant "post held once"
   forall k : Key do
-    HeldCount(k) <= 1
-    & (HeldCount(k) = 1
-       -> (post_issued[k] & !post_decided[k]
+    HeldCount(k) <= (k = DUPLICATE_KEY ? 2 : 1)
+    & ((posts_closed[k] = 0 & HeldCount(k) > 0 & !cancel_issued[k])
+       -> (!post_decided[k]
            & forall w : Way do
                !(table[SetOf(k)][w].valid & table[SetOf(k)][w].key = k
                  & table[SetOf(k)][w].state != PARKED)
@@ -1062,7 +1140,7 @@ invariant "post held once"
 
 invariant "post never lost"
   forall k : Key do
-    post_issued[k] -> (HeldCount(k) = 1 | post_decided[k] | release_issued[k])
+    HeldCount(k) + posts_closed[k] = PostsSent(k)
   end;
 
 -- ======================================================================
