@@ -73,6 +73,7 @@ type
     full : boolean;
     op   : Command;
     key  : Key;
+    held : boolean;
   end;
 
   Fragment : record
@@ -222,6 +223,7 @@ begin
   c.full := false;
   undefine c.op;
   undefine c.key;
+  undefine c.held;
 end;
 
 procedure ClearStage(var s : Stage);
@@ -298,6 +300,17 @@ begin
   if HitWay(k) != WAY_COUNT then return false; end;
   if FreeWay() = WAY_COUNT & ParkedWay() = WAY_COUNT then return true; end;
   return !cancelled & FreeSlot() = SLOT_COUNT & ParkedSlot() = SLOT_COUNT;
+end;
+
+-- A cancelled post that cancels a parked step of its key, or evicts one
+-- for its way, frees a slot like a cancel command.
+function PostFrees(k : Key; cancelled : boolean) : boolean;
+var w : WaySearch;
+begin
+  if !cancelled | PostWaits(k, cancelled) then return false; end;
+  w := HitWay(k);
+  if w != WAY_COUNT then return ways[w].state = PARKED; end;
+  return FreeWay() = WAY_COUNT;
 end;
 
 procedure Push(op : SlotOp);
@@ -407,14 +420,24 @@ var w : WaySearch;
     n : SlotSearch;
 begin
   if PostWaits(k, cancelled) then return false; end;
+  w := HitWay(k);
+
+  -- A cancelled post that meets a cancelled entry of its key is dropped
+  -- without a reject, because its own cancel made that entry.
+  if w != WAY_COUNT then
+    if ways[w].state != PARKED then
+      assert cancelled & ways[w].state = CANCELLED "second post of a key";
+      cover "cancelled post dropped on a cancelled entry" true;
+      dropped[k] := true;
+      return true;
+    end;
+  end;
   assert !entered[k] "post entered twice";
   entered[k] := true;
   table_busy := true;
-  w := HitWay(k);
 
   -- hit on a parked step
   if w != WAY_COUNT then
-    assert ways[w].state = PARKED "second post of a key";
     n := ways[w].slot;
     if cancelled then
       cover "cancelled post cancels a parked step" true;
@@ -475,14 +498,18 @@ begin
   return true;
 end;
 
--- The command is decided against the post register and the waiting
--- register as well as the table.
-procedure DecideCommand(op : Command; k : Key);
+-- The command acts on every match of its key at once: the post register,
+-- the waiting register and the table. It misses only when neither the
+-- slice nor the top acted.
+procedure DecideCommand(op : Command; k : Key; held : boolean);
 var w : WaySearch;
     n : Slot;
+    acted : boolean;
 begin
+  acted := false;
   if SLICE_COMPARE then
     if Holds(post_register, k) & post_register.cancelled = (op = RELEASE) then
+      acted := true;
       if op = CANCEL then
         cover "cancel marks the post register" true;
         post_register.cancelled := true;
@@ -493,9 +520,9 @@ begin
         post_issued := false;
         post_blocked := false;
       end;
-      return;
     end;
     if Holds(waiting, k) & waiting.cancelled = (op = RELEASE) then
+      acted := true;
       if op = CANCEL then
         cover "cancel marks the waiting register" true;
         waiting.cancelled := true;
@@ -506,7 +533,6 @@ begin
         waiting_retry := false;
         waiting_issued := false;
       end;
-      return;
     end;
   end;
 
@@ -514,10 +540,13 @@ begin
   if op = CANCEL then
     if w != WAY_COUNT then
       if ways[w].state != CANCELLED then
+        cover "cancel of a parked step whose post is held"
+          ways[w].state = PARKED & (acted | held);
         n := ways[w].slot;
         ways[w].state := CANCELLED;
         undefine ways[w].slot;
         table_busy := true;
+        acted := true;
         if slot_state[n] = COMPLETE then
           cover "cancel of a complete step" true;
           slot_state[n] := CLOSING;
@@ -525,19 +554,22 @@ begin
           cover "cancel frees the slot at its decision" true;
           FreeSlotAt(n, OP_CANCEL, k);
         end;
-        return;
       end;
     end;
-    assert retired[k] "cancel misses a post accepted before it";
-    cancel_missed := true;
+    if !acted & !held then
+      assert retired[k] "cancel misses a post accepted before it";
+      cancel_missed := true;
+    end;
   else
     if w != WAY_COUNT then
       if ways[w].state = CANCELLED then
         ClearEntry(w);
-        return;
+        acted := true;
       end;
     end;
-    assert cancel_missed "release misses a cancelled post";
+    if !acted & !held then
+      assert cancel_missed "release misses a cancelled post";
+    end;
   end;
 end;
 
@@ -735,6 +767,7 @@ ruleset id : RequestId do
       command_write.full := true;
       command_write.op := (id = 7 ? CANCEL : RELEASE);
       command_write.key := 0;
+      command_write.held := false;
     end;
   end;
 end;
@@ -770,6 +803,7 @@ ruleset accept : boolean do
       retire_any   : boolean;
       retire_slot  : Slot;
       drained      : boolean;
+      freeing_ahead : boolean;
       command_wait : boolean;
       pick_retire  : boolean;
       pick_command : boolean;
@@ -779,7 +813,6 @@ ruleset accept : boolean do
       issue        : Stage;
       decided      : boolean;
       freeing      : boolean;
-      waiting_left : boolean;
       take_post    : boolean;
       take_command : boolean;
       launch       : boolean;
@@ -810,13 +843,25 @@ ruleset accept : boolean do
     -- the sequencer, so its decision knows whether the step's last line
     -- has gone. Posts and fragments wait behind it meanwhile.
     drained := in_flight = 0 & ops_count = 0 & !current_on;
+
+    -- While a post waits, the post register does not go ahead of a retire
+    -- or command in flight, so the waiting post is the first to see what
+    -- they free.
+    freeing_ahead := false;
+    if e4.valid then
+      freeing_ahead := e4.kind = ISSUE_RETIRE | e4.kind = ISSUE_COMMAND;
+    end;
+    if e5.valid then
+      freeing_ahead := freeing_ahead | e5.kind = ISSUE_RETIRE | e5.kind = ISSUE_COMMAND;
+    end;
     command_wait := command.full & !command_issued;
     pick_retire := open & retire_any;
     pick_command := open & !retire_any & command_wait & (drained | !COMMAND_DRAIN);
     pick_waiting := open & !retire_any & !command_wait
                     & waiting.full & waiting_retry & !waiting_issued;
     pick_post := open & !retire_any & !command_wait & !pick_waiting
-                 & post_register.full & !post_issued & !post_blocked;
+                 & post_register.full & !post_issued & !post_blocked
+                 & !(waiting.full & freeing_ahead);
     pick_frag := open & !retire_any & !command_wait & !pick_waiting & !pick_post
                  & fragment_port.full;
 
@@ -887,7 +932,6 @@ ruleset accept : boolean do
     table_busy := false;
     decided := false;
     freeing := false;
-    waiting_left := false;
     if e5.valid then
       switch e5.kind
       case ISSUE_FRAG:
@@ -895,6 +939,7 @@ ruleset accept : boolean do
       case ISSUE_POST:
         post_issued := false;
         if post_register.full then
+          freeing := PostFrees(post_register.key, post_register.cancelled);
           decided := DecidePost(post_register.key, post_register.cancelled);
           if decided then
             ClearHeld(post_register);
@@ -912,16 +957,16 @@ ruleset accept : boolean do
       case ISSUE_WAITING:
         waiting_issued := false;
         if waiting.full then
+          freeing := PostFrees(waiting.key, waiting.cancelled);
           decided := DecidePost(waiting.key, waiting.cancelled);
           cover "waiting post retried and still waits" !decided;
           if decided then
             cover "waiting post decided" true;
             ClearHeld(waiting);
-            waiting_left := true;
           end;
         end;
       case ISSUE_COMMAND:
-        DecideCommand(command.op, command.key);
+        DecideCommand(command.op, command.key, command.held);
         ClearCommand(command);
         command_issued := false;
         freeing := true;
@@ -930,11 +975,11 @@ ruleset accept : boolean do
         freeing := true;
       end;
     end;
+    -- The decision that frees a way or slot retries both held posts, the
+    -- waiting post first.
     if freeing & RETRY_WAITING then
+      cover "post register retried behind the waiting post" post_blocked & waiting.full;
       waiting_retry := waiting.full;
-      post_blocked := false;
-    end;
-    if waiting_left then
       post_blocked := false;
     end;
 
@@ -976,6 +1021,9 @@ ruleset accept : boolean do
     leaving := offer_pulse;
     take_command := top_command.full & command_ready;
     if command_write.full & !top_command.full then
+      -- Every held post of the key is compared, and the command goes on
+      -- to its slice with the result, because a parked step of the key in
+      -- the table must see the same cancel.
       acted := false;
       if TOP_COMPARE then
         if command_write.op = CANCEL then
@@ -983,11 +1031,13 @@ ruleset accept : boolean do
             cover "cancel marks the input register" true;
             captured.cancelled := true;
             acted := true;
-          elsif Holds(queued_post, command_write.key) & !queued_post.cancelled then
+          end;
+          if Holds(queued_post, command_write.key) & !queued_post.cancelled then
             cover "cancel marks the queue" true;
             queued_post.cancelled := true;
             acted := true;
-          elsif Holds(offer, command_write.key) & !offer.cancelled & !leaving then
+          end;
+          if Holds(offer, command_write.key) & !offer.cancelled & !leaving then
             cover "cancel marks the offer register" true;
             offer.cancelled := true;
             acted := true;
@@ -997,11 +1047,13 @@ ruleset accept : boolean do
             dropped[command_write.key] := true;
             ClearHeld(captured);
             acted := true;
-          elsif Holds(queued_post, command_write.key) & queued_post.cancelled then
+          end;
+          if Holds(queued_post, command_write.key) & queued_post.cancelled then
             dropped[command_write.key] := true;
             ClearHeld(queued_post);
             acted := true;
-          elsif Holds(offer, command_write.key) & offer.cancelled & !leaving then
+          end;
+          if Holds(offer, command_write.key) & offer.cancelled & !leaving then
             dropped[command_write.key] := true;
             ClearHeld(offer);
             acted := true;
@@ -1010,9 +1062,8 @@ ruleset accept : boolean do
         cover "cancel passes a post leaving the top"
           command_write.op = CANCEL & Holds(offer, command_write.key) & leaving;
       end;
-      if !acted then
-        top_command := command_write;
-      end;
+      top_command := command_write;
+      top_command.held := acted;
       ClearCommand(command_write);
     end;
     if take_command then
