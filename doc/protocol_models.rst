@@ -28,10 +28,10 @@ two threads of a shared machine.
    ========= ========================================== ========== ====== ==========
    Model     Size                                       States     Time   Result
    ========= ========================================== ========== ====== ==========
-   message   4 keys, 2 sets, 2 ways, 3 slots, 2         1,437,348  142 s  no error
+   message   4 keys, 2 sets, 2 ways, 3 slots, 2         1,737,422  165 s  no error
              offsets, 2 operands, a top path of 1 post,
-             1 scheduler entry
-   pipeline  3 keys, 1 set, 2 ways, 1 slot, 1 line, 2   5,047,979  244 s  no error
+             1 scheduler entry, 1 duplicate post
+   pipeline  3 keys, 1 set, 2 ways, 1 slot, 1 line, 2   5,532,855  242 s  no error
              operands, 9 requests, a top queue of 1, 2
              queued slot operations
    ========= ========================================== ========== ====== ==========
@@ -81,7 +81,8 @@ when it is free, and are decided from there. A post that must wait moves to
 the waiting register if it is free and otherwise stays in the post register,
 which then holds the path. The waiting post is decided as soon as it can be,
 ahead of the post register. Cancels and releases come through a separate
-command port and act on the key's post wherever it is held. The release
+command port and act on every match of their key at once, in the top's
+path, the post register, the waiting register and the table. The release
 engine takes completion records in the order in which their last lines were
 accepted, and the transmit scheduler holds one entry and returns its credit
 as it sends.
@@ -89,7 +90,12 @@ as it sends.
 Firmware is part of the model. It posts every key once, in any order. It
 cancels a key after it has seen a spill of the key and after the key's post
 has been accepted at the port. It releases a cancelled key once every operand
-of the key has left the block.
+of the key has left the block. In the first layout firmware may post key 2 a
+second time, after the key has spilled and its first post has entered the
+table, and before its cancel. The duplicate is rejected if it reaches the
+posted entry. If the cancel comes while it is held, the cancel marks it and
+cancels the posted step, and the duplicate is dropped when it meets the
+cancelled entry.
 
 2.2 Checks
 ----------
@@ -100,8 +106,10 @@ sent, and never before. A RESULT carries exactly the posted operands of its
 line, and no operand is accepted twice. Every valid entry that is not
 cancelled owns exactly one busy slot that points back to it, and no key has
 two entries. An accepted post is held in exactly one place (the top's path,
-the post register or the waiting register) until it is decided or dropped by
-a release, and while it is held its key has no posted or cancelled entry. No
+the post register or the waiting register) until it is decided, rejected or
+dropped, and the posts of a key that are held, decided, rejected or dropped
+add up to the posts sent. While a first post is held and not cancelled, its
+key has no posted or cancelled entry. No
 descriptor of a step is issued before all of the step's RESULT beats have
 been accepted, and the descriptors of one step are issued in order. The
 block's credits and the scheduler's busy entries add up to the scheduler's
@@ -110,9 +118,10 @@ descriptors sent or been cancelled and released with every operand accounted
 for.
 
 A message that a state does not expect stops the run. These are a second post
-of a key, a post entered twice, a cancel or release that finds no post or
-entry of its kind, a surplus operand, and a parked line above the posted
-frag_count.
+of a key other than the duplicate, a post entered twice, a cancel that finds
+a cancelled entry or a held post already cancelled, a release that finds a
+held post not cancelled or an entry not cancelled, a command that acts on
+nothing, a surplus operand, and a parked line above the posted frag_count.
 
 2.3 What it leaves out
 ----------------------
@@ -128,8 +137,13 @@ The message model does not include the following.
   register hold two more, so a post is found by a command in each of the
   three places.
 - Formats, so no SPILL_LINE with cause 2 and no FORMAT spill.
-- OFFSET and SURPLUS spills, rejected posts and command misses, because the
-  modelled senders and firmware never cause them.
+- OFFSET and SURPLUS spills and command misses, because the modelled
+  senders and firmware never cause them. The only rejected post is the
+  duplicate of key 2.
+- A duplicate post in the second layout, or one sent before the first post
+  has entered the table, which would leave two posts of key 2 held at once.
+  The run passed with these (2,846,165 states in 272 s) but took too long
+  for ``make model``.
 - The saturation of the operand count at 7.
 - More than two operands on a line, more than two lines, and more than three
   slots.
@@ -176,7 +190,8 @@ for its beat.
 
 A command written to the CMD register is taken into the top's command
 register on the next edge and compared there with every post in the top's
-path. A beat that completes a step raises a retire request for its slot when
+path. It then goes on to its slice with a flag that says whether the top
+acted. A beat that completes a step raises a retire request for its slot when
 the top accepts it, and the request is issued two edges later.
 
 3.2 Stalls and bypasses
@@ -229,9 +244,11 @@ The model checks the following.
 - A slot is freed only while it is in use. A retire finds its slot complete,
   and a step completes only in a slot that is still posted.
 - An accepted post is held in exactly one place until it is entered into the
-  table or dropped by a release, and no post is entered twice.
-- A cancel finds the post of its key wherever it is held, unless the step has
-  already completed and retired. A release finds the cancelled post or entry.
+  table, dropped by a release or dropped on a cancelled entry of its key, and
+  no post is entered twice.
+- A cancel acts on the post of its key wherever it is held and on the key's
+  entry in the table, and misses only when the step has already completed
+  and retired. A release finds the cancelled post or entry.
 - Every entry that is not cancelled owns a slot that points back to it, and no
   key has two entries.
 - Every operand leaves exactly once, and a RESULT carries all the operands of
@@ -256,6 +273,13 @@ The pipeline model does not include the following.
   top while all its operands leave, which needs a fourth post behind a second
   waiting post. The message model reaches it.
 - A top queue longer than one post, and the slice's input queue.
+- The two edges that the command spends in the top's compare and result
+  registers. The model compares on the edge that takes the command and
+  offers it to the slice at once, so a post moves on less far during the
+  compare than it can in the block.
+- A second post of a key, so the model cannot tell a command that acts on
+  every match from one that acts on its first match. The message model
+  checks that difference.
 - Posts of more than one line, formats, surplus and offset spills, and
   rejects.
 - Completion records and credits, which the message model checks.
@@ -282,8 +306,8 @@ three cycles.
 ---------------------------
 
 With firmware that releases a key right after cancelling it, the message model
-deadlocked. A late fragment of the released key missed, parked as a new step,
-and nothing posted it again.
+failed. A late fragment of the key missed and parked as a new step, which no
+post completes, and the release met that parked step.
 
 With the post path of release 1.0, the message model deadlocked and its
 cancels missed. A post that found both ways of its set posted stayed in the
@@ -295,11 +319,27 @@ port reached the slice while the post was still in the top, and the cancel
 missed. With the waiting register, and with commands that act on held posts,
 both runs finish.
 
+A command that acts only on its first match, a held post ahead of the
+table, failed in the message model. Key 2 was posted after its operand had
+spilled, and a duplicate post of key 2 was still held before the table when
+the cancel was decided. The cancel marked the duplicate and left the posted
+step, the duplicate was rejected, and the release that followed found a
+posted entry where it expected a cancelled one. The posted step would
+otherwise hold its way and slot for good.
+
 Firmware must cancel a key only after the key's post has been accepted, and
-release it only after every operand of the key has left the block. The block
-decides a command against the key's post wherever it is held: in the top's
-path, in the slice's post register or waiting register, or in the match
-table. A cancelled post that reaches the table enters as a cancelled entry.
+release it only after every operand of the key has left the block. A cancel
+or release acts on every match of its key at once: on the key's entry in
+the match table, and on every post of the key that the block has taken at
+the post port and holds undecided, in the top's post path or in the slice's
+post register or waiting register. A cancel marks such a held post
+cancelled, and a release drops a cancelled held post, so that it never
+enters the table. A cancel or release that acts on nothing is counted in
+CMD_MISS_COUNT and has no other effect. Every command reaches its slice,
+with a flag set when the top acted, and the slice counts a miss only when
+the flag is clear and it found nothing itself. A cancelled post that meets a
+cancelled entry of its key is dropped without a count or a beat, and one
+that meets a posted entry is rejected.
 
 4.3 Decisions where the specification is open
 ---------------------------------------------
@@ -324,17 +364,19 @@ follow.
   so the cancel's decision tells a step whose last line has gone from one
   whose slot it can free at once. Without this wait the pipeline model
   failed (Section 5).
-- A command that matches a post held in the top or in a slice register acts
-  on that post only. A parked step of the key in the table is cancelled when
-  the cancelled post reaches it.
+- A cancel that finds a held post of its key and a parked step of the key in
+  the table cancels the step at once. The held post is dropped when it
+  meets the cancelled entry.
 - A post that leaves the top on the edge of a command's compare is not marked
   in the top. The command reaches the slice after the post and finds it in the
   post register.
 - A cancelled post waits only for a way, because it takes no slot.
-- A post held in the post register because the waiting register was full is
-  retried when the waiting post is decided, as well as after each retire and
-  command decision. The pipeline model includes this retry, and it has not
-  been run without it.
+- A post held in the post register behind a full waiting register is
+  retried when the retire or command that lets the waiting post go is
+  decided, because the same decision unblocks both. A cancelled post that
+  frees a slot does the same. The waiting post is issued first, and while a
+  post waits the post register is not issued behind a retire or command
+  that is still in flight. The pipeline model checks this retry.
 
 5. Known-bad variants
 =====================
@@ -348,19 +390,22 @@ the checked models. The following table gives the results.
    ========= ==================================== ========= ==============================================
    Model     Variant                              States    Failure
    ========= ==================================== ========= ==============================================
-   message   post waits on a parked step          1,960     deadlock, the post waits for parked steps
+   message   post waits on a parked step          1,969     deadlock, the post waits for parked steps
              (``POST_WAITS_ON_PARKED``)                     whose own posts are queued behind it
-   message   firmware releases at once            869,339   deadlock, a late fragment parks for good
-             (``RELEASE_AT_ONCE``)
-   message   post path of release 1.0             10,514    deadlock, post of key 3 held behind the
+   message   firmware releases at once            141,336   release of key 0 finds the parked step of a
+             (``RELEASE_AT_ONCE``)                          late fragment
+   message   post path of release 1.0             10,760    deadlock, post of key 3 held behind the
              (``OLD_POST_PATH``)                            waiting post of key 2 (Section 4.2)
-   message   commands see the table only          2,073     cancel of key 2 finds no entry while its post
+   message   commands see the table only          2,049     cancel of key 2 finds nothing while its post
              (``TABLE_ONLY_COMMANDS``)                      is in the top's path
-   pipeline  no command drain                     148,502   the last operand of key 0 completes its step
+   message   command acts on its first match      221,235   release of key 2 finds its step still posted,
+             (``FIRST_MATCH_ONLY``)                         because the cancel marked only the duplicate
+                                                            post (Section 4.2)
+   pipeline  no command drain                     676,583   the last operand of key 0 completes its step
              (``COMMAND_DRAIN``)                            after the cancel freed the slot
-   pipeline  no compare in the top                5,564     cancel misses a post held in the top
+   pipeline  no compare in the top                38,682    cancel misses a post held in the top
              (``TOP_COMPARE``)
-   pipeline  no compare in the slice              325,439   cancel misses a post in the post or waiting
+   pipeline  no compare in the slice              439,000   cancel misses a post in the post or waiting
              (``SLICE_COMPARE``)                            register
    pipeline  no retry of the waiting post         4,820,534 liveness, the waiting post stays although its
              (``RETRY_WAITING``)                            slot is free (run with covers removed)
@@ -389,4 +434,6 @@ following table lists them.
                                            and the slice (Section 4.2)
    murphi_cancel_behind_last_operand.txt   cancel right behind the operand that completes
                                            the step (Section 4.3)
+   murphi_cancel_duplicate_post.txt        cancel of a posted step while a duplicate post
+                                           of its key is held (Section 4.2)
    ======================================= ================================================
