@@ -407,7 +407,7 @@ the checked models. The following table gives the results.
              (``TOP_COMPARE``)
    pipeline  no compare in the slice              439,000   cancel misses a post in the post or waiting
              (``SLICE_COMPARE``)                            register
-   pipeline  no retry of the waiting post         4,820,534 liveness, the waiting post stays although its
+   pipeline  no retry of the waiting post         5,362,285 liveness, the waiting post stays although its
              (``RETRY_WAITING``)                            slot is free (run with covers removed)
    ========= ==================================== ========= ==============================================
 
