@@ -996,6 +996,11 @@ package cfm_ref_pkg;
       // Hit
       if (entries.exists(key)) begin
         entry = entries[key];
+        // A cancelled post that meets a cancelled entry is dropped, since
+        // the cancel that marked it may have made that entry
+        if (entry.state == STATE_CANCELLED && cancelled) begin
+          return POST_DECIDED;
+        end
         if (entry.state != STATE_PARKED) begin
           reject_count++;
           return POST_DECIDED;
@@ -1054,51 +1059,61 @@ package cfm_ref_pkg;
     // Cancel and release through CMD
     // ------------------------------------------------------------------
 
-    // A held post of the key is found first, then the table entry. A
-    // cancel marks a held post cancelled and a release drops a cancelled
-    // one; both count as hits.
+    // A command acts on every match of its key at once: the posts held
+    // in the path, the post register and the waiting register, and the
+    // table entry. A cancel marks a held post that is not yet cancelled
+    // and a release drops a cancelled one. Only a command that acts on
+    // nothing is a miss.
     function void command(input int kind, input logic [47:0] key);
-      step_entry entry;
-      int        slice;
+      int slice;
+      bit release_op;
+      bit acted;
+      bit head_dropped;
+
       slice = cfm_layout::slice_of(key);
+      release_op = (kind == COMMAND_RELEASE);
+      acted = 0;
+      head_dropped = 0;
       retry_due[slice] = 1;
-      foreach (blocked_posts[i]) begin
-        if (blocked_posts[i].step[47:0] == key && blocked_posts[i].cancelled == (kind == COMMAND_RELEASE)) begin
-          if (kind == COMMAND_CANCEL) begin
-            blocked_posts[i].cancelled = 1;
-          end else begin
+
+      // Held posts
+      for (int i = blocked_posts.size() - 1; i >= 0; i--) begin
+        if (blocked_posts[i].step[47:0] == key && blocked_posts[i].cancelled == release_op) begin
+          acted = 1;
+          if (release_op) begin
             blocked_posts.delete(i);
-            if (i == 0) begin
-              advance_posts();
-            end
+            head_dropped |= (i == 0);
+          end else begin
+            blocked_posts[i].cancelled = 1;
           end
-          process_retries();
-          return;
         end
       end
       if (waiting_full[slice] && waiting_post[slice].step[47:0] == key
-          && waiting_post[slice].cancelled == (kind == COMMAND_RELEASE)) begin
-        if (kind == COMMAND_CANCEL) begin
-          waiting_post[slice].cancelled = 1;
-        end else begin
+          && waiting_post[slice].cancelled == release_op) begin
+        acted = 1;
+        if (release_op) begin
           waiting_full[slice] = 0;
+        end else begin
+          waiting_post[slice].cancelled = 1;
         end
-        process_retries();
-        return;
       end
 
-      if (kind == COMMAND_CANCEL) begin
-        if (!entries.exists(key) || entries[key].state == STATE_CANCELLED) begin
-          miss_count++;
-        end else begin
+      // Table entry
+      if (entries.exists(key)) begin
+        if (!release_op && entries[key].state != STATE_CANCELLED) begin
+          acted = 1;
           cancel_entry(entries[key]);
-        end
-      end else begin
-        if (!entries.exists(key) || entries[key].state != STATE_CANCELLED) begin
-          miss_count++;
-        end else begin
+        end else if (release_op && entries[key].state == STATE_CANCELLED) begin
+          acted = 1;
           free_entry(entries[key]);
         end
+      end
+
+      if (!acted) begin
+        miss_count++;
+      end
+      if (head_dropped) begin
+        advance_posts();
       end
       process_retries();
     endfunction
