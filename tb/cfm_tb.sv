@@ -3631,6 +3631,197 @@ module cfm_tb;
     probe_set(other, set_z, 3);
   endtask
 
+  // Slice s is stopped by W1 and W2 and the posts given here wait in the
+  // top's path behind W2. Returns the plans of A, B, W1 and W2.
+  task automatic hold_in_path(input int slice, input logic [127:0] held[$], ref step_plan_t plans[$]);
+    fill_set_waiting(slice, 2, plans);
+    foreach (held[i]) begin
+      void'(stim.push_post(held[i]));
+    end
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    if (!model.path_blocked()) begin
+      fail("model expected the post path to stop behind W2");
+    end
+  endtask
+
+  // A, B, W1 and W2 complete, so the path runs again
+  task automatic release_path(ref step_plan_t plans[$]);
+    stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+    stim.push_step_fragments(plans[1], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    stim.push_step_fragments(plans[2], ORDER_LINES, -1);
+    stim.push_step_fragments(plans[3], ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    check_status_waiting(1'b0, "after W1 and W2 went in");
+  endtask
+
+  // K is posted in its slice with one operand in line 0
+  task automatic posted_with_line(input int other, output step_plan_t plan_k);
+    plan_k = stim.plan_step(stim.idle_key(other), 2, 2, 1'b0, 1);
+    void'(stim.push_plan(plan_k));
+    settle();
+    stim.push_random_fragment(plan_k.key, 0, 1'b0, -1);
+    settle();
+    drain_soft(5000);
+  endtask
+
+  // A second post of K waits in the path while K is posted in its slice.
+  // One cancel marks the held post and cancels the posted step, whose
+  // line spills with cause 1. The held post then meets the cancelled
+  // entry and is dropped: no miss and no reject.
+  task automatic duplicate_cancelled(input int slice, input int other);
+    step_plan_t    plans[$];
+    step_plan_t    plan_k;
+    logic [127:0]  held[$];
+    int unsigned   rejects;
+
+    stim.set_reserved.delete();
+    posted_with_line(other, plan_k);
+    held.push_back(cfm_fields::post_word(plan_k.key, 2, 2, 1'b0, stim.fresh_tag(), 0, 0));
+    hold_in_path(slice, held, plans);
+
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    drain_soft(5000);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after one cancel of K held and posted");
+
+    // Line 1 of K now spills CANCELLED
+    stim.push_random_fragment(plan_k.key, 1, 1'b0, -1);
+    settle_beats();
+    drain_soft(5000);
+
+    rejects = model.reject_count;
+    release_path(plans);
+    if (model.reject_count != rejects) begin
+      fail("model rejected the cancelled second post of K");
+    end
+    register_expect(REG_REJECT_COUNT, model.reject_count, "REJECT_COUNT after the cancelled post met the cancelled K");
+
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(20);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the release of K");
+    probe_set(other, cfm_layout::set_of(plan_k.key), 3);
+  endtask
+
+  // As above, but the release comes while the second post is still held:
+  // it frees K's cancelled entry and drops the post in the path, so a new
+  // operand of K parks and the post never reaches the slice.
+  task automatic duplicate_released(input int slice, input int other);
+    step_plan_t    plans[$];
+    step_plan_t    plan_k;
+    logic [127:0]  held[$];
+
+    stim.set_reserved.delete();
+    posted_with_line(other, plan_k);
+    held.push_back(cfm_fields::post_word(plan_k.key, 2, 2, 1'b0, stim.fresh_tag(), 0, 0));
+    hold_in_path(slice, held, plans);
+
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    drain_soft(5000);
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(20);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the cancel and release of K");
+
+    stim.push_random_fragment(plan_k.key, 0, 1'b0, -1);
+    settle_beats();
+    drain_soft(5000);
+    release_path(plans);
+    register_expect(REG_REJECT_COUNT, model.reject_count, "REJECT_COUNT after K was released in the path");
+
+    // The operand parked as a new step of K, which a post completes
+    complete_parked(plan_k.key);
+    settle();
+    drain_soft(5000);
+    probe_set(other, cfm_layout::set_of(plan_k.key), 3);
+  endtask
+
+  // K's entry is already cancelled when two more posts of K wait in the
+  // path. A second cancel marks both, although only the top acts, and
+  // both are dropped at the cancelled entry.
+  task automatic duplicates_on_cancelled(input int slice, input int other);
+    step_plan_t    plans[$];
+    step_plan_t    plan_k;
+    logic [127:0]  held[$];
+
+    stim.set_reserved.delete();
+    posted_with_line(other, plan_k);
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    drain_soft(5000);
+
+    for (int i = 0; i < 2; i++) begin
+      held.push_back(cfm_fields::post_word(plan_k.key, 1, 1, 1'(i), stim.fresh_tag(), 0, 0));
+    end
+    hold_in_path(slice, held, plans);
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the cancel of two held posts of K");
+
+    release_path(plans);
+    register_expect(REG_REJECT_COUNT, model.reject_count, "REJECT_COUNT after two cancelled posts met the cancelled K");
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(20);
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the release of K");
+    probe_set(other, cfm_layout::set_of(plan_k.key), 3);
+  endtask
+
+  // K waits in the waiting register of its slice and a second post of K
+  // in the post register behind it. One cancel marks both and one
+  // release drops both, so the slice takes posts again.
+  task automatic duplicate_in_slice(input int other, input int third);
+    step_plan_t plans[$];
+    step_plan_t fillers[$];
+    step_plan_t plan_k;
+    int         set_z;
+
+    stim.set_reserved.delete();
+    fill_set_waiting(other, 0, plans);
+    set_z = cfm_layout::set_of(plans[0].key);
+    plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 1, 1, 1'b0, 1);
+    void'(stim.push_plan(plan_k));
+    void'(stim.push_post(cfm_fields::post_word(plan_k.key, 1, 1, 1'b1, stim.fresh_tag(), 0, 0)));
+    for (int i = 0; i < 2; i++) begin
+      fillers.push_back(stim.plan_step(stim.idle_key(third), 1, 1, 1'b0, 1));
+      void'(stim.push_plan(fillers[i]));
+    end
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+    if (!model.path_blocked() || !model.waiting_in(other)) begin
+      fail("model expected both posts of K to wait in their slice");
+    end
+
+    register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+    command_again(COMMAND_CANCEL, plan_k.key);
+    wait_cycles(60);
+    check_status_waiting(1'b1, "while both cancelled posts of K wait");
+    command_again(COMMAND_RELEASE, plan_k.key);
+    wait_cycles(60);
+    check_status_waiting(1'b0, "after one release dropped both posts of K");
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after the commands on both posts of K");
+
+    foreach (fillers[i]) begin
+      stim.push_step_fragments(fillers[i], ORDER_LINES, -1);
+    end
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+    register_expect(REG_REJECT_COUNT, model.reject_count, "REJECT_COUNT after both posts of K were dropped");
+    probe_set(other, set_z, 3);
+  endtask
+
   task automatic test_cancel_held();
     int slice;
     int other;
@@ -3662,6 +3853,18 @@ module cfm_tb;
     end
     if (part < 0 || part == 4) begin
       held_then_decided(slice, other);
+    end
+    if (part < 0 || part == 5) begin
+      duplicate_cancelled(slice, other);
+    end
+    if (part < 0 || part == 6) begin
+      duplicate_released(slice, other);
+    end
+    if (part < 0 || part == 7) begin
+      duplicates_on_cancelled(slice, other);
+    end
+    if (part < 0 || part == 8) begin
+      duplicate_in_slice(other, third);
     end
     check_counters();
   endtask
