@@ -60,12 +60,13 @@
       "+test=workload",
       "+test=bf16",
       "+test=early",
-      "+test=exhaust",
-      "+test=cancel",
+      "+test=exhaust,waiting_post,cancel_slot",
+      "+test=cancel,cancel_held",
       "+test=backpressure",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_ahb",
+      "+test=reset_release",
+      "+test=reset_ahb,ahb_after_reset",
       "+test=bist",
       "+test=murphi"
     ]
