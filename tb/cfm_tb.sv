@@ -3822,6 +3822,63 @@ module cfm_tb;
     probe_set(other, set_z, 3);
   endtask
 
+  // K finds set Z of its slice full of posted steps and waits. It is
+  // taken behind three posts to other slices, so it passes the top one
+  // post every 6 cycles, and the cancel is written d cycles after K was
+  // taken. Over the sweep the cancel meets K in the top's path, under
+  // offer, in the slice's decision and in the waiting register. K was
+  // taken before the cancel in every round, so the cancel marks it and
+  // the release drops it.
+  task automatic cancel_races_post(input int other);
+    step_plan_t  plans[$];
+    step_plan_t  ahead[$];
+    logic [47:0] key_k;
+    int          set_z;
+    int          serial;
+
+    stim.set_reserved.delete();
+    fill_set_waiting(other, 0, plans);
+    set_z = cfm_layout::set_of(plans[0].key);
+    settle();
+    key_k = stim.new_key(other, set_z, -1);
+    register_write(REG_CMD_KEY_LO, key_k[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, key_k[47:32]});
+
+    for (int delay = 0; delay < 16; delay++) begin
+      ahead.delete();
+      for (int i = 0; i < 3; i++) begin
+        ahead.push_back(stim.plan_step(stim.idle_key((other + 1 + i) % SLICES), 1, 1, 1'b0, 1));
+        void'(stim.push_plan(ahead[i]));
+      end
+      serial = stim.push_post(cfm_fields::post_word(key_k, 1, 1, 1'b0, stim.fresh_tag(), 0, 0));
+      while (!stim.post_accepted_at.exists(serial)) begin
+        @(posedge clk);
+      end
+      wait_cycles(delay);
+      command_again(COMMAND_CANCEL, key_k);
+      wait_cycles(60);
+      if (!model.waiting_in(other)) begin
+        fail("model expected the cancelled K to wait for a way");
+      end
+      command_again(COMMAND_RELEASE, key_k);
+      wait_cycles(30);
+      check_status_waiting(1'b0, $sformatf("after the release of K, cancel written %0d cycles after K was taken", delay));
+      register_expect(REG_CMD_MISS_COUNT, model.miss_count,
+                      $sformatf("CMD_MISS_COUNT, cancel written %0d cycles after K was taken", delay));
+      foreach (ahead[i]) begin
+        stim.push_step_fragments(ahead[i], ORDER_LINES, -1);
+      end
+      settle();
+      drain_soft(5000);
+      stim.set_reserved.delete();
+    end
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+  endtask
+
   task automatic test_cancel_held();
     int slice;
     int other;
@@ -3865,6 +3922,9 @@ module cfm_tb;
     end
     if (part < 0 || part == 8) begin
       duplicate_in_slice(other, third);
+    end
+    if (part < 0 || part == 9) begin
+      cancel_races_post(other);
     end
     check_counters();
   endtask
