@@ -453,7 +453,11 @@ marked it may also have cancelled that entry.
 The slot and the entry of a completed step are freed a few cycles after its
 last line is accepted by the top, when a retire operation passes the
 decision stage. A fragment of the key that arrives in that window is spilled
-with reason SURPLUS or OFFSET rather than parked. An operand that arrives
+with reason SURPLUS or OFFSET rather than parked. A fragment of the key that
+the ingress port takes on or after the edge that accepts the step's last
+RESULT beat on the data output is matched as a new step. With no other beat
+in the block and ``out_ready`` high, this holds from 6 edges before that
+edge. An operand that arrives
 after the window misses like any fragment and parks as an early operand of
 the key's next step, whose sum then includes it. Only an operand within the
 window is reported as surplus, so senders must send exactly the posted
@@ -559,7 +563,13 @@ accepted it, and a fragment of a disabled communicator, under the same
 conditions, on the 6th. The post port takes a post while the top's post path, which holds 4,
 has room. The path passes at most one post to the slices every 6 cycles,
 because the top offers the next post only once it has seen every slice ready
-again, so post n + 4 is taken at least 6 cycles after post n.
+again, so post n + 4 is taken at least 6 cycles after post n. In an idle
+slice a post reaches its match decision on the 6th rising edge after the one
+that took it at the port, and a cancel or release on the 10th to 12th
+rising edge of ``clk`` after the ``hclk`` edge that ends the address phase
+of its CMD write. STATUS bit 1 reads 0 for a read whose address phase ends
+on the second rising edge of ``hclk`` after the slice takes the command, or
+later.
 
 4.6 Arithmetic
 --------------
