@@ -25,13 +25,19 @@ foreach inst [$block getInsts] {
 }
 
 # Die of aspect_ratio whose core, inside core_margin, holds the area at
-# the starting utilization
+# the starting utilization, kept within the frozen outline. The floorplan
+# check holds the utilization that results to 0.54 within 0.01.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set b [expr {2.0 * $core_margin * ($aspect_ratio + 1.0)}]
 set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
 set die_height [expr {$height_grid * ceil($die_height / $height_grid)}]
 set die_width [expr {$width_grid * ceil($aspect_ratio * $die_height / $width_grid)}]
+lassign $frozen_outline frozen_width frozen_height
+if {$die_width > $frozen_width || $die_height > $frozen_height} {
+  set die_width  $frozen_width
+  set die_height $frozen_height
+}
 
 set core_left   $core_margin
 set core_bottom $core_margin

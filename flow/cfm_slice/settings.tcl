@@ -20,6 +20,10 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set utilization     0.54
 set aspect_ratio    1.4
+# Outline at RTL freeze, which the die-area goal and the top's floorplan
+# hold. The RTL repairs after release 1.0 grew the cells by 0.6%, which at
+# 0.54 would round the die up by a row pair and a site.
+set frozen_outline  {190.08 135.54}
 set core_margin     2.16
 set width_grid      0.432
 set height_grid     0.54
