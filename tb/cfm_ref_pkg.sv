@@ -380,6 +380,7 @@ package cfm_ref_pkg;
     int           line_count[8];
     bit           line_left[8];
     logic [255:0] line_sum[8];
+    bit           retiring;
   endclass
 
   localparam int STATE_PARKED    = 0;
@@ -420,6 +421,11 @@ package cfm_ref_pkg;
     bit           slot_used[SLICES][SLOTS];
     int           set_used[SLICES][SETS];
     int           slots_used[SLICES];
+
+    // Keys whose retire the bench signals. A completed step of such a key
+    // keeps its slot and entry until then, as it does in the slice while
+    // its last line waits in the slice's output queue.
+    bit           retire_held[logic [47:0]];
 
     // Posts that wait. The head of blocked_posts waits in its slice's post
     // register and the rest in the top's path behind it; each slice holds
@@ -493,6 +499,7 @@ package cfm_ref_pkg;
     // contents, so their shadows stay.
     function void clear_core();
       entries.delete();
+      retire_held.delete();
       for (int s = 0; s < SLICES; s++) begin
         slots_used[s] = 0;
         waiting_full[s] = 0;
@@ -638,6 +645,7 @@ package cfm_ref_pkg;
       entry.tag = '0;
       entry.send_base = 0;
       entry.send_count = 0;
+      entry.retiring = 0;
       for (int i = 0; i < 8; i++) begin
         entry.line_count[i] = 0;
         entry.line_left[i] = 0;
@@ -753,9 +761,32 @@ package cfm_ref_pkg;
     // decided again
     function void finish_step(input step_entry entry);
       done_count++;
+      if (retire_held.exists(entry.key)) begin
+        entry.retiring = 1;
+        return;
+      end
       retry_due[cfm_layout::slice_of(entry.key)] = 1;
       free_slot(entry);
       free_entry(entry);
+    endfunction
+
+    // The retire of a held step. A step cancelled after its last line
+    // left keeps its cancelled entry until the release.
+    function void retire(input logic [47:0] key);
+      step_entry entry;
+      retire_held.delete(key);
+      if (!entries.exists(key) || !entries[key].retiring) begin
+        fail($sformatf("key %012h: retire signalled for a step that has not completed", key));
+        return;
+      end
+      entry = entries[key];
+      entry.retiring = 0;
+      retry_due[cfm_layout::slice_of(key)] = 1;
+      free_slot(entry);
+      if (entry.state != STATE_CANCELLED) begin
+        free_entry(entry);
+      end
+      process_retries();
     endfunction
 
     // A line of a posted step leaves as a RESULT
@@ -968,11 +999,14 @@ package cfm_ref_pkg;
       return null;
     endfunction
 
-    // A cancel that hits a posted or parked step
+    // A cancel that hits a posted or parked step. A step whose last line
+    // has left keeps its slot until its retire.
     function void cancel_entry(input step_entry entry);
       spill_held_lines(entry, CAUSE_CANCELLED);
       entry.state = STATE_CANCELLED;
-      free_slot(entry);
+      if (!entry.retiring) begin
+        free_slot(entry);
+      end
     endfunction
 
     // One decision of a post. A post cancelled while held enters as a

@@ -3330,12 +3330,77 @@ module cfm_tb;
     drain_soft(5000);
   endtask
 
+  // W waits in a set of one slice that A and B fill. Each round completes
+  // a one-line step C of the slice, whose retire makes W fail again, and
+  // offers a post F of another set of the slice 0 to 39 cycles after C's
+  // operand is taken. F must go in whenever it arrives, so its operand,
+  // sent once F has been taken, completes it.
+  task automatic retry_meets_post();
+    step_plan_t  plan_a;
+    step_plan_t  plan_b;
+    step_plan_t  plan_w;
+    step_plan_t  plan_c;
+    step_plan_t  plan_f;
+    logic [47:0] key_a;
+    int          slice;
+    int          set;
+    int          serial;
+    int          waited;
+
+    stim.set_reserved.delete();
+    slice = $urandom_range(SLICES - 1);
+    key_a = stim.idle_key(slice);
+    set = cfm_layout::set_of(key_a);
+    plan_a = stim.plan_step(key_a, 1, 1, 1'b0, 0);
+    plan_b = stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'b0, 0);
+    plan_w = stim.plan_step(stim.new_key(slice, set, -1), 1, 1, 1'b0, 0);
+    void'(stim.push_plan(plan_a));
+    void'(stim.push_plan(plan_b));
+    void'(stim.push_plan(plan_w));
+    wait_posts(2000);
+    wait_cycles(stim.post_lead);
+
+    for (int delay = 0; delay < 40; delay++) begin
+      plan_c = stim.plan_step(stim.idle_key(slice), 1, 1, 1'b0, 0);
+      plan_f = stim.plan_step(stim.idle_key(slice), 1, 1, 1'b0, 0);
+      void'(stim.push_plan(plan_c));
+      wait_posts(2000);
+      wait_cycles(stim.post_lead);
+      if (!model.waiting_in(slice)) begin
+        fail($sformatf("model expected W to wait in slice %0d", slice));
+      end
+
+      // C's operand, then F delay cycles after it is taken
+      stim.push_random_fragment(plan_c.key, 0, 1'b0, -1);
+      serial = stim.push_post(stim.plan_word(plan_f), ingress_accepted + 1, delay);
+      waited = 0;
+      while (!stim.post_accepted_at.exists(serial) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(stim.post_lead);
+      stim.push_random_fragment(plan_f.key, 0, 1'b0, -1);
+      settle_beats();
+      drain_soft(3000);
+    end
+    check_status_waiting(1'b1, "after the posts that met W's retries");
+
+    stim.push_step_fragments(plan_a, ORDER_LINES, -1);
+    stim.push_step_fragments(plan_b, ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+    stim.push_step_fragments(plan_w, ORDER_LINES, -1);
+    settle();
+    drain_soft(5000);
+  endtask
+
   task automatic test_waiting_post();
     setup_contexts(4, 0);
     setup_sends(400, 16);
     out_ready_percent = 100;
     waiting_round(1'b0);
     waiting_round(1'b1);
+    retry_meets_post();
     check_counters();
   endtask
 
@@ -4060,6 +4125,148 @@ module cfm_tb;
     end
   endtask
 
+  // Slots 0 to 15 hold parked steps, P is posted in slot 16 and the other
+  // slots are parked. Out is held low, eight RESULT beats of another slice
+  // fill the top's output path and two NO_SLOT spills the slice's return
+  // stage, so that P's two lines, once decided, stay in the slice's output
+  // queue and its retire waits. A cancel of P
+  // then marks the entry cancelled and keeps the slot, so a new key
+  // spills NO_SLOT. P still completes with both sends, and its retire
+  // frees the slot, where the next new key parks.
+  task automatic cancel_after_last_line(input int slice);
+    step_plan_t  plan_p;
+    step_plan_t  plan_f;
+    logic [47:0] keys[$];
+    logic [47:0] late;
+    int          other;
+
+    stim.set_reserved.delete();
+    other = (slice + 1) % SLICES;
+    if (model.slots_used[slice] != 0) begin
+      fail($sformatf("model holds %0d steps in slice %0d before the cancel after the last line", model.slots_used[slice],
+                     slice));
+      return;
+    end
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(stim.idle_key(slice));
+      stim.push_random_fragment(keys[i], 0, 1'b0, -1);
+    end
+    settle();
+    plan_p = stim.plan_step(stim.idle_key(slice), 2, 1, 1'b0, 2);
+    plan_f = stim.plan_step(stim.idle_key(other), 8, 1, 1'b0, 0);
+    void'(stim.push_plan(plan_p));
+    void'(stim.push_plan(plan_f));
+    settle();
+    for (int i = 16; i < SLOTS - 1; i++) begin
+      keys.push_back(stim.idle_key(slice));
+      stim.push_random_fragment(keys[i], 0, 1'b0, -1);
+    end
+    settle();
+    drain_soft(5000);
+    if (!model.entries.exists(plan_p.key) || model.entries[plan_p.key].slot != 16
+        || model.slots_used[slice] != SLOTS) begin
+      fail($sformatf("model did not place P in slot 16 of a full slice %0d", slice));
+      return;
+    end
+
+    // P's lines are decided behind the other slice's beats
+    out_block = 1'b1;
+    out_pass = 0;
+    model.retire_held[plan_p.key] = 1'b1;
+    stim.push_step_fragments(plan_f, ORDER_LINES, -1);
+    settle_beats();
+    wait_cycles(30);
+    for (int i = 0; i < 2; i++) begin
+      stim.push_random_fragment(stim.idle_key(slice), 0, 1'b0, -1);
+    end
+    settle_beats();
+    wait_cycles(30);
+    stim.push_step_fragments(plan_p, ORDER_LINES, -1);
+    settle_beats();
+    wait_cycles(30);
+
+    // Cancel, then a new key while the retire waits
+    quick_command(COMMAND_CANCEL, plan_p.key);
+    wait_cycles(40);
+    late = stim.idle_key(slice);
+    stim.push_random_fragment(late, 0, 1'b0, -1);
+    settle_beats();
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, "CMD_MISS_COUNT after a cancel of P after its last line");
+    out_block = 1'b0;
+    drain_soft(5000);
+    model.retire(plan_p.key);
+
+    // The entry stays cancelled, and slot 16 takes the next new key
+    stim.push_random_fragment(plan_p.key, 1, 1'b0, -1);
+    late = stim.idle_key(slice);
+    stim.push_random_fragment(late, 0, 1'b0, -1);
+    settle();
+    drain_soft(5000);
+    if (!model.entries.exists(late) || model.entries[late].slot != 16) begin
+      fail("model did not park the new key in P's slot after P's retire");
+    end
+    quick_command(COMMAND_RELEASE, plan_p.key);
+    retire_slice(slice);
+  endtask
+
+  // Slot 0 holds a posted step and slots 1 to 31 parked ones. Slot 1 is
+  // freed by completing its step, then a cancel of the parked step in
+  // slot 5 frees a slot above the lowest free one. The next two new keys
+  // take slots 1 and 5 in that order, so a post that finds no free slot
+  // evicts the first of them.
+  task automatic cancel_above_free(input int slice);
+    step_plan_t  plan_z;
+    step_plan_t  plan_e;
+    logic [47:0] keys[$];
+    logic [47:0] first;
+    logic [47:0] second;
+
+    stim.set_reserved.delete();
+    if (model.slots_used[slice] != 0) begin
+      fail($sformatf("model holds %0d steps in slice %0d before the cancel above the lowest free slot",
+                     model.slots_used[slice], slice));
+      return;
+    end
+    plan_z = stim.plan_step(stim.idle_key(slice), 1, 2, 1'b0, 0);
+    void'(stim.push_plan(plan_z));
+    settle();
+    stim.push_random_fragment(plan_z.key, 0, 1'b0, -1);
+    for (int i = 1; i < SLOTS; i++) begin
+      keys.push_back(stim.idle_key(slice));
+      stim.push_random_fragment(keys[i - 1], 0, 1'b0, -1);
+    end
+    settle();
+    drain_soft(5000);
+    complete_parked(keys[0]);
+    settle();
+    drain_soft(5000);
+    quick_command(COMMAND_CANCEL, keys[4]);
+    wait_cycles(40);
+    first = stim.idle_key(slice);
+    second = stim.idle_key(slice);
+    stim.push_random_fragment(first, 0, 1'b0, -1);
+    stim.push_random_fragment(second, 0, 1'b0, -1);
+    settle();
+    drain_soft(5000);
+    if (!model.entries.exists(first) || model.entries[first].slot != 1
+        || !model.entries.exists(second) || model.entries[second].slot != 5) begin
+      fail("model did not park the two new keys in slots 1 and 5");
+    end
+
+    // The post evicts the step in slot 1
+    plan_e = stim.plan_step(stim.idle_key(slice), 1, 1, 1'b0, 0);
+    void'(stim.push_plan(plan_e));
+    settle();
+    drain_soft(5000);
+    register_expect(REG_EVICT_COUNT, model.evict_count, "EVICT_COUNT after the post that found no free slot");
+    stim.push_random_fragment(plan_e.key, 0, 1'b0, -1);
+    stim.push_random_fragment(plan_z.key, 0, 1'b0, -1);
+    settle();
+    drain_soft(5000);
+    quick_command(COMMAND_RELEASE, keys[4]);
+    retire_slice(slice);
+  endtask
+
   task automatic test_cancel_slot();
     step_plan_t  plan_p;
     logic [47:0] parked[$];
@@ -4095,6 +4302,8 @@ module cfm_tb;
     quick_command(COMMAND_RELEASE, plan_p.key);
     slot_post_rounds(slice, parked);
     retire_slice(slice);
+    cancel_after_last_line(slice);
+    cancel_above_free(slice);
     stim.avoid_slice = -1;
     check_counters();
   endtask
