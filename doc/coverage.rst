@@ -355,3 +355,222 @@ locked limits beside that checkout and was not applicable.
 The top's draw set aside two mutants by the command's rule for RAM pins and
 drew others in their place. The slice testbench adds no line or branch at the
 slice level, and the seven gaps of Section 4 remain.
+
+6. Repaired post and command paths
+==================================
+
+The sections above record release 1.0. The RTL was then changed in its post
+path, its commands and its cancels, whose rules the Dangjin-CFM Interface
+gives in Sections 4.2, 4.3 and 4.7. This section gives the figures of the
+changed RTL, with the bench of commit 7a07dc9.
+
+6.1 Runs
+--------
+
+The following table gives the runs of the sign-off command, all on commit
+7a07dc9, with no change to the RTL, the bench or the configurations. The
+lock check found no locked limits beside the checkout and was not
+applicable.
+
+.. table:: Runs on the changed RTL
+
+   ======== ======================================================================
+   Level    Command
+   ======== ======================================================================
+   top      ``signoff run signoff/cfm_top.toml --only lock,design,bench,coverage``
+   slice    ``signoff run signoff/cfm_slice.toml --only lock,design,bench,coverage``
+   slice    ``signoff run signoff/cfm_slice.toml --only lock,design,bench,mutants``
+   ======== ======================================================================
+
+The same commands on commit 7b5a694, which has the same RTL and the bench
+without the cases of Section 6.3, gave the figures in the column headed
+7b5a694 below. The top's mutant check was run there with ``--only mutants``
+and was not run again on 7a07dc9.
+
+6.2 Coverage
+------------
+
+The following table gives the coverage of the changed RTL. Two points in
+constant functions, or in code that parameters switch off, are not counted
+at either level.
+
+.. table:: Coverage of the changed RTL
+
+   ======== ========= ==================== ====================== ======
+   Level    Measure   7b5a694              7a07dc9                Bar
+   ======== ========= ==================== ====================== ======
+   top      lines     1602 of 1614         1607 of 1614, 99.6%    90%
+   top      branches  697 of 705           699 of 705, 99.1%      90%
+   slice    lines     952 of 964           957 of 964, 99.3%      90%
+   slice    branches  351 of 359           353 of 359, 98.3%      90%
+   ======== ========= ==================== ====================== ======
+
+Both levels pass. The bench has 12 runs, which took 19.1 s of simulation
+together at the top, against 40 s allowed. The longest is ``test=bist`` at
+4.1 s, and ``test=exhaust,waiting_post,cancel_slot``, which holds the new
+cases, takes 2.9 s.
+
+6.3 Directed cases
+------------------
+
+Three branches of ``cfm_slice_match`` and four mutants of the slice were
+missed by every run on 7b5a694. Directed cases for two of the branches and
+for all four mutants were added to the run
+``test=exhaust,waiting_post,cancel_slot``, so the bench keeps 12 runs. The reference model holds the
+slot and the entry of a completed step until the bench signals the step's
+retire, where the bench has held the last line in the slice, and a cancel of
+such a step marks the entry cancelled and leaves the slot to the retire
+(Dangjin-CFM Interface, Section 4.2). The following table gives the cases.
+
+.. list-table:: Directed cases for the changed RTL
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Test
+     - Case and expected outcome
+     - Reached or caught
+   * - ``cancel_slot``
+     - Slots 0 to 15 of one slice hold parked steps, a posted step P of two
+       single-operand lines takes slot 16, and slots 17 to 31 are parked.
+       With ``out_ready`` low, eight RESULT beats of another slice fill the
+       top's output path and two NO_SLOT spills fill the slice's return
+       stage, so P's two lines are decided and wait in the slice's output
+       queue. A cancel of P must act (CMD_MISS_COUNT unchanged), and a new
+       key sent before ``out_ready`` rises must spill NO_SLOT. P must then
+       complete with its ``last`` line and both sends. After its retire a
+       fragment of P must spill CANCELLED and the next new key must park.
+     - ``cfm_slice_match.sv:752`` (else), ``:786`` (if), slice 98
+   * - ``cancel_slot``
+     - Slot 0 holds a posted step that misses one operand and slots 1 to 31
+       hold parked steps. Slot 1 is freed by a post that completes its step,
+       then a cancel frees the parked step of slot 5. Two new keys must
+       park in slots 1 and 5 in that order, so a post of a new key, which
+       finds no free slot, must evict the first of them (SPILL_LINE with
+       cause 0 of its key, EVICT_COUNT one higher).
+     - slice 97
+   * - ``waiting_post``
+     - Posts A and B fill a set of one slice and W waits there. In each of
+       40 rounds a one-line step C of the slice completes, so its retire
+       makes W fail again, and a post F of another set of the slice is
+       offered 0 to 39 cycles after C's operand is taken. F must go in
+       wherever it meets W's retry, so its operand, sent once F is taken,
+       must complete it with a RESULT carrying ``last``.
+     - slice 91
+
+Each case was seen to fail on a faulty copy of ``cfm_slice_match.sv``
+built outside the repository with assertions off, so only the bench's port
+checks could catch it. The following table gives the copies and the
+first miss of each.
+
+.. table:: Faulty copies
+
+   ============================================ ==================================================
+   Fault                                        First miss
+   ============================================ ==================================================
+   bit 4 of the slot read by the cancel's       the new key's NO_SLOT spill never came, and the
+   last-line check held at 0, as slice 98       key parked
+   the retire of a cancelling slot does         the new key after the retire spilled NO_SLOT
+   nothing                                      instead of parking
+   a cancel of a complete step frees its slot   the new key's NO_SLOT spill never came
+   at once
+   ``free_from_way`` low for a cancel that      the post evicted the step in slot 5, an
+   frees, as slice 97                           unexpected SPILL_LINE
+   ``post_wait`` set by a failed retry of the   F's RESULT never came within 3,000 cycles
+   waiting post, as slice 91
+   ============================================ ==================================================
+
+6.4 Remaining gaps
+------------------
+
+The following table gives the branches that no run reaches in the changed
+RTL, at both levels. The gaps of Section 4 at ``cfm_add_lane.sv:249``,
+``cfm_slice_buffer.sv:123`` and ``:139`` and ``cfm_sram_collar.sv:71``
+remain, for the reasons given there. None is excluded.
+
+.. list-table:: Uncovered branches of the changed RTL
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Place
+     - Branch
+     - Reason
+   * - ``cfm_slice_match.sv:649``
+     - ``if`` true
+     - A held post dropped by a release while its lookup is in flight.
+       The slice issues a post right behind a command only while its
+       waiting register is empty, so the post must have been marked
+       cancelled in the top's post path and must reach the slice's post
+       register within the few cycles in which the release waits for the
+       slot sequencer to finish. No run times a release against a marked
+       post that closely, and no directed case was written for it.
+   * - ``cfm_slice_match.sv:786``
+     - implicit ``else``
+     - A retire that finds its slot neither posted nor cancelling. A retire
+       is requested only when the last line of a step leaves the output
+       queue, and the slot is posted or cancelling from the step's post
+       until then. This is argued from the RTL and was not proved.
+
+6.5 Surviving mutants
+---------------------
+
+The following table gives the mutant scores of the changed RTL. The draw
+depends on the RTL alone, so the runs before and after the cases of Section
+6.3 judge the same mutants at each level.
+
+.. table:: Mutant scores of the changed RTL
+
+   ======== ========= ===================== ===================== ======
+   Level    Draw      7b5a694               7a07dc9               Bar
+   ======== ========= ===================== ===================== ======
+   slice    all       29 of 30              29 of 30              26
+   slice    control   17 of 20              20 of 20              14
+   top      all       29 of 30              not measured          26
+   top      control   18 of 20              not measured          14
+   ======== ========= ===================== ===================== ======
+
+Slices 91, 97 and 98 are caught by ``test=exhaust,waiting_post,cancel_slot``
+on 7a07dc9. The following table gives the mutants that survive, at the top
+as measured on 7b5a694, each with the reason why no run can see it at the
+ports of ``cfm_top``.
+
+.. list-table:: Surviving mutants of the changed RTL
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mutant
+     - Place and change
+     - Reason
+   * - slice 18
+     - ``cfm_add_lane.sv:32``, lane 0, BF16 unit 1: bit 2 of the near-path
+       indicator stuck at 1 where the leading-zero count reads it
+     - Equivalent. This is the change numbered slice 19 in Section 5.2, in
+       a file that has not changed since, and the argument and the
+       exhaustive comparison given there hold for it.
+   * - top 21
+     - ``cfm_clock_gate.sv:13``, release engine's completion queue, entry
+       7: clock of its gate inverted
+     - Equivalent in a simulation without delays. This is the change
+       numbered top 17 in Section 5.2, and the argument given there holds
+       for it.
+   * - top 105
+     - ``cfm_slice_match.sv:663``, slice 1: ``unblock`` held at 0 in the
+       arms of a post decision below the hit arm
+     - Equivalent at the ports. Of those arms only the two that take over
+       a parked step's way for a cancelled post set ``unblock``, and they
+       free that step's slot. A post still waits after that only if it
+       needs a way of its own set, whose ways then hold no parked step,
+       or, not being cancelled, a slot while no slot holds a parked step.
+       The taken-over way is in a set with a parked step, so it is not the
+       waiting post's set, and a parked step exists, so the waiting post
+       does not wait for a slot. A retry would fail again and change
+       nothing. A second post held in the post register was already
+       unblocked by the retire or command that let the waiting post be
+       decided.
+   * - top 107
+     - ``cfm_slice_match.sv:663``, slice 0: ``slot_write`` of the post
+       decision's hit arm held at the value that the fragment part of the
+       decision gives
+     - Equivalent. The decision stage holds exactly one operation, so the
+       fragment part leaves ``slot_write`` at its default 0 whenever a post
+       is decided, and the hit arm writes no slot either. The proof of the
+       sign-off command did not finish within its time.
