@@ -384,7 +384,8 @@ applicable.
 
 The same commands on commit 7b5a694, which has the same RTL and the bench
 without the cases of Section 6.3, gave the figures in the column headed
-7b5a694 below. The top's mutant check was run there with ``--only mutants``
+7b5a694 below. The slice's mutant check of that column ran on e4fcbd2, which
+differs from 7b5a694 only in documents and the pending list. The top's mutant check was run there with ``--only mutants``
 and was not run again on 7a07dc9.
 
 6.2 Coverage
@@ -528,7 +529,7 @@ depends on the RTL alone, so the runs before and after the cases of Section
    top      control   18 of 20              not measured          14
    ======== ========= ===================== ===================== ======
 
-Slices 91, 97 and 98 are caught by ``test=exhaust,waiting_post,cancel_slot``
+Slice mutants 91, 97 and 98 are caught by ``test=exhaust,waiting_post,cancel_slot``
 on 7a07dc9. The following table gives the mutants that survive, at the top
 as measured on 7b5a694, each with the reason why no run can see it at the
 ports of ``cfm_top``.
