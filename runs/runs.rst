@@ -106,6 +106,10 @@ route with no overflow passes unless the row is a global route.
    slice, release 1.0    sign-off  +10.8    0            +2.6      0          0          190.1 x 135.5        58,451
    top, release 1.0      GRT       0.0      0            -4.8      0          not run    512.8 x 366.1        not read
    top, release 1.0      sign-off  0.0      0            +7.9      0          0          512.8 x 366.1        42,181
+   slice, tenth          placement +61.0    0            +18.6     not run    not run   190.5 x 136.1        55,817
+   slice, tenth          CTS       +24.3    0            +8.4      not run    not run   190.5 x 136.1        61,601
+   slice, tenth          GRT       +14.9    0            +9.8      0          not run   190.5 x 136.1        61,938
+   top, tenth            placement +85.6    0            +19.9     not run    not run   512.8 x 366.1        37,604
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -220,3 +224,7 @@ column the targets script's count after the tree without hold delay
 cells). Its figures repeat the ninth pass's and the seventh pass's slice
 exactly.
 
+The "tenth" rows are the first layout of the repaired RTL (commit d0713e2),
+from the tenth pass record. That pass was stopped in the slice's detailed
+route, and its slice outline is the one that the floorplan sized from the
+grown cells, over the die-area goal.
