@@ -13,132 +13,140 @@ March C- memory BIST run through an IEEE 1149.1 TAP.
 
 ![Top of release 1.0 after its detailed route (clean checkout of commit 57ad3e3; the picture is the same file as the ninth pass's): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the slices](runs/top_ninth.png)
 
+## State of main
+
+Main holds release 1.0 (commit 57ad3e3) with the design repairs made
+after it: five RTL faults (a cancel that overtook its post in the top's
+post path, a waiting post that held back every later post, a cancel that
+freed its slot only after a retire, the first register access after
+`hresetn`, and table writes under a core reset split across units), the
+top's hand-off abstract over the keep-out, and three checks that judged
+less than the requirements ask (IR drop fed along every strap at the
+average power, `make signoff` that exited 0 on any verdict, and scan
+capture with no hold check between `clk` and `hclk`). The design
+repairs record in runs/ gives each fault, its test and the test's result
+before and after, and the design review rows V1 to V5 and W1 to W8 give
+the cases.
+
+**The repaired design has not been through layout and sign-off.** The
+tenth pass (runs/tenth_pass.rst) ran `make signoff` on commit d0713e2 and
+was stopped in the slice's detailed route: the slice met setup by
+14.9 ps and hold by 9.8 ps at its global route with no overflow, and the
+top met setup by 85.6 ps at placement. Every layout figure in the targets
+table below is therefore release 1.0's, of the RTL before the repairs,
+except the rows that name the tenth pass or another run. The next step is
+one clean `make signoff` of main, which takes about 6 hours.
+
 ## Release 1.0
 
 Release 1.0 is commit 57ad3e3. `make signoff` ran once from a clean
-checkout of it with an empty build folder, from 12:13 to 18:12 UTC
-(the release 1.0 pass record in runs/), and `signoff run --release` ran at each level
-on its results.
-
-- The slice (`cfm_slice`) is signed off: `signoff run` gave SIGNOFF PASS (28 checks), and
-  `signoff run --release` gave SIGNOFF PASS (29 checks, the record among them).
-- The top (`cfm_top`) is **not signed off**: `signoff run` gave SIGNOFF OPEN (27 checks passed; clocks and electrical open on their pending rows), and
-  `signoff run --release` gave SIGNOFF FAIL (28 checks passed; clocks and electrical failed, since nothing may be open). Setup and hold are met in
-  every mode and corner; what is open is listed under Open.
-- The project's scripts: flat timing met setup and hold in every mode and corner and failed on the top's slew pins alone; the targets script missed 1 of 28 rows (the top's own cells after the tree); the scan hop check, both floorplan checks, the four-state check and the final-netlist scan and BIST simulations passed.
-- `make handoff` built and checked the hand-off views from the same
-  build folder (a copy of it taken after the top's GDS; HANDOFF PASS, 35 views).
-
-The commits after 57ad3e3 change the documents and records, the top's
-tree stage (commit 96742f2, judged at the global route) and the top's
-port buffers (commit 022e5f3, judged at placement); neither is in
-release 1.0 or has been routed.
+checkout of it (the release 1.0 pass record in runs/), and
+`signoff run --release` ran at each level on its results. The slice gave
+SIGNOFF PASS (28 checks, and 29 with `--release`). The top is **not
+signed off**: SIGNOFF OPEN with 27 checks passed and clocks and electrical
+open, and SIGNOFF FAIL with `--release`. Flat timing met setup and hold in
+every mode and corner and failed on the top's slew pins, and the targets
+script missed the top's own cells after the tree. `make handoff` built
+and checked 35 views from the same build folder (HANDOFF PASS).
 
 ## Targets
 
-Every figure comes from the release run (clean checkout of commit
-57ad3e3, its sign-off runs and the project's checks that `make signoff`
-ran) unless the row names another run: `make model` outside it, and the
-fifth pass record for the BIST fault case.
+Rows marked "release" come from the release run (clean checkout of
+commit 57ad3e3, RTL before the repairs). Rows marked "main" come from
+runs on commit ad90e9a or the commit named, with the RTL of main:
+`signoff run --only` at each level, `make model`, `make split-reset` and
+the CI run.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000 | release, sign-off bench | met |
-| Bench runs | all pass | top 17 of 17 items, slice 14 of 14 items | release | met |
-| Line and branch coverage, slice | 90% | 99.2%, 97.8% | release | met |
-| Line and branch coverage, top | 90% | 99.5%, 99.1% | release | met |
-| Mutants caught, slice and top | 85% of 30, 70% of 20 | slice 96.7% (29 of 30), 100%; top 96.7% (29 of 30, 1 set aside), 100% | release | met |
-| Protocol models | no error | message 594,320 states, pipeline 2,877,672 | `make model` | met |
+| Bench runs | all pass | top 17 of 17 items, slice 15 of 15 items (each run a list of tests) | main, CI run | met |
+| Line and branch coverage, slice | 90% | 99.3%, 98.3% | main, 7a07dc9 | met |
+| Line and branch coverage, top | 90% | 99.6%, 99.1% | main, 7a07dc9 | met |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | main, 7a07dc9 | met |
+| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | main, 7b5a694 | met |
+| Protocol models | no error | message 1,737,422 states, pipeline 5,532,855 | main, `make model` | met |
+| Split core reset during table writes | only the named entry changes | both tables, each unit an edge early at every phase: pass | main, `make split-reset` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | release | met |
-| Slice outline | 190.08 x 135.54 um | 25,763 um² (190.08 x 135.54 um) | release | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` SIGNOFF PASS, 29 checks | release | met |
-| Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps | release | met |
-| Slice clock slew, port buffers, slew | 60 ps at TT, every port buffered, 320 ps | clocks and electrical pass | release | met |
-| Slice DRC, LVS, equivalence, gate-level simulation, crossings, IR drop | pass | all pass | release | met |
-| Slice detailed route | no violation | 0 after its seventh pass (2 h 8 min, twelve threads) | release | met |
-| Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% (requirements' 26,000) | 54,801 at placement, 58,451 after the tree without hold delay cells | release (targets script) | met |
-| Slice hold delay cells | reported | 2,039 after the global route | release (targets script) | reported |
-| Slice scan chains | 8, within 2% | 8 of 2,076 to 2,077 flops; shift and capture pass on the final netlist | release | met |
-| Slice mean clock arrival | 340 ps at SS | 291.7 ps mean insertion | release (targets script) | met |
-| Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | release (floorplan check) | met |
-| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops; each synchronizer kept whole | release | met |
-| Top global route | no overflow | 0 overflow, 35 M7 columns closed beside the straps | release | met |
-| Top detailed route | no violation | 0 after its eighth pass (1 h 17 min, twelve threads) | release | met |
-| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% (requirements' 15,000) | 35,384 at placement, 42,181 after the tree (10,514 hold delay cells apart), from the slew repair into the slices | release (targets script) | missed |
-| Top mean clock arrival | 850 ps at SS | 494.5 ps mean insertion of the top's registers (506.6 ps over every register) | release (targets script) | met |
-| Top setup and hold, every mode and corner | met | met in every mode and corner (worst setup slack 0.0 ps, hold +7.9 ps) | release | met |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 22 pins over 320 ps at SS, up to 402.3 ps, and 5 at TT and FF; clock slew up to 144.3 ps at TT (7 of 9,291 pins); 18 ports meet logic without a buffer; port skew met | release | missed |
-| Top equivalence, IR drop, power | pass | all pass; 187.1 mW, IR drop 1.52% | release | met |
-| Top gate-level simulation, DRC, routing, LVS | pass | all pass (gate-level 24 of 24 items) | release | met |
-| Top RTL matching, crossings, abstract, levels | pass | all pass | release | met |
-| Flat timing over both levels | met | setup and hold met in every mode and corner (hold +23.1 ps at SS, +4.3 ps at FF); fails on 22 slew pins at SS (up to 410.3 ps) and 5 at FF | release | missed |
-| IR drop over both levels | 3% | 2.28% at 1.25 times the sign-off figures | release (targets script) | met |
-| SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release (targets script) | met |
-| Final-netlist scan shift | every chain | slice 8 of 8, top 6 of 6, shift and capture | release | met |
-| March C- through the TAP on the final netlists | 19 macros pass, a fault is named | 19 of 19 pass on the final netlists; with a stuck bit in one of slice 2's buffer macros, MBIST_STATUS names that macro alone (`make bist-sim-fault`, fifth pass) | release; fifth pass | met |
-| Hand-off views | all views from a clean checkout | `make handoff`: HANDOFF PASS, 35 views | release (copy of its build folder) | met |
+| Slice outline | 190.08 x 135.54 um (die area 25,764 um² at most) | release 190.08 x 135.54 um; the tenth pass 190.51 x 136.08 um before the outline was held; commit 048a9f5 places at 190.08 x 135.54 um | release; tenth pass; main | met on main |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 | release | met; not run on main |
+| Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps; tenth pass +14.9 ps and +9.8 ps at the global route | release; tenth pass | met; not signed off on main |
+| Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | all pass | release | met; not run on main |
+| Slice detailed route | no violation | 0 after its seventh pass; tenth pass stopped at 3,487 after its third | release; tenth pass | met; not run to the end on main |
+| Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% | 54,801 and 58,451; tenth pass 55,817 at placement | release; tenth pass | met |
+| Slice scan chains | 8, within 2% | 8 of 2,092 to 2,093 flops | main, CI placement | met |
+| Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
+| Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
+| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 after the eighth pass | release | met; not run on main |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; tenth pass 37,604 at placement with 896 port buffers | release; tenth pass | missed |
+| Top setup and hold, every mode and corner | met | met (worst setup 0.0 ps, hold +7.9 ps); tenth pass +85.6 ps at placement | release; tenth pass | met; not signed off on main |
+| Scan capture hold between `clk` and `hclk` | met | not timed in the release; with ideal clocks on the top's placement, 41 and 35 endpoints, worst +41.6 ps at FF | main, placement STA | not judged after the trees |
+| Top slew and clock checks | Liberty, 60 ps clock slew | 22 pins over 320 ps at SS, up to 402.3 ps; clock slew up to 144.3 ps at TT; 18 ports without a buffer | release | missed |
+| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | top estimated at 3.52% against its 1.9% share (OpenROAD on the placement database, 185 mW); release 1.52% and 2.28% were fed along every M9 strap at the whole run's power | main, placement estimate | missed (estimate) |
+| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass | release | met; not run on main |
+| Flat timing over both levels | met | setup and hold met; fails on 22 slew pins at SS and 5 at FF | release | missed |
+| SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
+| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | release | met; not run on main |
+| Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | the hand-off check fails the old abstract and passes the new one, both written from the top's placement | main | met at placement; `make handoff` not run |
+| Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views | release | met; not run on main |
 
 ## Open
 
-- **The top is not signed off.** Its sign-off run is SIGNOFF OPEN with 27 checks passed and the clocks and electrical checks open,
-  and `signoff run --release` fails on the open rows below.
-- Top slew (cfm_top:electrical): 22 pins over the 320 ps limit at SS, up to 402.3 ps (place15686/A), and 5 at TT and FF. The pins fall into three
-  classes (the top slew trials record in runs/): wires over a slice on M7
-  at 1.5 to 1.7 times the layer's average capacitance, where no repeater
-  can stand; north-slice outputs to repeaters that legalization put in the
-  west column, over 126 to 197 um of M2 and M3; and hold delay cells at
-  the head of long hops. Three trials at the global route did not reduce
-  them on estimates. Flat timing meets setup and hold in every mode and
-  corner and fails on the same pins.
-- Top port buffers (in cfm_top:electrical): 18 ports meet logic with no
-  buffer (ahb_hready, ahb_hreadyout, ahb_hsel, ahb_htrans[1], hresetn and
-  13 more), because the top's placement did not buffer its ports as the
-  slice's does. Commit 022e5f3, after the release, buffers every port but
-  the three clocks at placement (898 buffers, setup +105.4 ps there); it
-  has not been routed.
-- Top clock slew (cfm_top:clocks): 7 of 9,291 clock pins over 60 ps at TT, up to 144.3 ps on u_ingress.e1_header[5]/CLK, on a leaf of the ingress's
-  e1 gate clone 3, whose 78 registers spread over 207.7 um. Commit 96742f2,
-  after the release, clones such gates again by 60 um squares at the tree
-  stage; on the global route's estimates the worst clock pin fell from
-  179.3 to 87-96 ps. It has not been routed.
-- The top's own cells after the tree, 35,384 at placement, 42,181 after the tree (10,514 hold delay cells apart), from the slew repair into the slices_SHORT against the
-  corrected plan's 38,400 + 5%: the repeaters of the wires into the slices
-  (2,117 at the tree stage), which the slices' 320 ps input limit calls for,
-  are not in the plan's derivation yet.
-- No ECO stage on a routed database: the router's pass over a routed
-  database makes violations where nothing changed, at both levels
-  (routed_eco in signoff/pending).
-- AHB-Lite: HREADYOUT is high while HRESETn is low, then low for the two
-  `hclk` cycles of the bus reset synchronizer. A transfer whose address
-  phase ends in those cycles is lost when the interconnect's HREADY comes
-  from another slave. The integration notes give the rule (no transfer in
-  the first two cycles after HRESETn rises), and the bench, which ties
-  HREADY to HREADYOUT, does not exercise the case.
-- Left as they are: the four slice instances in `cfm_top` could be one
-  generate loop, and the return, spill and output stages repeat one skid
-  buffer's code (the RTL is frozen); the top's tree stage clones clock gates
-  with code that repeats the placement stage's (sharing it would change the
-  slice's placement stage and rebuild the slice).
+- **Neither level of the repaired design is signed off**, and the top
+  was not signed off at release 1.0 either. The tenth pass stopped in the
+  slice's detailed route (runs/tenth_pass.rst).
+- IR drop (cfm_top:ir): fed at the bumps and at the sustained FP32
+  window, the top's drop is estimated at 3.52% against its 1.9% share, so
+  the target is expected to be missed with the present grid. It has not
+  been judged by sign-off.
+- Top slew (cfm_top:electrical), top port buffers and top clock slew
+  (cfm_top:clocks), as release 1.0 left them: 22 pins over 320 ps at SS
+  (up to 402.3 ps), 18 ports without a buffer, and 7 clock pins over 60 ps
+  at TT (up to 144.3 ps). Commits 022e5f3 (port buffers) and 96742f2 (the
+  tree stage's gate split) address the last two and are in the tenth
+  pass, which did not reach the top's tree. The slew classes over the
+  slices are not addressed (the top slew trials record).
+- The top's own cells: 42,181 after the tree in the release against
+  38,400 + 5%, and 37,604 at placement in the tenth pass against
+  35,500 + 5%. The plan's derivation does not count the repeaters into the
+  slices or the port buffers.
+- Scan capture hold between the `clk` and `hclk` trees is timed now, but
+  only with ideal clocks; sign-off after the trees has not run.
+- No ECO stage on a routed database (routed_eco in signoff/pending).
+- Test weaknesses, listed in the design repairs record and the coverage
+  record: the split-reset check's context-table part passes on the
+  release RTL too; `cancel_slot`'s post part caught the release only at a
+  gap of 0 cycles; the dropped outcome of an abandoned CMD write is not
+  exercised; one new branch (a held post dropped while its lookup is in
+  flight) is uncovered; top mutants 21, 105 and 107 and slice mutant 18
+  survive, argued equivalent.
+- AHB-Lite: a transfer in the two `hclk` cycles after HRESETn rises is lost
+  when HREADY comes from another slave; the integration notes give the
+  rule, and the bench does not exercise it.
+- Left as they are: the four slice instances could be one generate loop,
+  the return, spill and output stages repeat one skid buffer's code, and
+  the top's tree stage repeats the placement stage's clone code.
 
 signoff/pending lists every open row with its figure and cause.
 
 ## Closed
 
-- The slice: every check of its sign-off, with SIGNOFF PASS from a clean
-  checkout at release 1.0 and at `--release`.
-- The top's setup and hold in every mode and corner, its global route
-  without overflow and detailed route without violation, route check,
-  LVS, DRC, equivalence, gate-level simulation, RTL matching, crossings,
-  the slice abstract, levels, IR drop, power and port skew.
-- The row channel at 12 um with the north slices' buses through return
-  stages in the band; both floorplan checks judge every channel.
-- Scan: 6 top and 8 slice chains, balanced, shifting and capturing on the
-  final netlists; March C- on all 19 macros through the TAP; the
-  four-state reset check; scan hops.
-- The hand-off views, built and checked from the release's build folder.
-- HREADYOUT high in bus reset, MBIST_STATUS during a core reset, the
-  IDCODE manufacturer parameter, and the surviving mutants
-  (doc/coverage.rst).
+- The five RTL faults found after release 1.0, each with a test that
+  fails on the release RTL and passes on main, and both protocol models
+  brought to the repaired rules.
+- The top's abstract leaves the keep-out open on M1 to M7, and the
+  hand-off check fails an abstract that obstructs it.
+- `make signoff` fails unless both levels give SIGNOFF PASS and every
+  project check passes; each step's log and status stand in
+  build/results.
+- Sign-off feeds each supply at its bump points and takes power over the
+  sustained FP32 window, at both levels.
+- Scan capture times `clk` and `hclk` in phase, with hold on the same
+  edge between them, and the flow's hold repair sees those paths.
+- From release 1.0, still standing for its layout: the slice's sign-off,
+  the top's setup and hold, route, LVS, DRC, equivalence, gate-level
+  simulation, crossings and port skew, the 12 um channels, the scan chains
+  and March C- on the final netlists.
 
 ## Tools
 
@@ -154,17 +162,21 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. It took 13 min 30 s in a clean clone of commit 15e544f with an empty HOME beside the release run, and 19 min 33 s for commit 022e5f3 beside its sign-off runs.
+floorplan check on the top's floorplan stage. The function half also runs `make split-reset`. It took 30 min 16 s in
+a clean clone of commit e4fcbd2 with an empty HOME, beside the tenth
+pass's detailed route.
 
 | Target | What it does |
 |---|---|
 | `make ci` | the continuous-integration checks |
 | `make bench`, `make mutants` | lock, design, bench and coverage, and the mutation check, at both levels |
-| `make model` | both Murphi models (outside CI, about 2 minutes) |
+| `make model` | both Murphi models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis to placement, each stage saving a database |
 | `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, filler and netlist, GDS |
 | `make views-LEVEL` | abstract, timing and early timing views, one corner a session |
-| `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks (5 h 59 min on 15 cores in the release pass) |
+| `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks; it fails unless both levels give SIGNOFF PASS and every check passes, with each step's log and status in build/results (5 h 59 min on 15 cores in the release pass) |
+| `make split-reset` | table writes with the core reset reaching two units on different edges |
+| `make bumps-cfm_top` | the bump feed points of the top's grid, checked against signoff/cfm_top_bumps.toml |
 | `make handoff` | the hand-off views in build/handoff |
 | `make check-floorplan-LEVEL`, `make check-floorplan-stage-cfm_top` | floorplan and scan targets on the placed design, and on the top's floorplan stage |
 | `make congestion-LEVEL`, `make picture-LEVEL`, `make map-LEVEL` | congestion report, layout picture, map of the cells after the tree |
@@ -210,6 +222,5 @@ typical-only SRAM model.
 | tests/ | four-state bench, cell models and test inputs that the project writes |
 
 The RTL was frozen at commit 9fbb0eb; the Dangjin-CFM Documents index
-(Section 2) lists the eleven top-level changes made since, each with its
-reason. runs/runs.rst and the pass records give the history of the
+(Section 2) lists the fourteen changes made since, each with its reason. runs/runs.rst and the pass records give the history of the
 implementation.
