@@ -53,7 +53,8 @@ and checked 35 views from the same build folder (HANDOFF PASS).
 
 Rows marked "release" come from the release run (clean checkout of
 commit 57ad3e3, RTL before the repairs). Rows marked "main" come from
-runs on commit ad90e9a or the commit named, with the RTL of main:
+runs with the RTL of main, on commit ad90e9a (the CI run) or the
+commit named:
 `signoff run --only` at each level, `make model`, `make split-reset` and
 the CI run.
 
@@ -63,8 +64,8 @@ the CI run.
 | Bench runs | all pass | top 17 of 17 items, slice 15 of 15 items (each run a list of tests) | main, CI run | met |
 | Line and branch coverage, slice | 90% | 99.3%, 98.3% | main, 7a07dc9 | met |
 | Line and branch coverage, top | 90% | 99.6%, 99.1% | main, 7a07dc9 | met |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | main, 7a07dc9 | met |
-| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | main, 7b5a694 | met |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (19 by the top's bench alone) | main, CI run | met |
+| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30 (1 set aside), 18 of 20 | main, CI run | met |
 | Protocol models | no error | message 1,737,422 states, pipeline 5,532,855 | main, `make model` | met |
 | Split core reset during table writes | only the named entry changes | both tables, each unit an edge early at every phase: pass | main, `make split-reset` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | release | met |
@@ -162,8 +163,8 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. The function half also runs `make split-reset`. It took 30 min 16 s in
-a clean clone of commit e4fcbd2 with an empty HOME, beside the tenth
+floorplan check on the top's floorplan stage. The function half also runs `make split-reset`. It passed in 24 min 4 s
+in a clean clone of commit ad90e9a with an empty HOME, beside the tenth
 pass's detailed route.
 
 | Target | What it does |
