@@ -386,7 +386,11 @@ The same commands on commit 7b5a694, which has the same RTL and the bench
 without the cases of Section 6.3, gave the figures in the column headed
 7b5a694 below. The slice's mutant check of that column ran on e4fcbd2, which
 differs from 7b5a694 only in documents and the pending list. The top's mutant check was run there with ``--only mutants``
-and was not run again on 7a07dc9.
+and was not run again on 7a07dc9. The CI run on commit ad90e9a, whose RTL
+and bench equal 7a07dc9's, ran the mutant check at both levels with
+``--only mutants``: the top caught 29 of 30 (1 set aside) and 18 of 20
+(survivors 21, 105 and 107), and the slice 29 of 30 and 20 of 20
+(survivor 18).
 
 6.2 Coverage
 ------------
