@@ -23,7 +23,9 @@ proc violations {report} {
     if {[regexp {^\s*violation type:} $line]} {
       incr count
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
+      # Words, not a Tcl list: a list would drop the backslashes of the
+      # escaped brackets that the database keeps in a net's name
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           lappend nets $name
         }
