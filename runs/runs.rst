@@ -109,6 +109,8 @@ route with no overflow passes unless the row is a global route.
    slice, tenth          placement +61.0    0            +18.6     not run    not run   190.5 x 136.1        55,817
    slice, tenth          CTS       +24.3    0            +8.4      not run    not run   190.5 x 136.1        61,601
    slice, tenth          GRT       +14.9    0            +9.8      0          not run   190.5 x 136.1        61,938
+   slice, tenth          DRT       not read not read     not read  0          9         190.5 x 136.1        61,938
+   slice, tenth ECO      DRT       not read not read     not read  0          1,080     190.5 x 136.1        61,938
    top, tenth            placement +85.6    0            +19.9     not run    not run   512.8 x 366.1        37,604
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
@@ -225,6 +227,6 @@ cells). Its figures repeat the ninth pass's and the seventh pass's slice
 exactly.
 
 The "tenth" rows are the first layout of the repaired RTL (commit d0713e2),
-from the tenth pass record. That pass was stopped in the slice's detailed
-route, and its slice outline is the one that the floorplan sized from the
+from the tenth pass record. That pass was stopped in the slice's route
+ECO (the DRC column of its row is the count after the ECO's first pass), and its slice outline is the one that the floorplan sized from the
 grown cells, over the die-area goal.

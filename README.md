@@ -30,9 +30,12 @@ the cases.
 
 **The repaired design has not been through layout and sign-off.** The
 tenth pass (runs/tenth_pass.rst) ran `make signoff` on commit d0713e2 and
-was stopped in the slice's detailed route: the slice met setup by
-14.9 ps and hold by 9.8 ps at its global route with no overflow, and the
-top met setup by 85.6 ps at placement. Every layout figure in the targets
+was stopped in the slice's route ECO: the slice met setup by 14.9 ps and
+hold by 9.8 ps at its global route with no overflow, its detailed route
+ended with 9 violations, and the top met setup by 85.6 ps at placement.
+The route ECO stage failed on escaped net names (fixed in commit
+60b4cd1), and run again it raised the slice to 1,080 violations in its
+first pass over the whole block before the pass was stopped. Every layout figure in the targets
 table below is therefore release 1.0's, of the RTL before the repairs,
 except the rows that name the tenth pass or another run. The next step is
 one clean `make signoff` of main, which takes about 6 hours.
@@ -73,7 +76,7 @@ the CI run.
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 | release | met; not run on main |
 | Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps; tenth pass +14.9 ps and +9.8 ps at the global route | release; tenth pass | met; not signed off on main |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | all pass | release | met; not run on main |
-| Slice detailed route | no violation | 0 after its seventh pass; tenth pass stopped at 3,487 after its third | release; tenth pass | met; not run to the end on main |
+| Slice detailed route | no violation | 0 after its seventh pass; tenth pass 9 at the router's end, 1,080 after the route ECO's first pass | release; tenth pass | missed on main |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% | 54,801 and 58,451; tenth pass 55,817 at placement | release; tenth pass | met |
 | Slice scan chains | 8, within 2% | 8 of 2,092 to 2,093 flops | main, CI placement | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
@@ -95,7 +98,12 @@ the CI run.
 
 - **Neither level of the repaired design is signed off**, and the top
   was not signed off at release 1.0 either. The tenth pass stopped in the
-  slice's detailed route (runs/tenth_pass.rst).
+  slice's route ECO (runs/tenth_pass.rst).
+- The slice's detailed route on the repaired design ended with 9
+  violations between clock clones of the input queue's entry gates,
+  signal nets and VDD, and the route ECO stage, the only way the flow has
+  to clear them, reroutes the whole slice and raised them to 1,080 in its
+  first pass (routed_eco in signoff/pending).
 - IR drop (cfm_top:ir): fed at the bumps and at the sustained FP32
   window, the top's drop is estimated at 3.52% against its 1.9% share, so
   the target is expected to be missed with the present grid. It has not
@@ -113,7 +121,6 @@ the CI run.
   slices or the port buffers.
 - Scan capture hold between the `clk` and `hclk` trees is timed now, but
   only with ideal clocks; sign-off after the trees has not run.
-- No ECO stage on a routed database (routed_eco in signoff/pending).
 - Test weaknesses, listed in the design repairs record and the coverage
   record: the split-reset check's context-table part passes on the
   release RTL too; `cancel_slot`'s post part caught the release only at a
