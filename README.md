@@ -37,8 +37,10 @@ The route ECO stage failed on escaped net names (fixed in commit
 60b4cd1), and run again it raised the slice to 1,080 violations in its
 first pass over the whole block before the pass was stopped. Every layout figure in the targets
 table below is therefore release 1.0's, of the RTL before the repairs,
-except the rows that name the tenth pass or another run. The next step is
-one clean `make signoff` of main, which takes about 6 hours.
+except the rows that name the tenth pass or another run. What comes next
+is a route of the slice that ends without violation, since the route ECO
+does not clear them, and then one clean `make signoff` of main, which
+takes about 6 hours.
 
 ## Release 1.0
 
