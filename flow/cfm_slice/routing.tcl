@@ -12,6 +12,14 @@ set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_wire_layer    M5
 set macro_clock_pin     clk
 set restitch_after_tree 1
+# No non-default rule on the tree. The tree builder's own gave double
+# spacing to the root net of every gated branch, 480 nets of 5 to 17 pins
+# over 10 to 70 um, and the tenth pass's detailed route ended with 9
+# violations, every one at such a root (clock clones of the input queue's
+# entry gates) beside a signal net or a VDD rail on M3 and M5. The roots
+# are short and driven by a gate or a buffer at the branch's head, so the
+# spacing bought little on delay or slew.
+set clock_ndr           none
 # Joining the chains again by leaf gives some scan hops long wires, from a
 # segment's last flop to its lockup latch or to a far flop's scan input,
 # and no later stage buffered them: the sign-off run of the layout of
@@ -44,11 +52,12 @@ set clock_layers        M4-M6
 set layer_adjustment    {M2 0.5 M3 0.4 M4 0.2 M5 0.1 M6 0.1}
 set congestion_iterations 100
 set allow_congestion    0
-# The first full pass reached 4 violations after pass 5 and kept them
-# through pass 7, while each stubborn-tiles pass from pass 8 on took
-# about 20 minutes: the route stops after pass 7 and the scripted ECO
-# stage reroutes the nets that are left in violation
-set route_iterations    8
+# The router stops at 0 violations or after this many passes. In the
+# tenth pass the late passes took 5 to 10 minutes each and ended at 9
+# violations after pass 8; four more passes give the router's stubborn
+# tile passes a chance before the scripted ECO stage, which reroutes
+# the nets that are left in violation over the whole block.
+set route_iterations    12
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -44,9 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 # Gated branches keep as many levels as the free ones, so that their
-# registers' arrivals stay close
+# registers' arrivals stay close. A level's settings may set the tree's
+# non-default rule (clock_ndr); otherwise the tree builder's own applies.
+set ndr_args {}
+if {[info exists clock_ndr]} {
+  set ndr_args [list -apply_ndr $clock_ndr]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets {*}$ndr_args
 
 # ----------------------------------------------------------------------
 # Macro clock pins onto the tree
