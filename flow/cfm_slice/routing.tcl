@@ -35,7 +35,13 @@ set groute_slew_margin  20
 # worse than the block alone. With the chains joined by leaf, most hops
 # have no skew and keep about 19 ps at FF without a delay cell.
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set setup_margin        0.0
+# Setup is repaired to a margin over the estimates. The release pass's
+# worst setup fell from +26.5 ps at the global route to +10.8 ps at
+# sign-off, and the eleventh pass's first global route, with no margin,
+# skipped its setup repair, since no slack was negative, and ended at
+# -2.3 ps after the hold buffers (res_ready into u_match.retire_arrived,
+# whose branch is 66 ps early).
+set setup_margin        15.0
 set hold_margin         12.0
 set hold_buffer_share   30
 

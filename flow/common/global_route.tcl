@@ -27,8 +27,8 @@ if {$allow_congestion} {
 }
 global_route {*}$congestion_options -verbose
 
-# Repair on global-route parasitics, only where a slack is negative,
-# since a setup repair with nothing to do has crashed here. The kit has
+# Repair on global-route parasitics, only where a slack is under its
+# margin, since a setup repair with nothing to do has crashed here. The kit has
 # no antenna diode, so antennas are left to the router and checked after
 # it.
 estimate_parasitics -global_routing
@@ -52,7 +52,7 @@ if {[info exists groute_slew_margin]} {
 }
 set repair_setup [expr {![info exists groute_setup_repair] || $groute_setup_repair}]
 set setup_options [expr {[info exists groute_setup_options] ? $groute_setup_options : {}}]
-if {$repair_setup && [sta::worst_slack_cmd max] < 0} {
+if {$repair_setup && [sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_options
 }
 set repair_hold [expr {![info exists groute_hold_repair] || $groute_hold_repair}]
