@@ -42,6 +42,11 @@ set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_7
 # -2.3 ps after the hold buffers (res_ready into u_match.retire_arrived,
 # whose branch is 66 ps early).
 set setup_margin        15.0
+# The setup repair after the global route crashes with signal 11 in
+# rsz::RepairSetup::setupMoveSequence with the threshold-voltage swap
+# moves enabled, at this level too (eleventh pass, after 47 slew
+# buffers), so those moves and buffer removal are left out, as at the top
+set groute_setup_options {-skip_vt_swap -skip_crit_vt_swap -skip_buffer_removal}
 set hold_margin         12.0
 set hold_buffer_share   30
 
