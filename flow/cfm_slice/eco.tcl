@@ -14,3 +14,5 @@ set eco_clock_slew      100.0
 set eco_clock_buffer    BUFx4_ASAP7_75t_L
 # The routed extraction here reads hold about 4 ps worse than sign-off
 set eco_hold_margin     3.0
+# Percent under the slew limit
+set eco_slew_margin     5

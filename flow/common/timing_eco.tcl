@@ -102,7 +102,13 @@ puts "timing_eco: $clock_buffers_added register clock buffers"
 # Slew, setup and hold
 # ----------------------------------------------------------------------
 
-repair_design
+# A margin under the slew limit covers the gap between this extraction
+# and sign-off's
+if {[info exists eco_slew_margin]} {
+  repair_design -slew_margin $eco_slew_margin
+} else {
+  repair_design
+}
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
