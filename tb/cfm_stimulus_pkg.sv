@@ -39,20 +39,28 @@ package cfm_stimulus_pkg;
   localparam int ORDER_OPERANDS = 1;
   localparam int ORDER_SHUFFLED = 2;
 
-  // Units whose reset input the split core reset case holds low
-  localparam int SPLIT_REGS    = 0;
-  localparam int SPLIT_RELEASE = 1;
-  localparam int SPLIT_INGRESS = 2;
-  localparam int SPLIT_UNITS   = 3;
+  // Units whose reset input the split core reset case holds low, then
+  // groups of registers within the register block that reset apart
+  localparam int SPLIT_REGS         = 0;
+  localparam int SPLIT_RELEASE      = 1;
+  localparam int SPLIT_INGRESS      = 2;
+  localparam int SPLIT_UNITS        = 3;
+  localparam int SPLIT_REGS_INDEX   = 3;
+  localparam int SPLIT_REGS_DATA    = 4;
+  localparam int SPLIT_REGS_CONTROL = 5;
+  localparam int SPLIT_HOLDS        = 6;
 
-  bit split_hold[SPLIT_UNITS] = '{1'b0, 1'b0, 1'b0};
+  bit split_hold[SPLIT_HOLDS] = '{default: 1'b0};
   int split_units_found       = 0;
 
   function automatic string split_unit_name(input int unit);
     case (unit)
-      SPLIT_REGS:    return "cfm_top_regs";
-      SPLIT_RELEASE: return "cfm_top_release";
-      default:       return "cfm_top_ingress";
+      SPLIT_REGS:         return "cfm_top_regs";
+      SPLIT_RELEASE:      return "cfm_top_release";
+      SPLIT_INGRESS:      return "cfm_top_ingress";
+      SPLIT_REGS_INDEX:   return "the index registers of cfm_top_regs";
+      SPLIT_REGS_DATA:    return "the data registers of cfm_top_regs";
+      default:            return "cfm_top_regs but its index and data registers";
     endcase
   endfunction
 

@@ -4440,9 +4440,10 @@ module cfm_tb;
   // Test: table writes under a split core reset
   // ====================================================================
 
-  // The core reset reaches one unit a clk edge before the others, as a
-  // reset tree with skew across an edge would deliver it. The unit's
-  // rst_n input is held low from between the two edges.
+  // The core reset reaches one unit, or one group of the register block's
+  // registers, a clk edge before the others, as a reset tree with skew
+  // across an edge would deliver it. The bound holds act from between the
+  // two edges.
   task automatic split_core_reset(input int early_unit);
     #(clk_period * 0.3);
     split_hold[early_unit] = 1'b1;
@@ -4567,6 +4568,14 @@ module cfm_tb;
     split_sweep(1'b1, SPLIT_RELEASE, 10);
     split_sweep(1'b0, SPLIT_REGS, 10);
     split_sweep(1'b0, SPLIT_INGRESS, 10);
+
+    // Skew inside the register block, between the registers that name the
+    // write and those that launch it
+    for (int table_kind = 0; table_kind < 2; table_kind++) begin
+      split_sweep(1'(table_kind), SPLIT_REGS_INDEX, 10);
+      split_sweep(1'(table_kind), SPLIT_REGS_DATA, 10);
+      split_sweep(1'(table_kind), SPLIT_REGS_CONTROL, 10);
+    end
     check_counters();
   endtask
 
