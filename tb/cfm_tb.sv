@@ -4316,10 +4316,19 @@ module cfm_tb;
   // operands on every line, and the fourth is cancelled. With out held
   // low, 300 fragments of the fourth stop the slice. Cancels of the first
   // and second key are then held in the slice and in the command
-  // register, and the CMD write of the third waits in its data phase when
-  // hresetn falls for hold cycles. A write or read of CMD_KEY_LO starts in
-  // the first cycle after the release, and out_ready rises 40 cycles later.
-  task automatic reset_access_round(input int hold, input bit write);
+  // register, and hresetn falls for hold cycles during the CMD write that
+  // cancels the third. A write or read of CMD_KEY_LO starts in the first
+  // cycle after the release, and out_ready rises 40 cycles later.
+  //
+  // Where hresetn falls decides the cancel's outcome. Once the write waits
+  // in the core behind the held commands it must be carried out. In its
+  // address phase, or in the first cycle of its data phase, before the
+  // slave raises its request to the core, it must be dropped.
+  localparam int BUS_RESET_ADDRESS_PHASE = 0;
+  localparam int BUS_RESET_DATA_PHASE    = 1;
+  localparam int BUS_RESET_REQUEST_HELD  = 2;
+
+  task automatic reset_access_round(input int hold, input bit write, input int reset_point);
     step_plan_t  plans[$];
     logic [31:0] status;
     logic [31:0] rdata;
@@ -4328,7 +4337,10 @@ module cfm_tb;
     bit          abandoned;
     bit          access_error;
     bit          access_abandoned;
+    bit          carried_out;
     string       access;
+    string       reset_name;
+    string       outcome;
     int          slice;
     int          serial;
 
@@ -4372,6 +4384,11 @@ module cfm_tb;
     if (write) begin
       access = "write";
     end
+    case (reset_point)
+      BUS_RESET_ADDRESS_PHASE: reset_name = "in the CMD write's address phase";
+      BUS_RESET_DATA_PHASE:    reset_name = "in the CMD write's first data cycle";
+      default:                 reset_name = "with the CMD write held in the core";
+    endcase
 
     fork
       begin
@@ -4381,7 +4398,17 @@ module cfm_tb;
         end
       end
       begin
-        repeat (12) @(posedge hclk);
+        case (reset_point)
+          BUS_RESET_ADDRESS_PHASE: begin
+            wait (ahb_hsel && ahb_htrans == 2'b10 && ahb_haddr == REG_CMD);
+          end
+          BUS_RESET_DATA_PHASE: begin
+            wait_address_phase(REG_CMD);
+          end
+          default: begin
+            repeat (12) @(posedge hclk);
+          end
+        endcase
         #(hclk_period * 0.3);
         hresetn = 1'b0;
         repeat (hold) @(posedge hclk);
@@ -4415,9 +4442,21 @@ module cfm_tb;
 
     // The held commands run; the third key is cancelled or still posted
     drain_soft(10000);
-    $display("bus reset of %0d cycles: the abandoned cancel %s", hold,
-             optional_cancel_armed ? "was dropped" : "was carried out");
+    carried_out = !optional_cancel_armed;
     optional_cancel_armed = 1'b0;
+    outcome = "was dropped";
+    if (carried_out) begin
+      outcome = "was carried out";
+    end
+    $display("bus reset of %0d cycles %s: the abandoned cancel %s", hold, reset_name, outcome);
+    if (reset_point == BUS_RESET_REQUEST_HELD && !carried_out) begin
+      fail($sformatf("the CMD write abandoned by a bus reset of %0d cycles %s was dropped, but it had reached the core",
+                     hold, reset_name));
+    end
+    if (reset_point != BUS_RESET_REQUEST_HELD && carried_out) begin
+      fail($sformatf("the CMD write abandoned by a bus reset of %0d cycles %s was carried out, but its request was never raised",
+                     hold, reset_name));
+    end
     for (int i = 0; i < 4; i++) begin
       if (model.entries.exists(plans[i].key) && model.entries[plans[i].key].state == STATE_CANCELLED) begin
         command(COMMAND_RELEASE, plans[i].key);
@@ -4431,8 +4470,12 @@ module cfm_tb;
     setup_sends(100, 16);
     out_ready_percent = 100;
     for (int hold = 4; hold <= 9; hold++) begin
-      reset_access_round(hold, hold[0] == 1'b0);
+      reset_access_round(hold, hold[0] == 1'b0, BUS_RESET_REQUEST_HELD);
     end
+    reset_access_round(4, 1'b1, BUS_RESET_ADDRESS_PHASE);
+    reset_access_round(5, 1'b0, BUS_RESET_ADDRESS_PHASE);
+    reset_access_round(6, 1'b1, BUS_RESET_DATA_PHASE);
+    reset_access_round(7, 1'b0, BUS_RESET_DATA_PHASE);
     check_counters();
   endtask
 
