@@ -223,12 +223,12 @@ the findings.
      - A CMD write waits in the core behind a held command, and ``hresetn`` is low for 4 to 9 cycles. The first access after the release, from the third ``hclk`` edge, is answered by the abandoned write's acknowledge and never performed: a write to CMD_KEY_LO is lost, and a read returns 0.
      - Serious
      - The core withholds the acknowledge of a request that fell while it was executing, so the slave's next request waits for its own.
-     - ``test=reset_ahb,ahb_after_reset`` (reset lengths 4 to 9, a write and a read)
+     - ``test=reset_ahb,ahb_after_reset`` (reset lengths 4 to 9 with the CMD write held in the core, where its cancel must be carried out, and four rounds with the reset in its address phase or first data cycle, where it must be dropped, each followed by a write or a read)
    * - V5
      - The core reset asserts through a set pin and reaches the registers over a net with no bound on skew. A ``clk`` edge finds the register block cleared while the release engine moves from its row read to its row write, and entries 0x000 and 0x001 of the dependent-send table are overwritten. The context table's write has the same form.
      - Serious
      - Each table unit takes the index, data and write bit of an access into its own flops, with no reset, and drives each macro's write enable from one flop. The register block takes the reset's assertion through a synchronizer of its own, so all its flops enter reset on one edge.
-     - ``make split-reset`` (both tables, each unit reset one edge early at every phase of a write). The send-table part fails on the release 1.0 RTL. The context-table part passes on it too, so it does not show that table's fault.
+     - ``make split-reset`` (both tables, each unit, and the register block's index registers, its data registers or the rest of it, reset one edge early at every phase of a write). Both tables fail on the release 1.0 RTL, the context table only with the register block's index or data registers early.
    * - W1
      - A fragment that completes posted step A is decided, and a cancel of A is decided in the next cycle while the fragment's slot operation is still queued. The decision sees only a posted slot. Freeing it lets a post take the slot, and the fragment's completion then retires the new step.
      - Serious

@@ -55,13 +55,59 @@ predicts. Parts 1 to 4 hold K in the top's path behind a second waiting
 post, in the waiting register and in the post register, which is where the
 fault lay.
 
-The following weaknesses of the tests stand. The context-table part of the
-split-reset check passes on the release RTL too, because there the fault
-needs the split inside the register block, so it does not show that
-table's fault. Part 2 of ``cancel_slot`` (a post after the cancel takes the
-freed slot) caught the release only at a gap of 0 cycles. In
-``ahb_after_reset`` the abandoned CMD write was carried out in all six
-rounds, so its dropped outcome is not exercised.
+On the release RTL the context table's fault needs the reset split inside
+the register block, so the split-reset check also resets the block's index
+registers, its data registers, or the rest of the block one edge before
+the other units, for both tables and at each of the 11 phases of a write.
+The repaired RTL passes every sweep. On the release RTL the context table
+now fails as well, 5 cycles into the write of entry 055:
+
+.. code-block:: text
+
+   context entry 000 reads a16f9133621fcc55 after a core reset reached the index
+   registers of cfm_top_regs one edge early, 5 cycles into a write of entry 055;
+   expected 586d71195899ea12
+   context entry 055 reads 0000000000000000 after a core reset reached the data
+   registers of cfm_top_regs one edge early, 5 cycles into a write of entry 055;
+   expected d75af32da231338a
+
+In the repaired RTL the register block asserts its reset through its own
+synchronizer, so its registers cannot take the reset on different edges.
+The forced skew there is stronger than the RTL allows and shows that the
+context table's write depends only on the flops that it captured at its
+start.
+
+``ahb_after_reset`` now has four more rounds, in which ``hresetn`` falls in
+the CMD write's address phase or in the first cycle of its data phase,
+before the slave raises its request to the core. The bench requires the
+cancel to be dropped in these rounds and carried out in the six rounds in
+which the write waits in the core, and the repaired RTL passes all ten.
+The release RTL drops the cancel in the four new rounds as it should, and
+still fails the six old ones on the value of CMD_KEY_LO. Two faulty copies
+of the repaired RTL, built outside the repository, show that each outcome
+is checked. The following table gives the copies and their misses.
+
+.. table:: Faulty copies for the bus reset rounds
+
+   ================================================ =====================================================
+   Fault                                            Miss
+   ================================================ =====================================================
+   the core issues no command for a request that    each of the six held rounds, the CMD write
+   was abandoned while it executed                  ``was dropped, but it had reached the core``
+   the AHB-Lite slave takes the assertion of        each of the four new rounds, the CMD write
+   ``hresetn`` four ``hclk`` edges late             ``was carried out, but its request was never raised``
+   ================================================ =====================================================
+
+The following weaknesses of the tests stand. Part 2 of ``cancel_slot`` (a
+post after the cancel takes the freed slot) caught the release only at a
+gap of 0 cycles. No round of ``ahb_after_reset`` lets ``hresetn`` fall
+between the rise of the request and its capture in the core, where either
+outcome is allowed. In the rounds with the reset in the first data cycle,
+the slave still waits for the acknowledge of the previous access to fall,
+so the reset lands some cycles before the request would rise, and a slave
+that took the assertion one edge late passed them. The split-reset check
+skews one group at a time, by one edge, and its sweep with the index
+registers early passes on the release RTL for the send table.
 
 The two protocol models were brought to the mended rules first. Run
 without the waiting register, the message model deadlocks on the case of

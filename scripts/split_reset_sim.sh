@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ======================================================================
 # split_reset_sim.sh
-# Table writes under a core reset split across units
+# Table writes under a core reset split across units and registers
 # ======================================================================
 
 set -euo pipefail
