@@ -16,3 +16,6 @@ set eco_clock_buffer    BUFx4_ASAP7_75t_L
 set eco_hold_margin     3.0
 # Percent under the slew limit
 set eco_slew_margin     5
+# Whole reroute on the guides after the edits
+set eco_reroute_all     1
+set eco_route_threads   6

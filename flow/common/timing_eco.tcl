@@ -158,9 +158,25 @@ puts "timing_eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $build/7_3_timing_congestion.rpt
 
-# Four threads, pinned so that a run repeats, keep the reroute's memory
+# The router's pass over a routed database read 2,934,108 violations on
+# the eleventh pass's slice with 10 nets rerouted, so a level may take the
+# wires off every net and route it again on the guides
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "timing_eco: wires taken off $cleared nets"
+}
+
+# Threads pinned so that a run repeats; four keep the reroute's memory
 # small enough to run beside the other level's detailed route
-set_thread_count 4
+set_thread_count [expr {[info exists eco_route_threads] ? $eco_route_threads : 4}]
 detailed_route -droute_end_iter $route_iterations -output_drc $build/7_3_timing_drc.rpt -verbose 1
 check_antennas -report_file $build/7_3_timing_antenna.rpt
 
