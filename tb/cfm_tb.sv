@@ -1606,6 +1606,20 @@ module cfm_tb;
     settle();
     drain(5000);
 
+    // The evicted key parks again. Its post and operands complete it, so
+    // that no step of this slice is left for a later test to find.
+    if (model.entries.exists(evicted_key) && model.entries[evicted_key].state == STATE_PARKED) begin
+      plan = stim.plan_step(evicted_key, 4, 1, 1'b0, 1);
+      void'(stim.push_plan(plan));
+      settle();
+      drain(5000);
+      for (int offset = 0; offset < 3; offset++) begin
+        stim.push_random_fragment(evicted_key, offset, 1'b0, -1);
+      end
+      settle();
+      drain(5000);
+    end
+
     // All 32 slots of a slice parked, then further early keys spill
     slice = (slice + 1) % 4;
     stim.avoid_slice = slice;
