@@ -112,6 +112,16 @@ route with no overflow passes unless the row is a global route.
    slice, tenth          DRT       not read not read     not read  0          9         190.5 x 136.1        61,938
    slice, tenth ECO      DRT       not read not read     not read  0          1,080     190.5 x 136.1        61,938
    top, tenth            placement +85.6    0            +19.9     not run    not run   512.8 x 366.1        37,604
+   slice, eleventh       placement +60.5    0            +18.2     not run    not run   190.1 x 135.5        55,717
+   slice, eleventh       CTS       +18.0    0            +1.9      not run    not run   190.1 x 135.5        61,398
+   slice, eleventh       GRT       +10.8    0            +9.0      0          not run   190.1 x 135.5        61,629
+   slice, eleventh       DRT       not read not read     not read  0          0         190.1 x 135.5        61,629
+   slice, eleventh       sign-off  +30.4    0            -0.8      0          0         190.1 x 135.5        61,629
+   slice, eleventh ECO   DRT       +22.1    0            +3.8      0          0         190.1 x 135.5        not read
+   top, eleventh         placement +99.2    0            +19.6     not run    not run   512.8 x 366.1        37,528
+   top, eleventh         CTS       0.0      0            -103.1    not run    not run   512.8 x 366.1        51,070
+   top, eleventh         GRT       -46.6    -493.8       -19.3     0          not run   512.8 x 366.1        55,380
+   top, eleventh         sign-off  -63.5    -584.5       +5.0      0          0         512.8 x 366.1        55,380
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -225,6 +235,11 @@ level (the DRC column holds the router's last count, and the cells
 column the targets script's count after the tree without hold delay
 cells). Its figures repeat the ninth pass's and the seventh pass's slice
 exactly.
+
+The "eleventh" rows are the second layout of the repaired RTL (commit
+d45bd69), from the eleventh pass record. The "slice, eleventh ECO" row is
+the timing ECO trial on the routed slice, with setup and hold from the
+stage's own extraction at SS and FF.
 
 The "tenth" rows are the first layout of the repaired RTL (commit d0713e2),
 from the tenth pass record. That pass was stopped in the slice's route

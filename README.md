@@ -28,19 +28,23 @@ repairs record in runs/ gives each fault, its test and the test's result
 before and after, and the design review rows V1 to V5 and W1 to W8 give
 the cases.
 
-**The repaired design has not been through layout and sign-off.** The
-tenth pass (runs/tenth_pass.rst) ran `make signoff` on commit d0713e2 and
-was stopped in the slice's route ECO: the slice met setup by 14.9 ps and
-hold by 9.8 ps at its global route with no overflow, its detailed route
-ended with 9 violations, and the top met setup by 85.6 ps at placement.
-The route ECO stage failed on escaped net names (fixed in commit
-60b4cd1), and run again it raised the slice to 1,080 violations in its
-first pass over the whole block before the pass was stopped. Every layout figure in the targets
-table below is therefore release 1.0's, of the RTL before the repairs,
-except the rows that name the tenth pass or another run. What comes next
-is a route of the slice that ends without violation, since the route ECO
-does not clear them, and then one clean `make signoff` of main, which
-takes about 6 hours.
+**Neither level of the repaired design is signed off.** The eleventh
+pass (runs/eleventh_pass.rst) ran `make signoff` on commit d45bd69 and
+took both levels to GDS and `signoff run`. Both detailed routes ended
+with no violation: the slice's in 19 minutes once its tree had no
+non-default rule, where the tenth pass's had ended at 9 after 2 h 48 min.
+The slice gave SIGNOFF FAIL on 7 pins over the slew limit by at most
+4.8 ps, one scan hop that misses hold by 0.8 ps, and a gate-level run
+that failed from one random start on a fault of the bench (fixed in
+commit ec5ae1f, not yet rerun at gate level); setup met by 30.4 ps and
+every other check passed. The top failed setup by 63.5 ps on 35
+endpoints into the command unit (from a slice's `cfg_ready` over
+repeaters as weak as BUFx2 into 37 to 40 fF, and from the register
+block's index register into the command key) and on a BIST path into an
+SRAM, and failed the same bench run at gate level; hold met by 5.0 ps.
+Every layout figure in the targets table below is release 1.0's, of the
+RTL before the repairs, except the rows that name the eleventh
+pass or another run.
 
 ## Release 1.0
 
@@ -57,79 +61,83 @@ and checked 35 views from the same build folder (HANDOFF PASS).
 ## Targets
 
 Rows marked "release" come from the release run (clean checkout of
-commit 57ad3e3, RTL before the repairs). Rows marked "main" come from
-runs with the RTL of main, on commit ad90e9a (the CI run) or the
-commit named:
-`signoff run --only` at each level, `make model`, `make split-reset` and
-the CI run.
+commit 57ad3e3, RTL before the repairs). Rows marked "eleventh pass"
+come from `make signoff` on commit d45bd69 (runs/eleventh_pass.rst).
+Rows marked "main" come from runs with the RTL of main, on commit
+b65d473 (the CI run) or the commit named: `signoff run --only` at each
+level, `make model`, `make split-reset` and the CI run.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000 | release, sign-off bench | met |
 | Bench runs | all pass | top 17 of 17 items, slice 15 of 15 items (each run a list of tests) | main, CI run | met |
-| Line and branch coverage, slice | 90% | 99.3%, 98.3% | main, 7a07dc9 | met |
-| Line and branch coverage, top | 90% | 99.6%, 99.1% | main, 7a07dc9 | met |
+| Line and branch coverage, slice | 90% | 99.3%, 98.3% | main, CI run | met |
+| Line and branch coverage, top | 90% | 99.6%, 99.1% | main, CI run | met |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (19 by the top's bench alone) | main, CI run | met |
 | Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30 (1 set aside), 18 of 20 | main, CI run | met |
 | Protocol models | no error | message 1,737,422 states, pipeline 5,532,855 | main, `make model` | met |
-| Split core reset during table writes | only the named entry changes | both tables, each unit an edge early at every phase: pass | main, `make split-reset` | met |
-| Four-state reset simulation | no unknown control output | 744 checks pass | release | met |
-| Slice outline | 190.08 x 135.54 um (die area 25,764 um² at most) | release 190.08 x 135.54 um; the tenth pass 190.51 x 136.08 um before the outline was held; commit 048a9f5 places at 190.08 x 135.54 um | release; tenth pass; main | met on main |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 | release | met; not run on main |
-| Slice setup and hold, every mode and corner | met | +10.8 ps and +2.6 ps; tenth pass +14.9 ps and +9.8 ps at the global route | release; tenth pass | met; not signed off on main |
-| Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | all pass | release | met; not run on main |
-| Slice detailed route | no violation | 0 after its seventh pass; tenth pass 9 at the router's end, 1,080 after the route ECO's first pass | release; tenth pass | missed on main |
-| Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% | 54,801 and 58,451; tenth pass 55,817 at placement | release; tenth pass | met |
+| Split core reset during table writes | only the named entry changes | both tables, each unit and each register group of the register block an edge early at every phase: pass (the release fails both tables) | main, `make split-reset` | met |
+| Four-state reset simulation | no unknown control output | 744 checks pass | eleventh pass | met |
+| Slice outline | 190.08 x 135.54 um (die area 25,764 um² at most) | 190.08 x 135.54 um, die area 25,763 um² | eleventh pass | met |
+| Slice sign-off | SIGNOFF PASS | release SIGNOFF PASS, 28 checks; eleventh pass SIGNOFF FAIL, 25 passed, slack, electrical and gatesim failed | release; eleventh pass | missed on main |
+| Slice setup and hold, every mode and corner | met | release +10.8 ps and +2.6 ps; eleventh pass +30.4 ps and -0.8 ps (one scan hop) | release; eleventh pass | missed on main |
+| Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | release all pass; eleventh pass all pass but electrical (7 pins over 320 ps at SS, up to 324.8 ps) and gate-level simulation (a bench fault from one random start, fixed in ec5ae1f) | release; eleventh pass | missed on main |
+| Slice detailed route | no violation | 0 after its sixth pass, in 19 minutes | eleventh pass | met |
+| Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% | 55,717 and 61,398 | eleventh pass | met |
 | Slice scan chains | 8, within 2% | 8 of 2,092 to 2,093 flops | main, CI placement | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
-| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 after the eighth pass | release | met; not run on main |
-| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; tenth pass 37,604 at placement with 896 port buffers | release; tenth pass | missed |
-| Top setup and hold, every mode and corner | met | met (worst setup 0.0 ps, hold +7.9 ps); tenth pass +85.6 ps at placement | release; tenth pass | met; not signed off on main |
-| Scan capture hold between `clk` and `hclk` | met | not timed in the release; with ideal clocks on the top's placement, 41 and 35 endpoints, worst +41.6 ps at FF | main, placement STA | not judged after the trees |
-| Top slew and clock checks | Liberty, 60 ps clock slew | 22 pins over 320 ps at SS, up to 402.3 ps; clock slew up to 144.3 ps at TT; 18 ports without a buffer | release | missed |
-| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | top estimated at 3.52% against its 1.9% share (OpenROAD on the placement database, 185 mW); release 1.52% and 2.28% were fed along every M9 strap at the whole run's power | main, placement estimate | missed (estimate) |
-| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass | release | met; not run on main |
-| Flat timing over both levels | met | setup and hold met; fails on 22 slew pins at SS and 5 at FF | release | missed |
+| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations | eleventh pass | met |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070 | release; eleventh pass | missed |
+| Top setup and hold, every mode and corner | met | release met (worst setup 0.0 ps, hold +7.9 ps); eleventh pass setup -63.5 ps on 35 endpoints, hold +5.0 ps | release; eleventh pass | missed on main |
+| Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold at every corner after the trees (worst of the mode +5.0 ps at FF) | eleventh pass | met |
+| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; 40 pins over 320 ps at SS, up to 702.7 ps; clock slew 61.7 ps at TT on 1 of 9,451 pins | eleventh pass | missed |
+| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | top 2.96% (VDD) and 3.03% (VSS) against its 1.9% share, at 196.9 mW; the slice passed its own | eleventh pass | missed |
+| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass but gate-level simulation (the bench fault) and levels (the slice's FAIL) | eleventh pass | missed on main |
+| Flat timing over both levels | met | setup and hold met; fails on 22 slew pins at SS and 5 at FF | release | missed; not run on main |
 | SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
-| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | release | met; not run on main |
+| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | eleventh pass | met |
 | Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | the hand-off check fails the old abstract and passes the new one, both written from the top's placement | main | met at placement; `make handoff` not run |
 | Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views | release | met; not run on main |
 
 ## Open
 
 - **Neither level of the repaired design is signed off**, and the top
-  was not signed off at release 1.0 either. The tenth pass stopped in the
-  slice's route ECO (runs/tenth_pass.rst).
-- The slice's detailed route on the repaired design ended with 9
-  violations between clock clones of the input queue's entry gates,
-  signal nets and VDD, and the route ECO stage, the only way the flow has
-  to clear them, reroutes the whole slice and raised them to 1,080 in its
-  first pass (routed_eco in signoff/pending).
-- IR drop (cfm_top:ir): fed at the bumps and at the sustained FP32
-  window, the top's drop is estimated at 3.52% against its 1.9% share, so
-  the target is expected to be missed with the present grid. It has not
-  been judged by sign-off.
-- Top slew (cfm_top:electrical), top port buffers and top clock slew
-  (cfm_top:clocks), as release 1.0 left them: 22 pins over 320 ps at SS
-  (up to 402.3 ps), 18 ports without a buffer, and 7 clock pins over 60 ps
-  at TT (up to 144.3 ps). Commits 022e5f3 (port buffers) and 96742f2 (the
-  tree stage's gate split) address the last two and are in the tenth
-  pass, which did not reach the top's tree. The slew classes over the
-  slices are not addressed (the top slew trials record).
-- The top's own cells: 42,181 after the tree in the release against
-  38,400 + 5%, and 37,604 at placement in the tenth pass against
-  35,500 + 5%. The plan's derivation does not count the repeaters into the
-  slices or the port buffers.
-- Scan capture hold between the `clk` and `hclk` trees is timed now, but
-  only with ideal clocks; sign-off after the trees has not run.
+  was not signed off at release 1.0 either (runs/eleventh_pass.rst).
+- Slice: 7 pins over the 320 ps slew limit at SS by 0.1 to 4.8 ps and one
+  scan hop 0.8 ps short of hold at FF (cfm_slice:electrical and
+  cfm_slice:slack in signoff/pending). The routed ECO that would mend
+  them (routed_eco) read 2,934,108 violations in its router's pass over
+  the routed slice; commit 673c376 makes it take the wires off every net
+  and route the block again, which has not finished a run yet.
+- The gate-level run that failed from one random start at both levels
+  (a bench fault, fixed in commit ec5ae1f) has not been rerun at gate
+  level.
+- Top setup: -63.5 ps on 35 endpoints into the command unit and on the
+  BIST enable into the context SRAM (cfm_top:slack). The top's global
+  route stage repaired setup to 0.0 ps and ended at -46.6 ps after its
+  hold repair, legalization and incremental route, for a cause not yet
+  read, and the repeaters on the hops from the slices to the command unit
+  are as weak as BUFx2.
+- IR drop (cfm_top:ir): the eleventh pass's sign-off read 2.96% at the
+  top with the bump feed, against its 1.9% share of the 3% target.
+- Top slew (cfm_top:electrical) and clocks (cfm_top:clocks): the
+  eleventh pass read 41 pins over 320 ps at SS, up to 702.7 ps, and the
+  clock and port checks are in the pass record.
+- The top's own cells: 51,070 after the tree in the eleventh pass against
+  38,400 + 5%. The plan's derivation does not count the repeaters into
+  the slices or the port buffers.
+- Flat timing, the targets script and the hand-off views have not run on
+  the repaired design.
 - Test weaknesses, listed in the design repairs record and the coverage
-  record: the split-reset check's context-table part passes on the
-  release RTL too; `cancel_slot`'s post part caught the release only at a
-  gap of 0 cycles; the dropped outcome of an abandoned CMD write is not
-  exercised; one new branch (a held post dropped while its lookup is in
-  flight) is uncovered; top mutants 21, 105 and 107 and slice mutant 18
-  survive, argued equivalent.
+  record: the forced register skew of `make split-reset` is stronger
+  than the register block's own synchronized reset allows;
+  `cancel_slot`'s post part caught the release only at a gap of 0 cycles;
+  no bus-reset round falls between the request rising and the core
+  taking it; one new branch (a held post dropped while its lookup is in
+  flight) is uncovered; the bench checks no leftover steps at the end of
+  each test; top mutants 21, 105 and 107 and slice mutant 18 survive,
+  argued equivalent.
 - AHB-Lite: a transfer in the two `hclk` cycles after HRESETn rises is lost
   when HREADY comes from another slave; the integration notes give the
   rule, and the bench does not exercise it.
@@ -152,11 +160,18 @@ signoff/pending lists every open row with its figure and cause.
 - Sign-off feeds each supply at its bump points and takes power over the
   sustained FP32 window, at both levels.
 - Scan capture times `clk` and `hclk` in phase, with hold on the same
-  edge between them, and the flow's hold repair sees those paths.
+  edge between them, and the flow's hold repair sees those paths; the
+  eleventh pass's sign-off met hold in that mode at every corner.
+- Both levels' detailed routes end with no violation (eleventh pass): the
+  slice's tree has no non-default rule, and the slice repairs setup to a
+  15 ps margin at its global route.
+- Top ports: every port but the three clocks has a buffer, and the top's
+  clock slew fell to one pin over the limit (eleventh pass).
 - From release 1.0, still standing for its layout: the slice's sign-off,
-  the top's setup and hold, route, LVS, DRC, equivalence, gate-level
-  simulation, crossings and port skew, the 12 um channels, the scan chains
-  and March C- on the final netlists.
+  the top's setup and hold, flat timing's setup and hold, and the 12 um
+  channels. The eleventh pass also passed, at both levels, route, LVS,
+  DRC, equivalence, crossings, the scan chains and March C- on the final
+  netlists.
 
 ## Tools
 
@@ -172,9 +187,10 @@ levels, `signoff run --only lock,design,bench,coverage` and
 `--only mutants`, and beside them the slice's flow through placement with
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
-floorplan check on the top's floorplan stage. The function half also runs `make split-reset`. It passed in 24 min 4 s
-in a clean clone of commit ad90e9a with an empty HOME, beside the tenth
-pass's detailed route.
+floorplan check on the top's floorplan stage. The function half also
+runs `make split-reset`. It passed in 26 min 17 s in a clean clone of
+commit b65d473 with an empty HOME, beside the eleventh pass's top
+sign-off.
 
 | Target | What it does |
 |---|---|
