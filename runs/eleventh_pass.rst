@@ -176,6 +176,19 @@ then 0 violations (15:37). Its own extraction then read:
 The ECO stage is outside the chain of stages, so ``make signoff`` does
 not take it.
 
+The figures below show both levels' final GDS, drawn by ``make
+picture-LEVEL`` (flow/common/picture.py) from this pass's build.
+
+.. figure:: top_eleventh.png
+
+   Top after its detailed route: the four slices in the northwest, the
+   band under them and the east column.
+
+.. figure:: slice_eleventh.png
+
+   Slice after its detailed route: the SRAM columns at the west and east
+   edges and the logic between and under them.
+
 6. Not run
 ==========
 

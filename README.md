@@ -11,7 +11,7 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top of release 1.0 after its detailed route (clean checkout of commit 57ad3e3; the picture is the same file as the ninth pass's): the four slices in the northwest, the band under them and the east column; most of what shows is the top's M7 over the slices](runs/top_ninth.png)
+![Top of the eleventh pass after its detailed route (commit d45bd69, not signed off; drawn by make picture-cfm_top): the four slices in the northwest, the band under them and the east column](runs/top_eleventh.png)
 
 ## State of main
 
