@@ -174,7 +174,27 @@ then 0 violations (15:37). Its own extraction then read:
    timing_eco: after: setup 22.1 ps, hold 3.8 ps, 0 slew violations
 
 The ECO stage is outside the chain of stages, so ``make signoff`` does
-not take it.
+not take it. In the scratch clone its database was copied by hand over
+the route ECO stage's, the finish and GDS stages ran on it, and
+``signoff run`` on the slice (commit b65d473, with the fixed bench, five
+jobs, from 15:43) gave 28 checks passed and one failed:
+
+::
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  record       13 of 16 items passed
+         fail listed: 2 figures are not in runs/signoff.csv (--record writes them): ...
+         fail power_mw: 38.035, recorded as 36.705 (within 0.734)
+         fail setup_slack_ns: 0.03491, recorded as 0.010797 (within 0.0235)
+   SIGNOFF FAIL cfm_slice (not signed off): 28 passed; failed: record
+
+Setup met by 34.9 ps and hold by 3.8 ps, DRC, LVS, equivalence, IR drop
+and every other design check passed, and the gate-level check passed all
+24 runs with the fixed bench. The record check fails because the run
+compared its figures with runs/signoff.csv, which holds release 1.0's,
+and was not started with ``--record``, as ``make signoff`` starts it.
 
 The figures below show both levels' final GDS, drawn by ``make
 picture-LEVEL`` (flow/common/picture.py) from this pass's build.
@@ -194,6 +214,6 @@ picture-LEVEL`` (flow/common/picture.py) from this pass's build.
 
 The project checks after both sign-off runs (flat timing, the targets
 script, the scan hop check and both floorplan checks) had not ended when
-this record was written, and ``make handoff`` was not run. The gate-level
-check has not run with the fixed bench, and the top has not been laid out
-again with the slice's ECO.
+this record was written, and ``make handoff`` was not run. The top's
+gate-level check has not run with the fixed bench, and the top has not
+been laid out or signed off again with the slice's ECO.

@@ -37,7 +37,11 @@ The slice gave SIGNOFF FAIL on 7 pins over the slew limit by at most
 4.8 ps, one scan hop that misses hold by 0.8 ps, and a gate-level run
 that failed from one random start on a fault of the bench (fixed in
 commit ec5ae1f, not yet rerun at gate level); setup met by 30.4 ps and
-every other check passed. The top failed setup by 63.5 ps on 35
+every other check passed. The timing ECO of commit 673c376, which
+routes the whole slice again on its guides, cleared all three in a
+scratch run outside `make signoff`: its `signoff run` passed every design
+check (setup +34.9 ps, hold +3.8 ps, gate level 24 of 24) and failed only
+the record check, since it ran without `--record`. The top failed setup by 63.5 ps on 35
 endpoints into the command unit (from a slice's `cfg_ready` over
 repeaters as weak as BUFx2 into 37 to 40 fF, and from the register
 block's index register into the command key) and on a BIST path into an
@@ -106,13 +110,13 @@ level, `make model`, `make split-reset` and the CI run.
   was not signed off at release 1.0 either (runs/eleventh_pass.rst).
 - Slice: 7 pins over the 320 ps slew limit at SS by 0.1 to 4.8 ps and one
   scan hop 0.8 ps short of hold at FF (cfm_slice:electrical and
-  cfm_slice:slack in signoff/pending). The routed ECO that would mend
-  them (routed_eco) read 2,934,108 violations in its router's pass over
-  the routed slice; commit 673c376 makes it take the wires off every net
-  and route the block again, which has not finished a run yet.
+  cfm_slice:slack in signoff/pending). The timing ECO of commit 673c376
+  mends them on the routed slice (scratch run in the eleventh pass
+  record), but is not yet a stage of `make signoff` (routed_eco), and the
+  top has not been laid out against the mended slice.
 - The gate-level run that failed from one random start at both levels
-  (a bench fault, fixed in commit ec5ae1f) has not been rerun at gate
-  level.
+  (a bench fault, fixed in commit ec5ae1f) passed at the slice's gate
+  level in the ECO scratch run, and has not been rerun at the top.
 - Top setup: -63.5 ps on 35 endpoints into the command unit and on the
   BIST enable into the context SRAM (cfm_top:slack). The top's global
   route stage repaired setup to 0.0 ps and ended at -46.6 ps after its
