@@ -36,13 +36,13 @@ non-default rule, where the tenth pass's had ended at 9 after 2 h 48 min.
 The slice gave SIGNOFF FAIL on 7 pins over the slew limit by at most
 4.8 ps, one scan hop that misses hold by 0.8 ps, and a gate-level run
 that failed from one random start on a fault of the bench (fixed in
-commit ec5ae1f, not yet rerun at gate level); setup met by 30.4 ps and
-every other check passed. The timing ECO of commit 673c376, which
-routes the whole slice again on its guides, cleared all three in a
-scratch run outside `make signoff`: its `signoff run` passed every design
-check (setup +34.9 ps, hold +3.8 ps, gate level 24 of 24) and failed only
-the record check, since it ran without `--record`. The top failed setup by 63.5 ps on 35
-endpoints into the command unit (from a slice's `cfg_ready` over
+commit ec5ae1f); setup met by 30.4 ps and every other check passed.
+The timing ECO of commit 673c376, which routes the whole slice again on
+its guides, cleared the slew and hold misses in a scratch run outside
+`make signoff`, and `signoff run` on it with the fixed bench passed every
+design check (setup +34.9 ps, hold +3.8 ps, gate level 24 of 24) and
+failed only the record check, since it ran without `--record`. The top
+failed setup by 63.5 ps on 35 endpoints into the command unit (from a slice's `cfg_ready` over
 repeaters as weak as BUFx2 into 37 to 40 fF, and from the register
 block's index register into the command key) and on a BIST path into an
 SRAM, and failed the same bench run at gate level; hold met by 5.0 ps.
