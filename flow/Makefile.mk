@@ -92,7 +92,9 @@ $(1)_GROUTE_INPUTS    = $$($(1)_DIR)/cts.hash $(FLOW_ROOT)/flow/common/global_ro
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/strap_columns.tcl)
 $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail_route.tcl
 $(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
-$(1)_FINAL_INPUTS     = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/finish.tcl \
+$(1)_TIMING_INPUTS    = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/timing_eco.tcl \
+                        $(FLOW_ROOT)/flow/$(1)/eco.tcl
+$(1)_FINAL_INPUTS     = $$($(1)_DIR)/timing.hash $(FLOW_ROOT)/flow/common/finish.tcl \
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/slice_copy.tcl)
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl \
@@ -100,7 +102,7 @@ $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
                         $(FLOW_ROOT)/flow/common/min_view.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) timing-eco-$(1) final-$(1) gds-$(1)
 synth-$(1):     $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
@@ -111,6 +113,7 @@ cts-$(1):       $$($(1)_DIR)/6_cts.odb
 groute-$(1):    $$($(1)_DIR)/7_1_global_route.odb
 route-$(1):     $$($(1)_DIR)/7_route.odb
 eco-$(1):       $$($(1)_DIR)/7_2_eco.odb
+timing-eco-$(1): $$($(1)_DIR)/7_3_timing.odb
 final-$(1):     $$($(1)_DIR)/8_final.odb
 gds-$(1):       $$($(1)_DIR)/8_final.gds
 
@@ -134,7 +137,9 @@ $$($(1)_DIR)/route.hash: $$($(1)_DIR)/groute.hash flow-force
 	$$(call flow_hash,$$($(1)_ROUTE_INPUTS))
 $$($(1)_DIR)/eco.hash: $$($(1)_DIR)/route.hash flow-force
 	$$(call flow_hash,$$($(1)_ECO_INPUTS))
-$$($(1)_DIR)/final.hash: $$($(1)_DIR)/eco.hash flow-force
+$$($(1)_DIR)/timing.hash: $$($(1)_DIR)/eco.hash flow-force
+	$$(call flow_hash,$$($(1)_TIMING_INPUTS))
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/timing.hash flow-force
 	$$(call flow_hash,$$($(1)_FINAL_INPUTS))
 $$($(1)_DIR)/gds.hash: $$($(1)_DIR)/final.hash flow-force
 	$$(call flow_hash,$$($(1)_GDS_INPUTS))
@@ -168,7 +173,12 @@ $$($(1)_DIR)/7_route.odb: $$($(1)_DIR)/route.hash $$($(1)_DIR)/7_1_global_route.
 	$$(call flow_stage,$(1),flow/common/detail_route.tcl,7_route)
 $$($(1)_DIR)/7_2_eco.odb: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/7_route.odb
 	$$(call flow_stage,$(1),flow/common/route_eco.tcl,7_2_eco)
-$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_2_eco.odb
+# Timing and slew ECO on the extracted routed database, with its own
+# reroute; a level whose settings turn it off gets the route ECO's
+# database written again
+$$($(1)_DIR)/7_3_timing.odb: $$($(1)_DIR)/timing.hash $$($(1)_DIR)/7_2_eco.odb
+	$$(call flow_stage,$(1),flow/common/timing_eco.tcl,7_3_timing)
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_3_timing.odb
 	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final)
 
 # GDS streamed by KLayout from the final DEF with the platform's
@@ -199,12 +209,6 @@ picture-$(1): $$($(1)_DIR)/8_final.gds
 .PHONY: map-$(1)
 map-$(1): $$($(1)_DIR)/6_cts.odb
 	cd $(FLOW_ROOT) && openroad -python -exit flow/common/map_picture.py $$($(1)_DIR)/6_cts.odb $$($(1)_DIR)/6_cts_map.png
-
-# Timing ECO trial on the routed database, outside the chain of stages:
-# finish reads the route ECO's database, not this one
-.PHONY: timing-eco-$(1)
-timing-eco-$(1): $$($(1)_DIR)/7_2_eco.odb
-	$$(call flow_stage,$(1),flow/common/timing_eco.tcl,7_3_timing)
 
 # Reports on the placed level, outside the chain of stages
 .PHONY: congestion-$(1) check-floorplan-$(1)

@@ -28,12 +28,65 @@ source flow/cfm_top/clock_regions.tcl
 # slew and wire length again
 set repair_after_tree   1
 set hold_buffers        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set setup_margin        0.0
+# The eleventh pass's global route repaired setup to 0.0 ps on its
+# estimates, and sign-off then read -63.5 ps; with the estimates scaled
+# below, the margin covers the spread of extracted over estimated wire
+# capacitance that one scale leaves (its upper decile 1.37 against the
+# median 1.15)
+set setup_margin        25.0
 # The sign-off run of the seventh pass read -18.5 ps at SS and -13.7 ps
 # at FF on scan hops that the global route's repair had left at +10 ps,
 # so the margin covers that gap between estimated and extracted wires
 set hold_margin         25.0
 set hold_buffer_share   30
+
+# ----------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------
+
+# The kit's wire capacitance per layer read low against the extraction at
+# the top. On the eleventh pass's global route (commit d45bd69), read
+# again with a fresh global route and then with sign-off's SS extraction
+# of its routed layout, nets with 20 to 40 fF of estimated wire had a
+# median of 1.15 times that in the extraction (upper decile 1.37, 3,532
+# nets), and the whole design 1.08 times. On the paths from the slices'
+# cfg_ready into the command unit the repeaters' loads were 1.45 times
+# their estimates, which met setup by 123.9 ps where sign-off missed by
+# 63.5 ps. So every estimate at the top, from the tree on, scales each
+# routing layer's capacitance and the placement estimate's signal wire by
+# this factor; resistance and the clock wire stay the kit's.
+set wire_capacitance_scale 1.15
+
+proc scaled_wire_rc {} {
+  set file [open $::platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  set layers 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+           $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $::wire_capacitance_scale}]
+      incr layers
+    } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+                 $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance $resistance \
+        -capacitance [expr {$capacitance * $::wire_capacitance_scale}]
+      incr layers
+    }
+  }
+  # M1 to M7 and the signal wire: a changed kit file stops the stage
+  if {$layers != 8} {
+    error "scaled_wire_rc: read $layers of 8 wire settings in $::platform/setRC.tcl"
+  }
+}
+if {[info commands estimate_parasitics_kit] eq ""} {
+  rename estimate_parasitics estimate_parasitics_kit
+}
+proc estimate_parasitics {args} {
+  scaled_wire_rc
+  estimate_parasitics_kit {*}$args
+}
 
 # ----------------------------------------------------------------------
 # Slice views

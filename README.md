@@ -202,7 +202,7 @@ sign-off.
 | `make bench`, `make mutants` | lock, design, bench and coverage, and the mutation check, at both levels |
 | `make model` | both Murphi models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis to placement, each stage saving a database |
-| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, filler and netlist, GDS |
+| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `timing-eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, the timing ECO on the routed database (on at the slice, off at the top), filler and netlist, GDS |
 | `make views-LEVEL` | abstract, timing and early timing views, one corner a session |
 | `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks; it fails unless both levels give SIGNOFF PASS and every check passes, with each step's log and status in build/results (5 h 59 min on 15 cores in the release pass) |
 | `make split-reset` | table writes with the core reset reaching two units on different edges |
@@ -210,7 +210,6 @@ sign-off.
 | `make handoff` | the hand-off views in build/handoff |
 | `make check-floorplan-LEVEL`, `make check-floorplan-stage-cfm_top` | floorplan and scan targets on the placed design, and on the top's floorplan stage |
 | `make congestion-LEVEL`, `make picture-LEVEL`, `make map-LEVEL` | congestion report, layout picture, map of the cells after the tree |
-| `make timing-eco-LEVEL` | the timing ECO trial on the routed database, outside the chain of stages |
 | `make four-state`, `make scan-sim-LEVEL`, `make bist-sim` | four-state reset simulation, shift through every chain, March C- through the TAP on the final netlists |
 | `make check-sims` | the scan and BIST simulations and the hand-off check, each seen to fail on a broken input |
 | `make flat-timing`, `make targets`, `make check-scripts` | flat timing, the targets that sign-off leaves, and both scripts on a generated case |
