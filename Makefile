@@ -51,7 +51,7 @@ early-cfm_top: $(BUILD)/cfm_top/1_synth.v
 RESULTS         := $(BUILD)/results
 SIGNOFF_LEVELS  := cfm_slice cfm_top
 PROJECT_CHECKS  := four-state split-reset scan-sim-cfm_slice scan-sim-cfm_top bist-sim flat-timing targets \
-                   scan-hops check-floorplan-cfm_slice check-floorplan-cfm_top
+                   scan-hops ir-spread check-floorplan-cfm_slice check-floorplan-cfm_top
 
 define run_step
 	@mkdir -p $(RESULTS)
@@ -117,7 +117,7 @@ signoff:
 	rm -rf $(RESULTS)
 	-$(MAKE) --no-print-directory -k -j3 signoff-run-cfm_slice signoff-run-cfm_top result-four-state result-split-reset \
 	    final-scan-sim-cfm_slice final-scan-sim-cfm_top final-bist-sim
-	-$(MAKE) --no-print-directory -k $(addprefix result-,flat-timing targets scan-hops \
+	-$(MAKE) --no-print-directory -k $(addprefix result-,flat-timing targets scan-hops ir-spread \
 	    check-floorplan-cfm_slice check-floorplan-cfm_top)
 	@$(MAKE) --no-print-directory signoff-verdict
 

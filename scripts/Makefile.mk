@@ -188,6 +188,26 @@ TARGETS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 flat-timing:
 	cd $(CHECKS_ROOT) && scripts/flat_timing.sh $(TOP_SIGNOFF) $(SLICE_SIGNOFF) $(FLAT_OUT)
 
+# The top's IR drop with each slice's current spread along its supply
+# pins, on the top's final database and both sign-off runs' power; and
+# the same run with the pins left whole, as sign-off reads them, which
+# must fail (the model's bad input)
+.PHONY: ir-spread check-ir-spread
+ir-spread:
+	cd $(CHECKS_ROOT) && openroad -exit -no_init -threads 4 scripts/ir_spread.tcl
+
+check-ir-spread:
+	@mkdir -p $(CHECKS_ROOT)/build/ir_spread_whole
+	@cd $(CHECKS_ROOT) && if IR_SPREAD_PIECE=0 IR_SPREAD_OUT=build/ir_spread_whole \
+	    openroad -exit -no_init -threads 4 scripts/ir_spread.tcl > build/ir_spread_whole/run.log 2>&1; then \
+	  echo "check-ir-spread: passed with the pins whole"; exit 1; \
+	elif ! grep -q '^IR SPREAD FAIL: worst drop' build/ir_spread_whole/run.log; then \
+	  tail -5 build/ir_spread_whole/run.log; echo "check-ir-spread: failed without a drop figure"; exit 1; \
+	else \
+	  grep '^ir_spread: V\|^IR SPREAD' build/ir_spread_whole/run.log; \
+	  echo "check-ir-spread: failed as it must with the pins whole"; \
+	fi
+
 targets:
 	cd $(CHECKS_ROOT) && $(TARGETS_PYTHON) scripts/targets.py --top-signoff $(TOP_SIGNOFF) \
 	    --slice-signoff $(SLICE_SIGNOFF) --top-build $(TOP_BUILD) --slice-build $(SLICE_BUILD) \
