@@ -528,10 +528,11 @@ lines were accepted on the data output. For each record it reads
 ``send_base`` to ``send_base + send_count - 1`` modulo 1024, and issues them
 in that order on ``rel_desc``, at most one each cycle and only while it holds
 a credit. Each descriptor uses one credit. The descriptors of one step leave
-together, before those of the next. The engine queues up to 8 completion
-records. While 6 of them wait for credits the output merge grants no beat,
-so a scheduler that withholds credits stops the data output, spills
-included, until credits return.
+together, before those of the next. The engine holds up to 9 completion
+records, 8 in its queue and the one whose descriptors it is issuing. While
+6 wait in its queue the output merge grants no beat, so a scheduler that
+withholds credits stops the data output, spills included, until credits
+return.
 
 Posts pass the top in one queue in arrival order, and the top offers a post
 only while every slice's post register is free. A waiting post moves to its
