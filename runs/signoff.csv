@@ -1,18 +1,20 @@
 name,figure,value
 cfm_slice,bench_cycles,12472
 cfm_slice,bench_ingress_beats_per_kcycle,1000
-cfm_slice,cell_area_um2,11256.4
+cfm_slice,bench_sustained_end_ns,13715.1
+cfm_slice,bench_sustained_start_ns,2426.7
+cfm_slice,cell_area_um2,11395.7
 cfm_slice,core_area_um2,24375.4
 cfm_slice,die_area_um2,25763.4
 cfm_slice,excepted_endpoints,0
 cfm_slice,exceptions,4
-cfm_slice,hold_slack_ns,0.00255
+cfm_slice,hold_slack_ns,0.003822
 cfm_slice,period_ns,1.176
-cfm_slice,power_mw,36.7048
-cfm_slice,setup_slack_ns,0.010797
-cfm_slice,synth_cells,54676
-cfm_slice,timed_endpoints,136900
-cfm_slice,wire_length_um,588530
+cfm_slice,power_mw,38.035
+cfm_slice,setup_slack_ns,0.03491
+cfm_slice,synth_cells,55693
+cfm_slice,timed_endpoints,137952
+cfm_slice,wire_length_um,595361
 cfm_top,bench_cycles,12472
 cfm_top,bench_ingress_beats_per_kcycle,1000
 cfm_top,cell_area_um2,8783.43
