@@ -33,9 +33,11 @@ define_process_corner -ext_model_index 0 X
 read_routed_parasitics 7_3_timing_start
 eco_summary before
 
+# The stage's script is not sourced, so a level without the ECO ends
+# the session here
 if {!$eco_timing} {
   write_db $build/7_3_timing.odb
-  return
+  exit 0
 }
 
 # Masters and places before the edits
