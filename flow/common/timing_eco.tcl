@@ -29,6 +29,14 @@ proc eco_summary {label} {
   puts "timing_eco: $label: setup $setup ps, hold $hold ps, [sta::max_slew_violation_count] slew violations"
 }
 
+# extract_parasitics drops the router's patch wires, so a level without
+# the ECO writes its database before the extraction (the twelfth pass's
+# top, written after it, lost 8 M2 wires in the GDS and read 33,742
+# minimum-area markers at sign-off)
+if {!$eco_timing} {
+  write_db $build/7_3_timing.odb
+}
+
 define_process_corner -ext_model_index 0 X
 read_routed_parasitics 7_3_timing_start
 eco_summary before
@@ -36,7 +44,6 @@ eco_summary before
 # The stage's script is not sourced, so a level without the ECO ends
 # the session here
 if {!$eco_timing} {
-  write_db $build/7_3_timing.odb
   exit 0
 }
 
