@@ -122,6 +122,12 @@ route with no overflow passes unless the row is a global route.
    top, eleventh         CTS       0.0      0            -103.1    not run    not run   512.8 x 366.1        51,070
    top, eleventh         GRT       -46.6    -493.8       -19.3     0          not run   512.8 x 366.1        55,380
    top, eleventh         sign-off  -63.5    -584.5       +5.0      0          0         512.8 x 366.1        55,380
+   slice, twelfth ECO    DRT       +22.1    0            +3.8      0          0         190.1 x 135.5        61,634
+   slice, twelfth        sign-off  +34.9    0            +3.8      0          0         190.1 x 135.5        61,634
+   top, twelfth          CTS       0.0      0            -1.4      not run    not run   512.8 x 366.1        52,498
+   top, twelfth          GRT       -20.8    -20.8        +0.6      0          not run   512.8 x 366.1        57,035
+   top, twelfth          DRT       not read not read     not read  0          0         512.8 x 366.1        57,035
+   top, twelfth          sign-off  met      0            -21.3     0          not read  512.8 x 366.1        57,035
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.

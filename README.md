@@ -11,7 +11,7 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top of the eleventh pass after its detailed route (commit d45bd69, not signed off; drawn by make picture-cfm_top): the four slices in the northwest, the band under them and the east column](runs/top_eleventh.png)
+![Top of the twelfth pass after its detailed route (commit 2b9387a, not signed off; drawn by make picture-cfm_top): the four slices in the northwest, the band under them and the east column](runs/top_twelfth.png)
 
 ## State of main
 
@@ -28,27 +28,31 @@ repairs record in runs/ gives each fault, its test and the test's result
 before and after, and the design review rows V1 to V5 and W1 to W8 give
 the cases.
 
-**Neither level of the repaired design is signed off.** The eleventh
-pass (runs/eleventh_pass.rst) ran `make signoff` on commit d45bd69 and
-took both levels to GDS and `signoff run`. Both detailed routes ended
-with no violation: the slice's in 19 minutes once its tree had no
-non-default rule, where the tenth pass's had ended at 9 after 2 h 48 min.
-The slice gave SIGNOFF FAIL on 7 pins over the slew limit by at most
-4.8 ps, one scan hop that misses hold by 0.8 ps, and a gate-level run
-that failed from one random start on a fault of the bench (fixed in
-commit ec5ae1f); setup met by 30.4 ps and every other check passed.
-The timing ECO of commit 673c376, which routes the whole slice again on
-its guides, cleared the slew and hold misses in a scratch run outside
-`make signoff`, and `signoff run` on it with the fixed bench passed every
-design check (setup +34.9 ps, hold +3.8 ps, gate level 24 of 24) and
-failed only the record check, since it ran without `--record`. The top
-failed setup by 63.5 ps on 35 endpoints into the command unit (from a slice's `cfg_ready` over
-repeaters as weak as BUFx2 into 37 to 40 fF, and from the register
-block's index register into the command key) and on a BIST path into an
-SRAM, and failed the same bench run at gate level; hold met by 5.0 ps.
+**The slice of the repaired design is signed off; the top is not.** The
+twelfth pass (runs/twelfth_pass.rst) ran `make signoff` on commit
+2b9387a, from the eleventh pass's databases (runs/eleventh_pass.rst,
+commit d45bd69), redoing each stage whose inputs had changed. The
+slice's timing ECO is now a stage of the chain: it repairs the slice's
+slew and hold on its own extraction and routes the whole slice again on
+its guides (0 violations), and the slice gave SIGNOFF PASS with 28
+checks (setup +34.9 ps, hold +3.8 ps, gate level 24 of 24, electrical 25
+of 25). The top, laid out again from
+its clock tree against the mended slice with its wire estimates scaled
+to the extraction, met setup in every mode and corner (the eleventh
+pass missed by 63.5 ps on 35 endpoints), and passed gate level (24 of
+24), equivalence and the bench; it is not signed off. Its sign-off run
+was stopped after its routing check: the top's timing ECO stage, which
+is off there, wrote its database after an extraction that drops the
+router's patch wires, so routing and LVS failed on those patches (mended
+in commit 22a7525, not yet run again). It missed hold by 21.3 ps at FF on 7 endpoints
+from the BIST enable into a release SRAM's address, has 8 pins over the
+slew limit at SS (up to 415.5 ps, against 40 up to 702.7 ps), and reads
+an IR drop of 2.97% that the project's own check puts at 1.69% once each
+slice's current is spread along its supply pins (a tool row: sign-off
+hangs each slice's current on one node).
 Every layout figure in the targets table below is release 1.0's, of the
-RTL before the repairs, except the rows that name the eleventh
-pass or another run.
+RTL before the repairs, except the rows that name the eleventh or
+twelfth pass or another run.
 
 ## Release 1.0
 
@@ -66,7 +70,9 @@ and checked 35 views from the same build folder (HANDOFF PASS).
 
 Rows marked "release" come from the release run (clean checkout of
 commit 57ad3e3, RTL before the repairs). Rows marked "eleventh pass"
-come from `make signoff` on commit d45bd69 (runs/eleventh_pass.rst).
+come from `make signoff` on commit d45bd69 (runs/eleventh_pass.rst), and
+rows marked "twelfth pass" from `make signoff` on commit 2b9387a
+(runs/twelfth_pass.rst).
 Rows marked "main" come from runs with the RTL of main, on commit
 b65d473 (the CI run) or the commit named: `signoff run --only` at each
 level, `make model`, `make split-reset` and the CI run.
@@ -83,56 +89,54 @@ level, `make model`, `make split-reset` and the CI run.
 | Split core reset during table writes | only the named entry changes | both tables, each unit and each register group of the register block an edge early at every phase: pass (the release fails both tables) | main, `make split-reset` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | eleventh pass | met |
 | Slice outline | 190.08 x 135.54 um (die area 25,764 um² at most) | 190.08 x 135.54 um, die area 25,763 um² | eleventh pass | met |
-| Slice sign-off | SIGNOFF PASS | release SIGNOFF PASS, 28 checks; eleventh pass SIGNOFF FAIL, 25 passed, slack, electrical and gatesim failed | release; eleventh pass | missed on main |
-| Slice setup and hold, every mode and corner | met | release +10.8 ps and +2.6 ps; eleventh pass +30.4 ps and -0.8 ps (one scan hop) | release; eleventh pass | missed on main |
-| Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | release all pass; eleventh pass all pass but electrical (7 pins over 320 ps at SS, up to 324.8 ps) and gate-level simulation (a bench fault from one random start, fixed in ec5ae1f) | release; eleventh pass | missed on main |
-| Slice detailed route | no violation | 0 after its sixth pass, in 19 minutes | eleventh pass | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | twelfth pass | met |
+| Slice setup and hold, every mode and corner | met | +34.9 ps and +3.8 ps | twelfth pass | met |
+| Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | all pass (gate level 24 of 24, electrical 25 of 25) | twelfth pass | met |
+| Slice detailed route | no violation | 0 after its sixth pass, in 19 minutes; 0 after the timing ECO's reroute, in 32 minutes | eleventh pass; twelfth pass | met |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% | 55,717 and 61,398 | eleventh pass | met |
 | Slice scan chains | 8, within 2% | 8 of 2,092 to 2,093 flops | main, CI placement | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
-| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations | eleventh pass | met |
-| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070 | release; eleventh pass | missed |
-| Top setup and hold, every mode and corner | met | release met (worst setup 0.0 ps, hold +7.9 ps); eleventh pass setup -63.5 ps on 35 endpoints, hold +5.0 ps | release; eleventh pass | missed on main |
-| Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold at every corner after the trees (worst of the mode +5.0 ps at FF) | eleventh pass | met |
-| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; 40 pins over 320 ps at SS, up to 702.7 ps; clock slew 61.7 ps at TT on 1 of 9,451 pins | eleventh pass | missed |
-| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | top 2.96% (VDD) and 3.03% (VSS) against its 1.9% share, at 196.9 mW; the slice passed its own | eleventh pass | missed |
-| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass but gate-level simulation (the bench fault) and levels (the slice's FAIL) | eleventh pass | missed on main |
+| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes | twelfth pass | met |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; twelfth pass 37,528 and 52,498 | release; eleventh and twelfth pass | missed |
+| Top setup and hold, every mode and corner | met | setup met; hold -21.3 ps at FF on 7 endpoints (BIST enable into release SRAM addresses); eleventh pass setup -63.5 ps, hold +5.0 ps | twelfth pass; eleventh pass | missed on main |
+| Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the twelfth pass its only misses are the 7 BIST paths within `clk` | eleventh pass | met |
+| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; 8 pins over 320 ps at SS, up to 415.5 ps; clock slew 72.0 ps at TT on 1 of 9,451 pins | twelfth pass | missed |
+| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.77% with it spread along the slice's pins (eleventh pass's layout, same grid); slice 0.44% against its 0.5% | twelfth pass; eleventh pass | open (tool row) |
+| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | equivalence, power, gate level (24 of 24), crossings pass; routing and LVS fail on the patch wires that the ECO-off stage dropped (mended in 22a7525, not rerun); DRC and levels not reached | twelfth pass | missed on main |
 | Flat timing over both levels | met | setup and hold met; fails on 22 slew pins at SS and 5 at FF | release | missed; not run on main |
 | SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
-| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | eleventh pass | met |
+| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | twelfth pass | met |
 | Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | the hand-off check fails the old abstract and passes the new one, both written from the top's placement | main | met at placement; `make handoff` not run |
 | Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views | release | met; not run on main |
 
 ## Open
 
-- **Neither level of the repaired design is signed off**, and the top
-  was not signed off at release 1.0 either (runs/eleventh_pass.rst).
-- Slice: 7 pins over the 320 ps slew limit at SS by 0.1 to 4.8 ps and one
-  scan hop 0.8 ps short of hold at FF (cfm_slice:electrical and
-  cfm_slice:slack in signoff/pending). The timing ECO of commit 673c376
-  mends them on the routed slice (scratch run in the eleventh pass
-  record), but is not yet a stage of `make signoff` (routed_eco), and the
-  top has not been laid out against the mended slice.
-- The gate-level run that failed from one random start at both levels
-  (a bench fault, fixed in commit ec5ae1f) passed at the slice's gate
-  level in the ECO scratch run, and has not been rerun at the top.
-- Top setup: -63.5 ps on 35 endpoints into the command unit and on the
-  BIST enable into the context SRAM (cfm_top:slack). The top's global
-  route stage repaired setup to 0.0 ps and ended at -46.6 ps after its
-  hold repair, legalization and incremental route, for a cause not yet
-  read, and the repeaters on the hops from the slices to the command unit
-  are as weak as BUFx2.
-- IR drop (cfm_top:ir): the eleventh pass's sign-off read 2.96% at the
-  top with the bump feed, against its 1.9% share of the 3% target.
-- Top slew (cfm_top:electrical) and clocks (cfm_top:clocks): the
-  eleventh pass read 41 pins over 320 ps at SS, up to 702.7 ps, and the
-  clock and port checks are in the pass record.
+- **The top is not signed off** (runs/twelfth_pass.rst), and was not
+  at release 1.0 either. The slice is (twelfth pass, SIGNOFF PASS).
+- Top hold: -21.3 ps at FF on 7 endpoints from the BIST enable into the
+  release SRAMs' addresses, through a rebuffer that the setup repair put
+  in (cfm_top:slack). The scaled wire capacitance that closed setup makes
+  hold read better on the estimates than in the extraction, and the hold
+  repair did not see these paths.
+- Top routing and LVS: the twelfth pass's top lost the router's patch
+  wires in its timing ECO stage (33,742 M2 minimum-area markers, 8 M2
+  wires missing from the GDS). Commit 22a7525 mends the stage; the top
+  has not been run again from it, and its DRC and levels checks were not
+  reached.
+- IR drop (cfm_top:ir, a tool row): sign-off hangs each slice's current
+  on one node and reads 2.97%; the project's own check `make ir-spread`,
+  with that current spread along the slice's supply pins, read 1.69% and
+  1.77% on the eleventh pass's layout against the 1.9% share. Its
+  figures on the twelfth pass's layout have not been taken.
+- Top slew (cfm_top:electrical): 8 pins over 320 ps at SS, up to
+  415.5 ps, not read net by net. Clock slew (cfm_top:clocks): 72.0 ps at
+  TT on one pin.
 - The top's own cells: 51,070 after the tree in the eleventh pass against
   38,400 + 5%. The plan's derivation does not count the repeaters into
   the slices or the port buffers.
-- Flat timing, the targets script and the hand-off views have not run on
-  the repaired design.
+- Flat timing, the targets script, the scan hop and floorplan checks and
+  the hand-off views have not run on the repaired design's layout.
 - Test weaknesses, listed in the design repairs record and the coverage
   record: the forced register skew of `make split-reset` is stronger
   than the register block's own synchronized reset allows;
@@ -166,6 +170,16 @@ signoff/pending lists every open row with its figure and cause.
 - Scan capture times `clk` and `hclk` in phase, with hold on the same
   edge between them, and the flow's hold repair sees those paths; the
   eleventh pass's sign-off met hold in that mode at every corner.
+- The slice of the repaired design is signed off (twelfth pass, SIGNOFF
+  PASS, 28 checks): its timing ECO, with a reroute of every net on its
+  guides, is a stage of `make signoff`.
+- Top setup is met in every mode and corner (twelfth pass), with the
+  top's wire estimates scaled to the extraction and a 25 ps setup
+  margin; the top's gate-level check passed 24 of 24 with the fixed
+  bench.
+- Interface 4.4 gives the release engine's completion records as 9, 8 in
+  its queue and the one being issued, and the merge's stop at 6 in the
+  queue.
 - Both levels' detailed routes end with no violation (eleventh pass): the
   slice's tree has no non-default rule, and the slice repairs setup to a
   15 ps margin at its global route.
@@ -192,9 +206,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
 floorplan check on the top's floorplan stage. The function half also
-runs `make split-reset`. It passed in 26 min 17 s in a clean clone of
-commit b65d473 with an empty HOME, beside the eleventh pass's top
-sign-off.
+runs `make split-reset`. It passed in 26 min 52 s in a clean clone of
+commit 2b9387a with an empty HOME, beside the twelfth pass's slice
+sign-off and the top's tree and global route.
 
 | Target | What it does |
 |---|---|
@@ -213,6 +227,7 @@ sign-off.
 | `make four-state`, `make scan-sim-LEVEL`, `make bist-sim` | four-state reset simulation, shift through every chain, March C- through the TAP on the final netlists |
 | `make check-sims` | the scan and BIST simulations and the hand-off check, each seen to fail on a broken input |
 | `make flat-timing`, `make targets`, `make check-scripts` | flat timing, the targets that sign-off leaves, and both scripts on a generated case |
+| `make ir-spread`, `make check-ir-spread` | the top's IR drop with each slice's current spread along its supply pins, and the same run with the pins whole, which must fail |
 
 Here LEVEL is `cfm_slice` or `cfm_top`. A stage is redone when the content
 of its inputs changes. `build/` may be a link to a folder elsewhere.
