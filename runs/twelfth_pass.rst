@@ -97,7 +97,8 @@ route, gave:
 
 Setup met by 34.9 ps and hold by 3.8 ps at 137,950 timed endpoints, at
 38.0 mW, with 61,634 cells and a die area of 25,763 um2. runs/signoff.csv
-holds this run's figures (``--record``).
+holds this run's figures (``--record``); its top rows are still release
+1.0's, since the top's run was stopped before its record.
 
 .. figure:: slice_twelfth.png
 
