@@ -97,7 +97,7 @@ puts "timing_eco: $port_buffers port buffers"
 set clock_buffers_added 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $eco_clock_slew} continue
-  set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] ""]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   incr clock_buffers_added
