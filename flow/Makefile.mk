@@ -94,7 +94,9 @@ $(1)_ROUTE_INPUTS     = $$($(1)_DIR)/groute.hash $(FLOW_ROOT)/flow/common/detail
 $(1)_ECO_INPUTS       = $$($(1)_DIR)/route.hash $(FLOW_ROOT)/flow/common/route_eco.tcl
 $(1)_TIMING_INPUTS    = $$($(1)_DIR)/eco.hash $(FLOW_ROOT)/flow/common/timing_eco.tcl \
                         $(FLOW_ROOT)/flow/$(1)/eco.tcl
-$(1)_FINAL_INPUTS     = $$($(1)_DIR)/timing.hash $(FLOW_ROOT)/flow/common/finish.tcl \
+$(1)_REPAIR_INPUTS    = $$($(1)_DIR)/timing.hash $(FLOW_ROOT)/flow/common/repair_eco.tcl \
+                        $(wildcard $(FLOW_ROOT)/flow/$(1)/repair.tcl)
+$(1)_FINAL_INPUTS     = $$($(1)_DIR)/repair.hash $(FLOW_ROOT)/flow/common/finish.tcl \
                         $(wildcard $(FLOW_ROOT)/flow/$(1)/slice_copy.tcl)
 $(1)_GDS_INPUTS       = $$($(1)_DIR)/final.hash
 $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl \
@@ -102,7 +104,7 @@ $(1)_VIEWS_INPUTS     = $$($(1)_DIR)/gds.hash $(FLOW_ROOT)/flow/common/views.tcl
                         $(FLOW_ROOT)/flow/common/min_view.tcl
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) scan-$(1) global-$(1) place-$(1)
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) timing-eco-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) timing-eco-$(1) repair-eco-$(1) final-$(1) gds-$(1)
 synth-$(1):     $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 pdn-$(1):       $$($(1)_DIR)/3_pdn.odb
@@ -114,6 +116,7 @@ groute-$(1):    $$($(1)_DIR)/7_1_global_route.odb
 route-$(1):     $$($(1)_DIR)/7_route.odb
 eco-$(1):       $$($(1)_DIR)/7_2_eco.odb
 timing-eco-$(1): $$($(1)_DIR)/7_3_timing.odb
+repair-eco-$(1): $$($(1)_DIR)/7_4_repair.odb
 final-$(1):     $$($(1)_DIR)/8_final.odb
 gds-$(1):       $$($(1)_DIR)/8_final.gds
 
@@ -139,7 +142,9 @@ $$($(1)_DIR)/eco.hash: $$($(1)_DIR)/route.hash flow-force
 	$$(call flow_hash,$$($(1)_ECO_INPUTS))
 $$($(1)_DIR)/timing.hash: $$($(1)_DIR)/eco.hash flow-force
 	$$(call flow_hash,$$($(1)_TIMING_INPUTS))
-$$($(1)_DIR)/final.hash: $$($(1)_DIR)/timing.hash flow-force
+$$($(1)_DIR)/repair.hash: $$($(1)_DIR)/timing.hash flow-force
+	$$(call flow_hash,$$($(1)_REPAIR_INPUTS))
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/repair.hash flow-force
 	$$(call flow_hash,$$($(1)_FINAL_INPUTS))
 $$($(1)_DIR)/gds.hash: $$($(1)_DIR)/final.hash flow-force
 	$$(call flow_hash,$$($(1)_GDS_INPUTS))
@@ -178,7 +183,11 @@ $$($(1)_DIR)/7_2_eco.odb: $$($(1)_DIR)/eco.hash $$($(1)_DIR)/7_route.odb
 # database written again
 $$($(1)_DIR)/7_3_timing.odb: $$($(1)_DIR)/timing.hash $$($(1)_DIR)/7_2_eco.odb
 	$$(call flow_stage,$(1),flow/common/timing_eco.tcl,7_3_timing)
-$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_3_timing.odb
+# Second ECO on the first one's extraction, rerouting only what it
+# touches; a level without it gets the first ECO's database written again
+$$($(1)_DIR)/7_4_repair.odb: $$($(1)_DIR)/repair.hash $$($(1)_DIR)/7_3_timing.odb
+	$$(call flow_stage,$(1),flow/common/repair_eco.tcl,7_4_repair)
+$$($(1)_DIR)/8_final.odb: $$($(1)_DIR)/final.hash $$($(1)_DIR)/7_4_repair.odb
 	$$(call flow_stage,$(1),flow/common/finish.tcl,8_final)
 
 # GDS streamed by KLayout from the final DEF with the platform's

@@ -7,7 +7,7 @@ source flow/common/open.tcl
 source flow/common/corners.tcl
 source flow/$level/routing.tcl
 source flow/common/reports.tcl
-open_stage 7_3_timing
+open_stage 7_4_repair
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints

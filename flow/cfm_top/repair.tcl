@@ -1,0 +1,13 @@
+# ======================================================================
+# repair.tcl
+# Top second timing ECO settings
+# ======================================================================
+
+# The thirteenth pass's sign-off of the top after its first ECO read hold
+# -7.1 ps at FF on 2 release engine registers behind the ECO's clock
+# buffers, and 9 slew pins up to 481 ps on 4 nets whose ECO buffers sat
+# about 175 um from their loads
+set repair_eco           1
+set repair_slew_margin   10
+set repair_hold_margin   5.0
+set repair_route_threads 10

@@ -1,0 +1,111 @@
+# ======================================================================
+# repair_eco.tcl
+# Second timing ECO, rerouting only the touched nets
+# ======================================================================
+
+source flow/common/open.tcl
+source flow/common/corners.tcl
+source flow/$level/routing.tcl
+if {[file exists flow/$level/repair.tcl]} {
+  source flow/$level/repair.tcl
+}
+source flow/common/reports.tcl
+open_stage 7_3_timing
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+
+# A level without this round keeps the first ECO's database as it is,
+# written before any extraction, which would drop the router's patches
+if {![info exists repair_eco] || !$repair_eco} {
+  write_db $build/7_4_repair.odb
+  exit 0
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc repair_summary {label} {
+  set setup [sta::format_time [sta::worst_slack_cmd max] 1]
+  set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+  puts "repair_eco: $label: setup $setup ps, hold $hold ps, [sta::max_slew_violation_count] slew violations"
+}
+
+# The first ECO's repairs read the extraction alone, so every net that
+# they made or changed was timed with no wire at all, and its buffers
+# came out far from their loads. Placement estimates are therefore the
+# source here for each net that a repair changes, and every other net
+# keeps the first ECO's extraction of this database.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/7_3_timing_end.spef
+}
+repair_summary before
+
+# Masters and places before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Slew, setup and hold
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+unset_dont_use $hold_buffers
+set_opt_config -disable_buffer_pruning true
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_share
+repair_summary repaired
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute of the nets at new, resized or moved cells
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  puts "repair_eco: [$inst getName] [[$inst getMaster] getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair_eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $build/7_4_repair_congestion.rpt
+
+set_thread_count $repair_route_threads
+detailed_route -droute_end_iter $route_iterations -output_drc $build/7_4_repair_drc.rpt -verbose 1
+check_antennas -report_file $build/7_4_repair_antenna.rpt
+write_db $build/7_4_repair.odb
+
+# Reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_4_repair_end.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/7_4_repair_end.spef
+}
+repair_summary after
+stage_reports 7_4_repair
