@@ -11,3 +11,4 @@ set repair_eco           1
 set repair_slew_margin   10
 set repair_hold_margin   5.0
 set repair_route_threads 10
+set repair_route_attempts 8

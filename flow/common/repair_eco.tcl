@@ -95,8 +95,25 @@ foreach net [dict values $touched] {
 puts "repair_eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/7_4_repair_congestion.rpt
 
+# The router can stop early with DRT-1231 on a pin of an untouched net
+# beside the edits. That net loses its wires too and the route starts
+# again, as often as that happens.
 set_thread_count $repair_route_threads
-detailed_route -droute_end_iter $route_iterations -output_drc $build/7_4_repair_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route_iterations -output_drc $build/7_4_repair_drc.rpt -verbose 1
+  } error]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= $repair_route_attempts ||
+      ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+    error $error
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "repair_eco: route attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] rerouted"
+}
 check_antennas -report_file $build/7_4_repair_antenna.rpt
 write_db $build/7_4_repair.odb
 
