@@ -2005,6 +2005,14 @@ module cfm_tb;
     end
     settle();
     drain(10000);
+
+    // Release the cancelled entries, so that the slice ends empty
+    foreach (keys[i]) begin
+      if (model.entries.exists(keys[i]) && model.entries[keys[i]].state == STATE_CANCELLED) begin
+        quick_command(COMMAND_RELEASE, keys[i]);
+      end
+    end
+    drain(10000);
   endtask
 
   // ====================================================================
@@ -4637,6 +4645,65 @@ module cfm_tb;
   endtask
 
   // ====================================================================
+  // End of each test
+  // ====================================================================
+
+  // A test leaves nothing behind. Every beat and descriptor that the model
+  // expects has come, the model holds no step, held post or held retire,
+  // and the block is at rest, with STATUS and the counters as the model
+  // gives them.
+  task automatic check_test_end(input string name);
+    string kinds[3] = '{"parked", "posted", "cancelled"};
+    int    steps;
+    int    waiting;
+
+    wait_posts(20000);
+    drain(20000);
+
+    // Model
+    steps = 0;
+    foreach (model.entries[key]) begin
+      if (steps == 0) begin
+        fail($sformatf("test %s left %0d steps in the model, first %012h %s in slice %0d", name, model.entries.size(),
+                       key, kinds[model.entries[key].state], cfm_layout::slice_of(key)));
+      end
+      steps++;
+    end
+    waiting = model.blocked_posts.size();
+    for (int s = 0; s < SLICES; s++) begin
+      waiting += model.waiting_full[s];
+    end
+    if (waiting != 0) begin
+      fail($sformatf("test %s left %0d posts waiting in the model", name, waiting));
+    end
+    if (model.retire_held.size() != 0) begin
+      fail($sformatf("test %s left %0d retires held in the model", name, model.retire_held.size()));
+    end
+    if (model.unknown_headers.size() != 0) begin
+      fail($sformatf("test %s left %0d fragments of overwritten contexts unmatched", name,
+                     model.unknown_headers.size()));
+    end
+    if (optional_cancel_armed || collecting || !checking) begin
+      fail($sformatf("test %s ended with an optional cancel armed (%0d), collecting (%0d) or the model off (%0d)",
+                     name, optional_cancel_armed, collecting, !checking));
+    end
+    if (ahb_requests.size() != 0 || ahb_finished != ahb_tickets) begin
+      fail($sformatf("test %s left %0d AHB-Lite transfers unfinished", name, ahb_tickets - ahb_finished));
+    end
+
+    // Block
+    wait_cycles(8);
+    if (out_valid || rel_valid) begin
+      fail($sformatf("test %s ended with out_valid %0d and rel_valid %0d", name, out_valid, rel_valid));
+    end
+    if (!post_ready || (!in_ready && !bist_closed)) begin
+      fail($sformatf("test %s ended with post_ready %0d and in_ready %0d", name, post_ready, in_ready));
+    end
+    check_status_waiting(1'b0, $sformatf("at the end of test %s", name));
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -4660,6 +4727,7 @@ module cfm_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 400000;
     end
+    void'($value$plusargs("max_errors=%d", max_errors));
     stim.next_tag = $urandom();
     power_up();
     bench_ready = 1'b1;
@@ -4700,6 +4768,7 @@ module cfm_tb;
       current_test = test_names[test_list[i]];
       current_number = test_list[i];
       wait (current_number < 0);
+      check_test_end(current_test);
     end
     finish_test();
   end
