@@ -4346,11 +4346,23 @@ module cfm_tb;
   // in the core behind the held commands it must be carried out. In its
   // address phase, or in the first cycle of its data phase, before the
   // slave raises its request to the core, it must be dropped.
+  //
+  // In the edge rounds the slave is idle when the CMD write starts, so it
+  // raises its request on the first edge of the data phase, and hresetn
+  // falls 0.3 cycles after the data_edge-th hclk edge past the end of the
+  // address phase. At edge 0 the request must never rise and the write must be
+  // dropped. The two-flop synchronizer and the core's idle state take the
+  // request within 2 hclk cycles of its rise, so either outcome is allowed
+  // at edges 1 and 2, and from edge 3 on the write must be carried out.
   localparam int BUS_RESET_ADDRESS_PHASE = 0;
   localparam int BUS_RESET_DATA_PHASE    = 1;
   localparam int BUS_RESET_REQUEST_HELD  = 2;
+  localparam int BUS_RESET_EDGE          = 3;
 
-  task automatic reset_access_round(input int hold, input bit write, input int reset_point);
+  localparam int BUS_RESET_EDGE_FREE_FIRST = 1;
+  localparam int BUS_RESET_EDGE_FREE_LAST  = 2;
+
+  task automatic reset_access_round(input int hold, input bit write, input int reset_point, input int data_edge = 0);
     step_plan_t  plans[$];
     logic [31:0] status;
     logic [31:0] rdata;
@@ -4360,6 +4372,8 @@ module cfm_tb;
     bit          access_error;
     bit          access_abandoned;
     bit          carried_out;
+    bit          must_carry;
+    bit          must_drop;
     string       access;
     string       reset_name;
     string       outcome;
@@ -4399,6 +4413,12 @@ module cfm_tb;
     end
     register_write(REG_CMD_KEY_LO, plans[2].key[31:0]);
     register_write(REG_CMD_KEY_HI, {16'h0, plans[2].key[47:32]});
+
+    // The acknowledge of the last write falls and passes the slave's
+    // synchronizer before the CMD write starts
+    if (reset_point == BUS_RESET_EDGE) begin
+      repeat (8) @(posedge hclk);
+    end
     optional_cancel_key = plans[2].key;
     optional_cancel_armed = 1'b1;
     value = write ? 32'h6BF3_E5A1 : plans[2].key[31:0];
@@ -4409,6 +4429,7 @@ module cfm_tb;
     case (reset_point)
       BUS_RESET_ADDRESS_PHASE: reset_name = "in the CMD write's address phase";
       BUS_RESET_DATA_PHASE:    reset_name = "in the CMD write's first data cycle";
+      BUS_RESET_EDGE:          reset_name = $sformatf("%0d hclk edges into the CMD write's data phase", data_edge);
       default:                 reset_name = "with the CMD write held in the core";
     endcase
 
@@ -4426,6 +4447,10 @@ module cfm_tb;
           end
           BUS_RESET_DATA_PHASE: begin
             wait_address_phase(REG_CMD);
+          end
+          BUS_RESET_EDGE: begin
+            wait_address_phase(REG_CMD);
+            repeat (data_edge) @(posedge hclk);
           end
           default: begin
             repeat (12) @(posedge hclk);
@@ -4471,14 +4496,19 @@ module cfm_tb;
       outcome = "was carried out";
     end
     $display("bus reset of %0d cycles %s: the abandoned cancel %s", hold, reset_name, outcome);
-    if (reset_point == BUS_RESET_REQUEST_HELD && !carried_out) begin
+    must_carry = reset_point == BUS_RESET_REQUEST_HELD
+                 || (reset_point == BUS_RESET_EDGE && data_edge > BUS_RESET_EDGE_FREE_LAST);
+    must_drop = reset_point == BUS_RESET_ADDRESS_PHASE || reset_point == BUS_RESET_DATA_PHASE
+                || (reset_point == BUS_RESET_EDGE && data_edge < BUS_RESET_EDGE_FREE_FIRST);
+    if (must_carry && !carried_out) begin
       fail($sformatf("the CMD write abandoned by a bus reset of %0d cycles %s was dropped, but it had reached the core",
                      hold, reset_name));
     end
-    if (reset_point != BUS_RESET_REQUEST_HELD && carried_out) begin
+    if (must_drop && carried_out) begin
       fail($sformatf("the CMD write abandoned by a bus reset of %0d cycles %s was carried out, but its request was never raised",
                      hold, reset_name));
     end
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, $sformatf("CMD_MISS_COUNT after a bus reset %s", reset_name));
     for (int i = 0; i < 4; i++) begin
       if (model.entries.exists(plans[i].key) && model.entries[plans[i].key].state == STATE_CANCELLED) begin
         command(COMMAND_RELEASE, plans[i].key);
@@ -4498,6 +4528,9 @@ module cfm_tb;
     reset_access_round(5, 1'b0, BUS_RESET_ADDRESS_PHASE);
     reset_access_round(6, 1'b1, BUS_RESET_DATA_PHASE);
     reset_access_round(7, 1'b0, BUS_RESET_DATA_PHASE);
+    for (int data_edge = 0; data_edge <= 3; data_edge++) begin
+      reset_access_round(4 + data_edge, data_edge[0] == 1'b0, BUS_RESET_EDGE, data_edge);
+    end
     check_counters();
   endtask
 
