@@ -3966,6 +3966,55 @@ module cfm_tb;
     drain_soft(5000);
   endtask
 
+  // K waits in its slice's waiting register behind posted steps A and B
+  // of set Z, and is cancelled there. A's one operand is sent and the
+  // release of K is written lead cycles later, so that over the rounds the
+  // release reaches the slice before, with and after the retire of A that
+  // unblocks K, and in some of them K's lookup follows the release's
+  // through the pipeline and meets its drop. However they meet, K never
+  // keeps a way: the release acts (no miss), STATUS bit 2 clears, and set
+  // Z takes two new keys once B completes.
+  localparam int RELEASE_LEAD_FIRST = 0;
+  localparam int RELEASE_LEAD_LAST  = 9;
+
+  task automatic release_meets_retire(input int other);
+    step_plan_t plans[$];
+    step_plan_t plan_k;
+    int         set_z;
+
+    for (int lead = RELEASE_LEAD_FIRST; lead <= RELEASE_LEAD_LAST; lead++) begin
+      stim.set_reserved.delete();
+      fill_set_waiting(other, 0, plans);
+      set_z = cfm_layout::set_of(plans[0].key);
+      plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 1, 1, 1'b0, 1);
+      void'(stim.push_plan(plan_k));
+      wait_posts(2000);
+      wait_cycles(stim.post_lead);
+      register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+      register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+      command_again(COMMAND_CANCEL, plan_k.key);
+      wait_cycles(60);
+      if (!model.waiting_in(other)) begin
+        fail("model expected the cancelled K to wait for a way");
+      end
+
+      @(negedge clk);
+      stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+      repeat (lead) @(posedge clk);
+      command_again(COMMAND_RELEASE, plan_k.key);
+      settle();
+      drain_soft(5000);
+      check_status_waiting(1'b0, $sformatf("after K's release met A's retire at a lead of %0d cycles", lead));
+      register_expect(REG_CMD_MISS_COUNT, model.miss_count,
+                      $sformatf("CMD_MISS_COUNT after K's release met A's retire at a lead of %0d cycles", lead));
+
+      stim.push_step_fragments(plans[1], ORDER_LINES, -1);
+      settle();
+      drain_soft(5000);
+      probe_set(other, set_z, 3);
+    end
+  endtask
+
   task automatic test_cancel_held();
     int slice;
     int other;
@@ -4012,6 +4061,9 @@ module cfm_tb;
     end
     if (part < 0 || part == 9) begin
       cancel_races_post(other);
+    end
+    if (part < 0 || part == 10) begin
+      release_meets_retire(other);
     end
     check_counters();
   endtask
