@@ -4148,13 +4148,22 @@ module cfm_tb;
     end
   endtask
 
-  // Every slot of the slice is in use. Each round cancels a step, then
-  // posts a new key once the CMD write has completed, gap cycles later,
-  // and the post takes the freed slot. The cancelled step is parked, or
-  // posted with 1, 4 or 8 lines, each holding one of its three operands.
-  // out_ready is held low until the post has been decided, so the
-  // cancel's lines are still in the slice when the post comes.
-  task automatic slot_post_rounds(input int slice, input logic [47:0] parked[$]);
+  // Every slot of the slice is in use. Each round cancels a step and
+  // posts a new key, which must take the freed slot. The post is timed
+  // from the hclk edge that ends the CMD write's address phase. The
+  // cancel is decided by the 12th clk edge after it, and the post on the
+  // 6th edge after the port takes it, here the (13 + gap)th, so gaps 0 to
+  // 8 place it on each of the nine edges after the cancel's latest
+  // decision. The cancelled step is parked, or posted with 1, 4 or 8
+  // lines, each holding one of its three operands, so that the slot is
+  // freed in a decision that still has lines to walk. out_ready is held
+  // low until the post has been decided, so the cancel's lines are still
+  // in the slice when the post comes. An eviction leaves the slice with
+  // a slot that the model does not know of, so later rounds of a failing
+  // run judge less, and +slot_gap runs one gap alone.
+  localparam int SLOT_POST_EDGE = 5;
+
+  task automatic slot_post_rounds(input int slice, input logic [47:0] parked[$], input int only_gap);
     logic [47:0] target;
     step_plan_t  plan;
     int          lines[4] = '{1, 1, 4, 8};
@@ -4164,6 +4173,9 @@ module cfm_tb;
 
     target = '0;
     for (int gap = 0; gap <= 8; gap++) begin
+      if (only_gap >= 0 && gap != only_gap) begin
+        continue;
+      end
       for (int variant = 0; variant < 4; variant++) begin
         if (variant == 0) begin
           do begin
@@ -4175,9 +4187,18 @@ module cfm_tb;
         evictions = model.evict_count;
         out_block = 1'b1;
         out_pass = 0;
-        quick_command(COMMAND_CANCEL, target);
-        wait_cycles(gap);
-        serial = stim.push_plan(plan);
+        register_write(REG_CMD_KEY_LO, target[31:0]);
+        register_write(REG_CMD_KEY_HI, {16'h0, target[47:32]});
+        fork
+          register_write(REG_CMD, 32'(COMMAND_CANCEL));
+          begin
+            wait_address_phase(REG_CMD);
+            model.command(COMMAND_CANCEL, target);
+            repeat (SLOT_POST_EDGE + gap) @(posedge clk);
+            @(negedge clk);
+            serial = stim.push_plan(plan);
+          end
+        join
         wait_posts(2000);
         wait_cycles(stim.post_lead);
         out_block = 1'b0;
@@ -4346,7 +4367,12 @@ module cfm_tb;
     logic [47:0] parked[$];
     int          slice;
     int          serial;
+    int          only_gap;
 
+    // +slot_gap=N runs the post rounds of gap N alone
+    if (!$value$plusargs("slot_gap=%d", only_gap)) begin
+      only_gap = -1;
+    end
     setup_contexts(4, 0);
     setup_sends(300, 16);
     out_ready_percent = 100;
@@ -4372,12 +4398,16 @@ module cfm_tb;
       fail($sformatf("model holds %0d steps in slice %0d, expected every slot in use", model.slots_used[slice], slice));
     end
 
-    slot_free_window(slice, plan_p.key);
-    quick_command(COMMAND_RELEASE, plan_p.key);
-    slot_post_rounds(slice, parked);
+    if (only_gap < 0) begin
+      slot_free_window(slice, plan_p.key);
+      quick_command(COMMAND_RELEASE, plan_p.key);
+    end
+    slot_post_rounds(slice, parked, only_gap);
     retire_slice(slice);
-    cancel_after_last_line(slice);
-    cancel_above_free(slice);
+    if (only_gap < 0) begin
+      cancel_after_last_line(slice);
+      cancel_above_free(slice);
+    end
     stim.avoid_slice = -1;
     check_counters();
   endtask
