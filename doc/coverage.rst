@@ -421,7 +421,8 @@ cases, takes 2.9 s.
 Three branches of ``cfm_slice_match`` and four mutants of the slice were
 missed by every run on 7b5a694. Directed cases for two of the branches and
 for all four mutants were added to the run
-``test=exhaust,waiting_post,cancel_slot``, so the bench keeps 12 runs. The reference model holds the
+``test=exhaust,waiting_post,cancel_slot``, and a case for the third branch
+was later added to ``test=cancel,cancel_held``, so the bench keeps 12 runs. The reference model holds the
 slot and the entry of a completed step until the bench signals the step's
 retire, where the bench has held the last line in the slice, and a cancel of
 such a step marks the entry cancelled and leaves the slot to the retire
@@ -461,6 +462,18 @@ such a step marks the entry cancelled and leaves the slot to the retire
        wherever it meets W's retry, so its operand, sent once F is taken,
        must complete it with a RESULT carrying ``last``.
      - slice 91
+   * - ``cancel_held``
+     - Posts A and B fill a set Z of one slice, and post K to set Z waits
+       in the slice's waiting register and is cancelled there. In each of
+       10 rounds A's one operand is sent and the release of K is written 0
+       to 9 cycles later, so that the release reaches the slice before,
+       with and after the retire of A that unblocks K. In the middle rounds
+       K's lookup follows the release's and is dropped in flight. In every
+       round the release must act (CMD_MISS_COUNT unchanged), STATUS must
+       read 0, and once B completes two new keys of set Z must park and a
+       third spill NO_WAY, so K holds no way (Dangjin-CFM Interface,
+       Section 4.3).
+     - ``cfm_slice_match.sv:649`` (if)
 
 Each case was seen to fail on a faulty copy of ``cfm_slice_match.sv``
 built outside the repository with assertions off, so only the bench's port
@@ -482,15 +495,45 @@ first miss of each.
    frees, as slice 97                           unexpected SPILL_LINE
    ``post_wait`` set by a failed retry of the   F's RESULT never came within 3,000 cycles
    waiting post, as slice 91
+   a held post dropped while its lookup is in   a new key of set Z spilled NO_WAY where it should
+   flight is decided all the same               park (``unexpected SPILL_FRAG ... reason=1``), in
+                                                4 of the 10 rounds, and no earlier test missed
    ============================================ ==================================================
+
+With this case, the retimed rounds of ``cancel_slot`` and
+``ahb_after_reset`` and the check at the end of every test (Design repairs
+after release 1.0, Section 1), the commands of Section 6.1 on commit
+553616b gave the following figures. Both levels pass every check that was
+run.
+
+.. table:: Figures with the later test checks
+
+   ======== ========= ==================== ====================== ======
+   Level    Measure   7a07dc9              553616b                Bar
+   ======== ========= ==================== ====================== ======
+   top      lines     1607 of 1614, 99.6%  1608 of 1614, 99.6%    90%
+   top      branches  699 of 705, 99.1%    700 of 705, 99.3%      90%
+   slice    lines     957 of 964, 99.3%    958 of 964, 99.4%      90%
+   slice    branches  353 of 359, 98.3%    354 of 359, 98.6%      90%
+   ======== ========= ==================== ====================== ======
+
+The 12 runs of the top simulate 212,170 cycles, against 194,513 on 516d8e1,
+and took 37.0 s of simulation, against 32.9 s for 516d8e1 measured the same
+day on the same shared machine and 40 s allowed. ``test=cancel,cancel_held``
+grew from 33 to 46 us of simulated time, mostly for the releases of the
+slot cycles, and ``test=reset_ahb,ahb_after_reset`` from 22 to 29 us.
 
 6.4 Remaining gaps
 ------------------
 
-The following table gives the branches that no run reaches in the changed
+The following table gives the branch that no run reaches in the changed
 RTL, at both levels. The gaps of Section 4 at ``cfm_add_lane.sv:249``,
 ``cfm_slice_buffer.sv:123`` and ``:139`` and ``cfm_sram_collar.sv:71``
-remain, for the reasons given there. None is excluded.
+remain, for the reasons given there. None is excluded. The held post
+dropped in flight at ``cfm_slice_match.sv:649`` is now reached by the case
+of Section 6.3. The reason once given for it held only for the post
+register. A post in the waiting register is issued right behind a command
+whenever a retire has just unblocked it, which is the case's timing.
 
 .. list-table:: Uncovered branches of the changed RTL
    :header-rows: 1
@@ -499,15 +542,6 @@ remain, for the reasons given there. None is excluded.
    * - Place
      - Branch
      - Reason
-   * - ``cfm_slice_match.sv:649``
-     - ``if`` true
-     - A held post dropped by a release while its lookup is in flight.
-       The slice issues a post right behind a command only while its
-       waiting register is empty, so the post must have been marked
-       cancelled in the top's post path and must reach the slice's post
-       register within the few cycles in which the release waits for the
-       slot sequencer to finish. No run times a release against a marked
-       post that closely, and no directed case was written for it.
    * - ``cfm_slice_match.sv:786``
      - implicit ``else``
      - A retire that finds its slot neither posted nor cancelling. A retire

@@ -98,16 +98,56 @@ is checked. The following table gives the copies and their misses.
    ``hresetn`` four ``hclk`` edges late             ``was carried out, but its request was never raised``
    ================================================ =====================================================
 
-The following weaknesses of the tests stand. Part 2 of ``cancel_slot`` (a
-post after the cancel takes the freed slot) caught the release only at a
-gap of 0 cycles. No round of ``ahb_after_reset`` lets ``hresetn`` fall
-between the rise of the request and its capture in the core, where either
-outcome is allowed. In the rounds with the reset in the first data cycle,
-the slave still waits for the acknowledge of the previous access to fall,
-so the reset lands some cycles before the request would rise, and a slave
-that took the assertion one edge late passed them. The split-reset check
-skews one group at a time, by one edge, and its sweep with the index
-registers early passes on the release RTL for the send table.
+Three weaknesses of these tests were then closed. Part 2 of
+``cancel_slot`` (a post after the cancel takes the freed slot) caught the
+release only at a gap of 0 cycles, because it sent the post after the CMD
+write had completed. It now times the post from the ``hclk`` edge that ends
+the write's address phase, so that gaps 0 to 8 place the post's decision on
+each of the nine ``clk`` edges after the latest edge of the cancel's
+decision. On the mended RTL a copy with a print at the decision measured the
+post 1 to 9 cycles behind the cancel. The rounds of ``ahb_after_reset`` with
+the reset in the first data cycle met a slave that still waited for the
+acknowledge of the previous access, so a slave that took the assertion one
+edge late passed them. Four more rounds start the CMD write with the slave
+idle, so that its request rises on the first edge of the data phase, and
+assert ``hresetn`` after data phase edge 0, 1, 2 or 3. The cancel must be
+dropped at edge 0 and carried out at edge 3, and either outcome holds at
+edges 1 and 2, between the rise of the request and its capture in the core.
+The mended RTL drops it at edge 0 and carries it out at the other three.
+Every test of a run now also ends with a check that the model expects no
+beat or descriptor and holds no step, waiting post or held retire, that
+the ports are at rest, and that STATUS reads 0 and every counter matches.
+The first run of that check failed ``test=cancel`` with ``test cancel left
+120 steps in the model, first 000421b216f1 cancelled in slice 3``, the
+entries that its slot cycles cancel, which the test now releases. Copies
+of the RTL built outside the repository show that each check fails, as the
+following table gives.
+
+.. list-table:: Faulty copies for the later test checks
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Miss
+   * - release 1.0 RTL (e370911), ``test=cancel_slot`` run with
+       ``+slot_gap=N`` for each N from 0 to 8
+     - the post of the first round evicts a parked step (``unexpected
+       SPILL_LINE ... cause=0``), and ``EVICT_COUNT after posts N cycles
+       behind cancels reads 00000001, expected 00000000``
+   * - the AHB-Lite slave takes the assertion of ``hresetn`` one ``hclk``
+       edge late
+     - the round at data phase edge 0, where the CMD write ``was carried
+       out, but its request was never raised``; the ten older rounds pass
+   * - STATUS bit 2 set by a waiting post and cleared only when the post
+       port takes a post
+     - ``STATUS reads 00000004 at the end of test exhaust``, after two
+       misses of the older STATUS checks in the same test
+
+In the full run the release misses at gap 0 first, and its eviction leaves
+the slice with a slot that the model does not hold, so the later gaps of
+that run judge less. The split-reset check still skews one group at a
+time, by one edge, and its sweep with the index registers early passes on
+the release RTL for the send table.
 
 The two protocol models were brought to the mended rules first. Run
 without the waiting register, the message model deadlocks on the case of
