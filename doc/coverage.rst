@@ -523,6 +523,20 @@ day on the same shared machine and 40 s allowed. ``test=cancel,cancel_held``
 grew from 33 to 46 us of simulated time, mostly for the releases of the
 slot cycles, and ``test=reset_ahb,ahb_after_reset`` from 22 to 29 us.
 
+The top's mutant check, ``signoff run signoff/cfm_top.toml --only mutants``
+on 553616b, caught 29 of 30 (1 set aside) and 17 of 20, against 29 of 30
+and 18 of 20 in the CI run on ad90e9a, with the same RTL and so the same
+draw. Control mutant 92 now survives as well as 21, 105 and 107. It holds
+``waiting_older`` of slice 1 when a post moves to the waiting register, so
+a cancel taken while that post is being decided misses it. The bench of
+516d8e1, built outside the repository with the same mutant, caught it in
+``cancel_races_post`` with the cancel written 10 cycles after K was taken
+(``CMD_MISS_COUNT ... reads 00000008, expected 00000006``). The catch
+depends on the phase of ``hclk`` against ``clk`` at that round, which the
+longer ``test=cancel`` moved, and a second sweep with the posts pushed in
+the other half of ``hclk`` did not restore it. No test yet meets that
+one-edge window by design.
+
 6.4 Remaining gaps
 ------------------
 
