@@ -142,6 +142,7 @@ module cfm_tb;
   bit     verbose             = 1'b0;
   bit     bench_ready         = 1'b0;
   longint cycle               = 0;
+  realtime clk_rise_ns        = 0.0;
   longint max_cycles          = 400000;
   int     max_errors          = 20;
 
@@ -224,6 +225,7 @@ module cfm_tb;
     int delay;
 
     cycle = cycle + 1;
+    clk_rise_ns = $realtime;
 
     // Reset and BIST closure
     if (!rst_n) begin
@@ -4015,6 +4017,90 @@ module cfm_tb;
     end
   endtask
 
+  // Each round of cancel_meets_lookup starts on an hclk edge that falls
+  // 0.25 to 0.375 ns after a clk edge, so the CMD write crosses to clk on
+  // the same edge of every round. Any 10 successive hclk edges fall at
+  // phases less than 0.125 ns apart around the clk period, so such an edge
+  // comes within 10 cycles.
+  localparam real CANCEL_PHASE_NS = 0.25;
+  localparam real PHASE_STEP_NS   = 0.125;
+
+  task automatic wait_hclk_phase();
+    realtime phase;
+    int      edges;
+    edges = 0;
+    do begin
+      @(posedge hclk);
+      edges++;
+      phase = $realtime - clk_rise_ns;
+    end while ((phase < CANCEL_PHASE_NS || phase >= CANCEL_PHASE_NS + PHASE_STEP_NS) && edges < 64);
+    if (edges >= 64) begin
+      fail($sformatf("no hclk edge fell %0.3f ns after a clk edge within 64 cycles", CANCEL_PHASE_NS));
+    end
+  endtask
+
+  // K finds set Z of slice s full of posted steps and waits. Each round
+  // offers three posts of A and then K at the post port a swept number of
+  // clk edges after its hclk edge, and writes the cancel 30 hclk cycles
+  // after that edge. The posts of A are rejected, and hold K in the top's
+  // path long enough that K is taken before the CMD write and still reaches
+  // its slice as late as the cancel. K offered 35 edges into the round is
+  // taken by its slice two edges before the cancel, so the cancel arrives
+  // while K is in its lookup and finds K only once K has moved to the
+  // waiting register. The sweep holds two edges either side. K was taken
+  // before the cancel in every round, so the cancel marks it and the
+  // release drops it.
+  localparam int LOOKUP_EDGE_FIRST = 33;
+  localparam int LOOKUP_EDGE_LAST  = 37;
+  localparam int CANCEL_HCLK_EDGES = 30;
+
+  task automatic cancel_meets_lookup(input int slice);
+    step_plan_t  plans[$];
+    logic [47:0] key_k;
+    int          set_z;
+    int          serial;
+
+    stim.set_reserved.delete();
+    fill_set_waiting(slice, 0, plans);
+    set_z = cfm_layout::set_of(plans[0].key);
+    settle();
+    key_k = stim.new_key(slice, set_z, -1);
+    register_write(REG_CMD_KEY_LO, key_k[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, key_k[47:32]});
+
+    for (int offset = LOOKUP_EDGE_FIRST; offset <= LOOKUP_EDGE_LAST; offset++) begin
+      wait_hclk_phase();
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          @(negedge clk);
+          for (int i = 0; i < 3; i++) begin
+            void'(stim.push_post(cfm_fields::post_word(plans[0].key, 1, 1, 1'b0, stim.fresh_tag(), 0, 0)));
+          end
+          serial = stim.push_post(cfm_fields::post_word(key_k, 1, 1, 1'b0, stim.fresh_tag(), 0, 0));
+        end
+        repeat (CANCEL_HCLK_EDGES) @(posedge hclk);
+      join
+      if (!stim.post_accepted_at.exists(serial)) begin
+        fail($sformatf("K offered %0d clk edges into the round was not taken before the cancel", offset));
+      end
+      command_again(COMMAND_CANCEL, key_k);
+      wait_cycles(30);
+      command_again(COMMAND_RELEASE, key_k);
+      wait_cycles(30);
+      check_status_waiting(1'b0, $sformatf("after the release of K in slice %0d, offered %0d clk edges into the round",
+                                           slice, offset));
+      register_expect(REG_CMD_MISS_COUNT, model.miss_count,
+                      $sformatf("CMD_MISS_COUNT, K in slice %0d offered %0d clk edges into the round", slice, offset));
+    end
+
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+  endtask
+
   task automatic test_cancel_held();
     int slice;
     int other;
@@ -4064,6 +4150,11 @@ module cfm_tb;
     end
     if (part < 0 || part == 10) begin
       release_meets_retire(other);
+    end
+    if (part < 0 || part == 11) begin
+      for (int s = 0; s < SLICES; s++) begin
+        cancel_meets_lookup(s);
+      end
     end
     check_counters();
   endtask
