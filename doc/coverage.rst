@@ -526,16 +526,44 @@ slot cycles, and ``test=reset_ahb,ahb_after_reset`` from 22 to 29 us.
 The top's mutant check, ``signoff run signoff/cfm_top.toml --only mutants``
 on 553616b, caught 29 of 30 (1 set aside) and 17 of 20, against 29 of 30
 and 18 of 20 in the CI run on ad90e9a, with the same RTL and so the same
-draw. Control mutant 92 now survives as well as 21, 105 and 107. It holds
+draw. Control mutant 92 survived there as well as 21, 105 and 107. It holds
 ``waiting_older`` of slice 1 when a post moves to the waiting register, so
 a cancel taken while that post is being decided misses it. The bench of
-516d8e1, built outside the repository with the same mutant, caught it in
-``cancel_races_post`` with the cancel written 10 cycles after K was taken
-(``CMD_MISS_COUNT ... reads 00000008, expected 00000006``). The catch
-depends on the phase of ``hclk`` against ``clk`` at that round, which the
-longer ``test=cancel`` moved, and a second sweep with the posts pushed in
-the other half of ``hclk`` did not restore it. No test yet meets that
-one-edge window by design.
+516d8e1 caught it in ``cancel_races_post`` only through the phase of
+``hclk`` against ``clk`` at one round, which the longer ``test=cancel``
+moved, and a second sweep with the posts pushed in the other half of
+``hclk`` did not restore it.
+
+The case ``cancel_meets_lookup`` of ``test=cancel,cancel_held`` now meets
+that window in every slice whatever the phase at which the test starts.
+Posts A and B fill a set of the slice. Each round starts on an ``hclk``
+edge that falls 0.25 to 0.375 ns after a ``clk`` edge, so the cancel's CMD
+write, started 30 ``hclk`` cycles later, reaches the slice on the same
+``clk`` edge of every round. Three posts of A, which are rejected, and a
+post K of A's set are offered 33 to 37 ``clk`` edges after the round's
+edge, so K is taken before the CMD write. At 35 edges the slice takes K two
+edges before the cancel, which then arrives while K is in its lookup. In
+every round the cancel must mark K, the release must drop it, STATUS must
+read 0 and CMD_MISS_COUNT must not change (Dangjin-CFM Interface, Section
+4.3). A faulty copy of ``cfm_slice_match.sv``, built outside the repository
+with ``waiting_older`` left unloaded when the waiting register loads in one
+chosen slice, failed at 35 edges for each of the four slices, for slice 1
+with ``STATUS reads 00000004 after the release of K in slice 1, offered 35
+clk edges into the round, expected 00000000``. The top's mutant check on
+c04aa88 caught mutant 92 in ``test=cancel,cancel_held`` with the same line
+and ``CMD_MISS_COUNT, K in slice 1 offered 35 clk edges into the round
+reads 00000008, expected 00000006``, for 29 of 30 (1 set aside) and 18 of
+20 (survivors 105 and 107 in control logic, 21 in the whole draw).
+
+The case adds 3,944 cycles, so the 12 runs of the top simulate 216,114. On
+c04aa88 they took 34.0 s of simulation and ``test=cancel,cancel_held`` 5.1 s
+for 50 us of simulated time. The machine was less loaded than for the 37.0 s
+above, and in proportion to its cycles the case adds about 0.7 s to that
+figure. Coverage is unchanged at 1608 of 1614 lines and 700 of 705 branches
+at the top and 958 of 964 and 354 of 359 in the slice, and both levels pass
+every check that was run. The window sits 35 edges into the round only at
+the ``clk`` period of 1.176 ns, so a run at another period places the cancel
+elsewhere and may miss the window.
 
 6.4 Remaining gaps
 ------------------
