@@ -142,6 +142,7 @@ module cfm_tb;
   bit     verbose             = 1'b0;
   bit     bench_ready         = 1'b0;
   longint cycle               = 0;
+  realtime clk_rise_ns        = 0.0;
   longint max_cycles          = 400000;
   int     max_errors          = 20;
 
@@ -224,6 +225,7 @@ module cfm_tb;
     int delay;
 
     cycle = cycle + 1;
+    clk_rise_ns = $realtime;
 
     // Reset and BIST closure
     if (!rst_n) begin
@@ -2004,6 +2006,14 @@ module cfm_tb;
       void'(stim.push_post(cfm_fields::post_word(fresh[i], 1, 1, 1'b1, stim.fresh_tag(), 0, 0)));
     end
     settle();
+    drain(10000);
+
+    // Release the cancelled entries, so that the slice ends empty
+    foreach (keys[i]) begin
+      if (model.entries.exists(keys[i]) && model.entries[keys[i]].state == STATE_CANCELLED) begin
+        quick_command(COMMAND_RELEASE, keys[i]);
+      end
+    end
     drain(10000);
   endtask
 
@@ -3958,6 +3968,139 @@ module cfm_tb;
     drain_soft(5000);
   endtask
 
+  // K waits in its slice's waiting register behind posted steps A and B
+  // of set Z, and is cancelled there. A's one operand is sent and the
+  // release of K is written lead cycles later, so that over the rounds the
+  // release reaches the slice before, with and after the retire of A that
+  // unblocks K, and in some of them K's lookup follows the release's
+  // through the pipeline and meets its drop. However they meet, K never
+  // keeps a way: the release acts (no miss), STATUS bit 2 clears, and set
+  // Z takes two new keys once B completes.
+  localparam int RELEASE_LEAD_FIRST = 0;
+  localparam int RELEASE_LEAD_LAST  = 9;
+
+  task automatic release_meets_retire(input int other);
+    step_plan_t plans[$];
+    step_plan_t plan_k;
+    int         set_z;
+
+    for (int lead = RELEASE_LEAD_FIRST; lead <= RELEASE_LEAD_LAST; lead++) begin
+      stim.set_reserved.delete();
+      fill_set_waiting(other, 0, plans);
+      set_z = cfm_layout::set_of(plans[0].key);
+      plan_k = stim.plan_step(stim.new_key(other, set_z, -1), 1, 1, 1'b0, 1);
+      void'(stim.push_plan(plan_k));
+      wait_posts(2000);
+      wait_cycles(stim.post_lead);
+      register_write(REG_CMD_KEY_LO, plan_k.key[31:0]);
+      register_write(REG_CMD_KEY_HI, {16'h0, plan_k.key[47:32]});
+      command_again(COMMAND_CANCEL, plan_k.key);
+      wait_cycles(60);
+      if (!model.waiting_in(other)) begin
+        fail("model expected the cancelled K to wait for a way");
+      end
+
+      @(negedge clk);
+      stim.push_step_fragments(plans[0], ORDER_LINES, -1);
+      repeat (lead) @(posedge clk);
+      command_again(COMMAND_RELEASE, plan_k.key);
+      settle();
+      drain_soft(5000);
+      check_status_waiting(1'b0, $sformatf("after K's release met A's retire at a lead of %0d cycles", lead));
+      register_expect(REG_CMD_MISS_COUNT, model.miss_count,
+                      $sformatf("CMD_MISS_COUNT after K's release met A's retire at a lead of %0d cycles", lead));
+
+      stim.push_step_fragments(plans[1], ORDER_LINES, -1);
+      settle();
+      drain_soft(5000);
+      probe_set(other, set_z, 3);
+    end
+  endtask
+
+  // Each round of cancel_meets_lookup starts on an hclk edge that falls
+  // 0.25 to 0.375 ns after a clk edge, so the CMD write crosses to clk on
+  // the same edge of every round. Any 10 successive hclk edges fall at
+  // phases less than 0.125 ns apart around the clk period, so such an edge
+  // comes within 10 cycles.
+  localparam real CANCEL_PHASE_NS = 0.25;
+  localparam real PHASE_STEP_NS   = 0.125;
+
+  task automatic wait_hclk_phase();
+    realtime phase;
+    int      edges;
+    edges = 0;
+    do begin
+      @(posedge hclk);
+      edges++;
+      phase = $realtime - clk_rise_ns;
+    end while ((phase < CANCEL_PHASE_NS || phase >= CANCEL_PHASE_NS + PHASE_STEP_NS) && edges < 64);
+    if (edges >= 64) begin
+      fail($sformatf("no hclk edge fell %0.3f ns after a clk edge within 64 cycles", CANCEL_PHASE_NS));
+    end
+  endtask
+
+  // K finds set Z of slice s full of posted steps and waits. Each round
+  // offers three posts of A and then K at the post port a swept number of
+  // clk edges after its hclk edge, and writes the cancel 30 hclk cycles
+  // after that edge. The posts of A are rejected, and hold K in the top's
+  // path long enough that K is taken before the CMD write and still reaches
+  // its slice as late as the cancel. K offered 35 edges into the round is
+  // taken by its slice two edges before the cancel, so the cancel arrives
+  // while K is in its lookup and finds K only once K has moved to the
+  // waiting register. The sweep holds two edges either side. K was taken
+  // before the cancel in every round, so the cancel marks it and the
+  // release drops it.
+  localparam int LOOKUP_EDGE_FIRST = 33;
+  localparam int LOOKUP_EDGE_LAST  = 37;
+  localparam int CANCEL_HCLK_EDGES = 30;
+
+  task automatic cancel_meets_lookup(input int slice);
+    step_plan_t  plans[$];
+    logic [47:0] key_k;
+    int          set_z;
+    int          serial;
+
+    stim.set_reserved.delete();
+    fill_set_waiting(slice, 0, plans);
+    set_z = cfm_layout::set_of(plans[0].key);
+    settle();
+    key_k = stim.new_key(slice, set_z, -1);
+    register_write(REG_CMD_KEY_LO, key_k[31:0]);
+    register_write(REG_CMD_KEY_HI, {16'h0, key_k[47:32]});
+
+    for (int offset = LOOKUP_EDGE_FIRST; offset <= LOOKUP_EDGE_LAST; offset++) begin
+      wait_hclk_phase();
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          @(negedge clk);
+          for (int i = 0; i < 3; i++) begin
+            void'(stim.push_post(cfm_fields::post_word(plans[0].key, 1, 1, 1'b0, stim.fresh_tag(), 0, 0)));
+          end
+          serial = stim.push_post(cfm_fields::post_word(key_k, 1, 1, 1'b0, stim.fresh_tag(), 0, 0));
+        end
+        repeat (CANCEL_HCLK_EDGES) @(posedge hclk);
+      join
+      if (!stim.post_accepted_at.exists(serial)) begin
+        fail($sformatf("K offered %0d clk edges into the round was not taken before the cancel", offset));
+      end
+      command_again(COMMAND_CANCEL, key_k);
+      wait_cycles(30);
+      command_again(COMMAND_RELEASE, key_k);
+      wait_cycles(30);
+      check_status_waiting(1'b0, $sformatf("after the release of K in slice %0d, offered %0d clk edges into the round",
+                                           slice, offset));
+      register_expect(REG_CMD_MISS_COUNT, model.miss_count,
+                      $sformatf("CMD_MISS_COUNT, K in slice %0d offered %0d clk edges into the round", slice, offset));
+    end
+
+    foreach (plans[i]) begin
+      stim.push_step_fragments(plans[i], ORDER_LINES, -1);
+    end
+    settle();
+    drain_soft(5000);
+  endtask
+
   task automatic test_cancel_held();
     int slice;
     int other;
@@ -4004,6 +4147,14 @@ module cfm_tb;
     end
     if (part < 0 || part == 9) begin
       cancel_races_post(other);
+    end
+    if (part < 0 || part == 10) begin
+      release_meets_retire(other);
+    end
+    if (part < 0 || part == 11) begin
+      for (int s = 0; s < SLICES; s++) begin
+        cancel_meets_lookup(s);
+      end
     end
     check_counters();
   endtask
@@ -4088,13 +4239,22 @@ module cfm_tb;
     end
   endtask
 
-  // Every slot of the slice is in use. Each round cancels a step, then
-  // posts a new key once the CMD write has completed, gap cycles later,
-  // and the post takes the freed slot. The cancelled step is parked, or
-  // posted with 1, 4 or 8 lines, each holding one of its three operands.
-  // out_ready is held low until the post has been decided, so the
-  // cancel's lines are still in the slice when the post comes.
-  task automatic slot_post_rounds(input int slice, input logic [47:0] parked[$]);
+  // Every slot of the slice is in use. Each round cancels a step and
+  // posts a new key, which must take the freed slot. The post is timed
+  // from the hclk edge that ends the CMD write's address phase. The
+  // cancel is decided by the 12th clk edge after it, and the post on the
+  // 6th edge after the port takes it, here the (13 + gap)th, so gaps 0 to
+  // 8 place it on each of the nine edges after the cancel's latest
+  // decision. The cancelled step is parked, or posted with 1, 4 or 8
+  // lines, each holding one of its three operands, so that the slot is
+  // freed in a decision that still has lines to walk. out_ready is held
+  // low until the post has been decided, so the cancel's lines are still
+  // in the slice when the post comes. An eviction leaves the slice with
+  // a slot that the model does not know of, so later rounds of a failing
+  // run judge less, and +slot_gap runs one gap alone.
+  localparam int SLOT_POST_EDGE = 5;
+
+  task automatic slot_post_rounds(input int slice, input logic [47:0] parked[$], input int only_gap);
     logic [47:0] target;
     step_plan_t  plan;
     int          lines[4] = '{1, 1, 4, 8};
@@ -4104,6 +4264,9 @@ module cfm_tb;
 
     target = '0;
     for (int gap = 0; gap <= 8; gap++) begin
+      if (only_gap >= 0 && gap != only_gap) begin
+        continue;
+      end
       for (int variant = 0; variant < 4; variant++) begin
         if (variant == 0) begin
           do begin
@@ -4115,9 +4278,18 @@ module cfm_tb;
         evictions = model.evict_count;
         out_block = 1'b1;
         out_pass = 0;
-        quick_command(COMMAND_CANCEL, target);
-        wait_cycles(gap);
-        serial = stim.push_plan(plan);
+        register_write(REG_CMD_KEY_LO, target[31:0]);
+        register_write(REG_CMD_KEY_HI, {16'h0, target[47:32]});
+        fork
+          register_write(REG_CMD, 32'(COMMAND_CANCEL));
+          begin
+            wait_address_phase(REG_CMD);
+            model.command(COMMAND_CANCEL, target);
+            repeat (SLOT_POST_EDGE + gap) @(posedge clk);
+            @(negedge clk);
+            serial = stim.push_plan(plan);
+          end
+        join
         wait_posts(2000);
         wait_cycles(stim.post_lead);
         out_block = 1'b0;
@@ -4286,7 +4458,12 @@ module cfm_tb;
     logic [47:0] parked[$];
     int          slice;
     int          serial;
+    int          only_gap;
 
+    // +slot_gap=N runs the post rounds of gap N alone
+    if (!$value$plusargs("slot_gap=%d", only_gap)) begin
+      only_gap = -1;
+    end
     setup_contexts(4, 0);
     setup_sends(300, 16);
     out_ready_percent = 100;
@@ -4312,12 +4489,16 @@ module cfm_tb;
       fail($sformatf("model holds %0d steps in slice %0d, expected every slot in use", model.slots_used[slice], slice));
     end
 
-    slot_free_window(slice, plan_p.key);
-    quick_command(COMMAND_RELEASE, plan_p.key);
-    slot_post_rounds(slice, parked);
+    if (only_gap < 0) begin
+      slot_free_window(slice, plan_p.key);
+      quick_command(COMMAND_RELEASE, plan_p.key);
+    end
+    slot_post_rounds(slice, parked, only_gap);
     retire_slice(slice);
-    cancel_after_last_line(slice);
-    cancel_above_free(slice);
+    if (only_gap < 0) begin
+      cancel_after_last_line(slice);
+      cancel_above_free(slice);
+    end
     stim.avoid_slice = -1;
     check_counters();
   endtask
@@ -4338,11 +4519,23 @@ module cfm_tb;
   // in the core behind the held commands it must be carried out. In its
   // address phase, or in the first cycle of its data phase, before the
   // slave raises its request to the core, it must be dropped.
+  //
+  // In the edge rounds the slave is idle when the CMD write starts, so it
+  // raises its request on the first edge of the data phase, and hresetn
+  // falls 0.3 cycles after the data_edge-th hclk edge past the end of the
+  // address phase. At edge 0 the request must never rise and the write must be
+  // dropped. The two-flop synchronizer and the core's idle state take the
+  // request within 2 hclk cycles of its rise, so either outcome is allowed
+  // at edges 1 and 2, and from edge 3 on the write must be carried out.
   localparam int BUS_RESET_ADDRESS_PHASE = 0;
   localparam int BUS_RESET_DATA_PHASE    = 1;
   localparam int BUS_RESET_REQUEST_HELD  = 2;
+  localparam int BUS_RESET_EDGE          = 3;
 
-  task automatic reset_access_round(input int hold, input bit write, input int reset_point);
+  localparam int BUS_RESET_EDGE_FREE_FIRST = 1;
+  localparam int BUS_RESET_EDGE_FREE_LAST  = 2;
+
+  task automatic reset_access_round(input int hold, input bit write, input int reset_point, input int data_edge = 0);
     step_plan_t  plans[$];
     logic [31:0] status;
     logic [31:0] rdata;
@@ -4352,6 +4545,8 @@ module cfm_tb;
     bit          access_error;
     bit          access_abandoned;
     bit          carried_out;
+    bit          must_carry;
+    bit          must_drop;
     string       access;
     string       reset_name;
     string       outcome;
@@ -4391,6 +4586,12 @@ module cfm_tb;
     end
     register_write(REG_CMD_KEY_LO, plans[2].key[31:0]);
     register_write(REG_CMD_KEY_HI, {16'h0, plans[2].key[47:32]});
+
+    // The acknowledge of the last write falls and passes the slave's
+    // synchronizer before the CMD write starts
+    if (reset_point == BUS_RESET_EDGE) begin
+      repeat (8) @(posedge hclk);
+    end
     optional_cancel_key = plans[2].key;
     optional_cancel_armed = 1'b1;
     value = write ? 32'h6BF3_E5A1 : plans[2].key[31:0];
@@ -4401,6 +4602,7 @@ module cfm_tb;
     case (reset_point)
       BUS_RESET_ADDRESS_PHASE: reset_name = "in the CMD write's address phase";
       BUS_RESET_DATA_PHASE:    reset_name = "in the CMD write's first data cycle";
+      BUS_RESET_EDGE:          reset_name = $sformatf("%0d hclk edges into the CMD write's data phase", data_edge);
       default:                 reset_name = "with the CMD write held in the core";
     endcase
 
@@ -4418,6 +4620,10 @@ module cfm_tb;
           end
           BUS_RESET_DATA_PHASE: begin
             wait_address_phase(REG_CMD);
+          end
+          BUS_RESET_EDGE: begin
+            wait_address_phase(REG_CMD);
+            repeat (data_edge) @(posedge hclk);
           end
           default: begin
             repeat (12) @(posedge hclk);
@@ -4463,14 +4669,19 @@ module cfm_tb;
       outcome = "was carried out";
     end
     $display("bus reset of %0d cycles %s: the abandoned cancel %s", hold, reset_name, outcome);
-    if (reset_point == BUS_RESET_REQUEST_HELD && !carried_out) begin
+    must_carry = reset_point == BUS_RESET_REQUEST_HELD
+                 || (reset_point == BUS_RESET_EDGE && data_edge > BUS_RESET_EDGE_FREE_LAST);
+    must_drop = reset_point == BUS_RESET_ADDRESS_PHASE || reset_point == BUS_RESET_DATA_PHASE
+                || (reset_point == BUS_RESET_EDGE && data_edge < BUS_RESET_EDGE_FREE_FIRST);
+    if (must_carry && !carried_out) begin
       fail($sformatf("the CMD write abandoned by a bus reset of %0d cycles %s was dropped, but it had reached the core",
                      hold, reset_name));
     end
-    if (reset_point != BUS_RESET_REQUEST_HELD && carried_out) begin
+    if (must_drop && carried_out) begin
       fail($sformatf("the CMD write abandoned by a bus reset of %0d cycles %s was carried out, but its request was never raised",
                      hold, reset_name));
     end
+    register_expect(REG_CMD_MISS_COUNT, model.miss_count, $sformatf("CMD_MISS_COUNT after a bus reset %s", reset_name));
     for (int i = 0; i < 4; i++) begin
       if (model.entries.exists(plans[i].key) && model.entries[plans[i].key].state == STATE_CANCELLED) begin
         command(COMMAND_RELEASE, plans[i].key);
@@ -4490,6 +4701,9 @@ module cfm_tb;
     reset_access_round(5, 1'b0, BUS_RESET_ADDRESS_PHASE);
     reset_access_round(6, 1'b1, BUS_RESET_DATA_PHASE);
     reset_access_round(7, 1'b0, BUS_RESET_DATA_PHASE);
+    for (int data_edge = 0; data_edge <= 3; data_edge++) begin
+      reset_access_round(4 + data_edge, data_edge[0] == 1'b0, BUS_RESET_EDGE, data_edge);
+    end
     check_counters();
   endtask
 
@@ -4637,6 +4851,65 @@ module cfm_tb;
   endtask
 
   // ====================================================================
+  // End of each test
+  // ====================================================================
+
+  // A test leaves nothing behind. Every beat and descriptor that the model
+  // expects has come, the model holds no step, held post or held retire,
+  // and the block is at rest, with STATUS and the counters as the model
+  // gives them.
+  task automatic check_test_end(input string name);
+    string kinds[3] = '{"parked", "posted", "cancelled"};
+    int    steps;
+    int    waiting;
+
+    wait_posts(20000);
+    drain(20000);
+
+    // Model
+    steps = 0;
+    foreach (model.entries[key]) begin
+      if (steps == 0) begin
+        fail($sformatf("test %s left %0d steps in the model, first %012h %s in slice %0d", name, model.entries.size(),
+                       key, kinds[model.entries[key].state], cfm_layout::slice_of(key)));
+      end
+      steps++;
+    end
+    waiting = model.blocked_posts.size();
+    for (int s = 0; s < SLICES; s++) begin
+      waiting += model.waiting_full[s];
+    end
+    if (waiting != 0) begin
+      fail($sformatf("test %s left %0d posts waiting in the model", name, waiting));
+    end
+    if (model.retire_held.size() != 0) begin
+      fail($sformatf("test %s left %0d retires held in the model", name, model.retire_held.size()));
+    end
+    if (model.unknown_headers.size() != 0) begin
+      fail($sformatf("test %s left %0d fragments of overwritten contexts unmatched", name,
+                     model.unknown_headers.size()));
+    end
+    if (optional_cancel_armed || collecting || !checking) begin
+      fail($sformatf("test %s ended with an optional cancel armed (%0d), collecting (%0d) or the model off (%0d)",
+                     name, optional_cancel_armed, collecting, !checking));
+    end
+    if (ahb_requests.size() != 0 || ahb_finished != ahb_tickets) begin
+      fail($sformatf("test %s left %0d AHB-Lite transfers unfinished", name, ahb_tickets - ahb_finished));
+    end
+
+    // Block
+    wait_cycles(8);
+    if (out_valid || rel_valid) begin
+      fail($sformatf("test %s ended with out_valid %0d and rel_valid %0d", name, out_valid, rel_valid));
+    end
+    if (!post_ready || (!in_ready && !bist_closed)) begin
+      fail($sformatf("test %s ended with post_ready %0d and in_ready %0d", name, post_ready, in_ready));
+    end
+    check_status_waiting(1'b0, $sformatf("at the end of test %s", name));
+    check_counters();
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -4660,6 +4933,7 @@ module cfm_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 400000;
     end
+    void'($value$plusargs("max_errors=%d", max_errors));
     stim.next_tag = $urandom();
     power_up();
     bench_ready = 1'b1;
@@ -4700,6 +4974,7 @@ module cfm_tb;
       current_test = test_names[test_list[i]];
       current_number = test_list[i];
       wait (current_number < 0);
+      check_test_end(current_test);
     end
     finish_test();
   end
