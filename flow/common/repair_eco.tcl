@@ -1,6 +1,6 @@
 # ======================================================================
 # repair_eco.tcl
-# Second timing ECO, rerouting only the touched nets
+# Second timing ECO on the first one's extraction
 # ======================================================================
 
 source flow/common/open.tcl
@@ -94,6 +94,22 @@ foreach net [dict values $touched] {
 }
 puts "repair_eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/7_4_repair_congestion.rpt
+
+# The top's reroute of the touched nets alone stopped three times on
+# DRT-1231, each time at the scan enable pin of another untouched net,
+# so a level may take the wires off every net and route it on its guides
+if {[info exists repair_reroute_all] && $repair_reroute_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "repair_eco: wires taken off $cleared nets"
+}
 
 # The router can stop early with DRT-1231 on a pin of an untouched net
 # beside the edits. That net loses its wires too and the route starts
