@@ -128,6 +128,8 @@ route with no overflow passes unless the row is a global route.
    top, twelfth          GRT       -20.8    -20.8        +0.6      0          not run   512.8 x 366.1        57,035
    top, twelfth          DRT       not read not read     not read  0          0         512.8 x 366.1        57,035
    top, twelfth          sign-off  met      0            -21.3     0          not read  512.8 x 366.1        57,035
+   top, thirteenth ECO   DRT       0.0      0            -7.1      0          0         512.8 x 366.1        57,068
+   top, thirteenth       sign-off  met      0            -7.1      0          0         512.8 x 366.1        57,068
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -241,6 +243,11 @@ level (the DRC column holds the router's last count, and the cells
 column the targets script's count after the tree without hold delay
 cells). Its figures repeat the ninth pass's and the seventh pass's slice
 exactly.
+
+The "thirteenth" rows are the top's timing ECO on the twelfth pass's
+routed top (commit 5117fd2), from the thirteenth pass record: the ECO
+row with setup and hold from the stage's own extraction after its
+reroute of every net, and the sign-off row from ``signoff run``.
 
 The "eleventh" rows are the second layout of the repaired RTL (commit
 d45bd69), from the eleventh pass record. The "slice, eleventh ECO" row is

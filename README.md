@@ -11,7 +11,7 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top of the twelfth pass after its detailed route (commit 2b9387a, not signed off; drawn by make picture-cfm_top): the four slices in the northwest, the band under them and the east column](runs/top_twelfth.png)
+![Top of the thirteenth pass after its timing ECO (commit 5117fd2, not signed off; drawn by flow/common/picture.py, the script of make picture-cfm_top): the four slices in the northwest, the band under them and the east column](runs/top_thirteenth.png)
 
 ## State of main
 
@@ -28,31 +28,27 @@ repairs record in runs/ gives each fault, its test and the test's result
 before and after, and the design review rows V1 to V5 and W1 to W8 give
 the cases.
 
-**The slice of the repaired design is signed off; the top is not.** The
-twelfth pass (runs/twelfth_pass.rst) ran `make signoff` on commit
-2b9387a, from the eleventh pass's databases (runs/eleventh_pass.rst,
-commit d45bd69), redoing each stage whose inputs had changed. The
-slice's timing ECO is now a stage of the chain: it repairs the slice's
-slew and hold on its own extraction and routes the whole slice again on
-its guides (0 violations), and the slice gave SIGNOFF PASS with 28
-checks (setup +34.9 ps, hold +3.8 ps, gate level 24 of 24, electrical 25
-of 25). The top, laid out again from
-its clock tree against the mended slice with its wire estimates scaled
-to the extraction, met setup in every mode and corner (the eleventh
-pass missed by 63.5 ps on 35 endpoints), and passed gate level (24 of
-24), equivalence and the bench; it is not signed off. Its sign-off run
-was stopped after its routing check: the top's timing ECO stage, which
-is off there, wrote its database after an extraction that drops the
-router's patch wires, so routing and LVS failed on those patches (mended
-in commit 22a7525, not yet run again). It missed hold by 21.3 ps at FF on 7 endpoints
-from the BIST enable into a release SRAM's address, has 8 pins over the
-slew limit at SS (up to 415.5 ps, against 40 up to 702.7 ps), and reads
-an IR drop of 2.97% that the project's own check puts at 1.69% once each
-slice's current is spread along its supply pins (a tool row: sign-off
-hangs each slice's current on one node).
+**The slice of the repaired design is signed off; the top is not.**
+The twelfth pass (runs/twelfth_pass.rst, `make signoff` on commit
+2b9387a) put the slice's timing ECO into the chain, with a reroute of
+every net on its guides, and the slice gave SIGNOFF PASS with 28 checks
+(setup +34.9 ps, hold +3.8 ps, gate level 24 of 24, electrical 25 of
+25). The thirteenth pass (runs/thirteenth_pass.rst, commit 5117fd2)
+turned the timing ECO on at the top, on the twelfth pass's routed top.
+Its sign-off passed DRC, LVS, routing, clocks, gate level (24 of 24),
+equivalence, crossings, levels and goals, and met setup in every mode
+and corner. It missed hold by 7.1 ps at FF on 2 endpoints and slew on 9
+pins (up to 481 ps), both at buffers that the ECO itself put in, and it
+reads an IR drop of 2.97% that the project's own check puts at 1.69%
+once each slice's current is spread along its supply pins (a tool row:
+sign-off hangs each slice's current on one node).
+A second ECO stage (7_4_repair) repairs those two on the first ECO's
+extraction; its reroute of the touched nets alone stopped on the router
+three times, and its run with a reroute of every net (commit c93c5fd)
+had not ended when these figures were recorded.
 Every layout figure in the targets table below is release 1.0's, of the
-RTL before the repairs, except the rows that name the eleventh or
-twelfth pass or another run.
+RTL before the repairs, except the rows that name the eleventh,
+twelfth or thirteenth pass or another run.
 
 ## Release 1.0
 
@@ -72,19 +68,21 @@ Rows marked "release" come from the release run (clean checkout of
 commit 57ad3e3, RTL before the repairs). Rows marked "eleventh pass"
 come from `make signoff` on commit d45bd69 (runs/eleventh_pass.rst), and
 rows marked "twelfth pass" from `make signoff` on commit 2b9387a
-(runs/twelfth_pass.rst).
+(runs/twelfth_pass.rst), and rows marked "thirteenth pass" from the
+top's timing ECO and sign-off on commit 5117fd2 and the project checks
+on its layout (runs/thirteenth_pass.rst).
 Rows marked "main" come from runs with the RTL of main, on commit
-b65d473 (the CI run) or the commit named: `signoff run --only` at each
+c0957eb (the CI run) or the commit named: `signoff run --only` at each
 level, `make model`, `make split-reset` and the CI run.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Workload throughput | 990 beats/kcycle | 1000 | release, sign-off bench | met |
-| Bench runs | all pass | top 17 of 17 items, slice 15 of 15 items (each run a list of tests) | main, CI run | met |
-| Line and branch coverage, slice | 90% | 99.3%, 98.3% | main, CI run | met |
-| Line and branch coverage, top | 90% | 99.6%, 99.1% | main, CI run | met |
+| Bench runs | all pass | top 17 of 17 items, slice 15 of 15 items (each run a list of tests); 30.8 s of simulation at the top | main, CI run | met |
+| Line and branch coverage, slice | 90% | 99.4%, 98.6% | main, CI run | met |
+| Line and branch coverage, top | 90% | 99.6%, 99.3% | main, CI run | met |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (19 by the top's bench alone) | main, CI run | met |
-| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30 (1 set aside), 18 of 20 | main, CI run | met |
+| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30 (1 set aside), 18 of 20 (survivors 21, 105 and 107) | main, CI run | met |
 | Protocol models | no error | message 1,737,422 states, pipeline 5,532,855 | main, `make model` | met |
 | Split core reset during table writes | only the named entry changes | both tables, each unit and each register group of the register block an edge early at every phase: pass (the release fails both tables) | main, `make split-reset` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | eleventh pass | met |
@@ -97,61 +95,67 @@ level, `make model`, `make split-reset` and the CI run.
 | Slice scan chains | 8, within 2% | 8 of 2,092 to 2,093 flops | main, CI placement | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
-| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes | twelfth pass | met |
+| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes; the timing ECO's reroute of every net 0 after 8 passes | twelfth pass; thirteenth pass | met |
 | Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; twelfth pass 37,528 and 52,498 | release; eleventh and twelfth pass | missed |
-| Top setup and hold, every mode and corner | met | setup met; hold -21.3 ps at FF on 7 endpoints (BIST enable into release SRAM addresses); eleventh pass setup -63.5 ps, hold +5.0 ps | twelfth pass; eleventh pass | missed on main |
-| Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the twelfth pass its only misses are the 7 BIST paths within `clk` | eleventh pass | met |
-| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; 8 pins over 320 ps at SS, up to 415.5 ps; clock slew 72.0 ps at TT on 1 of 9,451 pins | twelfth pass | missed |
-| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.77% with it spread along the slice's pins (eleventh pass's layout, same grid); slice 0.44% against its 0.5% | twelfth pass; eleventh pass | open (tool row) |
-| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | equivalence, power, gate level (24 of 24), crossings pass; routing and LVS fail on the patch wires that the ECO-off stage dropped (mended in 22a7525, not rerun); DRC and levels not reached | twelfth pass | missed on main |
-| Flat timing over both levels | met | setup and hold met; fails on 22 slew pins at SS and 5 at FF | release | missed; not run on main |
+| Top setup and hold, every mode and corner | met | setup met; hold -7.1 ps at FF on 2 endpoints (register block into the release engine's access_data, behind the ECO's clock buffers); twelfth pass hold -21.3 ps on 7 endpoints | thirteenth pass; twelfth pass | missed on main |
+| Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the thirteenth pass its only misses are the 2 access_data paths within `clk` | eleventh pass; thirteenth pass | met |
+| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; clock slew met on every pin; 9 pins over 320 ps at SS, up to 481.0 ps, on 4 nets that the ECO buffered | thirteenth pass | missed (slew) |
+| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.76% with it spread along the slice's pins; slice 0.44% against its 0.5% | thirteenth pass | open (tool row) |
+| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass (gate level 24 of 24; routing, LVS and clocks failed only on pending rows with nothing left under them, since removed) | thirteenth pass | met |
+| Flat timing over both levels | met | setup -9.5 ps at SS (BIST start into slice 2), hold -7.1 ps at FF (2 endpoints), 9 slew pins at SS and 2 at FF | thirteenth pass | missed |
 | SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
-| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | twelfth pass | met |
+| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | twelfth pass (slice); thirteenth pass (top) | met |
 | Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | the hand-off check fails the old abstract and passes the new one, both written from the top's placement | main | met at placement; `make handoff` not run |
 | Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views | release | met; not run on main |
 
 ## Open
 
-- **The top is not signed off** (runs/twelfth_pass.rst), and was not
-  at release 1.0 either. The slice is (twelfth pass, SIGNOFF PASS).
-- Top hold: -21.3 ps at FF on 7 endpoints from the BIST enable into the
-  release SRAMs' addresses, through a rebuffer that the setup repair put
-  in (cfm_top:slack). The scaled wire capacitance that closed setup makes
-  hold read better on the estimates than in the extraction, and the hold
-  repair did not see these paths.
-- Top routing and LVS: the twelfth pass's top lost the router's patch
-  wires in its timing ECO stage (33,742 M2 minimum-area markers, 8 M2
-  wires missing from the GDS). Commit 22a7525 mends the stage; the top
-  has not been run again from it, and its DRC and levels checks were not
-  reached.
+- **The top is not signed off** (runs/thirteenth_pass.rst), and was
+  not at release 1.0 either. The slice is (twelfth pass, SIGNOFF PASS).
+- Top hold and slew (cfm_top:slack, cfm_top:electrical): hold -7.1 ps
+  at FF on 2 endpoints and 9 slew pins up to 481 ps, at buffers that the
+  top's timing ECO put in while it timed the nets it made with no wire.
+  The second ECO stage (7_4_repair, commits 50deff7 and 3173422) repairs
+  them on placement estimates for the changed nets and reroutes only
+  those nets.Routing only those nets stopped three times on DRT-1231 at
+  other nets' scan enable pins; the stage now routes every net again
+  (commit c93c5fd), and that run had not ended when this README was
+  written, so the stage has not produced a layout.
 - IR drop (cfm_top:ir, a tool row): sign-off hangs each slice's current
   on one node and reads 2.97%; the project's own check `make ir-spread`,
   with that current spread along the slice's supply pins, read 1.69% and
-  1.77% on the eleventh pass's layout against the 1.9% share. Its
-  figures on the twelfth pass's layout have not been taken.
-- Top slew (cfm_top:electrical): 8 pins over 320 ps at SS, up to
-  415.5 ps, not read net by net. Clock slew (cfm_top:clocks): 72.0 ps at
-  TT on one pin.
-- The top's own cells: 51,070 after the tree in the eleventh pass against
-  38,400 + 5%. The plan's derivation does not count the repeaters into
-  the slices or the port buffers.
-- Flat timing, the targets script, the scan hop and floorplan checks and
-  the hand-off views have not run on the repaired design's layout.
+  1.76% on the thirteenth pass's layout against the 1.9% share. The
+  targets script takes sign-off's figure and misses the 3% over both
+  levels.
+- The top's own cells: 46,447 after the tree in the thirteenth pass,
+  with 10,621 hold delay cells counted apart, against 38,400 + 5%. The
+  plan's derivation does not count the repeaters into the slices or the
+  port buffers.
+- Flat timing (flat_timing) on the thirteenth pass's layout: setup
+  -9.5 ps at SS from the BIST start into slice 2's BIST register, which
+  the top's sign-off meets against the slice's view; hold and slew as
+  above.
+- `make handoff` has not run on the repaired design's layout.
 - Test weaknesses, listed in the design repairs record and the coverage
   record: the forced register skew of `make split-reset` is stronger
-  than the register block's own synchronized reset allows;
-  `cancel_slot`'s post part caught the release only at a gap of 0 cycles;
-  no bus-reset round falls between the request rising and the core
-  taking it; one new branch (a held post dropped while its lookup is in
-  flight) is uncovered; the bench checks no leftover steps at the end of
-  each test; top mutants 21, 105 and 107 and slice mutant 18 survive,
-  argued equivalent.
+  than the register block's own synchronized reset allows; the case that
+  catches top control mutant 92 places its cancel by the clock phase
+  measured at the 1.176 ns period, so another `+period_ns` may miss its
+  one-edge window; `cancel_races_post` still depends on that phase; the
+  end-of-test check cannot see table state that the reference model
+  does not hold; the top bench takes about 34 s of the 40 s for all its
+  runs; top mutants 21, 105 and 107 and slice mutant 18 survive, argued
+  equivalent.
 - AHB-Lite: a transfer in the two `hclk` cycles after HRESETn rises is lost
   when HREADY comes from another slave; the integration notes give the
   rule, and the bench does not exercise it.
 - Left as they are: the four slice instances could be one generate loop,
   the return, spill and output stages repeat one skid buffer's code, and
-  the top's tree stage repeats the placement stage's clone code.
+  the top's tree stage repeats the placement stage's clone code; the
+  second timing ECO repeats the first one's legalization and reroute
+  code (moving it into one file sourced by both would change the slice's
+  stage inputs), and two cancel cases of the bench repeat a
+  twelve-line setup sequence.
 
 signoff/pending lists every open row with its figure and cause.
 
@@ -177,6 +181,19 @@ signoff/pending lists every open row with its figure and cause.
   top's wire estimates scaled to the extraction and a 25 ps setup
   margin; the top's gate-level check passed 24 of 24 with the fixed
   bench.
+- Four test weaknesses of the design repairs: the bench now checks at
+  the end of each test that nothing is left in the reference model or
+  the block, `ahb_after_reset` places `hresetn` at each `hclk` edge
+  across the CMD request's rise and capture, `cancel_slot` sweeps the
+  gap from 0 to 8 cycles from the cancel's CMD write, and a directed
+  case reaches the branch of a held post dropped while its lookup is in
+  flight (top branches 700 of 705). Each was seen to fail on a faulty
+  copy of the RTL (design repairs record). Top control mutant 92, whose
+  catch had depended on the clock phase, is caught by a case aligned to
+  it in every slice (18 of 20 control mutants).
+- Top routing, LVS, DRC and clock slew pass (thirteenth pass): the timing
+  ECO stage writes its database before any extraction, and the top's ECO
+  buffers each register clock pin over 70 ps at SS.
 - Interface 4.4 gives the release engine's completion records as 9, 8 in
   its queue and the one being issued, and the merge's stop at 6 in the
   queue.
@@ -206,9 +223,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
 floorplan check on the top's floorplan stage. The function half also
-runs `make split-reset`. It passed in 26 min 52 s in a clean clone of
-commit 2b9387a with an empty HOME, beside the twelfth pass's slice
-sign-off and the top's tree and global route.
+runs `make split-reset`. It passed in 25 min 11 s in a clean clone of
+commit c0957eb with an empty HOME, beside the thirteenth pass's flat
+timing and the top's second timing ECO.
 
 | Target | What it does |
 |---|---|
@@ -216,7 +233,7 @@ sign-off and the top's tree and global route.
 | `make bench`, `make mutants` | lock, design, bench and coverage, and the mutation check, at both levels |
 | `make model` | both Murphi models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis to placement, each stage saving a database |
-| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `timing-eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, the timing ECO on the routed database (on at the slice, off at the top), filler and netlist, GDS |
+| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `timing-eco-LEVEL`, `repair-eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, the timing ECO on the routed database with a reroute of every net, a second ECO on its extraction that reroutes only the nets it touches (the top only), filler and netlist, GDS |
 | `make views-LEVEL` | abstract, timing and early timing views, one corner a session |
 | `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks; it fails unless both levels give SIGNOFF PASS and every check passes, with each step's log and status in build/results (5 h 59 min on 15 cores in the release pass) |
 | `make split-reset` | table writes with the core reset reaching two units on different edges |
