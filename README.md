@@ -223,9 +223,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
 floorplan check on the top's floorplan stage. The function half also
-runs `make split-reset`. It passed in 25 min 11 s in a clean clone of
-commit c0957eb with an empty HOME, beside the thirteenth pass's flat
-timing and the top's second timing ECO.
+runs `make split-reset`. It passed in 24 min 54 s in a clean clone of
+commit 6978fee with an empty HOME, beside the top's second timing ECO
+(25 min 11 s on commit c0957eb, whose bench and RTL are the same).
 
 | Target | What it does |
 |---|---|
