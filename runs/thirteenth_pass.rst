@@ -136,9 +136,19 @@ the router's first pass, with more violations open at each stop:
 
 The run was stopped in its third attempt. Commit c93c5fd has the top
 take the wires off every net after the repairs and route them again on
-their guides, as its first ECO does. That run started at 03:56 in a
-copy of the build folder and had not ended when this record was
-written, so the second ECO has no layout and no sign-off in this pass.
+their guides, as its first ECO does. That run, in a copy of the build
+folder, made the same repairs, took the wires off 58,515 nets and
+routed them from 03:56 to 05:22 on twelve threads (1 h 23 min, peak
+25.0 GB), reading 32,352, 5,830, 4,554, 229, 12, 2, 2 and 0 violations.
+Its own extraction after the route read:
+
+::
+
+   repair_eco: after: setup 0.0 ps, hold 4.9 ps, 0 slew violations
+
+with 57,085 cells. Its sign-off was started at 05:28 on commit a286190
+and had not ended when this record was written, so this layout is not
+judged here.
 
 The slice takes the stage's other branch, which writes its first ECO's
 database again before any extraction. Each change to the stage changed
@@ -183,6 +193,7 @@ one-node model.
 ==========
 
 The slice's sign-off was not run again: its layout is the twelfth
-pass's. ``make handoff`` was not run. The IR drop of the sign-off is
+pass's. The second ECO's layout has no sign-off, flat timing or project
+checks in this record. ``make handoff`` was not run. The IR drop of the sign-off is
 the tool row's one-node model; ``make ir-spread`` stands in for it. The
-second ECO stage has not produced a layout (Section 3).
+second ECO's figures are its stage's own (Section 3).

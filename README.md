@@ -42,10 +42,10 @@ pins (up to 481 ps), both at buffers that the ECO itself put in, and it
 reads an IR drop of 2.97% that the project's own check puts at 1.69%
 once each slice's current is spread along its supply pins (a tool row:
 sign-off hangs each slice's current on one node).
-A second ECO stage (7_4_repair) repairs those two on the first ECO's
-extraction; its reroute of the touched nets alone stopped on the router
-three times, and its run with a reroute of every net (commit c93c5fd)
-had not ended when these figures were recorded.
+A second ECO stage (7_4_repair, commit c93c5fd) repairs those two on
+the first ECO's extraction and routes every net again (0 violations);
+its own extraction reads setup met, hold +4.9 ps and no slew violation.
+Its sign-off had not ended when this README was written.
 Every layout figure in the targets table below is release 1.0's, of the
 RTL before the repairs, except the rows that name the eleventh,
 twelfth or thirteenth pass or another run.
@@ -95,7 +95,7 @@ level, `make model`, `make split-reset` and the CI run.
 | Slice scan chains | 8, within 2% | 8 of 2,092 to 2,093 flops | main, CI placement | met |
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
-| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes; the timing ECO's reroute of every net 0 after 8 passes | twelfth pass; thirteenth pass | met |
+| Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes; each timing ECO's reroute of every net 0 after 8 passes | twelfth pass; thirteenth pass | met |
 | Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; twelfth pass 37,528 and 52,498 | release; eleventh and twelfth pass | missed |
 | Top setup and hold, every mode and corner | met | setup met; hold -7.1 ps at FF on 2 endpoints (register block into the release engine's access_data, behind the ECO's clock buffers); twelfth pass hold -21.3 ps on 7 endpoints | thirteenth pass; twelfth pass | missed on main |
 | Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the thirteenth pass its only misses are the 2 access_data paths within `clk` | eleventh pass; thirteenth pass | met |
@@ -113,14 +113,14 @@ level, `make model`, `make split-reset` and the CI run.
 - **The top is not signed off** (runs/thirteenth_pass.rst), and was
   not at release 1.0 either. The slice is (twelfth pass, SIGNOFF PASS).
 - Top hold and slew (cfm_top:slack, cfm_top:electrical): hold -7.1 ps
-  at FF on 2 endpoints and 9 slew pins up to 481 ps, at buffers that the
-  top's timing ECO put in while it timed the nets it made with no wire.
-  The second ECO stage (7_4_repair, commits 50deff7 and 3173422) repairs
-  them on placement estimates for the changed nets and reroutes only
-  those nets.Routing only those nets stopped three times on DRT-1231 at
-  other nets' scan enable pins; the stage now routes every net again
-  (commit c93c5fd), and that run had not ended when this README was
-  written, so the stage has not produced a layout.
+  at FF on 2 endpoints and 9 slew pins up to 481 ps in the thirteenth
+  pass's sign-off, at buffers that the top's timing ECO put in while it
+  timed the nets it made with no wire. The second ECO stage (7_4_repair)
+  repairs them on placement estimates for the changed nets. Routing only
+  the touched nets stopped three times on DRT-1231 at other nets' scan
+  enable pins, so the stage routes every net again (commit c93c5fd).
+  That run ended with 0 violations, and its own extraction read hold
+  +4.9 ps and no slew violation; it has no sign-off yet.
 - IR drop (cfm_top:ir, a tool row): sign-off hangs each slice's current
   on one node and reads 2.97%; the project's own check `make ir-spread`,
   with that current spread along the slice's supply pins, read 1.69% and
