@@ -76,7 +76,8 @@ run of the twelfth pass kept) ran from 01:53 to 02:54 on eight jobs:
 Routing, LVS and clocks failed only on their pending rows, which had
 nothing left to hold: the router's patches are in the GDS, DRC passes
 (3 of 3, 62 minutes) and no register clock pin is over 60 ps at TT.
-Setup met in every mode and corner, at 197.4 mW. The final-netlist scan
+Setup met in every mode and corner, at 197.4 mW. runs/signoff.csv holds
+this run's figures for the top (``--record``). The final-netlist scan
 shift passed 6 of 6 chains and March C- passed on all 19 macros.
 
 The two misses that are left came from the ECO itself:
