@@ -11,7 +11,7 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top of the thirteenth pass after its timing ECO (commit 5117fd2, not signed off; drawn by flow/common/picture.py, the script of make picture-cfm_top): the four slices in the northwest, the band under them and the east column](runs/top_thirteenth.png)
+![Top after its second ECO (commit c93c5fd, the fourteenth pass's layout, SIGNOFF OPEN on the IR tool row; drawn by flow/common/picture.py, the script of make picture-cfm_top, signal metals M2 to M7): the four slices in the northwest, the band under them and the east column](runs/top_fourteenth.png)
 
 ## State of main
 
@@ -43,12 +43,17 @@ reads an IR drop of 2.97% that the project's own check puts at 1.69%
 once each slice's current is spread along its supply pins (a tool row:
 sign-off hangs each slice's current on one node).
 A second ECO stage (7_4_repair, commit c93c5fd) repairs those two on
-the first ECO's extraction and routes every net again (0 violations);
-its own extraction reads setup met, hold +4.9 ps and no slew violation.
-Its sign-off had not ended when this README was written.
+the first ECO's extraction and routes every net again (0 violations).
+The fourteenth pass (runs/fourteenth_pass.rst) signed that layout off
+on commit 4218538: every check passed but the IR tool row (setup met,
+hold +4.9 ps, no slew violation, DRC, LVS and gate level 24 of 24), once
+the two pending rows of the misses it mends, which held nothing more,
+are taken away. Flat timing on it still misses setup by 7.5 ps on the
+BIST start into slice 2, and the targets miss the top's own cells and
+the IR rows.
 Every layout figure in the targets table below is release 1.0's, of the
 RTL before the repairs, except the rows that name the eleventh,
-twelfth or thirteenth pass or another run.
+twelfth, thirteenth or fourteenth pass or another run.
 
 ## Release 1.0
 
@@ -70,7 +75,9 @@ come from `make signoff` on commit d45bd69 (runs/eleventh_pass.rst), and
 rows marked "twelfth pass" from `make signoff` on commit 2b9387a
 (runs/twelfth_pass.rst), and rows marked "thirteenth pass" from the
 top's timing ECO and sign-off on commit 5117fd2 and the project checks
-on its layout (runs/thirteenth_pass.rst).
+on its layout (runs/thirteenth_pass.rst), and rows marked "fourteenth
+pass" from the sign-off and project checks of the second ECO's layout
+(commit c93c5fd, signed off on 4218538; runs/fourteenth_pass.rst).
 Rows marked "main" come from runs with the RTL of main, on commit
 c0957eb (the CI run) or the commit named: `signoff run --only` at each
 level, `make model`, `make split-reset` and the CI run.
@@ -96,45 +103,40 @@ level, `make model`, `make split-reset` and the CI run.
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
 | Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes; each timing ECO's reroute of every net 0 after 8 passes | twelfth pass; thirteenth pass | met |
-| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; twelfth pass 37,528 and 52,498 | release; eleventh and twelfth pass | missed |
-| Top setup and hold, every mode and corner | met | setup met; hold -7.1 ps at FF on 2 endpoints (register block into the release engine's access_data, behind the ECO's clock buffers); twelfth pass hold -21.3 ps on 7 endpoints | thirteenth pass; twelfth pass | missed on main |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; fourteenth pass 37,528 and 46,463 (10,622 hold delay cells apart) | release; eleventh and fourteenth pass | missed |
+| Top setup and hold, every mode and corner | met | setup met; hold +4.9 ps (scan capture at FF); thirteenth pass hold -7.1 ps at FF on 2 endpoints behind the first ECO's clock buffers | fourteenth pass; thirteenth pass | met |
 | Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the thirteenth pass its only misses are the 2 access_data paths within `clk` | eleventh pass; thirteenth pass | met |
-| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; clock slew met on every pin; 9 pins over 320 ps at SS, up to 481.0 ps, on 4 nets that the ECO buffered | thirteenth pass | missed (slew) |
-| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.76% with it spread along the slice's pins; slice 0.44% against its 0.5% | thirteenth pass | open (tool row) |
-| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass (gate level 24 of 24; routing, LVS and clocks failed only on pending rows with nothing left under them, since removed) | thirteenth pass | met |
-| Flat timing over both levels | met | setup -9.5 ps at SS (BIST start into slice 2), hold -7.1 ps at FF (2 endpoints), 9 slew pins at SS and 2 at FF | thirteenth pass | missed |
+| Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; no pin over its slew limit; clock slew 55.6 ps at most (thirteenth pass: 9 pins over 320 ps on 4 nets that the first ECO buffered) | fourteenth pass | met |
+| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.76% with it spread along the slice's pins; slice 0.44% against its 0.5% | fourteenth pass | open (tool row) |
+| Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass (gate level 24 of 24, DRC 3 of 3, LVS 7 of 7) | fourteenth pass | met |
+| Flat timing over both levels | met | setup -7.5 ps at SS (BIST start into slice 2); hold +3.8 ps at FF; no slew violation | fourteenth pass | missed |
 | SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
-| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | twelfth pass (slice); thirteenth pass (top) | met |
+| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | twelfth pass (slice); fourteenth pass (top) | met |
 | Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | the hand-off check fails the old abstract and passes the new one, both written from the top's placement | main | met at placement; `make handoff` not run |
 | Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views | release | met; not run on main |
 
 ## Open
 
-- **The top is not signed off** (runs/thirteenth_pass.rst), and was
-  not at release 1.0 either. The slice is (twelfth pass, SIGNOFF PASS).
-- Top hold and slew (cfm_top:slack, cfm_top:electrical): hold -7.1 ps
-  at FF on 2 endpoints and 9 slew pins up to 481 ps in the thirteenth
-  pass's sign-off, at buffers that the top's timing ECO put in while it
-  timed the nets it made with no wire. The second ECO stage (7_4_repair)
-  repairs them on placement estimates for the changed nets. Routing only
-  the touched nets stopped three times on DRT-1231 at other nets' scan
-  enable pins, so the stage routes every net again (commit c93c5fd).
-  That run ended with 0 violations, and its own extraction read hold
-  +4.9 ps and no slew violation; it has no sign-off yet.
+- **The top is not signed off**: its sign-off on the second ECO's
+  layout (fourteenth pass) leaves the IR tool row open, so its best
+  verdict is SIGNOFF OPEN, and it was not signed off at release 1.0
+  either. The slice is (twelfth pass, SIGNOFF PASS). No single
+  `make signoff` run has given both levels' verdicts on main's RTL: the
+  slice's is the twelfth pass's, the top's the fourteenth pass's.
 - IR drop (cfm_top:ir, a tool row): sign-off hangs each slice's current
   on one node and reads 2.97%; the project's own check `make ir-spread`,
   with that current spread along the slice's supply pins, read 1.69% and
-  1.76% on the thirteenth pass's layout against the 1.9% share. The
+  1.76% on the fourteenth pass's layout against the 1.9% share. The
   targets script takes sign-off's figure and misses the 3% over both
   levels.
-- The top's own cells: 46,447 after the tree in the thirteenth pass,
-  with 10,621 hold delay cells counted apart, against 38,400 + 5%. The
+- The top's own cells: 46,463 after the tree in the fourteenth pass,
+  with 10,622 hold delay cells counted apart, against 38,400 + 5%. The
   plan's derivation does not count the repeaters into the slices or the
   port buffers.
-- Flat timing (flat_timing) on the thirteenth pass's layout: setup
-  -9.5 ps at SS from the BIST start into slice 2's BIST register, which
-  the top's sign-off meets against the slice's view; hold and slew as
-  above.
+- Flat timing (flat_timing) on the fourteenth pass's layout: setup
+  -7.5 ps at SS from the BIST start into slice 2's BIST register, which
+  the top's sign-off meets at +11.7 ps against the slice's view; hold
+  and slew are met.
 - `make handoff` has not run on the repaired design's layout.
 - Test weaknesses, listed in the design repairs record and the coverage
   record: the forced register skew of `make split-reset` is stronger
@@ -191,6 +193,11 @@ signoff/pending lists every open row with its figure and cause.
   copy of the RTL (design repairs record). Top control mutant 92, whose
   catch had depended on the clock phase, is caught by a case aligned to
   it in every slice (18 of 20 control mutants).
+- Top hold and slew (fourteenth pass): the second ECO stage repairs
+  the first ECO's misses with placement estimates for the nets it
+  changes and routes every net again, and sign-off met hold (+4.9 ps)
+  and slew on its layout; the pending rows cfm_top:slack and
+  cfm_top:electrical are removed.
 - Top routing, LVS, DRC and clock slew pass (thirteenth pass): the timing
   ECO stage writes its database before any extraction, and the top's ECO
   buffers each register clock pin over 70 ps at SS.
