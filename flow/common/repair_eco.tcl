@@ -46,11 +46,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew, setup and hold
+# Slew, setup and hold. A level may give this round a setup margin of
+# its own (repair_setup_margin) and a list of repair_timing options, or
+# else setup is repaired only where it fails, to the level's margin.
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[info exists repair_setup_margin]} {
+  set margin $repair_setup_margin
+  set threshold $repair_setup_margin
+} else {
+  set margin $setup_margin
+  set threshold 0
+}
+if {![info exists repair_setup_options]} {
+  set repair_setup_options {}
+}
+if {[sta::worst_slack_cmd max] < $threshold * 1e-12} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$repair_setup_options
 }
 unset_dont_use $hold_buffers
 set_opt_config -disable_buffer_pruning true
