@@ -131,7 +131,9 @@ route with no overflow passes unless the row is a global route.
    top, thirteenth ECO   DRT       0.0      0            -7.1      0          0         512.8 x 366.1        57,068
    top, thirteenth       sign-off  met      0            -7.1      0          0         512.8 x 366.1        57,068
    top, second ECO       DRT       0.0      0            +4.9      0          0         512.8 x 366.1        57,085
-   top, fourteenth       sign-off  met      0            +4.9      0          0         512.8 x 366.1        57,085
+   top, second ECO       sign-off  met      0            +4.9      0          0         512.8 x 366.1        57,085
+   top, ECO margin       DRT       0.0      0            +5.1      0          0         512.8 x 366.1        57,088
+   top, ECO margin       sign-off  met      0            +5.1      0          0         512.8 x 366.1        57,088
    ===================== ========= ======== ============ ========= ========== ========= ==================== ========
 
 The first two slice rows are on RTL from before the slice's last changes.
@@ -251,9 +253,11 @@ routed top (commit 5117fd2), from the thirteenth pass record: the ECO
 row with setup and hold from the stage's own extraction after its
 reroute of every net, and the sign-off row from ``signoff run``. The
 "top, second ECO" row is the second ECO stage's run with a reroute of
-every net (commit c93c5fd), from its own extraction. The "top,
-fourteenth" sign-off row is ``signoff run`` on that layout, from the
-fourteenth pass record.
+every net (commit c93c5fd), from its own extraction, and its sign-off
+row is ``signoff run`` on that layout, from the fourteenth pass record.
+The "top, ECO margin" rows are the same stage with a 35 ps setup margin
+(commit 5493b90), from the fourteenth pass record: its own extraction
+after the reroute of every net, and ``signoff run``.
 
 The "eleventh" rows are the second layout of the repaired RTL (commit
 d45bd69), from the eleventh pass record. The "slice, eleventh ECO" row is

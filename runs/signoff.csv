@@ -1,5 +1,5 @@
 name,figure,value
-cfm_slice,bench_cycles,12472
+cfm_slice,bench_cycles,12576
 cfm_slice,bench_ingress_beats_per_kcycle,1000
 cfm_slice,bench_sustained_end_ns,13715.1
 cfm_slice,bench_sustained_start_ns,2426.7
@@ -19,16 +19,16 @@ cfm_top,bench_cycles,12576
 cfm_top,bench_ingress_beats_per_kcycle,1000
 cfm_top,bench_sustained_end_ns,13715.1
 cfm_top,bench_sustained_start_ns,2426.7
-cfm_top,cell_area_um2,9647.12
+cfm_top,cell_area_um2,9647.47
 cfm_top,core_area_um2,183962
 cfm_top,die_area_um2,187740
 cfm_top,excepted_endpoints,3332
 cfm_top,exceptions,31
-cfm_top,hold_slack_ns,0.004873
+cfm_top,hold_slack_ns,0.005076
 cfm_top,max_delays_ns,33.176
 cfm_top,period_ns,1.176
-cfm_top,power_mw,197.417
+cfm_top,power_mw,197.414
 cfm_top,setup_slack_ns,0
 cfm_top,synth_cells,29541
 cfm_top,timed_endpoints,108473
-cfm_top,wire_length_um,1.59922e+06
+cfm_top,wire_length_um,1.59925e+06

@@ -11,7 +11,7 @@ last line has left, the top releases the step's dependent sends as 64-bit
 descriptors on a credit link. The block has 19 SRAM macros, full scan, and
 March C- memory BIST run through an IEEE 1149.1 TAP.
 
-![Top after its second ECO (commit c93c5fd, the fourteenth pass's layout, SIGNOFF OPEN on the IR tool row; drawn by flow/common/picture.py, the script of make picture-cfm_top, signal metals M2 to M7): the four slices in the northwest, the band under them and the east column](runs/top_fourteenth.png)
+![Top after its second ECO with the 35 ps setup margin (commit 5493b90, the fourteenth pass's layout, SIGNOFF OPEN on the IR tool row; drawn by flow/common/picture.py, the script of make picture-cfm_top, signal metals M2 to M7): the four slices in the northwest, the band under them and the east column](runs/top_fourteenth.png)
 
 ## State of main
 
@@ -28,29 +28,29 @@ repairs record in runs/ gives each fault, its test and the test's result
 before and after, and the design review rows V1 to V5 and W1 to W8 give
 the cases.
 
-**The slice of the repaired design is signed off; the top is not.**
-The twelfth pass (runs/twelfth_pass.rst, `make signoff` on commit
-2b9387a) put the slice's timing ECO into the chain, with a reroute of
-every net on its guides, and the slice gave SIGNOFF PASS with 28 checks
-(setup +34.9 ps, hold +3.8 ps, gate level 24 of 24, electrical 25 of
-25). The thirteenth pass (runs/thirteenth_pass.rst, commit 5117fd2)
-turned the timing ECO on at the top, on the twelfth pass's routed top.
-Its sign-off passed DRC, LVS, routing, clocks, gate level (24 of 24),
-equivalence, crossings, levels and goals, and met setup in every mode
-and corner. It missed hold by 7.1 ps at FF on 2 endpoints and slew on 9
-pins (up to 481 ps), both at buffers that the ECO itself put in, and it
-reads an IR drop of 2.97% that the project's own check puts at 1.69%
-once each slice's current is spread along its supply pins (a tool row:
-sign-off hangs each slice's current on one node).
-A second ECO stage (7_4_repair, commit c93c5fd) repairs those two on
-the first ECO's extraction and routes every net again (0 violations).
-The fourteenth pass (runs/fourteenth_pass.rst) signed that layout off
-on commit 4218538: every check passed but the IR tool row (setup met,
-hold +4.9 ps, no slew violation, DRC, LVS and gate level 24 of 24), once
-the two pending rows of the misses it mends, which held nothing more,
-are taken away. Flat timing on it still misses setup by 7.5 ps on the
-BIST start into slice 2, and the targets miss the top's own cells and
-the IR rows.
+**The slice of the repaired design is signed off. The top's sign-off
+leaves only its IR tool row open (SIGNOFF OPEN), so the top is not
+signed off.** The twelfth pass (runs/twelfth_pass.rst, `make signoff`
+on commit 2b9387a) put the slice's timing ECO into the chain, and the
+slice gave SIGNOFF PASS with 28 checks; the fourteenth pass ran the
+slice's sign-off again on commit 5493b90, on the same layout: SIGNOFF
+PASS with 28 checks again (setup +34.9 ps, hold +3.8 ps). The
+thirteenth pass (runs/thirteenth_pass.rst) turned the timing ECO on at
+the top and left hold -7.1 ps and 9 slew pins at
+buffers that the ECO put in. A second ECO stage (7_4_repair) mends them
+with placement estimates for the nets it changes and routes every net
+again. The fourteenth pass (runs/fourteenth_pass.rst) ran sign-off on
+that layout (every check passed but the IR tool row) and found flat timing
+short by 7.5 ps on the BIST start into slice 2, which the top meets
+against the slice's view; the stage now repairs the top's setup to a
+35 ps margin (commit 5493b90). On that layout the top's sign-off gives
+SIGNOFF OPEN with 28 checks passed and only the IR tool row open (setup
+met, hold +5.1 ps, no slew violation, DRC, LVS, gate level 24 of 24),
+flat timing passes in every mode and corner, and `make handoff` passes
+(35 views). The IR row reads 2.97% and 3.03% against the top's 1.9%
+share because sign-off hangs each slice's current on one node; the
+project's own check `make ir-spread` puts it at 1.69% and 1.76%. The
+targets still miss the top's own cells against the plan.
 Every layout figure in the targets table below is release 1.0's, of the
 RTL before the repairs, except the rows that name the eleventh,
 twelfth, thirteenth or fourteenth pass or another run.
@@ -76,8 +76,9 @@ rows marked "twelfth pass" from `make signoff` on commit 2b9387a
 (runs/twelfth_pass.rst), and rows marked "thirteenth pass" from the
 top's timing ECO and sign-off on commit 5117fd2 and the project checks
 on its layout (runs/thirteenth_pass.rst), and rows marked "fourteenth
-pass" from the sign-off and project checks of the second ECO's layout
-(commit c93c5fd, signed off on 4218538; runs/fourteenth_pass.rst).
+pass" from the sign-off, project checks and hand-off of the top's
+layout with the second ECO's 35 ps setup margin (commit 5493b90) and
+the slice's sign-off on the same commit (runs/fourteenth_pass.rst).
 Rows marked "main" come from runs with the RTL of main, on commit
 c0957eb (the CI run) or the commit named: `signoff run --only` at each
 level, `make model`, `make split-reset` and the CI run.
@@ -94,8 +95,8 @@ level, `make model`, `make split-reset` and the CI run.
 | Split core reset during table writes | only the named entry changes | both tables, each unit and each register group of the register block an edge early at every phase: pass (the release fails both tables) | main, `make split-reset` | met |
 | Four-state reset simulation | no unknown control output | 744 checks pass | eleventh pass | met |
 | Slice outline | 190.08 x 135.54 um (die area 25,764 um² at most) | 190.08 x 135.54 um, die area 25,763 um² | eleventh pass | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | twelfth pass | met |
-| Slice setup and hold, every mode and corner | met | +34.9 ps and +3.8 ps | twelfth pass | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | twelfth pass; fourteenth pass | met |
+| Slice setup and hold, every mode and corner | met | +34.9 ps and +3.8 ps | twelfth pass; fourteenth pass | met |
 | Slice DRC, LVS, equivalence, gate-level simulation, crossings, clocks, electrical | pass | all pass (gate level 24 of 24, electrical 25 of 25) | twelfth pass | met |
 | Slice detailed route | no violation | 0 after its sixth pass, in 19 minutes; 0 after the timing ECO's reroute, in 32 minutes | eleventh pass; twelfth pass | met |
 | Slice cells against the corrected plan | 55,200 at placement, 59,300 after the tree, each +5% | 55,717 and 61,398 | eleventh pass | met |
@@ -103,41 +104,38 @@ level, `make model`, `make split-reset` and the CI run.
 | Top outline and channels | 512.78 x 366.12 um, channels 12 um at most | 512.78 x 366.12 um, every channel 12.0 um | main, CI floorplan check | met |
 | Top scan chains | 6, within 2% | 6 of 12,613 to 12,614 flops | release | met |
 | Top global route and detailed route | no overflow, no violation | 0 overflow; 0 violations after 7 passes; each timing ECO's reroute of every net 0 after 8 passes | twelfth pass; thirteenth pass | met |
-| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; fourteenth pass 37,528 and 46,463 (10,622 hold delay cells apart) | release; eleventh and fourteenth pass | missed |
-| Top setup and hold, every mode and corner | met | setup met; hold +4.9 ps (scan capture at FF); thirteenth pass hold -7.1 ps at FF on 2 endpoints behind the first ECO's clock buffers | fourteenth pass; thirteenth pass | met |
+| Top cells against the corrected plan | 35,500 at placement, 38,400 after the tree, each +5% | release 35,384 and 42,181; eleventh pass 37,528 and 51,070; fourteenth pass 37,528 and 46,466 (10,622 hold delay cells apart) | release; eleventh and fourteenth pass | missed |
+| Top setup and hold, every mode and corner | met | setup met (worst register endpoint +37.5 ps at SS); hold +5.1 ps at FF; thirteenth pass hold -7.1 ps at FF on 2 endpoints behind the first ECO's clock buffers | fourteenth pass; thirteenth pass | met |
 | Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the thirteenth pass its only misses are the 2 access_data paths within `clk` | eleventh pass; thirteenth pass | met |
 | Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; no pin over its slew limit; clock slew 55.6 ps at most (thirteenth pass: 9 pins over 320 ps on 4 nets that the first ECO buffered) | fourteenth pass | met |
 | IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.76% with it spread along the slice's pins; slice 0.44% against its 0.5% | fourteenth pass | open (tool row) |
 | Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass (gate level 24 of 24, DRC 3 of 3, LVS 7 of 7) | fourteenth pass | met |
-| Flat timing over both levels | met | setup -7.5 ps at SS (BIST start into slice 2); hold +3.8 ps at FF; no slew violation | fourteenth pass | missed |
+| Flat timing over both levels | met | met in every mode and corner: the BIST start into slice 2 at +23.1 ps at SS (-7.5 ps on the second ECO's layout without the margin), hold +3.8 ps at FF, no slew violation | fourteenth pass | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
-| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | twelfth pass (slice); fourteenth pass (top) | met |
-| Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | the hand-off check fails the old abstract and passes the new one, both written from the top's placement | main | met at placement; `make handoff` not run |
-| Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views | release | met; not run on main |
+| Final-netlist scan shift and March C- | every chain, 19 macros | slice 8 of 8, top 6 of 6; 19 of 19 macros | fourteenth pass | met |
+| Top abstract over the keep-out | no M1 to M7 shape in the 73.44 um square | `make handoff` checked the final abstract on M1 to M7 and passed; the check fails the old abstract (written from the top's placement) | fourteenth pass; main | met |
+| Hand-off views | all views from a clean checkout | HANDOFF PASS, 35 views, on release 1.0 from a clean checkout, and on the fourteenth pass's layout from its build folder | release; fourteenth pass | met at release; on main not from a clean checkout |
 
 ## Open
 
-- **The top is not signed off**: its sign-off on the second ECO's
-  layout (fourteenth pass) leaves the IR tool row open, so its best
-  verdict is SIGNOFF OPEN, and it was not signed off at release 1.0
-  either. The slice is (twelfth pass, SIGNOFF PASS). No single
-  `make signoff` run has given both levels' verdicts on main's RTL: the
-  slice's is the twelfth pass's, the top's the fourteenth pass's.
+- **The top is not signed off**: its sign-off on main's layout
+  (fourteenth pass, commit 5493b90) gives SIGNOFF OPEN with only the IR
+  tool row open, and it was not signed off at release 1.0 either. The
+  slice is (SIGNOFF PASS). No single `make signoff` run from a clean
+  checkout has built and judged main's layouts: the slice's layout is
+  the twelfth pass's, and the top's came from the twelfth pass's route
+  through the ECO stages added since, each run on the one before.
 - IR drop (cfm_top:ir, a tool row): sign-off hangs each slice's current
   on one node and reads 2.97%; the project's own check `make ir-spread`,
-  with that current spread along the slice's supply pins, read 1.69% and
-  1.76% on the fourteenth pass's layout against the 1.9% share. The
+  with that current spread along the slice's supply pins, read 1.69%
+  and 1.76% on the fourteenth pass's layout against the 1.9% share. The
   targets script takes sign-off's figure and misses the 3% over both
   levels.
-- The top's own cells: 46,463 after the tree in the fourteenth pass,
+- The top's own cells: 46,466 after the tree in the fourteenth pass,
   with 10,622 hold delay cells counted apart, against 38,400 + 5%. The
   plan's derivation does not count the repeaters into the slices or the
   port buffers.
-- Flat timing (flat_timing) on the fourteenth pass's layout: setup
-  -7.5 ps at SS from the BIST start into slice 2's BIST register, which
-  the top's sign-off meets at +11.7 ps against the slice's view; hold
-  and slew are met.
-- `make handoff` has not run on the repaired design's layout.
+- `make handoff` has not run on main's layout from a clean checkout.
 - Test weaknesses, listed in the design repairs record and the coverage
   record: the forced register skew of `make split-reset` is stronger
   than the register block's own synchronized reset allows; the case that
@@ -193,6 +191,10 @@ signoff/pending lists every open row with its figure and cause.
   copy of the RTL (design repairs record). Top control mutant 92, whose
   catch had depended on the clock phase, is caught by a case aligned to
   it in every slice (18 of 20 control mutants).
+- Flat timing (fourteenth pass): the BIST start into slice 2, which
+  the top met against the slice's view and flat timing missed by 7.5
+  to 9.5 ps, passes at +23.1 ps once the second ECO repairs the top's
+  setup to a 35 ps margin; the pending row flat_timing is removed.
 - Top hold and slew (fourteenth pass): the second ECO stage repairs
   the first ECO's misses with placement estimates for the nets it
   changes and routes every net again, and sign-off met hold (+4.9 ps)
@@ -230,9 +232,9 @@ levels, `signoff run --only lock,design,bench,coverage` and
 the floorplan and scan check, `signoff run --early` on the placed slice,
 the top's synthesis and `signoff run --early` on its netlist, and the
 floorplan check on the top's floorplan stage. The function half also
-runs `make split-reset`. It passed in 24 min 54 s in a clean clone of
-commit 6978fee with an empty HOME, beside the top's second timing ECO
-(25 min 11 s on commit c0957eb, whose bench and RTL are the same).
+runs `make split-reset`. It passed in 25 min 28 s in a clean clone of
+commit 5493b90 with an empty HOME, beside the sign-off runs of the
+fourteenth pass (24 min 54 s on commit 6978fee).
 
 | Target | What it does |
 |---|---|
@@ -240,7 +242,7 @@ commit 6978fee with an empty HOME, beside the top's second timing ECO
 | `make bench`, `make mutants` | lock, design, bench and coverage, and the mutation check, at both levels |
 | `make model` | both Murphi models (outside CI, about 7 minutes) |
 | `make place-LEVEL` | synthesis to placement, each stage saving a database |
-| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `timing-eco-LEVEL`, `repair-eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, the timing ECO on the routed database with a reroute of every net, a second ECO on its extraction that reroutes only the nets it touches (the top only), filler and netlist, GDS |
+| `make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `timing-eco-LEVEL`, `repair-eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | clock tree, global and detailed route, the timing ECO on the routed database with a reroute of every net, a second ECO on the first one's extraction, with placement estimates for the nets it changes and setup repaired to a margin of its own, then a reroute of every net (the top only), filler and netlist, GDS |
 | `make views-LEVEL` | abstract, timing and early timing views, one corner a session |
 | `make signoff` | both levels to GDS side by side, `signoff run` on each, then the project's checks; it fails unless both levels give SIGNOFF PASS and every check passes, with each step's log and status in build/results (5 h 59 min on 15 cores in the release pass) |
 | `make split-reset` | table writes with the core reset reaching two units on different edges |
