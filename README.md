@@ -108,7 +108,7 @@ level, `make model`, `make split-reset` and the CI run.
 | Top setup and hold, every mode and corner | met | setup met (worst register endpoint +37.5 ps at SS); hold +5.1 ps at FF; thirteenth pass hold -7.1 ps at FF on 2 endpoints behind the first ECO's clock buffers | fourteenth pass; thirteenth pass | met |
 | Scan capture hold between `clk` and `hclk` | met | sign-off's scan capture mode met hold between the two clocks at every corner after the trees (worst of the mode +5.0 ps at FF); in the thirteenth pass its only misses are the 2 access_data paths within `clk` | eleventh pass; thirteenth pass | met |
 | Top slew and clock checks | Liberty, 60 ps clock slew | every port buffered; no pin over its slew limit; clock slew 55.6 ps at most (thirteenth pass: 9 pins over 320 ps on 4 nets that the first ECO buffered) | fourteenth pass | met |
-| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.76% with it spread along the slice's pins; slice 0.44% against its 0.5% | fourteenth pass | open (tool row) |
+| IR drop, top and over both levels | 3% at 1.25 times sustained FP32 power, fed from the bumps | sign-off 2.97% (VDD) and 3.03% (VSS) against the top's 1.9% share, with each slice's current on one node; `make ir-spread` 1.69% and 1.76% with it spread along the slice's pins; slice 0.386% and 0.44% against its 0.5%; over both levels, the targets script's sum from sign-off's figures 4.19% and 4.34% | fourteenth pass | missed on sign-off's figures; open (tool row) |
 | Top equivalence, power, gate-level simulation, DRC, routing, LVS, crossings, abstract, levels | pass | all pass (gate level 24 of 24, DRC 3 of 3, LVS 7 of 7) | fourteenth pass | met |
 | Flat timing over both levels | met | met in every mode and corner: the BIST start into slice 2 at +23.1 ps at SS (-7.5 ps on the second ECO's layout without the margin), hold +3.8 ps at FF, no slew violation | fourteenth pass | met |
 | SLVT share | 32% at most | slice 12.7%, top 1.3%, overall 10.6% | release | met |
